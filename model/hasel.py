@@ -1,0 +1,167 @@
+#!/usr/bin/env python3
+"""Hasel-DSC reference model: traces, vectors, decoder check and rate-buffer occupancy."""
+
+import argparse
+import os
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from coder import code_slice  # noqa: E402
+from decoder import decode_frame  # noqa: E402
+from occupancy import simulate  # noqa: E402
+from pictures import SLICES, case_names, frame_params, frame_pictures, load_case, load_presets  # noqa: E402
+from stream import PAD, SliceStream, phy_words, slice_bytes  # noqa: E402
+import vectors  # noqa: E402
+
+
+def code_case(name):
+    """Code every frame of a case. Returns a list of frames with params, pictures, records, streams."""
+    case = load_case(name)
+    presets = load_presets()
+    frames = []
+    for index, frame in enumerate(case["frames"]):
+        params = frame_params(frame, presets)
+        pictures = frame_pictures(frame, index)
+        records = [code_slice(params, pictures[s], s) for s in range(SLICES)]
+        streams = [SliceStream(r) for r in records]
+        data = []
+        cut = []
+        for stream in streams:
+            payload, was_cut = slice_bytes(stream, params)
+            data.append(payload)
+            cut.append(was_cut)
+        phy = [phy_words(data[2 * p], data[2 * p + 1], params) for p in range(SLICES // 2)]
+        frames.append({"params": params, "pictures": pictures, "records": records,
+                       "streams": streams, "bytes": data, "cut": cut, "phy": phy,
+                       "case": case})
+    return frames
+
+
+def order_text(entries):
+    return ",".join("P" if s == PAD else "%d.%d" % (s, k) for s, k in entries) or "-"
+
+
+def trace_line(frame_index, record, entries):
+    def triple(values):
+        return ",".join(str(v) for v in values)
+
+    q = "/".join(triple(record["q"][c]) for c in range(3))
+    recon = "/".join(triple(record["recon"][k][c] for k in range(3)) for c in range(3))
+    return ("f=%d s=%d g=%d y=%d x0=%d qp=%d ich=%d idx=%s ps=%s cs=%s n=%s q=%s rec=%s "
+            "flat=%d sg=%d bits=%d pad=%d ord=%s"
+            % (frame_index, record["slice"], record["g"], record["y"], record["x0"], record["qp"],
+               record["ich"], triple(record["idx"]), triple(record["ps"]), triple(record["cs"]),
+               triple(record["n"]), q, recon, record["flat"], record["sg_first"], record["bits"],
+               record["pad"], order_text(entries)))
+
+
+def command_trace(args):
+    frames = code_case(args.case)
+    for frame_index, frame in enumerate(frames):
+        if args.frame is not None and frame_index != args.frame:
+            continue
+        for s in range(SLICES):
+            if args.slice is not None and s != args.slice:
+                continue
+            stream = frame["streams"][s]
+            for record, entries in zip(frame["records"][s], stream.group_entries):
+                print(trace_line(frame_index, record, entries))
+    return 0
+
+
+def check_frame(frame, args):
+    """Consistency checks of one coded frame. Returns a list of failure strings."""
+    failures = []
+    params = frame["params"]
+    for s in range(SLICES):
+        if frame["cut"][s]:
+            failures.append("slice %d stream longer than its budget" % s)
+
+    decoded = decode_frame(params, frame["phy"])
+    for s in range(SLICES):
+        expected = [[None] * params["slice_width"] for _ in range(params["slice_height"])]
+        for record in frame["records"][s]:
+            for k in range(3):
+                expected[record["y"]][record["x0"] + k] = tuple(record["recon"][k])
+        if decoded[s] != expected:
+            failures.append("slice %d decodes to other pixels than the coder reconstructed" % s)
+
+    result = simulate(params, frame["streams"], pixel_rate=args.pixel_rate)
+    frame["occupancy"] = result
+    if result["deadlock"]:
+        failures.append("rate buffers deadlock (lines sent %s)" % result["lines_sent"])
+    return failures
+
+
+def command_check(args):
+    names = args.cases or case_names()
+    failed = 0
+    passed = 0
+    for name in names:
+        start = time.time()
+        frames = code_case(name)
+        failures = []
+        notes = []
+        for index, frame in enumerate(frames):
+            for failure in check_frame(frame, args):
+                failures.append("frame %d: %s" % (index, failure))
+            occupancy = frame["occupancy"]
+            notes.append("high water %d words, stall %.0f ns, idle in chunk %d"
+                         % (max(occupancy["high_water"]), max(occupancy["stall_ns"]),
+                            max(occupancy["idle_in_chunk"])))
+        status = "FAIL" if failures else "ok"
+        print("%-14s %-4s %5.1f s  %s" % (name, status, time.time() - start, "; ".join(notes)))
+        for failure in failures:
+            print("    " + failure)
+        if failures:
+            failed += 1
+        else:
+            passed += 1
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+def command_vectors(args):
+    names = args.cases or case_names()
+    for name in names:
+        frames = code_case(name)
+        failures = []
+        for index, frame in enumerate(frames):
+            failures.extend("frame %d: %s" % (index, f) for f in check_frame(frame, args))
+        if failures:
+            print("%s: not written, model checks fail" % name)
+            for failure in failures:
+                print("    " + failure)
+            return 1
+        path = vectors.write_case(args.out, name, frames)
+        print("%s: %s" % (name, path))
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(prog="hasel.py")
+    sub = parser.add_subparsers(dest="command", required=True)
+
+    trace = sub.add_parser("trace", help="one line per coded group")
+    trace.add_argument("case")
+    trace.add_argument("--frame", type=int)
+    trace.add_argument("--slice", type=int)
+
+    check = sub.add_parser("check", help="decode every case and simulate its rate buffers")
+    check.add_argument("cases", nargs="*")
+    check.add_argument("--pixel-rate", action="store_true")
+
+    write = sub.add_parser("vectors", help="write testbench vectors")
+    write.add_argument("cases", nargs="*")
+    write.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tb", "vectors"))
+    write.add_argument("--pixel-rate", action="store_true")
+
+    args = parser.parse_args()
+    handlers = {"trace": command_trace, "check": command_check, "vectors": command_vectors}
+    return handlers[args.command](args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,195 @@
+"""Rate-buffer occupancy, release and PHY timing of one frame."""
+
+from coder import MUX_WORD_BITS, RB_WORDS, chunk_size
+from stream import PAD
+
+CORE_PERIOD_NS = 1.111
+TX_PERIOD_NS = 2.469
+PIXEL_PERIOD_NS = 3.922
+CYCLES_PER_GROUP = 9
+FIFO_WORDS = 64
+WORD_BYTES = MUX_WORD_BITS // 8
+
+
+class SliceBuffer:
+    """One slice's rate buffer: words in write order, freed behind the oldest unread one."""
+
+    def __init__(self, stream, params):
+        self.stream = stream
+        self.groups = len(stream.group_entries)
+        self.size = params["slice_height"] * params["chunk_size"]
+        self.order_group = []
+        self.write_index = {}
+        writes_by_group = {}
+        for g, s, k in stream.writes:
+            writes_by_group.setdefault(g, []).append((s, k))
+        self.writes_by_group = writes_by_group
+        self.position = {}
+        for j, ((s, k), g) in enumerate(stream.order):
+            if s != PAD:
+                self.position[(s, k)] = j
+        self.issued = 0
+        self.available = []
+        self.written = 0
+        self.freed = 0
+        self.read = []
+        self.write_list = []
+        self.high_water = 0
+        self.complete = False
+
+    def group_done(self, g):
+        for _ in self.stream.group_entries[g]:
+            entry = self.stream.order[self.issued][0]
+            self.available.append(entry[0] == PAD)
+            self.issued += 1
+        for s, k in self.writes_by_group.get(g, []):
+            self.add_word(s, k)
+        if g == self.groups - 1:
+            for s, k in self.writes_by_group.get(self.groups, []):
+                self.add_word(s, k)
+            self.complete = True
+        self.high_water = max(self.high_water, self.written - self.freed)
+
+    def add_word(self, s, k):
+        self.write_index[(s, k)] = len(self.write_list)
+        self.write_list.append(self.position[(s, k)])
+        self.read.append(False)
+        self.available[self.position[(s, k)]] = True
+        self.written += 1
+
+    def free_words(self):
+        return RB_WORDS - (self.written - self.freed)
+
+    def emitted_bits(self):
+        return self.issued * MUX_WORD_BITS
+
+    def byte_ready(self, index):
+        entry = index // WORD_BYTES
+        if entry < len(self.stream.order):
+            return entry < self.issued and self.available[entry]
+        return self.complete
+
+    def fetch(self, index):
+        entry = index // WORD_BYTES
+        if entry >= len(self.stream.order):
+            return
+        (s, k), _ = self.stream.order[entry]
+        if s == PAD:
+            return
+        self.read[self.write_index[(s, k)]] = True
+        while self.freed < self.written and self.read[self.freed]:
+            self.freed += 1
+
+
+def simulate(params, streams, reserve_groups=4, latency_cycles=36, pixel_rate=False,
+             max_time_ns=None):
+    """streams: SliceStream per slice, two per port. Returns a summary dictionary."""
+    width = params["slice_width"]
+    height = params["slice_height"]
+    size = chunk_size(width, params["bpp16"])
+    release_threshold = params["release_threshold"]
+    ports = len(streams) // 2
+    buffers = [SliceBuffer(stream, params) for stream in streams]
+    groups = buffers[0].groups
+    group_ns = CYCLES_PER_GROUP * CORE_PERIOD_NS
+    latency_ns = latency_cycles * CORE_PERIOD_NS
+    if max_time_ns is None:
+        max_time_ns = 20 * (groups * group_ns + height * size * TX_PERIOD_NS)
+
+    next_group = [0] * ports
+    next_start = [0.0] * ports
+    in_flight = [[] for _ in range(ports)]
+    stall_ns = [0.0] * ports
+    released = 0
+    marked_lines = [0] * len(buffers)
+    tx_line = [0] * ports
+    tx_word = [0] * ports
+    tx_side = [0] * ports
+    idle_words = [0] * ports
+    idle_in_chunk = [0] * ports
+    words_per_chunk = (size + 1) // 2
+    done_time = [None] * ports
+    fifo_full_ns = [0.0] * ports
+    time = 0.0
+    deadlock = False
+
+    while True:
+        time += TX_PERIOD_NS
+        if time > max_time_ns:
+            deadlock = True
+            break
+
+        # coding side
+        for p in range(ports):
+            pair = buffers[2 * p:2 * p + 2]
+            while in_flight[p] and in_flight[p][0][0] <= time:
+                _, g = in_flight[p].pop(0)
+                for buffer in pair:
+                    buffer.group_done(g)
+            while next_group[p] < groups and next_start[p] <= time:
+                g = next_group[p]
+                start = next_start[p]
+                if pixel_rate:
+                    arrival = (3 * g + 3) * PIXEL_PERIOD_NS
+                    start = max(start, arrival)
+                    if start > time:
+                        break
+                reserved = 3 * (len(in_flight[p]) + 1)
+                if any(buffer.free_words() < reserved for buffer in pair):
+                    stall_ns[p] += TX_PERIOD_NS
+                    next_start[p] = time + TX_PERIOD_NS
+                    if pixel_rate and (3 * g + 3) * PIXEL_PERIOD_NS + FIFO_WORDS * PIXEL_PERIOD_NS < time:
+                        fifo_full_ns[p] += TX_PERIOD_NS
+                    break
+                in_flight[p].append((start + latency_ns, g))
+                next_group[p] += 1
+                next_start[p] = start + group_ns
+
+        # release
+        for index, buffer in enumerate(buffers):
+            while marked_lines[index] < height and (
+                    buffer.emitted_bits() >= marked_lines[index] * size * 8 + release_threshold
+                    or buffer.complete):
+                marked_lines[index] += 1
+        released = min(marked_lines)
+
+        # transmitters
+        for p in range(ports):
+            if tx_line[p] >= height:
+                if done_time[p] is None:
+                    done_time[p] = time
+                continue
+            if tx_line[p] >= released:
+                idle_words[p] += 1
+                continue
+            buffer = buffers[2 * p + tx_side[p]]
+            base = tx_line[p] * size + 2 * tx_word[p]
+            last = min(base + 2, (tx_line[p] + 1) * size)
+            if not all(buffer.byte_ready(b) for b in range(base, last)):
+                idle_words[p] += 1
+                idle_in_chunk[p] += 1
+                continue
+            for b in range(base, last):
+                if b % WORD_BYTES == 0 or b == base:
+                    buffer.fetch(b)
+            tx_side[p] ^= 1
+            if tx_side[p] == 0:
+                tx_word[p] += 1
+                if tx_word[p] == words_per_chunk:
+                    tx_word[p] = 0
+                    tx_line[p] += 1
+
+        if all(t is not None for t in done_time):
+            break
+
+    return {
+        "deadlock": deadlock,
+        "time_ns": time,
+        "high_water": [buffer.high_water for buffer in buffers],
+        "stall_ns": stall_ns,
+        "idle_in_chunk": idle_in_chunk,
+        "fifo_full_ns": fifo_full_ns,
+        "groups_done": [next_group[p] for p in range(ports)],
+        "lines_sent": list(tx_line),
+        "marked": marked_lines,
+    }
