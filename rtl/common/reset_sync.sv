@@ -3,15 +3,15 @@ module reset_sync #(
   parameter int STAGES = 2
 ) (
   input  logic clk,
-  input  logic rst_in_n,
+  input  logic rst_n,
   input  logic test_mode,
-  output logic rst_out_n
+  output logic rst_sync_n
 );
 
   logic [STAGES-1:0] reset_chain;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       reset_chain <= '0;
     end else begin
       reset_chain <= {reset_chain[STAGES-2:0], 1'b1};
@@ -19,6 +19,6 @@ module reset_sync #(
   end
 
   // scan shift drives the reset straight from its pin
-  assign rst_out_n = test_mode ? rst_in_n : reset_chain[STAGES-1];
+  assign rst_sync_n = test_mode ? rst_n : reset_chain[STAGES-1];
 
 endmodule
