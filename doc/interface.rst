@@ -1,0 +1,903 @@
+Ports and registers
+===================
+
+This document specifies what is seen at the pins of ``hasel_dsc`` and of its
+partition ``port_engine``, and in the registers. The encoder has four pixel
+inputs on ``clk_pix``, four PHY outputs on their own transmit clocks, and an
+APB3 slave on ``pclk``. Each port engine talks to the top on ``clk_core``
+through five interfaces: the input FIFO, the line buffers, the chunk
+scheduler, the parameter broadcast, and the PHY side. Wherever two requests
+can meet on one address or resource, the outcome is given, and the last
+section collects those outcomes.
+
+The clocks, resets and timing budgets are in *Hasel-DSC specification*, and
+the coded stream itself is in *Coding algorithm*.
+
+
+Top-level ports
+---------------
+
+``p`` runs from 0 to 3. Every output named here has the value given in the
+last column while the logic that drives it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 12 40 12
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+     - In reset
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 900 MHz
+     -
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+     -
+   * - ``clk_pix``
+     - in
+     - 1
+     -
+     - pixel clock, 255 MHz
+     -
+   * - ``rst_pix_n``
+     - in
+     - 1
+     - async
+     - pixel reset, active low
+     -
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz
+     -
+   * - ``rst_apb_n``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+     -
+   * - ``tx_clk<p>``
+     - in
+     - 1
+     -
+     - transmit clock of PHY ``p``, 405 MHz
+     -
+   * - ``rst_tx<p>_n``
+     - in
+     - 1
+     - async
+     - transmit reset of port ``p``, active low
+     -
+   * - ``pix<p>_data``
+     - in
+     - 60
+     - ``clk_pix``
+     - bits 29:0 pixel of slice ``2p``, bits 59:30 pixel of slice ``2p+1``,
+       each ``{R[9:0], G[9:0], B[9:0]}``
+     -
+   * - ``pix<p>_sof``
+     - in
+     - 1
+     - ``clk_pix``
+     - first word of a frame
+     -
+   * - ``pix<p>_sol``
+     - in
+     - 1
+     - ``clk_pix``
+     - first word of a line
+     -
+   * - ``pix<p>_valid``
+     - in
+     - 1
+     - ``clk_pix``
+     - the word is offered
+     -
+   * - ``pix<p>_ready``
+     - out
+     - 1
+     - ``clk_pix``
+     - the word is taken in a cycle with ``pix<p>_valid``
+     - 0
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address, bits 1:0 ignored
+     -
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``pclk``
+     - APB3 control
+     -
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - write data
+     -
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - read data in the access phase of a read, 0 otherwise
+     - 0
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``pclk``
+     - 1, no wait states
+     - 0
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - refused write (see Registers)
+     - 0
+   * - ``phy<p>_data``
+     - out
+     - 16
+     - ``tx_clk<p>``
+     - PHY data word
+     - 0
+   * - ``phy<p>_ctrl``
+     - out
+     - 2
+     - ``tx_clk<p>``
+     - PHY control code
+     - 00
+   * - ``fwd_clk<p>``
+     - out
+     - 1
+     -
+     - ``tx_clk<p>`` inverted, forwarded with the data
+     - runs
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - scan shift enable, test mode (0 in ``func``)
+     -
+   * - ``scan_in``
+     - in
+     - 48
+     - shift clock
+     - bits ``9p+8:9p`` partition ``p``, bits 47:36 the top's own chains
+     -
+   * - ``scan_out``
+     - out
+     - 48
+     - shift clock
+     - chain outputs, same order as ``scan_in``
+     -
+
+``fwd_clk<p>`` runs whenever ``tx_clk<p>`` runs, in reset too, because its
+multiplexer has constant inputs. ``scan_in`` bits 44:36 are ``clk_core``
+chains, bit 45 the ``clk_pix`` chain and bits 47:46 the ``pclk`` chains.
+Within a partition's nine bits, bits 7:0 are ``clk_core`` chains and bit 8 is
+the ``tx_clk`` chain.
+
+
+Pixel streams
+-------------
+
+A word is transferred at a rising edge of ``clk_pix`` at which
+``pix<p>_valid`` and ``pix<p>_ready`` are both 1. Once the source raises
+``pix<p>_valid``, it holds the valid, data and marker bits unchanged until the
+word is transferred. ``pix<p>_ready`` does not depend on ``pix<p>_valid`` in
+the same cycle.
+
+``pix<p>_ready`` is 0 in each of these cases:
+
+* the pixel domain, or the core domain behind it, is in reset, or one side
+  of the FIFO is still waiting for its partner after a reset
+* no committed parameter set has reached the core since the last core or
+  APB reset
+* port ``p``'s FIFO holds 64 words
+
+The FIFO's write side sees the read pointer through a synchronizer, so
+``pix<p>_ready`` can stay 0 for up to three ``clk_pix`` cycles after a pop
+has made room.
+
+Frames and markers
+~~~~~~~~~~~~~~~~~~
+
+A frame is ``slice_height`` lines of ``slice_width`` words. Word ``x`` of line
+``y`` holds pixel ``x`` of line ``y`` of both slices of the port. The first
+word of a frame has ``sof`` = 1 and ``sol`` = 1. The first word of every
+other line has ``sof`` = 0 and ``sol`` = 1, and every other word has both at
+0. After the last word of a frame the next word must be the next frame's
+first word. Words may come with any gaps, inside a line or between lines and
+frames.
+
+For example, with ``slice_width`` = 24 and ``slice_height`` = 2, a frame is 48
+words. Words 0 and 24 carry ``sol``, word 0 also carries ``sof``, and word 48
+must carry ``sof`` again.
+
+A word that breaks these rules is a marker error (see Errors and aborts). A
+word offered while the FIFO is full is not taken, so it is never lost.
+
+Input FIFO word
+~~~~~~~~~~~~~~~
+
+The FIFO stores each transferred word as one 64-bit macro word, which the
+port engine sees as ``in_data``.
+
+==========  ==========================================
+Bits        Content
+==========  ==========================================
+29:0        slice A pixel, ``pix<p>_data[29:0]``
+59:30       slice B pixel, ``pix<p>_data[59:30]``
+60          ``sof``
+61          ``sol``
+63:62       0 (not passed to the port engine)
+==========  ==========================================
+
+
+PHY outputs
+-----------
+
+``phy<p>_data`` and ``phy<p>_ctrl`` change once per ``tx_clk<p>`` cycle, at
+the rising edge of ``tx_clk<p>``, which is the falling edge of
+``fwd_clk<p>``. The PHY samples them at the rising edge of ``fwd_clk<p>``.
+
+======  ====================================================================
+Ctrl    Word
+======  ====================================================================
+00      idle, ``data`` = 0
+01      data word, two bytes
+10      first word of a line's chunk pair (slice A, word 0), two bytes
+11      last word of a chunk with an odd byte count, one byte in bits 15:8,
+        bits 7:0 = 0
+======  ====================================================================
+
+Chunk ``y`` of a slice is bytes ``y * CS`` to ``(y + 1) * CS - 1`` of the
+slice's stream, where ``CS`` is the chunk size and the stream is defined in
+*Coding algorithm*. Word ``k`` of a chunk holds byte ``2k`` in bits 15:8 and
+byte ``2k + 1`` in bits 7:0. After line ``y`` has been released, the
+transmitter sends chunk ``y`` of slice A and slice B interleaved one word at a
+time, ``A0, B0, A1, B1`` and so on, until both chunks are sent. A word whose
+bytes are not yet in the rate buffer is waited for with idle words, and the
+order ``A, B, A, B`` is never broken. Between chunk pairs, and while no line
+is released, the port sends idle words. ``CS`` is at least 9, so the first and
+last words of a chunk are always different words.
+
+For example, at ``CS`` = 25 every chunk has 13 words. A line is sent as
+``A0`` (ctrl 10), ``B0``, ``A1``, ``B1`` up to ``A11``, ``B11`` (ctrl 01),
+then ``A12`` and ``B12`` (ctrl 11, one byte each), 26 non-idle words in all.
+Idle words may stand anywhere between them.
+
+The PHY sends idle words while port ``p``'s transmit side or the core is in
+reset. After an abort the transmitter finishes the word it is sending, drops
+every unsent word and released line of the aborted frame, and sends idle
+words until the next frame's line 0 is released. A testbench therefore
+compares the PHY words of every frame that started after the last abort.
+
+
+Registers
+---------
+
+The registers are on APB3 with a 12-bit byte address and word access only
+(``apb_paddr[1:0]`` are ignored). ``apb_pready`` is always 1 outside reset,
+so every access takes exactly two ``pclk`` cycles. While the APB domain is in
+reset ``apb_pready`` is 0, so no transfer completes.
+
+* A read returns the register's value before any change made in the same
+  cycle. Bits outside the fields read 0.
+* Addresses that hold nothing read 0. Writes to them and to read-only
+  registers or fields are ignored, with no error.
+* ``apb_pslverr`` is 1 only for a write to 0x100 to 0x1FF while a commit is
+  busy. Such a write changes nothing.
+* Every read-write field resets to 0 on ``rst_apb_n``, so the reset set is
+  not a valid set and a commit of it is refused.
+
+Control and status
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 13 9 12 57
+
+   * - Address
+     - Register
+     - Bits
+     - Access, reset
+     - Field
+   * - 0x000
+     - ``ID``
+     - 31:0
+     - RO, 0x48445343
+     - identifier
+   * - 0x004
+     - ``CTRL``
+     - 0
+     - RW, 0
+     - ``enable``: frames may start
+   * -
+     -
+     - 1
+     - W1S, 0
+     - ``commit``: writing 1 starts a commit; reads 1 while the commit is
+       busy; writing 0 has no effect
+   * - 0x008
+     - ``STATUS``
+     - 0
+     - RO, 0
+     - commit busy (same as ``CTRL[1]``)
+   * -
+     -
+     - 1
+     - RO, 0
+     - the core holds a valid parameter set
+   * -
+     -
+     - 2
+     - RO, 0
+     - a set has been committed since ``rst_apb_n``
+   * -
+     -
+     - 7:4
+     - RO, 0
+     - bit ``4+p``: port ``p`` is in a frame
+   * - 0x00C
+     - ``ERROR``
+     - 3:0
+     - W1C, 0
+     - bit ``p``: marker error on port ``p``
+   * -
+     -
+     - 7:4
+     - W1C, 0
+     - bit ``4+p``: a word was refused on port ``p`` because its FIFO was
+       full
+   * -
+     -
+     - 11:8
+     - W1C, 0
+     - bit ``8+p``: rate-buffer overflow or slice too long on port ``p``
+   * -
+     -
+     - 15:12
+     - W1C, 0
+     - bit ``12+p``: ``rst_tx<p>_n`` during a frame
+   * -
+     -
+     - 16
+     - W1C, 0
+     - ``rst_core_n`` during a frame
+   * -
+     -
+     - 17
+     - W1C, 0
+     - ``rst_pix_n`` during a frame
+   * -
+     -
+     - 18
+     - W1C, 0
+     - commit refused, the set failed its check
+
+``STATUS`` bits 1 and 7:4 are synchronized from the core and may lag it by up
+to three ``pclk`` cycles. ``STATUS[2]`` is cleared only by ``rst_apb_n``. Every
+``ERROR`` bit is sticky and is cleared by writing 1 to it.
+
+``CTRL.enable`` gates the start of frames and nothing else. While it is 0 no
+frame starts, a frame in progress runs to its end, and the FIFOs fill until
+``pix<p>_ready`` falls.
+
+Parameter set
+~~~~~~~~~~~~~
+
+Word ``k`` of the parameter set is the register at ``0x100 + 4k``. Every
+field is unsigned unless it says otherwise. All fields are RW and reset to 0,
+except ``CHUNK_SIZE``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 7 25 9 47
+
+   * - Address
+     - Word
+     - Register
+     - Bits
+     - Field
+   * - 0x100
+     - 0
+     - ``SLICE_WIDTH``
+     - 9:0
+     - ``slice_width`` W in pixels, a multiple of 12 from 12 to 960
+   * - 0x104
+     - 1
+     - ``SLICE_HEIGHT``
+     - 11:0
+     - ``slice_height`` H in lines, 1 to 4095
+   * - 0x108
+     - 2
+     - ``BITS_PER_PIXEL``
+     - 7:0
+     - ``bpp16``, bits per pixel in 1/16 bit, 96 to 192
+   * - 0x10C
+     - 3
+     - ``CHUNK_SIZE``
+     - 10:0
+     - RO, ``ceil(SLICE_WIDTH * BITS_PER_PIXEL / 128)`` bytes from the
+       current register values
+   * - 0x110
+     - 4
+     - ``INITIAL_XMIT_DELAY``
+     - 9:0
+     - ``initial_xmit_delay`` in pixels
+   * - 0x114
+     - 5
+     - ``INITIAL_OFFSET``
+     - 12:0
+     - ``initial_offset`` in bits
+   * - 0x118
+     - 6
+     - ``RC_MODEL_SIZE``
+     - 12:0
+     - ``rc_model_size`` in bits
+   * - 0x11C
+     - 7
+     - ``FIRST_LINE_BPG_OFFSET``
+     - 4:0
+     - ``first_line_bpg_offset`` in bits
+   * - 0x120
+     - 8
+     - ``NFL_BPG_OFFSET``
+     - 11:0
+     - ``nfl_bpg_offset`` in 1/16 bit
+   * - 0x124
+     - 9
+     - ``FINAL_OFFSET``
+     - 12:0
+     - ``final_offset`` in bits
+   * - 0x128
+     - 10
+     - ``QP_CTRL``
+     - 4:0
+     - ``initial_qp``, 0 to 19
+   * -
+     -
+     -
+     - 12:8
+     - ``flatness_qp``, 0 to 19
+   * - 0x12C
+     - 11
+     - ``FLATNESS_THRESH``
+     - 10:0
+     - ``flatness_det_thresh``
+   * - 0x130
+     - 12
+     - ``RC_TGT_OFFSET``
+     - 3:0
+     - ``rc_tgt_offset_hi``
+   * -
+     -
+     -
+     - 7:4
+     - ``rc_tgt_offset_lo``
+   * - 0x134
+     - 13
+     - ``RELEASE_THRESHOLD``
+     - 12:0
+     - ``release_threshold`` in bits
+   * - 0x140 + 4k
+     - 16 + k
+     - ``RC_BUF_THRESH`` k, k = 0 to 13
+     - 7:0
+     - ``rc_buf_thresh[k]`` in units of 64 bits
+   * - 0x180 + 4k
+     - 32 + k
+     - ``RC_RANGE`` k, k = 0 to 14
+     - 4:0
+     - ``min_qp[k]``
+   * -
+     -
+     -
+     - 12:8
+     - ``max_qp[k]``
+   * -
+     -
+     -
+     - 21:16
+     - ``bpg_offset[k]``, signed, two's complement
+
+Words 14, 15, 30, 31 and 47 to 63 hold nothing.
+
+Commit
+~~~~~~
+
+Writing 1 to ``CTRL.commit`` checks the set as it stands in the registers. A
+set passes when all of the following hold.
+
+* ``slice_width`` is a multiple of 12 from 12 to 960.
+* ``slice_height`` is at least 1.
+* ``bpp16`` is from 96 to 192.
+* ``rc_model_size`` is at most the bound given in *Coding algorithm* for the
+  set's ``bpp16``.
+* ``rc_buf_thresh[k]`` does not decrease from k = 0 to 13.
+* ``min_qp[k] <= max_qp[k] <= 19`` for k = 0 to 14.
+* ``initial_qp <= 19`` and ``flatness_qp <= 19``.
+
+A set that fails sets ``ERROR[18]``, and the committed set, the snapshot and
+the core's copy stay as they were. A read that follows the write never sees
+the commit busy.
+
+A set that passes is copied into the committed snapshot in the ``pclk``
+domain, with its chunk size in word 3, and ``STATUS[2]`` is set. The commit is
+busy (``CTRL[1]`` = ``STATUS[0]`` = 1) until the core has taken the snapshot
+and written it into every port's shadow copy. The set is used from the first
+frame that starts after that. While the commit is busy, writes to 0x100 to
+0x1FF are refused with ``apb_pslverr``, so the registers and the snapshot
+agree until it ends.
+
+
+Port engine ports
+-----------------
+
+All ports named with a clock are sampled or driven at its rising edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 7 12 56
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, synchronized inside
+   * - ``tx_clk``
+     - in
+     - 1
+     -
+     - transmit clock of this port's PHY
+   * - ``rst_tx_n``
+     - in
+     - 1
+     - async
+     - transmit reset, synchronized inside
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - the FIFO's head word is valid
+   * - ``in_data``
+     - in
+     - 62
+     - ``clk_core``
+     - the FIFO's head word, format as in Input FIFO word
+   * - ``in_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - pops the head word in a cycle with ``in_valid``
+   * - ``lb_rd_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - previous-line pixel read request
+   * - ``lb_rd_slice``
+     - out
+     - 1
+     - ``clk_core``
+     - 0 slice A, 1 slice B
+   * - ``lb_rd_addr``
+     - out
+     - 10
+     - ``clk_core``
+     - pixel index ``x`` in the line
+   * - ``lb_rd_data``
+     - in
+     - 32
+     - ``clk_core``
+     - the pixel, ``LB_READ_LATENCY`` cycles after the request,
+       ``{Y[9:0], Co[10:0], Cg[10:0]}``
+   * - ``lb_wr_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - reconstructed pixel write
+   * - ``lb_wr_slice``
+     - out
+     - 1
+     - ``clk_core``
+     - 0 slice A, 1 slice B
+   * - ``lb_wr_addr``
+     - out
+     - 10
+     - ``clk_core``
+     - pixel index ``x``
+   * - ``lb_wr_data``
+     - out
+     - 32
+     - ``clk_core``
+     - ``{Y[9:0], Co[10:0], Cg[10:0]}``
+   * - ``cs_mark``
+     - out
+     - 2
+     - ``clk_core``
+     - one-cycle pulse per slice (bit 0 A, bit 1 B): the slice marks its
+       next line
+   * - ``cs_release``
+     - in
+     - 1
+     - ``clk_core``
+     - one-cycle pulse: the next line's chunk pair may be sent
+   * - ``cs_sof_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - level: the port is idle, holds a valid set, and a ``sof`` word is at
+       its FIFO head
+   * - ``cs_sof_go``
+     - in
+     - 1
+     - ``clk_core``
+     - one-cycle pulse to all ports at once: load the active set from the
+       shadow and start the frame
+   * - ``cs_abort``
+     - in
+     - 1
+     - ``clk_core``
+     - one-cycle pulse: abort the frame
+   * - ``cs_err``
+     - out
+     - 4
+     - ``clk_core``
+     - one-cycle pulses: bit 0 marker error, bit 1 rate-buffer overflow or
+       slice too long, bit 2 transmit reset during a frame, bit 3 always 0
+   * - ``cs_busy``
+     - out
+     - 1
+     - ``clk_core``
+     - level: the port is in a frame
+   * - ``cfg_wr_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - shadow parameter write
+   * - ``cfg_wr_addr``
+     - in
+     - 6
+     - ``clk_core``
+     - word index ``k``
+   * - ``cfg_wr_data``
+     - in
+     - 32
+     - ``clk_core``
+     - the word, bit positions as in the register
+   * - ``phy_data``
+     - out
+     - 16
+     - ``tx_clk``
+     - as ``phy<p>_data``
+   * - ``phy_ctrl``
+     - out
+     - 2
+     - ``tx_clk``
+     - as ``phy<p>_ctrl``
+   * - ``fwd_clk``
+     - out
+     - 1
+     -
+     - ``tx_clk`` inverted through the output multiplexer
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - scan shift enable, test mode
+   * - ``scan_in``
+     - in
+     - 9
+     - shift clock
+     - bits 7:0 ``clk_core`` chains, bit 8 the ``tx_clk`` chain
+   * - ``scan_out``
+     - out
+     - 9
+     - shift clock
+     - chain outputs, set by scan insertion (0 in the RTL)
+
+While its core side is in reset the port engine drives ``in_ready``,
+``lb_rd_valid``, ``lb_wr_valid``, ``cs_mark``, ``cs_sof_ready``, ``cs_err``
+and ``cs_busy`` at 0.
+
+Input interface
+~~~~~~~~~~~~~~~
+
+The FIFO shows its head word on ``in_data`` with ``in_valid`` = 1 and no
+read latency. The head word is popped at a rising edge with ``in_valid`` and
+``in_ready`` both 1, and the next word, if any, is shown in the next cycle.
+The port pops at most one word in three cycles while it codes. It holds a
+``sof`` word at the head without popping it until ``cs_sof_go``, and pops it
+in the cycle after.
+
+Line-buffer interface
+~~~~~~~~~~~~~~~~~~~~~
+
+``lb_rd_data`` carries the pixel requested exactly ``LB_READ_LATENCY`` (8)
+core cycles after the request, measured at the partition pins. It carries no
+valid bit, and its value in other cycles is undefined. The port issues at most
+one read and one write per cycle, at most two of each in three cycles.
+
+For each slice the port writes every pixel of a line exactly once, in
+increasing ``x``. The top keeps the four pixels of a word in a packing
+register and writes the word when its pixel ``4w + 3`` arrives, in cycle
+``t0`` say. A read of any pixel of that word returns the old contents when
+it is requested in cycle ``t0`` or earlier, and the new contents when it is
+requested in cycle ``t0 + 8`` or later. The port never reads a word between
+those two points, and never writes word ``w`` of line ``y`` before it has
+requested every pixel of word ``w`` of line ``y-1`` that it needs. The line
+buffers are not reset, and the port reads nothing on line 0.
+
+Chunk-scheduler interface
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+*Frame start.* A port raises ``cs_sof_ready`` while it is idle (not in a
+frame and not finishing an abort in either domain), its shadow holds a
+complete broadcast, and a ``sof`` word is at its FIFO head. The scheduler
+pulses ``cs_sof_go`` to all four ports in one cycle when all four are ready,
+the core's committed set is valid, ``CTRL.enable`` is 1, no broadcast is in
+flight, and no abort is issued in that cycle. Every port then copies its
+shadow into its active set and pops the ``sof`` word, and ``cs_busy`` is 1
+from the next cycle.
+
+*Marks and releases.* Each slice pulses its ``cs_mark`` bit once for every
+line of the frame, in line order and at most once per cycle. It marks line
+``y`` when its stream holds ``y * CS * 8 + release_threshold`` bits (counted
+as in *Coding algorithm*), or once its last group is coded.
+The scheduler counts the marks of every slice and pulses ``cs_release`` to
+all four ports once all eight slices have marked the next line, at most once
+per cycle and ``slice_height`` times per frame. A port counts the releases
+and carries the count into ``tx_clk``, where it sends one chunk pair per
+release. Because the count crosses and not a toggle, a PHY that is stopped
+loses no release.
+
+*End of frame.* ``cs_busy`` falls when the port has popped the frame's last
+word and both slices have marked every line. The transmitter may still be
+sending the last chunk pairs, and the next frame may start meanwhile, because
+every release carries its own chunk size.
+
+*Errors and aborts.* A port pulses a ``cs_err`` bit for each error it finds.
+The scheduler answers every ``cs_err`` pulse, and a pixel or APB reset during
+a frame, with one ``cs_abort`` pulse to all ports in the next cycle, and it
+sets the matching ``ERROR`` bit. In a cycle with ``cs_abort`` it
+issues no ``cs_release`` and no ``cs_sof_go``, and it clears its mark and
+line counts. An aborted port empties its pipeline, rate buffers, order FIFO
+and transmitter in both domains, pops and discards FIFO words until a
+``sof`` word is at its head, and keeps that word for the next ``cs_sof_go``.
+A port that already holds a ``sof`` word at its head discards nothing. A
+second abort while a port is still discarding changes nothing.
+
+Port ``p`` finds these errors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Bit
+     - Error
+     - Detail
+   * - 0
+     - a ``sof`` word where ``x`` or ``y`` is not 0
+     - not popped; it starts the next frame after the abort
+   * - 0
+     - ``sol`` missing at ``x = 0``, or set at ``x != 0``
+     - popped and discarded
+   * - 0
+     - a word without ``sof`` after a completed frame
+     - popped and discarded
+   * - 1
+     - a write to a full rate buffer, or a slice stream longer than
+       ``slice_height * CS`` bytes
+     - a stream that is too long is cut at its budget
+   * - 2
+     - ``rst_tx_n`` asserted while ``cs_busy`` is 1 or a rate buffer holds
+       unsent words
+     - the frame is aborted on every port, as for every error
+
+Words discarded after a reset or after an abort, up to the next ``sof`` word,
+are not errors.
+
+Parameter interface
+~~~~~~~~~~~~~~~~~~~
+
+A broadcast writes word indices 0 to 63 in increasing order, one per core
+cycle, with the same ``cfg_wr_*`` to all four ports. ``cfg_wr_data`` has the
+register's bit positions, word 3 carries the committed chunk size, and words
+that hold nothing are written as 0. A broadcast is in flight from the cycle
+in which the core accepts the snapshot's first word up to the cycle after
+word 63 is written. A port keeps a shadow copy and an active copy of the
+words it uses. A port's shadow counts as complete once word 63 of a broadcast
+has been written, until its next core reset. ``cs_sof_go`` copies the whole
+shadow into the active copy in one cycle.
+
+After a core reset the core fetches the last committed snapshot, never the
+editable registers, and broadcasts it. ``STATUS[1]`` is 1 from the end of
+that broadcast until the next core or APB reset.
+
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - APB write to 0x100 to 0x1FF while a commit is busy
+     - ``apb_pslverr`` = 1, nothing changes
+   * - APB write of 1 to ``CTRL.commit`` while a commit is busy
+     - no second commit is started or queued; ``enable`` takes the written
+       value; no error
+   * - APB write to ``ERROR`` in the cycle a flag is set
+     - the flag is 1 afterwards (set wins over clear)
+   * - APB read in the cycle a register changes
+     - returns the value before the change
+   * - several errors in one cycle, on one port or several
+     - every matching flag is set; one ``cs_abort`` pulse follows
+   * - commit while frames are running
+     - the shadows are written, running frames keep their active sets, and
+       the next ``cs_sof_go`` loads the new set on all four ports
+   * - commit while the core is in reset
+     - busy until the core has left reset and taken the snapshot
+   * - ``cs_sof_go`` conditions met while a broadcast is in flight, or in
+       the cycle one starts
+     - the broadcast goes first; ``cs_sof_go`` follows its end and the frame
+       takes the new set
+   * - ``cfg_wr_valid`` and ``cs_sof_go`` at a port in one cycle (never
+       issued)
+     - the active copy takes the shadow as it was before the write
+   * - ``pix<p>_valid`` while port ``p``'s FIFO is full
+     - the word is not taken and stays with the source; ``ERROR[4+p]`` is
+       set; no abort
+   * - ``pix<p>_valid`` while the port is in reset or has no valid set
+     - the word is not taken; no flag
+   * - line-buffer read and write of one word in one cycle at the macro
+     - the read goes first and returns the old contents; the write follows
+       in the next cycle without a read
+   * - ``cs_release`` and ``cs_abort`` in one cycle (never issued)
+     - the port takes the abort only
+   * - ``cs_mark`` in the cycle of ``cs_abort``
+     - not counted
+   * - ``cs_abort`` in the cycle after ``cs_sof_go``
+     - the new frame is dropped on every port, and the ports restart together
+       at the following ``sof``
+   * - ``cs_abort`` while some ports already hold the next ``sof``
+     - those ports keep it, the others discard up to theirs, and all start
+       together
+   * - an error in the cycle a reset is asserted
+     - the reset's outcome holds; flags are kept if the ``pclk`` domain is
+       out of reset
+   * - resets of two or more domains at once, released in any order
+     - each reset has its own effect; every crossing waits for both sides,
+       and no order of release is required
+   * - first access after a reset ends
+     - APB: served normally from the first cycle with ``apb_pready`` = 1;
+       pixels: taken once ``pix<p>_ready`` rises; PHY: idle words until a
+       release
+   * - ``tx_clk<p>`` stopped during a frame
+     - port ``p`` stops popping once its rate buffers are full, the other
+       ports follow when releases stop, refused words set ``ERROR[7:4]``,
+       and the frame continues unchanged when the clock returns

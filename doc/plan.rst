@@ -1,0 +1,953 @@
+Hasel-DSC specification
+=======================
+
+Hasel-DSC is the display stream compression encoder of an 8K60 display
+controller. It takes four pixel streams from the display engine, codes eight
+vertical slices of 960 pixels with the VESA DSC 1.2a coding tools, and sends
+each pair of slices to its own PHY lane group as 16 data and 2 control bits
+with a forwarded clock. The design is one top level, ``hasel_dsc``, holding
+four copies of one hardened partition, ``port_engine``, in ASAP7 at 900 MHz.
+It has about 127,000 placed cells and 20 SRAM macros.
+
+Where this specification and the requirements disagree, the requirements
+hold. The ports and registers are specified in *Ports and registers*, the
+coding algorithm and the rate-buffer bound in *Coding algorithm*.
+
+
+Data flow
+---------
+
+Port ``p`` (0 to 3) serves slice ``2p`` (slice A, the left one) and slice
+``2p+1`` (slice B). In every ``clk_pix`` cycle the display engine can write
+one word into the port's input FIFO, holding one pixel of each slice. The
+port engine pops one FIFO word every three core cycles. It codes slice A's
+pixel in slot 0 and slice B's pixel in slot 1 of every three-cycle period,
+and slot 2 carries no pixel. Each slice therefore gets one pixel every three
+cycles, which is the budget of the reconstruction loop.
+
+Inside the port engine a pixel is converted from RGB to YCoCg-R, predicted,
+quantized and reconstructed, and then entropy coded. The coded bits pass
+through the substream multiplexer into the slice's rate buffer, which is
+written on ``clk_core`` and read on the port's ``tx_clk``. The transmitter
+reads both rate buffers and frames the chunks for the PHY. Previous-line
+pixels come from the line buffers at the top, and reconstructed pixels are
+written back to them.
+
+The chunk scheduler at the top releases line ``y`` of all eight slices at
+once, after every slice has written at least the release threshold of that
+line's chunk into its rate buffer. Transmission is cut-through. The
+transmitter follows the rate buffer's write pointer and may idle inside a
+chunk (marked on ``phy_ctrl``), but every chunk has exactly ``chunk_size``
+bytes. The parameter set is written over APB, committed, and copied into
+every port engine.
+
+
+Coding
+------
+
+Each slice is coded as its own stream. Pixels are coded in groups of three,
+each component either with the modified median-adaptive predictor (MMAP) or
+with midpoint prediction, or the whole group from the indexed colour
+history. Residuals are quantized by the group's QP and coded as delta-size
+units in three substreams (Y, Co, Cg), which the substream multiplexer cuts
+into 48-bit mux words. A per-slice rate control chooses each group's QP
+from a model of the decoder's buffer, the flatness of the supergroup and the
+bits left for the slice. The equations, the syntax, the rate control and the
+bound on ``rc_model_size`` that the rate buffer imposes are given in
+*Coding algorithm*, and the model in ``model/`` follows them bit for bit.
+
+
+Sizes
+-----
+
+The main rates follow from the clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Figure
+     - Derivation
+     - Value
+   * - Pixel rate that 8K60 needs, per port
+     - 255 MHz x 2 pixels per FIFO word
+     - 510 Mpx/s
+   * - Pixel rate of a port engine
+     - 900 MHz x 2 pixels per 3 cycles
+     - 600 Mpx/s
+   * - Spare cycles
+     - 1 - 510 / 600
+     - 15%
+   * - Pixel rate of one slice
+     - 900 MHz / 3, against 255 Mpx/s needed
+     - 300 Mpx/s
+   * - Pause the input FIFO absorbs
+     - 64 words at 255 MHz
+     - 251 ns (225 core cycles)
+   * - PHY rate per port
+     - 405 MHz x 16 bits
+     - 6.48 Gb/s
+   * - Coded rate per port at 12 bpp
+     - 12 bits x 510 Mpx/s
+     - 6.12 Gb/s (94% of the PHY)
+   * - Drain and fill per slice at 12 bpp
+     - 6.48 / 2 against 6.12 / 2
+     - 3.24 against 3.06 Gb/s
+   * - Chunk size at W = 960
+     - ceil(960 x bpp16 / 128) bytes
+     - 720 (6 bpp) to 1,440 (12 bpp)
+   * - One slice line at 510 Mpx/s per port
+     - 960 pixels / 255 Mpx/s
+     - 3.765 us
+   * - Chunk pair at 12 bpp
+     - 2 x 1,440 bytes = 1,440 words at 405 MHz
+     - 3.556 us
+   * - Line-buffer words per slice line
+     - 960 pixels / 4 pixels per word
+     - 240 of 256
+   * - Line-buffer accesses per slice
+     - four pixel reads and one word write per 4 x 3 cycles
+     - 5 in 12 cycles
+   * - Rate-buffer capacity per slice
+     - 128 words x 48 usable bits
+     - 6,144 bits
+
+The chunk size is odd at some fractional rates (8.125 bpp gives 975 bytes),
+so the last word of such a chunk carries one byte. The smallest chunk is 9
+bytes (W = 12 at 6 bpp), so a chunk always has at least five PHY words and
+its first and last words are never the same word.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 53 15
+
+   * - Level
+     - Unit
+     - Job
+     - Cells (estimate)
+   * - port_engine
+     - ``pe_ingress``
+     - FIFO pop, slot sequencer, slice, line and group counters, room check
+     - 800
+   * - port_engine
+     - ``pe_csc``
+     - RGB to YCoCg-R, 10 bits per component in, 10, 11 and 11 out
+     - 600
+   * - port_engine
+     - ``pe_above``
+     - above-line window per slice, line-buffer reads and write-back
+     - 2,500
+   * - port_engine
+     - ``pe_predict``
+     - MMAP, midpoint prediction, blend of the above line
+     - 4,000
+   * - port_engine
+     - ``pe_history``
+     - indexed colour history, ``ICH_ENTRIES`` per slice, searched against
+       every entry
+     - 6,000
+   * - port_engine
+     - ``pe_quant``
+     - quantization, dequantization, reconstruction, group decision
+     - 3,000
+   * - port_engine
+     - ``pe_ratectl``
+     - buffer model, flatness, QP for both outcomes, final offset
+     - 3,000
+   * - port_engine
+     - ``pe_code``
+     - the loop pipeline holding the six units above, with per-slice state
+     - (in the above)
+   * - port_engine
+     - ``pe_entropy``
+     - delta-size-unit coding of the three substreams
+     - 3,000
+   * - port_engine
+     - ``pe_ssm``
+     - decoder model of the substream multiplexer, mux-word assembly,
+       substream order
+     - 3,000
+   * - port_engine
+     - ``pe_ratebuf`` (x2)
+     - rate-buffer wrapper, substream mirror, order FIFO, core to ``tx_clk``
+     - 2,000
+   * - port_engine
+     - ``pe_tx``
+     - chunk framing, slice interleave, output stage and forwarded clock
+     - 800
+   * - port_engine
+     - ``pe_cfg``
+     - shadow and active copies of the parameter set
+     - 1,000
+   * - hasel_dsc
+     - ``apb_regs``
+     - APB3 slave, editable set, committed snapshot, status and error flags
+     - 2,500
+   * - hasel_dsc
+     - ``cfg_bcast``
+     - core copy of the committed set, broadcast to every port
+     - 1,000
+   * - hasel_dsc
+     - ``pix_fifo`` (x4)
+     - input FIFO, ``clk_pix`` to ``clk_core``
+     - 1,600
+   * - hasel_dsc
+     - ``lb_ctrl`` (x4)
+     - two line buffers per port, word packing, access order, spine stages
+     - 6,000
+   * - hasel_dsc
+     - ``chunk_sched``
+     - frame start, line release for eight slices, abort
+     - 1,500
+   * - both
+     - ``sync_*``, ``reset_sync``, ``clock_gate``
+     - wrappers around synchronizer, reset and clock-gate cells
+     - 300
+
+The partition totals about 28,000 cells and the top about 15,000. Hold
+buffers at the SRAM inputs come on top of that (about five per input on the
+kit's abstract SRAMs, about 7,000 at the top), and the top counts them in its
+area. ``ICH_ENTRIES`` (planned 16, allowed 8 to 24) is the one sizing
+parameter. It sits in the package ``dsc_pkg`` and is set after the first
+synthesis to bring the partition nearest its planned size. The top
+instantiates ``port_engine`` with no parameter override. Throughput does not
+depend on ``ICH_ENTRIES``.
+
+
+Pipeline
+--------
+
+Slots
+~~~~~
+
+The port engine runs a fixed period of three cycles. ``pe_ingress`` pops one FIFO
+word in slot 0. Slice A's pixel enters the loop in slot 0 and slice B's pixel
+of the same word in slot 1. No pixel enters in slot 2, which the port uses
+for line-buffer write-back and history updates. The loop hardware is shared
+by the two slices, with separate state for each, so every stage is busy in
+two cycles of three.
+
+``pe_code`` is a fixed-latency pipeline that never stalls. ``pe_ingress``
+feeds it only while both rate buffers have room for every mux word that the
+groups in flight can complete, so a stalled PHY pushes back to the FIFO and
+then to ``pix<p>_ready`` instead of losing data.
+
+Reconstruction loop
+~~~~~~~~~~~~~~~~~~~
+
+Pixels are coded in groups of three, so one slice's group takes nine core
+cycles. Inside a group the three pixels go through the standard's group
+equations one after another. The left value ``a`` is held for the whole
+group, and the dequantized residuals ``R0`` and ``R1`` of the group's first
+two pixels are fed into the predictions of the second and third. Each pixel
+takes three stages, one per cycle.
+
+======  ================================================================
+Stage   Work
+======  ================================================================
+L1      MMAP from ``a``, the blended above pixels and the residuals of the
+        group so far, clamped
+L2      residual, quantization by the group's QP, size of the residual
+L3      dequantization, reconstruction and clamp; the result is fed to
+        the next pixel
+======  ================================================================
+
+The table below shows the stages for one group of each slice. ``A0`` to
+``A2`` are the three pixels of a slice A group, ``A3`` is the first pixel of
+the next group.
+
+=====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+Cycle  0     1     2     3     4     5     6     7     8     9
+=====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+Slot   0     1     2     0     1     2     0     1     2     0
+L1     A0    B0          A1    B1          A2    B2          A3
+L2           A0    B0          A1    B1          A2    B2
+L3                 A0    B0          A1    B1          A2    B2
+=====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+A loop path runs from L3 of one pixel to L1 of the next, so every pixel of a
+slice closes its loop in exactly three cycles.
+
+Group decisions
+~~~~~~~~~~~~~~~
+
+Decisions that belong to the whole group are made once, at L3 of its third
+pixel (cycle 8 above for slice A). They are history against prediction and,
+per component, midpoint prediction when the largest residual size reaches the
+component's maximum size. The first pixel of the next group takes its ``a``
+from that selection in the next cycle. Every other result of the group
+(reconstructed pixels, history update, line-buffer write-back) is committed
+after the decision.
+
+Computed ahead
+~~~~~~~~~~~~~~
+
+Everything that does not depend on the decision is computed before it, so
+that the decision only selects.
+
+* The history search runs on the original pixels two stages early, against
+  the entries as they stood before the previous group's update, with the
+  indices remapped for that update. The previous group's three new entries
+  are compared as soon as they exist.
+* The rate control computes the next group's QP for both outcomes of the
+  decision (the prediction size, with midpoint prediction where chosen, and
+  the fixed history size), and the decision selects one.
+* The QP-dependent blend limits and quantizer constants for the next group
+  are prepared for both QP values in the same way.
+* The above-line window is read ``LB_READ_LATENCY`` (8) cycles plus the blend
+  stages ahead of use, so its reads never wait.
+
+Stage budget
+~~~~~~~~~~~~
+
+Each stage has about 0.89 ns of logic at the slow corner. The figures come
+from the kit's RVT scan flop at SS, 0.63 V, 100 C, with a 20 ps input slew and
+a small load, and the clock derate on the unshared tree is an estimate.
+
+=========================================================  ===========
+Item                                                        ps
+=========================================================  ===========
+Period of ``clk_core``                                      1,111
+Setup uncertainty                                           -30
+Clock to output of the launching flop, with 5% derate       -102
+Setup of the capturing flop                                 -36
+5% derate on about 100 ps of unshared clock tree per side   -10
+Left for logic and wires, before derate                     933
+Logic and wires after the 5% late derate (933 / 1.05)       888
+=========================================================  ===========
+
+A stage therefore holds a 12-bit adder, a compare and a multiplexer, or
+about 12 to 16 levels of simple gates. The loop has three such stages, about
+2.7 ns of logic from one pixel's reconstruction to the next pixel's
+reconstruction. Multipliers never appear in the loop.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 20 7 12 12 21 15
+
+   * - Function
+     - Macro
+     - Count
+     - Words x bits
+     - Size (um)
+     - Clocks
+     - Place
+   * - Rate buffer
+     - ``fakeregfile_128x64``
+     - 8 (2 per partition)
+     - 128 x 64
+     - 8.36 x 33.6
+     - write ``clk_core``, read ``tx_clk``
+     - partition, south edge
+   * - Input FIFO
+     - ``fakeregfile_64x64``
+     - 4
+     - 64 x 64
+     - 8.36 x 28.0
+     - write ``clk_pix``, read ``clk_core``
+     - top, at the port's pixel pins
+   * - Line buffer
+     - ``fakeram_256x128``
+     - 8
+     - 256 x 128
+     - 16.72 x 84.0
+     - ``clk_core``
+     - top, west leg
+
+Every macro stands behind a wrapper (``rb_mem``, ``fifo_mem``, ``lb_mem``)
+with its own behavioural model, because the kit ships no model with the
+macros' ports. The macros' pins are on M4 along one long edge. The kit's
+macro views are abstract and typical-only, so every figure that rests on
+their timing or power is an estimate, and timing through them carries the
+10% derate that sign-off applies to a typical-only view.
+
+Input FIFO
+~~~~~~~~~~
+
+A FIFO word holds slice A's pixel in bits 29:0, slice B's in 59:30, ``sof``
+in bit 60 and ``sol`` in bit 61. Bits 63:62 are written as zero. A pixel is
+``{R[9:0], G[9:0], B[9:0]}`` with R in the top bits. The pointers cross the
+clock boundary in Gray code through two-flop synchronizers, and the core side
+keeps the head word in flops so that the port sees it with no read latency.
+
+Line buffers
+~~~~~~~~~~~~
+
+Each slice has its own line buffer holding its reconstructed previous line.
+Word ``w`` holds pixels ``x = 4w`` to ``4w+3``, pixel ``4w+i`` in bits
+``32i+31`` to ``32i``. A pixel is ``{Y[9:0], Co[10:0], Cg[10:0]}``, 32 bits.
+A 960-pixel line fills words 0 to 239, and words 240 to 255 are not used.
+
+A port's line-buffer interface carries one 32-bit pixel with a slice tag in
+each direction, at most two cycles in three. ``lb_ctrl`` packs four written
+pixels into a word and writes it when the word's last pixel arrives. It
+reads the macro once for every pixel request and returns that pixel's lane.
+The buses to ports 2 and 3 run about 250 um east. They are registered at both
+ends and once in the spine, and ports 0 and 1 get the same stages, so every
+port sees the same read latency, ``LB_READ_LATENCY``, 8 core cycles from the request at the partition
+pins to the data at the partition pins.
+
+Each line buffer is single-ported and sees at most one access per cycle. A
+slice needs four pixel reads and one word write every 12 cycles. The
+following rules keep the line buffer hazard-free.
+
+* Reads are served first. A full word waits in a one-word buffer until its
+  macro has a cycle without a read, which comes within three cycles, long
+  before the slice's next word is full.
+* A read and a write of the same word in one cycle cannot both reach the
+  macro. The read goes first and returns the old contents. Requests keep
+  their order from the port to the macro, so a buffered write never
+  overtakes an earlier read.
+* Word ``w`` of line ``y`` is written only after word ``w`` of line ``y-1``
+  has been read into the port's above-line window.
+* Word ``w`` is written only after the decision of the group that holds the
+  word's last pixel (pixel ``4w+3`` lies in group ``(4w+3) / 3``).
+* Line 0 of a slice reads nothing, because it has no line above.
+
+Rate buffers
+~~~~~~~~~~~~
+
+The substream multiplexer needs balance FIFOs that hold each substream's
+syntax elements for the multiplexer's delay. Built from flip-flops by the
+standard's rule they would take about 4,000 bits per substream, 24,000 bits a
+port, which is more than the rest of the partition. They live in the rate
+buffer instead. The entropy coder writes each completed 48-bit mux word of
+any substream into the slice's rate buffer in the order it is completed, in
+bits 47:0 of a 64-bit word. A 128 x 2 flip-flop array beside the macro holds
+each word's substream. The decoder model of the multiplexer runs the
+standard's delay behind the coder and writes the order in which the decoder
+will ask for substreams into a small two-clock order FIFO.
+
+The transmitter takes the next entry of the order, finds the oldest unread
+word of that substream from the mirror, and reads it. The writer frees slots
+only behind the oldest unread word, so words read out of order leave holes
+until the oldest one is read. The largest ``rc_model_size`` that 128 words
+can hold, with those holes and the release threshold, is derived in *Coding
+algorithm*, and a commit refuses a larger value. That derivation also gives a
+parameter set for 8 bpp that fits, so the balance FIFOs never move into
+flip-flops.
+
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 11 20 16 33
+
+   * - Clock
+     - Period
+     - Source and pin
+     - Setup / hold uncertainty
+     - Serves
+   * - ``clk_core``
+     - 1.111 ns
+     - SoC PLL, west edge
+     - 30 / 8 ps
+     - port engines, line buffers, FIFO read sides, scheduler, broadcast
+   * - ``clk_pix``
+     - 3.922 ns
+     - display engine, notch corner
+     - 100 / 8 ps
+     - FIFO write sides
+   * - ``tx_clk0`` to ``tx_clk3``
+     - 2.469 ns
+     - PHY ``p``, south edge under partition ``p``
+     - 60 / 8 ps
+     - rate-buffer read, transmitter
+   * - ``fwd_clk0`` to ``fwd_clk3``
+     - 2.469 ns
+     - ``tx_clk<p>`` inverted, output
+     - 8 / 8 ps
+     - PHY sampling
+   * - ``pclk``
+     - 10 ns
+     - APB, west edge
+     - 250 / 8 ps
+     - register file
+
+All five groups are asynchronous to each other, and the four transmit clocks
+are asynchronous among themselves. ``clk_pix`` is the 8K60 pixel rate of
+2.04 Gpx/s over eight pixels per clock, and ``tx_clk`` is 6.48 Gb/s over 16
+bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Tree
+     - Skew
+     - Insertion delay
+     - Built
+   * - ``clk_core``
+     - 100 ps across all partitions
+     - 600 ps
+     - top trunk along the spine, partition tree from its north pin
+   * - ``tx_clk<p>``
+     - 80 ps
+     - 350 ps (the PHY's round-trip allowance)
+     - partition tree from its south pin
+   * - ``clk_pix``, ``pclk``
+     - no target
+     - no target
+     - top tree
+
+Flops and clock buffers are RVT. The partition's clock tree is built once, so
+every copy has the same insertion, and the top trunk balances its four
+partition pins against the top's own ``clk_core`` flops.
+
+Crossings
+~~~~~~~~~
+
+Every crossing goes through a wrapper in ``rtl/common``. Pointers and counts
+cross in Gray code through two-flop synchronizers, single events cross as
+toggles, and the parameter set crosses as held data with a request and
+acknowledge. The line releases cross into ``tx_clk`` as a count, so none is
+lost while a PHY is stopped. The constraints bound each Gray-coded bus and
+each held data bus by a datapath-only maximum delay of the smaller of the two
+periods, so that the bits of one value arrive within one destination cycle.
+The synchronizers' first stages are listed as such for the crossing check.
+
+Clock gates are latch-based gates behind ``clock_gate``. They are open while
+their domain is in reset, so that every flop behind them sees its
+synchronous reset, and in ``shift`` through their test enable.
+
+Output stage and forwarded clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The PHY samples on the rising edge of ``fwd_clk<p>``, half a period after
+launch, and every data and control pin must arrive within 25 ps of that
+port's ``fwd_clk`` falling edge at the pins, at SS and FF. To hold that
+window, all 19 pins of a port leave through one 2:1 multiplexer each, placed
+at the pin, with ``tx_clk`` on the select.
+
+* For ``fwd_clk<p>`` the inputs are the constants 0 (select 1) and 1
+  (select 0), so the pin is ``tx_clk`` inverted.
+* For each data or control pin the select-1 input is a falling-edge flop that
+  takes the next word half a cycle early, and the select-0 input is a
+  rising-edge flop that takes the same word at the rising edge.
+
+Every pin therefore changes on the rising edge of ``tx_clk`` through the same
+select arc. Only the leaf clock wires and the output wires are not shared.
+
+At the falling edge of ``tx_clk`` the select moves back to the rising-edge
+flop while both inputs hold the same value. A plain AND-OR multiplexer can
+glitch there, so the multiplexer is hazard-free. It carries the consensus
+term, ``out = (s & f) | (!s & r) | (f & r)``, which holds the output while
+``s`` switches between equal inputs. The consensus term only covers the
+switch if neither input moves while the select switches. Sign-off timing
+therefore checks at both corners that the select switches at each multiplexer
+before the output of either flop changes (the falling-edge flop after the
+falling edge, the rising-edge flop after the rising edge). This check is open
+until the flow reports it.
+
+The arcs that never change a data pin are cut by exceptions, each with its
+testbench assertion. They are the arc from the unselected input and the
+falling select edge, at which both inputs are equal. The window check
+compares data and forwarded clock launched by the same edge, whose jitter is
+common to both, so ``fwd_clk<p>`` carries 8 ps of uncertainty for setup and
+hold. That leaves 17 ps on each side for the differences between the pins'
+leaf clock wires, multiplexers and output wires.
+
+The PHY's own setup and hold at the rising edge of ``fwd_clk`` are reported
+in the per-port table with the transmit uncertainty. With a 50% duty cycle on
+``tx_clk`` the margins at the block pins are as follows.
+
+============================================================  ==========
+Check                                                          ps
+============================================================  ==========
+Half period to the sampling edge                               1,234.5
+Setup: 1,234.5 - 25 (latest data) - 500 - 60 (uncertainty)     649.5
+Hold: 1,234.5 - 25 (earliest next data) - 500 - 8              701.5
+============================================================  ==========
+
+These margins are what the routes to the PHY may use, and the duty-cycle
+error of ``tx_clk`` comes out of them.
+
+Exceptions
+~~~~~~~~~~
+
+Every exception has its written reason beside it in the constraints. There
+are four kinds: the asynchronous clock groups, the datapath-only bounds on
+the crossings, the cut arcs of the output multiplexers, and the asynchronous
+assertion of the reset synchronizers. No path is cut wholesale.
+
+
+Resets
+------
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+released through a reset synchronizer in every level that uses it. Every
+other flop has a synchronous reset, because the kit's scan flop has no
+asynchronous reset. A reset of either side of a two-clock FIFO, order FIFO,
+toggle or handshake crossing resets both sides. It is carried into the
+partner domain through a reset synchronizer there, and the side that comes
+out first waits for the partner's acknowledge before it accepts anything. No
+port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 20 54
+
+   * - Reset
+     - Domain
+     - Carried into
+     - What it does alone
+   * - ``rst_core_n``
+     - ``clk_core``
+     - ``clk_pix``, every ``tx_clk``, ``pclk`` (handshake flops only)
+     - Resets the port engines' core side, line-buffer control, scheduler
+       and broadcast. The FIFOs are emptied and every ``pix<p>_ready`` stays
+       low. The PHYs send idle words. Registers, snapshot and flags are kept
+       and APB stays usable. ``ERROR[16]`` is set if a port was in a frame.
+       After the release the core fetches the last committed set, and the
+       ports accept pixels once it is broadcast.
+   * - ``rst_pix_n``
+     - ``clk_pix``
+     - ``clk_core`` (FIFO read sides)
+     - Empties every FIFO on both sides. ``pix<p>_ready`` stays low until
+       both sides are out of reset. If a port was in a frame, the frame is
+       aborted on every port and ``ERROR[17]`` is set.
+   * - ``rst_tx<p>_n``
+     - ``tx_clk<p>``
+     - ``clk_core`` (port ``p``'s rate buffers, order FIFO, release count)
+     - Resets port ``p``'s transmitter, and PHY ``p`` sends idle words. If
+       port ``p`` was in a frame or held unsent words, the frame is aborted
+       on every port and ``ERROR[12+p]`` is set.
+   * - ``rst_apb_n``
+     - ``pclk``
+     - ``clk_core`` (handshake and committed set)
+     - Clears the registers, the snapshot and the flags. The core's committed
+       set becomes invalid, so a frame in progress is aborted and no frame
+       starts and no pixel is accepted until the next commit.
+
+Resets of several domains may be asserted and released in any order and at
+any distance. Each side waits for its partners, and flags are recorded only
+while the ``pclk`` domain is out of reset.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A reset must be held long enough for every clock it must clear to see it,
+including the partner domains' synchronizers and the handshakes between
+them. The length is therefore given in cycles of the slowest clock among the
+domain and its partners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 16 44
+
+   * - Reset
+     - Slowest clock it must clear
+     - Minimum length
+     - Derivation
+   * - ``rst_core_n``
+     - ``pclk``, 10 ns
+     - open
+     - to be set from the reset synchronizers at the top
+   * - ``rst_pix_n``
+     - ``clk_pix``, 3.922 ns
+     - open
+     - to be set from the reset synchronizers at the top
+   * - ``rst_tx<p>_n``
+     - ``tx_clk<p>``, 2.469 ns
+     - open
+     - to be set from the reset synchronizers at the top
+   * - ``rst_apb_n``
+     - ``pclk``, 10 ns
+     - open
+     - to be set from the reset synchronizers at the top
+
+
+Modes
+-----
+
+There are two modes, ``func`` and ``shift``. In ``func`` every clock runs at
+its own period. In ``shift`` the tester drives every clock pin at 10 ns,
+``scan_en`` and ``test_mode`` are 1, clock gates are open through their test
+enable, and each reset synchronizer's output follows its reset pin. Every
+port has half the 10 ns period as its budget in ``shift``.
+
+
+Parameter changes
+-----------------
+
+Software writes the parameter set over APB and commits it by writing the
+commit bit. The commit checks the set in the ``pclk`` domain. A set that fails
+is not taken and sets an error flag, and the old set stays. A set that passes
+is copied into the committed snapshot in the ``pclk`` domain and sent to the
+core domain through the handshake. ``cfg_bcast`` keeps it as the committed
+copy and writes it into every port's shadow copy. APB writes to the parameter
+set are refused while a commit is in flight, so the snapshot and the editable
+registers agree until the commit ends.
+
+All four ports start every frame together. A port reports that it is ready
+when it is idle, holds a valid set, and has a ``sof`` word at its FIFO head.
+When all four are ready and no broadcast is in flight, the chunk scheduler
+sends one start strobe to all four ports in the same cycle. The strobe loads
+every port's active copy from its shadow. A commit therefore reaches all
+ports for the same frame or for none, and a frame is never coded with two
+sets. The chunk size travels with each line release into the ``tx_clk``
+domain, so each chunk is framed with the size it was coded with.
+
+After a core reset the core copy and every shadow are invalid.
+``cfg_bcast`` fetches the last committed snapshot from the ``pclk`` domain,
+never the editable registers, and broadcasts it. Every ``pix<p>_ready``
+stays low until then. After an APB reset there is no committed set, and every
+``pix<p>_ready`` stays low until the first commit.
+
+
+Errors and aborts
+-----------------
+
+Each port checks ``sof`` and ``sol`` against its pixel and line counters.
+``sol`` must be set exactly at ``x = 0`` and ``sof`` exactly at ``x = 0,
+y = 0``. The following events abort the current frame on all eight slices
+and set a sticky flag.
+
+* a marker mismatch, or a word other than ``sof`` after a completed frame
+* a rate-buffer overflow, or a slice stream longer than its budget
+* a reset of one domain during a frame
+
+A pixel word offered while a port's FIFO is full is refused by
+``pix<p>_ready`` and nothing is lost, so it aborts nothing. It still sets a
+flag, because the display engine had to wait.
+
+A ``sof`` word that comes early is not popped. The port sees the mismatch at
+its FIFO head, and after the abort the same word starts the next frame.
+
+An aborted port drops its frame in both domains (pipeline, rate buffers,
+order FIFO, transmitter), discards FIFO words until a ``sof`` word is at the
+head, and waits for the next start strobe. No port pops a ``sof`` word until
+all four have one at their FIFO outputs, so an abort near a frame boundary
+never joins two frames and never hangs. A port that had already reached the
+next ``sof`` keeps it, and the ports restart together on it. The chunk
+scheduler clears its line count at the abort and at every start.
+
+
+Scan
+----
+
+Every flop is a scan flop except the synchronizers' first stages and the
+reset synchronizers. Each chain holds one clock domain and at most 700
+flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Level
+     - Chains
+     - Domains
+     - Scan ports
+   * - ``port_engine``
+     - 9
+     - 8 ``clk_core``, 1 ``tx_clk``
+     - ``scan_in[7:0]`` core, ``scan_in[8]`` transmit
+   * - ``hasel_dsc`` own
+     - 12
+     - 9 ``clk_core``, 1 ``clk_pix``, 2 ``pclk``
+     - ``scan_in[44:36]``, ``[45]``, ``[47:46]``
+   * - ``hasel_dsc`` total
+     - 48
+     - 36 from the partitions, 12 own
+     - partition ``p`` on ``scan_in[9p+8:9p]``
+
+A partition can therefore hold 5,600 core flops and 700 transmit flops in its
+chains, and the top 6,300 core flops. The split of the top's chains follows
+its flop count, which is open until the first synthesis reports it.
+
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+``port_engine`` is a rectangle routed on M1 to M6 with its power grid up to
+M6. Its outline follows the first synthesis at 54% starting utilization. The
+estimate below uses an average cell of 0.13 um\ :sup:`2`, which is about a
+fifth of flip-flops among small gates.
+
+====================================================  ================
+Item                                                  um\ :sup:`2`
+====================================================  ================
+Standard cells, 28,000 x 0.13 (estimate)              3,640
+Two rate buffers, 2 x 8.36 x 33.6                     562
+Total placed area                                     4,200
+Core area at 54% (4,200 / 0.54)                       7,780
+Planned outline, 100 x 80 um                          8,000
+Measured cell area at the first synthesis             open
+====================================================  ================
+
+The partition is placed four times in R0 along the south edge, ports 0 to 3
+from west to east. Its south edge carries ``phy_*``, ``fwd_clk``, ``tx_clk``
+and ``rst_tx_n``, and its north edge everything to and from the top. Both
+rate buffers stand against the south edge on either side of the transmitter,
+the west one mirrored (MY) and the east one in R0, so that their pins face
+the transmitter between them. The transmit flops and output multiplexers sit
+at the PHY pins, which keeps the ``tx_clk`` tree short enough for its 350 ps.
+The coding pipeline runs from the north edge down to the rate buffers.
+
+Top
+~~~
+
+``hasel_dsc`` is an L-shaped die of about 440 x 220 um with a notch of about
+225 x 100 um removed at the north-east corner, which leaves 74,300 um\
+:sup:`2`. It routes on M1 to M7 and crosses the partitions on M7 only. The
+die is resized once the partition's outline is known.
+
+====================================================  =============
+Item                                                  um
+====================================================  =============
+Row width, 4 x 100 + 3 channels x 12                  436
+Die width                                             440
+Row height (partition)                                80
+Spine height                                          40
+West leg height above the spine (the notch's height)  100
+Die height, 80 + 40 + 100                             220
+West leg width, 440 - 225                             215
+Line-buffer row, 8 x 16.72 + 4 pair channels + halos  about 180
+====================================================  =============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region
+     - Content
+   * - South row
+     - the four partitions, with the PHY pins of port ``p`` below partition
+       ``p`` and channels of at most 12 um between neighbours
+   * - Spine, about 40 um above the row
+     - the FIFOs of ports 2 and 3 under the notch's south edge, the
+       east-going line-buffer buses with their middle register stage, the
+       ``clk_core`` trunk
+   * - West leg
+     - the eight line buffers in one row, in pairs whose pins face a shared
+       channel (the west one of a pair MY, the east one R0), the pairs of
+       ports 2 and 3 nearest the notch; the FIFOs of ports 0 and 1 at the
+       notch's west edge; ``apb_regs``, ``cfg_bcast`` and ``chunk_sched`` by
+       the west edge
+
+Each line-buffer pair takes 2 x 16.72 um plus a channel of about 10 um,
+which holds ``lb_ctrl`` and the hold buffers of both macros. The 84 um tall
+macros leave about 8 um above and below in the 100 um leg.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Pins
+     - Edge
+     - Count
+   * - ``phy<p>_*``, ``fwd_clk<p>``, ``tx_clk<p>``, ``rst_tx<p>_n``
+     - south, under partition ``p``, ports 0 to 3 from west to east
+     - 4 x 21
+   * - ``pix0_*``, ``pix1_*``
+     - notch, west edge
+     - 2 x 64
+   * - ``pix2_*``, ``pix3_*``
+     - notch, south edge
+     - 2 x 64
+   * - ``clk_pix``, ``rst_pix_n``
+     - notch corner
+     - 2
+   * - ``apb_*``, ``pclk``, ``rst_apb_n``
+     - west
+     - 83
+   * - ``clk_core``, ``rst_core_n``
+     - west
+     - 2
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - west
+     - 98
+
+
+Power
+-----
+
+The partition's grid has followpin rails on M1 and M2 and straps on M5 and
+M6, with its supply pins on M6. The top has the same rails and straps in its
+own area and adds M7 straps over the whole die, which connect to the
+partitions' M6 straps. The macros' supply stripes are on M4, and M5 straps
+drop onto them. A halo along each macro's pin edge keeps the straps from
+blocking pin access.
+
+The static IR drop is shared out between the levels because their drops add.
+The partition may drop 1.0% of the supply from its pins, and the top 2.0%
+from its pins to the partitions' pins, which together keep the 3% of the
+requirements. Sign-off takes 2 mW for each 128 x 64 macro, 1.5 mW for each
+64 x 64 and 3 mW for each 256 x 128, so the macros draw 4 mW in each
+partition and 30 mW at the top. The logic's power comes from the testbench's
+workload run and is open until that run exists.
+
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Figure
+     - Target
+     - Where it is set
+   * - Partition and top cells
+     - 28,000 and 15,000 planned; synthesis may hold 1.5 times the limits
+       of 56,000 and 30,000
+     - first synthesis, ``ICH_ENTRIES``
+   * - Partition utilization
+     - 54% at the start
+     - floorplan
+   * - Channels between partitions
+     - at most 12 um
+     - floorplan
+   * - ``clk_core`` skew and insertion
+     - 100 ps across all partitions, 600 ps
+     - top trunk and partition tree
+   * - ``tx_clk`` skew and insertion
+     - 80 ps, 350 ps
+     - partition tree from the south pin
+   * - Loop stage
+     - about 0.89 ns of logic at SS
+     - RTL pipelining
+   * - SLVT
+     - at most 32% of cells at each level, flops and clock buffers RVT
+     - flow settings
+   * - Static IR drop
+     - 1.0% in the partition plus 2.0% at the top
+     - power grid
+   * - Pixel ports
+     - input and output delay 1.76 ns
+     - constraints
+   * - APB
+     - input and output delay 5.0 ns
+     - constraints
+   * - PHY outputs
+     - within 25 ps of ``fwd_clk<p>`` falling at the pins, SS and FF
+     - output stage, constraints
+   * - Other ports
+     - half the period of their clock
+     - constraints
+   * - Throughput
+     - 510 Mpx/s per port, sustained
+     - the testbench's workload run
+   * - Transmit
+     - 12 bpp at 510 Mpx/s (6.12 Gb/s) within 6.48 Gb/s
+     - this specification
+
+The testbench prints the design's throughput as ``FIGURE port_mpx_per_s``,
+the lowest sustained pixel rate of the four ports in the workload run,
+measured at the pixel ports.
