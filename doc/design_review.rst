@@ -1,0 +1,205 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by working concrete cases
+through it and recomputing its budgets. Rows R1 to R13 come from the review of
+the first plan, and rows S1 to S6 from the review of the revised plan. Each
+row gives the failing case, its severity, the fix now in the specification,
+and the test or run that covers it. Bench runs are named as the testbench's
+``+test`` argument. A run marked planned does not exist yet, and its row is
+not covered until it passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 29 17 7
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - The size of group ``g-1`` is final at L3 of its third pixel, one
+       cycle before L1 of group ``g`` needs its QP, so the first pixel of
+       every group was coded with the previous QP.
+     - serious
+     - The next QP is computed for both outcomes of the group decision, which
+       then only selects.
+     - bench ``noise`` against the model with a per-group QP trace; SS
+       timing of the path after placement
+     - planned
+   * - R2
+     - Group decisions were used per pixel before they existed: history or
+       prediction, midpoint prediction, history update order, and the
+       write-back of a word whose last pixel starts a group.
+     - serious
+     - Decisions are made once per group at L3 of its third pixel. The
+       history search runs early against the entries before the last update,
+       and write-back waits for the decision of the group holding the word's
+       last pixel.
+     - bench ``dither`` (two-colour dither of period 4, groups alternate
+       history and prediction), bit-exact, with line-buffer contents checked
+     - planned
+   * - R3
+     - The balance FIFOs of the substream multiplexer, about 24,000 bits a
+       port in flip-flops, were missing from the partition's budget.
+     - serious
+     - Mux words go into the rate buffer in completion order with a
+       substream mirror and an order FIFO, and the transmitter reads out of
+       order. The commit bounds ``rc_model_size`` by what the macro holds.
+     - first synthesis cell count of ``port_engine``; bench ``highwater``
+       (one substream at its largest, the others at their smallest) with a
+       high-water assertion on the rate buffer
+     - planned
+   * - R4
+     - A 12 bpp chunk of 11,520 bits does not fit the 8,192-bit rate
+       buffer, so releasing after whole chunks deadlocks.
+     - serious
+     - Cut-through transmission. A line is released once every slice holds
+       the release threshold of it, and the transmitter may idle inside a
+       chunk.
+     - bench ``workload`` at 12 bpp with worst-case content (no overflow, no
+       stall, throughput figure); bench ``bpp12``
+     - planned
+   * - R5
+     - A reset of one side of a two-clock FIFO moved a Gray pointer by
+       several bits at once, left ``pix_ready`` high in core reset, or
+       resent words after a transmit reset.
+     - serious
+     - A reset of either side resets both, and each side waits for its
+       partner before it accepts. Minimum lengths are given in cycles of the
+       slowest partner clock.
+     - bench ``resets`` (each reset alone in mid-traffic at every offset,
+       each at its minimum length, alone and together, from a random start)
+     - planned
+   * - R6
+     - A stopped PHY or pixel source overflowed the rate buffers silently,
+       releases sent as toggles were lost, and the framing never recovered.
+     - serious
+     - The port stops popping when a rate buffer lacks room for the groups
+       in flight, releases cross as a count, and refused pixel words are
+       flagged.
+     - bench ``stall`` (``tx_clk2`` stopped for 10 us, ``pix1_valid`` low
+       for 10 us): no write to a full buffer, flags set, frames bit-exact
+     - planned
+   * - R7
+     - After a core reset alone the ports ran on default parameters while
+       the registers still showed the committed set.
+     - serious
+     - The core copy is invalid after a core reset and is fetched again, and
+       ``pix_ready`` stays low until then.
+     - bench ``core_reset`` (commit, two frames, core reset at its minimum
+       length at a random phase, later frames bit-exact)
+     - planned
+   * - R8
+     - A commit had no frame-aligned point of use, so the tail of a frame
+       could be coded with new parameters and the transmitter sampled a
+       changing chunk size.
+     - serious
+     - Shadow copies loaded at a frame start, the chunk size carried with
+       each release, and parameter writes refused while a commit is busy.
+     - bench ``commit`` (commit swept from 200 cycles before to 200 after a
+       frame's last pixel, ports skewed up to 64 words, writes during the
+       commit)
+     - planned
+   * - R9
+     - A marker error on one port misaligned the slices for good or stalled
+       the scheduler.
+     - serious
+     - Markers are checked against the counters, and an error aborts the
+       frame on every slice and restarts them at the next common ``sof``.
+     - bench ``markers`` (short and long line, missing ``sol``, early
+       ``sof`` on each port)
+     - planned
+   * - R10
+     - With 60 and 8 ps of uncertainty on ``fwd_clk`` the 25 ps window
+       closed, and an inverter on the clock tracks a data flop only loosely
+       from FF to SS.
+     - serious
+     - All 19 pins of a port leave through one multiplexer each with
+       ``tx_clk`` on the select. The window check carries 8 ps, leaving
+       17 ps.
+     - sign-off output setup and hold of ``phy*`` at SS and FF; the per-port
+       table from flat routed timing
+     - planned
+   * - R11
+     - The top's budget left out the line-buffer pipeline and about 7,000
+       hold buffers at the SRAM inputs.
+     - minor
+     - 32-bit pixel buses with equal stages for every port, packing beside
+       the macros, and hold buffers counted in the top's area.
+     - top synthesis and post-CTS cell counts against the budget
+     - planned
+   * - R12
+     - An odd chunk (975 bytes at 8.125 bpp) cannot be sent exactly as
+       16-bit words.
+     - minor
+     - The last word of an odd chunk carries one byte, marked by
+       ``phy_ctrl`` = 11.
+     - bench ``fractional`` (odd chunk size, every chunk's byte count
+       checked)
+     - planned
+   * - R13
+     - The cell limits were read as 42,000 and 22,500.
+     - none
+     - No change. The limits are 56,000 and 30,000, synthesis may hold 1.5
+       times that, and the outline follows the count at 54%.
+     - starting-utilization check of the CI floorplan script
+     - planned
+   * - S1
+     - The group equations did not follow the standard: ``a`` must be held
+       for the group and ``R0`` and ``R1`` fed into the second and third
+       predictions.
+     - serious
+     - Fixed in the specification and the model, and the loop is built as a
+       chain through the group.
+     - the model's own decoder on every case; benches ``noise`` and
+       ``dither`` bit-exact against the model
+     - planned
+   * - S2
+     - At 8 bpp a noisy slice runs ahead of a black slice on the same port
+       by up to ``rc_model_size`` bits. When that passes its rate buffer's
+       capacity the port stops popping, the black slice stops with it, and
+       the line it must mark is never released.
+     - serious
+     - ``rc_model_size`` is bounded at commit from the rate buffer's
+       capacity, and an 8 bpp set that fits is derived in *Coding
+       algorithm*. The flip-flop fallback is dropped.
+     - bench ``highwater``; a commit above the bound refused in bench
+       ``commit``
+     - planned
+   * - S3
+     - The output multiplexer can glitch at the falling select edge, where
+       both inputs are equal, if either flop output moves as the select
+       switches.
+     - serious
+     - A hazard-free multiplexer with the consensus term, and a timing check
+       that the select switches before either flop output changes.
+     - timing check at SS and FF, open until the flow reports it
+     - planned
+   * - S4
+     - Ports loading their shadows at their own ``sof`` could code one frame
+       with different sets on different ports.
+     - serious
+     - All ports start a frame on one strobe, which loads every active copy
+       or none, and never while a broadcast is in flight.
+     - bench ``commit``
+     - planned
+   * - S5
+     - A core reset fetched the editable registers, so it could load a set
+       that was never committed.
+     - serious
+     - The core fetches a snapshot of the last committed set kept in the
+       ``pclk`` domain, and no port is ready before the first commit.
+     - bench ``core_reset`` (edits without a commit before the reset)
+     - planned
+   * - S6
+     - An abort near a frame boundary could leave one port in the old frame
+       and another in the new, which hangs or joins two frames.
+     - serious
+     - No port pops a ``sof`` word until all four have one at their FIFO
+       heads, and an early ``sof`` is kept for the next frame.
+     - benches ``markers`` and ``resets`` (errors and resets in the last
+       and first lines of a frame)
+     - planned
