@@ -1,0 +1,310 @@
+// Entropy coder and mux-word packer of one slice.
+// Each group record is turned into its three syntax elements, one substream a cycle, through
+// a five-stage pipeline: field select, prefix and residual fields, element assembly, left
+// alignment, and the append into the substream's 48-bit word. A word that fills up takes the
+// oldest slot that the decoder model has queued for its substream and is written to the rate
+// buffer there. After the slice's last group every substream's partial word, and any word
+// slot still queued behind it, is written zero-filled.
+module pe_entropy
+  import dsc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        frame_start,
+  input  logic        grp_valid,
+  input  logic        grp_sg_first,
+  input  logic        grp_flat,
+  input  logic        grp_ich,
+  input  logic [14:0] grp_idx,
+  input  logic [11:0] grp_ps,
+  input  logic [11:0] grp_cs,
+  input  logic [11:0] grp_n,
+  input  logic [98:0] grp_q,
+  input  logic        grp_last,
+  input  logic [2:0]  slot_valid,
+  input  logic [20:0] slot_index,
+  input  logic [2:0]  slot_cut,
+  output logic [2:0]  slot_pop,
+  output logic        wr_valid,
+  output logic [6:0]  wr_slot,
+  output logic [47:0] wr_data,
+  output logic        flush_done
+);
+
+  localparam int SE_BITS = 44;
+
+  // group record
+  logic        record_sg_first;
+  logic        record_flat;
+  logic        record_ich;
+  logic [14:0] record_idx;
+  logic [11:0] record_ps;
+  logic [11:0] record_cs;
+  logic [11:0] record_n;
+  logic [98:0] record_q;
+  logic        record_last;
+  logic        sequence_active;
+  logic [3:0]  sequence_item;
+  logic [1:0]  item_substream;
+
+  // stage 1: fields of one substream
+  logic        s1_valid;
+  logic        s1_flush;
+  logic        s1_final;
+  logic [1:0]  s1_substream;
+  logic        s1_ich;
+  logic [3:0]  s1_cs;
+  logic [3:0]  s1_ones;
+  logic        s1_stop;
+  logic [10:0] s1_q [3];
+  logic [4:0]  s1_idx;
+  logic [1:0]  s1_flags;
+  logic [1:0]  s1_flags_len;
+
+  // stage 2: prefix with flags, residual body
+  logic        s2_valid;
+  logic        s2_flush;
+  logic        s2_final;
+  logic [1:0]  s2_substream;
+  logic [13:0] s2_head;
+  logic [3:0]  s2_head_len;
+  logic [32:0] s2_body;
+  logic [5:0]  s2_body_len;
+
+  // stage 3: element, right-aligned
+  logic        s3_valid;
+  logic        s3_flush;
+  logic        s3_final;
+  logic [1:0]  s3_substream;
+  logic [SE_BITS-1:0] s3_element;
+  logic [5:0]  s3_len;
+
+  // stage 4: element, left-aligned
+  logic        s4_valid;
+  logic        s4_flush;
+  logic        s4_final;
+  logic [1:0]  s4_substream;
+  logic [SE_BITS-1:0] s4_element;
+  logic [5:0]  s4_len;
+
+  // stage 5: substream words
+  logic [47:0] word [3];
+  logic [5:0]  fill [3];
+  logic [91:0] window;
+  logic [6:0]  total;
+  logic        emit;
+  logic [47:0] emit_data;
+  logic [1:0]  s5_substream;
+
+  // record capture and item sequence: three substreams, then six flush items after the last group
+  always_ff @(posedge clk) begin
+    if (grp_valid) begin
+      record_sg_first <= grp_sg_first;
+      record_flat <= grp_flat;
+      record_ich <= grp_ich;
+      record_idx <= grp_idx;
+      record_ps <= grp_ps;
+      record_cs <= grp_cs;
+      record_n <= grp_n;
+      record_q <= grp_q;
+      record_last <= grp_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      sequence_active <= 1'b0;
+      sequence_item <= '0;
+    end else if (grp_valid) begin
+      sequence_active <= 1'b1;
+      sequence_item <= '0;
+    end else if (sequence_active) begin
+      if (sequence_item == 4'd8 || (sequence_item == 4'd2 && !record_last)) begin
+        sequence_active <= 1'b0;
+      end
+      sequence_item <= sequence_item + 4'd1;
+    end
+  end
+
+  always_comb begin
+    case (sequence_item)
+      4'd0, 4'd3, 4'd6: item_substream = 2'd0;
+      4'd1, 4'd4, 4'd7: item_substream = 2'd1;
+      default:          item_substream = 2'd2;
+    endcase
+  end
+
+  // stage 1
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= sequence_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sequence_active) begin
+      s1_flush <= (sequence_item > 4'd2);
+      s1_final <= (sequence_item == 4'd8);
+      s1_substream <= item_substream;
+      s1_ich <= record_ich;
+      s1_cs <= record_cs[4*item_substream +: 4];
+      s1_ones <= record_cs[4*item_substream +: 4] - record_ps[4*item_substream +: 4];
+      s1_stop <= record_cs[4*item_substream +: 4] != record_n[4*item_substream +: 4];
+      for (int k = 0; k < 3; k++) begin
+        s1_q[k] <= record_q[(3*item_substream+k)*11 +: 11];
+      end
+      s1_idx <= record_idx[5*item_substream +: 5];
+      if (item_substream != 2'd0) begin
+        s1_flags <= 2'b00;
+        s1_flags_len <= 2'd0;
+      end else if (record_sg_first) begin
+        s1_flags <= {record_flat, record_ich};
+        s1_flags_len <= 2'd2;
+      end else begin
+        s1_flags <= {1'b0, record_ich};
+        s1_flags_len <= 2'd1;
+      end
+    end
+  end
+
+  // stage 2: the prefix is (cs - ps) ones and a stop zero unless cs is the maximum size
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [11:0] ones;
+    logic [11:0] prefix;
+    logic [3:0]  prefix_len;
+    logic [10:0] mask;
+    logic [32:0] residuals;
+    if (s1_valid) begin
+      ones = (12'd1 << s1_ones) - 12'd1;
+      prefix = s1_stop ? {ones[10:0], 1'b0} : ones;
+      prefix_len = s1_ones + {3'b000, s1_stop};
+      mask = (11'd1 << s1_cs) - 11'd1;
+      residuals = (33'(s1_q[0] & mask) << (2 * s1_cs)) | (33'(s1_q[1] & mask) << s1_cs) | 33'(s1_q[2] & mask);
+      s2_flush <= s1_flush;
+      s2_final <= s1_final;
+      s2_substream <= s1_substream;
+      if (s1_ich) begin
+        s2_head <= 14'(s1_flags);
+        s2_head_len <= {2'b00, s1_flags_len};
+        s2_body <= 33'(s1_idx[ICH_IDX_BITS-1:0]);
+        s2_body_len <= 6'(ICH_IDX_BITS);
+      end else begin
+        s2_head <= (14'(s1_flags) << prefix_len) | 14'(prefix);
+        s2_head_len <= prefix_len + {2'b00, s1_flags_len};
+        s2_body <= residuals;
+        s2_body_len <= 6'(s1_cs) + {1'b0, s1_cs, 1'b0};
+      end
+    end
+  end
+
+  // stage 3
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_valid) begin
+      s3_flush <= s2_flush;
+      s3_final <= s2_final;
+      s3_substream <= s2_substream;
+      s3_element <= SE_BITS'((47'(s2_head) << s2_body_len) | 47'(s2_body));
+      s3_len <= 6'(s2_head_len) + s2_body_len;
+    end
+  end
+
+  // stage 4
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      s4_valid <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s3_valid) begin
+      s4_flush <= s3_flush;
+      s4_final <= s3_final;
+      s4_substream <= s3_substream;
+      s4_element <= s3_element << (6'(SE_BITS) - s3_len);
+      s4_len <= s3_len;
+    end
+  end
+
+  // stage 5: append, or write out the partial word on a flush item
+  assign s5_substream = s4_substream;
+  assign window = {word[s5_substream], 44'b0} | ({s4_element, 48'b0} >> fill[s5_substream]);
+  assign total = 7'(fill[s5_substream]) + 7'(s4_len);
+
+  always_comb begin
+    emit = 1'b0;
+    emit_data = window[91:44];
+    if (s4_valid && s4_flush) begin
+      emit = slot_valid[s5_substream];
+      emit_data = word[s5_substream];
+    end else if (s4_valid) begin
+      emit = (total >= 7'd48);
+    end
+  end
+
+  always_comb begin
+    slot_pop = '0;
+    slot_pop[s5_substream] = emit;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      for (int s = 0; s < 3; s++) begin
+        word[s] <= '0;
+        fill[s] <= '0;
+      end
+    end else if (s4_valid && s4_flush) begin
+      if (emit) begin
+        word[s5_substream] <= '0;
+        fill[s5_substream] <= '0;
+      end
+    end else if (s4_valid) begin
+      if (emit) begin
+        word[s5_substream] <= {window[43:0], 4'b0000};
+        fill[s5_substream] <= 6'(total - 7'd48);
+      end else begin
+        word[s5_substream] <= window[91:44];
+        fill[s5_substream] <= 6'(total);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      wr_valid <= 1'b0;
+      flush_done <= 1'b0;
+    end else begin
+      wr_valid <= emit && !slot_cut[s5_substream];
+      if (s4_valid && s4_final) begin
+        flush_done <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      wr_slot <= slot_index[7*s5_substream +: 7];
+      wr_data <= emit_data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,279 @@
+// Decoder model of the substream multiplexer for one slice.
+// For every group it requests a mux word for each substream whose decoder balance is below
+// MAX_SE_BITS, then takes the group's syntax element sizes off the balances, and appends a
+// PAD word when the rate control asks for one. Each emitted word reserves the next rate
+// buffer slot in stream order, and the slots of substream words are queued per substream
+// for the entropy coder, which completes the words later. Words beyond the slice budget get
+// no slot, and after the last group the stream is filled with zero words up to the budget.
+module pe_ssm
+  import dsc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        frame_start,
+  input  logic [22:0] slice_bytes,
+  input  logic        slice_bytes_ready,
+  input  logic        grp_valid,
+  input  logic        grp_sg_first,
+  input  logic        grp_ich,
+  input  logic [11:0] grp_ps,
+  input  logic [11:0] grp_cs,
+  input  logic [11:0] grp_n,
+  input  logic        grp_pad,
+  input  logic        grp_last,
+  input  logic [7:0]  reserve_ptr,
+  input  logic [7:0]  free_slots,
+  output logic [2:0]  reserve_count,
+  output logic [2:0]  slot_valid,
+  output logic [20:0] slot_index,
+  output logic [2:0]  slot_cut,
+  input  logic [2:0]  slot_pop,
+  output logic        pad_valid,
+  output logic [6:0]  pad_slot,
+  input  logic        pad_ready,
+  input  logic        flush_done,
+  output logic [22:0] stream_bytes,
+  output logic        stream_complete,
+  output logic        stream_done,
+  output logic        group_retired,
+  output logic        too_long,
+  output logic        overflow
+);
+
+  localparam int FULL_BITS = 7;
+
+  // stage 1 captures the group, stage 2 holds the element sizes
+  logic        s1_valid;
+  logic        s1_sg_first;
+  logic        s1_ich;
+  logic [11:0] s1_ps;
+  logic [11:0] s1_cs;
+  logic [11:0] s1_n;
+  logic        s1_pad;
+  logic        s1_last;
+  logic        s2_valid;
+  logic [5:0]  s2_size [3];
+  logic        s2_pad;
+  logic        s2_last;
+
+  logic [FULL_BITS-1:0] full [3];
+  logic [2:0]  request;
+  logic [2:0]  entry_count;
+  logic [2:0]  entry_cut;
+  logic [2:0]  entry_offset [3];
+  logic        pad_cut;
+  logic [2:0]  pad_offset;
+  logic signed [23:0] remaining;
+  logic        remaining_loaded;
+  logic        filling;
+  logic        fill_entry;
+  logic        cut_seen;
+
+  logic [7:0]  queue_entry [3][4];
+  logic [2:0]  queue_wr [3];
+  logic [2:0]  queue_rd [3];
+
+  // stage 1
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= grp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grp_valid) begin
+      s1_sg_first <= grp_sg_first;
+      s1_ich <= grp_ich;
+      s1_ps <= grp_ps;
+      s1_cs <= grp_cs;
+      s1_n <= grp_n;
+      s1_pad <= grp_pad;
+      s1_last <= grp_last;
+    end
+  end
+
+  // stage 2: element sizes, unit = prefix plus three residuals
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  function automatic logic [5:0] element_size(input logic ich, input logic [3:0] cs, input logic [3:0] ps,
+                                              input logic [3:0] n);
+    if (ich) begin
+      return 6'(ICH_IDX_BITS);
+    end
+    return 6'(cs - ps) + 6'(cs != n) + 6'(cs) + {1'b0, cs, 1'b0};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (s1_valid) begin
+      s2_size[0] <= element_size(s1_ich, s1_cs[3:0], s1_ps[3:0], s1_n[3:0]) + (s1_sg_first ? 6'd2 : 6'd1);
+      s2_size[1] <= element_size(s1_ich, s1_cs[7:4], s1_ps[7:4], s1_n[7:4]);
+      s2_size[2] <= element_size(s1_ich, s1_cs[11:8], s1_ps[11:8], s1_n[11:8]);
+      s2_pad <= s1_pad;
+      s2_last <= s1_last;
+    end
+  end
+
+  // stage 3: requests, slots in stream order, balances
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      request[s] = s2_valid && (full[s] < FULL_BITS'(MAX_SE_BITS));
+    end
+    entry_offset[0] = 3'd0;
+    entry_offset[1] = {2'b00, request[0]};
+    entry_offset[2] = {2'b00, request[0]} + {2'b00, request[1]};
+    pad_offset = entry_offset[2] + {2'b00, request[2]};
+    for (int s = 0; s < 3; s++) begin
+      entry_cut[s] = remaining <= $signed(24'(6 * int'(entry_offset[s])));
+    end
+    pad_cut = remaining <= $signed(24'(6 * int'(pad_offset)));
+  end
+
+  // zero words after the last group, one at a time
+  assign fill_entry = filling && flush_done && !pad_valid && (remaining > 0) && (free_slots != 8'd0);
+
+  always_comb begin
+    entry_count = '0;
+    for (int s = 0; s < 3; s++) begin
+      if (request[s] && !entry_cut[s]) begin
+        entry_count = entry_count + 3'd1;
+      end
+    end
+    if (s2_valid && s2_pad && !pad_cut) begin
+      entry_count = entry_count + 3'd1;
+    end
+    if (fill_entry) begin
+      entry_count = 3'd1;
+    end
+  end
+
+  assign reserve_count = entry_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      for (int s = 0; s < 3; s++) begin
+        full[s] <= '0;
+      end
+    end else if (s2_valid) begin
+      for (int s = 0; s < 3; s++) begin
+        full[s] <= full[s] + (request[s] ? FULL_BITS'(MUX_WORD_BITS) : '0) - FULL_BITS'(s2_size[s]);
+      end
+    end
+  end
+
+  // stream length and budget
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      stream_bytes <= '0;
+    end else if (s2_valid) begin
+      stream_bytes <= stream_bytes + 23'(6 * (int'(pad_offset) + int'(s2_pad)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      remaining <= 24'sd1;
+      remaining_loaded <= 1'b0;
+    end else if (slice_bytes_ready && !remaining_loaded) begin
+      remaining <= $signed({1'b0, slice_bytes});
+      remaining_loaded <= 1'b1;
+    end else if (s2_valid || fill_entry) begin
+      remaining <= remaining - $signed(24'(6 * int'(entry_count)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      cut_seen <= 1'b0;
+      too_long <= 1'b0;
+    end else begin
+      too_long <= 1'b0;
+      if (s2_valid && ((request & entry_cut) != 3'b000 || (s2_pad && pad_cut)) && !cut_seen) begin
+        cut_seen <= 1'b1;
+        too_long <= 1'b1;
+      end
+    end
+  end
+
+  assign overflow = (entry_count != 3'd0) && ({5'b0, entry_count} > free_slots);
+
+  // slot queues, one per substream
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 3; s++) begin
+        queue_wr[s] <= '0;
+        queue_rd[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < 3; s++) begin
+        if (request[s]) begin
+          queue_wr[s] <= queue_wr[s] + 3'd1;
+        end
+        if (slot_pop[s]) begin
+          queue_rd[s] <= queue_rd[s] + 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 3; s++) begin
+      if (request[s]) begin
+        queue_entry[s][queue_wr[s][1:0]] <= {entry_cut[s], reserve_ptr[6:0] + {4'b0, entry_offset[s]}};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      slot_valid[s] = queue_wr[s] != queue_rd[s];
+      slot_index[7*s +: 7] = queue_entry[s][queue_rd[s][1:0]][6:0];
+      slot_cut[s] = queue_entry[s][queue_rd[s][1:0]][7];
+    end
+  end
+
+  // PAD and fill words go straight to the rate buffer as zeros
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pad_valid <= 1'b0;
+    end else if (s2_valid && s2_pad && !pad_cut) begin
+      pad_valid <= 1'b1;
+      pad_slot <= reserve_ptr[6:0] + {4'b0, pad_offset};
+    end else if (fill_entry) begin
+      pad_valid <= 1'b1;
+      pad_slot <= reserve_ptr[6:0];
+    end else if (pad_ready) begin
+      pad_valid <= 1'b0;
+    end
+  end
+
+  // slice end
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      stream_complete <= 1'b0;
+      filling <= 1'b0;
+    end else if (s2_valid && s2_last) begin
+      stream_complete <= 1'b1;
+      filling <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_done <= 1'b1;
+      group_retired <= 1'b0;
+    end else begin
+      stream_done <= (stream_done && !frame_start)
+                  || (filling && flush_done && !pad_valid && !fill_entry && (remaining <= 0) && (slot_valid == 3'b000));
+      group_retired <= s2_valid;
+    end
+  end
+
+endmodule

@@ -1,0 +1,86 @@
+// Joint reset of the core and transmit sides of the rate buffers and release crossings.
+// An abort or a core reset holds the transmit side in reset through a reset synchronizer on
+// tx_clk, and the core side stays in reset until it has seen the transmit side go into reset
+// and come out again. A transmit reset alone is seen through the same acknowledge and holds
+// the core side in reset until the transmit side is back; during a frame it is reported.
+module pe_stream_link (
+  input  logic clk_core,
+  input  logic rst_core_n,
+  input  logic flush,
+  input  logic busy,
+  input  logic tx_clk,
+  input  logic rst_tx_pin_n,
+  input  logic test_mode,
+  output logic link_up,
+  output logic tx_reset_error,
+  output logic tx_rst_n
+);
+
+  typedef enum logic [1:0] {
+    LINK_FLUSH   = 2'd0,
+    LINK_RELEASE = 2'd1,
+    LINK_UP      = 2'd2
+  } link_state_t;
+
+  link_state_t state;
+  link_state_t state_next;
+  logic link_request;
+  logic tx_up;
+  logic tx_reset_input_n;
+
+  // transmit side
+  assign tx_reset_input_n = rst_tx_pin_n & rst_core_n & ~link_request;
+
+  reset_sync u_tx_reset (
+    .clk        (tx_clk),
+    .rst_n      (tx_reset_input_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (tx_rst_n)
+  );
+
+  // acknowledge
+  sync_bit u_tx_up_sync (
+    .clk (clk_core),
+    .d   (tx_rst_n),
+    .q   (tx_up)
+  );
+
+  // core side
+  always_comb begin
+    state_next = state;
+    case (state)
+      LINK_FLUSH: begin
+        if (!tx_up) begin
+          state_next = LINK_RELEASE;
+        end
+      end
+      LINK_RELEASE: begin
+        if (tx_up) begin
+          state_next = LINK_UP;
+        end
+      end
+      default: begin
+        if (flush) begin
+          state_next = LINK_FLUSH;
+        end else if (!tx_up) begin
+          state_next = LINK_RELEASE;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      state <= LINK_FLUSH;
+      link_request <= 1'b1;
+      link_up <= 1'b0;
+      tx_reset_error <= 1'b0;
+    end else begin
+      state <= state_next;
+      link_request <= (state_next == LINK_FLUSH);
+      link_up <= (state_next == LINK_UP);
+      tx_reset_error <= (state == LINK_UP) && !flush && !tx_up && busy;
+    end
+  end
+
+endmodule

@@ -1,0 +1,50 @@
+// Binary count carried into another clock domain as Gray code
+module pe_stream_ptr_sync #(
+  parameter int WIDTH = 8
+) (
+  input  logic             src_clk,
+  input  logic             src_rst_n,
+  input  logic [WIDTH-1:0] src_count,
+  input  logic             dst_clk,
+  input  logic             dst_rst_n,
+  output logic [WIDTH-1:0] dst_count
+);
+
+  logic [WIDTH-1:0] src_gray;
+  logic [WIDTH-1:0] dst_gray;
+  logic [WIDTH-1:0] dst_binary;
+
+  // src_count moves by at most one a cycle, so one Gray bit changes at a time
+  always_ff @(posedge src_clk) begin
+    if (!src_rst_n) begin
+      src_gray <= '0;
+    end else begin
+      src_gray <= src_count ^ (src_count >> 1);
+    end
+  end
+
+  sync_bit #(
+    .WIDTH (WIDTH)
+  ) u_sync (
+    .clk (dst_clk),
+    .d   (src_gray),
+    .q   (dst_gray)
+  );
+
+  // Gray to binary
+  always_comb begin
+    dst_binary[WIDTH-1] = dst_gray[WIDTH-1];
+    for (int i = WIDTH - 2; i >= 0; i--) begin
+      dst_binary[i] = dst_binary[i+1] ^ dst_gray[i];
+    end
+  end
+
+  always_ff @(posedge dst_clk) begin
+    if (!dst_rst_n) begin
+      dst_count <= '0;
+    end else begin
+      dst_count <= dst_binary;
+    end
+  end
+
+endmodule
