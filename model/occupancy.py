@@ -81,8 +81,8 @@ class SliceBuffer:
             self.freed += 1
 
 
-def simulate(params, streams, reserve_groups=4, latency_cycles=36, pixel_rate=False,
-             max_time_ns=None):
+def simulate(params, streams, latency_cycles=36, pixel_rate=False, max_time_ns=None,
+             profile=None):
     """streams: SliceStream per slice, two per port. Returns a summary dictionary."""
     width = params["slice_width"]
     height = params["slice_height"]
@@ -109,7 +109,7 @@ def simulate(params, streams, reserve_groups=4, latency_cycles=36, pixel_rate=Fa
     idle_in_chunk = [0] * ports
     words_per_chunk = (size + 1) // 2
     done_time = [None] * ports
-    fifo_full_ns = [0.0] * ports
+    fifo_level = [0] * ports
     time = 0.0
     deadlock = False
 
@@ -138,12 +138,15 @@ def simulate(params, streams, reserve_groups=4, latency_cycles=36, pixel_rate=Fa
                 if any(buffer.free_words() < reserved for buffer in pair):
                     stall_ns[p] += TX_PERIOD_NS
                     next_start[p] = time + TX_PERIOD_NS
-                    if pixel_rate and (3 * g + 3) * PIXEL_PERIOD_NS + FIFO_WORDS * PIXEL_PERIOD_NS < time:
-                        fifo_full_ns[p] += TX_PERIOD_NS
                     break
                 in_flight[p].append((start + latency_ns, g))
                 next_group[p] += 1
                 next_start[p] = start + group_ns
+
+        if pixel_rate:
+            for p in range(ports):
+                arrived = min(int(time / PIXEL_PERIOD_NS), width * height)
+                fifo_level[p] = max(fifo_level[p], arrived - 3 * next_group[p])
 
         # release
         for index, buffer in enumerate(buffers):
@@ -179,6 +182,10 @@ def simulate(params, streams, reserve_groups=4, latency_cycles=36, pixel_rate=Fa
                     tx_word[p] = 0
                     tx_line[p] += 1
 
+        if profile is not None:
+            profile.append((time, [b.written - b.freed for b in buffers], released,
+                            list(next_group), [b.issued for b in buffers], list(tx_line), list(tx_word)))
+
         if all(t is not None for t in done_time):
             break
 
@@ -188,7 +195,7 @@ def simulate(params, streams, reserve_groups=4, latency_cycles=36, pixel_rate=Fa
         "high_water": [buffer.high_water for buffer in buffers],
         "stall_ns": stall_ns,
         "idle_in_chunk": idle_in_chunk,
-        "fifo_full_ns": fifo_full_ns,
+        "fifo_high_water": fifo_level,
         "groups_done": [next_group[p] for p in range(ports)],
         "lines_sent": list(tx_line),
         "marked": marked_lines,

@@ -61,6 +61,13 @@ class SliceStream:
                 while g < last and ends[s][g] < needed:
                     g += 1
                 complete[s].append(g)
+        requested = {}
+        for (s, k), g in order:
+            requested[(s, k)] = g
+        for s in range(3):
+            for k in range(count[s]):
+                if requested[(s, k)] > complete[s][k]:
+                    raise AssertionError("word %d of substream %d written before its request" % (k, s))
         writes = [(complete[s][k], s, k) for s in range(3) for k in range(count[s])]
         self.writes = sorted(writes)
         self.complete = complete
