@@ -50,7 +50,9 @@ Resets
 
 Every reset is active low, may be asserted at any time without a clock, and
 is released through synchronizers inside the block. Resets may be asserted
-and released in any order. Each must be held for at least its minimum length.
+and released in any order. Each must be held for at least its minimum length
+while the clocks of its crossings run, because the synchronizer chains are
+flushed by those clocks.
 
 .. list-table::
    :header-rows: 1
@@ -60,17 +62,17 @@ and released in any order. Each must be held for at least its minimum length.
      - Minimum length
      - Note
    * - ``rst_core_n``
-     - open
+     - 20 ns (2 ``pclk`` cycles)
      - APB stays usable; the block fetches the last committed parameters
        again after it
    * - ``rst_pix_n``
-     - open
+     - 7.84 ns (2 ``clk_pix`` cycles)
      - empties the input FIFOs
    * - ``rst_tx<p>_n``
-     - open
+     - 4.94 ns (2 ``tx_clk`` cycles)
      - PHY ``p`` sends idle words while it is held
    * - ``rst_apb_n``
-     - open
+     - 20 ns (2 ``pclk`` cycles)
      - clears the registers; software must commit a parameter set before
        any pixel is taken
 

@@ -204,6 +204,7 @@ the same cycle.
   of the FIFO is still waiting for its partner after a reset
 * no committed parameter set has reached the core since the last core or
   APB reset
+* ``CTRL.enable`` is 0
 * port ``p``'s FIFO holds 64 words
 
 The FIFO's write side sees the read pointer through a synchronizer, so
@@ -225,8 +226,14 @@ For example, with ``slice_width`` = 24 and ``slice_height`` = 2, a frame is 48
 words. Words 0 and 24 carry ``sol``, word 0 also carries ``sof``, and word 48
 must carry ``sof`` again.
 
-A word that breaks these rules is a marker error (see Errors and aborts). A
-word offered while the FIFO is full is not taken, so it is never lost.
+A word that breaks these rules is a marker error (see Errors and aborts).
+
+A word offered while the FIFO is full is not taken, and it is not lost as
+long as the source holds it. A source that withdraws a word refused for a
+full FIFO (``pix<p>_valid`` falls before the word is taken) loses that word.
+This is a FIFO overflow, which sets ``ERROR[4+p]`` and aborts the frame on
+every port. A word withdrawn while ``pix<p>_ready`` is low for any other
+reason is not flagged.
 
 Input FIFO word
 ~~~~~~~~~~~~~~~
@@ -291,14 +298,16 @@ Registers
 The registers are on APB3 with a 12-bit byte address and word access only
 (``apb_paddr[1:0]`` are ignored). ``apb_pready`` is always 1 outside reset,
 so every access takes exactly two ``pclk`` cycles. While the APB domain is in
-reset ``apb_pready`` is 0, so no transfer completes.
+reset (``rst_apb_n`` low, or its synchronizer not yet released)
+``apb_pready`` is 0, so no transfer completes.
 
-* A read returns the register's value before any change made in the same
-  cycle. Bits outside the fields read 0.
+* The read data and ``apb_pslverr`` are decided in the setup phase (``psel``
+  = 1, ``penable`` = 0). A read returns the register's value at the end of
+  that cycle. Bits outside the fields read 0.
 * Addresses that hold nothing read 0. Writes to them and to read-only
   registers or fields are ignored, with no error.
-* ``apb_pslverr`` is 1 only for a write to 0x100 to 0x1FF while a commit is
-  busy. Such a write changes nothing.
+* ``apb_pslverr`` is 1 only for a write to 0x100 to 0x1FF while
+  ``STATUS[0]`` is 1. Such a write changes nothing.
 * Every read-write field resets to 0 on ``rst_apb_n``, so the reset set is
   not a valid set and a commit of it is refused.
 
@@ -328,13 +337,14 @@ Control and status
      -
      - 1
      - W1S, 0
-     - ``commit``: writing 1 starts a commit; reads 1 while the commit is
-       busy; writing 0 has no effect
+     - ``commit``: writing 1 starts a commit; reads as ``STATUS[0]``;
+       writing 0 has no effect
    * - 0x008
      - ``STATUS``
      - 0
      - RO, 0
-     - commit busy (same as ``CTRL[1]``)
+     - busy: a commit waits, or the snapshot is being sent to the core
+       (same as ``CTRL[1]``)
    * -
      -
      - 1
@@ -359,8 +369,8 @@ Control and status
      -
      - 7:4
      - W1C, 0
-     - bit ``4+p``: a word was refused on port ``p`` because its FIFO was
-       full
+     - bit ``4+p``: FIFO overflow on port ``p``, a word refused for a full
+       FIFO was withdrawn by the source and lost
    * -
      -
      - 11:8
@@ -391,9 +401,9 @@ Control and status
 to three ``pclk`` cycles. ``STATUS[2]`` is cleared only by ``rst_apb_n``. Every
 ``ERROR`` bit is sticky and is cleared by writing 1 to it.
 
-``CTRL.enable`` gates the start of frames and nothing else. While it is 0 no
-frame starts, a frame in progress runs to its end, and the FIFOs fill until
-``pix<p>_ready`` falls.
+While ``CTRL.enable`` is 0 no frame starts and every ``pix<p>_ready`` is 0. A
+frame in progress is not aborted. It waits for its pixels until ``enable``
+returns to 1.
 
 Parameter set
 ~~~~~~~~~~~~~
@@ -530,17 +540,23 @@ set passes when all of the following hold.
 * ``min_qp[k] <= max_qp[k] <= 19`` for k = 0 to 14.
 * ``initial_qp <= 19`` and ``flatness_qp <= 19``.
 
-A set that fails sets ``ERROR[18]``, and the committed set, the snapshot and
-the core's copy stay as they were. A read that follows the write never sees
-the commit busy.
+The check runs in the cycle after the write, unless the snapshot is being
+sent to the core, in which case the commit waits for the send to end. A set
+that fails sets ``ERROR[18]``, and the snapshot and the core's copy stay as
+they were.
 
 A set that passes is copied into the committed snapshot in the ``pclk``
-domain, with its chunk size in word 3, and ``STATUS[2]`` is set. The commit is
-busy (``CTRL[1]`` = ``STATUS[0]`` = 1) until the core has taken the snapshot
-and written it into every port's shadow copy. The set is used from the first
-frame that starts after that. While the commit is busy, writes to 0x100 to
-0x1FF are refused with ``apb_pslverr``, so the registers and the snapshot
-agree until it ends.
+domain, with its chunk size in word 3, and ``STATUS[2]`` is set. The
+snapshot is then sent to the core one word at a time, and the core writes
+each word into every port's shadow copy as it arrives. Each word takes about
+four ``pclk`` cycles to cross, so a send lasts about 256 ``pclk`` cycles
+(2.6 us). The set is used from the first frame that starts after the send.
+
+``STATUS[0]`` is 1 from the commit write until the send has ended. It is also
+1 while the snapshot is sent again after a core reset. While it is 1, writes
+to 0x100 to 0x1FF are refused with ``apb_pslverr``. A commit written while
+the core is in reset is checked and copied into the snapshot at once, and the
+core fetches it when it leaves reset.
 
 
 Port engine ports
@@ -779,8 +795,8 @@ sending the last chunk pairs, and the next frame may start meanwhile, because
 every release carries its own chunk size.
 
 *Errors and aborts.* A port pulses a ``cs_err`` bit for each error it finds.
-The scheduler answers every ``cs_err`` pulse, and a pixel or APB reset during
-a frame, with one ``cs_abort`` pulse to all ports in the next cycle, and it
+The scheduler answers every ``cs_err`` pulse, every FIFO overflow, and a pixel
+or APB reset during a frame, with one ``cs_abort`` pulse to all ports, and it
 sets the matching ``ERROR`` bit. In a cycle with ``cs_abort`` it
 issues no ``cs_release`` and no ``cs_sof_go``, and it clears its mark and
 line counts. An aborted port empties its pipeline, rate buffers, order FIFO
@@ -822,19 +838,25 @@ are not errors.
 Parameter interface
 ~~~~~~~~~~~~~~~~~~~
 
-A broadcast writes word indices 0 to 63 in increasing order, one per core
-cycle, with the same ``cfg_wr_*`` to all four ports. ``cfg_wr_data`` has the
-register's bit positions, word 3 carries the committed chunk size, and words
-that hold nothing are written as 0. A broadcast is in flight from the cycle
-in which the core accepts the snapshot's first word up to the cycle after
-word 63 is written. A port keeps a shadow copy and an active copy of the
-words it uses. A port's shadow counts as complete once word 63 of a broadcast
-has been written, until its next core reset. ``cs_sof_go`` copies the whole
-shadow into the active copy in one cycle.
+A broadcast writes word indices 0 to 63 in increasing order, one word per
+``cfg_wr_valid`` pulse, with the same ``cfg_wr_*`` to all four ports. The
+words come several core cycles apart, because each crosses from the ``pclk``
+domain on its own. ``cfg_wr_data`` has the register's bit positions, word 3
+carries the committed chunk size, and words that hold nothing are written as
+0. A broadcast is in flight from the cycle in which word 0 is written up to
+and including the cycle in which word 63 is written.
+
+A port keeps a shadow copy and an active copy of the words it uses. Its
+shadow counts as complete once word 63 of a broadcast has been written, until
+its next core reset. ``cs_sof_go`` copies the whole shadow into the active
+copy in one cycle. It never comes after a broadcast's word 0 has been written
+and before its word 63 has been written. A ``cs_sof_go`` in the same cycle as
+the write of word 0 copies the shadow as it was before that write, so the
+whole previous set.
 
 After a core reset the core fetches the last committed snapshot, never the
 editable registers, and broadcasts it. ``STATUS[1]`` is 1 from the end of
-that broadcast until the next core or APB reset.
+the first broadcast after a reset until the next core or APB reset.
 
 
 Where requests meet
@@ -846,33 +868,35 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - APB write to 0x100 to 0x1FF while a commit is busy
+   * - APB write to 0x100 to 0x1FF while ``STATUS[0]`` is 1
      - ``apb_pslverr`` = 1, nothing changes
-   * - APB write of 1 to ``CTRL.commit`` while a commit is busy
-     - no second commit is started or queued; ``enable`` takes the written
-       value; no error
+   * - APB write of 1 to ``CTRL.commit`` while ``STATUS[0]`` is 1
+     - the commit waits until the send in progress ends, then checks the
+       registers and runs; ``enable`` takes the written value; no error
    * - APB write to ``ERROR`` in the cycle a flag is set
      - the flag is 1 afterwards (set wins over clear)
    * - APB read in the cycle a register changes
-     - returns the value before the change
+     - returns the value at the end of the setup phase
    * - several errors in one cycle, on one port or several
      - every matching flag is set; one ``cs_abort`` pulse follows
    * - commit while frames are running
      - the shadows are written, running frames keep their active sets, and
        the next ``cs_sof_go`` loads the new set on all four ports
    * - commit while the core is in reset
-     - busy until the core has left reset and taken the snapshot
-   * - ``cs_sof_go`` conditions met while a broadcast is in flight, or in
-       the cycle one starts
-     - the broadcast goes first; ``cs_sof_go`` follows its end and the frame
-       takes the new set
-   * - ``cfg_wr_valid`` and ``cs_sof_go`` at a port in one cycle (never
-       issued)
-     - the active copy takes the shadow as it was before the write
+     - checked and copied into the snapshot at once; the core fetches it
+       when it leaves reset
+   * - ``cs_sof_go`` conditions met while a broadcast is in flight
+     - ``cs_sof_go`` waits for the broadcast's end, and the frame takes the
+       new set
+   * - ``cs_sof_go`` and the write of a broadcast's word 0 in one cycle
+     - the frame takes the whole previous set, and the next frame the new
+       one
    * - ``pix<p>_valid`` while port ``p``'s FIFO is full
-     - the word is not taken and stays with the source; ``ERROR[4+p]`` is
-       set; no abort
-   * - ``pix<p>_valid`` while the port is in reset or has no valid set
+     - the word is not taken; nothing is lost or flagged while the source
+       holds it; if the source withdraws it, ``ERROR[4+p]`` is set and the
+       frame is aborted
+   * - ``pix<p>_valid`` while the port is in reset, has no valid set, or
+       ``enable`` is 0
      - the word is not taken; no flag
    * - line-buffer read and write of one word in one cycle at the macro
      - the read goes first and returns the old contents; the write follows
@@ -899,5 +923,5 @@ Where requests meet
        release
    * - ``tx_clk<p>`` stopped during a frame
      - port ``p`` stops popping once its rate buffers are full, the other
-       ports follow when releases stop, refused words set ``ERROR[7:4]``,
-       and the frame continues unchanged when the clock returns
+       ports follow when releases stop, the FIFOs fill and hold their
+       sources, and the frame continues unchanged when the clock returns

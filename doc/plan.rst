@@ -636,36 +636,46 @@ while the ``pclk`` domain is out of reset.
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-A reset must be held long enough for every clock it must clear to see it,
-including the partner domains' synchronizers and the handshakes between
-them. The length is therefore given in cycles of the slowest clock among the
-domain and its partners.
+Every reset synchronizer asserts at once and holds its output low for two of
+its own edges after the pin is released, so every flop with a synchronous
+reset sees the reset whatever its length. What needs length are the
+synchronizer chains of the crossings, which have no reset. The source flop of
+a crossing takes its reset at its first edge, up to one source period after
+the pin falls, and the partner's chain then needs two of its own edges to
+flush the old value. That must be done before the partner leaves reset, which
+is at least one partner period after the pin rises. The pin must therefore be
+low for one source period plus two partner periods less one partner period,
+which is one period of each clock of the crossing, rounded up to whole cycles
+of the slower one.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 24 16 44
+   :widths: 15 27 34 24
 
    * - Reset
-     - Slowest clock it must clear
+     - Worst crossing
+     - Needed
      - Minimum length
-     - Derivation
    * - ``rst_core_n``
-     - ``pclk``, 10 ns
-     - open
-     - to be set from the reset synchronizers at the top
+     - ``pclk`` handshake
+     - 10 + 1.111 = 11.1 ns
+     - 2 ``pclk`` cycles, 20 ns
    * - ``rst_pix_n``
-     - ``clk_pix``, 3.922 ns
-     - open
-     - to be set from the reset synchronizers at the top
+     - FIFO pointers to ``clk_core``
+     - 3.922 + 1.111 = 5.0 ns
+     - 2 ``clk_pix`` cycles, 7.84 ns
    * - ``rst_tx<p>_n``
-     - ``tx_clk<p>``, 2.469 ns
-     - open
-     - to be set from the reset synchronizers at the top
+     - rate buffer and order FIFO pointers to ``clk_core``
+     - 2.469 + 1.111 = 3.6 ns
+     - 2 ``tx_clk`` cycles, 4.94 ns
    * - ``rst_apb_n``
-     - ``pclk``, 10 ns
-     - open
-     - to be set from the reset synchronizers at the top
+     - ``clk_core`` handshake
+     - 1.111 + 10 = 11.1 ns
+     - 2 ``pclk`` cycles, 20 ns
 
+The same figures hold when several resets are asserted together, because
+each crossing then only waits for the later of its two releases. In
+``shift`` the synchronizers follow their pins, so no length applies.
 
 Modes
 -----
@@ -684,15 +694,16 @@ Software writes the parameter set over APB and commits it by writing the
 commit bit. The commit checks the set in the ``pclk`` domain. A set that fails
 is not taken and sets an error flag, and the old set stays. A set that passes
 is copied into the committed snapshot in the ``pclk`` domain and sent to the
-core domain through the handshake. ``cfg_bcast`` keeps it as the committed
-copy and writes it into every port's shadow copy. APB writes to the parameter
-set are refused while a commit is in flight, so the snapshot and the editable
-registers agree until the commit ends.
+core domain word by word through the handshake. ``cfg_bcast`` writes each
+word into every port's shadow copy as it arrives. APB writes to the parameter
+set are refused while the snapshot is being sent, so software sees the send
+end before it edits again.
 
 All four ports start every frame together. A port reports that it is ready
 when it is idle, holds a valid set, and has a ``sof`` word at its FIFO head.
-When all four are ready and no broadcast is in flight, the chunk scheduler
-sends one start strobe to all four ports in the same cycle. The strobe loads
+When all four are ready, ``CTRL.enable`` is 1 and no broadcast is in flight,
+the chunk scheduler sends one start strobe to all four ports in the same
+cycle. The strobe loads
 every port's active copy from its shadow. A commit therefore reaches all
 ports for the same frame or for none, and a frame is never coded with two
 sets. The chunk size travels with each line release into the ``tx_clk``
@@ -714,12 +725,13 @@ y = 0``. The following events abort the current frame on all eight slices
 and set a sticky flag.
 
 * a marker mismatch, or a word other than ``sof`` after a completed frame
+* a pixel word lost because the source withdrew it while the FIFO was full
 * a rate-buffer overflow, or a slice stream longer than its budget
 * a reset of one domain during a frame
 
-A pixel word offered while a port's FIFO is full is refused by
-``pix<p>_ready`` and nothing is lost, so it aborts nothing. It still sets a
-flag, because the display engine had to wait.
+Back-pressure alone is not an error. A source that holds a refused word until
+the FIFO takes it loses nothing, so a stopped PHY or a slow pixel port only
+pauses the frame on every port.
 
 A ``sof`` word that comes early is not popped. The port sees the mismatch at
 its FIFO head, and after the abort the same word starts the next frame.
