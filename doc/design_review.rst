@@ -5,9 +5,11 @@ The plan was reviewed twice before design work, by working concrete cases
 through it and recomputing its budgets. Rows R1 to R13 come from the review of
 the first plan, and rows S1 to S6 from the review of the revised plan. Each
 row gives the failing case, its severity, the fix now in the specification,
-and the test or run that covers it. Bench runs are named as the testbench's
-``+test`` argument. A run marked planned does not exist yet, and its row is
-not covered until it passes.
+and the test or run that covers it. Bench runs are named by the testbench's
+``+test`` argument. In the last column, "written" means that the run exists
+in the testbench but has not yet passed on the complete RTL, and "planned"
+means that the run or check does not exist yet. A row is covered only once
+its run passes.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +30,7 @@ not covered until it passes.
        then only selects.
      - bench ``noise`` against the model with a per-group QP trace; SS
        timing of the path after placement
-     - planned
+     - written (bench), planned (timing)
    * - R2
      - Group decisions were used per pixel before they existed: history or
        prediction, midpoint prediction, history update order, and the
@@ -40,7 +42,7 @@ not covered until it passes.
        last pixel.
      - bench ``dither`` (two-colour dither of period 4, groups alternate
        history and prediction), bit-exact, with line-buffer contents checked
-     - planned
+     - written
    * - R3
      - The balance FIFOs of the substream multiplexer, about 24,000 bits a
        port in flip-flops, were missing from the partition's budget.
@@ -51,7 +53,7 @@ not covered until it passes.
      - first synthesis cell count of ``port_engine``; bench ``highwater``
        (one substream at its largest, the others at their smallest) with a
        high-water assertion on the rate buffer
-     - planned
+     - written (bench), planned (synthesis)
    * - R4
      - A 12 bpp chunk of 11,520 bits does not fit the 8,192-bit rate
        buffer, so releasing after whole chunks deadlocks.
@@ -61,7 +63,7 @@ not covered until it passes.
        chunk.
      - bench ``workload`` at 12 bpp with worst-case content (no overflow, no
        stall, throughput figure); bench ``bpp12``
-     - planned
+     - written
    * - R5
      - A reset of one side of a two-clock FIFO moved a Gray pointer by
        several bits at once, left ``pix_ready`` high in core reset, or
@@ -72,7 +74,7 @@ not covered until it passes.
        slowest partner clock.
      - bench ``resets`` (each reset alone in mid-traffic at every offset,
        each at its minimum length, alone and together, from a random start)
-     - planned
+     - written
    * - R6
      - A stopped PHY or pixel source overflowed the rate buffers silently,
        releases sent as toggles were lost, and the framing never recovered.
@@ -82,7 +84,7 @@ not covered until it passes.
        flagged.
      - bench ``stall`` (``tx_clk2`` stopped for 10 us, ``pix1_valid`` low
        for 10 us): no write to a full buffer, flags set, frames bit-exact
-     - planned
+     - written
    * - R7
      - After a core reset alone the ports ran on default parameters while
        the registers still showed the committed set.
@@ -91,7 +93,7 @@ not covered until it passes.
        ``pix_ready`` stays low until then.
      - bench ``core_reset`` (commit, two frames, core reset at its minimum
        length at a random phase, later frames bit-exact)
-     - planned
+     - written
    * - R8
      - A commit had no frame-aligned point of use, so the tail of a frame
        could be coded with new parameters and the transmitter sampled a
@@ -102,7 +104,7 @@ not covered until it passes.
      - bench ``commit`` (commit swept from 200 cycles before to 200 after a
        frame's last pixel, ports skewed up to 64 words, writes during the
        commit)
-     - planned
+     - written
    * - R9
      - A marker error on one port misaligned the slices for good or stalled
        the scheduler.
@@ -111,7 +113,7 @@ not covered until it passes.
        frame on every slice and restarts them at the next common ``sof``.
      - bench ``markers`` (short and long line, missing ``sol``, early
        ``sof`` on each port)
-     - planned
+     - written
    * - R10
      - With 60 and 8 ps of uncertainty on ``fwd_clk`` the 25 ps window
        closed, and an inverter on the clock tracks a data flop only loosely
@@ -139,7 +141,7 @@ not covered until it passes.
        ``phy_ctrl`` = 11.
      - bench ``fractional`` (odd chunk size, every chunk's byte count
        checked)
-     - planned
+     - written
    * - R13
      - The cell limits were read as 42,000 and 22,500.
      - none
@@ -154,9 +156,9 @@ not covered until it passes.
      - serious
      - Fixed in the specification and the model, and the loop is built as a
        chain through the group.
-     - the model's own decoder on every case; benches ``noise`` and
-       ``dither`` bit-exact against the model
-     - planned
+     - the model's decoder on every case (``model/hasel.py check``);
+       benches ``noise`` and ``dither`` bit-exact against the model
+     - model check passes on 12 cases; bench written
    * - S2
      - At 8 bpp a noisy slice runs ahead of a black slice on the same port
        by up to ``rc_model_size`` bits. When that passes its rate buffer's
@@ -166,9 +168,9 @@ not covered until it passes.
      - ``rc_model_size`` is bounded at commit from the rate buffer's
        capacity, and an 8 bpp set that fits is derived in *Coding
        algorithm*. The flip-flop fallback is dropped.
-     - bench ``highwater``; a commit above the bound refused in bench
-       ``commit``
-     - planned
+     - bench ``highwater``; a run of the ``blackside`` case (noisy slice A
+       beside black slice B at 8 bpp); a commit one above the bound refused
+     - model check passes on ``blackside`` (79 of 128 words at most); bench planned
    * - S3
      - The output multiplexer can glitch at the falling select edge, where
        both inputs are equal, if either flop output moves as the select
@@ -185,7 +187,7 @@ not covered until it passes.
      - All ports start a frame on one strobe, which loads every active copy
        or none, and never while a broadcast is in flight.
      - bench ``commit``
-     - planned
+     - written
    * - S5
      - A core reset fetched the editable registers, so it could load a set
        that was never committed.
@@ -193,7 +195,7 @@ not covered until it passes.
      - The core fetches a snapshot of the last committed set kept in the
        ``pclk`` domain, and no port is ready before the first commit.
      - bench ``core_reset`` (edits without a commit before the reset)
-     - planned
+     - written
    * - S6
      - An abort near a frame boundary could leave one port in the old frame
        and another in the new, which hangs or joins two frames.
@@ -202,4 +204,4 @@ not covered until it passes.
        heads, and an early ``sof`` is kept for the next frame.
      - benches ``markers`` and ``resets`` (errors and resets in the last
        and first lines of a frame)
-     - planned
+     - written
