@@ -335,6 +335,7 @@ def code_slice(params, pixels, slice_index=0):
                 "ps": ps, "cs": cs, "n": n, "q": q, "recon": recon,
                 "flat": int(flat), "sg_first": int(sg_first), "bits": bits, "pad": pad,
                 "elements": elements, "fullness": model_fullness, "range": range_index,
+                "buffer": rate.buffer16 >> 4, "offset": rate.offset16 >> 4,
                 "last": g == rate.total_groups - 1,
             })
             g += 1

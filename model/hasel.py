@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from coder import code_slice  # noqa: E402
 from decoder import decode_frame  # noqa: E402
-from occupancy import simulate  # noqa: E402
+from occupancy import MUX_WORD_BITS, commit_check, occupancy_bound, simulate  # noqa: E402
 from pictures import SLICES, case_names, frame_params, frame_pictures, load_case, load_presets  # noqa: E402
 from stream import PAD, SliceStream, phy_words, slice_bytes  # noqa: E402
 import vectors  # noqa: E402
@@ -140,6 +140,71 @@ def command_vectors(args):
     return 0
 
 
+SIZING_CONTENT = [
+    ("noisy beside black", [{"kind": "noise", "amplitude": 500}, {"kind": "black"}] * 4),
+    ("full-range noise", [{"kind": "noise", "amplitude": 600}]),
+    ("grey noise", [{"kind": "grey_noise", "amplitude": 600}]),
+    ("constant Co", [{"kind": "co_flat", "amplitude": 600}]),
+    ("noise blocks", [{"kind": "noise_blocks", "amplitudes": [0, 3, 30, 200, 500]}]),
+    ("shading", [{"kind": "image", "noise": 4}]),
+]
+
+# initial_xmit_delay 512, first_line_bpg_offset 12, rc_model_size 4096 at 8 bpp
+UNSAFE_SET = {"rc_model_size": 4096, "initial_offset": 3072, "first_line_bpg_offset": 12,
+              "initial_xmit_delay": 512}
+
+
+def sizing_run(preset, overrides, slices, width, height, pixel_rate=False):
+    presets = load_presets()
+    frame = {"preset": preset, "overrides": overrides, "width": width, "height": height,
+             "slices": slices}
+    params = frame_params(frame, presets)
+    pictures = frame_pictures(frame, 0)
+    records = [code_slice(params, pictures[s], s) for s in range(SLICES)]
+    streams = [SliceStream(r) for r in records]
+    result = simulate(params, streams, pixel_rate=pixel_rate)
+    result["buffer_measured"] = max(r["buffer"] for slice_records in records for r in slice_records)
+    result["bound"] = occupancy_bound(params)
+    result["commit_ok"] = commit_check(params)[0]
+    return result
+
+
+def command_sizing(args):
+    width, height = 960, args.lines
+    print("%-22s %-6s %8s %8s %10s %10s %10s %6s %s"
+          % ("content", "set", "BF max", "BF bound", "wait max", "bound A", "bound B", "commit", "result"))
+    runs = [("bpp8", {}, "8 bpp"), ("bpp12", {}, "12 bpp")]
+    failed = 0
+    for preset, overrides, label in runs:
+        for name, slices in SIZING_CONTENT:
+            result = sizing_run(preset, overrides, slices, width, height)
+            bound = result["bound"]
+            wait = max(result["waiting_high_water"]) * MUX_WORD_BITS
+            ok = not result["deadlock"] and wait <= max(bound["release"], bound["holes"])
+            failed += 0 if ok else 1
+            print("%-22s %-6s %8d %8d %10d %10d %10d %6s %s"
+                  % (name, label, result["buffer_measured"], bound["buffer_max"], wait,
+                     bound["release"], bound["holes"], "yes" if result["commit_ok"] else "no",
+                     "deadlock" if result["deadlock"] else "ok"))
+    result = sizing_run("bpp8", UNSAFE_SET, SIZING_CONTENT[0][1], width, height)
+    bound = result["bound"]
+    print("%-22s %-6s %8d %8d %10d %10d %10d %6s %s"
+          % (SIZING_CONTENT[0][0], "unsafe", result["buffer_measured"], bound["buffer_max"],
+             max(result["waiting_high_water"]) * MUX_WORD_BITS, bound["release"], bound["holes"],
+             "yes" if result["commit_ok"] else "no", "deadlock" if result["deadlock"] else "ok"))
+    if not result["deadlock"] or result["commit_ok"]:
+        failed += 1
+
+    print()
+    print("%-22s %-6s %10s %10s %12s" % ("content", "set", "FIFO max", "idle words", "stall ns"))
+    for preset, label in (("bpp12", "12 bpp"), ("bpp8", "8 bpp")):
+        result = sizing_run(preset, {}, [{"kind": "noise", "amplitude": 600}], width, height,
+                            pixel_rate=True)
+        print("%-22s %-6s %10d %10d %12.0f" % ("full-range noise", label, max(result["fifo_high_water"]),
+                                             max(result["idle_in_chunk"]), max(result["stall_ns"])))
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser(prog="hasel.py")
     sub = parser.add_subparsers(dest="command", required=True)
@@ -158,8 +223,12 @@ def main():
     write.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tb", "vectors"))
     write.add_argument("--pixel-rate", action="store_true")
 
+    sizing = sub.add_parser("sizing", help="rate-buffer occupancy against its bounds")
+    sizing.add_argument("--lines", type=int, default=4)
+
     args = parser.parse_args()
-    handlers = {"trace": command_trace, "check": command_check, "vectors": command_vectors}
+    handlers = {"trace": command_trace, "check": command_check, "vectors": command_vectors,
+                "sizing": command_sizing}
     return handlers[args.command](args)
 
 

@@ -1,6 +1,6 @@
 """Rate-buffer occupancy, release and PHY timing of one frame."""
 
-from coder import MUX_WORD_BITS, RB_WORDS, chunk_size
+from coder import MAX_SE_BITS, MAXQP_GROUP_BITS, MUX_WORD_BITS, RB_WORDS, chunk_size
 from stream import PAD
 
 CORE_PERIOD_NS = 1.111
@@ -9,6 +9,40 @@ PIXEL_PERIOD_NS = 3.922
 CYCLES_PER_GROUP = 9
 FIFO_WORDS = 64
 WORD_BYTES = MUX_WORD_BITS // 8
+
+
+RESERVE_WORDS = 16
+LARGEST_GROUP_BITS = 2 + 3 * 10 + 10 + 2 * (3 * 11 + 11)
+AHEAD_BITS = 3 * (MAX_SE_BITS + MUX_WORD_BITS - 1)
+HOLE_GROUPS = MAX_SE_BITS + MUX_WORD_BITS
+CAPACITY_BITS = RB_WORDS * MUX_WORD_BITS
+
+
+def occupancy_bound(params):
+    """Worst-case rate-buffer occupancy in bits while the transmitter waits, by the two causes."""
+    groups = params["slice_width"] // 3
+    offset_low = min(params["initial_offset"],
+                     params["initial_offset"] - params["first_line_bpg_offset"] * groups)
+    delay_groups = params["initial_xmit_delay"] // 3
+    buffer_max = (params["rc_model_size"] - offset_low + LARGEST_GROUP_BITS - MAXQP_GROUP_BITS
+                  + MAXQP_GROUP_BITS * delay_groups)
+    reserve = RESERVE_WORDS * MUX_WORD_BITS
+    release = buffer_max + params["release_threshold"] + AHEAD_BITS + MUX_WORD_BITS + reserve
+    holes = buffer_max + HOLE_GROUPS * 3 * params["bpp16"] / 16 + 3 * MUX_WORD_BITS + reserve
+    return {"buffer_max": buffer_max, "release": release, "holes": holes}
+
+
+def commit_check(params, width_max=960):
+    """The register file's check: no division, conservative for every slice width."""
+    base = (params["rc_model_size"] + (width_max // 3) * params["first_line_bpg_offset"]
+            + 5 * params["initial_xmit_delay"])
+    limit_release = (CAPACITY_BITS - RESERVE_WORDS * MUX_WORD_BITS - AHEAD_BITS - MUX_WORD_BITS
+                     - LARGEST_GROUP_BITS + MAXQP_GROUP_BITS)
+    limit_holes = 16 * (CAPACITY_BITS - RESERVE_WORDS * MUX_WORD_BITS - 3 * MUX_WORD_BITS
+                        - LARGEST_GROUP_BITS + MAXQP_GROUP_BITS)
+    release_ok = base + params["release_threshold"] <= params["initial_offset"] + limit_release
+    holes_ok = 16 * base + 3 * HOLE_GROUPS * params["bpp16"] <= 16 * params["initial_offset"] + limit_holes
+    return release_ok and holes_ok, limit_release, limit_holes
 
 
 class SliceBuffer:
@@ -110,6 +144,7 @@ def simulate(params, streams, latency_cycles=36, pixel_rate=False, max_time_ns=N
     words_per_chunk = (size + 1) // 2
     done_time = [None] * ports
     fifo_level = [0] * ports
+    waiting_high_water = [0] * len(buffers)
     time = 0.0
     deadlock = False
 
@@ -162,8 +197,12 @@ def simulate(params, streams, latency_cycles=36, pixel_rate=False, max_time_ns=N
                 if done_time[p] is None:
                     done_time[p] = time
                 continue
+            pair = buffers[2 * p:2 * p + 2]
             if tx_line[p] >= released:
                 idle_words[p] += 1
+                for index, buffer in enumerate(pair):
+                    waiting_high_water[2 * p + index] = max(waiting_high_water[2 * p + index],
+                                                            buffer.written - buffer.freed)
                 continue
             buffer = buffers[2 * p + tx_side[p]]
             base = tx_line[p] * size + 2 * tx_word[p]
@@ -171,6 +210,9 @@ def simulate(params, streams, latency_cycles=36, pixel_rate=False, max_time_ns=N
             if not all(buffer.byte_ready(b) for b in range(base, last)):
                 idle_words[p] += 1
                 idle_in_chunk[p] += 1
+                for index, other in enumerate(pair):
+                    waiting_high_water[2 * p + index] = max(waiting_high_water[2 * p + index],
+                                                            other.written - other.freed)
                 continue
             for b in range(base, last):
                 if b % WORD_BYTES == 0 or b == base:
@@ -193,6 +235,7 @@ def simulate(params, streams, latency_cycles=36, pixel_rate=False, max_time_ns=N
         "deadlock": deadlock,
         "time_ns": time,
         "high_water": [buffer.high_water for buffer in buffers],
+        "waiting_high_water": waiting_high_water,
         "stall_ns": stall_ns,
         "idle_in_chunk": idle_in_chunk,
         "fifo_high_water": fifo_level,

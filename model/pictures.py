@@ -37,9 +37,20 @@ def frame_params(frame, presets):
     params["slice_height"] = frame["height"]
     params["rc_range"] = [tuple(entry) for entry in params["rc_range"]]
     params["chunk_size"] = chunk_size(params["slice_width"], params["bpp16"])
+    if params.get("rc_buf_thresh") == "auto":
+        params["rc_buf_thresh"] = buffer_thresholds(params["rc_model_size"])
     if params.get("nfl_bpg_offset") == "auto":
         params["nfl_bpg_offset"] = next_line_offset(params)
     return params
+
+
+# range boundaries as fractions of the model, in 1/8192
+THRESHOLD_FRACTIONS = (896, 1792, 2688, 3584, 4480, 5376, 6272, 6720, 7168, 7616, 7744, 7872, 8000, 8064)
+
+
+def buffer_thresholds(model_size):
+    """rc_buf_thresh in units of 64 bits for a model of model_size bits."""
+    return [min(255, fraction * model_size // (8192 * 64)) for fraction in THRESHOLD_FRACTIONS]
 
 
 def next_line_offset(params):
@@ -83,6 +94,18 @@ def slice_content(spec, width, height, seed):
             for _ in range(width):
                 value = _clip(512 + rng.randint(-amplitude, amplitude))
                 line.append((value, value, value))
+            pixels.append(line)
+        return pixels
+
+    if kind == "co_flat":
+        # red equal to blue keeps Co constant, so substream 1 carries one bit a group
+        amplitude = spec["amplitude"]
+        for _ in range(height):
+            line = []
+            for _ in range(width):
+                red = _clip(512 + rng.randint(-amplitude, amplitude))
+                green = _clip(512 + rng.randint(-amplitude, amplitude))
+                line.append((red, green, red))
             pixels.append(line)
         return pixels
 
