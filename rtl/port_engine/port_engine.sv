@@ -38,10 +38,6 @@ module port_engine
 
   // resets
   logic core_rst_n;
-  logic tx_rst_n;
-  logic link_up;
-  logic stream_rst_n;
-  logic tx_reset_error;
 
   // partition pin registers
   logic        release_q;
@@ -109,48 +105,15 @@ module port_engine
   logic [11:0] grp_y;
   logic [9:0]  grp_x0;
 
-  // per slice stream, [0] slice A and [1] slice B
-  logic [1:0]  slice_grp_valid;
-  logic [2:0]  reserve_count [2];
-  logic [7:0]  reserve_ptr [2];
-  logic [7:0]  free_slots [2];
-  logic [1:0]  drained;
-  logic        link_busy;
-  logic [2:0]  slot_valid [2];
-  logic [20:0] slot_index [2];
-  logic [2:0]  slot_cut [2];
-  logic [2:0]  slot_pop [2];
-  logic [1:0]  pad_valid;
-  logic [6:0]  pad_slot [2];
-  logic [1:0]  pad_ready;
-  logic [1:0]  flush_done;
-  logic [22:0] stream_bytes [2];
-  logic [1:0]  stream_complete;
-  logic [1:0]  stream_done;
-  logic [1:0]  group_retired;
-  logic [1:0]  too_long;
-  logic [1:0]  overflow;
-  logic [1:0]  ent_wr_valid;
-  logic [6:0]  ent_wr_slot [2];
-  logic [47:0] ent_wr_data [2];
+  // slice streams
+  logic [7:0]  free_slots_a;
+  logic [7:0]  free_slots_b;
+  logic        group_retired;
   logic [1:0]  mark;
-  logic [1:0]  lines_released;
-
-  // release count and frame descriptors into tx_clk
-  logic [7:0]  release_count;
-  logic [7:0]  release_count_tx;
-  logic        desc_full;
-  logic        desc_valid;
-  logic [22:0] desc_data;
-  logic        desc_pop;
-
-  // transmit side
-  logic [3:0]  consume;
-  logic [1:0]  skip;
-  logic [1:0]  have_one;
-  logic [1:0]  have_two;
-  logic [15:0] byte_first;
-  logic [15:0] byte_second;
+  logic        stream_idle;
+  logic        stream_busy;
+  logic        stream_error;
+  logic        tx_reset_error;
 
   // scan chains are stitched after synthesis
   assign scan_out = '0;
@@ -161,24 +124,6 @@ module port_engine
     .test_mode  (test_mode),
     .rst_sync_n (core_rst_n)
   );
-
-  pe_stream_link u_link (
-    .clk_core       (clk_core),
-    .rst_core_n     (core_rst_n),
-    .flush          (abort_q),
-    .busy           (link_busy),
-    .tx_clk         (tx_clk),
-    .rst_tx_pin_n   (rst_tx_n),
-    .test_mode      (test_mode),
-    .link_up        (link_up),
-    .tx_reset_error (tx_reset_error),
-    .tx_rst_n       (tx_rst_n)
-  );
-
-  assign stream_rst_n = link_up && !abort_q;
-
-  // a transmit reset is an error while a frame is coded or still being sent
-  assign link_busy = cs_busy || (drained != 2'b11);
 
   // chunk scheduler and parameter inputs
   always_ff @(posedge clk_core) begin
@@ -203,7 +148,7 @@ module port_engine
   end
 
   // chunk scheduler outputs
-  assign port_idle = link_up && cfg_valid && !desc_full && (stream_done == 2'b11) && (lines_released == 2'b11);
+  assign port_idle = cfg_valid && stream_idle;
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
@@ -214,8 +159,8 @@ module port_engine
     end else begin
       cs_mark <= mark;
       cs_sof_ready <= sof_ready;
-      cs_err <= {1'b0, tx_reset_error, (too_long != 2'b00) || (overflow != 2'b00), marker_error};
-      cs_busy <= sof_go_q || frame_start || !((stream_done == 2'b11) && (lines_released == 2'b11));
+      cs_err <= {1'b0, tx_reset_error, stream_error, marker_error};
+      cs_busy <= sof_go_q || stream_busy;
     end
   end
 
@@ -279,9 +224,9 @@ module port_engine
     .in_ready      (in_ready),
     .slice_width   (cfg_slice_width),
     .slice_height  (cfg_slice_height),
-    .free_slots_a  (free_slots[0]),
-    .free_slots_b  (free_slots[1]),
-    .group_retired (group_retired[1]),
+    .free_slots_a  (free_slots_a),
+    .free_slots_b  (free_slots_b),
+    .group_retired (group_retired),
     .sof_ready     (sof_ready),
     .marker_error  (marker_error),
     .px_valid      (px_valid),
@@ -342,186 +287,43 @@ module port_engine
     .grp_x0                    (grp_x0)
   );
 
-  // slice streams
-  assign slice_grp_valid[0] = grp_valid && !grp_slice;
-  assign slice_grp_valid[1] = grp_valid && grp_slice;
-
-  for (genvar s = 0; s < 2; s++) begin : g_slice
-    pe_ssm u_ssm (
-      .clk               (clk_core),
-      .rst_n             (stream_rst_n),
-      .frame_start       (frame_start),
-      .slice_bytes       (cfg_slice_bytes),
-      .slice_bytes_ready (cfg_slice_bytes_ready),
-      .grp_valid         (slice_grp_valid[s]),
-      .grp_sg_first      (grp_sg_first),
-      .grp_ich           (grp_ich),
-      .grp_ps            (grp_ps),
-      .grp_cs            (grp_cs),
-      .grp_n             (grp_n),
-      .grp_pad           (grp_pad),
-      .grp_last          (grp_last),
-      .reserve_ptr       (reserve_ptr[s]),
-      .free_slots        (free_slots[s]),
-      .reserve_count     (reserve_count[s]),
-      .slot_valid        (slot_valid[s]),
-      .slot_index        (slot_index[s]),
-      .slot_cut          (slot_cut[s]),
-      .slot_pop          (slot_pop[s]),
-      .pad_valid         (pad_valid[s]),
-      .pad_slot          (pad_slot[s]),
-      .pad_ready         (pad_ready[s]),
-      .flush_done        (flush_done[s]),
-      .stream_bytes      (stream_bytes[s]),
-      .stream_complete   (stream_complete[s]),
-      .stream_done       (stream_done[s]),
-      .group_retired     (group_retired[s]),
-      .too_long          (too_long[s]),
-      .overflow          (overflow[s])
-    );
-
-    pe_entropy u_entropy (
-      .clk          (clk_core),
-      .rst_n        (stream_rst_n),
-      .frame_start  (frame_start),
-      .grp_valid    (slice_grp_valid[s]),
-      .grp_sg_first (grp_sg_first),
-      .grp_flat     (grp_flat),
-      .grp_ich      (grp_ich),
-      .grp_idx      (grp_idx),
-      .grp_ps       (grp_ps),
-      .grp_cs       (grp_cs),
-      .grp_n        (grp_n),
-      .grp_q        (grp_q),
-      .grp_last     (grp_last),
-      .slot_valid   (slot_valid[s]),
-      .slot_index   (slot_index[s]),
-      .slot_cut     (slot_cut[s]),
-      .slot_pop     (slot_pop[s]),
-      .wr_valid     (ent_wr_valid[s]),
-      .wr_slot      (ent_wr_slot[s]),
-      .wr_data      (ent_wr_data[s]),
-      .flush_done   (flush_done[s])
-    );
-  end
-
-  pe_ratebuf u_rb_a (
-    .clk_core          (clk_core),
-    .rst_core_n        (stream_rst_n),
-    .frame_start       (frame_start),
-    .chunk_size        (cfg_chunk_size),
-    .slice_height      (cfg_slice_height),
-    .release_threshold (cfg_release_threshold),
-    .reserve_count     (reserve_count[0]),
-    .reserve_ptr       (reserve_ptr[0]),
-    .free_slots        (free_slots[0]),
-    .drained           (drained[0]),
-    .ent_wr_valid      (ent_wr_valid[0]),
-    .ent_wr_slot       (ent_wr_slot[0]),
-    .ent_wr_data       (ent_wr_data[0]),
-    .pad_valid         (pad_valid[0]),
-    .pad_slot          (pad_slot[0]),
-    .pad_ready         (pad_ready[0]),
-    .stream_bytes      (stream_bytes[0]),
-    .stream_complete   (stream_complete[0]),
-    .release_line      (release_q),
-    .mark              (mark[0]),
-    .lines_released    (lines_released[0]),
-    .tx_clk            (tx_clk),
-    .rst_tx_n          (tx_rst_n),
-    .consume           (consume[1:0]),
-    .skip              (skip[0]),
-    .have_one          (have_one[0]),
-    .have_two          (have_two[0]),
-    .byte_first        (byte_first[7:0]),
-    .byte_second       (byte_second[7:0])
-  );
-
-  pe_ratebuf u_rb_b (
-    .clk_core          (clk_core),
-    .rst_core_n        (stream_rst_n),
-    .frame_start       (frame_start),
-    .chunk_size        (cfg_chunk_size),
-    .slice_height      (cfg_slice_height),
-    .release_threshold (cfg_release_threshold),
-    .reserve_count     (reserve_count[1]),
-    .reserve_ptr       (reserve_ptr[1]),
-    .free_slots        (free_slots[1]),
-    .drained           (drained[1]),
-    .ent_wr_valid      (ent_wr_valid[1]),
-    .ent_wr_slot       (ent_wr_slot[1]),
-    .ent_wr_data       (ent_wr_data[1]),
-    .pad_valid         (pad_valid[1]),
-    .pad_slot          (pad_slot[1]),
-    .pad_ready         (pad_ready[1]),
-    .stream_bytes      (stream_bytes[1]),
-    .stream_complete   (stream_complete[1]),
-    .release_line      (release_q),
-    .mark              (mark[1]),
-    .lines_released    (lines_released[1]),
-    .tx_clk            (tx_clk),
-    .rst_tx_n          (tx_rst_n),
-    .consume           (consume[3:2]),
-    .skip              (skip[1]),
-    .have_one          (have_one[1]),
-    .have_two          (have_two[1]),
-    .byte_first        (byte_first[15:8]),
-    .byte_second       (byte_second[15:8])
-  );
-
-  // line releases cross as a count, so none is lost while the PHY is stopped
-  always_ff @(posedge clk_core) begin
-    if (!stream_rst_n) begin
-      release_count <= '0;
-    end else if (release_q) begin
-      release_count <= release_count + 8'd1;
-    end
-  end
-
-  pe_stream_ptr_sync #(
-    .WIDTH (8)
-  ) u_release_sync (
-    .src_clk   (clk_core),
-    .src_rst_n (stream_rst_n),
-    .src_count (release_count),
-    .dst_clk   (tx_clk),
-    .dst_rst_n (tx_rst_n),
-    .dst_count (release_count_tx)
-  );
-
-  // chunk size and line count of each frame
-  pe_stream_afifo #(
-    .WIDTH (23)
-  ) u_desc (
-    .wr_clk   (clk_core),
-    .wr_rst_n (stream_rst_n),
-    .wr_en    (frame_start),
-    .wr_data  ({cfg_slice_height, cfg_chunk_size}),
-    .wr_full  (desc_full),
-    .rd_clk   (tx_clk),
-    .rd_rst_n (tx_rst_n),
-    .rd_en    (desc_pop),
-    .rd_valid (desc_valid),
-    .rd_data  (desc_data)
-  );
-
-  pe_tx u_tx (
-    .tx_clk            (tx_clk),
-    .rst_n             (tx_rst_n),
-    .release_count     (release_count_tx),
-    .desc_valid        (desc_valid),
-    .desc_chunk_size   (desc_data[10:0]),
-    .desc_slice_height (desc_data[22:11]),
-    .desc_pop          (desc_pop),
-    .have_one          (have_one),
-    .have_two          (have_two),
-    .byte_first        (byte_first),
-    .byte_second       (byte_second),
-    .consume           (consume),
-    .skip              (skip),
-    .phy_data          (phy_data),
-    .phy_ctrl          (phy_ctrl),
-    .fwd_clk           (fwd_clk)
+  pe_stream_path u_stream (
+    .clk_core              (clk_core),
+    .core_rst_n            (core_rst_n),
+    .abort                 (abort_q),
+    .frame_start           (frame_start),
+    .release_line          (release_q),
+    .cfg_chunk_size        (cfg_chunk_size),
+    .cfg_slice_height      (cfg_slice_height),
+    .cfg_release_threshold (cfg_release_threshold),
+    .cfg_slice_bytes       (cfg_slice_bytes),
+    .cfg_slice_bytes_ready (cfg_slice_bytes_ready),
+    .grp_valid             (grp_valid),
+    .grp_slice             (grp_slice),
+    .grp_sg_first          (grp_sg_first),
+    .grp_flat              (grp_flat),
+    .grp_ich               (grp_ich),
+    .grp_idx               (grp_idx),
+    .grp_ps                (grp_ps),
+    .grp_cs                (grp_cs),
+    .grp_n                 (grp_n),
+    .grp_q                 (grp_q),
+    .grp_pad               (grp_pad),
+    .grp_last              (grp_last),
+    .free_slots_a          (free_slots_a),
+    .free_slots_b          (free_slots_b),
+    .group_retired         (group_retired),
+    .mark                  (mark),
+    .stream_idle           (stream_idle),
+    .busy                  (stream_busy),
+    .stream_error          (stream_error),
+    .tx_reset_error        (tx_reset_error),
+    .tx_clk                (tx_clk),
+    .rst_tx_pin_n          (rst_tx_n),
+    .test_mode             (test_mode),
+    .phy_data              (phy_data),
+    .phy_ctrl              (phy_ctrl),
+    .fwd_clk               (fwd_clk)
   );
 
 endmodule

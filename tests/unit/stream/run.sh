@@ -1,0 +1,33 @@
+#!/bin/sh
+# Stream-side unit bench: builds once, then runs each case against the reference model's PHY words.
+# Usage (from the repository root): tests/unit/stream/run.sh [case[:plusargs] ...]
+set -e
+out=build/stream
+kit=/opt/orfs/flow/platforms/asap7/verilog/stdcell
+cases=${*:-"smoke bpp12 fractional noise dither highwater flat tiny workload workload8"}
+mkdir -p $out
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module stream_tb \
+  -Mdir $out/obj_stream_tb -o stream_tb \
+  rtl/dsc_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_bit.sv \
+  rtl/macros/fakeregfile_128x64.sv rtl/mem/rb_mem.sv \
+  rtl/port_engine/pe_cfg.sv rtl/port_engine/pe_ingress.sv rtl/port_engine/pe_ssm.sv \
+  rtl/port_engine/pe_entropy.sv rtl/port_engine/pe_ratebuf.sv rtl/port_engine/pe_tx.sv \
+  rtl/port_engine/pe_tx_outstage.sv rtl/port_engine/pe_tx_outmux.sv \
+  rtl/port_engine/pe_stream_path.sv rtl/port_engine/pe_stream_link.sv \
+  rtl/port_engine/pe_stream_ptr_sync.sv rtl/port_engine/pe_stream_afifo.sv \
+  $kit/asap7sc7p5t_AO_RVT_TT_201020.v $kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  tests/unit/stream/stream_tb.sv > $out/build.log 2>&1 || { tail -30 $out/build.log; exit 1; }
+status=0
+for item in $cases; do
+  name=${item%%:*}
+  extra=$(echo "$item" | sed -n 's/^[^:]*://p' | tr ',' ' ')
+  python3 tests/unit/stream/records.py $name $out/$name
+  for port in 0 1 2 3; do
+    log=$out/$name.port$port.log
+    $out/obj_stream_tb/stream_tb +case=$name +port=$port $extra > $log 2>&1 || true
+    result=$(grep -E "BENCH (PASS|FAIL)" $log | tail -1)
+    echo "$name port $port $extra: ${result:-no result}"
+    case "$result" in "BENCH PASS") ;; *) status=1 ;; esac
+  done
+done
+exit $status
