@@ -5,7 +5,6 @@ import re
 
 COMPONENT_BITS = (10, 11, 11)
 MAX_VALUES = tuple((1 << bits) - 1 for bits in COMPONENT_BITS)
-FLAG_BITS = 1
 
 
 def _package_constants():

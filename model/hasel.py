@@ -2,8 +2,10 @@
 """Hasel-DSC reference model: traces, vectors, decoder check and rate-buffer occupancy."""
 
 import argparse
+import filecmp
 import os
 import sys
+import tempfile
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -88,7 +90,7 @@ def check_frame(frame, args):
         if decoded[s] != expected:
             failures.append("slice %d decodes to other pixels than the coder reconstructed" % s)
 
-    result = simulate(params, frame["streams"], pixel_rate=args.pixel_rate)
+    result = simulate(params, frame["streams"], pixel_rate=getattr(args, "pixel_rate", False))
     frame["occupancy"] = result
     if result["deadlock"]:
         failures.append("rate buffers deadlock (lines sent %s)" % result["lines_sent"])
@@ -125,6 +127,28 @@ def command_check(args):
 
 def command_vectors(args):
     names = args.cases or case_names()
+    if args.verify:
+        with tempfile.TemporaryDirectory() as scratch:
+            out = args.out
+            args.out = scratch
+            status = command_vectors_write(args, names)
+            args.out = out
+            differing = []
+            for name in names:
+                for file_name in sorted(os.listdir(os.path.join(scratch, name))):
+                    fresh = os.path.join(scratch, name, file_name)
+                    kept = os.path.join(out, name, file_name)
+                    if not os.path.exists(kept) or not filecmp.cmp(fresh, kept, shallow=False):
+                        differing.append(os.path.join(name, file_name))
+            for path in differing:
+                print("differs from the generator: " + path)
+            print("%d passed, %d failed" % (len(names) - len({p.split(os.sep)[0] for p in differing}),
+                                            len({p.split(os.sep)[0] for p in differing})))
+            return 1 if status or differing else 0
+    return command_vectors_write(args, names)
+
+
+def command_vectors_write(args, names):
     for name in names:
         frames = code_case(name)
         failures = []
@@ -221,7 +245,8 @@ def main():
     write = sub.add_parser("vectors", help="write testbench vectors")
     write.add_argument("cases", nargs="*")
     write.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tb", "vectors"))
-    write.add_argument("--pixel-rate", action="store_true")
+    write.add_argument("--verify", action="store_true",
+                       help="compare the committed vectors with freshly generated ones")
 
     sizing = sub.add_parser("sizing", help="rate-buffer occupancy against its bounds")
     sizing.add_argument("--lines", type=int, default=4)

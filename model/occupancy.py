@@ -48,11 +48,9 @@ def commit_check(params, width_max=960):
 class SliceBuffer:
     """One slice's rate buffer: words in write order, freed behind the oldest unread one."""
 
-    def __init__(self, stream, params):
+    def __init__(self, stream):
         self.stream = stream
         self.groups = len(stream.group_entries)
-        self.size = params["slice_height"] * params["chunk_size"]
-        self.order_group = []
         self.write_index = {}
         writes_by_group = {}
         for g, s, k in stream.writes:
@@ -67,7 +65,6 @@ class SliceBuffer:
         self.written = 0
         self.freed = 0
         self.read = []
-        self.write_list = []
         self.high_water = 0
         self.complete = False
 
@@ -85,8 +82,7 @@ class SliceBuffer:
         self.high_water = max(self.high_water, self.written - self.freed)
 
     def add_word(self, s, k):
-        self.write_index[(s, k)] = len(self.write_list)
-        self.write_list.append(self.position[(s, k)])
+        self.write_index[(s, k)] = self.written
         self.read.append(False)
         self.available[self.position[(s, k)]] = True
         self.written += 1
@@ -123,7 +119,7 @@ def simulate(params, streams, latency_cycles=36, pixel_rate=False, max_time_ns=N
     size = chunk_size(width, params["bpp16"])
     release_threshold = params["release_threshold"]
     ports = len(streams) // 2
-    buffers = [SliceBuffer(stream, params) for stream in streams]
+    buffers = [SliceBuffer(stream) for stream in streams]
     groups = buffers[0].groups
     group_ns = CYCLES_PER_GROUP * CORE_PERIOD_NS
     latency_ns = latency_cycles * CORE_PERIOD_NS
@@ -239,6 +235,8 @@ def simulate(params, streams, latency_cycles=36, pixel_rate=False, max_time_ns=N
         "stall_ns": stall_ns,
         "idle_in_chunk": idle_in_chunk,
         "fifo_high_water": fifo_level,
+        "pixel_stall": any(level > FIFO_WORDS for level in fifo_level),
+        "idle_words": idle_words,
         "groups_done": [next_group[p] for p in range(ports)],
         "lines_sent": list(tx_line),
         "marked": marked_lines,

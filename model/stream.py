@@ -3,7 +3,6 @@
 from coder import MAX_SE_BITS, MUX_WORD_BITS, chunk_size
 
 PAD = 3
-CTRL_IDLE = 0
 CTRL_DATA = 1
 CTRL_FIRST = 2
 CTRL_ODD = 3
@@ -70,7 +69,6 @@ class SliceStream:
                     raise AssertionError("word %d of substream %d written before its request" % (k, s))
         writes = [(complete[s][k], s, k) for s in range(3) for k in range(count[s])]
         self.writes = sorted(writes)
-        self.complete = complete
 
     def word(self, s, k):
         bits = self.substreams[s][k * MUX_WORD_BITS:(k + 1) * MUX_WORD_BITS]
