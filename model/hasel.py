@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from coder import code_slice  # noqa: E402
 from decoder import decode_frame  # noqa: E402
-from occupancy import MUX_WORD_BITS, commit_check, occupancy_bound, simulate  # noqa: E402
+from occupancy import MUX_WORD_BITS, USABLE_BITS, commit_check, occupancy_bound, simulate  # noqa: E402
 from pictures import SLICES, case_names, frame_params, frame_pictures, load_case, load_presets  # noqa: E402
 from stream import PAD, SliceStream, phy_words, slice_bytes  # noqa: E402
 import vectors  # noqa: E402
@@ -189,7 +189,7 @@ def sizing_run(preset, overrides, slices, width, height, pixel_rate=False):
     result = simulate(params, streams, pixel_rate=pixel_rate)
     result["buffer_measured"] = max(r["buffer"] for slice_records in records for r in slice_records)
     result["bound"] = occupancy_bound(params)
-    result["commit_ok"] = commit_check(params)[0]
+    result["commit_ok"] = commit_check(params)
     return result
 
 
@@ -204,7 +204,8 @@ def command_sizing(args):
             result = sizing_run(preset, overrides, slices, width, height)
             bound = result["bound"]
             wait = max(result["waiting_high_water"]) * MUX_WORD_BITS
-            ok = not result["deadlock"] and wait <= max(bound["release"], bound["holes"])
+            ok = (not result["deadlock"] and result["commit_ok"]
+                  and wait <= max(bound["release"], bound["holes"]) <= USABLE_BITS)
             failed += 0 if ok else 1
             print("%-22s %-6s %8d %8d %10d %10d %10d %6s %s"
                   % (name, label, result["buffer_measured"], bound["buffer_max"], wait,
