@@ -16,10 +16,12 @@ module fakeram_256x128 (
     end
   end
 
-  // a write cycle returns the old word
+  // a write cycle returns the old word, an idle cycle an undefined one
   always_ff @(posedge clk) begin
     if (ce_in) begin
       rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
     end
   end
 

@@ -20,10 +20,12 @@ module fakeregfile_64x64 (
     end
   end
 
-  // registered read port
+  // registered read port, undefined after a cycle without a read
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
+    end else begin
+      rdata_out <= 'x;
     end
   end
 

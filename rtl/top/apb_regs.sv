@@ -28,6 +28,7 @@ module apb_regs
 
   // control to the core
   output logic        enable,
+  output logic        commit_busy,
 
   // status from the core, asynchronous
   input  logic        core_set_valid,
@@ -148,7 +149,6 @@ module apb_regs
   logic [9:0]  register_index;
   logic        refuse_write;
   logic        commit_request;
-  logic        commit_busy;
   logic        set_good;
   logic        commit_refused;
   logic [18:0] error_flags;

@@ -21,6 +21,7 @@ module chunk_sched (
   input  logic        set_valid,
   input  logic        broadcast_busy,
   input  logic        enable,
+  input  logic        commit_busy,
   output logic        pix_accept,
   output logic [3:0]  port_busy,
 
@@ -45,6 +46,8 @@ module chunk_sched (
   logic [15:0] port_error;
   logic [3:0]  overflow;
   logic        enable_sync;
+  logic        enable_last;
+  logic        commit_busy_sync;
   logic        fifo_rst_sync_n;
   logic        fifo_rst_last_n;
   logic        set_valid_last;
@@ -65,10 +68,10 @@ module chunk_sched (
   logic [17:0] error_event;
   logic [17:0] error_pending;
 
-  sync_bit #(.WIDTH(2)) u_sync_control (
+  sync_bit #(.WIDTH(3)) u_sync_control (
     .clk (clk),
-    .d   ({enable, fifo_rst_n}),
-    .q   ({enable_sync, fifo_rst_sync_n})
+    .d   ({enable, commit_busy, fifo_rst_n}),
+    .q   ({enable_sync, commit_busy_sync, fifo_rst_sync_n})
   );
 
   always_ff @(posedge clk) begin
@@ -78,6 +81,7 @@ module chunk_sched (
       port_error <= '0;
       port_busy <= '0;
       overflow <= '0;
+      enable_last <= 1'b0;
       fifo_rst_last_n <= 1'b1;
       set_valid_last <= 1'b0;
     end else begin
@@ -86,6 +90,7 @@ module chunk_sched (
       port_error <= cs_err;
       port_busy <= cs_busy;
       overflow <= fifo_overflow;
+      enable_last <= enable_sync;
       fifo_rst_last_n <= fifo_rst_sync_n;
       set_valid_last <= set_valid;
     end
@@ -120,9 +125,11 @@ module chunk_sched (
                         | port_error[12] | port_error[13] | port_error[14])
                        || (overflow != 4'h0) || fifo_reset_in_frame || set_lost_in_frame;
 
-  // frame start
-  assign start_frame = (sof_ready == 4'hF) && set_valid && !broadcast_busy && enable_sync
-                       && fifo_rst_sync_n && fifo_rst_last_n && (start_hold == 3'd0) && !abort_frame;
+  // Enable and commit are written together and may cross a cycle apart, so
+  // the start waits for the later copy of enable to see the commit first.
+  assign start_frame = (sof_ready == 4'hF) && set_valid && !broadcast_busy && !commit_busy_sync
+                       && enable_sync && enable_last && fifo_rst_sync_n && fifo_rst_last_n
+                       && (start_hold == 3'd0) && !abort_frame;
 
   // The ports' ready and busy flags reach this point a few cycles after a
   // start, so a second start is held off until they have been seen.

@@ -3,7 +3,8 @@
 // side keeps up to two words in flops so that the port sees the head word with
 // no read latency and can pop it in every cycle. Each side resets with the other
 // and accepts nothing until it has seen its partner out of reset. A word offered
-// while the FIFO is full is refused and reported once per refusal as an overflow.
+// while the FIFO is full is only refused; it counts as an overflow when the
+// source withdraws it before it is taken, because that word is then lost.
 module pix_fifo (
   // pixel side
   input  logic        clk_pix,
@@ -149,7 +150,7 @@ module pix_fifo (
     end
   end
 
-  // overflow, once per refusal
+  // overflow, a refused word withdrawn by the source
   assign refused_full = pix_valid && blocked_full;
 
   always_ff @(posedge clk_pix) begin
@@ -160,9 +161,10 @@ module pix_fifo (
     end
   end
 
-  assign pix_overflow = refused_full && !refused_full_last;
+  assign pix_overflow = refused_full_last && !pix_valid;
 
-  // Refusals start at most every second pixel clock, far enough apart for the toggle.
+  // A loss needs a refusal first, so losses are at least two pixel clocks
+  // apart, far enough for the toggle.
   sync_pulse u_sync_overflow (
     .src_clk   (clk_pix),
     .src_rst_n (rst_pix_n),
