@@ -4,6 +4,7 @@
 import argparse
 import filecmp
 import os
+import signal
 import sys
 import tempfile
 import time
@@ -231,6 +232,7 @@ def command_sizing(args):
 
 
 def main():
+    signal.signal(signal.SIGPIPE, signal.SIG_DFL)
     parser = argparse.ArgumentParser(prog="hasel.py")
     sub = parser.add_subparsers(dest="command", required=True)
 
