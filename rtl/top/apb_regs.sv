@@ -40,9 +40,11 @@ module apb_regs
   input  logic [17:0] error_bits
 );
 
-  // Largest rc_model_size that a slice's rate buffer can hold.
-  // Placeholder until the bound is derived from the rate-buffer occupancy.
-  localparam logic [12:0] RC_MODEL_SIZE_LIMIT = 13'd6144;
+  // Rate-buffer room, from the occupancy bound of the rate buffer: the model
+  // size and what the first line, the transmit delay and the release can add
+  // must fit in 128 words less the slots reserved for groups in flight.
+  localparam int ROOM_BITS = 5323;
+  localparam int ROOM_BITS16 = 85168;
 
   localparam logic [31:0] ID_VALUE = 32'h4844_5343;
 
@@ -150,6 +152,7 @@ module apb_regs
   logic        refuse_write;
   logic        commit_request;
   logic        set_good;
+  logic [19:0] model_bits;
   logic        commit_refused;
   logic [18:0] error_flags;
   logic [18:0] error_set;
@@ -169,7 +172,15 @@ module apb_regs
   assign access_phase = apb_psel && apb_penable;
   assign parameter_address = apb_paddr[11:8] == 4'h1;
   assign register_index = apb_paddr[11:2];
-  assign apb_pready = 1'b1;
+
+  // no transfer is taken while the register file is in reset
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      apb_pready <= 1'b0;
+    end else begin
+      apb_pready <= 1'b1;
+    end
+  end
 
   // Refusal and read data are decided in the setup phase and held in flops,
   // because the 5 ns APB input and output budgets leave no room for a path
@@ -190,8 +201,8 @@ module apb_regs
     end
   end
 
-  assign apb_pslverr = access_phase && apb_pwrite && refuse_write;
-  assign write_access = access_phase && apb_pwrite && !refuse_write;
+  assign apb_pslverr = access_phase && apb_pready && apb_pwrite && refuse_write;
+  assign write_access = access_phase && apb_pready && apb_pwrite && !refuse_write;
 
   // parameter words
   for (genvar k = 0; k < CFG_WORDS; k++) begin : g_word
@@ -226,6 +237,10 @@ module apb_regs
   assign edit_chunk_size = chunk_product[17:7] + 11'(chunk_product[6:0] != 7'd0);
 
   // set check
+  assign model_bits = 20'(edit_word[CFG_RC_MODEL_SIZE][12:0])
+                      + 20'(edit_word[CFG_FIRST_LINE_BPG_OFFSET][4:0]) * 20'd320
+                      + 20'(edit_word[CFG_INITIAL_XMIT_DELAY][9:0]) * 20'd5;
+
   always_comb begin
     set_good = 1'b1;
     if ((edit_word[CFG_SLICE_WIDTH][9:0] % 10'd12) != 10'd0) begin
@@ -240,7 +255,10 @@ module apb_regs
     if (edit_word[CFG_BITS_PER_PIXEL][7:0] < 8'd96 || edit_word[CFG_BITS_PER_PIXEL][7:0] > 8'd192) begin
       set_good = 1'b0;
     end
-    if (edit_word[CFG_RC_MODEL_SIZE][12:0] > RC_MODEL_SIZE_LIMIT) begin
+    if (model_bits + 20'(edit_word[CFG_RELEASE_THRESHOLD][12:0]) > 20'(edit_word[CFG_INITIAL_OFFSET][12:0]) + 20'(ROOM_BITS)) begin
+      set_good = 1'b0;
+    end
+    if ((model_bits << 4) + 20'(edit_word[CFG_BITS_PER_PIXEL][7:0]) * 20'd276 > (20'(edit_word[CFG_INITIAL_OFFSET][12:0]) << 4) + 20'(ROOM_BITS16)) begin
       set_good = 1'b0;
     end
     for (int k = 0; k < 13; k++) begin

@@ -20,6 +20,7 @@ module chunk_sched (
   // parameter set and control
   input  logic        set_valid,
   input  logic        broadcast_busy,
+  input  logic        cfg_wr_valid,
   input  logic        enable,
   input  logic        commit_busy,
   output logic        pix_accept,
@@ -127,7 +128,7 @@ module chunk_sched (
 
   // Enable and commit are written together and may cross a cycle apart, so
   // the start waits for the later copy of enable to see the commit first.
-  assign start_frame = (sof_ready == 4'hF) && set_valid && !broadcast_busy && !commit_busy_sync
+  assign start_frame = (sof_ready == 4'hF) && set_valid && !broadcast_busy && !cfg_wr_valid && !commit_busy_sync
                        && enable_sync && enable_last && fifo_rst_sync_n && fifo_rst_last_n
                        && (start_hold == 3'd0) && !abort_frame;
 

@@ -79,6 +79,7 @@ module top_ctrl_tb;
     .cs_abort       (cs_abort),
     .set_valid      (set_valid),
     .broadcast_busy (broadcast_busy),
+    .cfg_wr_valid   (cfg_wr_valid),
     .enable         (enable),
     .commit_busy    (commit_busy),
     .pix_accept     (pix_accept),
@@ -146,6 +147,17 @@ module top_ctrl_tb;
   );
 
   int errors = 0;
+
+  // no transfer is taken while the register file is in reset
+  always @(posedge pclk) begin
+    if (!rst_apb_sync_n && apb_pready) begin
+      #1;
+      if (apb_pready) begin
+        $display("ERROR: pready high during the APB reset at %0t", $time);
+        errors++;
+      end
+    end
+  end
 
   task automatic fail(input string text);
     $display("ERROR: %s at %0t", text, $time);
@@ -243,7 +255,11 @@ module top_ctrl_tb;
     set_words[CFG_SLICE_WIDTH] = width;
     set_words[CFG_SLICE_HEIGHT] = $urandom_range(1, 4095);
     set_words[CFG_BITS_PER_PIXEL] = bpp16;
-    set_words[CFG_RC_MODEL_SIZE] = $urandom_range(0, 6144);
+    set_words[CFG_RC_MODEL_SIZE] = $urandom_range(0, 1500);
+    set_words[CFG_FIRST_LINE_BPG_OFFSET] = $urandom_range(0, 2);
+    set_words[CFG_INITIAL_XMIT_DELAY] = $urandom_range(0, 128);
+    set_words[CFG_RELEASE_THRESHOLD] = $urandom_range(0, 1280);
+    set_words[CFG_INITIAL_OFFSET] = $urandom_range(1024, 8191);
     threshold = 0;
     for (int k = 0; k < 14; k++) begin
       threshold = threshold + $urandom_range(0, 18);
@@ -431,7 +447,7 @@ module top_ctrl_tb;
     expect_read(12'h00C, 32'h4_0000, 32'hFFFF_FFFF);
     write_ok(12'h00C, 32'h4_0000);
     expect_read(12'h00C, 32'h0, 32'hFFFF_FFFF);
-    for (int bad = 0; bad < 6; bad++) begin
+    for (int bad = 0; bad < 8; bad++) begin
       make_set(12 * $urandom_range(1, 80), $urandom_range(96, 192));
       case (bad)
         0: set_words[CFG_SLICE_HEIGHT] = 0;
@@ -439,6 +455,23 @@ module top_ctrl_tb;
         2: set_words[CFG_BITS_PER_PIXEL] = 193;
         3: set_words[CFG_RC_BUF_THRESH + 5] = set_words[CFG_RC_BUF_THRESH + 6] + 1;
         4: set_words[CFG_RC_RANGE + 7] = (set_words[CFG_RC_RANGE + 7] & 32'hFFFF_E0FF) | (32'd20 << 8);
+        5: begin
+          // rate-buffer room, first bound only
+          set_words[CFG_RC_MODEL_SIZE] = 0;
+          set_words[CFG_FIRST_LINE_BPG_OFFSET] = 0;
+          set_words[CFG_INITIAL_XMIT_DELAY] = 0;
+          set_words[CFG_INITIAL_OFFSET] = 0;
+          set_words[CFG_RELEASE_THRESHOLD] = 5324;
+        end
+        6: begin
+          // rate-buffer room, second bound only
+          set_words[CFG_BITS_PER_PIXEL] = 192;
+          set_words[CFG_RC_MODEL_SIZE] = 2100;
+          set_words[CFG_FIRST_LINE_BPG_OFFSET] = 0;
+          set_words[CFG_INITIAL_XMIT_DELAY] = 0;
+          set_words[CFG_INITIAL_OFFSET] = 0;
+          set_words[CFG_RELEASE_THRESHOLD] = 0;
+        end
         default: set_words[CFG_SLICE_WIDTH] = 972;
       endcase
       write_set();
