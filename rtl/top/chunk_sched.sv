@@ -20,7 +20,6 @@ module chunk_sched (
   // parameter set and control
   input  logic        set_valid,
   input  logic        broadcast_busy,
-  input  logic        cfg_wr_valid,
   input  logic        enable,
   input  logic        commit_busy,
   output logic        pix_accept,
@@ -126,9 +125,11 @@ module chunk_sched (
                         | port_error[12] | port_error[13] | port_error[14])
                        || (overflow != 4'h0) || fifo_reset_in_frame || set_lost_in_frame;
 
-  // Enable and commit are written together and may cross a cycle apart, so
-  // the start waits for the later copy of enable to see the commit first.
-  assign start_frame = (sof_ready == 4'hF) && set_valid && !broadcast_busy && !cfg_wr_valid && !commit_busy_sync
+  // The commit flag blocks a start from the commit write until the last word
+  // is sent, and broadcast_busy covers the last word's own cycle. Enable and
+  // commit are written together and may cross a cycle apart, so the start
+  // waits for the later copy of enable to see the commit first.
+  assign start_frame = (sof_ready == 4'hF) && set_valid && !broadcast_busy && !commit_busy_sync
                        && enable_sync && enable_last && fifo_rst_sync_n && fifo_rst_last_n
                        && (start_hold == 3'd0) && !abort_frame;
 

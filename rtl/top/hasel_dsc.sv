@@ -639,7 +639,6 @@ module hasel_dsc (
     .cs_abort       (cs_abort),
     .set_valid      (set_valid),
     .broadcast_busy (broadcast_busy),
-    .cfg_wr_valid   (cfg_wr_valid),
     .enable         (enable),
     .commit_busy    (commit_busy),
     .pix_accept     (pix_accept),
