@@ -1,0 +1,136 @@
+# Hasel-DSC top level, functional mode (ps, fF)
+
+source /opt/signoff/sdc.tcl
+set ports_of_engine {0 1 2 3}
+
+# core clock
+create_clock -name clk_core -period 1111 [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# pixel clock
+create_clock -name clk_pix -period 3922 [get_ports clk_pix]
+set_clock_uncertainty -setup 100 [get_clocks clk_pix]
+set_clock_uncertainty -hold 8 [get_clocks clk_pix]
+
+# APB clock
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 250 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# transmit clocks and the forwarded clocks, each tx_clk inverted by its output multiplexer
+# The window check launches data and forwarded clock on one tx_clk edge, so their jitter is common.
+foreach p $ports_of_engine {
+  create_clock -name tx_clk$p -period 2469 [get_ports tx_clk$p]
+  set_clock_uncertainty -setup 60 [get_clocks tx_clk$p]
+  set_clock_uncertainty -hold 8 [get_clocks tx_clk$p]
+  create_generated_clock -name fwd_clk$p -source [get_ports tx_clk$p] -divide_by 1 -invert [get_ports fwd_clk$p]
+  set_clock_uncertainty 8 [get_clocks fwd_clk$p]
+}
+
+# test inputs
+# Functional mode holds them low. The flow's own sessions set flow_test_inputs_free and leave
+# them switching at the core clock instead, so that scan paths are timed and repaired too.
+if {[info exists ::flow_test_inputs_free]} {
+  set_input_delay -clock clk_core 0 [get_ports {test_mode scan_en}]
+} else {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The input FIFOs and line buffers have a typical view only, so they get twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x128}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x128}]
+
+# pixel streams
+set pixel [at_mean_arrival clk_pix]
+set pixel_inputs [get_ports {pix*_data[*] pix*_sof pix*_sol pix*_valid}]
+set_input_delay {*}$pixel -max 1760 $pixel_inputs
+set_input_delay {*}$pixel -min 0 $pixel_inputs
+set_output_delay {*}$pixel -max 1760 [get_ports pix*_ready]
+set_output_delay {*}$pixel -min 0 [get_ports pix*_ready]
+
+# APB
+set apb [at_mean_arrival pclk]
+set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb -max 5000 $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set_output_delay {*}$apb -max 5000 $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
+
+# scan ports, half the period of each chain's clock
+# Chains 9p to 9p+7 run on the core clock through port p, 9p+8 on its transmit clock, and the
+# top's own chains are 36 to 44 on the core clock, 45 on the pixel clock and 46 and 47 on pclk.
+set core [at_mean_arrival clk_core]
+set core_chains {}
+foreach p $ports_of_engine {
+  for {set chain [expr {9 * $p}]} {$chain < 9 * $p + 8} {incr chain} { lappend core_chains $chain }
+  set transmit [at_mean_arrival tx_clk$p]
+  set chain [expr {9 * $p + 8}]
+  set_input_delay {*}$transmit -max 1235 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$transmit -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$transmit -max 1235 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$transmit -min 0 [get_ports "scan_out\[$chain\]"]
+}
+for {set chain 36} {$chain <= 44} {incr chain} { lappend core_chains $chain }
+foreach chain $core_chains {
+  set_input_delay {*}$core -max 556 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$core -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$core -max 556 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$core -min 0 [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$pixel -max 1961 [get_ports {scan_in[45]}]
+set_input_delay {*}$pixel -min 0 [get_ports {scan_in[45]}]
+set_output_delay {*}$pixel -max 1961 [get_ports {scan_out[45]}]
+set_output_delay {*}$pixel -min 0 [get_ports {scan_out[45]}]
+set_input_delay {*}$apb -max 5000 [get_ports {scan_in[46] scan_in[47]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[46] scan_in[47]}]
+set_output_delay {*}$apb -max 5000 [get_ports {scan_out[46] scan_out[47]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[46] scan_out[47]}]
+
+# PHY outputs against their forwarded clocks
+# Data and forwarded clock change on the same rising tx_clk edge through the same multiplexer
+# select arc, so the check compares them on that edge (the falling edge of fwd_clk at the pin).
+foreach p $ports_of_engine {
+  set phy_outputs [get_ports "phy${p}_data\[*\] phy${p}_ctrl\[*\]"]
+  set_output_delay -clock fwd_clk$p -clock_fall -max -25 $phy_outputs
+  set_output_delay -clock fwd_clk$p -clock_fall -min 25 $phy_outputs
+  set_multicycle_path 0 -setup -to $phy_outputs
+  set_multicycle_path -1 -hold -to $phy_outputs
+}
+
+# resets
+# Each reset is asserted asynchronously and released through a reset synchronizer in every
+# domain that uses it.
+set resets [get_ports {rst_core_n rst_pix_n rst_apb_n rst_tx0_n rst_tx1_n rst_tx2_n rst_tx3_n}]
+set_max_delay 1111 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+set reset_clears [get_pins */reset_chain*/RESETN]
+set_max_delay 1111 -ignore_clock_latency -to $reset_clears
+set_false_path -hold -to $reset_clears
+
+# clock-domain crossings
+# Gray pointers, toggles and levels enter two-flop synchronizers, and handshake words are held
+# until acknowledged. Each datapath is bounded by the core period, the shortest of any pair, so
+# a pointer's bits arrive within one destination cycle of each other.
+set synchronizers [get_pins */sync_stage1*/D]
+set_max_delay 1111 -ignore_clock_latency -to $synchronizers
+set_false_path -hold -to $synchronizers
+
+# Parameter and error words are held in the source domain from the request until the
+# destination has registered them and acknowledged, so their datapath gets the same bound.
+set held_words [get_cells */held_data*]
+set_max_delay 1111 -ignore_clock_latency -from $held_words
+set_false_path -hold -from $held_words

@@ -1,0 +1,110 @@
+# port_engine, functional mode (ps, fF)
+
+# core clock
+create_clock -name clk_core -period 1111 [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# transmit clock
+create_clock -name tx_clk -period 2469 [get_ports tx_clk]
+set_clock_uncertainty -setup 60 [get_clocks tx_clk]
+set_clock_uncertainty -hold 8 [get_clocks tx_clk]
+
+# forwarded clock, tx_clk inverted by its output multiplexer
+# The window check launches data and forwarded clock on one tx_clk edge, so their jitter is common.
+create_generated_clock -name fwd_clk -source [get_ports tx_clk] -divide_by 1 -invert [get_ports fwd_clk]
+set_clock_uncertainty 8 [get_clocks fwd_clk]
+
+# test inputs
+# Functional mode holds them low. The flow's own sessions set flow_test_inputs_free and leave
+# them switching at the core clock instead, so that scan paths are timed and repaired too.
+if {[info exists ::flow_test_inputs_free]} {
+  set_input_delay -clock clk_core 0 [get_ports {test_mode scan_en}]
+} else {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# drivers and loads
+# Timing views for the top are written without the driving cell, because its delay would be
+# counted into every arc of the view.
+if {![info exists ::flow_abstract]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The rate-buffer macros have a typical view only, so they get twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# core interfaces to the top
+# The top's registers and wires take 60% of the period, so the partition keeps 40%.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set core_inputs [get_ports {in_valid in_data[*] lb_rd_data[*] cs_release cs_sof_go cs_abort cfg_wr_*}]
+set core_outputs [get_ports {in_ready lb_rd_valid lb_rd_slice lb_rd_addr[*] lb_wr_* cs_mark[*] cs_sof_ready cs_err[*] cs_busy}]
+set_input_delay {*}$core -max 667 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 667 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# scan ports, chains 0 to 7 on the core clock and chain 8 on the transmit clock
+set_input_delay {*}$core -max 667 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay {*}$core -max 667 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set transmit [at_mean_arrival tx_clk]
+set_input_delay {*}$transmit -max 1482 [get_ports {scan_in[8]}]
+set_input_delay {*}$transmit -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$transmit -max 1482 [get_ports {scan_out[8]}]
+set_output_delay {*}$transmit -min 0 [get_ports {scan_out[8]}]
+
+# PHY outputs against the forwarded clock
+# Data and forwarded clock change on the same rising tx_clk edge through the same multiplexer
+# select arc, so the check compares them on that edge (the falling edge of fwd_clk at the pin).
+# The partition's window is 20 ps, inside the top's 25 ps, to leave room for the top's wires.
+set phy_outputs [get_ports {phy_data[*] phy_ctrl[*]}]
+set_output_delay -clock fwd_clk -clock_fall -max -20 $phy_outputs
+set_output_delay -clock fwd_clk -clock_fall -min 20 $phy_outputs
+set_multicycle_path 0 -setup -to $phy_outputs
+set_multicycle_path -1 -hold -to $phy_outputs
+
+# A data input of a pin's multiplexer changes only while the other input is selected, so its
+# arc never moves the pin. The testbench asserts this on every pin.
+set_false_path -through [get_pins {*g_pin*/u_mux/A2 *g_pin*/u_mux/B2 *g_pin*/u_mux/C1 *g_pin*/u_mux/C2}] \
+  -to $phy_outputs
+
+# At the falling select edge both inputs hold the same word, so the pin keeps its value.
+# The testbench asserts this on every pin too.
+set_false_path -fall_from [get_clocks tx_clk] -through [get_pins {*g_pin*/u_mux/A1 *g_pin*/u_mux/B1}] \
+  -to $phy_outputs
+
+# resets
+# Each reset is asserted asynchronously and released through a reset synchronizer in its domain.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_core_n rst_tx_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_tx_n}]
+
+# The transmit-side reset synchronizer is also cleared from core registers (abort and core
+# reset), which are asynchronous to tx_clk.
+set reset_clears [get_pins */reset_chain*/RESETN]
+set_max_delay 1111 -ignore_clock_latency -to $reset_clears
+set_false_path -hold -to $reset_clears
+
+# clock-domain crossings between clk_core and tx_clk
+# Gray pointers, toggles and levels enter two-flop synchronizers. Their datapath is bounded by
+# the core period so a pointer's bits arrive within one destination cycle of each other.
+set synchronizers [get_pins */sync_stage1*/D]
+set_max_delay 1111 -ignore_clock_latency -to $synchronizers
+set_false_path -hold -to $synchronizers
+
+# Frame descriptors are written into their flop FIFO before its write pointer moves and are
+# read only behind the synchronized pointer, so their datapath gets the same bound.
+set descriptors [get_cells */u_desc/entries*]
+set_max_delay 1111 -ignore_clock_latency -from $descriptors
+set_false_path -hold -from $descriptors

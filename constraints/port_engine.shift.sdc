@@ -1,0 +1,61 @@
+# port_engine, scan shift mode (ps, fF)
+
+# clocks: the tester drives every clock pin at 100 MHz
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+create_clock -name tx_clk -period 10000 [get_ports tx_clk]
+set_clock_uncertainty -setup 60 [get_clocks tx_clk]
+set_clock_uncertainty -hold 8 [get_clocks tx_clk]
+
+create_generated_clock -name fwd_clk -source [get_ports tx_clk] -divide_by 1 -invert [get_ports fwd_clk]
+set_clock_uncertainty 8 [get_clocks fwd_clk]
+
+# test inputs
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# The tester holds every reset released while it shifts.
+set_case_analysis 1 [get_ports {rst_core_n rst_tx_n}]
+
+# drivers and loads
+if {![info exists ::flow_abstract]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The rate-buffer macros have a typical view only, so they get twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# every port gets half the shift period
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set core_inputs [get_ports {in_valid in_data[*] lb_rd_data[*] cs_release cs_sof_go cs_abort cfg_wr_*
+  scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_outputs [get_ports {in_ready lb_rd_valid lb_rd_slice lb_rd_addr[*] lb_wr_* cs_mark[*] cs_sof_ready
+  cs_err[*] cs_busy scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core -max 5000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 5000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+set transmit [at_mean_arrival tx_clk]
+set_input_delay {*}$transmit -max 5000 [get_ports {scan_in[8]}]
+set_input_delay {*}$transmit -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$transmit -max 5000 [get_ports {scan_out[8] phy_data[*] phy_ctrl[*]}]
+set_output_delay {*}$transmit -min 0 [get_ports {scan_out[8] phy_data[*] phy_ctrl[*]}]
+
+# clock-domain crossings, bounded as in functional mode
+# Shift moves no data between the domains, but the crossings' paths stay bounded so that
+# nothing is left unconstrained.
+set synchronizers [get_pins */sync_stage1*/D]
+set_max_delay 10000 -ignore_clock_latency -to $synchronizers
+set_false_path -hold -to $synchronizers

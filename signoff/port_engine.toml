@@ -1,0 +1,85 @@
+# port_engine partition: sign-off configuration
+include = "signoff/port_engine.limits.toml"
+design = "designs/port_engine.json"
+
+[vars]
+run = "main"
+
+[files]
+synth = "build/flow/$run/port_engine/1_synth.v"
+odb = "build/flow/$run/port_engine/6_final.odb"
+gds = "build/flow/$run/port_engine/6_final.gds"
+
+# rate buffers, the kit's register file behind its own model
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/port_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/port_engine.shift.sdc"]
+
+# The partition's own budgets are tighter than the top's, so that the top's wires fit.
+# PHY outputs: 20 ps of the 25 ps window, against the forwarded clock at the pin
+[[timing.port]]
+name = ["phy*"]
+modes = ["func"]
+output_ns = [0.020, -0.020]
+against = "pin"
+
+# core interfaces: the top takes 60% of the period, the partition keeps 40%
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# clock-domain crossings between clk_core and tx_clk
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_tx_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a reset synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_tx_n"]
+modes = ["shift"]
+reason = "in test mode every reset synchronizer is bypassed and the flops take the reset straight from its pin, which the tester holds during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*src_gray*"]
+reason = "Gray-coded pointers and line counts; the source moves by at most one per cycle, so one bit changes at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_tx_reset*reset_chain*"]
+reason = "the transmit side's reset level, acknowledged into the core domain as a level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*entries*"]
+reason = "frame descriptor words, written before the write pointer moves and read only behind the synchronized write pointer"
+
+# scan flops and chains are inserted by the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones and the chains are stitched after placement"
