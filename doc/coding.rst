@@ -253,8 +253,8 @@ The test cases use the two sets below, which fit the rate buffer as derived in
      - 128
      - 192
    * - ``rc_model_size``
-     - 2560
-     - 2048
+     - 2240
+     - 1792
    * - ``initial_offset``
      - 1024
      - 1024
@@ -340,8 +340,12 @@ reserved in stream order when the decoder model requests a word. PAD words
 and the zero words that fill the budget after the last group are written
 without waiting for data, and a substream word is written when the group that completes it is
 done. The transmitter reads slots in order and frees each slot once its last
-byte has left. The port pops a group only when both rate buffers have four
-free slots for it, for one group more and for every group in flight.
+byte has left. A group can fill at most four slots (three words and a PAD),
+and the port pops a group only when both rate buffers have four free slots
+for it, for one group more and for every group in flight. A group is coded
+only once its whole supergroup has been popped (flatness), so when the port
+stops inside a supergroup, up to three popped groups stay in flight until it
+goes on.
 
 A deadlock needs the transmitter to wait for something that only more coding
 can supply, while the coder waits for room. The transmitter can wait for two
@@ -351,9 +355,11 @@ things:
   slice of the same port, to code further;
 * a reserved slot whose word is not complete yet.
 
-With no group in flight the coder waits only while more than 120 slots are
-held. So the design cannot deadlock when the occupancy during every such wait
-stays at or below 120 slots, 5760 bits. We bound it in three steps.
+Once every group that can finish has finished, at most three groups are in
+flight, and the coder waits only while more than 108 slots are held
+(``128 - 4*(3+2)``). So the design cannot deadlock when the occupancy during
+every such wait stays at or below 108 slots, 5184 bits. We bound it in three
+steps.
 
 Buffer fullness
 ~~~~~~~~~~~~~~~
@@ -409,8 +415,8 @@ Results
      - 8 bpp
      - 12 bpp
    * - ``rc_model_size - initial_offset``
-     - 1536
-     - 1024
+     - 1216
+     - 768
    * - first-line offset total ``first_line_bpg_offset*G``
      - 640
      - 320
@@ -421,8 +427,8 @@ Results
      - 116
      - 116
    * - ``BFmax``
-     - 2880
-     - 1754
+     - 2560
+     - 1498
    * - release threshold
      - 1280
      - 1280
@@ -433,18 +439,21 @@ Results
      - 321
      - 321
    * - occupancy A (release)
-     - 4481
-     - 3355
+     - 4161
+     - 3099
    * - occupancy B (unfinished word)
-     - 5409
-     - 5387
-   * - limit (120 slots)
-     - 5760
-     - 5760
+     - 5089
+     - 5131
+   * - limit (108 slots)
+     - 5184
+     - 5184
 
-Occupancy B decides at both rates. Keeping the other values, the largest
-``rc_model_size`` that fits is 2859 at 8 bpp and 2395 at 12 bpp, so the balance
-FIFOs fit in the rate buffer at 8 bpp with the sets above.
+Occupancy B decides at both rates. Keeping the other values, the commit check
+below allows an ``rc_model_size`` of at most 2283 at 8 bpp and 1819 at 12 bpp,
+so the balance FIFOs fit in the rate buffer at 8 bpp with the sets above. The
+price is a model of about a quarter of the 8192 bits that DSC encoders
+commonly use at 8 bpp, so the rate control reacts sooner and coarser to busy
+content.
 
 Release threshold
 ~~~~~~~~~~~~~~~~~
@@ -454,10 +463,12 @@ bpp a 960-pixel chunk has 11,520 bits and leaves in 720 word pairs of 4.938 ns,
 3,555 ns, while its pixels arrive at the display's rate in 3,765 ns. The
 transmitter therefore gains 642 bits over a chunk. Added to that are the
 requested words whose bits do not exist yet (up to 273 bits), one group of
-up to 130 bits and about 60 ns of pipeline latency (184 bits). This makes
-about 1230 bits, and we take 1280. On full-range noise at 12 bpp and the
-display's pixel rate the model sends up to 47 idle words inside the chunks of
-a port with a threshold of 1024 bits, up to 16 with 1152 and none with 1280. The figure is above the roughly 700 bits that the line
+up to 130 bits and the time from a group's pop to its last slot, about 100 ns
+with the supergroup look-ahead (306 bits). This makes about 1350 bits. The
+bits arrive steadily, though, not in the worst order at once. On full-range
+noise at 12 bpp and the display's pixel rate the model sends up to 163 idle
+words inside the chunks of a port with a threshold of 768 bits, up to 16 with
+1024 and none with 1152 or 1280. We take 1280, which leaves that margin. The figure is above the roughly 700 bits that the line
 release needs at the least, and it enters only occupancy A, which has room.
 
 Commit check
@@ -469,11 +480,11 @@ width, and they need no division. All values are the registers' unsigned
 fields (``bpp16`` is ``BITS_PER_PIXEL``)::
 
     (A)  rc_model_size + 320*first_line_bpg_offset + 5*initial_xmit_delay + release_threshold
-             <= initial_offset + 5323
+             <= initial_offset + 4747
     (B)  16*(rc_model_size + 320*first_line_bpg_offset + 5*initial_xmit_delay) + 276*bpp16
-             <= 16*initial_offset + 85168
+             <= 16*initial_offset + 75952
 
-The constant 5323 is 5760 less 273, 48 and 116, and 276 is ``92*3``, since
+The constant 4747 is 5184 less 273, 48 and 116, and 276 is ``92*3``, since
 ``92*bpg = 276*bpp16/16``.
 The largest sum, in (B), fits in 20 bits.
 
@@ -482,10 +493,10 @@ Simulation
 
 ``python3 model/hasel.py sizing`` codes 960 x 4 slices with worst-case
 contents and simulates the rate buffers with the timing of the design. The
-core clock is 1.111 ns and a slice group takes nine cycles, the pixel FIFO
-always holds data, a group reaches the rate buffer 54 core cycles after its
-pop, and each transmitter sends one 16-bit word every 2.469 ns, alternating
-its slices. The table gives the largest buffer fullness of any slice and the
+core clock is 1.111 ns and a slice group takes nine cycles, and the pixel
+FIFO always holds data. The groups of a supergroup reach the rate buffer 36,
+45, 54 and 63 core cycles after its last group was popped, and each
+transmitter sends one 16-bit word every 2.469 ns, alternating its slices. The table gives the largest buffer fullness of any slice and the
 largest occupancy seen while a transmitter waited.
 
 .. list-table:: Occupancy simulation, W = 960, H = 4
@@ -499,49 +510,49 @@ largest occupancy seen while a transmitter waited.
      - Result
    * - noisy slice beside black slice
      - 8 bpp
-     - 2019
-     - 4080
-     - 5409
+     - 1735
+     - 3840
+     - 5089
      - runs through
    * - constant Co (one substream at one bit a group)
      - 8 bpp
-     - 1873
-     - 2448
-     - 5409
+     - 1598
+     - 1824
+     - 5089
      - runs through
    * - grey noise (substream 0 largest, 1 and 2 smallest)
      - 8 bpp
-     - 835
-     - 1776
-     - 5409
+     - 790
+     - 1824
+     - 5089
      - runs through
    * - noisy slice beside black slice
      - 12 bpp
-     - 1097
-     - 4272
-     - 5387
+     - 842
+     - 4032
+     - 5131
      - runs through
    * - constant Co
      - 12 bpp
-     - 719
-     - 3360
-     - 5387
+     - 677
+     - 2976
+     - 5131
      - runs through
    * - grey noise
      - 12 bpp
-     - 533
-     - 2976
-     - 5387
+     - 530
+     - 3216
+     - 5131
      - runs through
    * - noisy slice beside black slice
      - 8 bpp, ``initial_xmit_delay`` 512, ``first_line_bpg_offset`` 12, ``rc_model_size`` 4096, ``initial_offset`` 3072
      - 4601
-     - 5856
+     - 5280
      - 9889
      - deadlock in line 0
 
 Full-range noise, noise blocks and smooth shading stay lower at both rates.
-The last row is the unsafe set. Its busy slices fill 122 slots while the black
+The last row is the unsafe set. Its busy slices fill 110 slots while the black
 slices have not reached the release threshold of line 0, so every port stops
 and the line is never released. It fails both (A) and (B). At the display's
 pixel rate of 3.922 ns the sustained 12 bpp case on full-range noise keeps at

@@ -10,9 +10,13 @@ CYCLES_PER_GROUP = 9
 FIFO_WORDS = 64
 WORD_BYTES = MUX_WORD_BITS // 8
 
-# the ingress pops a group only with 4 free slots for it, one more group and each group in flight
+# The ingress pops a group only with 4 free slots for it, one more group and each group in
+# flight. Groups of a supergroup that is not fully popped cannot finish, so up to three of
+# them stay in flight while the ingress waits.
 ENTRIES_PER_GROUP = 4
-SLACK_ENTRIES = 2 * ENTRIES_PER_GROUP
+WAITING_GROUPS = 3
+SLACK_ENTRIES = ENTRIES_PER_GROUP * (WAITING_GROUPS + 2)
+RECORD_CYCLES = 36
 LARGEST_GROUP_BITS = 2 + 3 * 10 + 10 + 2 * (3 * 11 + 11)
 AHEAD_BITS = 3 * (MAX_SE_BITS + MUX_WORD_BITS - 1)
 HOLE_GROUPS = MAX_SE_BITS + MUX_WORD_BITS
@@ -110,7 +114,7 @@ class SliceBuffer:
         self.freed = max(self.freed, done)
 
 
-def simulate(params, streams, latency_cycles=54, pixel_rate=False, max_time_ns=None):
+def simulate(params, streams, pixel_rate=False, max_time_ns=None):
     """streams: SliceStream per slice, two per port. Returns a summary dictionary."""
     width = params["slice_width"]
     height = params["slice_height"]
@@ -120,7 +124,6 @@ def simulate(params, streams, latency_cycles=54, pixel_rate=False, max_time_ns=N
     buffers = [SliceBuffer(stream, height * size) for stream in streams]
     groups = buffers[0].groups
     group_ns = CYCLES_PER_GROUP * CORE_PERIOD_NS
-    latency_ns = latency_cycles * CORE_PERIOD_NS
     if max_time_ns is None:
         max_time_ns = 20 * (groups * group_ns + height * size * TX_PERIOD_NS)
     fill_per_tick = int(TX_PERIOD_NS / CORE_PERIOD_NS)
@@ -167,7 +170,15 @@ def simulate(params, streams, latency_cycles=54, pixel_rate=False, max_time_ns=N
                     stall_ns[p] += TX_PERIOD_NS
                     next_start[p] = time + TX_PERIOD_NS
                     break
-                in_flight[p].append((start + latency_ns, g))
+                in_flight[p].append((float("inf"), g))
+
+                # a supergroup is coded once its last group is popped
+                if g % 4 == 3 or g == groups - 1:
+                    first = g - g % 4
+                    for index, (_, waiting) in enumerate(in_flight[p]):
+                        if waiting >= first:
+                            record = start + (RECORD_CYCLES + CYCLES_PER_GROUP * (waiting - first)) * CORE_PERIOD_NS
+                            in_flight[p][index] = (record, waiting)
                 next_group[p] += 1
                 next_start[p] = start + group_ns
             if pixel_rate:
