@@ -43,16 +43,6 @@ def rgb_to_ycocg(red, green, blue):
     return (y, co + 1024, cg + 1024)
 
 
-def ycocg_to_rgb(y, co, cg):
-    co -= 1024
-    cg -= 1024
-    t = y - (cg >> 1)
-    green = cg + t
-    blue = t - (co >> 1)
-    red = blue + co
-    return (red, green, blue)
-
-
 def qlevels(qp):
     return (qp >> 1, min(10, (qp + 1) >> 1), min(10, (qp + 1) >> 1))
 
@@ -198,15 +188,12 @@ class RateControl:
         self.stream_bits = 0
         self.pixel_count = 0
         self.prev_bits = 0
-        self.model_fullness = params["initial_offset"]
-        self.range_index = 0
 
     def group_qp(self, g, flat):
         p = self.p
         if g == 0:
             qp = p["initial_qp"]
             fullness = p["initial_offset"]
-            index = 0
         else:
             fullness = (self.buffer16 + self.offset16) >> 4
             index = sum(1 for t in p["rc_buf_thresh"] if fullness >= 64 * t)
@@ -228,8 +215,6 @@ class RateControl:
             qp = MAX_QP
 
         self.qp_prev = qp
-        self.model_fullness = fullness
-        self.range_index = index
         return qp
 
     def group_done(self, bits, y):
@@ -325,17 +310,13 @@ def code_slice(params, pixels, slice_index=0):
                 recon_line[x0 + k] = recon[k]
 
             bits = sum(len(e) for e in elements)
-            model_fullness = rate.model_fullness
-            range_index = rate.range_index
             pad = rate.group_done(bits, y)
             records.append({
                 "slice": slice_index, "g": g, "y": y, "x0": x0, "qp": qp, "ql": ql,
                 "ich": int(ich), "idx": [-1 if j is None else j for j in index],
                 "ps": ps, "cs": cs, "n": n, "q": q, "recon": recon,
                 "flat": int(flat), "sg_first": int(sg_first), "bits": bits, "pad": pad,
-                "elements": elements, "fullness": model_fullness, "range": range_index,
-                "buffer": rate.buffer16 >> 4, "offset": rate.offset16 >> 4,
-                "last": g == rate.total_groups - 1,
+                "elements": elements, "buffer": rate.buffer16 >> 4,
             })
             g += 1
         above = recon_line

@@ -80,9 +80,6 @@ class SliceStream:
             result.append(0 if s == PAD else self.word(s, k))
         return result
 
-    def length_bits(self):
-        return len(self.order) * MUX_WORD_BITS
-
 
 def slice_bytes(stream, params):
     """The slice's bytes, zero-filled or cut to the slice budget. Returns (bytes, cut)."""
