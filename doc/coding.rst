@@ -215,8 +215,9 @@ After the group::
     OFFS += (line 0) ? -16*first_line_bpg_offset : nfl_bpg_offset
     streamBits += S_g + 48*pad
 
-A PAD is one mux word of 48 zero bits in the slice stream. Because a group
-drains at most 576/16 bits, one PAD always brings ``BF`` back to zero or above.
+A PAD is one mux word of 48 zero bits in the slice stream. A group drains at
+most 36 bits (at 12 bpp), so one PAD always brings ``BF`` back to zero or
+above.
 
 Choosing the offsets
 ~~~~~~~~~~~~~~~~~~~~
@@ -306,10 +307,12 @@ it. Near the end the model does request words past a substream's last bit.
 Such a word is an all-zero word of that substream, and the encoder writes it
 at the end of the slice together with the substream's last partial word.
 
-Every word is requested at or before the group that completes it, because a
-word that was not yet requested can only be completed after the balance has
-dropped below 44 bits. The rate buffer reserves a slot for every word in
-request order, so a word always has its slot before its bits arrive.
+Every word is requested at or before the group that completes it. While a
+word is not requested, its substream's balance is at least 44 bits, so the
+substream still lacks at least 92 bits up to the word's end, more than one
+group can add. The rate buffer reserves a slot for every word in request
+order, so a word always has its slot before its bits arrive.
+
 
 Slice stream, chunks and PHY words
 ----------------------------------
@@ -338,8 +341,8 @@ Rate-buffer sizing
 The rate buffer of a slice has 128 slots of 48 bits, 6144 bits. A slot is
 reserved in stream order when the decoder model requests a word. PAD words
 and the zero words that fill the budget after the last group are written
-without waiting for data, and a substream word is written when the group that completes it is
-done. The transmitter reads slots in order and frees each slot once its last
+without waiting for data, and a substream word is written when the group
+that completes it is done. The transmitter reads slots in order and frees each slot once its last
 byte has left. A group can fill at most four slots (three words and a PAD),
 and the port pops a group only when both rate buffers have four free slots
 for it, for one group more and for every group in flight. A group is coded
@@ -402,8 +405,8 @@ the transmitter cannot read yet. The bits coded in 92 groups are at most
     occupancy B = BFmax + 92*bpg + 273 + 48
 
 Because the two slices of a port are interleaved, a wait on either slice
-holds both. The bound covers that case too, since both slices have coded the
-same groups.
+holds both. A wait on the other slice's word also ends within 92 groups, so
+the same bound holds for the busy slice then.
 
 Results
 ~~~~~~~
@@ -576,7 +579,8 @@ reads ``ICH_ENTRIES`` and the other constants from ``rtl/dsc_pkg.sv``.
        rate buffers; ends with "N passed, N failed"
      - 7 s
    * - ``python3 model/hasel.py vectors``
-     - writes ``tb/vectors/<case>/`` for every case that passes the checks
+     - runs the same checks and writes ``tb/vectors/<case>/``; stops at a
+       case that fails them
      - 8 s
    * - ``python3 model/hasel.py vectors --verify``
      - compares the committed vectors with freshly generated ones
@@ -585,8 +589,8 @@ reads ``ICH_ENTRIES`` and the other constants from ``rtl/dsc_pkg.sv``.
      - one line per group, below
      - under 3 s
    * - ``python3 model/hasel.py sizing``
-     - the occupancy table above; fails if a bound is broken or the unsafe
-       set runs through
+     - the occupancy table above; fails if a bound is broken, a set fails
+       the commit check or the unsafe set runs through
      - 27 s
 
 The decoder in ``model/decoder.py`` shares no coding function with the coder.

@@ -220,6 +220,7 @@ def command_sizing(args):
              "yes" if result["commit_ok"] else "no", "deadlock" if result["deadlock"] else "ok"))
     if not result["deadlock"] or result["commit_ok"]:
         failed += 1
+    rows = 2 * len(SIZING_CONTENT) + 1
 
     print()
     print("%-22s %-6s %10s %10s %12s" % ("content", "set", "FIFO max", "idle words", "stall ns"))
@@ -228,6 +229,7 @@ def command_sizing(args):
                             pixel_rate=True)
         print("%-22s %-6s %10d %10d %12.0f" % ("full-range noise", label, max(result["fifo_high_water"]),
                                              max(result["idle_in_chunk"]), max(result["stall_ns"])))
+    print("%d passed, %d failed" % (rows - failed, failed))
     return 1 if failed else 0
 
 
