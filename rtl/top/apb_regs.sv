@@ -8,6 +8,7 @@ module apb_regs
 (
   input  logic        pclk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // APB3
   input  logic [11:0] apb_paddr,
@@ -154,6 +155,7 @@ module apb_regs
   logic        set_good;
   logic [19:0] model_bits;
   logic        commit_refused;
+  logic        snapshot_clk;
   logic [18:0] error_flags;
   logic [18:0] error_set;
   logic [18:0] error_clear;
@@ -211,10 +213,19 @@ module apb_regs
     localparam int OFFSET = word_offset(k);
 
     if (WIDTH > 0) begin : g_stored
-      always_ff @(posedge pclk) begin
+      logic word_clk;
+
+      clock_gate u_word_gate (
+        .clk     (pclk),
+        .en      (!rst_n || (write_access && parameter_address && (apb_paddr[7:2] == 6'(k)))),
+        .test_en (scan_en),
+        .gclk    (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
         if (!rst_n) begin
           edit_set[OFFSET +: WIDTH] <= '0;
-        end else if (write_access && parameter_address && (apb_paddr[7:2] == 6'(k))) begin
+        end else begin
           edit_set[OFFSET +: WIDTH] <= WIDTH'(compress(apb_pwdata, MASK));
         end
       end
@@ -300,11 +311,16 @@ module apb_regs
     end
   end
 
-  always_ff @(posedge pclk) begin
-    if (commit_done) begin
-      snapshot_set <= edit_set;
-      snapshot_chunk_size <= edit_chunk_size;
-    end
+  clock_gate u_snapshot_gate (
+    .clk     (pclk),
+    .en      (commit_done),
+    .test_en (scan_en),
+    .gclk    (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot_set <= edit_set;
+    snapshot_chunk_size <= edit_chunk_size;
   end
 
   assign snapshot_word = snapshot_words[snapshot_index];

@@ -206,6 +206,7 @@ module hasel_dsc (
     .pix_ready    (pix0_ready),
     .clk_core     (clk_core),
     .rst_core_n   (rst_fifo_core_n),
+    .scan_en      (scan_en),
     .in_valid     (in_valid[0]),
     .in_data      (in_data[0]),
     .in_ready     (in_ready[0]),
@@ -292,6 +293,7 @@ module hasel_dsc (
   lb_ctrl u_lb0 (
     .clk      (clk_core),
     .rst_n    (rst_core_sync_n),
+    .scan_en  (scan_en),
     .rd_valid (lb_rd_valid[0]),
     .rd_slice (lb_rd_slice[0]),
     .rd_addr  (lb_rd_addr[0]),
@@ -314,6 +316,7 @@ module hasel_dsc (
     .pix_ready    (pix1_ready),
     .clk_core     (clk_core),
     .rst_core_n   (rst_fifo_core_n),
+    .scan_en      (scan_en),
     .in_valid     (in_valid[1]),
     .in_data      (in_data[1]),
     .in_ready     (in_ready[1]),
@@ -400,6 +403,7 @@ module hasel_dsc (
   lb_ctrl u_lb1 (
     .clk      (clk_core),
     .rst_n    (rst_core_sync_n),
+    .scan_en  (scan_en),
     .rd_valid (lb_rd_valid[1]),
     .rd_slice (lb_rd_slice[1]),
     .rd_addr  (lb_rd_addr[1]),
@@ -422,6 +426,7 @@ module hasel_dsc (
     .pix_ready    (pix2_ready),
     .clk_core     (clk_core),
     .rst_core_n   (rst_fifo_core_n),
+    .scan_en      (scan_en),
     .in_valid     (in_valid[2]),
     .in_data      (in_data[2]),
     .in_ready     (in_ready[2]),
@@ -508,6 +513,7 @@ module hasel_dsc (
   lb_ctrl u_lb2 (
     .clk      (clk_core),
     .rst_n    (rst_core_sync_n),
+    .scan_en  (scan_en),
     .rd_valid (lb_rd_valid[2]),
     .rd_slice (lb_rd_slice[2]),
     .rd_addr  (lb_rd_addr[2]),
@@ -530,6 +536,7 @@ module hasel_dsc (
     .pix_ready    (pix3_ready),
     .clk_core     (clk_core),
     .rst_core_n   (rst_fifo_core_n),
+    .scan_en      (scan_en),
     .in_valid     (in_valid[3]),
     .in_data      (in_data[3]),
     .in_ready     (in_ready[3]),
@@ -616,6 +623,7 @@ module hasel_dsc (
   lb_ctrl u_lb3 (
     .clk      (clk_core),
     .rst_n    (rst_core_sync_n),
+    .scan_en  (scan_en),
     .rd_valid (lb_rd_valid[3]),
     .rd_slice (lb_rd_slice[3]),
     .rd_addr  (lb_rd_addr[3]),
@@ -667,6 +675,7 @@ module hasel_dsc (
   apb_regs u_apb_regs (
     .pclk            (pclk),
     .rst_n           (rst_apb_sync_n),
+    .scan_en         (scan_en),
     .apb_paddr       (apb_paddr),
     .apb_psel        (apb_psel),
     .apb_penable     (apb_penable),

@@ -7,6 +7,7 @@
 module lb_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // requests from the spine
   input  logic        rd_valid,
@@ -31,28 +32,30 @@ module lb_ctrl (
   logic [31:0] request_wr_data;
 
   // packing
-  logic [95:0]  staging [2];
-  logic         buffer_valid [2];
-  logic [7:0]   buffer_addr [2];
-  logic [127:0] buffer_data [2];
-  logic         word_complete [2];
+  logic [1:0][95:0]   staging;
+  logic [1:0]         buffer_valid;
+  logic [1:0][7:0]    buffer_addr;
+  logic [1:0][127:0]  buffer_data;
+  logic [1:0]         word_complete;
+  logic [1:0]         buffer_clk;
 
   // macro access
-  logic         read_slice [2];
-  logic         write_issue [2];
-  logic         memory_en [2];
-  logic         memory_wr [2];
-  logic [7:0]   memory_addr [2];
-  logic [127:0] memory_rd_data [2];
+  logic [1:0]         read_slice;
+  logic [1:0]         write_issue;
+  logic [1:0]         memory_en;
+  logic [1:0]         memory_wr;
+  logic [1:0][7:0]    memory_addr;
+  logic [1:0][127:0]  memory_rd_data;
 
   // read return
-  logic        access_rd_valid;
-  logic        access_rd_slice;
-  logic [1:0]  access_rd_lane;
-  logic        macro_rd_valid;
-  logic        macro_rd_slice;
-  logic [1:0]  macro_rd_lane;
-  logic [127:0] macro_rd_word;
+  logic               access_rd_valid;
+  logic               access_rd_slice;
+  logic [1:0]         access_rd_lane;
+  logic               macro_rd_valid;
+  logic               macro_rd_slice;
+  logic [1:0]         macro_rd_lane;
+  logic [127:0]       macro_rd_word;
+  logic               rd_data_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -77,9 +80,18 @@ module lb_ctrl (
     // pack lanes 0 to 2, lane 3 completes the word
     assign word_complete[s] = request_wr_valid && (request_wr_slice == 1'(s)) && (request_wr_addr[1:0] == 2'd3);
 
-    always_ff @(posedge clk) begin
-      if (request_wr_valid && (request_wr_slice == 1'(s)) && (request_wr_addr[1:0] != 2'd3)) begin
-        staging[s][request_wr_addr[1:0]*32 +: 32] <= request_wr_data;
+    for (genvar lane = 0; lane < 3; lane++) begin : g_lane
+      logic staging_clk;
+
+      clock_gate u_staging_gate (
+        .clk     (clk),
+        .en      (request_wr_valid && (request_wr_slice == 1'(s)) && (request_wr_addr[1:0] == 2'(lane))),
+        .test_en (scan_en),
+        .gclk    (staging_clk)
+      );
+
+      always_ff @(posedge staging_clk) begin
+        staging[s][lane*32 +: 32] <= request_wr_data;
       end
     end
 
@@ -96,11 +108,16 @@ module lb_ctrl (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (word_complete[s]) begin
-        buffer_addr[s] <= request_wr_addr[9:2];
-        buffer_data[s] <= {request_wr_data, staging[s]};
-      end
+    clock_gate u_buffer_gate (
+      .clk     (clk),
+      .en      (word_complete[s]),
+      .test_en (scan_en),
+      .gclk    (buffer_clk[s])
+    );
+
+    always_ff @(posedge buffer_clk[s]) begin
+      buffer_addr[s] <= request_wr_addr[9:2];
+      buffer_data[s] <= {request_wr_data, staging[s]};
     end
 
     // macro input stage, reads first
@@ -162,16 +179,25 @@ module lb_ctrl (
 
   assign macro_rd_word = macro_rd_slice ? memory_rd_data[1] : memory_rd_data[0];
 
-  always_ff @(posedge clk) begin
-    if (macro_rd_valid) begin
-      rd_data <= macro_rd_word[macro_rd_lane*32 +: 32];
-    end
+  clock_gate u_rd_data_gate (
+    .clk     (clk),
+    .en      (macro_rd_valid),
+    .test_en (scan_en),
+    .gclk    (rd_data_clk)
+  );
+
+  always_ff @(posedge rd_data_clk) begin
+    rd_data <= macro_rd_word[macro_rd_lane*32 +: 32];
   end
 
   // A full word with the buffer still taken would be lost. The port's request
   // rate (two cycles in three at most) leaves the buffer free in time.
   for (genvar s = 0; s < 2; s++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) word_complete[s] |-> !buffer_valid[s]);
+    always_ff @(posedge clk) begin
+      if (rst_n && word_complete[s]) begin
+        assert (!buffer_valid[s]);
+      end
+    end
   end
 
 endmodule

@@ -19,6 +19,7 @@ module pix_fifo (
   // core side
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        scan_en,
   output logic        in_valid,
   output logic [61:0] in_data,
   input  logic        in_ready,
@@ -61,6 +62,10 @@ module pix_fifo (
   logic                spare_valid;
   logic [61:0]         spare_data;
   logic                pop;
+  logic                head_load;
+  logic                spare_load;
+  logic                head_clk;
+  logic                spare_clk;
   logic [1:0]          held_count;
 
   // Gray conversion helpers
@@ -222,18 +227,29 @@ module pix_fifo (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (pop) begin
-      head_data <= spare_valid ? spare_data : read_data;
-    end else if (read_pending && !head_valid) begin
-      head_data <= read_data;
-    end
+  assign head_load = pop || (read_pending && !head_valid);
+  assign spare_load = read_pending && (spare_valid || (head_valid && !pop));
+
+  clock_gate u_head_gate (
+    .clk     (clk_core),
+    .en      (head_load),
+    .test_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  clock_gate u_spare_gate (
+    .clk     (clk_core),
+    .en      (spare_load),
+    .test_en (scan_en),
+    .gclk    (spare_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= (pop && spare_valid) ? spare_data : read_data;
   end
 
-  always_ff @(posedge clk_core) begin
-    if (read_pending && (spare_valid || (head_valid && !pop))) begin
-      spare_data <= read_data;
-    end
+  always_ff @(posedge spare_clk) begin
+    spare_data <= read_data;
   end
 
   assign in_valid = head_valid;

@@ -85,6 +85,7 @@ module lb_path_tb;
   lb_ctrl dut (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (1'b0),
     .rd_valid (lb_rd_valid),
     .rd_slice (lb_rd_slice),
     .rd_addr  (lb_rd_addr),

@@ -69,6 +69,7 @@ module pix_fifo_tb;
     .pix_ready  (pix_ready),
     .clk_core   (clk_core),
     .rst_core_n (rst_fifo_core_n),
+    .scan_en    (1'b0),
     .in_valid   (in_valid),
     .in_data    (in_data),
     .in_ready   (in_ready),

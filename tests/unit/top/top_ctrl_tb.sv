@@ -106,6 +106,7 @@ module top_ctrl_tb;
   apb_regs u_apb_regs (
     .pclk            (pclk),
     .rst_n           (rst_apb_sync_n),
+    .scan_en         (1'b0),
     .apb_paddr       (apb_paddr),
     .apb_psel        (apb_psel),
     .apb_penable     (apb_penable),
@@ -271,6 +272,12 @@ module top_ctrl_tb;
     set_words[CFG_CHUNK_SIZE] = (width * bpp16 + 127) / 128;
   endtask
 
+  task automatic take_committed();
+    for (int k = 0; k < 64; k++) begin
+      committed_words[k] = set_words[k];
+    end
+  endtask
+
   task automatic write_set();
     for (int k = 0; k < 64; k++) begin
       if (k != CFG_CHUNK_SIZE) begin
@@ -405,7 +412,7 @@ module top_ctrl_tb;
     expect_read(12'h000, 32'h4844_5343, 32'hFFFF_FFFF);
 
     // first commit
-    committed_words = set_words;
+    take_committed();
     commit_and_check("first commit");
     expect_read(12'h008, 32'h6, 32'hF);
     core_cycles(10);
@@ -425,7 +432,7 @@ module top_ctrl_tb;
     wait_commit_idle();
     expect_read(12'h100, 32'd24, 32'hFFFF_FFFF);
     expect_read(12'h10C, 32'd25, 32'hFFFF_FFFF);
-    committed_words = set_words;
+    take_committed();
     repeat (20) @(posedge clk_core);
     check_broadcast("commit during writes");
     apb_write(12'h100, 32'd36, slverr);
@@ -614,7 +621,7 @@ module top_ctrl_tb;
     end
     make_set(960, 96);
     write_set();
-    committed_words = set_words;
+    take_committed();
     write_ok(12'h004, 32'h3);
     while (!broadcast_busy) @(posedge clk_core);
     core_cycles(8);
