@@ -62,9 +62,9 @@ module pe_ingress
   assign frame_end = line_end && (y == slice_height - 12'd1);
   assign group_start = (group_phase == 2'd0);
 
-  // head word, examined in slot 2
+  // head word, examined in slot 2 against counters that cs_sof_go may be clearing
   always_ff @(posedge clk) begin
-    if (!rst_n || slot != 2'd2) begin
+    if (!rst_n || slot != 2'd2 || sof_go) begin
       head_valid <= 1'b0;
       head_sof <= 1'b0;
       head_ok <= 1'b0;
@@ -76,9 +76,10 @@ module pe_ingress
   end
 
   // pops in slot 0
-  assign pop_pixel = (state == IN_RUN) && head_valid && head_ok && (room || !group_start);
-  assign pop_discard = (state == IN_DISCARD) && head_valid && !head_sof;
-  assign in_ready = pop_pixel || pop_discard;
+  assign pop_pixel = (state == IN_RUN) && in_valid && head_valid && head_ok && (room || !group_start);
+  assign pop_discard = (state == IN_DISCARD) && in_valid && head_valid && !head_sof;
+  assign in_ready = ((state == IN_RUN) && head_valid && head_ok && (room || !group_start))
+                 || ((state == IN_DISCARD) && head_valid && !head_sof);
 
   // room for the groups in flight plus the one about to start, four entries a group
   assign free_slots_min = (free_slots_a < free_slots_b) ? free_slots_a : free_slots_b;

@@ -50,6 +50,7 @@ module pe_ratebuf
   logic [11:0] released_line;
   logic [22:0] mark_target;
   logic        mark_due;
+  logic        frame_open;
   logic [13:0] threshold_rounded;
   logic [10:0] threshold_bytes;
 
@@ -154,33 +155,41 @@ module pe_ratebuf
   assign threshold_bytes = threshold_rounded[13:3];
 
   // line marks, one outstanding: line y is marked after line y-1 is released
-  assign mark_due = (mark_line != slice_height) && (mark_line == released_line) && !mark
+  assign mark_due = frame_open && (mark_line != slice_height) && (mark_line == released_line) && !mark
                  && (stream_complete || (stream_bytes >= mark_target));
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
-      mark_line <= '0;
-      released_line <= '0;
+      frame_open <= 1'b0;
       mark <= 1'b0;
-      lines_released <= 1'b1;
     end else if (frame_start) begin
+      frame_open <= 1'b1;
+      mark <= 1'b0;
+    end else begin
+      if (released_line == slice_height) begin
+        frame_open <= 1'b0;
+      end
+      mark <= mark_due;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (frame_start) begin
       mark_line <= '0;
       released_line <= '0;
-      mark <= 1'b0;
-      lines_released <= 1'b0;
       mark_target <= 23'(threshold_bytes);
     end else begin
-      mark <= mark_due;
       if (mark_due) begin
         mark_line <= mark_line + 12'd1;
         mark_target <= mark_target + 23'(chunk_size);
       end
-      if (release_line && released_line != slice_height) begin
+      if (frame_open && release_line && released_line != slice_height) begin
         released_line <= released_line + 12'd1;
       end
-      lines_released <= (released_line == slice_height);
     end
   end
+
+  assign lines_released = !frame_open;
 
   // transmit side reads in stream order, at most two words held or in flight
   assign issue = (read_ptr != write_ptr_tx)

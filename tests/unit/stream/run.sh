@@ -4,7 +4,11 @@
 set -e
 out=build/stream
 kit=/opt/orfs/flow/platforms/asap7/verilog/stdcell
-cases=${*:-"smoke bpp12 fractional noise dither highwater flat tiny workload workload8"}
+cases=${*:-"smoke bpp12 fractional noise dither highwater flat tiny blackside workload workload8 twoframes
+  workload:+stall=40 highwater:+stall=20,+tx_stop_ns=5000 bpp12:+tx_stop_ns=10000 tiny:+stall=70
+  twoframes:+fault=abort,+fault_pixel=1 twoframes:+fault=abort,+fault_pixel=71 twoframes:+fault=abort,+fault_pixel=143
+  twoframes:+fault=tx_reset,+fault_pixel=20 twoframes:+fault=tx_reset,+fault_pixel=142
+  twoframes:+fault=core_reset,+fault_pixel=50 twoframes:+fault=core_reset,+fault_pixel=143"}
 mkdir -p $out
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module stream_tb \
   -Mdir $out/obj_stream_tb -o stream_tb \
@@ -23,7 +27,7 @@ for item in $cases; do
   extra=$(echo "$item" | sed -n 's/^[^:]*://p' | tr ',' ' ')
   python3 tests/unit/stream/records.py $name $out/$name
   for port in 0 1 2 3; do
-    log=$out/$name.port$port.log
+    log=$out/$name$(echo "$extra" | tr -d "+ =" | sed "s/^/_/;s/^_$//").port$port.log
     $out/obj_stream_tb/stream_tb +case=$name +port=$port $extra > $log 2>&1 || true
     result=$(grep -E "BENCH (PASS|FAIL)" $log | tail -1)
     echo "$name port $port $extra: ${result:-no result}"

@@ -12,6 +12,8 @@ module stream_tb;
   int    port;
   int    stall_percent;
   int    tx_stop_ns;
+  string fault;
+  int    fault_pixel;
 
   // clocks and resets
   logic clk_core = 1'b0;
@@ -32,9 +34,11 @@ module stream_tb;
   logic [31:0]  case_values [32];
   int pixel_words;
   int phy_words;
-  int slice_width;
-  int slice_height;
-  int chunk_size;
+  int frames;
+  int frame_writes [4];
+  int frame_phy_words [4];
+  int frame_records [4];
+  int frame_chunk_size [4];
 
   // core side
   logic        cfg_wr_valid = 1'b0;
@@ -197,15 +201,19 @@ module stream_tb;
   assign in_valid = (pixel_index < pixel_words) && !gap;
   assign in_data = pixels[pixel_index][61:0];
 
+  // a word once offered stays at the head until it is popped
   always @(posedge clk_core) begin
     if (in_valid && in_ready) begin
       pixel_index <= pixel_index + 1;
+      gap <= ($urandom_range(99) < stall_percent);
+    end else if (gap) begin
+      gap <= ($urandom_range(99) < stall_percent);
     end
-    gap <= ($urandom_range(99) < stall_percent);
   end
 
   // fixed-latency replay of the coding loop: a group pair leaves after its last slice B pixel
   longint cycle = 0;
+  logic restart_armed = 1'b0;
   longint due [$];
   int record_index = 0;
   logic second_half = 1'b0;
@@ -228,20 +236,31 @@ module stream_tb;
       record_index <= record_index + 1;
       second_half <= 1'b1;
     end
-    if (abort) begin
+    if (abort || !rst_core_sync_n) begin
       due.delete();
       second_half <= 1'b0;
+      if (restart_armed) begin
+        record_index <= frame_records[0];
+      end
     end
   end
 
-  // chunk scheduler of one port
+  // chunk scheduler of one port, aborting the frame on a transmit reset
   int marks [2];
   int released = 0;
+  int frames_started = 0;
+  logic abort_request = 1'b0;
 
   always @(posedge clk_core) begin
     release_line <= 1'b0;
     sof_go <= 1'b0;
+    abort <= abort_request || tx_reset_error;
     frame_start <= sof_go;
+    if (abort) begin
+      marks[0] = 0;
+      marks[1] = 0;
+      released <= 0;
+    end
     for (int s = 0; s < 2; s++) begin
       if (mark[s]) begin
         marks[s] = marks[s] + 1;
@@ -251,8 +270,9 @@ module stream_tb;
       release_line <= 1'b1;
       released <= released + 1;
     end
-    if (sof_ready && !sof_go && !frame_start) begin
+    if (sof_ready && !sof_go && !frame_start && !abort) begin
       sof_go <= 1'b1;
+      frames_started <= frames_started + 1;
       marks[0] = 0;
       marks[1] = 0;
       released <= 0;
@@ -263,8 +283,11 @@ module stream_tb;
   int received = 0;
   int errors = 0;
 
+  logic ignore_phy = 1'b0;
+
   always @(posedge fwd_clk) begin
-    if (phy_ctrl != 2'b00) begin
+    if (ignore_phy) begin
+    end else if (phy_ctrl != 2'b00) begin
       if (received >= phy_words) begin
         $display("BENCH FAIL extra PHY word %05x", {phy_ctrl, phy_data});
         errors++;
@@ -282,36 +305,43 @@ module stream_tb;
     end
   end
 
-  // error flags never rise in these runs
+  // error flags rise only where a run provokes them
   always @(posedge clk_core) begin
-    if (rst_core_sync_n && (marker_error || stream_error || tx_reset_error)) begin
+    if (rst_core_sync_n && (marker_error || stream_error || (tx_reset_error && fault != "tx_reset"))) begin
       $display("error flag: marker %0d stream %0d tx reset %0d", marker_error, stream_error, tx_reset_error);
       errors++;
     end
   end
 
-  task automatic write_config();
-    int count;
-    count = 0;
-    while (regs[2*count] !== 32'hx && count < 256) begin
-      count++;
+  task automatic write_config(input int frame);
+    int first;
+    first = 0;
+    for (int f = 0; f < frame; f++) begin
+      first += frame_writes[f];
     end
-    for (int i = 0; i < count; i++) begin
-      if (regs[2*i] >= 32'h100 && regs[2*i] < 32'h200) begin
-        @(posedge clk_core);
-        cfg_wr_valid <= 1'b1;
-        cfg_wr_addr <= 6'((regs[2*i] - 32'h100) >> 2);
-        cfg_wr_data <= regs[2*i+1];
-      end
+    for (int i = first; i < first + frame_writes[frame]; i++) begin
+      @(posedge clk_core);
+      cfg_wr_valid <= (regs[2*i] >= 32'h100) && (regs[2*i] < 32'h200);
+      cfg_wr_addr <= 6'((regs[2*i] - 32'h100) >> 2);
+      cfg_wr_data <= regs[2*i+1];
     end
     @(posedge clk_core);
+    cfg_wr_valid <= 1'b1;
     cfg_wr_addr <= 6'(CFG_CHUNK_SIZE);
-    cfg_wr_data <= 32'(chunk_size);
+    cfg_wr_data <= 32'(frame_chunk_size[frame]);
     @(posedge clk_core);
     cfg_wr_addr <= 6'(CFG_WORDS - 1);
     cfg_wr_data <= '0;
     @(posedge clk_core);
     cfg_wr_valid <= 1'b0;
+  endtask
+
+  // a fault in frame 0: what was sent of it is dropped and frame 1 must come out exact
+  task automatic restart_at_frame_1();
+    ignore_phy = 1'b1;
+    #100;
+    received = frame_phy_words[0];
+    ignore_phy = 1'b0;
   endtask
 
   initial begin
@@ -329,6 +359,12 @@ module stream_tb;
     if (!$value$plusargs("tx_stop_ns=%d", tx_stop_ns)) begin
       tx_stop_ns = 0;
     end
+    if (!$value$plusargs("fault=%s", fault)) begin
+      fault = "none";
+    end
+    if (!$value$plusargs("fault_pixel=%d", fault_pixel)) begin
+      fault_pixel = 0;
+    end
     $readmemh($sformatf("build/stream/%s/records%0d.hex", case_name, port), records);
     $readmemh($sformatf("tb/vectors/%s/pix%0d.hex", case_name, port), pixels);
     $readmemh($sformatf("tb/vectors/%s/phy%0d.hex", case_name, port), phy_expected);
@@ -336,25 +372,62 @@ module stream_tb;
     $readmemh($sformatf("tb/vectors/%s/case.hex", case_name), case_values);
     pixel_words = int'(case_values[0]);
     phy_words = int'(case_values[1]);
-    slice_width = int'(case_values[6]);
-    slice_height = int'(case_values[7]);
-    chunk_size = int'(case_values[8]);
-    $display("case %s port %0d: %0d pixel words, %0d PHY words, W %0d H %0d CS %0d", case_name, port,
-             pixel_words, phy_words, slice_width, slice_height, chunk_size);
+    frames = int'(case_values[2]);
+    for (int f = 0; f < frames; f++) begin
+      frame_writes[f] = int'(case_values[3 + 7*f]);
+      frame_records[f] = 2 * int'(case_values[4 + 7*f]) / 3;
+      frame_phy_words[f] = int'(case_values[5 + 7*f]);
+      frame_chunk_size[f] = int'(case_values[8 + 7*f]);
+    end
+    $display("case %s port %0d: %0d frames, %0d pixel words, %0d PHY words", case_name, port, frames,
+             pixel_words, phy_words);
 
     repeat (20) @(posedge clk_core);
     rst_core_n <= 1'b1;
     rst_tx_n <= 1'b1;
     repeat (20) @(posedge clk_core);
-    write_config();
+    write_config(0);
 
-    // optional transmit clock stop in mid-frame
-    if (tx_stop_ns != 0) begin
-      wait (received > phy_words / 3);
-      tx_clock_on = 1'b0;
-      #(tx_stop_ns * 1.0);
-      tx_clock_on = 1'b1;
-    end
+    fork
+      // parameters of the next frame once the current one has started
+      for (int f = 1; f < frames; f++) begin
+        wait (frames_started == f);
+        write_config(f);
+      end
+
+      // transmit clock stop in mid-frame
+      if (tx_stop_ns != 0) begin
+        wait (received > phy_words / 3);
+        tx_clock_on = 1'b0;
+        #(tx_stop_ns * 1.0);
+        tx_clock_on = 1'b1;
+      end
+
+      // a fault while frame 0 is coded, after a given number of its pixel words
+      if (fault != "none") begin
+        wait (pixel_index == fault_pixel);
+        restart_armed = 1'b1;
+        if (fault == "abort") begin
+          @(posedge clk_core);
+          abort_request <= 1'b1;
+          @(posedge clk_core);
+          abort_request <= 1'b0;
+          restart_at_frame_1();
+        end else if (fault == "tx_reset") begin
+          rst_tx_n <= 1'b0;
+          #20;
+          rst_tx_n <= 1'b1;
+          restart_at_frame_1();
+        end else begin
+          rst_core_n <= 1'b0;
+          #20;
+          rst_core_n <= 1'b1;
+          restart_at_frame_1();
+          wait (rst_core_sync_n);
+          write_config(1);
+        end
+      end
+    join
   end
 
   // finish
