@@ -228,7 +228,14 @@ and a PAD can land before the override acts), and the decoder model may have
 requested up to 91 bits per substream beyond the coded bits, 273 in all. With
 437 no content makes a slice stream longer than its budget, provided
 ``initial_xmit_delay * bpp >= final_offset - 116``, so PADs near the end cannot
-break the argument.
+break the argument, and provided the budget holds the QP-19 floor from the
+start, ``H*CS*8 >= 14*G*H + final_offset - 164``. The second condition holds
+from 28 groups a slice at 8 bpp and from 69 groups at 6 bpp. A smaller slice
+can be cut even at QP 19, because the decoder model alone asks for three words
+at its start. The ``tiny`` case (16 groups) is below the limit and fits only
+because of its content. Random slices of 12 to 960 pixels and 1 to 6 lines
+with random rate-control settings within these conditions all fitted and
+decoded (about 1,100 slices).
 
 ``nfl_bpg_offset`` is chosen per slice geometry so that ``OFFS`` ends at
 ``rc_model_size - initial_xmit_delay*bpp``. The overflow override then keeps
