@@ -29,7 +29,7 @@ module apb_regs
 
   // control to the core
   output logic        enable,
-  output logic        commit_busy,
+  output logic        commit_flag,
 
   // status from the core, asynchronous
   input  logic        core_set_valid,
@@ -152,6 +152,8 @@ module apb_regs
   logic [9:0]  register_index;
   logic        refuse_write;
   logic        commit_request;
+  logic        commit_busy;
+  logic        commit_write;
   logic        set_good;
   logic [19:0] model_bits;
   logic        commit_refused;
@@ -288,12 +290,23 @@ module apb_regs
   end
 
   // commit
+  assign commit_write = write_access && register_index == ADDR_CTRL[11:2] && apb_pwdata[1];
   assign commit_busy = commit_request || transfer_busy;
+
+  // The core samples this flag through a synchronizer, so it leaves from a
+  // flop. It rises with the commit write, in step with enable.
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      commit_flag <= 1'b0;
+    end else begin
+      commit_flag <= commit_write || commit_busy;
+    end
+  end
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       commit_request <= 1'b0;
-    end else if (write_access && register_index == ADDR_CTRL[11:2] && apb_pwdata[1]) begin
+    end else if (commit_write) begin
       commit_request <= 1'b1;
     end else if (!transfer_busy) begin
       commit_request <= 1'b0;

@@ -130,7 +130,7 @@ module hasel_dsc (
   logic [5:0]  snapshot_index;
   logic [31:0] snapshot_word;
   logic        enable;
-  logic        commit_busy;
+  logic        commit_flag;
   logic        cfg_wr_valid;
   logic [5:0]  cfg_wr_addr;
   logic [31:0] cfg_wr_data;
@@ -648,7 +648,7 @@ module hasel_dsc (
     .set_valid      (set_valid),
     .broadcast_busy (broadcast_busy),
     .enable         (enable),
-    .commit_busy    (commit_busy),
+    .commit_busy    (commit_flag),
     .pix_accept     (pix_accept),
     .port_busy      (port_busy),
     .fifo_overflow  (fifo_overflow),
@@ -690,7 +690,7 @@ module hasel_dsc (
     .snapshot_index  (snapshot_index),
     .snapshot_word   (snapshot_word),
     .enable          (enable),
-    .commit_busy     (commit_busy),
+    .commit_flag     (commit_flag),
     .core_set_valid  (set_valid),
     .port_busy       (port_busy),
     .core_link_rst_n (rst_cfg_pclk_n),
