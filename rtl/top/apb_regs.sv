@@ -215,7 +215,8 @@ module apb_regs
     localparam int OFFSET = word_offset(k);
 
     if (WIDTH > 0) begin : g_stored
-      logic word_clk;
+      logic             word_clk;
+      logic [WIDTH-1:0] stored;
 
       clock_gate u_word_gate (
         .clk     (pclk),
@@ -226,11 +227,13 @@ module apb_regs
 
       always_ff @(posedge word_clk) begin
         if (!rst_n) begin
-          edit_set[OFFSET +: WIDTH] <= '0;
+          stored <= '0;
         end else begin
-          edit_set[OFFSET +: WIDTH] <= WIDTH'(compress(apb_pwdata, MASK));
+          stored <= WIDTH'(compress(apb_pwdata, MASK));
         end
       end
+
+      assign edit_set[OFFSET +: WIDTH] = stored;
 
       assign edit_word[k] = expand(32'(edit_set[OFFSET +: WIDTH]), MASK);
       assign snapshot_words[k] = expand(32'(snapshot_set[OFFSET +: WIDTH]), MASK);

@@ -81,7 +81,8 @@ module lb_ctrl (
     assign word_complete[s] = request_wr_valid && (request_wr_slice == 1'(s)) && (request_wr_addr[1:0] == 2'd3);
 
     for (genvar lane = 0; lane < 3; lane++) begin : g_lane
-      logic staging_clk;
+      logic        staging_clk;
+      logic [31:0] pixel;
 
       clock_gate u_staging_gate (
         .clk     (clk),
@@ -91,8 +92,10 @@ module lb_ctrl (
       );
 
       always_ff @(posedge staging_clk) begin
-        staging[s][lane*32 +: 32] <= request_wr_data;
+        pixel <= request_wr_data;
       end
+
+      assign staging[s][lane*32 +: 32] = pixel;
     end
 
     // The macro samples wd_in straight from the buffer, one edge after the
