@@ -233,9 +233,11 @@ start, ``H*CS*8 >= 14*G*H + final_offset - 164``. The second condition holds
 from 28 groups a slice at 8 bpp and from 69 groups at 6 bpp. A smaller slice
 can be cut even at QP 19, because the decoder model alone asks for three words
 at its start. The ``tiny`` case (16 groups) is below the limit and fits only
-because of its content. Random slices of 12 to 960 pixels and 1 to 6 lines
-with random rate-control settings within these conditions all fitted and
-decoded (about 1,100 slices).
+because of its content. ``python3 model/hasel.py random --seed S`` codes 200
+random slice pairs (12 to 960 pixels, 1 to 6 lines, random content and
+rate-control settings within these conditions and the commit check) and
+decodes them; seeds 1 to 6 gave 1,200 slice pairs that all fitted and
+decoded.
 
 ``nfl_bpg_offset`` is chosen per slice geometry so that ``OFFS`` ends at
 ``rc_model_size - initial_xmit_delay*bpp``. The overflow override then keeps
@@ -595,6 +597,9 @@ reads ``ICH_ENTRIES`` and the other constants from ``rtl/dsc_pkg.sv``.
    * - ``python3 model/hasel.py trace <case> [--frame F] [--slice S]``
      - one line per group, below
      - under 3 s
+   * - ``python3 model/hasel.py random [--seed S] [--count N]``
+     - codes and decodes random slice pairs within the fit conditions
+     - 18 s
    * - ``python3 model/hasel.py sizing``
      - the occupancy table above; fails if a bound is broken, a set fails
        the commit check or the unsafe set runs through

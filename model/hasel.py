@@ -4,6 +4,7 @@
 import argparse
 import filecmp
 import os
+import random
 import signal
 import sys
 import tempfile
@@ -14,7 +15,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from coder import code_slice  # noqa: E402
 from decoder import decode_frame  # noqa: E402
 from occupancy import MUX_WORD_BITS, USABLE_BITS, commit_check, occupancy_bound, simulate  # noqa: E402
-from pictures import SLICES, case_names, frame_params, frame_pictures, load_case, load_presets  # noqa: E402
+from pictures import (SLICES, case_names, frame_params, frame_pictures, load_case,  # noqa: E402
+                      load_presets, slice_content)
 from stream import PAD, SliceStream, phy_words, slice_bytes  # noqa: E402
 import vectors  # noqa: E402
 
@@ -233,6 +235,79 @@ def command_sizing(args):
     return 1 if failed else 0
 
 
+RANDOM_CONTENT = [
+    {"kind": "noise", "amplitude": 600},
+    {"kind": "black"},
+    {"kind": "grey_noise", "amplitude": 500},
+    {"kind": "co_flat", "amplitude": 400},
+    {"kind": "noise_blocks", "amplitudes": [0, 3, 30, 200, 500]},
+    {"kind": "image", "noise": 4},
+    {"kind": "flat_areas", "flat_amplitude": 2, "busy_amplitude": 300},
+    {"kind": "dither", "colours": [[500, 500, 500], [520, 500, 480]], "line_shift": 2},
+]
+
+
+def random_params(rng, presets):
+    """A random slice pair setting that meets the fit conditions, or None."""
+    width = 12 * rng.randint(1, 80)
+    height = rng.randint(1, 6) if width <= 240 else rng.randint(1, 3)
+    overrides = {"bpp16": rng.randint(96, 192), "initial_qp": rng.randint(0, 19),
+                 "flatness_qp": rng.randint(0, 19), "rc_tgt_offset_hi": rng.randint(0, 15),
+                 "rc_tgt_offset_lo": rng.randint(0, 15),
+                 "flatness_thresh": rng.choice([0, 2, 8, 64]),
+                 "initial_xmit_delay": rng.choice([41, 64, 128, 200]),
+                 "rc_model_size": rng.choice([1024, 1792, 2240]),
+                 "initial_offset": rng.choice([512, 1024, 2000]),
+                 "first_line_bpg_offset": rng.randint(0, 3)}
+    frame = {"preset": rng.choice(["bpp8", "bpp12"]), "width": width, "height": height,
+             "overrides": overrides}
+    params = frame_params(frame, presets)
+    groups = width // 3 * height
+    if params["initial_xmit_delay"] * params["bpp16"] < 16 * (params["final_offset"] - 116):
+        return None
+    if height * params["chunk_size"] * 8 < 14 * groups + params["final_offset"] - 164:
+        return None
+    if not commit_check(params):
+        return None
+    return params
+
+
+def command_random(args):
+    rng = random.Random(args.seed)
+    presets = load_presets()
+    passed = 0
+    failed = 0
+    while passed + failed < args.count:
+        params = random_params(rng, presets)
+        if params is None:
+            continue
+        spec = rng.choice(RANDOM_CONTENT)
+        width, height = params["slice_width"], params["slice_height"]
+        pictures = [slice_content(spec, width, height, rng.randint(0, 999)) for _ in range(2)]
+        records = [code_slice(params, pictures[s], s) for s in range(2)]
+        streams = [SliceStream(r) for r in records]
+        data = [slice_bytes(stream, params) for stream in streams]
+        problem = None
+        if any(cut for _, cut in data):
+            problem = "stream longer than its budget"
+        else:
+            decoded = decode_frame(params, [phy_words(data[0][0], data[1][0], params)])
+            for s in range(2):
+                expected = [[None] * width for _ in range(height)]
+                for record in records[s]:
+                    for k in range(3):
+                        expected[record["y"]][record["x0"] + k] = tuple(record["recon"][k])
+                if decoded[s] != expected:
+                    problem = "slice %d decodes to other pixels" % s
+        if problem:
+            failed += 1
+            print("%s: W %d H %d bpp16 %d %s" % (problem, width, height, params["bpp16"], spec["kind"]))
+        else:
+            passed += 1
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
 def main():
     signal.signal(signal.SIGPIPE, signal.SIG_DFL)
     parser = argparse.ArgumentParser(prog="hasel.py")
@@ -256,9 +331,13 @@ def main():
     sizing = sub.add_parser("sizing", help="rate-buffer occupancy against its bounds")
     sizing.add_argument("--lines", type=int, default=4)
 
+    randomized = sub.add_parser("random", help="code and decode random slice pairs")
+    randomized.add_argument("--count", type=int, default=200)
+    randomized.add_argument("--seed", type=int, default=1)
+
     args = parser.parse_args()
     handlers = {"trace": command_trace, "check": command_check, "vectors": command_vectors,
-                "sizing": command_sizing}
+                "sizing": command_sizing, "random": command_random}
     return handlers[args.command](args)
 
 
