@@ -80,6 +80,8 @@ def check_frame(frame, args):
     """Consistency checks of one coded frame. Returns a list of failure strings."""
     failures = []
     params = frame["params"]
+    if not commit_check(params):
+        failures.append("the register file would refuse the parameter set")
     for s in range(SLICES):
         if frame["cut"][s]:
             failures.append("slice %d stream longer than its budget" % s)
