@@ -68,6 +68,11 @@ module pe_ssm
   logic        filling;
   logic        fill_entry;
   logic        cut_seen;
+  logic        fill_wait;
+  logic [4:0]  inside_budget;
+  logic [22:0] stream_bytes_after [5];
+  logic [22:0] stream_bytes_next;
+  logic signed [23:0] remaining_after [5];
 
   logic [7:0]  queue_entry [3][4];
   logic [2:0]  queue_wr [3];
@@ -131,13 +136,21 @@ module pe_ssm
     entry_offset[2] = {2'b00, request[0]} + {2'b00, request[1]};
     pad_offset = entry_offset[2] + {2'b00, request[2]};
     for (int s = 0; s < 3; s++) begin
-      entry_cut[s] = remaining <= $signed(24'(6 * int'(entry_offset[s])));
+      entry_cut[s] = !inside_budget[entry_offset[s]];
     end
-    pad_cut = remaining <= $signed(24'(6 * int'(pad_offset)));
+    pad_cut = !inside_budget[pad_offset];
   end
 
-  // zero words after the last group, one at a time
-  assign fill_entry = filling && flush_done && !pad_valid && (remaining > 0) && (free_slots != 8'd0);
+  // zero words after the last group, every other cycle so that the budget flags keep up
+  assign fill_entry = filling && flush_done && !pad_valid && !fill_wait && inside_budget[0] && (free_slots != 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      fill_wait <= 1'b0;
+    end else begin
+      fill_wait <= fill_entry;
+    end
+  end
 
   always_comb begin
     entry_count = '0;
@@ -168,24 +181,40 @@ module pe_ssm
     end
   end
 
-  // stream length and budget
+  // stream length and budget, with the sums for every entry count formed ahead of the count
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      stream_bytes_after[k] = stream_bytes + 23'(6 * k);
+      remaining_after[k] = remaining - 24'(6 * k);
+    end
+  end
+
+  assign stream_bytes_next = s2_valid ? stream_bytes_after[pad_offset + {2'b00, s2_pad}] : stream_bytes;
+
   always_ff @(posedge clk) begin
     if (!rst_n || frame_start) begin
       stream_bytes <= '0;
-    end else if (s2_valid) begin
-      stream_bytes <= stream_bytes + 23'(6 * (int'(pad_offset) + int'(s2_pad)));
+    end else begin
+      stream_bytes <= stream_bytes_next;
+    end
+  end
+
+  // a slot at offset k of this cycle lies inside the budget
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 5; k++) begin
+      inside_budget[k] <= remaining > $signed(24'(6 * k));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || frame_start) begin
-      remaining <= 24'sd1;
+      remaining <= 24'h7fffff;
       remaining_loaded <= 1'b0;
-    end else if (slice_bytes_ready && !remaining_loaded) begin
-      remaining <= $signed({1'b0, slice_bytes});
+    end else if (slice_bytes_ready && !remaining_loaded && !s2_valid) begin
+      remaining <= $signed({1'b0, slice_bytes}) - $signed({1'b0, stream_bytes});
       remaining_loaded <= 1'b1;
     end else if (s2_valid || fill_entry) begin
-      remaining <= remaining - $signed(24'(6 * int'(entry_count)));
+      remaining <= remaining_after[entry_count];
     end
   end
 
@@ -271,7 +300,7 @@ module pe_ssm
       group_retired <= 1'b0;
     end else begin
       stream_done <= (stream_done && !frame_start)
-                  || (filling && flush_done && !pad_valid && !fill_entry && (remaining <= 0) && (slot_valid == 3'b000));
+                  || (filling && flush_done && !pad_valid && !fill_entry && !inside_budget[0] && (slot_valid == 3'b000));
       group_retired <= s2_valid;
     end
   end
