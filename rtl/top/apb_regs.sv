@@ -147,6 +147,7 @@ module apb_regs
 
   logic        setup_phase;
   logic        access_phase;
+  logic        decide_phase;
   logic        write_access;
   logic        parameter_address;
   logic [9:0]  register_index;
@@ -174,6 +175,9 @@ module apb_regs
   // APB phases
   assign setup_phase = apb_psel && !apb_penable;
   assign access_phase = apb_psel && apb_penable;
+
+  // the setup phase, or a wait state of an access that met the reset
+  assign decide_phase = setup_phase || (access_phase && !apb_pready);
   assign parameter_address = apb_paddr[11:8] == 4'h1;
   assign register_index = apb_paddr[11:2];
 
@@ -192,7 +196,7 @@ module apb_regs
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       refuse_write <= 1'b0;
-    end else if (setup_phase) begin
+    end else if (decide_phase) begin
       refuse_write <= apb_pwrite && parameter_address && commit_busy;
     end
   end
@@ -200,7 +204,7 @@ module apb_regs
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       apb_prdata <= 32'h0;
-    end else if (setup_phase && !apb_pwrite) begin
+    end else if (decide_phase && !apb_pwrite) begin
       apb_prdata <= read_value;
     end
   end

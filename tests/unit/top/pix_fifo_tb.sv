@@ -142,8 +142,14 @@ module pix_fifo_tb;
     end
   end
 
-  task automatic pulse_reset(input bit pix_side, input int length_ps);
-    if (pix_side) begin
+  task automatic pulse_reset(input int side, input int length_ps);
+    if (side == 2) begin
+      rst_pix_pin_n = 1'b0;
+      rst_core_pin_n = 1'b0;
+      #(length_ps);
+      rst_pix_pin_n = 1'b1;
+      rst_core_pin_n = 1'b1;
+    end else if (side == 1) begin
       rst_pix_pin_n = 1'b0;
       #(length_ps);
       rst_pix_pin_n = 1'b1;
@@ -180,11 +186,11 @@ module pix_fifo_tb;
       #(800 * PIX_PERIOD);
     end
 
-    // Resets of either side at random moments, at the minimum length of two
-    // pixel clocks and longer.
-    for (int r = 0; r < 40; r++) begin
+    // Resets of either side and of both at random moments, at the minimum
+    // length of two pixel clocks and longer.
+    for (int r = 0; r < 60; r++) begin
       #($urandom_range(20, 400) * CORE_PERIOD + $urandom_range(0, CORE_PERIOD));
-      pulse_reset(r % 2 == 1, (r % 4 < 2) ? 2 * PIX_PERIOD : 2 * PIX_PERIOD + $urandom_range(1, 40) * CORE_PERIOD);
+      pulse_reset(r % 3, (r % 4 < 2) ? 2 * PIX_PERIOD : 2 * PIX_PERIOD + $urandom_range(1, 40) * CORE_PERIOD);
     end
     #(400 * PIX_PERIOD);
 

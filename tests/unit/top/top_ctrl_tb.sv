@@ -175,10 +175,10 @@ module top_ctrl_tb;
     @(posedge pclk);
     apb_penable <= 1'b1;
     @(posedge pclk);
-    slverr = apb_pslverr;
-    if (!apb_pready) begin
-      fail("pready low");
+    while (!apb_pready) begin
+      @(posedge pclk);
     end
+    slverr = apb_pslverr;
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
     apb_pwrite <= 1'b0;
@@ -193,6 +193,9 @@ module top_ctrl_tb;
     @(posedge pclk);
     apb_penable <= 1'b1;
     @(posedge pclk);
+    while (!apb_pready) begin
+      @(posedge pclk);
+    end
     data = apb_prdata;
     if (apb_pslverr) begin
       fail("pslverr on a read");
@@ -521,6 +524,21 @@ module top_ctrl_tb;
     wait_commit_idle();
     expect_read(12'h00C, 32'h0, 32'hFFFF_FFFF);
 
+    // core and APB resets together: nothing valid until the next commit
+    rst_core_pin_n = 1'b0;
+    rst_apb_pin_n = 1'b0;
+    #(2 * APB_PERIOD);
+    rst_core_pin_n = 1'b1;
+    rst_apb_pin_n = 1'b1;
+    #(10 * APB_PERIOD);
+    if (set_valid || committed) begin
+      fail("a set valid after resetting both domains");
+    end
+    make_set(96, 160);
+    write_set();
+    take_committed();
+    commit_and_check("commit after both resets");
+
     // frame start on all four ports together
     core_cycles(20);
     cs_sof_ready <= 4'b0111;
@@ -657,6 +675,19 @@ module top_ctrl_tb;
     cs_busy <= 4'b0000;
     expect_read(12'h100, 32'h0, 32'hFFFF_FFFF);
     expect_read(12'h008, 32'h0, 32'hFFFF_FFFF);
+
+    // an access in the first cycle after the APB reset ends
+    @(posedge pclk);
+    rst_apb_pin_n = 1'b0;
+    #(2 * APB_PERIOD);
+    rst_apb_pin_n = 1'b1;
+    write_ok(12'h104, 32'd77);
+    expect_read(12'h104, 32'd77, 32'hFFFF_FFFF);
+    @(posedge pclk);
+    rst_apb_pin_n = 1'b0;
+    #(2 * APB_PERIOD);
+    rst_apb_pin_n = 1'b1;
+    expect_read(12'h000, 32'h4844_5343, 32'hFFFF_FFFF);
 
     if (errors == 0) begin
       $display("PASS top_ctrl_tb");
