@@ -566,7 +566,8 @@ largest occupancy seen while a transmitter waited.
 Full-range noise, noise blocks and smooth shading stay lower at both rates.
 The last row is the unsafe set. Its busy slices fill 110 slots while the black
 slices have not reached the release threshold of line 0, so every port stops
-and the line is never released. It fails both (A) and (B). At the display's
+and the line is never released. It fails both (A) and (B), and it deadlocks in
+the same way with ``initial_offset`` 0 and 2048. At the display's
 pixel rate of 3.922 ns the sustained 12 bpp case on full-range noise keeps at
 most 2 words in the pixel FIFO and sends no idle word inside a chunk.
 
