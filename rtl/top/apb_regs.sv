@@ -44,8 +44,8 @@ module apb_regs
   // Rate-buffer room, from the occupancy bound of the rate buffer: the model
   // size and what the first line, the transmit delay and the release can add
   // must fit in 128 words less the slots reserved for groups in flight.
-  localparam int ROOM_BITS = 5323;
-  localparam int ROOM_BITS16 = 85168;
+  localparam int ROOM_BITS = 4747;
+  localparam int ROOM_BITS16 = 75952;
 
   localparam logic [31:0] ID_VALUE = 32'h4844_5343;
 

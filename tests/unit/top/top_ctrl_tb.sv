@@ -258,7 +258,7 @@ module top_ctrl_tb;
     set_words[CFG_SLICE_WIDTH] = width;
     set_words[CFG_SLICE_HEIGHT] = $urandom_range(1, 4095);
     set_words[CFG_BITS_PER_PIXEL] = bpp16;
-    set_words[CFG_RC_MODEL_SIZE] = $urandom_range(0, 1500);
+    set_words[CFG_RC_MODEL_SIZE] = $urandom_range(0, 1000);
     set_words[CFG_FIRST_LINE_BPG_OFFSET] = $urandom_range(0, 2);
     set_words[CFG_INITIAL_XMIT_DELAY] = $urandom_range(0, 128);
     set_words[CFG_RELEASE_THRESHOLD] = $urandom_range(0, 1280);
@@ -470,7 +470,7 @@ module top_ctrl_tb;
           set_words[CFG_FIRST_LINE_BPG_OFFSET] = 0;
           set_words[CFG_INITIAL_XMIT_DELAY] = 0;
           set_words[CFG_INITIAL_OFFSET] = 0;
-          set_words[CFG_RELEASE_THRESHOLD] = 5324;
+          set_words[CFG_RELEASE_THRESHOLD] = 4748;
         end
         6: begin
           // rate-buffer room, second bound only
