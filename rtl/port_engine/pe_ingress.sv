@@ -14,6 +14,7 @@ module pe_ingress
   input  logic        abort,
   input  logic        sof_go,
   input  logic        port_idle,
+  input  logic        line_hold,
   input  logic        in_valid,
   input  logic [61:0] in_data,
   output logic        in_ready,
@@ -56,11 +57,15 @@ module pe_ingress
   logic        pop_pixel;
   logic        pop_discard;
   logic        group_start;
+  logic        word_allowed;
   logic [29:0] held_b;
 
   assign line_end = (x == slice_width - 10'd1);
   assign frame_end = line_end && (y == slice_height - 12'd1);
   assign group_start = (group_phase == 2'd0);
+
+  // the coding loop may hold the first word of a line until the line above is back
+  assign word_allowed = (room || !group_start) && !(line_hold && x == 10'd0);
 
   // head word, examined in slot 2 against counters that cs_sof_go may be clearing
   always_ff @(posedge clk) begin
@@ -76,9 +81,9 @@ module pe_ingress
   end
 
   // pops in slot 0
-  assign pop_pixel = (state == IN_RUN) && in_valid && head_valid && head_ok && (room || !group_start);
+  assign pop_pixel = (state == IN_RUN) && in_valid && head_valid && head_ok && word_allowed;
   assign pop_discard = (state == IN_DISCARD) && in_valid && head_valid && !head_sof;
-  assign in_ready = ((state == IN_RUN) && head_valid && head_ok && (room || !group_start))
+  assign in_ready = ((state == IN_RUN) && head_valid && head_ok && word_allowed)
                  || ((state == IN_DISCARD) && head_valid && !head_sof);
 
   // room for the groups in flight plus the one about to start, four entries a group

@@ -80,6 +80,8 @@ module port_engine
   logic [29:0] px_rgb;
   logic [9:0]  px_x;
   logic [11:0] px_y;
+  logic        line_hold;
+  logic        code_idle;
 
   // coding loop
   logic        code_lb_rd_valid;
@@ -148,7 +150,7 @@ module port_engine
   end
 
   // chunk scheduler outputs
-  assign port_idle = cfg_valid && stream_idle;
+  assign port_idle = cfg_valid && code_idle && stream_idle;
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
@@ -219,6 +221,7 @@ module port_engine
     .abort         (abort_q),
     .sof_go        (sof_go_q),
     .port_idle     (port_idle),
+    .line_hold     (line_hold),
     .in_valid      (in_valid),
     .in_data       (in_data),
     .in_ready      (in_ready),
@@ -245,6 +248,8 @@ module port_engine
     .px_rgb                    (px_rgb),
     .px_x                      (px_x),
     .px_y                      (px_y),
+    .line_hold                 (line_hold),
+    .code_idle                 (code_idle),
     .cfg_slice_width           (cfg_slice_width),
     .cfg_slice_height          (cfg_slice_height),
     .cfg_bpp16                 (cfg_bpp16),

@@ -138,6 +138,7 @@ module stream_tb;
     .abort         (abort),
     .sof_go        (sof_go),
     .port_idle     (shadow_valid && stream_idle),
+    .line_hold     (1'b0),
     .in_valid      (in_valid),
     .in_data       (in_data),
     .in_ready      (in_ready),
