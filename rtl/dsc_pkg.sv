@@ -21,7 +21,7 @@ package dsc_pkg;
 
   // rate control
   localparam int MAX_QP = 19;
-  localparam int MAXQP_GROUP_BITS = 14;
+  localparam int MAXQP_GROUP_BITS = 15;
 
   // scan
   localparam int SCAN_CHAINS_PE = 9;
@@ -43,6 +43,7 @@ package dsc_pkg;
   localparam int CFG_FLATNESS_THRESH = 11;
   localparam int CFG_RC_TGT_OFFSET = 12;
   localparam int CFG_RELEASE_THRESHOLD = 13;
+  localparam int CFG_BLOCK_PRED = 14;
   localparam int CFG_RC_BUF_THRESH = 16;
   localparam int CFG_RC_RANGE = 32;
 
