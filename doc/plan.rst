@@ -20,10 +20,11 @@ Data flow
 Port ``p`` (0 to 3) serves slice ``2p`` (slice A, the left one) and slice
 ``2p+1`` (slice B). In every ``clk_pix`` cycle the display engine can write
 one word into the port's input FIFO, holding one pixel of each slice. The
-port engine pops one FIFO word every three core cycles. It codes slice A's
-pixel in slot 0 and slice B's pixel in slot 1 of every three-cycle period,
-and slot 2 carries no pixel. Each slice therefore gets one pixel every three
-cycles, which is the budget of the reconstruction loop.
+port engine pops one FIFO word every three core cycles and passes slice A's
+pixel on in slot 0 and slice B's pixel in slot 1 of every three-cycle period.
+Slot 2 carries no pixel. Each slice therefore gets one pixel every three
+cycles, or one group of three pixels every nine, which is the budget of the
+reconstruction loop.
 
 Inside the port engine a pixel is converted from RGB to YCoCg-R, predicted,
 quantized and reconstructed, and then entropy coded. The coded bits pass
@@ -160,7 +161,7 @@ Units
      - 3,000
    * - port_engine
      - ``pe_code``
-     - the loop pipeline holding the six units above, with per-slice state
+     - pixel buffer, flatness, group schedule, holding the six units above
      - (in the above)
    * - port_engine
      - ``pe_entropy``
@@ -168,17 +169,21 @@ Units
      - 3,000
    * - port_engine
      - ``pe_ssm``
-     - decoder model of the substream multiplexer, mux-word assembly,
-       substream order
+     - decoder model of the substream multiplexer, slot reservation in
+       stream order, slot queues per substream
      - 3,000
    * - port_engine
      - ``pe_ratebuf`` (x2)
-     - rate-buffer wrapper, substream mirror, order FIFO, core to ``tx_clk``
+     - rate-buffer wrapper, written flags, pointers to ``tx_clk``, line marks
      - 2,000
    * - port_engine
      - ``pe_tx``
      - chunk framing, slice interleave, output stage and forwarded clock
      - 800
+   * - port_engine
+     - ``pe_stream_link``
+     - joint reset of both sides of the rate buffers and release crossings
+     - (in ``pe_ratebuf``)
    * - port_engine
      - ``pe_cfg``
      - shadow and active copies of the parameter set
@@ -224,64 +229,91 @@ Pipeline
 Slots
 ~~~~~
 
-The port engine runs a fixed period of three cycles. ``pe_ingress`` pops one FIFO
-word in slot 0. Slice A's pixel enters the loop in slot 0 and slice B's pixel
-of the same word in slot 1. No pixel enters in slot 2, which the port uses
-for line-buffer write-back and history updates. The loop hardware is shared
-by the two slices, with separate state for each, so every stage is busy in
-two cycles of three.
+``pe_ingress`` runs a free-running sequence of three cycles. It pops one FIFO
+word in slot 0 and sends the word's slice A pixel to the coding pipeline in
+slot 0 and its slice B pixel in slot 1. Slot 2 carries no pixel. In slot 2 the
+next head word is examined, its markers are checked against the pixel and line
+counters, and the room in the rate buffers is checked, so ``in_ready`` never
+depends on ``in_data`` in the same cycle. A word that opens a group is popped
+only while both rate buffers have four free slots for every group in flight
+and for two more (see *Coding algorithm*, Rate-buffer sizing). A stalled PHY
+therefore pushes back to the FIFO and then to ``pix<p>_ready`` instead of
+losing data.
 
-``pe_code`` is a fixed-latency pipeline that never stalls. ``pe_ingress``
-feeds it only while both rate buffers have room for every mux word that the
-groups in flight can complete, so a stalled PHY pushes back to the FIFO and
-then to ``pix<p>_ready`` instead of losing data.
+``pe_code`` converts each pixel to YCoCg-R in two stages and keeps it in a
+buffer of seven groups per slice. A group starts once its whole supergroup
+(four groups, 12 pixels) is in the buffer, because the group's QP needs the
+supergroup's flatness. From its start every group of slice A runs on a fixed
+schedule, and slice B runs one cycle behind it on the same hardware. Groups of
+one slice start at least nine cycles apart, which is one pixel every three
+cycles, the rate at which ``pe_ingress`` delivers them.
+
+Group schedule
+~~~~~~~~~~~~~~
+
+The table gives the schedule of one slice A group, counted from the cycle
+``T`` in which its first pixel is predicted. The group was started at
+``P = T - 18``. Slice B is one cycle later in every row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Cycle
+     - Work
+   * - ``T-18`` to ``T-12``
+     - previous-line reads of pixels ``x0+1`` to ``x0+3`` (and pixel 0 at a
+       line start), in slice A's cycles
+   * - ``T-3+2k``
+     - original pixel ``k`` read from the buffer; its history search takes
+       three stages
+   * - ``T``
+     - pixel 0 predicted from ``a``, ``b`` and ``c``
+   * - ``T+1``
+     - pixel 0 quantized, its dequantized residual ``R0`` formed
+   * - ``T+2``
+     - pixel 0 reconstructed; pixel 1 predicted by adding ``R0``
+   * - ``T+3``
+     - pixel 1 quantized (``R1``)
+   * - ``T+4``
+     - pixel 1 reconstructed; pixel 2 predicted by adding ``R1``
+   * - ``T+5``
+     - pixel 2 quantized
+   * - ``T+6`` (X0)
+     - pixel 2 reconstructed; the unit sizes and the prediction-mode size of
+       the group, compared with the rate control's prepared thresholds
+   * - ``T+7`` (X1)
+     - group decision: history or prediction, midpoint prediction per
+       component; the next group's QP is selected
+   * - ``T+8`` (X2)
+     - the group's reconstruction is selected from the prediction, midpoint
+       and history paths, and the history is updated
+   * - ``T+9``
+     - group record to the entropy coder; the next group's pixel 0 is
+       predicted with ``a`` from X2; write-back of pixel 0 (pixels 1 and 2
+       at ``T+11`` and ``T+13``)
 
 Reconstruction loop
 ~~~~~~~~~~~~~~~~~~~
 
-Pixels are coded in groups of three, so one slice's group takes nine core
-cycles. Inside a group the three pixels go through the standard's group
-equations one after another. The left value ``a`` is held for the whole
-group, and the dequantized residuals ``R0`` and ``R1`` of the group's first
-two pixels are fed into the predictions of the second and third. Each pixel
-takes three stages, one per cycle.
-
-======  ================================================================
-Stage   Work
-======  ================================================================
-L1      MMAP from ``a``, the blended above pixels and the residuals of the
-        group so far, clamped
-L2      residual, quantization by the group's QP, size of the residual
-L3      dequantization, reconstruction and clamp; the result is fed to
-        the next pixel
-======  ================================================================
-
-The table below shows the stages for one group of each slice. ``A0`` to
-``A2`` are the three pixels of a slice A group, ``A3`` is the first pixel of
-the next group.
-
-=====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
-Cycle  0     1     2     3     4     5     6     7     8     9
-=====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
-Slot   0     1     2     0     1     2     0     1     2     0
-L1     A0    B0          A1    B1          A2    B2          A3
-L2           A0    B0          A1    B1          A2    B2
-L3                 A0    B0          A1    B1          A2    B2
-=====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
-
-A loop path runs from L3 of one pixel to L1 of the next, so every pixel of a
-slice closes its loop in exactly three cycles.
+Inside a group the three pixels follow the standard's group equations one
+after another. The left value ``a`` is held for the whole group, and the
+dequantized residuals ``R0`` and ``R1`` of the first two pixels are added into
+the predictions of the second and third. The loop from one pixel to the next
+is two stages, prediction and quantization. Between groups the loop runs from
+the quantization of pixel 2 through X0, X1 and X2 to the next group's first
+prediction, four stages. Both loops close within the nine cycles of a group,
+so every slice gets its three pixels every nine cycles, an average of three
+cycles a pixel.
 
 Group decisions
 ~~~~~~~~~~~~~~~
 
-Decisions that belong to the whole group are made once, at L3 of its third
-pixel (cycle 8 above for slice A). They are history against prediction and,
-per component, midpoint prediction when the largest residual size reaches the
-component's maximum size. The first pixel of the next group takes its ``a``
-from that selection in the next cycle. Every other result of the group
-(reconstructed pixels, history update, line-buffer write-back) is committed
-after the decision.
+Decisions that belong to the whole group are made once, at X1. They are
+history against prediction and, per component, midpoint prediction when the
+largest residual size reaches the component's maximum size. Every result of
+the group that depends on them (reconstructed pixels, history update,
+line-buffer write-back, the group record) is committed after the decision.
 
 Computed ahead
 ~~~~~~~~~~~~~~
@@ -289,17 +321,31 @@ Computed ahead
 Everything that does not depend on the decision is computed before it, so
 that the decision only selects.
 
-* The history search runs on the original pixels two stages early, against
-  the entries as they stood before the previous group's update, with the
-  indices remapped for that update. The previous group's three new entries
-  are compared as soon as they exist.
-* The rate control computes the next group's QP for both outcomes of the
-  decision (the prediction size, with midpoint prediction where chosen, and
-  the fixed history size), and the decision selects one.
-* The QP-dependent blend limits and quantizer constants for the next group
-  are prepared for both QP values in the same way.
-* The above-line window is read ``LB_READ_LATENCY`` (8) cycles plus the blend
-  stages ahead of use, so its reads never wait.
+* Pixels 1 and 2 are predicted from a value and clamp bounds prepared two
+  cycles ahead, so each prediction only adds the residual of the pixel before.
+  The residual's magnitude and sign come from candidates computed in parallel
+  for each clamp outcome.
+* The history is searched against every entry in three stages on the original
+  pixels. It is updated at X2, so it is current when the next group's first
+  pixel is searched one cycle later.
+* The rate control prepares the thresholds that decide the next QP during the
+  group (``T`` to ``T+5``) from the state left by the previous group. At X0 the
+  prediction-mode size is compared with them straight from the three unit
+  sizes, the history outcome is settled beforehand, and at X1 the decision
+  only selects. The flatness override is applied at ``T-1`` of the next group.
+* The blend limit of the above line depends on the QP, which is final only one
+  cycle before the group's first pixel. The saturation flags for every limit
+  are prepared beforehand, so the blend is a select and one add.
+* Midpoint prediction runs beside the prediction on the original pixels.
+
+Narrow slices
+~~~~~~~~~~~~~
+
+At a slice width of 12 a line lasts only 36 cycles, less than the time for a
+line's write-back to reach the line buffer and come back as the next line's
+above pixels. ``pe_code`` then raises ``line_hold``, and ``pe_ingress`` holds
+the first word of a new line until the last group of the line before has
+started. Wider slices never wait.
 
 Stage budget
 ~~~~~~~~~~~~
@@ -321,9 +367,8 @@ Logic and wires after the 5% late derate (933 / 1.05)       888
 =========================================================  ===========
 
 A stage therefore holds a 12-bit adder, a compare and a multiplexer, or
-about 12 to 16 levels of simple gates. The loop has three such stages, about
-2.7 ns of logic from one pixel's reconstruction to the next pixel's
-reconstruction. Multipliers never appear in the loop.
+about 12 to 16 levels of simple gates. The pixel loop has two such stages and
+the group loop four. Multipliers never appear in the loops.
 
 
 Memories
@@ -419,22 +464,24 @@ The substream multiplexer needs balance FIFOs that hold each substream's
 syntax elements for the multiplexer's delay. Built from flip-flops by the
 standard's rule they would take about 4,000 bits per substream, 24,000 bits a
 port, which is more than the rest of the partition. They live in the rate
-buffer instead. The entropy coder writes each completed 48-bit mux word of
-any substream into the slice's rate buffer in the order it is completed, in
-bits 47:0 of a 64-bit word. A 128 x 2 flip-flop array beside the macro holds
-each word's substream. The decoder model of the multiplexer runs the
-standard's delay behind the coder and writes the order in which the decoder
-will ask for substreams into a small two-clock order FIFO.
+buffer instead.
 
-The transmitter takes the next entry of the order, finds the oldest unread
-word of that substream from the mirror, and reads it. The writer frees slots
-only behind the oldest unread word, so words read out of order leave holes
-until the oldest one is read. The largest ``rc_model_size`` that 128 words
-can hold, with those holes and the release threshold, is derived in *Coding
-algorithm*, and a commit refuses a larger value. That derivation also gives a
-parameter set for 8 bpp that fits, so the balance FIFOs never move into
-flip-flops.
+The decoder model of the multiplexer runs beside the coder. Every word it
+requests (a substream word, a PAD word, or a zero word that fills the budget
+after the last group) reserves the next of the rate buffer's 128 slots in
+stream order, and the slots of substream words are queued per substream. The
+entropy coder writes each 48-bit mux word into the oldest queued slot of its
+substream when the word is complete, in bits 47:0 of the 64-bit macro word,
+so slots are written out of order. A flag per slot marks it written, and the
+write pointer that crosses to ``tx_clk`` passes only contiguous written slots.
+The transmitter reads the slots in stream order and frees each one behind it.
 
+A slot reserved for a slow substream holds up the slots written after it, so
+the rate buffer holds more than the rate control's buffer model. The
+occupancy is bounded in *Coding algorithm*, Rate-buffer sizing, which gives
+the two inequalities that a commit checks and a set for 8 bpp that fits. At
+the case sets the largest ``rc_model_size`` is 2283 bits at 8 bpp and 1819
+bits at 12 bpp, and the balance FIFOs never move into flip-flops.
 
 Clocking
 --------
