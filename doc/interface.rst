@@ -534,11 +534,16 @@ set passes when all of the following hold.
 * ``slice_width`` is a multiple of 12 from 12 to 960.
 * ``slice_height`` is at least 1.
 * ``bpp16`` is from 96 to 192.
-* ``rc_model_size`` is at most the bound given in *Coding algorithm* for the
-  set's ``bpp16``.
+* The two rate-buffer inequalities of *Coding algorithm*, Commit check, hold.
+  They bound ``rc_model_size`` against the initial offset and delay, the
+  first-line offset, the release threshold and ``bpp16``.
 * ``rc_buf_thresh[k]`` does not decrease from k = 0 to 13.
 * ``min_qp[k] <= max_qp[k] <= 19`` for k = 0 to 14.
 * ``initial_qp <= 19`` and ``flatness_qp <= 19``.
+
+The check does not refuse small slices. Below the size at which *Coding
+algorithm* guarantees a fit, a slice stream can exceed its budget, and it is
+then cut, flagged (``ERROR[8+p]``) and the frame aborted.
 
 The check runs in the cycle after the write, unless the snapshot is being
 sent to the core, in which case the commit waits for the send to end. A set
@@ -744,9 +749,9 @@ Input interface
 The FIFO shows its head word on ``in_data`` with ``in_valid`` = 1 and no
 read latency. The head word is popped at a rising edge with ``in_valid`` and
 ``in_ready`` both 1, and the next word, if any, is shown in the next cycle.
-The port pops at most one word in three cycles while it codes. It holds a
-``sof`` word at the head without popping it until ``cs_sof_go``, and pops it
-in the cycle after.
+The port pops at most one word in three cycles. It holds a ``sof`` word at
+the head without popping it until ``cs_sof_go``, and then pops it as the
+frame's first word.
 
 Line-buffer interface
 ~~~~~~~~~~~~~~~~~~~~~
@@ -754,7 +759,7 @@ Line-buffer interface
 ``lb_rd_data`` carries the pixel requested exactly ``LB_READ_LATENCY`` (8)
 core cycles after the request, measured at the partition pins. It carries no
 valid bit, and its value in other cycles is undefined. The port issues at most
-one read and one write per cycle, at most two of each in three cycles.
+one read and one write per cycle.
 
 For each slice the port writes every pixel of a line exactly once, in
 increasing ``x``. The top keeps the four pixels of a word in a packing
@@ -773,8 +778,8 @@ Chunk-scheduler interface
 frame and not finishing an abort in either domain), its shadow holds a
 complete broadcast, and a ``sof`` word is at its FIFO head. The scheduler
 pulses ``cs_sof_go`` to all four ports in one cycle when all four are ready,
-the core's committed set is valid, ``CTRL.enable`` is 1, no broadcast is in
-flight, and no abort is issued in that cycle. Every port then copies its
+the core's committed set is valid, ``CTRL.enable`` is 1, no commit is busy
+and no broadcast is in flight, and no abort is issued in that cycle. Every port then copies its
 shadow into its active set and pops the ``sof`` word, and ``cs_busy`` is 1
 from the next cycle.
 
@@ -849,10 +854,12 @@ and including the cycle in which word 63 is written.
 A port keeps a shadow copy and an active copy of the words it uses. Its
 shadow counts as complete once word 63 of a broadcast has been written, until
 its next core reset. ``cs_sof_go`` copies the whole shadow into the active
-copy in one cycle. It never comes after a broadcast's word 0 has been written
-and before its word 63 has been written. A ``cs_sof_go`` in the same cycle as
-the write of word 0 copies the shadow as it was before that write, so the
-whole previous set.
+copy in one cycle. The scheduler issues no ``cs_sof_go`` from the commit
+write (``STATUS[0]`` rising, seen through a synchronizer at least three
+``pclk`` cycles before word 0 arrives) through the cycle in which word 63 is
+written, so a frame never starts on a partly written shadow. If a
+``cs_sof_go`` and a shadow write ever met in one cycle, the active copy would
+take the shadow as it was before that write.
 
 After a core reset the core fetches the last committed snapshot, never the
 editable registers, and broadcasts it. ``STATUS[1]`` is 1 from the end of
@@ -885,12 +892,14 @@ Where requests meet
    * - commit while the core is in reset
      - checked and copied into the snapshot at once; the core fetches it
        when it leaves reset
-   * - ``cs_sof_go`` conditions met while a broadcast is in flight
-     - ``cs_sof_go`` waits for the broadcast's end, and the frame takes the
-       new set
-   * - ``cs_sof_go`` and the write of a broadcast's word 0 in one cycle
-     - the frame takes the whole previous set, and the next frame the new
-       one
+   * - ``cs_sof_go`` conditions met while a commit is busy or its
+       broadcast is in flight
+     - ``cs_sof_go`` waits until the cycle after word 63 is written, and the
+       frame takes the new set
+   * - write of ``CTRL`` = 3 (commit and enable) while all ports wait at
+       ``sof``
+     - the enable reaches the scheduler one cycle after the commit flag, so
+       the frame never starts on the old set
    * - ``pix<p>_valid`` while port ``p``'s FIFO is full
      - the word is not taken; nothing is lost or flagged while the source
        holds it; if the source withdraws it, ``ERROR[4+p]`` is set and the
