@@ -516,6 +516,31 @@ module top_ctrl_tb;
     expect_read(12'h00C, 32'h1_0000, 32'hFFFF_FFFF);
     write_ok(12'h00C, 32'h1_0000);
 
+    // core reset at random points of a broadcast: the whole committed set is fetched again
+    for (int r = 0; r < 12; r++) begin
+      make_set(12 * $urandom_range(1, 80), $urandom_range(96, 192));
+      write_set();
+      take_committed();
+      write_ok(12'h004, 32'h3);
+      #($urandom_range(0, 300) * APB_PERIOD + $urandom_range(0, APB_PERIOD));
+      broadcast_count = 0;
+      last_index = -1;
+      rst_core_pin_n = 1'b0;
+      #(2 * APB_PERIOD + $urandom_range(0, 3 * APB_PERIOD));
+      rst_core_pin_n = 1'b1;
+      @(posedge clk_core);
+      for (int c = 0; c < 4000 && !set_valid; c++) begin
+        @(posedge pclk);
+      end
+      wait_commit_idle();
+      repeat (20) @(posedge clk_core);
+      if (!set_valid) begin
+        fail("no set after a core reset during a broadcast");
+      end
+      check_broadcast($sformatf("core reset during a broadcast, round %0d", r));
+    end
+    expect_read(12'h00C, 32'h0, 32'hFFFF_FFFF);
+
     // core reset outside a frame sets no flag
     rst_core_pin_n = 1'b0;
     #(2 * APB_PERIOD);
@@ -698,7 +723,7 @@ module top_ctrl_tb;
   end
 
   initial begin
-    #(100_000_000);
+    #(64'd1_000_000_000);
     $display("FAIL top_ctrl_tb watchdog");
     $finish;
   end
