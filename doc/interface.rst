@@ -781,7 +781,7 @@ pulses ``cs_sof_go`` to all four ports in one cycle when all four are ready,
 the core's committed set is valid, ``CTRL.enable`` is 1, no commit is busy
 and no broadcast is in flight, and no abort is issued in that cycle. Every port then copies its
 shadow into its active set and pops the ``sof`` word, and ``cs_busy`` is 1
-from the next cycle.
+from the second cycle after ``cs_sof_go``.
 
 *Marks and releases.* Each slice pulses its ``cs_mark`` bit once for every
 line of the frame, in line order and at most once per cycle. It marks line
@@ -794,8 +794,8 @@ and carries the count into ``tx_clk``, where it sends one chunk pair per
 release. Because the count crosses and not a toggle, a PHY that is stopped
 loses no release.
 
-*End of frame.* ``cs_busy`` falls when the port has popped the frame's last
-word and both slices have marked every line. The transmitter may still be
+*End of frame.* ``cs_busy`` falls when both slice streams of the port are
+complete and every line of the frame has been released. The transmitter may still be
 sending the last chunk pairs, and the next frame may start meanwhile, because
 every release carries its own chunk size.
 
