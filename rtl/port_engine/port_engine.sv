@@ -160,7 +160,7 @@ module port_engine
       cs_busy <= 1'b0;
     end else begin
       cs_mark <= mark;
-      cs_sof_ready <= sof_ready;
+      cs_sof_ready <= sof_ready && !cs_sof_go && !sof_go_q;
       cs_err <= {1'b0, tx_reset_error, stream_error, marker_error};
       cs_busy <= sof_go_q || stream_busy;
     end

@@ -1,0 +1,27 @@
+#!/bin/sh
+# Port engine bench with the coding loop: builds once, then runs each case against the model's PHY words.
+# Usage (from the repository root): tests/unit/stream/run_port.sh [case[:plusargs] ...]
+set -e
+out=build/stream
+kit=/opt/orfs/flow/platforms/asap7/verilog/stdcell
+cases=${*:-"tiny smoke fractional noise dither flat highwater bpp12 twoframes"}
+mkdir -p $out
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module port_tb \
+  -Mdir $out/obj_port_tb -o port_tb \
+  rtl/dsc_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_bit.sv \
+  rtl/macros/fakeregfile_128x64.sv rtl/mem/rb_mem.sv rtl/port_engine/*.sv \
+  $kit/asap7sc7p5t_AO_RVT_TT_201020.v $kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  tests/unit/stream/port_tb.sv > $out/build_port.log 2>&1 || { tail -30 $out/build_port.log; exit 1; }
+status=0
+for item in $cases; do
+  name=${item%%:*}
+  extra=$(echo "$item" | sed -n 's/^[^:]*://p' | tr ',' ' ')
+  for port in 0 1 2 3; do
+    log=$out/port_$name$(echo "$extra" | tr -d "+ =" | sed "s/^/_/;s/^_$//").port$port.log
+    $out/obj_port_tb/port_tb +case=$name +port=$port $extra > $log 2>&1 || true
+    result=$(grep -E "BENCH (PASS|FAIL)" $log | tail -1)
+    echo "$name port $port $extra: ${result:-no result}"
+    case "$result" in "BENCH PASS") ;; *) status=1 ;; esac
+  done
+done
+exit $status
