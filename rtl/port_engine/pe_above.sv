@@ -1,0 +1,325 @@
+// Above-line window of both slices: previous-line reads, filtered values, QP blends and write-back.
+// Each group reads the previous line's pixels x0+1 to x0+3 (and pixel 0 at a line start) in the
+// slots of its own slice, so the returned values arrive in x order and the filter runs on them as
+// they come. The blend limit depends on the group's QP, which is final only one cycle before the
+// group's first pixel, so the saturation flags for every limit are prepared beforehand and the
+// blend itself is a select and one add.
+module pe_above
+  import dsc_pkg::*;
+#(
+  parameter int TOFF = 18,
+  parameter int SCHED_LEN = 34
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic [SCHED_LEN-1:0] sched,
+  input  logic [9:0]           slice_width,
+
+  // group position at pre-issue (valid from stage 0 to 8)
+  input  logic [9:0]           front_x0,
+  input  logic                 front_line_first,
+  input  logic                 front_first_line,
+
+  // line start of the group at the first return (stages 8 to 15)
+  input  logic                 return_line_first,
+
+  // QP of the group at the blend stage (T-1)
+  input  logic [4:0]           blend_qp,
+
+  // line-buffer read port
+  output logic                 lb_rd_valid,
+  output logic                 lb_rd_slice,
+  output logic [9:0]           lb_rd_addr,
+  input  logic [31:0]          lb_rd_data,
+
+  // blended above values: b, c, d and the raw pixel 0 at T, e at T+2
+  output logic [32:0]          above_b,
+  output logic [32:0]          above_c,
+  output logic [32:0]          above_d,
+  output logic [32:0]          above_e,
+  output logic [31:0]          above_line_start,
+
+  // write-back of reconstructed pixels, loaded at X2 (T+8)
+  input  logic                 wb_load,
+  input  logic                 wb_slice,
+  input  logic [9:0]           wb_x0,
+  input  logic [95:0]          wb_pixels,
+  output logic                 lb_wr_valid,
+  output logic                 lb_wr_slice,
+  output logic [9:0]           lb_wr_addr,
+  output logic [31:0]          lb_wr_data
+);
+
+  localparam int RT = LB_READ_LATENCY + 1;
+  localparam int K_RET0 = RT + 1;
+  localparam int K_BLEND = TOFF - 1;
+  localparam int K_WB = TOFF + 9;
+
+  function automatic logic [10:0] component(input logic [31:0] pixel, input int c);
+    case (c)
+      0: component = {1'b0, pixel[31:22]};
+      1: component = pixel[21:11];
+      default: component = pixel[10:0];
+    endcase
+  endfunction
+
+  function automatic logic [3:0] qlevel(input logic [4:0] qp, input int c);
+    logic [4:0] chroma;
+    chroma = (qp + 5'd1) >> 1;
+    if (c == 0) begin
+      qlevel = qp[4:1];
+    end else if (chroma > 5'd10) begin
+      qlevel = 4'd10;
+    end else begin
+      qlevel = chroma[3:0];
+    end
+  endfunction
+
+  // stage activity, A at offset k and B one cycle later
+  function automatic logic act(input logic [SCHED_LEN-1:0] s, input int k);
+    act = s[k] | s[k+1];
+  endfunction
+
+  // read requests
+  logic        rd_any;
+  logic        rd_is_start;
+  logic [1:0]  rd_step;
+  logic [10:0] rd_x;
+
+  always_comb begin
+    rd_is_start = act(sched, 0) && front_line_first;
+    rd_step = 2'd0;
+    if (act(sched, 2)) begin
+      rd_step = 2'd1;
+    end else if (act(sched, 4)) begin
+      rd_step = 2'd2;
+    end else if (act(sched, 6)) begin
+      rd_step = 2'd3;
+    end
+    rd_any = !front_first_line && (rd_is_start || (rd_step != 2'd0));
+    rd_x = rd_is_start ? 11'd0 : ({1'b0, front_x0} + {9'd0, rd_step});
+    if (rd_x > {1'b0, slice_width} - 11'd1) begin
+      rd_x = {1'b0, slice_width} - 11'd1;
+    end
+  end
+
+  // The partition registers the request at its pins, so it leaves here unregistered and the
+  // data is back LB_READ_LATENCY + 1 cycles later.
+  assign lb_rd_valid = rst_n && rd_any;
+  assign lb_rd_slice = sched[1] | sched[3] | sched[5] | sched[7];
+  assign lb_rd_addr = rd_x[9:0];
+
+  // returned data, one cycle after it arrives
+  logic [31:0] return_data;
+  logic        return_start;
+  logic        return_slice;
+  logic        return_any;
+
+  always_ff @(posedge clk) begin
+    return_data <= lb_rd_data;
+  end
+
+  assign return_start = act(sched, K_RET0) && return_line_first;
+  assign return_any = act(sched, K_RET0 + 2) || act(sched, K_RET0 + 4) || act(sched, K_RET0 + 6);
+  assign return_slice = sched[K_RET0 + 1] | sched[K_RET0 + 3] | sched[K_RET0 + 5] | sched[K_RET0 + 7];
+
+  // per-slice filter taps: tap1 is the previous value, tap2 the one before
+  logic [31:0] tap1 [2];
+  logic [31:0] tap2 [2];
+  logic [31:0] line_start_value [2];
+
+  always_ff @(posedge clk) begin
+    if (return_start) begin
+      tap1[return_slice] <= return_data;
+      tap2[return_slice] <= return_data;
+      line_start_value[return_slice] <= return_data;
+    end else if (return_any) begin
+      tap1[return_slice] <= return_data;
+      tap2[return_slice] <= tap1[return_slice];
+    end
+  end
+
+  // filter: F = (left + 2 mid + right + 2) >> 2 at the middle tap
+  logic [10:0]        filter_a [3];
+  logic [10:0]        filter_f [3];
+  logic signed [11:0] filter_d [3];
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      logic [12:0] sum;
+      sum = {2'b00, component(tap2[return_slice], c)}
+          + {1'b0, component(tap1[return_slice], c), 1'b0}
+          + {2'b00, component(return_data, c)}
+          + 13'd2;
+      filter_a[c] = component(tap1[return_slice], c);
+      filter_f[c] = sum[12:2];
+      filter_d[c] = $signed({1'b0, filter_f[c]}) - $signed({1'b0, filter_a[c]});
+    end
+  end
+
+  logic [10:0]        fd_a [3];
+  logic [10:0]        fd_f [3];
+  logic signed [11:0] fd_d [3];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 3; c++) begin
+      fd_a[c] <= filter_a[c];
+      fd_f[c] <= filter_f[c];
+      fd_d[c] <= filter_d[c];
+    end
+  end
+
+  // saturation flags: exceed[j] = |D| > L(j) for every level j, L(0) = 0, L(j) = 2^(j-1)
+  typedef struct packed {
+    logic [10:0] a;
+    logic [10:0] f;
+    logic [10:0] exceed;
+    logic        negative;
+  } above_t;
+
+  above_t flags_next [3];
+  above_t flags_q [3];
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      logic [11:0] magnitude;
+      magnitude = fd_d[c][11] ? 12'(-fd_d[c]) : 12'(fd_d[c]);
+      flags_next[c].a = fd_a[c];
+      flags_next[c].f = fd_f[c];
+      flags_next[c].negative = fd_d[c][11];
+      flags_next[c].exceed[0] = magnitude != 12'd0;
+      for (int j = 1; j < 11; j++) begin
+        flags_next[c].exceed[j] = magnitude > (12'd1 << (j - 1));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 3; c++) begin
+      flags_q[c] <= flags_next[c];
+    end
+  end
+
+  // flags by position: b at T-4, d at T-2, e at T; c is the previous group's e
+  localparam int K_FLAG_B = K_RET0 + 4;
+  localparam int K_FLAG_D = K_RET0 + 6;
+  localparam int K_FLAG_E = K_RET0 + 8;
+
+  above_t pos_b [2][3];
+  above_t pos_c [2][3];
+  above_t pos_d [2][3];
+  logic   flag_slice;
+
+  assign flag_slice = sched[K_FLAG_B + 1] | sched[K_FLAG_D + 1] | sched[K_FLAG_E + 1];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 3; c++) begin
+      if (act(sched, K_FLAG_B)) begin
+        pos_b[flag_slice][c] <= flags_q[c];
+      end
+      if (act(sched, K_FLAG_D)) begin
+        pos_d[flag_slice][c] <= flags_q[c];
+      end
+      if (act(sched, K_FLAG_E)) begin
+        pos_c[flag_slice][c] <= flags_q[c];
+      end else if (return_start) begin
+        pos_c[return_slice][c].a <= component(return_data, c);
+        pos_c[return_slice][c].f <= component(return_data, c);
+        pos_c[return_slice][c].exceed <= 11'd0;
+        pos_c[return_slice][c].negative <= 1'b0;
+      end
+    end
+  end
+
+  // blend: A + clamp(F - A, -L, L)
+  function automatic logic [10:0] blend(input above_t p, input logic [3:0] ql);
+    logic [10:0] limit;
+    logic [11:0] moved;
+    limit = (ql == 4'd0) ? 11'd0 : (11'd1 << (ql - 4'd1));
+    if (p.exceed[ql]) begin
+      moved = p.negative ? ({1'b0, p.a} - {1'b0, limit}) : ({1'b0, p.a} + {1'b0, limit});
+      blend = moved[10:0];
+    end else begin
+      blend = p.f;
+    end
+  endfunction
+
+  logic blend_slice;
+  assign blend_slice = sched[K_BLEND + 1];
+
+  // The c position read here at T-1 was written by the same slice's previous group at its T,
+  // so this group's own e (written at T) never reaches it.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 3; c++) begin
+      above_b[11*c +: 11] <= blend(pos_b[blend_slice][c], qlevel(blend_qp, c));
+      above_c[11*c +: 11] <= blend(pos_c[blend_slice][c], qlevel(blend_qp, c));
+      above_d[11*c +: 11] <= blend(pos_d[blend_slice][c], qlevel(blend_qp, c));
+    end
+  end
+
+  // e at T, held one more cycle for the second prediction stage at T+2
+  logic [3:0]  qp_hold_ql [3];
+  logic [32:0] e_now;
+  logic [32:0] e_q;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 3; c++) begin
+      qp_hold_ql[c] <= qlevel(blend_qp, c);
+    end
+  end
+
+  always_comb begin
+    e_now = '0;
+    for (int c = 0; c < 3; c++) begin
+      e_now[11*c +: 11] = blend(flags_q[c], qp_hold_ql[c]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e_q <= e_now;
+    above_e <= e_q;
+    above_line_start <= line_start_value[blend_slice];
+  end
+
+  // write-back: pixel k of slice A at T+9+2k, slice B one cycle later
+  logic [95:0] wb_data [2];
+  logic [9:0]  wb_x [2];
+
+  always_ff @(posedge clk) begin
+    if (wb_load) begin
+      wb_data[wb_slice] <= wb_pixels;
+      wb_x[wb_slice] <= wb_x0;
+    end
+  end
+
+  logic       wr_any;
+  logic       wr_slice;
+  logic [1:0] wr_k;
+
+  always_comb begin
+    wr_any = act(sched, K_WB) || act(sched, K_WB + 2) || act(sched, K_WB + 4);
+    wr_slice = sched[K_WB + 1] | sched[K_WB + 3] | sched[K_WB + 5];
+    wr_k = 2'd0;
+    if (act(sched, K_WB + 2)) begin
+      wr_k = 2'd1;
+    end else if (act(sched, K_WB + 4)) begin
+      wr_k = 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lb_wr_valid <= 1'b0;
+    end else begin
+      lb_wr_valid <= wr_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lb_wr_slice <= wr_slice;
+    lb_wr_addr <= wb_x[wr_slice] + {8'd0, wr_k};
+    lb_wr_data <= wb_data[wr_slice][32*wr_k +: 32];
+  end
+
+endmodule

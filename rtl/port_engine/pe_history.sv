@@ -1,0 +1,277 @@
+// Indexed colour history of both slices, searched against every entry.
+// Each original pixel is compared with all entries in three stages: absolute differences and
+// their sum with the tolerance check, then two levels of the minimum tree, then the last two.
+// The history is updated at X2 with the group's three reconstructed pixels, so it is current
+// when the next group's first pixel is searched one cycle later.
+module pe_history
+  import dsc_pkg::*;
+#(
+  parameter int TOFF = 18,
+  parameter int SCHED_LEN = 34
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic [SCHED_LEN-1:0]   sched,
+  input  logic                   line_last_x2,
+
+  // QP of each slice
+  input  logic [4:0]             qp_a,
+  input  logic [4:0]             qp_b,
+
+  // original pixel at its search stage (T, T+2, T+4)
+  input  logic [31:0]            orig_search,
+
+  // search result at X1 and chosen entries at X2
+  output logic                   ich_ok,
+  output logic [95:0]            ich_pixels,
+  output logic [14:0]            ich_index,
+
+  // update at X2 with the group's reconstruction
+  input  logic [95:0]            update_pixels
+);
+
+  localparam int N = ICH_ENTRIES;
+  localparam int IB = ICH_IDX_BITS;
+  localparam int K_S1 = TOFF;
+  localparam int K_X1 = TOFF + 7;
+  localparam int K_X2 = TOFF + 8;
+
+  function automatic logic [10:0] component(input logic [31:0] pixel, input int c);
+    case (c)
+      0: component = {1'b0, pixel[31:22]};
+      1: component = pixel[21:11];
+      default: component = pixel[10:0];
+    endcase
+  endfunction
+
+  function automatic logic [3:0] qlevel(input logic [4:0] qp, input int c);
+    logic [4:0] chroma;
+    chroma = (qp + 5'd1) >> 1;
+    if (c == 0) begin
+      qlevel = qp[4:1];
+    end else if (chroma > 5'd10) begin
+      qlevel = 4'd10;
+    end else begin
+      qlevel = chroma[3:0];
+    end
+  endfunction
+
+  function automatic logic act(input logic [SCHED_LEN-1:0] s, input int k);
+    act = s[k] | s[k+1];
+  endfunction
+
+  // entries
+  logic [31:0] entry [2][N];
+  logic        entry_valid [2][N];
+
+  // stage 1 at T, T+2, T+4: costs and tolerance
+  logic       s1_slice;
+  logic [4:0] s1_qp;
+
+  assign s1_slice = sched[K_S1 + 1] | sched[K_S1 + 3] | sched[K_S1 + 5];
+  assign s1_qp = s1_slice ? qp_b : qp_a;
+
+  typedef struct packed {
+    logic [12:0]   cost;
+    logic [IB-1:0] index;
+    logic          ok;
+    logic          valid;
+  } candidate_t;
+
+  candidate_t s1_cand [N];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++) begin
+      logic [12:0] cost;
+      logic        ok;
+      cost = 13'd0;
+      ok = 1'b1;
+      for (int c = 0; c < 3; c++) begin
+        logic signed [11:0] d;
+        logic [10:0]        m;
+        d = $signed({1'b0, component(orig_search, c)}) - $signed({1'b0, component(entry[s1_slice][i], c)});
+        m = d[11] ? 11'(-d) : d[10:0];
+        cost = cost + {2'b00, m};
+        if ((m >> qlevel(s1_qp, c)) != 11'd0) begin
+          ok = 1'b0;
+        end
+      end
+      s1_cand[i].cost <= cost;
+      s1_cand[i].index <= IB'(i);
+      s1_cand[i].ok <= ok;
+      s1_cand[i].valid <= entry_valid[s1_slice][i];
+    end
+  end
+
+  // smaller cost wins, the lower index on a tie, a valid entry over an invalid one
+  function automatic candidate_t pick(input candidate_t low, input candidate_t high);
+    if (!low.valid) begin
+      pick = high;
+    end else if (high.valid && (high.cost < low.cost)) begin
+      pick = high;
+    end else begin
+      pick = low;
+    end
+  endfunction
+
+  // stage 2: N down to N/4
+  localparam int N4 = (N + 3) / 4;
+
+  candidate_t s2_cand [N4];
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < N4; j++) begin
+      candidate_t left;
+      candidate_t right;
+      candidate_t none;
+      none = '0;
+      left = (4*j + 1 < N) ? pick(s1_cand[4*j], s1_cand[4*j + 1]) : s1_cand[4*j];
+      if (4*j + 3 < N) begin
+        right = pick(s1_cand[4*j + 2], s1_cand[4*j + 3]);
+      end else if (4*j + 2 < N) begin
+        right = s1_cand[4*j + 2];
+      end else begin
+        right = none;
+      end
+      s2_cand[j] <= pick(left, right);
+    end
+  end
+
+  // stage 3: down to one
+  candidate_t s3_best;
+
+  always_comb begin
+    candidate_t level [N4];
+    for (int j = 0; j < N4; j++) begin
+      level[j] = s2_cand[j];
+    end
+    for (int width = N4; width > 1; width = (width + 1) / 2) begin
+      for (int j = 0; j < (width + 1) / 2; j++) begin
+        if (2*j + 1 < width) begin
+          level[j] = pick(level[2*j], level[2*j + 1]);
+        end else begin
+          level[j] = level[2*j];
+        end
+      end
+    end
+    s3_best = level[0];
+  end
+
+  // results per slice and pixel, written at T+2, T+4, T+6
+  localparam int K_S3 = K_S1 + 2;
+
+  logic       s3_slice;
+  logic [1:0] s3_pixel;
+
+  assign s3_slice = sched[K_S3 + 1] | sched[K_S3 + 3] | sched[K_S3 + 5];
+
+  always_comb begin
+    s3_pixel = 2'd0;
+    if (act(sched, K_S3 + 2)) begin
+      s3_pixel = 2'd1;
+    end else if (act(sched, K_S3 + 4)) begin
+      s3_pixel = 2'd2;
+    end
+  end
+
+  logic [IB-1:0] result_index [2][3];
+  logic          result_ok [2][3];
+
+  always_ff @(posedge clk) begin
+    if (act(sched, K_S3) || act(sched, K_S3 + 2) || act(sched, K_S3 + 4)) begin
+      result_index[s3_slice][s3_pixel] <= s3_best.index;
+      result_ok[s3_slice][s3_pixel] <= s3_best.valid && s3_best.ok;
+    end
+  end
+
+  // X1: history allowed, and the chosen entries
+  logic x1_slice;
+  assign x1_slice = sched[K_X1 + 1];
+
+  assign ich_ok = result_ok[x1_slice][0] && result_ok[x1_slice][1] && result_ok[x1_slice][2];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      ich_pixels[32*k +: 32] <= entry[x1_slice][result_index[x1_slice][k]];
+      ich_index[5*k +: 5] <= 5'(result_index[x1_slice][k]);
+    end
+  end
+
+  // X2: remove each new pixel from the history and put the three in front, the newest first
+  logic x2_slice;
+  assign x2_slice = sched[K_X2 + 1];
+
+  logic [31:0]  new_pixel [3];
+  logic         keep_new [3];
+  logic         keep_old [N];
+  logic [5:0]   old_position [N];
+  logic [31:0]  next_entry [N];
+  logic         next_valid [N];
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      new_pixel[k] = update_pixels[32*k +: 32];
+    end
+    keep_new[2] = 1'b1;
+    keep_new[1] = new_pixel[1] != new_pixel[2];
+    keep_new[0] = (new_pixel[0] != new_pixel[1]) && (new_pixel[0] != new_pixel[2]);
+
+    for (int i = 0; i < N; i++) begin
+      keep_old[i] = !(entry_valid[x2_slice][i]
+                      && ((entry[x2_slice][i] == new_pixel[0])
+                          || (entry[x2_slice][i] == new_pixel[1])
+                          || (entry[x2_slice][i] == new_pixel[2])));
+    end
+
+    old_position[0] = 6'd1 + 6'(keep_new[1]) + 6'(keep_new[0]);
+    for (int i = 1; i < N; i++) begin
+      old_position[i] = old_position[i - 1] + 6'(keep_old[i - 1]);
+    end
+
+    for (int p = 0; p < N; p++) begin
+      next_entry[p] = '0;
+      next_valid[p] = 1'b0;
+      for (int i = 0; i < N; i++) begin
+        if ((i >= p - 3) && (i <= p + 2) && keep_old[i] && (old_position[i] == 6'(p))) begin
+          next_entry[p] = entry[x2_slice][i];
+          next_valid[p] = entry_valid[x2_slice][i];
+        end
+      end
+    end
+
+    next_entry[0] = new_pixel[2];
+    next_valid[0] = 1'b1;
+    if (keep_new[1]) begin
+      next_entry[1] = new_pixel[1];
+      next_valid[1] = 1'b1;
+    end
+    if (keep_new[0]) begin
+      next_entry[1 + 32'(keep_new[1])] = new_pixel[0];
+      next_valid[1 + 32'(keep_new[1])] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 2; s++) begin
+        for (int i = 0; i < N; i++) begin
+          entry_valid[s][i] <= 1'b0;
+        end
+      end
+    end else if (act(sched, K_X2)) begin
+      for (int i = 0; i < N; i++) begin
+        entry_valid[x2_slice][i] <= next_valid[i] && !line_last_x2;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (act(sched, K_X2)) begin
+      for (int i = 0; i < N; i++) begin
+        entry[x2_slice][i] <= next_entry[i];
+      end
+    end
+  end
+
+endmodule

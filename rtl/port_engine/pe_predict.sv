@@ -1,0 +1,373 @@
+// MMAP and first-line prediction of both slices, with the residual magnitude for quantization.
+// Pixel 0 of a group is predicted at T from a, b and c; pixels 1 and 2 at T+2 and T+4 from a
+// value K and clamp bounds prepared two cycles ahead, so that each of them only adds the
+// dequantized residual of the pixel before. Every prediction stage also delivers |e| + bias
+// and the sign of e, taken from candidates computed in parallel for each clamp outcome.
+module pe_predict
+  import dsc_pkg::*;
+#(
+  parameter int TOFF = 18,
+  parameter int SCHED_LEN = 34
+) (
+  input  logic                 clk,
+
+  input  logic [SCHED_LEN-1:0] sched,
+
+  // group position at T
+  input  logic                 line_first,
+  input  logic                 first_line,
+
+  // QP of each slice, valid from T
+  input  logic [4:0]           qp_a,
+  input  logic [4:0]           qp_b,
+
+  // left value of the next group, loaded at X2
+  input  logic                 a_load,
+  input  logic                 a_slice,
+  input  logic [31:0]          a_next,
+
+  // above values
+  input  logic [32:0]          above_b,
+  input  logic [32:0]          above_c,
+  input  logic [32:0]          above_d,
+  input  logic [32:0]          above_e,
+  input  logic [31:0]          above_line_start,
+
+  // original pixel of the prediction stage (T, T+2, T+4) and of the preparation (T, T+2)
+  input  logic [31:0]          orig_predict,
+  input  logic [31:0]          orig_prepare,
+
+  // dequantized residual of the previous pixel, from quantization
+  input  logic [38:0]          residual,
+
+  // left value used by the group, valid at T+1 (for midpoint prediction)
+  output logic [31:0]          a_used,
+
+  // prediction, |e| + bias and sign of e, valid at the quantization stage
+  output logic [32:0]          prediction,
+  output logic [35:0]          magnitude,
+  output logic [2:0]           negative
+);
+
+  localparam int K_T = TOFF;
+
+  function automatic logic [10:0] component(input logic [31:0] pixel, input int c);
+    case (c)
+      0: component = {1'b0, pixel[31:22]};
+      1: component = pixel[21:11];
+      default: component = pixel[10:0];
+    endcase
+  endfunction
+
+  function automatic logic [3:0] qlevel(input logic [4:0] qp, input int c);
+    logic [4:0] chroma;
+    chroma = (qp + 5'd1) >> 1;
+    if (c == 0) begin
+      qlevel = qp[4:1];
+    end else if (chroma > 5'd10) begin
+      qlevel = 4'd10;
+    end else begin
+      qlevel = chroma[3:0];
+    end
+  endfunction
+
+  function automatic logic signed [13:0] bias(input logic [3:0] ql);
+    logic [10:0] mask;
+    mask = (11'd1 << ql) - 11'd1;
+    bias = $signed({4'd0, mask[10:1]});
+  endfunction
+
+  function automatic logic [10:0] maxval(input int c);
+    maxval = (c == 0) ? 11'd1023 : 11'd2047;
+  endfunction
+
+  function automatic logic act(input logic [SCHED_LEN-1:0] s, input int k);
+    act = s[k] | s[k+1];
+  endfunction
+
+  // left value per slice
+  logic [31:0] a_reg [2];
+
+  always_ff @(posedge clk) begin
+    if (a_load) begin
+      a_reg[a_slice] <= a_next;
+    end
+  end
+
+  // stage slices: T, the prediction stages at T+2 and T+4
+  logic slice_t0;
+  logic slice_t2;
+
+  assign slice_t0 = sched[K_T + 1];
+  assign slice_t2 = sched[K_T + 3] | sched[K_T + 5];
+
+  logic [4:0] qp_t0;
+  logic [4:0] qp_t1;
+  logic [4:0] qp_t2;
+
+  assign qp_t0 = slice_t0 ? qp_b : qp_a;
+  assign qp_t1 = (sched[K_T + 2] | sched[K_T + 4]) ? qp_b : qp_a;
+  assign qp_t2 = slice_t2 ? qp_b : qp_a;
+
+  // left value of the group at T
+  logic [31:0] a_group;
+
+  always_comb begin
+    if (!line_first) begin
+      a_group = a_reg[slice_t0];
+    end else if (first_line) begin
+      a_group = {10'd512, 11'd1024, 11'd1024};
+    end else begin
+      a_group = above_line_start;
+    end
+  end
+
+  // a held for the group: T+1 to T+4
+  logic [31:0] a_hold [4];
+
+  always_ff @(posedge clk) begin
+    a_hold[0] <= a_group;
+    for (int i = 1; i < 4; i++) begin
+      a_hold[i] <= a_hold[i - 1];
+    end
+  end
+
+  assign a_used = a_hold[0];
+
+  // first-line flag held with the group
+  logic first_line_hold [4];
+
+  always_ff @(posedge clk) begin
+    first_line_hold[0] <= first_line;
+    for (int i = 1; i < 4; i++) begin
+      first_line_hold[i] <= first_line_hold[i - 1];
+    end
+  end
+
+  // pixel 0 at T: P0 = clamp(a + b - c, min(a, b), max(a, b)) as a median
+  logic [10:0]        p0_pred [3];
+  logic [11:0]        p0_mag [3];
+  logic               p0_neg [3];
+
+  // |v| + bias with the sign of v, from v + bias and bias - v computed side by side
+  function automatic logic [12:0] absolute_bias(input logic signed [13:0] v, input logic signed [13:0] b);
+    logic signed [13:0] up;
+    logic signed [13:0] down;
+    up = v + b;
+    down = b - v;
+    absolute_bias = v[13] ? {1'b1, down[11:0]} : {1'b0, up[11:0]};
+  endfunction
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      logic signed [13:0] va;
+      logic signed [13:0] vb;
+      logic signed [13:0] vc;
+      logic signed [13:0] vo;
+      logic signed [13:0] vx;
+      logic signed [13:0] diff_ac;
+      logic signed [13:0] diff_bc;
+      logic               a_below_b;
+      logic               c_high;
+      logic               c_low;
+      logic [12:0]        cand_a;
+      logic [12:0]        cand_b;
+      logic [12:0]        cand_x;
+      logic signed [13:0] b_bias;
+      logic               pick_a;
+      logic               pick_b;
+
+      va = $signed({3'b000, component(a_group, c)});
+      vb = $signed({3'b000, above_b[11*c +: 11]});
+      vc = $signed({3'b000, above_c[11*c +: 11]});
+      vo = $signed({3'b000, component(orig_predict, c)});
+      b_bias = bias(qlevel(qp_t0, c));
+
+      vx = va + vb - vc;
+      diff_ac = va - vc;
+      diff_bc = vb - vc;
+      a_below_b = va < vb;
+      c_high = (diff_ac <= 0) && (diff_bc <= 0);
+      c_low = (diff_ac >= 0) && (diff_bc >= 0);
+
+      cand_a = absolute_bias(vo - va, b_bias);
+      cand_b = absolute_bias(vo - vb, b_bias);
+      cand_x = absolute_bias(vo - va - vb + vc, b_bias);
+
+      if (first_line) begin
+        pick_a = 1'b1;
+        pick_b = 1'b0;
+      end else if (c_high) begin
+        pick_a = a_below_b;
+        pick_b = !a_below_b;
+      end else if (c_low) begin
+        pick_a = !a_below_b;
+        pick_b = a_below_b;
+      end else begin
+        pick_a = 1'b0;
+        pick_b = 1'b0;
+      end
+
+      if (pick_a) begin
+        p0_pred[c] = va[10:0];
+        p0_mag[c] = cand_a[11:0];
+        p0_neg[c] = cand_a[12];
+      end else if (pick_b) begin
+        p0_pred[c] = vb[10:0];
+        p0_mag[c] = cand_b[11:0];
+        p0_neg[c] = cand_b[12];
+      end else begin
+        p0_pred[c] = vx[10:0];
+        p0_mag[c] = cand_x[11:0];
+        p0_neg[c] = cand_x[12];
+      end
+    end
+  end
+
+  // preparation, first stage at T (pixel 1) and T+2 (pixel 2):
+  // lo = min(low_in, v), hi = max(high_in, v), K = a - c + v + r
+  logic               prep_second;
+  logic [10:0]        low_keep [3];
+  logic [10:0]        high_keep [3];
+  logic signed [13:0] ac_keep [3];
+  logic [10:0]        prep_lo [3];
+  logic [10:0]        prep_hi [3];
+  logic signed [13:0] prep_k [3];
+
+  assign prep_second = sched[K_T + 2] | sched[K_T + 3];
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      logic [10:0]        low_in;
+      logic [10:0]        high_in;
+      logic [10:0]        v;
+      logic signed [13:0] base;
+      logic signed [13:0] r;
+      logic [10:0]        va;
+      logic [10:0]        vb;
+
+      va = component(a_group, c);
+      vb = above_b[11*c +: 11];
+      if (prep_second) begin
+        low_in = low_keep[c];
+        high_in = high_keep[c];
+        v = above_e[11*c +: 11];
+        base = ac_keep[c];
+        r = $signed(residual[13*c +: 13]);
+      end else begin
+        low_in = (va < vb) ? va : vb;
+        high_in = (va < vb) ? vb : va;
+        v = above_d[11*c +: 11];
+        base = $signed({3'b000, va}) - $signed({3'b000, above_c[11*c +: 11]});
+        r = 14'sd0;
+      end
+
+      if (prep_second ? first_line_hold[1] : first_line) begin
+        prep_lo[c] = 11'd0;
+        prep_hi[c] = maxval(c);
+        prep_k[c] = (prep_second ? $signed({3'b000, component(a_hold[1], c)}) : $signed({3'b000, va})) + r;
+      end else begin
+        prep_lo[c] = (v < low_in) ? v : low_in;
+        prep_hi[c] = (v > high_in) ? v : high_in;
+        prep_k[c] = base + $signed({3'b000, v}) + r;
+      end
+    end
+  end
+
+  // first stage results, and pixel 1's bounds and a - c kept for pixel 2's first stage
+  logic [10:0]        stage1_lo [3];
+  logic [10:0]        stage1_hi [3];
+  logic signed [13:0] stage1_k [3];
+  logic signed [13:0] stage1_ac [3];
+  logic [31:0]        stage1_orig;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 3; c++) begin
+      stage1_lo[c] <= prep_lo[c];
+      stage1_hi[c] <= prep_hi[c];
+      stage1_k[c] <= prep_k[c];
+      stage1_ac[c] <= $signed({3'b000, component(a_group, c)}) - $signed({3'b000, above_c[11*c +: 11]});
+      low_keep[c] <= stage1_lo[c];
+      high_keep[c] <= stage1_hi[c];
+      ac_keep[c] <= stage1_ac[c];
+    end
+    stage1_orig <= orig_prepare;
+  end
+
+  // preparation, second stage at T+1 and T+3
+  logic signed [13:0] stage2_k [3];
+  logic signed [13:0] stage2_klo [3];
+  logic signed [13:0] stage2_khi [3];
+  logic signed [13:0] stage2_ok [3];
+  logic [10:0]        stage2_lo [3];
+  logic [10:0]        stage2_hi [3];
+  logic [12:0]        stage2_tlo [3];
+  logic [12:0]        stage2_thi [3];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 3; c++) begin
+      logic signed [13:0] vo;
+      logic signed [13:0] b_bias;
+      vo = $signed({3'b000, component(stage1_orig, c)});
+      b_bias = bias(qlevel(qp_t1, c));
+      stage2_k[c] <= stage1_k[c];
+      stage2_klo[c] <= stage1_k[c] - $signed({3'b000, stage1_lo[c]});
+      stage2_khi[c] <= stage1_k[c] - $signed({3'b000, stage1_hi[c]});
+      stage2_ok[c] <= vo - stage1_k[c];
+      stage2_lo[c] <= stage1_lo[c];
+      stage2_hi[c] <= stage1_hi[c];
+      stage2_tlo[c] <= absolute_bias(vo - $signed({3'b000, stage1_lo[c]}), b_bias);
+      stage2_thi[c] <= absolute_bias(vo - $signed({3'b000, stage1_hi[c]}), b_bias);
+    end
+  end
+
+  // pixels 1 and 2 at T+2 and T+4: x = K + R, clamped to [lo, hi]
+  logic [10:0] p12_pred [3];
+  logic [11:0] p12_mag [3];
+  logic        p12_neg [3];
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      logic signed [13:0] r;
+      logic signed [13:0] x;
+      logic signed [13:0] below;
+      logic signed [13:0] above;
+      logic signed [13:0] u;
+      logic [12:0]        cand_x;
+      logic signed [13:0] b_bias;
+      r = $signed(residual[13*c +: 13]);
+      b_bias = bias(qlevel(qp_t2, c));
+      x = stage2_k[c] + r;
+      below = stage2_klo[c] + r;
+      above = stage2_khi[c] + r;
+      u = stage2_ok[c] - r;
+      cand_x = absolute_bias(u, b_bias);
+      if (below < 0) begin
+        p12_pred[c] = stage2_lo[c];
+        p12_mag[c] = stage2_tlo[c][11:0];
+        p12_neg[c] = stage2_tlo[c][12];
+      end else if (above > 0) begin
+        p12_pred[c] = stage2_hi[c];
+        p12_mag[c] = stage2_thi[c][11:0];
+        p12_neg[c] = stage2_thi[c][12];
+      end else begin
+        p12_pred[c] = x[10:0];
+        p12_mag[c] = cand_x[11:0];
+        p12_neg[c] = cand_x[12];
+      end
+    end
+  end
+
+  // output register toward quantization
+  logic pixel0_stage;
+  assign pixel0_stage = act(sched, K_T);
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 3; c++) begin
+      prediction[11*c +: 11] <= pixel0_stage ? p0_pred[c] : p12_pred[c];
+      magnitude[12*c +: 12] <= pixel0_stage ? p0_mag[c] : p12_mag[c];
+      negative[c] <= pixel0_stage ? p0_neg[c] : p12_neg[c];
+    end
+  end
+
+endmodule

@@ -1,0 +1,520 @@
+// Rate control of both slices: buffer model, QP, PAD words and the overflow and final-offset
+// overrides. The QP of the next group depends on the size of this one only through a handful of
+// comparisons, so their thresholds are prepared during the group (T to T+5) from the state left
+// by the previous group. At X0 the prediction-mode size is compared against them straight from
+// the three unit sizes, the history outcome is settled beforehand, and at X1 the decision only
+// selects. The flatness override is applied at T-1 of the next group, when its supergroup is known.
+module pe_ratectl
+  import dsc_pkg::*;
+#(
+  parameter int TOFF = 18,
+  parameter int SCHED_LEN = 34
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic [SCHED_LEN-1:0] sched,
+
+  // parameters
+  input  logic [9:0]           cfg_slice_width,
+  input  logic [11:0]          cfg_slice_height,
+  input  logic [7:0]           cfg_bpp16,
+  input  logic [10:0]          cfg_chunk_size,
+  input  logic [9:0]           cfg_initial_xmit_delay,
+  input  logic [12:0]          cfg_initial_offset,
+  input  logic [12:0]          cfg_rc_model_size,
+  input  logic [4:0]           cfg_first_line_bpg_offset,
+  input  logic [11:0]          cfg_nfl_bpg_offset,
+  input  logic [12:0]          cfg_final_offset,
+  input  logic [4:0]           cfg_initial_qp,
+  input  logic [4:0]           cfg_flatness_qp,
+  input  logic [3:0]           cfg_tgt_hi,
+  input  logic [3:0]           cfg_tgt_lo,
+  input  logic [111:0]         cfg_rc_buf_thresh,
+  input  logic [239:0]         cfg_rc_range,
+
+  // group position: pre-issue, T-1 to T+5, X2
+  input  logic                 frame_first_p,
+  input  logic                 frame_first_t,
+  input  logic                 flat_a_t,
+  input  logic                 flat_b_t,
+  input  logic                 first_line_t,
+  input  logic [1:0]           flag_bits_t,
+  input  logic                 frame_first_x2,
+  input  logic                 first_line_x2,
+
+  // QP
+  output logic [4:0]           blend_qp,
+  output logic [4:0]           qp_a,
+  output logic [4:0]           qp_b,
+
+  // sizes and the decision
+  input  logic [17:0]          units,
+  input  logic [7:0]           p_bits,
+  input  logic                 ich_ok,
+  output logic                 ich,
+  output logic [7:0]           group_bits,
+  output logic                 group_pad
+);
+
+  localparam int K_FIN = TOFF - 1;
+  localparam int K_PC0 = TOFF;
+  localparam int K_X0 = TOFF + 6;
+  localparam int K_X1 = TOFF + 7;
+  localparam int K_X2 = TOFF + 8;
+
+  localparam int TH_BITS = 10;
+  localparam logic [4:0] QP_MAX = 5'(MAX_QP);
+
+  function automatic logic act(input logic [SCHED_LEN-1:0] s, input int k);
+    act = s[k] | s[k+1];
+  endfunction
+
+  function automatic logic signed [TH_BITS-1:0] saturate(input logic signed [29:0] v);
+    if (v > 30'sd511) begin
+      saturate = 10'sd511;
+    end else if (v < -30'sd512) begin
+      saturate = -10'sd512;
+    end else begin
+      saturate = v[TH_BITS-1:0];
+    end
+  endfunction
+
+  function automatic logic [4:0] clamp_qp(input logic [5:0] qp, input logic [4:0] low, input logic [4:0] high);
+    if ($signed(qp) < $signed({1'b0, low})) begin
+      clamp_qp = low;
+    end else if ($signed(qp) > $signed({1'b0, high})) begin
+      clamp_qp = high;
+    end else begin
+      clamp_qp = qp[4:0];
+    end
+  endfunction
+
+  // frame constants
+  logic [9:0]  bpg16;
+  logic [5:0]  target_base;
+
+  assign bpg16 = 10'(cfg_bpp16) * 10'd3;
+  assign target_base = 6'(bpg16 >> 4);
+
+  // remaining budget of the first group: H * (8 CS - 14 G) - final_offset, G = W / 3,
+  // formed by shift and add in the cycles after the frame's first pre-issue
+  logic [3:0]          mul_step;
+  logic                mul_busy;
+  logic [9:0]          groups_per_line;
+  logic signed [29:0]  mul_addend;
+  logic [11:0]         mul_height;
+  logic signed [29:0]  mul_sum;
+  logic signed [29:0]  remaining_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mul_busy <= 1'b0;
+      mul_step <= 4'd0;
+    end else if (sched[0] && frame_first_p) begin
+      mul_busy <= 1'b1;
+      mul_step <= 4'd0;
+    end else if (mul_busy) begin
+      mul_step <= mul_step + 4'd1;
+      if (mul_step == 4'd14) begin
+        mul_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mul_busy) begin
+      case (mul_step)
+        4'd0: begin
+          groups_per_line <= 10'((20'(cfg_slice_width) * 20'd683) >> 11);
+        end
+        4'd1: begin
+          mul_addend <= $signed({16'd0, cfg_chunk_size, 3'b000}) - $signed(30'(groups_per_line) * 30'sd14);
+          mul_height <= cfg_slice_height;
+          mul_sum <= '0;
+        end
+        4'd14: begin
+          remaining_first <= mul_sum - $signed({17'd0, cfg_final_offset});
+        end
+        default: begin
+          if (mul_height[0]) begin
+            mul_sum <= mul_sum + mul_addend;
+          end
+          mul_addend <= mul_addend <<< 1;
+          mul_height <= mul_height >> 1;
+        end
+      endcase
+    end
+  end
+
+  // QP of the first group of a frame
+  logic       first_force;
+  logic [4:0] first_qp_plain;
+  logic [4:0] first_qp_flat;
+
+  always_comb begin
+    first_force = ({1'b0, cfg_initial_offset} + 14'd14 > {1'b0, cfg_rc_model_size}) || (remaining_first < 0);
+    first_qp_plain = first_force ? QP_MAX : cfg_initial_qp;
+    if (first_force) begin
+      first_qp_flat = QP_MAX;
+    end else if (cfg_initial_qp > cfg_flatness_qp) begin
+      first_qp_flat = cfg_flatness_qp;
+    end else begin
+      first_qp_flat = cfg_initial_qp;
+    end
+  end
+
+  // per-slice state: buffer model, offset, budget, pixel count and QP
+  logic signed [25:0] buffer16 [2];
+  logic signed [25:0] offset16 [2];
+  logic signed [29:0] remaining [2];
+  logic [10:0]        pixels [2];
+  logic [4:0]         qp_reg [2];
+  logic [4:0]         qp_plain [2];
+  logic [4:0]         qp_flat [2];
+
+  // T-1: the group's QP, with its supergroup's flatness
+  logic fin_slice;
+  logic fin_flat;
+
+  assign fin_slice = sched[K_FIN + 1];
+  assign fin_flat = fin_slice ? flat_b_t : flat_a_t;
+
+  always_comb begin
+    if (frame_first_t) begin
+      blend_qp = fin_flat ? first_qp_flat : first_qp_plain;
+    end else begin
+      blend_qp = fin_flat ? qp_flat[fin_slice] : qp_plain[fin_slice];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (act(sched, K_FIN)) begin
+      qp_reg[fin_slice] <= blend_qp;
+    end
+  end
+
+  assign qp_a = qp_reg[0];
+  assign qp_b = qp_reg[1];
+
+  // PC0 at T: state, drain and offset step of this group
+  logic               pc0_slice;
+  logic signed [25:0] pc0_buffer;
+  logic signed [25:0] pc0_offset;
+  logic signed [29:0] pc0_remaining;
+  logic [10:0]        pc0_pixels;
+  logic [9:0]         pc0_drain;
+  logic signed [25:0] pc0_delta;
+
+  assign pc0_slice = sched[K_PC0 + 1];
+
+  always_comb begin
+    if (frame_first_t) begin
+      pc0_buffer = '0;
+      pc0_offset = $signed({9'd0, cfg_initial_offset, 4'd0});
+      pc0_remaining = remaining_first;
+      pc0_pixels = 11'd0;
+    end else begin
+      pc0_buffer = buffer16[pc0_slice];
+      pc0_offset = offset16[pc0_slice];
+      pc0_remaining = remaining[pc0_slice];
+      pc0_pixels = pixels[pc0_slice];
+    end
+    pc0_drain = (pc0_pixels + 11'd3 > {1'b0, cfg_initial_xmit_delay}) ? bpg16 : 10'd0;
+    pc0_delta = first_line_t ? -$signed({17'd0, cfg_first_line_bpg_offset, 4'd0})
+                             : $signed({14'd0, cfg_nfl_bpg_offset});
+  end
+
+  logic signed [25:0] pc1_buffer_drained;
+  logic signed [25:0] pc1_offset_after;
+  logic signed [25:0] pc1_pad_num;
+  logic signed [29:0] pc1_final;
+
+  always_ff @(posedge clk) begin
+    pc1_buffer_drained <= pc0_buffer - $signed({16'd0, pc0_drain});
+    pc1_offset_after <= pc0_offset + pc0_delta;
+    pc1_pad_num <= $signed({16'd0, pc0_drain}) - pc0_buffer + 26'sd15;
+    pc1_final <= pc0_remaining + 30'sd14;
+  end
+
+  // PC1 at T+1: model fullness before this group's bits
+  logic signed [21:0] pc2_z4;
+  logic signed [21:0] pc2_pad;
+  logic signed [29:0] pc2_final;
+
+  always_ff @(posedge clk) begin
+    logic signed [25:0] z;
+    z = pc1_buffer_drained + pc1_offset_after;
+    pc2_z4 <= 22'(z >>> 4);
+    pc2_pad <= 22'(pc1_pad_num >>> 4);
+    pc2_final <= pc1_final;
+  end
+
+  // PC2 at T+2: range step thresholds and overflow
+  logic signed [15:0] pc3_h0;
+  logic signed [TH_BITS-1:0] pc3_step [1:3];
+  logic signed [TH_BITS-1:0] pc3_pad;
+  logic signed [TH_BITS-1:0] pc3_over;
+  logic signed [TH_BITS-1:0] pc3_final;
+
+  always_ff @(posedge clk) begin
+    logic [5:0] z;
+    z = pc2_z4[5:0];
+    pc3_h0 <= 16'(pc2_z4 >>> 6);
+    for (int i = 1; i <= 3; i++) begin
+      pc3_step[i] <= saturate(30'sd64 * 30'(i) - $signed({24'd0, z}));
+    end
+    pc3_pad <= saturate(30'(pc2_pad));
+    pc3_over <= saturate($signed({17'd0, cfg_rc_model_size}) - 30'sd14 - 30'(pc2_z4));
+    pc3_final <= saturate(pc2_final);
+  end
+
+  // PC3 at T+3: range index for each step
+  logic [3:0] pc4_range [4];
+  logic signed [TH_BITS-1:0] pc4_step [1:3];
+  logic signed [TH_BITS-1:0] pc4_pad;
+  logic signed [TH_BITS-1:0] pc4_over;
+  logic signed [TH_BITS-1:0] pc4_final;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      logic signed [15:0] level;
+      logic [3:0]         count;
+      level = pc3_h0 + 16'(j);
+      count = 4'd0;
+      for (int k = 0; k < 14; k++) begin
+        if ($signed({8'd0, cfg_rc_buf_thresh[8*k +: 8]}) <= level) begin
+          count = count + 4'd1;
+        end
+      end
+      pc4_range[j] <= count;
+    end
+    pc4_step <= pc3_step;
+    pc4_pad <= pc3_pad;
+    pc4_over <= pc3_over;
+    pc4_final <= pc3_final;
+  end
+
+  // PC4 at T+4: range parameters for each step
+  logic [4:0] pc5_min [4];
+  logic [4:0] pc5_max [4];
+  logic signed [TH_BITS-1:0] pc5_up [4];
+  logic signed [TH_BITS-1:0] pc5_down [4];
+  logic signed [TH_BITS-1:0] pc5_step [1:3];
+  logic signed [TH_BITS-1:0] pc5_pad;
+  logic signed [TH_BITS-1:0] pc5_over;
+  logic signed [TH_BITS-1:0] pc5_final;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      logic [15:0]       entry;
+      logic signed [9:0] target;
+      entry = cfg_rc_range[16*pc4_range[j] +: 16];
+      target = $signed({4'd0, target_base}) + $signed({{4{entry[15]}}, entry[15:10]});
+      pc5_min[j] <= entry[4:0];
+      pc5_max[j] <= entry[9:5];
+      pc5_up[j] <= target + $signed({6'd0, cfg_tgt_hi});
+      pc5_down[j] <= target - $signed({6'd0, cfg_tgt_lo});
+    end
+    pc5_step <= pc4_step;
+    pc5_pad <= pc4_pad;
+    pc5_over <= pc4_over;
+    pc5_final <= pc4_final;
+  end
+
+  // PC5 at T+5: thresholds on the sum of the unit sizes (flag bits taken off); PAD adds 48
+  logic signed [TH_BITS-1:0] th_pad;
+  logic signed [TH_BITS-1:0] th_step [2][1:3];
+  logic signed [TH_BITS-1:0] th_up [4];
+  logic signed [TH_BITS-1:0] th_down [4];
+  logic signed [TH_BITS-1:0] th_over [2];
+  logic signed [TH_BITS-1:0] th_final [2];
+  logic [4:0]                th_min [4];
+  logic [4:0]                th_max [4];
+
+  always_ff @(posedge clk) begin
+    logic signed [29:0] flags;
+    flags = 30'(flag_bits_t);
+    th_pad <= saturate(30'(pc5_pad) - flags);
+    for (int i = 1; i <= 3; i++) begin
+      th_step[0][i] <= saturate(30'(pc5_step[i]) - flags);
+      th_step[1][i] <= saturate(30'(pc5_step[i]) - 30'sd48 - flags);
+    end
+    for (int j = 0; j < 4; j++) begin
+      th_up[j] <= saturate(30'(pc5_up[j]) - flags);
+      th_down[j] <= saturate(30'(pc5_down[j]) - flags);
+      th_min[j] <= pc5_min[j];
+      th_max[j] <= pc5_max[j];
+    end
+    th_over[0] <= saturate(30'(pc5_over) - flags);
+    th_over[1] <= saturate(30'(pc5_over) - 30'sd48 - flags);
+    th_final[0] <= saturate(30'(pc5_final) - flags);
+    th_final[1] <= saturate(30'(pc5_final) - 30'sd48 - flags);
+  end
+
+  // comparison of one size against the thresholds
+  typedef struct packed {
+    logic       pad;
+    logic [2:0] step_plain;
+    logic [2:0] step_pad;
+    logic [3:0] up;
+    logic [3:0] down;
+    logic [1:0] over;
+    logic [1:0] final_force;
+  } compare_t;
+
+  function automatic compare_t compare(input logic signed [TH_BITS-1:0] v,
+                                       input logic signed [TH_BITS-1:0] t_pad,
+                                       input logic signed [TH_BITS-1:0] t_step0 [1:3],
+                                       input logic signed [TH_BITS-1:0] t_step1 [1:3],
+                                       input logic signed [TH_BITS-1:0] t_up [4],
+                                       input logic signed [TH_BITS-1:0] t_down [4],
+                                       input logic signed [TH_BITS-1:0] t_over [2],
+                                       input logic signed [TH_BITS-1:0] t_final [2]);
+    compare.pad = v < t_pad;
+    for (int i = 1; i <= 3; i++) begin
+      compare.step_plain[i-1] = v >= t_step0[i];
+      compare.step_pad[i-1] = v >= t_step1[i];
+    end
+    for (int j = 0; j < 4; j++) begin
+      compare.up[j] = v > t_up[j];
+      compare.down[j] = v < t_down[j];
+    end
+    for (int p = 0; p < 2; p++) begin
+      compare.over[p] = v > t_over[p];
+      compare.final_force[p] = v > t_final[p];
+    end
+  endfunction
+
+  // QP from the comparison: range step, direction, clamp and overrides
+  function automatic logic [9:0] next_qp(input compare_t r,
+                                         input logic [4:0] qp_prev,
+                                         input logic [4:0] t_min [4],
+                                         input logic [4:0] t_max [4],
+                                         input logic [4:0] flatness_qp);
+    logic [2:0] step;
+    logic [1:0] j;
+    logic [5:0] moved;
+    logic [4:0] clamped;
+    logic       force_max;
+    step = r.pad ? r.step_pad : r.step_plain;
+    j = step[2] ? 2'd3 : step[1] ? 2'd2 : step[0] ? 2'd1 : 2'd0;
+    if (r.up[j]) begin
+      moved = {1'b0, qp_prev} + 6'd1;
+    end else if (r.down[j]) begin
+      moved = {1'b0, qp_prev} - 6'd1;
+    end else begin
+      moved = {1'b0, qp_prev};
+    end
+    clamped = clamp_qp(moved, t_min[j], t_max[j]);
+    force_max = r.pad ? (r.over[1] || r.final_force[1]) : (r.over[0] || r.final_force[0]);
+    next_qp[4:0] = force_max ? QP_MAX : clamped;
+    next_qp[9:5] = force_max ? QP_MAX : ((clamped > flatness_qp) ? flatness_qp : clamped);
+  endfunction
+
+  // X0: the history outcome from its fixed size, and the prediction outcome from the units
+  logic                      x0_slice;
+  logic signed [TH_BITS-1:0] unit_sum;
+  compare_t                  x0_p;
+  compare_t                  x0_h;
+  logic                      x0_big;
+
+  assign x0_slice = sched[K_X0 + 1];
+
+  always_comb begin
+    unit_sum = $signed(10'(units[5:0])) + $signed(10'(units[11:6])) + $signed(10'(units[17:12]));
+    x0_p = compare(unit_sum, th_pad, th_step[0], th_step[1], th_up, th_down, th_over, th_final);
+    x0_h = compare(10'sd12, th_pad, th_step[0], th_step[1], th_up, th_down, th_over, th_final);
+    x0_big = unit_sum >= $signed(10'(3 * ICH_IDX_BITS));
+  end
+
+  compare_t   x1_p;
+  logic       x1_big;
+  logic [9:0] x1_h_qp;
+  logic       x1_h_pad;
+  logic [4:0] x1_min [4];
+  logic [4:0] x1_max [4];
+  logic [1:0] x1_flag_bits;
+
+  always_ff @(posedge clk) begin
+    x1_p <= x0_p;
+    x1_big <= x0_big;
+    x1_h_qp <= next_qp(x0_h, qp_reg[x0_slice], th_min, th_max, cfg_flatness_qp);
+    x1_h_pad <= x0_h.pad;
+    x1_min <= th_min;
+    x1_max <= th_max;
+  end
+
+  // flag bits of the group held from T+5 to X1
+  logic [1:0] flag_delay;
+
+  always_ff @(posedge clk) begin
+    flag_delay <= flag_bits_t;
+    x1_flag_bits <= flag_delay;
+  end
+
+  // X1: decision and the next QP
+  logic       x1_slice;
+  logic       x1_ich;
+  logic [9:0] x1_p_qp;
+  logic [9:0] x1_qp;
+
+  assign x1_slice = sched[K_X1 + 1];
+
+  always_comb begin
+    x1_ich = ich_ok && x1_big;
+    x1_p_qp = next_qp(x1_p, qp_reg[x1_slice], x1_min, x1_max, cfg_flatness_qp);
+    x1_qp = x1_ich ? x1_h_qp : x1_p_qp;
+  end
+
+  always_ff @(posedge clk) begin
+    if (act(sched, K_X1)) begin
+      qp_plain[x1_slice] <= x1_qp[4:0];
+      qp_flat[x1_slice] <= x1_qp[9:5];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ich <= x1_ich;
+    group_bits <= x1_ich ? (8'(x1_flag_bits) + 8'(3 * ICH_IDX_BITS)) : p_bits;
+    group_pad <= x1_ich ? x1_h_pad : x1_p.pad;
+  end
+
+  // X2: state update with this group's size
+  logic               x2_slice;
+  logic signed [25:0] x2_buffer;
+  logic signed [25:0] x2_offset;
+  logic signed [29:0] x2_remaining;
+  logic [10:0]        x2_pixels;
+  logic [9:0]         x2_drain;
+
+  assign x2_slice = sched[K_X2 + 1];
+
+  always_comb begin
+    if (frame_first_x2) begin
+      x2_buffer = '0;
+      x2_offset = $signed({9'd0, cfg_initial_offset, 4'd0});
+      x2_remaining = remaining_first;
+      x2_pixels = 11'd0;
+    end else begin
+      x2_buffer = buffer16[x2_slice];
+      x2_offset = offset16[x2_slice];
+      x2_remaining = remaining[x2_slice];
+      x2_pixels = pixels[x2_slice];
+    end
+    x2_drain = (x2_pixels + 11'd3 > {1'b0, cfg_initial_xmit_delay}) ? bpg16 : 10'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (act(sched, K_X2)) begin
+      buffer16[x2_slice] <= x2_buffer + $signed({14'd0, group_bits, 4'd0}) - $signed({16'd0, x2_drain})
+                          + (group_pad ? 26'sd768 : 26'sd0);
+      offset16[x2_slice] <= x2_offset + (first_line_x2 ? -$signed({17'd0, cfg_first_line_bpg_offset, 4'd0})
+                                                       : $signed({14'd0, cfg_nfl_bpg_offset}));
+      remaining[x2_slice] <= x2_remaining - $signed({22'd0, group_bits}) - (group_pad ? 30'sd48 : 30'sd0)
+                           + 30'sd14;
+      pixels[x2_slice] <= (x2_pixels > 11'd1023) ? x2_pixels : (x2_pixels + 11'd3);
+    end
+  end
+
+endmodule
