@@ -47,9 +47,9 @@ its run passes.
      - The balance FIFOs of the substream multiplexer, about 24,000 bits a
        port in flip-flops, were missing from the partition's budget.
      - serious
-     - Mux words go into the rate buffer in completion order with a
-       substream mirror and an order FIFO, and the transmitter reads out of
-       order. The commit bounds ``rc_model_size`` by what the macro holds.
+     - The balance FIFOs live in the rate buffer. Each word reserves its slot
+       in stream order and is written out of order when complete. The commit
+       bounds ``rc_model_size`` by what the macro holds.
      - first synthesis cell count of ``port_engine``; bench ``highwater``
        (one substream at its largest, the others at their smallest) with a
        high-water assertion on the rate buffer

@@ -804,7 +804,7 @@ The scheduler answers every ``cs_err`` pulse, every FIFO overflow, and a pixel
 or APB reset during a frame, with one ``cs_abort`` pulse to all ports, and it
 sets the matching ``ERROR`` bit. In a cycle with ``cs_abort`` it
 issues no ``cs_release`` and no ``cs_sof_go``, and it clears its mark and
-line counts. An aborted port empties its pipeline, rate buffers, order FIFO
+line counts. An aborted port empties its pipeline, rate buffers, release count
 and transmitter in both domains, pops and discards FIFO words until a
 ``sof`` word is at its head, and keeps that word for the next ``cs_sof_go``.
 A port that already holds a ``sof`` word at its head discards nothing. A

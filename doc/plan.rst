@@ -634,7 +634,7 @@ Resets
 Each clock domain has its own active-low reset, asserted asynchronously and
 released through a reset synchronizer in every level that uses it. Every
 other flop has a synchronous reset, because the kit's scan flop has no
-asynchronous reset. A reset of either side of a two-clock FIFO, order FIFO,
+asynchronous reset. A reset of either side of a two-clock FIFO, rate buffer,
 toggle or handshake crossing resets both sides. It is carried into the
 partner domain through a reset synchronizer there, and the side that comes
 out first waits for the partner's acknowledge before it accepts anything. No
@@ -665,7 +665,7 @@ port accepts a transfer while the logic behind it is in reset.
        aborted on every port and ``ERROR[17]`` is set.
    * - ``rst_tx<p>_n``
      - ``tx_clk<p>``
-     - ``clk_core`` (port ``p``'s rate buffers, order FIFO, release count)
+     - ``clk_core`` (port ``p``'s rate buffers and release count)
      - Resets port ``p``'s transmitter, and PHY ``p`` sends idle words. If
        port ``p`` was in a frame or held unsent words, the frame is aborted
        on every port and ``ERROR[12+p]`` is set.
@@ -712,7 +712,7 @@ of the slower one.
      - 3.922 + 1.111 = 5.0 ns
      - 2 ``clk_pix`` cycles, 7.84 ns
    * - ``rst_tx<p>_n``
-     - rate buffer and order FIFO pointers to ``clk_core``
+     - rate-buffer pointers to ``clk_core``
      - 2.469 + 1.111 = 3.6 ns
      - 2 ``tx_clk`` cycles, 4.94 ns
    * - ``rst_apb_n``
@@ -743,17 +743,16 @@ is not taken and sets an error flag, and the old set stays. A set that passes
 is copied into the committed snapshot in the ``pclk`` domain and sent to the
 core domain word by word through the handshake. ``cfg_bcast`` writes each
 word into every port's shadow copy as it arrives. APB writes to the parameter
-set are refused while the snapshot is being sent, so software sees the send
-end before it edits again.
+set are refused from the commit until the send ends, so the commit flag tells
+software when it may edit again.
 
 All four ports start every frame together. A port reports that it is ready
 when it is idle, holds a valid set, and has a ``sof`` word at its FIFO head.
-When all four are ready, ``CTRL.enable`` is 1 and no broadcast is in flight,
-the chunk scheduler sends one start strobe to all four ports in the same
-cycle. The strobe loads
-every port's active copy from its shadow. A commit therefore reaches all
-ports for the same frame or for none, and a frame is never coded with two
-sets. The chunk size travels with each line release into the ``tx_clk``
+When all four are ready, ``CTRL.enable`` is 1 and no commit is busy, the
+chunk scheduler sends one start strobe to all four ports in the same cycle.
+The strobe loads every port's active copy from its shadow. A commit therefore
+reaches all ports for the same frame or for none, and a frame is never coded
+with two sets. The chunk size travels with each line release into the ``tx_clk``
 domain, so each chunk is framed with the size it was coded with.
 
 After a core reset the core copy and every shadow are invalid.
@@ -774,7 +773,7 @@ and set a sticky flag.
 * a marker mismatch, or a word other than ``sof`` after a completed frame
 * a pixel word lost because the source withdrew it while the FIFO was full
 * a rate-buffer overflow, or a slice stream longer than its budget
-* a reset of one domain during a frame
+* a reset of the pixel, transmit or APB domain during a frame
 
 Back-pressure alone is not an error. A source that holds a refused word until
 the FIFO takes it loses nothing, so a stopped PHY or a slow pixel port only
@@ -784,7 +783,7 @@ A ``sof`` word that comes early is not popped. The port sees the mismatch at
 its FIFO head, and after the abort the same word starts the next frame.
 
 An aborted port drops its frame in both domains (pipeline, rate buffers,
-order FIFO, transmitter), discards FIFO words until a ``sof`` word is at the
+release count, transmitter), discards FIFO words until a ``sof`` word is at the
 head, and waits for the next start strobe. No port pops a ``sof`` word until
 all four have one at their FIFO outputs, so an abort near a frame boundary
 never joins two frames and never hangs. A port that had already reached the
