@@ -29,6 +29,9 @@ MUX_WORD_BITS = PKG["MUX_WORD_BITS"]
 RB_WORDS = PKG["RB_WORDS"]
 MAX_QP = PKG["MAX_QP"]
 MAXQP_GROUP_BITS = PKG["MAXQP_GROUP_BITS"]
+BP_VECTOR_MIN = 3
+BP_VECTOR_MAX = 10
+BP_FIRST_X = 9
 
 
 def clamp(value, low, high):
@@ -121,6 +124,34 @@ def mmap_residuals(orig, a, above, x0, ql, maxval):
         residual[k] = q[k] << ql
         recon[k] = clamp(prediction + residual[k], 0, maxval)
     return q, recon
+
+
+def block_residuals(orig, predictions, ql, maxval):
+    q = []
+    recon = []
+    for value, prediction in zip(orig, predictions):
+        level = quantize(value - prediction, ql)
+        q.append(level)
+        recon.append(clamp(prediction + (level << ql), 0, maxval))
+    return q, recon
+
+
+def block_vector(recon_line, x0):
+    """Vector with the smallest SAD over the group two back, smallest vector on ties."""
+    best = None
+    best_sad = None
+    for vector in range(BP_VECTOR_MIN, BP_VECTOR_MAX + 1):
+        if x0 - 6 - vector < 0:
+            break
+        sad = 0
+        for k in range(3):
+            here = recon_line[x0 - 6 + k]
+            there = recon_line[x0 - 6 + k - vector]
+            sad += sum(abs(here[c] - there[c]) for c in range(3))
+        if best_sad is None or sad < best_sad:
+            best = vector
+            best_sad = sad
+    return best
 
 
 def midpoint_residuals(orig, a, bits, ql, n):
@@ -257,12 +288,15 @@ def code_slice(params, pixels, slice_index=0):
             ql = qlevels(qp)
             orig = [[line[x0 + k][c] for k in range(3)] for c in range(3)]
 
-            # prediction mode per component
+            # block prediction vector
+            bp_allowed = bool(params.get("bp_enable", 0)) and x0 >= BP_FIRST_X
+            vector = block_vector(recon_line, x0) if bp_allowed else 0
+
+            # MMAP and block prediction paths per component
             ps = [0, 0, 0]
-            cs = [0, 0, 0]
             n = [0, 0, 0]
-            q = [None] * 3
-            recon_p = [None] * 3
+            paths = {"mmap": ([0, 0, 0], [None] * 3, [None] * 3),
+                     "bp": ([0, 0, 0], [None] * 3, [None] * 3)}
             for c in range(3):
                 bits = COMPONENT_BITS[c]
                 n[c] = bits - ql[c]
@@ -270,18 +304,29 @@ def code_slice(params, pixels, slice_index=0):
                     a = above[0][c] if above is not None else 1 << (bits - 1)
                 else:
                     a = recon_line[x0 - 1][c]
-                above_c = [pixel[c] for pixel in above] if above is not None else None
-                q[c], recon_p[c] = mmap_residuals(orig[c], a, above_c, x0, ql[c], MAX_VALUES[c])
-                size = max(signed_bits(v) for v in q[c])
                 if x0 > 0:
                     ps[c] = clamp(prev_size[c] + prev_ql[c] - ql[c], 0, n[c] - 1)
-                if size >= n[c]:
-                    q[c], recon_p[c] = midpoint_residuals(orig[c], a, bits, ql[c], n[c])
-                    cs[c] = n[c]
-                else:
-                    cs[c] = max(size, ps[c])
-            units = [unit_bits(ps[c], cs[c], n[c], q[c]) for c in range(3)]
-            p_bits = sum(len(u) for u in units)
+                above_c = [pixel[c] for pixel in above] if above is not None else None
+                candidates = {"mmap": mmap_residuals(orig[c], a, above_c, x0, ql[c], MAX_VALUES[c])}
+                if bp_allowed:
+                    predictions = [recon_line[x0 + k - vector][c] for k in range(3)]
+                    candidates["bp"] = block_residuals(orig[c], predictions, ql[c], MAX_VALUES[c])
+                for mode, (q_c, recon_c) in candidates.items():
+                    cs_path, q_path, recon_path = paths[mode]
+                    size = max(signed_bits(v) for v in q_c)
+                    if size >= n[c]:
+                        q_c, recon_c = midpoint_residuals(orig[c], a, bits, ql[c], n[c])
+                        cs_path[c] = n[c]
+                    else:
+                        cs_path[c] = max(size, ps[c])
+                    q_path[c] = q_c
+                    recon_path[c] = recon_c
+            units = {}
+            for mode in ("mmap", "bp") if bp_allowed else ("mmap",):
+                cs_path, q_path, _ = paths[mode]
+                units[mode] = [unit_bits(ps[c], cs_path[c], n[c], q_path[c]) for c in range(3)]
+            mmap_bits = sum(len(u) for u in units["mmap"])
+            bp_bits = sum(len(u) for u in units["bp"]) if bp_allowed else None
 
             # history
             pixels_orig = [tuple(orig[c][k] for c in range(3)) for k in range(3)]
@@ -293,18 +338,25 @@ def code_slice(params, pixels, slice_index=0):
                     for c in range(3):
                         if abs(pixels_orig[k][c] - entry[c]) > (1 << ql[c]) - 1:
                             allowed = False
-            ich = allowed and 3 * ICH_IDX_BITS <= p_bits
+            ich_bits = 3 * ICH_IDX_BITS
+            ich = allowed and ich_bits <= mmap_bits and (not bp_allowed or ich_bits <= bp_bits)
+            bp = not ich and bp_allowed and bp_bits < mmap_bits
+            mode = "bp" if bp else "mmap"
+            cs, q, recon_p = paths[mode]
 
             if ich:
                 recon = [history[index[k]] for k in range(3)]
                 elements = [to_bits(index[s], ICH_IDX_BITS) for s in range(3)]
             else:
                 recon = [tuple(recon_p[c][k] for c in range(3)) for k in range(3)]
-                elements = list(units)
+                elements = list(units[mode])
                 prev_size = list(cs)
                 prev_ql = list(ql)
             head = ("1" if flat else "0") if sg_first else ""
-            elements[0] = head + ("1" if ich else "0") + elements[0]
+            flags = head + ("1" if ich else "0")
+            if bp_allowed and not ich:
+                flags += "1" if bp else "0"
+            elements[0] = flags + elements[0]
             history_update(history, recon)
             for k in range(3):
                 recon_line[x0 + k] = recon[k]
@@ -313,7 +365,8 @@ def code_slice(params, pixels, slice_index=0):
             pad = rate.group_done(bits, y)
             records.append({
                 "slice": slice_index, "g": g, "y": y, "x0": x0, "qp": qp, "ql": ql,
-                "ich": int(ich), "idx": [-1 if j is None else j for j in index],
+                "ich": int(ich), "bp_allowed": int(bp_allowed), "bp": int(bp),
+                "vector": vector, "mmap_bits": mmap_bits, "bp_bits": bp_bits, "idx": [-1 if j is None else j for j in index],
                 "ps": ps, "cs": cs, "n": n, "q": q, "recon": recon,
                 "flat": int(flat), "sg_first": int(sg_first), "bits": bits, "pad": pad,
                 "elements": elements, "buffer": rate.buffer16 >> 4,

@@ -107,6 +107,21 @@ def decode_slice(params, data):
             levels = [qp // 2, min(10, (qp + 1) // 2), min(10, (qp + 1) // 2)]
 
             history_mode = buffers[0].read(1) == 1
+            block_mode = False
+            shift = 0
+            if params.get("bp_enable", 0) and x0 >= 9 and not history_mode:
+                block_mode = buffers[0].read(1) == 1
+            if block_mode:
+                # vector from the group two back: smallest SAD, smallest vector on ties
+                costs = []
+                for v in range(3, 11):
+                    if x0 - 6 - v < 0:
+                        continue
+                    cost = 0
+                    for i in range(x0 - 6, x0 - 3):
+                        cost += sum(abs(line[i][c] - line[i - v][c]) for c in range(3))
+                    costs.append((cost, v))
+                shift = min(costs)[1]
             if history_mode:
                 group = [history[buffers[s].read(ICH_IDX_BITS)] for s in range(3)]
             else:
@@ -139,6 +154,10 @@ def decode_slice(params, data):
                         continue
 
                     steps = [r * (1 << ql) for r in residuals]
+                    if block_mode:
+                        columns.append([_limit(line[x0 + k - shift][c] + steps[k], 0, top)
+                                        for k in range(3)])
+                        continue
                     if above is None:
                         guesses = [left,
                                    _limit(left + steps[0], 0, top),

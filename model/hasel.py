@@ -14,7 +14,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from coder import code_slice  # noqa: E402
 from decoder import decode_frame  # noqa: E402
-from occupancy import MUX_WORD_BITS, USABLE_BITS, commit_check, occupancy_bound, simulate  # noqa: E402
+from coder import MAXQP_GROUP_BITS  # noqa: E402
+from occupancy import (LARGEST_GROUP_BITS, MUX_WORD_BITS, USABLE_BITS, commit_check,  # noqa: E402
+                       occupancy_bound, simulate)
 from pictures import (SLICES, case_names, frame_params, frame_pictures, load_case,  # noqa: E402
                       load_presets, slice_content)
 from stream import PAD, SliceStream, phy_words, slice_bytes  # noqa: E402
@@ -54,10 +56,11 @@ def trace_line(frame_index, record, entries):
 
     q = "/".join(triple(record["q"][c]) for c in range(3))
     recon = "/".join(triple(record["recon"][k][c] for k in range(3)) for c in range(3))
-    return ("f=%d s=%d g=%d y=%d x0=%d qp=%d ich=%d idx=%s ps=%s cs=%s n=%s q=%s rec=%s "
-            "flat=%d sg=%d bits=%d pad=%d ord=%s"
+    return ("f=%d s=%d g=%d y=%d x0=%d qp=%d ich=%d bpa=%d bp=%d v=%d idx=%s ps=%s cs=%s n=%s "
+            "q=%s rec=%s flat=%d sg=%d bits=%d pad=%d ord=%s"
             % (frame_index, record["slice"], record["g"], record["y"], record["x0"], record["qp"],
-               record["ich"], triple(record["idx"]), triple(record["ps"]), triple(record["cs"]),
+               record["ich"], record["bp_allowed"], record["bp"], record["vector"],
+               triple(record["idx"]), triple(record["ps"]), triple(record["cs"]),
                triple(record["n"]), q, recon, record["flat"], record["sg_first"], record["bits"],
                record["pad"], order_text(entries)))
 
@@ -249,7 +252,7 @@ RANDOM_CONTENT = [
 ]
 
 
-def random_params(rng, presets):
+def random_params(rng, presets, block_prediction=None):
     """A random slice pair setting that meets the fit conditions, or None."""
     width = 12 * rng.randint(1, 80)
     height = rng.randint(1, 6) if width <= 240 else rng.randint(1, 3)
@@ -260,14 +263,17 @@ def random_params(rng, presets):
                  "initial_xmit_delay": rng.choice([41, 64, 128, 200]),
                  "rc_model_size": rng.choice([1024, 1792, 2240]),
                  "initial_offset": rng.choice([512, 1024, 2000]),
-                 "first_line_bpg_offset": rng.randint(0, 3)}
+                 "first_line_bpg_offset": rng.randint(0, 3),
+                 "bp_enable": rng.randint(0, 1) if block_prediction is None else block_prediction}
     frame = {"preset": rng.choice(["bpp8", "bpp12"]), "width": width, "height": height,
              "overrides": overrides}
     params = frame_params(frame, presets)
     groups = width // 3 * height
-    if params["initial_xmit_delay"] * params["bpp16"] < 16 * (params["final_offset"] - 116):
+    group_excess = LARGEST_GROUP_BITS - MAXQP_GROUP_BITS
+    if params["initial_xmit_delay"] * params["bpp16"] < 16 * (params["final_offset"] - group_excess):
         return None
-    if height * params["chunk_size"] * 8 < 14 * groups + params["final_offset"] - 164:
+    if (height * params["chunk_size"] * 8
+            < MAXQP_GROUP_BITS * groups + params["final_offset"] - group_excess - MUX_WORD_BITS):
         return None
     if not commit_check(params):
         return None
@@ -280,7 +286,7 @@ def command_random(args):
     passed = 0
     failed = 0
     while passed + failed < args.count:
-        params = random_params(rng, presets)
+        params = random_params(rng, presets, {"on": 1, "off": 0, "random": None}[args.bp])
         if params is None:
             continue
         spec = rng.choice(RANDOM_CONTENT)
@@ -336,6 +342,8 @@ def main():
     randomized = sub.add_parser("random", help="code and decode random slice pairs")
     randomized.add_argument("--count", type=int, default=200)
     randomized.add_argument("--seed", type=int, default=1)
+    randomized.add_argument("--bp", choices=["on", "off", "random"], default="random",
+                            help="block prediction in the random parameter sets")
 
     args = parser.parse_args()
     handlers = {"trace": command_trace, "check": command_check, "vectors": command_vectors,

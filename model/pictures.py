@@ -141,6 +141,20 @@ def slice_content(spec, width, height, seed):
             pixels.append(line)
         return pixels
 
+    if kind == "pattern":
+        # a random colour pattern repeating every 3 to 10 pixels, with noise above the
+        # history's error limit, and a quiet tile at the end of each line for the history
+        amplitude = spec["amplitude"]
+        quiet = spec.get("quiet_pixels", 0)
+        for y in range(height):
+            period = 3 + (y + seed) % 8
+            colours = [tuple(rng.randint(0, MAX_COMPONENT) for _ in range(3)) for _ in range(period)]
+            line = [_noise_pixel(rng, colours[x % period], amplitude) for x in range(width - quiet)]
+            grey = tuple(rng.randint(100, 900) for _ in range(3))
+            line.extend([grey] * quiet)
+            pixels.append(line)
+        return pixels
+
     if kind == "image":
         # smooth shading with edges and light noise
         noise = spec.get("noise", 4)

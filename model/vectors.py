@@ -39,6 +39,7 @@ def register_writes(params):
         (0x12C, field(params["flatness_thresh"], 11)),
         (0x130, field(params["rc_tgt_offset_hi"], 4) | field(params["rc_tgt_offset_lo"], 4) << 4),
         (0x134, field(params["release_threshold"], 13)),
+        (0x138, field(params["bp_enable"], 1)),
     ]
     for k, threshold in enumerate(params["rc_buf_thresh"]):
         writes.append((0x140 + 4 * k, field(threshold, 8)))
