@@ -3,8 +3,9 @@ Coding algorithm
 
 Every slice is coded as a stream of its own, and the two slices of a port never
 share state. A slice line is cut into groups of three pixels. Each group is
-predicted either per component, from the line above and the pixel to the left,
-or as a whole from a small history of recent colours. The residuals are
+predicted per component, either from the line above and the pixel to the left
+or from a stretch a few pixels back on the same line, or it is taken as a
+whole from a small history of recent colours. The residuals are
 quantized with the group's QP and coded into three substreams, one per
 component, which are cut into 48-bit mux words. A rate control chooses every
 group's QP from a model of the decoder's buffer, so that each line of a slice
@@ -49,9 +50,9 @@ The group's QP (0 to 19) sets a quantization level per component::
     qlC = min(10, (QP + 1) >> 1)        (Co and Cg)
     n   = cb - ql                       (largest coded size of the component)
 
-At QP 19 every component has ``n = 1``, so a group costs at most 14 bits
-(``MAXQP_GROUP_BITS``). At QP 0 a group can cost up to 130 bits (42 in
-substream 0 and 44 in each of the others).
+At QP 19 every component has ``n = 1``, so a group costs at most 15 bits
+(``MAXQP_GROUP_BITS``, three flags and 12 unit bits). At QP 0 a group can cost
+up to 131 bits (43 in substream 0 and 44 in each of the others).
 
 
 Prediction and quantization
@@ -88,7 +89,7 @@ offset of ``(2^ql - 1) >> 1`` and reconstructed with a clamp::
     q     = sign(err) * ((|err| + ((2^ql - 1) >> 1)) >> ql)
     recon = clamp(P + (q << ql), 0, maxval)
 
-Note that ``R0`` and ``R1`` are always the prediction path's residuals, even
+Note that ``R0`` and ``R1`` are always the MMAP path's residuals, even
 when the group is finally coded from the history or by midpoint prediction.
 
 Sizes and midpoint prediction
@@ -121,10 +122,58 @@ decoder that counts ``n - ps`` ones knows it has a midpoint component, so the
 zero can be left out there.
 
 For example, group 33 of slice 0 in the ``smoke`` case (line 1, ``x0 = 3``) has
-QP 10, so ``ql = 5`` and ``n = 5, 6, 6``. The group before it had QP 11
-(``ql = 5, 6, 6``) and sizes 0, so ``ps = 0, 1, 1``. Its levels are all zero,
+QP 12, so ``ql = 6`` and ``n = 4, 5, 5``. The group before it had QP 13
+(``ql = 6, 7, 7``) and sizes 0, so ``ps = 0, 1, 1``. Its levels are all zero,
 so ``cs = 0, 1, 1``. Y is sent as ``0`` and Co and Cg each as ``0`` plus
 ``000``, which with the history flag makes 10 bits.
+
+
+Block prediction
+----------------
+
+Block prediction copies the group from a stretch a few pixels back on the same
+line. It suits repeating patterns such as text, dither and fine textures, where
+MMAP sees only edges and the history fails once the noise exceeds its error
+limit. It is enabled by ``BLOCK_PRED[0]`` (``bp_enable``) and allowed for the
+groups at ``x0 >= 9``.
+
+The vector is not sent. Encoder and decoder both choose it from pixels they
+already hold. For every vector ``v`` from 3 to 10 with ``x0-6-v >= 0`` they
+form the sum of absolute differences over the group two back, with ``rec`` the
+reconstructed pixels of the current line whatever their mode::
+
+    SAD(v) = sum over k = 0..2 and Y, Co, Cg of |rec[x0-6+k] - rec[x0-6+k-v]|
+
+The vector ``v*`` is the one with the smallest SAD, the smallest ``v`` on a
+tie. We take the group two back rather than the last one, so ``v*`` never
+waits for the reconstruction of the group just before. Each component of pixel
+``k`` is then predicted as ``P_k = rec[x0+k-v*]``, always a pixel of an earlier
+group since ``v* >= 3``. Quantization, reconstruction, sizes, the midpoint
+fallback (with the same ``a``) and the predicted size work as on the MMAP
+path, so a group has two complete candidates.
+
+Mode decision
+~~~~~~~~~~~~~
+
+With ``B_m`` and ``B_b`` the sums of the three delta-size units of the MMAP
+path and of the block prediction path, each with midpoint components where
+they fall back, a group is coded
+
+1. from the history, when it may be (next section) and its 12 index bits
+   exceed neither ``B_m`` nor, where block prediction is allowed, ``B_b``;
+2. by block prediction, when it is allowed and ``B_b < B_m``;
+3. by MMAP otherwise.
+
+A block prediction group counts as a prediction group for the predicted size
+of the groups after it.
+
+Group 3 of slice 0 in the ``blockpred`` case (line 0, ``x0 = 9``) shows the
+path. Its line repeats every three pixels, and ``v* = 3``. At QP 11
+(``ql = 5, 6, 6``, ``n = 5``) the Y of pixels 6 to 8 (656, 816, 848) predicts
+pixels 9 to 11, the levels 0, 1, -2 give 656, 848 and 784, and every component
+is sent with size 4, 13 bits each. The block prediction path takes 39 bits
+against 42 for MMAP, and the noise of the case keeps the history out, so the
+group costs 39 bits plus the history and block prediction flags, 41 bits.
 
 
 Indexed colour history
@@ -135,10 +184,10 @@ is emptied at the start of every line, and valid entries always sit at indices
 0 and up. For every pixel of a group we pick the valid entry with the smallest
 sum of absolute differences to the original pixel, the lowest index on a tie.
 The group may be coded from the history when every pixel has an entry and
-every component of every pixel lies within ``2^ql - 1`` of its entry. It is
-coded so when it may and its 12 index bits (three times ``ICH_IDX_BITS``) do
-not exceed the sum of the three delta-size units. The reconstruction is then
-the three entries.
+every component of every pixel lies within ``2^ql - 1`` of its entry. Whether
+it is then coded so, with its 12 index bits (three times ``ICH_IDX_BITS``),
+is decided as in *Mode decision* above. The reconstruction is then the three
+entries.
 
 After every group, whichever way it was coded, its three reconstructed pixels
 are moved to the front one after another. A pixel that equals an entry
@@ -170,7 +219,7 @@ Syntax of a group
      - Prediction group
    * - 0
      - [flat flag], ``1``, index of pixel 0
-     - [flat flag], ``0``, Y unit
+     - [flat flag], ``0``, [block prediction flag], Y unit
    * - 1
      - index of pixel 1
      - Co unit
@@ -178,8 +227,10 @@ Syntax of a group
      - index of pixel 2
      - Cg unit
 
-The flat flag is present only in the first group of a supergroup. Indices
-have ``ICH_IDX_BITS`` (4) bits. The group's size ``S_g`` is the sum of the
+The flat flag is present only in the first group of a supergroup. The block
+prediction flag (1 for block prediction, 0 for MMAP) is present only where
+block prediction is allowed, so the decoder knows from ``bp_enable`` and
+``x0`` whether to read it. Indices have ``ICH_IDX_BITS`` (4) bits. The group's size ``S_g`` is the sum of the
 three syntax elements. No element exceeds 44 bits (``MAX_SE_BITS``).
 
 
@@ -203,9 +254,9 @@ smaller than the target less ``rc_tgt_offset_lo``, and is then clamped to
 overrides follow, in this order:
 
 * flatness: ``QP = min(QP, flatness_qp)`` in a flat supergroup;
-* overflow: ``QP = 19`` when ``MF + 14 > rc_model_size`` (group 0 uses
+* overflow: ``QP = 19`` when ``MF + 15 > rc_model_size`` (group 0 uses
   ``MF = initial_offset``);
-* final: ``QP = 19`` when ``H*CS*8 - streamBits < (G*H - g)*14 + final_offset``.
+* final: ``QP = 19`` when ``H*CS*8 - streamBits < (G*H - g)*15 + final_offset``.
 
 After the group::
 
@@ -223,21 +274,21 @@ Choosing the offsets
 ~~~~~~~~~~~~~~~~~~~~
 
 ``final_offset`` must be at least 437 bits. The final override holds the
-slice stream's length to ``H*CS*8 - final_offset + 164`` (one group of 130 bits
-and a PAD can land before the override acts), and the decoder model may have
+slice stream's length to ``H*CS*8 - final_offset + 164`` (one group of 131 bits
+and a PAD can land before the override acts, less the 15 it counts), and the decoder model may have
 requested up to 91 bits per substream beyond the coded bits, 273 in all. With
 437 no content makes a slice stream longer than its budget, provided
 ``initial_xmit_delay * bpp >= final_offset - 116``, so PADs near the end cannot
 break the argument, and provided the budget holds the QP-19 floor from the
-start, ``H*CS*8 >= 14*G*H + final_offset - 164``. The second condition holds
-from 28 groups a slice at 8 bpp and from 69 groups at 6 bpp. A smaller slice
+start, ``H*CS*8 >= 15*G*H + final_offset - 164``. The second condition holds
+from 31 groups a slice at 8 bpp and from 91 groups at 6 bpp. A smaller slice
 can be cut even at QP 19, because the decoder model alone asks for three words
 at its start. The ``tiny`` case (16 groups) is below the limit and fits only
-because of its content. ``python3 model/hasel.py random --seed S`` codes 200
+because of its content. ``python3 model/hasel.py random --seed S --bp on`` codes 200
 random slice pairs (12 to 960 pixels, 1 to 6 lines, random content and
 rate-control settings within these conditions and the commit check) and
-decodes them; seeds 1 to 6 gave 1,200 slice pairs that all fitted and
-decoded.
+decodes them. Seeds 1 to 6 with block prediction on and again with it off gave
+2,400 slice pairs that all fitted and decoded.
 
 ``nfl_bpg_offset`` is chosen per slice geometry so that ``OFFS`` ends at
 ``rc_model_size - initial_xmit_delay*bpp``. The overflow override then keeps
@@ -289,6 +340,9 @@ The test cases use the two sets below, which fit the rate buffer as derived in
    * - ``rc_tgt_offset_hi``, ``rc_tgt_offset_lo``
      - 3, 3
      - 3, 3
+   * - ``bp_enable``
+     - 1 (0 in ``smoke`` and ``tiny``)
+     - 1
 
 Both sets use the same ranges (``min_qp``, ``max_qp``, ``bpg_offset``) for
 ``r = 0 .. 14``: (0, 8, 2), (4, 8, 0), (5, 9, 0), (5, 10, -2), (7, 11, -4),
@@ -376,13 +430,13 @@ steps.
 Buffer fullness
 ~~~~~~~~~~~~~~~
 
-The overflow override sets QP 19 once ``MF + 14`` exceeds ``rc_model_size``,
-so ``BF`` can pass ``rc_model_size - OFFS`` by one group of 130 bits less the
-14 that the check already counts. During the initial transmission delay
-nothing drains, so every QP-19 group there still adds up to 14 bits.
+The overflow override sets QP 19 once ``MF + 15`` exceeds ``rc_model_size``,
+so ``BF`` can pass ``rc_model_size - OFFS`` by one group of 131 bits less the
+15 that the check already counts. During the initial transmission delay
+nothing drains, so every QP-19 group there still adds up to 15 bits.
 ``OFFS`` is lowest at the end of line 0. This gives::
 
-    BFmax = rc_model_size - (initial_offset - first_line_bpg_offset*G) + 116 + 14*floor(initial_xmit_delay/3)
+    BFmax = rc_model_size - (initial_offset - first_line_bpg_offset*G) + 116 + 15*floor(initial_xmit_delay/3)
 
 Note that ``initial_xmit_delay * bpp`` does not enter here directly. With the
 common choice ``initial_offset = rc_model_size - initial_xmit_delay*bpp`` the
@@ -432,15 +486,15 @@ Results
    * - first-line offset total ``first_line_bpg_offset*G``
      - 640
      - 320
-   * - initial delay term ``14*floor(initial_xmit_delay/3)``
-     - 588
-     - 294
-   * - one group less the checked 14
+   * - initial delay term ``15*floor(initial_xmit_delay/3)``
+     - 630
+     - 315
+   * - one group less the checked 15
      - 116
      - 116
    * - ``BFmax``
-     - 2560
-     - 1498
+     - 2602
+     - 1519
    * - release threshold
      - 1280
      - 1280
@@ -451,11 +505,11 @@ Results
      - 321
      - 321
    * - occupancy A (release)
-     - 4161
-     - 3099
+     - 4203
+     - 3120
    * - occupancy B (unfinished word)
-     - 5089
      - 5131
+     - 5152
    * - limit (108 slots)
      - 5184
      - 5184
@@ -487,7 +541,7 @@ Commit check
 ~~~~~~~~~~~~
 
 The register file refuses a set unless both inequalities hold. They take
-``G <= 320`` and ``14*floor(d/3) <= 5*d``, so one check serves every slice
+``G <= 320`` and ``15*floor(d/3) <= 5*d``, so one check serves every slice
 width, and they need no division. All values are the registers' unsigned
 fields (``bpp16`` is ``BITS_PER_PIXEL``)::
 
@@ -497,7 +551,9 @@ fields (``bpp16`` is ``BITS_PER_PIXEL``)::
              <= 16*initial_offset + 75952
 
 The constant 4747 is 5184 less 273, 48 and 116, and 276 is ``92*3``, since
-``92*bpg = 276*bpp16/16``.
+``92*bpg = 276*bpp16/16``. The block prediction flag counts in both the
+largest group and the QP-19 group, so their difference, and with it both
+constants, is the same with block prediction on or off.
 The largest sum, in (B), fits in 20 bits.
 
 Simulation
@@ -522,49 +578,49 @@ largest occupancy seen while a transmitter waited.
      - Result
    * - noisy slice beside black slice
      - 8 bpp
-     - 1735
-     - 3840
-     - 5089
+     - 1740
+     - 3792
+     - 5131
      - runs through
    * - constant Co (one substream at one bit a group)
      - 8 bpp
-     - 1598
-     - 1824
-     - 5089
+     - 1661
+     - 1776
+     - 5131
      - runs through
    * - grey noise (substream 0 largest, 1 and 2 smallest)
      - 8 bpp
-     - 790
+     - 792
      - 1824
-     - 5089
+     - 5131
      - runs through
    * - noisy slice beside black slice
      - 12 bpp
      - 842
      - 4032
-     - 5131
+     - 5152
      - runs through
    * - constant Co
      - 12 bpp
      - 677
-     - 2976
-     - 5131
+     - 3024
+     - 5152
      - runs through
    * - grey noise
      - 12 bpp
-     - 530
+     - 548
      - 3216
-     - 5131
+     - 5152
      - runs through
    * - noisy slice beside black slice
      - 8 bpp, ``initial_xmit_delay`` 512, ``first_line_bpg_offset`` 12, ``rc_model_size`` 4096, ``initial_offset`` 3072
-     - 4601
-     - 5280
-     - 9889
+     - 4626
+     - 5328
+     - 10059
      - deadlock in line 0
 
 Full-range noise, noise blocks and smooth shading stay lower at both rates.
-The last row is the unsafe set. Its busy slices fill 110 slots while the black
+All runs have block prediction on. The last row is the unsafe set. Its busy slices fill 111 slots while the black
 slices have not reached the release threshold of line 0, so every port stops
 and the line is never released. It fails both (A) and (B), and it deadlocks in
 the same way with ``initial_offset`` 0 and 2048. At the display's
@@ -587,24 +643,25 @@ reads ``ICH_ENTRIES`` and the other constants from ``rtl/dsc_pkg.sv``.
    * - ``python3 model/hasel.py check``
      - codes every case, decodes it back from the PHY words and simulates its
        rate buffers; ends with "N passed, N failed"
-     - 7 s
+     - 9 s
    * - ``python3 model/hasel.py vectors``
      - runs the same checks and writes ``tb/vectors/<case>/``; stops at a
        case that fails them
-     - 8 s
+     - 10 s
    * - ``python3 model/hasel.py vectors --verify``
      - compares the committed vectors with freshly generated ones
-     - 8 s
+     - 9 s
    * - ``python3 model/hasel.py trace <case> [--frame F] [--slice S]``
      - one line per group, below
      - under 3 s
-   * - ``python3 model/hasel.py random [--seed S] [--count N]``
-     - codes and decodes random slice pairs within the fit conditions
-     - 18 s
+   * - ``python3 model/hasel.py random [--seed S] [--count N] [--bp on|off]``
+     - codes and decodes random slice pairs within the fit conditions, with
+       block prediction on, off or (by default) drawn per pair
+     - 22 s
    * - ``python3 model/hasel.py sizing``
      - the occupancy table above; fails if a bound is broken, a set fails
        the commit check or the unsafe set runs through
-     - 27 s
+     - 30 s
 
 The decoder in ``model/decoder.py`` shares no coding function with the coder.
 It takes only the PHY words and the parameter set, checks the framing and the
@@ -616,18 +673,23 @@ Group trace
 ~~~~~~~~~~~
 
 A trace line holds ``f`` (frame), ``s`` (slice, ``2p`` is port ``p`` slice A),
-``g``, ``y``, ``x0``, ``qp``, ``ich``, ``idx`` (the search result of each
+``g``, ``y``, ``x0``, ``qp``, ``ich``, ``bpa`` (block prediction allowed),
+``bp`` (block prediction chosen), ``v`` (``v*``, 0 where block prediction is
+not allowed), ``idx`` (the search result of each
 pixel, -1 without a valid entry), ``ps``, ``cs`` and ``n`` per component, ``q``
 and ``rec`` as three values per component separated by ``/``, ``flat``,
 ``sg`` (first group of a supergroup), ``bits`` (``S_g``), ``pad`` and ``ord``,
 the words the decoder model emits at this group (``s.k`` for word ``k`` of
 substream ``s``, ``P`` for a PAD word, ``-`` for none)::
 
-    f=0 s=0 g=33 y=1 x0=3 qp=10 ich=0 idx=0,0,0 ps=0,1,1 cs=0,1,1 n=5,6,6 q=0,0,0/0,0,0/0,0,0
-    rec=404,412,416/1024,1056,1088/936,952,968 flat=0 sg=0 bits=10 pad=0 ord=-
+    f=0 s=0 g=3 y=0 x0=9 qp=11 ich=0 bpa=1 bp=1 v=3 idx=8,7,4 ps=4,4,4 cs=4,4,4 n=5,5,5
+    q=0,1,-2/0,-1,-1/-1,1,0 rec=656,848,784/1776,720,816/1328,1328,1264 flat=0 sg=0 bits=41
+    pad=0 ord=0.2,1.2,2.2
 
-(one line in the output). ``q`` holds the midpoint levels when ``cs = n`` and
-the prediction levels otherwise, also in a history group.
+(one line in the output, group 3 of slice 0 in ``blockpred``). ``q`` and
+``cs`` belong to the chosen path, block prediction or MMAP, and ``q`` holds
+the midpoint levels where ``cs = n``. In a history group they are the MMAP
+path's.
 
 
 Testbench vectors
@@ -703,9 +765,109 @@ busy.
    * - ``workload8``
      - 960 x 4, 128
      - smooth shading at 8 bpp
+   * - ``blockpred``
+     - 96 x 4, 128
+     - a random colour pattern repeating every 3 to 10 pixels (the period
+       changes from line to line) with noise of up to 100 on every
+       component, and a plain 24-pixel tile at the end of each line
+
+Block prediction is enabled in every case except ``smoke`` and ``tiny``. The
+table below counts the groups of all slices and frames by mode, and the
+midpoint components among the prediction groups. Block prediction is never
+allowed in the first three groups of a line.
+
+.. list-table:: Coding modes of the test cases
+   :header-rows: 1
+
+   * - Case
+     - Groups
+     - History
+     - Block prediction
+     - MMAP
+     - Midpoint components
+   * - ``smoke``
+     - 1024
+     - 455
+     - off
+     - 569
+     - 0
+   * - ``tiny``
+     - 128
+     - 0
+     - off
+     - 128
+     - 32
+   * - ``bpp12``
+     - 1024
+     - 225
+     - 11
+     - 788
+     - 0
+   * - ``fractional``
+     - 1152
+     - 502
+     - 0
+     - 650
+     - 0
+   * - ``noise``
+     - 1024
+     - 232
+     - 137
+     - 655
+     - 589
+   * - ``dither``
+     - 1024
+     - 760
+     - 112
+     - 152
+     - 0
+   * - ``highwater``
+     - 1536
+     - 34
+     - 87
+     - 1415
+     - 1315
+   * - ``flat``
+     - 1024
+     - 65
+     - 96
+     - 863
+     - 359
+   * - ``blackside``
+     - 7680
+     - 2292
+     - 771
+     - 4617
+     - 5086
+   * - ``twoframes``
+     - 768
+     - 91
+     - 51
+     - 626
+     - 236
+   * - ``workload``
+     - 10240
+     - 72
+     - 2643
+     - 7525
+     - 20813
+   * - ``workload8``
+     - 10240
+     - 4452
+     - 6
+     - 5782
+     - 0
+   * - ``blockpred``
+     - 1024
+     - 333
+     - 410
+     - 281
+     - 304
+
+In ``blockpred`` every vector from 3 to 10 is chosen at least 32 times.
 
 Small slices are coded mostly at QP 19 near their end, because the final
-override keeps ``final_offset`` plus 14 bits a group in reserve, which is a
+override keeps ``final_offset`` plus 15 bits a group in reserve, which is a
 large share of a short budget.
 
 
@@ -715,8 +877,10 @@ Differences from VESA DSC 1.2a
 The coding uses the tools of DSC 1.2a but is not the standard's bitstream. It
 differs in these points, as far as we know:
 
-* Block prediction is not implemented. Every group uses MMAP, midpoint
-  prediction or the history.
+* Block prediction is the design's own, not the standard's scheme. The
+  vector (3 to 10 pixels back) is chosen by encoder and decoder alike from
+  the SAD over the group two back, the group carries only a one-bit flag, and
+  the mode is decided by comparing the two paths' bit counts.
 * QP runs from 0 to 19 and maps to quantization levels by ``QP >> 1`` and
   ``min(10, (QP+1) >> 1)``, not by the standard's tables. The rounding offset
   is ``(2^ql - 1) >> 1`` for both signs.
