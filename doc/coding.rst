@@ -658,6 +658,9 @@ reads ``ICH_ENTRIES`` and the other constants from ``rtl/dsc_pkg.sv``.
      - codes and decodes random slice pairs within the fit conditions, with
        block prediction on, off or (by default) drawn per pair
      - 22 s
+   * - ``python3 model/hasel.py modes [case ...]``
+     - the table of coding modes per case in *Testbench vectors*
+     - 9 s
    * - ``python3 model/hasel.py sizing``
      - the occupancy table above; fails if a bound is broken, a set fails
        the commit check or the unsafe set runs through
@@ -772,7 +775,7 @@ busy.
        component, and a plain 24-pixel tile at the end of each line
 
 Block prediction is enabled in every case except ``smoke`` and ``tiny``. The
-table below counts the groups of all slices and frames by mode, and the
+table below, printed by ``python3 model/hasel.py modes``, counts the groups of all slices and frames by mode, and the
 midpoint components among the prediction groups. Block prediction is never
 allowed in the first three groups of a line.
 

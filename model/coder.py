@@ -362,6 +362,10 @@ def code_slice(params, pixels, slice_index=0):
                 recon_line[x0 + k] = recon[k]
 
             bits = sum(len(e) for e in elements)
+            if max(len(e) for e in elements) > MAX_SE_BITS:
+                raise AssertionError("syntax element longer than MAX_SE_BITS at group %d" % g)
+            if qp == MAX_QP and bits > MAXQP_GROUP_BITS:
+                raise AssertionError("QP %d group of %d bits at group %d" % (qp, bits, g))
             pad = rate.group_done(bits, y)
             records.append({
                 "slice": slice_index, "g": g, "y": y, "x0": x0, "qp": qp, "ql": ql,

@@ -79,6 +79,26 @@ def command_trace(args):
     return 0
 
 
+def command_modes(args):
+    print("%-12s %7s %7s %7s %7s %9s" % ("case", "groups", "history", "block", "MMAP", "midpoint"))
+    for name in args.cases or case_names():
+        counts = [0, 0, 0, 0, 0]
+        enabled = False
+        for frame in code_case(name):
+            enabled = enabled or bool(frame["params"].get("bp_enable", 0))
+            for records in frame["records"]:
+                for record in records:
+                    counts[0] += 1
+                    if record["ich"]:
+                        counts[1] += 1
+                        continue
+                    counts[2 if record["bp"] else 3] += 1
+                    counts[4] += sum(1 for c in range(3) if record["cs"][c] == record["n"][c])
+        block = str(counts[2]) if enabled else "off"
+        print("%-12s %7d %7d %7s %7d %9d" % (name, counts[0], counts[1], block, counts[3], counts[4]))
+    return 0
+
+
 def check_frame(frame, args):
     """Consistency checks of one coded frame. Returns a list of failure strings."""
     failures = []
@@ -336,6 +356,9 @@ def main():
     write.add_argument("--verify", action="store_true",
                        help="compare the committed vectors with freshly generated ones")
 
+    modes = sub.add_parser("modes", help="groups of every case by coding mode")
+    modes.add_argument("cases", nargs="*")
+
     sizing = sub.add_parser("sizing", help="rate-buffer occupancy against its bounds")
     sizing.add_argument("--lines", type=int, default=4)
 
@@ -346,7 +369,7 @@ def main():
                             help="block prediction in the random parameter sets")
 
     args = parser.parse_args()
-    handlers = {"trace": command_trace, "check": command_check, "vectors": command_vectors,
+    handlers = {"modes": command_modes, "trace": command_trace, "check": command_check, "vectors": command_vectors,
                 "sizing": command_sizing, "random": command_random}
     return handlers[args.command](args)
 
