@@ -13,7 +13,7 @@ its run passes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 34 8 29 17 7
+   :widths: 5 30 8 27 18 12
 
    * - No.
      - Failing case
@@ -28,8 +28,9 @@ its run passes.
      - serious
      - The next QP is computed for both outcomes of the group decision, which
        then only selects.
-     - bench ``noise`` against the model with a per-group QP trace; SS
-       timing of the path after placement
+     - bench ``noise`` (cases ``noise`` and ``flat``) bit-exact against the
+       model, whose trace gives every group's QP; SS timing of the path after
+       placement
      - written (bench), planned (timing)
    * - R2
      - Group decisions were used per pixel before they existed: history or
@@ -40,8 +41,8 @@ its run passes.
        history search runs early against the entries before the last update,
        and write-back waits for the decision of the group holding the word's
        last pixel.
-     - bench ``dither`` (two-colour dither of period 4, groups alternate
-       history and prediction), bit-exact, with line-buffer contents checked
+     - bench ``dither`` (two-colour dither of period 4, so groups alternate
+       history and prediction, and the ``blockpred`` case), bit-exact
      - written
    * - R3
      - The balance FIFOs of the substream multiplexer, about 24,000 bits a
@@ -62,7 +63,7 @@ its run passes.
        the release threshold of it, and the transmitter may idle inside a
        chunk.
      - bench ``workload`` at 12 bpp with worst-case content (no overflow, no
-       stall, throughput figure); bench ``bpp12``
+       stall, throughput figure); bench ``rates``
      - written
    * - R5
      - A reset of one side of a two-clock FIFO moved a Gray pointer by
@@ -80,10 +81,11 @@ its run passes.
        releases sent as toggles were lost, and the framing never recovered.
      - serious
      - The port stops popping when a rate buffer lacks room for the groups
-       in flight, releases cross as a count, and refused pixel words are
-       flagged.
-     - bench ``stall`` (``tx_clk2`` stopped for 10 us, ``pix1_valid`` low
-       for 10 us): no write to a full buffer, flags set, frames bit-exact
+       in flight, back-pressure reaches ``pix_ready``, releases cross as a
+       count, and a pixel word that the source withdraws is flagged.
+     - bench ``stall`` on the ``highwater`` case (``tx_clk2`` stopped for
+       10 us in line 0, ``pix1_valid`` low for 10 us in line 2): nothing
+       lost, no flag, frames bit-exact
      - written
    * - R7
      - After a core reset alone the ports ran on default parameters while
@@ -139,8 +141,8 @@ its run passes.
      - minor
      - The last word of an odd chunk carries one byte, marked by
        ``phy_ctrl`` = 11.
-     - bench ``fractional`` (odd chunk size, every chunk's byte count
-       checked)
+     - bench ``rates`` (``fractional`` case with 25-byte chunks, every PHY
+       word checked)
      - written
    * - R13
      - The cell limits were read as 42,000 and 22,500.
@@ -168,9 +170,10 @@ its run passes.
      - ``rc_model_size`` is bounded at commit from the rate buffer's
        capacity, and an 8 bpp set that fits is derived in *Coding
        algorithm*. The flip-flop fallback is dropped.
-     - bench ``highwater``; a run of the ``blackside`` case (noisy slice A
-       beside black slice B at 8 bpp); a commit one above the bound refused
-     - model check passes on ``blackside`` (79 of 128 words at most); bench planned
+     - bench ``blackside`` (noisy slice A beside black slice B at 8 bpp,
+       bit-exact); bench ``smoke`` (a commit one above the bound refused with
+       ``ERROR[18]``)
+     - model check passes on ``blackside``; bench written
    * - S3
      - The output multiplexer can glitch at the falling select edge, where
        both inputs are equal, if either flop output moves as the select

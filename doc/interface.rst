@@ -502,6 +502,11 @@ except ``CHUNK_SIZE``.
      - ``RELEASE_THRESHOLD``
      - 12:0
      - ``release_threshold`` in bits
+   * - 0x138
+     - 14
+     - ``BLOCK_PRED``
+     - 0
+     - ``bp_enable``, block prediction allowed
    * - 0x140 + 4k
      - 16 + k
      - ``RC_BUF_THRESH`` k, k = 0 to 13
@@ -523,7 +528,7 @@ except ``CHUNK_SIZE``.
      - 21:16
      - ``bpg_offset[k]``, signed, two's complement
 
-Words 14, 15, 30, 31 and 47 to 63 hold nothing.
+Words 15, 30, 31 and 47 to 63 hold nothing.
 
 Commit
 ~~~~~~

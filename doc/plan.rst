@@ -46,10 +46,11 @@ every port engine.
 Coding
 ------
 
-Each slice is coded as its own stream. Pixels are coded in groups of three,
-each component either with the modified median-adaptive predictor (MMAP) or
-with midpoint prediction, or the whole group from the indexed colour
-history. Residuals are quantized by the group's QP and coded as delta-size
+Each slice is coded as its own stream. Pixels are coded in groups of three.
+A group is predicted with the modified median-adaptive predictor (MMAP), by
+block prediction from a stretch a few pixels back on the same line, or as a
+whole from the indexed colour history, and each component of a predicted group
+can fall back to midpoint prediction. Residuals are quantized by the group's QP and coded as delta-size
 units in three substreams (Y, Co, Cg), which the substream multiplexer cuts
 into 48-bit mux words. A per-slice rate control chooses each group's QP
 from a model of the decoder's buffer, the flatness of the supergroup and the
@@ -144,7 +145,7 @@ Units
      - 2,500
    * - port_engine
      - ``pe_predict``
-     - MMAP, midpoint prediction, blend of the above line
+     - MMAP and block prediction with its vector search
      - 4,000
    * - port_engine
      - ``pe_history``
@@ -309,9 +310,10 @@ cycles a pixel.
 Group decisions
 ~~~~~~~~~~~~~~~
 
-Decisions that belong to the whole group are made once, at X1. They are
-history against prediction and, per component, midpoint prediction when the
-largest residual size reaches the component's maximum size. Every result of
+Decisions that belong to the whole group are made once, at X1. They choose
+between the history, block prediction and MMAP, and, per component, midpoint
+prediction when the largest residual size reaches the component's maximum
+size. Every result of
 the group that depends on them (reconstructed pixels, history update,
 line-buffer write-back, the group record) is committed after the decision.
 
@@ -336,7 +338,10 @@ that the decision only selects.
 * The blend limit of the above line depends on the QP, which is final only one
   cycle before the group's first pixel. The saturation flags for every limit
   are prepared beforehand, so the blend is a select and one add.
-* Midpoint prediction runs beside the prediction on the original pixels.
+* Midpoint prediction runs beside the prediction on the original pixels, and
+  the block prediction path beside the MMAP path.
+* The block prediction vector is chosen from the reconstructed pixels of the
+  group two back, so it is known nine cycles before it is used.
 
 Narrow slices
 ~~~~~~~~~~~~~
