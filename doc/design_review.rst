@@ -29,8 +29,8 @@ its run passes.
      - The next QP is computed for both outcomes of the group decision, which
        then only selects.
      - bench ``noise`` (cases ``noise`` and ``flat``) bit-exact against the
-       model, whose trace gives every group's QP; SS timing of the path after
-       placement
+       model, whose trace gives every group's QP, and SS timing of the path
+       after placement
      - written (bench), planned (timing)
    * - R2
      - Group decisions were used per pixel before they existed: history or
@@ -51,7 +51,7 @@ its run passes.
      - The balance FIFOs live in the rate buffer. Each word reserves its slot
        in stream order and is written out of order when complete. The commit
        bounds ``rc_model_size`` by what the macro holds.
-     - first synthesis cell count of ``port_engine``; bench ``highwater``
+     - first synthesis cell count of ``port_engine``, and bench ``highwater``
        (one substream at its largest, the others at their smallest) with a
        high-water assertion on the rate buffer
      - written (bench), planned (synthesis)
@@ -63,7 +63,7 @@ its run passes.
        the release threshold of it, and the transmitter may idle inside a
        chunk.
      - bench ``workload`` at 12 bpp with worst-case content (no overflow, no
-       stall, throughput figure); bench ``rates``
+       stall, throughput figure), and bench ``rates``
      - written
    * - R5
      - A reset of one side of a two-clock FIFO moved a Gray pointer by
@@ -124,7 +124,7 @@ its run passes.
      - All 19 pins of a port leave through one multiplexer each with
        ``tx_clk`` on the select. The window check carries 8 ps, leaving
        17 ps.
-     - sign-off output setup and hold of ``phy*`` at SS and FF; the per-port
+     - sign-off output setup and hold of ``phy*`` at SS and FF, and the per-port
        table from flat routed timing
      - planned
    * - R11
@@ -158,9 +158,9 @@ its run passes.
      - serious
      - Fixed in the specification and the model, and the loop is built as a
        chain through the group.
-     - the model's decoder on every case (``model/hasel.py check``);
+     - the model's decoder on every case (``model/hasel.py check``), and
        benches ``noise`` and ``dither`` bit-exact against the model
-     - model check passes on 12 cases; bench written
+     - model check passes on 12 cases, bench written
    * - S2
      - At 8 bpp a noisy slice runs ahead of a black slice on the same port
        by up to ``rc_model_size`` bits. When that passes its rate buffer's
@@ -171,9 +171,9 @@ its run passes.
        capacity, and an 8 bpp set that fits is derived in *Coding
        algorithm*. The flip-flop fallback is dropped.
      - bench ``blackside`` (noisy slice A beside black slice B at 8 bpp,
-       bit-exact); bench ``smoke`` (a commit one above the bound refused with
+       bit-exact), and bench ``smoke`` (a commit one above the bound refused with
        ``ERROR[18]``)
-     - model check passes on ``blackside``; bench written
+     - model check passes on ``blackside``, bench written
    * - S3
      - The output multiplexer can glitch at the falling select edge, where
        both inputs are equal, if either flop output moves as the select

@@ -32,7 +32,7 @@ Clocks
    * - ``tx_clk0`` to ``tx_clk3``
      - 2.469 ns
      - PHY ``p``
-     - 50% duty cycle; the block's insertion delay is at most 350 ps, the
+     - 50% duty cycle, and the block's insertion delay is at most 350 ps, the
        PHY's round-trip allowance
    * - ``pclk``
      - 10 ns
@@ -63,7 +63,7 @@ flushed by those clocks.
      - Note
    * - ``rst_core_n``
      - 20 ns (2 ``pclk`` cycles)
-     - APB stays usable; the block fetches the last committed parameters
+     - APB stays usable, and the block fetches the last committed parameters
        again after it
    * - ``rst_pix_n``
      - 7.84 ns (2 ``clk_pix`` cycles)
@@ -73,7 +73,7 @@ flushed by those clocks.
      - PHY ``p`` sends idle words while it is held
    * - ``rst_apb_n``
      - 20 ns (2 ``pclk`` cycles)
-     - clears the registers; software must commit a parameter set before
+     - clears the registers, so software must commit a parameter set before
        any pixel is taken
 
 After the resets, software writes the parameter set, then ``CTRL`` with

@@ -337,8 +337,8 @@ Control and status
      -
      - 1
      - W1S, 0
-     - ``commit``: writing 1 starts a commit; reads as ``STATUS[0]``;
-       writing 0 has no effect
+     - ``commit``: a write of 1 starts a commit, a write of 0 does nothing,
+       and the bit reads as ``STATUS[0]``
    * - 0x008
      - ``STATUS``
      - 0
@@ -826,7 +826,7 @@ Port ``p`` finds these errors:
      - Detail
    * - 0
      - a ``sof`` word where ``x`` or ``y`` is not 0
-     - not popped; it starts the next frame after the abort
+     - not popped, so it starts the next frame after the abort
    * - 0
      - ``sol`` missing at ``x = 0``, or set at ``x != 0``
      - popped and discarded
@@ -884,18 +884,19 @@ Where requests meet
      - ``apb_pslverr`` = 1, nothing changes
    * - APB write of 1 to ``CTRL.commit`` while ``STATUS[0]`` is 1
      - the commit waits until the send in progress ends, then checks the
-       registers and runs; ``enable`` takes the written value; no error
+       registers and runs, and ``enable`` takes the written value, with no
+       error
    * - APB write to ``ERROR`` in the cycle a flag is set
      - the flag is 1 afterwards (set wins over clear)
    * - APB read in the cycle a register changes
      - returns the value at the end of the setup phase
    * - several errors in one cycle, on one port or several
-     - every matching flag is set; one ``cs_abort`` pulse follows
+     - every matching flag is set, and one ``cs_abort`` pulse follows
    * - commit while frames are running
      - the shadows are written, running frames keep their active sets, and
        the next ``cs_sof_go`` loads the new set on all four ports
    * - commit while the core is in reset
-     - checked and copied into the snapshot at once; the core fetches it
+     - checked and copied into the snapshot at once, and the core fetches it
        when it leaves reset
    * - ``cs_sof_go`` conditions met while a commit is busy or its
        broadcast is in flight
@@ -906,14 +907,14 @@ Where requests meet
      - the enable reaches the scheduler one cycle after the commit flag, so
        the frame never starts on the old set
    * - ``pix<p>_valid`` while port ``p``'s FIFO is full
-     - the word is not taken; nothing is lost or flagged while the source
-       holds it; if the source withdraws it, ``ERROR[4+p]`` is set and the
-       frame is aborted
+     - the word is not taken, and nothing is lost or flagged while the
+       source holds it (if the source withdraws it, ``ERROR[4+p]`` is set and
+       the frame is aborted)
    * - ``pix<p>_valid`` while the port is in reset, has no valid set, or
        ``enable`` is 0
-     - the word is not taken; no flag
+     - the word is not taken, and no flag is set
    * - line-buffer read and write of one word in one cycle at the macro
-     - the read goes first and returns the old contents; the write follows
+     - the read goes first and returns the old contents, and the write follows
        in the next cycle without a read
    * - ``cs_release`` and ``cs_abort`` in one cycle (never issued)
      - the port takes the abort only
@@ -926,15 +927,15 @@ Where requests meet
      - those ports keep it, the others discard up to theirs, and all start
        together
    * - an error in the cycle a reset is asserted
-     - the reset's outcome holds; flags are kept if the ``pclk`` domain is
+     - the reset's outcome holds, and flags are kept if the ``pclk`` domain is
        out of reset
    * - resets of two or more domains at once, released in any order
-     - each reset has its own effect; every crossing waits for both sides,
+     - each reset has its own effect, every crossing waits for both sides,
        and no order of release is required
    * - first access after a reset ends
-     - APB: served normally from the first cycle with ``apb_pready`` = 1;
-       pixels: taken once ``pix<p>_ready`` rises; PHY: idle words until a
-       release
+     - an APB access is served from the first cycle with ``apb_pready`` = 1,
+       pixels are taken once ``pix<p>_ready`` rises, and the PHY sends idle
+       words until a release
    * - ``tx_clk<p>`` stopped during a frame
      - port ``p`` stops popping once its rate buffers are full, the other
        ports follow when releases stop, the FIFOs fill and hold their

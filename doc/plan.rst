@@ -266,33 +266,33 @@ The table gives the schedule of one slice A group, counted from the cycle
      - previous-line reads of pixels ``x0+1`` to ``x0+3`` (and pixel 0 at a
        line start), in slice A's cycles
    * - ``T-3+2k``
-     - original pixel ``k`` read from the buffer; its history search takes
-       three stages
+     - original pixel ``k`` read from the buffer for the history search,
+       which takes three stages
    * - ``T``
      - pixel 0 predicted from ``a``, ``b`` and ``c``
    * - ``T+1``
      - pixel 0 quantized, its dequantized residual ``R0`` formed
    * - ``T+2``
-     - pixel 0 reconstructed; pixel 1 predicted by adding ``R0``
+     - pixel 0 reconstructed, and pixel 1 predicted by adding ``R0``
    * - ``T+3``
      - pixel 1 quantized (``R1``)
    * - ``T+4``
-     - pixel 1 reconstructed; pixel 2 predicted by adding ``R1``
+     - pixel 1 reconstructed, and pixel 2 predicted by adding ``R1``
    * - ``T+5``
      - pixel 2 quantized
    * - ``T+6`` (X0)
-     - pixel 2 reconstructed; the unit sizes and the prediction-mode size of
-       the group, compared with the rate control's prepared thresholds
+     - pixel 2 reconstructed, and the unit sizes and prediction-mode size of
+       the group compared with the rate control's prepared thresholds
    * - ``T+7`` (X1)
-     - group decision: history or prediction, midpoint prediction per
-       component; the next group's QP is selected
+     - group decision between history, block prediction and MMAP, with
+       midpoint prediction per component, and the next group's QP selected
    * - ``T+8`` (X2)
-     - the group's reconstruction is selected from the prediction, midpoint
-       and history paths, and the history is updated
+     - the group's reconstruction selected from the prediction, midpoint and
+       history paths, and the history updated
    * - ``T+9``
-     - group record to the entropy coder; the next group's pixel 0 is
-       predicted with ``a`` from X2; write-back of pixel 0 (pixels 1 and 2
-       at ``T+11`` and ``T+13``)
+     - group record to the entropy coder, the next group's pixel 0
+       predicted with ``a`` from X2, and pixel 0 written back (pixels 1 and
+       2 at ``T+11`` and ``T+13``)
 
 Reconstruction loop
 ~~~~~~~~~~~~~~~~~~~
@@ -897,9 +897,9 @@ Line-buffer row, 8 x 16.72 + 4 pair channels + halos  about 180
    * - West leg
      - the eight line buffers in one row, in pairs whose pins face a shared
        channel (the west one of a pair MY, the east one R0), the pairs of
-       ports 2 and 3 nearest the notch; the FIFOs of ports 0 and 1 at the
-       notch's west edge; ``apb_regs``, ``cfg_bcast`` and ``chunk_sched`` by
-       the west edge
+       ports 2 and 3 nearest the notch, the FIFOs of ports 0 and 1 at the
+       notch's west edge, and ``apb_regs``, ``cfg_bcast`` and ``chunk_sched``
+       by the west edge
 
 Each line-buffer pair takes 2 x 16.72 um plus a channel of about 10 um,
 which holds ``lb_ctrl`` and the hold buffers of both macros. The 84 um tall
@@ -968,8 +968,8 @@ Budgets
      - Target
      - Where it is set
    * - Partition and top cells
-     - 28,000 and 15,000 planned; synthesis may hold 1.5 times the limits
-       of 56,000 and 30,000
+     - 28,000 and 15,000 planned, and synthesis may hold 1.5 times the
+       limits of 56,000 and 30,000
      - first synthesis, ``ICH_ENTRIES``
    * - Partition utilization
      - 54% at the start
