@@ -31,6 +31,7 @@ module pe_cfg
   output logic [12:0]  release_threshold,
   output logic [111:0] rc_buf_thresh,
   output logic [239:0] rc_range,
+  output logic         bp_enable,
   output logic [22:0]  slice_bytes,
   output logic         slice_bytes_ready
 );
@@ -53,6 +54,7 @@ module pe_cfg
   logic [12:0]  shadow_release_threshold;
   logic [111:0] shadow_rc_buf_thresh;
   logic [239:0] shadow_rc_range;
+  logic         shadow_bp_enable;
 
   logic [11:0]  multiplier;
   logic [22:0]  multiplicand;
@@ -90,6 +92,7 @@ module pe_cfg
           shadow_tgt_lo <= wr_data[7:4];
         end
         6'(CFG_RELEASE_THRESHOLD):     shadow_release_threshold <= wr_data[12:0];
+        6'(CFG_BLOCK_PRED):            shadow_bp_enable <= wr_data[0];
         default: begin
         end
       endcase
@@ -131,6 +134,7 @@ module pe_cfg
       release_threshold <= shadow_release_threshold;
       rc_buf_thresh <= shadow_rc_buf_thresh;
       rc_range <= shadow_rc_range;
+      bp_enable <= shadow_bp_enable;
     end
   end
 

@@ -15,6 +15,8 @@ module pe_entropy
   input  logic        grp_sg_first,
   input  logic        grp_flat,
   input  logic        grp_ich,
+  input  logic        grp_bp,
+  input  logic        grp_bp_allowed,
   input  logic [14:0] grp_idx,
   input  logic [11:0] grp_ps,
   input  logic [11:0] grp_cs,
@@ -37,6 +39,8 @@ module pe_entropy
   logic        record_sg_first;
   logic        record_flat;
   logic        record_ich;
+  logic        record_bp;
+  logic        record_bp_allowed;
   logic [14:0] record_idx;
   logic [11:0] record_ps;
   logic [11:0] record_cs;
@@ -46,6 +50,8 @@ module pe_entropy
   logic        sequence_active;
   logic [3:0]  sequence_item;
   logic [1:0]  item_substream;
+  logic [2:0]  flags;
+  logic [1:0]  flags_len;
 
   // stage 1: fields of one substream
   logic        s1_valid;
@@ -58,7 +64,7 @@ module pe_entropy
   logic        s1_stop;
   logic [10:0] s1_q [3];
   logic [4:0]  s1_idx;
-  logic [1:0]  s1_flags;
+  logic [2:0]  s1_flags;
   logic [1:0]  s1_flags_len;
 
   // stage 2: prefix with flags, residual body
@@ -102,6 +108,8 @@ module pe_entropy
       record_sg_first <= grp_sg_first;
       record_flat <= grp_flat;
       record_ich <= grp_ich;
+      record_bp <= grp_bp;
+      record_bp_allowed <= grp_bp_allowed;
       record_idx <= grp_idx;
       record_ps <= grp_ps;
       record_cs <= grp_cs;
@@ -123,6 +131,24 @@ module pe_entropy
         sequence_active <= 1'b0;
       end
       sequence_item <= sequence_item + 4'd1;
+    end
+  end
+
+  always_comb begin
+    logic bp_flag;
+    bp_flag = record_bp_allowed && !record_ich;
+    flags = {record_flat, record_ich, record_bp};
+    flags_len = 2'd1;
+    if (record_sg_first && bp_flag) begin
+      flags_len = 2'd3;
+    end else if (record_sg_first) begin
+      flags = {1'b0, record_flat, record_ich};
+      flags_len = 2'd2;
+    end else if (bp_flag) begin
+      flags = {1'b0, record_ich, record_bp};
+      flags_len = 2'd2;
+    end else begin
+      flags = {2'b00, record_ich};
     end
   end
 
@@ -156,15 +182,13 @@ module pe_entropy
         s1_q[k] <= record_q[(3*item_substream+k)*11 +: 11];
       end
       s1_idx <= record_idx[5*item_substream +: 5];
+      // flat flag in a supergroup's first group, history flag, block prediction flag where allowed
       if (item_substream != 2'd0) begin
-        s1_flags <= 2'b00;
+        s1_flags <= 3'b000;
         s1_flags_len <= 2'd0;
-      end else if (record_sg_first) begin
-        s1_flags <= {record_flat, record_ich};
-        s1_flags_len <= 2'd2;
       end else begin
-        s1_flags <= {1'b0, record_ich};
-        s1_flags_len <= 2'd1;
+        s1_flags <= flags;
+        s1_flags_len <= flags_len;
       end
     end
   end

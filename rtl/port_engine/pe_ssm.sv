@@ -16,6 +16,7 @@ module pe_ssm
   input  logic        grp_valid,
   input  logic        grp_sg_first,
   input  logic        grp_ich,
+  input  logic        grp_bp_allowed,
   input  logic [11:0] grp_ps,
   input  logic [11:0] grp_cs,
   input  logic [11:0] grp_n,
@@ -46,6 +47,7 @@ module pe_ssm
   logic        s1_valid;
   logic        s1_sg_first;
   logic        s1_ich;
+  logic        s1_bp_flag;
   logic [11:0] s1_ps;
   logic [11:0] s1_cs;
   logic [11:0] s1_n;
@@ -91,6 +93,7 @@ module pe_ssm
     if (grp_valid) begin
       s1_sg_first <= grp_sg_first;
       s1_ich <= grp_ich;
+      s1_bp_flag <= grp_bp_allowed && !grp_ich;
       s1_ps <= grp_ps;
       s1_cs <= grp_cs;
       s1_n <= grp_n;
@@ -118,7 +121,7 @@ module pe_ssm
 
   always_ff @(posedge clk) begin
     if (s1_valid) begin
-      s2_size[0] <= element_size(s1_ich, s1_cs[3:0], s1_ps[3:0], s1_n[3:0]) + (s1_sg_first ? 6'd2 : 6'd1);
+      s2_size[0] <= element_size(s1_ich, s1_cs[3:0], s1_ps[3:0], s1_n[3:0]) + 6'd1 + 6'(s1_sg_first) + 6'(s1_bp_flag);
       s2_size[1] <= element_size(s1_ich, s1_cs[7:4], s1_ps[7:4], s1_n[7:4]);
       s2_size[2] <= element_size(s1_ich, s1_cs[11:8], s1_ps[11:8], s1_n[11:8]);
       s2_pad <= s1_pad;

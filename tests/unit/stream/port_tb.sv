@@ -7,6 +7,7 @@ module port_tb;
 
   // plusargs
   string case_name;
+  string vectors;
   int    port;
   int    stall_percent;
   int    tx_stop_ns;
@@ -25,7 +26,7 @@ module port_tb;
   always #1.2345 tx_clk = tx_clock_on ? ~tx_clk : 1'b0;
 
   // vectors
-  logic [155:0] records [MAX_WORDS];
+  logic [157:0] records [MAX_WORDS];
   logic [63:0]  pixels [MAX_WORDS];
   logic [17:0]  phy_expected [MAX_WORDS];
   logic [31:0]  regs [512];
@@ -147,17 +148,18 @@ module port_tb;
   // group records of the coding loop against the model's, per slice in coding order
   int record_count [2];
   int record_errors = 0;
-  logic [155:0] record_seen;
+  logic [157:0] record_seen;
 
   always @(posedge clk_core) begin
     if (!rst_core_sync_n || dut.abort_q) begin
       record_count[0] = restart_armed ? frame_records[0] / 2 : 0;
       record_count[1] = restart_armed ? frame_records[0] / 2 : 0;
     end else if (dut.grp_valid) begin
-      record_seen = {dut.grp_slice, dut.grp_sg_first, dut.grp_flat, dut.grp_ich, dut.grp_pad, dut.grp_last,
+      record_seen = {dut.grp_slice, dut.grp_sg_first, dut.grp_flat, dut.grp_ich, dut.grp_bp, dut.grp_bp_allowed,
+                     dut.grp_pad, dut.grp_last,
                      dut.grp_ich ? dut.grp_idx : 15'h0, dut.grp_ps, dut.grp_cs, dut.grp_n,
                      dut.grp_ich ? 99'h0 : dut.grp_q};
-      if (record_seen !== (records[2*record_count[dut.grp_slice] + int'(dut.grp_slice)] & ~(dut.grp_ich ? {57'h0, 99'h7_ffff_ffff_ffff_ffff_ffff_ffff} : {6'h0, 15'h7fff, 135'h0}))) begin
+      if (record_seen !== (records[2*record_count[dut.grp_slice] + int'(dut.grp_slice)] & ~(dut.grp_ich ? {59'h0, 99'h7_ffff_ffff_ffff_ffff_ffff_ffff} : {8'h0, 15'h7fff, 135'h0}))) begin
         if (record_errors < 10) begin
           $display("record mismatch slice %0d group %0d: got %039x expected %039x", dut.grp_slice,
                    record_count[dut.grp_slice], record_seen, records[2*record_count[dut.grp_slice] + int'(dut.grp_slice)]);
@@ -273,6 +275,9 @@ module port_tb;
     if (!$value$plusargs("case=%s", case_name)) begin
       case_name = "smoke";
     end
+    if (!$value$plusargs("vectors=%s", vectors)) begin
+      vectors = "tb/vectors";
+    end
     if (!$value$plusargs("port=%d", port)) begin
       port = 0;
     end
@@ -289,10 +294,10 @@ module port_tb;
       fault_pixel = 0;
     end
     $readmemh($sformatf("build/stream/%s/records%0d.hex", case_name, port), records);
-    $readmemh($sformatf("tb/vectors/%s/pix%0d.hex", case_name, port), pixels);
-    $readmemh($sformatf("tb/vectors/%s/phy%0d.hex", case_name, port), phy_expected);
-    $readmemh($sformatf("tb/vectors/%s/regs.hex", case_name), regs);
-    $readmemh($sformatf("tb/vectors/%s/case.hex", case_name), case_values);
+    $readmemh($sformatf("%s/%s/pix%0d.hex", vectors, case_name, port), pixels);
+    $readmemh($sformatf("%s/%s/phy%0d.hex", vectors, case_name, port), phy_expected);
+    $readmemh($sformatf("%s/%s/regs.hex", vectors, case_name), regs);
+    $readmemh($sformatf("%s/%s/case.hex", vectors, case_name), case_values);
     pixel_words = int'(case_values[0]);
     phy_words = int'(case_values[1]);
     frames = int'(case_values[2]);

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Group records of the reference model's trace, one hex line per record, for the stream bench.
 
-Usage: records.py CASE OUTDIR
+Usage: records.py CASE OUTDIR [MODEL_ROOT]
 Writes OUTDIR/records<p>.hex for ports 0 to 3. Records follow the coding loop's output
 order (slice A of group g, then slice B of group g), frame after frame, each packed as
-{slice, sg_first, flat, ich, pad, last, idx[14:0], ps[11:0], cs[11:0], n[11:0], q[98:0]}.
+{slice, sg_first, flat, ich, bp, bp_allowed, pad, last, idx[14:0], ps[11:0], cs[11:0], n[11:0],
+q[98:0]}.
 """
 import os
 import subprocess
@@ -29,6 +30,8 @@ def parse(line):
 def main():
     case, outdir = sys.argv[1], sys.argv[2]
     root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
+    if len(sys.argv) > 3:
+        root = sys.argv[3]
     trace = subprocess.run([sys.executable, "model/hasel.py", "trace", case], cwd=root,
                            check=True, capture_output=True, text=True).stdout
     groups = {}
@@ -55,13 +58,14 @@ def main():
                     n = [int(v) for v in record["n"].split(",")]
                     q = [[int(v) for v in part.split(",")] for part in record["q"].split("/")]
                     fields = [(1, side), (1, int(record["sg"])), (1, int(record["flat"])),
-                              (1, int(record["ich"])), (1, int(record["pad"])), (1, int(last))]
+                              (1, int(record["ich"])), (1, int(record.get("bp", "0"))),
+                              (1, int(record.get("bpa", "0"))), (1, int(record["pad"])), (1, int(last))]
                     fields += [(5, idx[k]) for k in (2, 1, 0)]
                     fields += [(4, ps[c]) for c in (2, 1, 0)]
                     fields += [(4, cs[c]) for c in (2, 1, 0)]
                     fields += [(4, n[c]) for c in (2, 1, 0)]
                     fields += [(11, q[c][k]) for c in (2, 1, 0) for k in (2, 1, 0)]
-                    lines.append("%039x" % pack(fields))
+                    lines.append("%040x" % pack(fields))
         with open(os.path.join(outdir, "records%d.hex" % port), "w") as handle:
             handle.write("\n".join(lines) + "\n")
 

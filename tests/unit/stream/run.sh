@@ -4,12 +4,16 @@
 set -e
 out=build/stream
 kit=/opt/orfs/flow/platforms/asap7/verilog/stdcell
-cases=${*:-"smoke bpp12 fractional noise dither highwater flat tiny blackside workload workload8 twoframes
+cases=${*:-"smoke bpp12 fractional noise dither highwater flat tiny blackside blockpred workload workload8 twoframes
   workload:+stall=40 highwater:+stall=20,+tx_stop_ns=5000 bpp12:+tx_stop_ns=10000 tiny:+stall=70
   twoframes:+fault=abort,+fault_pixel=1 twoframes:+fault=abort,+fault_pixel=71 twoframes:+fault=abort,+fault_pixel=143
   twoframes:+fault=tx_reset,+fault_pixel=20 twoframes:+fault=tx_reset,+fault_pixel=142
   twoframes:+fault=core_reset,+fault_pixel=50 twoframes:+fault=core_reset,+fault_pixel=143"}
 mkdir -p $out
+# model and vectors as committed, so that work in progress elsewhere does not mix in
+rm -rf $out/head
+mkdir -p $out/head
+git archive HEAD model tests/cases tb/vectors rtl/dsc_pkg.sv | tar -x -C $out/head
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module stream_tb \
   -Mdir $out/obj_stream_tb -o stream_tb \
   rtl/dsc_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_bit.sv \
@@ -25,10 +29,10 @@ status=0
 for item in $cases; do
   name=${item%%:*}
   extra=$(echo "$item" | sed -n 's/^[^:]*://p' | tr ',' ' ')
-  python3 tests/unit/stream/records.py $name $out/$name
+  python3 tests/unit/stream/records.py $name $out/$name $out/head
   for port in 0 1 2 3; do
     log=$out/$name$(echo "$extra" | tr -d "+ =" | sed "s/^/_/;s/^_$//").port$port.log
-    $out/obj_stream_tb/stream_tb +case=$name +port=$port $extra > $log 2>&1 || true
+    $out/obj_stream_tb/stream_tb +case=$name +port=$port +vectors=$out/head/tb/vectors $extra > $log 2>&1 || true
     result=$(grep -E "BENCH (PASS|FAIL)" $log | tail -1)
     echo "$name port $port $extra: ${result:-no result}"
     case "$result" in "BENCH PASS") ;; *) status=1 ;; esac

@@ -6,6 +6,10 @@ out=build/stream
 kit=/opt/orfs/flow/platforms/asap7/verilog/stdcell
 cases=${*:-"tiny smoke fractional noise dither flat highwater bpp12 twoframes"}
 mkdir -p $out
+# model and vectors as committed, so that work in progress elsewhere does not mix in
+rm -rf $out/head
+mkdir -p $out/head
+git archive HEAD model tests/cases tb/vectors rtl/dsc_pkg.sv | tar -x -C $out/head
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module port_tb \
   -Mdir $out/obj_port_tb -o port_tb \
   rtl/dsc_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_bit.sv \
@@ -16,9 +20,10 @@ status=0
 for item in $cases; do
   name=${item%%:*}
   extra=$(echo "$item" | sed -n 's/^[^:]*://p' | tr ',' ' ')
+  python3 tests/unit/stream/records.py $name $out/$name $out/head
   for port in 0 1 2 3; do
     log=$out/port_$name$(echo "$extra" | tr -d "+ =" | sed "s/^/_/;s/^_$//").port$port.log
-    $out/obj_port_tb/port_tb +case=$name +port=$port $extra > $log 2>&1 || true
+    $out/obj_port_tb/port_tb +case=$name +port=$port +vectors=$out/head/tb/vectors $extra > $log 2>&1 || true
     result=$(grep -E "BENCH (PASS|FAIL)" $log | tail -1)
     echo "$name port $port $extra: ${result:-no result}"
     case "$result" in "BENCH PASS") ;; *) status=1 ;; esac

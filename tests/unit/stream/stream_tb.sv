@@ -9,6 +9,7 @@ module stream_tb;
 
   // plusargs
   string case_name;
+  string vectors;
   int    port;
   int    stall_percent;
   int    tx_stop_ns;
@@ -27,7 +28,7 @@ module stream_tb;
   always #1.2345 tx_clk = tx_clock_on ? ~tx_clk : 1'b0;
 
   // vectors
-  logic [155:0] records [MAX_RECORDS];
+  logic [157:0] records [MAX_RECORDS];
   logic [63:0]  pixels [MAX_WORDS];
   logic [17:0]  phy_expected [MAX_WORDS];
   logic [31:0]  regs [512];
@@ -70,6 +71,7 @@ module stream_tb;
   logic [12:0]  cfg_release_threshold;
   logic [111:0] cfg_rc_buf_thresh;
   logic [239:0] cfg_rc_range;
+  logic         cfg_bp_enable;
   logic [22:0]  cfg_slice_bytes;
   logic         cfg_slice_bytes_ready;
   logic        sof_ready;
@@ -93,7 +95,7 @@ module stream_tb;
 
   // group records, replayed at the coding loop's rate
   logic         grp_valid = 1'b0;
-  logic [155:0] grp_record = '0;
+  logic [157:0] grp_record = '0;
 
   pe_cfg u_cfg (
     .clk                   (clk_core),
@@ -121,6 +123,7 @@ module stream_tb;
     .release_threshold     (cfg_release_threshold),
     .rc_buf_thresh         (cfg_rc_buf_thresh),
     .rc_range              (cfg_rc_range),
+    .bp_enable             (cfg_bp_enable),
     .slice_bytes           (cfg_slice_bytes),
     .slice_bytes_ready     (cfg_slice_bytes_ready)
   );
@@ -168,10 +171,12 @@ module stream_tb;
     .cfg_slice_bytes       (cfg_slice_bytes),
     .cfg_slice_bytes_ready (cfg_slice_bytes_ready),
     .grp_valid             (grp_valid),
-    .grp_slice             (grp_record[155]),
-    .grp_sg_first          (grp_record[154]),
-    .grp_flat              (grp_record[153]),
-    .grp_ich               (grp_record[152]),
+    .grp_slice             (grp_record[157]),
+    .grp_sg_first          (grp_record[156]),
+    .grp_flat              (grp_record[155]),
+    .grp_ich               (grp_record[154]),
+    .grp_bp                (grp_record[153]),
+    .grp_bp_allowed        (grp_record[152]),
     .grp_pad               (grp_record[151]),
     .grp_last              (grp_record[150]),
     .grp_idx               (grp_record[149:135]),
@@ -351,6 +356,9 @@ module stream_tb;
     if (!$value$plusargs("case=%s", case_name)) begin
       case_name = "smoke";
     end
+    if (!$value$plusargs("vectors=%s", vectors)) begin
+      vectors = "tb/vectors";
+    end
     if (!$value$plusargs("port=%d", port)) begin
       port = 0;
     end
@@ -367,10 +375,10 @@ module stream_tb;
       fault_pixel = 0;
     end
     $readmemh($sformatf("build/stream/%s/records%0d.hex", case_name, port), records);
-    $readmemh($sformatf("tb/vectors/%s/pix%0d.hex", case_name, port), pixels);
-    $readmemh($sformatf("tb/vectors/%s/phy%0d.hex", case_name, port), phy_expected);
-    $readmemh($sformatf("tb/vectors/%s/regs.hex", case_name), regs);
-    $readmemh($sformatf("tb/vectors/%s/case.hex", case_name), case_values);
+    $readmemh($sformatf("%s/%s/pix%0d.hex", vectors, case_name, port), pixels);
+    $readmemh($sformatf("%s/%s/phy%0d.hex", vectors, case_name, port), phy_expected);
+    $readmemh($sformatf("%s/%s/regs.hex", vectors, case_name), regs);
+    $readmemh($sformatf("%s/%s/case.hex", vectors, case_name), case_values);
     pixel_words = int'(case_values[0]);
     phy_words = int'(case_values[1]);
     frames = int'(case_values[2]);
