@@ -85,7 +85,7 @@ The main rates follow from the clocks.
      - 300 Mpx/s
    * - Pause the input FIFO absorbs
      - 64 words at 255 MHz
-     - 251 ns (225 core cycles)
+     - 251 ns (226 core cycles)
    * - PHY rate per port
      - 405 MHz x 16 bits
      - 6.48 Gb/s
@@ -563,10 +563,11 @@ Every crossing goes through a wrapper in ``rtl/common``. Pointers and counts
 cross in Gray code through two-flop synchronizers, single events cross as
 toggles, and the parameter set crosses as held data with a request and
 acknowledge. The line releases cross into ``tx_clk`` as a count, so none is
-lost while a PHY is stopped. The constraints bound each Gray-coded bus and
-each held data bus by a datapath-only maximum delay of the smaller of the two
-periods, so that the bits of one value arrive within one destination cycle.
-The synchronizers' first stages are listed as such for the crossing check.
+lost while a PHY is stopped. The constraints bound every path into a
+synchronizer's first stage and every path from a held data word by a
+datapath-only maximum delay of one core period, 1.111 ns, which is the shorter
+period of every crossing. The bits of one pointer or word therefore arrive
+within one destination cycle of each other.
 
 Clock gates are latch-based gates behind ``clock_gate``. They are open while
 their domain is in reset, so that every flop behind them sees its
@@ -607,7 +608,9 @@ falling select edge, at which both inputs are equal. The window check
 compares data and forwarded clock launched by the same edge, whose jitter is
 common to both, so ``fwd_clk<p>`` carries 8 ps of uncertainty for setup and
 hold. That leaves 17 ps on each side for the differences between the pins'
-leaf clock wires, multiplexers and output wires.
+leaf clock wires, multiplexers and output wires. The partition holds its own
+pins to 20 ps, which leaves 5 ps for the top's wires from the partition's
+pins to the block's.
 
 The PHY's own setup and hold at the rising edge of ``fwd_clk`` are reported
 in the per-port table with the transmit uncertainty. With a 50% duty cycle on
@@ -628,9 +631,14 @@ Exceptions
 ~~~~~~~~~~
 
 Every exception has its written reason beside it in the constraints. There
-are four kinds: the asynchronous clock groups, the datapath-only bounds on
-the crossings, the cut arcs of the output multiplexers, and the asynchronous
-assertion of the reset synchronizers. No path is cut wholesale.
+are four kinds, and no path is cut wholesale.
+
+* the datapath-only bounds on the crossings
+* the same bound on the reset inputs and on the clears of the reset
+  synchronizers, whose assertion is asynchronous, with their hold checks cut
+* the cut arcs of the output multiplexers
+* the PHY outputs checked against the forwarded clock's edge of the same
+  launch (a multicycle of 0 for setup and -1 for hold)
 
 
 Resets
@@ -999,7 +1007,8 @@ Budgets
      - input and output delay 5.0 ns
      - constraints
    * - PHY outputs
-     - within 25 ps of ``fwd_clk<p>`` falling at the pins, SS and FF
+     - within 25 ps of ``fwd_clk<p>`` falling at the block pins, and within
+       20 ps at the partition pins, SS and FF
      - output stage, constraints
    * - Other ports
      - half the period of their clock
