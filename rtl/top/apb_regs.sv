@@ -72,6 +72,7 @@ module apb_regs
       CFG_FLATNESS_THRESH:       mask = 32'h0000_07FF;
       CFG_RC_TGT_OFFSET:         mask = 32'h0000_00FF;
       CFG_RELEASE_THRESHOLD:     mask = 32'h0000_1FFF;
+      CFG_BLOCK_PRED:            mask = 32'h0000_0001;
       default: begin
         if (k >= CFG_RC_BUF_THRESH && k < CFG_RC_BUF_THRESH + 14) begin
           mask = 32'h0000_00FF;
@@ -148,10 +149,11 @@ module apb_regs
   logic        setup_phase;
   logic        access_phase;
   logic        decide_phase;
+  logic        ready_after_reset;
   logic        write_access;
   logic        parameter_address;
   logic [9:0]  register_index;
-  logic        refuse_write;
+  logic        refuse_now;
   logic        commit_request;
   logic        commit_busy;
   logic        commit_write;
@@ -181,23 +183,32 @@ module apb_regs
   assign parameter_address = apb_paddr[11:8] == 4'h1;
   assign register_index = apb_paddr[11:2];
 
-  // no transfer is taken while the register file is in reset
+  // No transfer is taken while the register file is in reset. The flop
+  // covers the release, the reset itself clears pready at once because the
+  // reset synchronizer asserts asynchronously.
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
-      apb_pready <= 1'b0;
+      ready_after_reset <= 1'b0;
     end else begin
-      apb_pready <= 1'b1;
+      ready_after_reset <= 1'b1;
     end
   end
 
-  // Refusal and read data are decided in the setup phase and held in flops,
-  // because the 5 ns APB input and output budgets leave no room for a path
-  // from paddr to prdata inside one cycle.
+  assign apb_pready = ready_after_reset && rst_n;
+
+  // Every access is decided at the end of its setup phase (or of a wait
+  // state), while paddr and pwdata are stable: writes take effect there, and
+  // read data and refusal go to flops that drive the bus during the access
+  // phase and return to 0 after it. The 5 ns APB input and output budgets
+  // leave no room for a path from the bus inputs to prdata or pslverr.
+  assign refuse_now = apb_pwrite && parameter_address && commit_busy;
+  assign write_access = decide_phase && apb_pwrite && !refuse_now;
+
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
-      refuse_write <= 1'b0;
-    end else if (decide_phase) begin
-      refuse_write <= apb_pwrite && parameter_address && commit_busy;
+      apb_pslverr <= 1'b0;
+    end else begin
+      apb_pslverr <= decide_phase && refuse_now;
     end
   end
 
@@ -206,11 +217,10 @@ module apb_regs
       apb_prdata <= 32'h0;
     end else if (decide_phase && !apb_pwrite) begin
       apb_prdata <= read_value;
+    end else begin
+      apb_prdata <= 32'h0;
     end
   end
-
-  assign apb_pslverr = access_phase && apb_pready && apb_pwrite && refuse_write;
-  assign write_access = access_phase && apb_pready && apb_pwrite && !refuse_write;
 
   // parameter words
   for (genvar k = 0; k < CFG_WORDS; k++) begin : g_word

@@ -41,6 +41,7 @@ module pix_fifo (
   logic                core_alive_sync;
   logic                accept_sync;
   logic                pix_open;
+  logic                ready_flop;
   logic                blocked_full;
   logic                refused_full;
   logic                refused_full_last;
@@ -144,16 +145,20 @@ module pix_fifo (
     end
   end
 
-  // Ready is a flop, so it is computed from the fill after this cycle's write.
+  // Ready comes from a flop, so it is computed from the fill after this
+  // cycle's write. A reset of either side clears it at once, because the
+  // reset synchronizer asserts asynchronously.
   always_ff @(posedge clk_pix) begin
     if (!rst_pix_n) begin
-      pix_ready <= 1'b0;
+      ready_flop <= 1'b0;
       blocked_full <= 1'b0;
     end else begin
-      pix_ready <= pix_open && (fill_next != PTR_BITS'(DEPTH));
+      ready_flop <= pix_open && (fill_next != PTR_BITS'(DEPTH));
       blocked_full <= pix_open && (fill_next == PTR_BITS'(DEPTH));
     end
   end
+
+  assign pix_ready = ready_flop && rst_pix_n;
 
   // overflow, a refused word withdrawn by the source
   assign refused_full = pix_valid && blocked_full;

@@ -100,14 +100,12 @@ module pix_fifo_tb;
     {pix_sol, pix_sof, pix_data} <= word_of(sequence_number);
   end
 
-  // ready must be low while the write side is in reset
-  always @(posedge clk_pix) begin
-    if (!rst_fifo_pix_n && pix_ready) begin
-      #1;
-      if (pix_ready) begin
-        $display("ERROR: pix_ready high during reset at %0t", $time);
-        errors++;
-      end
+  // ready must be low from the moment either reset pin is asserted
+  always @(posedge clk_pix or negedge rst_pix_pin_n or negedge rst_core_pin_n) begin
+    #1;
+    if ((!rst_pix_pin_n || !rst_core_pin_n || !rst_fifo_pix_n) && pix_ready) begin
+      $display("ERROR: pix_ready high during reset at %0t", $time);
+      errors++;
     end
   end
 

@@ -223,7 +223,7 @@ module top_ctrl_tb;
   // stored bits of each parameter word
   function automatic logic [31:0] mask_of(input int k);
     if (k == CFG_CHUNK_SIZE) return 32'h0;
-    if (k < 14) begin
+    if (k < 15) begin
       case (k)
         0: return 32'h3FF;
         1: return 32'hFFF;
@@ -237,7 +237,8 @@ module top_ctrl_tb;
         10: return 32'h1F1F;
         11: return 32'h7FF;
         12: return 32'hFF;
-        default: return 32'h1FFF;
+        13: return 32'h1FFF;
+        default: return 32'h1;
       endcase
     end
     if (k >= 16 && k < 30) return 32'hFF;
