@@ -148,14 +148,12 @@ module top_ctrl_tb;
 
   int errors = 0;
 
-  // no transfer is taken while the register file is in reset
-  always @(posedge pclk) begin
-    if (!rst_apb_sync_n && apb_pready) begin
-      #1;
-      if (apb_pready) begin
-        $display("ERROR: pready high during the APB reset at %0t", $time);
-        errors++;
-      end
+  // no transfer is taken from the moment the APB reset pin is asserted
+  always @(posedge pclk or negedge rst_apb_pin_n) begin
+    #1;
+    if ((!rst_apb_pin_n || !rst_apb_sync_n) && apb_pready) begin
+      $display("ERROR: pready high during the APB reset at %0t", $time);
+      errors++;
     end
   end
 
