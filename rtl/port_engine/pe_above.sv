@@ -221,13 +221,18 @@ module pe_above
       if (act(sched, K_FLAG_D)) begin
         pos_d[flag_slice][c] <= flags_q[c];
       end
-      if (act(sched, K_FLAG_E)) begin
-        pos_c[flag_slice][c] <= flags_q[c];
-      end else if (return_start) begin
-        pos_c[return_slice][c].a <= component(return_data, c);
-        pos_c[return_slice][c].f <= component(return_data, c);
-        pos_c[return_slice][c].exceed <= 11'd0;
-        pos_c[return_slice][c].negative <= 1'b0;
+    end
+    // A group's line start and the other slice's previous e can meet in one cycle.
+    for (int s = 0; s < 2; s++) begin
+      for (int c = 0; c < 3; c++) begin
+        if (act(sched, K_FLAG_E) && (flag_slice == 1'(s))) begin
+          pos_c[s][c] <= flags_q[c];
+        end else if (return_start && (return_slice == 1'(s))) begin
+          pos_c[s][c].a <= component(return_data, c);
+          pos_c[s][c].f <= component(return_data, c);
+          pos_c[s][c].exceed <= 11'd0;
+          pos_c[s][c].negative <= 1'b0;
+        end
       end
     end
   end

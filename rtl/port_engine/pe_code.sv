@@ -39,6 +39,7 @@ module pe_code
   input  logic [3:0]    cfg_tgt_lo,
   input  logic [111:0]  cfg_rc_buf_thresh,
   input  logic [239:0]  cfg_rc_range,
+  input  logic          cfg_bp_enable,
 
   // line buffer
   output logic          lb_rd_valid,
@@ -56,6 +57,8 @@ module pe_code
   output logic          grp_sg_first,
   output logic          grp_flat,
   output logic          grp_ich,
+  output logic          grp_bp,
+  output logic          grp_bp_allowed,
   output logic [14:0]   grp_idx,
   output logic [11:0]   grp_ps,
   output logic [11:0]   grp_cs,
@@ -70,7 +73,7 @@ module pe_code
 
   localparam int RT = LB_READ_LATENCY + 1;
   localparam int TOFF = RT + 9;
-  localparam int SCHED_LEN = TOFF + 16;
+  localparam int SCHED_LEN = TOFF + 19;
   localparam int K_X2 = TOFF + 8;
   localparam int SLOTS = 7;
 
@@ -256,10 +259,13 @@ module pe_code
     logic        sg_first;
     logic        flat_a;
     logic        flat_b;
+    logic        bp_allowed;
+    logic        parity;
   } context_t;
 
   context_t front;
-  context_t ctx [4];
+  context_t ctx [5];
+  logic     front_parity;
 
   // flatness of complete supergroups per slice, two deep
   logic [1:0] flat_count [2];
@@ -278,6 +284,8 @@ module pe_code
     front.sg_first = front_group_in_sg == 2'd0;
     front.flat_a = flat_head[0];
     front.flat_b = flat_head[1];
+    front.bp_allowed = cfg_bp_enable && (front_x0 >= 10'd9);
+    front.parity = front_parity;
   end
 
   assign issue = run_n && (sg_ready != 3'd0) && (sched[7:0] == 8'd0);
@@ -321,10 +329,12 @@ module pe_code
       front_x0 <= 10'd0;
       front_y <= 12'd0;
       front_group_in_sg <= 2'd0;
+      front_parity <= 1'b0;
     end else begin
       sg_ready <= sg_ready + 3'(flat_done && flat_done_slice) - 3'(flat_pop);
       if (issue) begin
         front_group_in_sg <= front_group_in_sg + 2'd1;
+        front_parity <= !front_parity;
         if (front.line_last) begin
           front_x0 <= 10'd0;
           front_y <= front.slice_last ? 12'd0 : (front_y + 12'd1);
@@ -348,6 +358,9 @@ module pe_code
     end
     if (sched[23]) begin
       ctx[3] <= ctx[2];
+    end
+    if (sched[31]) begin
+      ctx[4] <= ctx[3];
     end
   end
 
@@ -423,9 +436,15 @@ module pe_code
   logic [2:0]  negative;
   logic [38:0] residual;
   logic [17:0] units;
-  logic [7:0]  p_bits;
+  logic [17:0] bp_units;
+  logic [7:0]  unit_sum;
+  logic [7:0]  bp_unit_sum;
+  logic [32:0] bp_prediction;
+  logic [35:0] bp_magnitude;
+  logic [2:0]  bp_negative;
   logic        ich_ok;
   logic        ich;
+  logic        bp;
   logic [95:0] ich_pixels;
   logic [14:0] ich_index;
   logic [7:0]  group_bits;
@@ -438,12 +457,10 @@ module pe_code
   logic        x2_any;
   logic        x2_slice;
   logic [1:0]  flag_bits_t;
-  logic [1:0]  flag_bits_x0;
 
   assign x2_any = sched[K_X2] | sched[K_X2 + 1];
   assign x2_slice = sched[K_X2 + 1];
-  assign flag_bits_t = ctx[2].sg_first ? 2'd2 : 2'd1;
-  assign flag_bits_x0 = ctx[3].sg_first ? 2'd2 : 2'd1;
+  assign flag_bits_t = 2'd1 + 2'(ctx[2].sg_first) + 2'(ctx[2].bp_allowed);
 
   pe_above #(
     .TOFF      (TOFF),
@@ -489,7 +506,10 @@ module pe_code
     .qp_b             (qp_b),
     .a_load           (x2_any),
     .a_slice          (x2_slice),
-    .a_next           (recon[95:64]),
+    .recon            (recon),
+    .search_x0        (ctx[4].x0),
+    .search_parity    (ctx[4].parity),
+    .group_parity     (ctx[2].parity),
     .above_b          (above_b),
     .above_c          (above_c),
     .above_d          (above_d),
@@ -501,7 +521,10 @@ module pe_code
     .a_used           (a_used),
     .prediction       (prediction),
     .magnitude        (magnitude),
-    .negative         (negative)
+    .negative         (negative),
+    .bp_prediction    (bp_prediction),
+    .bp_magnitude     (bp_magnitude),
+    .bp_negative      (bp_negative)
   );
 
   pe_quant #(
@@ -518,13 +541,18 @@ module pe_code
     .prediction    (prediction),
     .magnitude     (magnitude),
     .negative      (negative),
+    .bp_prediction (bp_prediction),
+    .bp_magnitude  (bp_magnitude),
+    .bp_negative   (bp_negative),
     .a_used        (a_used),
     .orig_midpoint (orig_delay[2]),
     .residual      (residual),
-    .flag_bits     (flag_bits_x0),
     .units         (units),
-    .p_bits        (p_bits),
+    .bp_units      (bp_units),
+    .unit_sum      (unit_sum),
+    .bp_unit_sum   (bp_unit_sum),
     .ich           (ich),
+    .bp            (bp),
     .ich_pixels    (ich_pixels),
     .recon         (recon),
     .group_q       (group_q),
@@ -584,10 +612,14 @@ module pe_code
     .blend_qp                  (blend_qp),
     .qp_a                      (qp_a),
     .qp_b                      (qp_b),
+    .bp_allowed_x0             (ctx[3].bp_allowed),
     .units                     (units),
-    .p_bits                    (p_bits),
+    .bp_units                  (bp_units),
+    .unit_sum                  (unit_sum),
+    .bp_unit_sum               (bp_unit_sum),
     .ich_ok                    (ich_ok),
     .ich                       (ich),
+    .bp                        (bp),
     .group_bits                (group_bits),
     .group_pad                 (group_pad)
   );
@@ -606,6 +638,8 @@ module pe_code
     grp_sg_first <= ctx[3].sg_first;
     grp_flat <= x2_slice ? ctx[3].flat_b : ctx[3].flat_a;
     grp_ich <= ich;
+    grp_bp <= bp;
+    grp_bp_allowed <= ctx[3].bp_allowed;
     grp_idx <= ich_index;
     grp_ps <= group_ps;
     grp_cs <= group_cs;

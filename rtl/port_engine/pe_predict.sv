@@ -1,8 +1,10 @@
-// MMAP and first-line prediction of both slices, with the residual magnitude for quantization.
+// MMAP, first-line and block prediction of both slices, with the residual magnitude for quantization.
 // Pixel 0 of a group is predicted at T from a, b and c; pixels 1 and 2 at T+2 and T+4 from a
 // value K and clamp bounds prepared two cycles ahead, so that each of them only adds the
 // dequantized residual of the pixel before. Every prediction stage also delivers |e| + bias
-// and the sign of e, taken from candidates computed in parallel for each clamp outcome.
+// and the sign of e, taken from candidates computed in parallel for each clamp outcome. The block
+// vector of a group is searched right after the group two before it is reconstructed, over the
+// last 13 reconstructed pixels of the slice, which are kept in a shift register.
 module pe_predict
   import dsc_pkg::*;
 #(
@@ -21,10 +23,15 @@ module pe_predict
   input  logic [4:0]           qp_a,
   input  logic [4:0]           qp_b,
 
-  // left value of the next group, loaded at X2
+  // reconstruction of the group at X2
   input  logic                 a_load,
   input  logic                 a_slice,
-  input  logic [31:0]          a_next,
+  input  logic [95:0]          recon,
+
+  // block vector search: x0 and group parity at the search (stages 32 to 39), parity at T
+  input  logic [9:0]           search_x0,
+  input  logic                 search_parity,
+  input  logic                 group_parity,
 
   // above values
   input  logic [32:0]          above_b,
@@ -46,7 +53,10 @@ module pe_predict
   // prediction, |e| + bias and sign of e, valid at the quantization stage
   output logic [32:0]          prediction,
   output logic [35:0]          magnitude,
-  output logic [2:0]           negative
+  output logic [2:0]           negative,
+  output logic [32:0]          bp_prediction,
+  output logic [35:0]          bp_magnitude,
+  output logic [2:0]           bp_negative
 );
 
   localparam int K_T = TOFF;
@@ -90,7 +100,7 @@ module pe_predict
 
   always_ff @(posedge clk) begin
     if (a_load) begin
-      a_reg[a_slice] <= a_next;
+      a_reg[a_slice] <= recon[95:64];
     end
   end
 
@@ -367,6 +377,144 @@ module pe_predict
       prediction[11*c +: 11] <= pixel0_stage ? p0_pred[c] : p12_pred[c];
       magnitude[12*c +: 12] <= pixel0_stage ? p0_mag[c] : p12_mag[c];
       negative[c] <= pixel0_stage ? p0_neg[c] : p12_neg[c];
+    end
+  end
+
+  // last reconstructed pixels per slice, newest at 0
+  localparam int DEPTH = 13;
+  localparam int K_SAD = TOFF + 9;
+
+  logic [31:0] recent [2][DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (a_load) begin
+      recent[a_slice][0] <= recon[95:64];
+      recent[a_slice][1] <= recon[63:32];
+      recent[a_slice][2] <= recon[31:0];
+      for (int i = 3; i < DEPTH; i++) begin
+        recent[a_slice][i] <= recent[a_slice][i - 3];
+      end
+    end
+  end
+
+  // SAD of the group just reconstructed against vectors 3 to 10: one pixel a cycle at
+  // X2+1, X2+3, X2+5, summed the cycle after
+  logic       cost_slice;
+  logic [1:0] cost_pixel;
+  logic [12:0] cost [8];
+
+  assign cost_slice = sched[K_SAD + 1] | sched[K_SAD + 3] | sched[K_SAD + 5];
+
+  always_comb begin
+    cost_pixel = 2'd0;
+    if (act(sched, K_SAD + 2)) begin
+      cost_pixel = 2'd1;
+    end else if (act(sched, K_SAD + 4)) begin
+      cost_pixel = 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < 8; v++) begin
+      logic [12:0] sum;
+      logic [31:0] here;
+      logic [31:0] there;
+      here = recent[cost_slice][2 - cost_pixel];
+      there = recent[cost_slice][2 - cost_pixel + 3 + v];
+      sum = 13'd0;
+      for (int c = 0; c < 3; c++) begin
+        logic signed [11:0] d;
+        d = $signed({1'b0, component(here, c)}) - $signed({1'b0, component(there, c)});
+        sum = sum + 13'(d[11] ? -d : d);
+      end
+      cost[v] <= sum;
+    end
+  end
+
+  logic [13:0] sad [2][8];
+  logic        sum_slice;
+
+  assign sum_slice = sched[K_SAD + 2] | sched[K_SAD + 4] | sched[K_SAD + 6];
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < 8; v++) begin
+      if (act(sched, K_SAD + 1)) begin
+        sad[sum_slice][v] <= 14'(cost[v]);
+      end else if (act(sched, K_SAD + 3) || act(sched, K_SAD + 5)) begin
+        sad[sum_slice][v] <= sad[sum_slice][v] + 14'(cost[v]);
+      end
+    end
+  end
+
+  // smallest SAD over the vectors that stay inside the line, the smallest vector on ties,
+  // in two stages; the result is for the group two ahead of this one
+  localparam int K_MIN = K_SAD + 6;
+
+  logic        min_slice;
+  logic [14:0] level1_cost [2];
+  logic [2:0]  level1_vector [2];
+  logic        level1_parity;
+
+  assign min_slice = sched[K_MIN + 1];
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      logic [14:0] best;
+      logic [2:0]  best_v;
+      best = 15'h7fff;
+      best_v = 3'(4*h);
+      for (int i = 0; i < 4; i++) begin
+        logic [14:0] candidate;
+        candidate = ((4*h + i + 3) <= search_x0) ? {1'b0, sad[min_slice][4*h + i]} : 15'h7fff;
+        if (candidate < best) begin
+          best = candidate;
+          best_v = 3'(4*h + i);
+        end
+      end
+      level1_cost[h] <= best;
+      level1_vector[h] <= best_v;
+    end
+    level1_parity <= search_parity;
+  end
+
+  logic [2:0] vector_store [2][2];
+
+  always_ff @(posedge clk) begin
+    if (act(sched, K_MIN + 1)) begin
+      vector_store[sched[K_MIN + 2]][level1_parity] <= (level1_cost[1] < level1_cost[0]) ? level1_vector[1]
+                                                                                            : level1_vector[0];
+    end
+  end
+
+  // block prediction at T, T+2, T+4: rec[x0 + k - v], which is recent[v - k - 1]
+  logic       bp_slice;
+  logic [1:0] bp_pixel;
+  logic [4:0] bp_qp;
+
+  assign bp_slice = sched[K_T + 1] | sched[K_T + 3] | sched[K_T + 5];
+  assign bp_qp = bp_slice ? qp_b : qp_a;
+
+  always_comb begin
+    bp_pixel = 2'd0;
+    if (act(sched, K_T + 2)) begin
+      bp_pixel = 2'd1;
+    end else if (act(sched, K_T + 4)) begin
+      bp_pixel = 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [3:0]  index;
+    logic [31:0] reference;
+    index = 4'(vector_store[bp_slice][group_parity]) + 4'd2 - 4'(bp_pixel);
+    reference = recent[bp_slice][index];
+    for (int c = 0; c < 3; c++) begin
+      logic [12:0] t;
+      t = absolute_bias($signed({3'b000, component(orig_predict, c)}) - $signed({3'b000, component(reference, c)}),
+                        bias(qlevel(bp_qp, c)));
+      bp_prediction[11*c +: 11] <= component(reference, c);
+      bp_magnitude[12*c +: 12] <= t[11:0];
+      bp_negative[c] <= t[12];
     end
   end
 

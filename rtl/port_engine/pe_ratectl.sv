@@ -48,11 +48,15 @@ module pe_ratectl
   output logic [4:0]           qp_a,
   output logic [4:0]           qp_b,
 
-  // sizes and the decision
+  // sizes of both prediction paths and the decision
+  input  logic                 bp_allowed_x0,
   input  logic [17:0]          units,
-  input  logic [7:0]           p_bits,
+  input  logic [17:0]          bp_units,
+  input  logic [7:0]           unit_sum,
+  input  logic [7:0]           bp_unit_sum,
   input  logic                 ich_ok,
   output logic                 ich,
+  output logic                 bp,
   output logic [7:0]           group_bits,
   output logic                 group_pad
 );
@@ -65,6 +69,7 @@ module pe_ratectl
 
   localparam int TH_BITS = 10;
   localparam logic [4:0] QP_MAX = 5'(MAX_QP);
+  localparam logic signed [29:0] MAX_GROUP = 30'(MAXQP_GROUP_BITS);
 
   function automatic logic act(input logic [SCHED_LEN-1:0] s, input int k);
     act = s[k] | s[k+1];
@@ -97,7 +102,7 @@ module pe_ratectl
   assign bpg16 = 10'(cfg_bpp16) * 10'd3;
   assign target_base = 6'(bpg16 >> 4);
 
-  // remaining budget of the first group: H * (8 CS - 14 G) - final_offset, G = W / 3,
+  // remaining budget of the first group: H * (8 CS - MAXQP_GROUP_BITS * G) - final_offset, G = W / 3,
   // formed by shift and add in the cycles after the frame's first pre-issue
   logic [3:0]          mul_step;
   logic                mul_busy;
@@ -129,7 +134,7 @@ module pe_ratectl
           groups_per_line <= 10'((20'(cfg_slice_width) * 20'd683) >> 11);
         end
         4'd1: begin
-          mul_addend <= $signed({16'd0, cfg_chunk_size, 3'b000}) - $signed(30'(groups_per_line) * 30'sd14);
+          mul_addend <= $signed({16'd0, cfg_chunk_size, 3'b000}) - $signed(30'(groups_per_line) * MAX_GROUP);
           mul_height <= cfg_slice_height;
           mul_sum <= '0;
         end
@@ -153,7 +158,7 @@ module pe_ratectl
   logic [4:0] first_qp_flat;
 
   always_comb begin
-    first_force = ({1'b0, cfg_initial_offset} + 14'd14 > {1'b0, cfg_rc_model_size}) || (remaining_first < 0);
+    first_force = ({1'b0, cfg_initial_offset} + 14'(MAXQP_GROUP_BITS) > {1'b0, cfg_rc_model_size}) || (remaining_first < 0);
     first_qp_plain = first_force ? QP_MAX : cfg_initial_qp;
     if (first_force) begin
       first_qp_flat = QP_MAX;
@@ -234,7 +239,7 @@ module pe_ratectl
     pc1_buffer_drained <= pc0_buffer - $signed({16'd0, pc0_drain});
     pc1_offset_after <= pc0_offset + pc0_delta;
     pc1_pad_num <= $signed({16'd0, pc0_drain}) - pc0_buffer + 26'sd15;
-    pc1_final <= pc0_remaining + 30'sd14;
+    pc1_final <= pc0_remaining + MAX_GROUP;
   end
 
   // PC1 at T+1: model fullness before this group's bits
@@ -265,7 +270,7 @@ module pe_ratectl
       pc3_step[i] <= saturate(30'sd64 * 30'(i) - $signed({24'd0, z}));
     end
     pc3_pad <= saturate(30'(pc2_pad));
-    pc3_over <= saturate($signed({17'd0, cfg_rc_model_size}) - 30'sd14 - 30'(pc2_z4));
+    pc3_over <= saturate($signed({17'd0, cfg_rc_model_size}) - MAX_GROUP - 30'(pc2_z4));
     pc3_final <= saturate(pc2_final);
   end
 
@@ -412,24 +417,40 @@ module pe_ratectl
     next_qp[9:5] = force_max ? QP_MAX : ((clamped > flatness_qp) ? flatness_qp : clamped);
   endfunction
 
-  // X0: the history outcome from its fixed size, and the prediction outcome from the units
+  // X0: the history outcome from its fixed size, the two prediction outcomes from their units.
+  // The thresholds take off the flag bits of a prediction-mode group, which has the block flag
+  // where block prediction is allowed, so the history size is compared as 12 less that flag.
   logic                      x0_slice;
-  logic signed [TH_BITS-1:0] unit_sum;
-  compare_t                  x0_p;
+  logic signed [TH_BITS-1:0] unit_sum_m;
+  logic signed [TH_BITS-1:0] unit_sum_b;
+  logic signed [TH_BITS-1:0] history_sum;
+  compare_t                  x0_m;
+  compare_t                  x0_b;
   compare_t                  x0_h;
-  logic                      x0_big;
+  logic                      x0_big_m;
+  logic                      x0_big_b;
+  logic                      x0_b_less;
 
   assign x0_slice = sched[K_X0 + 1];
 
   always_comb begin
-    unit_sum = $signed(10'(units[5:0])) + $signed(10'(units[11:6])) + $signed(10'(units[17:12]));
-    x0_p = compare(unit_sum, th_pad, th_step[0], th_step[1], th_up, th_down, th_over, th_final);
-    x0_h = compare(10'sd12, th_pad, th_step[0], th_step[1], th_up, th_down, th_over, th_final);
-    x0_big = unit_sum >= $signed(10'(3 * ICH_IDX_BITS));
+    unit_sum_m = $signed(10'(units[5:0])) + $signed(10'(units[11:6])) + $signed(10'(units[17:12]));
+    unit_sum_b = $signed(10'(bp_units[5:0])) + $signed(10'(bp_units[11:6])) + $signed(10'(bp_units[17:12]));
+    history_sum = $signed(10'(3 * ICH_IDX_BITS)) - $signed(10'(bp_allowed_x0));
+    x0_m = compare(unit_sum_m, th_pad, th_step[0], th_step[1], th_up, th_down, th_over, th_final);
+    x0_b = compare(unit_sum_b, th_pad, th_step[0], th_step[1], th_up, th_down, th_over, th_final);
+    x0_h = compare(history_sum, th_pad, th_step[0], th_step[1], th_up, th_down, th_over, th_final);
+    x0_big_m = unit_sum_m >= $signed(10'(3 * ICH_IDX_BITS));
+    x0_big_b = unit_sum_b >= $signed(10'(3 * ICH_IDX_BITS));
+    x0_b_less = unit_sum_b < unit_sum_m;
   end
 
-  compare_t   x1_p;
-  logic       x1_big;
+  compare_t   x1_m;
+  compare_t   x1_b;
+  logic       x1_big_m;
+  logic       x1_big_b;
+  logic       x1_b_less;
+  logic       x1_bp_allowed;
   logic [9:0] x1_h_qp;
   logic       x1_h_pad;
   logic [4:0] x1_min [4];
@@ -437,15 +458,19 @@ module pe_ratectl
   logic [1:0] x1_flag_bits;
 
   always_ff @(posedge clk) begin
-    x1_p <= x0_p;
-    x1_big <= x0_big;
+    x1_m <= x0_m;
+    x1_b <= x0_b;
+    x1_big_m <= x0_big_m;
+    x1_big_b <= x0_big_b;
+    x1_b_less <= x0_b_less;
+    x1_bp_allowed <= bp_allowed_x0;
     x1_h_qp <= next_qp(x0_h, qp_reg[x0_slice], th_min, th_max, cfg_flatness_qp);
     x1_h_pad <= x0_h.pad;
     x1_min <= th_min;
     x1_max <= th_max;
   end
 
-  // flag bits of the group held from T+5 to X1
+  // flag bits of a prediction-mode group held from T+5 to X1
   logic [1:0] flag_delay;
 
   always_ff @(posedge clk) begin
@@ -456,13 +481,17 @@ module pe_ratectl
   // X1: decision and the next QP
   logic       x1_slice;
   logic       x1_ich;
+  logic       x1_bp;
+  compare_t   x1_p;
   logic [9:0] x1_p_qp;
   logic [9:0] x1_qp;
 
   assign x1_slice = sched[K_X1 + 1];
 
   always_comb begin
-    x1_ich = ich_ok && x1_big;
+    x1_ich = ich_ok && x1_big_m && (!x1_bp_allowed || x1_big_b);
+    x1_bp = !x1_ich && x1_bp_allowed && x1_b_less;
+    x1_p = x1_bp ? x1_b : x1_m;
     x1_p_qp = next_qp(x1_p, qp_reg[x1_slice], x1_min, x1_max, cfg_flatness_qp);
     x1_qp = x1_ich ? x1_h_qp : x1_p_qp;
   end
@@ -476,7 +505,12 @@ module pe_ratectl
 
   always_ff @(posedge clk) begin
     ich <= x1_ich;
-    group_bits <= x1_ich ? (8'(x1_flag_bits) + 8'(3 * ICH_IDX_BITS)) : p_bits;
+    bp <= x1_bp;
+    if (x1_ich) begin
+      group_bits <= 8'(x1_flag_bits) - 8'(x1_bp_allowed) + 8'(3 * ICH_IDX_BITS);
+    end else begin
+      group_bits <= 8'(x1_flag_bits) + (x1_bp ? bp_unit_sum : unit_sum);
+    end
     group_pad <= x1_ich ? x1_h_pad : x1_p.pad;
   end
 
@@ -512,7 +546,7 @@ module pe_ratectl
       offset16[x2_slice] <= x2_offset + (first_line_x2 ? -$signed({17'd0, cfg_first_line_bpg_offset, 4'd0})
                                                        : $signed({14'd0, cfg_nfl_bpg_offset}));
       remaining[x2_slice] <= x2_remaining - $signed({22'd0, group_bits}) - (group_pad ? 30'sd48 : 30'sd0)
-                           + 30'sd14;
+                           + MAX_GROUP;
       pixels[x2_slice] <= (x2_pixels > 11'd1023) ? x2_pixels : (x2_pixels + 11'd3);
     end
   end

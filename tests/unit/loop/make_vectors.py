@@ -32,9 +32,11 @@ def pack_pixel(p):
 
 
 def record(r, last_y, last_x0):
-    """{ich, flat, sg_first, last, pad, bits[7:0], y[11:0], x0[9:0], ps[11:0], cs[11:0], n[11:0],
-    idx[14:0], q[98:0]}"""
-    value = r["ich"]
+    """{bp_allowed, bp, ich, flat, sg_first, last, pad, bits[7:0], y[11:0], x0[9:0], ps[11:0], cs[11:0],
+    n[11:0], idx[14:0], q[98:0]}"""
+    value = r.get("bp_allowed", 0)
+    value = (value << 1) | r.get("bp", 0)
+    value = (value << 1) | r["ich"]
     value = (value << 1) | r["flat"]
     value = (value << 1) | r["sg_first"]
     value = (value << 1) | int(r["y"] == last_y and r["x0"] == last_x0)
@@ -87,6 +89,7 @@ def main():
         params["flatness_qp"], params["flatness_thresh"], params["rc_tgt_offset_hi"],
         params["rc_tgt_offset_lo"],
     ]
+    extra = [params.get("bp_enable", 0)]
     thresholds = 0
     for k, t in enumerate(params["rc_buf_thresh"]):
         thresholds |= t << (8 * k)
@@ -98,6 +101,8 @@ def main():
             handle.write("%x\n" % value)
         handle.write("%x\n" % thresholds)
         handle.write("%x\n" % ranges)
+        for value in extra:
+            handle.write("%x\n" % value)
 
     with open(os.path.join(args.out, "pix.hex"), "w") as handle:
         for y in range(height):

@@ -4,7 +4,7 @@ module pe_code_tb;
 
   localparam int MAX_WORDS = 4096;
   localparam int MAX_GROUPS = 1400;
-  localparam int CFG_WORDS = 17;
+  localparam int CFG_WORDS = 18;
   localparam int READ_TURN = 9;
   localparam int READ_SAMPLE = 5;
   localparam int WRITE_LAND = 6;
@@ -15,7 +15,7 @@ module pe_code_tb;
 
   // vectors
   logic [81:0]  pix_mem [MAX_WORDS];
-  logic [184:0] grp_mem [2*MAX_GROUPS];
+  logic [186:0] grp_mem [2*MAX_GROUPS];
   logic [31:0]  wb_mem [6*MAX_GROUPS];
   logic [239:0] cfg_mem [CFG_WORDS];
   logic [31:0]  count_mem [2];
@@ -44,6 +44,8 @@ module pe_code_tb;
   logic          grp_sg_first;
   logic          grp_flat;
   logic          grp_ich;
+  logic          grp_bp;
+  logic          grp_bp_allowed;
   logic [14:0]   grp_idx;
   logic [11:0]   grp_ps;
   logic [11:0]   grp_cs;
@@ -83,6 +85,7 @@ module pe_code_tb;
     .cfg_tgt_lo                (cfg_mem[14][3:0]),
     .cfg_rc_buf_thresh         (cfg_mem[15][111:0]),
     .cfg_rc_range              (cfg_mem[16][239:0]),
+    .cfg_bp_enable             (cfg_mem[17][0]),
     .lb_rd_valid               (lb_rd_valid),
     .lb_rd_slice               (lb_rd_slice),
     .lb_rd_addr                (lb_rd_addr),
@@ -96,6 +99,8 @@ module pe_code_tb;
     .grp_sg_first              (grp_sg_first),
     .grp_flat                  (grp_flat),
     .grp_ich                   (grp_ich),
+    .grp_bp                    (grp_bp),
+    .grp_bp_allowed            (grp_bp_allowed),
     .grp_idx                   (grp_idx),
     .grp_ps                    (grp_ps),
     .grp_cs                    (grp_cs),
@@ -231,21 +236,22 @@ module pe_code_tb;
   int errors;
   int ich_groups;
   int mpp_groups;
+  int bp_groups;
 
-  function automatic string fields(logic [184:0] r);
-    return $sformatf("ich=%0d flat=%0d sg=%0d last=%0d pad=%0d bits=%0d y=%0d x0=%0d ps=%03x cs=%03x n=%03x idx=%04x q=%025x",
-                     r[184], r[183], r[182], r[181], r[180], r[179:172], r[171:160], r[159:150],
+  function automatic string fields(logic [186:0] r);
+    return $sformatf("bpa=%0d bp=%0d ich=%0d flat=%0d sg=%0d last=%0d pad=%0d bits=%0d y=%0d x0=%0d ps=%03x cs=%03x n=%03x idx=%04x q=%025x",
+                     r[186], r[185], r[184], r[183], r[182], r[181], r[180], r[179:172], r[171:160], r[159:150],
                      r[149:138], r[137:126], r[125:114], r[113:99], r[98:0]);
   endfunction
 
   always @(posedge clk) begin
     if (rst_n && grp_valid) begin
-      logic [184:0] got;
-      logic [184:0] want;
-      logic [184:0] mask;
+      logic [186:0] got;
+      logic [186:0] want;
+      logic [186:0] mask;
       int           s;
       s = grp_slice;
-      got = {grp_ich, grp_flat, grp_sg_first, grp_last, grp_pad, grp_bits, grp_y, grp_x0,
+      got = {grp_bp_allowed, grp_bp, grp_ich, grp_flat, grp_sg_first, grp_last, grp_pad, grp_bits, grp_y, grp_x0,
              grp_ps, grp_cs, grp_n, grp_idx, grp_q};
       want = grp_mem[s*groups + seen[s]];
       mask = '1;
@@ -263,6 +269,9 @@ module pe_code_tb;
       end
       if (want[184]) begin
         ich_groups++;
+      end
+      if (want[185]) begin
+        bp_groups++;
       end
       if (grp_cs == grp_n) begin
         mpp_groups++;
@@ -306,6 +315,7 @@ module pe_code_tb;
     errors = 0;
     ich_groups = 0;
     mpp_groups = 0;
+    bp_groups = 0;
     seen[0] = 0;
     seen[1] = 0;
     wb_seen[0] = 0;
@@ -327,8 +337,8 @@ module pe_code_tb;
       $display("FAIL pipeline not idle at the end");
       errors++;
     end
-    $display("groups %0d per slice, history groups %0d, midpoint groups %0d, cycles %0d",
-             groups, ich_groups, mpp_groups, cycle);
+    $display("groups %0d per slice, history groups %0d, block groups %0d, midpoint groups %0d, cycles %0d",
+             groups, ich_groups, bp_groups, mpp_groups, cycle);
     if (errors == 0) begin
       $display("UNIT PASS %s", dir);
     end else begin
