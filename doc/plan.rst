@@ -833,8 +833,12 @@ flops.
      - partition ``p`` on ``scan_in[9p+8:9p]``
 
 A partition can therefore hold 5,600 core flops and 700 transmit flops in its
-chains, and the top 6,300 core flops. The split of the top's chains follows
-its flop count, which is open until the first synthesis reports it.
+chains, and the top 6,300 core flops, 700 pixel flops and 1,400 APB flops. A
+trial synthesis of the top's own RTL with Yosys gives 3,876 ``clk_core``
+flops, 1,123 ``pclk`` flops and 131 ``clk_pix`` flops, counting the
+synchronizer stages that are not scanned, so the chains hold about 431, 562
+and 131 flops. The partition's counts are open until its first synthesis
+reports them.
 
 
 Floorplan
