@@ -60,6 +60,10 @@ module hasel_dsc_tb;
 
   localparam logic [63:0] BARRIER = 64'h8000_0000_0000_0000;
 
+  // Inputs change a little after the clock edge, as from a real source, so
+  // flops on gated clocks inside the design never race them.
+  localparam real DRIVE_DELAY = 0.3;
+
   // ---------------------------------------------------------------------------
   // Clocks, resets and the design
 
@@ -414,13 +418,15 @@ module hasel_dsc_tb;
       @(posedge pclk);
     apb_busy = 1'b1;
     @(posedge pclk);
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= addr;
-    apb_pwdata <= write ? wdata : random_word();
+    #(DRIVE_DELAY);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = write ? wdata : random_word();
     @(posedge pclk);
-    apb_penable <= 1'b1;
+    #(DRIVE_DELAY);
+    apb_penable = 1'b1;
     waits = 0;
     do begin
       @(posedge pclk);
@@ -431,11 +437,12 @@ module hasel_dsc_tb;
     rdata = apb_prdata;
     slverr = apb_pslverr;
     apb_done_ns = $realtime;
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
-    apb_pwrite <= 1'b0;
-    apb_pwdata <= random_word();
-    apb_paddr <= 12'(random_word());
+    #(DRIVE_DELAY);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_pwdata = random_word();
+    apb_paddr = 12'(random_word());
     apb_busy = 1'b0;
   endtask
 
@@ -465,14 +472,23 @@ module hasel_dsc_tb;
       fail($sformatf("%s: read 0x%03h gave 0x%08h, expected 0x%08h", what, addr, data, expected));
   endtask
 
+  // each rule reported at its first break only
+  logic [2:0] apb_rule_broken = '0;
+
   always @(posedge pclk) begin : apb_rules
     if (apb_check_on) begin
-      if (!rst_apb_n && apb_pready)
+      if (!rst_apb_n && apb_pready && !apb_rule_broken[0]) begin
+        apb_rule_broken[0] = 1'b1;
         fail("apb_pready high while rst_apb_n is asserted");
-      if (apb_prdata != '0 && !(apb_psel && apb_penable && !apb_pwrite))
-        fail($sformatf("apb_prdata 0x%08h outside the access phase of a read", apb_prdata));
-      if (apb_pslverr && !(apb_psel && apb_penable && apb_pwrite))
-        fail("apb_pslverr outside the access phase of a write");
+      end
+      if (apb_prdata != '0 && !(apb_psel && apb_penable && !apb_pwrite) && !apb_rule_broken[1]) begin
+        apb_rule_broken[1] = 1'b1;
+        fail($sformatf("apb_prdata 0x%08h outside the access phase of a read (reported once)", apb_prdata));
+      end
+      if (apb_pslverr && !(apb_psel && apb_penable && apb_pwrite) && !apb_rule_broken[2]) begin
+        apb_rule_broken[2] = 1'b1;
+        fail("apb_pslverr outside the access phase of a write (reported once)");
+      end
     end
   end
 
@@ -558,8 +574,8 @@ module hasel_dsc_tb;
     first_line = int'(frame_register(s, f, REG_FIRST_LINE_BPG_OFFSET));
     xmit_delay = int'(frame_register(s, f, REG_INITIAL_XMIT_DELAY));
     release_threshold = int'(frame_register(s, f, REG_RELEASE_THRESHOLD));
-    bound_a = initial_offset + 4939 - 320 * first_line - 5 * xmit_delay - release_threshold;
-    bound_b = (16 * initial_offset + 81856 - 276 * frame_bpp16[s][f]) / 16 - 320 * first_line - 5 * xmit_delay;
+    bound_a = initial_offset + 4747 - 320 * first_line - 5 * xmit_delay - release_threshold;
+    bound_b = (16 * initial_offset + 75952 - 276 * frame_bpp16[s][f]) / 16 - 320 * first_line - 5 * xmit_delay;
     return bound_a < bound_b ? bound_a : bound_b;
   endfunction
 
@@ -674,8 +690,12 @@ module hasel_dsc_tb;
   always @(posedge clk_pix) begin : sources
     int head;
     logic offer;
+    logic [PORTS-1:0] next_valid;
+    logic [PORTS-1:0][63:0] next_word;
+    next_valid = pix_valid;
     for (int p = 0; p < PORTS; p++) begin
       head = source_head[p];
+      next_word[p] = {2'b00, pix_sol[p], pix_sof[p], pix_data[p]};
 
       // transfer
       if (pix_valid[p] && pix_ready[p]) begin
@@ -719,18 +739,21 @@ module hasel_dsc_tb;
         offer = head != source_tail[p] && !source_at_barrier[p];
         if (offer && source_gap_percent > 0 && random_range(0, 99) < source_gap_percent)
           offer = 1'b0;
-        pix_valid[p] <= offer;
-        if (offer) begin
-          pix_data[p] <= source_mem[p][head % SOURCE_DEPTH][59:0];
-          pix_sof[p] <= source_mem[p][head % SOURCE_DEPTH][60];
-          pix_sol[p] <= source_mem[p][head % SOURCE_DEPTH][61];
-        end else begin
-          pix_data[p] <= {28'(random_word()), random_word()};
-          pix_sof[p] <= random_word() % 2 == 1;
-          pix_sol[p] <= random_word() % 2 == 1;
-        end
+        next_valid[p] = offer;
+        if (offer)
+          next_word[p] = source_mem[p][head % SOURCE_DEPTH];
+        else
+          next_word[p] = {2'b00, 2'(random_word()), 28'(random_word()), random_word()};
       end
       source_head[p] = head;
+    end
+
+    #(DRIVE_DELAY);
+    for (int p = 0; p < PORTS; p++) begin
+      pix_valid[p] = next_valid[p];
+      pix_data[p] = next_word[p][59:0];
+      pix_sof[p] = next_word[p][60];
+      pix_sol[p] = next_word[p][61];
     end
   end
 
@@ -1257,7 +1280,7 @@ module hasel_dsc_tb;
     apb_expect(REG_STATUS, '0, "STATUS after a write");
 
     // unused addresses read zero and ignore writes
-    unused_addr = '{12'h010, 12'h0FC, 12'h138, 12'h13C, 12'h178, 12'h1BC, 12'h200, 12'hFFC};
+    unused_addr = '{12'h010, 12'h0FC, 12'h13C, 12'h178, 12'h17C, 12'h1BC, 12'h200, 12'hFFC};
     foreach (unused_addr[i]) begin
       apb_write(unused_addr[i], 32'hA5A5_5A5A, slverr);
       if (slverr)
@@ -1367,6 +1390,7 @@ module hasel_dsc_tb;
       12'h12C: return 32'h7FF;
       12'h130: return 32'hFF;
       12'h134: return 32'h1FFF;
+      12'h138: return 32'h1;
       default: return '0;
     endcase
   endfunction
@@ -1835,6 +1859,9 @@ module hasel_dsc_tb;
     real first_ns;
     real sof_ns;
     int choice;
+    for (int p = 0; p < PORTS; p++)
+      if (mon_done[p] < frames)
+        frames = mon_done[p];
     for (int n = 0; n < frames && n < LOG_DEPTH; n++) begin
       choice = mon_choice[0][n];
       first_ns = mon_first_ns[0][n];
@@ -1919,6 +1946,7 @@ module hasel_dsc_tb;
       end
       "dither": begin
         cases.push_back("dither");
+        cases.push_back("blockpred");
         run_cases(cases, 5);
       end
       "highwater": begin
