@@ -14,7 +14,7 @@ PE := $(BUILD)/port_engine
 TOP := $(BUILD)/hasel_dsc
 PROJECT_ROOT := $(CURDIR)
 
-export FLOW_HOME THREADS
+export FLOW_HOME THREADS FLOW_CI
 
 .PHONY: all synth floorplan place views \
         port_engine-synth port_engine-floorplan port_engine-pdn port_engine-place port_engine-views \
@@ -69,7 +69,8 @@ $(PE)/synth.md5: STAMP_INPUTS = $(PE_RTL) flow/asap7.mk flow/port_engine/config.
                                constraints/port_engine.func.sdc
 $(PE)/1_synth.v: $(PE)/synth.md5
 	rm -rf $(PE)/orfs
-	$(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/port_engine/config.mk WORK_HOME=$(abspath $(PE)/orfs) synth
+	$(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/port_engine/config.mk WORK_HOME=$(abspath $(PE)/orfs) \
+	  $(abspath $(PE)/orfs)/results/asap7/port_engine/base/1_2_yosys.v
 	cp $(PE)/orfs/results/asap7/port_engine/base/1_2_yosys.v $@
 	mkdir -p $(PE)/reports && cp $(PE)/orfs/reports/asap7/port_engine/base/synth_stat.txt $(PE)/reports/
 
@@ -109,7 +110,8 @@ $(TOP)/synth.md5: STAMP_INPUTS = $(TOP_RTL) flow/asap7.mk flow/hasel_dsc/config.
                                 constraints/hasel_dsc.func.sdc
 $(TOP)/1_synth.v: $(TOP)/synth.md5
 	rm -rf $(TOP)/orfs
-	$(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/hasel_dsc/config.mk WORK_HOME=$(abspath $(TOP)/orfs) synth
+	$(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/hasel_dsc/config.mk WORK_HOME=$(abspath $(TOP)/orfs) \
+	  $(abspath $(TOP)/orfs)/results/asap7/hasel_dsc/base/1_2_yosys.v
 	cp $(TOP)/orfs/results/asap7/hasel_dsc/base/1_2_yosys.v $@
 	mkdir -p $(TOP)/reports && cp $(TOP)/orfs/reports/asap7/hasel_dsc/base/synth_stat.txt $(TOP)/reports/
 
@@ -148,7 +150,8 @@ signoff:
 	for level in $(SIGNOFF_LEVELS); do signoff run signoff/$$level.toml -D run=$(RUN) || exit 1; done
 
 check-floorplan: $(PE)/4_place.odb
-	LEVEL=port_engine STAGE_IN=$(PE)/4_place.odb RUN_DIR=$(BUILD) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	LEVEL=port_engine STAGE_IN=$(PE)/4_place.odb FLOORPLAN=$(PE)/2_floorplan.odb RUN_DIR=$(BUILD) \
+	  $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
 ci:
 	bash .ci/run

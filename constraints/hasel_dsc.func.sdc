@@ -34,7 +34,9 @@ foreach p $ports_of_engine {
 if {[info exists ::flow_test_inputs_free]} {
   set_input_delay -clock clk_core 0 [get_ports {test_mode scan_en}]
 } else {
+  # functional clock gating and synchronized resets
   set_case_analysis 0 [get_ports test_mode]
+  # every scan flop takes its functional input
   set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -17,8 +17,9 @@ foreach p $ports_of_engine {
   set_clock_uncertainty 8 [get_clocks fwd_clk$p]
 }
 
-# test inputs
+# test mode opens the clock gates and bypasses the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
+# scan enable selects the scan input of every scan flop
 set_case_analysis 1 [get_ports scan_en]
 
 # The tester holds every reset released while it shifts.

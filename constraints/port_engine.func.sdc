@@ -21,7 +21,9 @@ set_clock_uncertainty 8 [get_clocks fwd_clk]
 if {[info exists ::flow_test_inputs_free]} {
   set_input_delay -clock clk_core 0 [get_ports {test_mode scan_en}]
 } else {
+  # functional clock gating and synchronized resets
   set_case_analysis 0 [get_ports test_mode]
+  # every scan flop takes its functional input
   set_case_analysis 0 [get_ports scan_en]
 }
 

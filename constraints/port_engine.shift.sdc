@@ -12,8 +12,9 @@ set_clock_uncertainty -hold 8 [get_clocks tx_clk]
 create_generated_clock -name fwd_clk -source [get_ports tx_clk] -divide_by 1 -invert [get_ports fwd_clk]
 set_clock_uncertainty 8 [get_clocks fwd_clk]
 
-# test inputs
+# test mode opens the clock gates and bypasses the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
+# scan enable selects the scan input of every scan flop
 set_case_analysis 1 [get_ports scan_en]
 
 # The tester holds every reset released while it shifts.

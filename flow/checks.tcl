@@ -21,13 +21,24 @@ proc read_sdc_strict {file} {
   if {$failed} { error "constraints: $message" }
 }
 
-# Every timing endpoint has a check and every register a clock.
+# Every timing endpoint has a check and every register a clock. The port of a forwarded clock
+# is the source of its generated clock, not an endpoint, and is left out.
 proc check_constrained {} {
-  with_output_to_variable unconstrained {
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend sources [get_full_name $source] }
+  }
+  with_output_to_variable report {
     check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
   }
-  if {[string trim $unconstrained] ne ""} {
-    puts $unconstrained
+  set findings {}
+  foreach line [split $report "\n"] {
+    if {[string trim $line] eq "" || [regexp {^Warning: There (is|are) \d+ unconstrained endpoint} $line]} continue
+    if {[string trim $line] in $sources} continue
+    lappend findings $line
+  }
+  if {[llength $findings]} {
+    puts [join $findings "\n"]
     error "constraints: unconstrained endpoints, unclocked registers, loops or broken generated clocks"
   }
 }

@@ -50,17 +50,18 @@ foreach lef $macro_lefs {
   read_lef $lef
 }
 
-# slow and fast corners, one session times both
+# slow and fast corners, one session times both unless a stage names one
 # The kit's Liberty files repeat a few arcs and libraries, which is harmless.
 suppress_message STA 1111
 suppress_message STA 1140
 suppress_message STA 1212
-define_corners slow fast
-foreach flavour $flavours {
-  foreach lib [kit_libraries SS $flavour] { read_liberty -corner slow $lib }
-  foreach lib [kit_libraries FF $flavour] { read_liberty -corner fast $lib }
-}
-foreach corner {slow fast} {
+if {![info exists corners]} { set corners {slow fast} }
+define_corners {*}$corners
+foreach corner $corners {
+  set kit_corner [dict get {slow SS fast FF} $corner]
+  foreach flavour $flavours {
+    foreach lib [kit_libraries $kit_corner $flavour] { read_liberty -corner $corner $lib }
+  }
   foreach lib [dict get $macro_libs $corner] { read_liberty -corner $corner $lib }
 }
 

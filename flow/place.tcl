@@ -30,7 +30,14 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
 # global placement
-global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+# Continuous integration stops after legalizing a plain global placement, which is enough for
+# the stage checks and the early sign-off.
+set quick [expr {[info exists ::env(FLOW_CI)] && $::env(FLOW_CI) eq "1"}]
+if {$quick} {
+  global_placement -density 0.62 -pad_left 1 -pad_right 1
+} else {
+  global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+}
 
 # scan chains by location
 switch $level {
@@ -46,10 +53,12 @@ switch $level {
 check_constrained
 
 # buffers at the ports, then electrical and timing repair on estimated wires
-estimate_parasitics -placement
-buffer_ports -inputs -outputs
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes 10
+if {!$quick} {
+  estimate_parasitics -placement
+  buffer_ports -inputs -outputs
+  repair_design
+  repair_timing -setup -repair_tns 100 -max_passes 10
+}
 detailed_placement
 check_placement -verbose
 check_supplies 1

@@ -1,0 +1,22 @@
+# Abstract views of the placed partition for the top: LEF, and Liberty for one corner a session
+# With several corners loaded, every view would get the slow corner's clock-to-output.
+
+set output $::env(STAGE_OUT)
+if {[regexp {_(slow|fast)\.lib$} $output -> corner]} {
+  set corners [list $corner]
+} else {
+  set corners {slow}
+}
+source flow/open.tcl
+
+# no driving cell, whose delay would be counted into every arc of the view
+set ::flow_abstract 1
+set ::flow_test_inputs_free 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+if {[file extension $output] eq ".lib"} {
+  write_timing_model -cell_name port_engine $output
+} else {
+  write_abstract_lef -bloat_occupied_layers $output
+}

@@ -1,0 +1,166 @@
+# hasel_dsc floorplan: an L-shaped die around the display engine's notch
+
+source flow/open.tcl
+source flow/scan.tcl
+source flow/pins.tcl
+set ::flow_test_inputs_free 1
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+scan_replace scan_en
+
+proc snap {value grid} { return [expr {round($value / $grid) * $grid}] }
+set row 0.270
+set site 0.054
+
+# outline from the partition
+# Four partitions sit in a row along the south edge with channels between them. Above them a
+# spine carries the line-buffer buses and the FIFOs of ports 2 and 3, and the west leg holds
+# the line buffers, the FIFOs of ports 0 and 1 and the register file. The notch takes the rest.
+set partition [$db findMaster port_engine]
+set partition_width [ord::dbu_to_microns [$partition getWidth]]
+set partition_height [ord::dbu_to_microns [$partition getHeight]]
+set line_buffer [$db findMaster fakeram_256x128]
+set line_buffer_width [ord::dbu_to_microns [$line_buffer getWidth]]
+set line_buffer_height [ord::dbu_to_microns [$line_buffer getHeight]]
+set fifo [$db findMaster fakeregfile_64x64]
+set fifo_width [ord::dbu_to_microns [$fifo getWidth]]
+set fifo_height [ord::dbu_to_microns [$fifo getHeight]]
+
+set margin 2.16
+set channel 10.8
+set spine 40.5
+set pair_channel 12.0
+set pair_gap 3.0
+set control_strip 20.0
+set fifo_strip [expr {$fifo_width + 4.0}]
+
+set row_width [expr {4 * $partition_width + 3 * $channel}]
+set leg_width [snap [expr {$control_strip + 4 * (2 * $line_buffer_width + $pair_channel) + 3 * $pair_gap + $fifo_strip}] $site]
+set leg_height [snap [expr {$line_buffer_height + 16.0}] $row]
+set die_width [snap [expr {$row_width + 2 * $margin}] $site]
+set die_height [snap [expr {$partition_height + $spine + $leg_height + 2 * $margin}] $row]
+set notch_x [expr {$leg_width + $margin}]
+set notch_y [expr {$die_height - $leg_height - $margin}]
+puts "floorplan: die [format %.2f $die_width] x [format %.2f $die_height] um, notch [format %.2f [expr {$die_width - $notch_x}]] x [format %.2f [expr {$die_height - $notch_y}]] um"
+
+set die [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
+set core_right [expr {$die_width - $margin}]
+set core_notch_x [expr {$notch_x - $margin}]
+set core_notch_y [expr {$notch_y - $margin}]
+set core_top [expr {$die_height - $margin}]
+set core [list $margin $margin $core_right $margin $core_right $core_notch_y $core_notch_x $core_notch_y \
+  $core_notch_x $core_top $margin $core_top]
+initialize_floorplan -site asap7sc7p5t -die_area $die -core_area $core
+source $platform/openRoad/make_tracks.tcl
+
+proc instance {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { error "floorplan: no instance $name" }
+  return $inst
+}
+
+# partitions in R0 along the south edge, ports 0 to 3 from west to east
+set partition_x {}
+for {set p 0} {$p < 4} {incr p} {
+  set x [snap [expr {$margin + $p * ($partition_width + $channel)}] $site]
+  lappend partition_x $x
+  place_macro -macro_name u_port$p -location [list $x $margin] -orientation R0
+}
+set spine_y [expr {$margin + $partition_height}]
+
+# line buffers in the west leg, one row of pairs facing a shared channel
+# A buffer's pins are on its west edge, so the west one of each pair is mirrored. The pairs of
+# ports 2 and 3 sit nearest the notch, as their buses run furthest east.
+set leg_y [snap [expr {$spine_y + $spine + ($leg_height - $line_buffer_height) / 2}] $row]
+set x [expr {$margin + $control_strip}]
+for {set p 0} {$p < 4} {incr p} {
+  place_macro -macro_name u_lb$p/u_mem_a/u_macro -location [list [snap $x $site] $leg_y] -orientation MY
+  set x [expr {$x + $line_buffer_width + $pair_channel}]
+  place_macro -macro_name u_lb$p/u_mem_b/u_macro -location [list [snap $x $site] $leg_y] -orientation R0
+  set x [expr {$x + $line_buffer_width + $pair_gap}]
+}
+
+# input FIFOs: ports 0 and 1 against the notch's west edge, ports 2 and 3 under its south edge,
+# each beside its pixel pins
+set fifo_x [snap [expr {$core_notch_x - $fifo_width}] $site]
+place_macro -macro_name u_fifo1/u_mem/u_macro -location [list $fifo_x [snap [expr {$core_top - $fifo_height - 2.0}] $row]] -orientation R0
+place_macro -macro_name u_fifo0/u_mem/u_macro -location [list $fifo_x [snap [expr {$core_top - 2 * $fifo_height - 6.0}] $row]] -orientation R0
+foreach p {2 3} {
+  set x [snap [expr {[lindex $partition_x $p] + $partition_width / 2}] $site]
+  place_macro -macro_name u_fifo$p/u_mem/u_macro -location [list $x [snap [expr {$core_notch_y - $fifo_height}] $row]] -orientation R0
+}
+
+# keep-outs around the memories; the partitions abut their channels
+set halo [ord::microns_to_dbu 1.08]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "port_engine"} continue
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# register file, parameter broadcast and chunk scheduler in a strip by the west edge
+set region [odb::dbRegion_create $block control_strip]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [ord::microns_to_dbu $margin] [ord::microns_to_dbu $spine_y] \
+  [ord::microns_to_dbu [expr {$margin + $control_strip}]] [ord::microns_to_dbu $core_top]
+set group [odb::dbGroup_create $region control_strip]
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_apb_regs|u_cfg_bcast|u_chunk_sched)/} [$inst getName]]} { $group addInst $inst }
+}
+
+# PHY pins below each partition, in the partition's own order
+set partition_pins {}
+foreach mterm [$partition getMTerms] {
+  set name [$mterm getName]
+  if {![regexp {^(phy_data|phy_ctrl|fwd_clk|tx_clk|rst_tx_n)} $name]} continue
+  set box [$mterm getBBox]
+  lappend partition_pins [list $name [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+for {set p 0} {$p < 4} {incr p} {
+  foreach entry $partition_pins {
+    lassign $entry name offset
+    set top_name [string map [list phy_data phy${p}_data phy_ctrl phy${p}_ctrl fwd_clk fwd_clk$p tx_clk tx_clk$p rst_tx_n rst_tx${p}_n] $name]
+    set x [expr {[lindex $partition_x $p] + [ord::dbu_to_microns $offset]}]
+    place_pin -pin_name $top_name -layer M5 -location [list $x 0] -force_to_die_boundary
+  }
+}
+
+# west edge: clocks and resets of the core and APB, APB, then scan, from south to north
+set west [ports_in_order {clk_core rst_core_n pclk rst_apb_n apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]
+  apb_prdata[*] apb_pready apb_pslverr test_mode scan_en scan_in[*] scan_out[*]}]
+place_pin_row $west M4 west $margin $core_top
+
+# pixel streams on the notch's inner edges: ports 0 and 1 on its west edge, 2 and 3 on its
+# south edge, and the pixel clock at its corner
+proc place_notch_row {ports layer edge position from to} {
+  set pitch [[[ord::get_db_tech] findLayer $layer] getPitch]
+  set step [expr {($to - $from) / double([llength $ports])}]
+  set along [expr {$from + $step / 2}]
+  foreach port $ports {
+    set track [expr {round($along * 1000 / $pitch) * $pitch / 1000.0}]
+    if {$edge eq "west"} { set location [list $position $track] } else { set location [list $track $position] }
+    place_pin -pin_name [get_name $port] -layer $layer -location $location
+    set along [expr {$along + $step}]
+  }
+}
+set pixel_names {pix@_data[*] pix@_sof pix@_sol pix@_valid pix@_ready}
+place_notch_row [ports_in_order [string map {@ 0} $pixel_names]] M4 west $notch_x $notch_y [expr {($notch_y + $die_height) / 2 - 1.0}]
+place_notch_row [ports_in_order [string map {@ 1} $pixel_names]] M4 west $notch_x [expr {($notch_y + $die_height) / 2 + 1.0}] $core_top
+place_notch_row [ports_in_order {clk_pix rst_pix_n}] M5 south $notch_y $notch_x [expr {$notch_x + 4.0}]
+foreach p {2 3} {
+  set from [expr {[lindex $partition_x $p] + 2.0}]
+  place_notch_row [ports_in_order [string map [list @ $p] $pixel_names]] M5 south $notch_y $from \
+    [expr {$from + $partition_width - 4.0}]
+}
+
+# taps and tie cells
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 1.08 -halo_width_y 1.08
+repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_R/L] 0]
+repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_R/H] 0]
+
+write_db $::env(STAGE_OUT)
