@@ -546,9 +546,10 @@ set passes when all of the following hold.
 * ``min_qp[k] <= max_qp[k] <= 19`` for k = 0 to 14.
 * ``initial_qp <= 19`` and ``flatness_qp <= 19``.
 
-The check does not refuse small slices. Below the size at which *Coding
-algorithm* guarantees a fit, a slice stream can exceed its budget, and it is
-then cut, flagged (``ERROR[8+p]``) and the frame aborted.
+The check does not refuse small slices. Below the smallest slice that
+*Coding algorithm*, Choosing the offsets, guarantees to fit (31 groups at 8
+bpp), a slice stream can exceed its budget, and it is then cut, flagged
+(``ERROR[8+p]``) and the frame aborted.
 
 The check runs in the cycle after the write, unless the snapshot is being
 sent to the core, in which case the commit waits for the send to end. A set
