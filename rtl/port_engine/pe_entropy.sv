@@ -324,6 +324,12 @@ module pe_entropy
     end
   end
 
+  // the decoder model has always reserved a slot before the word it belongs to is complete
+  slot_reserved: assert property (@(posedge clk) disable iff (!rst_n) !emit || slot_valid[s5_substream]);
+
+  // groups of one slice are at least nine cycles apart
+  group_spacing: assert property (@(posedge clk) disable iff (!rst_n) !grp_valid || !sequence_active);
+
   always_ff @(posedge clk) begin
     if (emit) begin
       wr_slot <= slot_index[7*s5_substream +: 7];

@@ -77,8 +77,8 @@ module pe_ssm
   logic signed [23:0] remaining_after [5];
 
   logic [7:0]  queue_entry [3][4];
-  logic [2:0]  queue_wr [3];
-  logic [2:0]  queue_rd [3];
+  logic [2:0][2:0] queue_wr;
+  logic [2:0][2:0] queue_rd;
 
   // stage 1
   always_ff @(posedge clk) begin
@@ -270,6 +270,20 @@ module pe_ssm
       slot_cut[s] = queue_entry[s][queue_rd[s][1:0]][7];
     end
   end
+
+  // at most two words of a substream are requested ahead of their completion, and one in flight
+  for (genvar s = 0; s < 3; s++) begin : g_queue_check
+    queue_depth: assert property (@(posedge clk) disable iff (!rst_n) !request[s] || ((queue_wr[s] - queue_rd[s]) < 3'd4));
+  end
+
+  // a PAD word waits at most for the entropy coder's words of its own group
+  pad_kept: assert property (@(posedge clk) disable iff (!rst_n) !(s2_valid && s2_pad && !pad_cut) || !pad_valid || pad_ready);
+
+  // the budget is known before the first group of the slice arrives
+  budget_known: assert property (@(posedge clk) disable iff (!rst_n) !s2_valid || remaining_loaded);
+
+  // the ingress room check keeps every reservation inside the buffer
+  room_kept: assert property (@(posedge clk) disable iff (!rst_n) !overflow);
 
   // PAD and fill words go straight to the rate buffer as zeros
   always_ff @(posedge clk) begin

@@ -10,7 +10,7 @@ mkdir -p $out
 rm -rf $out/head
 mkdir -p $out/head
 git archive HEAD model tests/cases tb/vectors rtl/dsc_pkg.sv | tar -x -C $out/head
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module port_tb \
+verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module port_tb \
   -Mdir $out/obj_port_tb -o port_tb \
   rtl/dsc_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_bit.sv \
   rtl/macros/fakeregfile_128x64.sv rtl/mem/rb_mem.sv rtl/port_engine/*.sv \
