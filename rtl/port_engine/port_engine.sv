@@ -68,6 +68,7 @@ module port_engine
   logic [12:0]  cfg_release_threshold;
   logic [111:0] cfg_rc_buf_thresh;
   logic [239:0] cfg_rc_range;
+  logic         cfg_bp_enable;
   logic [22:0]  cfg_slice_bytes;
   logic         cfg_slice_bytes_ready;
 
@@ -96,6 +97,8 @@ module port_engine
   logic        grp_sg_first;
   logic        grp_flat;
   logic        grp_ich;
+  logic        grp_bp;
+  logic        grp_bp_allowed;
   logic [14:0] grp_idx;
   logic [11:0] grp_ps;
   logic [11:0] grp_cs;
@@ -211,6 +214,7 @@ module port_engine
     .release_threshold     (cfg_release_threshold),
     .rc_buf_thresh         (cfg_rc_buf_thresh),
     .rc_range              (cfg_rc_range),
+    .bp_enable             (cfg_bp_enable),
     .slice_bytes           (cfg_slice_bytes),
     .slice_bytes_ready     (cfg_slice_bytes_ready)
   );
@@ -267,6 +271,7 @@ module port_engine
     .cfg_tgt_lo                (cfg_tgt_lo),
     .cfg_rc_buf_thresh         (cfg_rc_buf_thresh),
     .cfg_rc_range              (cfg_rc_range),
+    .cfg_bp_enable             (cfg_bp_enable),
     .lb_rd_data                (lb_rd_data),
     .lb_rd_valid               (code_lb_rd_valid),
     .lb_rd_slice               (code_lb_rd_slice),
@@ -280,6 +285,8 @@ module port_engine
     .grp_sg_first              (grp_sg_first),
     .grp_flat                  (grp_flat),
     .grp_ich                   (grp_ich),
+    .grp_bp                    (grp_bp),
+    .grp_bp_allowed            (grp_bp_allowed),
     .grp_idx                   (grp_idx),
     .grp_ps                    (grp_ps),
     .grp_cs                    (grp_cs),
@@ -308,6 +315,8 @@ module port_engine
     .grp_sg_first          (grp_sg_first),
     .grp_flat              (grp_flat),
     .grp_ich               (grp_ich),
+    .grp_bp                (grp_bp),
+    .grp_bp_allowed        (grp_bp_allowed),
     .grp_idx               (grp_idx),
     .grp_ps                (grp_ps),
     .grp_cs                (grp_cs),
