@@ -134,8 +134,15 @@ module port_tb;
   assign in_data = pixels[pixel_index][61:0];
 
   // a word once offered stays at the head until it is popped
+  realtime first_pop_ns = 0;
+  realtime last_pop_ns = 0;
+
   always @(posedge clk_core) begin
     if (in_valid && in_ready) begin
+      if (pixel_index == 0) begin
+        first_pop_ns = $realtime;
+      end
+      last_pop_ns = $realtime;
       pixel_index <= pixel_index + 1;
       gap <= ($urandom_range(99) < stall_percent);
     end else if (gap) begin
@@ -376,6 +383,9 @@ module port_tb;
       end
     join_any
     $display("FIGURE stream_phy_words %0d", received);
+    if (last_pop_ns > first_pop_ns) begin
+      $display("FIGURE port_mpx_per_s %0d", int'(2.0 * (pixel_words - 1) * 1000.0 / (last_pop_ns - first_pop_ns)));
+    end
     $display("FIGURE stream_end_ns %0t", $time);
     if (errors == 0 && received == phy_words) begin
       $display("BENCH PASS");
