@@ -65,8 +65,7 @@ port_engine-pdn: $(PE)/3_pdn.odb
 port_engine-place: $(PE)/4_place.odb
 port_engine-views: $(PE)/port_engine.lef
 
-$(PE)/synth.md5: STAMP_INPUTS = $(PE_RTL) flow/asap7.mk flow/port_engine/config.mk flow/cells/clock_gate.v \
-                               constraints/port_engine.func.sdc
+$(PE)/synth.md5: STAMP_INPUTS = $(PE_RTL) flow/asap7.mk flow/port_engine/config.mk flow/cells/clock_gate.v
 $(PE)/1_synth.v: $(PE)/synth.md5
 	rm -rf $(PE)/orfs
 	$(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/port_engine/config.mk WORK_HOME=$(abspath $(PE)/orfs) \
@@ -106,8 +105,7 @@ hasel_dsc-floorplan: $(TOP)/2_floorplan.odb
 hasel_dsc-pdn: $(TOP)/3_pdn.odb
 hasel_dsc-place: $(TOP)/4_place.odb
 
-$(TOP)/synth.md5: STAMP_INPUTS = $(TOP_RTL) flow/asap7.mk flow/hasel_dsc/config.mk flow/cells/clock_gate.v \
-                                constraints/hasel_dsc.func.sdc
+$(TOP)/synth.md5: STAMP_INPUTS = $(TOP_RTL) flow/asap7.mk flow/hasel_dsc/config.mk flow/cells/clock_gate.v
 $(TOP)/1_synth.v: $(TOP)/synth.md5
 	rm -rf $(TOP)/orfs
 	$(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/hasel_dsc/config.mk WORK_HOME=$(abspath $(TOP)/orfs) \

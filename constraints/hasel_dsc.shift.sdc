@@ -76,6 +76,7 @@ set synchronizers [get_pins */sync_stage1*/D]
 set_max_delay 10000 -ignore_clock_latency -to $synchronizers
 set_false_path -hold -to $synchronizers
 
+# Handshake words are held until acknowledged, as in functional mode.
 set held_words [get_cells */held_data*]
 set_max_delay 10000 -ignore_clock_latency -from $held_words
 set_false_path -hold -from $held_words

@@ -60,3 +60,8 @@ set_output_delay {*}$transmit -min 0 [get_ports {scan_out[8] phy_data[*] phy_ctr
 set synchronizers [get_pins */sync_stage1*/D]
 set_max_delay 10000 -ignore_clock_latency -to $synchronizers
 set_false_path -hold -to $synchronizers
+
+# Frame descriptors are read only behind the synchronized write pointer, as in functional mode.
+set descriptors [get_cells */u_desc/entries*]
+set_max_delay 10000 -ignore_clock_latency -from $descriptors
+set_false_path -hold -from $descriptors
