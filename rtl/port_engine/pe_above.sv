@@ -24,7 +24,10 @@ module pe_above
   // line start of the group at the first return (stages 8 to 15)
   input  logic                 return_line_first,
 
-  // QP of the group at the blend stage (T-1)
+  // QP of the group at the blend stage (T-1): both candidates, the flatness choice, the result
+  input  logic [4:0]           blend_qp_plain,
+  input  logic [4:0]           blend_qp_flat,
+  input  logic                 blend_flat,
   input  logic [4:0]           blend_qp,
 
   // line-buffer read port
@@ -255,11 +258,25 @@ module pe_above
 
   // The c position read here at T-1 was written by the same slice's previous group at its T,
   // so this group's own e (written at T) never reaches it.
+  // Both QP candidates are blended and the supergroup's flatness picks one at the end, so the
+  // choice of QP is off the adder path.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
-      above_b[11*c +: 11] <= blend(pos_b[blend_slice][c], qlevel(blend_qp, c));
-      above_c[11*c +: 11] <= blend(pos_c[blend_slice][c], qlevel(blend_qp, c));
-      above_d[11*c +: 11] <= blend(pos_d[blend_slice][c], qlevel(blend_qp, c));
+      logic [10:0] b_plain;
+      logic [10:0] b_flat;
+      logic [10:0] c_plain;
+      logic [10:0] c_flat;
+      logic [10:0] d_plain;
+      logic [10:0] d_flat;
+      b_plain = blend(pos_b[blend_slice][c], qlevel(blend_qp_plain, c));
+      b_flat = blend(pos_b[blend_slice][c], qlevel(blend_qp_flat, c));
+      c_plain = blend(pos_c[blend_slice][c], qlevel(blend_qp_plain, c));
+      c_flat = blend(pos_c[blend_slice][c], qlevel(blend_qp_flat, c));
+      d_plain = blend(pos_d[blend_slice][c], qlevel(blend_qp_plain, c));
+      d_flat = blend(pos_d[blend_slice][c], qlevel(blend_qp_flat, c));
+      above_b[11*c +: 11] <= blend_flat ? b_flat : b_plain;
+      above_c[11*c +: 11] <= blend_flat ? c_flat : c_plain;
+      above_d[11*c +: 11] <= blend_flat ? d_flat : d_plain;
     end
   end
 

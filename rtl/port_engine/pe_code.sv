@@ -418,11 +418,20 @@ module pe_code
 
   assign line_hold = (cfg_slice_width == 10'd12) && (lines_open != 2'd0);
 
-  assign code_idle = !in_valid && !csc_valid[0] && !csc_valid[1] && !flat_check && !flat_done
-                  && (sched == '0) && (buffered == 6'd0);
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      code_idle <= 1'b0;
+    end else begin
+      code_idle <= !px_valid && !in_valid && !csc_valid[0] && !csc_valid[1] && !flat_check && !flat_done
+                && (sched == '0) && (buffered == 6'd0) && !issue;
+    end
+  end
 
   // datapath
   logic [4:0]  blend_qp;
+  logic [4:0]  blend_qp_plain;
+  logic [4:0]  blend_qp_flat;
+  logic        blend_flat;
   logic [4:0]  qp_a;
   logic [4:0]  qp_b;
   logic [32:0] above_b;
@@ -474,6 +483,9 @@ module pe_code
     .front_line_first (ctx[0].line_first),
     .front_first_line (ctx[0].first_line),
     .return_line_first (ctx[1].line_first),
+    .blend_qp_plain   (blend_qp_plain),
+    .blend_qp_flat    (blend_qp_flat),
+    .blend_flat       (blend_flat),
     .blend_qp         (blend_qp),
     .lb_rd_valid      (lb_rd_valid),
     .lb_rd_slice      (lb_rd_slice),
@@ -607,8 +619,9 @@ module pe_code
     .flat_b_t                  (ctx[2].flat_b),
     .first_line_t              (ctx[2].first_line),
     .flag_bits_t               (flag_bits_t),
-    .frame_first_x2            (ctx[3].frame_first),
-    .first_line_x2             (ctx[3].first_line),
+    .blend_qp_plain            (blend_qp_plain),
+    .blend_qp_flat             (blend_qp_flat),
+    .blend_flat                (blend_flat),
     .blend_qp                  (blend_qp),
     .qp_a                      (qp_a),
     .qp_b                      (qp_b),

@@ -81,6 +81,15 @@ module pe_history
 
   candidate_t s1_cand [N];
 
+  // tolerance (1 << ql) - 1 per component, as a mask of the bits that must be zero
+  logic [10:0] over_mask [3];
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      over_mask[c] = ~((11'd1 << qlevel(s1_qp, c)) - 11'd1);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < N; i++) begin
       logic [12:0] cost;
@@ -93,7 +102,7 @@ module pe_history
         d = $signed({1'b0, component(orig_search, c)}) - $signed({1'b0, component(entry[s1_slice][i], c)});
         m = d[11] ? 11'(-d) : d[10:0];
         cost = cost + {2'b00, m};
-        if ((m >> qlevel(s1_qp, c)) != 11'd0) begin
+        if ((m & over_mask[c]) != 11'd0) begin
           ok = 1'b0;
         end
       end
@@ -204,11 +213,16 @@ module pe_history
 
   logic [31:0]  new_pixel [3];
   logic         keep_new [3];
+  logic [N-1:0] match [3];
+  logic [N-1:0] below [3];
   logic         keep_old [N];
   logic [5:0]   old_position [N];
   logic [31:0]  next_entry [N];
   logic         next_valid [N];
 
+  // An old entry equal to a new pixel is removed. Entries are unique, so each distinct new
+  // pixel removes at most one, and the number removed below entry i is a count of three
+  // prefix ORs instead of a running sum over the whole history.
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       new_pixel[k] = update_pixels[32*k +: 32];
@@ -217,16 +231,20 @@ module pe_history
     keep_new[1] = new_pixel[1] != new_pixel[2];
     keep_new[0] = (new_pixel[0] != new_pixel[1]) && (new_pixel[0] != new_pixel[2]);
 
-    for (int i = 0; i < N; i++) begin
-      keep_old[i] = !(entry_valid[x2_slice][i]
-                      && ((entry[x2_slice][i] == new_pixel[0])
-                          || (entry[x2_slice][i] == new_pixel[1])
-                          || (entry[x2_slice][i] == new_pixel[2])));
+    for (int k = 0; k < 3; k++) begin
+      for (int i = 0; i < N; i++) begin
+        match[k][i] = keep_new[k] && entry_valid[x2_slice][i] && (entry[x2_slice][i] == new_pixel[k]);
+      end
+      below[k][0] = 1'b0;
+      for (int i = 1; i < N; i++) begin
+        below[k][i] = below[k][i - 1] || match[k][i - 1];
+      end
     end
 
-    old_position[0] = 6'd1 + 6'(keep_new[1]) + 6'(keep_new[0]);
-    for (int i = 1; i < N; i++) begin
-      old_position[i] = old_position[i - 1] + 6'(keep_old[i - 1]);
+    for (int i = 0; i < N; i++) begin
+      keep_old[i] = !(match[0][i] || match[1][i] || match[2][i]);
+      old_position[i] = 6'(i) + 6'd1 + 6'(keep_new[1]) + 6'(keep_new[0])
+                      - 6'(below[0][i]) - 6'(below[1][i]) - 6'(below[2][i]);
     end
 
     for (int p = 0; p < N; p++) begin

@@ -160,11 +160,17 @@ module pe_predict
   logic               p0_neg [3];
 
   // |v| + bias with the sign of v, from v + bias and bias - v computed side by side
-  function automatic logic [12:0] absolute_bias(input logic signed [13:0] v, input logic signed [13:0] b);
+  // |v| + bias with the sign of v, v = p1 + p2 - n1 - n2; the sign and both biased forms are
+  // separate sums so that they are formed side by side
+  function automatic logic [12:0] absolute_bias(input logic signed [13:0] p1, input logic signed [13:0] p2,
+                                                input logic signed [13:0] n1, input logic signed [13:0] n2,
+                                                input logic signed [13:0] b);
+    logic signed [13:0] v;
     logic signed [13:0] up;
     logic signed [13:0] down;
-    up = v + b;
-    down = b - v;
+    v = p1 + p2 - n1 - n2;
+    up = p1 + p2 - n1 - n2 + b;
+    down = n1 + n2 - p1 - p2 + b;
     absolute_bias = v[13] ? {1'b1, down[11:0]} : {1'b0, up[11:0]};
   endfunction
 
@@ -200,9 +206,9 @@ module pe_predict
       c_high = (diff_ac <= 0) && (diff_bc <= 0);
       c_low = (diff_ac >= 0) && (diff_bc >= 0);
 
-      cand_a = absolute_bias(vo - va, b_bias);
-      cand_b = absolute_bias(vo - vb, b_bias);
-      cand_x = absolute_bias(vo - va - vb + vc, b_bias);
+      cand_a = absolute_bias(vo, 14'sd0, va, 14'sd0, b_bias);
+      cand_b = absolute_bias(vo, 14'sd0, vb, 14'sd0, b_bias);
+      cand_x = absolute_bias(vo, vc, va, vb, b_bias);
 
       if (first_line) begin
         pick_a = 1'b1;
@@ -248,38 +254,40 @@ module pe_predict
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      logic [10:0]        low_in;
-      logic [10:0]        high_in;
-      logic [10:0]        v;
-      logic signed [13:0] base;
       logic signed [13:0] r;
       logic [10:0]        va;
       logic [10:0]        vb;
+      logic [10:0]        vd;
+      logic [10:0]        ve;
+      logic               lt_ab;
+      logic               lt_ad;
+      logic               lt_bd;
 
       va = component(a_group, c);
       vb = above_b[11*c +: 11];
-      if (prep_second) begin
-        low_in = low_keep[c];
-        high_in = high_keep[c];
-        v = above_e[11*c +: 11];
-        base = ac_keep[c];
-        r = $signed(residual[13*c +: 13]);
-      end else begin
-        low_in = (va < vb) ? va : vb;
-        high_in = (va < vb) ? vb : va;
-        v = above_d[11*c +: 11];
-        base = $signed({3'b000, va}) - $signed({3'b000, above_c[11*c +: 11]});
-        r = 14'sd0;
-      end
-
+      vd = above_d[11*c +: 11];
+      ve = above_e[11*c +: 11];
+      lt_ab = va < vb;
+      lt_ad = va < vd;
+      lt_bd = vb < vd;
       if (prep_second ? first_line_hold[1] : first_line) begin
         prep_lo[c] = 11'd0;
         prep_hi[c] = maxval(c);
-        prep_k[c] = (prep_second ? $signed({3'b000, component(a_hold[1], c)}) : $signed({3'b000, va})) + r;
+      end else if (prep_second) begin
+        prep_lo[c] = (ve < low_keep[c]) ? ve : low_keep[c];
+        prep_hi[c] = (ve > high_keep[c]) ? ve : high_keep[c];
       end else begin
-        prep_lo[c] = (v < low_in) ? v : low_in;
-        prep_hi[c] = (v > high_in) ? v : high_in;
-        prep_k[c] = base + $signed({3'b000, v}) + r;
+        prep_lo[c] = (lt_ab && lt_ad) ? va : ((!lt_ab && lt_bd) ? vb : vd);
+        prep_hi[c] = (!lt_ab && !lt_ad) ? va : ((lt_ab && !lt_bd) ? vb : vd);
+      end
+      if (prep_second) begin
+        r = $signed(residual[13*c +: 13]);
+        prep_k[c] = first_line_hold[1] ? ($signed({3'b000, component(a_hold[1], c)}) + r)
+                                       : (ac_keep[c] + $signed({3'b000, ve}) + r);
+      end else begin
+        prep_k[c] = first_line ? $signed({3'b000, va})
+                               : ($signed({3'b000, va}) - $signed({3'b000, above_c[11*c +: 11]})
+                                  + $signed({3'b000, vd}));
       end
     end
   end
@@ -326,8 +334,8 @@ module pe_predict
       stage2_ok[c] <= vo - stage1_k[c];
       stage2_lo[c] <= stage1_lo[c];
       stage2_hi[c] <= stage1_hi[c];
-      stage2_tlo[c] <= absolute_bias(vo - $signed({3'b000, stage1_lo[c]}), b_bias);
-      stage2_thi[c] <= absolute_bias(vo - $signed({3'b000, stage1_hi[c]}), b_bias);
+      stage2_tlo[c] <= absolute_bias(vo, 14'sd0, $signed({3'b000, stage1_lo[c]}), 14'sd0, b_bias);
+      stage2_thi[c] <= absolute_bias(vo, 14'sd0, $signed({3'b000, stage1_hi[c]}), 14'sd0, b_bias);
     end
   end
 
@@ -351,7 +359,7 @@ module pe_predict
       below = stage2_klo[c] + r;
       above = stage2_khi[c] + r;
       u = stage2_ok[c] - r;
-      cand_x = absolute_bias(u, b_bias);
+      cand_x = absolute_bias(stage2_ok[c], 14'sd0, r, 14'sd0, b_bias);
       if (below < 0) begin
         p12_pred[c] = stage2_lo[c];
         p12_mag[c] = stage2_tlo[c][11:0];
@@ -419,8 +427,20 @@ module pe_predict
       logic [12:0] sum;
       logic [31:0] here;
       logic [31:0] there;
-      here = recent[cost_slice][2 - cost_pixel];
-      there = recent[cost_slice][2 - cost_pixel + 3 + v];
+      case (cost_pixel)
+        2'd0: begin
+          here = recent[cost_slice][2];
+          there = recent[cost_slice][5 + v];
+        end
+        2'd1: begin
+          here = recent[cost_slice][1];
+          there = recent[cost_slice][4 + v];
+        end
+        default: begin
+          here = recent[cost_slice][0];
+          there = recent[cost_slice][3 + v];
+        end
+      endcase
       sum = 13'd0;
       for (int c = 0; c < 3; c++) begin
         logic signed [11:0] d;
@@ -503,15 +523,36 @@ module pe_predict
     end
   end
 
+  // reference select as a one-hot over the kept pixels, prepared from the vector at T-1
+  logic [DEPTH-1:0] bp_select [2][3];
+  logic [31:0]      bp_candidates [DEPTH];
+
   always_ff @(posedge clk) begin
-    logic [3:0]  index;
+    if (act(sched, K_T - 1)) begin
+      for (int k = 0; k < 3; k++) begin
+        bp_select[sched[K_T]][k] <= DEPTH'(1) << (4'(vector_store[sched[K_T]][group_parity]) + 4'd2 - 4'(k));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      bp_candidates[i] = recent[bp_slice][i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     logic [31:0] reference;
-    index = 4'(vector_store[bp_slice][group_parity]) + 4'd2 - 4'(bp_pixel);
-    reference = recent[bp_slice][index];
+    reference = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (bp_select[bp_slice][bp_pixel][i]) begin
+        reference = reference | bp_candidates[i];
+      end
+    end
     for (int c = 0; c < 3; c++) begin
       logic [12:0] t;
-      t = absolute_bias($signed({3'b000, component(orig_predict, c)}) - $signed({3'b000, component(reference, c)}),
-                        bias(qlevel(bp_qp, c)));
+      t = absolute_bias($signed({3'b000, component(orig_predict, c)}), 14'sd0,
+                        $signed({3'b000, component(reference, c)}), 14'sd0, bias(qlevel(bp_qp, c)));
       bp_prediction[11*c +: 11] <= component(reference, c);
       bp_magnitude[12*c +: 12] <= t[11:0];
       bp_negative[c] <= t[12];

@@ -245,7 +245,8 @@ module pe_quant
       bias = {2'b00, mask[10:1]};
       mp_mid[c] <= mid;
       mp_neg[c] <= e < 0;
-      mp_t[c] <= (e < 0) ? (12'(-e) + bias) : (12'(e) + bias);
+      mp_t[c] <= (e < 0) ? (12'({1'b0, mid}) - 12'(component(orig_midpoint, c)) + bias)
+                         : (12'(component(orig_midpoint, c)) - 12'({1'b0, mid}) + bias);
       mp_ql[c] <= ql;
       mp_n[c] <= depth(c) - ql;
     end

@@ -40,10 +40,11 @@ module pe_ratectl
   input  logic                 flat_b_t,
   input  logic                 first_line_t,
   input  logic [1:0]           flag_bits_t,
-  input  logic                 frame_first_x2,
-  input  logic                 first_line_x2,
 
-  // QP
+  // QP: both candidates at T-1 and the chosen one
+  output logic [4:0]           blend_qp_plain,
+  output logic [4:0]           blend_qp_flat,
+  output logic                 blend_flat,
   output logic [4:0]           blend_qp,
   output logic [4:0]           qp_a,
   output logic [4:0]           qp_b,
@@ -174,6 +175,7 @@ module pe_ratectl
   logic signed [25:0] offset16 [2];
   logic signed [29:0] remaining [2];
   logic [10:0]        pixels [2];
+  logic               drain_next [2];
   logic [4:0]         qp_reg [2];
   logic [4:0]         qp_plain [2];
   logic [4:0]         qp_flat [2];
@@ -186,11 +188,10 @@ module pe_ratectl
   assign fin_flat = fin_slice ? flat_b_t : flat_a_t;
 
   always_comb begin
-    if (frame_first_t) begin
-      blend_qp = fin_flat ? first_qp_flat : first_qp_plain;
-    end else begin
-      blend_qp = fin_flat ? qp_flat[fin_slice] : qp_plain[fin_slice];
-    end
+    blend_qp_plain = frame_first_t ? first_qp_plain : qp_plain[fin_slice];
+    blend_qp_flat = frame_first_t ? first_qp_flat : qp_flat[fin_slice];
+    blend_flat = fin_flat;
+    blend_qp = fin_flat ? blend_qp_flat : blend_qp_plain;
   end
 
   always_ff @(posedge clk) begin
@@ -225,7 +226,11 @@ module pe_ratectl
       pc0_remaining = remaining[pc0_slice];
       pc0_pixels = pixels[pc0_slice];
     end
-    pc0_drain = (pc0_pixels + 11'd3 > {1'b0, cfg_initial_xmit_delay}) ? bpg16 : 10'd0;
+    if (frame_first_t) begin
+      pc0_drain = (11'd3 > {1'b0, cfg_initial_xmit_delay}) ? bpg16 : 10'd0;
+    end else begin
+      pc0_drain = drain_next[pc0_slice] ? bpg16 : 10'd0;
+    end
     pc0_delta = first_line_t ? -$signed({17'd0, cfg_first_line_bpg_offset, 4'd0})
                              : $signed({14'd0, cfg_nfl_bpg_offset});
   end
@@ -234,6 +239,22 @@ module pe_ratectl
   logic signed [25:0] pc1_offset_after;
   logic signed [25:0] pc1_pad_num;
   logic signed [29:0] pc1_final;
+
+  // The state after this group is this group's base plus its size, so the base is kept per
+  // slice from T to X2 and the update there is one add.
+  logic signed [25:0] keep_buffer [2];
+  logic signed [25:0] keep_offset [2];
+  logic signed [29:0] keep_final [2];
+  logic [10:0]        keep_pixels [2];
+
+  always_ff @(posedge clk) begin
+    if (act(sched, K_PC0)) begin
+      keep_buffer[pc0_slice] <= pc0_buffer - $signed({16'd0, pc0_drain});
+      keep_offset[pc0_slice] <= pc0_offset + pc0_delta;
+      keep_final[pc0_slice] <= pc0_remaining + MAX_GROUP;
+      keep_pixels[pc0_slice] <= pc0_pixels;
+    end
+  end
 
   always_ff @(posedge clk) begin
     pc1_buffer_drained <= pc0_buffer - $signed({16'd0, pc0_drain});
@@ -391,30 +412,39 @@ module pe_ratectl
     end
   endfunction
 
-  // QP from the comparison: range step, direction, clamp and overrides
-  function automatic logic [9:0] next_qp(input compare_t r,
-                                         input logic [4:0] qp_prev,
-                                         input logic [4:0] t_min [4],
-                                         input logic [4:0] t_max [4],
-                                         input logic [4:0] flatness_qp);
+  // QP candidates of one group, for each range step j and direction (hold, up, down), clamped
+  // to the step's range; the flatness override makes a second set
+  typedef struct packed {
+    logic [4:0] plain;
+    logic [4:0] flat;
+  } qp_pair_t;
+
+  function automatic qp_pair_t candidate(input logic [5:0] moved, input logic [4:0] low,
+                                         input logic [4:0] high, input logic [4:0] flatness_qp);
+    logic [4:0] clamped;
+    clamped = clamp_qp(moved, low, high);
+    candidate.plain = clamped;
+    candidate.flat = (clamped > flatness_qp) ? flatness_qp : clamped;
+  endfunction
+
+  // QP from the comparison: range step, direction, then the overrides
+  function automatic qp_pair_t select_qp(input compare_t r, input qp_pair_t cand [4][3]);
     logic [2:0] step;
     logic [1:0] j;
-    logic [5:0] moved;
-    logic [4:0] clamped;
     logic       force_max;
+    qp_pair_t   pick;
     step = r.pad ? r.step_pad : r.step_plain;
     j = step[2] ? 2'd3 : step[1] ? 2'd2 : step[0] ? 2'd1 : 2'd0;
     if (r.up[j]) begin
-      moved = {1'b0, qp_prev} + 6'd1;
+      pick = cand[j][1];
     end else if (r.down[j]) begin
-      moved = {1'b0, qp_prev} - 6'd1;
+      pick = cand[j][2];
     end else begin
-      moved = {1'b0, qp_prev};
+      pick = cand[j][0];
     end
-    clamped = clamp_qp(moved, t_min[j], t_max[j]);
     force_max = r.pad ? (r.over[1] || r.final_force[1]) : (r.over[0] || r.final_force[0]);
-    next_qp[4:0] = force_max ? QP_MAX : clamped;
-    next_qp[9:5] = force_max ? QP_MAX : ((clamped > flatness_qp) ? flatness_qp : clamped);
+    select_qp.plain = force_max ? QP_MAX : pick.plain;
+    select_qp.flat = force_max ? QP_MAX : pick.flat;
   endfunction
 
   // X0: the history outcome from its fixed size, the two prediction outcomes from their units.
@@ -445,29 +475,35 @@ module pe_ratectl
     x0_b_less = unit_sum_b < unit_sum_m;
   end
 
+  qp_pair_t x0_cand [4][3];
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      x0_cand[j][0] = candidate({1'b0, qp_reg[x0_slice]}, th_min[j], th_max[j], cfg_flatness_qp);
+      x0_cand[j][1] = candidate({1'b0, qp_reg[x0_slice]} + 6'd1, th_min[j], th_max[j], cfg_flatness_qp);
+      x0_cand[j][2] = candidate({1'b0, qp_reg[x0_slice]} - 6'd1, th_min[j], th_max[j], cfg_flatness_qp);
+    end
+  end
+
   compare_t   x1_m;
   compare_t   x1_b;
   logic       x1_big_m;
   logic       x1_big_b;
   logic       x1_b_less;
   logic       x1_bp_allowed;
-  logic [9:0] x1_h_qp;
-  logic       x1_h_pad;
-  logic [4:0] x1_min [4];
-  logic [4:0] x1_max [4];
+  compare_t   x1_h;
+  qp_pair_t   x1_cand [4][3];
   logic [1:0] x1_flag_bits;
 
   always_ff @(posedge clk) begin
     x1_m <= x0_m;
     x1_b <= x0_b;
+    x1_h <= x0_h;
     x1_big_m <= x0_big_m;
     x1_big_b <= x0_big_b;
     x1_b_less <= x0_b_less;
     x1_bp_allowed <= bp_allowed_x0;
-    x1_h_qp <= next_qp(x0_h, qp_reg[x0_slice], th_min, th_max, cfg_flatness_qp);
-    x1_h_pad <= x0_h.pad;
-    x1_min <= th_min;
-    x1_max <= th_max;
+    x1_cand <= x0_cand;
   end
 
   // flag bits of a prediction-mode group held from T+5 to X1
@@ -479,27 +515,25 @@ module pe_ratectl
   end
 
   // X1: decision and the next QP
-  logic       x1_slice;
-  logic       x1_ich;
-  logic       x1_bp;
-  compare_t   x1_p;
-  logic [9:0] x1_p_qp;
-  logic [9:0] x1_qp;
+  logic     x1_slice;
+  logic     x1_ich;
+  logic     x1_bp;
+  compare_t x1_p;
+  qp_pair_t x1_qp;
 
   assign x1_slice = sched[K_X1 + 1];
 
   always_comb begin
     x1_ich = ich_ok && x1_big_m && (!x1_bp_allowed || x1_big_b);
     x1_bp = !x1_ich && x1_bp_allowed && x1_b_less;
-    x1_p = x1_bp ? x1_b : x1_m;
-    x1_p_qp = next_qp(x1_p, qp_reg[x1_slice], x1_min, x1_max, cfg_flatness_qp);
-    x1_qp = x1_ich ? x1_h_qp : x1_p_qp;
+    x1_p = x1_ich ? x1_h : (x1_bp ? x1_b : x1_m);
+    x1_qp = select_qp(x1_p, x1_cand);
   end
 
   always_ff @(posedge clk) begin
     if (act(sched, K_X1)) begin
-      qp_plain[x1_slice] <= x1_qp[4:0];
-      qp_flat[x1_slice] <= x1_qp[9:5];
+      qp_plain[x1_slice] <= x1_qp.plain;
+      qp_flat[x1_slice] <= x1_qp.flat;
     end
   end
 
@@ -511,43 +545,23 @@ module pe_ratectl
     end else begin
       group_bits <= 8'(x1_flag_bits) + (x1_bp ? bp_unit_sum : unit_sum);
     end
-    group_pad <= x1_ich ? x1_h_pad : x1_p.pad;
+    group_pad <= x1_p.pad;
   end
 
   // X2: state update with this group's size
-  logic               x2_slice;
-  logic signed [25:0] x2_buffer;
-  logic signed [25:0] x2_offset;
-  logic signed [29:0] x2_remaining;
-  logic [10:0]        x2_pixels;
-  logic [9:0]         x2_drain;
+  logic       x2_slice;
+  logic [8:0] x2_spent;
 
   assign x2_slice = sched[K_X2 + 1];
-
-  always_comb begin
-    if (frame_first_x2) begin
-      x2_buffer = '0;
-      x2_offset = $signed({9'd0, cfg_initial_offset, 4'd0});
-      x2_remaining = remaining_first;
-      x2_pixels = 11'd0;
-    end else begin
-      x2_buffer = buffer16[x2_slice];
-      x2_offset = offset16[x2_slice];
-      x2_remaining = remaining[x2_slice];
-      x2_pixels = pixels[x2_slice];
-    end
-    x2_drain = (x2_pixels + 11'd3 > {1'b0, cfg_initial_xmit_delay}) ? bpg16 : 10'd0;
-  end
+  assign x2_spent = {1'b0, group_bits} + (group_pad ? 9'd48 : 9'd0);
 
   always_ff @(posedge clk) begin
     if (act(sched, K_X2)) begin
-      buffer16[x2_slice] <= x2_buffer + $signed({14'd0, group_bits, 4'd0}) - $signed({16'd0, x2_drain})
-                          + (group_pad ? 26'sd768 : 26'sd0);
-      offset16[x2_slice] <= x2_offset + (first_line_x2 ? -$signed({17'd0, cfg_first_line_bpg_offset, 4'd0})
-                                                       : $signed({14'd0, cfg_nfl_bpg_offset}));
-      remaining[x2_slice] <= x2_remaining - $signed({22'd0, group_bits}) - (group_pad ? 30'sd48 : 30'sd0)
-                           + MAX_GROUP;
-      pixels[x2_slice] <= (x2_pixels > 11'd1023) ? x2_pixels : (x2_pixels + 11'd3);
+      buffer16[x2_slice] <= keep_buffer[x2_slice] + $signed({13'd0, x2_spent, 4'd0});
+      offset16[x2_slice] <= keep_offset[x2_slice];
+      remaining[x2_slice] <= keep_final[x2_slice] - $signed({21'd0, x2_spent});
+      pixels[x2_slice] <= (keep_pixels[x2_slice] > 11'd1023) ? keep_pixels[x2_slice] : (keep_pixels[x2_slice] + 11'd3);
+      drain_next[x2_slice] <= keep_pixels[x2_slice] + 11'd6 > {1'b0, cfg_initial_xmit_delay};
     end
   end
 
