@@ -91,13 +91,16 @@ module pe_entropy
   logic        s4_final;
   logic [1:0]  s4_substream;
   logic [SE_BITS-1:0] s4_element;
-  logic [5:0]  s4_len;
+  logic [2:0]  s4_select;
+  logic [47:0] s4_word;
+  logic [5:0]  s4_fill;
+  logic        s4_full;
+  logic [5:0]  s4_total;
 
   // stage 5: substream words
   logic [47:0] word [3];
   logic [5:0]  fill [3];
   logic [91:0] window;
-  logic [6:0]  total;
   logic        emit;
   logic [47:0] emit_data;
   logic [1:0]  s5_substream;
@@ -250,7 +253,8 @@ module pe_entropy
     end
   end
 
-  // stage 4
+  // stage 4: the substream's word and fill are fetched here, which is safe because the
+  // previous item of the same substream is three items ahead and has already written them
   always_ff @(posedge clk) begin
     if (!rst_n || frame_start) begin
       s4_valid <= 1'b0;
@@ -260,28 +264,33 @@ module pe_entropy
   end
 
   always_ff @(posedge clk) begin
+    logic [6:0] sum;
     if (s3_valid) begin
+      sum = 7'(fill[s3_substream]) + 7'(s3_len);
       s4_flush <= s3_flush;
       s4_final <= s3_final;
       s4_substream <= s3_substream;
+      s4_select <= 3'b001 << s3_substream;
       s4_element <= s3_element << (6'(SE_BITS) - s3_len);
-      s4_len <= s3_len;
+      s4_word <= word[s3_substream];
+      s4_fill <= fill[s3_substream];
+      s4_full <= (sum >= 7'd48);
+      s4_total <= s3_flush ? 6'd0 : ((sum >= 7'd48) ? 6'(sum - 7'd48) : 6'(sum));
     end
   end
 
   // stage 5: append, or write out the partial word on a flush item
   assign s5_substream = s4_substream;
-  assign window = {word[s5_substream], 44'b0} | ({s4_element, 48'b0} >> fill[s5_substream]);
-  assign total = 7'(fill[s5_substream]) + 7'(s4_len);
+  assign window = {s4_word, 44'b0} | ({s4_element, 48'b0} >> s4_fill);
 
   always_comb begin
     emit = 1'b0;
     emit_data = window[91:44];
     if (s4_valid && s4_flush) begin
       emit = slot_valid[s5_substream];
-      emit_data = word[s5_substream];
+      emit_data = s4_word;
     end else if (s4_valid) begin
-      emit = (total >= 7'd48);
+      emit = s4_full;
     end
   end
 
@@ -296,18 +305,18 @@ module pe_entropy
         word[s] <= '0;
         fill[s] <= '0;
       end
-    end else if (s4_valid && s4_flush) begin
-      if (emit) begin
-        word[s5_substream] <= '0;
-        fill[s5_substream] <= '0;
-      end
-    end else if (s4_valid) begin
-      if (emit) begin
-        word[s5_substream] <= {window[43:0], 4'b0000};
-        fill[s5_substream] <= 6'(total - 7'd48);
-      end else begin
-        word[s5_substream] <= window[91:44];
-        fill[s5_substream] <= 6'(total);
+    end else begin
+      for (int s = 0; s < 3; s++) begin
+        if (s4_valid && s4_select[s] && !(s4_flush && !emit)) begin
+          fill[s] <= s4_total;
+          if (s4_flush) begin
+            word[s] <= '0;
+          end else if (s4_full) begin
+            word[s] <= {window[43:0], 4'b0000};
+          end else begin
+            word[s] <= window[91:44];
+          end
+        end
       end
     end
   end
