@@ -1463,10 +1463,12 @@ module hasel_dsc_tb;
       return;
     start_case(0);
 
-    // tx_clk2 stopped in line 0, long enough to fill the rate buffers
+    // tx_clk2 stopped in line 0 of the first of three frames, which fill the
+    // rate buffers and then the FIFOs while it stands
     for (int p = 0; p < PORTS; p++) begin
-      plan_frames(p, 2'b01, 0, 1);
-      push_frame(p, 0, 0, FAULT_NONE, 0);
+      plan_frames(p, 2'b01, 0, 3);
+      for (int n = 0; n < 3; n++)
+        push_frame(p, 0, 0, FAULT_NONE, 0);
     end
     target = line_words[0][0] / 2 + 1;
     while (mon_pos[2] < target && mon_done[2] == 0 && !mon_stopped[2])
@@ -1481,7 +1483,7 @@ module hasel_dsc_tb;
     if (!held)
       fail("no pixel port was held back after 10 us with tx_clk2 stopped");
     tx_run[2] = 1'b1;
-    wait_frames_done(1, 40000.0, "tx_clk2 stop");
+    wait_frames_done(3, 40000.0, "tx_clk2 stop");
     expect_errors('0, "tx_clk2 stop");
 
     // pix1_valid low for 10 us in the middle of line 2
@@ -1501,7 +1503,7 @@ module hasel_dsc_tb;
     note("pix1_valid held low");
     #10000.0;
     pass_barrier(1);
-    wait_frames_done(2, 40000.0, "pix1 gap");
+    wait_frames_done(4, 40000.0, "pix1 gap");
     expect_errors('0, "pix1 gap");
 
     // and the next frame
@@ -1509,7 +1511,7 @@ module hasel_dsc_tb;
       plan_frames(p, 2'b01, 0, 1);
       push_frame(p, 0, 0, FAULT_NONE, 0);
     end
-    wait_frames_done(3, 20000.0, "after the stalls");
+    wait_frames_done(5, 20000.0, "after the stalls");
     expect_errors('0, "after the stalls");
   endtask
 
@@ -1805,7 +1807,7 @@ module hasel_dsc_tb;
     start_case(0);
 
     // skewed ports, frames back to back
-    frames = 14;
+    frames = 20;
     reference = 0;
     for (int p = 0; p < PORTS; p++) begin
       skew[p] = p == 0 ? 0 : random_range(0, 64);
@@ -1828,12 +1830,12 @@ module hasel_dsc_tb;
     end
 
     // commits from 200 core cycles before to 200 after the last pixel word of
-    // frames 1, 4, 7 and 10 of the most delayed port
+    // frames 1, 4, 7, 10, 13 and 16 of the most delayed port
     next = 1;
-    for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < 6; c++) begin
       target_frame = 1 + 3 * c;
       end_word = (target_frame + 1) * pix_count[0][0];
-      lead = c == 0 ? 50 : c == 1 ? -56 : random_range(-50, 56);
+      lead = c == 0 ? 50 : c == 1 ? -56 : c == 2 ? 6 : random_range(-50, 56);
       write_frame_set(next, 0);
       wait_source_words(reference, end_word - lead);
       commit_frame_set(next, 0, 1'b1);
