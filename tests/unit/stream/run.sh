@@ -8,7 +8,7 @@ cases=${*:-"smoke bpp12 fractional noise dither highwater flat tiny blackside bl
   workload:+stall=40 highwater:+stall=20,+tx_stop_ns=5000 bpp12:+tx_stop_ns=10000 tiny:+stall=70
   twoframes:+fault=abort,+fault_pixel=1 twoframes:+fault=abort,+fault_pixel=71 twoframes:+fault=abort,+fault_pixel=143
   twoframes:+fault=tx_reset,+fault_pixel=20 twoframes:+fault=tx_reset,+fault_pixel=142
-  twoframes:+fault=core_reset,+fault_pixel=50 twoframes:+fault=core_reset,+fault_pixel=143"}
+  twoframes:+fault=core_reset,+fault_pixel=50 twoframes:+fault=core_reset,+fault_pixel=143 twoframes:+fault=long"}
 mkdir -p $out
 # model and vectors as committed, so that work in progress elsewhere does not mix in
 rm -rf $out/head

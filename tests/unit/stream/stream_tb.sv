@@ -267,7 +267,7 @@ module stream_tb;
   always @(posedge clk_core) begin
     release_line <= 1'b0;
     sof_go <= 1'b0;
-    abort <= abort_request || tx_reset_error;
+    abort <= abort_request || tx_reset_error || (stream_error && fault == "long");
     frame_start <= sof_go;
     if (abort) begin
       marks[0] = 0;
@@ -295,6 +295,7 @@ module stream_tb;
   // PHY words, sampled where the PHY samples them
   int received = 0;
   int errors = 0;
+  logic long_seen = 1'b0;
 
   logic ignore_phy = 1'b0;
 
@@ -320,7 +321,7 @@ module stream_tb;
 
   // error flags rise only where a run provokes them
   always @(posedge clk_core) begin
-    if (rst_core_sync_n && (marker_error || stream_error || (tx_reset_error && fault != "tx_reset"))) begin
+    if (rst_core_sync_n && (marker_error || (stream_error && fault != "long") || (tx_reset_error && fault != "tx_reset"))) begin
       $display("error flag: marker %0d stream %0d tx reset %0d", marker_error, stream_error, tx_reset_error);
       errors++;
     end
@@ -341,7 +342,8 @@ module stream_tb;
     @(posedge clk_core);
     cfg_wr_valid <= 1'b1;
     cfg_wr_addr <= 6'(CFG_CHUNK_SIZE);
-    cfg_wr_data <= 32'(frame_chunk_size[frame]);
+    // a chunk size too small for frame 0's stream makes it too long for its budget
+    cfg_wr_data <= (fault == "long" && frame == 0) ? 32'(frame_chunk_size[frame] / 2) : 32'(frame_chunk_size[frame]);
     @(posedge clk_core);
     cfg_wr_addr <= 6'(CFG_WORDS - 1);
     cfg_wr_data <= '0;
@@ -419,8 +421,16 @@ module stream_tb;
         tx_clock_on = 1'b1;
       end
 
+      // frame 0 cut at its budget and flagged
+      if (fault == "long") begin
+        restart_armed = 1'b1;
+        wait (stream_error);
+        long_seen = 1'b1;
+        restart_at_frame_1();
+      end
+
       // a fault while frame 0 is coded, after a given number of its pixel words
-      if (fault != "none") begin
+      if (fault != "none" && fault != "long") begin
         wait (pixel_index == fault_pixel);
         restart_armed = 1'b1;
         if (fault == "abort") begin
@@ -468,6 +478,10 @@ module stream_tb;
       $display("FIGURE port_mpx_per_s %0d", int'(2.0 * (pixel_words - 1) * 1000.0 / (last_pop_ns - first_pop_ns)));
     end
     $display("FIGURE stream_end_ns %0t", $time);
+    if (fault == "long" && !long_seen) begin
+      $display("slice too long was not flagged");
+      errors++;
+    end
     if (errors == 0 && received == phy_words) begin
       $display("BENCH PASS");
     end else begin
