@@ -76,9 +76,6 @@ module pe_ssm
   logic [22:0] stream_bytes_next;
   logic signed [23:0] remaining_after [5];
 
-  logic [7:0]  queue_entry [3][4];
-  logic [2:0][2:0] queue_wr;
-  logic [2:0][2:0] queue_rd;
 
   // stage 1
   always_ff @(posedge clk) begin
@@ -237,43 +234,37 @@ module pe_ssm
   assign overflow = (entry_count != 3'd0) && ({5'b0, entry_count} > free_slots);
 
   // slot queues, one per substream
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int s = 0; s < 3; s++) begin
-        queue_wr[s] <= '0;
-        queue_rd[s] <= '0;
-      end
-    end else begin
-      for (int s = 0; s < 3; s++) begin
+  for (genvar s = 0; s < 3; s++) begin : g_queue
+    logic [7:0] entry [4];
+    logic [2:0] wr_ptr;
+    logic [2:0] rd_ptr;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        wr_ptr <= '0;
+        rd_ptr <= '0;
+      end else begin
         if (request[s]) begin
-          queue_wr[s] <= queue_wr[s] + 3'd1;
+          wr_ptr <= wr_ptr + 3'd1;
         end
         if (slot_pop[s]) begin
-          queue_rd[s] <= queue_rd[s] + 3'd1;
+          rd_ptr <= rd_ptr + 3'd1;
         end
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 3; s++) begin
+    always_ff @(posedge clk) begin
       if (request[s]) begin
-        queue_entry[s][queue_wr[s][1:0]] <= {entry_cut[s], reserve_ptr[6:0] + {4'b0, entry_offset[s]}};
+        entry[wr_ptr[1:0]] <= {entry_cut[s], reserve_ptr[6:0] + {4'b0, entry_offset[s]}};
       end
     end
-  end
 
-  always_comb begin
-    for (int s = 0; s < 3; s++) begin
-      slot_valid[s] = queue_wr[s] != queue_rd[s];
-      slot_index[7*s +: 7] = queue_entry[s][queue_rd[s][1:0]][6:0];
-      slot_cut[s] = queue_entry[s][queue_rd[s][1:0]][7];
-    end
-  end
+    assign slot_valid[s] = wr_ptr != rd_ptr;
+    assign slot_index[7*s +: 7] = entry[rd_ptr[1:0]][6:0];
+    assign slot_cut[s] = entry[rd_ptr[1:0]][7];
 
-  // at most two words of a substream are requested ahead of their completion, and one in flight
-  for (genvar s = 0; s < 3; s++) begin : g_queue_check
-    queue_depth: assert property (@(posedge clk) disable iff (!rst_n) !request[s] || ((queue_wr[s] - queue_rd[s]) < 3'd4));
+    // at most two words of a substream are requested ahead of their completion, and one in flight
+    queue_depth: assert property (@(posedge clk) disable iff (!rst_n) !request[s] || ((wr_ptr - rd_ptr) < 3'd4));
   end
 
   // a PAD word waits at most for the entropy coder's words of its own group
