@@ -12,6 +12,7 @@ module pe_cfg
   input  logic [5:0]   wr_addr,
   input  logic [31:0]  wr_data,
   input  logic         load,
+  input  logic         test_en,
   output logic         shadow_valid,
   output logic [9:0]   slice_width,
   output logic [11:0]  slice_height,
@@ -36,31 +37,54 @@ module pe_cfg
   output logic         slice_bytes_ready
 );
 
-  logic [9:0]   shadow_slice_width;
-  logic [11:0]  shadow_slice_height;
-  logic [7:0]   shadow_bpp16;
-  logic [10:0]  shadow_chunk_size;
-  logic [9:0]   shadow_initial_xmit_delay;
-  logic [12:0]  shadow_initial_offset;
-  logic [12:0]  shadow_rc_model_size;
-  logic [4:0]   shadow_first_line_bpg_offset;
-  logic [11:0]  shadow_nfl_bpg_offset;
-  logic [12:0]  shadow_final_offset;
-  logic [4:0]   shadow_initial_qp;
-  logic [4:0]   shadow_flatness_qp;
-  logic [10:0]  shadow_flatness_thresh;
-  logic [3:0]   shadow_tgt_hi;
-  logic [3:0]   shadow_tgt_lo;
-  logic [12:0]  shadow_release_threshold;
-  logic [111:0] shadow_rc_buf_thresh;
-  logic [239:0] shadow_rc_range;
-  logic         shadow_bp_enable;
+  localparam int WORDS = 47;
 
-  logic [11:0]  multiplier;
-  logic [22:0]  multiplicand;
-  logic [3:0]   multiply_step;
+  logic [15:0] shadow_word [WORDS];
+  logic [15:0] active_word [WORDS];
+  logic        active_clk;
+  logic [11:0] multiplier;
+  logic [22:0] multiplicand;
+  logic [3:0]  multiply_step;
 
-  // shadow copy, valid once the last word of a broadcast has arrived
+  // used bits of each parameter word, packed from bit 0
+  function automatic logic [15:0] word_fields(input int k, input logic [31:0] data);
+    if (k == CFG_QP_CTRL) begin
+      return {6'b0, data[12:8], data[4:0]};
+    end else if (k >= CFG_RC_RANGE) begin
+      return {data[21:16], data[12:8], data[4:0]};
+    end
+    return data[15:0];
+  endfunction
+
+  function automatic int word_width(input int k);
+    case (k)
+      CFG_SLICE_WIDTH:           return 10;
+      CFG_SLICE_HEIGHT:          return 12;
+      CFG_BITS_PER_PIXEL:        return 8;
+      CFG_CHUNK_SIZE:            return 11;
+      CFG_INITIAL_XMIT_DELAY:    return 10;
+      CFG_INITIAL_OFFSET:        return 13;
+      CFG_RC_MODEL_SIZE:         return 13;
+      CFG_FIRST_LINE_BPG_OFFSET: return 5;
+      CFG_NFL_BPG_OFFSET:        return 12;
+      CFG_FINAL_OFFSET:          return 13;
+      CFG_QP_CTRL:               return 10;
+      CFG_FLATNESS_THRESH:       return 11;
+      CFG_RC_TGT_OFFSET:         return 8;
+      CFG_RELEASE_THRESHOLD:     return 13;
+      CFG_BLOCK_PRED:            return 1;
+      default: begin
+        if (k >= CFG_RC_RANGE) begin
+          return 16;
+        end else if (k >= CFG_RC_BUF_THRESH && k < CFG_RC_BUF_THRESH + 14) begin
+          return 8;
+        end
+        return 0;
+      end
+    endcase
+  endfunction
+
+  // shadow valid once the last word of a broadcast has arrived
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       shadow_valid <= 1'b0;
@@ -69,73 +93,73 @@ module pe_cfg
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (wr_valid) begin
-      case (wr_addr)
-        6'(CFG_SLICE_WIDTH):           shadow_slice_width <= wr_data[9:0];
-        6'(CFG_SLICE_HEIGHT):          shadow_slice_height <= wr_data[11:0];
-        6'(CFG_BITS_PER_PIXEL):        shadow_bpp16 <= wr_data[7:0];
-        6'(CFG_CHUNK_SIZE):            shadow_chunk_size <= wr_data[10:0];
-        6'(CFG_INITIAL_XMIT_DELAY):    shadow_initial_xmit_delay <= wr_data[9:0];
-        6'(CFG_INITIAL_OFFSET):        shadow_initial_offset <= wr_data[12:0];
-        6'(CFG_RC_MODEL_SIZE):         shadow_rc_model_size <= wr_data[12:0];
-        6'(CFG_FIRST_LINE_BPG_OFFSET): shadow_first_line_bpg_offset <= wr_data[4:0];
-        6'(CFG_NFL_BPG_OFFSET):        shadow_nfl_bpg_offset <= wr_data[11:0];
-        6'(CFG_FINAL_OFFSET):          shadow_final_offset <= wr_data[12:0];
-        6'(CFG_QP_CTRL): begin
-          shadow_initial_qp <= wr_data[4:0];
-          shadow_flatness_qp <= wr_data[12:8];
-        end
-        6'(CFG_FLATNESS_THRESH):       shadow_flatness_thresh <= wr_data[10:0];
-        6'(CFG_RC_TGT_OFFSET): begin
-          shadow_tgt_hi <= wr_data[3:0];
-          shadow_tgt_lo <= wr_data[7:4];
-        end
-        6'(CFG_RELEASE_THRESHOLD):     shadow_release_threshold <= wr_data[12:0];
-        6'(CFG_BLOCK_PRED):            shadow_bp_enable <= wr_data[0];
-        default: begin
-        end
-      endcase
+  // Both copies sit behind clock gates, a gate per shadow word and one for the active copy,
+  // because enabled flops would cost a multiplexer per bit.
+  clock_gate u_active_gate (
+    .clk     (clk),
+    .en      (load),
+    .test_en (test_en),
+    .gclk    (active_clk)
+  );
+
+  for (genvar k = 0; k < WORDS; k++) begin : g_word
+    localparam int WIDTH = word_width(k);
+    if (WIDTH != 0) begin : g_stored
+      logic             shadow_clk;
+      logic [WIDTH-1:0] shadow;
+      logic [WIDTH-1:0] active;
+      logic [15:0]      fields;
+
+      clock_gate u_shadow_gate (
+        .clk     (clk),
+        .en      (wr_valid && wr_addr == 6'(k)),
+        .test_en (test_en),
+        .gclk    (shadow_clk)
+      );
+
+      assign fields = word_fields(k, wr_data);
+
+      always_ff @(posedge shadow_clk) begin
+        shadow <= fields[WIDTH-1:0];
+      end
+
+      always_ff @(posedge active_clk) begin
+        active <= shadow;
+      end
+
+      assign shadow_word[k] = 16'(shadow);
+      assign active_word[k] = 16'(active);
+    end else begin : g_empty
+      assign shadow_word[k] = '0;
+      assign active_word[k] = '0;
     end
   end
 
-  // threshold and range tables, 14 and 15 entries
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 14; k++) begin
-      if (wr_valid && wr_addr == 6'(CFG_RC_BUF_THRESH + k)) begin
-        shadow_rc_buf_thresh[8*k +: 8] <= wr_data[7:0];
-      end
-    end
-    for (int k = 0; k < 15; k++) begin
-      if (wr_valid && wr_addr == 6'(CFG_RC_RANGE + k)) begin
-        shadow_rc_range[16*k +: 16] <= {wr_data[21:16], wr_data[12:8], wr_data[4:0]};
-      end
-    end
+  // active fields
+  assign slice_width = active_word[CFG_SLICE_WIDTH][9:0];
+  assign slice_height = active_word[CFG_SLICE_HEIGHT][11:0];
+  assign bpp16 = active_word[CFG_BITS_PER_PIXEL][7:0];
+  assign chunk_size = active_word[CFG_CHUNK_SIZE][10:0];
+  assign initial_xmit_delay = active_word[CFG_INITIAL_XMIT_DELAY][9:0];
+  assign initial_offset = active_word[CFG_INITIAL_OFFSET][12:0];
+  assign rc_model_size = active_word[CFG_RC_MODEL_SIZE][12:0];
+  assign first_line_bpg_offset = active_word[CFG_FIRST_LINE_BPG_OFFSET][4:0];
+  assign nfl_bpg_offset = active_word[CFG_NFL_BPG_OFFSET][11:0];
+  assign final_offset = active_word[CFG_FINAL_OFFSET][12:0];
+  assign initial_qp = active_word[CFG_QP_CTRL][4:0];
+  assign flatness_qp = active_word[CFG_QP_CTRL][9:5];
+  assign flatness_thresh = active_word[CFG_FLATNESS_THRESH][10:0];
+  assign tgt_hi = active_word[CFG_RC_TGT_OFFSET][3:0];
+  assign tgt_lo = active_word[CFG_RC_TGT_OFFSET][7:4];
+  assign release_threshold = active_word[CFG_RELEASE_THRESHOLD][12:0];
+  assign bp_enable = active_word[CFG_BLOCK_PRED][0];
+
+  for (genvar k = 0; k < 14; k++) begin : g_thresh
+    assign rc_buf_thresh[8*k +: 8] = active_word[CFG_RC_BUF_THRESH + k][7:0];
   end
 
-  // active copy
-  always_ff @(posedge clk) begin
-    if (load) begin
-      slice_width <= shadow_slice_width;
-      slice_height <= shadow_slice_height;
-      bpp16 <= shadow_bpp16;
-      chunk_size <= shadow_chunk_size;
-      initial_xmit_delay <= shadow_initial_xmit_delay;
-      initial_offset <= shadow_initial_offset;
-      rc_model_size <= shadow_rc_model_size;
-      first_line_bpg_offset <= shadow_first_line_bpg_offset;
-      nfl_bpg_offset <= shadow_nfl_bpg_offset;
-      final_offset <= shadow_final_offset;
-      initial_qp <= shadow_initial_qp;
-      flatness_qp <= shadow_flatness_qp;
-      flatness_thresh <= shadow_flatness_thresh;
-      tgt_hi <= shadow_tgt_hi;
-      tgt_lo <= shadow_tgt_lo;
-      release_threshold <= shadow_release_threshold;
-      rc_buf_thresh <= shadow_rc_buf_thresh;
-      rc_range <= shadow_rc_range;
-      bp_enable <= shadow_bp_enable;
-    end
+  for (genvar k = 0; k < 15; k++) begin : g_range
+    assign rc_range[16*k +: 16] = active_word[CFG_RC_RANGE + k];
   end
 
   // slice budget, one multiplier bit a cycle
@@ -154,8 +178,8 @@ module pe_cfg
 
   always_ff @(posedge clk) begin
     if (load) begin
-      multiplier <= shadow_slice_height;
-      multiplicand <= 23'(shadow_chunk_size);
+      multiplier <= shadow_word[CFG_SLICE_HEIGHT][11:0];
+      multiplicand <= 23'(shadow_word[CFG_CHUNK_SIZE][10:0]);
       slice_bytes <= '0;
     end else if (multiply_step != 4'd0) begin
       multiplier <= multiplier >> 1;

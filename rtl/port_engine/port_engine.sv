@@ -195,6 +195,7 @@ module port_engine
     .wr_addr               (cfg_wr_addr_q),
     .wr_data               (cfg_wr_data_q),
     .load                  (sof_go_q),
+    .test_en               (scan_en),
     .shadow_valid          (cfg_valid),
     .slice_width           (cfg_slice_width),
     .slice_height          (cfg_slice_height),

@@ -16,7 +16,7 @@ mkdir -p $out/head
 git archive HEAD model tests/cases tb/vectors rtl/dsc_pkg.sv | tar -x -C $out/head
 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module stream_tb \
   -Mdir $out/obj_stream_tb -o stream_tb \
-  rtl/dsc_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_bit.sv \
+  rtl/dsc_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/clock_gate.sv \
   rtl/macros/fakeregfile_128x64.sv rtl/mem/rb_mem.sv \
   rtl/port_engine/pe_cfg.sv rtl/port_engine/pe_ingress.sv rtl/port_engine/pe_ssm.sv \
   rtl/port_engine/pe_entropy.sv rtl/port_engine/pe_ratebuf.sv rtl/port_engine/pe_tx.sv \

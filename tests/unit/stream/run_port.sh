@@ -14,7 +14,7 @@ mkdir -p $out/head
 git archive HEAD model tests/cases tb/vectors rtl/dsc_pkg.sv | tar -x -C $out/head
 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module port_tb \
   -Mdir $out/obj_port_tb -o port_tb \
-  rtl/dsc_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_bit.sv \
+  rtl/dsc_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/clock_gate.sv \
   rtl/macros/fakeregfile_128x64.sv rtl/mem/rb_mem.sv rtl/port_engine/*.sv \
   $kit/asap7sc7p5t_AO_RVT_TT_201020.v $kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   tests/unit/stream/port_tb.sv > $out/build_port.log 2>&1 || { tail -30 $out/build_port.log; exit 1; }

@@ -104,6 +104,7 @@ module stream_tb;
     .wr_addr               (cfg_wr_addr),
     .wr_data               (cfg_wr_data),
     .load                  (sof_go),
+    .test_en               (1'b0),
     .shadow_valid          (shadow_valid),
     .slice_width           (cfg_slice_width),
     .slice_height          (cfg_slice_height),
