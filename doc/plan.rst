@@ -7,7 +7,7 @@ vertical slices of 960 pixels with the VESA DSC 1.2a coding tools, and sends
 each pair of slices to its own PHY lane group as 16 data and 2 control bits
 with a forwarded clock. The design is one top level, ``hasel_dsc``, holding
 four copies of one hardened partition, ``port_engine``, in ASAP7 at 900 MHz.
-It has about 127,000 placed cells and 20 SRAM macros.
+It was planned at about 127,000 placed cells and has 20 SRAM macros.
 
 Where this specification and the requirements disagree, the requirements
 hold. The ports and registers are specified in *Ports and registers*, the
@@ -123,106 +123,143 @@ its first and last words are never the same word.
 Units
 -----
 
+The last column is the first synthesis with ``ICH_ENTRIES`` = 16, before
+placement and hold buffers.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 53 15
+   :widths: 13 17 46 12 12
 
    * - Level
      - Unit
      - Job
-     - Cells (estimate)
+     - Planned cells
+     - First synthesis
    * - port_engine
      - ``pe_ingress``
-     - FIFO pop, slot sequencer, slice, line and group counters, room check
+     - FIFO pop, slot sequencer, slice, line and group counters,
+       room check
      - 800
+     - 733
    * - port_engine
      - ``pe_csc``
      - RGB to YCoCg-R, 10 bits per component in, 10, 11 and 11 out
      - 600
+     - 422
    * - port_engine
      - ``pe_above``
-     - above-line window per slice, line-buffer reads and write-back
+     - above-line window per slice, line-buffer reads and write-
+       back
      - 2,500
+     - 7,984
    * - port_engine
      - ``pe_predict``
      - MMAP and block prediction with its vector search
      - 4,000
+     - 8,758
    * - port_engine
      - ``pe_history``
-     - indexed colour history, ``ICH_ENTRIES`` per slice, searched against
-       every entry
+     - indexed colour history, ``ICH_ENTRIES`` per slice, searched
+       against every entry
      - 6,000
+     - 29,086
    * - port_engine
      - ``pe_quant``
      - quantization, dequantization, reconstruction, group decision
      - 3,000
+     - 9,549
    * - port_engine
      - ``pe_ratectl``
      - buffer model, flatness, QP for both outcomes, final offset
      - 3,000
+     - 10,339
    * - port_engine
      - ``pe_code``
-     - pixel buffer, flatness, group schedule, holding the six units above
+     - pixel buffer, flatness, group schedule, holding the six
+       units above
      - (in the above)
+     - 10,323
    * - port_engine
-     - ``pe_entropy``
-     - delta-size-unit coding of the three substreams
+     - ``pe_entropy`` (x2)
+     - delta-size-unit coding of the three substreams, mux-word
+       packing
      - 3,000
+     - 9,609
    * - port_engine
-     - ``pe_ssm``
-     - decoder model of the substream multiplexer, slot reservation in
-       stream order, slot queues per substream
+     - ``pe_ssm`` (x2)
+     - decoder model of the substream multiplexer, slot reservation
+       in stream order
      - 3,000
+     - 4,472
    * - port_engine
      - ``pe_ratebuf`` (x2)
-     - rate-buffer wrapper, written flags, pointers to ``tx_clk``, line marks
+     - rate-buffer wrapper, written flags, pointers to ``tx_clk``,
+       line marks
      - 2,000
+     - 4,649
    * - port_engine
      - ``pe_tx``
-     - chunk framing, slice interleave, output stage and forwarded clock
+     - chunk framing, slice interleave, output stage and forwarded
+       clock
      - 800
+     - 690
    * - port_engine
      - ``pe_stream_link``
-     - joint reset of both sides of the rate buffers and release crossings
-     - (in ``pe_ratebuf``)
+     - joint reset of both sides of the rate buffers, descriptor
+       FIFO, pointer crossings
+     - (in the above)
+     - 1,033
    * - port_engine
      - ``pe_cfg``
      - shadow and active copies of the parameter set
      - 1,000
+     - 4,344
    * - hasel_dsc
      - ``apb_regs``
-     - APB3 slave, editable set, committed snapshot, status and error flags
+     - APB3 slave, editable set, committed snapshot, status and
+       error flags
      - 2,500
+     - 5,297
    * - hasel_dsc
      - ``cfg_bcast``
-     - core copy of the committed set, broadcast to every port
+     - word-by-word transfer of the snapshot to every port
      - 1,000
+     - 70
    * - hasel_dsc
      - ``pix_fifo`` (x4)
      - input FIFO, ``clk_pix`` to ``clk_core``
      - 1,600
+     - 2,264
    * - hasel_dsc
      - ``lb_ctrl`` (x4)
-     - two line buffers per port, word packing, access order, spine stages
+     - two line buffers per port, word packing, access order, spine
+       stages
      - 6,000
+     - 7,874
    * - hasel_dsc
      - ``chunk_sched``
      - frame start, line release for eight slices, abort
      - 1,500
+     - 752
    * - both
      - ``sync_*``, ``reset_sync``, ``clock_gate``
      - wrappers around synchronizer, reset and clock-gate cells
      - 300
+     - 200 and 995
 
-The partition totals about 28,000 cells and the top about 15,000. Hold
-buffers at the SRAM inputs come on top of that (about five per input on the
-kit's abstract SRAMs, about 7,000 at the top), and the top counts them in its
-area. ``ICH_ENTRIES`` (planned 16, allowed 8 to 24) is the one sizing
-parameter. It sits in the package ``dsc_pkg`` and is set after the first
-synthesis to bring the partition nearest its planned size. The top
-instantiates ``port_engine`` with no parameter override. Throughput does not
-depend on ``ICH_ENTRIES``.
+The partition was planned at about 28,000 cells and the top at about 15,000.
+The first synthesis gives 102,765 cells for the partition, 3.7 times the plan
+and above the 84,000 that the size limit allows (1.5 times 56,000), and about
+17,300 for the top. The history alone takes 29,086 cells. ``ICH_ENTRIES``
+(planned 16, allowed 8 to 24) is the one sizing parameter, but 8 entries
+would save only about half of the history, so the partition's size stays an
+open miss until the other units shrink as well. ``ICH_ENTRIES`` sits in the
+package ``dsc_pkg``, and the top instantiates ``port_engine`` with no
+parameter override. Throughput does not depend on it.
 
+Hold buffers at the SRAM inputs come on top of these counts (about five per
+input on the kit's abstract SRAMs, about 7,000 at the top), and the top
+counts them in its area.
 
 Pipeline
 --------
@@ -837,8 +874,9 @@ chains, and the top 6,300 core flops, 700 pixel flops and 1,400 APB flops. A
 trial synthesis of the top's own RTL with Yosys gives 3,876 ``clk_core``
 flops, 1,123 ``pclk`` flops and 131 ``clk_pix`` flops, counting the
 synchronizer stages that are not scanned, so the chains hold about 431, 562
-and 131 flops. The partition's counts are open until its first synthesis
-reports them.
+and 131 flops. The first synthesis of the partition has 12,604 flops, which
+would make each of its eight core chains about 1,515 flops long, against 700.
+That miss is open together with the partition's size.
 
 
 Floorplan
@@ -848,50 +886,101 @@ Partition
 ~~~~~~~~~
 
 ``port_engine`` is a rectangle routed on M1 to M6 with its power grid up to
-M6. Its outline follows the first synthesis at 54% starting utilization. The
-estimate below uses an average cell of 0.13 um\ :sup:`2`, which is about a
-fifth of flip-flops among small gates.
+M6. Its outline follows the synthesized cell area at 54% starting
+utilization, with a width of 1.25 times its height. The plan used an average
+cell of 0.13 um\ :sup:`2`, which is about a fifth of flip-flops among small
+gates. The first synthesis measured the area itself.
 
-====================================================  ================
-Item                                                  um\ :sup:`2`
-====================================================  ================
-Standard cells, 28,000 x 0.13 (estimate)              3,640
-Two rate buffers, 2 x 8.36 x 33.6                     562
-Total placed area                                     4,200
-Core area at 54% (4,200 / 0.54)                       7,780
-Planned outline, 100 x 80 um                          8,000
-Measured cell area at the first synthesis             open
-====================================================  ================
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - Plan (estimate)
+     - First synthesis
+   * - Cells
+     - 28,000
+     - 102,765
+   * - Cell area (um\ :sup:`2`)
+     - 3,640 (28,000 x 0.13)
+     - 13,433
+   * - Two rate buffers, 2 x 8.36 x 33.6 (um\ :sup:`2`)
+     - 562
+     - 562
+   * - Core area at 54% (um\ :sup:`2`)
+     - 7,780
+     - 25,917
+   * - Core outline (um)
+     - about 100 x 80
+     - 180.09 x 143.91
 
 The partition is placed four times in R0 along the south edge, ports 0 to 3
 from west to east. Its south edge carries ``phy_*``, ``fwd_clk``, ``tx_clk``
 and ``rst_tx_n``, and its north edge everything to and from the top. Both
-rate buffers stand against the south edge on either side of the transmitter,
-the west one mirrored (MY) and the east one in R0, so that their pins face
-the transmitter between them. The transmit flops and output multiplexers sit
-at the PHY pins, which keeps the ``tx_clk`` tree short enough for its 350 ps.
-The coding pipeline runs from the north edge down to the rate buffers.
+rate buffers stand against the south edge on either side of a 24 um wide
+transmitter strip, the west one mirrored (MY) and the east one in R0, so that
+their pins face the transmitter between them. The macros keep a halo of
+1.08 um. The transmit flops and output multiplexers sit at the PHY pins,
+which keeps the ``tx_clk`` tree short enough for its 350 ps. The coding
+pipeline runs from the north edge down to the rate buffers.
 
 Top
 ~~~
 
-``hasel_dsc`` is an L-shaped die of about 440 x 220 um with a notch of about
-225 x 100 um removed at the north-east corner, which leaves 74,300 um\
-:sup:`2`. It routes on M1 to M7 and crosses the partitions on M7 only. The
-die is resized once the partition's outline is known.
+``hasel_dsc`` is an L-shaped die with a notch at its north-east corner for
+the display engine's output formatter. It routes on M1 to M7 and crosses the
+partitions on M7 only. Its size follows the partition's outline (width
+``Wp``, height ``Hp``) and the line-buffer leg.
 
-====================================================  =============
-Item                                                  um
-====================================================  =============
-Row width, 4 x 100 + 3 channels x 12                  436
-Die width                                             440
-Row height (partition)                                80
-Spine height                                          40
-West leg height above the spine (the notch's height)  100
-Die height, 80 + 40 + 100                             220
-West leg width, 440 - 225                             215
-Line-buffer row, 8 x 16.72 + 4 pair channels + halos  about 180
-====================================================  =============
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 18 18
+
+   * - Item (um)
+     - Derivation
+     - Planned partition
+     - First synthesis
+   * - Margin at the die edge
+     - 2.16
+     - 2.16
+     - 2.16
+   * - Row of partitions
+     - 4 ``Wp`` + 3 channels of 10.8
+     - 432.4
+     - 752.8
+   * - Die width
+     - row + 2 margins
+     - 436.7
+     - 757.1
+   * - Spine height
+     - 40.5
+     - 40.5
+     - 40.5
+   * - West leg width
+     - 20 + 4 x (2 x 16.72 + 12) + 3 x 3 + 18.36
+     - 229.1
+     - 229.1
+   * - West leg height
+     - 84 + 16
+     - 100
+     - 100
+   * - Die height
+     - ``Hp`` + spine + leg + 2 margins
+     - 224.8
+     - 288.7
+   * - Notch
+     - die width - leg - margin, by leg + margin
+     - 205.4 x 102.2
+     - 525.8 x 102.2
+
+The leg holds, from west to east, a 20 um strip for ``apb_regs``,
+``cfg_bcast`` and ``chunk_sched``, four line-buffer pairs of 2 x 16.72 um
+around a 12 um channel with 3 um between pairs, and an 18.36 um strip for the
+FIFOs of ports 0 and 1. Its 100 um height leaves 8 um above and below the 84
+um macros. With the planned partition the notch comes out at about 205 um
+wide, 20 um short of the 225 um that the requirements show, and the leg would
+have to lose that width in its channels. With the partition of the first
+synthesis the die is about 757 x 289 um and the notch is wider than needed.
 
 .. list-table::
    :header-rows: 1
@@ -901,11 +990,11 @@ Line-buffer row, 8 x 16.72 + 4 pair channels + halos  about 180
      - Content
    * - South row
      - the four partitions, with the PHY pins of port ``p`` below partition
-       ``p`` and channels of at most 12 um between neighbours
-   * - Spine, about 40 um above the row
-     - the FIFOs of ports 2 and 3 under the notch's south edge, the
-       east-going line-buffer buses with their middle register stage, the
-       ``clk_core`` trunk
+       ``p`` and channels of 10.8 um (at most 12) between neighbours
+   * - Spine, 40.5 um above the row
+     - the FIFOs of ports 2 and 3 under the notch's south edge above their
+       partitions, the east-going line-buffer buses with their middle
+       register stage, the ``clk_core`` trunk
    * - West leg
      - the eight line buffers in one row, in pairs whose pins face a shared
        channel (the west one of a pair MY, the east one R0), the pairs of
@@ -913,9 +1002,8 @@ Line-buffer row, 8 x 16.72 + 4 pair channels + halos  about 180
        notch's west edge, and ``apb_regs``, ``cfg_bcast`` and ``chunk_sched``
        by the west edge
 
-Each line-buffer pair takes 2 x 16.72 um plus a channel of about 10 um,
-which holds ``lb_ctrl`` and the hold buffers of both macros. The 84 um tall
-macros leave about 8 um above and below in the 100 um leg.
+Each line-buffer channel holds ``lb_ctrl`` and the hold buffers of both
+macros. Every macro at the top keeps a halo of 1.08 um.
 
 Pins
 ~~~~
@@ -981,7 +1069,8 @@ Budgets
      - Where it is set
    * - Partition and top cells
      - 28,000 and 15,000 planned, and synthesis may hold 1.5 times the
-       limits of 56,000 and 30,000
+       limits of 56,000 and 30,000 (first synthesis 102,765 and about
+       17,300, the partition open)
      - first synthesis, ``ICH_ENTRIES``
    * - Partition utilization
      - 54% at the start
