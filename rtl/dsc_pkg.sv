@@ -2,7 +2,7 @@
 package dsc_pkg;
 
   // history depth, the one sizing parameter (8 to 24)
-  localparam int ICH_ENTRIES = 16;
+  localparam int ICH_ENTRIES = 8;
   localparam int ICH_IDX_BITS = $clog2(ICH_ENTRIES);
 
   // slice geometry
