@@ -1,9 +1,12 @@
 Integration notes
 =================
 
-``hasel_dsc`` is delivered as one hard macro, an L-shaped block of about
-440 x 220 um with a notch of about 225 x 100 um at its north-east corner for
-the display engine's output formatter. It holds four placed copies of the
+``hasel_dsc`` is delivered as one hard macro, an L-shaped block with a notch
+at its north-east corner for the display engine's output formatter. It was
+planned at about 440 x 220 um with a notch of about 225 x 100 um. Its size
+follows the partition's synthesized area, and at the first synthesis it comes
+out at about 757 x 289 um with a notch of about 526 x 102 um (see
+*Hasel-DSC specification*, Floorplan). It holds four placed copies of the
 partition ``port_engine`` and 20 SRAM macros, and it is routed on M1 to M7.
 These notes give what the chip must provide and what it gets. The ports and
 registers are specified in *Ports and registers*, the design in *Hasel-DSC
