@@ -54,7 +54,7 @@ its run passes.
      - first synthesis cell count of ``port_engine``, and bench ``highwater``
        (one substream at its largest, the others at their smallest) with a
        high-water assertion on the rate buffer
-     - written (bench), planned (synthesis)
+     - bench written, and the first synthesis has no balance FIFOs in flops (``pe_ssm`` and ``pe_ratebuf`` 9,121 cells for both slices), but the partition is over its size (open)
    * - R4
      - A 12 bpp chunk of 11,520 bits does not fit the 8,192-bit rate
        buffer, so releasing after whole chunks deadlocks.
@@ -134,7 +134,7 @@ its run passes.
      - 32-bit pixel buses with equal stages for every port, packing beside
        the macros, and hold buffers counted in the top's area.
      - top synthesis and post-CTS cell counts against the budget
-     - planned
+     - first synthesis about 17,300 cells, within the limit, and the post-CTS count planned
    * - R12
      - An odd chunk (975 bytes at 8.125 bpp) cannot be sent exactly as
        16-bit words.
@@ -150,7 +150,7 @@ its run passes.
      - No change. The limits are 56,000 and 30,000, synthesis may hold 1.5
        times that, and the outline follows the count at 54%.
      - starting-utilization check of the CI floorplan script
-     - planned
+     - first floorplan at 54.0% effective utilization
    * - S1
      - The group equations did not follow the standard: ``a`` must be held
        for the group and ``R0`` and ``R1`` fed into the second and third
