@@ -188,8 +188,8 @@ module pe_ratectl
   assign fin_flat = fin_slice ? flat_b_t : flat_a_t;
 
   always_comb begin
-    blend_qp_plain = frame_first_t ? first_qp_plain : qp_plain[fin_slice];
-    blend_qp_flat = frame_first_t ? first_qp_flat : qp_flat[fin_slice];
+    blend_qp_plain = qp_plain[fin_slice];
+    blend_qp_flat = qp_flat[fin_slice];
     blend_flat = fin_flat;
     blend_qp = fin_flat ? blend_qp_flat : blend_qp_plain;
   end
@@ -215,22 +215,11 @@ module pe_ratectl
   assign pc0_slice = sched[K_PC0 + 1];
 
   always_comb begin
-    if (frame_first_t) begin
-      pc0_buffer = '0;
-      pc0_offset = $signed({9'd0, cfg_initial_offset, 4'd0});
-      pc0_remaining = remaining_first;
-      pc0_pixels = 11'd0;
-    end else begin
-      pc0_buffer = buffer16[pc0_slice];
-      pc0_offset = offset16[pc0_slice];
-      pc0_remaining = remaining[pc0_slice];
-      pc0_pixels = pixels[pc0_slice];
-    end
-    if (frame_first_t) begin
-      pc0_drain = (11'd3 > {1'b0, cfg_initial_xmit_delay}) ? bpg16 : 10'd0;
-    end else begin
-      pc0_drain = drain_next[pc0_slice] ? bpg16 : 10'd0;
-    end
+    pc0_buffer = buffer16[pc0_slice];
+    pc0_offset = offset16[pc0_slice];
+    pc0_remaining = remaining[pc0_slice];
+    pc0_pixels = pixels[pc0_slice];
+    pc0_drain = drain_next[pc0_slice] ? bpg16 : 10'd0;
     pc0_delta = first_line_t ? -$signed({17'd0, cfg_first_line_bpg_offset, 4'd0})
                              : $signed({14'd0, cfg_nfl_bpg_offset});
   end
@@ -530,10 +519,22 @@ module pe_ratectl
     x1_qp = select_qp(x1_p, x1_cand);
   end
 
+  // The first group of a frame loads its QP at T-2, after the previous group's X1 (which it
+  // overrides when both fall in one cycle), so T-1 reads registers only.
+  localparam int K_INIT = TOFF - 2;
+
+  logic init_slice;
+  assign init_slice = sched[K_INIT + 1];
+
   always_ff @(posedge clk) begin
-    if (act(sched, K_X1)) begin
-      qp_plain[x1_slice] <= x1_qp.plain;
-      qp_flat[x1_slice] <= x1_qp.flat;
+    for (int s = 0; s < 2; s++) begin
+      if (act(sched, K_INIT) && frame_first_t && (init_slice == 1'(s))) begin
+        qp_plain[s] <= first_qp_plain;
+        qp_flat[s] <= first_qp_flat;
+      end else if (act(sched, K_X1) && (x1_slice == 1'(s))) begin
+        qp_plain[s] <= x1_qp.plain;
+        qp_flat[s] <= x1_qp.flat;
+      end
     end
   end
 
@@ -555,13 +556,28 @@ module pe_ratectl
   assign x2_slice = sched[K_X2 + 1];
   assign x2_spent = {1'b0, group_bits} + (group_pad ? 9'd48 : 9'd0);
 
+  // A frame's first group loads the initial state at T-1, after the previous group's X2
+  // (which it overrides when both fall in one cycle).
+  localparam int K_START = TOFF - 1;
+
+  logic start_slice;
+  assign start_slice = sched[K_START + 1];
+
   always_ff @(posedge clk) begin
-    if (act(sched, K_X2)) begin
-      buffer16[x2_slice] <= keep_buffer[x2_slice] + $signed({13'd0, x2_spent, 4'd0});
-      offset16[x2_slice] <= keep_offset[x2_slice];
-      remaining[x2_slice] <= keep_final[x2_slice] - $signed({21'd0, x2_spent});
-      pixels[x2_slice] <= (keep_pixels[x2_slice] > 11'd1023) ? keep_pixels[x2_slice] : (keep_pixels[x2_slice] + 11'd3);
-      drain_next[x2_slice] <= keep_pixels[x2_slice] + 11'd6 > {1'b0, cfg_initial_xmit_delay};
+    for (int s = 0; s < 2; s++) begin
+      if (act(sched, K_START) && frame_first_t && (start_slice == 1'(s))) begin
+        buffer16[s] <= '0;
+        offset16[s] <= $signed({9'd0, cfg_initial_offset, 4'd0});
+        remaining[s] <= remaining_first;
+        pixels[s] <= 11'd0;
+        drain_next[s] <= 11'd3 > {1'b0, cfg_initial_xmit_delay};
+      end else if (act(sched, K_X2) && (x2_slice == 1'(s))) begin
+        buffer16[s] <= keep_buffer[s] + $signed({13'd0, x2_spent, 4'd0});
+        offset16[s] <= keep_offset[s];
+        remaining[s] <= keep_final[s] - $signed({21'd0, x2_spent});
+        pixels[s] <= (keep_pixels[s] > 11'd1023) ? keep_pixels[s] : (keep_pixels[s] + 11'd3);
+        drain_next[s] <= keep_pixels[s] + 11'd6 > {1'b0, cfg_initial_xmit_delay};
+      end
     end
   end
 

@@ -2,6 +2,7 @@
 """Writes the coding-pipeline unit bench's vectors for one case from the reference model.
 
 Usage: make_vectors.py CASE OUT_DIR [--frame F] [--port P]
+CASE is a case name of tests/cases or the path of a case file of the same form.
 
 Files (one hex value per line, for $readmemh):
   cfg.hex    the active parameters in the order of the bench's cfg array
@@ -12,6 +13,7 @@ Files (one hex value per line, for $readmemh):
 """
 
 import argparse
+import json
 import os
 import sys
 
@@ -70,7 +72,11 @@ def main():
     parser.add_argument("--port", type=int, default=0)
     args = parser.parse_args()
 
-    case = load_case(args.case)
+    if args.case.endswith(".json"):
+        with open(args.case) as handle:
+            case = json.load(handle)
+    else:
+        case = load_case(args.case)
     presets = load_presets()
     frame = case["frames"][args.frame]
     params = frame_params(frame, presets)

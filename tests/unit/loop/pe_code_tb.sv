@@ -7,7 +7,6 @@ module pe_code_tb;
   localparam int CFG_WORDS = 18;
   localparam int READ_TURN = 9;
   localparam int READ_SAMPLE = 5;
-  localparam int WRITE_LAND = 6;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -22,6 +21,7 @@ module pe_code_tb;
   string        dir;
   int           gap_percent;
   int           seed;
+  int           write_land;
 
   // DUT ports
   logic          px_valid;
@@ -114,8 +114,8 @@ module pe_code_tb;
   );
 
   // behavioural line buffer: reads sample the array READ_SAMPLE cycles after the request and
-  // return READ_TURN cycles after it; written pixels land as a whole word, WRITE_LAND cycles
-  // after the word's last pixel
+  // return READ_TURN cycles after it; written pixels land as a whole word, write_land cycles
+  // after the word's last pixel (+write_land=N, default 6)
   logic [31:0] line_mem [2][1024];
   logic [31:0] staging [2][4];
   longint      cycle = 0;
@@ -147,7 +147,7 @@ module pe_code_tb;
       staging[lb_wr_slice][lb_wr_addr[1:0]] = lb_wr_data;
       if (lb_wr_addr[1:0] == 2'd3) begin
         write_t w;
-        w.land_at = cycle + WRITE_LAND;
+        w.land_at = cycle + write_land;
         w.slice = lb_wr_slice;
         w.base = {lb_wr_addr[9:2], 2'b00};
         for (int i = 0; i < 4; i++) begin
@@ -301,6 +301,9 @@ module pe_code_tb;
     end
     if (!$value$plusargs("gaps=%d", gap_percent)) begin
       gap_percent = 0;
+    end
+    if (!$value$plusargs("write_land=%d", write_land)) begin
+      write_land = 6;
     end
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));

@@ -10,9 +10,9 @@ set_input_delay 200 -clock clk_core [delete_from_list [all_inputs] [get_ports cl
 set_output_delay 200 -clock clk_core [all_outputs]
 set_timing_derate -late 1.05
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
-set_max_fanout 16 [current_design]
-repair_design -buffer_gain 4.0
+set_max_fanout 24 [current_design]
+repair_design
 report_worst_slack -max
 report_tns
-report_checks -path_delay max -group_path_count 30000 -endpoint_path_count 1 -format end > $::env(OUT)/ends.txt
+if {![info exists ::env(SKIP_ENDS)]} { report_checks -path_delay max -group_path_count 30000 -endpoint_path_count 1 -format end > $::env(OUT)/ends.txt }
 report_checks -path_delay max -group_path_count 8 -endpoint_path_count 1 -fields {fanout} -digits 0 > $::env(OUT)/paths.txt

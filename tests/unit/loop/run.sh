@@ -3,7 +3,7 @@
 # Usage: tests/unit/loop/run.sh [case ...]   (from the repository root)
 set -e
 out=build/loop
-cases=${*:-"tiny smoke dither noise flat fractional bpp12 highwater blackside"}
+cases=${*:-"tiny smoke dither noise flat fractional bpp12 highwater blackside tests/unit/loop/narrow.json"}
 mkdir -p $out/sim
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module pe_code_tb \
   -Mdir $out/sim -o pe_code_tb \
@@ -12,8 +12,9 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module pe
   rtl/port_engine/pe_code.sv tests/unit/loop/pe_code_tb.sv > $out/sim/build.log 2>&1 \
   || { tail -30 $out/sim/build.log; exit 1; }
 status=0
-for c in $cases; do
-  python3 tests/unit/loop/make_vectors.py $c $out/vec/$c
+for path in $cases; do
+  c=$(basename $path .json)
+  python3 tests/unit/loop/make_vectors.py $path $out/vec/$c
   for gaps in 0 30; do
     $out/sim/pe_code_tb +dir=$out/vec/$c +gaps=$gaps +seed=7 > $out/sim/$c.gaps$gaps.log 2>&1 || true
     grep -h "UNIT" $out/sim/$c.gaps$gaps.log || echo "UNIT FAIL $c gaps $gaps: no verdict"
