@@ -719,8 +719,10 @@ module hasel_dsc_tb;
 
       // no transfer while the logic behind the port is in reset
       if (ready_check_on && pix_ready[p]) begin
-        if (!rst_pix_n || !rst_core_n)
-          fail($sformatf("pix%0d_ready high while %s is asserted", p, !rst_pix_n ? "rst_pix_n" : "rst_core_n"));
+        if (!rst_pix_n)
+          fail($sformatf("pix%0d_ready high while rst_pix_n is asserted", p));
+        else if (!rst_core_n)
+          fail($sformatf("pix%0d_ready high while rst_core_n is asserted", p));
         else if (ready_low)
           fail($sformatf("pix%0d_ready high with %s", p, ready_low_reason));
       end
@@ -1586,7 +1588,7 @@ module hasel_dsc_tb;
     feed_good_frame();
     at_word = random_range(16, pix_count[0][0] - 4);
     wait_source_words(0, source_accepted[0] + at_word);
-    #(random_range(0, 999) * pix_period / 1000.0);
+    #(random_range(1, 999) * pix_period / 1000.0);
     loose_all();
     note($sformatf("rst_core_n pulsed at word %0d of the third frame", at_word));
     pulse_reset(RST_CORE);
@@ -1602,7 +1604,7 @@ module hasel_dsc_tb;
 
     // again between frames: nothing to abort or flag
     wait_quiet(200.0, 20000.0, "idle");
-    #(random_range(0, 999) * 0.01);
+    #(random_range(1, 999) * 0.01);
     pulse_reset(RST_CORE);
     watch_acceptance($realtime);
     wait_send_done(status);
@@ -1687,7 +1689,7 @@ module hasel_dsc_tb;
       wait_quiet(100.0, 20000.0, what);
       feed_good_frame();
       wait_source_words(0, source_accepted[0] + random_range(1, pix_count[0][0] - 1));
-      #(random_range(0, 3000) * 0.001);
+      #(random_range(1, 3000) * 0.001);
       loose_all();
       note(what);
       pulse_all_resets();
@@ -1722,18 +1724,23 @@ module hasel_dsc_tb;
       while (mon_pos[port] < target + 1 && !mon_stopped[port])
         @(posedge fwd_clk[port]);
       repeat (offset < 0 ? 0 : offset) @(posedge tx_clk[port]);
+      #(DRIVE_DELAY);
     end else begin
       target = source_accepted[0] + random_range(16, pix_count[0][0] - 4);
       wait_source_words(0, target);
       if (offset < 0)
-        #(random_range(0, 999) * pix_period / 1000.0);
+        #(random_range(1, 999) * pix_period / 1000.0);
       else if (which == RST_CORE)
         repeat (offset) @(posedge clk_core);
       else
         repeat (offset) @(posedge clk_pix);
+      #(DRIVE_DELAY);
     end
     loose_all();
-    note(what);
+    if (which >= RST_TX)
+      note($sformatf("%s, after PHY word %0d of %0d", what, mon_pos[port] - 1, phy_count[0][0]));
+    else
+      note(what);
     if (which == RST_APB) begin
       pulse_apb_reset();
       write_frame_set(0, 0);
