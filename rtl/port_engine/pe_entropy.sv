@@ -1,10 +1,12 @@
-// Entropy coder and mux-word packer of one slice.
-// Each group record is turned into its three syntax elements, one substream a cycle, through
-// a five-stage pipeline: field select, prefix and residual fields, element assembly, left
-// alignment, and the append into the substream's 48-bit word. A word that fills up takes the
-// oldest slot that the decoder model has queued for its substream and is written to the rate
-// buffer there. After the slice's last group every substream's partial word, and any word
-// slot still queued behind it, is written zero-filled.
+// Entropy coder and mux-word packer of both slices of the port.
+// Each group record is held per slice and turned into its three syntax elements, one
+// substream a cycle, through a five-stage pipeline shared by the slices: field select,
+// prefix and residual fields, element assembly, left alignment, and the append into the
+// substream's 48-bit word. A slice's items run back to back once started, so a group of
+// the other slice waits at most one group. A word that fills up takes the oldest slot that
+// the slice's decoder model has queued for its substream and is written to the slice's rate
+// buffer there. After a slice's last group every partial word, and any word slot still
+// queued behind it, is written zero-filled.
 module pe_entropy
   import dsc_pkg::*;
 (
@@ -12,6 +14,7 @@ module pe_entropy
   input  logic        rst_n,
   input  logic        frame_start,
   input  logic        grp_valid,
+  input  logic        grp_slice,
   input  logic        grp_sg_first,
   input  logic        grp_flat,
   input  logic        grp_ich,
@@ -23,38 +26,47 @@ module pe_entropy
   input  logic [11:0] grp_n,
   input  logic [98:0] grp_q,
   input  logic        grp_last,
-  input  logic [2:0]  slot_valid,
-  input  logic [20:0] slot_index,
-  input  logic [2:0]  slot_cut,
-  output logic [2:0]  slot_pop,
+  input  logic [5:0]  slot_valid,
+  input  logic [41:0] slot_index,
+  input  logic [5:0]  slot_cut,
+  output logic [5:0]  slot_pop,
   output logic        wr_valid,
+  output logic        wr_slice,
   output logic [6:0]  wr_slot,
   output logic [47:0] wr_data,
-  output logic        flush_done
+  output logic [1:0]  flush_done
 );
 
   localparam int SE_BITS = 44;
 
-  // group record
-  logic        record_sg_first;
-  logic        record_flat;
-  logic        record_ich;
-  logic        record_bp;
-  logic        record_bp_allowed;
-  logic [14:0] record_idx;
-  logic [11:0] record_ps;
-  logic [11:0] record_cs;
-  logic [11:0] record_n;
-  logic [98:0] record_q;
-  logic        record_last;
-  logic        sequence_active;
-  logic [3:0]  sequence_item;
+  // group records, [0] slice A and [1] slice B
+  logic        record_sg_first [2];
+  logic        record_flat [2];
+  logic        record_ich [2];
+  logic        record_bp [2];
+  logic        record_bp_allowed [2];
+  logic [14:0] record_idx [2];
+  logic [11:0] record_ps [2];
+  logic [11:0] record_cs [2];
+  logic [11:0] record_n [2];
+  logic [98:0] record_q [2];
+  logic        record_last [2];
+  logic [1:0]  sequence_active;
+  logic [3:0]  sequence_item [2];
+
+  // item issue
+  logic        issue_slice;
+  logic        next_active_a;
+  logic        issue;
+  logic        issue_end;
+  logic [3:0]  item;
   logic [1:0]  item_substream;
   logic [2:0]  flags;
   logic [1:0]  flags_len;
 
   // stage 1: fields of one substream
   logic        s1_valid;
+  logic        s1_slice;
   logic        s1_flush;
   logic        s1_final;
   logic [1:0]  s1_substream;
@@ -69,6 +81,7 @@ module pe_entropy
 
   // stage 2: prefix with flags, residual body
   logic        s2_valid;
+  logic        s2_slice;
   logic        s2_flush;
   logic        s2_final;
   logic [1:0]  s2_substream;
@@ -79,84 +92,117 @@ module pe_entropy
 
   // stage 3: element, right-aligned
   logic        s3_valid;
+  logic        s3_slice;
   logic        s3_flush;
   logic        s3_final;
   logic [1:0]  s3_substream;
   logic [SE_BITS-1:0] s3_element;
   logic [5:0]  s3_len;
+  logic [2:0]  s3_word_index;
 
-  // stage 4: element, left-aligned
+  // stage 4: element, left-aligned, with its substream's word
   logic        s4_valid;
+  logic        s4_slice;
   logic        s4_flush;
   logic        s4_final;
-  logic [1:0]  s4_substream;
+  logic [2:0]  s4_word_index;
+  logic [5:0]  s4_select;
   logic [SE_BITS-1:0] s4_element;
-  logic [2:0]  s4_select;
   logic [47:0] s4_word;
   logic [5:0]  s4_fill;
   logic        s4_full;
   logic [5:0]  s4_total;
 
-  // stage 5: substream words
-  logic [47:0] word [3];
-  logic [5:0]  fill [3];
+  // stage 5: substream words, index 3*slice + substream
+  logic [47:0] word [6];
+  logic [5:0]  fill [6];
   logic [91:0] window;
   logic        emit;
   logic [47:0] emit_data;
-  logic [1:0]  s5_substream;
 
-  // record capture and item sequence: three substreams, then six flush items after the last group
-  always_ff @(posedge clk) begin
-    if (grp_valid) begin
-      record_sg_first <= grp_sg_first;
-      record_flat <= grp_flat;
-      record_ich <= grp_ich;
-      record_bp <= grp_bp;
-      record_bp_allowed <= grp_bp_allowed;
-      record_idx <= grp_idx;
-      record_ps <= grp_ps;
-      record_cs <= grp_cs;
-      record_n <= grp_n;
-      record_q <= grp_q;
-      record_last <= grp_last;
+  // records and item sequences: three substreams, then six flush items after the last group
+  for (genvar s = 0; s < 2; s++) begin : g_record
+    always_ff @(posedge clk) begin
+      if (grp_valid && grp_slice == s) begin
+        record_sg_first[s] <= grp_sg_first;
+        record_flat[s] <= grp_flat;
+        record_ich[s] <= grp_ich;
+        record_bp[s] <= grp_bp;
+        record_bp_allowed[s] <= grp_bp_allowed;
+        record_idx[s] <= grp_idx;
+        record_ps[s] <= grp_ps;
+        record_cs[s] <= grp_cs;
+        record_n[s] <= grp_n;
+        record_q[s] <= grp_q;
+        record_last[s] <= grp_last;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || frame_start) begin
+        sequence_active[s] <= 1'b0;
+        sequence_item[s] <= '0;
+      end else if (grp_valid && grp_slice == s) begin
+        sequence_active[s] <= 1'b1;
+        sequence_item[s] <= '0;
+      end else if (issue && issue_slice == s) begin
+        if (issue_end) begin
+          sequence_active[s] <= 1'b0;
+        end
+        sequence_item[s] <= sequence_item[s] + 4'd1;
+      end
+    end
+
+    // a slice's next group comes nine cycles after its last one, when its items are out
+    group_spacing: assert property (@(posedge clk) disable iff (!rst_n) !(grp_valid && grp_slice == s) || !sequence_active[s]);
+  end
+
+  // A started sequence keeps the pipeline until its last item, then slice A goes first. The
+  // choice is registered because it selects the whole record.
+  assign issue = sequence_active[issue_slice];
+  assign item = sequence_item[issue_slice];
+  assign issue_end = (item == 4'd8) || (item == 4'd2 && !record_last[issue_slice]);
+
+  always_comb begin
+    next_active_a = sequence_active[0];
+    if (grp_valid && !grp_slice) begin
+      next_active_a = 1'b1;
+    end else if (issue && !issue_slice && issue_end) begin
+      next_active_a = 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || frame_start) begin
-      sequence_active <= 1'b0;
-      sequence_item <= '0;
-    end else if (grp_valid) begin
-      sequence_active <= 1'b1;
-      sequence_item <= '0;
-    end else if (sequence_active) begin
-      if (sequence_item == 4'd8 || (sequence_item == 4'd2 && !record_last)) begin
-        sequence_active <= 1'b0;
-      end
-      sequence_item <= sequence_item + 4'd1;
+      issue_slice <= 1'b0;
+    end else if (issue && !issue_end) begin
+      issue_slice <= issue_slice;
+    end else begin
+      issue_slice <= !next_active_a;
     end
   end
 
+  // flat flag in a supergroup's first group, history flag, block prediction flag where allowed
   always_comb begin
     logic bp_flag;
-    bp_flag = record_bp_allowed && !record_ich;
-    flags = {record_flat, record_ich, record_bp};
+    bp_flag = record_bp_allowed[issue_slice] && !record_ich[issue_slice];
+    flags = {record_flat[issue_slice], record_ich[issue_slice], record_bp[issue_slice]};
     flags_len = 2'd1;
-    if (record_sg_first && bp_flag) begin
+    if (record_sg_first[issue_slice] && bp_flag) begin
       flags_len = 2'd3;
-    end else if (record_sg_first) begin
-      flags = {1'b0, record_flat, record_ich};
+    end else if (record_sg_first[issue_slice]) begin
+      flags = {1'b0, record_flat[issue_slice], record_ich[issue_slice]};
       flags_len = 2'd2;
     end else if (bp_flag) begin
-      flags = {1'b0, record_ich, record_bp};
+      flags = {1'b0, record_ich[issue_slice], record_bp[issue_slice]};
       flags_len = 2'd2;
     end else begin
-      flags = {2'b00, record_ich};
+      flags = {2'b00, record_ich[issue_slice]};
     end
   end
 
   always_comb begin
-    case (sequence_item)
+    case (item)
       4'd0, 4'd3, 4'd6: item_substream = 2'd0;
       4'd1, 4'd4, 4'd7: item_substream = 2'd1;
       default:          item_substream = 2'd2;
@@ -168,24 +214,34 @@ module pe_entropy
     if (!rst_n || frame_start) begin
       s1_valid <= 1'b0;
     end else begin
-      s1_valid <= sequence_active;
+      s1_valid <= issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (sequence_active) begin
-      s1_flush <= (sequence_item > 4'd2);
-      s1_final <= (sequence_item == 4'd8);
+    logic [11:0] cs;
+    logic [11:0] ps;
+    logic [11:0] n;
+    logic [98:0] q;
+    logic [14:0] idx;
+    if (issue) begin
+      cs = record_cs[issue_slice];
+      ps = record_ps[issue_slice];
+      n = record_n[issue_slice];
+      q = record_q[issue_slice];
+      idx = record_idx[issue_slice];
+      s1_slice <= issue_slice;
+      s1_flush <= (item > 4'd2);
+      s1_final <= (item == 4'd8);
       s1_substream <= item_substream;
-      s1_ich <= record_ich;
-      s1_cs <= record_cs[4*item_substream +: 4];
-      s1_ones <= record_cs[4*item_substream +: 4] - record_ps[4*item_substream +: 4];
-      s1_stop <= record_cs[4*item_substream +: 4] != record_n[4*item_substream +: 4];
+      s1_ich <= record_ich[issue_slice];
+      s1_cs <= cs[4*item_substream +: 4];
+      s1_ones <= cs[4*item_substream +: 4] - ps[4*item_substream +: 4];
+      s1_stop <= cs[4*item_substream +: 4] != n[4*item_substream +: 4];
       for (int k = 0; k < 3; k++) begin
-        s1_q[k] <= record_q[(3*item_substream+k)*11 +: 11];
+        s1_q[k] <= q[(3*item_substream+k)*11 +: 11];
       end
-      s1_idx <= record_idx[5*item_substream +: 5];
-      // flat flag in a supergroup's first group, history flag, block prediction flag where allowed
+      s1_idx <= idx[5*item_substream +: 5];
       if (item_substream != 2'd0) begin
         s1_flags <= 3'b000;
         s1_flags_len <= 2'd0;
@@ -217,6 +273,7 @@ module pe_entropy
       prefix_len = s1_ones + {3'b000, s1_stop};
       mask = (11'd1 << s1_cs) - 11'd1;
       residuals = (33'(s1_q[0] & mask) << (2 * s1_cs)) | (33'(s1_q[1] & mask) << s1_cs) | 33'(s1_q[2] & mask);
+      s2_slice <= s1_slice;
       s2_flush <= s1_flush;
       s2_final <= s1_final;
       s2_substream <= s1_substream;
@@ -245,6 +302,7 @@ module pe_entropy
 
   always_ff @(posedge clk) begin
     if (s2_valid) begin
+      s3_slice <= s2_slice;
       s3_flush <= s2_flush;
       s3_final <= s2_final;
       s3_substream <= s2_substream;
@@ -252,6 +310,8 @@ module pe_entropy
       s3_len <= 6'(s2_head_len) + s2_body_len;
     end
   end
+
+  assign s3_word_index = s3_slice ? 3'(s3_substream) + 3'd3 : 3'(s3_substream);
 
   // stage 4: the substream's word and fill are fetched here, which is safe because the
   // previous item of the same substream is three items ahead and has already written them
@@ -266,82 +326,78 @@ module pe_entropy
   always_ff @(posedge clk) begin
     logic [6:0] sum;
     if (s3_valid) begin
-      sum = 7'(fill[s3_substream]) + 7'(s3_len);
+      sum = 7'(fill[s3_word_index]) + 7'(s3_len);
+      s4_slice <= s3_slice;
       s4_flush <= s3_flush;
       s4_final <= s3_final;
-      s4_substream <= s3_substream;
-      s4_select <= 3'b001 << s3_substream;
+      s4_word_index <= s3_word_index;
+      s4_select <= 6'b000001 << s3_word_index;
       s4_element <= s3_element << (6'(SE_BITS) - s3_len);
-      s4_word <= word[s3_substream];
-      s4_fill <= fill[s3_substream];
+      s4_word <= word[s3_word_index];
+      s4_fill <= fill[s3_word_index];
       s4_full <= (sum >= 7'd48);
       s4_total <= s3_flush ? 6'd0 : ((sum >= 7'd48) ? 6'(sum - 7'd48) : 6'(sum));
     end
   end
 
   // stage 5: append, or write out the partial word on a flush item
-  assign s5_substream = s4_substream;
   assign window = {s4_word, 44'b0} | ({s4_element, 48'b0} >> s4_fill);
 
   always_comb begin
     emit = 1'b0;
     emit_data = window[91:44];
     if (s4_valid && s4_flush) begin
-      emit = slot_valid[s5_substream];
+      emit = slot_valid[s4_word_index];
       emit_data = s4_word;
     end else if (s4_valid) begin
       emit = s4_full;
     end
   end
 
-  always_comb begin
-    slot_pop = '0;
-    slot_pop[s5_substream] = emit;
-  end
+  assign slot_pop = emit ? s4_select : 6'b000000;
 
   always_ff @(posedge clk) begin
     if (!rst_n || frame_start) begin
-      for (int s = 0; s < 3; s++) begin
-        word[s] <= '0;
-        fill[s] <= '0;
+      for (int w = 0; w < 6; w++) begin
+        word[w] <= '0;
+        fill[w] <= '0;
       end
     end else begin
-      for (int s = 0; s < 3; s++) begin
-        if (s4_valid && s4_select[s] && !(s4_flush && !emit)) begin
-          fill[s] <= s4_total;
+      for (int w = 0; w < 6; w++) begin
+        if (s4_valid && s4_select[w] && !(s4_flush && !emit)) begin
+          fill[w] <= s4_total;
           if (s4_flush) begin
-            word[s] <= '0;
+            word[w] <= '0;
           end else if (s4_full) begin
-            word[s] <= {window[43:0], 4'b0000};
+            word[w] <= {window[43:0], 4'b0000};
           end else begin
-            word[s] <= window[91:44];
+            word[w] <= window[91:44];
           end
         end
       end
     end
   end
 
+  // the decoder model has always reserved a slot before the word it belongs to is complete
+  slot_reserved: assert property (@(posedge clk) disable iff (!rst_n) !emit || slot_valid[s4_word_index]);
+
+  // rate-buffer writes and slice end
   always_ff @(posedge clk) begin
     if (!rst_n || frame_start) begin
       wr_valid <= 1'b0;
-      flush_done <= 1'b0;
+      flush_done <= '0;
     end else begin
-      wr_valid <= emit && !slot_cut[s5_substream];
+      wr_valid <= emit && !slot_cut[s4_word_index];
       if (s4_valid && s4_final) begin
-        flush_done <= 1'b1;
+        flush_done[s4_slice] <= 1'b1;
       end
     end
   end
 
-  // the decoder model has always reserved a slot before the word it belongs to is complete
-  slot_reserved: assert property (@(posedge clk) disable iff (!rst_n) !emit || slot_valid[s5_substream]);
-
-  // groups of one slice are at least nine cycles apart
-  group_spacing: assert property (@(posedge clk) disable iff (!rst_n) !grp_valid || !sequence_active);
-
   always_ff @(posedge clk) begin
     if (emit) begin
-      wr_slot <= slot_index[7*s5_substream +: 7];
+      wr_slice <= s4_slice;
+      wr_slot <= slot_index[7*s4_word_index +: 7];
       wr_data <= emit_data;
     end
   end

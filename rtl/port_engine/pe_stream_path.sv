@@ -57,10 +57,10 @@ module pe_stream_path
   logic [7:0]  reserve_ptr [2];
   logic [7:0]  free_slots [2];
   logic [1:0]  drained;
-  logic [2:0]  slot_valid [2];
-  logic [20:0] slot_index [2];
-  logic [2:0]  slot_cut [2];
-  logic [2:0]  slot_pop [2];
+  logic [5:0]  slot_valid;
+  logic [41:0] slot_index;
+  logic [5:0]  slot_cut;
+  logic [5:0]  slot_pop;
   logic [1:0]  pad_valid;
   logic [6:0]  pad_slot [2];
   logic [1:0]  pad_ready;
@@ -72,8 +72,10 @@ module pe_stream_path
   logic [1:0]  too_long;
   logic [1:0]  overflow;
   logic [1:0]  ent_wr_valid;
-  logic [6:0]  ent_wr_slot [2];
-  logic [47:0] ent_wr_data [2];
+  logic        entropy_wr_valid;
+  logic        entropy_wr_slice;
+  logic [6:0]  entropy_wr_slot;
+  logic [47:0] entropy_wr_data;
   logic [1:0]  lines_released;
 
   // release count and frame descriptors into tx_clk
@@ -131,6 +133,10 @@ module pe_stream_path
   assign slice_grp_valid[1] = grp_valid && grp_slice;
 
   for (genvar s = 0; s < 2; s++) begin : g_slice
+    logic [2:0]  slice_slot_valid;
+    logic [20:0] slice_slot_index;
+    logic [2:0]  slice_slot_cut;
+
     pe_ssm u_ssm (
       .clk               (clk_core),
       .rst_n             (stream_rst_n),
@@ -149,10 +155,10 @@ module pe_stream_path
       .reserve_ptr       (reserve_ptr[s]),
       .free_slots        (free_slots[s]),
       .reserve_count     (reserve_count[s]),
-      .slot_valid        (slot_valid[s]),
-      .slot_index        (slot_index[s]),
-      .slot_cut          (slot_cut[s]),
-      .slot_pop          (slot_pop[s]),
+      .slot_valid        (slice_slot_valid),
+      .slot_index        (slice_slot_index),
+      .slot_cut          (slice_slot_cut),
+      .slot_pop          (slot_pop[3*s +: 3]),
       .pad_valid         (pad_valid[s]),
       .pad_slot          (pad_slot[s]),
       .pad_ready         (pad_ready[s]),
@@ -165,32 +171,39 @@ module pe_stream_path
       .overflow          (overflow[s])
     );
 
-    pe_entropy u_entropy (
-      .clk          (clk_core),
-      .rst_n        (stream_rst_n),
-      .frame_start  (frame_start),
-      .grp_valid    (slice_grp_valid[s]),
-      .grp_sg_first (grp_sg_first),
-      .grp_flat     (grp_flat),
-      .grp_ich      (grp_ich),
-      .grp_bp       (grp_bp),
-      .grp_bp_allowed (grp_bp_allowed),
-      .grp_idx      (grp_idx),
-      .grp_ps       (grp_ps),
-      .grp_cs       (grp_cs),
-      .grp_n        (grp_n),
-      .grp_q        (grp_q),
-      .grp_last     (grp_last),
-      .slot_valid   (slot_valid[s]),
-      .slot_index   (slot_index[s]),
-      .slot_cut     (slot_cut[s]),
-      .slot_pop     (slot_pop[s]),
-      .wr_valid     (ent_wr_valid[s]),
-      .wr_slot      (ent_wr_slot[s]),
-      .wr_data      (ent_wr_data[s]),
-      .flush_done   (flush_done[s])
-    );
+    assign slot_valid[3*s +: 3] = slice_slot_valid;
+    assign slot_index[21*s +: 21] = slice_slot_index;
+    assign slot_cut[3*s +: 3] = slice_slot_cut;
+    assign ent_wr_valid[s] = entropy_wr_valid && (entropy_wr_slice == s);
   end
+
+  pe_entropy u_entropy (
+    .clk            (clk_core),
+    .rst_n          (stream_rst_n),
+    .frame_start    (frame_start),
+    .grp_valid      (grp_valid),
+    .grp_slice      (grp_slice),
+    .grp_sg_first   (grp_sg_first),
+    .grp_flat       (grp_flat),
+    .grp_ich        (grp_ich),
+    .grp_bp         (grp_bp),
+    .grp_bp_allowed (grp_bp_allowed),
+    .grp_idx        (grp_idx),
+    .grp_ps         (grp_ps),
+    .grp_cs         (grp_cs),
+    .grp_n          (grp_n),
+    .grp_q          (grp_q),
+    .grp_last       (grp_last),
+    .slot_valid     (slot_valid),
+    .slot_index     (slot_index),
+    .slot_cut       (slot_cut),
+    .slot_pop       (slot_pop),
+    .wr_valid       (entropy_wr_valid),
+    .wr_slice       (entropy_wr_slice),
+    .wr_slot        (entropy_wr_slot),
+    .wr_data        (entropy_wr_data),
+    .flush_done     (flush_done)
+  );
 
   pe_ratebuf u_rb_a (
     .clk_core          (clk_core),
@@ -204,8 +217,8 @@ module pe_stream_path
     .free_slots        (free_slots[0]),
     .drained           (drained[0]),
     .ent_wr_valid      (ent_wr_valid[0]),
-    .ent_wr_slot       (ent_wr_slot[0]),
-    .ent_wr_data       (ent_wr_data[0]),
+    .ent_wr_slot       (entropy_wr_slot),
+    .ent_wr_data       (entropy_wr_data),
     .pad_valid         (pad_valid[0]),
     .pad_slot          (pad_slot[0]),
     .pad_ready         (pad_ready[0]),
@@ -236,8 +249,8 @@ module pe_stream_path
     .free_slots        (free_slots[1]),
     .drained           (drained[1]),
     .ent_wr_valid      (ent_wr_valid[1]),
-    .ent_wr_slot       (ent_wr_slot[1]),
-    .ent_wr_data       (ent_wr_data[1]),
+    .ent_wr_slot       (entropy_wr_slot),
+    .ent_wr_data       (entropy_wr_data),
     .pad_valid         (pad_valid[1]),
     .pad_slot          (pad_slot[1]),
     .pad_ready         (pad_ready[1]),
