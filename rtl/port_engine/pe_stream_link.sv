@@ -28,8 +28,9 @@ module pe_stream_link (
   logic tx_up;
   logic tx_reset_input_n;
 
-  // transmit side
-  assign tx_reset_input_n = rst_tx_pin_n & rst_core_n & ~link_request;
+  // transmit side; in scan shift the reset follows its pin alone, so that shifting through
+  // the core flops never resets the transmit chain
+  assign tx_reset_input_n = rst_tx_pin_n & (test_mode | (rst_core_n & ~link_request));
 
   reset_sync u_tx_reset (
     .clk        (tx_clk),
