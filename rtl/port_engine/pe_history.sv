@@ -1,6 +1,6 @@
 // Indexed colour history of both slices, searched against every entry.
 // Each original pixel is compared with all entries in three stages: absolute differences and
-// their sum with the tolerance check, then two levels of the minimum tree, then the last two.
+// their sum with the tolerance check, then two levels of the minimum tree, then the rest.
 // The history is updated at X2 with the group's three reconstructed pixels, so it is current
 // when the next group's first pixel is searched one cycle later.
 module pe_history
