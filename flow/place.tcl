@@ -32,8 +32,10 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 # global placement
 # Continuous integration stops after legalizing a plain global placement, which is enough for
 # the stage checks and the early sign-off.
+# The top places without the timing-driven mode, whose trial buffering crashed there (after
+# RSZ-2008); its repair follows placement as in the partition.
 set quick [expr {[info exists ::env(FLOW_CI)] && $::env(FLOW_CI) eq "1"}]
-if {$quick} {
+if {$quick || $level eq "hasel_dsc"} {
   global_placement -density 0.62 -pad_left 1 -pad_right 1
 } else {
   global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
@@ -48,9 +50,26 @@ switch $level {
       {tx_clk {scan_in[8]} {scan_out[8]}}
     } 700
   }
+  hasel_dsc {
+    # the partitions' chains pass through; the top's own are 36 to 47
+    set pairs {}
+    for {set p 0} {$p < 4} {incr p} {
+      for {set k 0} {$k < 9} {incr k} {
+        lappend pairs [list "u_port$p/scan_out\[$k\]" "scan_out\[[expr {9 * $p + $k}]\]"]
+      }
+    }
+    scan_pass_through $pairs
+    scan_stitch {
+      {clk_core {scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40] scan_in[41] scan_in[42] scan_in[43] scan_in[44]}
+                {scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40] scan_out[41] scan_out[42] scan_out[43] scan_out[44]}}
+      {clk_pix {scan_in[45]} {scan_out[45]}}
+      {pclk {scan_in[46] scan_in[47]} {scan_out[46] scan_out[47]}}
+    } 700
+  }
 }
 
 check_constrained
+write_db $run_dir/$level/4_1_global.odb
 
 # buffers at the ports, then electrical and timing repair on estimated wires
 if {!$quick} {
@@ -60,6 +79,10 @@ if {!$quick} {
   repair_timing -setup -repair_tns 100 -max_passes 10
 }
 detailed_placement
+global_connect
+
+# The database is written before the last checks, and takes its stage name only once they pass.
+write_db $::env(STAGE_OUT).unchecked
 check_placement -verbose
 check_supplies 1
 
@@ -69,12 +92,24 @@ set reports $run_dir/$level/reports
 file mkdir $reports
 report_worst_slack -max -corner slow > $reports/4_place_wns.txt
 report_tns -corner slow >> $reports/4_place_wns.txt
-foreach clock {clk_core tx_clk fwd_clk clk_pix pclk} {
-  if {![llength [get_clocks -quiet $clock*]]} continue
+foreach clock [all_clocks] {
+  set name [get_name $clock]
   report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
-    -path_group $clock -fields {fanout cap slew} -digits 1 > $reports/4_place_$clock.txt
+    -path_group $name -fields {fanout cap slew} -digits 1 > $reports/4_place_$name.txt
 }
+
+# flavour mix of the standard cells
+set flavour_count {R 0 L 0 SL 0}
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} { dict incr flavour_count $flavour }
+}
+set cells [tcl::mathop::+ {*}[dict values $flavour_count]]
+set report [open $reports/4_place_flavours.txt w]
+dict for {flavour count} $flavour_count {
+  puts $report [format "%-3s %7d %5.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
+}
+close $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_electrical.txt
 report_design_area > $reports/4_place_area.txt
 
-write_db $::env(STAGE_OUT)
+file rename -force $::env(STAGE_OUT).unchecked $::env(STAGE_OUT)

@@ -96,3 +96,28 @@ proc scan_stitch {chains limit} {
   foreach line $report { puts "scan: chain $line" }
   return $report
 }
+
+# A hardened block's chains end on its own scan outputs, which the top's scan outputs join.
+# pairs is a list of {instance/pin port}.
+proc scan_pass_through {pairs} {
+  set block [ord::get_db_block]
+  foreach pair $pairs {
+    lassign $pair pin_name port_name
+    set inst [$block findInst [file dirname $pin_name]]
+    set iterm [$inst findITerm [file tail $pin_name]]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[file dirname $pin_name]_[file tail $pin_name]_scan"]
+      $iterm connect $net
+    }
+    set port [$block findBTerm $port_name]
+    set tied [$port getNet]
+    $port disconnect
+    $port connect $net
+    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
+      odb::dbInst_destroy [[lindex [$tied getITerms] 0] getInst]
+      odb::dbNet_destroy $tied
+    }
+  }
+  puts "scan: [llength $pairs] block scan outputs joined to the top's"
+}

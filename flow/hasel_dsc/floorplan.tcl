@@ -15,6 +15,8 @@ set row 0.270
 set site 0.054
 
 # outline from the partition
+# Partitions sit on a 0.432 um grid, a multiple of both the site and the M5 pitch, as place_macro
+# snaps them to tracks.
 # Four partitions sit in a row along the south edge with channels between them. Above them a
 # spine carries the line-buffer buses and the FIFOs of ports 2 and 3, and the west leg holds
 # the line buffers, the FIFOs of ports 0 and 1 and the register file. The notch takes the rest.
@@ -34,12 +36,15 @@ set spine 40.5
 set pair_channel 12.0
 set pair_gap 3.0
 set control_strip 20.0
-set fifo_strip [expr {$fifo_width + 4.0}]
+set fifo_strip [expr {$fifo_width + 10.0}]
 
-set row_width [expr {4 * $partition_width + 3 * $channel}]
 set leg_width [snap [expr {$control_strip + 4 * (2 * $line_buffer_width + $pair_channel) + 3 * $pair_gap + $fifo_strip}] $site]
 set leg_height [snap [expr {$line_buffer_height + 16.0}] $row]
-set die_width [snap [expr {$row_width + 2 * $margin}] $site]
+set partition_x {}
+for {set p 0} {$p < 4} {incr p} {
+  lappend partition_x [snap [expr {$margin + $p * ($partition_width + $channel)}] 0.432]
+}
+set die_width [expr {ceil(([lindex $partition_x 3] + $partition_width + $margin) / $site) * $site}]
 set die_height [snap [expr {$partition_height + $spine + $leg_height + 2 * $margin}] $row]
 set notch_x [expr {$leg_width + $margin}]
 set notch_y [expr {$die_height - $leg_height - $margin}]
@@ -62,11 +67,8 @@ proc instance {name} {
 }
 
 # partitions in R0 along the south edge, ports 0 to 3 from west to east
-set partition_x {}
 for {set p 0} {$p < 4} {incr p} {
-  set x [snap [expr {$margin + $p * ($partition_width + $channel)}] $site]
-  lappend partition_x $x
-  place_macro -macro_name u_port$p -location [list $x $margin] -orientation R0
+  place_macro -macro_name u_port$p -location [list [lindex $partition_x $p] $margin] -orientation R0
 }
 set spine_y [expr {$margin + $partition_height}]
 
@@ -102,15 +104,8 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
-# register file, parameter broadcast and chunk scheduler in a strip by the west edge
-set region [odb::dbRegion_create $block control_strip]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [ord::microns_to_dbu $margin] [ord::microns_to_dbu $spine_y] \
-  [ord::microns_to_dbu [expr {$margin + $control_strip}]] [ord::microns_to_dbu $core_top]
-set group [odb::dbGroup_create $region control_strip]
-foreach inst [$block getInsts] {
-  if {[regexp {^(u_apb_regs|u_cfg_bcast|u_chunk_sched)/} [$inst getName]]} { $group addInst $inst }
-}
+# The register file, parameter broadcast and chunk scheduler are left to the pull of the APB
+# pins on the west edge. An inclusive region for them made global placement diverge (GPL-0305).
 
 # PHY pins below each partition, in the partition's own order
 set partition_pins {}
