@@ -251,11 +251,13 @@ The partition was planned at about 28,000 cells and the top at about 15,000.
 The first synthesis gives 102,765 cells for the partition, 3.7 times the plan
 and above the 84,000 that the size limit allows (1.5 times 56,000), and about
 17,300 for the top. The history alone takes 29,086 cells. ``ICH_ENTRIES``
-(planned 16, allowed 8 to 24) is the one sizing parameter, but 8 entries
-would save only about half of the history, so the partition's size stays an
-open miss until the other units shrink as well. ``ICH_ENTRIES`` sits in the
-package ``dsc_pkg``, and the top instantiates ``port_engine`` with no
-parameter override. Throughput does not depend on it.
+(planned 16, allowed 8 to 24) is the one sizing parameter, and after the
+first synthesis it is set to 8, the smallest allowed, which halves the
+history. That alone does not bring the partition under its limit, so the
+partition's size stays an open miss until the coding pipeline shrinks as
+well. ``ICH_ENTRIES`` sits in the package ``dsc_pkg``, and the top
+instantiates ``port_engine`` with no parameter override. Throughput does not
+depend on it.
 
 Hold buffers at the SRAM inputs come on top of these counts (about five per
 input on the kit's abstract SRAMs, about 7,000 at the top), and the top
