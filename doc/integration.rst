@@ -170,6 +170,8 @@ Views
 -----
 
 The block is handed over with, for each level, its GDS, LEF abstract,
-Liberty timing model, gate-level netlist, SPEF from the routed layout, and
-SDC for ``func`` and ``shift``. SRAM figures rest on the kit's abstract,
-typical-only macro views and are estimates.
+Liberty timing model for the slow and the fast corner, gate-level netlist,
+SPEF from the routed layout, and SDC for ``func`` and ``shift``. ``make
+views`` builds them. The flow runs through placement at present, so it writes
+only the partition's LEF and Liberty, from the placed database. SRAM figures
+rest on the kit's abstract, typical-only macro views and are estimates.
