@@ -307,8 +307,13 @@ module pe_ssm
       stream_done <= 1'b1;
       group_retired <= 1'b0;
     end else begin
-      stream_done <= (stream_done && !frame_start)
-                  || (filling && flush_done && !pad_valid && !fill_entry && !inside_budget[0] && (slot_valid == 3'b000));
+      // the previous slice's end state is still visible in the cycle of frame_start
+      if (frame_start) begin
+        stream_done <= 1'b0;
+      end else begin
+        stream_done <= stream_done
+                    || (filling && flush_done && !pad_valid && !fill_entry && !inside_budget[0] && (slot_valid == 3'b000));
+      end
       group_retired <= s2_valid;
     end
   end

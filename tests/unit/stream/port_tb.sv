@@ -11,6 +11,7 @@ module port_tb;
   int    port;
   int    stall_percent;
   int    tx_stop_ns;
+  int    repeats;
   string fault;
   int    fault_pixel;
 
@@ -29,7 +30,7 @@ module port_tb;
   logic [157:0] records [MAX_WORDS];
   logic [63:0]  pixels [MAX_WORDS];
   logic [17:0]  phy_expected [MAX_WORDS];
-  logic [31:0]  regs [512];
+  logic [31:0]  regs [1024];
   logic [31:0]  case_values [32];
   int pixel_words;
   int phy_words;
@@ -315,6 +316,33 @@ module port_tb;
       frame_records[f] = 2 * int'(case_values[4 + 7*f]) / 3;
       frame_phy_words[f] = int'(case_values[5 + 7*f]);
       frame_chunk_size[f] = int'(case_values[8 + 7*f]);
+    end
+    // a one-frame case sent several times back to back
+    if (!$value$plusargs("repeat=%d", repeats)) begin
+      repeats = 1;
+    end
+    if (frames == 1 && repeats > 1) begin
+      for (int r = 1; r < repeats; r++) begin
+        for (int i = 0; i < pixel_words; i++) begin
+          pixels[r * pixel_words + i] = pixels[i];
+        end
+        for (int i = 0; i < phy_words; i++) begin
+          phy_expected[r * phy_words + i] = phy_expected[i];
+        end
+        for (int i = 0; i < frame_records[0]; i++) begin
+          records[r * frame_records[0] + i] = records[i];
+        end
+        for (int i = 0; i < 2 * frame_writes[0]; i++) begin
+          regs[2 * r * frame_writes[0] + i] = regs[i];
+        end
+        frame_writes[r] = frame_writes[0];
+        frame_records[r] = frame_records[0];
+        frame_phy_words[r] = frame_phy_words[0];
+        frame_chunk_size[r] = frame_chunk_size[0];
+      end
+      frames = repeats;
+      pixel_words = repeats * pixel_words;
+      phy_words = repeats * phy_words;
     end
     $display("case %s port %0d: %0d frames, %0d pixel words, %0d PHY words", case_name, port, frames,
              pixel_words, phy_words);

@@ -6,6 +6,7 @@ out=build/stream
 kit=/opt/orfs/flow/platforms/asap7/verilog/stdcell
 cases=${*:-"smoke bpp12 fractional noise dither highwater flat tiny blackside blockpred workload workload8 twoframes
   workload:+stall=40 highwater:+stall=20,+tx_stop_ns=5000 bpp12:+tx_stop_ns=10000 tiny:+stall=70
+  highwater:+repeat=3,+tx_stop_ns=10000 smoke:+repeat=3 fractional:+repeat=4 tiny:+repeat=4,+stall=50
   twoframes:+fault=abort,+fault_pixel=1 twoframes:+fault=abort,+fault_pixel=71 twoframes:+fault=abort,+fault_pixel=143
   twoframes:+fault=tx_reset,+fault_pixel=20 twoframes:+fault=tx_reset,+fault_pixel=142
   twoframes:+fault=core_reset,+fault_pixel=50 twoframes:+fault=core_reset,+fault_pixel=143 twoframes:+fault=long"}
