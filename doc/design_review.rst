@@ -6,10 +6,10 @@ through it and recomputing its budgets. Rows R1 to R13 come from the review of
 the first plan, and rows S1 to S6 from the review of the revised plan. Each
 row gives the failing case, its severity, the fix now in the specification,
 and the test or run that covers it. Bench runs are named by the testbench's
-``+test`` argument. In the last column, "written" means that the run exists
-in the testbench but has not yet passed on the complete RTL, and "planned"
-means that the run or check does not exist yet. A row is covered only once
-its run passes.
+``+test`` argument. The last column gives the result of one run of every
+bench test in Verilator on the RTL of commit 91b75df (``ICH_ENTRIES`` = 8),
+and "planned" where the run or check does not exist yet. A row is covered
+only once its run passes.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ its run passes.
      - bench ``noise`` (cases ``noise`` and ``flat``) bit-exact against the
        model, whose trace gives every group's QP, and SS timing of the path
        after placement
-     - written (bench), planned (timing)
+     - ``noise`` passes, timing planned
    * - R2
      - Group decisions were used per pixel before they existed: history or
        prediction, midpoint prediction, history update order, and the
@@ -43,7 +43,7 @@ its run passes.
        last pixel.
      - bench ``dither`` (two-colour dither of period 4, so groups alternate
        history and prediction, and the ``blockpred`` case), bit-exact
-     - written
+     - ``dither`` passes
    * - R3
      - The balance FIFOs of the substream multiplexer, about 24,000 bits a
        port in flip-flops, were missing from the partition's budget.
@@ -54,7 +54,7 @@ its run passes.
      - first synthesis cell count of ``port_engine``, and bench ``highwater``
        (one substream at its largest, the others at their smallest) with a
        high-water assertion on the rate buffer
-     - bench written, and the first synthesis has no balance FIFOs in flops (``pe_ssm`` and ``pe_ratebuf`` 9,121 cells for both slices), but the partition is over its size (open)
+     - ``highwater`` passes, and the first synthesis has no balance FIFOs in flops (``pe_ssm`` and ``pe_ratebuf`` 9,121 cells for both slices), but the partition is over its size (open)
    * - R4
      - A 12 bpp chunk of 11,520 bits does not fit the 8,192-bit rate
        buffer, so releasing after whole chunks deadlocks.
@@ -64,7 +64,9 @@ its run passes.
        chunk.
      - bench ``workload`` at 12 bpp with worst-case content (no overflow, no
        stall, throughput figure), and bench ``rates``
-     - written
+     - ``workload`` and ``rates`` pass, with 509.996 Mpx/s on the slowest
+       port, under the 510 goal because a ``clk_pix`` of 3.922 ns offers only
+       509.9 Mpx/s
    * - R5
      - A reset of one side of a two-clock FIFO moved a Gray pointer by
        several bits at once, left ``pix_ready`` high in core reset, or
@@ -75,7 +77,7 @@ its run passes.
        slowest partner clock.
      - bench ``resets`` (each reset alone in mid-traffic at every offset,
        each at its minimum length, alone and together, from a random start)
-     - written
+     - ``resets`` fails: PHY pins move while ``tx_clk`` is low when a reset asserts
    * - R6
      - A stopped PHY or pixel source overflowed the rate buffers silently,
        releases sent as toggles were lost, and the framing never recovered.
@@ -86,7 +88,7 @@ its run passes.
      - bench ``stall`` on the ``highwater`` case (``tx_clk2`` stopped for
        10 us in line 0, ``pix1_valid`` low for 10 us in line 2): nothing
        lost, no flag, frames bit-exact
-     - written
+     - ``stall`` fails: no progress after ``tx_clk2`` stops with frames queued back to back
    * - R7
      - After a core reset alone the ports ran on default parameters while
        the registers still showed the committed set.
@@ -95,7 +97,7 @@ its run passes.
        ``pix_ready`` stays low until then.
      - bench ``core_reset`` (commit, two frames, core reset at its minimum
        length at a random phase, later frames bit-exact)
-     - written
+     - ``core_reset`` passes
    * - R8
      - A commit had no frame-aligned point of use, so the tail of a frame
        could be coded with new parameters and the transmitter sampled a
@@ -106,7 +108,7 @@ its run passes.
      - bench ``commit`` (commit swept from 200 cycles before to 200 after a
        frame's last pixel, ports skewed up to 64 words, writes during the
        commit)
-     - written
+     - ``commit`` fails: on back-to-back frames the next frame's words replace the zero fill at a slice end
    * - R9
      - A marker error on one port misaligned the slices for good or stalled
        the scheduler.
@@ -115,7 +117,7 @@ its run passes.
        frame on every slice and restarts them at the next common ``sof``.
      - bench ``markers`` (short and long line, missing ``sol``, early
        ``sof`` on each port)
-     - written
+     - ``markers`` passes
    * - R10
      - With 60 and 8 ps of uncertainty on ``fwd_clk`` the 25 ps window
        closed, and an inverter on the clock tracks a data flop only loosely
@@ -143,7 +145,7 @@ its run passes.
        ``phy_ctrl`` = 11.
      - bench ``rates`` (``fractional`` case with 25-byte chunks, every PHY
        word checked)
-     - written
+     - ``rates`` passes
    * - R13
      - The cell limits were read as 42,000 and 22,500.
      - none
@@ -158,9 +160,10 @@ its run passes.
      - serious
      - Fixed in the specification and the model, and the loop is built as a
        chain through the group.
-     - the model's decoder on every case (``model/hasel.py check``), and
+     - the model's decoder on every case (``model/hasel.py check``, 13
+       cases), and
        benches ``noise`` and ``dither`` bit-exact against the model
-     - model check passes on 12 cases, bench written
+     - model check passes, ``noise`` and ``dither`` pass
    * - S2
      - At 8 bpp a noisy slice runs ahead of a black slice on the same port
        by up to ``rc_model_size`` bits. When that passes its rate buffer's
@@ -173,7 +176,7 @@ its run passes.
      - bench ``blackside`` (noisy slice A beside black slice B at 8 bpp,
        bit-exact), and bench ``smoke`` (a commit one above the bound refused with
        ``ERROR[18]``)
-     - model check passes on ``blackside``, bench written
+     - ``blackside`` and ``smoke`` pass
    * - S3
      - The output multiplexer can glitch at the falling select edge, where
        both inputs are equal, if either flop output moves as the select
@@ -190,7 +193,7 @@ its run passes.
      - All ports start a frame on one strobe, which loads every active copy
        or none, and never while a broadcast is in flight.
      - bench ``commit``
-     - written
+     - ``commit`` fails, as in R8
    * - S5
      - A core reset fetched the editable registers, so it could load a set
        that was never committed.
@@ -198,7 +201,7 @@ its run passes.
      - The core fetches a snapshot of the last committed set kept in the
        ``pclk`` domain, and no port is ready before the first commit.
      - bench ``core_reset`` (edits without a commit before the reset)
-     - written
+     - ``core_reset`` passes
    * - S6
      - An abort near a frame boundary could leave one port in the old frame
        and another in the new, which hangs or joins two frames.
@@ -207,4 +210,4 @@ its run passes.
        heads, and an early ``sof`` is kept for the next frame.
      - benches ``markers`` and ``resets`` (errors and resets in the last
        and first lines of a frame)
-     - written
+     - ``markers`` passes, ``resets`` fails as in R5
