@@ -780,30 +780,29 @@ buffers are not reset, and the port reads nothing on line 0.
 Chunk-scheduler interface
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-*Frame start.* A port raises ``cs_sof_ready`` while it is idle (not in a
-frame and not finishing an abort in either domain), its shadow holds a
-complete broadcast, and a ``sof`` word is at its FIFO head. The scheduler
-pulses ``cs_sof_go`` to all four ports in one cycle when all four are ready,
-the core's committed set is valid, ``CTRL.enable`` is 1, no commit is busy
-and no broadcast is in flight, and no abort is issued in that cycle. Every port then copies its
-shadow into its active set and pops the ``sof`` word, and ``cs_busy`` is 1
-from the second cycle after ``cs_sof_go``.
+*Frame start.* A port raises ``cs_sof_ready`` while it is idle (not in a frame
+and not finishing an abort in either domain), its shadow holds a complete
+broadcast, and a ``sof`` word is at its FIFO head. The scheduler pulses
+``cs_sof_go`` to all four ports in one cycle when all four are ready, the
+core's committed set is valid, ``CTRL.enable`` is 1, no commit is busy and no
+broadcast is in flight, and no abort is issued in that cycle. Every port then
+copies its shadow into its active set and pops the ``sof`` word, and
+``cs_busy`` is 1 from the second cycle after ``cs_sof_go``.
 
 *Marks and releases.* Each slice pulses its ``cs_mark`` bit once for every
 line of the frame, in line order and at most once per cycle. It marks line
 ``y`` when its stream holds ``y * CS * 8 + release_threshold`` bits (counted
-as in *Coding algorithm*), or once its last group is coded.
-The scheduler counts the marks of every slice and pulses ``cs_release`` to
-all four ports once all eight slices have marked the next line, at most once
-per cycle and ``slice_height`` times per frame. A port counts the releases
-and carries the count into ``tx_clk``, where it sends one chunk pair per
-release. Because the count crosses and not a toggle, a PHY that is stopped
-loses no release.
+as in *Coding algorithm*), or once its last group is coded. The scheduler
+counts the marks of every slice and pulses ``cs_release`` to all four ports
+once all eight slices have marked the next line, at most once per cycle and
+``slice_height`` times per frame. A port counts the releases and carries the
+count into ``tx_clk``, where it sends one chunk pair per release. Because the
+count crosses and not a toggle, a PHY that is stopped loses no release.
 
 *End of frame.* ``cs_busy`` falls when both slice streams of the port are
-complete and every line of the frame has been released. The transmitter may still be
-sending the last chunk pairs, and the next frame may start meanwhile, because
-every release carries its own chunk size.
+complete and every line of the frame has been released. The transmitter may
+still be sending the last chunk pairs, and the next frame may start meanwhile,
+because every release carries its own chunk size.
 
 *Errors and aborts.* A port pulses a ``cs_err`` bit for each error it finds.
 The scheduler answers every ``cs_err`` pulse, every FIFO overflow, and a pixel

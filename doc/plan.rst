@@ -46,17 +46,18 @@ every port engine.
 Coding
 ------
 
-Each slice is coded as its own stream. Pixels are coded in groups of three.
-A group is predicted with the modified median-adaptive predictor (MMAP), by
+Each slice is coded as its own stream. Pixels are coded in groups of three. A
+group is predicted with the modified median-adaptive predictor (MMAP), by
 block prediction from a stretch a few pixels back on the same line, or as a
 whole from the indexed colour history, and each component of a predicted group
-can fall back to midpoint prediction. Residuals are quantized by the group's QP and coded as delta-size
-units in three substreams (Y, Co, Cg), which the substream multiplexer cuts
-into 48-bit mux words. A per-slice rate control chooses each group's QP
-from a model of the decoder's buffer, the flatness of the supergroup and the
-bits left for the slice. The equations, the syntax, the rate control and the
-bound on ``rc_model_size`` that the rate buffer imposes are given in
-*Coding algorithm*, and the model in ``model/`` follows them bit for bit.
+can fall back to midpoint prediction. Residuals are quantized by the group's
+QP and coded as delta-size units in three substreams (Y, Co, Cg), which the
+substream multiplexer cuts into 48-bit mux words. A per-slice rate control
+chooses each group's QP from a model of the decoder's buffer, the flatness of
+the supergroup and the bits left for the slice. The equations, the syntax, the
+rate control and the bound on ``rc_model_size`` that the rate buffer imposes
+are given in *Coding algorithm*, and the model in ``model/`` follows them bit
+for bit.
 
 
 Sizes
@@ -477,12 +478,12 @@ A 960-pixel line fills words 0 to 239, and words 240 to 255 are not used.
 
 A port's line-buffer interface carries one 32-bit pixel with a slice tag in
 each direction, at most two cycles in three. ``lb_ctrl`` packs four written
-pixels into a word and writes it when the word's last pixel arrives. It
-reads the macro once for every pixel request and returns that pixel's lane.
-The buses to ports 2 and 3 run about 250 um east. They are registered at both
-ends and once in the spine, and ports 0 and 1 get the same stages, so every
-port sees the same read latency, ``LB_READ_LATENCY``, 8 core cycles from the request at the partition
-pins to the data at the partition pins.
+pixels into a word and writes it when the word's last pixel arrives. It reads
+the macro once for every pixel request and returns that pixel's lane. The
+buses to ports 2 and 3 run about 250 um east. They are registered at both ends
+and once in the spine, and ports 0 and 1 get the same stages, so every port
+sees the same read latency, ``LB_READ_LATENCY``, 8 core cycles from the
+request at the partition pins to the data at the partition pins.
 
 Each line buffer is single-ported and sees at most one access per cycle. A
 slice needs four pixel reads and one word write every 12 cycles. The
