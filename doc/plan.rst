@@ -264,6 +264,7 @@ Hold buffers at the SRAM inputs come on top of these counts (about five per
 input on the kit's abstract SRAMs, about 7,000 at the top), and the top
 counts them in its area.
 
+
 Pipeline
 --------
 
@@ -330,9 +331,11 @@ The table gives the schedule of one slice A group, counted from the cycle
      - the group's reconstruction selected from the prediction, midpoint and
        history paths, and the history updated
    * - ``T+9``
-     - group record to the entropy coder, the next group's pixel 0
-       predicted with ``a`` from X2, and pixel 0 written back (pixels 1 and
-       2 at ``T+11`` and ``T+13``)
+     - group record to the entropy coder, and the next group's pixel 0
+       predicted with ``a`` from X2
+   * - ``T+10``, ``T+12``, ``T+14``
+     - write-back of pixels 0, 1 and 2 out of ``pe_code`` (the port's pin
+       register adds one cycle)
 
 Reconstruction loop
 ~~~~~~~~~~~~~~~~~~~
@@ -353,9 +356,9 @@ Group decisions
 Decisions that belong to the whole group are made once, at X1. They choose
 between the history, block prediction and MMAP, and, per component, midpoint
 prediction when the largest residual size reaches the component's maximum
-size. Every result of
-the group that depends on them (reconstructed pixels, history update,
-line-buffer write-back, the group record) is committed after the decision.
+size. Every result of the group that depends on them (reconstructed pixels,
+history update, line-buffer write-back, the group record) is committed after
+the decision.
 
 Computed ahead
 ~~~~~~~~~~~~~~
