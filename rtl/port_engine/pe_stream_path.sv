@@ -81,6 +81,8 @@ module pe_stream_path
   // release count and frame descriptors into tx_clk
   logic [7:0]  release_count;
   logic [7:0]  release_count_tx;
+  logic [7:0]  lines_sent;
+  logic [7:0]  lines_sent_core;
   logic        desc_full;
   logic        desc_valid;
   logic [22:0] desc_data;
@@ -126,7 +128,7 @@ module pe_stream_path
   end
 
   // a transmit reset is an error while a frame is coded or still being sent
-  assign link_busy = busy || (drained != 2'b11);
+  assign link_busy = busy || (drained != 2'b11) || (lines_sent_core != release_count);
 
   // slice streams
   assign slice_grp_valid[0] = grp_valid && !grp_slice;
@@ -289,6 +291,18 @@ module pe_stream_path
     .dst_count (release_count_tx)
   );
 
+  // lines sent, back to clk_core for the transmit-reset check
+  pe_stream_ptr_sync #(
+    .WIDTH (8)
+  ) u_lines_sent_sync (
+    .src_clk   (tx_clk),
+    .src_rst_n (tx_rst_n),
+    .src_count (lines_sent),
+    .dst_clk   (clk_core),
+    .dst_rst_n (stream_rst_n),
+    .dst_count (lines_sent_core)
+  );
+
   // chunk size and line count of each frame
   pe_stream_afifo #(
     .WIDTH (23)
@@ -319,6 +333,7 @@ module pe_stream_path
     .byte_second       (byte_second),
     .consume           (consume),
     .skip              (skip),
+    .lines_sent        (lines_sent),
     .phy_data          (phy_data),
     .phy_ctrl          (phy_ctrl),
     .fwd_clk           (fwd_clk)

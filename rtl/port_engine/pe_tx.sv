@@ -18,12 +18,12 @@ module pe_tx (
   input  logic [15:0] byte_second,
   output logic [3:0]  consume,
   output logic [1:0]  skip,
+  output logic [7:0]  lines_sent,
   output logic [15:0] phy_data,
   output logic [1:0]  phy_ctrl,
   output logic        fwd_clk
 );
 
-  logic [7:0]  lines_sent;
   logic        frame_active;
   logic [10:0] chunk_size;
   logic [11:0] slice_height;
@@ -116,7 +116,6 @@ module pe_tx (
 
   pe_tx_outstage u_outstage (
     .tx_clk    (tx_clk),
-    .rst_n     (rst_n),
     .next_word (next_word),
     .phy_data  (phy_data),
     .phy_ctrl  (phy_ctrl),

@@ -5,7 +5,6 @@
 // rising edge of tx_clk through the select arc. The forwarded clock selects constants.
 module pe_tx_outstage (
   input  logic        tx_clk,
-  input  logic        rst_n,
   input  logic [17:0] next_word,
   output logic [15:0] phy_data,
   output logic [1:0]  phy_ctrl,
@@ -16,22 +15,15 @@ module pe_tx_outstage (
   logic [17:0] edge_word;
   logic [17:0] pin_word;
 
-  // falling edge, half a cycle ahead
+  // Both flops follow next_word, which is reset in the rising-edge domain, and carry no reset
+  // of their own. A reset of either would make them differ at the falling select edge and move
+  // the pins there.
   always_ff @(negedge tx_clk) begin
-    if (!rst_n) begin
-      early_word <= '0;
-    end else begin
-      early_word <= next_word;
-    end
+    early_word <= next_word;
   end
 
-  // rising edge
   always_ff @(posedge tx_clk) begin
-    if (!rst_n) begin
-      edge_word <= '0;
-    end else begin
-      edge_word <= next_word;
-    end
+    edge_word <= next_word;
   end
 
   for (genvar i = 0; i < 18; i++) begin : g_pin

@@ -9,7 +9,9 @@ cases=${*:-"smoke bpp12 fractional noise dither highwater flat tiny blackside bl
   highwater:+repeat=3,+tx_stop_ns=10000 smoke:+repeat=3 fractional:+repeat=4 tiny:+repeat=4,+stall=50
   twoframes:+fault=abort,+fault_pixel=1 twoframes:+fault=abort,+fault_pixel=71 twoframes:+fault=abort,+fault_pixel=143
   twoframes:+fault=tx_reset,+fault_pixel=20 twoframes:+fault=tx_reset,+fault_pixel=142
-  twoframes:+fault=core_reset,+fault_pixel=50 twoframes:+fault=core_reset,+fault_pixel=143 twoframes:+fault=long"}
+  twoframes:+fault=core_reset,+fault_pixel=50 twoframes:+fault=core_reset,+fault_pixel=143 twoframes:+fault=long
+  twoframes:+fault=tx_reset,+fault_phy=100 smoke:+repeat=3,+fault=tx_reset,+fault_phy=380 smoke:+repeat=3,+fault=abort,+fault_phy=300
+  smoke:+repeat=3,+fault=core_reset,+fault_phy=383"}
 mkdir -p $out
 # model and vectors as committed, so that work in progress elsewhere does not mix in
 rm -rf $out/head

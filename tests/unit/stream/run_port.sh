@@ -6,7 +6,8 @@ out=build/stream
 kit=/opt/orfs/flow/platforms/asap7/verilog/stdcell
 cases=${*:-"tiny smoke fractional noise dither flat highwater bpp12 blockpred blackside workload workload8 twoframes
   workload:+stall=40 bpp12:+tx_stop_ns=10000 highwater:+repeat=3,+tx_stop_ns=10000 fractional:+repeat=3
-  twoframes:+fault=abort,+fault_pixel=71 twoframes:+fault=tx_reset,+fault_pixel=142 twoframes:+fault=core_reset,+fault_pixel=50"}
+  twoframes:+fault=abort,+fault_pixel=71 twoframes:+fault=tx_reset,+fault_pixel=142 twoframes:+fault=core_reset,+fault_pixel=50
+  smoke:+repeat=3,+fault=tx_reset,+fault_phy=380 smoke:+repeat=3,+fault=abort,+fault_phy=300"}
 mkdir -p $out
 # model and vectors as committed, so that work in progress elsewhere does not mix in
 rm -rf $out/head

@@ -16,6 +16,7 @@ module stream_tb;
   int    repeats;
   string fault;
   int    fault_pixel;
+  int    fault_phy;
 
   // clocks and resets
   logic clk_core = 1'b0;
@@ -41,6 +42,39 @@ module stream_tb;
   int frame_phy_words [4];
   int frame_records [4];
   int frame_chunk_size [4];
+  int frame_pixel_words [4];
+  int restart_frame = 1;
+
+  // the frame that comes out after a fault: the first one whose sof word was not yet taken
+  function automatic int restart_frame_for(input int taken);
+    int first;
+    first = 0;
+    for (int f = 0; f < frames; f++) begin
+      if (first >= taken) begin
+        return f;
+      end
+      first += frame_pixel_words[f];
+    end
+    return frames;
+  endfunction
+
+  function automatic int records_before(input int frame);
+    int count;
+    count = 0;
+    for (int f = 0; f < frame; f++) begin
+      count += frame_records[f];
+    end
+    return count;
+  endfunction
+
+  function automatic int phy_words_before(input int frame);
+    int count;
+    count = 0;
+    for (int f = 0; f < frame; f++) begin
+      count += frame_phy_words[f];
+    end
+    return count;
+  endfunction
 
   // core side
   logic        cfg_wr_valid = 1'b0;
@@ -255,7 +289,8 @@ module stream_tb;
       due.delete();
       second_half <= 1'b0;
       if (restart_armed) begin
-        record_index <= frame_records[0];
+        restart_frame = restart_frame_for(pixel_index + int'(in_valid && in_ready));
+        record_index <= records_before(restart_frame);
       end
     end
   end
@@ -298,6 +333,13 @@ module stream_tb;
   int received = 0;
   int errors = 0;
   logic long_seen = 1'b0;
+  logic tx_reset_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (tx_reset_error) begin
+      tx_reset_seen <= 1'b1;
+    end
+  end
 
   logic ignore_phy = 1'b0;
 
@@ -353,11 +395,12 @@ module stream_tb;
     cfg_wr_valid <= 1'b0;
   endtask
 
-  // a fault in frame 0: what was sent of it is dropped and frame 1 must come out exact
+  // after a fault, what was sent of the frames in flight is dropped and the next frame must
+  // come out exact
   task automatic restart_at_frame_1();
     ignore_phy = 1'b1;
     #100;
-    received = frame_phy_words[0];
+    received = phy_words_before(restart_frame);
     ignore_phy = 1'b0;
   endtask
 
@@ -385,6 +428,9 @@ module stream_tb;
     if (!$value$plusargs("fault_pixel=%d", fault_pixel)) begin
       fault_pixel = 0;
     end
+    if (!$value$plusargs("fault_phy=%d", fault_phy)) begin
+      fault_phy = -1;
+    end
     $readmemh($sformatf("build/stream/%s/records%0d.hex", case_name, port), records);
     $readmemh($sformatf("%s/%s/pix%0d.hex", vectors, case_name, port), pixels);
     $readmemh($sformatf("%s/%s/phy%0d.hex", vectors, case_name, port), phy_expected);
@@ -398,6 +444,7 @@ module stream_tb;
       frame_records[f] = 2 * int'(case_values[4 + 7*f]) / 3;
       frame_phy_words[f] = int'(case_values[5 + 7*f]);
       frame_chunk_size[f] = int'(case_values[8 + 7*f]);
+      frame_pixel_words[f] = int'(case_values[4 + 7*f]);
     end
     // a one-frame case sent several times back to back
     if (!$value$plusargs("repeat=%d", repeats)) begin
@@ -421,6 +468,7 @@ module stream_tb;
         frame_records[r] = frame_records[0];
         frame_phy_words[r] = frame_phy_words[0];
         frame_chunk_size[r] = frame_chunk_size[0];
+        frame_pixel_words[r] = frame_pixel_words[0];
       end
       frames = repeats;
       pixel_words = repeats * pixel_words;
@@ -460,7 +508,12 @@ module stream_tb;
 
       // a fault while frame 0 is coded, after a given number of its pixel words
       if (fault != "none" && fault != "long") begin
-        wait (pixel_index == fault_pixel);
+        // after a number of frame 0's pixel words, or of its PHY words
+        if (fault_phy >= 0) begin
+          wait (received == fault_phy);
+        end else begin
+          wait (pixel_index == fault_pixel);
+        end
         restart_armed = 1'b1;
         if (fault == "abort") begin
           @(posedge clk_core);
@@ -507,6 +560,10 @@ module stream_tb;
       $display("FIGURE port_mpx_per_s %0d", int'(2.0 * (pixel_words - 1) * 1000.0 / (last_pop_ns - first_pop_ns)));
     end
     $display("FIGURE stream_end_ns %0t", $time);
+    if (fault == "tx_reset" && !tx_reset_seen) begin
+      $display("transmit reset during the frame was not flagged");
+      errors++;
+    end
     if (fault == "long" && !long_seen) begin
       $display("slice too long was not flagged");
       errors++;
