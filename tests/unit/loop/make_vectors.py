@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
 """Writes the coding-pipeline unit bench's vectors for one case from the reference model.
 
-Usage: make_vectors.py CASE OUT_DIR [--frame F] [--port P]
-CASE is a case name of tests/cases or the path of a case file of the same form.
+Usage: make_vectors.py CASE[:FRAME] OUT_DIR [--then CASE[:FRAME] ...] [--port P]
+CASE is a case name of tests/cases or the path of a case file of the same form; every --then adds
+a frame, which the bench starts once the pipeline is idle, with that frame's parameters.
 
 Files (one hex value per line, for $readmemh):
-  cfg.hex    the active parameters in the order of the bench's cfg array
+  cfg.hex    the active parameters of each frame in the order of the bench's cfg array
   pix.hex    one line per FIFO word: {y[11:0], x[9:0], B rgb[29:0], A rgb[29:0]}
   grp.hex    expected records of slice A then slice B, see record() for the packing
   wb.hex     expected reconstructed pixels of slice A then slice B, in x order per line
-  count.hex  words, groups per slice
+  count.hex  words, groups per slice, then the first word after each frame
 """
 
 import argparse
@@ -64,72 +65,86 @@ def record(r, last_y, last_x0):
     return value
 
 
+def load(spec):
+    """CASE or CASE:FRAME, CASE a name of tests/cases or a case file."""
+    name, _, frame = spec.partition(":")
+    if name.endswith(".json"):
+        with open(name) as handle:
+            case = json.load(handle)
+    else:
+        case = load_case(name)
+    return case, int(frame or 0)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("case")
+    parser.add_argument("case", help="CASE[:FRAME]; more frames follow with --then")
     parser.add_argument("out")
-    parser.add_argument("--frame", type=int, default=0)
+    parser.add_argument("--then", action="append", default=[], help="a further frame, CASE[:FRAME]")
     parser.add_argument("--port", type=int, default=0)
     args = parser.parse_args()
 
-    if args.case.endswith(".json"):
-        with open(args.case) as handle:
-            case = json.load(handle)
-    else:
-        case = load_case(args.case)
     presets = load_presets()
-    frame = case["frames"][args.frame]
-    params = frame_params(frame, presets)
-    pictures = frame_pictures(frame, args.frame)
     slices = (2 * args.port, 2 * args.port + 1)
-    records = [code_slice(params, pictures[s], s) for s in slices]
-
-    width = params["slice_width"]
-    height = params["slice_height"]
+    frames = []
+    for spec in [args.case] + args.then:
+        case, index = load(spec)
+        frame = case["frames"][index]
+        params = frame_params(frame, presets)
+        pictures = frame_pictures(frame, index)
+        records = [code_slice(params, pictures[s], s) for s in slices]
+        frames.append((params, pictures, records))
     os.makedirs(args.out, exist_ok=True)
 
-    cfg = [
-        width, height, params["bpp16"], params["chunk_size"], params["initial_xmit_delay"],
-        params["initial_offset"], params["rc_model_size"], params["first_line_bpg_offset"],
-        params["nfl_bpg_offset"], params["final_offset"], params["initial_qp"],
-        params["flatness_qp"], params["flatness_thresh"], params["rc_tgt_offset_hi"],
-        params["rc_tgt_offset_lo"],
-    ]
-    extra = [params.get("bp_enable", 0)]
-    thresholds = 0
-    for k, t in enumerate(params["rc_buf_thresh"]):
-        thresholds |= t << (8 * k)
-    ranges = 0
-    for k, (low, high, offset) in enumerate(params["rc_range"]):
-        ranges |= (((offset & 0x3F) << 10) | (high << 5) | low) << (16 * k)
-    with open(os.path.join(args.out, "cfg.hex"), "w") as handle:
-        for value in cfg:
-            handle.write("%x\n" % value)
-        handle.write("%x\n" % thresholds)
-        handle.write("%x\n" % ranges)
-        for value in extra:
-            handle.write("%x\n" % value)
-
-    with open(os.path.join(args.out, "pix.hex"), "w") as handle:
+    cfg_handle = open(os.path.join(args.out, "cfg.hex"), "w")
+    pix_handle = open(os.path.join(args.out, "pix.hex"), "w")
+    words = []
+    for params, pictures, records in frames:
+        width = params["slice_width"]
+        height = params["slice_height"]
+        cfg = [
+            width, height, params["bpp16"], params["chunk_size"], params["initial_xmit_delay"],
+            params["initial_offset"], params["rc_model_size"], params["first_line_bpg_offset"],
+            params["nfl_bpg_offset"], params["final_offset"], params["initial_qp"],
+            params["flatness_qp"], params["flatness_thresh"], params["rc_tgt_offset_hi"],
+            params["rc_tgt_offset_lo"],
+        ]
+        thresholds = 0
+        for k, t in enumerate(params["rc_buf_thresh"]):
+            thresholds |= t << (8 * k)
+        ranges = 0
+        for k, (low, high, offset) in enumerate(params["rc_range"]):
+            ranges |= (((offset & 0x3F) << 10) | (high << 5) | low) << (16 * k)
+        for value in cfg + [thresholds, ranges, params.get("bp_enable", 0)]:
+            cfg_handle.write("%x\n" % value)
         for y in range(height):
             for x in range(width):
                 a = rgb30(pictures[slices[0]][y][x])
                 b = rgb30(pictures[slices[1]][y][x])
-                handle.write("%x\n" % ((y << 70) | (x << 60) | (b << 30) | a))
+                pix_handle.write("%x\n" % ((y << 70) | (x << 60) | (b << 30) | a))
+        words.append(width * height)
+    cfg_handle.close()
+    pix_handle.close()
 
     with open(os.path.join(args.out, "grp.hex"), "w") as handle:
         for s in range(2):
-            for r in records[s]:
-                handle.write("%x\n" % record(r, height - 1, width - 3))
+            for params, _, records in frames:
+                for r in records[s]:
+                    handle.write("%x\n" % record(r, params["slice_height"] - 1, params["slice_width"] - 3))
 
     with open(os.path.join(args.out, "wb.hex"), "w") as handle:
         for s in range(2):
-            for r in records[s]:
-                for k in range(3):
-                    handle.write("%x\n" % pack_pixel(r["recon"][k]))
+            for _, _, records in frames:
+                for r in records[s]:
+                    for k in range(3):
+                        handle.write("%x\n" % pack_pixel(r["recon"][k]))
 
     with open(os.path.join(args.out, "count.hex"), "w") as handle:
-        handle.write("%x\n%x\n" % (width * height, len(records[0])))
+        handle.write("%x\n%x\n" % (sum(words), sum(len(f[2][0]) for f in frames)))
+        first = 0
+        for count in words:
+            first += count
+            handle.write("%x\n" % first)
 
 
 if __name__ == "__main__":

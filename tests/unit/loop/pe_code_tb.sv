@@ -5,6 +5,7 @@ module pe_code_tb;
   localparam int MAX_WORDS = 4096;
   localparam int MAX_GROUPS = 1400;
   localparam int CFG_WORDS = 18;
+  localparam int MAX_FRAMES = 4;
   localparam int READ_TURN = 9;
   localparam int READ_SAMPLE = 5;
 
@@ -16,8 +17,10 @@ module pe_code_tb;
   logic [81:0]  pix_mem [MAX_WORDS];
   logic [186:0] grp_mem [2*MAX_GROUPS];
   logic [31:0]  wb_mem [6*MAX_GROUPS];
+  logic [239:0] cfg_all [CFG_WORDS*MAX_FRAMES];
   logic [239:0] cfg_mem [CFG_WORDS];
-  logic [31:0]  count_mem [2];
+  logic [31:0]  count_mem [2+MAX_FRAMES];
+  int           frame_index;
   string        dir;
   int           gap_percent;
   int           seed;
@@ -190,6 +193,7 @@ module pe_code_tb;
   int phase;
 
   initial begin
+    frame_index = 0;
     px_valid = 1'b0;
     px_slice = 1'b0;
     px_rgb = '0;
@@ -197,16 +201,29 @@ module pe_code_tb;
     px_y = '0;
   end
 
+  always_comb begin
+    for (int i = 0; i < CFG_WORDS; i++) begin
+      cfg_mem[i] = cfg_all[CFG_WORDS*frame_index + i];
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       word_index <= 0;
+      frame_index <= 0;
       phase <= 0;
       px_valid <= 1'b0;
     end else begin
       px_valid <= 1'b0;
       case (phase)
         0: begin
-          if (word_index < words && !(line_hold && pix_mem[word_index][69:60] == 10'd0)
+          // a new frame starts once the pipeline is idle, with its own parameters
+          if (word_index == int'(count_mem[2 + frame_index]) && word_index < words) begin
+            if (code_idle) begin
+              frame_index <= frame_index + 1;
+              phase <= 3;
+            end
+          end else if (word_index < words && !(line_hold && pix_mem[word_index][69:60] == 10'd0)
               && ($urandom_range(99) >= gap_percent)) begin
             px_valid <= 1'b1;
             px_slice <= 1'b0;
@@ -222,8 +239,11 @@ module pe_code_tb;
           px_rgb <= pix_mem[word_index][59:30];
           phase <= 2;
         end
-        default: begin
+        2: begin
           word_index <= word_index + 1;
+          phase <= 0;
+        end
+        default: begin
           phase <= 0;
         end
       endcase
@@ -311,7 +331,7 @@ module pe_code_tb;
     $readmemh({dir, "/pix.hex"}, pix_mem);
     $readmemh({dir, "/grp.hex"}, grp_mem);
     $readmemh({dir, "/wb.hex"}, wb_mem);
-    $readmemh({dir, "/cfg.hex"}, cfg_mem);
+    $readmemh({dir, "/cfg.hex"}, cfg_all);
     $readmemh({dir, "/count.hex"}, count_mem);
     words = count_mem[0];
     groups = count_mem[1];

@@ -21,4 +21,11 @@ for path in $cases; do
     grep -q "UNIT PASS" $out/sim/$c.gaps$gaps.log || status=1
   done
 done
+# frames in sequence, each with its own parameters
+python3 tests/unit/loop/make_vectors.py smoke $out/vec/sequence --then bpp12 --then noise --then tiny
+for gaps in 0 30; do
+  $out/sim/pe_code_tb +dir=$out/vec/sequence +gaps=$gaps +seed=7 > $out/sim/sequence.gaps$gaps.log 2>&1 || true
+  grep -h "UNIT" $out/sim/sequence.gaps$gaps.log || echo "UNIT FAIL sequence gaps $gaps: no verdict"
+  grep -q "UNIT PASS" $out/sim/sequence.gaps$gaps.log || status=1
+done
 exit $status
