@@ -36,7 +36,7 @@ module pe_above
   output logic [9:0]           lb_rd_addr,
   input  logic [31:0]          lb_rd_data,
 
-  // blended above values: b, c, d and the raw pixel 0 at T, e at T+2
+  // blended above values: b, c, d at T, e at T+2; raw pixel 0 at T-1
   output logic [32:0]          above_b,
   output logic [32:0]          above_c,
   output logic [32:0]          above_d,
@@ -280,6 +280,9 @@ module pe_above
     end
   end
 
+  // raw pixel 0 of the previous line at T-1, for the left value at a line start
+  assign above_line_start = line_start_value[blend_slice];
+
   // e at T, held one more cycle for the second prediction stage at T+2
   logic [3:0]  qp_hold_ql [3];
   logic [32:0] e_now;
@@ -301,7 +304,7 @@ module pe_above
   always_ff @(posedge clk) begin
     e_q <= e_now;
     above_e <= e_q;
-    above_line_start <= line_start_value[blend_slice];
+
   end
 
   // write-back: pixel k of slice A at T+9+2k, slice B one cycle later

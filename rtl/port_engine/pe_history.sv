@@ -100,7 +100,8 @@ module pe_history
         logic signed [11:0] d;
         logic [10:0]        m;
         d = $signed({1'b0, component(orig_search, c)}) - $signed({1'b0, component(entry[s1_slice][i], c)});
-        m = d[11] ? 11'(-d) : d[10:0];
+        m = d[11] ? (component(entry[s1_slice][i], c) - component(orig_search, c))
+                  : (component(orig_search, c) - component(entry[s1_slice][i], c));
         cost = cost + {2'b00, m};
         if ((m & over_mask[c]) != 11'd0) begin
           ok = 1'b0;

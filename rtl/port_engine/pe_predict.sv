@@ -98,9 +98,15 @@ module pe_predict
   // left value per slice
   logic [31:0] a_reg [2];
 
+  // At a line start the group's left value is loaded at T-1, after the previous group's X2
+  // (which it overrides when both fall in one cycle), so T reads a register only.
   always_ff @(posedge clk) begin
-    if (a_load) begin
-      a_reg[a_slice] <= recon[95:64];
+    for (int s = 0; s < 2; s++) begin
+      if (act(sched, K_T - 1) && line_first && (sched[K_T] == 1'(s))) begin
+        a_reg[s] <= first_line ? {10'd512, 11'd1024, 11'd1024} : above_line_start;
+      end else if (a_load && (a_slice == 1'(s))) begin
+        a_reg[s] <= recon[95:64];
+      end
     end
   end
 
@@ -122,15 +128,7 @@ module pe_predict
   // left value of the group at T
   logic [31:0] a_group;
 
-  always_comb begin
-    if (!line_first) begin
-      a_group = a_reg[slice_t0];
-    end else if (first_line) begin
-      a_group = {10'd512, 11'd1024, 11'd1024};
-    end else begin
-      a_group = above_line_start;
-    end
-  end
+  assign a_group = a_reg[slice_t0];
 
   // a held for the group: T+1 to T+4
   logic [31:0] a_hold [4];
@@ -445,7 +443,7 @@ module pe_predict
       for (int c = 0; c < 3; c++) begin
         logic signed [11:0] d;
         d = $signed({1'b0, component(here, c)}) - $signed({1'b0, component(there, c)});
-        sum = sum + 13'(d[11] ? -d : d);
+        sum = sum + 13'(d[11] ? (component(there, c) - component(here, c)) : (component(here, c) - component(there, c)));
       end
       cost[v] <= sum;
     end
