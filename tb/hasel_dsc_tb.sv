@@ -633,6 +633,9 @@ module hasel_dsc_tb;
   real watch_from_ns = 1.0e12;
   real watch_first_ns [PORTS];
 
+  int withdraw_port = -1;
+  real withdrawn_ns;
+
   // pix_ready must stay low while ready_low is set (no set, enable 0)
   logic ready_check_on = 1'b0;
   logic ready_low = 1'b1;
@@ -727,8 +730,13 @@ module hasel_dsc_tb;
           fail($sformatf("pix%0d_ready high with %s", p, ready_low_reason));
       end
 
-      // next word, once the last one is taken
-      if (!pix_valid[p] || pix_ready[p]) begin
+      // a word refused for a full FIFO, withdrawn and lost
+      if (withdraw_port == p && pix_valid[p] && !pix_ready[p]) begin
+        withdraw_port = -1;
+        withdrawn_ns = $realtime;
+        head++;
+        next_valid[p] = 1'b0;
+      end else if (!pix_valid[p] || pix_ready[p]) begin
         source_at_barrier[p] = 1'b0;
         if (head != source_tail[p] && source_mem[p][head % SOURCE_DEPTH] == BARRIER) begin
           if (source_passes[p] > 0) begin
@@ -1095,9 +1103,10 @@ module hasel_dsc_tb;
           done = 1'b0;
     end while (!done && $realtime < give_up);
     if (!done)
-      fail($sformatf("%s: no progress, frames done %0d %0d %0d %0d of %0d, pixel words taken %0d %0d %0d %0d", what,
-                     mon_done[0], mon_done[1], mon_done[2], mon_done[3], target, source_accepted[0],
-                     source_accepted[1], source_accepted[2], source_accepted[3]));
+      fail($sformatf("%s: no progress, frames done %0d %0d %0d %0d of %0d, at PHY word %0d %0d %0d %0d, pixel words taken %0d %0d %0d %0d",
+                     what, mon_done[0], mon_done[1], mon_done[2], mon_done[3], target, mon_pos[0], mon_pos[1],
+                     mon_pos[2], mon_pos[3], source_accepted[0], source_accepted[1], source_accepted[2],
+                     source_accepted[3]));
   endtask
 
   task automatic wait_resync_frames(int target, real timeout_ns, string what);
@@ -1248,6 +1257,7 @@ module hasel_dsc_tb;
     logic [31:0] status;
     logic slverr;
     logic seen_busy;
+    logic paused;
     logic [11:0] unused_addr [8];
     logic [11:0] addr;
     logic [31:0] mask;
@@ -1342,13 +1352,30 @@ module hasel_dsc_tb;
     if (data[1:0] != 2'b01)
       fail($sformatf("CTRL reads 0x%08h after the send, expected enable only", data));
 
-    // ports report their frame while it runs
+    // Ports report their frame while it runs. Enable 0 in mid-frame holds
+    // every pixel port and the frame resumes unchanged.
     seen_busy = 1'b0;
+    paused = 1'b0;
     while (mon_done[0] < 1 && !mon_stopped[0] && $realtime < 40000.0) begin
       apb_read(REG_STATUS, status);
       if (status[7:4] == 4'hF)
         seen_busy = 1'b1;
+      if (seen_busy && !paused && source_accepted[0] > pix_count[0][0] / 3) begin
+        paused = 1'b1;
+        apb_write_ok(REG_CTRL, '0);
+        #60.0;
+        ready_low_reason = "enable 0 in a frame";
+        ready_low = 1'b1;
+        #600.0;
+        apb_read(REG_STATUS, status);
+        if (status[7:4] != 4'hF)
+          fail($sformatf("STATUS 0x%08h with enable 0 in a frame, expected every port still in it", status));
+        ready_low = 1'b0;
+        apb_write_ok(REG_CTRL, CTRL_ENABLE);
+      end
     end
+    if (!paused)
+      fail("the frame ended before enable could be cleared in it");
     if (!seen_busy)
       fail("STATUS never showed all four ports in a frame");
     wait_frames_done(1, 20000.0, "smoke");
@@ -1459,6 +1486,7 @@ module hasel_dsc_tb;
   // frames wait, nothing is lost or flagged, and the next frame is exact.
   task automatic run_stall();
     int target;
+    int overflow_port;
     logic held;
     load_case(0, "highwater");
     if (case_frames[0] == 0)
@@ -1486,6 +1514,8 @@ module hasel_dsc_tb;
       fail("no pixel port was held back after 10 us with tx_clk2 stopped");
     tx_run[2] = 1'b1;
     wait_frames_done(3, 40000.0, "tx_clk2 stop");
+    if (fail_count > 0)
+      return;
     expect_errors('0, "tx_clk2 stop");
 
     // pix1_valid low for 10 us in the middle of line 2
@@ -1506,6 +1536,8 @@ module hasel_dsc_tb;
     #10000.0;
     pass_barrier(1);
     wait_frames_done(4, 40000.0, "pix1 gap");
+    if (fail_count > 0)
+      return;
     expect_errors('0, "pix1 gap");
 
     // and the next frame
@@ -1514,7 +1546,42 @@ module hasel_dsc_tb;
       push_frame(p, 0, 0, FAULT_NONE, 0);
     end
     wait_frames_done(5, 20000.0, "after the stalls");
+    if (fail_count > 0)
+      return;
     expect_errors('0, "after the stalls");
+
+    // A source that withdraws a word refused for a full FIFO loses it: the
+    // FIFO overflow flag and an abort on every port, then an exact frame.
+    monitor_repeat = 1'b1;
+    for (int p = 0; p < PORTS; p++)
+      for (int n = 0; n < 3; n++)
+        push_frame(p, 0, 0, FAULT_NONE, 0);
+    while (mon_pos[2] < target && !mon_stopped[2])
+      @(posedge clk_core);
+    tx_run[2] = 1'b0;
+    held = 1'b0;
+    for (int t = 0; t < 2000 && !held; t++) begin
+      @(posedge clk_pix);
+      for (int p = 0; p < PORTS; p++)
+        if (!held && pix_valid[p] && !pix_ready[p] && source_accepted[p] % pix_count[0][0] > 8) begin
+          held = 1'b1;
+          overflow_port = p;
+        end
+    end
+    if (!held) begin
+      fail("no pixel port held back for a withdrawal");
+      tx_run[2] = 1'b1;
+      return;
+    end
+    repeat (20) @(posedge clk_pix);
+    loose_all();
+    withdraw_port = overflow_port;
+    wait (withdraw_port < 0);
+    note($sformatf("port %0d withdrew a refused word", overflow_port));
+    #500.0;
+    tx_run[2] = 1'b1;
+    // the port may pop past the gap before the abort arrives, and flag that too
+    expect_abort(32'h1 << (ERR_FIFO_OVERFLOW + overflow_port), "withdrawn word", 32'h1 << (ERR_MARKER + overflow_port));
   endtask
 
   // Error runs repeat one frame. Each pushed frame is followed by a barrier,
@@ -1554,7 +1621,7 @@ module hasel_dsc_tb;
   endtask
 
   // abort flagged, outputs quiet, a clean frame, and nothing else flagged
-  task automatic expect_abort(logic [31:0] flag, string what);
+  task automatic expect_abort(logic [31:0] flag, string what, logic [31:0] may_also = '0);
     logic [31:0] value;
     if (flag != 0) begin
       wait_error_bits(flag, 5000.0, value);
@@ -1563,7 +1630,11 @@ module hasel_dsc_tb;
     end
     wait_quiet(300.0, 30000.0, what);
     recover(what);
-    expect_errors(flag, what);
+    read_error(value);
+    if ((value & ~may_also) != flag)
+      fail($sformatf("%s: ERROR is 0x%08h, expected 0x%08h", what, value, flag));
+    if (value != 0)
+      clear_errors(value);
   endtask
 
   // R7: a core reset after two frames, at a random phase of the third. The
