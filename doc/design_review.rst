@@ -184,7 +184,7 @@ only once its run passes.
      - serious
      - A hazard-free multiplexer with the consensus term, and a timing check
        that the select switches before either flop output changes.
-     - timing check at SS and FF, open until the flow reports it
+     - ``scripts/check_outmux.tcl`` on the routed database at SS and FF
      - planned
    * - S4
      - Ports loading their shadows at their own ``sof`` could code one frame

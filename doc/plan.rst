@@ -642,8 +642,9 @@ term, ``out = (s & f) | (!s & r) | (f & r)``, which holds the output while
 switch if neither input moves while the select switches. Sign-off timing
 therefore checks at both corners that the select switches at each multiplexer
 before the output of either flop changes (the falling-edge flop after the
-falling edge, the rising-edge flop after the rising edge). This check is open
-until the flow reports it.
+falling edge, the rising-edge flop after the rising edge). The check is
+``scripts/check_outmux.tcl`` on the routed database, which is not written
+yet, so the margin is open.
 
 The arcs that never change a data pin are cut by exceptions, each with its
 testbench assertion. They are the arc from the unselected input and the
