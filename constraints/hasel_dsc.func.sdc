@@ -122,6 +122,11 @@ set resets [get_ports {rst_core_n rst_pix_n rst_apb_n rst_tx0_n rst_tx1_n rst_tx
 set_max_delay 1111 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
+# The partitions synchronize their resets inside, so their reset pins keep the same bound.
+set partition_resets [get_pins {u_port*/rst_core_n u_port*/rst_tx_n}]
+set_max_delay 1111 -ignore_clock_latency -to $partition_resets
+set_false_path -hold -to $partition_resets
+
 # Reset synchronizers that join two domains' resets are cleared from both, asynchronously.
 set reset_clears [get_pins */reset_chain*/RESETN]
 set_max_delay 1111 -ignore_clock_latency -to $reset_clears

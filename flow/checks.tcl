@@ -34,7 +34,14 @@ proc check_constrained {} {
   set findings {}
   foreach line [split $report "\n"] {
     if {[string trim $line] eq "" || [regexp {^Warning: There (is|are) \d+ unconstrained endpoint} $line]} continue
-    if {[string trim $line] in $sources} continue
+    set name [string trim $line]
+    if {$name in $sources} continue
+
+    # check_setup also lists endpoints that only a set_max_delay from an unclocked port bounds
+    if {[regexp {^\s} $line] && [llength [get_pins -quiet $name]]} {
+      with_output_to_variable timed { report_checks -to [get_pins $name] -format end }
+      if {[regexp {\((MET|VIOLATED)\)} $timed]} continue
+    }
     lappend findings $line
   }
   if {[llength $findings]} {

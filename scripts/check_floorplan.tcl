@@ -83,7 +83,9 @@ foreach inst [$block getInsts] {
   set inward [expr {$centre < $middle ? "east" : "west"}]
   if {$level eq "port_engine"} {
     result pins_inward/$name [expr {$pin_side eq $inward}] "pins $pin_side, middle $inward"
-    result south_edge/$name [expr {[$box yMin] == [$core yMin]}] [format "y %.2f" [um [$box yMin]]]
+    # place_macro snaps to the M4 tracks, so a row's height counts as against the edge
+    set offset [expr {[$box yMin] - [$core yMin]}]
+    result south_edge/$name [expr {$offset >= 0 && $offset < [ord::microns_to_dbu 0.27]}] [format "%.3f um above the core's edge" [um $offset]]
   }
 
   # a placement blockage covers the keep-out on every side
