@@ -7,5 +7,5 @@ model. Cases are the model's (tests/cases) or a case file such as `narrow.json` 
 which exercise `line_hold`). A last run codes four frames in a row, each started once `code_idle`
 is 1 and with its own parameters. `+write_land=N` delays the behavioural line buffer's writes.
 
-`synth.tcl`, `sta.tcl`, `repair.tcl` and `place.tcl` give a quick cell count and timing of
+`synth.tcl`, `sta.tcl`, `repair.tcl`, `place.tcl` and `place_timing.tcl` give a quick cell count and timing of
 `pe_code` alone on the ASAP7 SS libraries; they expect the libraries unpacked in build/loop/lib.
