@@ -38,7 +38,6 @@ module hasel_dsc_tb;
   // ERROR bits
   localparam int ERR_MARKER = 0;
   localparam int ERR_FIFO_OVERFLOW = 4;
-  localparam int ERR_RB_OVERFLOW = 8;
   localparam int ERR_TX_RESET = 12;
   localparam int ERR_CORE_RESET = 16;
   localparam int ERR_PIX_RESET = 17;
@@ -634,7 +633,6 @@ module hasel_dsc_tb;
   real watch_first_ns [PORTS];
 
   int withdraw_port = -1;
-  real withdrawn_ns;
 
   // pix_ready must stay low while ready_low is set (no set, enable 0)
   logic ready_check_on = 1'b0;
@@ -733,7 +731,6 @@ module hasel_dsc_tb;
       // a word refused for a full FIFO, withdrawn and lost
       if (withdraw_port == p && pix_valid[p] && !pix_ready[p]) begin
         withdraw_port = -1;
-        withdrawn_ns = $realtime;
         head++;
         next_valid[p] = 1'b0;
       end else if (!pix_valid[p] || pix_ready[p]) begin
