@@ -498,7 +498,7 @@ module hasel_dsc_tb;
   real commit_done_ns [MAX_COMMITS];
   int commit_case [MAX_COMMITS];
   int commits = 0;
-  real valid_low_ns;
+  real valid_low_ns = 0.0;
 
   task automatic write_frame_set(int s, int f);
     for (int i = reg_base[s][f]; i < reg_base[s][f] + reg_count[s][f] - 1; i++)
@@ -767,6 +767,7 @@ module hasel_dsc_tb;
   // first word taken after a reset, which must follow the set's return
   function automatic void watch_acceptance(real from_ns);
     watch_from_ns = from_ns;
+    valid_low_ns = from_ns;
     for (int p = 0; p < PORTS; p++)
       watch_first_ns[p] = 1.0e12;
   endfunction
