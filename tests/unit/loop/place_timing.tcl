@@ -1,5 +1,5 @@
-# Rough placed timing of the quick pe_code netlist with RVT and LVT: global placement, buffering, setup repair.
-# buffering with estimated wires, then setup checks at SS.
+# Rough placed timing of the quick pe_code netlist with RVT and LVT: synthesis buffers removed,
+# global placement, buffering, setup repair with VT swap.
 foreach f [glob build/loop/lib/*_RVT_SS*.lib build/loop/lib/*_LVT_SS*.lib] { read_liberty $f }
 read_lef /opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef
 read_lef /opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -12,6 +12,7 @@ set_input_delay 200 -clock clk_core [delete_from_list [all_inputs] [get_ports cl
 set_output_delay 200 -clock clk_core [all_outputs]
 set_timing_derate -late 1.05
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+remove_buffers
 initialize_floorplan -utilization 50 -aspect_ratio 1 -core_space 2 -site asap7sc7p5t
 source /opt/orfs/flow/platforms/asap7/openRoad/make_tracks.tcl
 place_pins -hor_layers M4 -ver_layers M5
