@@ -16,16 +16,17 @@ create_generated_clock -name fwd_clk -source [get_ports tx_clk] -divide_by 1 -in
 set_clock_uncertainty 8 [get_clocks fwd_clk]
 
 # test inputs
-# Functional mode holds them low. The flow's own sessions set flow_test_inputs_free and let them
-# switch instead, so that scan paths are timed and repaired too. They change only between shift
-# and capture, so they get five core cycles there, about half the 10 ns shift period.
+# functional clock gating and synchronized resets
+set_case_analysis 0 [get_ports test_mode]
+
+# Functional mode holds scan enable low. The flow's own sessions set flow_test_inputs_free and
+# let it switch, so that scan paths are timed and repaired too. It changes only between shift
+# and capture, so it gets five core cycles there, about half the 10 ns shift period.
 if {[info exists ::flow_test_inputs_free]} {
-  set_input_delay -clock clk_core 0 [get_ports {test_mode scan_en}]
-  set_multicycle_path 5 -setup -from [get_ports {test_mode scan_en}]
-  set_multicycle_path 4 -hold -from [get_ports {test_mode scan_en}]
+  set_input_delay -clock clk_core 0 [get_ports scan_en]
+  set_multicycle_path 5 -setup -from [get_ports scan_en]
+  set_multicycle_path 4 -hold -from [get_ports scan_en]
 } else {
-  # functional clock gating and synchronized resets
-  set_case_analysis 0 [get_ports test_mode]
   # every scan flop takes its functional input
   set_case_analysis 0 [get_ports scan_en]
 }

@@ -47,11 +47,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=smoke",
-      "+test=bpp12",
-      "+test=fractional",
+      "+test=rates",
       "+test=noise",
       "+test=dither",
       "+test=highwater",
+      "+test=blackside",
       "+test=workload",
       "+test=stall",
       "+test=core_reset",

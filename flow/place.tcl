@@ -9,6 +9,10 @@ read_sdc_strict $::env(SDC)
 set block [ord::get_db_block]
 suppress_message PPL 70
 
+# Until the clock tree is built the PHY window compares data through the propagated select arc
+# with an ideal forwarded clock, so placement repair leaves those outputs to the tree's stage.
+set_false_path -to [get_ports {phy*_data[*] phy*_ctrl[*]}]
+
 # stage checks before placement
 check_supplies 0
 switch $level {
@@ -87,29 +91,7 @@ check_placement -verbose
 check_supplies 1
 
 # reports at the slow corner
-estimate_parasitics -placement
-set reports $run_dir/$level/reports
-file mkdir $reports
-report_worst_slack -max -corner slow > $reports/4_place_wns.txt
-report_tns -corner slow >> $reports/4_place_wns.txt
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
-    -path_group $name -fields {fanout cap slew} -digits 1 > $reports/4_place_$name.txt
-}
-
-# flavour mix of the standard cells
-set flavour_count {R 0 L 0 SL 0}
-foreach inst [$block getInsts] {
-  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} { dict incr flavour_count $flavour }
-}
-set cells [tcl::mathop::+ {*}[dict values $flavour_count]]
-set report [open $reports/4_place_flavours.txt w]
-dict for {flavour count} $flavour_count {
-  puts $report [format "%-3s %7d %5.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
-}
-close $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_electrical.txt
-report_design_area > $reports/4_place_area.txt
+set report_prefix $run_dir/$level/reports/4_place
+source flow/report.tcl
 
 file rename -force $::env(STAGE_OUT).unchecked $::env(STAGE_OUT)

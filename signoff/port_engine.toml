@@ -15,6 +15,15 @@ gds = "build/flow/$run/port_engine/6_final.gds"
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# the top's memories, which the top's testbench around the partition needs
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/port_engine.func.sdc"]
