@@ -124,8 +124,8 @@ its first and last words are never the same word.
 Units
 -----
 
-The last column is the first synthesis with ``ICH_ENTRIES`` = 16, before
-placement and hold buffers.
+The last column is the first synthesis (run r1, ``ICH_ENTRIES`` = 16),
+before placement and hold buffers.
 
 .. list-table::
    :header-rows: 1
@@ -152,34 +152,34 @@ placement and hold buffers.
      - above-line window per slice, line-buffer reads and write-
        back
      - 2,500
-     - 7,984
+     - 7,770
    * - port_engine
      - ``pe_predict``
      - MMAP and block prediction with its vector search
      - 4,000
-     - 8,758
+     - 8,851
    * - port_engine
      - ``pe_history``
      - indexed colour history, ``ICH_ENTRIES`` per slice, searched
        against every entry
      - 6,000
-     - 29,086
+     - 29,719
    * - port_engine
      - ``pe_quant``
      - quantization, dequantization, reconstruction, group decision
      - 3,000
-     - 9,549
+     - 9,458
    * - port_engine
      - ``pe_ratectl``
      - buffer model, flatness, QP for both outcomes, final offset
      - 3,000
-     - 10,339
+     - 10,428
    * - port_engine
      - ``pe_code``
      - pixel buffer, flatness, group schedule, holding the six
        units above
      - (in the above)
-     - 10,323
+     - 10,285
    * - port_engine
      - ``pe_entropy`` (x2)
      - delta-size-unit coding of the three substreams, mux-word
@@ -249,9 +249,10 @@ placement and hold buffers.
      - 200 and 995
 
 The partition was planned at about 28,000 cells and the top at about 15,000.
-The first synthesis gives 102,765 cells for the partition, 3.7 times the plan
+The first synthesis gives 102,435 cells for the partition, 3.7 times the plan
 and above the 84,000 that the size limit allows (1.5 times 56,000), and about
-17,300 for the top. The history alone takes 29,086 cells. ``ICH_ENTRIES``
+17,300 for the top. The history alone takes 29,719 cells. SLVT cells are
+23.3% of the partition, within the 32% limit. ``ICH_ENTRIES``
 (planned 16, allowed 8 to 24) is the one sizing parameter, and after the
 first synthesis it is set to 8, the smallest allowed, which halves the
 history. That alone does not bring the partition under its limit, so the
@@ -881,7 +882,7 @@ chains, and the top 6,300 core flops, 700 pixel flops and 1,400 APB flops. A
 trial synthesis of the top's own RTL with Yosys gives 3,876 ``clk_core``
 flops, 1,123 ``pclk`` flops and 131 ``clk_pix`` flops, counting the
 synchronizer stages that are not scanned, so the chains hold about 431, 562
-and 131 flops. The first synthesis of the partition has 12,604 flops, which
+and 131 flops. The first synthesis of the partition has 12,602 flops, which
 would make each of its eight core chains about 1,515 flops long, against 700.
 That miss is open together with the partition's size.
 
@@ -907,8 +908,8 @@ gates. The first synthesis measured the area itself.
      - First synthesis
    * - Cells
      - 28,000
-     - 102,765
-   * - Cell area (um\ :sup:`2`)
+     - 102,435
+   * - Cell area as the floorplan counts it (um\ :sup:`2`)
      - 3,640 (28,000 x 0.13)
      - 13,433
    * - Two rate buffers, 2 x 8.36 x 33.6 (um\ :sup:`2`)
@@ -1076,7 +1077,7 @@ Budgets
      - Where it is set
    * - Partition and top cells
      - 28,000 and 15,000 planned, and synthesis may hold 1.5 times the
-       limits of 56,000 and 30,000 (first synthesis 102,765 and about
+       limits of 56,000 and 30,000 (first synthesis 102,435 and about
        17,300, the partition open)
      - first synthesis, ``ICH_ENTRIES``
    * - Partition utilization
