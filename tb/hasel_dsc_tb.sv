@@ -67,7 +67,7 @@ module hasel_dsc_tb;
   // Clocks, resets and the design
 
   real core_period = 1.111;
-  real pix_period = 3.9216;
+  real pix_period = 1000.0 / 255.0;
   real apb_period = 10.0;
   real tx_period [PORTS];
   real tx_phase [PORTS];
