@@ -7,7 +7,7 @@ the first plan, and rows S1 to S6 from the review of the revised plan. Each
 row gives the failing case, its severity, the fix now in the specification,
 and the test or run that covers it. Bench runs are named by the testbench's
 ``+test`` argument. The last column gives the result of one run of every
-bench test in Verilator on the RTL of commit 91b75df (``ICH_ENTRIES`` = 8),
+bench test in Verilator on the RTL of commit 3c496db (``ICH_ENTRIES`` = 8),
 and "planned" where the run or check does not exist yet. A row is covered
 only once its run passes.
 
@@ -64,9 +64,7 @@ only once its run passes.
        chunk.
      - bench ``workload`` at 12 bpp with worst-case content (no overflow, no
        stall, throughput figure), and bench ``rates``
-     - ``workload`` and ``rates`` pass, with 509.996 Mpx/s on the slowest
-       port, under the 510 goal because a ``clk_pix`` of 3.922 ns offers only
-       509.9 Mpx/s
+     - ``workload`` and ``rates`` pass, with 510.000 Mpx/s on the slowest port
    * - R5
      - A reset of one side of a two-clock FIFO moved a Gray pointer by
        several bits at once, left ``pix_ready`` high in core reset, or
@@ -77,7 +75,7 @@ only once its run passes.
        slowest partner clock.
      - bench ``resets`` (each reset alone in mid-traffic at every offset,
        each at its minimum length, alone and together, from a random start)
-     - ``resets`` fails: PHY pins move while ``tx_clk`` is low when a reset asserts
+     - ``resets`` passes
    * - R6
      - A stopped PHY or pixel source overflowed the rate buffers silently,
        releases sent as toggles were lost, and the framing never recovered.
@@ -88,7 +86,7 @@ only once its run passes.
      - bench ``stall`` on the ``highwater`` case (``tx_clk2`` stopped for
        10 us in line 0, ``pix1_valid`` low for 10 us in line 2): nothing
        lost, no flag, frames bit-exact
-     - ``stall`` fails: no progress after ``tx_clk2`` stops with frames queued back to back
+     - ``stall`` passes
    * - R7
      - After a core reset alone the ports ran on default parameters while
        the registers still showed the committed set.
@@ -108,7 +106,7 @@ only once its run passes.
      - bench ``commit`` (commit swept from 200 cycles before to 200 after a
        frame's last pixel, ports skewed up to 64 words, writes during the
        commit)
-     - ``commit`` fails: on back-to-back frames the next frame's words replace the zero fill at a slice end
+     - ``commit`` passes
    * - R9
      - A marker error on one port misaligned the slices for good or stalled
        the scheduler.
@@ -193,7 +191,7 @@ only once its run passes.
      - All ports start a frame on one strobe, which loads every active copy
        or none, and never while a broadcast is in flight.
      - bench ``commit``
-     - ``commit`` fails, as in R8
+     - ``commit`` passes
    * - S5
      - A core reset fetched the editable registers, so it could load a set
        that was never committed.
@@ -210,4 +208,4 @@ only once its run passes.
        heads, and an early ``sof`` is kept for the next frame.
      - benches ``markers`` and ``resets`` (errors and resets in the last
        and first lines of a frame)
-     - ``markers`` passes, ``resets`` fails as in R5
+     - ``markers`` and ``resets`` pass

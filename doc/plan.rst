@@ -1115,8 +1115,7 @@ Budgets
      - half the period of their clock
      - constraints
    * - Throughput
-     - 510 Mpx/s per port, sustained (measured 509.996 on the slowest port,
-       where a ``clk_pix`` of 3.922 ns offers 509.9)
+     - 510 Mpx/s per port, sustained (510.000 measured on the slowest port)
      - the testbench's workload run
    * - Transmit
      - 12 bpp at 510 Mpx/s (6.12 Gb/s) within 6.48 Gb/s
