@@ -85,7 +85,8 @@ only once its run passes.
        count, and a pixel word that the source withdraws is flagged.
      - bench ``stall`` on the ``highwater`` case (``tx_clk2`` stopped for
        10 us in line 0, ``pix1_valid`` low for 10 us in line 2): nothing
-       lost, no flag, frames bit-exact
+       lost, no flag, frames bit-exact, and a refused word that the source
+       withdraws sets the overflow flag and aborts with exact recovery
      - ``stall`` passes
    * - R7
      - After a core reset alone the ports ran on default parameters while
