@@ -39,7 +39,10 @@ proc check_constrained {} {
 
     # check_setup also lists endpoints that only a set_max_delay from an unclocked port bounds
     if {[regexp {^\s} $line] && [llength [get_pins -quiet $name]]} {
-      with_output_to_variable timed { report_checks -to [get_pins $name] -format end }
+      set scratch [file join [pwd] [file dirname $::env(STAGE_OUT)] check_constrained.txt]
+      report_checks -to [get_pins $name] -format end > $scratch
+      set timed [read [set file [open $scratch]]]
+      close $file
       if {[regexp {\((MET|VIOLATED)\)} $timed]} continue
     }
     lappend findings $line
