@@ -550,7 +550,7 @@ Clocking
      - 30 / 8 ps
      - port engines, line buffers, FIFO read sides, scheduler, broadcast
    * - ``clk_pix``
-     - 3.922 ns
+     - 3.922 ns (255 MHz, 3.92157 ns, in the testbench)
      - display engine, notch corner
      - 100 / 8 ps
      - FIFO write sides
