@@ -36,6 +36,7 @@ module pe_tx (
   logic        word_ready;
   logic        chunk_start;
   logic        chunk_end;
+  logic [1:0]  word_bytes;
   logic [17:0] next_word;
 
   assign chunk_start = !in_chunk && (release_count != lines_sent) && (frame_active || desc_valid);
@@ -45,16 +46,13 @@ module pe_tx (
   assign chunk_end = word_ready && turn && (remain[1] <= 11'd2);
 
   // bytes taken from the slice readers
-  always_comb begin
-    consume = '0;
-    skip = '0;
-    if (word_ready) begin
-      consume[2*turn +: 2] = one_left ? 2'd1 : 2'd2;
-    end
-    if (chunk_end && (line == slice_height - 12'd1)) begin
-      skip = 2'b11;
-    end
-  end
+  // Each slice's field is assigned on its own, because Yosys writes a left-hand part-select
+  // indexed by turn as a shift by a negative amount, which simulators of its Verilog read
+  // as out of range.
+  assign word_bytes = one_left ? 2'd1 : 2'd2;
+  assign consume[1:0] = (word_ready && !turn) ? word_bytes : 2'd0;
+  assign consume[3:2] = (word_ready && turn) ? word_bytes : 2'd0;
+  assign skip = (chunk_end && (line == slice_height - 12'd1)) ? 2'b11 : 2'b00;
 
   // chunk and line state
   always_ff @(posedge tx_clk) begin
