@@ -212,25 +212,41 @@ module pe_above
   above_t pos_b [2][3];
   above_t pos_c [2][3];
   above_t pos_d [2][3];
-  logic   flag_slice;
 
-  assign flag_slice = sched[K_FLAG_B + 1] | sched[K_FLAG_D + 1] | sched[K_FLAG_E + 1];
+  // write enables per component and slice, from local registers loaded a cycle ahead
+  logic [1:0] load_b [3];
+  logic [1:0] load_c [3];
+  logic [1:0] load_d [3];
+  logic [1:0] load_start [3];
+
+  for (genvar c = 0; c < 3; c++) begin : g_flag_load
+    pe_code_select #(.WIDTH(8)) u_load (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .next  ({sched[K_FLAG_B], sched[K_FLAG_B - 1], sched[K_FLAG_E], sched[K_FLAG_E - 1],
+               sched[K_FLAG_D], sched[K_FLAG_D - 1],
+               sched[K_RET0] && return_line_first, sched[K_RET0 - 1] && return_line_first}),
+      .q     ({load_b[c], load_c[c], load_d[c], load_start[c]})
+    );
+  end
 
   always_ff @(posedge clk) begin
-    for (int c = 0; c < 3; c++) begin
-      if (act(sched, K_FLAG_B)) begin
-        pos_b[flag_slice][c] <= flags_q[c];
-      end
-      if (act(sched, K_FLAG_D)) begin
-        pos_d[flag_slice][c] <= flags_q[c];
+    for (int s = 0; s < 2; s++) begin
+      for (int c = 0; c < 3; c++) begin
+        if (load_b[c][s]) begin
+          pos_b[s][c] <= flags_q[c];
+        end
+        if (load_d[c][s]) begin
+          pos_d[s][c] <= flags_q[c];
+        end
       end
     end
     // A group's line start and the other slice's previous e can meet in one cycle.
     for (int s = 0; s < 2; s++) begin
       for (int c = 0; c < 3; c++) begin
-        if (act(sched, K_FLAG_E) && (flag_slice == 1'(s))) begin
+        if (load_c[c][s]) begin
           pos_c[s][c] <= flags_q[c];
-        end else if (return_start && (return_slice == 1'(s))) begin
+        end else if (load_start[c][s]) begin
           pos_c[s][c].a <= component(return_data, c);
           pos_c[s][c].f <= component(return_data, c);
           pos_c[s][c].exceed <= 11'd0;
@@ -253,8 +269,41 @@ module pe_above
     end
   endfunction
 
-  logic blend_slice;
-  assign blend_slice = sched[K_BLEND + 1];
+  // slice of the blend stage, one register for each position and component
+  logic [2:0] pick_b;
+  logic [2:0] pick_c;
+  logic [2:0] pick_d;
+  logic       pick_start;
+
+  for (genvar c = 0; c < 3; c++) begin : g_blend_pick
+    pe_code_select u_pick_b (
+      .clk   (clk),
+      .rst_n (1'b1),
+      .next  (sched[K_BLEND]),
+      .q     (pick_b[c])
+    );
+
+    pe_code_select u_pick_c (
+      .clk   (clk),
+      .rst_n (1'b1),
+      .next  (sched[K_BLEND]),
+      .q     (pick_c[c])
+    );
+
+    pe_code_select u_pick_d (
+      .clk   (clk),
+      .rst_n (1'b1),
+      .next  (sched[K_BLEND]),
+      .q     (pick_d[c])
+    );
+  end
+
+  pe_code_select u_pick_start (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .next  (sched[K_BLEND]),
+    .q     (pick_start)
+  );
 
   // The c position read here at T-1 was written by the same slice's previous group at its T,
   // so this group's own e (written at T) never reaches it.
@@ -268,12 +317,12 @@ module pe_above
       logic [10:0] c_flat;
       logic [10:0] d_plain;
       logic [10:0] d_flat;
-      b_plain = blend(pos_b[blend_slice][c], qlevel(blend_qp_plain, c));
-      b_flat = blend(pos_b[blend_slice][c], qlevel(blend_qp_flat, c));
-      c_plain = blend(pos_c[blend_slice][c], qlevel(blend_qp_plain, c));
-      c_flat = blend(pos_c[blend_slice][c], qlevel(blend_qp_flat, c));
-      d_plain = blend(pos_d[blend_slice][c], qlevel(blend_qp_plain, c));
-      d_flat = blend(pos_d[blend_slice][c], qlevel(blend_qp_flat, c));
+      b_plain = blend(pos_b[pick_b[c]][c], qlevel(blend_qp_plain, c));
+      b_flat = blend(pos_b[pick_b[c]][c], qlevel(blend_qp_flat, c));
+      c_plain = blend(pos_c[pick_c[c]][c], qlevel(blend_qp_plain, c));
+      c_flat = blend(pos_c[pick_c[c]][c], qlevel(blend_qp_flat, c));
+      d_plain = blend(pos_d[pick_d[c]][c], qlevel(blend_qp_plain, c));
+      d_flat = blend(pos_d[pick_d[c]][c], qlevel(blend_qp_flat, c));
       above_b[11*c +: 11] <= blend_flat ? b_flat : b_plain;
       above_c[11*c +: 11] <= blend_flat ? c_flat : c_plain;
       above_d[11*c +: 11] <= blend_flat ? d_flat : d_plain;
@@ -281,7 +330,7 @@ module pe_above
   end
 
   // raw pixel 0 of the previous line at T-1, for the left value at a line start
-  assign above_line_start = line_start_value[blend_slice];
+  assign above_line_start = line_start_value[pick_start];
 
   // e at T, held one more cycle for the second prediction stage at T+2
   logic [3:0]  qp_hold_ql [3];

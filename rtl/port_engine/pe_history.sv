@@ -65,6 +65,39 @@ module pe_history
   logic [31:0] entry [2][N];
   logic        entry_valid [2][N];
 
+  // Slice selects and write enables come from local registers, one per entry, loaded a cycle
+  // ahead from the schedule, so the schedule flops drive a few loads each.
+  logic [N-1:0] s1_pick;
+  logic [N-1:0] x1_pick;
+  logic [N-1:0] x2_pick;
+  logic [N-1:0] write_a;
+  logic [N-1:0] write_b;
+
+  for (genvar i = 0; i < N; i++) begin : g_select
+    pe_code_select #(.WIDTH(5)) u_select (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .next  ({sched[K_S1] | sched[K_S1 + 2] | sched[K_S1 + 4], sched[K_X1], sched[K_X2], sched[K_X2 - 1], sched[K_X2]}),
+      .q     ({s1_pick[i], x1_pick[i], x2_pick[i], write_a[i], write_b[i]})
+    );
+  end
+
+  logic [31:0] s1_entry [N];
+  logic        s1_valid [N];
+  logic [31:0] x1_entry [N];
+  logic [31:0] x2_entry [N];
+  logic        x2_valid [N];
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      s1_entry[i] = s1_pick[i] ? entry[1][i] : entry[0][i];
+      s1_valid[i] = s1_pick[i] ? entry_valid[1][i] : entry_valid[0][i];
+      x1_entry[i] = x1_pick[i] ? entry[1][i] : entry[0][i];
+      x2_entry[i] = x2_pick[i] ? entry[1][i] : entry[0][i];
+      x2_valid[i] = x2_pick[i] ? entry_valid[1][i] : entry_valid[0][i];
+    end
+  end
+
   // stage 1 at T, T+2, T+4: costs and tolerance
   logic       s1_slice;
   logic [4:0] s1_qp;
@@ -99,9 +132,9 @@ module pe_history
       for (int c = 0; c < 3; c++) begin
         logic signed [11:0] d;
         logic [10:0]        m;
-        d = $signed({1'b0, component(orig_search, c)}) - $signed({1'b0, component(entry[s1_slice][i], c)});
-        m = d[11] ? (component(entry[s1_slice][i], c) - component(orig_search, c))
-                  : (component(orig_search, c) - component(entry[s1_slice][i], c));
+        d = $signed({1'b0, component(orig_search, c)}) - $signed({1'b0, component(s1_entry[i], c)});
+        m = d[11] ? (component(s1_entry[i], c) - component(orig_search, c))
+                  : (component(orig_search, c) - component(s1_entry[i], c));
         cost = cost + {2'b00, m};
         if ((m & over_mask[c]) != 11'd0) begin
           ok = 1'b0;
@@ -110,7 +143,7 @@ module pe_history
       s1_cand[i].cost <= cost;
       s1_cand[i].index <= IB'(i);
       s1_cand[i].ok <= ok;
-      s1_cand[i].valid <= entry_valid[s1_slice][i];
+      s1_cand[i].valid <= s1_valid[i];
     end
   end
 
@@ -203,7 +236,7 @@ module pe_history
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
-      ich_pixels[32*k +: 32] <= entry[x1_slice][result_index[x1_slice][k]];
+      ich_pixels[32*k +: 32] <= x1_entry[result_index[x1_slice][k]];
       ich_index[5*k +: 5] <= 5'(result_index[x1_slice][k]);
     end
   end
@@ -234,7 +267,7 @@ module pe_history
 
     for (int k = 0; k < 3; k++) begin
       for (int i = 0; i < N; i++) begin
-        match[k][i] = keep_new[k] && entry_valid[x2_slice][i] && (entry[x2_slice][i] == new_pixel[k]);
+        match[k][i] = keep_new[k] && x2_valid[i] && (x2_entry[i] == new_pixel[k]);
       end
       below[k][0] = 1'b0;
       for (int i = 1; i < N; i++) begin
@@ -253,8 +286,8 @@ module pe_history
       next_valid[p] = 1'b0;
       for (int i = 0; i < N; i++) begin
         if ((i >= p - 3) && (i <= p + 2) && keep_old[i] && (old_position[i] == 6'(p))) begin
-          next_entry[p] = entry[x2_slice][i];
-          next_valid[p] = entry_valid[x2_slice][i];
+          next_entry[p] = x2_entry[i];
+          next_valid[p] = x2_valid[i];
         end
       end
     end
@@ -272,23 +305,28 @@ module pe_history
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int s = 0; s < 2; s++) begin
-        for (int i = 0; i < N; i++) begin
-          entry_valid[s][i] <= 1'b0;
+    for (int i = 0; i < N; i++) begin
+      if (!rst_n) begin
+        entry_valid[0][i] <= 1'b0;
+        entry_valid[1][i] <= 1'b0;
+      end else begin
+        if (write_a[i]) begin
+          entry_valid[0][i] <= next_valid[i] && !line_last_x2;
         end
-      end
-    end else if (act(sched, K_X2)) begin
-      for (int i = 0; i < N; i++) begin
-        entry_valid[x2_slice][i] <= next_valid[i] && !line_last_x2;
+        if (write_b[i]) begin
+          entry_valid[1][i] <= next_valid[i] && !line_last_x2;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (act(sched, K_X2)) begin
-      for (int i = 0; i < N; i++) begin
-        entry[x2_slice][i] <= next_entry[i];
+    for (int i = 0; i < N; i++) begin
+      if (write_a[i]) begin
+        entry[0][i] <= next_entry[i];
+      end
+      if (write_b[i]) begin
+        entry[1][i] <= next_entry[i];
       end
     end
   end

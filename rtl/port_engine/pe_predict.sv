@@ -114,7 +114,13 @@ module pe_predict
   logic slice_t0;
   logic slice_t2;
 
-  assign slice_t0 = sched[K_T + 1];
+  pe_code_select u_select_t0 (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .next  (sched[K_T]),
+    .q     (slice_t0)
+  );
+
   assign slice_t2 = sched[K_T + 3] | sched[K_T + 5];
 
   logic [4:0] qp_t0;
@@ -388,64 +394,106 @@ module pe_predict
 
   // last reconstructed pixels per slice, newest at 0
   localparam int DEPTH = 13;
-  localparam int K_SAD = TOFF + 9;
 
-  logic [31:0] recent [2][DEPTH];
+  localparam int K_X2 = TOFF + 8;
 
-  always_ff @(posedge clk) begin
-    if (a_load) begin
-      recent[a_slice][0] <= recon[95:64];
-      recent[a_slice][1] <= recon[63:32];
-      recent[a_slice][2] <= recon[31:0];
+  logic [31:0]      recent [2][DEPTH];
+  logic [31:0]      recent_next [2][DEPTH];
+  logic [DEPTH-1:0] recent_load [2];
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_recent_load
+    pe_code_select #(.WIDTH(2)) u_load (
+      .clk   (clk),
+      .rst_n (1'b1),
+      .next  ({sched[K_X2], sched[K_X2 - 1]}),
+      .q     ({recent_load[1][i], recent_load[0][i]})
+    );
+  end
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      recent_next[s][0] = recon[95:64];
+      recent_next[s][1] = recon[63:32];
+      recent_next[s][2] = recon[31:0];
       for (int i = 3; i < DEPTH; i++) begin
-        recent[a_slice][i] <= recent[a_slice][i - 3];
+        recent_next[s][i] = recent[s][i - 3];
       end
     end
   end
 
-  // SAD of the group just reconstructed against vectors 3 to 10: one pixel a cycle at
-  // X2+1, X2+3, X2+5, summed the cycle after
-  logic       cost_slice;
-  logic [1:0] cost_pixel;
-  logic [12:0] cost [8];
-
-  assign cost_slice = sched[K_SAD + 1] | sched[K_SAD + 3] | sched[K_SAD + 5];
-
-  always_comb begin
-    cost_pixel = 2'd0;
-    if (act(sched, K_SAD + 2)) begin
-      cost_pixel = 2'd1;
-    end else if (act(sched, K_SAD + 4)) begin
-      cost_pixel = 2'd2;
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (recent_load[s][i]) begin
+          recent[s][i] <= recent_next[s][i];
+        end
+      end
     end
   end
 
+  // SAD of the group just reconstructed against vectors 3 to 10, one pixel a cycle at X2+1,
+  // X2+3 and X2+5. The pixel pair of each vector is picked as a one-hot over the kept pixels of
+  // both slices, from a register of its own, and the absolute differences are registered before
+  // they are added to the sum.
+  localparam int K_SAD = TOFF + 9;
+  localparam int PAIRS = 2 * 3;
+
+  logic [PAIRS-1:0] here_pick;
+  logic [PAIRS-1:0] there_pick [8];
+  logic [PAIRS-1:0] pair_next;
+
+  // pair index: 2 * pixel + slice, pixel 0 first
+  always_comb begin
+    pair_next = '0;
+    for (int p = 0; p < 3; p++) begin
+      pair_next[2*p] = sched[K_SAD - 1 + 2*p];
+      pair_next[2*p + 1] = sched[K_SAD + 2*p];
+    end
+  end
+
+  pe_code_select #(.WIDTH(PAIRS)) u_here_pick (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .next  (pair_next),
+    .q     (here_pick)
+  );
+
+  for (genvar v = 0; v < 8; v++) begin : g_there_pick
+    pe_code_select #(.WIDTH(PAIRS)) u_pick (
+      .clk   (clk),
+      .rst_n (1'b1),
+      .next  (pair_next),
+      .q     (there_pick[v])
+    );
+  end
+
+  logic [10:0] distance [8][3];
+
   always_ff @(posedge clk) begin
+    logic [31:0] here;
+    here = '0;
+    for (int p = 0; p < 3; p++) begin
+      for (int sl = 0; sl < 2; sl++) begin
+        if (here_pick[2*p + sl]) begin
+          here = here | recent[sl][2 - p];
+        end
+      end
+    end
     for (int v = 0; v < 8; v++) begin
-      logic [12:0] sum;
-      logic [31:0] here;
       logic [31:0] there;
-      case (cost_pixel)
-        2'd0: begin
-          here = recent[cost_slice][2];
-          there = recent[cost_slice][5 + v];
+      there = '0;
+      for (int p = 0; p < 3; p++) begin
+        for (int sl = 0; sl < 2; sl++) begin
+          if (there_pick[v][2*p + sl]) begin
+            there = there | recent[sl][5 + v - p];
+          end
         end
-        2'd1: begin
-          here = recent[cost_slice][1];
-          there = recent[cost_slice][4 + v];
-        end
-        default: begin
-          here = recent[cost_slice][0];
-          there = recent[cost_slice][3 + v];
-        end
-      endcase
-      sum = 13'd0;
+      end
       for (int c = 0; c < 3; c++) begin
         logic signed [11:0] d;
         d = $signed({1'b0, component(here, c)}) - $signed({1'b0, component(there, c)});
-        sum = sum + 13'(d[11] ? (component(there, c) - component(here, c)) : (component(here, c) - component(there, c)));
+        distance[v][c] <= d[11] ? (component(there, c) - component(here, c)) : (component(here, c) - component(there, c));
       end
-      cost[v] <= sum;
     end
   end
 
@@ -456,10 +504,12 @@ module pe_predict
 
   always_ff @(posedge clk) begin
     for (int v = 0; v < 8; v++) begin
+      logic [13:0] total;
+      total = 14'(distance[v][0]) + 14'(distance[v][1]) + 14'(distance[v][2]);
       if (act(sched, K_SAD + 1)) begin
-        sad[sum_slice][v] <= 14'(cost[v]);
+        sad[sum_slice][v] <= total;
       end else if (act(sched, K_SAD + 3) || act(sched, K_SAD + 5)) begin
-        sad[sum_slice][v] <= sad[sum_slice][v] + 14'(cost[v]);
+        sad[sum_slice][v] <= sad[sum_slice][v] + total;
       end
     end
   end
@@ -473,24 +523,35 @@ module pe_predict
   logic [2:0]  level1_vector [2];
   logic        level1_parity;
 
-  assign min_slice = sched[K_MIN + 1];
+  pe_code_select u_select_min (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .next  (sched[K_MIN]),
+    .q     (min_slice)
+  );
+
+  typedef struct packed {
+    logic [14:0] cost;
+    logic [2:0]  vector;
+  } vector_cost_t;
+
+  function automatic vector_cost_t lower(input vector_cost_t low, input vector_cost_t high);
+    lower = (high.cost < low.cost) ? high : low;
+  endfunction
 
   always_ff @(posedge clk) begin
+    vector_cost_t candidate [8];
+    for (int v = 0; v < 8; v++) begin
+      logic [13:0] cost;
+      cost = min_slice ? sad[1][v] : sad[0][v];
+      candidate[v].cost = ((v + 3) <= search_x0) ? {1'b0, cost} : 15'h7fff;
+      candidate[v].vector = 3'(v);
+    end
     for (int h = 0; h < 2; h++) begin
-      logic [14:0] best;
-      logic [2:0]  best_v;
-      best = 15'h7fff;
-      best_v = 3'(4*h);
-      for (int i = 0; i < 4; i++) begin
-        logic [14:0] candidate;
-        candidate = ((4*h + i + 3) <= search_x0) ? {1'b0, sad[min_slice][4*h + i]} : 15'h7fff;
-        if (candidate < best) begin
-          best = candidate;
-          best_v = 3'(4*h + i);
-        end
-      end
-      level1_cost[h] <= best;
-      level1_vector[h] <= best_v;
+      vector_cost_t best;
+      best = lower(lower(candidate[4*h], candidate[4*h + 1]), lower(candidate[4*h + 2], candidate[4*h + 3]));
+      level1_cost[h] <= best.cost;
+      level1_vector[h] <= best.vector;
     end
     level1_parity <= search_parity;
   end
@@ -504,47 +565,49 @@ module pe_predict
     end
   end
 
-  // block prediction at T, T+2, T+4: rec[x0 + k - v], which is recent[v - k - 1]
-  logic       bp_slice;
-  logic [1:0] bp_pixel;
-  logic [4:0] bp_qp;
+  // block prediction at T, T+2, T+4: rec[x0 + k - v], which is recent[v - k - 1]; the
+  // reference is picked by a one-hot over the kept pixels of both slices, loaded a cycle ahead
+  logic                 bp_slice;
+  logic [4:0]           bp_qp;
+  logic [2*DEPTH-1:0]   bp_pick;
+  logic [2*DEPTH-1:0]   bp_pick_next;
 
-  assign bp_slice = sched[K_T + 1] | sched[K_T + 3] | sched[K_T + 5];
+  pe_code_select u_select_bp (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .next  (sched[K_T] | sched[K_T + 2] | sched[K_T + 4]),
+    .q     (bp_slice)
+  );
+
   assign bp_qp = bp_slice ? qp_b : qp_a;
 
   always_comb begin
-    bp_pixel = 2'd0;
-    if (act(sched, K_T + 2)) begin
-      bp_pixel = 2'd1;
-    end else if (act(sched, K_T + 4)) begin
-      bp_pixel = 2'd2;
-    end
-  end
-
-  // reference select as a one-hot over the kept pixels, prepared from the vector at T-1
-  logic [DEPTH-1:0] bp_select [2][3];
-  logic [31:0]      bp_candidates [DEPTH];
-
-  always_ff @(posedge clk) begin
-    if (act(sched, K_T - 1)) begin
+    bp_pick_next = '0;
+    for (int sl = 0; sl < 2; sl++) begin
+      logic [3:0] vector;
+      vector = 4'(vector_store[sl][group_parity]);
       for (int k = 0; k < 3; k++) begin
-        bp_select[sched[K_T]][k] <= DEPTH'(1) << (4'(vector_store[sched[K_T]][group_parity]) + 4'd2 - 4'(k));
+        for (int i = 0; i < DEPTH; i++) begin
+          if (sched[K_T - 1 + 2*k + sl] && ((vector + 4'd2 - 4'(k)) == 4'(i))) begin
+            bp_pick_next[sl*DEPTH + i] = 1'b1;
+          end
+        end
       end
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      bp_candidates[i] = recent[bp_slice][i];
-    end
+  always_ff @(posedge clk) begin
+    bp_pick <= bp_pick_next;
   end
 
   always_ff @(posedge clk) begin
     logic [31:0] reference;
     reference = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (bp_select[bp_slice][bp_pixel][i]) begin
-        reference = reference | bp_candidates[i];
+    for (int sl = 0; sl < 2; sl++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (bp_pick[sl*DEPTH + i]) begin
+          reference = reference | recent[sl][i];
+        end
       end
     end
     for (int c = 0; c < 3; c++) begin

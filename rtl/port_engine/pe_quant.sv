@@ -279,43 +279,54 @@ module pe_quant
   end
 
   // stage 3: reconstruction at T+3, T+5, T+7
-  logic       mp3_slice;
-  logic [1:0] mp3_pixel;
+  logic [31:0] recon_m [2][3];
+  logic [32:0] level_m [2][3];
+  logic [31:0] recon_value;
+  logic [32:0] level_value;
+  logic [1:0]  mp_load [3];
+  logic [2:0]  x2_pick;
 
-  assign mp3_slice = sched[K_L2 + 3] | sched[K_L2 + 5] | sched[K_L2 + 7];
+  // write enables per stored pixel and X2 selects per pixel, from local registers
+  for (genvar k = 0; k < 3; k++) begin : g_midpoint_select
+    pe_code_select #(.WIDTH(3)) u_select (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .next  ({sched[K_X2], sched[K_L2 + 2 + 2*k], sched[K_L2 + 1 + 2*k]}),
+      .q     ({x2_pick[k], mp_load[k]})
+    );
+  end
 
-  always_comb begin
-    mp3_pixel = 2'd0;
-    if (act(sched, K_L2 + 4)) begin
-      mp3_pixel = 2'd1;
-    end else if (act(sched, K_L2 + 6)) begin
-      mp3_pixel = 2'd2;
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      for (int sl = 0; sl < 2; sl++) begin
+        if (mp_load[k][sl]) begin
+          recon_m[sl][k] <= recon_value;
+          level_m[sl][k] <= level_value;
+        end
+      end
     end
   end
 
-  logic [31:0] recon_m [2][3];
-  logic [32:0] level_m [2][3];
-
-  always_ff @(posedge clk) begin
-    if (act(sched, K_L2 + 2) || act(sched, K_L2 + 4) || act(sched, K_L2 + 6)) begin
-      for (int c = 0; c < 3; c++) begin
-        logic signed [14:0] sum;
-        logic [10:0]        value;
-        sum = $signed({4'b0000, mp_mid2[c]}) + ($signed({{3{mp_level[c][11]}}, mp_level[c]}) <<< mp_ql2[c]);
-        if (sum < 0) begin
-          value = 11'd0;
-        end else if (sum > $signed({4'b0000, maxval(c)})) begin
-          value = maxval(c);
-        end else begin
-          value = sum[10:0];
-        end
-        level_m[mp3_slice][mp3_pixel][11*c +: 11] <= mp_level[c][10:0];
-        case (c)
-          0: recon_m[mp3_slice][mp3_pixel][31:22] <= value[9:0];
-          1: recon_m[mp3_slice][mp3_pixel][21:11] <= value;
-          default: recon_m[mp3_slice][mp3_pixel][10:0] <= value;
-        endcase
+  always_comb begin
+    recon_value = '0;
+    level_value = '0;
+    for (int c = 0; c < 3; c++) begin
+      logic signed [14:0] sum;
+      logic [10:0]        value;
+      sum = $signed({4'b0000, mp_mid2[c]}) + ($signed({{3{mp_level[c][11]}}, mp_level[c]}) <<< mp_ql2[c]);
+      if (sum < 0) begin
+        value = 11'd0;
+      end else if (sum > $signed({4'b0000, maxval(c)})) begin
+        value = maxval(c);
+      end else begin
+        value = sum[10:0];
       end
+      level_value[11*c +: 11] = mp_level[c][10:0];
+      case (c)
+        0: recon_value[31:22] = value[9:0];
+        1: recon_value[21:11] = value;
+        default: recon_value[10:0] = value;
+      endcase
     end
   end
 
@@ -341,7 +352,7 @@ module pe_quant
         if (ich) begin
           value = component(ich_pixels[32*k +: 32], c);
         end else if (path_mpp[c]) begin
-          value = component(recon_m[x2_slice][k], c);
+          value = component(x2_pick[k] ? recon_m[1][k] : recon_m[0][k], c);
         end else begin
           value = component(path_recon[32*k +: 32], c);
         end
@@ -357,7 +368,7 @@ module pe_quant
   always_comb begin
     for (int c = 0; c < 3; c++) begin
       for (int k = 0; k < 3; k++) begin
-        group_q[(3*c + k)*11 +: 11] = path_mpp[c] ? level_m[x2_slice][k][11*c +: 11]
+        group_q[(3*c + k)*11 +: 11] = path_mpp[c] ? (x2_pick[k] ? level_m[1][k][11*c +: 11] : level_m[0][k][11*c +: 11])
                                                   : path_levels[(3*c + k)*11 +: 11];
       end
     end

@@ -63,6 +63,7 @@ module pe_ratectl
 );
 
   localparam int K_FIN = TOFF - 1;
+  localparam int K_START = TOFF - 1;
   localparam int K_PC0 = TOFF;
   localparam int K_X0 = TOFF + 6;
   localparam int K_X1 = TOFF + 7;
@@ -184,7 +185,13 @@ module pe_ratectl
   logic fin_slice;
   logic fin_flat;
 
-  assign fin_slice = sched[K_FIN + 1];
+  pe_code_select u_select_fin (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .next  (sched[K_FIN]),
+    .q     (fin_slice)
+  );
+
   assign fin_flat = fin_slice ? flat_b_t : flat_a_t;
 
   always_comb begin
@@ -204,7 +211,6 @@ module pe_ratectl
   assign qp_b = qp_reg[1];
 
   // PC0 at T: state, drain and offset step of this group
-  logic               pc0_slice;
   logic signed [25:0] pc0_buffer;
   logic signed [25:0] pc0_offset;
   logic signed [29:0] pc0_remaining;
@@ -212,14 +218,29 @@ module pe_ratectl
   logic [9:0]         pc0_drain;
   logic signed [25:0] pc0_delta;
 
-  assign pc0_slice = sched[K_PC0 + 1];
+  // slice selects of PC0 and the state write enables, from local registers
+  logic [3:0] pc0_pick;
+  logic [1:0] keep_load [4];
+  logic [1:0] start_load [4];
+  logic [1:0] x2_load [4];
+
+  for (genvar i = 0; i < 4; i++) begin : g_state_select
+    pe_code_select #(.WIDTH(7)) u_select (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .next  ({sched[K_PC0], sched[K_PC0], sched[K_PC0 - 1],
+               sched[K_START] && frame_first_t, sched[K_START - 1] && frame_first_t,
+               sched[K_X2], sched[K_X2 - 1]}),
+      .q     ({pc0_pick[i], keep_load[i], start_load[i], x2_load[i]})
+    );
+  end
 
   always_comb begin
-    pc0_buffer = buffer16[pc0_slice];
-    pc0_offset = offset16[pc0_slice];
-    pc0_remaining = remaining[pc0_slice];
-    pc0_pixels = pixels[pc0_slice];
-    pc0_drain = drain_next[pc0_slice] ? bpg16 : 10'd0;
+    pc0_buffer = pc0_pick[0] ? buffer16[1] : buffer16[0];
+    pc0_offset = pc0_pick[1] ? offset16[1] : offset16[0];
+    pc0_remaining = pc0_pick[2] ? remaining[1] : remaining[0];
+    pc0_pixels = pc0_pick[3] ? pixels[1] : pixels[0];
+    pc0_drain = (pc0_pick[3] ? drain_next[1] : drain_next[0]) ? bpg16 : 10'd0;
     pc0_delta = first_line_t ? -$signed({17'd0, cfg_first_line_bpg_offset, 4'd0})
                              : $signed({14'd0, cfg_nfl_bpg_offset});
   end
@@ -237,11 +258,19 @@ module pe_ratectl
   logic [10:0]        keep_pixels [2];
 
   always_ff @(posedge clk) begin
-    if (act(sched, K_PC0)) begin
-      keep_buffer[pc0_slice] <= pc0_buffer - $signed({16'd0, pc0_drain});
-      keep_offset[pc0_slice] <= pc0_offset + pc0_delta;
-      keep_final[pc0_slice] <= pc0_remaining + MAX_GROUP;
-      keep_pixels[pc0_slice] <= pc0_pixels;
+    for (int s = 0; s < 2; s++) begin
+      if (keep_load[0][s]) begin
+        keep_buffer[s] <= pc0_buffer - $signed({16'd0, pc0_drain});
+      end
+      if (keep_load[1][s]) begin
+        keep_offset[s] <= pc0_offset + pc0_delta;
+      end
+      if (keep_load[2][s]) begin
+        keep_final[s] <= pc0_remaining + MAX_GROUP;
+      end
+      if (keep_load[3][s]) begin
+        keep_pixels[s] <= pc0_pixels;
+      end
     end
   end
 
@@ -550,31 +579,34 @@ module pe_ratectl
   end
 
   // X2: state update with this group's size
-  logic       x2_slice;
   logic [8:0] x2_spent;
 
-  assign x2_slice = sched[K_X2 + 1];
   assign x2_spent = {1'b0, group_bits} + (group_pad ? 9'd48 : 9'd0);
 
-  // A frame's first group loads the initial state at T-1, after the previous group's X2
-  // (which it overrides when both fall in one cycle).
-  localparam int K_START = TOFF - 1;
-
-  logic start_slice;
-  assign start_slice = sched[K_START + 1];
+  // A frame's first group loads the initial state at T-1 (K_START), after the previous group's
+  // X2 (which it overrides when both fall in one cycle).
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      if (act(sched, K_START) && frame_first_t && (start_slice == 1'(s))) begin
+      if (start_load[0][s]) begin
         buffer16[s] <= '0;
+      end else if (x2_load[0][s]) begin
+        buffer16[s] <= keep_buffer[s] + $signed({13'd0, x2_spent, 4'd0});
+      end
+      if (start_load[1][s]) begin
         offset16[s] <= $signed({9'd0, cfg_initial_offset, 4'd0});
+      end else if (x2_load[1][s]) begin
+        offset16[s] <= keep_offset[s];
+      end
+      if (start_load[2][s]) begin
         remaining[s] <= remaining_first;
+      end else if (x2_load[2][s]) begin
+        remaining[s] <= keep_final[s] - $signed({21'd0, x2_spent});
+      end
+      if (start_load[3][s]) begin
         pixels[s] <= 11'd0;
         drain_next[s] <= 11'd3 > {1'b0, cfg_initial_xmit_delay};
-      end else if (act(sched, K_X2) && (x2_slice == 1'(s))) begin
-        buffer16[s] <= keep_buffer[s] + $signed({13'd0, x2_spent, 4'd0});
-        offset16[s] <= keep_offset[s];
-        remaining[s] <= keep_final[s] - $signed({21'd0, x2_spent});
+      end else if (x2_load[3][s]) begin
         pixels[s] <= (keep_pixels[s] > 11'd1023) ? keep_pixels[s] : (keep_pixels[s] + 11'd3);
         drain_next[s] <= keep_pixels[s] + 11'd6 > {1'b0, cfg_initial_xmit_delay};
       end

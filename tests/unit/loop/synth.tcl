@@ -2,12 +2,12 @@
 # Usage: yosys -c tests/unit/loop/synth.tcl   (from the repository root; libraries in build/loop/lib)
 yosys -import
 set lib build/loop/lib
-set out build/loop/synth
+set out build/loop2/synth
 file mkdir $out
 
 read_slang rtl/dsc_pkg.sv rtl/port_engine/pe_csc.sv rtl/port_engine/pe_above.sv \
   rtl/port_engine/pe_predict.sv rtl/port_engine/pe_code_path.sv rtl/port_engine/pe_quant.sv \
-  rtl/port_engine/pe_history.sv rtl/port_engine/pe_ratectl.sv rtl/port_engine/pe_code.sv \
+  rtl/port_engine/pe_history.sv rtl/port_engine/pe_ratectl.sv rtl/port_engine/pe_code.sv rtl/port_engine/pe_code_select.sv \
   --top pe_code --keep-hierarchy
 hierarchy -check -top pe_code
 synth -top pe_code -extra-map /opt/orfs/flow/platforms/common/lcu_kogge_stone.v
