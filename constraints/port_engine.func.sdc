@@ -25,7 +25,7 @@ set_case_analysis 0 [get_ports test_mode]
 if {[info exists ::flow_test_inputs_free]} {
   set_input_delay -clock clk_core 0 [get_ports scan_en]
   set_multicycle_path 5 -setup -from [get_ports scan_en]
-  set_multicycle_path 4 -hold -from [get_ports scan_en]
+  set_multicycle_path 4 -hold -end -from [get_ports scan_en]
 } else {
   # every scan flop takes its functional input
   set_case_analysis 0 [get_ports scan_en]

@@ -174,16 +174,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set clocks {}
   set reached 0
   while {$length <= 20000} {
+    # repair may have put buffers and inverters on the chain, which the trace passes through
     set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst]; break }
-    }
-    if {$next eq ""} {
-      foreach out [$net getBTerms] {
+    set nets [list $net]
+    for {set hop 0} {$hop < [llength $nets] && $hop < 64} {incr hop} {
+      set current [lindex $nets $hop]
+      foreach iterm [$current getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst]; break }
+      }
+      if {$next ne ""} break
+      foreach out [$current getBTerms] {
         if {[$out getName] eq "scan_out\[$chain\]"} { set reached 1 }
       }
-      break
+      foreach iterm [$current getITerms] {
+        set cell [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$cell getName]]} {
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+          }
+        }
+      }
     }
+    if {$next eq ""} break
     incr length
     foreach clock [get_property [sta::find_pin "[$next getName]/CLK"] clocks] { dict set clocks [get_name $clock] 1 }
     set net [[$next findITerm QN] getNet]
