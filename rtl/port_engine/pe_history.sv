@@ -230,7 +230,13 @@ module pe_history
 
   // X1: history allowed, and the chosen entries
   logic x1_slice;
-  assign x1_slice = sched[K_X1 + 1];
+
+  pe_code_select u_select_x1 (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .next  (sched[K_X1]),
+    .q     (x1_slice)
+  );
 
   assign ich_ok = result_ok[x1_slice][0] && result_ok[x1_slice][1] && result_ok[x1_slice][2];
 

@@ -121,20 +121,41 @@ module pe_predict
     .q     (slice_t0)
   );
 
-  assign slice_t2 = sched[K_T + 3] | sched[K_T + 5];
+  logic slice_t1;
+
+  pe_code_select #(.WIDTH(2)) u_select_t12 (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .next  ({sched[K_T + 1] | sched[K_T + 3], sched[K_T + 2] | sched[K_T + 4]}),
+    .q     ({slice_t1, slice_t2})
+  );
 
   logic [4:0] qp_t0;
   logic [4:0] qp_t1;
   logic [4:0] qp_t2;
 
   assign qp_t0 = slice_t0 ? qp_b : qp_a;
-  assign qp_t1 = (sched[K_T + 2] | sched[K_T + 4]) ? qp_b : qp_a;
+  assign qp_t1 = slice_t1 ? qp_b : qp_a;
   assign qp_t2 = slice_t2 ? qp_b : qp_a;
 
-  // left value of the group at T
+  // Left value of the group at T, loaded at T-1 with what the slice's register takes then,
+  // so pixel 0 starts from a flop instead of a slice select.
   logic [31:0] a_group;
+  logic        a_next_slice;
 
-  assign a_group = a_reg[slice_t0];
+  assign a_next_slice = sched[K_T];
+
+  always_ff @(posedge clk) begin
+    if (act(sched, K_T - 1)) begin
+      if (line_first) begin
+        a_group <= first_line ? {10'd512, 11'd1024, 11'd1024} : above_line_start;
+      end else if (a_load && (a_slice == a_next_slice)) begin
+        a_group <= recon[95:64];
+      end else begin
+        a_group <= a_next_slice ? a_reg[1] : a_reg[0];
+      end
+    end
+  end
 
   // a held for the group: T+1 to T+4
   logic [31:0] a_hold [4];
@@ -497,19 +518,35 @@ module pe_predict
     end
   end
 
+  // sums per slice and vector: one adder per vector, with its slice pick and write enables
+  // from a local register
   logic [13:0] sad [2][8];
-  logic        sum_slice;
+  logic [7:0]  sad_pick;
+  logic [7:0]  sad_first;
+  logic [1:0]  sad_load [8];
 
-  assign sum_slice = sched[K_SAD + 2] | sched[K_SAD + 4] | sched[K_SAD + 6];
+  for (genvar v = 0; v < 8; v++) begin : g_sad_select
+    pe_code_select #(.WIDTH(4)) u_select (
+      .clk   (clk),
+      .rst_n (1'b1),
+      .next  ({sched[K_SAD + 1] | sched[K_SAD + 3] | sched[K_SAD + 5],
+               sched[K_SAD] | sched[K_SAD + 1],
+               sched[K_SAD + 1] | sched[K_SAD + 3] | sched[K_SAD + 5],
+               sched[K_SAD] | sched[K_SAD + 2] | sched[K_SAD + 4]}),
+      .q     ({sad_pick[v], sad_first[v], sad_load[v]})
+    );
+  end
 
   always_ff @(posedge clk) begin
     for (int v = 0; v < 8; v++) begin
+      logic [13:0] base;
       logic [13:0] total;
-      total = 14'(distance[v][0]) + 14'(distance[v][1]) + 14'(distance[v][2]);
-      if (act(sched, K_SAD + 1)) begin
-        sad[sum_slice][v] <= total;
-      end else if (act(sched, K_SAD + 3) || act(sched, K_SAD + 5)) begin
-        sad[sum_slice][v] <= sad[sum_slice][v] + total;
+      base = sad_first[v] ? 14'd0 : (sad_pick[v] ? sad[1][v] : sad[0][v]);
+      total = base + 14'(distance[v][0]) + 14'(distance[v][1]) + 14'(distance[v][2]);
+      for (int sl = 0; sl < 2; sl++) begin
+        if (sad_load[v][sl]) begin
+          sad[sl][v] <= total;
+        end
       end
     end
   end
