@@ -240,14 +240,22 @@ module pe_code_path
   end
 
   // X2: the group's reconstruction and levels of this path
-  logic x2_slice;
-  assign x2_slice = sched[K_X2 + 1];
+  logic [2:0] x2_pick;
+
+  for (genvar k = 0; k < 3; k++) begin : g_x2_select
+    pe_code_select u_select (
+      .clk   (clk),
+      .rst_n (1'b1),
+      .next  (sched[K_X2]),
+      .q     (x2_pick[k])
+    );
+  end
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      group_recon[32*k +: 32] = recon_store[x2_slice][k];
+      group_recon[32*k +: 32] = x2_pick[k] ? recon_store[1][k] : recon_store[0][k];
       for (int c = 0; c < 3; c++) begin
-        group_levels[(3*c + k)*11 +: 11] = level_store[x2_slice][k][11*c +: 11];
+        group_levels[(3*c + k)*11 +: 11] = x2_pick[k] ? level_store[1][k][11*c +: 11] : level_store[0][k][11*c +: 11];
       end
     end
   end

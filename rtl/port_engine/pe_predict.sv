@@ -402,14 +402,22 @@ module pe_predict
   end
 
   // output register toward quantization
-  logic pixel0_stage;
-  assign pixel0_stage = act(sched, K_T);
+  logic [2:0] pixel0_stage;
+
+  for (genvar c = 0; c < 3; c++) begin : g_pixel0_select
+    pe_code_select u_select (
+      .clk   (clk),
+      .rst_n (1'b1),
+      .next  (sched[K_T - 1] | sched[K_T]),
+      .q     (pixel0_stage[c])
+    );
+  end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
-      prediction[11*c +: 11] <= pixel0_stage ? p0_pred[c] : p12_pred[c];
-      magnitude[12*c +: 12] <= pixel0_stage ? p0_mag[c] : p12_mag[c];
-      negative[c] <= pixel0_stage ? p0_neg[c] : p12_neg[c];
+      prediction[11*c +: 11] <= pixel0_stage[c] ? p0_pred[c] : p12_pred[c];
+      magnitude[12*c +: 12] <= pixel0_stage[c] ? p0_mag[c] : p12_mag[c];
+      negative[c] <= pixel0_stage[c] ? p0_neg[c] : p12_neg[c];
     end
   end
 
