@@ -799,6 +799,7 @@ module hasel_dsc_tb;
   int mon_words [PORTS];
   int mon_done [PORTS];
   int mon_since_resync [PORTS];
+  int mon_cut [PORTS];
   real mon_last_ns [PORTS];
   real mon_frame_first_ns [PORTS];
   int mon_choice [PORTS][LOG_DEPTH];
@@ -909,8 +910,12 @@ module hasel_dsc_tb;
       chunk_bytes_b[p] += word[17:16] == 2'b11 ? 1 : 2;
     chunk_words[p]++;
 
-    // frame end
+    // frame end, or the last word compared of a frame cut short
     mon_pos[p]++;
+    if (mon_pos[p] == mon_cut[p]) begin
+      mon_loose[p] = 1'b1;
+      return;
+    end
     for (int c = 0; c < SETS; c++) begin
       if (alive[c] && mon_pos[p] == phy_count[c][mon_frame[p]]) begin
         check_chunk_pair(p, c);
@@ -1183,6 +1188,7 @@ module hasel_dsc_tb;
       mon_words[p] = 0;
       mon_done[p] = 0;
       mon_since_resync[p] = 0;
+      mon_cut[p] = 0;
       mon_last_ns[p] = 0.0;
       chunk_words[p] = 0;
       chunk_bytes_a[p] = 0;
@@ -1260,6 +1266,8 @@ module hasel_dsc_tb;
     logic [11:0] addr;
     logic [31:0] mask;
     int bound;
+    real give_up;
+    logic cut;
 
     load_case(0, "smoke");
     if (case_frames[0] == 0)
@@ -1382,6 +1390,37 @@ module hasel_dsc_tb;
     if (status != 32'h6)
       fail($sformatf("STATUS is 0x%08h after the frame, expected a valid committed set and idle ports", status));
     expect_errors('0, "smoke");
+
+    // A slice height of 2048 puts the whole height in its top bit. The final
+    // offset leaves the first line alone, so its chunks must match the short
+    // frame's. A core reset ends the frame after three lines.
+    apb_write_ok(REG_SLICE_HEIGHT, 32'd2048);
+    commit_frame_set(0, 0, 1'b0);
+    monitor_repeat = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      mon_cut[p] = line_words[0][0];
+      for (int i = 0; i < 3 * frame_width[0][0]; i++)
+        push_word(p, pix_mem[0][p][pix_base[0][0] + i]);
+    end
+    give_up = $realtime + 20000.0;
+    do begin
+      #50.0;
+      cut = 1'b1;
+      for (int p = 0; p < PORTS; p++)
+        if (!mon_loose[p] && !mon_stopped[p])
+          cut = 1'b0;
+    end while (!cut && $realtime < give_up);
+    if (!cut)
+      fail("tall frame: the first chunk pair was not sent on every port");
+    for (int p = 0; p < PORTS; p++)
+      mon_cut[p] = 0;
+    apb_write_ok(REG_SLICE_HEIGHT, frame_register(0, 0, REG_SLICE_HEIGHT));
+    commit_frame_set(0, 0, 1'b0);
+    pulse_reset(RST_CORE);
+    watch_acceptance($realtime);
+    wait_send_done(status);
+    check_no_early_acceptance("core reset in a tall frame");
+    expect_abort(32'h1 << ERR_CORE_RESET, "core reset in a tall frame");
   endtask
 
   task automatic refused_commit(string what);
@@ -1487,9 +1526,37 @@ module hasel_dsc_tb;
     int overflow_port;
     logic held;
     load_case(0, "highwater");
-    if (case_frames[0] == 0)
+    load_case(1, "workload");
+    if (case_frames[0] == 0 || case_frames[1] == 0)
       return;
-    start_case(0);
+    start_case(1);
+
+    // tx_clk2 stopped in the first line of a 12 bpp frame, whose chunks are
+    // far longer than a rate buffer: the other ports send that line and then
+    // must stop taking pixels before their rate buffers overflow
+    for (int p = 0; p < PORTS; p++) begin
+      plan_frames(p, 2'b10, 0, 1);
+      push_frame(p, 1, 0, FAULT_NONE, 0);
+    end
+    target = line_words[1][0] / 2 + 1;
+    while (mon_pos[2] < target && mon_done[2] == 0 && !mon_stopped[2])
+      @(posedge clk_core);
+    note($sformatf("tx_clk2 stopped at word %0d of the %s frame", mon_pos[2], case_name[1]));
+    tx_run[2] = 1'b0;
+    #8000.0;
+    held = 1'b0;
+    for (int p = 0; p < PORTS; p++)
+      if (p != 2 && pix_valid[p] && !pix_ready[p])
+        held = 1'b1;
+    if (!held)
+      fail("no pixel port but port 2 was held back after 8 us with tx_clk2 stopped");
+    tx_run[2] = 1'b1;
+    wait_frames_done(1, 40000.0, "tx_clk2 stop at 12 bpp");
+    if (fail_count > 0)
+      return;
+    expect_errors('0, "tx_clk2 stop at 12 bpp");
+    write_frame_set(0, 0);
+    commit_frame_set(0, 0, 1'b0);
 
     // tx_clk2 stopped in line 0 of the first of three frames, which fill the
     // rate buffers and then the FIFOs while it stands
@@ -1499,7 +1566,7 @@ module hasel_dsc_tb;
         push_frame(p, 0, 0, FAULT_NONE, 0);
     end
     target = line_words[0][0] / 2 + 1;
-    while (mon_pos[2] < target && mon_done[2] == 0 && !mon_stopped[2])
+    while (mon_pos[2] < target && mon_done[2] == 1 && !mon_stopped[2])
       @(posedge clk_core);
     note($sformatf("tx_clk2 stopped at word %0d of the frame", mon_pos[2]));
     tx_run[2] = 1'b0;
@@ -1511,7 +1578,7 @@ module hasel_dsc_tb;
     if (!held)
       fail("no pixel port was held back after 10 us with tx_clk2 stopped");
     tx_run[2] = 1'b1;
-    wait_frames_done(3, 40000.0, "tx_clk2 stop");
+    wait_frames_done(4, 40000.0, "tx_clk2 stop");
     if (fail_count > 0)
       return;
     expect_errors('0, "tx_clk2 stop");
@@ -1533,7 +1600,7 @@ module hasel_dsc_tb;
     note("pix1_valid held low");
     #10000.0;
     pass_barrier(1);
-    wait_frames_done(4, 40000.0, "pix1 gap");
+    wait_frames_done(5, 40000.0, "pix1 gap");
     if (fail_count > 0)
       return;
     expect_errors('0, "pix1 gap");
@@ -1543,7 +1610,7 @@ module hasel_dsc_tb;
       plan_frames(p, 2'b01, 0, 1);
       push_frame(p, 0, 0, FAULT_NONE, 0);
     end
-    wait_frames_done(5, 20000.0, "after the stalls");
+    wait_frames_done(6, 20000.0, "after the stalls");
     if (fail_count > 0)
       return;
     expect_errors('0, "after the stalls");
