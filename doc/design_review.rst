@@ -210,3 +210,20 @@ only once its run passes.
      - benches ``markers`` and ``resets`` (errors and resets in the last
        and first lines of a frame)
      - ``markers`` and ``resets`` pass
+
+
+Changes after the review
+------------------------
+
+Three changes to the architecture were made while the design was built. They have not yet been
+given a review of their own, so the table above does not cover them.
+
+* Block prediction was added to the coding (vectors 3 to 10, chosen from the group two back, with
+  a one-bit flag in substream 0), with the ``BLOCK_PRED`` register. It costs about 12,000 cells in
+  the partition.
+* The rate buffer reserves one slot per mux word in stream order and takes each word into its slot
+  when it completes. This replaces the substream mirror and the two-clock order FIFO, whose
+  entries would have lived as long as the words they name.
+* Inside a group the coding pipeline starts each pixel's prediction two cycles after the previous
+  one, not three, which leaves three cycles after the third pixel for the sizes, the decision and
+  the next QP, and updates the history before the next group searches it.
