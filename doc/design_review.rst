@@ -215,7 +215,7 @@ only once its run passes.
 Changes after the review
 ------------------------
 
-Three changes to the architecture were made while the design was built. They have not yet been
+Four changes to the architecture were made while the design was built. They have not yet been
 given a review of their own, so the table above does not cover them.
 
 * Block prediction was added to the coding (vectors 3 to 10, chosen from the group two back, with
@@ -227,3 +227,6 @@ given a review of their own, so the table above does not cover them.
 * Inside a group the coding pipeline starts each pixel's prediction two cycles after the previous
   one, not three, which leaves three cycles after the third pixel for the sizes, the decision and
   the next QP, and updates the history before the next group searches it.
+* The partition has 22 ``clk_core`` scan chains and one ``tx_clk`` chain, not eight and one, because
+  its first syntheses hold about 13,900 flops and a chain may hold 700. The top's scan ports grow
+  from 48 to 104 bits.

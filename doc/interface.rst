@@ -171,21 +171,21 @@ last column while the logic that drives it is in reset.
      -
    * - ``scan_in``
      - in
-     - 48
+     - 104
      - shift clock
-     - bits ``9p+8:9p`` partition ``p``, bits 47:36 the top's own chains
+     - bits ``23p+22:23p`` partition ``p``, bits 103:92 the top's own chains
      -
    * - ``scan_out``
      - out
-     - 48
+     - 104
      - shift clock
      - chain outputs, same order as ``scan_in``
      -
 
 ``fwd_clk<p>`` runs whenever ``tx_clk<p>`` runs, in reset too, because its
-multiplexer has constant inputs. ``scan_in`` bits 44:36 are ``clk_core``
-chains, bit 45 the ``clk_pix`` chain and bits 47:46 the ``pclk`` chains.
-Within a partition's nine bits, bits 7:0 are ``clk_core`` chains and bit 8 is
+multiplexer has constant inputs. ``scan_in`` bits 100:92 are ``clk_core``
+chains, bit 101 the ``clk_pix`` chain and bits 103:102 the ``pclk`` chains.
+Within a partition's 23 bits, bits 21:0 are ``clk_core`` chains and bit 22 is
 the ``tx_clk`` chain.
 
 
@@ -738,12 +738,12 @@ All ports named with a clock are sampled or driven at its rising edge.
      - scan shift enable, test mode
    * - ``scan_in``
      - in
-     - 9
+     - 23
      - shift clock
-     - bits 7:0 ``clk_core`` chains, bit 8 the ``tx_clk`` chain
+     - bits 21:0 ``clk_core`` chains, bit 22 the ``tx_clk`` chain
    * - ``scan_out``
      - out
-     - 9
+     - 23
      - shift clock
      - chain outputs, set by scan insertion (0 in the RTL)
 

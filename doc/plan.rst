@@ -865,26 +865,26 @@ flops.
      - Domains
      - Scan ports
    * - ``port_engine``
-     - 9
-     - 8 ``clk_core``, 1 ``tx_clk``
-     - ``scan_in[7:0]`` core, ``scan_in[8]`` transmit
+     - 23
+     - 22 ``clk_core``, 1 ``tx_clk``
+     - ``scan_in[21:0]`` core, ``scan_in[22]`` transmit
    * - ``hasel_dsc`` own
      - 12
      - 9 ``clk_core``, 1 ``clk_pix``, 2 ``pclk``
-     - ``scan_in[44:36]``, ``[45]``, ``[47:46]``
+     - ``scan_in[100:92]``, ``[101]``, ``[103:102]``
    * - ``hasel_dsc`` total
-     - 48
-     - 36 from the partitions, 12 own
-     - partition ``p`` on ``scan_in[9p+8:9p]``
+     - 104
+     - 92 from the partitions, 12 own
+     - partition ``p`` on ``scan_in[23p+22:23p]``
 
-A partition can therefore hold 5,600 core flops and 700 transmit flops in its
+A partition can therefore hold 15,400 core flops and 700 transmit flops in its
 chains, and the top 6,300 core flops, 700 pixel flops and 1,400 APB flops. A
 trial synthesis of the top's own RTL with Yosys gives 3,876 ``clk_core``
 flops, 1,123 ``pclk`` flops and 131 ``clk_pix`` flops, counting the
 synchronizer stages that are not scanned, so the chains hold about 431, 562
-and 131 flops. The first synthesis of the partition has 12,602 flops, which
-would make each of its eight core chains about 1,515 flops long, against 700.
-That miss is open together with the partition's size.
+and 131 flops. The partition was first planned with eight core chains, but its
+synthesis of 91b75df has 13,937 flops, which would make each of them about
+1,680 flops long. It now has 22 core chains, each of about 620 flops.
 
 
 Floorplan

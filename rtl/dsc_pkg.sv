@@ -24,8 +24,8 @@ package dsc_pkg;
   localparam int MAXQP_GROUP_BITS = 15;
 
   // scan
-  localparam int SCAN_CHAINS_PE = 9;
-  localparam int SCAN_CHAINS_TOP = 48;
+  localparam int SCAN_CHAINS_PE = 23;
+  localparam int SCAN_CHAINS_TOP = 104;
 
   // parameter set words, (APB address - 0x100) >> 2
   localparam int CFG_WORDS = 64;

@@ -105,8 +105,8 @@ module hasel_dsc_tb;
 
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [47:0] scan_in = '0;
-  wire [47:0] scan_out;
+  logic [103:0] scan_in = '0;
+  wire [103:0] scan_out;
 
   hasel_dsc dut (
     .clk_core(clk_core),

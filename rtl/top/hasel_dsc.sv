@@ -68,8 +68,8 @@ module hasel_dsc (
   // scan
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [47:0] scan_in,
-  output logic [47:0] scan_out
+  input  logic [103:0] scan_in,
+  output logic [103:0] scan_out
 );
 
   // resets
@@ -144,10 +144,10 @@ module hasel_dsc (
   logic        apb_error_valid;
   logic [17:0] apb_error_bits;
 
-  logic [8:0]  port_scan_out [4];
+  logic [22:0] port_scan_out [4];
 
   // Scan chains are stitched in the netlist.
-  assign scan_out = 48'h0;
+  assign scan_out = 104'h0;
 
   // reset synchronizers
   reset_sync u_rst_core (
@@ -244,7 +244,7 @@ module hasel_dsc (
     .fwd_clk      (fwd_clk0),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[8:0]),
+    .scan_in      (scan_in[22:0]),
     .scan_out     (port_scan_out[0])
   );
 
@@ -354,7 +354,7 @@ module hasel_dsc (
     .fwd_clk      (fwd_clk1),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[17:9]),
+    .scan_in      (scan_in[45:23]),
     .scan_out     (port_scan_out[1])
   );
 
@@ -464,7 +464,7 @@ module hasel_dsc (
     .fwd_clk      (fwd_clk2),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[26:18]),
+    .scan_in      (scan_in[68:46]),
     .scan_out     (port_scan_out[2])
   );
 
@@ -574,7 +574,7 @@ module hasel_dsc (
     .fwd_clk      (fwd_clk3),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[35:27]),
+    .scan_in      (scan_in[91:69]),
     .scan_out     (port_scan_out[3])
   );
 
