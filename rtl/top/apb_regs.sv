@@ -291,6 +291,9 @@ module apb_regs
     if ((model_bits << 4) + 20'(edit_word[CFG_BITS_PER_PIXEL][7:0]) * 20'd276 > (20'(edit_word[CFG_INITIAL_OFFSET][12:0]) << 4) + 20'(ROOM_BITS16)) begin
       set_good = 1'b0;
     end
+    if (edit_word[CFG_QP_CTRL][4:0] > 5'(MAX_QP) || edit_word[CFG_QP_CTRL][12:8] > 5'(MAX_QP)) begin
+      set_good = 1'b0;
+    end
     for (int k = 0; k < 13; k++) begin
       if (edit_word[CFG_RC_BUF_THRESH + k][7:0] > edit_word[CFG_RC_BUF_THRESH + k + 1][7:0]) begin
         set_good = 1'b0;
