@@ -40,6 +40,13 @@ modes = ["func"]
 output_ns = [0.020, -0.020]
 against = "pin"
 
+# The FIFO's valid is needed in the cycle it arrives and the top drives it from a register, so
+# the partition keeps half the period for it.
+[[timing.port]]
+name = ["in_valid"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+
 # core interfaces: the top takes 60% of the period, the partition keeps 40%
 [[timing.port]]
 name = ["*"]

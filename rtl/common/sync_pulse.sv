@@ -28,14 +28,12 @@ module sync_pulse (
   );
 
   // edge detect
+  // The seen copy follows the toggle in reset too, and no pulse leaves during reset. A source
+  // reset clears its toggle, and a cleared toggle arriving late must not count as an event.
   always_ff @(posedge dst_clk) begin
-    if (!dst_rst_n) begin
-      dst_toggle_seen <= 1'b0;
-    end else begin
-      dst_toggle_seen <= dst_toggle;
-    end
+    dst_toggle_seen <= dst_toggle;
   end
 
-  assign dst_pulse = dst_toggle ^ dst_toggle_seen;
+  assign dst_pulse = dst_rst_n && (dst_toggle ^ dst_toggle_seen);
 
 endmodule
