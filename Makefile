@@ -12,21 +12,28 @@ OPENROAD ?= openroad
 BUILD := build/flow/$(RUN)
 PE := $(BUILD)/port_engine
 TOP := $(BUILD)/hasel_dsc
+# The top reads the partition's views from here; a run may point it at another run's.
+PARTITION_VIEWS ?= $(PE)
 PROJECT_ROOT := $(CURDIR)
 
 export FLOW_HOME THREADS FLOW_CI
 
-.PHONY: all synth floorplan place views \
-        port_engine-synth port_engine-floorplan port_engine-pdn port_engine-place port_engine-views \
-        hasel_dsc-synth hasel_dsc-floorplan hasel_dsc-pdn hasel_dsc-place \
-        signoff signoff-design signoff-early check-floorplan ci clean FORCE
+LEVEL_STAGES := synth floorplan pdn place cts groute droute final reports gds views
+.PHONY: all synth floorplan place cts route final views \
+        $(foreach stage,$(LEVEL_STAGES),port_engine-$(stage) hasel_dsc-$(stage)) \
+        signoff signoff-design signoff-early check-floorplan check-floorplan-top ci clean FORCE
 
-all: place
+all: views
 
 synth: port_engine-synth hasel_dsc-synth
 floorplan: port_engine-floorplan hasel_dsc-floorplan
 place: port_engine-place hasel_dsc-place
-views: port_engine-views
+cts: port_engine-cts hasel_dsc-cts
+route: port_engine-droute hasel_dsc-droute
+final: port_engine-final hasel_dsc-final
+
+# hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and the SDC of both modes
+views: port_engine-views port_engine-gds port_engine-reports hasel_dsc-views hasel_dsc-gds hasel_dsc-reports
 
 # content stamps
 %.md5: FORCE
@@ -52,10 +59,25 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile PROJECT_ROOT=$(PROJ
 define stage
 	@mkdir -p $(dir $(3))logs
 	LEVEL=$(1) STAGE_IN=$(2) STAGE_OUT=$(3) RUN_DIR=$(BUILD) SDC=constraints/$(1).func.sdc \
-	  PARTITION_VIEWS=$(PE) $(OPENROAD) -no_init -threads $(THREADS) -exit $(4) \
+	  PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) -no_init -threads $(THREADS) -exit $(4) \
 	  > $(dir $(3))logs/$(notdir $(basename $(3))).log 2>&1 \
 	  || { tail -30 $(dir $(3))logs/$(notdir $(basename $(3))).log; exit 1; }
 endef
+
+# reports of a routed level: LEVEL, mode, corner
+define report
+	@mkdir -p $(BUILD)/$(1)/logs
+	MODE=$(2) CORNER=$(3) LEVEL=$(1) STAGE_IN=$(BUILD)/$(1)/6_final.odb STAGE_OUT=$(BUILD)/$(1)/6_final.odb \
+	  RUN_DIR=$(BUILD) PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) -no_init -threads 2 -exit flow/final_report.tcl \
+	  > $(BUILD)/$(1)/logs/8_report_$(2)_$(3).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/logs/8_report_$(2)_$(3).log; exit 1; }
+endef
+
+# kit layout for the stream: technology and cell LEFs, cell GDS of every flavour
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
 
 # port_engine
 
@@ -90,13 +112,13 @@ $(PE)/place.md5: $(PE)/3_pdn.odb
 $(PE)/4_place.odb: $(PE)/place.md5
 	$(call stage,port_engine,$(PE)/3_pdn.odb,$@,flow/place.tcl)
 
-# abstract views for the top, written from the placed partition, one corner a session
-$(PE)/views.md5: STAMP_INPUTS = $(PE)/4_place.odb $(OPEN) flow/abstract.tcl constraints/port_engine.func.sdc
-$(PE)/views.md5: $(PE)/4_place.odb
+# abstract views for the top, written from the routed partition, one corner a session
+$(PE)/views.md5: STAMP_INPUTS = $(PE)/6_final.odb $(PE)/6_final.spef $(OPEN) flow/abstract.tcl constraints/port_engine.func.sdc
+$(PE)/views.md5: $(PE)/6_final.odb
 $(PE)/port_engine.lef: $(PE)/views.md5
-	$(call stage,port_engine,$(PE)/4_place.odb,$(PE)/port_engine_slow.lib,flow/abstract.tcl)
-	$(call stage,port_engine,$(PE)/4_place.odb,$(PE)/port_engine_fast.lib,flow/abstract.tcl)
-	$(call stage,port_engine,$(PE)/4_place.odb,$@,flow/abstract.tcl)
+	$(call stage,port_engine,$(PE)/6_final.odb,$(PE)/port_engine_slow.lib,flow/abstract.tcl)
+	$(call stage,port_engine,$(PE)/6_final.odb,$(PE)/port_engine_fast.lib,flow/abstract.tcl)
+	$(call stage,port_engine,$(PE)/6_final.odb,$@,flow/abstract.tcl)
 
 # hasel_dsc
 
@@ -113,10 +135,10 @@ $(TOP)/1_synth.v: $(TOP)/synth.md5
 	cp $(TOP)/orfs/results/asap7/hasel_dsc/base/1_2_yosys.v $@
 	mkdir -p $(TOP)/reports && cp $(TOP)/orfs/reports/asap7/hasel_dsc/base/synth_stat.txt $(TOP)/reports/
 
-$(TOP)/floorplan.md5: STAMP_INPUTS = $(TOP)/1_synth.v $(PE)/port_engine.lef $(PE)/port_engine_slow.lib \
-                                    $(PE)/port_engine_fast.lib $(OPEN) flow/scan.tcl flow/pins.tcl \
+PE_VIEWS := $(PARTITION_VIEWS)/port_engine.lef $(PARTITION_VIEWS)/port_engine_slow.lib $(PARTITION_VIEWS)/port_engine_fast.lib
+$(TOP)/floorplan.md5: STAMP_INPUTS = $(TOP)/1_synth.v $(PE_VIEWS) $(OPEN) flow/scan.tcl flow/pins.tcl \
                                     flow/hasel_dsc/floorplan.tcl constraints/hasel_dsc.func.sdc
-$(TOP)/floorplan.md5: $(TOP)/1_synth.v $(PE)/port_engine.lef
+$(TOP)/floorplan.md5: $(TOP)/1_synth.v $(PARTITION_VIEWS)/port_engine.lef
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.md5
 	$(call stage,hasel_dsc,$(TOP)/1_synth.v,$@,flow/hasel_dsc/floorplan.tcl)
 
@@ -126,10 +148,72 @@ $(TOP)/3_pdn.odb: $(TOP)/pdn.md5
 	$(call stage,hasel_dsc,$(TOP)/2_floorplan.odb,$@,flow/hasel_dsc/pdn.tcl)
 
 $(TOP)/place.md5: STAMP_INPUTS = $(TOP)/3_pdn.odb $(OPEN) flow/scan.tcl flow/place.tcl \
-                                 constraints/hasel_dsc.func.sdc
+                                 constraints/hasel_dsc.func.sdc $(PE_VIEWS)
 $(TOP)/place.md5: $(TOP)/3_pdn.odb
 $(TOP)/4_place.odb: $(TOP)/place.md5
 	$(call stage,hasel_dsc,$(TOP)/3_pdn.odb,$@,flow/place.tcl)
+
+# clock trees, routing, the routed database, its reports and its GDS: LEVEL, folder, extra inputs
+POST_PLACE := flow/settings.tcl flow/clocks.tcl
+define routed_stages
+$(2)/cts.md5: STAMP_INPUTS = $(2)/4_place.odb $(OPEN) $(POST_PLACE) flow/cts.tcl constraints/$(1).func.sdc $(3)
+$(2)/cts.md5: $(2)/4_place.odb
+$(2)/5_cts.odb: $(2)/cts.md5
+	$$(call stage,$(1),$(2)/4_place.odb,$$@,flow/cts.tcl)
+
+$(2)/groute.md5: STAMP_INPUTS = $(2)/5_cts.odb $(OPEN) $(POST_PLACE) flow/groute.tcl constraints/$(1).func.sdc $(3)
+$(2)/groute.md5: $(2)/5_cts.odb
+$(2)/6_groute.odb: $(2)/groute.md5
+	$$(call stage,$(1),$(2)/5_cts.odb,$$@,flow/groute.tcl)
+
+$(2)/droute.md5: STAMP_INPUTS = $(2)/6_groute.odb $(OPEN) flow/settings.tcl flow/droute.tcl
+$(2)/droute.md5: $(2)/6_groute.odb
+$(2)/7_droute.odb: $(2)/droute.md5
+	$$(call stage,$(1),$(2)/6_groute.odb,$$@,flow/droute.tcl)
+
+$(2)/final.md5: STAMP_INPUTS = $(2)/7_droute.odb $(OPEN) flow/final.tcl
+$(2)/final.md5: $(2)/7_droute.odb
+$(2)/6_final.odb: $(2)/final.md5
+	$$(call stage,$(1),$(2)/7_droute.odb,$$@,flow/final.tcl)
+
+# reports of both modes at both corners, and the SDC of each mode
+$(2)/reports/8_final_%_summary.txt: $(2)/6_final.odb flow/final_report.tcl flow/report.tcl \
+                                    constraints/$(1).func.sdc constraints/$(1).shift.sdc $(3)
+	$$(call report,$(1),$$(word 1,$$(subst _, ,$$*)),$$(word 2,$$(subst _, ,$$*)))
+
+$(1)-cts: $(2)/5_cts.odb
+$(1)-groute: $(2)/6_groute.odb
+$(1)-droute: $(2)/7_droute.odb
+$(1)-final: $(2)/6_final.odb
+$(1)-reports: $(foreach run,func_slow func_fast shift_slow shift_fast,$(2)/reports/8_final_$(run)_summary.txt)
+$(1)-gds: $(2)/6_final.gds
+endef
+
+$(eval $(call routed_stages,port_engine,$(PE),))
+$(eval $(call routed_stages,hasel_dsc,$(TOP),$(PE_VIEWS)))
+
+# GDS: the routed DEF with the kit's cells, and at the top the partition's own GDS
+$(PE)/6_final.gds: $(PE)/6_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(PE)/6_final.def $@ port_engine \
+	  --lefs $(KIT_LEFS) $(PLATFORM)/lef/fakeregfile_128x64.lef --gds $(KIT_GDS) \
+	  > $(PE)/logs/8_gds.log 2>&1 || { tail -30 $(PE)/logs/8_gds.log; exit 1; }
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(PE)/6_final.gds flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(TOP)/6_final.def $@ hasel_dsc \
+	  --lefs $(KIT_LEFS) $(PLATFORM)/lef/fakeregfile_64x64.lef $(PLATFORM)/lef/fakeram_256x128.lef \
+	         $(PARTITION_VIEWS)/port_engine.lef \
+	  --gds $(KIT_GDS) $(PE)/6_final.gds \
+	  > $(TOP)/logs/8_gds.log 2>&1 || { tail -30 $(TOP)/logs/8_gds.log; exit 1; }
+
+# abstract views of the top for integration, as for the partition
+$(TOP)/views.md5: STAMP_INPUTS = $(TOP)/6_final.odb $(TOP)/6_final.spef $(OPEN) flow/abstract.tcl constraints/hasel_dsc.func.sdc $(PE_VIEWS)
+$(TOP)/views.md5: $(TOP)/6_final.odb
+$(TOP)/hasel_dsc.lef: $(TOP)/views.md5
+	$(call stage,hasel_dsc,$(TOP)/6_final.odb,$(TOP)/hasel_dsc_slow.lib,flow/abstract.tcl)
+	$(call stage,hasel_dsc,$(TOP)/6_final.odb,$(TOP)/hasel_dsc_fast.lib,flow/abstract.tcl)
+	$(call stage,hasel_dsc,$(TOP)/6_final.odb,$@,flow/abstract.tcl)
+
+hasel_dsc-views: $(TOP)/hasel_dsc.lef
 
 # sign-off
 
@@ -144,12 +228,19 @@ signoff-early: $(PE)/4_place.odb $(TOP)/1_synth.v
 	signoff run signoff/port_engine.toml --early $(PE)/4_place.odb -D run=$(RUN)
 	signoff run signoff/hasel_dsc.toml --early $(TOP)/1_synth.v -D run=$(RUN)
 
-signoff:
-	for level in $(SIGNOFF_LEVELS); do signoff run signoff/$$level.toml -D run=$(RUN) || exit 1; done
+# sign-off of both levels on the routed databases, each with its own output folder
+signoff: $(PE)/6_final.gds $(PE)/port_engine.lef $(TOP)/6_final.gds
+	status=0; for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml -D run=$(RUN) --out build/flow/signoff/$(RUN)/$$level || status=1; \
+	done; exit $$status
 
 check-floorplan: $(PE)/4_place.odb
 	LEVEL=port_engine STAGE_IN=$(PE)/4_place.odb FLOORPLAN=$(PE)/2_floorplan.odb RUN_DIR=$(BUILD) \
 	  $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl
+
+check-floorplan-top: $(TOP)/4_place.odb
+	LEVEL=hasel_dsc STAGE_IN=$(TOP)/4_place.odb FLOORPLAN=$(TOP)/2_floorplan.odb RUN_DIR=$(BUILD) \
+	  PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
 ci:
 	bash .ci/run

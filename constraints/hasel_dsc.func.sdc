@@ -33,19 +33,18 @@ foreach p $ports_of_engine {
 set_case_analysis 0 [get_ports test_mode]
 
 # Functional mode holds scan enable low. The flow's own sessions set flow_test_inputs_free and
-# let it switch, so that scan paths are timed and repaired too. It changes only between shift
-# and capture, so it gets five core cycles there, about half the 10 ns shift period.
-if {[info exists ::flow_test_inputs_free]} {
-  set_input_delay -clock clk_core 0 [get_ports scan_en]
-  set_multicycle_path 5 -setup -from [get_ports scan_en]
-  set_multicycle_path 4 -hold -end -from [get_ports scan_en]
-} else {
+# let it switch, so that scan paths are timed and repaired too (see the core interfaces).
+if {![info exists ::flow_test_inputs_free]} {
   # every scan flop takes its functional input
   set_case_analysis 0 [get_ports scan_en]
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views of the top are written without the driving cell, because its delay would be
+# counted into every arc of the view.
+if {![info exists ::flow_abstract]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # on-chip variation
@@ -75,35 +74,54 @@ set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
+# Scan enable in the flow's own sessions changes only between shift and capture, so it gets five
+# core cycles there, about half the 10 ns shift period. It counts from the mean clock arrival
+# like the other ports, so that hold repair doesn't chase the tree's latency at every scan flop.
+if {[info exists ::flow_test_inputs_free]} {
+  set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports scan_en]
+  set_multicycle_path 5 -setup -from [get_ports scan_en]
+  set_multicycle_path 4 -hold -end -from [get_ports scan_en]
+}
+
 # scan ports, half the period of each chain's clock
-# Chains 9p to 9p+7 run on the core clock through port p, 9p+8 on its transmit clock, and the
-# top's own chains are 36 to 44 on the core clock, 45 on the pixel clock and 46 and 47 on pclk.
+# Chains 23p to 23p+21 run on the core clock through port p and 23p+22 on its transmit clock.
+# The top's own chains are 92 to 100 on the core clock, 101 on the pixel clock and 102 and 103
+# on pclk. A transmit chain starts with falling-edge flops, so its scan input is launched on
+# the falling edge of its clock.
 set core [at_mean_arrival clk_core]
 set core_chains {}
 foreach p $ports_of_engine {
-  for {set chain [expr {9 * $p}]} {$chain < 9 * $p + 8} {incr chain} { lappend core_chains $chain }
+  for {set chain [expr {23 * $p}]} {$chain < 23 * $p + 22} {incr chain} { lappend core_chains $chain }
   set transmit [at_mean_arrival tx_clk$p]
-  set chain [expr {9 * $p + 8}]
-  set_input_delay {*}$transmit -max 1235 [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$transmit -min 0 [get_ports "scan_in\[$chain\]"]
+  set chain [expr {23 * $p + 22}]
+  set_input_delay {*}$transmit -clock_fall -max 1235 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$transmit -clock_fall -min 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$transmit -max 1235 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$transmit -min 0 [get_ports "scan_out\[$chain\]"]
 }
-for {set chain 36} {$chain <= 44} {incr chain} { lappend core_chains $chain }
+for {set chain 92} {$chain <= 100} {incr chain} { lappend core_chains $chain }
 foreach chain $core_chains {
   set_input_delay {*}$core -max 556 [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$core -min 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$core -max 556 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$core -min 0 [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$pixel -max 1961 [get_ports {scan_in[45]}]
-set_input_delay {*}$pixel -min 0 [get_ports {scan_in[45]}]
-set_output_delay {*}$pixel -max 1961 [get_ports {scan_out[45]}]
-set_output_delay {*}$pixel -min 0 [get_ports {scan_out[45]}]
-set_input_delay {*}$apb -max 5000 [get_ports {scan_in[46] scan_in[47]}]
-set_input_delay {*}$apb -min 0 [get_ports {scan_in[46] scan_in[47]}]
-set_output_delay {*}$apb -max 5000 [get_ports {scan_out[46] scan_out[47]}]
-set_output_delay {*}$apb -min 0 [get_ports {scan_out[46] scan_out[47]}]
+set_input_delay {*}$pixel -max 1961 [get_ports {scan_in[101]}]
+set_input_delay {*}$pixel -min 0 [get_ports {scan_in[101]}]
+set_output_delay {*}$pixel -max 1961 [get_ports {scan_out[101]}]
+set_output_delay {*}$pixel -min 0 [get_ports {scan_out[101]}]
+set_input_delay {*}$apb -max 5000 [get_ports {scan_in[102] scan_in[103]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[102] scan_in[103]}]
+set_output_delay {*}$apb -max 5000 [get_ports {scan_out[102] scan_out[103]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[102] scan_out[103]}]
+
+# Functional mode holds scan enable low, so every scan flop takes its functional input and no
+# scan port carries data. The scan flop's setup check at its scan input has no condition in the
+# kit's Liberty, so the ports' setup is cut here and judged in shift mode at 10 ns. Their hold
+# checks stay. The chains of ports 2 and 3 cross up to 600 um from the west edge and cannot
+# meet half a core period.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # PHY outputs against their forwarded clocks
 # Data and forwarded clock change on the same rising tx_clk edge through the same multiplexer

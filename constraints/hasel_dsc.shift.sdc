@@ -45,12 +45,12 @@ set pixel [at_mean_arrival clk_pix]
 set apb [at_mean_arrival pclk]
 set core_chains {}
 foreach p $ports_of_engine {
-  for {set chain [expr {9 * $p}]} {$chain < 9 * $p + 8} {incr chain} { lappend core_chains "scan_in\[$chain\]" "scan_out\[$chain\]" }
+  for {set chain [expr {23 * $p}]} {$chain < 23 * $p + 22} {incr chain} { lappend core_chains "scan_in\[$chain\]" "scan_out\[$chain\]" }
 }
-for {set chain 36} {$chain <= 44} {incr chain} { lappend core_chains "scan_in\[$chain\]" "scan_out\[$chain\]" }
+for {set chain 92} {$chain <= 100} {incr chain} { lappend core_chains "scan_in\[$chain\]" "scan_out\[$chain\]" }
 
-set pixel_ports [get_ports {pix*_data[*] pix*_sof pix*_sol pix*_valid pix*_ready scan_in[45] scan_out[45]}]
-set apb_ports [get_ports {apb_* scan_in[46] scan_in[47] scan_out[46] scan_out[47]}]
+set pixel_ports [get_ports {pix*_data[*] pix*_sof pix*_sol pix*_valid pix*_ready scan_in[101] scan_out[101]}]
+set apb_ports [get_ports {apb_* scan_in[102] scan_in[103] scan_out[102] scan_out[103]}]
 foreach {arrival group} [list $core [get_ports $core_chains] $pixel $pixel_ports $apb $apb_ports] {
   set inputs [get_ports -quiet $group -filter "direction == input"]
   set outputs [get_ports -quiet $group -filter "direction == output"]
@@ -59,11 +59,14 @@ foreach {arrival group} [list $core [get_ports $core_chains] $pixel $pixel_ports
   set_output_delay {*}$arrival -max 5000 $outputs
   set_output_delay {*}$arrival -min 0 $outputs
 }
+
+# A transmit chain starts with falling-edge flops, so its scan input is launched on the falling
+# edge.
 foreach p $ports_of_engine {
   set transmit [at_mean_arrival tx_clk$p]
-  set chain [expr {9 * $p + 8}]
-  set_input_delay {*}$transmit -max 5000 [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$transmit -min 0 [get_ports "scan_in\[$chain\]"]
+  set chain [expr {23 * $p + 22}]
+  set_input_delay {*}$transmit -clock_fall -max 5000 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$transmit -clock_fall -min 0 [get_ports "scan_in\[$chain\]"]
   set outputs [get_ports "scan_out\[$chain\] phy${p}_data\[*\] phy${p}_ctrl\[*\]"]
   set_output_delay {*}$transmit -max 5000 $outputs
   set_output_delay {*}$transmit -min 0 $outputs

@@ -20,13 +20,8 @@ set_clock_uncertainty 8 [get_clocks fwd_clk]
 set_case_analysis 0 [get_ports test_mode]
 
 # Functional mode holds scan enable low. The flow's own sessions set flow_test_inputs_free and
-# let it switch, so that scan paths are timed and repaired too. It changes only between shift
-# and capture, so it gets five core cycles there, about half the 10 ns shift period.
-if {[info exists ::flow_test_inputs_free]} {
-  set_input_delay -clock clk_core 0 [get_ports scan_en]
-  set_multicycle_path 5 -setup -from [get_ports scan_en]
-  set_multicycle_path 4 -hold -end -from [get_ports scan_en]
-} else {
+# let it switch, so that scan paths are timed and repaired too (see the core interfaces).
+if {![info exists ::flow_test_inputs_free]} {
   # every scan flop takes its functional input
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -53,23 +48,46 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # The top's registers and wires take 60% of the period, so the partition keeps 40%.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
-set core_inputs [get_ports {in_valid in_data[*] lb_rd_data[*] cs_release cs_sof_go cs_abort cfg_wr_*}]
+set core_inputs [get_ports {in_data[*] lb_rd_data[*] cs_release cs_sof_go cs_abort cfg_wr_*}]
 set core_outputs [get_ports {in_ready lb_rd_valid lb_rd_slice lb_rd_addr[*] lb_wr_* cs_mark[*] cs_sof_ready cs_err[*] cs_busy}]
 set_input_delay {*}$core -max 667 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
+
+# The top drives in_valid straight from its FIFO's head register, so its share is the
+# clock-to-output and the wire, and the partition keeps half the period for it.
+set_input_delay {*}$core -max 556 [get_ports in_valid]
+set_input_delay {*}$core -min 0 [get_ports in_valid]
 set_output_delay {*}$core -max 667 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
-# scan ports, chains 0 to 7 on the core clock and chain 8 on the transmit clock
-set_input_delay {*}$core -max 667 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay {*}$core -max 667 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+# Scan enable in the flow's own sessions changes only between shift and capture, so it gets five
+# core cycles there, about half the 10 ns shift period. It counts from the mean clock arrival
+# like the other ports, so that hold repair doesn't chase the tree's latency at every scan flop.
+if {[info exists ::flow_test_inputs_free]} {
+  set_input_delay {*}$core 0 [get_ports scan_en]
+  set_multicycle_path 5 -setup -from [get_ports scan_en]
+  set_multicycle_path 4 -hold -end -from [get_ports scan_en]
+}
+
+# scan ports, chains 0 to 21 on the core clock and chain 22 on the transmit clock
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 22} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 667 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 667 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+
+# The transmit chain starts with the output stage's falling-edge flops, so its scan input is
+# launched on the falling edge of tx_clk and keeps a whole period to its first flop.
 set transmit [at_mean_arrival tx_clk]
-set_input_delay {*}$transmit -max 1482 [get_ports {scan_in[8]}]
-set_input_delay {*}$transmit -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$transmit -max 1482 [get_ports {scan_out[8]}]
-set_output_delay {*}$transmit -min 0 [get_ports {scan_out[8]}]
+set_input_delay {*}$transmit -clock_fall -max 1482 [get_ports {scan_in[22]}]
+set_input_delay {*}$transmit -clock_fall -min 0 [get_ports {scan_in[22]}]
+set_output_delay {*}$transmit -max 1482 [get_ports {scan_out[22]}]
+set_output_delay {*}$transmit -min 0 [get_ports {scan_out[22]}]
 
 # PHY outputs against the forwarded clock
 # Data and forwarded clock change on the same rising tx_clk edge through the same multiplexer

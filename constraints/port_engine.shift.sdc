@@ -37,22 +37,30 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # every port gets half the shift period
+# Chains 0 to 21 shift on the core clock and chain 22 on the transmit clock.
 source /opt/signoff/sdc.tcl
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 22} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
 set core [at_mean_arrival clk_core]
-set core_inputs [get_ports {in_valid in_data[*] lb_rd_data[*] cs_release cs_sof_go cs_abort cfg_wr_*
-  scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set core_outputs [get_ports {in_ready lb_rd_valid lb_rd_slice lb_rd_addr[*] lb_wr_* cs_mark[*] cs_sof_ready
-  cs_err[*] cs_busy scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set core_inputs [get_ports [concat {in_valid in_data[*] lb_rd_data[*] cs_release cs_sof_go cs_abort cfg_wr_*} $core_scan_in]]
+set core_outputs [get_ports [concat {in_ready lb_rd_valid lb_rd_slice lb_rd_addr[*] lb_wr_* cs_mark[*] cs_sof_ready
+  cs_err[*] cs_busy} $core_scan_out]]
 set_input_delay {*}$core -max 5000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 5000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
+# The transmit chain starts with falling-edge flops, so its scan input is launched on the
+# falling edge.
 set transmit [at_mean_arrival tx_clk]
-set_input_delay {*}$transmit -max 5000 [get_ports {scan_in[8]}]
-set_input_delay {*}$transmit -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$transmit -max 5000 [get_ports {scan_out[8] phy_data[*] phy_ctrl[*]}]
-set_output_delay {*}$transmit -min 0 [get_ports {scan_out[8] phy_data[*] phy_ctrl[*]}]
+set_input_delay {*}$transmit -clock_fall -max 5000 [get_ports {scan_in[22]}]
+set_input_delay {*}$transmit -clock_fall -min 0 [get_ports {scan_in[22]}]
+set_output_delay {*}$transmit -max 5000 [get_ports {scan_out[22] phy_data[*] phy_ctrl[*]}]
+set_output_delay {*}$transmit -min 0 [get_ports {scan_out[22] phy_data[*] phy_ctrl[*]}]
 
 # clock-domain crossings, bounded as in functional mode
 # Shift moves no data between the domains, but the crossings' paths stay bounded so that

@@ -1,4 +1,4 @@
-# Abstract views of the placed partition for the top: LEF, and Liberty for one corner a session
+# Abstract views of a routed level for the next one up: LEF, and Liberty for one corner a session
 # With several corners loaded, every view would get the slow corner's clock-to-output.
 
 set output $::env(STAGE_OUT)
@@ -10,23 +10,52 @@ if {[regexp {_(slow|fast)\.lib$} $output -> corner]} {
 source flow/open.tcl
 
 # no driving cell, whose delay would be counted into every arc of the view
+# Scan enable is held low as in functional mode. The scan inputs' checks have no condition in
+# the kit's Liberty, so they stay in the view for the next level's shift mode.
 set ::flow_abstract 1
-set ::flow_test_inputs_free 1
-read_sdc $::env(SDC)
-estimate_parasitics -placement
+set stage [file rootname [file tail $::env(STAGE_IN)]]
+if {$stage eq "6_final"} {
+  # the arcs carry the clock trees' insertion
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  read_spef -corner [lindex $corners 0] [file dirname $::env(STAGE_IN)]/6_final.spef
+} elseif {$stage eq "5_cts"} {
+  # Early views of a block with its trees, for a top that starts before the block is routed
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+} else {
+  # Early views of a placed block keep ideal clocks. Propagated through the clock nets before
+  # the tree, they gave outputs up to 9.4 ns, and the clock pins carry every flop's load.
+  read_sdc $::env(SDC)
+  estimate_parasitics -placement
+}
 
-# The view carries the forwarded clock as an output of tx_clk, so that the top can trace its own
-# generated clock from tx_clk through the partition.
-delete_clock [get_clocks fwd_clk]
-set_output_delay -clock tx_clk 0 [get_ports fwd_clk]
+# The view carries each forwarded clock as an output of its transmit clock, so that the next
+# level can trace its own generated clock through the block.
+foreach clock [get_clocks -quiet fwd_clk*] {
+  set name [get_name $clock]
+  delete_clock $clock
+  set_output_delay -clock [string map {fwd_clk tx_clk} $name] 0 [get_ports $name]
+}
 
-# The resets get a clock here, so that the view has a check at each reset pin that the top's
-# own bounds can hold.
-set_input_delay -clock clk_core 0 [get_ports rst_core_n]
-set_input_delay -clock tx_clk 0 [get_ports rst_tx_n]
+# The resets get a clock here, so that the view has a check at each reset pin that the next
+# level's own bounds can hold.
+switch $level {
+  port_engine { set resets {rst_core_n clk_core rst_tx_n tx_clk} }
+  hasel_dsc {
+    set resets {rst_core_n clk_core rst_pix_n clk_pix rst_apb_n pclk}
+    foreach p {0 1 2 3} { lappend resets rst_tx${p}_n tx_clk$p }
+  }
+}
+foreach {reset clock} $resets {
+  set_input_delay -clock $clock 0 [get_ports $reset]
+}
 
 if {[file extension $output] eq ".lib"} {
-  write_timing_model -cell_name port_engine $output
+  write_timing_model -cell_name $level $output
 } else {
   write_abstract_lef -bloat_occupied_layers $output
 }

@@ -48,27 +48,23 @@ if {$quick || $level eq "hasel_dsc"} {
 # scan chains by location
 switch $level {
   port_engine {
-    scan_stitch {
-      {clk_core {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
-                {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}}
-      {tx_clk {scan_in[8]} {scan_out[8]}}
-    } 700
+    scan_stitch [list \
+      [list clk_core {*}[scan_ports 0 21]] \
+      [list tx_clk {*}[scan_ports 22 22]]] 700
   }
   hasel_dsc {
-    # the partitions' chains pass through; the top's own are 36 to 47
+    # the partitions' chains pass through; the top's own are 92 to 103
     set pairs {}
     for {set p 0} {$p < 4} {incr p} {
-      for {set k 0} {$k < 9} {incr k} {
-        lappend pairs [list "u_port$p/scan_out\[$k\]" "scan_out\[[expr {9 * $p + $k}]\]"]
+      for {set k 0} {$k < 23} {incr k} {
+        lappend pairs [list "u_port$p/scan_out\[$k\]" "scan_out\[[expr {23 * $p + $k}]\]"]
       }
     }
     scan_pass_through $pairs
-    scan_stitch {
-      {clk_core {scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40] scan_in[41] scan_in[42] scan_in[43] scan_in[44]}
-                {scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40] scan_out[41] scan_out[42] scan_out[43] scan_out[44]}}
-      {clk_pix {scan_in[45]} {scan_out[45]}}
-      {pclk {scan_in[46] scan_in[47]} {scan_out[46] scan_out[47]}}
-    } 700
+    scan_stitch [list \
+      [list clk_core {*}[scan_ports 92 100]] \
+      [list clk_pix {*}[scan_ports 101 101]] \
+      [list pclk {*}[scan_ports 102 103]]] 700
   }
 }
 

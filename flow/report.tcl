@@ -1,12 +1,24 @@
 # Timing, electrical, area and flavour reports of a stage
-# Expects the design and its constraints loaded, and report_prefix set.
+# Expects the design and its constraints loaded, and report_prefix set. A stage that has
+# routed or read parasitics sets report_parasitics to none.
 
-estimate_parasitics -placement
+if {![info exists report_parasitics] || $report_parasitics eq "placement"} {
+  estimate_parasitics -placement
+}
 file mkdir [file dirname $report_prefix]
 
 report_worst_slack -max > ${report_prefix}_summary.txt
 report_worst_slack -min >> ${report_prefix}_summary.txt
 report_tns >> ${report_prefix}_summary.txt
+
+# worst setup and hold endpoint of each group at each corner
+foreach corner $corners {
+  set out [open ${report_prefix}_summary.txt a]
+  puts $out "\ncorner $corner"
+  close $out
+  report_checks -scenes $corner -path_delay max -group_path_count 1 -format end >> ${report_prefix}_summary.txt
+  report_checks -scenes $corner -path_delay min -group_path_count 1 -format end >> ${report_prefix}_summary.txt
+}
 
 # worst paths of each clock's group, which setup finds at the slow corner
 foreach clock [all_clocks] {

@@ -30,6 +30,17 @@ proc scan_replace {scan_enable} {
   return $replaced
 }
 
+# scan_in and scan_out ports of a range of chains
+proc scan_ports {first last} {
+  set inputs {}
+  set outputs {}
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    lappend inputs "scan_in\[$chain\]"
+    lappend outputs "scan_out\[$chain\]"
+  }
+  return [list $inputs $outputs]
+}
+
 # Chains follow placement: each clock's flops are cut into bands across the block and
 # threaded in a serpentine, falling-edge flops first so a shift moves every bit by one.
 # chains is a list of {clock {scan_in bits} {scan_out bits}}.

@@ -23,15 +23,17 @@ switch $level {
     set target_utilization 54.0
     set top_layer M6
     set chain_limit 700
-    set chain_count 9
+    set chain_count 23
     set south_pins {phy_* fwd_clk tx_clk rst_tx_n}
+    set west_pins {}
   }
   hasel_dsc {
     set target_utilization ""
     set top_layer M7
     set chain_limit 700
-    set chain_count 48
-    set south_pins {phy* fwd_clk*}
+    set chain_count 104
+    set south_pins {phy* fwd_clk* tx_clk* rst_tx*}
+    set west_pins {clk_core rst_core_n pclk rst_apb_n apb_* test_mode scan_*}
   }
 }
 
@@ -116,20 +118,24 @@ foreach blockage [$block getBlockages] {
 }
 result keepout_cells [expr {$intruders == 0}] "$intruders cells"
 
-# pin sides: the PHY pins south, all else north
+# pin sides: the PHY pins south; in the partition all else north, at the top the clocks,
+# resets, APB and scan of the west edge there
 set misplaced {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
-  set south 0
-  foreach pattern $south_pins { if {[string match $pattern $name]} { set south 1 } }
+  set side other
+  foreach pattern $south_pins { if {[string match $pattern $name]} { set side south } }
+  foreach pattern $west_pins { if {[string match $pattern $name]} { set side west } }
   set box [$bterm getBBox]
-  if {$south} {
+  if {$side eq "south"} {
     set edge_ok [expr {[$box yMin] == [$die yMin]}]
+  } elseif {$side eq "west"} {
+    set edge_ok [expr {[$box xMin] == [$die xMin]}]
   } elseif {$level eq "port_engine"} {
     set edge_ok [expr {[$box yMax] == [$die yMax]}]
   } else {
-    set edge_ok [expr {[$box yMin] > [$die yMin]}]
+    set edge_ok [expr {[$box yMin] > [$die yMin] && [$box xMin] > [$die xMin]}]
   }
   if {!$edge_ok} { lappend misplaced $name }
 }
@@ -163,6 +169,7 @@ regexp {top_layer = "(M\d)"} $limits -> limit_layer
 result layers_flow [expr {$flow_layer eq $top_layer && $limit_layer eq $top_layer}] "flow $flow_layer, limits $limit_layer, target $top_layer"
 
 # scan chains: each scan input reaches its scan output through flops of one clock
+# A chain of a hardened partition passes through its block, whose own check traces it inside.
 set chains 0
 set longest 0
 set broken {}
@@ -173,6 +180,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length 0
   set clocks {}
   set reached 0
+  set through ""
   while {$length <= 20000} {
     # repair may have put buffers and inverters on the chain, which the trace passes through
     set next ""
@@ -188,6 +196,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       }
       foreach iterm [$current getITerms] {
         set cell [[$iterm getInst] getMaster]
+        if {[$cell isBlock] && [regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+          set output [[$iterm getInst] findITerm "scan_out\[$bit\]"]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+            set through [[$iterm getInst] getName]
+          }
+        }
         if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$cell getName]]} {
           foreach output [[$iterm getInst] getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
@@ -200,7 +215,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     foreach clock [get_property [sta::find_pin "[$next getName]/CLK"] clocks] { dict set clocks [get_name $clock] 1 }
     set net [[$next findITerm QN] getNet]
   }
-  if {!$reached || [dict size $clocks] != 1} { lappend broken $chain; continue }
+  if {!$reached || [dict size $clocks] > 1 || ([dict size $clocks] == 0 && $through eq "")} { lappend broken $chain; continue }
   incr chains
   set longest [expr {max($longest, $length)}]
 }

@@ -20,8 +20,14 @@ foreach inst [$block getInsts] {
     box $out partition [$inst getBBox]
   } elseif {[$master isBlock]} {
     box $out memory [$inst getBBox]
-  } elseif {[$inst isPlaced]} {
-    box $out [expr {[string match {*DFF*} [$master getName]] || [string match {SDF*} [$master getName]] ? "flop" : "cell"}] [$inst getBBox]
+  } elseif {[$inst isPlaced] && ![string match FILLER* [$master getName]]} {
+    set kind cell
+    if {[string match {*DFF*} [$master getName]] || [string match {SDF*} [$master getName]]} {
+      set kind flop
+    } elseif {[string match clkbuf* [$inst getName]] || [string match *_select_buffer [$inst getName]]} {
+      set kind clock
+    }
+    box $out $kind [$inst getBBox]
   }
 }
 foreach bterm [$block getBTerms] {

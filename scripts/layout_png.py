@@ -10,6 +10,7 @@ styles = {  # fill, frame, drawing order
     "memory": ("#386641", "#1b3a20", 3),
     "partition": ("#e9c46a", "#9c7a1e", 0),
     "pin": ("#d62828", "#d62828", 4),
+    "clock": ("#7b2cbf", "#7b2cbf", 5),
     "die": ("#ffffff", "#000000", -1),
 }
 layout = db.Layout()

@@ -20,9 +20,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
-# partitions: their own grid ends in M6 pins, which M7 straps cross
+# partitions: their own grid ends in M6 pins, which the core's M7 straps cross
+# The partitions' grid only adds the vias. With M7 straps of its own, those stopped short of the
+# core's, which end at each partition's outline, and every partition was left off the supply.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells port_engine
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # memories: supply pins on M4, joined by M5 straps of their own

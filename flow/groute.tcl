@@ -1,0 +1,50 @@
+# Global route, antennas and repair on global-route parasitics
+
+source flow/open.tcl
+source flow/checks.tcl
+set ::flow_test_inputs_free 1
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC)
+set_propagated_clock [all_clocks]
+source flow/settings.tcl
+
+set report_dir $run_dir/$level/reports
+file mkdir $report_dir
+
+# PHY window: judged one corner at a time in the final reports
+set_false_path -to [get_ports {phy*_data[*] phy*_ctrl[*]}]
+
+# route
+# Overflow stops the stage here rather than in detailed routing.
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/6_groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# antennas
+# ASAP7's technology LEF has no antenna rules, so the repair is expected to find nothing.
+repair_antennas -iterations 5 -ratio_margin 30
+check_antennas -report_file $report_dir/6_groute_antennas.txt
+
+# repair on routed estimates, then legalize and reroute what moved
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 10
+# A hold repair that runs out of buffers leaves its misses to the reports rather than stopping
+# the stage (the top's tree has about 400 ps of skew between its own flops).
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40} message]} {
+  puts "hold repair stopped: $message"
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_groute_congestion_repair.rpt
+check_placement -verbose
+global_connect
+
+# reports at both corners on global-route parasitics
+estimate_parasitics -global_routing
+set report_prefix $report_dir/6_groute
+set report_parasitics none
+source flow/report.tcl
+source flow/clocks.tcl
+report_clock_trees $report_dir/6_groute_tree.txt
+
+write_db $::env(STAGE_OUT)
