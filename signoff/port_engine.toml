@@ -1,6 +1,8 @@
 # port_engine partition: sign-off configuration
 include = "signoff/port_engine.limits.toml"
 design = "designs/port_engine.json"
+# about 110,000 cells, tested in four copies by the top's bench
+patience = 4
 
 [vars]
 run = "main"
