@@ -155,6 +155,22 @@ def slice_content(spec, width, height, seed):
             pixels.append(line)
         return pixels
 
+    if kind == "line_edges":
+        # A red step after the first pixel and another at the last pixel of every line, so
+        # the above-line filter sees a chroma edge at both ends of each line. Green noise keeps
+        # the history from matching.
+        red, green, blue = spec["colour"]
+        noise = spec.get("noise", 0)
+        for _ in range(height):
+            line = []
+            for x in range(width):
+                step = spec["first_step"] if x >= 1 else 0
+                if x == width - 1:
+                    step += spec["last_step"]
+                line.append((_clip(red + step), _clip(green + rng.randint(-noise, noise)), blue))
+            pixels.append(line)
+        return pixels
+
     if kind == "image":
         # smooth shading with edges and light noise
         noise = spec.get("noise", 4)

@@ -241,6 +241,9 @@ module hasel_dsc_tb;
   int fail_count = 0;
   real time_limit_ns = 100000.0;
 
+  // every port gets port 0's pixels and the same transmit clock
+  logic mirror = 1'b0;
+
   function automatic int unsigned random_word();
     rng_state ^= rng_state << 13;
     rng_state ^= rng_state >> 17;
@@ -370,7 +373,7 @@ module hasel_dsc_tb;
     for (int p = 0; p < PORTS; p++) begin
       foreach (load_buffer[i])
         load_buffer[i] = '1;
-      $readmemh($sformatf("%s/pix%0d.hex", dir, p), load_buffer);
+      $readmemh($sformatf("%s/pix%0d.hex", dir, mirror ? 0 : p), load_buffer);
       count = 0;
       for (int i = 0; i < pix_total; i++) begin
         pix_mem[s][p][i] = load_buffer[i];
@@ -384,7 +387,7 @@ module hasel_dsc_tb;
 
       foreach (load_buffer[i])
         load_buffer[i] = '1;
-      $readmemh($sformatf("%s/phy%0d.hex", dir, p), load_buffer);
+      $readmemh($sformatf("%s/phy%0d.hex", dir, mirror ? 0 : p), load_buffer);
       count = 0;
       for (int i = 0; i < phy_total; i++) begin
         phy_mem[s][p][i] = load_buffer[i][17:0];
@@ -981,6 +984,27 @@ module hasel_dsc_tb;
     end
   end
 
+  // Four copies of one partition with equal inputs and clocks must agree in
+  // every cycle, idle words included, which the model's words alone cannot show.
+  logic [1:0] mirror_broken = '0;
+
+  always @(posedge fwd_clk[0])
+    if (mirror && monitor_on)
+      for (int p = 1; p < PORTS && !mirror_broken[0]; p++)
+        if ({phy_ctrl[p], phy_data[p]} !== {phy_ctrl[0], phy_data[0]}) begin
+          mirror_broken[0] = 1'b1;
+          fail($sformatf("port %0d sends %b_%04h where port 0 sends %b_%04h (reported once)", p, phy_ctrl[p],
+                         phy_data[p], phy_ctrl[0], phy_data[0]));
+        end
+
+  always @(posedge clk_pix)
+    if (mirror && ready_check_on)
+      for (int p = 1; p < PORTS && !mirror_broken[1]; p++)
+        if (pix_ready[p] !== pix_ready[0]) begin
+          mirror_broken[1] = 1'b1;
+          fail($sformatf("pix%0d_ready is %b where pix0_ready is %b (reported once)", p, pix_ready[p], pix_ready[0]));
+        end
+
   // ---------------------------------------------------------------------------
   // Resets
 
@@ -1163,6 +1187,10 @@ module hasel_dsc_tb;
       tx_run[p] = 1'b1;
       tx_period[p] = 2.469 * (1.0 + 0.0003 * (p - 1.5));
       tx_phase[p] = 0.31 + 0.57 * p + 0.001 * random_range(0, 400);
+      if (mirror) begin
+        tx_period[p] = 2.469;
+        tx_phase[p] = 0.31;
+      end
     end
   endfunction
 
@@ -2061,6 +2089,7 @@ module hasel_dsc_tb;
     if ($value$plusargs("period_ns=%f", period))
       core_period = period;
     rng_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
+    mirror = test_name == "blackside";
     if (rng_state == 0)
       rng_state = 1;
     clear_state();
@@ -2082,6 +2111,7 @@ module hasel_dsc_tb;
         cases.push_back("bpp12");
         cases.push_back("fractional");
         cases.push_back("twoframes");
+        cases.push_back("tall");
         run_cases(cases, 10);
       end
       "noise": begin
@@ -2092,6 +2122,7 @@ module hasel_dsc_tb;
       "dither": begin
         cases.push_back("dither");
         cases.push_back("blockpred");
+        cases.push_back("edges");
         run_cases(cases, 5);
       end
       "highwater": begin
