@@ -38,6 +38,7 @@ module hasel_dsc_tb;
   // ERROR bits
   localparam int ERR_MARKER = 0;
   localparam int ERR_FIFO_OVERFLOW = 4;
+  localparam int ERR_TOO_LONG = 8;
   localparam int ERR_TX_RESET = 12;
   localparam int ERR_CORE_RESET = 16;
   localparam int ERR_PIX_RESET = 17;
@@ -55,7 +56,8 @@ module hasel_dsc_tb;
   localparam int FAULT_SHORT_LINE = 1;
   localparam int FAULT_LONG_LINE = 2;
   localparam int FAULT_MISSING_SOL = 3;
-  localparam int FAULT_EARLY_SOF = 4;
+  localparam int FAULT_STRAY_WORD = 4;
+  localparam int FAULT_EARLY_SOF = 5;
 
   localparam logic [63:0] BARRIER = 64'h8000_0000_0000_0000;
 
@@ -689,6 +691,8 @@ module hasel_dsc_tb;
     if (fault == FAULT_EARLY_SOF)
       for (int i = 0; i < pix_count[s][f]; i++)
         push_word(p, pix_mem[s][p][base + i]);
+    if (fault == FAULT_STRAY_WORD)
+      push_word(p, word & ~(64'h3 << 60));
   endfunction
 
   always @(posedge clk_pix) begin : sources
@@ -1229,7 +1233,14 @@ module hasel_dsc_tb;
   // APB access in the first pclk cycle after rst_apb_n rises.
   task automatic power_up();
     logic [31:0] data;
-    #200.0;
+
+    // test mode for a while: each reset synchronizer then passes its pin
+    // straight through, and every pin is still asserted
+    #20.0;
+    test_mode = 1'b1;
+    #100.0;
+    test_mode = 1'b0;
+    #80.0;
     monitor_on = 1'b1;
     ready_check_on = 1'b1;
     apb_check_on = 1'b1;
@@ -1361,6 +1372,14 @@ module hasel_dsc_tb;
     apb_write_ok(REG_RC_MODEL_SIZE, 32'(bound + 1));
     refused_commit($sformatf("rc_model_size %0d", bound + 1));
 
+    // QP limits, committed without enable so that a wrongly taken set starts no frame
+    apb_write_ok(REG_RC_MODEL_SIZE, frame_register(0, 0, REG_RC_MODEL_SIZE));
+    apb_write_ok(REG_QP_CTRL, (frame_register(0, 0, REG_QP_CTRL) & ~32'h1F) | 32'd20);
+    refused_commit("initial_qp 20", 1'b0);
+    apb_write_ok(REG_QP_CTRL, (frame_register(0, 0, REG_QP_CTRL) & ~32'h1F00) | (32'd20 << 8));
+    refused_commit("flatness_qp 20", 1'b0);
+    apb_write_ok(REG_QP_CTRL, frame_register(0, 0, REG_QP_CTRL));
+
     // at the bound the set is taken, but enable 0 holds the pixels back
     apb_write_ok(REG_RC_MODEL_SIZE, 32'(bound));
     ready_low_reason = "enable 0";
@@ -1451,9 +1470,9 @@ module hasel_dsc_tb;
     expect_abort(32'h1 << ERR_CORE_RESET, "core reset in a tall frame");
   endtask
 
-  task automatic refused_commit(string what);
+  task automatic refused_commit(string what, logic enable = 1'b1);
     logic [31:0] status;
-    apb_write_ok(REG_CTRL, CTRL_ENABLE | CTRL_COMMIT);
+    apb_write_ok(REG_CTRL, (enable ? CTRL_ENABLE : 32'h0) | CTRL_COMMIT);
     apb_read(REG_STATUS, status);
     if (status[2:0] != 3'b000)
       fail($sformatf("STATUS 0x%08h after the refused commit of a set with %s", status, what));
@@ -1787,17 +1806,21 @@ module hasel_dsc_tb;
   // R9: marker faults on each port in turn, each flagged, no hang, and the
   // next frame exact on every port.
   task automatic run_markers();
-    string kinds [5];
+    string kinds [6];
     string what;
     int fault_line;
     int height;
-    kinds = '{"none", "short line", "long line", "missing sol", "early sof"};
+    kinds = '{"none", "short line", "long line", "missing sol", "stray word after the frame", "early sof"};
     start_repeat_run("tiny");
     if (case_frames[0] == 0)
       return;
     height = frame_height[0][0];
     feed_good_frame();
     wait_resync_frames(1, 20000.0, "first frame");
+    slice_over_budget();
+
+    // After an early sof that port holds the next frame ahead of the others,
+    // so the stray word, which needs the frame before it to end, comes first.
     for (int p = 0; p < PORTS; p++)
       for (int fault = FAULT_SHORT_LINE; fault <= FAULT_EARLY_SOF; fault++) begin
         what = $sformatf("%s on port %0d", kinds[fault], p);
@@ -1812,6 +1835,45 @@ module hasel_dsc_tb;
           feed_frame(q, q == p ? fault : FAULT_NONE, fault_line);
         expect_abort(32'h1 << (ERR_MARKER + p), what);
       end
+  endtask
+
+  // A single 12-pixel line of full-range noise cannot fit its chunk at 8 bpp,
+  // because the first group is coded at initial_qp. The commit check takes
+  // such a set, and the slice is cut, flagged and the frame aborted.
+  task automatic slice_over_budget();
+    string what;
+    logic [31:0] value;
+    logic [63:0] word;
+    what = "noise line of 12 pixels over its budget";
+    wait_quiet(100.0, 20000.0, what);
+    apb_write_ok(REG_SLICE_WIDTH, 32'd12);
+    apb_write_ok(REG_SLICE_HEIGHT, 32'd1);
+    commit_frame_set(0, 0, 1'b0);
+    loose_all();
+    note(what);
+    for (int p = 0; p < PORTS; p++) begin
+      if (barriers_open[p] > 0)
+        pass_barrier(p);
+      for (int i = 0; i < 12; i++) begin
+        word = {random_word(), random_word()};
+        word[63:60] = {2'b00, i == 0, i == 0};
+        push_word(p, word);
+      end
+      push_barrier(p);
+    end
+    wait_error_bits(32'hF << ERR_TOO_LONG, 5000.0, value);
+    if ((value & (32'hF << ERR_TOO_LONG)) == 0)
+      fail($sformatf("%s: no ERROR bit of 0x%08h set (ERROR 0x%08h)", what, 32'hF << ERR_TOO_LONG, value));
+    wait_quiet(300.0, 30000.0, what);
+    apb_write_ok(REG_SLICE_WIDTH, 32'(frame_width[0][0]));
+    apb_write_ok(REG_SLICE_HEIGHT, 32'(frame_height[0][0]));
+    commit_frame_set(0, 0, 1'b0);
+    recover(what);
+    read_error(value);
+    if ((value & ~(32'hF << ERR_TOO_LONG)) != 0)
+      fail($sformatf("%s: ERROR is 0x%08h, expected slice bits only", what, value));
+    if (value != 0)
+      clear_errors(value);
   endtask
 
   // R5: each reset alone in mid-frame, at each cycle of a crossing, and all
