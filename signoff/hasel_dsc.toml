@@ -74,3 +74,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones and the chains are stitched after placement"
+
+# code that no legal input reaches, found by reading the RTL
+[[coverage.exclude]]
+module = "*"
+text = ["chroma > 5'd10"]
+reason = "QP never exceeds 19, so (QP + 1) >> 1 never exceeds 10: the commit check in apb_regs refuses initial_qp, flatness_qp and every max_qp above 19, and pe_ratectl clamps each group's QP to its range's max_qp or forces 19"
+
+[[coverage.exclude]]
+module = "pe_quant"
+text = ["sum > $signed({4'b0000, maxval(c)})"]
+reason = "the midpoint level is clamped to n = depth - ql bits in the stage before, so 2^(depth-1) + (a & (2^ql - 1)) plus the level shifted by ql stays within 0 to 2^depth - 1; only the registers' contents before their first load could exceed it"
+
+[[coverage.exclude]]
+module = "apb_regs"
+text = ["CFG_BITS_PER_PIXEL: mask", "CFG_INITIAL_XMIT_DELAY: mask", "CFG_INITIAL_OFFSET: mask", "CFG_RC_MODEL_SIZE: mask", "CFG_FIRST_LINE_BPG_OFFSET: mask", "CFG_NFL_BPG_OFFSET: mask"]
+reason = "word_mask is called only with constant word indices (the set layout's localparams and the fixed offsets of slice_width and bpp16), so these items are never evaluated at run time; the smoke run reads back every field's width"

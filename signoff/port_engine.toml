@@ -92,3 +92,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones and the chains are stitched after placement"
+
+# code that no legal input reaches, found by reading the RTL
+[[coverage.exclude]]
+module = "*"
+text = ["chroma > 5'd10"]
+reason = "QP never exceeds 19, so (QP + 1) >> 1 never exceeds 10: the top's commit check refuses initial_qp, flatness_qp and every max_qp above 19, and pe_ratectl clamps each group's QP to its range's max_qp or forces 19"
+
+[[coverage.exclude]]
+module = "pe_quant"
+text = ["sum > $signed({4'b0000, maxval(c)})"]
+reason = "the midpoint level is clamped to n = depth - ql bits in the stage before, so 2^(depth-1) + (a & (2^ql - 1)) plus the level shifted by ql stays within 0 to 2^depth - 1; only the registers' contents before their first load could exceed it"

@@ -31,6 +31,7 @@ module hasel_dsc_tb;
   localparam logic [11:0] REG_FIRST_LINE_BPG_OFFSET = 12'h11C;
   localparam logic [11:0] REG_QP_CTRL = 12'h128;
   localparam logic [11:0] REG_RELEASE_THRESHOLD = 12'h134;
+  localparam logic [11:0] REG_RC_RANGE_LAST = 12'h1B8;
   localparam logic [31:0] ID_VALUE = 32'h4844_5343;
   localparam logic [31:0] CTRL_ENABLE = 32'h1;
   localparam logic [31:0] CTRL_COMMIT = 32'h2;
@@ -1304,6 +1305,7 @@ module hasel_dsc_tb;
     logic [11:0] unused_addr [8];
     logic [11:0] addr;
     logic [31:0] mask;
+    logic [31:0] range_word;
     int bound;
     real give_up;
     logic cut;
@@ -1379,6 +1381,11 @@ module hasel_dsc_tb;
     apb_write_ok(REG_QP_CTRL, (frame_register(0, 0, REG_QP_CTRL) & ~32'h1F00) | (32'd20 << 8));
     refused_commit("flatness_qp 20", 1'b0);
     apb_write_ok(REG_QP_CTRL, frame_register(0, 0, REG_QP_CTRL));
+    range_word = frame_register(0, 0, REG_RC_RANGE_LAST);
+    range_word[12:8] = 5'd0;
+    apb_write_ok(REG_RC_RANGE_LAST, range_word);
+    refused_commit("max_qp 0 below min_qp in range 14", 1'b0);
+    apb_write_ok(REG_RC_RANGE_LAST, frame_register(0, 0, REG_RC_RANGE_LAST));
 
     // at the bound the set is taken, but enable 0 holds the pixels back
     apb_write_ok(REG_RC_MODEL_SIZE, 32'(bound));
