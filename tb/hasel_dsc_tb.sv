@@ -1701,6 +1701,16 @@ module hasel_dsc_tb;
     tx_run[2] = 1'b1;
     // the port may pop past the gap before the abort arrives, and flag that too
     expect_abort(32'h1 << (ERR_FIFO_OVERFLOW + overflow_port), "withdrawn word", 32'h1 << (ERR_MARKER + overflow_port));
+
+    // A pixel reset between frames flags nothing, also on the port whose FIFO
+    // has lost a word, and the next frame is exact.
+    wait_quiet(200.0, 20000.0, "pixel reset after the overflow");
+    note("rst_pix_n pulsed between frames");
+    pulse_reset(RST_PIX);
+    #1000.0;
+    expect_errors('0, $sformatf("rst_pix_n between frames after a FIFO overflow on port %0d", overflow_port));
+    recover("after the pixel reset");
+    expect_errors('0, "after the pixel reset");
   endtask
 
   // Error runs repeat one frame. Each pushed frame is followed by a barrier,
