@@ -31,6 +31,7 @@ module hasel_dsc_tb;
   localparam logic [11:0] REG_FIRST_LINE_BPG_OFFSET = 12'h11C;
   localparam logic [11:0] REG_QP_CTRL = 12'h128;
   localparam logic [11:0] REG_RELEASE_THRESHOLD = 12'h134;
+  localparam logic [11:0] REG_RC_RANGE_LAST = 12'h1B8;
   localparam logic [31:0] ID_VALUE = 32'h4844_5343;
   localparam logic [31:0] CTRL_ENABLE = 32'h1;
   localparam logic [31:0] CTRL_COMMIT = 32'h2;
@@ -38,6 +39,7 @@ module hasel_dsc_tb;
   // ERROR bits
   localparam int ERR_MARKER = 0;
   localparam int ERR_FIFO_OVERFLOW = 4;
+  localparam int ERR_TOO_LONG = 8;
   localparam int ERR_TX_RESET = 12;
   localparam int ERR_CORE_RESET = 16;
   localparam int ERR_PIX_RESET = 17;
@@ -55,7 +57,8 @@ module hasel_dsc_tb;
   localparam int FAULT_SHORT_LINE = 1;
   localparam int FAULT_LONG_LINE = 2;
   localparam int FAULT_MISSING_SOL = 3;
-  localparam int FAULT_EARLY_SOF = 4;
+  localparam int FAULT_STRAY_WORD = 4;
+  localparam int FAULT_EARLY_SOF = 5;
 
   localparam logic [63:0] BARRIER = 64'h8000_0000_0000_0000;
 
@@ -241,6 +244,9 @@ module hasel_dsc_tb;
   int fail_count = 0;
   real time_limit_ns = 100000.0;
 
+  // every port gets port 0's pixels and the same transmit clock
+  logic mirror = 1'b0;
+
   function automatic int unsigned random_word();
     rng_state ^= rng_state << 13;
     rng_state ^= rng_state >> 17;
@@ -370,7 +376,7 @@ module hasel_dsc_tb;
     for (int p = 0; p < PORTS; p++) begin
       foreach (load_buffer[i])
         load_buffer[i] = '1;
-      $readmemh($sformatf("%s/pix%0d.hex", dir, p), load_buffer);
+      $readmemh($sformatf("%s/pix%0d.hex", dir, mirror ? 0 : p), load_buffer);
       count = 0;
       for (int i = 0; i < pix_total; i++) begin
         pix_mem[s][p][i] = load_buffer[i];
@@ -384,7 +390,7 @@ module hasel_dsc_tb;
 
       foreach (load_buffer[i])
         load_buffer[i] = '1;
-      $readmemh($sformatf("%s/phy%0d.hex", dir, p), load_buffer);
+      $readmemh($sformatf("%s/phy%0d.hex", dir, mirror ? 0 : p), load_buffer);
       count = 0;
       for (int i = 0; i < phy_total; i++) begin
         phy_mem[s][p][i] = load_buffer[i][17:0];
@@ -686,6 +692,8 @@ module hasel_dsc_tb;
     if (fault == FAULT_EARLY_SOF)
       for (int i = 0; i < pix_count[s][f]; i++)
         push_word(p, pix_mem[s][p][base + i]);
+    if (fault == FAULT_STRAY_WORD)
+      push_word(p, word & ~(64'h3 << 60));
   endfunction
 
   always @(posedge clk_pix) begin : sources
@@ -981,6 +989,27 @@ module hasel_dsc_tb;
     end
   end
 
+  // Four copies of one partition with equal inputs and clocks must agree in
+  // every cycle, idle words included, which the model's words alone cannot show.
+  logic [1:0] mirror_broken = '0;
+
+  always @(posedge fwd_clk[0])
+    if (mirror && monitor_on)
+      for (int p = 1; p < PORTS && !mirror_broken[0]; p++)
+        if ({phy_ctrl[p], phy_data[p]} !== {phy_ctrl[0], phy_data[0]}) begin
+          mirror_broken[0] = 1'b1;
+          fail($sformatf("port %0d sends %b_%04h where port 0 sends %b_%04h (reported once)", p, phy_ctrl[p],
+                         phy_data[p], phy_ctrl[0], phy_data[0]));
+        end
+
+  always @(posedge clk_pix)
+    if (mirror && ready_check_on)
+      for (int p = 1; p < PORTS && !mirror_broken[1]; p++)
+        if (pix_ready[p] !== pix_ready[0]) begin
+          mirror_broken[1] = 1'b1;
+          fail($sformatf("pix%0d_ready is %b where pix0_ready is %b (reported once)", p, pix_ready[p], pix_ready[0]));
+        end
+
   // ---------------------------------------------------------------------------
   // Resets
 
@@ -1163,6 +1192,10 @@ module hasel_dsc_tb;
       tx_run[p] = 1'b1;
       tx_period[p] = 2.469 * (1.0 + 0.0003 * (p - 1.5));
       tx_phase[p] = 0.31 + 0.57 * p + 0.001 * random_range(0, 400);
+      if (mirror) begin
+        tx_period[p] = 2.469;
+        tx_phase[p] = 0.31;
+      end
     end
   endfunction
 
@@ -1201,7 +1234,14 @@ module hasel_dsc_tb;
   // APB access in the first pclk cycle after rst_apb_n rises.
   task automatic power_up();
     logic [31:0] data;
-    #200.0;
+
+    // test mode for a while: each reset synchronizer then passes its pin
+    // straight through, and every pin is still asserted
+    #20.0;
+    test_mode = 1'b1;
+    #100.0;
+    test_mode = 1'b0;
+    #80.0;
     monitor_on = 1'b1;
     ready_check_on = 1'b1;
     apb_check_on = 1'b1;
@@ -1265,6 +1305,7 @@ module hasel_dsc_tb;
     logic [11:0] unused_addr [8];
     logic [11:0] addr;
     logic [31:0] mask;
+    logic [31:0] range_word;
     int bound;
     real give_up;
     logic cut;
@@ -1332,6 +1373,19 @@ module hasel_dsc_tb;
     apb_write_ok(REG_SLICE_WIDTH, frame_register(0, 0, REG_SLICE_WIDTH));
     apb_write_ok(REG_RC_MODEL_SIZE, 32'(bound + 1));
     refused_commit($sformatf("rc_model_size %0d", bound + 1));
+
+    // QP limits, committed without enable so that a wrongly taken set starts no frame
+    apb_write_ok(REG_RC_MODEL_SIZE, frame_register(0, 0, REG_RC_MODEL_SIZE));
+    apb_write_ok(REG_QP_CTRL, (frame_register(0, 0, REG_QP_CTRL) & ~32'h1F) | 32'd20);
+    refused_commit("initial_qp 20", 1'b0);
+    apb_write_ok(REG_QP_CTRL, (frame_register(0, 0, REG_QP_CTRL) & ~32'h1F00) | (32'd20 << 8));
+    refused_commit("flatness_qp 20", 1'b0);
+    apb_write_ok(REG_QP_CTRL, frame_register(0, 0, REG_QP_CTRL));
+    range_word = frame_register(0, 0, REG_RC_RANGE_LAST);
+    range_word[12:8] = 5'd0;
+    apb_write_ok(REG_RC_RANGE_LAST, range_word);
+    refused_commit("max_qp 0 below min_qp in range 14", 1'b0);
+    apb_write_ok(REG_RC_RANGE_LAST, frame_register(0, 0, REG_RC_RANGE_LAST));
 
     // at the bound the set is taken, but enable 0 holds the pixels back
     apb_write_ok(REG_RC_MODEL_SIZE, 32'(bound));
@@ -1423,9 +1477,9 @@ module hasel_dsc_tb;
     expect_abort(32'h1 << ERR_CORE_RESET, "core reset in a tall frame");
   endtask
 
-  task automatic refused_commit(string what);
+  task automatic refused_commit(string what, logic enable = 1'b1);
     logic [31:0] status;
-    apb_write_ok(REG_CTRL, CTRL_ENABLE | CTRL_COMMIT);
+    apb_write_ok(REG_CTRL, (enable ? CTRL_ENABLE : 32'h0) | CTRL_COMMIT);
     apb_read(REG_STATUS, status);
     if (status[2:0] != 3'b000)
       fail($sformatf("STATUS 0x%08h after the refused commit of a set with %s", status, what));
@@ -1647,6 +1701,16 @@ module hasel_dsc_tb;
     tx_run[2] = 1'b1;
     // the port may pop past the gap before the abort arrives, and flag that too
     expect_abort(32'h1 << (ERR_FIFO_OVERFLOW + overflow_port), "withdrawn word", 32'h1 << (ERR_MARKER + overflow_port));
+
+    // A pixel reset between frames flags nothing, also on the port whose FIFO
+    // has lost a word, and the next frame is exact.
+    wait_quiet(200.0, 20000.0, "pixel reset after the overflow");
+    note("rst_pix_n pulsed between frames");
+    pulse_reset(RST_PIX);
+    #1000.0;
+    expect_errors('0, $sformatf("rst_pix_n between frames after a FIFO overflow on port %0d", overflow_port));
+    recover("after the pixel reset");
+    expect_errors('0, "after the pixel reset");
   endtask
 
   // Error runs repeat one frame. Each pushed frame is followed by a barrier,
@@ -1759,17 +1823,21 @@ module hasel_dsc_tb;
   // R9: marker faults on each port in turn, each flagged, no hang, and the
   // next frame exact on every port.
   task automatic run_markers();
-    string kinds [5];
+    string kinds [6];
     string what;
     int fault_line;
     int height;
-    kinds = '{"none", "short line", "long line", "missing sol", "early sof"};
+    kinds = '{"none", "short line", "long line", "missing sol", "stray word after the frame", "early sof"};
     start_repeat_run("tiny");
     if (case_frames[0] == 0)
       return;
     height = frame_height[0][0];
     feed_good_frame();
     wait_resync_frames(1, 20000.0, "first frame");
+    slice_over_budget();
+
+    // After an early sof that port holds the next frame ahead of the others,
+    // so the stray word, which needs the frame before it to end, comes first.
     for (int p = 0; p < PORTS; p++)
       for (int fault = FAULT_SHORT_LINE; fault <= FAULT_EARLY_SOF; fault++) begin
         what = $sformatf("%s on port %0d", kinds[fault], p);
@@ -1784,6 +1852,45 @@ module hasel_dsc_tb;
           feed_frame(q, q == p ? fault : FAULT_NONE, fault_line);
         expect_abort(32'h1 << (ERR_MARKER + p), what);
       end
+  endtask
+
+  // A single 12-pixel line of full-range noise cannot fit its chunk at 8 bpp,
+  // because the first group is coded at initial_qp. The commit check takes
+  // such a set, and the slice is cut, flagged and the frame aborted.
+  task automatic slice_over_budget();
+    string what;
+    logic [31:0] value;
+    logic [63:0] word;
+    what = "noise line of 12 pixels over its budget";
+    wait_quiet(100.0, 20000.0, what);
+    apb_write_ok(REG_SLICE_WIDTH, 32'd12);
+    apb_write_ok(REG_SLICE_HEIGHT, 32'd1);
+    commit_frame_set(0, 0, 1'b0);
+    loose_all();
+    note(what);
+    for (int p = 0; p < PORTS; p++) begin
+      if (barriers_open[p] > 0)
+        pass_barrier(p);
+      for (int i = 0; i < 12; i++) begin
+        word = {random_word(), random_word()};
+        word[63:60] = {2'b00, i == 0, i == 0};
+        push_word(p, word);
+      end
+      push_barrier(p);
+    end
+    wait_error_bits(32'hF << ERR_TOO_LONG, 5000.0, value);
+    if ((value & (32'hF << ERR_TOO_LONG)) == 0)
+      fail($sformatf("%s: no ERROR bit of 0x%08h set (ERROR 0x%08h)", what, 32'hF << ERR_TOO_LONG, value));
+    wait_quiet(300.0, 30000.0, what);
+    apb_write_ok(REG_SLICE_WIDTH, 32'(frame_width[0][0]));
+    apb_write_ok(REG_SLICE_HEIGHT, 32'(frame_height[0][0]));
+    commit_frame_set(0, 0, 1'b0);
+    recover(what);
+    read_error(value);
+    if ((value & ~(32'hF << ERR_TOO_LONG)) != 0)
+      fail($sformatf("%s: ERROR is 0x%08h, expected slice bits only", what, value));
+    if (value != 0)
+      clear_errors(value);
   endtask
 
   // R5: each reset alone in mid-frame, at each cycle of a crossing, and all
@@ -2061,6 +2168,7 @@ module hasel_dsc_tb;
     if ($value$plusargs("period_ns=%f", period))
       core_period = period;
     rng_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
+    mirror = test_name == "blackside";
     if (rng_state == 0)
       rng_state = 1;
     clear_state();
@@ -2082,6 +2190,7 @@ module hasel_dsc_tb;
         cases.push_back("bpp12");
         cases.push_back("fractional");
         cases.push_back("twoframes");
+        cases.push_back("tall");
         run_cases(cases, 10);
       end
       "noise": begin
@@ -2092,6 +2201,7 @@ module hasel_dsc_tb;
       "dither": begin
         cases.push_back("dither");
         cases.push_back("blockpred");
+        cases.push_back("edges");
         run_cases(cases, 5);
       end
       "highwater": begin
