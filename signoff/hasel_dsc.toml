@@ -48,12 +48,6 @@ modes = ["func"]
 reason = "each reset is asserted asynchronously and released through a reset synchronizer in every domain that uses it"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_pix_n", "rst_apb_n", "rst_tx0_n", "rst_tx1_n", "rst_tx2_n", "rst_tx3_n"]
-modes = ["shift"]
-reason = "in test mode every reset synchronizer is bypassed and the flops take the reset straight from its pin, which the tester holds during shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["*src_gray*", "*gray*"]
 reason = "Gray-coded FIFO pointers; the source moves by at most one per cycle, so one bit changes at a time"

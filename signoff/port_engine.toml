@@ -75,10 +75,9 @@ modes = ["func"]
 reason = "each reset is asserted asynchronously and released through a reset synchronizer in its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_tx_n"]
-modes = ["shift"]
-reason = "in test mode every reset synchronizer is bypassed and the flops take the reset straight from its pin, which the tester holds during shift"
+scheme = "reset"
+from = ["u_core_reset.reset_chain[1]", "u_stream.u_link.link_request"]
+reason = "the core reset and the link's flush request hold the transmit side in reset through its own reset synchronizer on tx_clk, which releases it"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -112,3 +111,9 @@ reason = "QP never exceeds 19, so (QP + 1) >> 1 never exceeds 10: the top's comm
 module = "pe_quant"
 text = ["sum > $signed({4'b0000, maxval(c)})"]
 reason = "the midpoint level is clamped to n = depth - ql bits in the stage before, so 2^(depth-1) + (a & (2^ql - 1)) plus the level shifted by ql stays within 0 to 2^depth - 1; only the registers' contents before their first load could exceed it"
+
+# the port's error field to the scheduler is four bits wide, and its top bit is reserved
+[[allow]]
+what = "constant_output"
+names = ["cs_err[3]"]
+reason = "reserved bit of the error field, held at 0 (Ports and registers, Partition ports)"
