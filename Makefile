@@ -247,3 +247,6 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# the project's own checks beside sign-off
+include scripts/checks.mk
