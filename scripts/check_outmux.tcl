@@ -23,6 +23,9 @@ if {[info exists ::env(EXTRA)] && $::env(EXTRA) ne ""} {
   source $::env(EXTRA)
 }
 
+# The property queries below need a built timing graph, which reading parasitics leaves unbuilt.
+report_worst_slack -max
+
 proc arrival {pin property} {
   set value [get_property [get_pins $pin] $property]
   if {![string is double -strict $value] || abs($value) > 1e6} {

@@ -19,11 +19,11 @@ CASE_OUT := build/checks/cases
 stage_of = $(if $(filter port_engine,$(1)),$(PE_STAGE),$(TOP_STAGE))
 
 .PHONY: check-always checks check-flat check-flat-timing check-phy-table check-clock-tree check-area check-cell-mix \
-        check-reset-x check-scan-flush check-cases
+        check-reset-x check-scan-flush check-outmux check-cases
 
 check-always:
 
-checks: check-area check-cell-mix check-flat check-reset-x check-scan-flush
+checks: check-area check-cell-mix check-flat check-reset-x check-scan-flush check-outmux
 
 # netlists from each level's database, and parasitics
 # Routed stages use the flow's extracted SPEF (one set of rules serves both corners). Earlier
@@ -102,6 +102,17 @@ check-scan-flush: $(CHECK_OUT)/hasel_dsc.v $(CHECK_OUT)/port_engine.v
 	$(PYTHON) scripts/scan_flush.py $(CHECK_OUT)/scan_hasel_dsc hasel_dsc $(CHECK_OUT)/hasel_dsc.v \
 	  $(CHECK_OUT)/port_engine.v || status=1; exit $$status
 
+# PHY output multiplexers of the routed partition: the select settles before a flop output moves
+check-outmux:
+	@mkdir -p $(CHECK_OUT)
+	status=0; for corner in slow fast; do \
+	  LEVEL=port_engine STAGE_IN=$(CHECK_FLOW)/port_engine/$(PE_STAGE).odb RUN_DIR=$(CHECK_FLOW) THREADS=$(CHECK_THREADS) \
+	    CORNER=$$corner SPEF=$(call spef,port_engine,$$corner) REPORT=$(CHECK_OUT)/outmux_$$corner.txt \
+	    $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit scripts/check_outmux.tcl \
+	    > $(CHECK_OUT)/outmux_$$corner.log 2>&1 || status=1; \
+	  tail -1 $(CHECK_OUT)/outmux_$$corner.log; \
+	done; exit $$status
+
 # Every check must fail on its case, with the miss it was built for, and pass on the stand-in.
 # expect_miss: log name, pattern of the miss, command
 define expect_miss
@@ -140,3 +151,4 @@ check-cases:
 	$(call expect_miss,cell_mix_slvt_flops,SLVT over the limit,$(PYTHON) scripts/cell_mix.py tests/cases/cell_mix_slvt_flops/netlist.v --slvt-limit 32)
 	$(call expect_miss,reset_x_held_flag,X or Z on apb_pslverr,$(PYTHON) scripts/reset_x.py $(CASE_OUT)/reset_x_held_flag tests/cases/reset_x_held_flag/hasel_dsc.v)
 	$(call expect_miss,scan_flush_enable_tied,1 of 2 chains shift clean,$(PYTHON) scripts/scan_flush.py $(CASE_OUT)/scan_flush_enable_tied scan_demo tests/cases/scan_flush_enable_tied/scan_demo.v)
+	$(call expect_miss,outmux_late_select,outmux: FAIL,LEVEL=port_engine STAGE_IN=$(CHECK_FLOW)/port_engine/$(PE_STAGE).odb RUN_DIR=$(CHECK_FLOW) THREADS=1 CORNER=slow SPEF=$(call spef,port_engine,slow) REPORT=$(CASE_OUT)/outmux_late_select.txt EXTRA=tests/cases/outmux_late_select/late_select.tcl $(OPENROAD) -no_init -threads 1 -exit scripts/check_outmux.tcl)
