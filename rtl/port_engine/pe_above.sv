@@ -24,10 +24,7 @@ module pe_above
   // line start of the group at the first return (stages 8 to 15)
   input  logic                 return_line_first,
 
-  // QP of the group at the blend stage (T-1): both candidates, the flatness choice, the result
-  input  logic [4:0]           blend_qp_plain,
-  input  logic [4:0]           blend_qp_flat,
-  input  logic                 blend_flat,
+  // QP of the group at the blend stage (T-1)
   input  logic [4:0]           blend_qp,
 
   // line-buffer read port
@@ -43,11 +40,12 @@ module pe_above
   output logic [32:0]          above_e,
   output logic [31:0]          above_line_start,
 
-  // write-back of reconstructed pixels, loaded at X2 (T+8)
+  // write-back: position loaded at X2 (T+8), pixels of each slice's last group from X2+1 on
   input  logic                 wb_load,
   input  logic                 wb_slice,
   input  logic [9:0]           wb_x0,
-  input  logic [95:0]          wb_pixels,
+  input  logic [95:0]          wb_pixels_a,
+  input  logic [95:0]          wb_pixels_b,
   output logic                 lb_wr_valid,
   output logic                 lb_wr_slice,
   output logic [9:0]           lb_wr_addr,
@@ -130,13 +128,11 @@ module pe_above
   // per-slice filter taps: tap1 is the previous value, tap2 the one before
   logic [31:0] tap1 [2];
   logic [31:0] tap2 [2];
-  logic [31:0] line_start_value [2];
 
   always_ff @(posedge clk) begin
     if (return_start) begin
       tap1[return_slice] <= return_data;
       tap2[return_slice] <= return_data;
-      line_start_value[return_slice] <= return_data;
     end else if (return_any) begin
       tap1[return_slice] <= return_data;
       tap2[return_slice] <= tap1[return_slice];
@@ -173,11 +169,12 @@ module pe_above
     end
   end
 
-  // saturation flags: exceed[j] = |D| > L(j) for every level j, L(0) = 0, L(j) = 2^(j-1)
+  // Saturation level: |D| > L(j) holds exactly for the levels j below 'level', with L(0) = 0 and
+  // L(j) = 2^(j-1), so the blend compares the level with ql instead of storing a flag per level.
   typedef struct packed {
     logic [10:0] a;
     logic [10:0] f;
-    logic [10:0] exceed;
+    logic [3:0]  level;
     logic        negative;
   } above_t;
 
@@ -191,9 +188,11 @@ module pe_above
       flags_next[c].a = fd_a[c];
       flags_next[c].f = fd_f[c];
       flags_next[c].negative = fd_d[c][11];
-      flags_next[c].exceed[0] = magnitude != 12'd0;
+      flags_next[c].level = (magnitude != 12'd0) ? 4'd1 : 4'd0;
       for (int j = 1; j < 11; j++) begin
-        flags_next[c].exceed[j] = magnitude > (12'd1 << (j - 1));
+        if (magnitude > (12'd1 << (j - 1))) begin
+          flags_next[c].level = 4'(j + 1);
+        end
       end
     end
   end
@@ -249,24 +248,20 @@ module pe_above
         end else if (load_start[c][s]) begin
           pos_c[s][c].a <= component(return_data, c);
           pos_c[s][c].f <= component(return_data, c);
-          pos_c[s][c].exceed <= 11'd0;
+          pos_c[s][c].level <= 4'd0;
           pos_c[s][c].negative <= 1'b0;
         end
       end
     end
   end
 
-  // blend: A + clamp(F - A, -L, L)
+  // blend: A + clamp(F - A, -L, L), with -L decoded straight from ql as the bits from ql - 1 up
   function automatic logic [10:0] blend(input above_t p, input logic [3:0] ql);
-    logic [10:0] limit;
-    logic [11:0] moved;
-    limit = (ql == 4'd0) ? 11'd0 : (11'd1 << (ql - 4'd1));
-    if (p.exceed[ql]) begin
-      moved = p.negative ? ({1'b0, p.a} - {1'b0, limit}) : ({1'b0, p.a} + {1'b0, limit});
-      blend = moved[10:0];
-    end else begin
-      blend = p.f;
+    logic [10:0] step;
+    for (int j = 0; j < 11; j++) begin
+      step[j] = (ql != 4'd0) && (p.negative ? (4'(j + 1) >= ql) : (4'(j + 1) == ql));
     end
+    blend = (ql < p.level) ? (p.a + step) : p.f;
   endfunction
 
   // slice of the blend stage, one register for each position and component
@@ -307,30 +302,17 @@ module pe_above
 
   // The c position read here at T-1 was written by the same slice's previous group at its T,
   // so this group's own e (written at T) never reaches it.
-  // Both QP candidates are blended and the supergroup's flatness picks one at the end, so the
-  // choice of QP is off the adder path.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
-      logic [10:0] b_plain;
-      logic [10:0] b_flat;
-      logic [10:0] c_plain;
-      logic [10:0] c_flat;
-      logic [10:0] d_plain;
-      logic [10:0] d_flat;
-      b_plain = blend(pos_b[pick_b[c]][c], qlevel(blend_qp_plain, c));
-      b_flat = blend(pos_b[pick_b[c]][c], qlevel(blend_qp_flat, c));
-      c_plain = blend(pos_c[pick_c[c]][c], qlevel(blend_qp_plain, c));
-      c_flat = blend(pos_c[pick_c[c]][c], qlevel(blend_qp_flat, c));
-      d_plain = blend(pos_d[pick_d[c]][c], qlevel(blend_qp_plain, c));
-      d_flat = blend(pos_d[pick_d[c]][c], qlevel(blend_qp_flat, c));
-      above_b[11*c +: 11] <= blend_flat ? b_flat : b_plain;
-      above_c[11*c +: 11] <= blend_flat ? c_flat : c_plain;
-      above_d[11*c +: 11] <= blend_flat ? d_flat : d_plain;
+      above_b[11*c +: 11] <= blend(pos_b[pick_b[c]][c], qlevel(blend_qp, c));
+      above_c[11*c +: 11] <= blend(pos_c[pick_c[c]][c], qlevel(blend_qp, c));
+      above_d[11*c +: 11] <= blend(pos_d[pick_d[c]][c], qlevel(blend_qp, c));
     end
   end
 
-  // raw pixel 0 of the previous line at T-1, for the left value at a line start
-  assign above_line_start = line_start_value[pick_start];
+  // Raw pixel 0 of the previous line at T-1, for the left value at a line start. At a line
+  // start the c position holds it unfiltered until the group's own e replaces it at T.
+  assign above_line_start = {pos_c[pick_start][0].a[9:0], pos_c[pick_start][1].a, pos_c[pick_start][2].a};
 
   // e at T, held one more cycle for the second prediction stage at T+2
   logic [3:0]  qp_hold_ql [3];
@@ -357,12 +339,10 @@ module pe_above
   end
 
   // write-back: pixel k of slice A at T+9+2k, slice B one cycle later
-  logic [95:0] wb_data [2];
   logic [9:0]  wb_x [2];
 
   always_ff @(posedge clk) begin
     if (wb_load) begin
-      wb_data[wb_slice] <= wb_pixels;
       wb_x[wb_slice] <= wb_x0;
     end
   end
@@ -393,7 +373,7 @@ module pe_above
   always_ff @(posedge clk) begin
     lb_wr_slice <= wr_slice;
     lb_wr_addr <= wb_x[wr_slice] + {8'd0, wr_k};
-    lb_wr_data <= wb_data[wr_slice][32*wr_k +: 32];
+    lb_wr_data <= wr_slice ? wb_pixels_b[32*wr_k +: 32] : wb_pixels_a[32*wr_k +: 32];
   end
 
 endmodule

@@ -264,7 +264,7 @@ module pe_code
   } context_t;
 
   context_t front;
-  context_t ctx [5];
+  context_t ctx [4];
   logic     front_parity;
 
   // flatness of complete supergroups per slice, two deep
@@ -359,9 +359,6 @@ module pe_code
     if (sched[23]) begin
       ctx[3] <= ctx[2];
     end
-    if (sched[31]) begin
-      ctx[4] <= ctx[3];
-    end
   end
 
   // pixel reads from the buffer: pixel k of slice A at T-3+2k, slice B one cycle later
@@ -440,6 +437,8 @@ module pe_code
   logic [32:0] above_e;
   logic [31:0] above_line_start;
   logic [31:0] a_used;
+  logic [95:0] last_group_a;
+  logic [95:0] last_group_b;
   logic [32:0] prediction;
   logic [35:0] magnitude;
   logic [2:0]  negative;
@@ -483,9 +482,6 @@ module pe_code
     .front_line_first (ctx[0].line_first),
     .front_first_line (ctx[0].first_line),
     .return_line_first (ctx[1].line_first),
-    .blend_qp_plain   (blend_qp_plain),
-    .blend_qp_flat    (blend_qp_flat),
-    .blend_flat       (blend_flat),
     .blend_qp         (blend_qp),
     .lb_rd_valid      (lb_rd_valid),
     .lb_rd_slice      (lb_rd_slice),
@@ -499,7 +495,8 @@ module pe_code
     .wb_load          (x2_any),
     .wb_slice         (x2_slice),
     .wb_x0            (ctx[3].x0),
-    .wb_pixels        (recon),
+    .wb_pixels_a      (last_group_a),
+    .wb_pixels_b      (last_group_b),
     .lb_wr_valid      (lb_wr_valid),
     .lb_wr_slice      (lb_wr_slice),
     .lb_wr_addr       (lb_wr_addr),
@@ -514,13 +511,12 @@ module pe_code
     .sched            (sched),
     .line_first       (ctx[2].line_first),
     .first_line       (ctx[2].first_line),
-    .qp_a             (qp_a),
-    .qp_b             (qp_b),
+    .blend_qp         (blend_qp),
     .a_load           (x2_any),
     .a_slice          (x2_slice),
     .recon            (recon),
-    .search_x0        (ctx[4].x0),
-    .search_parity    (ctx[4].parity),
+    .search_x0        (ctx[3].x0),
+    .search_parity    (ctx[3].parity),
     .group_parity     (ctx[2].parity),
     .above_b          (above_b),
     .above_c          (above_c),
@@ -528,9 +524,11 @@ module pe_code
     .above_e          (above_e),
     .above_line_start (above_line_start),
     .orig_predict     (orig_delay[1]),
-    .orig_prepare     (orig_read),
+    .orig_prepare     (orig_delay[0]),
     .residual         (residual),
     .a_used           (a_used),
+    .last_group_a     (last_group_a),
+    .last_group_b     (last_group_b),
     .prediction       (prediction),
     .magnitude        (magnitude),
     .negative         (negative),

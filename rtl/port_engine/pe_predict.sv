@@ -19,16 +19,16 @@ module pe_predict
   input  logic                 line_first,
   input  logic                 first_line,
 
-  // QP of each slice, valid from T
-  input  logic [4:0]           qp_a,
-  input  logic [4:0]           qp_b,
+  // final QP of the group at T-1
+  input  logic [4:0]           blend_qp,
 
   // reconstruction of the group at X2
   input  logic                 a_load,
   input  logic                 a_slice,
   input  logic [95:0]          recon,
 
-  // block vector search: x0 and group parity at the search (stages 32 to 39), parity at T
+  // block vector search: x0 and group parity of the reconstructed group (stages 24 to 31),
+  // parity at T
   input  logic [9:0]           search_x0,
   input  logic                 search_parity,
   input  logic                 group_parity,
@@ -40,7 +40,8 @@ module pe_predict
   input  logic [32:0]          above_e,
   input  logic [31:0]          above_line_start,
 
-  // original pixel of the prediction stage (T, T+2, T+4) and of the preparation (T, T+2)
+  // original pixel of the prediction stage (T, T+2, T+4) and of the second preparation stage
+  // (T+1, T+3)
   input  logic [31:0]          orig_predict,
   input  logic [31:0]          orig_prepare,
 
@@ -49,6 +50,10 @@ module pe_predict
 
   // left value used by the group, valid at T+1 (for midpoint prediction)
   output logic [31:0]          a_used,
+
+  // last reconstructed group of each slice, from X2+1 to the slice's next X2
+  output logic [95:0]          last_group_a,
+  output logic [95:0]          last_group_b,
 
   // prediction, |e| + bias and sign of e, valid at the quantization stage
   output logic [32:0]          prediction,
@@ -81,10 +86,10 @@ module pe_predict
     end
   endfunction
 
-  function automatic logic signed [13:0] bias(input logic [3:0] ql);
+  function automatic logic [9:0] bias(input logic [3:0] ql);
     logic [10:0] mask;
     mask = (11'd1 << ql) - 11'd1;
-    bias = $signed({4'd0, mask[10:1]});
+    bias = mask[10:1];
   endfunction
 
   function automatic logic [10:0] maxval(input int c);
@@ -95,20 +100,10 @@ module pe_predict
     act = s[k] | s[k+1];
   endfunction
 
-  // left value per slice
-  logic [31:0] a_reg [2];
+  // last reconstructed pixels per slice, newest at 0
+  localparam int DEPTH = 13;
 
-  // At a line start the group's left value is loaded at T-1, after the previous group's X2
-  // (which it overrides when both fall in one cycle), so T reads a register only.
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      if (act(sched, K_T - 1) && line_first && (sched[K_T] == 1'(s))) begin
-        a_reg[s] <= first_line ? {10'd512, 11'd1024, 11'd1024} : above_line_start;
-      end else if (a_load && (a_slice == 1'(s))) begin
-        a_reg[s] <= recon[95:64];
-      end
-    end
-  end
+  logic [31:0] recent [2][DEPTH];
 
   // stage slices: T, the prediction stages at T+2 and T+4
   logic slice_t0;
@@ -130,16 +125,33 @@ module pe_predict
     .q     ({slice_t1, slice_t2})
   );
 
-  logic [4:0] qp_t0;
-  logic [4:0] qp_t1;
-  logic [4:0] qp_t2;
+  // Rounding bias of each slice and component, taken at T-1 from the group's final QP as the
+  // rate control takes its QP register, so no stage decodes the QP on its way to the adders.
+  logic [9:0] bias_slice [2][3];
 
-  assign qp_t0 = slice_t0 ? qp_b : qp_a;
-  assign qp_t1 = slice_t1 ? qp_b : qp_a;
-  assign qp_t2 = slice_t2 ? qp_b : qp_a;
+  always_ff @(posedge clk) begin
+    if (act(sched, K_T - 1)) begin
+      for (int c = 0; c < 3; c++) begin
+        bias_slice[sched[K_T]][c] <= bias(qlevel(blend_qp, c));
+      end
+    end
+  end
 
-  // Left value of the group at T, loaded at T-1 with what the slice's register takes then,
-  // so pixel 0 starts from a flop instead of a slice select.
+  logic [9:0] bias_t0 [3];
+  logic [9:0] bias_t1 [3];
+  logic [9:0] bias_t2 [3];
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      bias_t0[c] = bias_slice[slice_t0][c];
+      bias_t1[c] = bias_slice[slice_t1][c];
+      bias_t2[c] = bias_slice[slice_t2][c];
+    end
+  end
+
+  // Left value of the group at T, loaded at T-1, so pixel 0 starts from a flop instead of a slice
+  // select. Away from a line start it is the newest kept pixel of the slice, or the previous
+  // group's pixel 2 itself when that group's X2 falls in the same cycle.
   logic [31:0] a_group;
   logic        a_next_slice;
 
@@ -152,7 +164,7 @@ module pe_predict
       end else if (a_load && (a_slice == a_next_slice)) begin
         a_group <= recon[95:64];
       end else begin
-        a_group <= a_next_slice ? a_reg[1] : a_reg[0];
+        a_group <= a_next_slice ? recent[1][0] : recent[0][0];
       end
     end
   end
@@ -184,19 +196,15 @@ module pe_predict
   logic [11:0]        p0_mag [3];
   logic               p0_neg [3];
 
-  // |v| + bias with the sign of v, from v + bias and bias - v computed side by side
-  // |v| + bias with the sign of v, v = p1 + p2 - n1 - n2; the sign and both biased forms are
-  // separate sums so that they are formed side by side
-  function automatic logic [12:0] absolute_bias(input logic signed [13:0] p1, input logic signed [13:0] p2,
-                                                input logic signed [13:0] n1, input logic signed [13:0] n2,
-                                                input logic signed [13:0] b);
-    logic signed [13:0] v;
-    logic signed [13:0] up;
-    logic signed [13:0] down;
-    v = p1 + p2 - n1 - n2;
-    up = p1 + p2 - n1 - n2 + b;
-    down = n1 + n2 - p1 - p2 + b;
-    absolute_bias = v[13] ? {1'b1, down[11:0]} : {1'b0, up[11:0]};
+  // |v| + bias with the sign of v, as v inverted when negative plus the bias with the missing 1
+  // as carry-in. The caller forms v in 12 bits, which hold it exactly whenever the candidate is
+  // the one selected (|v| is then at most 2047), and |v| + bias is at most 2047 + 511.
+  function automatic logic [12:0] absolute_bias(input logic [11:0] v, input logic [9:0] b);
+    logic        negative_v;
+    logic [12:0] sum;
+    negative_v = v[11];
+    sum = {v ^ {12{negative_v}}, 1'b1} + {2'b00, b, negative_v};
+    absolute_bias = {negative_v, sum[12:1]};
   endfunction
 
   always_comb begin
@@ -214,7 +222,6 @@ module pe_predict
       logic [12:0]        cand_a;
       logic [12:0]        cand_b;
       logic [12:0]        cand_x;
-      logic signed [13:0] b_bias;
       logic               pick_a;
       logic               pick_b;
 
@@ -222,7 +229,6 @@ module pe_predict
       vb = $signed({3'b000, above_b[11*c +: 11]});
       vc = $signed({3'b000, above_c[11*c +: 11]});
       vo = $signed({3'b000, component(orig_predict, c)});
-      b_bias = bias(qlevel(qp_t0, c));
 
       vx = va + vb - vc;
       diff_ac = va - vc;
@@ -231,9 +237,9 @@ module pe_predict
       c_high = (diff_ac <= 0) && (diff_bc <= 0);
       c_low = (diff_ac >= 0) && (diff_bc >= 0);
 
-      cand_a = absolute_bias(vo, 14'sd0, va, 14'sd0, b_bias);
-      cand_b = absolute_bias(vo, 14'sd0, vb, 14'sd0, b_bias);
-      cand_x = absolute_bias(vo, vc, va, vb, b_bias);
+      cand_a = absolute_bias(12'(vo - va), bias_t0[c]);
+      cand_b = absolute_bias(12'(vo - vb), bias_t0[c]);
+      cand_x = absolute_bias(12'(vo + vc - va - vb), bias_t0[c]);
 
       if (first_line) begin
         pick_a = 1'b1;
@@ -322,7 +328,6 @@ module pe_predict
   logic [10:0]        stage1_hi [3];
   logic signed [13:0] stage1_k [3];
   logic signed [13:0] stage1_ac [3];
-  logic [31:0]        stage1_orig;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
@@ -334,7 +339,6 @@ module pe_predict
       high_keep[c] <= stage1_hi[c];
       ac_keep[c] <= stage1_ac[c];
     end
-    stage1_orig <= orig_prepare;
   end
 
   // preparation, second stage at T+1 and T+3
@@ -350,17 +354,15 @@ module pe_predict
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
       logic signed [13:0] vo;
-      logic signed [13:0] b_bias;
-      vo = $signed({3'b000, component(stage1_orig, c)});
-      b_bias = bias(qlevel(qp_t1, c));
+      vo = $signed({3'b000, component(orig_prepare, c)});
       stage2_k[c] <= stage1_k[c];
       stage2_klo[c] <= stage1_k[c] - $signed({3'b000, stage1_lo[c]});
       stage2_khi[c] <= stage1_k[c] - $signed({3'b000, stage1_hi[c]});
       stage2_ok[c] <= vo - stage1_k[c];
       stage2_lo[c] <= stage1_lo[c];
       stage2_hi[c] <= stage1_hi[c];
-      stage2_tlo[c] <= absolute_bias(vo, 14'sd0, $signed({3'b000, stage1_lo[c]}), 14'sd0, b_bias);
-      stage2_thi[c] <= absolute_bias(vo, 14'sd0, $signed({3'b000, stage1_hi[c]}), 14'sd0, b_bias);
+      stage2_tlo[c] <= absolute_bias(12'(vo) - {1'b0, stage1_lo[c]}, bias_t1[c]);
+      stage2_thi[c] <= absolute_bias(12'(vo) - {1'b0, stage1_hi[c]}, bias_t1[c]);
     end
   end
 
@@ -377,14 +379,12 @@ module pe_predict
       logic signed [13:0] above;
       logic signed [13:0] u;
       logic [12:0]        cand_x;
-      logic signed [13:0] b_bias;
       r = $signed(residual[13*c +: 13]);
-      b_bias = bias(qlevel(qp_t2, c));
       x = stage2_k[c] + r;
       below = stage2_klo[c] + r;
       above = stage2_khi[c] + r;
       u = stage2_ok[c] - r;
-      cand_x = absolute_bias(stage2_ok[c], 14'sd0, r, 14'sd0, b_bias);
+      cand_x = absolute_bias(12'(stage2_ok[c] - r), bias_t2[c]);
       if (below < 0) begin
         p12_pred[c] = stage2_lo[c];
         p12_mag[c] = stage2_tlo[c][11:0];
@@ -421,12 +421,9 @@ module pe_predict
     end
   end
 
-  // last reconstructed pixels per slice, newest at 0
-  localparam int DEPTH = 13;
-
+  // window of reconstructed pixels, shifted by a group at each X2 of the slice
   localparam int K_X2 = TOFF + 8;
 
-  logic [31:0]      recent [2][DEPTH];
   logic [31:0]      recent_next [2][DEPTH];
   logic [DEPTH-1:0] recent_load [2];
 
@@ -460,10 +457,13 @@ module pe_predict
     end
   end
 
-  // SAD of the group just reconstructed against vectors 3 to 10, one pixel a cycle at X2+1,
-  // X2+3 and X2+5. The pixel pair of each vector is picked as a one-hot over the kept pixels of
-  // both slices, from a register of its own, and the absolute differences are registered before
-  // they are added to the sum.
+  assign last_group_a = {recent[0][0], recent[0][1], recent[0][2]};
+  assign last_group_b = {recent[1][0], recent[1][1], recent[1][2]};
+
+  // SAD of the group just reconstructed against vectors 3 to 10, one pixel a cycle, slice A at
+  // X2+1 to X2+3 and slice B at X2+4 to X2+6, so one sum per vector serves both slices. The
+  // pixel pair of each vector is picked as a one-hot over the kept pixels of both slices, from a
+  // register of its own, and the absolute differences are registered before they are added.
   localparam int K_SAD = TOFF + 9;
   localparam int PAIRS = 2 * 3;
 
@@ -475,8 +475,8 @@ module pe_predict
   always_comb begin
     pair_next = '0;
     for (int p = 0; p < 3; p++) begin
-      pair_next[2*p] = sched[K_SAD - 1 + 2*p];
-      pair_next[2*p + 1] = sched[K_SAD + 2*p];
+      pair_next[2*p] = sched[K_SAD - 1 + p];
+      pair_next[2*p + 1] = sched[K_SAD + 2 + p];
     end
   end
 
@@ -497,6 +497,7 @@ module pe_predict
   end
 
   logic [10:0] distance [8][3];
+  logic        distance_negative [8][3];
 
   always_ff @(posedge clk) begin
     logic [31:0] here;
@@ -518,62 +519,54 @@ module pe_predict
           end
         end
       end
+      // |d| is kept as d inverted when negative, and the missing 1 goes into the sum
       for (int c = 0; c < 3; c++) begin
-        logic signed [11:0] d;
-        d = $signed({1'b0, component(here, c)}) - $signed({1'b0, component(there, c)});
-        distance[v][c] <= d[11] ? (component(there, c) - component(here, c)) : (component(here, c) - component(there, c));
+        logic [11:0] d;
+        d = {1'b0, component(here, c)} - {1'b0, component(there, c)};
+        distance[v][c] <= d[10:0] ^ {11{d[11]}};
+        distance_negative[v][c] <= d[11];
       end
     end
   end
 
-  // sums per slice and vector: one adder per vector, with its slice pick and write enables
-  // from a local register
-  logic [13:0] sad [2][8];
-  logic [7:0]  sad_pick;
+  // sums per vector, slice A's final at X2+4 and slice B's at X2+7
+  logic [13:0] sad [8];
   logic [7:0]  sad_first;
-  logic [1:0]  sad_load [8];
 
   for (genvar v = 0; v < 8; v++) begin : g_sad_select
-    pe_code_select #(.WIDTH(4)) u_select (
+    pe_code_select u_select (
       .clk   (clk),
       .rst_n (1'b1),
-      .next  ({sched[K_SAD + 1] | sched[K_SAD + 3] | sched[K_SAD + 5],
-               sched[K_SAD] | sched[K_SAD + 1],
-               sched[K_SAD + 1] | sched[K_SAD + 3] | sched[K_SAD + 5],
-               sched[K_SAD] | sched[K_SAD + 2] | sched[K_SAD + 4]}),
-      .q     ({sad_pick[v], sad_first[v], sad_load[v]})
+      .next  (sched[K_SAD] | sched[K_SAD + 3]),
+      .q     (sad_first[v])
     );
   end
 
   always_ff @(posedge clk) begin
     for (int v = 0; v < 8; v++) begin
-      logic [13:0] base;
-      logic [13:0] total;
-      base = sad_first[v] ? 14'd0 : (sad_pick[v] ? sad[1][v] : sad[0][v]);
-      total = base + 14'(distance[v][0]) + 14'(distance[v][1]) + 14'(distance[v][2]);
-      for (int sl = 0; sl < 2; sl++) begin
-        if (sad_load[v][sl]) begin
-          sad[sl][v] <= total;
-        end
-      end
+      sad[v] <= (sad_first[v] ? 14'd0 : sad[v])
+              + 14'(distance[v][0]) + 14'(distance[v][1]) + 14'(distance[v][2])
+              + 14'(distance_negative[v][0]) + 14'(distance_negative[v][1]) + 14'(distance_negative[v][2]);
     end
   end
 
-  // smallest SAD over the vectors that stay inside the line, the smallest vector on ties,
-  // in two stages; the result is for the group two ahead of this one
-  localparam int K_MIN = K_SAD + 6;
+  // vectors that stay inside the line, and the group's parity, taken once for both slices
+  logic [7:0] search_valid;
+  logic       search_parity_q;
 
-  logic        min_slice;
+  always_ff @(posedge clk) begin
+    if (sched[K_SAD + 3]) begin
+      for (int v = 0; v < 8; v++) begin
+        search_valid[v] <= (v + 3) <= search_x0;
+      end
+      search_parity_q <= search_parity;
+    end
+  end
+
+  // smallest SAD over the valid vectors, the smallest vector on ties, in two stages at X2+4 and
+  // X2+5 for slice A and three cycles later for slice B; the result is for the group two ahead
   logic [14:0] level1_cost [2];
   logic [2:0]  level1_vector [2];
-  logic        level1_parity;
-
-  pe_code_select u_select_min (
-    .clk   (clk),
-    .rst_n (1'b1),
-    .next  (sched[K_MIN]),
-    .q     (min_slice)
-  );
 
   typedef struct packed {
     logic [14:0] cost;
@@ -587,9 +580,7 @@ module pe_predict
   always_ff @(posedge clk) begin
     vector_cost_t candidate [8];
     for (int v = 0; v < 8; v++) begin
-      logic [13:0] cost;
-      cost = min_slice ? sad[1][v] : sad[0][v];
-      candidate[v].cost = ((v + 3) <= search_x0) ? {1'b0, cost} : 15'h7fff;
+      candidate[v].cost = search_valid[v] ? {1'b0, sad[v]} : 15'h7fff;
       candidate[v].vector = 3'(v);
     end
     for (int h = 0; h < 2; h++) begin
@@ -598,22 +589,20 @@ module pe_predict
       level1_cost[h] <= best.cost;
       level1_vector[h] <= best.vector;
     end
-    level1_parity <= search_parity;
   end
 
   logic [2:0] vector_store [2][2];
 
   always_ff @(posedge clk) begin
-    if (act(sched, K_MIN + 1)) begin
-      vector_store[sched[K_MIN + 2]][level1_parity] <= (level1_cost[1] < level1_cost[0]) ? level1_vector[1]
-                                                                                            : level1_vector[0];
+    if (sched[K_SAD + 5] || sched[K_SAD + 8]) begin
+      vector_store[sched[K_SAD + 8]][search_parity_q] <= (level1_cost[1] < level1_cost[0]) ? level1_vector[1]
+                                                                                          : level1_vector[0];
     end
   end
 
   // block prediction at T, T+2, T+4: rec[x0 + k - v], which is recent[v - k - 1]; the
   // reference is picked by a one-hot over the kept pixels of both slices, loaded a cycle ahead
   logic                 bp_slice;
-  logic [4:0]           bp_qp;
   logic [2*DEPTH-1:0]   bp_pick;
   logic [2*DEPTH-1:0]   bp_pick_next;
 
@@ -624,7 +613,6 @@ module pe_predict
     .q     (bp_slice)
   );
 
-  assign bp_qp = bp_slice ? qp_b : qp_a;
 
   always_comb begin
     bp_pick_next = '0;
@@ -657,8 +645,8 @@ module pe_predict
     end
     for (int c = 0; c < 3; c++) begin
       logic [12:0] t;
-      t = absolute_bias($signed({3'b000, component(orig_predict, c)}), 14'sd0,
-                        $signed({3'b000, component(reference, c)}), 14'sd0, bias(qlevel(bp_qp, c)));
+      t = absolute_bias({1'b0, component(orig_predict, c)} - {1'b0, component(reference, c)},
+                        bias_slice[bp_slice][c]);
       bp_prediction[11*c +: 11] <= component(reference, c);
       bp_magnitude[12*c +: 12] <= t[11:0];
       bp_negative[c] <= t[12];
