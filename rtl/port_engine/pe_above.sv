@@ -1,7 +1,8 @@
 // Above-line window of both slices: previous-line reads, filtered values, QP blends and write-back.
 // Each group reads the previous line's pixels x0+1 to x0+3 (and pixel 0 at a line start) in the
 // slots of its own slice, so the returned values arrive in x order and the filter runs on them as
-// they come. The blend limit depends on the group's QP, which is final only one cycle before the
+// they come. The reads are timed so that d is filtered just as it is blended and e just as it is
+// needed, which leaves only b and c to be stored. The blend limit depends on the group's QP, which is final only one cycle before the
 // group's first pixel, so the saturation flags for every limit are prepared beforehand and the
 // blend itself is a select and one add.
 module pe_above
@@ -12,6 +13,7 @@ module pe_above
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_en,
 
   input  logic [SCHED_LEN-1:0] sched,
   input  logic [9:0]           slice_width,
@@ -33,11 +35,10 @@ module pe_above
   output logic [9:0]           lb_rd_addr,
   input  logic [31:0]          lb_rd_data,
 
-  // blended above values: b, c, d at T, e at T+2; raw pixel 0 at T-1
+  // blended above values: b, c, d at T, e at T+2 in the register of c; raw pixel 0 at T-1
   output logic [32:0]          above_b,
   output logic [32:0]          above_c,
   output logic [32:0]          above_d,
-  output logic [32:0]          above_e,
   output logic [31:0]          above_line_start,
 
   // write-back: position loaded at X2 (T+8), pixels of each slice's last group from X2+1 on
@@ -93,9 +94,9 @@ module pe_above
     rd_step = 2'd0;
     if (act(sched, 2)) begin
       rd_step = 2'd1;
-    end else if (act(sched, 4)) begin
+    end else if (act(sched, 5)) begin
       rd_step = 2'd2;
-    end else if (act(sched, 6)) begin
+    end else if (act(sched, 7)) begin
       rd_step = 2'd3;
     end
     rd_any = !front_first_line && (rd_is_start || (rd_step != 2'd0));
@@ -108,7 +109,7 @@ module pe_above
   // The partition registers the request at its pins, so it leaves here unregistered and the
   // data is back LB_READ_LATENCY + 1 cycles later.
   assign lb_rd_valid = rst_n && rd_any;
-  assign lb_rd_slice = sched[1] | sched[3] | sched[5] | sched[7];
+  assign lb_rd_slice = sched[1] | sched[3] | sched[6] | sched[8];
   assign lb_rd_addr = rd_x[9:0];
 
   // returned data, one cycle after it arrives
@@ -122,21 +123,33 @@ module pe_above
   end
 
   assign return_start = act(sched, K_RET0) && return_line_first;
-  assign return_any = act(sched, K_RET0 + 2) || act(sched, K_RET0 + 4) || act(sched, K_RET0 + 6);
-  assign return_slice = sched[K_RET0 + 1] | sched[K_RET0 + 3] | sched[K_RET0 + 5] | sched[K_RET0 + 7];
+  assign return_any = act(sched, K_RET0 + 2) || act(sched, K_RET0 + 5) || act(sched, K_RET0 + 7);
+  assign return_slice = sched[K_RET0 + 1] | sched[K_RET0 + 3] | sched[K_RET0 + 6] | sched[K_RET0 + 8];
 
-  // per-slice filter taps: tap1 is the previous value, tap2 the one before
+  // Per-slice filter taps, tap1 the previous value and tap2 the one before, each slice's pair
+  // behind its own clock gate.
   logic [31:0] tap1 [2];
   logic [31:0] tap2 [2];
 
-  always_ff @(posedge clk) begin
-    if (return_start) begin
-      tap1[return_slice] <= return_data;
-      tap2[return_slice] <= return_data;
-    end else if (return_any) begin
-      tap1[return_slice] <= return_data;
-      tap2[return_slice] <= tap1[return_slice];
+  for (genvar sl = 0; sl < 2; sl++) begin : g_taps
+    logic        taps_clk;
+    logic [31:0] tap1_q;
+    logic [31:0] tap2_q;
+
+    clock_gate u_taps_gate (
+      .clk     (clk),
+      .en      ((return_start || return_any) && (return_slice == 1'(sl))),
+      .test_en (test_en),
+      .gclk    (taps_clk)
+    );
+
+    always_ff @(posedge taps_clk) begin
+      tap1_q <= return_data;
+      tap2_q <= return_start ? return_data : tap1_q;
     end
+
+    assign tap1[sl] = tap1_q;
+    assign tap2[sl] = tap2_q;
   end
 
   // filter: F = (left + 2 mid + right + 2) >> 2 at the middle tap
@@ -203,55 +216,70 @@ module pe_above
     end
   end
 
-  // flags by position: b at T-4, d at T-2, e at T; c is the previous group's e
+  // flags by position: b at T-4, d at T-1, e at T+1; c is the previous group's e
   localparam int K_FLAG_B = K_RET0 + 4;
-  localparam int K_FLAG_D = K_RET0 + 6;
-  localparam int K_FLAG_E = K_RET0 + 8;
+  localparam int K_FLAG_E = K_RET0 + 9;
 
   above_t pos_b [2][3];
   above_t pos_c [2][3];
-  above_t pos_d [2][3];
 
-  // write enables per component and slice, from local registers loaded a cycle ahead
-  logic [1:0] load_b [3];
-  logic [1:0] load_c [3];
-  logic [1:0] load_d [3];
-  logic [1:0] load_start [3];
+  // Each slice's b and c positions sit behind clock gates. A line start of the next group can
+  // fall in the cycle that stores e of a group that ends the line above, so the line start wins:
+  // its c is pixel 0 and the old e is never used.
+  logic [1:0] load_b;
+  logic [1:0] load_c;
+  logic [1:0] load_start;
 
-  for (genvar c = 0; c < 3; c++) begin : g_flag_load
-    pe_code_select #(.WIDTH(8)) u_load (
-      .clk   (clk),
-      .rst_n (rst_n),
-      .next  ({sched[K_FLAG_B], sched[K_FLAG_B - 1], sched[K_FLAG_E], sched[K_FLAG_E - 1],
-               sched[K_FLAG_D], sched[K_FLAG_D - 1],
-               sched[K_RET0] && return_line_first, sched[K_RET0 - 1] && return_line_first}),
-      .q     ({load_b[c], load_c[c], load_d[c], load_start[c]})
+  pe_code_select #(.WIDTH(6)) u_load (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .next  ({sched[K_FLAG_B], sched[K_FLAG_B - 1], sched[K_FLAG_E], sched[K_FLAG_E - 1],
+             sched[K_RET0] && return_line_first, sched[K_RET0 - 1] && return_line_first}),
+    .q     ({load_b, load_c, load_start})
+  );
+
+  for (genvar sl = 0; sl < 2; sl++) begin : g_positions
+    logic             b_clk;
+    logic             c_clk;
+    above_t [2:0]     b_q;
+    above_t [2:0]     c_q;
+
+    clock_gate u_b_gate (
+      .clk     (clk),
+      .en      (load_b[sl]),
+      .test_en (test_en),
+      .gclk    (b_clk)
     );
-  end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
+    clock_gate u_c_gate (
+      .clk     (clk),
+      .en      (load_c[sl] || load_start[sl]),
+      .test_en (test_en),
+      .gclk    (c_clk)
+    );
+
+    always_ff @(posedge b_clk) begin
       for (int c = 0; c < 3; c++) begin
-        if (load_b[c][s]) begin
-          pos_b[s][c] <= flags_q[c];
-        end
-        if (load_d[c][s]) begin
-          pos_d[s][c] <= flags_q[c];
+        b_q[c] <= flags_q[c];
+      end
+    end
+
+    always_ff @(posedge c_clk) begin
+      for (int c = 0; c < 3; c++) begin
+        if (load_start[sl]) begin
+          c_q[c].a <= component(return_data, c);
+          c_q[c].f <= component(return_data, c);
+          c_q[c].level <= 4'd0;
+          c_q[c].negative <= 1'b0;
+        end else begin
+          c_q[c] <= flags_q[c];
         end
       end
     end
-    // A group's line start and the other slice's previous e can meet in one cycle.
-    for (int s = 0; s < 2; s++) begin
-      for (int c = 0; c < 3; c++) begin
-        if (load_c[c][s]) begin
-          pos_c[s][c] <= flags_q[c];
-        end else if (load_start[c][s]) begin
-          pos_c[s][c].a <= component(return_data, c);
-          pos_c[s][c].f <= component(return_data, c);
-          pos_c[s][c].level <= 4'd0;
-          pos_c[s][c].negative <= 1'b0;
-        end
-      end
+
+    for (genvar c = 0; c < 3; c++) begin : g_component
+      assign pos_b[sl][c] = b_q[c];
+      assign pos_c[sl][c] = c_q[c];
     end
   end
 
@@ -264,10 +292,11 @@ module pe_above
     blend = (ql < p.level) ? (p.a + step) : p.f;
   endfunction
 
-  // slice of the blend stage, one register for each position and component
+  // slice of the blend stage, one register for each position and component; the c blend takes
+  // e straight from the filter at T+1 and T+2
   logic [2:0] pick_b;
   logic [2:0] pick_c;
-  logic [2:0] pick_d;
+  logic [2:0] pick_e;
   logic       pick_start;
 
   for (genvar c = 0; c < 3; c++) begin : g_blend_pick
@@ -285,11 +314,11 @@ module pe_above
       .q     (pick_c[c])
     );
 
-    pe_code_select u_pick_d (
+    pe_code_select u_pick_e (
       .clk   (clk),
       .rst_n (1'b1),
-      .next  (sched[K_BLEND]),
-      .q     (pick_d[c])
+      .next  (sched[K_BLEND + 1] | sched[K_BLEND + 2]),
+      .q     (pick_e[c])
     );
   end
 
@@ -300,43 +329,34 @@ module pe_above
     .q     (pick_start)
   );
 
-  // The c position read here at T-1 was written by the same slice's previous group at its T,
-  // so this group's own e (written at T) never reaches it.
+  // QP level of the slice two cycles after its blend stage, for e
+  logic [3:0] ql_delay [2][3];
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
+      ql_delay[0][c] <= qlevel(blend_qp, c);
+      ql_delay[1][c] <= ql_delay[0][c];
+    end
+  end
+
+  // The c position read here at T-1 was written by the same slice's previous group at its T+1,
+  // so this group's own e never reaches it. Slice A's d leaves the filter at T-1 and slice B's
+  // at T, each in its own blend cycle.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 3; c++) begin
+      above_t     c_or_e;
+      logic [3:0] c_or_e_ql;
+      c_or_e = pick_e[c] ? flags_q[c] : pos_c[pick_c[c]][c];
+      c_or_e_ql = pick_e[c] ? ql_delay[1][c] : qlevel(blend_qp, c);
       above_b[11*c +: 11] <= blend(pos_b[pick_b[c]][c], qlevel(blend_qp, c));
-      above_c[11*c +: 11] <= blend(pos_c[pick_c[c]][c], qlevel(blend_qp, c));
-      above_d[11*c +: 11] <= blend(pos_d[pick_d[c]][c], qlevel(blend_qp, c));
+      above_c[11*c +: 11] <= blend(c_or_e, c_or_e_ql);
+      above_d[11*c +: 11] <= blend(flags_q[c], qlevel(blend_qp, c));
     end
   end
 
   // Raw pixel 0 of the previous line at T-1, for the left value at a line start. At a line
-  // start the c position holds it unfiltered until the group's own e replaces it at T.
+  // start the c position holds it unfiltered until the group's own e replaces it at T+1.
   assign above_line_start = {pos_c[pick_start][0].a[9:0], pos_c[pick_start][1].a, pos_c[pick_start][2].a};
-
-  // e at T, held one more cycle for the second prediction stage at T+2
-  logic [3:0]  qp_hold_ql [3];
-  logic [32:0] e_now;
-  logic [32:0] e_q;
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 3; c++) begin
-      qp_hold_ql[c] <= qlevel(blend_qp, c);
-    end
-  end
-
-  always_comb begin
-    e_now = '0;
-    for (int c = 0; c < 3; c++) begin
-      e_now[11*c +: 11] = blend(flags_q[c], qp_hold_ql[c]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    e_q <= e_now;
-    above_e <= e_q;
-
-  end
 
   // write-back: pixel k of slice A at T+9+2k, slice B one cycle later
   logic [9:0]  wb_x [2];

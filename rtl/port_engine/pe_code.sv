@@ -11,6 +11,7 @@ module pe_code
   input  logic          clk,
   input  logic          rst_n,
   input  logic          abort,
+  input  logic          test_en,
 
   // pixels
   input  logic          px_valid,
@@ -264,7 +265,7 @@ module pe_code
   } context_t;
 
   context_t front;
-  context_t ctx [4];
+  context_t ctx [5];
   logic     front_parity;
 
   // flatness of complete supergroups per slice, two deep
@@ -359,6 +360,9 @@ module pe_code
     if (sched[23]) begin
       ctx[3] <= ctx[2];
     end
+    if (sched[31]) begin
+      ctx[4] <= ctx[3];
+    end
   end
 
   // pixel reads from the buffer: pixel k of slice A at T-3+2k, slice B one cycle later
@@ -434,7 +438,6 @@ module pe_code
   logic [32:0] above_b;
   logic [32:0] above_c;
   logic [32:0] above_d;
-  logic [32:0] above_e;
   logic [31:0] above_line_start;
   logic [31:0] a_used;
   logic [95:0] last_group_a;
@@ -475,6 +478,7 @@ module pe_code
     .SCHED_LEN (SCHED_LEN)
   ) u_above (
     .clk              (clk),
+    .test_en          (test_en),
     .rst_n            (run_n),
     .sched            (sched),
     .slice_width      (cfg_slice_width),
@@ -490,7 +494,6 @@ module pe_code
     .above_b          (above_b),
     .above_c          (above_c),
     .above_d          (above_d),
-    .above_e          (above_e),
     .above_line_start (above_line_start),
     .wb_load          (x2_any),
     .wb_slice         (x2_slice),
@@ -508,6 +511,7 @@ module pe_code
     .SCHED_LEN (SCHED_LEN)
   ) u_predict (
     .clk              (clk),
+    .test_en          (test_en),
     .sched            (sched),
     .line_first       (ctx[2].line_first),
     .first_line       (ctx[2].first_line),
@@ -521,7 +525,7 @@ module pe_code
     .above_b          (above_b),
     .above_c          (above_c),
     .above_d          (above_d),
-    .above_e          (above_e),
+    .above_e          (above_c),
     .above_line_start (above_line_start),
     .orig_predict     (orig_delay[1]),
     .orig_prepare     (orig_delay[0]),

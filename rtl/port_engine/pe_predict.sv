@@ -12,6 +12,7 @@ module pe_predict
   parameter int SCHED_LEN = 34
 ) (
   input  logic                 clk,
+  input  logic                 test_en,
 
   input  logic [SCHED_LEN-1:0] sched,
 
@@ -129,11 +130,25 @@ module pe_predict
   // rate control takes its QP register, so no stage decodes the QP on its way to the adders.
   logic [9:0] bias_slice [2][3];
 
-  always_ff @(posedge clk) begin
-    if (act(sched, K_T - 1)) begin
+  for (genvar sl = 0; sl < 2; sl++) begin : g_bias
+    logic            bias_clk;
+    logic [2:0][9:0] bias_q;
+
+    clock_gate u_bias_gate (
+      .clk     (clk),
+      .en      (sched[K_T - 1 + sl]),
+      .test_en (test_en),
+      .gclk    (bias_clk)
+    );
+
+    always_ff @(posedge bias_clk) begin
       for (int c = 0; c < 3; c++) begin
-        bias_slice[sched[K_T]][c] <= bias(qlevel(blend_qp, c));
+        bias_q[c] <= bias(qlevel(blend_qp, c));
       end
+    end
+
+    for (genvar c = 0; c < 3; c++) begin : g_component
+      assign bias_slice[sl][c] = bias_q[c];
     end
   end
 
@@ -154,18 +169,24 @@ module pe_predict
   // group's pixel 2 itself when that group's X2 falls in the same cycle.
   logic [31:0] a_group;
   logic        a_next_slice;
+  logic        a_group_clk;
 
   assign a_next_slice = sched[K_T];
 
-  always_ff @(posedge clk) begin
-    if (act(sched, K_T - 1)) begin
-      if (line_first) begin
-        a_group <= first_line ? {10'd512, 11'd1024, 11'd1024} : above_line_start;
-      end else if (a_load && (a_slice == a_next_slice)) begin
-        a_group <= recon[95:64];
-      end else begin
-        a_group <= a_next_slice ? recent[1][0] : recent[0][0];
-      end
+  clock_gate u_a_group_gate (
+    .clk     (clk),
+    .en      (act(sched, K_T - 1)),
+    .test_en (test_en),
+    .gclk    (a_group_clk)
+  );
+
+  always_ff @(posedge a_group_clk) begin
+    if (line_first) begin
+      a_group <= first_line ? {10'd512, 11'd1024, 11'd1024} : above_line_start;
+    end else if (a_load && (a_slice == a_next_slice)) begin
+      a_group <= recon[95:64];
+    end else begin
+      a_group <= a_next_slice ? recent[1][0] : recent[0][0];
     end
   end
 
@@ -424,36 +445,30 @@ module pe_predict
   // window of reconstructed pixels, shifted by a group at each X2 of the slice
   localparam int K_X2 = TOFF + 8;
 
-  logic [31:0]      recent_next [2][DEPTH];
-  logic [DEPTH-1:0] recent_load [2];
+  // Each slice's window sits behind its own clock gate, opened at the slice's X2, because
+  // enabled flops would cost a multiplexer per bit.
+  for (genvar sl = 0; sl < 2; sl++) begin : g_recent
+    logic                  recent_clk;
+    logic [DEPTH-1:0][31:0] kept;
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_recent_load
-    pe_code_select #(.WIDTH(2)) u_load (
-      .clk   (clk),
-      .rst_n (1'b1),
-      .next  ({sched[K_X2], sched[K_X2 - 1]}),
-      .q     ({recent_load[1][i], recent_load[0][i]})
+    clock_gate u_recent_gate (
+      .clk     (clk),
+      .en      (sched[K_X2 + sl]),
+      .test_en (test_en),
+      .gclk    (recent_clk)
     );
-  end
 
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      recent_next[s][0] = recon[95:64];
-      recent_next[s][1] = recon[63:32];
-      recent_next[s][2] = recon[31:0];
+    always_ff @(posedge recent_clk) begin
+      kept[0] <= recon[95:64];
+      kept[1] <= recon[63:32];
+      kept[2] <= recon[31:0];
       for (int i = 3; i < DEPTH; i++) begin
-        recent_next[s][i] = recent[s][i - 3];
+        kept[i] <= kept[i - 3];
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (recent_load[s][i]) begin
-          recent[s][i] <= recent_next[s][i];
-        end
-      end
+    for (genvar i = 0; i < DEPTH; i++) begin : g_pixel
+      assign recent[sl][i] = kept[i];
     end
   end
 

@@ -63,6 +63,7 @@ module pe_code_tb;
   pe_code dut (
     .clk                       (clk),
     .rst_n                     (rst_n),
+    .test_en                   (1'b0),
     .abort                     (1'b0),
     .px_valid                  (px_valid),
     .px_slice                  (px_slice),
