@@ -155,7 +155,6 @@ module pe_above
   // filter: F = (left + 2 mid + right + 2) >> 2 at the middle tap
   logic [10:0]        filter_a [3];
   logic [10:0]        filter_f [3];
-  logic signed [11:0] filter_d [3];
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
@@ -166,19 +165,16 @@ module pe_above
           + 13'd2;
       filter_a[c] = component(tap1[return_slice], c);
       filter_f[c] = sum[12:2];
-      filter_d[c] = $signed({1'b0, filter_f[c]}) - $signed({1'b0, filter_a[c]});
     end
   end
 
   logic [10:0]        fd_a [3];
   logic [10:0]        fd_f [3];
-  logic signed [11:0] fd_d [3];
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
       fd_a[c] <= filter_a[c];
       fd_f[c] <= filter_f[c];
-      fd_d[c] <= filter_d[c];
     end
   end
 
@@ -196,11 +192,13 @@ module pe_above
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
+      logic [11:0] d;
       logic [11:0] magnitude;
-      magnitude = fd_d[c][11] ? 12'(-fd_d[c]) : 12'(fd_d[c]);
+      d = {1'b0, fd_f[c]} - {1'b0, fd_a[c]};
+      magnitude = d[11] ? 12'(-d) : d;
       flags_next[c].a = fd_a[c];
       flags_next[c].f = fd_f[c];
-      flags_next[c].negative = fd_d[c][11];
+      flags_next[c].negative = d[11];
       flags_next[c].level = (magnitude != 12'd0) ? 4'd1 : 4'd0;
       for (int j = 1; j < 11; j++) begin
         if (magnitude > (12'd1 << (j - 1))) begin

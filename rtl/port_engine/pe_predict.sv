@@ -190,27 +190,14 @@ module pe_predict
     end
   end
 
-  // a held for the group: T+1 to T+4
-  logic [31:0] a_hold [4];
+  // a for midpoint prediction at T+1
+  logic [31:0] a_delay;
 
   always_ff @(posedge clk) begin
-    a_hold[0] <= a_group;
-    for (int i = 1; i < 4; i++) begin
-      a_hold[i] <= a_hold[i - 1];
-    end
+    a_delay <= a_group;
   end
 
-  assign a_used = a_hold[0];
-
-  // first-line flag held with the group
-  logic first_line_hold [4];
-
-  always_ff @(posedge clk) begin
-    first_line_hold[0] <= first_line;
-    for (int i = 1; i < 4; i++) begin
-      first_line_hold[i] <= first_line_hold[i - 1];
-    end
-  end
+  assign a_used = a_delay;
 
   // pixel 0 at T: P0 = clamp(a + b - c, min(a, b), max(a, b)) as a median
   logic [10:0]        p0_pred [3];
@@ -292,11 +279,20 @@ module pe_predict
     end
   end
 
+  // second-stage results, declared ahead because pixel 2's first stage reads pixel 1's bounds
+  // and, on the first line, its k
+  logic signed [13:0] stage2_k [3];
+  logic signed [13:0] stage2_klo [3];
+  logic signed [13:0] stage2_khi [3];
+  logic signed [13:0] stage2_ok [3];
+  logic [10:0]        stage2_lo [3];
+  logic [10:0]        stage2_hi [3];
+  logic [12:0]        stage2_tlo [3];
+  logic [12:0]        stage2_thi [3];
+
   // preparation, first stage at T (pixel 1) and T+2 (pixel 2):
   // lo = min(low_in, v), hi = max(high_in, v), K = a - c + v + r
   logic               prep_second;
-  logic [10:0]        low_keep [3];
-  logic [10:0]        high_keep [3];
   logic signed [13:0] ac_keep [3];
   logic [10:0]        prep_lo [3];
   logic [10:0]        prep_hi [3];
@@ -322,20 +318,19 @@ module pe_predict
       lt_ab = va < vb;
       lt_ad = va < vd;
       lt_bd = vb < vd;
-      if (prep_second ? first_line_hold[1] : first_line) begin
+      if (first_line) begin
         prep_lo[c] = 11'd0;
         prep_hi[c] = maxval(c);
       end else if (prep_second) begin
-        prep_lo[c] = (ve < low_keep[c]) ? ve : low_keep[c];
-        prep_hi[c] = (ve > high_keep[c]) ? ve : high_keep[c];
+        prep_lo[c] = (ve < stage2_lo[c]) ? ve : stage2_lo[c];
+        prep_hi[c] = (ve > stage2_hi[c]) ? ve : stage2_hi[c];
       end else begin
         prep_lo[c] = (lt_ab && lt_ad) ? va : ((!lt_ab && lt_bd) ? vb : vd);
         prep_hi[c] = (!lt_ab && !lt_ad) ? va : ((lt_ab && !lt_bd) ? vb : vd);
       end
       if (prep_second) begin
         r = $signed(residual[13*c +: 13]);
-        prep_k[c] = first_line_hold[1] ? ($signed({3'b000, component(a_hold[1], c)}) + r)
-                                       : (ac_keep[c] + $signed({3'b000, ve}) + r);
+        prep_k[c] = first_line ? (stage2_k[c] + r) : (ac_keep[c] + $signed({3'b000, ve}) + r);
       end else begin
         prep_k[c] = first_line ? $signed({3'b000, va})
                                : ($signed({3'b000, va}) - $signed({3'b000, above_c[11*c +: 11]})
@@ -344,7 +339,7 @@ module pe_predict
     end
   end
 
-  // first stage results, and pixel 1's bounds and a - c kept for pixel 2's first stage
+  // first stage results, and a - c kept for pixel 2's first stage
   logic [10:0]        stage1_lo [3];
   logic [10:0]        stage1_hi [3];
   logic signed [13:0] stage1_k [3];
@@ -356,22 +351,11 @@ module pe_predict
       stage1_hi[c] <= prep_hi[c];
       stage1_k[c] <= prep_k[c];
       stage1_ac[c] <= $signed({3'b000, component(a_group, c)}) - $signed({3'b000, above_c[11*c +: 11]});
-      low_keep[c] <= stage1_lo[c];
-      high_keep[c] <= stage1_hi[c];
       ac_keep[c] <= stage1_ac[c];
     end
   end
 
   // preparation, second stage at T+1 and T+3
-  logic signed [13:0] stage2_k [3];
-  logic signed [13:0] stage2_klo [3];
-  logic signed [13:0] stage2_khi [3];
-  logic signed [13:0] stage2_ok [3];
-  logic [10:0]        stage2_lo [3];
-  logic [10:0]        stage2_hi [3];
-  logic [12:0]        stage2_tlo [3];
-  logic [12:0]        stage2_thi [3];
-
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
       logic signed [13:0] vo;
