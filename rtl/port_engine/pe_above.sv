@@ -1,10 +1,10 @@
 // Above-line window of both slices: previous-line reads, filtered values, QP blends and write-back.
 // Each group reads the previous line's pixels x0+1 to x0+3 (and pixel 0 at a line start) in the
 // slots of its own slice, so the returned values arrive in x order and the filter runs on them as
-// they come. The reads are timed so that d is filtered just as it is blended and e just as it is
-// needed, which leaves only b and c to be stored. The blend limit depends on the group's QP, which is final only one cycle before the
-// group's first pixel, so the saturation flags for every limit are prepared beforehand and the
-// blend itself is a select and one add.
+// they come. The reads are timed so that d leaves the filter just as it is blended and e just as
+// it is needed, which leaves only b and c to be stored. The blend limit depends on the group's
+// QP, which is final only one cycle before the group's first pixel, so each value's saturation
+// level is prepared beforehand and the blend is a compare, a select and one add.
 module pe_above
   import dsc_pkg::*;
 #(
