@@ -11,6 +11,7 @@ module pe_code
   input  logic          clk,
   input  logic          rst_n,
   input  logic          abort,
+  input  logic          test_en,
 
   // pixels
   input  logic          px_valid,
@@ -437,9 +438,10 @@ module pe_code
   logic [32:0] above_b;
   logic [32:0] above_c;
   logic [32:0] above_d;
-  logic [32:0] above_e;
   logic [31:0] above_line_start;
   logic [31:0] a_used;
+  logic [95:0] last_group_a;
+  logic [95:0] last_group_b;
   logic [32:0] prediction;
   logic [35:0] magnitude;
   logic [2:0]  negative;
@@ -476,6 +478,7 @@ module pe_code
     .SCHED_LEN (SCHED_LEN)
   ) u_above (
     .clk              (clk),
+    .test_en          (test_en),
     .rst_n            (run_n),
     .sched            (sched),
     .slice_width      (cfg_slice_width),
@@ -483,9 +486,6 @@ module pe_code
     .front_line_first (ctx[0].line_first),
     .front_first_line (ctx[0].first_line),
     .return_line_first (ctx[1].line_first),
-    .blend_qp_plain   (blend_qp_plain),
-    .blend_qp_flat    (blend_qp_flat),
-    .blend_flat       (blend_flat),
     .blend_qp         (blend_qp),
     .lb_rd_valid      (lb_rd_valid),
     .lb_rd_slice      (lb_rd_slice),
@@ -494,12 +494,12 @@ module pe_code
     .above_b          (above_b),
     .above_c          (above_c),
     .above_d          (above_d),
-    .above_e          (above_e),
     .above_line_start (above_line_start),
     .wb_load          (x2_any),
     .wb_slice         (x2_slice),
     .wb_x0            (ctx[3].x0),
-    .wb_pixels        (recon),
+    .wb_pixels_a      (last_group_a),
+    .wb_pixels_b      (last_group_b),
     .lb_wr_valid      (lb_wr_valid),
     .lb_wr_slice      (lb_wr_slice),
     .lb_wr_addr       (lb_wr_addr),
@@ -511,26 +511,28 @@ module pe_code
     .SCHED_LEN (SCHED_LEN)
   ) u_predict (
     .clk              (clk),
+    .test_en          (test_en),
     .sched            (sched),
     .line_first       (ctx[2].line_first),
     .first_line       (ctx[2].first_line),
-    .qp_a             (qp_a),
-    .qp_b             (qp_b),
+    .blend_qp         (blend_qp),
     .a_load           (x2_any),
     .a_slice          (x2_slice),
     .recon            (recon),
-    .search_x0        (ctx[4].x0),
-    .search_parity    (ctx[4].parity),
+    .search_x0        (ctx[3].x0),
+    .search_parity    (ctx[3].parity),
     .group_parity     (ctx[2].parity),
     .above_b          (above_b),
     .above_c          (above_c),
     .above_d          (above_d),
-    .above_e          (above_e),
+    .above_e          (above_c),
     .above_line_start (above_line_start),
     .orig_predict     (orig_delay[1]),
-    .orig_prepare     (orig_read),
+    .orig_prepare     (orig_delay[0]),
     .residual         (residual),
     .a_used           (a_used),
+    .last_group_a     (last_group_a),
+    .last_group_b     (last_group_b),
     .prediction       (prediction),
     .magnitude        (magnitude),
     .negative         (negative),
