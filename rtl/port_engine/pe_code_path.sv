@@ -40,7 +40,6 @@ module pe_code_path
 
   localparam int K_L2 = TOFF + 1;
   localparam int K_UNIT = TOFF + 5;
-  localparam int K_X2 = TOFF + 8;
 
   function automatic logic [3:0] qlevel(input logic [4:0] qp, input int c);
     logic [4:0] chroma;
@@ -72,10 +71,6 @@ module pe_code_path
     logic [11:0] v;
     v = neg ? (m - 12'd1) : m;
     level_bits = (m == 12'd0) ? 4'd0 : (bit_length(v) + 4'd1);
-  endfunction
-
-  function automatic logic act(input logic [SCHED_LEN-1:0] s, input int k);
-    act = s[k] | s[k+1];
   endfunction
 
   // quantization: T+1, T+3, T+5
@@ -110,44 +105,44 @@ module pe_code_path
     end
   end
 
-  // reconstruction: T+2, T+4, T+6
-  logic       l3_slice;
-  logic [1:0] l3_pixel;
-
-  assign l3_slice = sched[K_L2 + 2] | sched[K_L2 + 4] | sched[K_L2 + 6];
+  // reconstruction: T+2, T+4, T+6 (slice B one cycle later)
+  logic [31:0] recon_value;
+  logic [32:0] level_value;
 
   always_comb begin
-    l3_pixel = 2'd0;
-    if (act(sched, K_L2 + 3)) begin
-      l3_pixel = 2'd1;
-    end else if (act(sched, K_L2 + 5)) begin
-      l3_pixel = 2'd2;
+    recon_value = '0;
+    level_value = '0;
+    for (int c = 0; c < 3; c++) begin
+      logic signed [13:0] sum;
+      logic [10:0]        value;
+      sum = $signed({3'b000, l3_pred[c]}) + $signed({residual[13*c + 12], residual[13*c +: 13]});
+      if (sum < 0) begin
+        value = 11'd0;
+      end else if (sum > $signed({3'b000, maxval(c)})) begin
+        value = maxval(c);
+      end else begin
+        value = sum[10:0];
+      end
+      level_value[11*c +: 11] = level_neg[c] ? 11'(-level_mag[c]) : level_mag[c][10:0];
+      case (c)
+        0: recon_value[31:22] = value[9:0];
+        1: recon_value[21:11] = value;
+        default: recon_value[10:0] = value;
+      endcase
     end
   end
 
-  logic [31:0] recon_store [2][3];
-  logic [32:0] level_store [2][3];
+  // Both slices' pixels pass down one delay line with no enable. Pixel k of a group is made
+  // 6 - 2k cycles before its slice's X2, so X2 finds it at tap 5 - 2k whichever slice it is.
+  logic [31:0] recon_line [6];
+  logic [32:0] level_line [6];
 
   always_ff @(posedge clk) begin
-    if (act(sched, K_L2 + 1) || act(sched, K_L2 + 3) || act(sched, K_L2 + 5)) begin
-      for (int c = 0; c < 3; c++) begin
-        logic signed [13:0] sum;
-        logic [10:0]        value;
-        sum = $signed({3'b000, l3_pred[c]}) + $signed({residual[13*c + 12], residual[13*c +: 13]});
-        if (sum < 0) begin
-          value = 11'd0;
-        end else if (sum > $signed({3'b000, maxval(c)})) begin
-          value = maxval(c);
-        end else begin
-          value = sum[10:0];
-        end
-        level_store[l3_slice][l3_pixel][11*c +: 11] <= level_neg[c] ? 11'(-level_mag[c]) : level_mag[c][10:0];
-        case (c)
-          0: recon_store[l3_slice][l3_pixel][31:22] <= value[9:0];
-          1: recon_store[l3_slice][l3_pixel][21:11] <= value;
-          default: recon_store[l3_slice][l3_pixel][10:0] <= value;
-        endcase
-      end
+    recon_line[0] <= recon_value;
+    level_line[0] <= level_value;
+    for (int i = 1; i < 6; i++) begin
+      recon_line[i] <= recon_line[i - 1];
+      level_line[i] <= level_line[i - 1];
     end
   end
 
@@ -240,22 +235,11 @@ module pe_code_path
   end
 
   // X2: the group's reconstruction and levels of this path
-  logic [2:0] x2_pick;
-
-  for (genvar k = 0; k < 3; k++) begin : g_x2_select
-    pe_code_select u_select (
-      .clk   (clk),
-      .rst_n (1'b1),
-      .next  (sched[K_X2]),
-      .q     (x2_pick[k])
-    );
-  end
-
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      group_recon[32*k +: 32] = x2_pick[k] ? recon_store[1][k] : recon_store[0][k];
+      group_recon[32*k +: 32] = recon_line[5 - 2*k];
       for (int c = 0; c < 3; c++) begin
-        group_levels[(3*c + k)*11 +: 11] = x2_pick[k] ? level_store[1][k][11*c +: 11] : level_store[0][k][11*c +: 11];
+        group_levels[(3*c + k)*11 +: 11] = level_line[5 - 2*k][11*c +: 11];
       end
     end
   end

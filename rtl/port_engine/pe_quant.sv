@@ -194,23 +194,6 @@ module pe_quant
     .group_cs     (b_cs)
   );
 
-  // sizes carried to X2
-  logic [11:0] ps_x1;
-  logic [11:0] ps_x2;
-  logic [11:0] n_x1;
-  logic [11:0] n_x2;
-  logic [11:0] ps_x0;
-  logic [11:0] n_x0;
-
-  always_ff @(posedge clk) begin
-    ps_x0 <= unit_ps;
-    n_x0 <= unit_n;
-    ps_x1 <= ps_x0;
-    n_x1 <= n_x0;
-    ps_x2 <= ps_x1;
-    n_x2 <= n_x1;
-  end
-
   // midpoint prediction: stage 1 at T+1, T+3, T+5
   logic       mp1_slice;
   logic [4:0] mp1_qp;
@@ -279,33 +262,8 @@ module pe_quant
   end
 
   // stage 3: reconstruction at T+3, T+5, T+7
-  logic [31:0] recon_m [2][3];
-  logic [32:0] level_m [2][3];
   logic [31:0] recon_value;
   logic [32:0] level_value;
-  logic [1:0]  mp_load [3];
-  logic [2:0]  x2_pick;
-
-  // write enables per stored pixel and X2 selects per pixel, from local registers
-  for (genvar k = 0; k < 3; k++) begin : g_midpoint_select
-    pe_code_select #(.WIDTH(3)) u_select (
-      .clk   (clk),
-      .rst_n (rst_n),
-      .next  ({sched[K_X2], sched[K_L2 + 2 + 2*k], sched[K_L2 + 1 + 2*k]}),
-      .q     ({x2_pick[k], mp_load[k]})
-    );
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) begin
-      for (int sl = 0; sl < 2; sl++) begin
-        if (mp_load[k][sl]) begin
-          recon_m[sl][k] <= recon_value;
-          level_m[sl][k] <= level_value;
-        end
-      end
-    end
-  end
 
   always_comb begin
     recon_value = '0;
@@ -327,6 +285,20 @@ module pe_quant
         1: recon_value[21:11] = value;
         default: recon_value[10:0] = value;
       endcase
+    end
+  end
+
+  // Delay line of both slices with no enable, as in the prediction paths: pixel k is made
+  // 5 - 2k cycles before its slice's X2 and is found there at tap 4 - 2k.
+  logic [31:0] recon_m [5];
+  logic [32:0] level_m [5];
+
+  always_ff @(posedge clk) begin
+    recon_m[0] <= recon_value;
+    level_m[0] <= level_value;
+    for (int i = 1; i < 5; i++) begin
+      recon_m[i] <= recon_m[i - 1];
+      level_m[i] <= level_m[i - 1];
     end
   end
 
@@ -352,7 +324,7 @@ module pe_quant
         if (ich) begin
           value = component(ich_pixels[32*k +: 32], c);
         end else if (path_mpp[c]) begin
-          value = component(x2_pick[k] ? recon_m[1][k] : recon_m[0][k], c);
+          value = component(recon_m[4 - 2*k], c);
         end else begin
           value = component(path_recon[32*k +: 32], c);
         end
@@ -368,13 +340,18 @@ module pe_quant
   always_comb begin
     for (int c = 0; c < 3; c++) begin
       for (int k = 0; k < 3; k++) begin
-        group_q[(3*c + k)*11 +: 11] = path_mpp[c] ? (x2_pick[k] ? level_m[1][k][11*c +: 11] : level_m[0][k][11*c +: 11])
+        group_q[(3*c + k)*11 +: 11] = path_mpp[c] ? level_m[4 - 2*k][11*c +: 11]
                                                   : path_levels[(3*c + k)*11 +: 11];
       end
     end
-    group_ps = ps_x2;
     group_cs = path_cs;
-    group_n = n_x2;
+
+    // The predicted size is written at T+1 and the QP at T-1, and neither changes before the
+    // slice's next group, so X2 reads both straight from their registers.
+    for (int c = 0; c < 3; c++) begin
+      group_ps[4*c +: 4] = ps_reg[x2_slice][c];
+      group_n[4*c +: 4] = depth(c) - qlevel(x2_qp, c);
+    end
   end
 
   // last prediction-mode group of the line
