@@ -220,7 +220,7 @@ module pe_ratectl
 
   // slice selects of PC0 and the state write enables, from local registers
   logic [3:0] pc0_pick;
-  logic [1:0] keep_load [4];
+  logic [1:0] pc0_load [4];
   logic [1:0] start_load [4];
   logic [1:0] x2_load [4];
 
@@ -231,7 +231,7 @@ module pe_ratectl
       .next  ({sched[K_PC0], sched[K_PC0], sched[K_PC0 - 1],
                sched[K_START] && frame_first_t, sched[K_START - 1] && frame_first_t,
                sched[K_X2], sched[K_X2 - 1]}),
-      .q     ({pc0_pick[i], keep_load[i], start_load[i], x2_load[i]})
+      .q     ({pc0_pick[i], pc0_load[i], start_load[i], x2_load[i]})
     );
   end
 
@@ -249,30 +249,6 @@ module pe_ratectl
   logic signed [25:0] pc1_offset_after;
   logic signed [25:0] pc1_pad_num;
   logic signed [29:0] pc1_final;
-
-  // The state after this group is this group's base plus its size, so the base is kept per
-  // slice from T to X2 and the update there is one add.
-  logic signed [25:0] keep_buffer [2];
-  logic signed [25:0] keep_offset [2];
-  logic signed [29:0] keep_final [2];
-  logic [10:0]        keep_pixels [2];
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      if (keep_load[0][s]) begin
-        keep_buffer[s] <= pc0_buffer - $signed({16'd0, pc0_drain});
-      end
-      if (keep_load[1][s]) begin
-        keep_offset[s] <= pc0_offset + pc0_delta;
-      end
-      if (keep_load[2][s]) begin
-        keep_final[s] <= pc0_remaining + MAX_GROUP;
-      end
-      if (keep_load[3][s]) begin
-        keep_pixels[s] <= pc0_pixels;
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     pc1_buffer_drained <= pc0_buffer - $signed({16'd0, pc0_drain});
@@ -583,32 +559,37 @@ module pe_ratectl
 
   assign x2_spent = {1'b0, group_bits} + (group_pad ? 9'd48 : 9'd0);
 
+  // Each slice's state takes its drain, offset step, budget margin and pixel count at PC0 and
+  // its size at X2. Nothing else reads it in between, and the slice's next PC0 comes after X2.
   // A frame's first group loads the initial state at T-1 (K_START), after the previous group's
   // X2 (which it overrides when both fall in one cycle).
-
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       if (start_load[0][s]) begin
         buffer16[s] <= '0;
+      end else if (pc0_load[0][s]) begin
+        buffer16[s] <= pc0_buffer - $signed({16'd0, pc0_drain});
       end else if (x2_load[0][s]) begin
-        buffer16[s] <= keep_buffer[s] + $signed({13'd0, x2_spent, 4'd0});
+        buffer16[s] <= buffer16[s] + $signed({13'd0, x2_spent, 4'd0});
       end
       if (start_load[1][s]) begin
         offset16[s] <= $signed({9'd0, cfg_initial_offset, 4'd0});
-      end else if (x2_load[1][s]) begin
-        offset16[s] <= keep_offset[s];
+      end else if (pc0_load[1][s]) begin
+        offset16[s] <= pc0_offset + pc0_delta;
       end
       if (start_load[2][s]) begin
         remaining[s] <= remaining_first;
+      end else if (pc0_load[2][s]) begin
+        remaining[s] <= pc0_remaining + MAX_GROUP;
       end else if (x2_load[2][s]) begin
-        remaining[s] <= keep_final[s] - $signed({21'd0, x2_spent});
+        remaining[s] <= remaining[s] - $signed({21'd0, x2_spent});
       end
       if (start_load[3][s]) begin
         pixels[s] <= 11'd0;
         drain_next[s] <= 11'd3 > {1'b0, cfg_initial_xmit_delay};
-      end else if (x2_load[3][s]) begin
-        pixels[s] <= (keep_pixels[s] > 11'd1023) ? keep_pixels[s] : (keep_pixels[s] + 11'd3);
-        drain_next[s] <= keep_pixels[s] + 11'd6 > {1'b0, cfg_initial_xmit_delay};
+      end else if (pc0_load[3][s]) begin
+        pixels[s] <= (pc0_pixels > 11'd1023) ? pc0_pixels : (pc0_pixels + 11'd3);
+        drain_next[s] <= pc0_pixels + 11'd6 > {1'b0, cfg_initial_xmit_delay};
       end
     end
   end
