@@ -66,33 +66,31 @@ module pe_history
   logic        entry_valid [2][N];
 
   // Slice selects and write enables come from local registers, one per entry, loaded a cycle
-  // ahead from the schedule, so the schedule flops drive a few loads each.
-  logic [N-1:0] s1_pick;
-  logic [N-1:0] x1_pick;
+  // ahead from the schedule, so the schedule flops drive a few loads each. The search (T to
+  // T+5) and the read of the chosen entries (X1) never fall in one cycle, so they share a select.
+  logic [N-1:0] read_pick;
   logic [N-1:0] x2_pick;
   logic [N-1:0] write_a;
   logic [N-1:0] write_b;
 
   for (genvar i = 0; i < N; i++) begin : g_select
-    pe_code_select #(.WIDTH(5)) u_select (
+    pe_code_select #(.WIDTH(4)) u_select (
       .clk   (clk),
       .rst_n (rst_n),
-      .next  ({sched[K_S1] | sched[K_S1 + 2] | sched[K_S1 + 4], sched[K_X1], sched[K_X2], sched[K_X2 - 1], sched[K_X2]}),
-      .q     ({s1_pick[i], x1_pick[i], x2_pick[i], write_a[i], write_b[i]})
+      .next  ({sched[K_S1] | sched[K_S1 + 2] | sched[K_S1 + 4] | sched[K_X1], sched[K_X2], sched[K_X2 - 1], sched[K_X2]}),
+      .q     ({read_pick[i], x2_pick[i], write_a[i], write_b[i]})
     );
   end
 
   logic [31:0] s1_entry [N];
   logic        s1_valid [N];
-  logic [31:0] x1_entry [N];
   logic [31:0] x2_entry [N];
   logic        x2_valid [N];
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      s1_entry[i] = s1_pick[i] ? entry[1][i] : entry[0][i];
-      s1_valid[i] = s1_pick[i] ? entry_valid[1][i] : entry_valid[0][i];
-      x1_entry[i] = x1_pick[i] ? entry[1][i] : entry[0][i];
+      s1_entry[i] = read_pick[i] ? entry[1][i] : entry[0][i];
+      s1_valid[i] = read_pick[i] ? entry_valid[1][i] : entry_valid[0][i];
       x2_entry[i] = x2_pick[i] ? entry[1][i] : entry[0][i];
       x2_valid[i] = x2_pick[i] ? entry_valid[1][i] : entry_valid[0][i];
     end
@@ -123,6 +121,9 @@ module pe_history
     end
   end
 
+  // |d| is formed as d XOR its sign plus the sign, and the three signs go into the sum as
+  // carries, so each component needs one subtractor. The tolerance test works on d XOR sign,
+  // which is |d| - 1 for a negative d.
   always_ff @(posedge clk) begin
     for (int i = 0; i < N; i++) begin
       logic [12:0] cost;
@@ -130,13 +131,14 @@ module pe_history
       cost = 13'd0;
       ok = 1'b1;
       for (int c = 0; c < 3; c++) begin
-        logic signed [11:0] d;
-        logic [10:0]        m;
-        d = $signed({1'b0, component(orig_search, c)}) - $signed({1'b0, component(s1_entry[i], c)});
-        m = d[11] ? (component(s1_entry[i], c) - component(orig_search, c))
-                  : (component(orig_search, c) - component(s1_entry[i], c));
-        cost = cost + {2'b00, m};
-        if ((m & over_mask[c]) != 11'd0) begin
+        logic [11:0] d;
+        logic        negative;
+        logic [10:0] folded;
+        d = {1'b0, component(orig_search, c)} - {1'b0, component(s1_entry[i], c)};
+        negative = d[11];
+        folded = d[10:0] ^ {11{negative}};
+        cost = cost + {2'b00, folded} + {12'd0, negative};
+        if (((folded & over_mask[c]) != 11'd0) || (negative && ((folded | over_mask[c]) == 11'h7ff))) begin
           ok = 1'b0;
         end
       end
@@ -242,7 +244,7 @@ module pe_history
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
-      ich_pixels[32*k +: 32] <= x1_entry[result_index[x1_slice][k]];
+      ich_pixels[32*k +: 32] <= s1_entry[result_index[x1_slice][k]];
       ich_index[5*k +: 5] <= 5'(result_index[x1_slice][k]);
     end
   end
