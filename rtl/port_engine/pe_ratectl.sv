@@ -87,6 +87,14 @@ module pe_ratectl
     end
   endfunction
 
+  function automatic logic signed [TH_BITS-1:0] limit(input logic signed [11:0] v);
+    if (v < -12'sd512) begin
+      limit = -10'sd512;
+    end else begin
+      limit = v[TH_BITS-1:0];
+    end
+  endfunction
+
   function automatic logic [4:0] clamp_qp(input logic [5:0] qp, input logic [4:0] low, input logic [4:0] high);
     if ($signed(qp) < $signed({1'b0, low})) begin
       clamp_qp = low;
@@ -271,16 +279,26 @@ module pe_ratectl
   end
 
   // PC2 at T+2: range step thresholds and overflow
-  logic signed [15:0] pc3_h0;
+  logic signed [9:0] pc3_h0;
   logic signed [TH_BITS-1:0] pc3_step [1:3];
   logic signed [TH_BITS-1:0] pc3_pad;
   logic signed [TH_BITS-1:0] pc3_over;
   logic signed [TH_BITS-1:0] pc3_final;
 
+  // The thresholds are 0 to 255 and the steps add at most 3, so the level is clamped to -4..259,
+  // where every threshold is below or above it exactly as before.
   always_ff @(posedge clk) begin
-    logic [5:0] z;
+    logic [5:0]         z;
+    logic signed [15:0] h0;
     z = pc2_z4[5:0];
-    pc3_h0 <= 16'(pc2_z4 >>> 6);
+    h0 = 16'(pc2_z4 >>> 6);
+    if (h0 > 16'sd259) begin
+      pc3_h0 <= 10'sd259;
+    end else if (h0 < -16'sd4) begin
+      pc3_h0 <= -10'sd4;
+    end else begin
+      pc3_h0 <= h0[9:0];
+    end
     for (int i = 1; i <= 3; i++) begin
       pc3_step[i] <= saturate(30'sd64 * 30'(i) - $signed({24'd0, z}));
     end
@@ -296,14 +314,17 @@ module pe_ratectl
   logic signed [TH_BITS-1:0] pc4_over;
   logic signed [TH_BITS-1:0] pc4_final;
 
+  // threshold k is at or below h0 + j when h0 less the threshold is at least -j
   always_ff @(posedge clk) begin
+    logic signed [9:0] below [14];
+    for (int k = 0; k < 14; k++) begin
+      below[k] = pc3_h0 - $signed({2'b00, cfg_rc_buf_thresh[8*k +: 8]});
+    end
     for (int j = 0; j < 4; j++) begin
-      logic signed [15:0] level;
-      logic [3:0]         count;
-      level = pc3_h0 + 16'(j);
+      logic [3:0] count;
       count = 4'd0;
       for (int k = 0; k < 14; k++) begin
-        if ($signed({8'd0, cfg_rc_buf_thresh[8*k +: 8]}) <= level) begin
+        if (below[k] >= -10'(j)) begin
           count = count + 4'd1;
         end
       end
@@ -353,23 +374,23 @@ module pe_ratectl
   logic [4:0]                th_max [4];
 
   always_ff @(posedge clk) begin
-    logic signed [29:0] flags;
-    flags = 30'(flag_bits_t);
-    th_pad <= saturate(30'(pc5_pad) - flags);
+    logic signed [11:0] flags;
+    flags = 12'(flag_bits_t);
+    th_pad <= limit(12'(pc5_pad) - flags);
     for (int i = 1; i <= 3; i++) begin
-      th_step[0][i] <= saturate(30'(pc5_step[i]) - flags);
-      th_step[1][i] <= saturate(30'(pc5_step[i]) - 30'sd48 - flags);
+      th_step[0][i] <= limit(12'(pc5_step[i]) - flags);
+      th_step[1][i] <= limit(12'(pc5_step[i]) - 12'sd48 - flags);
     end
     for (int j = 0; j < 4; j++) begin
-      th_up[j] <= saturate(30'(pc5_up[j]) - flags);
-      th_down[j] <= saturate(30'(pc5_down[j]) - flags);
+      th_up[j] <= limit(12'(pc5_up[j]) - flags);
+      th_down[j] <= limit(12'(pc5_down[j]) - flags);
       th_min[j] <= pc5_min[j];
       th_max[j] <= pc5_max[j];
     end
-    th_over[0] <= saturate(30'(pc5_over) - flags);
-    th_over[1] <= saturate(30'(pc5_over) - 30'sd48 - flags);
-    th_final[0] <= saturate(30'(pc5_final) - flags);
-    th_final[1] <= saturate(30'(pc5_final) - 30'sd48 - flags);
+    th_over[0] <= limit(12'(pc5_over) - flags);
+    th_over[1] <= limit(12'(pc5_over) - 12'sd48 - flags);
+    th_final[0] <= limit(12'(pc5_final) - flags);
+    th_final[1] <= limit(12'(pc5_final) - 12'sd48 - flags);
   end
 
   // comparison of one size against the thresholds
