@@ -112,15 +112,24 @@ module pe_ratectl
   assign bpg16 = 10'(cfg_bpp16) * 10'd3;
   assign target_base = 6'(bpg16 >> 4);
 
-  // remaining budget of the first group: H * (8 CS - MAXQP_GROUP_BITS * G) - final_offset, G = W / 3,
-  // formed by shift and add in the cycles after the frame's first pre-issue
-  logic [3:0]          mul_step;
-  logic                mul_busy;
-  logic [9:0]          groups_per_line;
-  logic signed [29:0]  mul_addend;
-  logic [11:0]         mul_height;
-  logic signed [29:0]  mul_sum;
-  logic signed [29:0]  remaining_first;
+  // Remaining budget of the first group, H * (8 CS - MAXQP_GROUP_BITS * G) - final_offset with
+  // G = W / 3, formed MSB first by shift and add in the cycles after the frame's first pre-issue.
+  // W is a multiple of 12, so MAXQP_GROUP_BITS * G is W * (MAXQP_GROUP_BITS / 3). The factor is
+  // at most 8 * 2047 and at least -5 * 960, and H is below 4096, so every partial sum and the
+  // result fit 27 bits (|sum| < 2^26).
+  localparam int SUM_BITS = 27;
+  localparam logic [3:0] GROUP_BITS_PER_PIXEL = 4'(MAXQP_GROUP_BITS / 3);
+
+  if (MAXQP_GROUP_BITS % 3 != 0) begin : g_group_bits_check
+    $error("MAXQP_GROUP_BITS must be a multiple of 3");
+  end
+
+  logic [3:0]                 mul_step;
+  logic                       mul_busy;
+  logic signed [15:0]         mul_factor;
+  logic                       mul_bit;
+  logic signed [SUM_BITS-1:0] mul_sum;
+  logic signed [29:0]         remaining_first;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -137,30 +146,25 @@ module pe_ratectl
     end
   end
 
+  always_comb begin
+    mul_factor = $signed({2'b00, cfg_chunk_size, 3'b000}) - $signed(16'(cfg_slice_width) * 16'(GROUP_BITS_PER_PIXEL));
+    mul_bit = 1'(cfg_slice_height >> (4'd12 - mul_step));
+  end
+
+  // step 0 clears, steps 1 to 12 take the height bits 11 down to 0, step 13 takes off the offset
   always_ff @(posedge clk) begin
     if (mul_busy) begin
-      case (mul_step)
-        4'd0: begin
-          groups_per_line <= 10'((20'(cfg_slice_width) * 20'd683) >> 11);
-        end
-        4'd1: begin
-          mul_addend <= $signed({16'd0, cfg_chunk_size, 3'b000}) - $signed(30'(groups_per_line) * MAX_GROUP);
-          mul_height <= cfg_slice_height;
-          mul_sum <= '0;
-        end
-        4'd14: begin
-          remaining_first <= mul_sum - $signed({17'd0, cfg_final_offset});
-        end
-        default: begin
-          if (mul_height[0]) begin
-            mul_sum <= mul_sum + mul_addend;
-          end
-          mul_addend <= mul_addend <<< 1;
-          mul_height <= mul_height >> 1;
-        end
-      endcase
+      if (mul_step == 4'd0) begin
+        mul_sum <= '0;
+      end else if (mul_step <= 4'd12) begin
+        mul_sum <= (mul_sum <<< 1) + (mul_bit ? SUM_BITS'(mul_factor) : '0);
+      end else if (mul_step == 4'd13) begin
+        mul_sum <= mul_sum - $signed(SUM_BITS'(cfg_final_offset));
+      end
     end
   end
+
+  assign remaining_first = 30'(mul_sum);
 
   // QP of the first group of a frame
   logic       first_force;
