@@ -11,6 +11,7 @@ module pe_code
   input  logic          clk,
   input  logic          rst_n,
   input  logic          abort,
+  input  logic          test_en,
 
   // pixels
   input  logic          px_valid,
@@ -164,9 +165,24 @@ module pe_code
   assign store_sg_pos = csc_sg_pos[1];
   assign store_pixel = csc_ycocg;
 
-  always_ff @(posedge clk) begin
-    if (store_valid) begin
-      orig_mem[store_slice][write_slot][store_group_pos] <= store_pixel;
+  // Every pixel of the buffer sits behind a clock gate of its own, because enabled flops would
+  // cost a multiplexer per bit.
+  for (genvar s = 0; s < 2; s++) begin : g_buffer_slice
+    for (genvar w = 0; w < SLOTS; w++) begin : g_buffer_slot
+      for (genvar k = 0; k < 3; k++) begin : g_buffer_pixel
+        logic pixel_clk;
+
+        clock_gate u_pixel_gate (
+          .clk     (clk),
+          .en      (store_valid && (store_slice == 1'(s)) && (write_slot == 3'(w)) && (store_group_pos == 2'(k))),
+          .test_en (test_en),
+          .gclk    (pixel_clk)
+        );
+
+        always_ff @(posedge pixel_clk) begin
+          orig_mem[s][w][k] <= store_pixel;
+        end
+      end
     end
   end
 
@@ -345,22 +361,29 @@ module pe_code
     end
   end
 
-  // contexts handed down the schedule, one per eight stages
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      ctx[0] <= front;
-    end
-    if (sched[7]) begin
-      ctx[1] <= ctx[0];
-    end
-    if (sched[15]) begin
-      ctx[2] <= ctx[1];
-    end
-    if (sched[23]) begin
-      ctx[3] <= ctx[2];
-    end
-    if (sched[31]) begin
-      ctx[4] <= ctx[3];
+  // contexts handed down the schedule, one per eight stages, each behind a clock gate
+  logic [4:0] ctx_load;
+
+  assign ctx_load = {sched[31], sched[23], sched[15], sched[7], issue};
+
+  for (genvar k = 0; k < 5; k++) begin : g_context
+    logic context_clk;
+
+    clock_gate u_context_gate (
+      .clk     (clk),
+      .en      (ctx_load[k]),
+      .test_en (test_en),
+      .gclk    (context_clk)
+    );
+
+    if (k == 0) begin : g_front
+      always_ff @(posedge context_clk) begin
+        ctx[0] <= front;
+      end
+    end else begin : g_next
+      always_ff @(posedge context_clk) begin
+        ctx[k] <= ctx[k - 1];
+      end
     end
   end
 
@@ -368,27 +391,58 @@ module pe_code
   localparam int K_READ = TOFF - 3;
 
   logic        read_any;
-  logic        read_slice;
-  logic [1:0]  read_pixel;
+  logic [2:0]  next_read_slot;
+  logic        read_row [2][SLOTS][3];
+  logic [31:0] read_data;
   logic [31:0] orig_read;
   logic [31:0] orig_delay [3];
 
+  // The buffer is read through a one-hot row select, registered a cycle ahead from the
+  // schedule, so the read is an AND-OR over the rows instead of a 42-way multiplexer.
   always_comb begin
     read_any = sched[K_READ] | sched[K_READ + 1] | sched[K_READ + 2] | sched[K_READ + 3]
              | sched[K_READ + 4] | sched[K_READ + 5];
-    read_slice = sched[K_READ + 1] | sched[K_READ + 3] | sched[K_READ + 5];
-    read_pixel = 2'd0;
-    if (sched[K_READ + 2] | sched[K_READ + 3]) begin
-      read_pixel = 2'd1;
-    end else if (sched[K_READ + 4] | sched[K_READ + 5]) begin
-      read_pixel = 2'd2;
+    next_read_slot = read_slot;
+    if (sched[K_READ + 5]) begin
+      next_read_slot = (read_slot == 3'(SLOTS - 1)) ? 3'd0 : (read_slot + 3'd1);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_any) begin
-      orig_read <= orig_mem[read_slice][read_slot][read_pixel];
+    for (int s = 0; s < 2; s++) begin
+      for (int w = 0; w < SLOTS; w++) begin
+        for (int k = 0; k < 3; k++) begin
+          read_row[s][w][k] <= !flush && sched[K_READ - 1 + 2*k + s] && (next_read_slot == 3'(w));
+        end
+      end
     end
+  end
+
+  always_comb begin
+    read_data = '0;
+    for (int s = 0; s < 2; s++) begin
+      for (int w = 0; w < SLOTS; w++) begin
+        for (int k = 0; k < 3; k++) begin
+          read_data = read_data | (read_row[s][w][k] ? orig_mem[s][w][k] : 32'd0);
+        end
+      end
+    end
+  end
+
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (read_any),
+    .test_en (test_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    orig_read <= read_data;
+  end
+
+  always_ff @(posedge clk) begin
     orig_delay[0] <= orig_read;
     orig_delay[1] <= orig_delay[0];
     orig_delay[2] <= orig_delay[1];
@@ -545,6 +599,7 @@ module pe_code
   ) u_quant (
     .clk           (clk),
     .rst_n         (run_n),
+    .test_en       (test_en),
     .sched         (sched),
     .line_first_t1 (ctx[2].line_first),
     .line_last_x2  (ctx[3].line_last),
@@ -579,6 +634,7 @@ module pe_code
   ) u_history (
     .clk           (clk),
     .rst_n         (run_n),
+    .test_en       (test_en),
     .sched         (sched),
     .line_last_x2  (ctx[3].line_last),
     .qp_a          (qp_a),
@@ -596,6 +652,7 @@ module pe_code
   ) u_ratectl (
     .clk                       (clk),
     .rst_n                     (run_n),
+    .test_en                   (test_en),
     .sched                     (sched),
     .cfg_slice_width           (cfg_slice_width),
     .cfg_slice_height          (cfg_slice_height),
