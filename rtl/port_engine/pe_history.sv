@@ -11,6 +11,7 @@ module pe_history
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_en,
 
   input  logic [SCHED_LEN-1:0]   sched,
   input  logic                   line_last_x2,
@@ -328,14 +329,30 @@ module pe_history
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < N; i++) begin
-      if (write_a[i]) begin
-        entry[0][i] <= next_entry[i];
-      end
-      if (write_b[i]) begin
-        entry[1][i] <= next_entry[i];
-      end
+  // each entry behind a clock gate of its own
+  for (genvar i = 0; i < N; i++) begin : g_entry
+    logic entry_clk [2];
+
+    clock_gate u_gate_a (
+      .clk     (clk),
+      .en      (write_a[i]),
+      .test_en (test_en),
+      .gclk    (entry_clk[0])
+    );
+
+    clock_gate u_gate_b (
+      .clk     (clk),
+      .en      (write_b[i]),
+      .test_en (test_en),
+      .gclk    (entry_clk[1])
+    );
+
+    always_ff @(posedge entry_clk[0]) begin
+      entry[0][i] <= next_entry[i];
+    end
+
+    always_ff @(posedge entry_clk[1]) begin
+      entry[1][i] <= next_entry[i];
     end
   end
 

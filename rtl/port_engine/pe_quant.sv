@@ -11,6 +11,7 @@ module pe_quant
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_en,
 
   input  logic [SCHED_LEN-1:0] sched,
 
@@ -202,9 +203,18 @@ module pe_quant
   assign mp1_slice = sched[K_L2 + 1] | sched[K_L2 + 3] | sched[K_L2 + 5];
   assign mp1_qp = mp1_slice ? qp_b : qp_a;
 
-  always_ff @(posedge clk) begin
-    if (act(sched, K_L2)) begin
-      a_mid[t1_slice] <= a_used;
+  for (genvar sl = 0; sl < 2; sl++) begin : g_left
+    logic left_clk;
+
+    clock_gate u_left_gate (
+      .clk     (clk),
+      .en      (act(sched, K_L2) && (t1_slice == 1'(sl))),
+      .test_en (test_en),
+      .gclk    (left_clk)
+    );
+
+    always_ff @(posedge left_clk) begin
+      a_mid[sl] <= a_used;
     end
   end
 

@@ -12,6 +12,7 @@ module pe_ratectl
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_en,
 
   input  logic [SCHED_LEN-1:0] sched,
 
@@ -152,15 +153,22 @@ module pe_ratectl
   end
 
   // step 0 clears, steps 1 to 12 take the height bits 11 down to 0, step 13 takes off the offset
-  always_ff @(posedge clk) begin
-    if (mul_busy) begin
-      if (mul_step == 4'd0) begin
-        mul_sum <= '0;
-      end else if (mul_step <= 4'd12) begin
-        mul_sum <= (mul_sum <<< 1) + (mul_bit ? SUM_BITS'(mul_factor) : '0);
-      end else if (mul_step == 4'd13) begin
-        mul_sum <= mul_sum - $signed(SUM_BITS'(cfg_final_offset));
-      end
+  logic mul_clk;
+
+  clock_gate u_mul_gate (
+    .clk     (clk),
+    .en      (mul_busy && (mul_step <= 4'd13)),
+    .test_en (test_en),
+    .gclk    (mul_clk)
+  );
+
+  always_ff @(posedge mul_clk) begin
+    if (mul_step == 4'd0) begin
+      mul_sum <= '0;
+    end else if (mul_step <= 4'd12) begin
+      mul_sum <= (mul_sum <<< 1) + (mul_bit ? SUM_BITS'(mul_factor) : '0);
+    end else begin
+      mul_sum <= mul_sum - $signed(SUM_BITS'(cfg_final_offset));
     end
   end
 
@@ -340,7 +348,8 @@ module pe_ratectl
     pc4_final <= pc3_final;
   end
 
-  // PC4 at T+4: range parameters for each step
+  // PC4 at T+4: range parameters for each step, read from the table as an AND-OR over decoded
+  // indices, which synthesizes far smaller than a 15-way multiplexer
   logic [4:0] pc5_min [4];
   logic [4:0] pc5_max [4];
   logic signed [TH_BITS-1:0] pc5_up [4];
@@ -354,7 +363,10 @@ module pe_ratectl
     for (int j = 0; j < 4; j++) begin
       logic [15:0]       entry;
       logic signed [9:0] target;
-      entry = cfg_rc_range[16*pc4_range[j] +: 16];
+      entry = '0;
+      for (int r = 0; r < 15; r++) begin
+        entry = entry | ((pc4_range[j] == 4'(r)) ? cfg_rc_range[16*r +: 16] : 16'd0);
+      end
       target = $signed({4'd0, target_base}) + $signed({{4{entry[15]}}, entry[15:10]});
       pc5_min[j] <= entry[4:0];
       pc5_max[j] <= entry[9:5];
@@ -587,28 +599,64 @@ module pe_ratectl
   // Each slice's state takes its drain, offset step, budget margin and pixel count at PC0 and
   // its size at X2. Nothing else reads it in between, and the slice's next PC0 comes after X2.
   // A frame's first group loads the initial state at T-1 (K_START), after the previous group's
-  // X2 (which it overrides when both fall in one cycle).
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
+  // X2 (which it overrides when both fall in one cycle). The wide fields sit behind clock gates.
+  for (genvar s = 0; s < 2; s++) begin : g_state
+    logic buffer_clk;
+    logic offset_clk;
+    logic remaining_clk;
+
+    clock_gate u_buffer_gate (
+      .clk     (clk),
+      .en      (start_load[0][s] || pc0_load[0][s] || x2_load[0][s]),
+      .test_en (test_en),
+      .gclk    (buffer_clk)
+    );
+
+    clock_gate u_offset_gate (
+      .clk     (clk),
+      .en      (start_load[1][s] || pc0_load[1][s]),
+      .test_en (test_en),
+      .gclk    (offset_clk)
+    );
+
+    clock_gate u_remaining_gate (
+      .clk     (clk),
+      .en      (start_load[2][s] || pc0_load[2][s] || x2_load[2][s]),
+      .test_en (test_en),
+      .gclk    (remaining_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
       if (start_load[0][s]) begin
         buffer16[s] <= '0;
       end else if (pc0_load[0][s]) begin
         buffer16[s] <= pc0_buffer - $signed({16'd0, pc0_drain});
-      end else if (x2_load[0][s]) begin
+      end else begin
         buffer16[s] <= buffer16[s] + $signed({13'd0, x2_spent, 4'd0});
       end
+    end
+
+    always_ff @(posedge offset_clk) begin
       if (start_load[1][s]) begin
         offset16[s] <= $signed({9'd0, cfg_initial_offset, 4'd0});
-      end else if (pc0_load[1][s]) begin
+      end else begin
         offset16[s] <= pc0_offset + pc0_delta;
       end
+    end
+
+    always_ff @(posedge remaining_clk) begin
       if (start_load[2][s]) begin
         remaining[s] <= remaining_first;
       end else if (pc0_load[2][s]) begin
         remaining[s] <= pc0_remaining + MAX_GROUP;
-      end else if (x2_load[2][s]) begin
+      end else begin
         remaining[s] <= remaining[s] - $signed({21'd0, x2_spent});
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
       if (start_load[3][s]) begin
         pixels[s] <= 11'd0;
         drain_next[s] <= 11'd3 > {1'b0, cfg_initial_xmit_delay};

@@ -248,6 +248,7 @@ module port_engine
     .clk                       (clk_core),
     .rst_n                     (core_rst_n),
     .abort                     (abort_q),
+    .test_en                   (scan_en),
     .px_valid                  (px_valid),
     .px_slice                  (px_slice),
     .px_rgb                    (px_rgb),

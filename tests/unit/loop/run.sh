@@ -7,7 +7,7 @@ cases=${*:-"tiny smoke dither noise flat fractional bpp12 highwater blackside te
 mkdir -p $out/sim
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module pe_code_tb \
   -Mdir $out/sim -o pe_code_tb \
-  rtl/dsc_pkg.sv rtl/port_engine/pe_csc.sv rtl/port_engine/pe_above.sv rtl/port_engine/pe_predict.sv \
+  rtl/dsc_pkg.sv rtl/common/clock_gate.sv rtl/port_engine/pe_csc.sv rtl/port_engine/pe_above.sv rtl/port_engine/pe_predict.sv \
   rtl/port_engine/pe_code_path.sv rtl/port_engine/pe_quant.sv rtl/port_engine/pe_history.sv rtl/port_engine/pe_ratectl.sv \
   rtl/port_engine/pe_code.sv rtl/port_engine/pe_code_select.sv tests/unit/loop/pe_code_tb.sv > $out/sim/build.log 2>&1 \
   || { tail -30 $out/sim/build.log; exit 1; }

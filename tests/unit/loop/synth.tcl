@@ -5,7 +5,8 @@ set lib build/loop/lib
 set out build/loop2/synth
 file mkdir $out
 
-read_slang rtl/dsc_pkg.sv rtl/port_engine/pe_csc.sv rtl/port_engine/pe_above.sv \
+read_liberty -lib $lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+read_slang rtl/dsc_pkg.sv flow/cells/clock_gate.v rtl/port_engine/pe_csc.sv rtl/port_engine/pe_above.sv \
   rtl/port_engine/pe_predict.sv rtl/port_engine/pe_code_path.sv rtl/port_engine/pe_quant.sv \
   rtl/port_engine/pe_history.sv rtl/port_engine/pe_ratectl.sv rtl/port_engine/pe_code.sv rtl/port_engine/pe_code_select.sv \
   --top pe_code --keep-hierarchy
