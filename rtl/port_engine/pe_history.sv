@@ -290,27 +290,28 @@ module pe_history
                       - 6'(below[0][i]) - 6'(below[1][i]) - 6'(below[2][i]);
     end
 
+    // Old entries land on distinct positions from the number of new pixels up, so every
+    // position takes at most one source and the sources are ORed.
     for (int p = 0; p < N; p++) begin
       next_entry[p] = '0;
       next_valid[p] = 1'b0;
       for (int i = 0; i < N; i++) begin
-        if ((i >= p - 3) && (i <= p + 2) && keep_old[i] && (old_position[i] == 6'(p))) begin
-          next_entry[p] = x2_entry[i];
-          next_valid[p] = x2_valid[i];
+        if ((i >= p - 3) && (i <= p + 2)) begin
+          logic take;
+          take = keep_old[i] && (old_position[i] == 6'(p));
+          next_entry[p] = next_entry[p] | (take ? x2_entry[i] : 32'd0);
+          next_valid[p] = next_valid[p] | (take && x2_valid[i]);
         end
       end
     end
 
     next_entry[0] = new_pixel[2];
     next_valid[0] = 1'b1;
-    if (keep_new[1]) begin
-      next_entry[1] = new_pixel[1];
-      next_valid[1] = 1'b1;
-    end
-    if (keep_new[0]) begin
-      next_entry[1 + 32'(keep_new[1])] = new_pixel[0];
-      next_valid[1 + 32'(keep_new[1])] = 1'b1;
-    end
+    next_entry[1] = next_entry[1] | (keep_new[1] ? new_pixel[1] : 32'd0)
+                  | ((keep_new[0] && !keep_new[1]) ? new_pixel[0] : 32'd0);
+    next_valid[1] = next_valid[1] | keep_new[1] | keep_new[0];
+    next_entry[2] = next_entry[2] | ((keep_new[0] && keep_new[1]) ? new_pixel[0] : 32'd0);
+    next_valid[2] = next_valid[2] | (keep_new[0] && keep_new[1]);
   end
 
   always_ff @(posedge clk) begin
