@@ -179,9 +179,13 @@ module pe_code
           .gclk    (pixel_clk)
         );
 
+        logic [31:0] pixel_q;
+
         always_ff @(posedge pixel_clk) begin
-          orig_mem[s][w][k] <= store_pixel;
+          pixel_q <= store_pixel;
         end
+
+        assign orig_mem[s][w][k] = pixel_q;
       end
     end
   end
@@ -376,15 +380,19 @@ module pe_code
       .gclk    (context_clk)
     );
 
+    context_t context_q;
+
     if (k == 0) begin : g_front
       always_ff @(posedge context_clk) begin
-        ctx[0] <= front;
+        context_q <= front;
       end
     end else begin : g_next
       always_ff @(posedge context_clk) begin
-        ctx[k] <= ctx[k - 1];
+        context_q <= ctx[k - 1];
       end
     end
+
+    assign ctx[k] = context_q;
   end
 
   // pixel reads from the buffer: pixel k of slice A at T-3+2k, slice B one cycle later

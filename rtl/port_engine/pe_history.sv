@@ -348,13 +348,18 @@ module pe_history
       .gclk    (entry_clk[1])
     );
 
+    logic [31:0] entry_q [2];
+
     always_ff @(posedge entry_clk[0]) begin
-      entry[0][i] <= next_entry[i];
+      entry_q[0] <= next_entry[i];
     end
 
     always_ff @(posedge entry_clk[1]) begin
-      entry[1][i] <= next_entry[i];
+      entry_q[1] <= next_entry[i];
     end
+
+    assign entry[0][i] = entry_q[0];
+    assign entry[1][i] = entry_q[1];
   end
 
 endmodule

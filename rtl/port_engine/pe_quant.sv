@@ -213,9 +213,13 @@ module pe_quant
       .gclk    (left_clk)
     );
 
+    logic [31:0] left_q;
+
     always_ff @(posedge left_clk) begin
-      a_mid[sl] <= a_used;
+      left_q <= a_used;
     end
+
+    assign a_mid[sl] = left_q;
   end
 
   logic [10:0] mp_mid [3];

@@ -601,9 +601,12 @@ module pe_ratectl
   // A frame's first group loads the initial state at T-1 (K_START), after the previous group's
   // X2 (which it overrides when both fall in one cycle). The wide fields sit behind clock gates.
   for (genvar s = 0; s < 2; s++) begin : g_state
-    logic buffer_clk;
-    logic offset_clk;
-    logic remaining_clk;
+    logic               buffer_clk;
+    logic               offset_clk;
+    logic               remaining_clk;
+    logic signed [25:0] buffer_q;
+    logic signed [25:0] offset_q;
+    logic signed [29:0] remaining_q;
 
     clock_gate u_buffer_gate (
       .clk     (clk),
@@ -628,31 +631,35 @@ module pe_ratectl
 
     always_ff @(posedge buffer_clk) begin
       if (start_load[0][s]) begin
-        buffer16[s] <= '0;
+        buffer_q <= '0;
       end else if (pc0_load[0][s]) begin
-        buffer16[s] <= pc0_buffer - $signed({16'd0, pc0_drain});
+        buffer_q <= pc0_buffer - $signed({16'd0, pc0_drain});
       end else begin
-        buffer16[s] <= buffer16[s] + $signed({13'd0, x2_spent, 4'd0});
+        buffer_q <= buffer_q + $signed({13'd0, x2_spent, 4'd0});
       end
     end
 
     always_ff @(posedge offset_clk) begin
       if (start_load[1][s]) begin
-        offset16[s] <= $signed({9'd0, cfg_initial_offset, 4'd0});
+        offset_q <= $signed({9'd0, cfg_initial_offset, 4'd0});
       end else begin
-        offset16[s] <= pc0_offset + pc0_delta;
+        offset_q <= pc0_offset + pc0_delta;
       end
     end
 
     always_ff @(posedge remaining_clk) begin
       if (start_load[2][s]) begin
-        remaining[s] <= remaining_first;
+        remaining_q <= remaining_first;
       end else if (pc0_load[2][s]) begin
-        remaining[s] <= pc0_remaining + MAX_GROUP;
+        remaining_q <= pc0_remaining + MAX_GROUP;
       end else begin
-        remaining[s] <= remaining[s] - $signed({21'd0, x2_spent});
+        remaining_q <= remaining_q - $signed({21'd0, x2_spent});
       end
     end
+
+    assign buffer16[s] = buffer_q;
+    assign offset16[s] = offset_q;
+    assign remaining[s] = remaining_q;
   end
 
   always_ff @(posedge clk) begin
