@@ -268,25 +268,25 @@ module pe_ratectl
   logic signed [25:0] pc1_buffer_drained;
   logic signed [25:0] pc1_offset_after;
   logic signed [25:0] pc1_pad_num;
-  logic signed [29:0] pc1_final;
+  logic signed [TH_BITS-1:0] pc1_final;
 
   always_ff @(posedge clk) begin
     pc1_buffer_drained <= pc0_buffer - $signed({16'd0, pc0_drain});
     pc1_offset_after <= pc0_offset + pc0_delta;
     pc1_pad_num <= $signed({16'd0, pc0_drain}) - pc0_buffer + 26'sd15;
-    pc1_final <= pc0_remaining + MAX_GROUP;
+    pc1_final <= saturate(pc0_remaining + MAX_GROUP);
   end
 
   // PC1 at T+1: model fullness before this group's bits
   logic signed [21:0] pc2_z4;
-  logic signed [21:0] pc2_pad;
-  logic signed [29:0] pc2_final;
+  logic signed [TH_BITS-1:0] pc2_pad;
+  logic signed [TH_BITS-1:0] pc2_final;
 
   always_ff @(posedge clk) begin
     logic signed [25:0] z;
     z = pc1_buffer_drained + pc1_offset_after;
     pc2_z4 <= 22'(z >>> 4);
-    pc2_pad <= 22'(pc1_pad_num >>> 4);
+    pc2_pad <= saturate(30'(pc1_pad_num >>> 4));
     pc2_final <= pc1_final;
   end
 
@@ -314,9 +314,9 @@ module pe_ratectl
     for (int i = 1; i <= 3; i++) begin
       pc3_step[i] <= saturate(30'sd64 * 30'(i) - $signed({24'd0, z}));
     end
-    pc3_pad <= saturate(30'(pc2_pad));
+    pc3_pad <= pc2_pad;
     pc3_over <= saturate($signed({17'd0, cfg_rc_model_size}) - MAX_GROUP - 30'(pc2_z4));
-    pc3_final <= saturate(pc2_final);
+    pc3_final <= pc2_final;
   end
 
   // PC3 at T+3: range index for each step
