@@ -348,18 +348,19 @@ module pe_history
       .gclk    (entry_clk[1])
     );
 
-    logic [31:0] entry_q [2];
+    logic [31:0] entry_a;
+    logic [31:0] entry_b;
 
     always_ff @(posedge entry_clk[0]) begin
-      entry_q[0] <= next_entry[i];
+      entry_a <= next_entry[i];
     end
 
     always_ff @(posedge entry_clk[1]) begin
-      entry_q[1] <= next_entry[i];
+      entry_b <= next_entry[i];
     end
 
-    assign entry[0][i] = entry_q[0];
-    assign entry[1][i] = entry_q[1];
+    assign entry[0][i] = entry_a;
+    assign entry[1][i] = entry_b;
   end
 
 endmodule
