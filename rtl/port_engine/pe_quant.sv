@@ -272,8 +272,9 @@ module pe_quant
       e = $signed({3'b000, component(orig_midpoint, c)}) - $signed({3'b000, mid});
       bias = {2'b00, mask[10:1]};
       mp_mid[c] <= mid;
-      mp_neg[c] <= e[13];
-      mp_t[c] <= (12'(e[10:0]) ^ {1'b0, {11{e[13]}}}) + bias + 12'(e[13]);
+      mp_neg[c] <= e < 0;
+      mp_t[c] <= (e < 0) ? (12'({1'b0, mid}) - 12'(component(orig_midpoint, c)) + bias)
+                         : (12'(component(orig_midpoint, c)) - 12'({1'b0, mid}) + bias);
       mp_ql[c] <= ql;
       mp_n[c] <= depth(c) - ql;
     end
