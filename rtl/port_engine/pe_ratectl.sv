@@ -147,12 +147,8 @@ module pe_ratectl
     end
   end
 
-  always_comb begin
-    mul_factor = $signed({2'b00, cfg_chunk_size, 3'b000}) - $signed(16'(cfg_slice_width) * 16'(GROUP_BITS_PER_PIXEL));
-    mul_bit = 1'(cfg_slice_height >> (4'd12 - mul_step));
-  end
-
-  // step 0 clears, steps 1 to 12 take the height bits 11 down to 0, step 13 takes off the offset
+  // Step 0 takes the factor and clears the sum, steps 1 to 12 take the height bits 11 down to 0
+  // (each bit registered a step ahead), and step 13 takes off the offset.
   logic mul_clk;
 
   clock_gate u_mul_gate (
@@ -163,7 +159,10 @@ module pe_ratectl
   );
 
   always_ff @(posedge mul_clk) begin
+    mul_bit <= 1'(cfg_slice_height >> (4'd11 - mul_step));
     if (mul_step == 4'd0) begin
+      mul_factor <= $signed({2'b00, cfg_chunk_size, 3'b000})
+                  - $signed(16'(cfg_slice_width) * 16'(GROUP_BITS_PER_PIXEL));
       mul_sum <= '0;
     end else if (mul_step <= 4'd12) begin
       mul_sum <= (mul_sum <<< 1) + (mul_bit ? SUM_BITS'(mul_factor) : '0);
