@@ -114,7 +114,7 @@ module pe_code_path
 
   // reconstruction: T+2, T+4, T+6 (slice B one cycle later)
   logic [31:0] recon_value;
-  logic [32:0] level_value;
+  logic [29:0] level_value;
 
   always_comb begin
     recon_value = '0;
@@ -130,7 +130,7 @@ module pe_code_path
       end else begin
         value = sum[10:0];
       end
-      level_value[11*c +: 11] = level_neg[c] ? 11'(-level_mag[c]) : level_mag[c][10:0];
+      level_value[10*c +: 10] = level_neg[c] ? 10'(-level_mag[c]) : level_mag[c][9:0];
       case (c)
         0: recon_value[31:22] = value[9:0];
         1: recon_value[21:11] = value;
@@ -139,10 +139,14 @@ module pe_code_path
     end
   end
 
+  // A path's levels reach the record only for components that do not fall back to midpoint
+  // prediction, and then every level of the component is shorter than n <= 11 bits, so 10 bits
+  // of each level are kept and sign-extended at X2.
+  //
   // Both slices' pixels pass down one delay line with no enable. Pixel k of a group is made
   // 6 - 2k cycles before its slice's X2, so X2 finds it at tap 5 - 2k whichever slice it is.
   logic [31:0] recon_line [6];
-  logic [32:0] level_line [6];
+  logic [29:0] level_line [6];
 
   always_ff @(posedge clk) begin
     recon_line[0] <= recon_value;
@@ -240,7 +244,7 @@ module pe_code_path
     for (int k = 0; k < 3; k++) begin
       group_recon[32*k +: 32] = recon_line[5 - 2*k];
       for (int c = 0; c < 3; c++) begin
-        group_levels[(3*c + k)*11 +: 11] = level_line[5 - 2*k][11*c +: 11];
+        group_levels[(3*c + k)*11 +: 11] = 11'($signed(level_line[5 - 2*k][10*c +: 10]));
       end
     end
   end
