@@ -19,13 +19,6 @@ module pe_code_path
   input  logic [11:0]          unit_ps,
   input  logic [11:0]          unit_n,
 
-  // unit-size constants of both paths at X0
-  input  logic [11:0]          x0_ps,
-  input  logic [11:0]          x0_n,
-  input  logic [17:0]          x0_u_mpp,
-  input  logic [17:0]          x0_u_ps,
-  input  logic [17:0]          x0_u_step,
-
   // prediction, |e| + bias and sign, valid at the quantization stage
   input  logic [32:0]          prediction,
   input  logic [35:0]          magnitude,
@@ -169,11 +162,16 @@ module pe_code_path
     end
   end
 
-  // unit-size constants of this path at T+5
+  // unit-size constants at T+5
   logic [3:0] c_s01 [3];
+  logic [3:0] c_ps [3];
+  logic [3:0] c_n [3];
   logic [5:0] c_u_low [3];
   logic       c_mpp_low [3];
   logic [3:0] c_cs_low [3];
+  logic [5:0] c_u_mpp [3];
+  logic [5:0] c_u_ps [3];
+  logic [5:0] c_u_step [3];
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
@@ -186,9 +184,14 @@ module pe_code_path
       s = size_01[c];
       cs = (s > ps) ? s : ps;
       c_s01[c] <= s;
+      c_ps[c] <= ps;
+      c_n[c] <= n;
       c_mpp_low[c] <= s >= n;
       c_cs_low[c] <= (s >= n) ? n : cs;
       c_u_low[c] <= (s >= n) ? (6'({n, 2'b00}) - 6'(ps)) : (6'({cs, 2'b00}) - 6'(ps) + 6'd1);
+      c_u_mpp[c] <= 6'({n, 2'b00}) - 6'(ps);
+      c_u_ps[c] <= 6'({ps, 2'b00}) - 6'(ps) + 6'd1;
+      c_u_step[c] <= 6'd1 - 6'(ps);
     end
   end
 
@@ -200,25 +203,21 @@ module pe_code_path
   always_comb begin
     for (int c = 0; c < 3; c++) begin
       logic [3:0] b;
-      logic [3:0] ps;
-      logic [3:0] n;
       b = level_size[c];
-      ps = x0_ps[4*c +: 4];
-      n = x0_n[4*c +: 4];
       if (b <= c_s01[c]) begin
         unit_c[c] = c_u_low[c];
         mpp_c[c] = c_mpp_low[c];
         cs_c[c] = c_cs_low[c];
-      end else if (b >= n) begin
-        unit_c[c] = x0_u_mpp[6*c +: 6];
+      end else if (b >= c_n[c]) begin
+        unit_c[c] = c_u_mpp[c];
         mpp_c[c] = 1'b1;
-        cs_c[c] = n;
-      end else if (b <= ps) begin
-        unit_c[c] = x0_u_ps[6*c +: 6];
+        cs_c[c] = c_n[c];
+      end else if (b <= c_ps[c]) begin
+        unit_c[c] = c_u_ps[c];
         mpp_c[c] = 1'b0;
-        cs_c[c] = ps;
+        cs_c[c] = c_ps[c];
       end else begin
-        unit_c[c] = 6'({b, 2'b00}) + x0_u_step[6*c +: 6];
+        unit_c[c] = 6'({b, 2'b00}) + c_u_step[c];
         mpp_c[c] = 1'b0;
         cs_c[c] = b;
       end

@@ -140,27 +140,6 @@ module pe_quant
     end
   end
 
-  // unit-size constants that depend only on the predicted and maximum sizes, shared by both paths
-  logic [11:0] x0_ps;
-  logic [11:0] x0_n;
-  logic [17:0] x0_u_mpp;
-  logic [17:0] x0_u_ps;
-  logic [17:0] x0_u_step;
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 3; c++) begin
-      logic [3:0] n;
-      logic [3:0] ps;
-      n = unit_n[4*c +: 4];
-      ps = unit_ps[4*c +: 4];
-      x0_ps[4*c +: 4] <= ps;
-      x0_n[4*c +: 4] <= n;
-      x0_u_mpp[6*c +: 6] <= 6'({n, 2'b00}) - 6'(ps);
-      x0_u_ps[6*c +: 6] <= 6'({ps, 2'b00}) - 6'(ps) + 6'd1;
-      x0_u_step[6*c +: 6] <= 6'd1 - 6'(ps);
-    end
-  end
-
   // the two prediction paths
   logic [95:0] m_recon;
   logic [98:0] m_levels;
@@ -182,11 +161,6 @@ module pe_quant
     .qp_b         (qp_b),
     .unit_ps      (unit_ps),
     .unit_n       (unit_n),
-    .x0_ps        (x0_ps),
-    .x0_n         (x0_n),
-    .x0_u_mpp     (x0_u_mpp),
-    .x0_u_ps      (x0_u_ps),
-    .x0_u_step    (x0_u_step),
     .prediction   (prediction),
     .magnitude    (magnitude),
     .negative     (negative),
@@ -209,11 +183,6 @@ module pe_quant
     .qp_b         (qp_b),
     .unit_ps      (unit_ps),
     .unit_n       (unit_n),
-    .x0_ps        (x0_ps),
-    .x0_n         (x0_n),
-    .x0_u_mpp     (x0_u_mpp),
-    .x0_u_ps      (x0_u_ps),
-    .x0_u_step    (x0_u_step),
     .prediction   (bp_prediction),
     .magnitude    (bp_magnitude),
     .negative     (bp_negative),
