@@ -96,16 +96,6 @@ module pe_ratectl
     end
   endfunction
 
-  function automatic logic [4:0] clamp_qp(input logic [5:0] qp, input logic [4:0] low, input logic [4:0] high);
-    if ($signed(qp) < $signed({1'b0, low})) begin
-      clamp_qp = low;
-    end else if ($signed(qp) > $signed({1'b0, high})) begin
-      clamp_qp = high;
-    end else begin
-      clamp_qp = qp[4:0];
-    end
-  endfunction
-
   // frame constants
   logic [9:0]  bpg16;
   logic [5:0]  target_base;
@@ -442,36 +432,47 @@ module pe_ratectl
     end
   endfunction
 
-  // QP candidates of one group, for each range step j and direction (hold, up, down), clamped
-  // to the step's range; the flatness override makes a second set
+  // QP of one group for each range step j and direction d (hold, up, down): the moved QP clamped
+  // to the step's range, and a second value under the flatness override. Only the comparisons
+  // are prepared at X0 (below and above the range, over the flatness QP), and X1 selects.
   typedef struct packed {
     logic [4:0] plain;
     logic [4:0] flat;
   } qp_pair_t;
 
-  function automatic qp_pair_t candidate(input logic [5:0] moved, input logic [4:0] low,
-                                         input logic [4:0] high, input logic [4:0] flatness_qp);
-    logic [4:0] clamped;
-    clamped = clamp_qp(moved, low, high);
-    candidate.plain = clamped;
-    candidate.flat = (clamped > flatness_qp) ? flatness_qp : clamped;
-  endfunction
+  typedef struct packed {
+    logic [3:0][4:0] low;
+    logic [3:0][4:0] high;
+    logic [3:0][2:0] below;
+    logic [3:0][2:0] above;
+    logic [3:0]      low_flat;
+    logic [3:0]      high_flat;
+    logic [2:0]      moved_flat;
+  } clamp_t;
 
   // QP from the comparison: range step, direction, then the overrides
-  function automatic qp_pair_t select_qp(input compare_t r, input qp_pair_t cand [4][3]);
+  function automatic qp_pair_t select_qp(input compare_t r, input clamp_t k, input logic [4:0] moved [3],
+                                         input logic [4:0] flatness_qp);
     logic [2:0] step;
     logic [1:0] j;
+    logic [1:0] d;
     logic       force_max;
+    logic       flat_over;
     qp_pair_t   pick;
     step = r.pad ? r.step_pad : r.step_plain;
     j = step[2] ? 2'd3 : step[1] ? 2'd2 : step[0] ? 2'd1 : 2'd0;
-    if (r.up[j]) begin
-      pick = cand[j][1];
-    end else if (r.down[j]) begin
-      pick = cand[j][2];
+    d = r.up[j] ? 2'd1 : r.down[j] ? 2'd2 : 2'd0;
+    if (k.below[j][d]) begin
+      pick.plain = k.low[j];
+      flat_over = k.low_flat[j];
+    end else if (k.above[j][d]) begin
+      pick.plain = k.high[j];
+      flat_over = k.high_flat[j];
     end else begin
-      pick = cand[j][0];
+      pick.plain = moved[d];
+      flat_over = k.moved_flat[d];
     end
+    pick.flat = flat_over ? flatness_qp : pick.plain;
     force_max = r.pad ? (r.over[1] || r.final_force[1]) : (r.over[0] || r.final_force[0]);
     select_qp.plain = force_max ? QP_MAX : pick.plain;
     select_qp.flat = force_max ? QP_MAX : pick.flat;
@@ -505,13 +506,25 @@ module pe_ratectl
     x0_b_less = unit_sum_b < unit_sum_m;
   end
 
-  qp_pair_t x0_cand [4][3];
+  logic [5:0] x0_moved [3];
+  clamp_t     x0_clamp;
 
   always_comb begin
+    x0_moved[0] = {1'b0, qp_reg[x0_slice]};
+    x0_moved[1] = {1'b0, qp_reg[x0_slice]} + 6'd1;
+    x0_moved[2] = {1'b0, qp_reg[x0_slice]} - 6'd1;
     for (int j = 0; j < 4; j++) begin
-      x0_cand[j][0] = candidate({1'b0, qp_reg[x0_slice]}, th_min[j], th_max[j], cfg_flatness_qp);
-      x0_cand[j][1] = candidate({1'b0, qp_reg[x0_slice]} + 6'd1, th_min[j], th_max[j], cfg_flatness_qp);
-      x0_cand[j][2] = candidate({1'b0, qp_reg[x0_slice]} - 6'd1, th_min[j], th_max[j], cfg_flatness_qp);
+      x0_clamp.low[j] = th_min[j];
+      x0_clamp.high[j] = th_max[j];
+      x0_clamp.low_flat[j] = th_min[j] > cfg_flatness_qp;
+      x0_clamp.high_flat[j] = th_max[j] > cfg_flatness_qp;
+      for (int d = 0; d < 3; d++) begin
+        x0_clamp.below[j][d] = $signed(x0_moved[d]) < $signed({1'b0, th_min[j]});
+        x0_clamp.above[j][d] = $signed(x0_moved[d]) > $signed({1'b0, th_max[j]});
+      end
+    end
+    for (int d = 0; d < 3; d++) begin
+      x0_clamp.moved_flat[d] = x0_moved[d][4:0] > cfg_flatness_qp;
     end
   end
 
@@ -522,7 +535,7 @@ module pe_ratectl
   logic       x1_b_less;
   logic       x1_bp_allowed;
   compare_t   x1_h;
-  qp_pair_t   x1_cand [4][3];
+  clamp_t     x1_clamp;
   logic [1:0] x1_flag_bits;
 
   always_ff @(posedge clk) begin
@@ -533,7 +546,7 @@ module pe_ratectl
     x1_big_b <= x0_big_b;
     x1_b_less <= x0_b_less;
     x1_bp_allowed <= bp_allowed_x0;
-    x1_cand <= x0_cand;
+    x1_clamp <= x0_clamp;
   end
 
   // flag bits of a prediction-mode group held from T+5 to X1
@@ -550,14 +563,19 @@ module pe_ratectl
   logic     x1_bp;
   compare_t x1_p;
   qp_pair_t x1_qp;
+  logic [4:0] x1_moved [3];
 
+  // The slice's QP register holds from T-1 to the next group's T-1, so X1 reads it again.
   assign x1_slice = sched[K_X1 + 1];
+  assign x1_moved[0] = qp_reg[x1_slice];
+  assign x1_moved[1] = qp_reg[x1_slice] + 5'd1;
+  assign x1_moved[2] = qp_reg[x1_slice] - 5'd1;
 
   always_comb begin
     x1_ich = ich_ok && x1_big_m && (!x1_bp_allowed || x1_big_b);
     x1_bp = !x1_ich && x1_bp_allowed && x1_b_less;
     x1_p = x1_ich ? x1_h : (x1_bp ? x1_b : x1_m);
-    x1_qp = select_qp(x1_p, x1_cand);
+    x1_qp = select_qp(x1_p, x1_clamp, x1_moved, cfg_flatness_qp);
   end
 
   // The first group of a frame loads its QP at T-2, after the previous group's X1 (which it
