@@ -287,7 +287,7 @@ module pe_ratectl
   logic signed [TH_BITS-1:0] pc3_final;
 
   // The thresholds are 0 to 255 and the steps add at most 3, so the level is clamped to -4..259,
-  // where every threshold is below or above it exactly as before.
+  // where every threshold falls on the same side as for the unclamped level.
   always_ff @(posedge clk) begin
     logic [5:0]         z;
     logic signed [15:0] h0;
