@@ -210,6 +210,8 @@ module pe_entropy
   end
 
   // stage 1
+  // The stage data registers load every cycle, because every use of them is qualified by
+  // the stage's valid bit, and an enable would cost a multiplexer per bit.
   always_ff @(posedge clk) begin
     if (!rst_n || frame_start) begin
       s1_valid <= 1'b0;
@@ -224,31 +226,29 @@ module pe_entropy
     logic [11:0] n;
     logic [98:0] q;
     logic [14:0] idx;
-    if (issue) begin
-      cs = record_cs[issue_slice];
-      ps = record_ps[issue_slice];
-      n = record_n[issue_slice];
-      q = record_q[issue_slice];
-      idx = record_idx[issue_slice];
-      s1_slice <= issue_slice;
-      s1_flush <= (item > 4'd2);
-      s1_final <= (item == 4'd8);
-      s1_substream <= item_substream;
-      s1_ich <= record_ich[issue_slice];
-      s1_cs <= cs[4*item_substream +: 4];
-      s1_ones <= cs[4*item_substream +: 4] - ps[4*item_substream +: 4];
-      s1_stop <= cs[4*item_substream +: 4] != n[4*item_substream +: 4];
-      for (int k = 0; k < 3; k++) begin
-        s1_q[k] <= q[(3*item_substream+k)*11 +: 11];
-      end
-      s1_idx <= idx[5*item_substream +: 5];
-      if (item_substream != 2'd0) begin
-        s1_flags <= 3'b000;
-        s1_flags_len <= 2'd0;
-      end else begin
-        s1_flags <= flags;
-        s1_flags_len <= flags_len;
-      end
+    cs = record_cs[issue_slice];
+    ps = record_ps[issue_slice];
+    n = record_n[issue_slice];
+    q = record_q[issue_slice];
+    idx = record_idx[issue_slice];
+    s1_slice <= issue_slice;
+    s1_flush <= (item > 4'd2);
+    s1_final <= (item == 4'd8);
+    s1_substream <= item_substream;
+    s1_ich <= record_ich[issue_slice];
+    s1_cs <= cs[4*item_substream +: 4];
+    s1_ones <= cs[4*item_substream +: 4] - ps[4*item_substream +: 4];
+    s1_stop <= cs[4*item_substream +: 4] != n[4*item_substream +: 4];
+    for (int k = 0; k < 3; k++) begin
+      s1_q[k] <= q[(3*item_substream+k)*11 +: 11];
+    end
+    s1_idx <= idx[5*item_substream +: 5];
+    if (item_substream != 2'd0) begin
+      s1_flags <= 3'b000;
+      s1_flags_len <= 2'd0;
+    end else begin
+      s1_flags <= flags;
+      s1_flags_len <= flags_len;
     end
   end
 
@@ -267,27 +267,25 @@ module pe_entropy
     logic [3:0]  prefix_len;
     logic [10:0] mask;
     logic [32:0] residuals;
-    if (s1_valid) begin
-      ones = (12'd1 << s1_ones) - 12'd1;
-      prefix = s1_stop ? {ones[10:0], 1'b0} : ones;
-      prefix_len = s1_ones + {3'b000, s1_stop};
-      mask = (11'd1 << s1_cs) - 11'd1;
-      residuals = (33'(s1_q[0] & mask) << (2 * s1_cs)) | (33'(s1_q[1] & mask) << s1_cs) | 33'(s1_q[2] & mask);
-      s2_slice <= s1_slice;
-      s2_flush <= s1_flush;
-      s2_final <= s1_final;
-      s2_substream <= s1_substream;
-      if (s1_ich) begin
-        s2_head <= 14'(s1_flags);
-        s2_head_len <= {2'b00, s1_flags_len};
-        s2_body <= 33'(s1_idx[ICH_IDX_BITS-1:0]);
-        s2_body_len <= 6'(ICH_IDX_BITS);
-      end else begin
-        s2_head <= (14'(s1_flags) << prefix_len) | 14'(prefix);
-        s2_head_len <= prefix_len + {2'b00, s1_flags_len};
-        s2_body <= residuals;
-        s2_body_len <= 6'(s1_cs) + {1'b0, s1_cs, 1'b0};
-      end
+    ones = (12'd1 << s1_ones) - 12'd1;
+    prefix = s1_stop ? {ones[10:0], 1'b0} : ones;
+    prefix_len = s1_ones + {3'b000, s1_stop};
+    mask = (11'd1 << s1_cs) - 11'd1;
+    residuals = (33'(s1_q[0] & mask) << (2 * s1_cs)) | (33'(s1_q[1] & mask) << s1_cs) | 33'(s1_q[2] & mask);
+    s2_slice <= s1_slice;
+    s2_flush <= s1_flush;
+    s2_final <= s1_final;
+    s2_substream <= s1_substream;
+    if (s1_ich) begin
+      s2_head <= 14'(s1_flags);
+      s2_head_len <= {2'b00, s1_flags_len};
+      s2_body <= 33'(s1_idx[ICH_IDX_BITS-1:0]);
+      s2_body_len <= 6'(ICH_IDX_BITS);
+    end else begin
+      s2_head <= (14'(s1_flags) << prefix_len) | 14'(prefix);
+      s2_head_len <= prefix_len + {2'b00, s1_flags_len};
+      s2_body <= residuals;
+      s2_body_len <= 6'(s1_cs) + {1'b0, s1_cs, 1'b0};
     end
   end
 
@@ -301,14 +299,12 @@ module pe_entropy
   end
 
   always_ff @(posedge clk) begin
-    if (s2_valid) begin
-      s3_slice <= s2_slice;
-      s3_flush <= s2_flush;
-      s3_final <= s2_final;
-      s3_substream <= s2_substream;
-      s3_element <= SE_BITS'((47'(s2_head) << s2_body_len) | 47'(s2_body));
-      s3_len <= 6'(s2_head_len) + s2_body_len;
-    end
+    s3_slice <= s2_slice;
+    s3_flush <= s2_flush;
+    s3_final <= s2_final;
+    s3_substream <= s2_substream;
+    s3_element <= SE_BITS'((47'(s2_head) << s2_body_len) | 47'(s2_body));
+    s3_len <= 6'(s2_head_len) + s2_body_len;
   end
 
   assign s3_word_index = s3_slice ? 3'(s3_substream) + 3'd3 : 3'(s3_substream);
@@ -325,19 +321,17 @@ module pe_entropy
 
   always_ff @(posedge clk) begin
     logic [6:0] sum;
-    if (s3_valid) begin
-      sum = 7'(fill[s3_word_index]) + 7'(s3_len);
-      s4_slice <= s3_slice;
-      s4_flush <= s3_flush;
-      s4_final <= s3_final;
-      s4_word_index <= s3_word_index;
-      s4_select <= 6'b000001 << s3_word_index;
-      s4_element <= s3_element << (6'(SE_BITS) - s3_len);
-      s4_word <= word[s3_word_index];
-      s4_fill <= fill[s3_word_index];
-      s4_full <= (sum >= 7'd48);
-      s4_total <= s3_flush ? 6'd0 : ((sum >= 7'd48) ? 6'(sum - 7'd48) : 6'(sum));
-    end
+    sum = 7'(fill[s3_word_index]) + 7'(s3_len);
+    s4_slice <= s3_slice;
+    s4_flush <= s3_flush;
+    s4_final <= s3_final;
+    s4_word_index <= s3_word_index;
+    s4_select <= 6'b000001 << s3_word_index;
+    s4_element <= s3_element << (6'(SE_BITS) - s3_len);
+    s4_word <= word[s3_word_index];
+    s4_fill <= fill[s3_word_index];
+    s4_full <= (sum >= 7'd48);
+    s4_total <= s3_flush ? 6'd0 : ((sum >= 7'd48) ? 6'(sum - 7'd48) : 6'(sum));
   end
 
   // stage 5: append, or write out the partial word on a flush item
@@ -395,11 +389,9 @@ module pe_entropy
   end
 
   always_ff @(posedge clk) begin
-    if (emit) begin
-      wr_slice <= s4_slice;
-      wr_slot <= slot_index[7*s4_word_index +: 7];
-      wr_data <= emit_data;
-    end
+    wr_slice <= s4_slice;
+    wr_slot <= slot_index[7*s4_word_index +: 7];
+    wr_data <= emit_data;
   end
 
 endmodule

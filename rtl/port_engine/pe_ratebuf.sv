@@ -92,13 +92,8 @@ module pe_ratebuf
   end
 
   always_ff @(posedge clk_core) begin
-    if (ent_wr_valid) begin
-      mem_waddr <= ent_wr_slot;
-      mem_wdata <= ent_wr_data;
-    end else if (pad_valid) begin
-      mem_waddr <= pad_slot;
-      mem_wdata <= '0;
-    end
+    mem_waddr <= ent_wr_valid ? ent_wr_slot : pad_slot;
+    mem_wdata <= ent_wr_valid ? ent_wr_data : '0;
   end
 
   rb_mem u_mem (
