@@ -34,7 +34,14 @@ module pe_entropy
   output logic        wr_slice,
   output logic [6:0]  wr_slot,
   output logic [47:0] wr_data,
-  output logic [1:0]  flush_done
+  output logic [1:0]  flush_done,
+  output logic [1:0]  held_sg_first,
+  output logic [1:0]  held_ich,
+  output logic [1:0]  held_bp_allowed,
+  output logic [23:0] held_ps,
+  output logic [23:0] held_cs,
+  output logic [23:0] held_n,
+  output logic [1:0]  held_last
 );
 
   localparam int SE_BITS = 44;
@@ -152,6 +159,15 @@ module pe_entropy
         sequence_item[s] <= sequence_item[s] + 4'd1;
       end
     end
+
+    // the decoder models read the record too
+    assign held_sg_first[s] = record_sg_first[s];
+    assign held_ich[s] = record_ich[s];
+    assign held_bp_allowed[s] = record_bp_allowed[s];
+    assign held_ps[12*s +: 12] = record_ps[s];
+    assign held_cs[12*s +: 12] = record_cs[s];
+    assign held_n[12*s +: 12] = record_n[s];
+    assign held_last[s] = record_last[s];
 
     // a slice's next group comes nine cycles after its last one, when its items are out
     group_spacing: assert property (@(posedge clk) disable iff (!rst_n) !(grp_valid && grp_slice == s) || !sequence_active[s]);

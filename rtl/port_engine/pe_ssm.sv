@@ -14,14 +14,14 @@ module pe_ssm
   input  logic [22:0] slice_bytes,
   input  logic        slice_bytes_ready,
   input  logic        grp_valid,
-  input  logic        grp_sg_first,
-  input  logic        grp_ich,
-  input  logic        grp_bp_allowed,
-  input  logic [11:0] grp_ps,
-  input  logic [11:0] grp_cs,
-  input  logic [11:0] grp_n,
   input  logic        grp_pad,
-  input  logic        grp_last,
+  input  logic        held_sg_first,
+  input  logic        held_ich,
+  input  logic        held_bp_allowed,
+  input  logic [11:0] held_ps,
+  input  logic [11:0] held_cs,
+  input  logic [11:0] held_n,
+  input  logic        held_last,
   input  logic [7:0]  reserve_ptr,
   input  logic [7:0]  free_slots,
   output logic [2:0]  reserve_count,
@@ -43,16 +43,10 @@ module pe_ssm
 
   localparam int FULL_BITS = 7;
 
-  // stage 1 captures the group, stage 2 holds the element sizes
+  // stage 1 reads the group, stage 2 holds the element sizes
   logic        s1_valid;
-  logic        s1_sg_first;
-  logic        s1_ich;
   logic        s1_bp_flag;
-  logic [11:0] s1_ps;
-  logic [11:0] s1_cs;
-  logic [11:0] s1_n;
   logic        s1_pad;
-  logic        s1_last;
   logic        s2_valid;
   logic [5:0]  s2_size [3];
   logic        s2_pad;
@@ -72,12 +66,11 @@ module pe_ssm
   logic        cut_seen;
   logic        fill_wait;
   logic [4:0]  inside_budget;
-  logic [22:0] stream_bytes_after [5];
-  logic [22:0] stream_bytes_next;
-  logic signed [23:0] remaining_after [5];
+  logic [2:0]  stream_words;
 
 
-  // stage 1
+  // Stage 1 takes the group's fields from the entropy coder's record of the slice, which is
+  // loaded with the same grp_valid and holds them until the slice's next group.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
@@ -87,17 +80,10 @@ module pe_ssm
   end
 
   always_ff @(posedge clk) begin
-    if (grp_valid) begin
-      s1_sg_first <= grp_sg_first;
-      s1_ich <= grp_ich;
-      s1_bp_flag <= grp_bp_allowed && !grp_ich;
-      s1_ps <= grp_ps;
-      s1_cs <= grp_cs;
-      s1_n <= grp_n;
-      s1_pad <= grp_pad;
-      s1_last <= grp_last;
-    end
+    s1_pad <= grp_pad;
   end
+
+  assign s1_bp_flag = held_bp_allowed && !held_ich;
 
   // stage 2: element sizes, unit = prefix plus three residuals
   always_ff @(posedge clk) begin
@@ -116,14 +102,14 @@ module pe_ssm
     return 6'(cs - ps) + 6'(cs != n) + 6'(cs) + {1'b0, cs, 1'b0};
   endfunction
 
+  // stage data registers load every cycle, their uses are qualified by s2_valid
   always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      s2_size[0] <= element_size(s1_ich, s1_cs[3:0], s1_ps[3:0], s1_n[3:0]) + 6'd1 + 6'(s1_sg_first) + 6'(s1_bp_flag);
-      s2_size[1] <= element_size(s1_ich, s1_cs[7:4], s1_ps[7:4], s1_n[7:4]);
-      s2_size[2] <= element_size(s1_ich, s1_cs[11:8], s1_ps[11:8], s1_n[11:8]);
-      s2_pad <= s1_pad;
-      s2_last <= s1_last;
-    end
+    s2_size[0] <= element_size(held_ich, held_cs[3:0], held_ps[3:0], held_n[3:0]) + 6'd1 + 6'(held_sg_first)
+                + 6'(s1_bp_flag);
+    s2_size[1] <= element_size(held_ich, held_cs[7:4], held_ps[7:4], held_n[7:4]);
+    s2_size[2] <= element_size(held_ich, held_cs[11:8], held_ps[11:8], held_n[11:8]);
+    s2_pad <= s1_pad;
+    s2_last <= held_last;
   end
 
   // stage 3: requests, slots in stream order, balances
@@ -181,21 +167,14 @@ module pe_ssm
     end
   end
 
-  // stream length and budget, with the sums for every entry count formed ahead of the count
-  always_comb begin
-    for (int k = 0; k < 5; k++) begin
-      stream_bytes_after[k] = stream_bytes + 23'(6 * k);
-      remaining_after[k] = remaining - 24'(6 * k);
-    end
-  end
-
-  assign stream_bytes_next = s2_valid ? stream_bytes_after[pad_offset + {2'b00, s2_pad}] : stream_bytes;
+  // stream length, every word emitted or cut
+  assign stream_words = s2_valid ? pad_offset + {2'b00, s2_pad} : 3'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n || frame_start) begin
       stream_bytes <= '0;
     end else begin
-      stream_bytes <= stream_bytes_next;
+      stream_bytes <= stream_bytes + 23'(6 * stream_words);
     end
   end
 
@@ -214,7 +193,7 @@ module pe_ssm
       remaining <= $signed({1'b0, slice_bytes}) - $signed({1'b0, stream_bytes});
       remaining_loaded <= 1'b1;
     end else if (s2_valid || fill_entry) begin
-      remaining <= remaining_after[entry_count];
+      remaining <= remaining - 24'(6 * entry_count);
     end
   end
 

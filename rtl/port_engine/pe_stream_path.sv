@@ -77,6 +77,13 @@ module pe_stream_path
   logic [6:0]  entropy_wr_slot;
   logic [47:0] entropy_wr_data;
   logic [1:0]  lines_released;
+  logic [1:0]  held_sg_first;
+  logic [1:0]  held_ich;
+  logic [1:0]  held_bp_allowed;
+  logic [23:0] held_ps;
+  logic [23:0] held_cs;
+  logic [23:0] held_n;
+  logic [1:0]  held_last;
 
   // release count and frame descriptors into tx_clk
   logic [7:0]  release_count;
@@ -146,14 +153,14 @@ module pe_stream_path
       .slice_bytes       (cfg_slice_bytes),
       .slice_bytes_ready (cfg_slice_bytes_ready),
       .grp_valid         (slice_grp_valid[s]),
-      .grp_sg_first      (grp_sg_first),
-      .grp_ich           (grp_ich),
-      .grp_bp_allowed    (grp_bp_allowed),
-      .grp_ps            (grp_ps),
-      .grp_cs            (grp_cs),
-      .grp_n             (grp_n),
       .grp_pad           (grp_pad),
-      .grp_last          (grp_last),
+      .held_sg_first     (held_sg_first[s]),
+      .held_ich          (held_ich[s]),
+      .held_bp_allowed   (held_bp_allowed[s]),
+      .held_ps           (held_ps[12*s +: 12]),
+      .held_cs           (held_cs[12*s +: 12]),
+      .held_n            (held_n[12*s +: 12]),
+      .held_last         (held_last[s]),
       .reserve_ptr       (reserve_ptr[s]),
       .free_slots        (free_slots[s]),
       .reserve_count     (reserve_count[s]),
@@ -204,7 +211,14 @@ module pe_stream_path
     .wr_slice       (entropy_wr_slice),
     .wr_slot        (entropy_wr_slot),
     .wr_data        (entropy_wr_data),
-    .flush_done     (flush_done)
+    .flush_done     (flush_done),
+    .held_sg_first  (held_sg_first),
+    .held_ich       (held_ich),
+    .held_bp_allowed (held_bp_allowed),
+    .held_ps        (held_ps),
+    .held_cs        (held_cs),
+    .held_n         (held_n),
+    .held_last      (held_last)
   );
 
   pe_ratebuf u_rb_a (
