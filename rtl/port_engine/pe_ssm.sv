@@ -55,6 +55,7 @@ module pe_ssm
   logic [FULL_BITS-1:0] full [3];
   logic [2:0]  request;
   logic [2:0]  entry_count;
+  logic [2:0]  group_count;
   logic [2:0]  entry_cut;
   logic [2:0]  entry_offset [3];
   logic        pad_cut;
@@ -139,19 +140,18 @@ module pe_ssm
   end
 
   always_comb begin
-    entry_count = '0;
+    group_count = '0;
     for (int s = 0; s < 3; s++) begin
       if (request[s] && !entry_cut[s]) begin
-        entry_count = entry_count + 3'd1;
+        group_count = group_count + 3'd1;
       end
     end
     if (s2_valid && s2_pad && !pad_cut) begin
-      entry_count = entry_count + 3'd1;
-    end
-    if (fill_entry) begin
-      entry_count = 3'd1;
+      group_count = group_count + 3'd1;
     end
   end
+
+  assign entry_count = fill_entry ? 3'd1 : group_count;
 
   assign reserve_count = entry_count;
 
@@ -185,6 +185,8 @@ module pe_ssm
     end
   end
 
+  // A fill word has its own subtraction, so that the free-slot check of fill_entry does not
+  // run through the budget adder.
   always_ff @(posedge clk) begin
     if (!rst_n || frame_start) begin
       remaining <= 24'h7fffff;
@@ -192,8 +194,10 @@ module pe_ssm
     end else if (slice_bytes_ready && !remaining_loaded && !s2_valid) begin
       remaining <= $signed({1'b0, slice_bytes}) - $signed({1'b0, stream_bytes});
       remaining_loaded <= 1'b1;
-    end else if (s2_valid || fill_entry) begin
-      remaining <= remaining - 24'(6 * entry_count);
+    end else if (fill_entry) begin
+      remaining <= remaining - 24'sd6;
+    end else if (s2_valid) begin
+      remaining <= remaining - 24'(6 * group_count);
     end
   end
 
