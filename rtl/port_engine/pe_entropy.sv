@@ -12,6 +12,7 @@ module pe_entropy
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        frame_start,
   input  logic        grp_valid,
   input  logic        grp_slice,
@@ -128,21 +129,56 @@ module pe_entropy
   logic [47:0] emit_data;
 
   // records and item sequences: three substreams, then six flush items after the last group
+  // The records sit behind clock gates, because as enabled flops they would cost a
+  // multiplexer per bit.
   for (genvar s = 0; s < 2; s++) begin : g_record
-    always_ff @(posedge clk) begin
-      if (grp_valid && grp_slice == s) begin
-        record_sg_first[s] <= grp_sg_first;
-        record_flat[s] <= grp_flat;
-        record_ich[s] <= grp_ich;
-        record_bp[s] <= grp_bp;
-        record_bp_allowed[s] <= grp_bp_allowed;
-        record_idx[s] <= grp_idx;
-        record_ps[s] <= grp_ps;
-        record_cs[s] <= grp_cs;
-        record_n[s] <= grp_n;
-        record_q[s] <= grp_q;
-        record_last[s] <= grp_last;
-      end
+    // each gated group gets registers of its own, so that no array is written on two clocks
+    logic        record_clk;
+    logic        sg_first;
+    logic        flat;
+    logic        ich;
+    logic        bp;
+    logic        bp_allowed;
+    logic [14:0] idx;
+    logic [11:0] ps;
+    logic [11:0] cs;
+    logic [11:0] n;
+    logic [98:0] q;
+    logic        last;
+
+    // Icarus loses the genvar in assigns placed after an instance that uses it, so the
+    // array connections come first.
+    assign record_sg_first[s] = sg_first;
+    assign record_flat[s] = flat;
+    assign record_ich[s] = ich;
+    assign record_bp[s] = bp;
+    assign record_bp_allowed[s] = bp_allowed;
+    assign record_idx[s] = idx;
+    assign record_ps[s] = ps;
+    assign record_cs[s] = cs;
+    assign record_n[s] = n;
+    assign record_q[s] = q;
+    assign record_last[s] = last;
+
+    clock_gate u_record_gate (
+      .clk     (clk),
+      .en      (grp_valid && grp_slice == s),
+      .test_en (test_en),
+      .gclk    (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      sg_first <= grp_sg_first;
+      flat <= grp_flat;
+      ich <= grp_ich;
+      bp <= grp_bp;
+      bp_allowed <= grp_bp_allowed;
+      idx <= grp_idx;
+      ps <= grp_ps;
+      cs <= grp_cs;
+      n <= grp_n;
+      q <= grp_q;
+      last <= grp_last;
     end
 
     always_ff @(posedge clk) begin
@@ -160,18 +196,18 @@ module pe_entropy
       end
     end
 
-    // the decoder models read the record too
-    assign held_sg_first[s] = record_sg_first[s];
-    assign held_ich[s] = record_ich[s];
-    assign held_bp_allowed[s] = record_bp_allowed[s];
-    assign held_ps[12*s +: 12] = record_ps[s];
-    assign held_cs[12*s +: 12] = record_cs[s];
-    assign held_n[12*s +: 12] = record_n[s];
-    assign held_last[s] = record_last[s];
-
     // a slice's next group comes nine cycles after its last one, when its items are out
     group_spacing: assert property (@(posedge clk) disable iff (!rst_n) !(grp_valid && grp_slice == s) || !sequence_active[s]);
   end
+
+  // the decoder models read the records too
+  assign held_sg_first = {record_sg_first[1], record_sg_first[0]};
+  assign held_ich = {record_ich[1], record_ich[0]};
+  assign held_bp_allowed = {record_bp_allowed[1], record_bp_allowed[0]};
+  assign held_ps = {record_ps[1], record_ps[0]};
+  assign held_cs = {record_cs[1], record_cs[0]};
+  assign held_n = {record_n[1], record_n[0]};
+  assign held_last = {record_last[1], record_last[0]};
 
   // A started sequence keeps the pipeline until its last item, then slice A goes first. The
   // choice is registered because it selects the whole record.
@@ -366,23 +402,34 @@ module pe_entropy
 
   assign slot_pop = emit ? s4_select : 6'b000000;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || frame_start) begin
-      for (int w = 0; w < 6; w++) begin
-        word[w] <= '0;
-        fill[w] <= '0;
-      end
-    end else begin
-      for (int w = 0; w < 6; w++) begin
-        if (s4_valid && s4_select[w] && !(s4_flush && !emit)) begin
-          fill[w] <= s4_total;
-          if (s4_flush) begin
-            word[w] <= '0;
-          end else if (s4_full) begin
-            word[w] <= {window[43:0], 4'b0000};
-          end else begin
-            word[w] <= window[91:44];
-          end
+  // gated like the records
+  for (genvar w = 0; w < 6; w++) begin : g_word
+    logic        word_clk;
+    logic [47:0] bits;
+    logic [5:0]  count;
+
+    assign word[w] = bits;
+    assign fill[w] = count;
+
+    clock_gate u_word_gate (
+      .clk     (clk),
+      .en      (!rst_n || frame_start || (s4_valid && s4_select[w] && !(s4_flush && !emit))),
+      .test_en (test_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (!rst_n || frame_start) begin
+        bits <= '0;
+        count <= '0;
+      end else begin
+        count <= s4_total;
+        if (s4_flush) begin
+          bits <= '0;
+        end else if (s4_full) begin
+          bits <= {window[43:0], 4'b0000};
+        end else begin
+          bits <= window[91:44];
         end
       end
     end

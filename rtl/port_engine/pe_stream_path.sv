@@ -9,6 +9,7 @@ module pe_stream_path
   input  logic        clk_core,
   input  logic        core_rst_n,
   input  logic        abort,
+  input  logic        test_en,
   input  logic        frame_start,
   input  logic        release_line,
   input  logic [10:0] cfg_chunk_size,
@@ -189,6 +190,7 @@ module pe_stream_path
   pe_entropy u_entropy (
     .clk            (clk_core),
     .rst_n          (stream_rst_n),
+    .test_en        (test_en),
     .frame_start    (frame_start),
     .grp_valid      (grp_valid),
     .grp_slice      (grp_slice),

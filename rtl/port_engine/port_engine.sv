@@ -304,6 +304,7 @@ module port_engine
     .clk_core              (clk_core),
     .core_rst_n            (core_rst_n),
     .abort                 (abort_q),
+    .test_en               (scan_en),
     .frame_start           (frame_start),
     .release_line          (release_q),
     .cfg_chunk_size        (cfg_chunk_size),

@@ -199,6 +199,7 @@ module stream_tb;
     .clk_core              (clk_core),
     .core_rst_n            (rst_core_sync_n),
     .abort                 (abort),
+    .test_en               (1'b0),
     .frame_start           (frame_start),
     .release_line          (release_line),
     .cfg_chunk_size        (cfg_chunk_size),

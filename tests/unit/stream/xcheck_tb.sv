@@ -75,6 +75,7 @@ module xcheck_tb;
     .clk_core              (clk_core),
     .core_rst_n            (core_rst_n),
     .abort                 (1'b0),
+    .test_en               (1'b0),
     .frame_start           (1'b0),
     .release_line          (1'b0),
     .cfg_chunk_size        (11'hx),
