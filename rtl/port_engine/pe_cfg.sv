@@ -107,7 +107,7 @@ module pe_cfg
     if (WIDTH != 0) begin : g_stored
       logic             shadow_clk;
       logic [WIDTH-1:0] shadow;
-      logic [WIDTH-1:0] active;
+      logic [WIDTH-1:0] active_n;
       logic [15:0]      fields;
 
       clock_gate u_shadow_gate (
@@ -123,12 +123,14 @@ module pe_cfg
         shadow <= fields[WIDTH-1:0];
       end
 
+      // The kit's scan flops have only an inverted output, so the active copy is stored
+      // inverted and its readers take the flop output as it is, with no inverter per bit.
       always_ff @(posedge active_clk) begin
-        active <= shadow;
+        active_n <= ~shadow;
       end
 
       assign shadow_word[k] = 16'(shadow);
-      assign active_word[k] = 16'(active);
+      assign active_word[k] = 16'(~active_n);
     end else begin : g_empty
       assign shadow_word[k] = '0;
       assign active_word[k] = '0;
