@@ -127,6 +127,9 @@ module pe_entropy
   logic [91:0] window;
   logic        emit;
   logic [47:0] emit_data;
+  logic        wr_slice_n;
+  logic [6:0]  wr_slot_n;
+  logic [47:0] wr_data_n;
 
   // records and item sequences: three substreams, then six flush items after the last group
   // The records sit behind clock gates, because as enabled flops they would cost a
@@ -451,10 +454,16 @@ module pe_entropy
     end
   end
 
+  // Stored inverted, because the kit's scan flops have only an inverted output and the
+  // rate buffers take these straight from the flops.
   always_ff @(posedge clk) begin
-    wr_slice <= s4_slice;
-    wr_slot <= slot_index[7*s4_word_index +: 7];
-    wr_data <= emit_data;
+    wr_slice_n <= !s4_slice;
+    wr_slot_n <= ~slot_index[7*s4_word_index +: 7];
+    wr_data_n <= ~emit_data;
   end
+
+  assign wr_slice = !wr_slice_n;
+  assign wr_slot = ~wr_slot_n;
+  assign wr_data = ~wr_data_n;
 
 endmodule

@@ -45,7 +45,9 @@ module pe_ratebuf
   logic [7:0]  read_ptr_core;
   logic        mem_wen;
   logic [6:0]  mem_waddr;
+  logic [6:0]  mem_waddr_n;
   logic [47:0] mem_wdata;
+  logic [47:0] mem_wdata_n;
   logic [11:0] mark_line;
   logic [11:0] released_line;
   logic [22:0] mark_target;
@@ -91,10 +93,14 @@ module pe_ratebuf
     end
   end
 
+  // stored inverted, as the macro takes them straight from the QN-only flops
   always_ff @(posedge clk_core) begin
-    mem_waddr <= ent_wr_valid ? ent_wr_slot : pad_slot;
-    mem_wdata <= ent_wr_valid ? ent_wr_data : '0;
+    mem_waddr_n <= ~(ent_wr_valid ? ent_wr_slot : pad_slot);
+    mem_wdata_n <= ~(ent_wr_valid ? ent_wr_data : '0);
   end
+
+  assign mem_waddr = ~mem_waddr_n;
+  assign mem_wdata = ~mem_wdata_n;
 
   rb_mem u_mem (
     .wr_clk  (clk_core),

@@ -10,16 +10,19 @@ module pe_stream_ptr_sync #(
   output logic [WIDTH-1:0] dst_count
 );
 
-  logic [WIDTH-1:0] src_gray;
+  logic [WIDTH-1:0] src_gray_n;
   logic [WIDTH-1:0] dst_gray;
   logic [WIDTH-1:0] dst_binary;
+  logic [WIDTH-1:0] dst_count_n;
 
   // src_count moves by at most one a cycle, so one Gray bit changes at a time
+  // Both registers are stored inverted, because the kit's scan flops have only an inverted
+  // output, so the synchronizer and the readers take the flop outputs with no inverter.
   always_ff @(posedge src_clk) begin
     if (!src_rst_n) begin
-      src_gray <= '0;
+      src_gray_n <= '1;
     end else begin
-      src_gray <= src_count ^ (src_count >> 1);
+      src_gray_n <= ~(src_count ^ (src_count >> 1));
     end
   end
 
@@ -27,7 +30,7 @@ module pe_stream_ptr_sync #(
     .WIDTH (WIDTH)
   ) u_sync (
     .clk (dst_clk),
-    .d   (src_gray),
+    .d   (~src_gray_n),
     .q   (dst_gray)
   );
 
@@ -41,10 +44,12 @@ module pe_stream_ptr_sync #(
 
   always_ff @(posedge dst_clk) begin
     if (!dst_rst_n) begin
-      dst_count <= '0;
+      dst_count_n <= '1;
     end else begin
-      dst_count <= dst_binary;
+      dst_count_n <= ~dst_binary;
     end
   end
+
+  assign dst_count = ~dst_count_n;
 
 endmodule
