@@ -5,7 +5,7 @@ out=build/stream
 kit=/opt/orfs/flow/platforms/asap7/verilog/stdcell
 mkdir -p $out
 iverilog -g2012 -gno-assertions -o $out/xcheck.vvp -s xcheck_tb \
-  rtl/dsc_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_bit.sv \
+  rtl/dsc_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/clock_gate.sv \
   rtl/macros/fakeregfile_128x64.sv rtl/mem/rb_mem.sv \
   rtl/port_engine/pe_ingress.sv rtl/port_engine/pe_ssm.sv rtl/port_engine/pe_entropy.sv \
   rtl/port_engine/pe_ratebuf.sv rtl/port_engine/pe_tx.sv rtl/port_engine/pe_tx_outstage.sv \
