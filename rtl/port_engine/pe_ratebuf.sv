@@ -10,6 +10,7 @@ module pe_ratebuf
 (
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        test_en,
   input  logic        frame_start,
   input  logic [10:0] chunk_size,
   input  logic [11:0] slice_height,
@@ -69,6 +70,14 @@ module pe_ratebuf
   logic        valid1;
   logic [2:0]  offset;
   logic        issue;
+  logic        next_valid0;
+  logic        next_valid1;
+  logic [3:0]  next_offset;
+  logic        word0_load;
+  logic        word1_load;
+  logic        word0_clk;
+  logic        word1_clk;
+  logic [47:0] word0_next;
 
   // reservations
   always_ff @(posedge clk_core) begin
@@ -222,50 +231,74 @@ module pe_ratebuf
   assign byte_first = word0[8*(5-offset) +: 8];
   assign byte_second = (offset == 3'd5) ? word1[47:40] : word0[8*(4-offset) +: 8];
 
+  // Words move only on a shift, a skip or a read, so each sits behind a clock gate: word0 takes
+  // word1 or the arriving read, word1 only the arriving read.
+  always_comb begin
+    logic [3:0] sum;
+    sum = {1'b0, offset} + {2'b00, consume};
+    next_valid0 = valid0;
+    next_valid1 = valid1;
+    next_offset = sum;
+    word0_load = 1'b0;
+    word1_load = 1'b0;
+    word0_next = word1;
+    if (sum >= 4'd6) begin
+      next_valid0 = valid1;
+      next_valid1 = 1'b0;
+      next_offset = sum - 4'd6;
+      word0_load = 1'b1;
+    end
+    // the tail of the last word of a frame is padding
+    if (skip && next_offset != 4'd0) begin
+      next_valid0 = next_valid1;
+      next_valid1 = 1'b0;
+      next_offset = 4'd0;
+      word0_load = 1'b1;
+    end
+    if (read_arriving) begin
+      if (!next_valid0) begin
+        next_valid0 = 1'b1;
+        word0_load = 1'b1;
+        word0_next = mem_rdata;
+      end else begin
+        next_valid1 = 1'b1;
+        word1_load = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge tx_clk) begin
-    logic [47:0] next_word0;
-    logic [47:0] next_word1;
-    logic        next_valid0;
-    logic        next_valid1;
-    logic [3:0]  next_offset;
     if (!rst_tx_n) begin
       valid0 <= 1'b0;
       valid1 <= 1'b0;
       offset <= '0;
     end else begin
-      next_word0 = word0;
-      next_word1 = word1;
-      next_valid0 = valid0;
-      next_valid1 = valid1;
-      next_offset = {1'b0, offset} + {2'b00, consume};
-      if (next_offset >= 4'd6) begin
-        next_word0 = word1;
-        next_valid0 = valid1;
-        next_valid1 = 1'b0;
-        next_offset = next_offset - 4'd6;
-      end
-      // the tail of the last word of a frame is padding
-      if (skip && next_offset != 4'd0) begin
-        next_word0 = next_word1;
-        next_valid0 = next_valid1;
-        next_valid1 = 1'b0;
-        next_offset = 4'd0;
-      end
-      if (read_arriving) begin
-        if (!next_valid0) begin
-          next_word0 = mem_rdata;
-          next_valid0 = 1'b1;
-        end else begin
-          next_word1 = mem_rdata;
-          next_valid1 = 1'b1;
-        end
-      end
-      word0 <= next_word0;
-      word1 <= next_word1;
       valid0 <= next_valid0;
       valid1 <= next_valid1;
       offset <= next_offset[2:0];
     end
+  end
+
+  clock_gate u_word0_gate (
+    .clk     (tx_clk),
+    .en      (rst_tx_n && word0_load),
+    .test_en (test_en),
+    .gclk    (word0_clk)
+  );
+
+  clock_gate u_word1_gate (
+    .clk     (tx_clk),
+    .en      (rst_tx_n && word1_load),
+    .test_en (test_en),
+    .gclk    (word1_clk)
+  );
+
+  always_ff @(posedge word0_clk) begin
+    word0 <= word0_next;
+  end
+
+  always_ff @(posedge word1_clk) begin
+    word1 <= mem_rdata;
   end
 
 endmodule

@@ -4,6 +4,7 @@ module pe_stream_afifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             test_en,
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
@@ -29,9 +30,23 @@ module pe_stream_afifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_en && !wr_full) begin
-      entries[wr_ptr[1:0]] <= wr_data;
+  // each entry behind its own clock gate, with registers of its own so that no array is
+  // written on two clocks
+  for (genvar k = 0; k < 4; k++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] value;
+
+    assign entries[k] = value;
+
+    clock_gate u_entry_gate (
+      .clk     (wr_clk),
+      .en      (wr_en && !wr_full && wr_ptr[1:0] == 2'(k)),
+      .test_en (test_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= wr_data;
     end
   end
 

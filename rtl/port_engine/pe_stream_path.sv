@@ -226,6 +226,7 @@ module pe_stream_path
   pe_ratebuf u_rb_a (
     .clk_core          (clk_core),
     .rst_core_n        (stream_rst_n),
+    .test_en           (test_en),
     .frame_start       (frame_start),
     .chunk_size        (cfg_chunk_size),
     .slice_height      (cfg_slice_height),
@@ -258,6 +259,7 @@ module pe_stream_path
   pe_ratebuf u_rb_b (
     .clk_core          (clk_core),
     .rst_core_n        (stream_rst_n),
+    .test_en           (test_en),
     .frame_start       (frame_start),
     .chunk_size        (cfg_chunk_size),
     .slice_height      (cfg_slice_height),
@@ -325,6 +327,7 @@ module pe_stream_path
   ) u_desc (
     .wr_clk   (clk_core),
     .wr_rst_n (stream_rst_n),
+    .test_en  (test_en),
     .wr_en    (frame_start),
     .wr_data  ({cfg_slice_height, cfg_chunk_size}),
     .wr_full  (desc_full),
