@@ -108,7 +108,7 @@ module pe_entropy
   logic [5:0]  s3_len;
   logic [2:0]  s3_word_index;
 
-  // stage 4: element, left-aligned, with its substream's word
+  // stage 4: element with its substream's word and the shift that places it there
   logic        s4_valid;
   logic        s4_slice;
   logic        s4_flush;
@@ -117,7 +117,7 @@ module pe_entropy
   logic [5:0]  s4_select;
   logic [SE_BITS-1:0] s4_element;
   logic [47:0] s4_word;
-  logic [5:0]  s4_fill;
+  logic [6:0]  s4_shift;
   logic        s4_full;
   logic [5:0]  s4_total;
 
@@ -362,6 +362,10 @@ module pe_entropy
     s3_len <= 6'(s2_head_len) + s2_body_len;
   end
 
+  // the element fits and has no bits above its length, which the single shift of stage 5 relies on
+  element_clean: assert property (@(posedge clk) disable iff (!rst_n)
+    !s3_valid || (s3_len <= 6'(SE_BITS) && (s3_element >> s3_len) == '0));
+
   assign s3_word_index = s3_slice ? 3'(s3_substream) + 3'd3 : 3'(s3_substream);
 
   // stage 4: the substream's word and fill are fetched here, which is safe because the
@@ -382,15 +386,17 @@ module pe_entropy
     s4_final <= s3_final;
     s4_word_index <= s3_word_index;
     s4_select <= 6'b000001 << s3_word_index;
-    s4_element <= s3_element << (6'(SE_BITS) - s3_len);
+    s4_element <= s3_element;
     s4_word <= word[s3_word_index];
-    s4_fill <= fill[s3_word_index];
+    s4_shift <= 7'd92 - sum;
     s4_full <= (sum >= 7'd48);
     s4_total <= s3_flush ? 6'd0 : ((sum >= 7'd48) ? 6'(sum - 7'd48) : 6'(sum));
   end
 
   // stage 5: append, or write out the partial word on a flush item
-  assign window = {s4_word, 44'b0} | ({s4_element, 48'b0} >> s4_fill);
+  // One left shift puts the right-aligned element just below the word's fill, so its top
+  // bit lands at 91 - fill.
+  assign window = {s4_word, 44'b0} | (92'(s4_element) << s4_shift);
 
   always_comb begin
     emit = 1'b0;
