@@ -59,6 +59,9 @@ module pe_ingress
   logic        group_start;
   logic        word_allowed;
   logic [29:0] held_b;
+  logic [29:0] px_rgb_n;
+  logic [9:0]  px_x_n;
+  logic [11:0] px_y_n;
 
   assign line_end = (x == slice_width - 10'd1);
   assign frame_end = line_end && (y == slice_height - 12'd1);
@@ -197,15 +200,21 @@ module pe_ingress
     end
   end
 
+  // Stored inverted, because the kit's scan flops have only an inverted output and the
+  // coding loop takes these straight from the flops.
   always_ff @(posedge clk) begin
     if (pop_pixel) begin
-      px_rgb <= in_data[29:0];
+      px_rgb_n <= ~in_data[29:0];
       held_b <= in_data[59:30];
-      px_x <= x;
-      px_y <= y;
+      px_x_n <= ~x;
+      px_y_n <= ~y;
     end else if (px_valid && !px_slice) begin
-      px_rgb <= held_b;
+      px_rgb_n <= ~held_b;
     end
   end
+
+  assign px_rgb = ~px_rgb_n;
+  assign px_x = ~px_x_n;
+  assign px_y = ~px_y_n;
 
 endmodule

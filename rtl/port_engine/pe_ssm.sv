@@ -68,6 +68,8 @@ module pe_ssm
   logic        fill_wait;
   logic [4:0]  inside_budget;
   logic [2:0]  stream_words;
+  logic [22:0] stream_bytes_n;
+  logic [6:0]  pad_slot_n;
 
 
   // Stage 1 takes the group's fields from the entropy coder's record of the slice, which is
@@ -170,13 +172,17 @@ module pe_ssm
   // stream length, every word emitted or cut
   assign stream_words = s2_valid ? pad_offset + {2'b00, s2_pad} : 3'd0;
 
+  // Stream length and PAD slot are stored inverted, because the kit's scan flops have only an
+  // inverted output and the rate buffer takes them straight from the flops.
   always_ff @(posedge clk) begin
     if (!rst_n || frame_start) begin
-      stream_bytes <= '0;
+      stream_bytes_n <= '1;
     end else begin
-      stream_bytes <= stream_bytes + 23'(6 * stream_words);
+      stream_bytes_n <= ~(stream_bytes + 23'(6 * stream_words));
     end
   end
+
+  assign stream_bytes = ~stream_bytes_n;
 
   // a slot at offset k of this cycle lies inside the budget
   always_ff @(posedge clk) begin
@@ -263,16 +269,22 @@ module pe_ssm
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pad_valid <= 1'b0;
-    end else if (s2_valid && s2_pad && !pad_cut) begin
+    end else if ((s2_valid && s2_pad && !pad_cut) || fill_entry) begin
       pad_valid <= 1'b1;
-      pad_slot <= reserve_ptr[6:0] + {4'b0, pad_offset};
-    end else if (fill_entry) begin
-      pad_valid <= 1'b1;
-      pad_slot <= reserve_ptr[6:0];
     end else if (pad_ready) begin
       pad_valid <= 1'b0;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && s2_valid && s2_pad && !pad_cut) begin
+      pad_slot_n <= ~(reserve_ptr[6:0] + {4'b0, pad_offset});
+    end else if (rst_n && fill_entry) begin
+      pad_slot_n <= ~reserve_ptr[6:0];
+    end
+  end
+
+  assign pad_slot = ~pad_slot_n;
 
   // slice end
   always_ff @(posedge clk) begin
