@@ -27,9 +27,9 @@ module pe_ratebuf
   output logic        pad_ready,
   input  logic [22:0] stream_bytes,
   input  logic        stream_complete,
-  input  logic        release_line,
+  input  logic        frame_open,
+  input  logic [11:0] released_line,
   output logic        mark,
-  output logic        lines_released,
   input  logic        tx_clk,
   input  logic        rst_tx_n,
   input  logic [1:0]  consume,
@@ -50,10 +50,8 @@ module pe_ratebuf
   logic [47:0] mem_wdata;
   logic [47:0] mem_wdata_n;
   logic [11:0] mark_line;
-  logic [11:0] released_line;
   logic [22:0] mark_target;
   logic        mark_due;
-  logic        frame_open;
   logic [13:0] threshold_rounded;
   logic [10:0] threshold_bytes;
 
@@ -169,16 +167,9 @@ module pe_ratebuf
                  && (stream_complete || (stream_bytes >= mark_target));
 
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      frame_open <= 1'b0;
-      mark <= 1'b0;
-    end else if (frame_start) begin
-      frame_open <= 1'b1;
+    if (!rst_core_n || frame_start) begin
       mark <= 1'b0;
     end else begin
-      if (released_line == slice_height) begin
-        frame_open <= 1'b0;
-      end
       mark <= mark_due;
     end
   end
@@ -186,20 +177,12 @@ module pe_ratebuf
   always_ff @(posedge clk_core) begin
     if (frame_start) begin
       mark_line <= '0;
-      released_line <= '0;
       mark_target <= 23'(threshold_bytes);
-    end else begin
-      if (mark_due) begin
-        mark_line <= mark_line + 12'd1;
-        mark_target <= mark_target + 23'(chunk_size);
-      end
-      if (frame_open && release_line && released_line != slice_height) begin
-        released_line <= released_line + 12'd1;
-      end
+    end else if (mark_due) begin
+      mark_line <= mark_line + 12'd1;
+      mark_target <= mark_target + 23'(chunk_size);
     end
   end
-
-  assign lines_released = !frame_open;
 
   // transmit side reads in stream order, at most two words held or in flight
   assign issue = (read_ptr != write_ptr_tx)

@@ -77,7 +77,8 @@ module pe_stream_path
   logic        entropy_wr_slice;
   logic [6:0]  entropy_wr_slot;
   logic [47:0] entropy_wr_data;
-  logic [1:0]  lines_released;
+  logic        frame_open;
+  logic [11:0] released_line;
   logic [1:0]  held_sg_first;
   logic [1:0]  held_ich;
   logic [1:0]  held_bp_allowed;
@@ -120,7 +121,7 @@ module pe_stream_path
   assign stream_rst_n = link_up && !abort;
 
   // frame state towards the chunk scheduler
-  assign stream_idle = link_up && !desc_full && (stream_done == 2'b11) && (lines_released == 2'b11);
+  assign stream_idle = link_up && !desc_full && (stream_done == 2'b11) && !frame_open;
   assign free_slots_a = free_slots[0];
   assign free_slots_b = free_slots[1];
   assign group_retired = retired[1];
@@ -130,7 +131,7 @@ module pe_stream_path
       busy <= 1'b0;
       stream_error <= 1'b0;
     end else begin
-      busy <= frame_start || !((stream_done == 2'b11) && (lines_released == 2'b11));
+      busy <= frame_start || !((stream_done == 2'b11) && !frame_open);
       stream_error <= (too_long != 2'b00) || (overflow != 2'b00);
     end
   end
@@ -243,9 +244,9 @@ module pe_stream_path
     .pad_ready         (pad_ready[0]),
     .stream_bytes      (stream_bytes[0]),
     .stream_complete   (stream_complete[0]),
-    .release_line      (release_line),
+    .frame_open        (frame_open),
+    .released_line     (released_line),
     .mark              (mark[0]),
-    .lines_released    (lines_released[0]),
     .tx_clk            (tx_clk),
     .rst_tx_n          (tx_rst_n),
     .consume           (consume[1:0]),
@@ -276,9 +277,9 @@ module pe_stream_path
     .pad_ready         (pad_ready[1]),
     .stream_bytes      (stream_bytes[1]),
     .stream_complete   (stream_complete[1]),
-    .release_line      (release_line),
+    .frame_open        (frame_open),
+    .released_line     (released_line),
     .mark              (mark[1]),
-    .lines_released    (lines_released[1]),
     .tx_clk            (tx_clk),
     .rst_tx_n          (tx_rst_n),
     .consume           (consume[3:2]),
@@ -288,6 +289,25 @@ module pe_stream_path
     .byte_first        (byte_first[15:8]),
     .byte_second       (byte_second[15:8])
   );
+
+  // lines released in the frame, one count for both rate buffers
+  always_ff @(posedge clk_core) begin
+    if (!stream_rst_n) begin
+      frame_open <= 1'b0;
+    end else if (frame_start) begin
+      frame_open <= 1'b1;
+    end else if (released_line == cfg_slice_height) begin
+      frame_open <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (frame_start) begin
+      released_line <= '0;
+    end else if (frame_open && release_line && released_line != cfg_slice_height) begin
+      released_line <= released_line + 12'd1;
+    end
+  end
 
   // line releases cross as a count, so none is lost while the PHY is stopped
   always_ff @(posedge clk_core) begin
