@@ -191,6 +191,8 @@ module pe_ssm
     end
   end
 
+  // The budget is loaded before any group of the frame has been counted (budget_known), so
+  // the stream is still empty then and the budget is the whole slice.
   // A fill word has its own subtraction, so that the free-slot check of fill_entry does not
   // run through the budget adder.
   always_ff @(posedge clk) begin
@@ -198,7 +200,7 @@ module pe_ssm
       remaining <= 24'h7fffff;
       remaining_loaded <= 1'b0;
     end else if (slice_bytes_ready && !remaining_loaded && !s2_valid) begin
-      remaining <= $signed({1'b0, slice_bytes}) - $signed({1'b0, stream_bytes});
+      remaining <= $signed({1'b0, slice_bytes});
       remaining_loaded <= 1'b1;
     end else if (fill_entry) begin
       remaining <= remaining - 24'sd6;
@@ -261,6 +263,8 @@ module pe_ssm
 
   // the budget is known before the first group of the slice arrives
   budget_known: assert property (@(posedge clk) disable iff (!rst_n) !s2_valid || remaining_loaded);
+  budget_first: assert property (@(posedge clk) disable iff (!rst_n)
+    !(slice_bytes_ready && !remaining_loaded && !frame_start) || stream_bytes == '0);
 
   // the ingress room check keeps every reservation inside the buffer
   room_kept: assert property (@(posedge clk) disable iff (!rst_n) !overflow);
