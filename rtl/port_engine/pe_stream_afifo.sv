@@ -15,7 +15,8 @@ module pe_stream_afifo #(
   output logic [WIDTH-1:0] rd_data
 );
 
-  logic [WIDTH-1:0] entries [4];
+  logic [WIDTH-1:0] entry_words [4];
+  logic [3:0]       entry_clk;
   logic [2:0] wr_ptr;
   logic [2:0] wr_ptr_at_rd;
   logic [2:0] rd_ptr;
@@ -30,24 +31,26 @@ module pe_stream_afifo #(
     end
   end
 
-  // each entry behind its own clock gate, with registers of its own so that no array is
-  // written on two clocks
-  for (genvar k = 0; k < 4; k++) begin : g_entry
-    logic             entry_clk;
-    logic [WIDTH-1:0] value;
-
-    assign entries[k] = value;
-
+  // Each entry sits behind its own clock gate, with registers of its own so that no array is
+  // written on two clocks. The register block keeps the name entries, because the crossing
+  // constraints find the descriptor flops by it, so the gates stand in a loop of their own.
+  for (genvar k = 0; k < 4; k++) begin : g_entry_gate
     clock_gate u_entry_gate (
       .clk     (wr_clk),
       .en      (wr_en && !wr_full && wr_ptr[1:0] == 2'(k)),
       .test_en (test_en),
-      .gclk    (entry_clk)
+      .gclk    (entry_clk[k])
     );
+  end
 
-    always_ff @(posedge entry_clk) begin
+  for (genvar k = 0; k < 4; k++) begin : entries
+    logic [WIDTH-1:0] value;
+
+    always_ff @(posedge entry_clk[k]) begin
       value <= wr_data;
     end
+
+    assign entry_words[k] = value;
   end
 
   assign wr_full = (wr_ptr - rd_ptr_at_wr) == 3'd4;
@@ -77,7 +80,7 @@ module pe_stream_afifo #(
 
   // read side
   assign rd_valid = wr_ptr_at_rd != rd_ptr;
-  assign rd_data = entries[rd_ptr[1:0]];
+  assign rd_data = entry_words[rd_ptr[1:0]];
 
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_n) begin
