@@ -1,8 +1,8 @@
 // Entropy coder and mux-word packer of both slices of the port.
 // Each group record is held per slice and turned into its three syntax elements, one
 // substream a cycle, through a five-stage pipeline shared by the slices: field select,
-// prefix and residual fields, element assembly, left alignment, and the append into the
-// substream's 48-bit word. A slice's items run back to back once started, so a group of
+// prefix and residual fields, element assembly, word fetch with the element's position,
+// and the append into the substream's 48-bit word. A slice's items run back to back once started, so a group of
 // the other slice waits at most one group. A word that fills up takes the oldest slot that
 // the slice's decoder model has queued for its substream and is written to the slice's rate
 // buffer there. After a slice's last group every partial word, and any word slot still
