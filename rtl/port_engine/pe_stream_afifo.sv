@@ -4,6 +4,7 @@ module pe_stream_afifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             test_en,
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
@@ -14,7 +15,8 @@ module pe_stream_afifo #(
   output logic [WIDTH-1:0] rd_data
 );
 
-  logic [WIDTH-1:0] entries [4];
+  logic [WIDTH-1:0] entry_words [4];
+  logic [3:0]       entry_clk;
   logic [2:0] wr_ptr;
   logic [2:0] wr_ptr_at_rd;
   logic [2:0] rd_ptr;
@@ -29,10 +31,26 @@ module pe_stream_afifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_en && !wr_full) begin
-      entries[wr_ptr[1:0]] <= wr_data;
+  // Each entry sits behind its own clock gate, with registers of its own so that no array is
+  // written on two clocks. The register block keeps the name entries, because the crossing
+  // constraints find the descriptor flops by it, so the gates stand in a loop of their own.
+  for (genvar k = 0; k < 4; k++) begin : g_entry_gate
+    clock_gate u_entry_gate (
+      .clk     (wr_clk),
+      .en      (wr_en && !wr_full && wr_ptr[1:0] == 2'(k)),
+      .test_en (test_en),
+      .gclk    (entry_clk[k])
+    );
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : entries
+    logic [WIDTH-1:0] value;
+
+    always_ff @(posedge entry_clk[k]) begin
+      value <= wr_data;
     end
+
+    assign entry_words[k] = value;
   end
 
   assign wr_full = (wr_ptr - rd_ptr_at_wr) == 3'd4;
@@ -62,7 +80,7 @@ module pe_stream_afifo #(
 
   // read side
   assign rd_valid = wr_ptr_at_rd != rd_ptr;
-  assign rd_data = entries[rd_ptr[1:0]];
+  assign rd_data = entry_words[rd_ptr[1:0]];
 
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_n) begin

@@ -9,6 +9,7 @@ module pe_stream_path
   input  logic        clk_core,
   input  logic        core_rst_n,
   input  logic        abort,
+  input  logic        test_en,
   input  logic        frame_start,
   input  logic        release_line,
   input  logic [10:0] cfg_chunk_size,
@@ -76,7 +77,15 @@ module pe_stream_path
   logic        entropy_wr_slice;
   logic [6:0]  entropy_wr_slot;
   logic [47:0] entropy_wr_data;
-  logic [1:0]  lines_released;
+  logic        frame_open;
+  logic [11:0] released_line;
+  logic [1:0]  held_sg_first;
+  logic [1:0]  held_ich;
+  logic [1:0]  held_bp_allowed;
+  logic [23:0] held_ps;
+  logic [23:0] held_cs;
+  logic [23:0] held_n;
+  logic [1:0]  held_last;
 
   // release count and frame descriptors into tx_clk
   logic [7:0]  release_count;
@@ -112,7 +121,7 @@ module pe_stream_path
   assign stream_rst_n = link_up && !abort;
 
   // frame state towards the chunk scheduler
-  assign stream_idle = link_up && !desc_full && (stream_done == 2'b11) && (lines_released == 2'b11);
+  assign stream_idle = link_up && !desc_full && (stream_done == 2'b11) && !frame_open;
   assign free_slots_a = free_slots[0];
   assign free_slots_b = free_slots[1];
   assign group_retired = retired[1];
@@ -122,7 +131,7 @@ module pe_stream_path
       busy <= 1'b0;
       stream_error <= 1'b0;
     end else begin
-      busy <= frame_start || !((stream_done == 2'b11) && (lines_released == 2'b11));
+      busy <= frame_start || !((stream_done == 2'b11) && !frame_open);
       stream_error <= (too_long != 2'b00) || (overflow != 2'b00);
     end
   end
@@ -146,14 +155,14 @@ module pe_stream_path
       .slice_bytes       (cfg_slice_bytes),
       .slice_bytes_ready (cfg_slice_bytes_ready),
       .grp_valid         (slice_grp_valid[s]),
-      .grp_sg_first      (grp_sg_first),
-      .grp_ich           (grp_ich),
-      .grp_bp_allowed    (grp_bp_allowed),
-      .grp_ps            (grp_ps),
-      .grp_cs            (grp_cs),
-      .grp_n             (grp_n),
       .grp_pad           (grp_pad),
-      .grp_last          (grp_last),
+      .held_sg_first     (held_sg_first[s]),
+      .held_ich          (held_ich[s]),
+      .held_bp_allowed   (held_bp_allowed[s]),
+      .held_ps           (held_ps[12*s +: 12]),
+      .held_cs           (held_cs[12*s +: 12]),
+      .held_n            (held_n[12*s +: 12]),
+      .held_last         (held_last[s]),
       .reserve_ptr       (reserve_ptr[s]),
       .free_slots        (free_slots[s]),
       .reserve_count     (reserve_count[s]),
@@ -182,6 +191,7 @@ module pe_stream_path
   pe_entropy u_entropy (
     .clk            (clk_core),
     .rst_n          (stream_rst_n),
+    .test_en        (test_en),
     .frame_start    (frame_start),
     .grp_valid      (grp_valid),
     .grp_slice      (grp_slice),
@@ -204,12 +214,20 @@ module pe_stream_path
     .wr_slice       (entropy_wr_slice),
     .wr_slot        (entropy_wr_slot),
     .wr_data        (entropy_wr_data),
-    .flush_done     (flush_done)
+    .flush_done     (flush_done),
+    .held_sg_first  (held_sg_first),
+    .held_ich       (held_ich),
+    .held_bp_allowed (held_bp_allowed),
+    .held_ps        (held_ps),
+    .held_cs        (held_cs),
+    .held_n         (held_n),
+    .held_last      (held_last)
   );
 
   pe_ratebuf u_rb_a (
     .clk_core          (clk_core),
     .rst_core_n        (stream_rst_n),
+    .test_en           (test_en),
     .frame_start       (frame_start),
     .chunk_size        (cfg_chunk_size),
     .slice_height      (cfg_slice_height),
@@ -226,9 +244,9 @@ module pe_stream_path
     .pad_ready         (pad_ready[0]),
     .stream_bytes      (stream_bytes[0]),
     .stream_complete   (stream_complete[0]),
-    .release_line      (release_line),
+    .frame_open        (frame_open),
+    .released_line     (released_line),
     .mark              (mark[0]),
-    .lines_released    (lines_released[0]),
     .tx_clk            (tx_clk),
     .rst_tx_n          (tx_rst_n),
     .consume           (consume[1:0]),
@@ -242,6 +260,7 @@ module pe_stream_path
   pe_ratebuf u_rb_b (
     .clk_core          (clk_core),
     .rst_core_n        (stream_rst_n),
+    .test_en           (test_en),
     .frame_start       (frame_start),
     .chunk_size        (cfg_chunk_size),
     .slice_height      (cfg_slice_height),
@@ -258,9 +277,9 @@ module pe_stream_path
     .pad_ready         (pad_ready[1]),
     .stream_bytes      (stream_bytes[1]),
     .stream_complete   (stream_complete[1]),
-    .release_line      (release_line),
+    .frame_open        (frame_open),
+    .released_line     (released_line),
     .mark              (mark[1]),
-    .lines_released    (lines_released[1]),
     .tx_clk            (tx_clk),
     .rst_tx_n          (tx_rst_n),
     .consume           (consume[3:2]),
@@ -270,6 +289,25 @@ module pe_stream_path
     .byte_first        (byte_first[15:8]),
     .byte_second       (byte_second[15:8])
   );
+
+  // lines released in the frame, one count for both rate buffers
+  always_ff @(posedge clk_core) begin
+    if (!stream_rst_n) begin
+      frame_open <= 1'b0;
+    end else if (frame_start) begin
+      frame_open <= 1'b1;
+    end else if (released_line == cfg_slice_height) begin
+      frame_open <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (frame_start) begin
+      released_line <= '0;
+    end else if (frame_open && release_line && released_line != cfg_slice_height) begin
+      released_line <= released_line + 12'd1;
+    end
+  end
 
   // line releases cross as a count, so none is lost while the PHY is stopped
   always_ff @(posedge clk_core) begin
@@ -309,6 +347,7 @@ module pe_stream_path
   ) u_desc (
     .wr_clk   (clk_core),
     .wr_rst_n (stream_rst_n),
+    .test_en  (test_en),
     .wr_en    (frame_start),
     .wr_data  ({cfg_slice_height, cfg_chunk_size}),
     .wr_full  (desc_full),
