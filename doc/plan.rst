@@ -304,7 +304,7 @@ The table gives the schedule of one slice A group, counted from the cycle
 
    * - Cycle
      - Work
-   * - ``T-18`` to ``T-12``
+   * - ``T-18`` to ``T-10``
      - previous-line reads of pixels ``x0+1`` to ``x0+3`` (and pixel 0 at a
        line start), in slice A's cycles
    * - ``T-3+2k``
@@ -380,8 +380,8 @@ that the decision only selects.
   sizes, the history outcome is settled beforehand, and at X1 the decision
   only selects. The flatness override is applied at ``T-1`` of the next group.
 * The blend limit of the above line depends on the QP, which is final only one
-  cycle before the group's first pixel. The saturation flags for every limit
-  are prepared beforehand, so the blend is a select and one add.
+  cycle before the group's first pixel. The saturation level of each value is
+  prepared beforehand, so the blend is a compare, a select and one add.
 * Midpoint prediction runs beside the prediction on the original pixels, and
   the block prediction path beside the MMAP path.
 * The block prediction vector is chosen from the reconstructed pixels of the

@@ -2,7 +2,7 @@
 // Broadcast writes land in a shadow copy at any time, and the shadow is loaded into the
 // active copy on cs_sof_go, so a frame is coded with one set from its first pixel to its
 // last. The slice budget in bytes (slice height times chunk size) is derived from the
-// active copy by shift and add in the twelve cycles after the load.
+// shadow copy as it is loaded, by shift and add in the twelve cycles after the load.
 module pe_cfg
   import dsc_pkg::*;
 (

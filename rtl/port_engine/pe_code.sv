@@ -2,7 +2,7 @@
 // Pixels are converted and kept in a buffer of seven groups per slice; a group is started once
 // its whole supergroup is in, because the group's QP needs the supergroup's flatness. From its
 // start (pre-issue, P) every group of slice A runs on a fixed schedule and slice B follows one
-// cycle behind: previous-line reads at P..P+6, prediction of pixel k at T+2k with T = P+18,
+// cycle behind: previous-line reads at P..P+8, prediction of pixel k at T+2k with T = P+18,
 // quantization one cycle later, sizes and decision at X0..X2 = T+6..T+8, the record at T+9 and
 // the write-back on the pins' side at T+10, T+12 and T+14. Groups start at least nine cycles apart.
 module pe_code
