@@ -82,10 +82,10 @@ module hasel_dsc_tb;
   logic pclk = 1'b0;
   logic [PORTS-1:0] tx_clk = '0;
 
-  logic rst_core_n = 1'b0;
-  logic rst_pix_n = 1'b0;
-  logic rst_apb_n = 1'b0;
-  logic [PORTS-1:0] rst_tx_n = '0;
+  logic rst_core_n = 1'b1;
+  logic rst_pix_n = 1'b1;
+  logic rst_apb_n = 1'b1;
+  logic [PORTS-1:0] rst_tx_n = '1;
 
   logic [PORTS-1:0][59:0] pix_data = '0;
   logic [PORTS-1:0] pix_sof = '0;
@@ -174,6 +174,16 @@ module hasel_dsc_tb;
 
   // Each clock follows an ideal edge grid, so its mean period is exact even
   // though every single delay is rounded to the picosecond.
+  // Every reset falls 1 ps after time 0, before any clock edge, so that each reset synchronizer
+  // clears at once whatever state the flops start in.
+  initial begin : reset_start
+    #0.001;
+    rst_core_n = 1'b0;
+    rst_pix_n = 1'b0;
+    rst_apb_n = 1'b0;
+    rst_tx_n = '0;
+  end
+
   initial begin : core_clock
     real start;
     longint edges;
