@@ -1,8 +1,8 @@
 // Entropy coder and mux-word packer of both slices of the port.
 // Each group record is held per slice and turned into its three syntax elements, one
 // substream a cycle, through a five-stage pipeline shared by the slices: field select,
-// prefix and residual fields, element assembly, left alignment, and the append into the
-// substream's 48-bit word. A slice's items run back to back once started, so a group of
+// prefix and residual fields, element assembly, word fetch with the element's position,
+// and the append into the substream's 48-bit word. A slice's items run back to back once started, so a group of
 // the other slice waits at most one group. A word that fills up takes the oldest slot that
 // the slice's decoder model has queued for its substream and is written to the slice's rate
 // buffer there. After a slice's last group every partial word, and any word slot still
@@ -12,6 +12,7 @@ module pe_entropy
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        frame_start,
   input  logic        grp_valid,
   input  logic        grp_slice,
@@ -34,7 +35,14 @@ module pe_entropy
   output logic        wr_slice,
   output logic [6:0]  wr_slot,
   output logic [47:0] wr_data,
-  output logic [1:0]  flush_done
+  output logic [1:0]  flush_done,
+  output logic [1:0]  held_sg_first,
+  output logic [1:0]  held_ich,
+  output logic [1:0]  held_bp_allowed,
+  output logic [23:0] held_ps,
+  output logic [23:0] held_cs,
+  output logic [23:0] held_n,
+  output logic [1:0]  held_last
 );
 
   localparam int SE_BITS = 44;
@@ -100,7 +108,7 @@ module pe_entropy
   logic [5:0]  s3_len;
   logic [2:0]  s3_word_index;
 
-  // stage 4: element, left-aligned, with its substream's word
+  // stage 4: element with its substream's word and the shift that places it there
   logic        s4_valid;
   logic        s4_slice;
   logic        s4_flush;
@@ -109,7 +117,7 @@ module pe_entropy
   logic [5:0]  s4_select;
   logic [SE_BITS-1:0] s4_element;
   logic [47:0] s4_word;
-  logic [5:0]  s4_fill;
+  logic [6:0]  s4_shift;
   logic        s4_full;
   logic [5:0]  s4_total;
 
@@ -119,23 +127,61 @@ module pe_entropy
   logic [91:0] window;
   logic        emit;
   logic [47:0] emit_data;
+  logic        wr_slice_n;
+  logic [6:0]  wr_slot_n;
+  logic [47:0] wr_data_n;
 
   // records and item sequences: three substreams, then six flush items after the last group
+  // The records sit behind clock gates, because as enabled flops they would cost a
+  // multiplexer per bit.
   for (genvar s = 0; s < 2; s++) begin : g_record
-    always_ff @(posedge clk) begin
-      if (grp_valid && grp_slice == s) begin
-        record_sg_first[s] <= grp_sg_first;
-        record_flat[s] <= grp_flat;
-        record_ich[s] <= grp_ich;
-        record_bp[s] <= grp_bp;
-        record_bp_allowed[s] <= grp_bp_allowed;
-        record_idx[s] <= grp_idx;
-        record_ps[s] <= grp_ps;
-        record_cs[s] <= grp_cs;
-        record_n[s] <= grp_n;
-        record_q[s] <= grp_q;
-        record_last[s] <= grp_last;
-      end
+    // each gated group gets registers of its own, so that no array is written on two clocks
+    logic        record_clk;
+    logic        sg_first;
+    logic        flat;
+    logic        ich;
+    logic        bp;
+    logic        bp_allowed;
+    logic [14:0] idx;
+    logic [11:0] ps;
+    logic [11:0] cs;
+    logic [11:0] n;
+    logic [98:0] q;
+    logic        last;
+
+    // Icarus loses the genvar in assigns placed after an instance that uses it, so the
+    // array connections come first.
+    assign record_sg_first[s] = sg_first;
+    assign record_flat[s] = flat;
+    assign record_ich[s] = ich;
+    assign record_bp[s] = bp;
+    assign record_bp_allowed[s] = bp_allowed;
+    assign record_idx[s] = idx;
+    assign record_ps[s] = ps;
+    assign record_cs[s] = cs;
+    assign record_n[s] = n;
+    assign record_q[s] = q;
+    assign record_last[s] = last;
+
+    clock_gate u_record_gate (
+      .clk     (clk),
+      .en      (grp_valid && grp_slice == s),
+      .test_en (test_en),
+      .gclk    (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      sg_first <= grp_sg_first;
+      flat <= grp_flat;
+      ich <= grp_ich;
+      bp <= grp_bp;
+      bp_allowed <= grp_bp_allowed;
+      idx <= grp_idx;
+      ps <= grp_ps;
+      cs <= grp_cs;
+      n <= grp_n;
+      q <= grp_q;
+      last <= grp_last;
     end
 
     always_ff @(posedge clk) begin
@@ -156,6 +202,15 @@ module pe_entropy
     // a slice's next group comes nine cycles after its last one, when its items are out
     group_spacing: assert property (@(posedge clk) disable iff (!rst_n) !(grp_valid && grp_slice == s) || !sequence_active[s]);
   end
+
+  // the decoder models read the records too
+  assign held_sg_first = {record_sg_first[1], record_sg_first[0]};
+  assign held_ich = {record_ich[1], record_ich[0]};
+  assign held_bp_allowed = {record_bp_allowed[1], record_bp_allowed[0]};
+  assign held_ps = {record_ps[1], record_ps[0]};
+  assign held_cs = {record_cs[1], record_cs[0]};
+  assign held_n = {record_n[1], record_n[0]};
+  assign held_last = {record_last[1], record_last[0]};
 
   // A started sequence keeps the pipeline until its last item, then slice A goes first. The
   // choice is registered because it selects the whole record.
@@ -210,6 +265,8 @@ module pe_entropy
   end
 
   // stage 1
+  // The stage data registers load every cycle, because every use of them is qualified by
+  // the stage's valid bit, and an enable would cost a multiplexer per bit.
   always_ff @(posedge clk) begin
     if (!rst_n || frame_start) begin
       s1_valid <= 1'b0;
@@ -224,31 +281,29 @@ module pe_entropy
     logic [11:0] n;
     logic [98:0] q;
     logic [14:0] idx;
-    if (issue) begin
-      cs = record_cs[issue_slice];
-      ps = record_ps[issue_slice];
-      n = record_n[issue_slice];
-      q = record_q[issue_slice];
-      idx = record_idx[issue_slice];
-      s1_slice <= issue_slice;
-      s1_flush <= (item > 4'd2);
-      s1_final <= (item == 4'd8);
-      s1_substream <= item_substream;
-      s1_ich <= record_ich[issue_slice];
-      s1_cs <= cs[4*item_substream +: 4];
-      s1_ones <= cs[4*item_substream +: 4] - ps[4*item_substream +: 4];
-      s1_stop <= cs[4*item_substream +: 4] != n[4*item_substream +: 4];
-      for (int k = 0; k < 3; k++) begin
-        s1_q[k] <= q[(3*item_substream+k)*11 +: 11];
-      end
-      s1_idx <= idx[5*item_substream +: 5];
-      if (item_substream != 2'd0) begin
-        s1_flags <= 3'b000;
-        s1_flags_len <= 2'd0;
-      end else begin
-        s1_flags <= flags;
-        s1_flags_len <= flags_len;
-      end
+    cs = record_cs[issue_slice];
+    ps = record_ps[issue_slice];
+    n = record_n[issue_slice];
+    q = record_q[issue_slice];
+    idx = record_idx[issue_slice];
+    s1_slice <= issue_slice;
+    s1_flush <= (item > 4'd2);
+    s1_final <= (item == 4'd8);
+    s1_substream <= item_substream;
+    s1_ich <= record_ich[issue_slice];
+    s1_cs <= cs[4*item_substream +: 4];
+    s1_ones <= cs[4*item_substream +: 4] - ps[4*item_substream +: 4];
+    s1_stop <= cs[4*item_substream +: 4] != n[4*item_substream +: 4];
+    for (int k = 0; k < 3; k++) begin
+      s1_q[k] <= q[(3*item_substream+k)*11 +: 11];
+    end
+    s1_idx <= idx[5*item_substream +: 5];
+    if (item_substream != 2'd0) begin
+      s1_flags <= 3'b000;
+      s1_flags_len <= 2'd0;
+    end else begin
+      s1_flags <= flags;
+      s1_flags_len <= flags_len;
     end
   end
 
@@ -267,27 +322,25 @@ module pe_entropy
     logic [3:0]  prefix_len;
     logic [10:0] mask;
     logic [32:0] residuals;
-    if (s1_valid) begin
-      ones = (12'd1 << s1_ones) - 12'd1;
-      prefix = s1_stop ? {ones[10:0], 1'b0} : ones;
-      prefix_len = s1_ones + {3'b000, s1_stop};
-      mask = (11'd1 << s1_cs) - 11'd1;
-      residuals = (33'(s1_q[0] & mask) << (2 * s1_cs)) | (33'(s1_q[1] & mask) << s1_cs) | 33'(s1_q[2] & mask);
-      s2_slice <= s1_slice;
-      s2_flush <= s1_flush;
-      s2_final <= s1_final;
-      s2_substream <= s1_substream;
-      if (s1_ich) begin
-        s2_head <= 14'(s1_flags);
-        s2_head_len <= {2'b00, s1_flags_len};
-        s2_body <= 33'(s1_idx[ICH_IDX_BITS-1:0]);
-        s2_body_len <= 6'(ICH_IDX_BITS);
-      end else begin
-        s2_head <= (14'(s1_flags) << prefix_len) | 14'(prefix);
-        s2_head_len <= prefix_len + {2'b00, s1_flags_len};
-        s2_body <= residuals;
-        s2_body_len <= 6'(s1_cs) + {1'b0, s1_cs, 1'b0};
-      end
+    ones = (12'd1 << s1_ones) - 12'd1;
+    prefix = s1_stop ? {ones[10:0], 1'b0} : ones;
+    prefix_len = s1_ones + {3'b000, s1_stop};
+    mask = (11'd1 << s1_cs) - 11'd1;
+    residuals = (33'(s1_q[0] & mask) << (2 * s1_cs)) | (33'(s1_q[1] & mask) << s1_cs) | 33'(s1_q[2] & mask);
+    s2_slice <= s1_slice;
+    s2_flush <= s1_flush;
+    s2_final <= s1_final;
+    s2_substream <= s1_substream;
+    if (s1_ich) begin
+      s2_head <= 14'(s1_flags);
+      s2_head_len <= {2'b00, s1_flags_len};
+      s2_body <= 33'(s1_idx[ICH_IDX_BITS-1:0]);
+      s2_body_len <= 6'(ICH_IDX_BITS);
+    end else begin
+      s2_head <= (14'(s1_flags) << prefix_len) | 14'(prefix);
+      s2_head_len <= prefix_len + {2'b00, s1_flags_len};
+      s2_body <= residuals;
+      s2_body_len <= 6'(s1_cs) + {1'b0, s1_cs, 1'b0};
     end
   end
 
@@ -301,15 +354,17 @@ module pe_entropy
   end
 
   always_ff @(posedge clk) begin
-    if (s2_valid) begin
-      s3_slice <= s2_slice;
-      s3_flush <= s2_flush;
-      s3_final <= s2_final;
-      s3_substream <= s2_substream;
-      s3_element <= SE_BITS'((47'(s2_head) << s2_body_len) | 47'(s2_body));
-      s3_len <= 6'(s2_head_len) + s2_body_len;
-    end
+    s3_slice <= s2_slice;
+    s3_flush <= s2_flush;
+    s3_final <= s2_final;
+    s3_substream <= s2_substream;
+    s3_element <= SE_BITS'((47'(s2_head) << s2_body_len) | 47'(s2_body));
+    s3_len <= 6'(s2_head_len) + s2_body_len;
   end
+
+  // the element fits and has no bits above its length, which the single shift of stage 5 relies on
+  element_clean: assert property (@(posedge clk) disable iff (!rst_n)
+    !s3_valid || (s3_len <= 6'(SE_BITS) && (s3_element >> s3_len) == '0));
 
   assign s3_word_index = s3_slice ? 3'(s3_substream) + 3'd3 : 3'(s3_substream);
 
@@ -325,23 +380,23 @@ module pe_entropy
 
   always_ff @(posedge clk) begin
     logic [6:0] sum;
-    if (s3_valid) begin
-      sum = 7'(fill[s3_word_index]) + 7'(s3_len);
-      s4_slice <= s3_slice;
-      s4_flush <= s3_flush;
-      s4_final <= s3_final;
-      s4_word_index <= s3_word_index;
-      s4_select <= 6'b000001 << s3_word_index;
-      s4_element <= s3_element << (6'(SE_BITS) - s3_len);
-      s4_word <= word[s3_word_index];
-      s4_fill <= fill[s3_word_index];
-      s4_full <= (sum >= 7'd48);
-      s4_total <= s3_flush ? 6'd0 : ((sum >= 7'd48) ? 6'(sum - 7'd48) : 6'(sum));
-    end
+    sum = 7'(fill[s3_word_index]) + 7'(s3_len);
+    s4_slice <= s3_slice;
+    s4_flush <= s3_flush;
+    s4_final <= s3_final;
+    s4_word_index <= s3_word_index;
+    s4_select <= 6'b000001 << s3_word_index;
+    s4_element <= s3_element;
+    s4_word <= word[s3_word_index];
+    s4_shift <= 7'd92 - sum;
+    s4_full <= (sum >= 7'd48);
+    s4_total <= s3_flush ? 6'd0 : ((sum >= 7'd48) ? 6'(sum - 7'd48) : 6'(sum));
   end
 
   // stage 5: append, or write out the partial word on a flush item
-  assign window = {s4_word, 44'b0} | ({s4_element, 48'b0} >> s4_fill);
+  // One left shift puts the right-aligned element just below the word's fill, so its top
+  // bit lands at 91 - fill.
+  assign window = {s4_word, 44'b0} | (92'(s4_element) << s4_shift);
 
   always_comb begin
     emit = 1'b0;
@@ -356,23 +411,34 @@ module pe_entropy
 
   assign slot_pop = emit ? s4_select : 6'b000000;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || frame_start) begin
-      for (int w = 0; w < 6; w++) begin
-        word[w] <= '0;
-        fill[w] <= '0;
-      end
-    end else begin
-      for (int w = 0; w < 6; w++) begin
-        if (s4_valid && s4_select[w] && !(s4_flush && !emit)) begin
-          fill[w] <= s4_total;
-          if (s4_flush) begin
-            word[w] <= '0;
-          end else if (s4_full) begin
-            word[w] <= {window[43:0], 4'b0000};
-          end else begin
-            word[w] <= window[91:44];
-          end
+  // gated like the records
+  for (genvar w = 0; w < 6; w++) begin : g_word
+    logic        word_clk;
+    logic [47:0] bits;
+    logic [5:0]  count;
+
+    assign word[w] = bits;
+    assign fill[w] = count;
+
+    clock_gate u_word_gate (
+      .clk     (clk),
+      .en      (!rst_n || frame_start || (s4_valid && s4_select[w] && !(s4_flush && !emit))),
+      .test_en (test_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (!rst_n || frame_start) begin
+        bits <= '0;
+        count <= '0;
+      end else begin
+        count <= s4_total;
+        if (s4_flush) begin
+          bits <= '0;
+        end else if (s4_full) begin
+          bits <= {window[43:0], 4'b0000};
+        end else begin
+          bits <= window[91:44];
         end
       end
     end
@@ -394,12 +460,16 @@ module pe_entropy
     end
   end
 
+  // Stored inverted, because the kit's scan flops have only an inverted output and the
+  // rate buffers take these straight from the flops.
   always_ff @(posedge clk) begin
-    if (emit) begin
-      wr_slice <= s4_slice;
-      wr_slot <= slot_index[7*s4_word_index +: 7];
-      wr_data <= emit_data;
-    end
+    wr_slice_n <= !s4_slice;
+    wr_slot_n <= ~slot_index[7*s4_word_index +: 7];
+    wr_data_n <= ~emit_data;
   end
+
+  assign wr_slice = !wr_slice_n;
+  assign wr_slot = ~wr_slot_n;
+  assign wr_data = ~wr_data_n;
 
 endmodule

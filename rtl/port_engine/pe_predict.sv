@@ -12,6 +12,7 @@ module pe_predict
   parameter int SCHED_LEN = 34
 ) (
   input  logic                 clk,
+  input  logic                 test_en,
 
   input  logic [SCHED_LEN-1:0] sched,
 
@@ -19,16 +20,16 @@ module pe_predict
   input  logic                 line_first,
   input  logic                 first_line,
 
-  // QP of each slice, valid from T
-  input  logic [4:0]           qp_a,
-  input  logic [4:0]           qp_b,
+  // final QP of the group at T-1
+  input  logic [4:0]           blend_qp,
 
   // reconstruction of the group at X2
   input  logic                 a_load,
   input  logic                 a_slice,
   input  logic [95:0]          recon,
 
-  // block vector search: x0 and group parity at the search (stages 32 to 39), parity at T
+  // block vector search: x0 and group parity of the reconstructed group (stages 24 to 31),
+  // parity at T
   input  logic [9:0]           search_x0,
   input  logic                 search_parity,
   input  logic                 group_parity,
@@ -40,7 +41,8 @@ module pe_predict
   input  logic [32:0]          above_e,
   input  logic [31:0]          above_line_start,
 
-  // original pixel of the prediction stage (T, T+2, T+4) and of the preparation (T, T+2)
+  // original pixel of the prediction stage (T, T+2, T+4) and of the second preparation stage
+  // (T+1, T+3)
   input  logic [31:0]          orig_predict,
   input  logic [31:0]          orig_prepare,
 
@@ -49,6 +51,10 @@ module pe_predict
 
   // left value used by the group, valid at T+1 (for midpoint prediction)
   output logic [31:0]          a_used,
+
+  // last reconstructed group of each slice, from X2+1 to the slice's next X2
+  output logic [95:0]          last_group_a,
+  output logic [95:0]          last_group_b,
 
   // prediction, |e| + bias and sign of e, valid at the quantization stage
   output logic [32:0]          prediction,
@@ -81,10 +87,10 @@ module pe_predict
     end
   endfunction
 
-  function automatic logic signed [13:0] bias(input logic [3:0] ql);
+  function automatic logic [9:0] bias(input logic [3:0] ql);
     logic [10:0] mask;
     mask = (11'd1 << ql) - 11'd1;
-    bias = $signed({4'd0, mask[10:1]});
+    bias = mask[10:1];
   endfunction
 
   function automatic logic [10:0] maxval(input int c);
@@ -95,20 +101,10 @@ module pe_predict
     act = s[k] | s[k+1];
   endfunction
 
-  // left value per slice
-  logic [31:0] a_reg [2];
+  // last reconstructed pixels per slice, newest at 0
+  localparam int DEPTH = 13;
 
-  // At a line start the group's left value is loaded at T-1, after the previous group's X2
-  // (which it overrides when both fall in one cycle), so T reads a register only.
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      if (act(sched, K_T - 1) && line_first && (sched[K_T] == 1'(s))) begin
-        a_reg[s] <= first_line ? {10'd512, 11'd1024, 11'd1024} : above_line_start;
-      end else if (a_load && (a_slice == 1'(s))) begin
-        a_reg[s] <= recon[95:64];
-      end
-    end
-  end
+  logic [31:0] recent [2][DEPTH];
 
   // stage slices: T, the prediction stages at T+2 and T+4
   logic slice_t0;
@@ -130,73 +126,93 @@ module pe_predict
     .q     ({slice_t1, slice_t2})
   );
 
-  logic [4:0] qp_t0;
-  logic [4:0] qp_t1;
-  logic [4:0] qp_t2;
+  // Rounding bias of each slice and component, taken at T-1 from the group's final QP as the
+  // rate control takes its QP register, so no stage decodes the QP on its way to the adders.
+  logic [9:0] bias_slice [2][3];
 
-  assign qp_t0 = slice_t0 ? qp_b : qp_a;
-  assign qp_t1 = slice_t1 ? qp_b : qp_a;
-  assign qp_t2 = slice_t2 ? qp_b : qp_a;
+  for (genvar sl = 0; sl < 2; sl++) begin : g_bias
+    logic            bias_clk;
+    logic [2:0][9:0] bias_q;
 
-  // Left value of the group at T, loaded at T-1 with what the slice's register takes then,
-  // so pixel 0 starts from a flop instead of a slice select.
+    clock_gate u_bias_gate (
+      .clk     (clk),
+      .en      (sched[K_T - 1 + sl]),
+      .test_en (test_en),
+      .gclk    (bias_clk)
+    );
+
+    always_ff @(posedge bias_clk) begin
+      for (int c = 0; c < 3; c++) begin
+        bias_q[c] <= bias(qlevel(blend_qp, c));
+      end
+    end
+
+    for (genvar c = 0; c < 3; c++) begin : g_component
+      assign bias_slice[sl][c] = bias_q[c];
+    end
+  end
+
+  logic [9:0] bias_t0 [3];
+  logic [9:0] bias_t1 [3];
+  logic [9:0] bias_t2 [3];
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      bias_t0[c] = bias_slice[slice_t0][c];
+      bias_t1[c] = bias_slice[slice_t1][c];
+      bias_t2[c] = bias_slice[slice_t2][c];
+    end
+  end
+
+  // Left value of the group at T, loaded at T-1, so pixel 0 starts from a flop instead of a slice
+  // select. Away from a line start it is the newest kept pixel of the slice, or the previous
+  // group's pixel 2 itself when that group's X2 falls in the same cycle.
   logic [31:0] a_group;
   logic        a_next_slice;
+  logic        a_group_clk;
 
   assign a_next_slice = sched[K_T];
 
-  always_ff @(posedge clk) begin
-    if (act(sched, K_T - 1)) begin
-      if (line_first) begin
-        a_group <= first_line ? {10'd512, 11'd1024, 11'd1024} : above_line_start;
-      end else if (a_load && (a_slice == a_next_slice)) begin
-        a_group <= recon[95:64];
-      end else begin
-        a_group <= a_next_slice ? a_reg[1] : a_reg[0];
-      end
+  clock_gate u_a_group_gate (
+    .clk     (clk),
+    .en      (act(sched, K_T - 1)),
+    .test_en (test_en),
+    .gclk    (a_group_clk)
+  );
+
+  always_ff @(posedge a_group_clk) begin
+    if (line_first) begin
+      a_group <= first_line ? {10'd512, 11'd1024, 11'd1024} : above_line_start;
+    end else if (a_load && (a_slice == a_next_slice)) begin
+      a_group <= recon[95:64];
+    end else begin
+      a_group <= a_next_slice ? recent[1][0] : recent[0][0];
     end
   end
 
-  // a held for the group: T+1 to T+4
-  logic [31:0] a_hold [4];
+  // a for midpoint prediction at T+1
+  logic [31:0] a_delay;
 
   always_ff @(posedge clk) begin
-    a_hold[0] <= a_group;
-    for (int i = 1; i < 4; i++) begin
-      a_hold[i] <= a_hold[i - 1];
-    end
+    a_delay <= a_group;
   end
 
-  assign a_used = a_hold[0];
-
-  // first-line flag held with the group
-  logic first_line_hold [4];
-
-  always_ff @(posedge clk) begin
-    first_line_hold[0] <= first_line;
-    for (int i = 1; i < 4; i++) begin
-      first_line_hold[i] <= first_line_hold[i - 1];
-    end
-  end
+  assign a_used = a_delay;
 
   // pixel 0 at T: P0 = clamp(a + b - c, min(a, b), max(a, b)) as a median
   logic [10:0]        p0_pred [3];
   logic [11:0]        p0_mag [3];
   logic               p0_neg [3];
 
-  // |v| + bias with the sign of v, from v + bias and bias - v computed side by side
-  // |v| + bias with the sign of v, v = p1 + p2 - n1 - n2; the sign and both biased forms are
-  // separate sums so that they are formed side by side
-  function automatic logic [12:0] absolute_bias(input logic signed [13:0] p1, input logic signed [13:0] p2,
-                                                input logic signed [13:0] n1, input logic signed [13:0] n2,
-                                                input logic signed [13:0] b);
-    logic signed [13:0] v;
-    logic signed [13:0] up;
-    logic signed [13:0] down;
-    v = p1 + p2 - n1 - n2;
-    up = p1 + p2 - n1 - n2 + b;
-    down = n1 + n2 - p1 - p2 + b;
-    absolute_bias = v[13] ? {1'b1, down[11:0]} : {1'b0, up[11:0]};
+  // |v| + bias with the sign of v, as v inverted when negative plus the bias with the missing 1
+  // as carry-in. The caller forms v in 12 bits, which hold it exactly whenever the candidate is
+  // the one selected (|v| is then at most 2047), and |v| + bias is at most 2047 + 511.
+  function automatic logic [12:0] absolute_bias(input logic [11:0] v, input logic [9:0] b);
+    logic        negative_v;
+    logic [12:0] sum;
+    negative_v = v[11];
+    sum = {v ^ {12{negative_v}}, 1'b1} + {2'b00, b, negative_v};
+    absolute_bias = {negative_v, sum[12:1]};
   endfunction
 
   always_comb begin
@@ -214,7 +230,6 @@ module pe_predict
       logic [12:0]        cand_a;
       logic [12:0]        cand_b;
       logic [12:0]        cand_x;
-      logic signed [13:0] b_bias;
       logic               pick_a;
       logic               pick_b;
 
@@ -222,7 +237,6 @@ module pe_predict
       vb = $signed({3'b000, above_b[11*c +: 11]});
       vc = $signed({3'b000, above_c[11*c +: 11]});
       vo = $signed({3'b000, component(orig_predict, c)});
-      b_bias = bias(qlevel(qp_t0, c));
 
       vx = va + vb - vc;
       diff_ac = va - vc;
@@ -231,9 +245,9 @@ module pe_predict
       c_high = (diff_ac <= 0) && (diff_bc <= 0);
       c_low = (diff_ac >= 0) && (diff_bc >= 0);
 
-      cand_a = absolute_bias(vo, 14'sd0, va, 14'sd0, b_bias);
-      cand_b = absolute_bias(vo, 14'sd0, vb, 14'sd0, b_bias);
-      cand_x = absolute_bias(vo, vc, va, vb, b_bias);
+      cand_a = absolute_bias(12'(vo - va), bias_t0[c]);
+      cand_b = absolute_bias(12'(vo - vb), bias_t0[c]);
+      cand_x = absolute_bias(12'(vo + vc - va - vb), bias_t0[c]);
 
       if (first_line) begin
         pick_a = 1'b1;
@@ -265,11 +279,20 @@ module pe_predict
     end
   end
 
+  // second-stage results, declared ahead because pixel 2's first stage reads pixel 1's bounds
+  // and, on the first line, its k
+  logic signed [13:0] stage2_k [3];
+  logic signed [13:0] stage2_klo [3];
+  logic signed [13:0] stage2_khi [3];
+  logic signed [13:0] stage2_ok [3];
+  logic [10:0]        stage2_lo [3];
+  logic [10:0]        stage2_hi [3];
+  logic [12:0]        stage2_tlo [3];
+  logic [12:0]        stage2_thi [3];
+
   // preparation, first stage at T (pixel 1) and T+2 (pixel 2):
   // lo = min(low_in, v), hi = max(high_in, v), K = a - c + v + r
   logic               prep_second;
-  logic [10:0]        low_keep [3];
-  logic [10:0]        high_keep [3];
   logic signed [13:0] ac_keep [3];
   logic [10:0]        prep_lo [3];
   logic [10:0]        prep_hi [3];
@@ -295,20 +318,19 @@ module pe_predict
       lt_ab = va < vb;
       lt_ad = va < vd;
       lt_bd = vb < vd;
-      if (prep_second ? first_line_hold[1] : first_line) begin
+      if (first_line) begin
         prep_lo[c] = 11'd0;
         prep_hi[c] = maxval(c);
       end else if (prep_second) begin
-        prep_lo[c] = (ve < low_keep[c]) ? ve : low_keep[c];
-        prep_hi[c] = (ve > high_keep[c]) ? ve : high_keep[c];
+        prep_lo[c] = (ve < stage2_lo[c]) ? ve : stage2_lo[c];
+        prep_hi[c] = (ve > stage2_hi[c]) ? ve : stage2_hi[c];
       end else begin
         prep_lo[c] = (lt_ab && lt_ad) ? va : ((!lt_ab && lt_bd) ? vb : vd);
         prep_hi[c] = (!lt_ab && !lt_ad) ? va : ((lt_ab && !lt_bd) ? vb : vd);
       end
       if (prep_second) begin
         r = $signed(residual[13*c +: 13]);
-        prep_k[c] = first_line_hold[1] ? ($signed({3'b000, component(a_hold[1], c)}) + r)
-                                       : (ac_keep[c] + $signed({3'b000, ve}) + r);
+        prep_k[c] = first_line ? (stage2_k[c] + r) : (ac_keep[c] + $signed({3'b000, ve}) + r);
       end else begin
         prep_k[c] = first_line ? $signed({3'b000, va})
                                : ($signed({3'b000, va}) - $signed({3'b000, above_c[11*c +: 11]})
@@ -317,12 +339,11 @@ module pe_predict
     end
   end
 
-  // first stage results, and pixel 1's bounds and a - c kept for pixel 2's first stage
+  // first stage results, and a - c kept for pixel 2's first stage
   logic [10:0]        stage1_lo [3];
   logic [10:0]        stage1_hi [3];
   logic signed [13:0] stage1_k [3];
   logic signed [13:0] stage1_ac [3];
-  logic [31:0]        stage1_orig;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
@@ -330,37 +351,23 @@ module pe_predict
       stage1_hi[c] <= prep_hi[c];
       stage1_k[c] <= prep_k[c];
       stage1_ac[c] <= $signed({3'b000, component(a_group, c)}) - $signed({3'b000, above_c[11*c +: 11]});
-      low_keep[c] <= stage1_lo[c];
-      high_keep[c] <= stage1_hi[c];
       ac_keep[c] <= stage1_ac[c];
     end
-    stage1_orig <= orig_prepare;
   end
 
   // preparation, second stage at T+1 and T+3
-  logic signed [13:0] stage2_k [3];
-  logic signed [13:0] stage2_klo [3];
-  logic signed [13:0] stage2_khi [3];
-  logic signed [13:0] stage2_ok [3];
-  logic [10:0]        stage2_lo [3];
-  logic [10:0]        stage2_hi [3];
-  logic [12:0]        stage2_tlo [3];
-  logic [12:0]        stage2_thi [3];
-
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
       logic signed [13:0] vo;
-      logic signed [13:0] b_bias;
-      vo = $signed({3'b000, component(stage1_orig, c)});
-      b_bias = bias(qlevel(qp_t1, c));
+      vo = $signed({3'b000, component(orig_prepare, c)});
       stage2_k[c] <= stage1_k[c];
       stage2_klo[c] <= stage1_k[c] - $signed({3'b000, stage1_lo[c]});
       stage2_khi[c] <= stage1_k[c] - $signed({3'b000, stage1_hi[c]});
       stage2_ok[c] <= vo - stage1_k[c];
       stage2_lo[c] <= stage1_lo[c];
       stage2_hi[c] <= stage1_hi[c];
-      stage2_tlo[c] <= absolute_bias(vo, 14'sd0, $signed({3'b000, stage1_lo[c]}), 14'sd0, b_bias);
-      stage2_thi[c] <= absolute_bias(vo, 14'sd0, $signed({3'b000, stage1_hi[c]}), 14'sd0, b_bias);
+      stage2_tlo[c] <= absolute_bias(12'(vo) - {1'b0, stage1_lo[c]}, bias_t1[c]);
+      stage2_thi[c] <= absolute_bias(12'(vo) - {1'b0, stage1_hi[c]}, bias_t1[c]);
     end
   end
 
@@ -377,14 +384,12 @@ module pe_predict
       logic signed [13:0] above;
       logic signed [13:0] u;
       logic [12:0]        cand_x;
-      logic signed [13:0] b_bias;
       r = $signed(residual[13*c +: 13]);
-      b_bias = bias(qlevel(qp_t2, c));
       x = stage2_k[c] + r;
       below = stage2_klo[c] + r;
       above = stage2_khi[c] + r;
       u = stage2_ok[c] - r;
-      cand_x = absolute_bias(stage2_ok[c], 14'sd0, r, 14'sd0, b_bias);
+      cand_x = absolute_bias(12'(stage2_ok[c] - r), bias_t2[c]);
       if (below < 0) begin
         p12_pred[c] = stage2_lo[c];
         p12_mag[c] = stage2_tlo[c][11:0];
@@ -421,49 +426,43 @@ module pe_predict
     end
   end
 
-  // last reconstructed pixels per slice, newest at 0
-  localparam int DEPTH = 13;
-
+  // window of reconstructed pixels, shifted by a group at each X2 of the slice
   localparam int K_X2 = TOFF + 8;
 
-  logic [31:0]      recent [2][DEPTH];
-  logic [31:0]      recent_next [2][DEPTH];
-  logic [DEPTH-1:0] recent_load [2];
+  // Each slice's window sits behind its own clock gate, opened at the slice's X2, because
+  // enabled flops would cost a multiplexer per bit.
+  for (genvar sl = 0; sl < 2; sl++) begin : g_recent
+    logic                  recent_clk;
+    logic [DEPTH-1:0][31:0] kept;
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_recent_load
-    pe_code_select #(.WIDTH(2)) u_load (
-      .clk   (clk),
-      .rst_n (1'b1),
-      .next  ({sched[K_X2], sched[K_X2 - 1]}),
-      .q     ({recent_load[1][i], recent_load[0][i]})
+    clock_gate u_recent_gate (
+      .clk     (clk),
+      .en      (sched[K_X2 + sl]),
+      .test_en (test_en),
+      .gclk    (recent_clk)
     );
-  end
 
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      recent_next[s][0] = recon[95:64];
-      recent_next[s][1] = recon[63:32];
-      recent_next[s][2] = recon[31:0];
+    always_ff @(posedge recent_clk) begin
+      kept[0] <= recon[95:64];
+      kept[1] <= recon[63:32];
+      kept[2] <= recon[31:0];
       for (int i = 3; i < DEPTH; i++) begin
-        recent_next[s][i] = recent[s][i - 3];
+        kept[i] <= kept[i - 3];
       end
+    end
+
+    for (genvar i = 0; i < DEPTH; i++) begin : g_pixel
+      assign recent[sl][i] = kept[i];
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (recent_load[s][i]) begin
-          recent[s][i] <= recent_next[s][i];
-        end
-      end
-    end
-  end
+  assign last_group_a = {recent[0][0], recent[0][1], recent[0][2]};
+  assign last_group_b = {recent[1][0], recent[1][1], recent[1][2]};
 
-  // SAD of the group just reconstructed against vectors 3 to 10, one pixel a cycle at X2+1,
-  // X2+3 and X2+5. The pixel pair of each vector is picked as a one-hot over the kept pixels of
-  // both slices, from a register of its own, and the absolute differences are registered before
-  // they are added to the sum.
+  // SAD of the group just reconstructed against vectors 3 to 10, one pixel a cycle, slice A at
+  // X2+1 to X2+3 and slice B at X2+4 to X2+6, so one sum per vector serves both slices. The
+  // pixel pair of each vector is picked as a one-hot over the kept pixels of both slices, from a
+  // register of its own, and the absolute differences are registered before they are added.
   localparam int K_SAD = TOFF + 9;
   localparam int PAIRS = 2 * 3;
 
@@ -475,8 +474,8 @@ module pe_predict
   always_comb begin
     pair_next = '0;
     for (int p = 0; p < 3; p++) begin
-      pair_next[2*p] = sched[K_SAD - 1 + 2*p];
-      pair_next[2*p + 1] = sched[K_SAD + 2*p];
+      pair_next[2*p] = sched[K_SAD - 1 + p];
+      pair_next[2*p + 1] = sched[K_SAD + 2 + p];
     end
   end
 
@@ -497,6 +496,7 @@ module pe_predict
   end
 
   logic [10:0] distance [8][3];
+  logic        distance_negative [8][3];
 
   always_ff @(posedge clk) begin
     logic [31:0] here;
@@ -518,62 +518,54 @@ module pe_predict
           end
         end
       end
+      // |d| is kept as d inverted when negative, and the missing 1 goes into the sum
       for (int c = 0; c < 3; c++) begin
-        logic signed [11:0] d;
-        d = $signed({1'b0, component(here, c)}) - $signed({1'b0, component(there, c)});
-        distance[v][c] <= d[11] ? (component(there, c) - component(here, c)) : (component(here, c) - component(there, c));
+        logic [11:0] d;
+        d = {1'b0, component(here, c)} - {1'b0, component(there, c)};
+        distance[v][c] <= d[10:0] ^ {11{d[11]}};
+        distance_negative[v][c] <= d[11];
       end
     end
   end
 
-  // sums per slice and vector: one adder per vector, with its slice pick and write enables
-  // from a local register
-  logic [13:0] sad [2][8];
-  logic [7:0]  sad_pick;
+  // sums per vector, slice A's final at X2+4 and slice B's at X2+7
+  logic [13:0] sad [8];
   logic [7:0]  sad_first;
-  logic [1:0]  sad_load [8];
 
   for (genvar v = 0; v < 8; v++) begin : g_sad_select
-    pe_code_select #(.WIDTH(4)) u_select (
+    pe_code_select u_select (
       .clk   (clk),
       .rst_n (1'b1),
-      .next  ({sched[K_SAD + 1] | sched[K_SAD + 3] | sched[K_SAD + 5],
-               sched[K_SAD] | sched[K_SAD + 1],
-               sched[K_SAD + 1] | sched[K_SAD + 3] | sched[K_SAD + 5],
-               sched[K_SAD] | sched[K_SAD + 2] | sched[K_SAD + 4]}),
-      .q     ({sad_pick[v], sad_first[v], sad_load[v]})
+      .next  (sched[K_SAD] | sched[K_SAD + 3]),
+      .q     (sad_first[v])
     );
   end
 
   always_ff @(posedge clk) begin
     for (int v = 0; v < 8; v++) begin
-      logic [13:0] base;
-      logic [13:0] total;
-      base = sad_first[v] ? 14'd0 : (sad_pick[v] ? sad[1][v] : sad[0][v]);
-      total = base + 14'(distance[v][0]) + 14'(distance[v][1]) + 14'(distance[v][2]);
-      for (int sl = 0; sl < 2; sl++) begin
-        if (sad_load[v][sl]) begin
-          sad[sl][v] <= total;
-        end
-      end
+      sad[v] <= (sad_first[v] ? 14'd0 : sad[v])
+              + 14'(distance[v][0]) + 14'(distance[v][1]) + 14'(distance[v][2])
+              + 14'(distance_negative[v][0]) + 14'(distance_negative[v][1]) + 14'(distance_negative[v][2]);
     end
   end
 
-  // smallest SAD over the vectors that stay inside the line, the smallest vector on ties,
-  // in two stages; the result is for the group two ahead of this one
-  localparam int K_MIN = K_SAD + 6;
+  // vectors that stay inside the line, and the group's parity, taken once for both slices
+  logic [7:0] search_valid;
+  logic       search_parity_q;
 
-  logic        min_slice;
+  always_ff @(posedge clk) begin
+    if (sched[K_SAD + 3]) begin
+      for (int v = 0; v < 8; v++) begin
+        search_valid[v] <= (v + 3) <= search_x0;
+      end
+      search_parity_q <= search_parity;
+    end
+  end
+
+  // smallest SAD over the valid vectors, the smallest vector on ties, in two stages at X2+4 and
+  // X2+5 for slice A and three cycles later for slice B; the result is for the group two ahead
   logic [14:0] level1_cost [2];
   logic [2:0]  level1_vector [2];
-  logic        level1_parity;
-
-  pe_code_select u_select_min (
-    .clk   (clk),
-    .rst_n (1'b1),
-    .next  (sched[K_MIN]),
-    .q     (min_slice)
-  );
 
   typedef struct packed {
     logic [14:0] cost;
@@ -587,9 +579,7 @@ module pe_predict
   always_ff @(posedge clk) begin
     vector_cost_t candidate [8];
     for (int v = 0; v < 8; v++) begin
-      logic [13:0] cost;
-      cost = min_slice ? sad[1][v] : sad[0][v];
-      candidate[v].cost = ((v + 3) <= search_x0) ? {1'b0, cost} : 15'h7fff;
+      candidate[v].cost = search_valid[v] ? {1'b0, sad[v]} : 15'h7fff;
       candidate[v].vector = 3'(v);
     end
     for (int h = 0; h < 2; h++) begin
@@ -598,22 +588,20 @@ module pe_predict
       level1_cost[h] <= best.cost;
       level1_vector[h] <= best.vector;
     end
-    level1_parity <= search_parity;
   end
 
   logic [2:0] vector_store [2][2];
 
   always_ff @(posedge clk) begin
-    if (act(sched, K_MIN + 1)) begin
-      vector_store[sched[K_MIN + 2]][level1_parity] <= (level1_cost[1] < level1_cost[0]) ? level1_vector[1]
-                                                                                            : level1_vector[0];
+    if (sched[K_SAD + 5] || sched[K_SAD + 8]) begin
+      vector_store[sched[K_SAD + 8]][search_parity_q] <= (level1_cost[1] < level1_cost[0]) ? level1_vector[1]
+                                                                                          : level1_vector[0];
     end
   end
 
   // block prediction at T, T+2, T+4: rec[x0 + k - v], which is recent[v - k - 1]; the
   // reference is picked by a one-hot over the kept pixels of both slices, loaded a cycle ahead
   logic                 bp_slice;
-  logic [4:0]           bp_qp;
   logic [2*DEPTH-1:0]   bp_pick;
   logic [2*DEPTH-1:0]   bp_pick_next;
 
@@ -624,7 +612,6 @@ module pe_predict
     .q     (bp_slice)
   );
 
-  assign bp_qp = bp_slice ? qp_b : qp_a;
 
   always_comb begin
     bp_pick_next = '0;
@@ -657,8 +644,8 @@ module pe_predict
     end
     for (int c = 0; c < 3; c++) begin
       logic [12:0] t;
-      t = absolute_bias($signed({3'b000, component(orig_predict, c)}), 14'sd0,
-                        $signed({3'b000, component(reference, c)}), 14'sd0, bias(qlevel(bp_qp, c)));
+      t = absolute_bias({1'b0, component(orig_predict, c)} - {1'b0, component(reference, c)},
+                        bias_slice[bp_slice][c]);
       bp_prediction[11*c +: 11] <= component(reference, c);
       bp_magnitude[12*c +: 12] <= t[11:0];
       bp_negative[c] <= t[12];

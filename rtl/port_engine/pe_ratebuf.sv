@@ -10,6 +10,7 @@ module pe_ratebuf
 (
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        test_en,
   input  logic        frame_start,
   input  logic [10:0] chunk_size,
   input  logic [11:0] slice_height,
@@ -26,9 +27,9 @@ module pe_ratebuf
   output logic        pad_ready,
   input  logic [22:0] stream_bytes,
   input  logic        stream_complete,
-  input  logic        release_line,
+  input  logic        frame_open,
+  input  logic [11:0] released_line,
   output logic        mark,
-  output logic        lines_released,
   input  logic        tx_clk,
   input  logic        rst_tx_n,
   input  logic [1:0]  consume,
@@ -45,12 +46,12 @@ module pe_ratebuf
   logic [7:0]  read_ptr_core;
   logic        mem_wen;
   logic [6:0]  mem_waddr;
+  logic [6:0]  mem_waddr_n;
   logic [47:0] mem_wdata;
+  logic [47:0] mem_wdata_n;
   logic [11:0] mark_line;
-  logic [11:0] released_line;
   logic [22:0] mark_target;
   logic        mark_due;
-  logic        frame_open;
   logic [13:0] threshold_rounded;
   logic [10:0] threshold_bytes;
 
@@ -67,6 +68,14 @@ module pe_ratebuf
   logic        valid1;
   logic [2:0]  offset;
   logic        issue;
+  logic        next_valid0;
+  logic        next_valid1;
+  logic [3:0]  next_offset;
+  logic        word0_load;
+  logic        word1_load;
+  logic        word0_clk;
+  logic        word1_clk;
+  logic [47:0] word0_next;
 
   // reservations
   always_ff @(posedge clk_core) begin
@@ -91,15 +100,14 @@ module pe_ratebuf
     end
   end
 
+  // stored inverted, as the macro takes them straight from the QN-only flops
   always_ff @(posedge clk_core) begin
-    if (ent_wr_valid) begin
-      mem_waddr <= ent_wr_slot;
-      mem_wdata <= ent_wr_data;
-    end else if (pad_valid) begin
-      mem_waddr <= pad_slot;
-      mem_wdata <= '0;
-    end
+    mem_waddr_n <= ~(ent_wr_valid ? ent_wr_slot : pad_slot);
+    mem_wdata_n <= ~(ent_wr_valid ? ent_wr_data : '0);
   end
+
+  assign mem_waddr = ~mem_waddr_n;
+  assign mem_wdata = ~mem_wdata_n;
 
   rb_mem u_mem (
     .wr_clk  (clk_core),
@@ -159,16 +167,9 @@ module pe_ratebuf
                  && (stream_complete || (stream_bytes >= mark_target));
 
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      frame_open <= 1'b0;
-      mark <= 1'b0;
-    end else if (frame_start) begin
-      frame_open <= 1'b1;
+    if (!rst_core_n || frame_start) begin
       mark <= 1'b0;
     end else begin
-      if (released_line == slice_height) begin
-        frame_open <= 1'b0;
-      end
       mark <= mark_due;
     end
   end
@@ -176,20 +177,12 @@ module pe_ratebuf
   always_ff @(posedge clk_core) begin
     if (frame_start) begin
       mark_line <= '0;
-      released_line <= '0;
       mark_target <= 23'(threshold_bytes);
-    end else begin
-      if (mark_due) begin
-        mark_line <= mark_line + 12'd1;
-        mark_target <= mark_target + 23'(chunk_size);
-      end
-      if (frame_open && release_line && released_line != slice_height) begin
-        released_line <= released_line + 12'd1;
-      end
+    end else if (mark_due) begin
+      mark_line <= mark_line + 12'd1;
+      mark_target <= mark_target + 23'(chunk_size);
     end
   end
-
-  assign lines_released = !frame_open;
 
   // transmit side reads in stream order, at most two words held or in flight
   assign issue = (read_ptr != write_ptr_tx)
@@ -221,50 +214,74 @@ module pe_ratebuf
   assign byte_first = word0[8*(5-offset) +: 8];
   assign byte_second = (offset == 3'd5) ? word1[47:40] : word0[8*(4-offset) +: 8];
 
+  // Words move only on a shift, a skip or a read, so each sits behind a clock gate: word0 takes
+  // word1 or the arriving read, word1 only the arriving read.
+  always_comb begin
+    logic [3:0] sum;
+    sum = {1'b0, offset} + {2'b00, consume};
+    next_valid0 = valid0;
+    next_valid1 = valid1;
+    next_offset = sum;
+    word0_load = 1'b0;
+    word1_load = 1'b0;
+    word0_next = word1;
+    if (sum >= 4'd6) begin
+      next_valid0 = valid1;
+      next_valid1 = 1'b0;
+      next_offset = sum - 4'd6;
+      word0_load = 1'b1;
+    end
+    // the tail of the last word of a frame is padding
+    if (skip && next_offset != 4'd0) begin
+      next_valid0 = next_valid1;
+      next_valid1 = 1'b0;
+      next_offset = 4'd0;
+      word0_load = 1'b1;
+    end
+    if (read_arriving) begin
+      if (!next_valid0) begin
+        next_valid0 = 1'b1;
+        word0_load = 1'b1;
+        word0_next = mem_rdata;
+      end else begin
+        next_valid1 = 1'b1;
+        word1_load = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge tx_clk) begin
-    logic [47:0] next_word0;
-    logic [47:0] next_word1;
-    logic        next_valid0;
-    logic        next_valid1;
-    logic [3:0]  next_offset;
     if (!rst_tx_n) begin
       valid0 <= 1'b0;
       valid1 <= 1'b0;
       offset <= '0;
     end else begin
-      next_word0 = word0;
-      next_word1 = word1;
-      next_valid0 = valid0;
-      next_valid1 = valid1;
-      next_offset = {1'b0, offset} + {2'b00, consume};
-      if (next_offset >= 4'd6) begin
-        next_word0 = word1;
-        next_valid0 = valid1;
-        next_valid1 = 1'b0;
-        next_offset = next_offset - 4'd6;
-      end
-      // the tail of the last word of a frame is padding
-      if (skip && next_offset != 4'd0) begin
-        next_word0 = next_word1;
-        next_valid0 = next_valid1;
-        next_valid1 = 1'b0;
-        next_offset = 4'd0;
-      end
-      if (read_arriving) begin
-        if (!next_valid0) begin
-          next_word0 = mem_rdata;
-          next_valid0 = 1'b1;
-        end else begin
-          next_word1 = mem_rdata;
-          next_valid1 = 1'b1;
-        end
-      end
-      word0 <= next_word0;
-      word1 <= next_word1;
       valid0 <= next_valid0;
       valid1 <= next_valid1;
       offset <= next_offset[2:0];
     end
+  end
+
+  clock_gate u_word0_gate (
+    .clk     (tx_clk),
+    .en      (rst_tx_n && word0_load),
+    .test_en (test_en),
+    .gclk    (word0_clk)
+  );
+
+  clock_gate u_word1_gate (
+    .clk     (tx_clk),
+    .en      (rst_tx_n && word1_load),
+    .test_en (test_en),
+    .gclk    (word1_clk)
+  );
+
+  always_ff @(posedge word0_clk) begin
+    word0 <= word0_next;
+  end
+
+  always_ff @(posedge word1_clk) begin
+    word1 <= mem_rdata;
   end
 
 endmodule

@@ -12,6 +12,7 @@ module pe_ratectl
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_en,
 
   input  logic [SCHED_LEN-1:0] sched,
 
@@ -87,13 +88,11 @@ module pe_ratectl
     end
   endfunction
 
-  function automatic logic [4:0] clamp_qp(input logic [5:0] qp, input logic [4:0] low, input logic [4:0] high);
-    if ($signed(qp) < $signed({1'b0, low})) begin
-      clamp_qp = low;
-    end else if ($signed(qp) > $signed({1'b0, high})) begin
-      clamp_qp = high;
+  function automatic logic signed [TH_BITS-1:0] limit(input logic signed [11:0] v);
+    if (v < -12'sd512) begin
+      limit = -10'sd512;
     end else begin
-      clamp_qp = qp[4:0];
+      limit = v[TH_BITS-1:0];
     end
   endfunction
 
@@ -104,15 +103,24 @@ module pe_ratectl
   assign bpg16 = 10'(cfg_bpp16) * 10'd3;
   assign target_base = 6'(bpg16 >> 4);
 
-  // remaining budget of the first group: H * (8 CS - MAXQP_GROUP_BITS * G) - final_offset, G = W / 3,
-  // formed by shift and add in the cycles after the frame's first pre-issue
-  logic [3:0]          mul_step;
-  logic                mul_busy;
-  logic [9:0]          groups_per_line;
-  logic signed [29:0]  mul_addend;
-  logic [11:0]         mul_height;
-  logic signed [29:0]  mul_sum;
-  logic signed [29:0]  remaining_first;
+  // Remaining budget of the first group, H * (8 CS - MAXQP_GROUP_BITS * G) - final_offset with
+  // G = W / 3, formed MSB first by shift and add in the cycles after the frame's first pre-issue.
+  // W is a multiple of 12, so MAXQP_GROUP_BITS * G is W * (MAXQP_GROUP_BITS / 3). The factor is
+  // at most 8 * 2047 and at least -5 * 960, and H is below 4096, so every partial sum and the
+  // result fit 27 bits (|sum| < 2^26).
+  localparam int SUM_BITS = 27;
+  localparam logic [3:0] GROUP_BITS_PER_PIXEL = 4'(MAXQP_GROUP_BITS / 3);
+
+  if (MAXQP_GROUP_BITS % 3 != 0) begin : g_group_bits_check
+    $error("MAXQP_GROUP_BITS must be a multiple of 3");
+  end
+
+  logic [3:0]                 mul_step;
+  logic                       mul_busy;
+  logic signed [15:0]         mul_factor;
+  logic                       mul_bit;
+  logic signed [SUM_BITS-1:0] mul_sum;
+  logic signed [29:0]         remaining_first;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -129,30 +137,31 @@ module pe_ratectl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (mul_busy) begin
-      case (mul_step)
-        4'd0: begin
-          groups_per_line <= 10'((20'(cfg_slice_width) * 20'd683) >> 11);
-        end
-        4'd1: begin
-          mul_addend <= $signed({16'd0, cfg_chunk_size, 3'b000}) - $signed(30'(groups_per_line) * MAX_GROUP);
-          mul_height <= cfg_slice_height;
-          mul_sum <= '0;
-        end
-        4'd14: begin
-          remaining_first <= mul_sum - $signed({17'd0, cfg_final_offset});
-        end
-        default: begin
-          if (mul_height[0]) begin
-            mul_sum <= mul_sum + mul_addend;
-          end
-          mul_addend <= mul_addend <<< 1;
-          mul_height <= mul_height >> 1;
-        end
-      endcase
+  // Step 0 takes the factor and clears the sum, steps 1 to 12 take the height bits 11 down to 0
+  // (each bit registered a step ahead), and step 13 takes off the offset.
+  logic mul_clk;
+
+  clock_gate u_mul_gate (
+    .clk     (clk),
+    .en      (mul_busy && (mul_step <= 4'd13)),
+    .test_en (test_en),
+    .gclk    (mul_clk)
+  );
+
+  always_ff @(posedge mul_clk) begin
+    mul_bit <= 1'(cfg_slice_height >> (4'd11 - mul_step));
+    if (mul_step == 4'd0) begin
+      mul_factor <= $signed({2'b00, cfg_chunk_size, 3'b000})
+                  - $signed(16'(cfg_slice_width) * 16'(GROUP_BITS_PER_PIXEL));
+      mul_sum <= '0;
+    end else if (mul_step <= 4'd12) begin
+      mul_sum <= (mul_sum <<< 1) + (mul_bit ? SUM_BITS'(mul_factor) : '0);
+    end else begin
+      mul_sum <= mul_sum - $signed(SUM_BITS'(cfg_final_offset));
     end
   end
+
+  assign remaining_first = 30'(mul_sum);
 
   // QP of the first group of a frame
   logic       first_force;
@@ -220,7 +229,7 @@ module pe_ratectl
 
   // slice selects of PC0 and the state write enables, from local registers
   logic [3:0] pc0_pick;
-  logic [1:0] keep_load [4];
+  logic [1:0] pc0_load [4];
   logic [1:0] start_load [4];
   logic [1:0] x2_load [4];
 
@@ -231,7 +240,7 @@ module pe_ratectl
       .next  ({sched[K_PC0], sched[K_PC0], sched[K_PC0 - 1],
                sched[K_START] && frame_first_t, sched[K_START - 1] && frame_first_t,
                sched[K_X2], sched[K_X2 - 1]}),
-      .q     ({pc0_pick[i], keep_load[i], start_load[i], x2_load[i]})
+      .q     ({pc0_pick[i], pc0_load[i], start_load[i], x2_load[i]})
     );
   end
 
@@ -248,69 +257,55 @@ module pe_ratectl
   logic signed [25:0] pc1_buffer_drained;
   logic signed [25:0] pc1_offset_after;
   logic signed [25:0] pc1_pad_num;
-  logic signed [29:0] pc1_final;
-
-  // The state after this group is this group's base plus its size, so the base is kept per
-  // slice from T to X2 and the update there is one add.
-  logic signed [25:0] keep_buffer [2];
-  logic signed [25:0] keep_offset [2];
-  logic signed [29:0] keep_final [2];
-  logic [10:0]        keep_pixels [2];
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      if (keep_load[0][s]) begin
-        keep_buffer[s] <= pc0_buffer - $signed({16'd0, pc0_drain});
-      end
-      if (keep_load[1][s]) begin
-        keep_offset[s] <= pc0_offset + pc0_delta;
-      end
-      if (keep_load[2][s]) begin
-        keep_final[s] <= pc0_remaining + MAX_GROUP;
-      end
-      if (keep_load[3][s]) begin
-        keep_pixels[s] <= pc0_pixels;
-      end
-    end
-  end
+  logic signed [TH_BITS-1:0] pc1_final;
 
   always_ff @(posedge clk) begin
     pc1_buffer_drained <= pc0_buffer - $signed({16'd0, pc0_drain});
     pc1_offset_after <= pc0_offset + pc0_delta;
     pc1_pad_num <= $signed({16'd0, pc0_drain}) - pc0_buffer + 26'sd15;
-    pc1_final <= pc0_remaining + MAX_GROUP;
+    pc1_final <= saturate(pc0_remaining + MAX_GROUP);
   end
 
   // PC1 at T+1: model fullness before this group's bits
   logic signed [21:0] pc2_z4;
-  logic signed [21:0] pc2_pad;
-  logic signed [29:0] pc2_final;
+  logic signed [TH_BITS-1:0] pc2_pad;
+  logic signed [TH_BITS-1:0] pc2_final;
 
   always_ff @(posedge clk) begin
     logic signed [25:0] z;
     z = pc1_buffer_drained + pc1_offset_after;
     pc2_z4 <= 22'(z >>> 4);
-    pc2_pad <= 22'(pc1_pad_num >>> 4);
+    pc2_pad <= saturate(30'(pc1_pad_num >>> 4));
     pc2_final <= pc1_final;
   end
 
   // PC2 at T+2: range step thresholds and overflow
-  logic signed [15:0] pc3_h0;
+  logic signed [9:0] pc3_h0;
   logic signed [TH_BITS-1:0] pc3_step [1:3];
   logic signed [TH_BITS-1:0] pc3_pad;
   logic signed [TH_BITS-1:0] pc3_over;
   logic signed [TH_BITS-1:0] pc3_final;
 
+  // The thresholds are 0 to 255 and the steps add at most 3, so the level is clamped to -4..259,
+  // where every threshold falls on the same side as for the unclamped level.
   always_ff @(posedge clk) begin
-    logic [5:0] z;
+    logic [5:0]         z;
+    logic signed [15:0] h0;
     z = pc2_z4[5:0];
-    pc3_h0 <= 16'(pc2_z4 >>> 6);
+    h0 = 16'(pc2_z4 >>> 6);
+    if (h0 > 16'sd259) begin
+      pc3_h0 <= 10'sd259;
+    end else if (h0 < -16'sd4) begin
+      pc3_h0 <= -10'sd4;
+    end else begin
+      pc3_h0 <= h0[9:0];
+    end
     for (int i = 1; i <= 3; i++) begin
       pc3_step[i] <= saturate(30'sd64 * 30'(i) - $signed({24'd0, z}));
     end
-    pc3_pad <= saturate(30'(pc2_pad));
+    pc3_pad <= pc2_pad;
     pc3_over <= saturate($signed({17'd0, cfg_rc_model_size}) - MAX_GROUP - 30'(pc2_z4));
-    pc3_final <= saturate(pc2_final);
+    pc3_final <= pc2_final;
   end
 
   // PC3 at T+3: range index for each step
@@ -320,14 +315,17 @@ module pe_ratectl
   logic signed [TH_BITS-1:0] pc4_over;
   logic signed [TH_BITS-1:0] pc4_final;
 
+  // threshold k is at or below h0 + j when h0 less the threshold is at least -j
   always_ff @(posedge clk) begin
+    logic signed [9:0] below [14];
+    for (int k = 0; k < 14; k++) begin
+      below[k] = pc3_h0 - $signed({2'b00, cfg_rc_buf_thresh[8*k +: 8]});
+    end
     for (int j = 0; j < 4; j++) begin
-      logic signed [15:0] level;
-      logic [3:0]         count;
-      level = pc3_h0 + 16'(j);
+      logic [3:0] count;
       count = 4'd0;
       for (int k = 0; k < 14; k++) begin
-        if ($signed({8'd0, cfg_rc_buf_thresh[8*k +: 8]}) <= level) begin
+        if (below[k] >= -10'(j)) begin
           count = count + 4'd1;
         end
       end
@@ -339,7 +337,8 @@ module pe_ratectl
     pc4_final <= pc3_final;
   end
 
-  // PC4 at T+4: range parameters for each step
+  // PC4 at T+4: range parameters for each step, read from the table as an AND-OR over decoded
+  // indices, which synthesizes far smaller than a 15-way multiplexer
   logic [4:0] pc5_min [4];
   logic [4:0] pc5_max [4];
   logic signed [TH_BITS-1:0] pc5_up [4];
@@ -353,7 +352,10 @@ module pe_ratectl
     for (int j = 0; j < 4; j++) begin
       logic [15:0]       entry;
       logic signed [9:0] target;
-      entry = cfg_rc_range[16*pc4_range[j] +: 16];
+      entry = '0;
+      for (int r = 0; r < 15; r++) begin
+        entry = entry | ((pc4_range[j] == 4'(r)) ? cfg_rc_range[16*r +: 16] : 16'd0);
+      end
       target = $signed({4'd0, target_base}) + $signed({{4{entry[15]}}, entry[15:10]});
       pc5_min[j] <= entry[4:0];
       pc5_max[j] <= entry[9:5];
@@ -377,23 +379,23 @@ module pe_ratectl
   logic [4:0]                th_max [4];
 
   always_ff @(posedge clk) begin
-    logic signed [29:0] flags;
-    flags = 30'(flag_bits_t);
-    th_pad <= saturate(30'(pc5_pad) - flags);
+    logic signed [11:0] flags;
+    flags = 12'(flag_bits_t);
+    th_pad <= limit(12'(pc5_pad) - flags);
     for (int i = 1; i <= 3; i++) begin
-      th_step[0][i] <= saturate(30'(pc5_step[i]) - flags);
-      th_step[1][i] <= saturate(30'(pc5_step[i]) - 30'sd48 - flags);
+      th_step[0][i] <= limit(12'(pc5_step[i]) - flags);
+      th_step[1][i] <= limit(12'(pc5_step[i]) - 12'sd48 - flags);
     end
     for (int j = 0; j < 4; j++) begin
-      th_up[j] <= saturate(30'(pc5_up[j]) - flags);
-      th_down[j] <= saturate(30'(pc5_down[j]) - flags);
+      th_up[j] <= limit(12'(pc5_up[j]) - flags);
+      th_down[j] <= limit(12'(pc5_down[j]) - flags);
       th_min[j] <= pc5_min[j];
       th_max[j] <= pc5_max[j];
     end
-    th_over[0] <= saturate(30'(pc5_over) - flags);
-    th_over[1] <= saturate(30'(pc5_over) - 30'sd48 - flags);
-    th_final[0] <= saturate(30'(pc5_final) - flags);
-    th_final[1] <= saturate(30'(pc5_final) - 30'sd48 - flags);
+    th_over[0] <= limit(12'(pc5_over) - flags);
+    th_over[1] <= limit(12'(pc5_over) - 12'sd48 - flags);
+    th_final[0] <= limit(12'(pc5_final) - flags);
+    th_final[1] <= limit(12'(pc5_final) - 12'sd48 - flags);
   end
 
   // comparison of one size against the thresholds
@@ -430,36 +432,47 @@ module pe_ratectl
     end
   endfunction
 
-  // QP candidates of one group, for each range step j and direction (hold, up, down), clamped
-  // to the step's range; the flatness override makes a second set
+  // QP of one group for each range step j and direction d (hold, up, down): the moved QP clamped
+  // to the step's range, and a second value under the flatness override. Only the comparisons
+  // are prepared at X0 (below and above the range, over the flatness QP), and X1 selects.
   typedef struct packed {
     logic [4:0] plain;
     logic [4:0] flat;
   } qp_pair_t;
 
-  function automatic qp_pair_t candidate(input logic [5:0] moved, input logic [4:0] low,
-                                         input logic [4:0] high, input logic [4:0] flatness_qp);
-    logic [4:0] clamped;
-    clamped = clamp_qp(moved, low, high);
-    candidate.plain = clamped;
-    candidate.flat = (clamped > flatness_qp) ? flatness_qp : clamped;
-  endfunction
+  typedef struct packed {
+    logic [3:0][4:0] low;
+    logic [3:0][4:0] high;
+    logic [3:0][2:0] below;
+    logic [3:0][2:0] above;
+    logic [3:0]      low_flat;
+    logic [3:0]      high_flat;
+    logic [2:0]      moved_flat;
+  } clamp_t;
 
   // QP from the comparison: range step, direction, then the overrides
-  function automatic qp_pair_t select_qp(input compare_t r, input qp_pair_t cand [4][3]);
+  function automatic qp_pair_t select_qp(input compare_t r, input clamp_t k, input logic [4:0] moved [3],
+                                         input logic [4:0] flatness_qp);
     logic [2:0] step;
     logic [1:0] j;
+    logic [1:0] d;
     logic       force_max;
+    logic       flat_over;
     qp_pair_t   pick;
     step = r.pad ? r.step_pad : r.step_plain;
     j = step[2] ? 2'd3 : step[1] ? 2'd2 : step[0] ? 2'd1 : 2'd0;
-    if (r.up[j]) begin
-      pick = cand[j][1];
-    end else if (r.down[j]) begin
-      pick = cand[j][2];
+    d = r.up[j] ? 2'd1 : r.down[j] ? 2'd2 : 2'd0;
+    if (k.below[j][d]) begin
+      pick.plain = k.low[j];
+      flat_over = k.low_flat[j];
+    end else if (k.above[j][d]) begin
+      pick.plain = k.high[j];
+      flat_over = k.high_flat[j];
     end else begin
-      pick = cand[j][0];
+      pick.plain = moved[d];
+      flat_over = k.moved_flat[d];
     end
+    pick.flat = flat_over ? flatness_qp : pick.plain;
     force_max = r.pad ? (r.over[1] || r.final_force[1]) : (r.over[0] || r.final_force[0]);
     select_qp.plain = force_max ? QP_MAX : pick.plain;
     select_qp.flat = force_max ? QP_MAX : pick.flat;
@@ -493,13 +506,25 @@ module pe_ratectl
     x0_b_less = unit_sum_b < unit_sum_m;
   end
 
-  qp_pair_t x0_cand [4][3];
+  logic [5:0] x0_moved [3];
+  clamp_t     x0_clamp;
 
   always_comb begin
+    x0_moved[0] = {1'b0, qp_reg[x0_slice]};
+    x0_moved[1] = {1'b0, qp_reg[x0_slice]} + 6'd1;
+    x0_moved[2] = {1'b0, qp_reg[x0_slice]} - 6'd1;
     for (int j = 0; j < 4; j++) begin
-      x0_cand[j][0] = candidate({1'b0, qp_reg[x0_slice]}, th_min[j], th_max[j], cfg_flatness_qp);
-      x0_cand[j][1] = candidate({1'b0, qp_reg[x0_slice]} + 6'd1, th_min[j], th_max[j], cfg_flatness_qp);
-      x0_cand[j][2] = candidate({1'b0, qp_reg[x0_slice]} - 6'd1, th_min[j], th_max[j], cfg_flatness_qp);
+      x0_clamp.low[j] = th_min[j];
+      x0_clamp.high[j] = th_max[j];
+      x0_clamp.low_flat[j] = th_min[j] > cfg_flatness_qp;
+      x0_clamp.high_flat[j] = th_max[j] > cfg_flatness_qp;
+      for (int d = 0; d < 3; d++) begin
+        x0_clamp.below[j][d] = $signed(x0_moved[d]) < $signed({1'b0, th_min[j]});
+        x0_clamp.above[j][d] = $signed(x0_moved[d]) > $signed({1'b0, th_max[j]});
+      end
+    end
+    for (int d = 0; d < 3; d++) begin
+      x0_clamp.moved_flat[d] = x0_moved[d][4:0] > cfg_flatness_qp;
     end
   end
 
@@ -510,7 +535,7 @@ module pe_ratectl
   logic       x1_b_less;
   logic       x1_bp_allowed;
   compare_t   x1_h;
-  qp_pair_t   x1_cand [4][3];
+  clamp_t     x1_clamp;
   logic [1:0] x1_flag_bits;
 
   always_ff @(posedge clk) begin
@@ -521,7 +546,7 @@ module pe_ratectl
     x1_big_b <= x0_big_b;
     x1_b_less <= x0_b_less;
     x1_bp_allowed <= bp_allowed_x0;
-    x1_cand <= x0_cand;
+    x1_clamp <= x0_clamp;
   end
 
   // flag bits of a prediction-mode group held from T+5 to X1
@@ -538,14 +563,19 @@ module pe_ratectl
   logic     x1_bp;
   compare_t x1_p;
   qp_pair_t x1_qp;
+  logic [4:0] x1_moved [3];
 
+  // The slice's QP register holds from T-1 to the next group's T-1, so X1 reads it again.
   assign x1_slice = sched[K_X1 + 1];
+  assign x1_moved[0] = qp_reg[x1_slice];
+  assign x1_moved[1] = qp_reg[x1_slice] + 5'd1;
+  assign x1_moved[2] = qp_reg[x1_slice] - 5'd1;
 
   always_comb begin
     x1_ich = ich_ok && x1_big_m && (!x1_bp_allowed || x1_big_b);
     x1_bp = !x1_ich && x1_bp_allowed && x1_b_less;
     x1_p = x1_ich ? x1_h : (x1_bp ? x1_b : x1_m);
-    x1_qp = select_qp(x1_p, x1_cand);
+    x1_qp = select_qp(x1_p, x1_clamp, x1_moved, cfg_flatness_qp);
   end
 
   // The first group of a frame loads its QP at T-2, after the previous group's X1 (which it
@@ -583,32 +613,80 @@ module pe_ratectl
 
   assign x2_spent = {1'b0, group_bits} + (group_pad ? 9'd48 : 9'd0);
 
+  // Each slice's state takes its drain, offset step, budget margin and pixel count at PC0 and
+  // its size at X2. Nothing else reads it in between, and the slice's next PC0 comes after X2.
   // A frame's first group loads the initial state at T-1 (K_START), after the previous group's
-  // X2 (which it overrides when both fall in one cycle).
+  // X2 (which it overrides when both fall in one cycle). The wide fields sit behind clock gates.
+  for (genvar s = 0; s < 2; s++) begin : g_state
+    logic               buffer_clk;
+    logic               offset_clk;
+    logic               remaining_clk;
+    logic signed [25:0] buffer_q;
+    logic signed [25:0] offset_q;
+    logic signed [29:0] remaining_q;
+
+    clock_gate u_buffer_gate (
+      .clk     (clk),
+      .en      (start_load[0][s] || pc0_load[0][s] || x2_load[0][s]),
+      .test_en (test_en),
+      .gclk    (buffer_clk)
+    );
+
+    clock_gate u_offset_gate (
+      .clk     (clk),
+      .en      (start_load[1][s] || pc0_load[1][s]),
+      .test_en (test_en),
+      .gclk    (offset_clk)
+    );
+
+    clock_gate u_remaining_gate (
+      .clk     (clk),
+      .en      (start_load[2][s] || pc0_load[2][s] || x2_load[2][s]),
+      .test_en (test_en),
+      .gclk    (remaining_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      if (start_load[0][s]) begin
+        buffer_q <= '0;
+      end else if (pc0_load[0][s]) begin
+        buffer_q <= pc0_buffer - $signed({16'd0, pc0_drain});
+      end else begin
+        buffer_q <= buffer_q + $signed({13'd0, x2_spent, 4'd0});
+      end
+    end
+
+    always_ff @(posedge offset_clk) begin
+      if (start_load[1][s]) begin
+        offset_q <= $signed({9'd0, cfg_initial_offset, 4'd0});
+      end else begin
+        offset_q <= pc0_offset + pc0_delta;
+      end
+    end
+
+    always_ff @(posedge remaining_clk) begin
+      if (start_load[2][s]) begin
+        remaining_q <= remaining_first;
+      end else if (pc0_load[2][s]) begin
+        remaining_q <= pc0_remaining + MAX_GROUP;
+      end else begin
+        remaining_q <= remaining_q - $signed({21'd0, x2_spent});
+      end
+    end
+
+    assign buffer16[s] = buffer_q;
+    assign offset16[s] = offset_q;
+    assign remaining[s] = remaining_q;
+  end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      if (start_load[0][s]) begin
-        buffer16[s] <= '0;
-      end else if (x2_load[0][s]) begin
-        buffer16[s] <= keep_buffer[s] + $signed({13'd0, x2_spent, 4'd0});
-      end
-      if (start_load[1][s]) begin
-        offset16[s] <= $signed({9'd0, cfg_initial_offset, 4'd0});
-      end else if (x2_load[1][s]) begin
-        offset16[s] <= keep_offset[s];
-      end
-      if (start_load[2][s]) begin
-        remaining[s] <= remaining_first;
-      end else if (x2_load[2][s]) begin
-        remaining[s] <= keep_final[s] - $signed({21'd0, x2_spent});
-      end
       if (start_load[3][s]) begin
         pixels[s] <= 11'd0;
         drain_next[s] <= 11'd3 > {1'b0, cfg_initial_xmit_delay};
-      end else if (x2_load[3][s]) begin
-        pixels[s] <= (keep_pixels[s] > 11'd1023) ? keep_pixels[s] : (keep_pixels[s] + 11'd3);
-        drain_next[s] <= keep_pixels[s] + 11'd6 > {1'b0, cfg_initial_xmit_delay};
+      end else if (pc0_load[3][s]) begin
+        pixels[s] <= (pc0_pixels > 11'd1023) ? pc0_pixels : (pc0_pixels + 11'd3);
+        drain_next[s] <= pc0_pixels + 11'd6 > {1'b0, cfg_initial_xmit_delay};
       end
     end
   end
