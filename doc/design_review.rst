@@ -215,7 +215,7 @@ only once its run passes.
 Changes after the review
 ------------------------
 
-Four changes to the architecture were made while the design was built. They have not yet been
+Five changes to the architecture were made while the design was built. They have not yet been
 given a review of their own, so the table above does not cover them.
 
 * Block prediction was added to the coding (vectors 3 to 10, chosen from the group two back, with
@@ -230,3 +230,7 @@ given a review of their own, so the table above does not cover them.
 * The partition has 22 ``clk_core`` scan chains and one ``tx_clk`` chain, not eight and one, because
   its first syntheses hold about 13,900 flops and a chain may hold 700. The top's scan ports grow
   from 48 to 104 bits.
+* The coding pipeline, the stream path and the parameter copy were rebuilt for area without
+  changing their output (RTL of 4954df6, 73,038 cells against 106,392). Wide enabled registers now
+  sit behind clock gates, 144 in the partition against 45 before, so both clock trees have many
+  more gated branches.

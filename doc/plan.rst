@@ -255,11 +255,16 @@ and above the 84,000 that the size limit allows (1.5 times 56,000), and about
 23.3% of the partition, within the 32% limit. ``ICH_ENTRIES``
 (planned 16, allowed 8 to 24) is the one sizing parameter, and after the
 first synthesis it is set to 8, the smallest allowed, which halves the
-history. That alone does not bring the partition under its limit, so the
-partition's size stays an open miss until the coding pipeline shrinks as
-well. ``ICH_ENTRIES`` sits in the package ``dsc_pkg``, and the top
-instantiates ``port_engine`` with no parameter override. Throughput does not
-depend on it.
+history. That alone did not bring the partition under its limit (106,392
+cells at b16f19a, 98,435 without buffers and ties). The coding pipeline, the
+stream path and the parameter copy were then reduced without changing their
+output: the two slices share more hardware, registers hold only the widths the
+algorithm needs, delay lines replace per-slice stores, and wide enabled
+registers sit behind clock gates. The RTL of 4954df6 synthesizes to 73,038
+cells (68,362 without buffers and ties) with 12,864 flops, under the limit
+but still 2.6 times the plan. ``ICH_ENTRIES`` sits in the package
+``dsc_pkg``, and the top instantiates ``port_engine`` with no parameter
+override. Throughput does not depend on it.
 
 Hold buffers at the SRAM inputs come on top of these counts (about five per
 input on the kit's abstract SRAMs, about 7,000 at the top), and the top
@@ -897,30 +902,39 @@ Partition
 M6. Its outline follows the synthesized cell area at 54% starting
 utilization, with a width of 1.25 times its height. The plan used an average
 cell of 0.13 um\ :sup:`2`, which is about a fifth of flip-flops among small
-gates. The first synthesis measured the area itself.
+gates. The first syntheses came out at more than three times the planned
+cells, and the coding pipeline was then reduced without changing its output
+(shared slice hardware, narrower registers, clock gates on wide enabled
+registers), which gives the outline of the current RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 20 20 20
 
    * - Item
      - Plan (estimate)
-     - First synthesis
-   * - Cells
+     - RTL of b16f19a (run r3)
+     - RTL of 4954df6 (run r4)
+   * - Cells (synthesis)
      - 28,000
-     - 102,435
+     - 106,392
+     - 73,038
    * - Cell area as the floorplan counts it (um\ :sup:`2`)
      - 3,640 (28,000 x 0.13)
-     - 13,433
+     - 14,260
+     - 10,877
    * - Two rate buffers, 2 x 8.36 x 33.6 (um\ :sup:`2`)
+     - 562
      - 562
      - 562
    * - Core area at 54% (um\ :sup:`2`)
      - 7,780
-     - 25,917
+     - 27,447
+     - 21,181
    * - Core outline (um)
      - about 100 x 80
-     - 180.09 x 143.91
+     - 185.17 x 148.23
+     - 162.76 x 130.14
 
 The partition is placed four times in R0 along the south edge, ports 0 to 3
 from west to east. Its south edge carries ``phy_*``, ``fwd_clk``, ``tx_clk``
@@ -1077,8 +1091,8 @@ Budgets
      - Where it is set
    * - Partition and top cells
      - 28,000 and 15,000 planned, and synthesis may hold 1.5 times the
-       limits of 56,000 and 30,000 (first synthesis 102,435 and about
-       17,300, the partition open)
+       limits of 56,000 and 30,000 (partition 73,038 at 4954df6, top
+       about 17,300)
      - first synthesis, ``ICH_ENTRIES``
    * - Partition utilization
      - 54% at the start
