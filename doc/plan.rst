@@ -649,12 +649,13 @@ switch if neither input moves while the select switches. Sign-off timing
 therefore checks at both corners that the select switches at each multiplexer
 before the output of either flop changes (the falling-edge flop after the
 falling edge, the rising-edge flop after the rising edge). The check is
-``scripts/check_outmux.tcl`` on the routed database, which is not written
-yet, so the margin is open.
+``scripts/check_outmux.tcl`` on the routed partition (``make check-outmux``).
+On run r3 the select leads by at least 224.2 ps at SS and 112.2 ps at FF.
 
-The arcs that never change a data pin are cut by exceptions, each with its
-testbench assertion. They are the arc from the unselected input and the
-falling select edge, at which both inputs are equal. The window check
+The arc from the unselected input never changes a data pin, so it is cut by
+an exception, with its testbench assertion. The falling select edge, at which
+both inputs are equal, needs none: sign-off's timing finds no path from it to
+a pin. The window check
 compares data and forwarded clock launched by the same edge, whose jitter is
 common to both, so ``fwd_clk<p>`` carries 8 ps of uncertainty for setup and
 hold. That leaves 17 ps on each side for the differences between the pins'
