@@ -221,7 +221,7 @@ SIGNOFF_LEVELS := port_engine hasel_dsc
 
 signoff-design:
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench -D run=$(RUN) --out build/flow/signoff/$$level.design || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage -D run=$(RUN) --out build/flow/signoff/$$level.design || exit 1; \
 	done
 
 signoff-early: $(PE)/4_place.odb $(TOP)/1_synth.v
@@ -229,10 +229,13 @@ signoff-early: $(PE)/4_place.odb $(TOP)/1_synth.v
 	signoff run signoff/hasel_dsc.toml --early $(TOP)/1_synth.v -D run=$(RUN)
 
 # sign-off of both levels on the routed databases, each with its own output folder
+# The run records its figures in runs/signoff.csv, which is committed after it. The project's own
+# checks follow on the same run.
 signoff: $(PE)/6_final.gds $(PE)/port_engine.lef $(TOP)/6_final.gds
 	status=0; for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -D run=$(RUN) --out build/flow/signoff/$(RUN)/$$level || status=1; \
-	done; exit $$status
+	  signoff run signoff/$$level.toml -D run=$(RUN) --record --out build/flow/signoff/$(RUN)/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory RUN=$(RUN) checks || status=1; exit $$status
 
 check-floorplan: $(PE)/4_place.odb
 	LEVEL=port_engine STAGE_IN=$(PE)/4_place.odb FLOORPLAN=$(PE)/2_floorplan.odb RUN_DIR=$(BUILD) \

@@ -104,11 +104,6 @@ set_multicycle_path -1 -hold -to $phy_outputs
 set_false_path -through [get_pins {*g_pin*/u_mux/A2 *g_pin*/u_mux/B2 *g_pin*/u_mux/C1 *g_pin*/u_mux/C2}] \
   -to $phy_outputs
 
-# At the falling select edge both inputs hold the same word, so the pin keeps its value.
-# The testbench asserts this on every pin too.
-set_false_path -fall_from [get_clocks tx_clk] -through [get_pins {*g_pin*/u_mux/A1 *g_pin*/u_mux/B1}] \
-  -to $phy_outputs
-
 # resets
 # Each reset is asserted asynchronously and released through a reset synchronizer in its domain.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_core_n rst_tx_n}]

@@ -7,9 +7,11 @@ set output_dir [file dirname $::env(STAGE_OUT)]
 
 if {![design_is_routed]} { error "final: the design has unrouted nets" }
 
-# fill
+# fill, in every flavour, so that each row's implant is continuous
 # Decap cells are left out, because placed after routing they can break spacing to wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fillers {}
+foreach flavour $flavours { lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }
+filler_placement $fillers
 check_placement -verbose
 global_connect
 check_supplies 1

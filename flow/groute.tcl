@@ -28,10 +28,10 @@ check_antennas -report_file $report_dir/6_groute_antennas.txt
 # repair on routed estimates, then legalize and reroute what moved
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10
-# A hold repair that runs out of buffers leaves its misses to the reports rather than stopping
-# the stage (the top's tree has about 400 ps of skew between its own flops).
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40} message]} {
-  puts "hold repair stopped: $message"
+# At the top, hold repair on global-route parasitics had not finished its first pass after
+# 25 minutes, so the top's hold is repaired at the tree stage only.
+if {$level eq "port_engine"} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 }
 global_route -start_incremental
 detailed_placement

@@ -30,12 +30,17 @@ foreach clock [all_clocks] {
 report_checks -path_delay min -group_path_count 10 -format end > ${report_prefix}_hold.txt
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > ${report_prefix}_electrical.txt
-report_design_area > ${report_prefix}_cells.txt
+with_output_to_variable area { report_design_area }
+set out [open ${report_prefix}_cells.txt w]
+puts $out $area
+close $out
 
 # flavour mix of the standard cells
 set flavour_count {R 0 L 0 SL 0}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} { dict incr flavour_count $flavour }
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(FILLER|TAPCELL|DECAP)} $master]} continue
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} { dict incr flavour_count $flavour }
 }
 set cells [tcl::mathop::+ {*}[dict values $flavour_count]]
 set out [open ${report_prefix}_cells.txt a]

@@ -5,14 +5,34 @@ Each run is one snapshot of committed RTL taken through the flow under ``build/f
 is at the slow corner on placement-estimated wires with ideal clocks until a tree is built.
 Hold, overflow and DRC columns stay empty until those stages run.
 
-=====  ===========  ========  ===========  =========  ==========  ====  ========  ===  ===============  =========================
-Run    Level        RTL       Stage        WNS (ps)   TNS (ps)    Hold  Overflow  DRC  Area (um2)       Record
-=====  ===========  ========  ===========  =========  ==========  ====  ========  ===  ===============  =========================
-r1     port_engine  8fb761a   synthesis    ..         ..          ..    ..        ..   12,533 cells     r1_port_engine_synthesis
-r2     port_engine  91b75df   placement    -17.2      -559.2      ..    ..        ..   14,944 design    r2_port_engine_place
-r2     hasel_dsc    91b75df   placement    -1,262.7   -9,912.2    ..    ..        ..   779.8 x 294.0    r2_hasel_dsc_place
-=====  ===========  ========  ===========  =========  ==========  ====  ========  ===  ===============  =========================
+===  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
+Run  Level        RTL      Stage           WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)     Record
+===  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
+r1   port_engine  8fb761a  synthesis       ..        ..        ..      ..        ..     12,533 cells   r1_port_engine_synthesis
+r2   port_engine  91b75df  placement       -17.2     -559.2    ..      ..        ..     14,944 design  r2_port_engine_place
+r2   hasel_dsc    91b75df  placement       -1,262.7  -9,912.2  ..      ..        ..     779.8 x 294.0  r2_hasel_dsc_place
+r3   port_engine  b16f19a  placement       -22.7     -288.2    ..      ..        ..     107,360 cells  r3_port_engine_route
+r3   port_engine  b16f19a  clock trees     -78.8     -4,097.2  +7.7    ..        ..     110,471 cells  r3_port_engine_route
+r3   port_engine  b16f19a  global route    -83.9     -3,019.9  +10.0   0         ..     110,754 cells  r3_port_engine_route
+r3   port_engine  b16f19a  routed          -71.7     -807.2    -55.6   0         0      15,314 design  r3_port_engine_route
+r3   hasel_dsc    e013ab9  placement       +37.9     0.0       -78.7   ..        ..     786.1 x 295.1  r3_hasel_dsc_route
+r3   hasel_dsc    e013ab9  clock trees     -72.9     -286.0    -141.0  ..        ..     786.1 x 295.1  r3_hasel_dsc_route
+r3   hasel_dsc    e013ab9  global route    -133.2    -293.5    -129.8  0         ..     786.1 x 295.1  r3_hasel_dsc_route
+r3   hasel_dsc    e013ab9  detailed route  ..        ..        ..      0         1,032  786.1 x 295.1  r3_hasel_dsc_route
+r3   port_engine  b16f19a  sign-off        -373.7    ..        -90.7   ..        0      27,447 core    r3_port_engine_signoff
+r4   port_engine  4954df6  placement       -2.5      -18.7     ..      ..        ..     74,833 cells   r4_port_engine_cts
+r4   port_engine  4954df6  clock trees     +2.0      0.0       +6.3    ..        ..     81,556 cells   r4_port_engine_cts
+===  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
 
-The partition's WNS is that of clk_core; its TNS includes one scan input of the transmit chain
+In r2 the partition's WNS is that of clk_core, and its TNS includes one scan input of the transmit chain
 (-491.6 ps) that only the flow's own sessions time. The top's WNS comes from scan inputs that cross
 the die to the partitions, and its placement failed the supply check (see its record).
+
+From r3 on, the tree, global-route and routed rows time propagated clocks, the first two in the
+flow's own sessions on estimated parasitics and both corners, the routed row in sign-off's
+setting on extracted parasitics, one corner a session. r3's routed partition meets on clk_core
+(+17.5 ps); its WNS, TNS and hold are those of the PHY window, which no pin meets (see its
+record). The top's r3 rows read the partition's early views; its detailed route was stopped at
+1,032 markers, all at pins on the notch's edges, and a rerun (r3b) with those pins moved inside
+the die did not finish in this session. The sign-off row gives the run's worst setup and hold over
+both modes (the PHY pins in shift mode). r4 is the reduced RTL, not routed.

@@ -131,14 +131,28 @@ place_pin_row $west M4 west $margin $core_top
 
 # pixel streams on the notch's inner edges: ports 0 and 1 on its west edge, 2 and 3 on its
 # south edge, and the pixel clock at its corner
+# A pin centred on the notch's edge lies half outside the die, where the router sees only
+# obstruction (r3: four markers at each of the 258 notch pins), so each pin is moved inward until
+# its outer side meets the edge.
 proc place_notch_row {ports layer edge position from to} {
   set pitch [[[ord::get_db_tech] findLayer $layer] getPitch]
   set step [expr {($to - $from) / double([llength $ports])}]
   set along [expr {$from + $step / 2}]
+  set edge_dbu [ord::microns_to_dbu $position]
   foreach port $ports {
+    set name [get_name $port]
     set track [expr {round($along * 1000 / $pitch) * $pitch / 1000.0}]
     if {$edge eq "west"} { set location [list $position $track] } else { set location [list $track $position] }
-    place_pin -pin_name [get_name $port] -layer $layer -location $location
+    place_pin -pin_name $name -layer $layer -location $location
+    set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
+    if {$edge eq "west"} {
+      set inward [ord::dbu_to_microns [expr {[$box xMax] - $edge_dbu}]]
+      set location [list [expr {$position - $inward}] $track]
+    } else {
+      set inward [ord::dbu_to_microns [expr {[$box yMax] - $edge_dbu}]]
+      set location [list $track [expr {$position - $inward}]]
+    }
+    place_pin -pin_name $name -layer $layer -location $location
     set along [expr {$along + $step}]
   }
 }

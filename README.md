@@ -13,8 +13,9 @@ The design is **not signed off**, and the RTL is **not frozen**. Run r3 took bot
 scan, clock trees and routing, and the partition through GDS, its views and a full sign-off run
 in both modes. Of that run's checks 18 passed, 9 failed and the size check stood open; two of the
 failures (structure and crossings) were faults of the configuration and pass on a rerun. The top
-was placed, given its clock trees and routed around the r3 partitions, but its clock tree is far
-from its targets and it has had no sign-off run. The partition's RTL has since been reduced from
+was placed around the r3 partitions and given its clock trees, but its detailed route stopped at
+1,032 markers (notch pins half outside the die, since fixed in the floorplan), its clock tree is
+far from its targets and it has had no sign-off run. The partition's RTL has since been reduced from
 106,392 to 73,038 cells (run r4), which brings it under the specification's synthesis bar, but
 that RTL has only been placed and given its clock trees. What is closed and what is open is
 listed below.
@@ -29,8 +30,8 @@ e013ab9), with the flow of b5da7e5 and later; r4 is the reduced RTL of 4954df6.
 | Sustained pixel rate, slowest port | 510 Mpx/s | 510.000 Mpx/s (12 bpp, full-range noise) | bench `+test=workload`, 1ae5b6d and 54d6e01 |
 | Bench on the RTL | every run passes | 12 of 12 runs pass | signoff bench, r3 sign-off (1ae5b6d); 54d6e01 |
 | Gate-level bench, partition | every run, 4 starts, synthesized and final netlists | 24 of 24 pass | r3 sign-off |
-| Coverage, lines / branches | 90% / 90% | 99.6% / 99.5% (partition), 99.7% / 99.6% (top) | r3 sign-off; bench branch f0ac41d |
-| Mutants, top-level draw | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | signoff `--only bench,mutants` on f0ac41d |
+| Coverage, lines / branches | 90% / 90% | passes at both levels (99.6% / 99.5% partition on r3's RTL) | r3 sign-off; `--only coverage` on aea2b40 |
+| Mutants, top-level draw | 85% of 30, 70% of 20 control | 24 of 30 (fails), 19 of 20 on the reduced RTL; 28 of 30, 19 of 20 before it | `--only mutants` on aea2b40; f0ac41d |
 | Mutants, partition-level draw | 85% of 30, 70% of 20 control | 24 of 30, 13 of 20 (fails) | r3 sign-off |
 | Partition cells (synthesis, without buffers and ties) | 84,000 at most (1.5 x 56,000), 28,000 planned | 98,435 (r3); 68,362 (r4, 73,038 with buffers) | r3 (b16f19a); r4 (4954df6) |
 | Top cells (synthesis, own logic) | 45,000 at most, 15,000 planned | 17,298 (16,471 without buffers and ties) | r3 (e013ab9) |
@@ -89,8 +90,13 @@ Each open item stands in signoff/pending with its figure.
   the partitions' insertion with delay buffers and put repeaters on the 400 um root net; an own
   trunk along the spine is the next step (runs/r3_hasel_dsc_route.rst). The line buffers' and
   FIFOs' data inputs still miss hold by up to 141 ps.
-- **Top not signed off.** The top has not been through the sign-off command; flat timing and the
-  per-port table were run on the top after its clock trees, with estimated wires.
+- **Top not routed.** The top's detailed route stopped at 1,032 markers, because the pins on the
+  notch edges sat half outside the die; the floorplan now moves them inside, but the rerun did not
+  finish. The top has no GDS, views or sign-off run, and flat timing and the per-port table were
+  run on the top after its clock trees, with estimated wires.
+- **Mutants on the reduced RTL.** The top-level draw catches 24 of 30 (bar 85%); the survivors
+  in rate control, the above-line window, the substream multiplexer and a pointer crossing come
+  from the area work and need tests.
 - **Partition, routed (r3).** A scan input misses hold by 12.4 ps, 35 pins exceed the 320 ps
   slew at SS, 59 clock pins exceed 60 ps of slew at TT (rate-buffer read flops hung on one leaf),
   and tx_clk has 138 ps of skew and 376 ps of insertion (80 and 350). The sign-off's register
