@@ -1,4 +1,4 @@
-# Clock tree helpers: memory clock pins, the output stage's select net, tree reports
+# Clock tree procedures: memory clock pins, the output stage's select net, tree reports
 
 # Disconnects every memory clock pin and returns {instance pin net} of each.
 proc detach_memory_clocks {} {
