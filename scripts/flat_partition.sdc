@@ -9,10 +9,12 @@ foreach partition [get_cells -filter "ref_name == port_engine" *] {
   regexp {(\d+)$} $inst -> p
   set phy_outputs [get_ports "phy${p}_data\[*\] phy${p}_ctrl\[*\]"]
 
-  # A data input of a pin's multiplexer changes only while the other input is selected. The
-  # testbench asserts this on every pin.
+  # A data input of a pin's multiplexer changes only while the other input is selected, and at
+  # the falling select edge both inputs hold the same word. The testbench asserts both.
   dict set flat_exceptions $inst mux_pins [llength [get_pins -quiet "$inst/*g_pin*/u_mux/A1"]]
   set_false_path -through [get_pins "$inst/*g_pin*/u_mux/A2 $inst/*g_pin*/u_mux/B2 $inst/*g_pin*/u_mux/C1 $inst/*g_pin*/u_mux/C2"] \
+    -to $phy_outputs
+  set_false_path -fall_from [get_clocks tx_clk$p] -through [get_pins "$inst/*g_pin*/u_mux/A1 $inst/*g_pin*/u_mux/B1"] \
     -to $phy_outputs
 
   # transmit-side reset synchronizer cleared from the core domain

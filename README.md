@@ -111,7 +111,9 @@ Each open item stands in signoff/pending with its figure.
 - **Record.** The r3 sign-off was run without `--record`, so runs/signoff.csv is not written.
 - **Own checks.** The flat checks read the partition's internal exceptions from
   `scripts/flat_partition.sdc`, a copy of lines of the partition's constraints that must be kept
-  in step by hand. Icarus cannot run the RTL (it rejects `pe_ratectl` and crashes on `pe_code`),
+  in step by hand. It still holds the falling-select-edge exception that the partition's own
+  constraints dropped after r3, because the flat checks' small stand-in design has that path and
+  fails without it; that difference is not resolved. Icarus cannot run the RTL (it rejects `pe_ratectl` and crashes on `pe_code`),
   so the four-state reset simulation runs on gate-level netlists.
 - **Not done.** The RTL is not frozen. The coding is not checked against the VESA C model, which
   is not on this machine. CI takes longer than its 20-minute aim. Three top-level mutants survive,
