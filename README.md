@@ -38,6 +38,7 @@ e013ab9), with the flow of b5da7e5 and later; r4 is the reduced RTL of 4954df6.
 | Partition outline at 54% | rectangle | 185.2 x 148.2 um (r3); 162.8 x 130.1 um (r4) | r3, r4 |
 | Partition clk_core setup, routed, SS | 0 | +17.5 ps | r3 flow reports |
 | Partition clk_core setup, placed, SS | about -55 ps | -2.5 ps | r4 |
+| Top setup, placed, SS | about -55 ps | +37.9 ps (hold -78.7 ps, repaired later) | r3 |
 | Partition hold, routed | 0 | -12.4 ps SS, -3.5 ps FF (one scan input) | r3 sign-off |
 | Partition PHY window | ±20 ps (partition's share of ±25 ps) | setup -71.7 ps, hold -55.6 ps at SS; -23.5 / -24.8 ps at FF | r3 sign-off |
 | Output multiplexer select before data | > 0 at SS and FF | 224.2 ps at SS, 112.2 ps at FF | r3, `make check-outmux` |
@@ -49,7 +50,7 @@ e013ab9), with the flow of b5da7e5 and later; r4 is the reduced RTL of 4954df6.
 | Flat timing across both levels | 0 | setup -447.7 ps, hold -107.7 ps at SS; hold -147.4 ps at FF | r3, same data |
 | Static IR drop | 1.0% partition, 2.0% top | 0.36% partition | r3 sign-off |
 | Power, workload run | (none) | 42.0 mW a partition | r3 sign-off |
-| DRC / LVS | clean | partition: clean, LVS passes | r3 sign-off |
+| DRC / LVS | clean | partition passes both (20,594 DRC markers lie in the rules that stock blocks break too, which are not judged) | r3 sign-off |
 | SLVT share | 32% at most | 17.6% partition (routed); 17.1% (r4 placed); 11.1% top | r3, r4 |
 | Scan chains | 700 flops at most | 631 (23 partition chains), 104 top chains flushed | r3, `make check-scan-flush` |
 | Four-state reset simulation | no control output unknown | 42 of 42 outputs known | r3 (top 5_cts, partition 6_final netlists) |
