@@ -38,7 +38,7 @@ e013ab9), with the flow of b5da7e5 and later; r4 is the reduced RTL of 4954df6.
 | Partition outline at 54% | rectangle | 185.2 x 148.2 um (r3); 162.8 x 130.1 um (r4) | r3, r4 |
 | Partition clk_core setup, routed, SS | 0 | +17.5 ps | r3 flow reports |
 | Partition clk_core setup, placed, SS | about -55 ps | -2.5 ps | r4 |
-| Top setup, placed, SS | about -55 ps | +37.9 ps (hold -78.7 ps, repaired later) | r3 |
+| Top setup, placed, SS | about -55 ps | +37.9 ps (hold -78.7 ps, not yet repaired at that stage) | r3 |
 | Partition hold, routed | 0 | -12.4 ps SS, -3.5 ps FF (one scan input) | r3 sign-off |
 | Partition PHY window | ±20 ps (partition's share of ±25 ps) | setup -71.7 ps, hold -55.6 ps at SS; -23.5 / -24.8 ps at FF | r3 sign-off |
 | Output multiplexer select before data | > 0 at SS and FF | 224.2 ps at SS, 112.2 ps at FF | r3, `make check-outmux` |
