@@ -95,7 +95,7 @@ $(PE)/1_synth.v: $(PE)/synth.md5
 	cp $(PE)/orfs/results/asap7/port_engine/base/1_2_yosys.v $@
 	mkdir -p $(PE)/reports && cp $(PE)/orfs/reports/asap7/port_engine/base/synth_stat.txt $(PE)/reports/
 
-$(PE)/floorplan.md5: STAMP_INPUTS = $(PE)/1_synth.v $(OPEN) flow/scan.tcl flow/pins.tcl \
+$(PE)/floorplan.md5: STAMP_INPUTS = $(PE)/1_synth.v $(OPEN) flow/scan.tcl flow/pins.tcl flow/outstage.tcl \
                                    flow/port_engine/floorplan.tcl constraints/port_engine.func.sdc
 $(PE)/floorplan.md5: $(PE)/1_synth.v
 $(PE)/2_floorplan.odb: $(PE)/floorplan.md5
@@ -106,7 +106,7 @@ $(PE)/pdn.md5: $(PE)/2_floorplan.odb
 $(PE)/3_pdn.odb: $(PE)/pdn.md5
 	$(call stage,port_engine,$(PE)/2_floorplan.odb,$@,flow/port_engine/pdn.tcl)
 
-$(PE)/place.md5: STAMP_INPUTS = $(PE)/3_pdn.odb $(OPEN) flow/scan.tcl flow/place.tcl \
+$(PE)/place.md5: STAMP_INPUTS = $(PE)/3_pdn.odb $(OPEN) flow/scan.tcl flow/place.tcl flow/outstage.tcl \
                                 constraints/port_engine.func.sdc
 $(PE)/place.md5: $(PE)/3_pdn.odb
 $(PE)/4_place.odb: $(PE)/place.md5
@@ -147,14 +147,14 @@ $(TOP)/pdn.md5: $(TOP)/2_floorplan.odb
 $(TOP)/3_pdn.odb: $(TOP)/pdn.md5
 	$(call stage,hasel_dsc,$(TOP)/2_floorplan.odb,$@,flow/hasel_dsc/pdn.tcl)
 
-$(TOP)/place.md5: STAMP_INPUTS = $(TOP)/3_pdn.odb $(OPEN) flow/scan.tcl flow/place.tcl \
+$(TOP)/place.md5: STAMP_INPUTS = $(TOP)/3_pdn.odb $(OPEN) flow/scan.tcl flow/place.tcl flow/outstage.tcl \
                                  constraints/hasel_dsc.func.sdc $(PE_VIEWS)
 $(TOP)/place.md5: $(TOP)/3_pdn.odb
 $(TOP)/4_place.odb: $(TOP)/place.md5
 	$(call stage,hasel_dsc,$(TOP)/3_pdn.odb,$@,flow/place.tcl)
 
 # clock trees, routing, the routed database, its reports and its GDS: LEVEL, folder, extra inputs
-POST_PLACE := flow/settings.tcl flow/clocks.tcl
+POST_PLACE := flow/settings.tcl flow/clocks.tcl flow/outstage.tcl
 define routed_stages
 $(2)/cts.md5: STAMP_INPUTS = $(2)/4_place.odb $(OPEN) $(POST_PLACE) flow/cts.tcl constraints/$(1).func.sdc $(3)
 $(2)/cts.md5: $(2)/4_place.odb

@@ -638,7 +638,40 @@ at the pin, with ``tx_clk`` on the select.
   rising-edge flop that takes the same word at the rising edge.
 
 Every pin therefore changes on the rising edge of ``tx_clk`` through the same
-select arc. Only the leaf clock wires and the output wires are not shared.
+select arc. Only the select gates, the multiplexers and the output wires are
+not shared.
+
+Each multiplexer takes the select through two gates of its own, an AND gate
+into the select-1 term and a NAND gate into the select-0 term. A pin that
+rises is switched through the first and a pin that falls, like ``fwd_clk``,
+through the second, so the two gates are sized to match. With the 10 fF pin
+load of the constraints, the gate choices compare as follows (typical wires
+left out, from ``scripts/select_gates.py``).
+
+======================  ============  ============  ============
+Select gates            Skew SS (ps)  Skew TT (ps)  Skew FF (ps)
+======================  ============  ============  ============
+wire and INVx2          -29.9         -17.9         -11.1
+AND2x2 and NAND2x1      -8.0          -3.7          -1.5
+AND2x2 and NAND2x2      -6.1          -2.3          -0.3
+======================  ============  ============  ============
+
+The first row is the stage of run r3, which had only an inverter on the
+select-0 side. The stage now uses AND2x2 and NAND2x2. The gates' second input
+is an enable, ``~test_mode`` for data and control and a constant 1 for
+``fwd_clk``. In test mode the data pins therefore stay on the rising-edge
+flops, which shift in the transmit chain, and move only at the rising edge,
+while ``fwd_clk`` keeps running.
+
+One buffer in the middle of the stage drives all 38 select gates from
+``tx_clk``, so data and forwarded clock share the path up to its output. The
+tree builder leaves it out, and the flow puts it back on the clock's root net
+after the tree. The multiplexers and gates are placed by script in the two
+rows above their pins and fixed. The port buffers that the flow adds to every
+output are taken off the PHY pins, so each multiplexer drives its pin over a
+wire of about 1 um. On run r3 a buffer sat at each pin, with up to 7 fF of wire
+between it and the multiplexer, and the data pins reached their pins up to
+84 ps after ``fwd_clk`` at SS.
 
 At the falling edge of ``tx_clk`` the select moves back to the rising-edge
 flop while both inputs hold the same value. A plain AND-OR multiplexer can
@@ -659,7 +692,7 @@ a pin. The window check
 compares data and forwarded clock launched by the same edge, whose jitter is
 common to both, so ``fwd_clk<p>`` carries 8 ps of uncertainty for setup and
 hold. That leaves 17 ps on each side for the differences between the pins'
-leaf clock wires, multiplexers and output wires. The partition holds its own
+select gates, multiplexers and output wires. The partition holds its own
 pins to 20 ps, which leaves 5 ps for the top's wires from the partition's
 pins to the block's.
 

@@ -1,4 +1,6 @@
-# Clock tree procedures: memory clock pins, the output stage's select net, tree reports
+# Clock tree procedures: memory clock pins, the output stage's select driver, tree reports
+
+source flow/outstage.tcl
 
 # Disconnects every memory clock pin and returns {instance pin net} of each.
 proc detach_memory_clocks {} {
@@ -46,9 +48,13 @@ proc clock_leaves {net} {
   return $leaves
 }
 
-# Hangs each memory clock pin on the register tree's leaf whose buffer is nearest.
+# Hangs each memory clock pin on the register tree beside the leaf whose buffer is nearest: a
+# copy of that buffer, fed from the leaf buffer's own input, drives the pin alone. The pin then
+# sees the leaf's arrival, and the leaf keeps its slew (on r3 a rate buffer's read clock pin
+# on a leaf slowed that leaf's flops to 174 ps of clock slew at TT).
 proc attach_memory_clocks {detached} {
   set block [ord::get_db_block]
+  set count 0
   foreach entry $detached {
     lassign $entry inst_name pin net_name
     set iterm [[$block findInst $inst_name] findITerm $pin]
@@ -66,38 +72,49 @@ proc attach_memory_clocks {detached} {
         set best_distance $distance
       }
     }
-    $iterm connect $best
-    puts [format "clocks: %s/%s on %s, %.1f um from its buffer" $inst_name $pin [$best getName] [ord::dbu_to_microns $best_distance]]
+    set driver ""
+    foreach leaf_iterm [$best getITerms] {
+      if {[$leaf_iterm isOutputSignal]} { set driver [$leaf_iterm getInst] }
+    }
+    set master [$driver getMaster]
+    if {![string match BUF* [$master getName]]} {
+      $iterm connect $best
+      puts [format "clocks: %s/%s on %s, %.1f um from its gate" $inst_name $pin [$best getName] [ord::dbu_to_microns $best_distance]]
+      continue
+    }
+    set buffer [odb::dbInst_create $block $master clkbuf_memory_$count]
+    set net [odb::dbNet_create $block clknet_memory_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lassign [$driver getLocation] driver_x driver_y
+    $buffer setLocation $driver_x $driver_y
+    $buffer setPlacementStatus PLACED
+    incr count
+    puts [format "clocks: %s/%s on %s, beside %s, %.1f um from it" $inst_name $pin [$buffer getName] [$driver getName] [ord::dbu_to_microns $best_distance]]
   }
 }
 
-# The select pins of the PHY output multiplexers are clock sinks that must see one arrival, and
-# one that comes before any flop behind the tree changes. The tree builder would give them a
-# tree of their own, so they are detached before it runs and put back on the clock's root net,
-# which runs from the pin across the transmitter to all of them. A buffer of their own would
-# serve only the instances of one module, because insert_buffer keeps to the hierarchy.
-proc output_stage_pins {} {
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[string match *outmux/u_sel_inv $name]} { lappend pins [$inst findITerm A] }
-    if {[string match *outmux/u_mux $name]} { lappend pins [$inst findITerm A1] }
-  }
-  return $pins
-}
-
+# The PHY output stage's select driver is a clock sink that must see one arrival, and one
+# that comes before any flop behind the tree changes. The tree builder would give it a tree of
+# its own, so it is detached before it runs and put back on the clock's root net afterwards.
 proc detach_output_stage {} {
-  set pins [output_stage_pins]
-  if {[llength $pins] != 38} { error "clocks: expected 38 select pins of 19 multiplexers, found [llength $pins]" }
-  foreach iterm $pins { $iterm disconnect }
-  puts "clocks: [llength $pins] output stage select pins detached"
+  set driver [[ord::get_db_block] findInst u_phy_select]
+  if {$driver eq "NULL"} { error "clocks: no output stage select driver" }
+  $driver setDoNotTouch 0
+  [$driver findITerm A] disconnect
+  $driver setDoNotTouch 1
+  puts "clocks: output stage select driver detached"
 }
 
 proc attach_output_stage {clock} {
   set root [[[ord::get_db_block] findBTerm $clock] getNet]
-  set pins [output_stage_pins]
-  foreach iterm $pins { $iterm connect $root }
-  puts "clocks: [llength $pins] output stage select pins on [$root getName]"
+  set driver [[ord::get_db_block] findInst u_phy_select]
+  $driver setDoNotTouch 0
+  [$driver findITerm A] connect $root
+  $driver setDoNotTouch 1
+  puts "clocks: output stage select driver on [$root getName]"
 }
 
 # Skew, latency and the spread of the output stage's select arrivals, at each corner
@@ -117,8 +134,8 @@ proc report_clock_trees {file} {
       report_clock_latency -scenes $corner -include_internal_latency -digits 1 >> $file
     }
   }
-  set pins [output_stage_pins]
-  if {![llength $pins]} return
+  if {[[ord::get_db_block] findInst u_phy_select] eq "NULL"} return
+  set pins [outstage_select_pins]
   set times {}
   foreach iterm $pins {
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]

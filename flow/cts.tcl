@@ -29,7 +29,7 @@ set fast_buffers [get_lib_cells {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}]
 set_dont_use $fast_buffers
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-  -apply_ndr none -repair_clock_nets
+  -apply_ndr none -repair_clock_nets -balance_levels -dont_use_dummy_load
 unset_dont_use $fast_buffers
 source flow/settings.tcl
 attach_memory_clocks $memory_clocks
@@ -51,7 +51,7 @@ report_clock_trees $report_dir/5_cts_tree_before_repair.txt
 # repair on the tree
 # Hold is repaired with a margin at both corners. The memories' inputs need about 50 ps of
 # hold at each corner, which takes a few buffers an input.
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 10
 # A hold repair that runs out of buffers leaves its misses to the reports rather than stopping
 # the stage (the top's tree has about 400 ps of skew between its own flops).

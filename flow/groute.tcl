@@ -26,7 +26,7 @@ repair_antennas -iterations 5 -ratio_margin 30
 check_antennas -report_file $report_dir/6_groute_antennas.txt
 
 # repair on routed estimates, then legalize and reroute what moved
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 10
 # At the top, hold repair on global-route parasitics had not finished its first pass after
 # 25 minutes, so the top's hold is repaired at the tree stage only.

@@ -3,6 +3,7 @@
 source flow/open.tcl
 source flow/scan.tcl
 source flow/checks.tcl
+source flow/outstage.tcl
 set ::flow_test_inputs_free 1
 read_sdc_strict $::env(SDC)
 
@@ -75,6 +76,9 @@ write_db $run_dir/$level/4_1_global.odb
 if {!$quick} {
   estimate_parasitics -placement
   buffer_ports -inputs -outputs
+  if {$level eq "port_engine"} {
+    unbuffer_output_stage
+  }
   repair_design
   repair_timing -setup -repair_tns 100 -max_passes 10
 }
@@ -84,6 +88,9 @@ global_connect
 # The database is written before the last checks, and takes its stage name only once they pass.
 write_db $::env(STAGE_OUT).unchecked
 check_placement -verbose
+if {$level eq "port_engine"} {
+  check_output_stage
+}
 check_supplies 1
 
 # reports at the slow corner

@@ -8,7 +8,7 @@
 # At the rising edge of tx_clk the select moves to the falling-edge flop, and the rising-edge
 # flop may change only after that. At the falling edge the select moves back, and the
 # falling-edge flop may change only after that. The select reaches the multiplexer on A1
-# directly and on B1 through its inverter; it has switched once both have.
+# through an AND gate and on B1 through a NAND gate; it has switched once both have.
 
 set corners [list $::env(CORNER)]
 source flow/open.tcl

@@ -3,6 +3,7 @@
 source flow/open.tcl
 source flow/scan.tcl
 source flow/pins.tcl
+source flow/outstage.tcl
 set ::flow_test_inputs_free 1
 read_sdc $::env(SDC)
 
@@ -11,11 +12,16 @@ set block [ord::get_db_block]
 # scan flops first, so the outline counts their area
 scan_replace scan_en
 
-# outline from the cell area at the starting utilization
-# The block is wider than tall so the two rate buffers and the transmitter share the south edge.
+# outline
+# The outline was derived once from the synthesized cell area at 54% starting utilization
+# (r4: 10,877.2 um2 of cells, 561.8 um2 of macros) and is held since, so that the top's
+# floorplan and the partition's pins stay put while the partition is rebuilt.
 set utilization 0.54
-set aspect 1.25
 set margin 1.08
+set core_width 162.76
+set core_height 130.14
+set row 0.270
+set site 0.054
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -27,12 +33,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set row 0.270
-set site 0.054
-set core_height [expr {round(sqrt($core_area / $aspect) / $row) * $row}]
-set core_width [expr {round($core_area / $core_height / $site) * $site}]
-puts "floorplan: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2, core [format %.2f $core_width] x [format %.2f $core_height] um"
+set start [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts "floorplan: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2, core [format %.2f $core_width] x [format %.2f $core_height] um, [format %.1f [expr {100 * $start}]]% used"
+if {abs($start - $utilization) > 0.01} {
+  error "floorplan: starting utilization [format %.1f [expr {100 * $start}]]% is off the target of 54%, so the outline must be derived again"
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
@@ -104,5 +109,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
   -halo_width_x $halo -halo_width_y $halo
 repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_R/L] 0]
 repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_R/H] 0]
+
+# output stage at the PHY pins
+place_output_stage
 
 write_db $::env(STAGE_OUT)

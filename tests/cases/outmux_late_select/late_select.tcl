@@ -1,4 +1,4 @@
-# Every data multiplexer's inverted select carries 100 fF more, so its inverter switches
+# Every data multiplexer's inverted select carries 100 fF more, so its NAND gate switches
 # hundreds of picoseconds late and a flop's output moves before the select has switched. The
 # output-multiplexer check must fail on it.
 foreach mux [get_cells -hierarchical *u_outstage/g_pin*u_outmux/u_mux] {
