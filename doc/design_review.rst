@@ -215,7 +215,7 @@ only once its run passes.
 Changes after the review
 ------------------------
 
-Five changes to the architecture were made while the design was built. They have not yet been
+Six changes to the architecture were made while the design was built. They have not yet been
 given a review of their own, so the table above does not cover them.
 
 * Block prediction was added to the coding (vectors 3 to 10, chosen from the group two back, with
@@ -234,3 +234,9 @@ given a review of their own, so the table above does not cover them.
   changing their output (RTL of 4954df6, 73,038 cells against 106,392). Wide enabled registers now
   sit behind clock gates, 144 in the partition against 45 before, so both clock trees have many
   more gated branches.
+* Each PHY output multiplexer takes its select through an AND gate and a NAND gate of its own, with
+  an enable that is low in test mode, in place of a single inverter. Rising and falling pins then
+  leave within 6.1 ps of each other at SS (29.9 ps before), and in test mode the data pins stay on
+  the rising-edge flops, so they no longer move at the falling edge of ``tx_clk`` while the chains
+  shift. One select driver beside the pins feeds all 38 gates, and the PHY pins carry no port
+  buffers (RTL of 507ed89).

@@ -167,7 +167,9 @@ last column while the logic that drives it is in reset.
      - in
      - 1
      -
-     - scan shift enable, test mode (0 in ``func``)
+     - scan shift enable, test mode (0 in ``func``); in test mode every ``phy<p>_data``
+       and ``phy<p>_ctrl`` pin follows its rising-edge flop and changes only at the rising
+       edge of ``tx_clk<p>``, while ``fwd_clk<p>`` keeps running
      -
    * - ``scan_in``
      - in
@@ -735,7 +737,8 @@ All ports named with a clock are sampled or driven at its rising edge.
      - in
      - 1
      -
-     - scan shift enable, test mode
+     - scan shift enable, test mode; in test mode the PHY data and control pins follow the
+       rising-edge flops of the output stage
    * - ``scan_in``
      - in
      - 23
