@@ -87,7 +87,7 @@ port_engine-pdn: $(PE)/3_pdn.odb
 port_engine-place: $(PE)/4_place.odb
 port_engine-views: $(PE)/port_engine.lef
 
-$(PE)/synth.md5: STAMP_INPUTS = $(PE_RTL) flow/asap7.mk flow/port_engine/config.mk flow/cells/clock_gate.v
+$(PE)/synth.md5: STAMP_INPUTS = $(PE_RTL) flow/asap7.mk flow/port_engine/config.mk flow/cells/clock_gate.v flow/synth_memories.tcl
 $(PE)/1_synth.v: $(PE)/synth.md5
 	rm -rf $(PE)/orfs
 	$(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/port_engine/config.mk WORK_HOME=$(abspath $(PE)/orfs) \

@@ -601,7 +601,9 @@ bits.
      - no target
      - top tree
 
-Flops and clock buffers are RVT. The partition's clock tree is built once, so
+Flops are RVT. Clock buffers are LVT, whose delay at SS is about a fifth
+below RVT's, because the partition's tree and the top's trunk together must
+stay within the 600 ps insertion target. The partition's clock tree is built once, so
 every copy has the same insertion, and the top trunk balances its four
 partition pins against the top's own ``clk_core`` flops.
 
@@ -1144,7 +1146,7 @@ Budgets
      - about 0.89 ns of logic at SS
      - RTL pipelining
    * - SLVT
-     - at most 32% of cells at each level, flops and clock buffers RVT
+     - at most 32% of cells at each level, flops RVT, clock buffers LVT
      - flow settings
    * - Static IR drop
      - 1.0% in the partition plus 2.0% at the top

@@ -24,13 +24,13 @@ if {$level eq "port_engine"} {
 }
 
 # trees
-# Clock buffers stay RVT, the repeaters that the builder puts on a long root net too.
-set fast_buffers [get_lib_cells {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}]
-set_dont_use $fast_buffers
+# Clock buffers are LVT, the repeaters that the builder puts on a long root net too.
+set other_buffers [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}]
+set_dont_use $other_buffers
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -apply_ndr none -repair_clock_nets -balance_levels -dont_use_dummy_load
-unset_dont_use $fast_buffers
+unset_dont_use $other_buffers
 source flow/settings.tcl
 attach_memory_clocks $memory_clocks
 

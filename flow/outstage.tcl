@@ -31,7 +31,8 @@ proc outstage_select_pins {} {
   return $pins
 }
 
-# Puts an instance at x (um, left edge) in a row, or the nearest free sites, and fixes it.
+# Puts an instance at x (um, left edge) in the row at y, or on the nearest free sites of that
+# row, and fixes it.
 proc outstage_place {inst x y} {
   set block [ord::get_db_block]
   set site 0.054
@@ -46,7 +47,16 @@ proc outstage_place {inst x y} {
     set y0 [ord::microns_to_dbu $y]
     set x1 [ord::microns_to_dbu [expr {$left + $width}]]
     set y1 [ord::microns_to_dbu [expr {$y + $height}]]
-    set free 1
+    set free 0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMin] <= $x0 && [$box xMax] >= $x1 && [$box yMin] == $y0} {
+        set free 1
+        set orient [$row getOrient]
+        break
+      }
+    }
+    if {!$free} continue
     foreach other [$block getInsts] {
       if {$other eq $inst || [$other getPlacementStatus] in {NONE UNPLACED}} continue
       set box [$other getBBox]
@@ -57,7 +67,7 @@ proc outstage_place {inst x y} {
     }
     if {$free} {
       $inst setLocation $x0 $y0
-      $inst setOrient R0
+      $inst setOrient $orient
       $inst setPlacementStatus FIRM
       return
     }
@@ -106,8 +116,16 @@ proc place_output_stage {} {
   set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set driver_width [ord::dbu_to_microns [[$driver getMaster] getWidth]]
   outstage_place $driver [expr {$middle - $driver_width / 2}] [expr {$row0 + 2 * $row_height}]
+  puts "outstage: 19 multiplexers at their pins, select driver [$driver getName] at [format %.2f $middle] um"
+}
+
+# Repair must leave the stage as placed. Its cells are marked once the grid has connected their
+# supplies, which a dont_touch instance would refuse.
+proc protect_output_stage {} {
+  set block [ord::get_db_block]
+  set driver [outstage_inst u_phy_select]
   $driver setDoNotTouch 1
-  $select setDoNotTouch 1
+  [[$driver findITerm Y] getNet] setDoNotTouch 1
   foreach entry [outstage_pins] {
     set prefix [lindex $entry 1]
     foreach name {u_mux u_select_high u_select_low} {
@@ -116,7 +134,6 @@ proc place_output_stage {} {
       [[$inst findITerm Y] getNet] setDoNotTouch 1
     }
   }
-  puts "outstage: 19 multiplexers at their pins, select driver [$driver getName] at [format %.2f $middle] um"
 }
 
 # buffer_ports puts a buffer on every output, which would add its own delay to each pin's

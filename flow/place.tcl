@@ -16,6 +16,9 @@ set_false_path -to [get_ports {phy*_data[*] phy*_ctrl[*]}]
 
 # stage checks before placement
 check_supplies 0
+if {$level eq "port_engine"} {
+  protect_output_stage
+}
 switch $level {
   port_engine { check_macros {R0 MY} }
   hasel_dsc { check_macros {R0 MY} }

@@ -16,8 +16,10 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 set_wire_rc -clock -layer M5
 
 # clock cells
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set clock_root_buffer BUFx12_ASAP7_75t_R
+# The trees are LVT, a fifth faster than RVT at SS, because the insertion of the partition's
+# tree and the top's trunk together is bound by the 600 ps target.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
 
 # Hold repair leaves this much in every block, since flat timing reads a few ps worse.
 set hold_margin 10

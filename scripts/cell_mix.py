@@ -2,7 +2,7 @@
 """Cell count and flavour mix of a gate-level netlist (Yosys's uniquified one, or OpenROAD's from a database).
 
 Usage: cell_mix.py NETLIST [--slvt-limit PERCENT] [--report FILE]
-With a limit, it also holds flops and clock-tree buffers to RVT and exits 1 on a miss.
+With a limit, it also holds flops to RVT and clock-tree buffers to LVT, and exits 1 on a miss.
 """
 import argparse
 import collections
@@ -29,7 +29,7 @@ def main():
     flavours = collections.Counter()
     physical = 0
     fast_flops = []
-    fast_clock_cells = []
+    other_clock_cells = []
     for match in CELL.finditer(text):
         name, flavour, instance = match.groups()
         if name.startswith(PHYSICAL):
@@ -40,8 +40,8 @@ def main():
         flavours[flavour or "macro"] += 1
         if flavour in ("L", "SL") and kind.startswith(("DFF", "SDF", "ICG", "DHL", "DLL")):
             fast_flops.append(instance)
-        if flavour in ("L", "SL") and instance.lstrip("\\").startswith(("clkbuf_", "clkload")):
-            fast_clock_cells.append(instance)
+        if flavour != "L" and instance.lstrip("\\").startswith(("clkbuf_", "clkload")):
+            other_clock_cells.append(instance)
     total = sum(kinds.values())
     buffers = sum(count for kind, count in kinds.items() if kind.startswith(("BUF", "HB")))
     ties = kinds["TIEHI"] + kinds["TIELO"]
@@ -66,21 +66,21 @@ def main():
         misses.append("SLVT over the limit")
     if fast_flops:
         misses.append(f"{len(fast_flops)} flops or clock gates not RVT ({fast_flops[0]} ...)")
-    if fast_clock_cells:
-        misses.append(f"{len(fast_clock_cells)} clock-tree buffers not RVT ({fast_clock_cells[0]} ...)")
+    if other_clock_cells:
+        misses.append(f"{len(other_clock_cells)} clock-tree buffers not LVT ({other_clock_cells[0]} ...)")
     verdict = "FAIL" if misses else "PASS"
     if args.report:
         with open(args.report, "w") as report:
             title = f"Cell flavours of {args.netlist}"
             report.write(f"{title}\n{'=' * len(title)}\n\n")
-            report.write("Standard cells of this level only, fill, tap and decap cells left out. Flops, clock gates, "
-                         "latches and the clock tree's buffers (clkbuf and clkload cells) must be RVT.\n\n")
+            report.write("Standard cells of this level only, fill, tap and decap cells left out. Flops, clock gates "
+                         "and latches must be RVT, and the clock tree's buffers (clkbuf and clkload cells) LVT.\n\n")
             report.write("=======  =======  =======\nFlavour  Cells    Share\n=======  =======  =======\n")
             for flavour in ("R", "L", "SL"):
                 report.write(f"{flavour:<7}  {flavours[flavour]:>7}  {100.0 * flavours[flavour] / max(cells, 1):6.1f}%\n")
             report.write("=======  =======  =======\n\n")
             report.write(f"SLVT limit {args.slvt_limit:g}%. Flops or gates not RVT: {len(fast_flops)}. "
-                         f"Clock-tree buffers not RVT: {len(fast_clock_cells)}. Result: {verdict}.\n")
+                         f"Clock-tree buffers not LVT: {len(other_clock_cells)}. Result: {verdict}.\n")
     print(f"cell_mix: {verdict}, SLVT {share:.1f}% of {cells} cells (at most {args.slvt_limit:g}%)"
           + (", " + ", ".join(misses) if misses else ""))
     return 1 if misses else 0
