@@ -57,17 +57,19 @@ proc outstage_place {inst x y} {
       }
     }
     if {!$free} continue
+    # one site clear on either side, the placer's padding
+    set pad [ord::microns_to_dbu $site]
     foreach other [$block getInsts] {
       if {$other eq $inst || [$other getPlacementStatus] in {NONE UNPLACED}} continue
       set box [$other getBBox]
-      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      if {[$box xMin] < $x1 + $pad && [$box xMax] + $pad > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
         set free 0
         break
       }
     }
     if {$free} {
-      $inst setLocation $x0 $y0
       $inst setOrient $orient
+      $inst setLocation $x0 $y0
       $inst setPlacementStatus FIRM
       return
     }
@@ -76,9 +78,10 @@ proc outstage_place {inst x y} {
 }
 
 # Each pin's multiplexer sits in the first row above its pin and its two select gates in the
-# second, so every pin has the same short output wire and the same select wiring. One buffer in
-# the third row, in the middle of the stage, drives all 38 select gates from tx_clk, and the
-# paths of data and forwarded clock share everything up to its output.
+# second and third, so every pin has the same short output wire and the same select wiring, and
+# the placer's one-site padding holds between them. One buffer in the fourth row, in the middle of
+# the stage, drives all 38 select gates from tx_clk, and the paths of data and forwarded clock
+# share everything up to its output.
 proc place_output_stage {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -98,9 +101,8 @@ proc place_output_stage {} {
     set high_width [ord::dbu_to_microns [[$high getMaster] getWidth]]
     set low_width [ord::dbu_to_microns [[$low getMaster] getWidth]]
     outstage_place $mux [expr {$x - $mux_width / 2}] $row0
-    set pair [expr {$high_width + $low_width}]
-    outstage_place $high [expr {$x - $pair / 2}] [expr {$row0 + $row_height}]
-    outstage_place $low [expr {$x - $pair / 2 + $high_width}] [expr {$row0 + $row_height}]
+    outstage_place $high [expr {$x - $high_width / 2}] [expr {$row0 + $row_height}]
+    outstage_place $low [expr {$x - $low_width / 2}] [expr {$row0 + 2 * $row_height}]
   }
 
   # select driver
@@ -115,7 +117,7 @@ proc place_output_stage {} {
   }
   set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set driver_width [ord::dbu_to_microns [[$driver getMaster] getWidth]]
-  outstage_place $driver [expr {$middle - $driver_width / 2}] [expr {$row0 + 2 * $row_height}]
+  outstage_place $driver [expr {$middle - $driver_width / 2}] [expr {$row0 + 3 * $row_height}]
   puts "outstage: 19 multiplexers at their pins, select driver [$driver getName] at [format %.2f $middle] um"
 }
 
