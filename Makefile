@@ -113,7 +113,8 @@ $(PE)/4_place.odb: $(PE)/place.md5
 	$(call stage,port_engine,$(PE)/3_pdn.odb,$@,flow/place.tcl)
 
 # abstract views for the top, written from the routed partition, one corner a session
-$(PE)/views.md5: STAMP_INPUTS = $(PE)/6_final.odb $(PE)/6_final.spef $(OPEN) flow/abstract.tcl constraints/port_engine.func.sdc
+$(PE)/views.md5: STAMP_INPUTS = $(PE)/6_final.odb $(PE)/6_final.spef $(OPEN) flow/abstract.tcl constraints/port_engine.func.sdc \
+                                constraints/port_engine.func.phy.sdc
 $(PE)/views.md5: $(PE)/6_final.odb
 $(PE)/port_engine.lef: $(PE)/views.md5
 	$(call stage,port_engine,$(PE)/6_final.odb,$(PE)/port_engine_slow.lib,flow/abstract.tcl)
@@ -178,7 +179,8 @@ $(2)/6_final.odb: $(2)/final.md5
 
 # reports of both modes at both corners, and the SDC of each mode
 $(2)/reports/8_final_%_summary.txt: $(2)/6_final.odb flow/final_report.tcl flow/report.tcl \
-                                    constraints/$(1).func.sdc constraints/$(1).shift.sdc $(3)
+                                    constraints/$(1).func.sdc constraints/$(1).shift.sdc \
+                                    $(wildcard constraints/$(1).func.phy.sdc) $(3)
 	$$(call report,$(1),$$(word 1,$$(subst _, ,$$*)),$$(word 2,$$(subst _, ,$$*)))
 
 $(1)-cts: $(2)/5_cts.odb

@@ -14,22 +14,31 @@ source flow/open.tcl
 # the kit's Liberty, so they stay in the view for the next level's shift mode.
 set ::flow_abstract 1
 set stage [file rootname [file tail $::env(STAGE_IN)]]
+# the PHY output stage's own exceptions
+proc read_mode_sdc {} {
+  global level
+  read_mode_sdc
+  if {[file exists constraints/$level.func.phy.sdc]} {
+    read_sdc constraints/$level.func.phy.sdc
+  }
+}
+
 if {$stage eq "6_final"} {
   # the arcs carry the clock trees' insertion
   set ::clock_tree_built 1
-  read_sdc $::env(SDC)
+  read_mode_sdc
   set_propagated_clock [all_clocks]
   read_spef -corner [lindex $corners 0] [file dirname $::env(STAGE_IN)]/6_final.spef
 } elseif {$stage eq "5_cts"} {
   # Early views of a block with its trees, for a top that starts before the block is routed
   set ::clock_tree_built 1
-  read_sdc $::env(SDC)
+  read_mode_sdc
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 } else {
   # Early views of a placed block keep ideal clocks. Propagated through the clock nets before
   # the tree, they gave outputs up to 9.4 ns, and the clock pins carry every flop's load.
-  read_sdc $::env(SDC)
+  read_mode_sdc
   estimate_parasitics -placement
 }
 
