@@ -6,12 +6,16 @@ hexadecimal value a line for $readmemh, so they carry no header line.
   regs.hex    APB writes "AAA DDDDDDDD", every frame's set ending with CTRL enable and commit
   pix<p>.hex  FIFO words {2'b0, sol, sof, slice B RGB, slice A RGB} of port p, all frames
   phy<p>.hex  non-idle PHY words {ctrl[1:0], data[15:0]} of port p, all frames
+  release.hex for every frame, line and port (port fastest): the FIFO word of the frame that
+              the port must have taken before the line can be released
   case.hex    0: pixel words a port, 1: PHY words a port, 2: frames, then seven values a
               frame: APB writes, pixel words a port, PHY words a port, slice width,
               slice height, chunk size in bytes, bits per pixel in 1/16
 """
 
 import os
+
+from coder import MUX_WORD_BITS, chunk_size
 
 REG_CTRL = 0x004
 CTRL_ENABLE_COMMIT = 0x3
@@ -65,6 +69,35 @@ def pixel_words(params, pictures, port):
     return words
 
 
+def release_words(stream, params):
+    """FIFO word of the frame that each line's release of one slice must wait for.
+
+    A slice marks line y once its emitted words (PAD and cut words included) hold
+    y*CS + ceil(release_threshold / 8) bytes, or once its last group is coded. A group is coded
+    only after the last pixel of its supergroup has been taken, so that pixel's word must be
+    taken before the line can be released.
+    """
+    width = params["slice_width"]
+    groups_per_line = width // 3
+    size = chunk_size(width, params["bpp16"])
+    threshold = (params["release_threshold"] + 7) // 8
+    last = len(stream.group_entries) - 1
+    totals = []
+    emitted = 0
+    for entries in stream.group_entries:
+        emitted += MUX_WORD_BITS // 8 * len(entries)
+        totals.append(emitted)
+    words = []
+    g = 0
+    for y in range(params["slice_height"]):
+        target = y * size + threshold
+        while g < last and totals[g] < target:
+            g += 1
+        line, group = divmod(g, groups_per_line)
+        words.append(line * width + 12 * (group // 4) + 11)
+    return words
+
+
 def write_lines(path, values, digits):
     with open(path, "w") as handle:
         for value in values:
@@ -103,6 +136,13 @@ def write_case(root, name, frames):
         write_lines(os.path.join(folder, "phy%d.hex" % port), phy, 5)
         pixel_total = len(pixels)
         phy_total = len(phy)
+
+    release = []
+    for frame in frames:
+        slices = [release_words(stream, frame["params"]) for stream in frame["streams"]]
+        for y in range(frame["params"]["slice_height"]):
+            release.extend(max(slices[2 * port][y], slices[2 * port + 1][y]) for port in range(ports))
+    write_lines(os.path.join(folder, "release.hex"), release, 8)
 
     write_lines(os.path.join(folder, "case.hex"), [pixel_total, phy_total, len(frames)] + summary, 8)
     return folder
