@@ -15,6 +15,7 @@ module hasel_dsc_tb;
   localparam int LOG_DEPTH = 256;
   localparam int ACCEPT_LOG = 4096;
   localparam int MAX_COMMITS = 32;
+  localparam int MAX_LINES = 4096;
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -288,6 +289,7 @@ module hasel_dsc_tb;
   logic [63:0] load_buffer [MAX_PHY_WORDS];
   logic [31:0] reg_buffer [2 * MAX_REG_WRITES];
   logic [31:0] case_buffer [3 + 7 * MAX_FRAMES];
+  logic [31:0] release_buffer [PORTS * MAX_LINES];
 
   logic [63:0] pix_mem [SETS][PORTS][MAX_PIX_WORDS];
   logic [17:0] phy_mem [SETS][PORTS][MAX_PHY_WORDS];
@@ -306,6 +308,8 @@ module hasel_dsc_tb;
   int frame_chunk [SETS][MAX_FRAMES];
   int frame_bpp16 [SETS][MAX_FRAMES];
   int line_words [SETS][MAX_FRAMES];
+  int line_base [SETS][MAX_FRAMES];
+  int release_word [SETS][PORTS][MAX_LINES];
 
   // value a frame's writes leave in a register
   function automatic logic [31:0] frame_register(int s, int f, logic [11:0] addr);
@@ -322,7 +326,9 @@ module hasel_dsc_tb;
     int pix_total;
     int phy_total;
     int regs_total;
+    int lines_total;
     int count;
+    logic [31:0] word;
     dir = {"tb/vectors/", name};
     case_name[s] = name;
     case_frames[s] = 0;
@@ -337,6 +343,7 @@ module hasel_dsc_tb;
     pix_total = 0;
     phy_total = 0;
     regs_total = 0;
+    lines_total = 0;
     for (int f = 0; f < int'(case_buffer[2]); f++) begin
       reg_base[s][f] = regs_total;
       reg_count[s][f] = int'(case_buffer[3 + 7 * f]);
@@ -349,6 +356,8 @@ module hasel_dsc_tb;
       frame_chunk[s][f] = int'(case_buffer[8 + 7 * f]);
       frame_bpp16[s][f] = int'(case_buffer[9 + 7 * f]);
       line_words[s][f] = 2 * ((frame_chunk[s][f] + 1) / 2);
+      line_base[s][f] = lines_total;
+      lines_total += frame_height[s][f];
       regs_total += reg_count[s][f];
       pix_total += pix_count[s][f];
       phy_total += phy_count[s][f];
@@ -360,7 +369,7 @@ module hasel_dsc_tb;
       end
     end
     if (pix_total != int'(case_buffer[0]) || phy_total != int'(case_buffer[1]) || pix_total > MAX_PIX_WORDS
-        || phy_total > MAX_PHY_WORDS || regs_total > MAX_REG_WRITES) begin
+        || phy_total > MAX_PHY_WORDS || regs_total > MAX_REG_WRITES || lines_total > MAX_LINES) begin
       fail($sformatf("case %s: totals in case.hex do not agree or do not fit", name));
       return;
     end
@@ -382,6 +391,22 @@ module hasel_dsc_tb;
         fail($sformatf("case %s frame %0d: its writes do not end with a commit of its size", name, f));
         return;
       end
+
+    // the FIFO word each port must have taken before a line can be released
+    foreach (release_buffer[i])
+      release_buffer[i] = '1;
+    $readmemh({dir, "/release.hex"}, release_buffer);
+    for (int f = 0; f < int'(case_buffer[2]); f++)
+      for (int y = 0; y < frame_height[s][f]; y++)
+        for (int p = 0; p < PORTS; p++) begin
+          word = release_buffer[PORTS * (line_base[s][f] + y) + (mirror ? 0 : p)];
+          count = int'(word);
+          if (word == '1 || count >= pix_count[s][f]) begin
+            fail($sformatf("case %s frame %0d: release.hex unreadable at line %0d", name, f, y));
+            return;
+          end
+          release_word[s][p][line_base[s][f] + y] = count;
+        end
 
     for (int p = 0; p < PORTS; p++) begin
       foreach (load_buffer[i])
@@ -640,6 +665,7 @@ module hasel_dsc_tb;
   int source_accepted [PORTS];
   int source_sof_count [PORTS];
   real source_sof_ns [PORTS][LOG_DEPTH];
+  int source_sof_word [PORTS][LOG_DEPTH];
   real source_accept_ns [PORTS][ACCEPT_LOG];
   real source_first_ns [PORTS];
   real source_last_ns [PORTS];
@@ -724,8 +750,10 @@ module hasel_dsc_tb;
           source_measured[p]++;
         end
         if (pix_sof[p]) begin
-          if (source_sof_count[p] < LOG_DEPTH)
+          if (source_sof_count[p] < LOG_DEPTH) begin
             source_sof_ns[p][source_sof_count[p]] = $realtime;
+            source_sof_word[p][source_sof_count[p]] = source_accepted[p];
+          end
           source_sof_count[p]++;
         end
         if ($realtime >= watch_from_ns && watch_first_ns[p] > 1.0e11)
@@ -826,6 +854,8 @@ module hasel_dsc_tb;
   int chunk_bytes_a [PORTS];
   int chunk_bytes_b [PORTS];
   int chunk_lines [PORTS];
+  logic release_check_on = 1'b0;
+  int idle_in_chunk [PORTS];
 
   function automatic void plan_frames(int p, logic [SETS-1:0] mask, int f, int count);
     for (int i = 0; i < count; i++) begin
@@ -854,6 +884,32 @@ module hasel_dsc_tb;
     chunk_words[p] = 0;
     chunk_bytes_a[p] = 0;
     chunk_bytes_b[p] = 0;
+  endfunction
+
+  // A slice marks a line only once it has coded the group whose words reach the line's mark,
+  // and that group waits for its whole supergroup. So the line's chunk pair may start only after
+  // every port has taken the FIFO word of the latest such supergroup of its two slices. The
+  // frame is counted by its sof, which holds in runs without aborts.
+  function automatic void check_release(int p, int s);
+    int frame;
+    int line;
+    int need;
+    frame = mon_done[p];
+    line = line_base[s][mon_frame[p]] + chunk_lines[p];
+    if (frame >= LOG_DEPTH)
+      return;
+    for (int q = 0; q < PORTS; q++) begin
+      if (source_sof_count[q] <= frame) begin
+        fail($sformatf("port %0d frame %0d: line %0d sent before port %0d took the frame's sof", p, frame,
+                       chunk_lines[p], q));
+        continue;
+      end
+      need = source_sof_word[q][frame] + release_word[s][q][line];
+      if (source_accepted[q] <= need)
+        fail($sformatf("port %0d frame %0d: line %0d released with %0d words of port %0d taken, its slices mark it only after word %0d",
+                       p, frame, chunk_lines[p], source_accepted[q] - source_sof_word[q][frame], q,
+                       need - source_sof_word[q][frame]));
+    end
   endfunction
 
   function automatic void report_mismatch(int p, int s, logic [17:0] expected, logic [17:0] got);
@@ -920,6 +976,8 @@ module hasel_dsc_tb;
     // chunk bytes
     if (word[17:16] == 2'b10) begin
       check_chunk_pair(p, s);
+      if (release_check_on)
+        check_release(p, s);
       chunk_lines[p]++;
     end
     if (chunk_words[p] % 2 == 0)
@@ -982,6 +1040,9 @@ module hasel_dsc_tb;
           handle_word(p, {phy_ctrl[p], phy_data[p]});
         end else if (phy_data[p] != '0) begin
           fail($sformatf("port %0d: idle word with data 0x%04h", p, phy_data[p]));
+        end else if (!mon_loose[p] && !mon_stopped[p] && chunk_words[p] > 0
+                     && chunk_words[p] < line_words[first_case(mon_alive[p])][mon_frame[p]]) begin
+          idle_in_chunk[p]++;
         end
       end
     end
@@ -1237,6 +1298,7 @@ module hasel_dsc_tb;
       chunk_bytes_a[p] = 0;
       chunk_bytes_b[p] = 0;
       chunk_lines[p] = 0;
+      idle_in_chunk[p] = 0;
     end
   endfunction
 
@@ -1528,6 +1590,7 @@ module hasel_dsc_tb;
   // cases one after the other, each with its own commit
   task automatic run_cases(string names [$], int gap_percent);
     source_gap_percent = gap_percent;
+    release_check_on = 1'b1;
     power_up();
     foreach (names[i]) begin
       load_case(0, names[i]);
@@ -1555,6 +1618,7 @@ module hasel_dsc_tb;
     start_case(0);
     source_gap_percent = 0;
     source_measure = 1'b1;
+    release_check_on = 1'b1;
     play_case(0);
     expect_errors('0, "workload");
 
@@ -1577,10 +1641,19 @@ module hasel_dsc_tb;
         end_ns = source_last_ns[p];
     end
     if (slowest < 1.0e9) begin
+      // a word offered in every clk_pix cycle and never refused is 510 Mpx/s exactly
+      if (slowest < 509.95)
+        fail($sformatf("the slowest port took %0.3f Mpx/s, below the display's 510 Mpx/s", slowest));
       $display("FIGURE port_mpx_per_s %0.3f", slowest);
       $display("FIGURE workload_start_ns %0.1f", start_ns);
       $display("FIGURE workload_end_ns %0.1f", end_ns);
     end
+
+    // The release threshold is chosen so that this run never waits inside a chunk (Coding
+    // algorithm, Release threshold).
+    for (int p = 0; p < PORTS; p++)
+      if (idle_in_chunk[p] != 0)
+        fail($sformatf("port %0d sent %0d idle words inside chunk pairs", p, idle_in_chunk[p]));
   endtask
 
   // A transmit clock stopped mid-line and a pixel port starved mid-line: the
@@ -2197,25 +2270,32 @@ module hasel_dsc_tb;
     case (test_name)
       "smoke": run_smoke();
       "rates": begin
+        // the tall case first, so that the wider frames come after more than 16 released lines
+        cases.push_back("tall");
         cases.push_back("bpp12");
         cases.push_back("fractional");
         cases.push_back("twoframes");
-        cases.push_back("tall");
         run_cases(cases, 10);
       end
       "noise": begin
         cases.push_back("noise");
         cases.push_back("flat");
+        cases.push_back("lowqp");
+        cases.push_back("toprange");
+        cases.push_back("range4");
         run_cases(cases, 5);
       end
       "dither": begin
         cases.push_back("dither");
         cases.push_back("blockpred");
         cases.push_back("edges");
+        cases.push_back("cgdither");
+        cases.push_back("comid");
         run_cases(cases, 5);
       end
       "highwater": begin
         cases.push_back("highwater");
+        cases.push_back("gating");
         run_cases(cases, 0);
       end
       "blackside": begin
