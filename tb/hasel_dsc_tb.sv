@@ -1599,6 +1599,18 @@ module hasel_dsc_tb;
       write_frame_set(0, 0);
       ready_low = 1'b0;
       commit_frame_set(0, 0, 1'b0);
+
+      // The last port offers its first frame 100 words late, so the other FIFOs are full at the
+      // start and their ports pop at the full rate of a word every three cycles.
+      if (!mirror) begin
+        push_barrier(PORTS - 1);
+        fork
+          begin
+            #(100 * pix_period);
+            pass_barrier(PORTS - 1);
+          end
+        join_none
+      end
       play_case(0);
       expect_errors('0, case_name[0]);
     end
@@ -1910,6 +1922,7 @@ module hasel_dsc_tb;
     string what;
     int fault_line;
     int height;
+    logic [31:0] value;
     kinds = '{"none", "short line", "long line", "missing sol", "stray word after the frame", "early sof"};
     start_repeat_run("tiny");
     if (case_frames[0] == 0)
@@ -1935,11 +1948,36 @@ module hasel_dsc_tb;
           feed_frame(q, q == p ? fault : FAULT_NONE, fault_line);
         expect_abort(32'h1 << (ERR_MARKER + p), what);
       end
+
+    // A stray word after a frame on port 0 while every port already holds the next frame: the
+    // abort drops the first frame everywhere, no port discards its waiting sof, and the next
+    // frame starts on all ports together once the abort has cleared both domains.
+    what = "stray word with the next frame queued on every port";
+    wait_quiet(100.0, 20000.0, what);
+    loose_all();
+    note(what);
+    for (int q = 0; q < PORTS; q++) begin
+      if (barriers_open[q] > 0)
+        pass_barrier(q);
+      push_frame(q, 0, 0, q == 0 ? FAULT_STRAY_WORD : FAULT_NONE, 0);
+      push_frame(q, 0, 0, FAULT_NONE, 0);
+      push_barrier(q);
+    end
+    wait_error_bits(32'h1 << ERR_MARKER, 5000.0, value);
+    if (value != 32'h1 << ERR_MARKER)
+      fail($sformatf("%s: ERROR is 0x%08h, expected 0x%08h", what, value, 32'h1 << ERR_MARKER));
+    for (int q = 0; q < PORTS; q++)
+      resync(q);
+    wait_resync_frames(1, 20000.0, what);
+    wait_quiet(300.0, 20000.0, what);
+    expect_errors(32'h1 << ERR_MARKER, what);
   endtask
 
   // A single 12-pixel line of full-range noise cannot fit its chunk at 8 bpp,
   // because the first group is coded at initial_qp. The commit check takes
-  // such a set, and the slice is cut, flagged and the frame aborted.
+  // such a set, and the slice is cut, flagged and the frame aborted. Two such
+  // frames are queued, so every port already holds the second one's sof when
+  // the first is aborted.
   task automatic slice_over_budget();
     string what;
     logic [31:0] value;
@@ -1954,9 +1992,9 @@ module hasel_dsc_tb;
     for (int p = 0; p < PORTS; p++) begin
       if (barriers_open[p] > 0)
         pass_barrier(p);
-      for (int i = 0; i < 12; i++) begin
+      for (int i = 0; i < 24; i++) begin
         word = {random_word(), random_word()};
-        word[63:60] = {2'b00, i == 0, i == 0};
+        word[63:60] = {2'b00, i % 12 == 0, i % 12 == 0};
         push_word(p, word);
       end
       push_barrier(p);
@@ -1992,6 +2030,20 @@ module hasel_dsc_tb;
     for (which = 0; which < RESETS; which++)
       reset_in_frame(which, -1, $sformatf("%s alone in a frame", reset_name(which)));
 
+    // every transmit reset between frames, with nothing left to send: no flag
+    what = "every transmit reset between frames";
+    wait_quiet(300.0, 20000.0, what);
+    note(what);
+    for (int p = 0; p < PORTS; p++)
+      set_reset(RST_TX + p, 1'b0);
+    #(reset_min_ns[RST_TX + PORTS - 1]);
+    for (int p = 0; p < PORTS; p++)
+      set_reset(RST_TX + p, 1'b1);
+    #200.0;
+    expect_errors('0, what);
+    recover(what);
+    expect_errors('0, what);
+
     // at each cycle after a pixel word taken or a chunk sent
     for (int offset = 0; offset < 4; offset++)
       reset_in_frame(RST_CORE, offset, $sformatf("rst_core_n %0d core cycles after a pixel word", offset));
@@ -2009,14 +2061,23 @@ module hasel_dsc_tb;
       reset_in_commit(RST_CORE, 4 * offset);
     end
 
-    // all together from a random state
-    for (int k = 0; k < 2; k++) begin
-      what = $sformatf("all resets together, %0d", k);
+    // All together from a random state. The last start is a few transmit cycles of test mode
+    // inside a chunk pair: every reset synchronizer then follows its pin, which is high, so the
+    // transmitters keep sending. The clock gates are open as well, so those words are not
+    // compared and the resets clear what the gates have let in.
+    for (int k = 0; k < 3; k++) begin
+      what = k < 2 ? $sformatf("all resets together, %0d", k) : "all resets together after test mode in a chunk pair";
       wait_quiet(100.0, 20000.0, what);
       feed_good_frame();
-      wait_source_words(0, source_accepted[0] + random_range(1, pix_count[0][0] - 1));
-      #(random_range(1, 3000) * 0.001);
-      loose_all();
+      if (k < 2) begin
+        wait_source_words(0, source_accepted[0] + random_range(1, pix_count[0][0] - 1));
+        #(random_range(1, 3000) * 0.001);
+        loose_all();
+      end else begin
+        wait (mon_pos[0] > 2 && mon_pos[1] > 2 && mon_pos[2] > 2 && mon_pos[3] > 2);
+        loose_all();
+        test_mode_in_chunk();
+      end
       note(what);
       pulse_all_resets();
       apb_expect(REG_ID, ID_VALUE, "ID after all resets");
@@ -2031,6 +2092,22 @@ module hasel_dsc_tb;
       if (status != 0)
         clear_errors(status);
     end
+  endtask
+
+  task automatic test_mode_in_chunk();
+    int start_words [PORTS];
+    @(posedge tx_clk[0]);
+    #(DRIVE_DELAY);
+    for (int p = 0; p < PORTS; p++)
+      start_words[p] = mon_words[p];
+    test_mode = 1'b1;
+    repeat (3) @(posedge tx_clk[0]);
+    #(tx_period[0] / 2.0 + 0.1);
+    test_mode = 1'b0;
+    for (int p = 0; p < PORTS; p++)
+      if (mon_words[p] - start_words[p] < 3)
+        fail($sformatf("port %0d sent %0d words in three transmit cycles of test mode inside a chunk pair", p,
+                       mon_words[p] - start_words[p]));
   endtask
 
   // offset < 0: at a random point of the frame; else that many cycles of the
