@@ -713,6 +713,20 @@ Hold: 1,234.5 - 25 (earliest next data) - 500 - 8              701.5
 These margins are what the routes to the PHY may use, and the duty-cycle
 error of ``tx_clk`` comes out of them.
 
+The window itself is not met yet. Static timing compares the latest arrival of
+a data pin with the earliest of ``fwd_clk`` for setup, and the reverse for
+hold, over the whole path from the ``tx_clk`` pin. That path is data on one
+side and the generated clock's source path on the other, so no common-path
+credit applies, even though both run through the same select driver. On run
+r5 after the tree (estimated wires, SS) the late path of a pin is about 25%
+longer than the early one at every stage. The 5% derate is part of that; the
+rest comes from the select gates' input capacitance, which the kit gives as a
+range (the select net carries 34.6 fF early and 46.2 fF late), and from the
+slower slews that follow. Over the 150 to 200 ps from the pin this is 45 to
+60 ps, and the window leaves 24 ps. A stage that holds the window needs a path
+of roughly 60 ps from the ``tx_clk`` pin, or the select gates in a flavour and
+size whose capacitance range is narrow, which has not been designed yet.
+
 Exceptions
 ~~~~~~~~~~
 
