@@ -71,6 +71,13 @@ switch $level {
 check_constrained
 write_db $run_dir/$level/4_1_global.odb
 
+# The top's PHY pins are driven straight from the partitions' output multiplexers, because a
+# buffer there would add its own delay to one pin of the port's window. Their nets are kept
+# from every later repair.
+if {$level eq "hasel_dsc"} {
+  set_dont_touch [get_nets {phy*_data[*] phy*_ctrl[*] fwd_clk*}]
+}
+
 # buffers at the ports, then electrical and timing repair on estimated wires
 if {!$quick} {
   estimate_parasitics -placement

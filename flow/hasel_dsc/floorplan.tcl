@@ -124,10 +124,18 @@ for {set p 0} {$p < 4} {incr p} {
   }
 }
 
-# west edge: clocks and resets of the core and APB, APB, then scan, from south to north
-set west [ports_in_order {clk_core rst_core_n pclk rst_apb_n apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]
+# west edge: resets and the APB clock, APB, then scan, from south to north
+set west [ports_in_order {rst_core_n pclk rst_apb_n apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]
   apb_prdata[*] apb_pready apb_pslverr test_mode scan_en scan_in[*] scan_out[*]}]
 place_pin_row $west M4 west $margin $core_top
+
+# The core clock enters at the height of the clock trunk, which runs east along the spine just
+# above the partitions' clk_core pins. It sits midway between two pins of the row.
+set west_step [expr {($core_top - $margin) / double([llength $west])}]
+set trunk_y [expr {$spine_y + 4.32}]
+set clock_y [expr {$margin + round(($trunk_y - $margin) / $west_step) * $west_step}]
+set m4_pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / 1000.0}]
+place_pin -pin_name clk_core -layer M4 -location [list 0 [expr {round($clock_y / $m4_pitch) * $m4_pitch}]] -force_to_die_boundary
 
 # pixel streams on the notch's inner edges: ports 0 and 1 on its west edge, 2 and 3 on its
 # south edge, and the pixel clock at its corner
