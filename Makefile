@@ -190,7 +190,7 @@ $(1)-gds: $(2)/6_final.gds
 endef
 
 $(eval $(call routed_stages,port_engine,$(PE),))
-$(eval $(call routed_stages,hasel_dsc,$(TOP),$(PE_VIEWS)))
+$(eval $(call routed_stages,hasel_dsc,$(TOP),$(PE_VIEWS) flow/trunk.tcl))
 
 # GDS: the routed DEF with the kit's cells, and at the top the partition's own GDS
 $(PE)/6_final.gds: $(PE)/6_final.odb flow/gds.py

@@ -23,16 +23,30 @@ if {$level eq "port_engine"} {
   detach_output_stage
 }
 
+# top: own clk_core trunk to the partitions, the top's registers on taps at its ends
+set tree_options {}
+if {$level eq "hasel_dsc"} {
+  source flow/trunk.tcl
+  set taps [build_trunk]
+  hang_top_sinks $taps
+  hold_trunk {^clk_trunk_}
+  set tree_options [list -clk_nets [tree_nets $taps]]
+}
+
 # trees
 # Clock buffers stay RVT, the repeaters that the builder puts on a long root net too.
 set fast_buffers [get_lib_cells {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}]
 set_dont_use $fast_buffers
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-  -apply_ndr none -repair_clock_nets
+  -apply_ndr none -repair_clock_nets {*}$tree_options
 unset_dont_use $fast_buffers
 source flow/settings.tcl
-attach_memory_clocks $memory_clocks
+if {$level eq "hasel_dsc"} {
+  feed_memory_clocks $memory_clocks $taps
+} else {
+  attach_memory_clocks $memory_clocks
+}
 
 if {$level eq "port_engine"} {
   attach_output_stage tx_clk
@@ -46,6 +60,14 @@ read_sdc_strict $::env(SDC)
 set_propagated_clock [all_clocks]
 set_false_path -to [get_ports {phy*_data[*] phy*_ctrl[*]}]
 estimate_parasitics -placement
+
+# top: the registers below each tap are delayed to the middle of the partitions' insertion
+if {$level eq "hasel_dsc"} {
+  balance_taps $taps
+  hold_trunk {^clk_(top_|memory|balance)}
+  estimate_parasitics -placement
+  write_db $run_dir/$level/5_2_balanced.odb
+}
 report_clock_trees $report_dir/5_cts_tree_before_repair.txt
 
 # repair on the tree

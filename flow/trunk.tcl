@@ -1,0 +1,401 @@
+# clk_core trunk of the top, its taps and the memories' own clock buffers
+
+# trunk cells
+# Every buffer of the trunk, the balance chains and the memory feeds is RVT and placed here,
+# and the tree builder only builds below the taps.
+set trunk_buffer BUFx12f_ASAP7_75t_R
+set tap_buffer BUFx12_ASAP7_75t_R
+set delay_buffer BUFx4_ASAP7_75t_R
+set memory_buffer BUFx8_ASAP7_75t_R
+set repeater_spacing 120.0
+
+# A new buffer driven from a net, at a location in microns, with its own output net of the
+# same name. Returns the output net.
+proc clock_buffer {name master_name input_net x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "trunk: no cell $master_name" }
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output
+  set site 0.054
+  set row 0.270
+  $inst setLocation [ord::microns_to_dbu [expr {round($x / $site) * $site}]] \
+    [ord::microns_to_dbu [expr {round($y / $row) * $row}]]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Buffers from a net's driver point to a target, no further apart than the repeater spacing.
+# Returns the last net.
+proc clock_route {prefix master net from_x from_y to_x to_y} {
+  global repeater_spacing
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set count [expr {max(1, int(ceil($length / $repeater_spacing)))}]
+  for {set k 1} {$k <= $count} {incr k} {
+    set fraction [expr {double($k) / $count}]
+    set x [expr {$from_x + $fraction * ($to_x - $from_x)}]
+    set y [expr {$from_y + $fraction * ($to_y - $from_y)}]
+    set net [clock_buffer ${prefix}_$k $master $net $x $y]
+  }
+  return $net
+}
+
+# trunk from the west pin to the four partition pins
+# The partitions' pins sit in a row on the spine's south edge. The trunk runs east at the pin's
+# height to the midpoint of the middle two, splits to the midpoints of each pair, and each of
+# those buffers drives the two partition pins of its pair over equal legs. Every partition pin
+# therefore sees the same buffers and the same wire length. A top tap hangs at the end of each
+# leg, so the four leg loads stay equal.
+proc build_trunk {} {
+  global trunk_buffer tap_buffer
+  set block [ord::get_db_block]
+  set source [[$block findBTerm clk_core] getNet]
+  set box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+  set pin_x [ord::dbu_to_microns [$box xMax]]
+  set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+
+  set partition_pins {}
+  set partition_x {}
+  for {set p 0} {$p < 4} {incr p} {
+    set iterm [[$block findInst u_port$p] findITerm clk_core]
+    if {[$iterm getNet] ne $source} { error "trunk: u_port$p/clk_core is not on clk_core" }
+    lappend partition_pins $iterm
+    lappend partition_x [lindex [iterm_centre $iterm] 0]
+    $iterm disconnect
+  }
+  set trunk_y [expr {$pin_y}]
+  set centre_x [expr {([lindex $partition_x 1] + [lindex $partition_x 2]) / 2}]
+  set west_x [expr {([lindex $partition_x 0] + [lindex $partition_x 1]) / 2}]
+  set east_x [expr {([lindex $partition_x 2] + [lindex $partition_x 3]) / 2}]
+
+  set root [clock_buffer clk_trunk_root $trunk_buffer $source [expr {$pin_x + 3.0}] $trunk_y]
+  set centre [clock_route clk_trunk_spine $trunk_buffer $root [expr {$pin_x + 3.0}] $trunk_y $centre_x $trunk_y]
+  set legs {}
+  foreach {side node_x} [list west $west_x east $east_x] {
+    lappend legs [clock_route clk_trunk_$side $trunk_buffer $centre $centre_x $trunk_y $node_x $trunk_y]
+  }
+
+  # A buffer right above each partition pin drives only that pin and the top tap beside it, so
+  # the long legs keep the partitions' pin load off and the pin sees a sharp edge.
+  # Each pin buffer feeds two taps of the top: one for the registers on the clock itself and one
+  # for the clock gates, whose registers sit a gate and a tree deeper and are balanced apart.
+  set taps {}
+  for {set p 0} {$p < 4} {incr p} {
+    set leg [lindex $legs [expr {$p / 2}]]
+    set x [lindex $partition_x $p]
+    set pin_net [clock_buffer clk_trunk_pin$p $trunk_buffer $leg $x [expr {$trunk_y - 1.08}]]
+    [lindex $partition_pins $p] connect $pin_net
+    lappend taps [clock_buffer clk_top_tap$p $tap_buffer $pin_net [expr {$x - 3.0}] [expr {$trunk_y + 2.16}]]
+    lappend taps [clock_buffer clk_top_gates$p $tap_buffer $pin_net [expr {$x + 3.0}] [expr {$trunk_y + 2.16}]]
+  }
+
+  # The tree builder would move the taps towards their registers, which lengthens the legs, so
+  # the trunk is legalized and then held in place.
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[regexp {^clk_(trunk|top_)} [$inst getName]]} { $inst setPlacementStatus FIRM }
+  }
+  puts [format "trunk: pin at %.1f um, centre %.1f, pairs %.1f and %.1f, partition pins %s" \
+    $pin_y $centre_x $west_x $east_x [lmap x $partition_x {format %.1f $x}]]
+  return $taps
+}
+
+# The top's own clk_core sinks go to the nearest tap of their kind.
+proc hang_top_sinks {taps} {
+  set block [ord::get_db_block]
+  set source [[$block findBTerm clk_core] getNet]
+  set tap_points {}
+  foreach tap $taps {
+    set kind [expr {[string match clk_top_gates* [$tap getName]] ? "gate" : "register"}]
+    lappend tap_points [list $tap $kind {*}[inst_centre [$block findInst [$tap getName]]]]
+  }
+  set counts {}
+  foreach iterm [$source getITerms] {
+    set inst [$iterm getInst]
+    if {[string match clk_trunk_* [$inst getName]]} continue
+    set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gate" : "register"}]
+    lassign [inst_centre $inst] x y
+    set best ""
+    foreach point $tap_points {
+      lassign $point tap tap_kind tap_x tap_y
+      if {$tap_kind ne $kind} continue
+      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $tap
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    dict incr counts [$best getName]
+  }
+  dict for {name count} $counts { puts "trunk: $count sinks on $name" }
+}
+
+# Nets that the tree builder must build: the taps, the other clocks' roots, and every gated
+# clock net, which gets a tree only if it is listed.
+proc tree_nets {taps} {
+  set block [ord::get_db_block]
+  set nets $taps
+  foreach clock {clk_pix pclk} {
+    lappend nets [[$block findBTerm $clock] getNet]
+  }
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} { lappend nets $gated }
+  }
+  # a plain string, since the tree builder splits it at spaces and keeps any braces of a list
+  return [join [lmap net $nets { $net getName }] " "]
+}
+
+# clock arrival of a pin at the slow corner, latest rising edge, in ps
+proc clock_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+# mean latest arrival at the register clock pins below a net, through buffers and gates
+proc mean_register_arrival {net} {
+  set pins {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|ICG)} $master]} {
+        set output [expr {[string match ICG* $master] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+        if {[$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+      } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins "[$inst getName]/CLK"
+      }
+    }
+  }
+  if {![llength $pins]} { return "" }
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [clock_arrival $pin]}] }
+  return [expr {$total / [llength $pins]}]
+}
+
+# clock gates below a net, through buffers
+proc gates_below {net} {
+  set gates {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend gates $inst
+      } elseif {[string match BUF* $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $gates
+}
+
+# internal clk_core insertion of the partition at the slow corner, rising edge, from its view
+proc partition_internal_latency {} {
+  global partition_views
+  set file [open $partition_views/port_engine_slow.lib]
+  set in_pin 0
+  set kind ""
+  set found {}
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*pin\("?(\w+)"?\)} $line -> name]} { set in_pin [expr {$name eq "clk_core"}] }
+    if {!$in_pin} continue
+    regexp {timing_type : (min|max)_clock_tree_path} $line -> kind
+    if {[string match *cell_fall* $line]} { set kind "" }
+    if {$kind ne "" && [regexp {values\("([0-9.]+)"\)} $line -> value] && ![dict exists $found $kind]} {
+      dict set found $kind $value
+    }
+  }
+  close $file
+  if {![dict exists $found min] || ![dict exists $found max]} { error "trunk: no clk_core insertion in the slow view" }
+  return [list [dict get $found min] [dict get $found max]]
+}
+
+# Balance chains: a branch (a tap or a clock gate) gets a row of buffers in front of its clock
+# input, as many as bring the mean arrival at its registers nearest the target. A gate tap is
+# set by its latest gate, and every earlier gate then gets a chain of its own.
+set delay_step 38.0
+
+proc branch_ports {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} { return {CLK GCLK} }
+  return {A Y}
+}
+
+proc add_delay {inst count} {
+  global delay_buffer delay_chains
+  set block [ord::get_db_block]
+  lassign [branch_ports $inst] input_name output_name
+  set input [$inst findITerm $input_name]
+  lassign [inst_centre $inst] x y
+  set key [$inst getName]
+  if {![info exists delay_chains($key)]} { set delay_chains($key) {} }
+  for {set k 0} {$k < $count} {incr k} {
+    set feed [$input getNet]
+    set held [$feed isDoNotTouch]
+    $feed setDoNotTouch 0
+    regsub -all {[^A-Za-z0-9_]+} $key _ clean
+    set name "clk_balance_${clean}_[expr {[llength $delay_chains($key)] + 1}]"
+    set net [clock_buffer $name $delay_buffer $feed [expr {$x - 1.0 * [llength $delay_chains($key)]}] [expr {$y + 1.08}]]
+    $input disconnect
+    $input connect $net
+    $feed setDoNotTouch $held
+    lappend delay_chains($key) $name
+  }
+}
+
+proc remove_delay {inst count} {
+  global delay_chains
+  set block [ord::get_db_block]
+  lassign [branch_ports $inst] input_name output_name
+  set input [$inst findITerm $input_name]
+  set key [$inst getName]
+  for {set k 0} {$k < $count} {incr k} {
+    set last [$block findInst [lindex $delay_chains($key) end]]
+    set feed [$input getNet]
+    set upstream [[$last findITerm A] getNet]
+    set held [$upstream isDoNotTouch]
+    $upstream setDoNotTouch 0
+    $input disconnect
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $feed
+    $input connect $upstream
+    $upstream setDoNotTouch $held
+    set delay_chains($key) [lrange $delay_chains($key) 0 end-1]
+  }
+}
+
+# Brings the mean register arrival of each branch to the target, a few passes over all.
+proc balance_branches {branches target} {
+  global delay_step delay_chains
+  for {set pass 0} {$pass < 3} {incr pass} {
+    estimate_parasitics -placement
+    set moved 0
+    foreach inst $branches {
+      lassign [branch_ports $inst] input_name output_name
+      set mean [mean_register_arrival [[$inst findITerm $output_name] getNet]]
+      if {$mean eq ""} continue
+      set key [$inst getName]
+      set chain [expr {[info exists delay_chains($key)] ? [llength $delay_chains($key)] : 0}]
+      set change [expr {int(round(($target - $mean) / $delay_step))}]
+      if {$change < -$chain} { set change [expr {-$chain}] }
+      if {$pass == 2 || $change == 0} {
+        puts [format "trunk: %s with %d chain buffers, mean %.1f ps" $key $chain $mean]
+      }
+      if {$change > 0} { add_delay $inst $change }
+      if {$change < 0} { remove_delay $inst [expr {-$change}] }
+      if {$change != 0} { incr moved }
+    }
+    if {!$moved} break
+  }
+}
+
+proc balance_taps {taps} {
+  global delay_step
+  lassign [partition_internal_latency] internal_min internal_max
+  set pin_arrival [clock_arrival u_port0/clk_core]
+  set target [expr {$pin_arrival + ($internal_min + $internal_max) / 2}]
+  puts [format "trunk: partition pins at %.1f ps, internal %.1f to %.1f ps, top target %.1f ps" \
+    $pin_arrival $internal_min $internal_max $target]
+  set block [ord::get_db_block]
+
+  # gate taps by their latest gate
+  estimate_parasitics -placement
+  set gates {}
+  foreach tap $taps {
+    if {![string match clk_top_gates* [$tap getName]]} continue
+    set latest ""
+    foreach gate [gates_below $tap] {
+      lappend gates $gate
+      set mean [mean_register_arrival [[$gate findITerm GCLK] getNet]]
+      if {$mean ne "" && ($latest eq "" || $mean > $latest)} { set latest $mean }
+    }
+    if {$latest eq ""} continue
+    set count [expr {int(round(($target - $latest) / $delay_step))}]
+    puts [format "trunk: %s latest gate at %.1f ps, %d chain buffers" [$tap getName] $latest [expr {max($count, 0)}]]
+    if {$count > 0} { add_delay [$block findInst [$tap getName]] $count }
+  }
+
+  # every gate, and the register taps
+  set branches $gates
+  foreach tap $taps {
+    if {[string match clk_top_tap* [$tap getName]]} { lappend branches [$block findInst [$tap getName]] }
+  }
+  balance_branches $branches $target
+}
+
+# Each memory clock pin gets a buffer of its own beside it, fed from the root of the registers'
+# tree that serves its neighbours, so the memory is clocked by about the depth of that tree
+# before the flops that drive its inputs. The memories need 50 ps of hold at every corner, which
+# this lead covers without hold buffers on their inputs.
+proc feed_memory_clocks {detached taps} {
+  global memory_buffer
+  set block [ord::get_db_block]
+  set tap_points {}
+  foreach tap $taps {
+    if {[string match clk_top_gates* [$tap getName]]} continue
+    lappend tap_points [list $tap {*}[inst_centre [$block findInst [$tap getName]]]]
+  }
+  foreach entry $detached {
+    lassign $entry inst_name pin net_name
+    set iterm [[$block findInst $inst_name] findITerm $pin]
+    lassign [iterm_centre $iterm] x y
+    set source ""
+    if {$net_name eq "clk_core"} {
+      foreach point $tap_points {
+        lassign $point tap tap_x tap_y
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {$source eq "" || $distance < $best_distance} {
+          set source $tap
+          set from_x $tap_x
+          set from_y $tap_y
+          set best_distance $distance
+        }
+      }
+    } else {
+      set source [$block findNet $net_name]
+      set bterm [lindex [$source getBTerms] 0]
+      if {$bterm eq ""} { error "trunk: $net_name of $inst_name/$pin is not a clock port's net" }
+      lassign [iterm_centre [lindex [$bterm getBPins] 0]] from_x from_y
+    }
+    set prefix "clk_memory_[string map {/ _} $inst_name]_$pin"
+    set net [clock_route $prefix $memory_buffer $source $from_x $from_y $x $y]
+    $iterm connect $net
+    puts [format "trunk: %s/%s fed from %s, %.1f um" $inst_name $pin [$source getName] \
+      [expr {abs($from_x - $x) + abs($from_y - $y)}]]
+  }
+}
+
+# Trunk, chains and memory feeds keep their cells and wires through every later repair, the
+# trunk already through the tree builder's repair of long clock nets.
+proc hold_trunk {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp $pattern [$inst getName]]} continue
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+  }
+}
