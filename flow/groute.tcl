@@ -33,6 +33,13 @@ repair_timing -setup -repair_tns 100 -max_passes 10
 if {$level eq "port_engine"} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 }
+# With its own trunk the top leaves only a few dozen hold misses to this stage, which a short
+# repair mends. Its cap keeps a tree fault from filling the channels.
+if {$level eq "hasel_dsc"} {
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2} message]} {
+    puts "hold repair stopped: $message"
+  }
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_groute_congestion_repair.rpt

@@ -20,6 +20,10 @@ proc clock_buffer {name master_name input_net x y} {
   $output setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $output
+  # global_connect skips cells that are held against repair, so the supplies are joined here
+  foreach supply {VDD VSS} {
+    [$inst findITerm $supply] connect [$block findNet $supply]
+  }
   set site 0.054
   set row 0.270
   $inst setLocation [ord::microns_to_dbu [expr {round($x / $site) * $site}]] \
@@ -346,6 +350,126 @@ proc balance_taps {taps} {
     if {[string match clk_top_tap* [$tap getName]]} { lappend branches [$block findInst [$tap getName]] }
   }
   balance_branches $branches $target
+  pad_leaves $taps $target
+
+  # the other clocks have no insertion target, so their leaves gather near their latest
+  set block [ord::get_db_block]
+  foreach clock {clk_pix pclk} {
+    pad_leaves [list [[$block findBTerm $clock] getNet]] ""
+  }
+}
+
+# Drivers of the nets below a clock net that clock registers only, through buffers and gates
+proc clock_leaf_drivers {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver ""
+    set registers 0
+    set branches 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[regexp {^(BUF|ICG)} $master]} {
+        set output [expr {[string match ICG* $master] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+        if {[$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        incr branches
+      } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set registers 1
+      }
+    }
+    # a net that also feeds buffers or gates would delay its whole subtree, so its own
+    # registers are split off first
+    if {$registers && $branches && $driver ne ""} { lappend leaves [list split $net] }
+    if {$registers && !$branches && $driver ne ""} { lappend leaves [list leaf $driver] }
+  }
+  return $leaves
+}
+
+# Moves the registers of a net that also feeds the tree onto a buffer of their own, placed
+# among them, and returns that buffer.
+proc split_registers {net} {
+  global delay_buffer split_count
+  set pins {}
+  set x 0.0
+  set y 0.0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pins $iterm
+      lassign [inst_centre $inst] inst_x inst_y
+      set x [expr {$x + $inst_x}]
+      set y [expr {$y + $inst_y}]
+    }
+  }
+  incr split_count
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  set leaf [clock_buffer clk_balance_split$split_count $delay_buffer $net [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+  $net setDoNotTouch $held
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  return [[ord::get_db_block] findInst clk_balance_split$split_count]
+}
+set split_count 0
+
+# mean arrival of the registers that a net clocks directly
+proc leaf_mean {net} {
+  set total 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set total [expr {$total + [clock_arrival "[$inst getName]/CLK"]}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+
+# Leaves that come in early get a chain of their own up to the target, so that the registers
+# gather near it rather than spread over the trees' own skew, which sets most of the hold
+# repair. A target of "" takes the leaf at nine tenths of the clock's spread.
+proc pad_leaves {nets target} {
+  global delay_step
+  estimate_parasitics -placement
+  set leaves {}
+  foreach net $nets { lappend leaves {*}[clock_leaf_drivers $net] }
+  set means {}
+  foreach entry $leaves {
+    lassign $entry kind object
+    if {$kind eq "leaf"} {
+      lassign [branch_ports $object] input_name output_name
+      set object [[$object findITerm $output_name] getNet]
+    }
+    lappend means [leaf_mean $object]
+  }
+  if {$target eq ""} {
+    set sorted [lsort -real $means]
+    set target [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
+  }
+  set padded 0
+  set added 0
+  foreach entry $leaves mean $means {
+    lassign $entry kind object
+    set count [expr {int(round(($target - $mean) / $delay_step))}]
+    if {$count <= 0} continue
+    if {$kind eq "split"} {
+      set object [split_registers $object]
+      incr count -1
+    }
+    if {$count > 0} { add_delay $object $count }
+    incr padded
+    incr added [expr {$count + ($kind eq "split")}]
+  }
+  puts [format "trunk: %d of %d leaves below %s padded towards %.1f ps with %d buffers" $padded \
+    [llength $leaves] [join [lmap net $nets { $net getName }] " "] $target $added]
 }
 
 # Each memory clock pin gets a buffer of its own beside it, fed from the root of the registers'
