@@ -140,9 +140,12 @@ place_pin -pin_name clk_core -layer M4 -location [list 0 [expr {round($clock_y /
 # pixel streams on the notch's inner edges: ports 0 and 1 on its west edge, 2 and 3 on its
 # south edge, and the pixel clock at its corner
 # A pin centred on the notch's edge lies half outside the die, where the router sees only
-# obstruction (r3: four markers at each of the 258 notch pins), so each pin is moved inward until
-# its outer side meets the edge.
+# obstruction (r3: four markers at each of the 258 notch pins). A pin whose outer side meets the
+# edge still breaks the spacing to that obstruction with its access vias (t5b: 954 markers), so
+# each pin is moved inward until its outer side lies a clearance inside the edge.
+set notch_clearance 0.2
 proc place_notch_row {ports layer edge position from to} {
+  global notch_clearance
   set pitch [[[ord::get_db_tech] findLayer $layer] getPitch]
   set step [expr {($to - $from) / double([llength $ports])}]
   set along [expr {$from + $step / 2}]
@@ -154,10 +157,10 @@ proc place_notch_row {ports layer edge position from to} {
     place_pin -pin_name $name -layer $layer -location $location
     set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
     if {$edge eq "west"} {
-      set inward [ord::dbu_to_microns [expr {[$box xMax] - $edge_dbu}]]
+      set inward [expr {[ord::dbu_to_microns [expr {[$box xMax] - $edge_dbu}]] + $notch_clearance}]
       set location [list [expr {$position - $inward}] $track]
     } else {
-      set inward [ord::dbu_to_microns [expr {[$box yMax] - $edge_dbu}]]
+      set inward [expr {[ord::dbu_to_microns [expr {[$box yMax] - $edge_dbu}]] + $notch_clearance}]
       set location [list $track [expr {$position - $inward}]]
     }
     place_pin -pin_name $name -layer $layer -location $location
