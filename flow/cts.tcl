@@ -88,5 +88,8 @@ global_connect
 set report_prefix $report_dir/5_cts
 source flow/report.tcl
 report_clock_trees $report_dir/5_cts_tree.txt
+if {$level eq "hasel_dsc"} {
+  rename_trunk_nets
+}
 
 write_db $::env(STAGE_OUT)

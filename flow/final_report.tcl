@@ -20,6 +20,10 @@ set report_prefix $report_dir/8_final_${mode}_$::env(CORNER)
 set report_parasitics none
 source flow/report.tcl
 report_clock_trees ${report_prefix}_tree.txt
+if {$level eq "hasel_dsc" && $mode eq "func"} {
+  source flow/trunk_report.tcl
+  report_trunk ${report_prefix}_trunk.txt $::env(CORNER)
+}
 report_check_types -max_slew -max_capacitance -max_fanout -min_pulse_width -violators \
   > ${report_prefix}_electrical.txt
 

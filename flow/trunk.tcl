@@ -62,9 +62,8 @@ proc clock_route {prefix master net from_x from_y to_x to_y} {
 # trunk from the west pin to the four partition pins
 # The partitions' pins sit in a row on the spine's south edge. The trunk runs east at the pin's
 # height to the midpoint of the middle two, splits to the midpoints of each pair, and each of
-# those buffers drives the two partition pins of its pair over equal legs. Every partition pin
-# therefore sees the same buffers and the same wire length. A top tap hangs at the end of each
-# leg, so the four leg loads stay equal.
+# those buffers drives the buffers above the two partition pins of its pair over equal legs.
+# Every partition pin therefore sees the same buffers and the same wire length.
 proc build_trunk {} {
   global trunk_buffer tap_buffer
   set block [ord::get_db_block]
@@ -521,5 +520,16 @@ proc hold_trunk {pattern} {
     if {![regexp $pattern [$inst getName]]} continue
     set_dont_touch [get_cells [$inst getName]]
     set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+  }
+}
+
+# The buffers' output nets carry the buffers' own names while the tree is built, which the SPEF
+# reader then takes for instance pins (STA-1652 on t5b), so each gets a suffix at the end.
+proc rename_trunk_nets {} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![regexp {^clk_(trunk|top_|balance|memory)} $name]} continue
+    if {[$block findInst $name] ne "NULL"} { $net rename ${name}_net }
   }
 }

@@ -22,6 +22,12 @@ r3   hasel_dsc    e013ab9  detailed route  ..        ..        ..      0        
 r3   port_engine  b16f19a  sign-off        -373.7    ..        -90.7   ..        0      27,447 core    r3_port_engine_signoff
 r4   port_engine  4954df6  placement       -2.5      -18.7     ..      ..        ..     74,833 cells   r4_port_engine_cts
 r4   port_engine  4954df6  clock trees     +2.0      0.0       +6.3    ..        ..     81,556 cells   r4_port_engine_cts
+t5   hasel_dsc    598b688  placement       +123.8    0.0       -72.4   ..        ..     696.3 x 277.0  t5_hasel_dsc_route
+t5   hasel_dsc    598b688  clock trees     +22.4     0.0       +5.8    ..        ..     696.3 x 277.0  t5_hasel_dsc_route
+t5   hasel_dsc    598b688  global route    -0.4      -0.4      -31.8   0         ..     696.3 x 277.0  t5_hasel_dsc_route
+t5b  hasel_dsc    598b688  clock trees     +22.4     0.0       +3.7    ..        ..     696.3 x 277.0  t5_hasel_dsc_route
+t5b  hasel_dsc    598b688  global route    +14.3     0.0       +9.8    0         ..     696.3 x 277.0  t5_hasel_dsc_route
+t5b  hasel_dsc    598b688  routed          +51.9     0.0       -10.6   0         0      696.3 x 277.0  t5_hasel_dsc_route
 ===  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
 
 In r2 the partition's WNS is that of clk_core, and its TNS includes one scan input of the transmit chain
@@ -35,4 +41,6 @@ setting on extracted parasitics, one corner a session. r3's routed partition mee
 record). The top's r3 rows read the partition's early views; its detailed route was stopped at
 1,032 markers, all at pins on the notch's edges, and a rerun (r3b) with those pins moved inside
 the die did not finish in this session. The sign-off row gives the run's worst setup and hold over
-both modes (the PHY pins in shift mode). r4 is the reduced RTL, not routed.
+both modes (the PHY pins in shift mode). r4 is the reduced RTL, not routed. t5 and t5b are the top on early
+views of r4's partition with the top's own clk_core trunk; t5b's routed row times clk_core (the PHY
+window misses by about 2.4 ns on those views, see its record).
