@@ -3,6 +3,7 @@
 source flow/open.tcl
 source flow/scan.tcl
 source flow/checks.tcl
+source flow/outstage.tcl
 set ::flow_test_inputs_free 1
 read_sdc_strict $::env(SDC)
 
@@ -15,6 +16,9 @@ set_false_path -to [get_ports {phy*_data[*] phy*_ctrl[*]}]
 
 # stage checks before placement
 check_supplies 0
+if {$level eq "port_engine"} {
+  protect_output_stage
+}
 switch $level {
   port_engine { check_macros {R0 MY} }
   hasel_dsc { check_macros {R0 MY} }
@@ -82,6 +86,9 @@ if {$level eq "hasel_dsc"} {
 if {!$quick} {
   estimate_parasitics -placement
   buffer_ports -inputs -outputs
+  if {$level eq "port_engine"} {
+    unbuffer_output_stage
+  }
   repair_design
   repair_timing -setup -repair_tns 100 -max_passes 10
 }
@@ -91,6 +98,9 @@ global_connect
 # The database is written before the last checks, and takes its stage name only once they pass.
 write_db $::env(STAGE_OUT).unchecked
 check_placement -verbose
+if {$level eq "port_engine"} {
+  check_output_stage
+}
 check_supplies 1
 
 # reports at the slow corner
