@@ -124,17 +124,28 @@ for {set p 0} {$p < 4} {incr p} {
   }
 }
 
-# west edge: clocks and resets of the core and APB, APB, then scan, from south to north
-set west [ports_in_order {clk_core rst_core_n pclk rst_apb_n apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]
+# west edge: resets and the APB clock, APB, then scan, from south to north
+set west [ports_in_order {rst_core_n pclk rst_apb_n apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]
   apb_prdata[*] apb_pready apb_pslverr test_mode scan_en scan_in[*] scan_out[*]}]
 place_pin_row $west M4 west $margin $core_top
+
+# The core clock enters at the height of the clock trunk, which runs east along the spine just
+# above the partitions' clk_core pins. It sits midway between two pins of the row.
+set west_step [expr {($core_top - $margin) / double([llength $west])}]
+set trunk_y [expr {$spine_y + 4.32}]
+set clock_y [expr {$margin + round(($trunk_y - $margin) / $west_step) * $west_step}]
+set m4_pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / 1000.0}]
+place_pin -pin_name clk_core -layer M4 -location [list 0 [expr {round($clock_y / $m4_pitch) * $m4_pitch}]] -force_to_die_boundary
 
 # pixel streams on the notch's inner edges: ports 0 and 1 on its west edge, 2 and 3 on its
 # south edge, and the pixel clock at its corner
 # A pin centred on the notch's edge lies half outside the die, where the router sees only
-# obstruction (r3: four markers at each of the 258 notch pins), so each pin is moved inward until
-# its outer side meets the edge.
+# obstruction (r3: four markers at each of the 258 notch pins). A pin whose outer side meets the
+# edge still breaks the spacing to that obstruction with its access vias (t5b: 954 markers), so
+# each pin is moved inward until its outer side lies a clearance inside the edge.
+set notch_clearance 0.2
 proc place_notch_row {ports layer edge position from to} {
+  global notch_clearance
   set pitch [[[ord::get_db_tech] findLayer $layer] getPitch]
   set step [expr {($to - $from) / double([llength $ports])}]
   set along [expr {$from + $step / 2}]
@@ -146,10 +157,10 @@ proc place_notch_row {ports layer edge position from to} {
     place_pin -pin_name $name -layer $layer -location $location
     set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
     if {$edge eq "west"} {
-      set inward [ord::dbu_to_microns [expr {[$box xMax] - $edge_dbu}]]
+      set inward [expr {[ord::dbu_to_microns [expr {[$box xMax] - $edge_dbu}]] + $notch_clearance}]
       set location [list [expr {$position - $inward}] $track]
     } else {
-      set inward [ord::dbu_to_microns [expr {[$box yMax] - $edge_dbu}]]
+      set inward [expr {[ord::dbu_to_microns [expr {[$box yMax] - $edge_dbu}]] + $notch_clearance}]
       set location [list $track [expr {$position - $inward}]]
     }
     place_pin -pin_name $name -layer $layer -location $location
