@@ -14,10 +14,11 @@ source flow/open.tcl
 # the kit's Liberty, so they stay in the view for the next level's shift mode.
 set ::flow_abstract 1
 set stage [file rootname [file tail $::env(STAGE_IN)]]
-# the PHY output stage's own exceptions
+
+# the mode's constraints, then the PHY output stage's own exceptions
 proc read_mode_sdc {} {
   global level
-  read_mode_sdc
+  read_sdc $::env(SDC)
   if {[file exists constraints/$level.func.phy.sdc]} {
     read_sdc constraints/$level.func.phy.sdc
   }
