@@ -73,3 +73,9 @@ set_false_path -hold -to $synchronizers
 set descriptors [get_cells */u_desc/entries*]
 set_max_delay 10000 -ignore_clock_latency -from $descriptors
 set_false_path -hold -from $descriptors
+
+# PHY output stage in test mode
+# Test mode holds every data pin's select-1 term off, so its multiplexer computes
+# in_low | (in_high & in_low), which is in_low. The falling-edge flop's arcs through A2 and the
+# consensus term C1 can never move a pin.
+set_false_path -through [get_pins {*g_pin*/u_mux/A2 *g_pin*/u_mux/C1}] -to [get_ports {phy_data[*] phy_ctrl[*]}]
