@@ -717,6 +717,9 @@ carry no header, because ``$readmemh`` reads one value a line.
        ``{2'b0, sol, sof, slice B RGB, slice A RGB}``, all frames in turn
    * - ``phy<p>.hex``
      - one non-idle PHY word of port ``p`` in 5 digits, ``{phy_ctrl, phy_data}``
+   * - ``release.hex``
+     - for each line and port, the FIFO word the port must have taken before
+       that line's chunks can be released
    * - ``case.hex``
      - line 0 pixel words a port, line 1 PHY words a port, line 2 frames, then
        seven lines a frame: APB writes, pixel words a port, PHY words a port,
@@ -773,6 +776,24 @@ busy.
      - a random colour pattern repeating every 3 to 10 pixels (the period
        changes from line to line) with noise of up to 100 on every
        component, and a plain 24-pixel tile at the end of each line
+   * - ``gating``
+     - 96 x 3, 128 (two frames)
+     - noise with one black slice, slice 0 in the first frame and slice 4 in the second
+   * - ``lowqp``
+     - 96 x 3, 192
+     - low-amplitude noise with QP held at 1 and 2
+   * - ``toprange``
+     - 96 x 3, 128
+     - noise with every buffer level in the top range (QP 3 or 4)
+   * - ``cgdither``
+     - 96 x 2, 128
+     - two colours that differ in Cg only
+   * - ``range4``
+     - 96 x 2, 128
+     - noise with the rate control's thresholds moved so that range 4 is used
+   * - ``comid``
+     - 96 x 2, 192
+     - two colours with QP held at 1
 
 Block prediction is enabled in every case except ``smoke`` and ``tiny``. The
 table below, printed by ``python3 model/hasel.py modes``, counts the groups of all slices and frames by mode, and the
@@ -866,6 +887,42 @@ allowed in the first three groups of a line.
      - 410
      - 281
      - 304
+   * - ``gating``
+     - 1536
+     - 588
+     - 238
+     - 710
+     - 1065
+   * - ``lowqp``
+     - 768
+     - 4
+     - 42
+     - 722
+     - 0
+   * - ``toprange``
+     - 768
+     - 1
+     - 36
+     - 731
+     - 48
+   * - ``cgdither``
+     - 512
+     - 496
+     - 0
+     - 16
+     - 0
+   * - ``range4``
+     - 512
+     - 0
+     - 4
+     - 508
+     - 0
+   * - ``comid``
+     - 512
+     - 488
+     - 0
+     - 24
+     - 24
 
 In ``blockpred`` every vector from 3 to 10 is chosen at least 32 times.
 

@@ -22,6 +22,11 @@ r3   hasel_dsc    e013ab9  detailed route  ..        ..        ..      0        
 r3   port_engine  b16f19a  sign-off        -373.7    ..        -90.7   ..        0      27,447 core    r3_port_engine_signoff
 r4   port_engine  4954df6  placement       -2.5      -18.7     ..      ..        ..     74,833 cells   r4_port_engine_cts
 r4   port_engine  4954df6  clock trees     +2.0      0.0       +6.3    ..        ..     81,556 cells   r4_port_engine_cts
+r5   port_engine  507ed89  placement       -7.7      -331.0    ..      ..        ..     70,972 cells   r5_port_engine_route
+r5   port_engine  507ed89  clock trees     +2.6      0.0       +7.0    ..        ..     75,687 cells   r5_port_engine_route
+r5   port_engine  507ed89  global route    -3.1      -19.2     +9.7    0         ..     76,036 cells   r5_port_engine_route
+r5   port_engine  507ed89  routed          +2.9      0.0       +0.5    0         0      76,036 cells   r5_port_engine_route
+r5   port_engine  507ed89  sign-off        -48.1     -836.2    -41.0   ..        0      21,181 core    r5_port_engine_signoff
 t5   hasel_dsc    598b688  placement       +123.8    0.0       -72.4   ..        ..     696.3 x 277.0  t5_hasel_dsc_route
 t5   hasel_dsc    598b688  clock trees     +22.4     0.0       +5.8    ..        ..     696.3 x 277.0  t5_hasel_dsc_route
 t5   hasel_dsc    598b688  global route    -0.4      -0.4      -31.8   0         ..     696.3 x 277.0  t5_hasel_dsc_route
@@ -44,3 +49,8 @@ the die did not finish in this session. The sign-off row gives the run's worst s
 both modes (the PHY pins in shift mode). r4 is the reduced RTL, not routed. t5 and t5b are the top on early
 views of r4's partition with the top's own clk_core trunk; t5b's routed row times clk_core (the PHY
 window misses by about 2.4 ns on those views, see its record).
+
+r5 is the partition on the RTL of 507ed89 (the output stage with select gates), synthesized with
+register arrays mapped word by word and built with the flow of e857030; its routed row gives
+clk_core in the final reports (+2.9 ps setup at SS, +0.5 ps hold at FF), and its sign-off row the
+PHY window, the only setup and hold miss in either mode.

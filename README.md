@@ -7,57 +7,57 @@ four PHY lane groups of 16 data and 2 control bits with a forwarded clock. It is
 and twelve SRAM macros of its own (four input FIFOs and eight line buffers); each partition holds
 two rate-buffer macros.
 
-![port engine after routing, run r3](runs/r3_port_engine_route.png)
+![port engine after routing, run r5](runs/r5_port_engine_route.png)
 
-The design is **not signed off**, and the RTL is **not frozen**. Run r3 took both levels through
-scan, clock trees and routing, and the partition through GDS, its views and a full sign-off run
-in both modes. Of that run's checks 18 passed, 9 failed and the size check stood open; two of the
-failures (structure and crossings) were faults of the configuration and pass on a rerun. The top
-was placed around the r3 partitions and given its clock trees, but its detailed route stopped at
-1,032 markers (notch pins half outside the die, since fixed in the floorplan), its clock tree is
-far from its targets and it has had no sign-off run. The partition's RTL has since been reduced from
-106,392 to 73,038 cells (run r4), which brings it under the specification's synthesis bar, but
-that RTL has only been placed and given its clock trees. What is closed and what is open is
-listed below.
+The design is **not signed off**, and the RTL is **not frozen**. Run r5 took the partition on its
+current RTL (507ed89) through scan, LVT clock trees, routing, GDS and views, and through sign-off
+in both modes at SS, TT and FF, run in groups: every check passes but three. The PHY window misses
+by 13 to 48 ps at every corner, the PHY outputs have no port buffers, and the proof against the
+RTL leaves 384 registers unexplained. The top has been routed to a clean database (t5b) on early
+views of the previous partition, with a clock trunk of its own, but it has no GDS or sign-off run,
+and its clk_core insertion (958 ps) is far over the 600 ps target. What is closed and what is
+open is listed below.
 
 ## Targets and measured results
 
-Runs are recorded in runs/runs.rst. r3 is the RTL of b16f19a for the partition (the top's RTL of
-e013ab9), with the flow of b5da7e5 and later; r4 is the reduced RTL of 4954df6.
+Runs are recorded in runs/runs.rst. r5 is the partition's RTL of 507ed89 with the flow of e857030;
+t5b is the top's RTL of 598b688 on early views of r4's partition (RTL of 4954df6); r3 is the
+earlier, larger RTL.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained pixel rate, slowest port | 510 Mpx/s | 510.000 Mpx/s (12 bpp, full-range noise) | bench `+test=workload`, 1ae5b6d and 54d6e01 |
-| Bench on the RTL | every run passes | 12 of 12 runs pass | signoff bench, r3 sign-off (1ae5b6d); 54d6e01 |
-| Gate-level bench, partition | every run, 4 starts, synthesized and final netlists | 24 of 24 pass | r3 sign-off |
-| Coverage, lines / branches | 90% / 90% | passes at both levels (99.6% / 99.5% partition on r3's RTL) | r3 sign-off; `--only coverage` on aea2b40 |
-| Mutants, top-level draw | 85% of 30, 70% of 20 control | 24 of 30 (fails), 19 of 20 on the reduced RTL; 28 of 30, 19 of 20 before it | `--only mutants` on aea2b40; f0ac41d |
-| Mutants, partition-level draw | 85% of 30, 70% of 20 control | 24 of 30, 13 of 20 (fails) | r3 sign-off |
-| Partition cells (synthesis, without buffers and ties) | 84,000 at most (1.5 x 56,000), 28,000 planned | 98,435 (r3); 68,362 (r4, 73,038 with buffers) | r3 (b16f19a); r4 (4954df6) |
-| Top cells (synthesis, own logic) | 45,000 at most, 15,000 planned | 17,298 (16,471 without buffers and ties) | r3 (e013ab9) |
-| Partition outline at 54% | rectangle | 185.2 x 148.2 um (r3); 162.8 x 130.1 um (r4) | r3, r4 |
-| Partition clk_core setup, routed, SS | 0 | +17.5 ps | r3 flow reports |
-| Partition clk_core setup, placed, SS | about -55 ps | -2.5 ps | r4 |
-| Top setup, placed, SS | about -55 ps | +37.9 ps (hold -78.7 ps, not yet repaired at that stage) | r3 |
-| Partition hold, routed | 0 | -12.4 ps SS, -3.5 ps FF (one scan input) | r3 sign-off |
-| Partition PHY window | ±20 ps (partition's share of ±25 ps) | setup -71.7 ps, hold -55.6 ps at SS; -23.5 / -24.8 ps at FF | r3 sign-off |
-| Output multiplexer select before data | > 0 at SS and FF | 224.2 ps at SS, 112.2 ps at FF | r3, `make check-outmux` |
-| clk_core skew / insertion | 100 / 600 ps | partition 102 / 440 ps (SS, routed); across the top and all partitions 282.8 / 1,829.4 ps (SS, top after its tree, estimated wires) | r3 |
-| tx_clk skew / insertion | 80 / 350 ps | partition 138 / 376 ps (SS, routed) | r3 |
-| Clock-pin slew at TT | 60 ps | 173.7 ps at a rate-buffer address flop, 59 pins over | r3 sign-off |
-| Data slew at SS | 320 ps | 415 ps, 35 pins over | r3 sign-off |
-| PHY window, per-port table (flat) | ±25 ps at SS and FF | 0 of 4 ports: -99 to +126 ps at SS, -61 to +62 ps at FF | r3, top after its tree (estimated wires), routed partition |
-| Flat timing across both levels | 0 | setup -447.7 ps, hold -107.7 ps at SS; hold -147.4 ps at FF | r3, same data |
-| Static IR drop | 1.0% partition, 2.0% top | 0.36% partition | r3 sign-off |
-| Power, workload run | (none) | 42.0 mW a partition | r3 sign-off |
-| DRC / LVS | clean | partition passes both (20,594 DRC markers lie in the rules that stock blocks break too, which are not judged) | r3 sign-off |
-| SLVT share | 32% at most | 17.6% partition (routed); 17.1% (r4 placed); 11.1% top | r3, r4 |
-| Scan chains | 700 flops at most | 631 (23 partition chains), 104 top chains flushed | r3, `make check-scan-flush` |
-| Four-state reset simulation | no control output unknown | 42 of 42 outputs known | r3 (top 5_cts, partition 6_final netlists) |
-| Utilization, channels | 54% start, 12 um | partition 54.9%; channels 10.96 / 10.53 / 10.96 um | r3, `make check-area` |
+| Sustained pixel rate, slowest port | 510 Mpx/s | 510.000 Mpx/s (12 bpp, full-range noise); the bench now fails below 510 | bench `+test=workload`, a848baf |
+| Bench on the RTL | every run, under 40 s | 12 of 12 runs pass; 52 s in all (over the 40 s aim) | signoff bench, a848baf |
+| Gate-level bench, partition | every run, 4 starts, synthesized and final netlists | 24 of 24 pass | r5 sign-off |
+| Coverage, lines / branches | 90% / 90% | passes at both levels | a848baf |
+| Mutants, top-level draw | 85% of 30, 70% of 20 control | 26 of 30, 20 of 20 | a848baf |
+| Mutants, partition-level draw | 85% of 30, 70% of 20 control | 26 of 30, 15 of 20 | a848baf |
+| Partition cells (synthesis, without buffers and ties) | 84,000 at most (1.5 x 56,000), 28,000 planned | 67,576 (72,331 with buffers) | r5 |
+| Top cells (synthesis, own logic) | 45,000 at most, 15,000 planned | 17,314 | t5 (598b688) |
+| Partition outline at 54% | rectangle | 162.76 x 130.14 um core, held since r4 | r4, r5 |
+| Partition clk_core setup / hold, routed | 0 | +2.9 ps at SS / +0.5 ps at FF | r5 final reports |
+| Partition setup and hold, sign-off | 0, both modes | every path but the PHY window; shift +4.46 ns / +5.1 ps at SS | r5 sign-off |
+| Top setup / hold, routed | 0 | clk_core +51.9 ps at SS / -10.6 ps at FF (early partition views) | t5b |
+| Partition PHY window | ±20 ps (partition's share of ±25 ps) | setup -48.1 / hold -41.0 ps at SS, -29.6 / -22.2 at TT, -19.7 / -12.7 at FF | r5 sign-off |
+| Output multiplexer select before data | > 0 at SS and FF | 119.2 ps at SS, 64.8 ps at FF | r5, `check_outmux.tcl` |
+| clk_core skew / insertion | 100 / 600 ps | partition 130 / 266-396 ps (SS, routed, every sink); across the top and all partitions 101.6 / 958.2 ps (SS) | r5; t5b |
+| tx_clk skew / insertion | 80 / 350 ps | 63 / 137-200 ps (SS, routed) | r5 |
+| Clock-pin slew at TT | 60 ps | 51.2 ps | r5 sign-off |
+| Data slew at SS | 320 ps | 6 pins at 321.9 ps | r5 sign-off |
+| PHY window, per-port table (flat) | ±25 ps at SS and FF | 0 of 4 ports: -99 to +126 ps at SS | r3, top after its clock trees; not run since |
+| Flat timing across both levels | 0 | setup -447.7 ps at SS, hold -147.4 ps at FF | r3, same data; not run since |
+| Static IR drop | 1.0% partition, 2.0% top | 0.67% partition (VDD) | r5 sign-off |
+| Power, workload run | (none) | 32.7 mW a partition (TT) | r5 sign-off |
+| DRC / LVS | clean | partition passes both (16,483 markers in the rules that stock blocks break too, not judged) | r5 sign-off |
+| SLVT share | 32% at most | 17.2% partition, flops RVT, tree buffers LVT | r5, `cell_mix.py` |
+| Scan chains | 700 flops at most | 23 partition chains, 104 top chains flushed | r3, `make check-scan-flush` |
+| Four-state reset simulation | no control output unknown | 42 of 42 outputs known | r3 |
+| Utilization, channels | 54% start, 12 um | partition 53.6% at the start, 55.6% routed; channels 10.96 / 10.53 / 10.96 um | r5; r3 |
+| Hold buffers at the top | (none) | 3,607 (13,614 on r3) | t5b |
 
 Figures that rest on the rate buffers', FIFOs' or line buffers' timing views are estimates, since
-those macros have typical views only and are our own behavioural models.
+those macros have typical views only and are our own behavioural models. Sign-off's figures for r5
+come from three runs with `--only` (runs/r5_port_engine_signoff.rst), which write no record.
 
 ## Closed
 
@@ -67,10 +67,14 @@ those macros have typical views only and are our own behavioural models.
 - Python reference model with an independent decoder; testbench vectors generated from it.
 - Full RTL of both levels behind wrappers for SRAMs, clock gates and synchronizers, with scan ports
   for 23 chains a partition and 104 at the top.
-- Self-checking top-level testbench: twelve runs covering every serious review finding, passing on
-  the RTL and on the partition's synthesized and routed netlists.
+- Self-checking top-level testbench: twelve runs covering every serious review finding; both
+  mutant draws meet their bars.
 - Constraints for both modes and levels; ORFS synthesis and own Tcl stages for floorplan, power
-  grid, placement, scan, clock trees, routing, fill, GDS and views.
+  grid, placement, scan, clock trees (the top with its own clk_core trunk), routing, fill, GDS and
+  views.
+- The partition on its current RTL: routed with 0 markers, clk_core and tx_clk met with margin at
+  every corner, tx_clk within its skew and insertion targets, DRC, LVS, IR drop, gate-level runs,
+  equivalence, crossings and clock checks passing in sign-off.
 - The project's own checks beside sign-off (`make checks`), each seen to fail on its case
   (`make check-cases`).
 
@@ -78,47 +82,37 @@ those macros have typical views only and are our own behavioural models.
 
 Each open item stands in signoff/pending with its figure.
 
-- **PHY window.** No port holds its ±25 ps window. The data and the forwarded clock leave through
-  the same output multiplexers, but sign-off's 5% derate counts the whole 230 ps path from the
-  `tx_clk` pin to the pins late on one side and early on the other, without credit, and the
-  multiplexer's rise and fall arcs differ. The output stage as planned cannot meet the check as
-  written; the select path must become much shorter, or the plan must change.
-- **Shift mode.** The PHY pins also move at the falling select edge in shift (-373.7 ps at SS),
-  because each pin's two flops are neighbours in a chain. Holding the select low in test mode is
-  the planned fix, not yet in the RTL.
-- **Top clock tree.** clk_core reaches the top's registers 1,158 to 1,574 ps after the pin (416 ps
-  of skew) on estimated wires, against 600 and 100 ps. The tree builder matched the registers to
-  the partitions' insertion with delay buffers and put repeaters on the 400 um root net; an own
-  trunk along the spine is the next step (runs/r3_hasel_dsc_route.rst). The line buffers' and
-  FIFOs' data inputs still miss hold by up to 141 ps.
-- **Top not routed.** The top's detailed route stopped at 1,032 markers, because the pins on the
-  notch edges sat half outside the die; the floorplan now moves them inside, but the rerun did not
-  finish. The top has no GDS, views or sign-off run, and flat timing and the per-port table were
-  run on the top after its clock trees, with estimated wires.
-- **Mutants on the reduced RTL.** The top-level draw catches 24 of 30 (bar 85%); the survivors
-  in rate control, the above-line window, the substream multiplexer and a pointer crossing come
-  from the area work and need tests.
-- **Partition, routed (r3).** A scan input misses hold by 12.4 ps, 35 pins exceed the 320 ps
-  slew at SS, 59 clock pins exceed 60 ps of slew at TT (rate-buffer read flops hung on one leaf),
-  and tx_clk has 138 ps of skew and 376 ps of insertion (80 and 350). The sign-off's register
-  proof against the RTL leaves 717 registers unmatched, which is not understood yet, though the
-  gate-level runs and the netlist equivalence pass.
-- **Reduced RTL not routed.** The RTL after 4954df6 has been placed and given its clock trees
-  only (r4). Its 144 clock gates raise clk_core's skew inside the partition to 138 ps.
-- **Mutants at the partition level.** The partition's own draw on r3's RTL caught 24 of 30 and
-  13 of 20; the RTL has changed since and the draw must be run again and answered with tests.
-- **Clock cells' flavour.** The tree builder's dummy loads are LVT and SLVT (20 in the partition,
-  72 in the top), where clock cells should be RVT.
-- **Record.** The r3 sign-off was run without `--record`, so runs/signoff.csv is not written.
+- **PHY window.** No pin holds its window (r5: -48.1 ps setup, -41.0 ps hold at SS). The select
+  gates now match a pin's rise and fall within 6.1 ps, but data and forwarded clock are one path
+  as data and one as a generated clock's source, so sign-off credits nothing they share, and
+  their late paths run about 25% longer than the early ones. The stage needs a far shorter path
+  from the `tx_clk` pin or gates with a narrow capacitance range (doc/plan.rst, *Output stage and
+  forwarded clock*).
+- **Port buffers.** Sign-off wants a buffer at every port; the PHY outputs lost theirs so that
+  each multiplexer drives its pin. A buffer placed beside each multiplexer is the next step.
+- **Top clock tree.** clk_core insertion is 958.2 ps at SS across the top and all partitions
+  (600), with 101.6 ps of skew (100), on t5b. The farthest partition pin is 594 um from the west
+  pin, which costs about 490 ps of trunk, and the partition's own tree adds 266 to 396 ps.
+- **Top not finished.** t5b was routed to 0 markers on early views of the r4 partition, with its
+  notch pins moved by a patch that the floorplan now holds. A top on the routed r5 partition's
+  views (t6) was started from committed files and had not finished; the top has no GDS, views,
+  flat timing, per-port table or sign-off run. Its hold misses by up to 10.6 ps at FF.
+- **Register proof.** Sign-off's proof of the routed netlist against the RTL leaves 384 of 12,859
+  registers' next states different (717 on r3); the rest were paired once synthesis stopped
+  widening register arrays. The remaining ones have not been read.
+- **Slews.** Six select-gate enable pins reach 321.9 ps at SS (320).
+- **Record.** Sign-off ran in groups with `--only`, so runs/signoff.csv is not written.
+- **Flow stamps.** Each stage's stamp includes the shared stage scripts, so an edit in a
+  top-level branch of one marks the partition stale, although nothing at its level changes.
 - **Own checks.** The flat checks read the partition's internal exceptions from
-  `scripts/flat_partition.sdc`, a copy of lines of the partition's constraints that must be kept
-  in step by hand. It still holds the falling-select-edge exception that the partition's own
-  constraints dropped after r3, because the flat checks' small stand-in design has that path and
-  fails without it; that difference is not resolved. Icarus cannot run the RTL (it rejects `pe_ratectl` and crashes on `pe_code`),
-  so the four-state reset simulation runs on gate-level netlists.
+  `scripts/flat_partition.sdc`, a copy that must be kept in step by hand. Icarus cannot run the
+  RTL, so the four-state reset simulation runs on gate-level netlists.
 - **Not done.** The RTL is not frozen. The coding is not checked against the VESA C model, which
-  is not on this machine. CI takes longer than its 20-minute aim. Three top-level mutants survive,
-  each judged unobservable at the pins by reading the RTL, not by proof.
+  is not on this machine. CI takes longer than its 20-minute aim, and the bench takes 52 s against
+  40. Three partition mutants (pe_stream_link.sv:55, pe_code.sv:324 and pe_ingress.sv:108) survive
+  with neither a test nor a shown equivalence, two more (pe_ratebuf.sv:181 and :189) show no
+  effect at the ports by reading, and the other survivors at both levels were judged equivalent
+  by reading the RTL, not by proof.
 
 ## Using it
 
