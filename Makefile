@@ -119,6 +119,7 @@ $(PE)/views.md5: $(PE)/6_final.odb
 $(PE)/port_engine.lef: $(PE)/views.md5
 	$(call stage,port_engine,$(PE)/6_final.odb,$(PE)/port_engine_slow.lib,flow/abstract.tcl)
 	$(call stage,port_engine,$(PE)/6_final.odb,$(PE)/port_engine_fast.lib,flow/abstract.tcl)
+	$(call stage,port_engine,$(PE)/6_final.odb,$(PE)/port_engine_typical.lib,flow/abstract.tcl)
 	$(call stage,port_engine,$(PE)/6_final.odb,$@,flow/abstract.tcl)
 
 # hasel_dsc

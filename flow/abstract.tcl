@@ -2,7 +2,7 @@
 # With several corners loaded, every view would get the slow corner's clock-to-output.
 
 set output $::env(STAGE_OUT)
-if {[regexp {_(slow|fast)\.lib$} $output -> corner]} {
+if {[regexp {_(slow|fast|typical)\.lib$} $output -> corner]} {
   set corners [list $corner]
 } else {
   set corners {slow}

@@ -22,11 +22,11 @@ proc kit_libraries {corner flavour} {
 
 # macros of each level: LEF, and Liberty by corner
 set macro_lefs {}
-set macro_libs {slow {} fast {}}
+set macro_libs {slow {} fast {} typical {}}
 switch $level {
   port_engine {
     lappend macro_lefs $platform/lef/fakeregfile_128x64.lef
-    foreach corner {slow fast} {
+    foreach corner {slow fast typical} {
       dict lappend macro_libs $corner $platform/lib/NLDM/fakeregfile_128x64.lib
     }
   }
@@ -34,7 +34,7 @@ switch $level {
     set partition_views $::env(PARTITION_VIEWS)
     lappend macro_lefs $platform/lef/fakeregfile_64x64.lef $platform/lef/fakeram_256x128.lef \
       $partition_views/port_engine.lef
-    foreach corner {slow fast} {
+    foreach corner {slow fast typical} {
       dict lappend macro_libs $corner $platform/lib/NLDM/fakeregfile_64x64.lib \
         $platform/lib/NLDM/fakeram_256x128.lib $partition_views/port_engine_$corner.lib
     }
@@ -50,7 +50,8 @@ foreach lef $macro_lefs {
   read_lef $lef
 }
 
-# slow and fast corners, one session times both unless a stage names one
+# slow and fast corners, one session times both unless a stage names one (typical serves the
+# partition's view for the top's sign-off at TT)
 # The kit's Liberty files repeat a few arcs and libraries, which is harmless.
 suppress_message STA 1111
 suppress_message STA 1140
@@ -58,7 +59,7 @@ suppress_message STA 1212
 if {![info exists corners]} { set corners {slow fast} }
 define_corners {*}$corners
 foreach corner $corners {
-  set kit_corner [dict get {slow SS fast FF} $corner]
+  set kit_corner [dict get {slow SS fast FF typical TT} $corner]
   foreach flavour $flavours {
     foreach lib [kit_libraries $kit_corner $flavour] { read_liberty -corner $corner $lib }
   }

@@ -30,7 +30,7 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name = "port_engine"
 lef = "build/flow/$run/port_engine/port_engine.lef"
 gds = "build/flow/$run/port_engine/6_final.gds"
-lib = { slow = "build/flow/$run/port_engine/port_engine_slow.lib", fast = "build/flow/$run/port_engine/port_engine_fast.lib" }
+lib = { slow = "build/flow/$run/port_engine/port_engine_slow.lib", typical = "build/flow/$run/port_engine/port_engine_typical.lib", fast = "build/flow/$run/port_engine/port_engine_fast.lib" }
 
 [[mode]]
 name = "func"
