@@ -33,6 +33,10 @@ t5   hasel_dsc    598b688  global route    -0.4      -0.4      -31.8   0        
 t5b  hasel_dsc    598b688  clock trees     +22.4     0.0       +3.7    ..        ..     696.3 x 277.0  t5_hasel_dsc_route
 t5b  hasel_dsc    598b688  global route    +14.3     0.0       +9.8    0         ..     696.3 x 277.0  t5_hasel_dsc_route
 t5b  hasel_dsc    598b688  routed          +51.9     0.0       -10.6   0         0      696.3 x 277.0  t5_hasel_dsc_route
+t6   hasel_dsc    14700a2  placement       +155.9    0.0       -39.1   ..        ..     19,979 cells   t6_hasel_dsc_route
+t6   hasel_dsc    14700a2  clock trees     +68.6     0.0       +6.7    ..        ..     696.3 x 277.0  t6_hasel_dsc_route
+t6   hasel_dsc    14700a2  global route    +7.0      0.0       +9.7    0         ..     24,412 cells   t6_hasel_dsc_route
+t6   hasel_dsc    14700a2  routed          +23.9     0.0       -4.6    0         0      24,412 cells   t6_hasel_dsc_route
 ===  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
 
 In r2 the partition's WNS is that of clk_core, and its TNS includes one scan input of the transmit chain
@@ -54,3 +58,7 @@ r5 is the partition on the RTL of 507ed89 (the output stage with select gates), 
 register arrays mapped word by word and built with the flow of e857030; its routed row gives
 clk_core in the final reports (+2.9 ps setup at SS, +0.5 ps hold at FF), and its sign-off row the
 PHY window, the only setup and hold miss in either mode.
+
+t6 is the top built by make from committed files (flow of 14700a2, RTL unchanged since 598b688 at
+the top) on the views of the routed r5 partition; its routed row times clk_core at SS for setup
+and at FF for hold, where two scan inputs miss by 4.6 and 4.3 ps.

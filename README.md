@@ -13,16 +13,17 @@ The design is **not signed off**, and the RTL is **not frozen**. Run r5 took the
 current RTL (507ed89) through scan, LVT clock trees, routing, GDS and views, and through sign-off
 in both modes at SS, TT and FF, run in groups: every check passes but three. The PHY window misses
 by 13 to 48 ps at every corner, the PHY outputs have no port buffers, and the proof against the
-RTL leaves 384 registers unexplained. The top has been routed to a clean database (t5b) on early
-views of the previous partition, with a clock trunk of its own, but it has no GDS or sign-off run,
-and its clk_core insertion (958 ps) is far over the 600 ps target. What is closed and what is
+RTL leaves 384 registers unexplained. The top has been routed to a clean database (t6) on the
+routed partition's views, with a clock trunk of its own, and merged into a GDS; of its sign-off only
+the layout group (placement, macros, grid, routing) has run and passed. Its clk_core insertion
+(877 ps flat) is far over the 600 ps target. What is closed and what is
 open is listed below.
 
 ## Targets and measured results
 
 Runs are recorded in runs/runs.rst. r5 is the partition's RTL of 507ed89 with the flow of e857030;
-t5b is the top's RTL of 598b688 on early views of r4's partition (RTL of 4954df6); r3 is the
-earlier, larger RTL.
+t6 is the top (RTL unchanged since 598b688) on r5's views with the flow of 14700a2; t5b the same
+top on early views of r4's partition; r3 is the earlier, larger RTL.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -33,19 +34,19 @@ earlier, larger RTL.
 | Mutants, top-level draw | 85% of 30, 70% of 20 control | 26 of 30, 20 of 20 | a848baf |
 | Mutants, partition-level draw | 85% of 30, 70% of 20 control | 26 of 30, 15 of 20 | a848baf |
 | Partition cells (synthesis, without buffers and ties) | 84,000 at most (1.5 x 56,000), 28,000 planned | 67,576 (72,331 with buffers) | r5 |
-| Top cells (synthesis, own logic) | 45,000 at most, 15,000 planned | 17,314 | t5 (598b688) |
+| Top cells (synthesis, own logic) | 45,000 at most, 15,000 planned | 17,314 (24,412 routed) | t5, t6 |
 | Partition outline at 54% | rectangle | 162.76 x 130.14 um core, held since r4 | r4, r5 |
 | Partition clk_core setup / hold, routed | 0 | +2.9 ps at SS / +0.5 ps at FF | r5 final reports |
 | Partition setup and hold, sign-off | 0, both modes | every path but the PHY window; shift +4.46 ns / +5.1 ps at SS | r5 sign-off |
-| Top setup / hold, routed | 0 | clk_core +51.9 ps at SS / -10.6 ps at FF (early partition views) | t5b |
+| Top setup / hold, routed | 0 | clk_core +23.9 ps at SS / two scan inputs -4.6 ps at FF | t6 |
 | Partition PHY window | ±20 ps (partition's share of ±25 ps) | setup -48.1 / hold -41.0 ps at SS, -29.6 / -22.2 at TT, -19.7 / -12.7 at FF | r5 sign-off |
 | Output multiplexer select before data | > 0 at SS and FF | 119.2 ps at SS, 64.8 ps at FF | r5, `check_outmux.tcl` |
-| clk_core skew / insertion | 100 / 600 ps | partition 130 / 266-396 ps (SS, routed, every sink); across the top and all partitions 101.6 / 958.2 ps (SS) | r5; t5b |
+| clk_core skew / insertion | 100 / 600 ps | partition 130 / 266-396 ps (SS, routed, every sink); across the top and all partitions 120.0 / 877.1 ps (SS, flat) | r5; t6, `check-clock-tree` |
 | tx_clk skew / insertion | 80 / 350 ps | 63 / 137-200 ps (SS, routed) | r5 |
 | Clock-pin slew at TT | 60 ps | 51.2 ps | r5 sign-off |
 | Data slew at SS | 320 ps | 6 pins at 321.9 ps | r5 sign-off |
-| PHY window, per-port table (flat) | ±25 ps at SS and FF | 0 of 4 ports: -99 to +126 ps at SS | r3, top after its clock trees; not run since |
-| Flat timing across both levels | 0 | setup -447.7 ps at SS, hold -147.4 ps at FF | r3, same data; not run since |
+| PHY window, per-port table (flat) | ±25 ps at SS and FF | 0 of 4 ports: offsets -53.1 to +84.8 ps at SS; PHY setup / hold slack at least 582.6 / 693.0 ps | t6 with r5, `check-phy-table` |
+| Flat timing across both levels | 0 | clk_core setup -303.9 ps at SS (9 endpoints, line-buffer read data into port 3); PHY window -67.8 / -36.1 ps | t6 with r5, `check-flat-timing` |
 | Static IR drop | 1.0% partition, 2.0% top | 0.67% partition (VDD) | r5 sign-off |
 | Power, workload run | (none) | 32.7 mW a partition (TT) | r5 sign-off |
 | DRC / LVS | clean | partition passes both (16,483 markers in the rules that stock blocks break too, not judged) | r5 sign-off |
@@ -53,7 +54,7 @@ earlier, larger RTL.
 | Scan chains | 700 flops at most | 23 partition chains, 104 top chains flushed | r3, `make check-scan-flush` |
 | Four-state reset simulation | no control output unknown | 42 of 42 outputs known | r3 |
 | Utilization, channels | 54% start, 12 um | partition 53.6% at the start, 55.6% routed; channels 10.96 / 10.53 / 10.96 um | r5; r3 |
-| Hold buffers at the top | (none) | 3,607 (13,614 on r3) | t5b |
+| Hold buffers at the top | (none) | 3,052 (13,614 on r3) | t6 |
 
 Figures that rest on the rate buffers', FIFOs' or line buffers' timing views are estimates, since
 those macros have typical views only and are our own behavioural models. Sign-off's figures for r5
@@ -90,13 +91,17 @@ Each open item stands in signoff/pending with its figure.
   forwarded clock*).
 - **Port buffers.** Sign-off wants a buffer at every port; the PHY outputs lost theirs so that
   each multiplexer drives its pin. A buffer placed beside each multiplexer is the next step.
-- **Top clock tree.** clk_core insertion is 958.2 ps at SS across the top and all partitions
-  (600), with 101.6 ps of skew (100), on t5b. The farthest partition pin is 594 um from the west
-  pin, which costs about 490 ps of trunk, and the partition's own tree adds 266 to 396 ps.
-- **Top not finished.** t5b was routed to 0 markers on early views of the r4 partition, with its
-  notch pins moved by a patch that the floorplan now holds. A top on the routed r5 partition's
-  views (t6) was started from committed files and had not finished; the top has no GDS, views,
-  flat timing, per-port table or sign-off run. Its hold misses by up to 10.6 ps at FF.
+- **Top clock tree.** clk_core insertion is 877.1 ps at SS across the top and all partitions
+  (600), with 120.0 ps of skew (100), flat on t6. The farthest partition pin is 594 um from the
+  west pin, which costs about 500 ps of trunk, and the partition's own tree adds 266 to 396 ps.
+  Flat, nine clk_core paths from the line buffers into port 3 miss setup by up to 303.9 ps where
+  the two trees meet.
+- **Top sign-off.** t6 is routed (0 markers) on the r5 partition's views and has a GDS, but only
+  the layout group of its sign-off (placement, macros, grid, routing: pass) and its timing group
+  have run; DRC, LVS, power, IR drop and the function and logic groups have not. Through the
+  partition's Liberty view the PHY window reads -2,347 ps, because the view carries the
+  falling-edge flop's arc that the partition's constraints cut and gives `fwd_clk` a negative
+  arc; the flat per-port table is the figure to use. Two scan inputs miss hold by 4.6 ps at FF.
 - **Register proof.** Sign-off's proof of the routed netlist against the RTL leaves 384 of 12,859
   registers' next states different (717 on r3); the rest were paired once synthesis stopped
   widening register arrays. The remaining ones have not been read.
