@@ -15,7 +15,8 @@ in both modes at SS, TT and FF, run in groups: every check passes but three. The
 by 13 to 48 ps at every corner, the PHY outputs have no port buffers, and the proof against the
 RTL leaves 384 registers unexplained. The top has been routed to a clean database (t6) on the
 routed partition's views, with a clock trunk of its own, and merged into a GDS; of its sign-off only
-the layout group (placement, macros, grid, routing) has run and passed. Its clk_core insertion
+the layout group (placement, macros, grid, routing: pass) and the timing group (slack, clocks and
+electrical fail) have run. Its clk_core insertion
 (877 ps flat) is far over the 600 ps target. What is closed and what is
 open is listed below.
 
@@ -98,7 +99,10 @@ Each open item stands in signoff/pending with its figure.
   the two trees meet.
 - **Top sign-off.** t6 is routed (0 markers) on the r5 partition's views and has a GDS, but only
   the layout group of its sign-off (placement, macros, grid, routing: pass) and its timing group
-  have run; DRC, LVS, power, IR drop and the function and logic groups have not. Through the
+  have run; DRC, LVS, power, IR drop and the function and logic groups have not. The timing group
+  fails on 62 clock pins over 60 ps of slew at TT, on 28 pins over 320 ps (the reset
+  synchronizers' inputs reach 2.6 ns), three spine drivers over their capacitance limit and the
+  missing port buffers on the PHY outputs. Through the
   partition's Liberty view the PHY window reads -2,347 ps, because the view carries the
   falling-edge flop's arc that the partition's constraints cut and gives `fwd_clk` a negative
   arc; the flat per-port table is the figure to use. Two scan inputs miss hold by 4.6 ps at FF.
