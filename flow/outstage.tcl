@@ -1,4 +1,4 @@
-# PHY output stage: multiplexers at their pins, their select driver, no port buffers
+# PHY output stage: port buffers and multiplexers at their pins, select and enable drivers
 
 # {port multiplexer-prefix} of every PHY pin (the database keeps the brackets of generate
 # blocks escaped)
@@ -77,16 +77,17 @@ proc outstage_place {inst x y} {
   error "outstage: no room for [$inst getName] near x $x"
 }
 
-# Each pin's multiplexer sits in the first row above its pin and its two select gates in the
-# second and third, so every pin has the same short output wire and the same select wiring, and
-# the placer's one-site padding holds between them. One buffer in the fourth row, in the middle of
-# the stage, drives all 38 select gates from tx_clk, and the paths of data and forwarded clock
-# share everything up to its output.
+# Each pin's port buffer sits in the first row above its pin, its multiplexer in the second and
+# its two select gates in the third and fourth, so every pin has the same short wiring and the
+# placer's one-site padding holds between them. One buffer in the fifth row, in the middle of the
+# stage, drives all 38 select gates from tx_clk, so the paths of data and forwarded clock share
+# everything up to its output. A second one beside it drives the gates' enable pins.
 proc place_output_stage {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set row0 [ord::dbu_to_microns [$core yMin]]
   set row_height 0.270
+  set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
   set xs {}
   foreach entry [outstage_pins] {
     lassign $entry port prefix
@@ -94,16 +95,27 @@ proc place_output_stage {} {
     set box [$bterm getBBox]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     lappend xs $x
+
+    # port buffer between the multiplexer and its pin
+    set port_net [$bterm getNet]
+    set buffer [odb::dbInst_create $block $buffer_master "u_outbuf_[outstage_port_name $port]"]
+    set mux_net [odb::dbNet_create $block "[$port_net getName]_mux"]
     set mux [outstage_inst $prefix/u_mux]
+    [$mux findITerm Y] disconnect
+    [$mux findITerm Y] connect $mux_net
+    [$buffer findITerm A] connect $mux_net
+    [$buffer findITerm Y] connect $port_net
+
     set high [outstage_inst $prefix/u_select_high]
     set low [outstage_inst $prefix/u_select_low]
-    set mux_width [ord::dbu_to_microns [[$mux getMaster] getWidth]]
-    set high_width [ord::dbu_to_microns [[$high getMaster] getWidth]]
-    set low_width [ord::dbu_to_microns [[$low getMaster] getWidth]]
-    outstage_place $mux [expr {$x - $mux_width / 2}] $row0
-    outstage_place $high [expr {$x - $high_width / 2}] [expr {$row0 + $row_height}]
-    outstage_place $low [expr {$x - $low_width / 2}] [expr {$row0 + 2 * $row_height}]
+    set row 0
+    foreach inst [list $buffer $mux $high $low] {
+      set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+      outstage_place $inst [expr {$x - $width / 2}] [expr {$row0 + $row * $row_height}]
+      incr row
+    }
   }
+  set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
 
   # select driver
   set clock_net [[$block findBTerm tx_clk] getNet]
@@ -115,72 +127,81 @@ proc place_output_stage {} {
     $iterm disconnect
     $iterm connect $select
   }
-  set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set driver_width [ord::dbu_to_microns [[$driver getMaster] getWidth]]
-  outstage_place $driver [expr {$middle - $driver_width / 2}] [expr {$row0 + 3 * $row_height}]
-  puts "outstage: 19 multiplexers at their pins, select driver [$driver getName] at [format %.2f $middle] um"
+  outstage_place $driver [expr {$middle - $driver_width / 2}] [expr {$row0 + 4 * $row_height}]
+
+  # enable driver, since the test-mode inverter alone left the far gates' slews at the limit
+  set enable_pins [outstage_enable_pins]
+  set enable_source [[lindex $enable_pins 0] getNet]
+  foreach iterm $enable_pins {
+    if {[$iterm getNet] ne $enable_source} {
+      error "outstage: the select gates' enable pins are not on one net"
+    }
+  }
+  set enable_driver [odb::dbInst_create $block $buffer_master u_phy_enable]
+  set enable [odb::dbNet_create $block phy_enable]
+  [$enable_driver findITerm A] connect $enable_source
+  [$enable_driver findITerm Y] connect $enable
+  foreach iterm $enable_pins {
+    $iterm disconnect
+    $iterm connect $enable
+  }
+  outstage_place $enable_driver [expr {$middle + $driver_width + 0.216}] [expr {$row0 + 4 * $row_height}]
+  puts "outstage: 19 port buffers and multiplexers at their pins, select driver [$driver getName] at [format %.2f $middle] um, enable driver on [llength $enable_pins] pins"
+}
+
+# port name as an instance suffix: phy_data[3] gives phy_data_3
+proc outstage_port_name {port} {
+  return [string map {[ _ ] {}} $port]
+}
+
+# The enable pins of the data pins' select gates; the forwarded clock's gates are held enabled
+# by a tie cell and stay on it.
+proc outstage_enable_pins {} {
+  set pins {}
+  foreach entry [lrange [outstage_pins] 0 end-1] {
+    set prefix [lindex $entry 1]
+    lappend pins [[outstage_inst $prefix/u_select_high] findITerm B]
+    lappend pins [[outstage_inst $prefix/u_select_low] findITerm B]
+  }
+  return $pins
 }
 
 # Repair must leave the stage as placed. Its cells are marked once the grid has connected their
 # supplies, which a dont_touch instance would refuse.
 proc protect_output_stage {} {
   set block [ord::get_db_block]
-  set driver [outstage_inst u_phy_select]
-  $driver setDoNotTouch 1
-  [[$driver findITerm Y] getNet] setDoNotTouch 1
+  foreach name {u_phy_select u_phy_enable} {
+    set driver [outstage_inst $name]
+    $driver setDoNotTouch 1
+    [[$driver findITerm Y] getNet] setDoNotTouch 1
+  }
   foreach entry [outstage_pins] {
-    set prefix [lindex $entry 1]
-    foreach name {u_mux u_select_high u_select_low} {
-      set inst [outstage_inst $prefix/$name]
+    lassign $entry port prefix
+    set names [list $prefix/u_mux $prefix/u_select_high $prefix/u_select_low "u_outbuf_[outstage_port_name $port]"]
+    foreach name $names {
+      set inst [outstage_inst $name]
       $inst setDoNotTouch 1
       [[$inst findITerm Y] getNet] setDoNotTouch 1
     }
   }
 }
 
-# buffer_ports puts a buffer on every output, which would add its own delay to each pin's
-# path. The PHY outputs lose theirs, so each multiplexer drives its pin.
-proc unbuffer_output_stage {} {
-  set block [ord::get_db_block]
-  set removed 0
-  foreach entry [outstage_pins] {
-    lassign $entry port prefix
-    set bterm [$block findBTerm $port]
-    set net [$bterm getNet]
-    set mux [outstage_inst $prefix/u_mux]
-    set mux_net [[$mux findITerm Y] getNet]
-    if {$net eq $mux_net} continue
-    set drivers {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
-    }
-    if {[llength $drivers] != 1 || [llength [$net getITerms]] != 1} {
-      error "outstage: $port is driven by [llength $drivers] cells and not by its multiplexer alone"
-    }
-    set buffer [lindex $drivers 0]
-    if {![string match BUF* [[$buffer getMaster] getName]] || [[$buffer findITerm A] getNet] ne $mux_net} {
-      error "outstage: $port is driven by [$buffer getName], not by a buffer on its multiplexer"
-    }
-    $bterm disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    $bterm connect $mux_net
-    incr removed
-  }
-  puts "outstage: $removed port buffers removed"
-}
-
-# Every PHY pin is driven by its own multiplexer, placed at the pin.
+# Every PHY pin is driven by its own port buffer, placed at the pin, and that buffer by its
+# multiplexer alone.
 proc check_output_stage {} {
   set block [ord::get_db_block]
   foreach entry [outstage_pins] {
     lassign $entry port prefix
+    set buffer [outstage_inst "u_outbuf_[outstage_port_name $port]"]
     set mux [outstage_inst $prefix/u_mux]
-    if {[[$block findBTerm $port] getNet] ne [[$mux findITerm Y] getNet]} {
-      error "outstage: $port is not driven by its multiplexer"
+    set port_net [[$block findBTerm $port] getNet]
+    set mux_net [[$mux findITerm Y] getNet]
+    if {$port_net ne [[$buffer findITerm Y] getNet] || [llength [$port_net getITerms]] != 1} {
+      error "outstage: $port is not driven by its port buffer alone"
     }
-    if {[llength [[[$mux findITerm Y] getNet] getITerms]] != 1} {
-      error "outstage: the output of $prefix drives more than its pin"
+    if {$mux_net ne [[$buffer findITerm A] getNet] || [llength [$mux_net getITerms]] != 2} {
+      error "outstage: the output of $prefix drives more than its port buffer"
     }
   }
 }

@@ -86,9 +86,6 @@ if {$level eq "hasel_dsc"} {
 if {!$quick} {
   estimate_parasitics -placement
   buffer_ports -inputs -outputs
-  if {$level eq "port_engine"} {
-    unbuffer_output_stage
-  }
   repair_design
   repair_timing -setup -repair_tns 100 -max_passes 10
 }
