@@ -137,7 +137,11 @@ $(TOP)/1_synth.v: $(TOP)/synth.md5
 	cp $(TOP)/orfs/results/asap7/hasel_dsc/base/1_2_yosys.v $@
 	mkdir -p $(TOP)/reports && cp $(TOP)/orfs/reports/asap7/hasel_dsc/base/synth_stat.txt $(TOP)/reports/
 
-PE_VIEWS := $(PARTITION_VIEWS)/port_engine.lef $(PARTITION_VIEWS)/port_engine_slow.lib $(PARTITION_VIEWS)/port_engine_fast.lib
+PE_VIEWS := $(PARTITION_VIEWS)/port_engine.lef $(foreach corner,slow fast typical,$(PARTITION_VIEWS)/port_engine_$(corner).lib)
+
+# the partition's Liberty views come with its LEF
+$(filter %.lib,$(PE_VIEWS)): $(PARTITION_VIEWS)/port_engine.lef
+	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
 $(TOP)/floorplan.md5: STAMP_INPUTS = $(TOP)/1_synth.v $(PE_VIEWS) $(OPEN) flow/scan.tcl flow/pins.tcl \
                                     flow/hasel_dsc/floorplan.tcl constraints/hasel_dsc.func.sdc
 $(TOP)/floorplan.md5: $(TOP)/1_synth.v $(PARTITION_VIEWS)/port_engine.lef
