@@ -41,16 +41,31 @@ name = "shift"
 sdc = ["constraints/hasel_dsc.shift.sdc"]
 
 # clock-domain crossings
+# The partitions synchronize their own resets, which their own sign-off checks.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_tx0_n", "rst_tx1_n", "rst_tx2_n", "rst_tx3_n"]
+to = ["u_port*.rst_core_n", "u_port*.rst_tx_n"]
+modes = ["func"]
+reason = "each partition releases its resets through its own reset synchronizers, which the partition's crossing check finds"
+
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_pix_n", "rst_apb_n", "rst_tx0_n", "rst_tx1_n", "rst_tx2_n", "rst_tx3_n"]
+from = ["rst_core_n", "rst_pix_n", "rst_apb_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through a reset synchronizer in every domain that uses it"
+reason = "each reset is asserted asynchronously and released through a reset synchronizer in every domain of the top that uses it; the transmit resets go only to the partitions"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+to = ["u_port*.scan_in*"]
+modes = ["func"]
+reason = "scan inputs move only in shift mode; in functional mode scan_en holds every scan multiplexer inside the partitions on its functional input"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*src_gray*", "*gray*"]
-reason = "Gray-coded FIFO pointers; the source moves by at most one per cycle, so one bit changes at a time"
+from = ["*gray*", "u_fifo*.read_pointer", "u_fifo*.write_pointer"]
+reason = "Gray-coded FIFO pointers, whose source moves by at most one per cycle, so one bit changes at a time; the top bit of a Gray count equals the binary count's, so synthesis keeps one register for both"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -58,9 +73,30 @@ from = ["*toggle*"]
 reason = "toggles of pulse synchronizers and handshakes, at least three destination cycles apart"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["*request_seen"]
+reason = "handshake acknowledges, which follow the request toggle once per transfer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.commit_flag", "u_apb_regs.enable", "u_cfg_bcast.set_valid", "u_chunk_sched.pix_accept", "u_chunk_sched.port_busy", "u_fifo*.core_alive", "u_fifo*.pix_alive"]
+reason = "status and control levels that hold for many destination cycles; the alive flags rise once a side leaves reset and fall only with its reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["*held_data*"]
 reason = "parameter words held in the source domain until the destination has registered them and acknowledged"
+
+# unused register bits
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "no register has a field in these bits except ID, whose constant 0x48445343 has 0 there (Ports and registers, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "access is by word, so the two low address bits are ignored, and no writable field lies above bit 21 (Ports and registers, Registers)"
 
 # scan flops and chains are inserted by the layout flow
 [[inserted]]

@@ -31,7 +31,7 @@ module cfg_bcast
   logic        word_ready;
   logic        word_taken;
   logic        core_word_valid;
-  logic [37:0] core_word;
+  logic [24:0] core_word;
 
   // pclk side
   always_ff @(posedge pclk) begin
@@ -66,12 +66,14 @@ module cfg_bcast
   // A commit waits for a send in progress, so commit_done never meets one.
   assign transfer_busy = link_up && committed && !delivered;
 
-  sync_handshake #(.WIDTH(38)) u_word_sync (
+  // Bits 13 to 15 and 22 to 31 are zero in every parameter word, so they do not cross. Held
+  // registers for them would be constants of synthesis but hold their power-up value in the RTL.
+  sync_handshake #(.WIDTH(25)) u_word_sync (
     .src_clk   (pclk),
     .src_rst_n (rst_pclk_n),
     .src_valid (sending),
     .src_ready (word_ready),
-    .src_data  ({snapshot_index, snapshot_word}),
+    .src_data  ({snapshot_index, snapshot_word[21:16], snapshot_word[12:0]}),
     .dst_clk   (clk_core),
     .dst_rst_n (rst_core_n),
     .dst_valid (core_word_valid),
@@ -80,8 +82,8 @@ module cfg_bcast
 
   // core side
   assign cfg_wr_valid = core_word_valid;
-  assign cfg_wr_addr = core_word[37:32];
-  assign cfg_wr_data = core_word[31:0];
+  assign cfg_wr_addr = core_word[24:19];
+  assign cfg_wr_data = {10'd0, core_word[18:13], 3'd0, core_word[12:0]};
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
