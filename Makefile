@@ -114,7 +114,7 @@ $(PE)/4_place.odb: $(PE)/place.md5
 
 # abstract views for the top, written from the routed partition, one corner a session
 $(PE)/views.md5: STAMP_INPUTS = $(PE)/6_final.odb $(PE)/6_final.spef $(OPEN) flow/abstract.tcl constraints/port_engine.func.sdc \
-                                constraints/port_engine.func.phy.sdc
+                                constraints/port_engine.views.sdc
 $(PE)/views.md5: $(PE)/6_final.odb
 $(PE)/port_engine.lef: $(PE)/views.md5
 	$(call stage,port_engine,$(PE)/6_final.odb,$(PE)/port_engine_slow.lib,flow/abstract.tcl)

@@ -15,13 +15,18 @@ source flow/open.tcl
 set ::flow_abstract 1
 set stage [file rootname [file tail $::env(STAGE_IN)]]
 
-# the mode's constraints, then the PHY output stage's own exceptions
+# the mode's constraints, then the output stage's exceptions in a form the views keep
+# The path search below times the block before the model is written, and the model then takes
+# those arrivals, with the constraints' 10 fF on every output, and adds the next level's load to
+# the driver once more. Output arcs came out up to 37 ps late at SS that way, so the outputs are
+# left unloaded, before the parasitics are read.
 proc read_mode_sdc {} {
   global level
   read_sdc $::env(SDC)
-  if {[file exists constraints/$level.func.phy.sdc]} {
-    read_sdc constraints/$level.func.phy.sdc
+  if {[file exists constraints/$level.views.sdc]} {
+    read_sdc constraints/$level.views.sdc
   }
+  set_load 0 [all_outputs]
 }
 
 if {$stage eq "6_final"} {
@@ -45,10 +50,12 @@ if {$stage eq "6_final"} {
 
 # The view carries each forwarded clock as an output of its transmit clock, so that the next
 # level can trace its own generated clock through the block.
+set forwarded {}
 foreach clock [get_clocks -quiet fwd_clk*] {
   set name [get_name $clock]
   delete_clock $clock
   set_output_delay -clock [string map {fwd_clk tx_clk} $name] 0 [get_ports $name]
+  lappend forwarded $name [string map {fwd_clk tx_clk} $name]
 }
 
 # The resets get a clock here, so that the view has a check at each reset pin that the next
@@ -64,8 +71,70 @@ foreach {reset clock} $resets {
   set_input_delay -clock $clock 0 [get_ports $reset]
 }
 
-if {[file extension $output] eq ".lib"} {
-  write_timing_model -cell_name $level $output
-} else {
+# Drops the delay and slew tables of one output transition from an arc: port, timing type,
+# transition. Returns how many tables it dropped.
+proc drop_liberty_tables {file unused} {
+  set in [open $file]
+  set lines [split [read $in] \n]
+  close $in
+  set kept {}
+  set port ""
+  set type ""
+  set skip 0
+  set dropped 0
+  foreach line $lines {
+    set text [string trim $line]
+    if {$skip} {
+      if {$text eq "\}"} { set skip 0 }
+      continue
+    }
+    regexp {^pin\("?([^")]+)"?\)} $text -> port
+    regexp {^timing_type : (\w+);} $text -> type
+    if {[regexp {^(cell_rise|cell_fall|rise_transition|fall_transition)\(} $text -> table]} {
+      set transition [expr {[string match *rise* $table] ? "rise" : "fall"}]
+      if {[list $port $type $transition] in $unused} {
+        set skip 1
+        incr dropped
+        continue
+      }
+    }
+    lappend kept $line
+  }
+  set out [open $file w]
+  puts -nonewline $out [join $kept \n]
+  close $out
+  return $dropped
+}
+
+if {[file extension $output] ne ".lib"} {
   write_abstract_lef -bloat_occupied_layers $output
+} else {
+  # write_timing_model writes a rise and a fall table for every clock edge that reaches an
+  # output, and fills one that no path produces with a value of its own. A forwarded clock
+  # falls only after the rising edge and rises only after the falling one, and the filled
+  # tables (-712 ps from the falling edge on run r5) set the next level's generated-clock
+  # latency. They are found here by path search and left out of the view.
+  set unused {}
+  foreach {port clock} $forwarded {
+    foreach edge {rise fall} {
+      foreach transition {rise fall} {
+        set paths [find_timing_paths -path_delay max -${edge}_from [get_clocks $clock] \
+                     -${transition}_to [get_ports $port]]
+        if {[llength $paths] == 0} {
+          set type [dict get {rise rising_edge fall falling_edge} $edge]
+          lappend unused [list $port $type $transition]
+        }
+      }
+    }
+  }
+
+  write_timing_model -cell_name $level $output
+
+  if {[llength $unused]} {
+    set dropped [drop_liberty_tables $output $unused]
+    if {$dropped != 2 * [llength $unused]} {
+      error "abstract: $dropped tables found in $output for $unused, two each expected"
+    }
+    puts "abstract: left out tables without a path: $unused"
+  }
 }
