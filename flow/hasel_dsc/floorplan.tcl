@@ -31,6 +31,7 @@ set fifo_width [ord::dbu_to_microns [$fifo getWidth]]
 set fifo_height [ord::dbu_to_microns [$fifo getHeight]]
 
 set margin 2.16
+set phy_band 2.16
 set channel 10.8
 set spine 40.5
 set pair_channel 12.0
@@ -45,7 +46,7 @@ for {set p 0} {$p < 4} {incr p} {
   lappend partition_x [snap [expr {$margin + $p * ($partition_width + $channel)}] 0.432]
 }
 set die_width [expr {ceil(([lindex $partition_x 3] + $partition_width + $margin) / $site) * $site}]
-set die_height [snap [expr {$partition_height + $spine + $leg_height + 2 * $margin}] $row]
+set die_height [snap [expr {$phy_band + $partition_height + $spine + $leg_height + 2 * $margin}] $row]
 set notch_x [expr {$leg_width + $margin}]
 set notch_y [expr {$die_height - $leg_height - $margin}]
 puts "floorplan: die [format %.2f $die_width] x [format %.2f $die_height] um, notch [format %.2f [expr {$die_width - $notch_x}]] x [format %.2f [expr {$die_height - $notch_y}]] um"
@@ -67,10 +68,13 @@ proc instance {name} {
 }
 
 # partitions in R0 along the south edge, ports 0 to 3 from west to east
+# They stand on a band of eight rows that holds the PHY port buffers. The band is 2.16 um, the
+# smallest height on both the row and the partitions' 0.432 um grid.
+set partition_y [expr {$margin + $phy_band}]
 for {set p 0} {$p < 4} {incr p} {
-  place_macro -macro_name u_port$p -location [list [lindex $partition_x $p] $margin] -orientation R0
+  place_macro -macro_name u_port$p -location [list [lindex $partition_x $p] $partition_y] -orientation R0
 }
-set spine_y [expr {$margin + $partition_height}]
+set spine_y [expr {$partition_y + $partition_height}]
 
 # line buffers in the west leg, one row of pairs facing a shared channel
 # A buffer's pins are on its west edge, so the west one of each pair is mirrored. The pairs of
@@ -182,5 +186,91 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
   -halo_width_x 1.08 -halo_width_y 1.08
 repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_R/L] 0]
 repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_R/H] 0]
+
+# Puts an instance centred at x (um) in the row at y (um), or on the nearest free sites within
+# reach, one site clear of its neighbours, and fixes it. Returns how many sites it moved, or -1
+# when there is no room.
+set row_spans [dict create]
+proc place_in_row {inst x y reach} {
+  global row_spans
+  set block [ord::get_db_block]
+  set site [ord::microns_to_dbu 0.054]
+  set bottom [ord::microns_to_dbu $y]
+  if {![dict exists $row_spans $bottom]} {
+    set segments {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] == $bottom} { lappend segments [list [$box xMin] [$box xMax] [$row getOrient]] }
+    }
+    set taken {}
+    set top [expr {$bottom + [ord::microns_to_dbu 0.270]}]
+    foreach other [$block getInsts] {
+      if {[$other getPlacementStatus] in {NONE UNPLACED}} continue
+      set box [$other getBBox]
+      if {[$box yMin] < $top && [$box yMax] > $bottom} { lappend taken [list [$box xMin] [$box xMax]] }
+    }
+    dict set row_spans $bottom [list $segments $taken]
+  }
+  lassign [dict get $row_spans $bottom] segments taken
+  set width [[$inst getMaster] getWidth]
+  set ideal [expr {int(round(([ord::microns_to_dbu $x] - $width / 2.0) / $site)) * $site}]
+  for {set k 0} {$k <= $reach} {incr k} {
+    set candidates [expr {$k ? [list [expr {$ideal - $k * $site}] [expr {$ideal + $k * $site}]] : [list $ideal]}]
+    foreach x0 $candidates {
+      set x1 [expr {$x0 + $width}]
+      set orient ""
+      foreach segment $segments {
+        lassign $segment left right row_orient
+        if {$left <= $x0 && $right >= $x1} { set orient $row_orient; break }
+      }
+      if {$orient eq ""} continue
+      set free 1
+      foreach span $taken {
+        lassign $span left right
+        if {$left < $x1 + $site && $right + $site > $x0} { set free 0; break }
+      }
+      if {!$free} continue
+      $inst setOrient $orient
+      $inst setLocation $x0 $bottom
+      $inst setPlacementStatus FIRM
+      lappend taken [list $x0 $x1]
+      dict set row_spans $bottom [list $segments $taken]
+      return $k
+    }
+  }
+  return -1
+}
+
+proc pin_centre_x {iterm} {
+  set box [$iterm getBBox]
+  return [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+# PHY port buffers
+# Every PHY output gets the same buffer in the band's lowest row, centred under its partition pin,
+# so that each pin of a port has the same wiring. Taps in that row move a buffer by a few sites.
+set phy_buffer [$db findMaster BUFx4f_ASAP7_75t_R]
+set largest_shift 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {![regexp {^(phy\d_data|phy\d_ctrl|fwd_clk\d)} $port]} continue
+  set port_net [$bterm getNet]
+  set iterms [$port_net getITerms]
+  if {[llength $iterms] != 1 || ![string match u_port* [[[lindex $iterms 0] getInst] getName]]} {
+    error "floorplan: $port is not driven by a partition pin alone"
+  }
+  set partition_pin [lindex $iterms 0]
+  set name [string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $block $phy_buffer u_outbuf_$name]
+  set partition_net [odb::dbNet_create $block ${name}_partition]
+  $partition_pin disconnect
+  $partition_pin connect $partition_net
+  [$buffer findITerm A] connect $partition_net
+  [$buffer findITerm Y] connect $port_net
+  set shift [place_in_row $buffer [pin_centre_x $partition_pin] $margin 10]
+  if {$shift < 0} { error "floorplan: no room for the buffer of $port" }
+  set largest_shift [expr {max($largest_shift, $shift)}]
+}
+puts "floorplan: PHY port buffers placed, at most $largest_shift sites off their pins"
 
 write_db $::env(STAGE_OUT)

@@ -35,4 +35,17 @@ add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
+# PHY port buffers keep their cells and both nets through every repair
+# Their supplies are joined above, which global_connect would refuse once they are held.
+set held 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match u_outbuf_* [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} { [$iterm getNet] setDoNotTouch 1 }
+  }
+  incr held
+}
+if {$held != 76} { error "pdn: $held PHY port buffers held, 76 expected" }
+
 write_db $::env(STAGE_OUT)
