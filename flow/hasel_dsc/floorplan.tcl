@@ -273,4 +273,58 @@ foreach bterm [$block getBTerms] {
 }
 puts "floorplan: PHY port buffers placed, at most $largest_shift sites off their pins"
 
+# test-mode distribution
+# Functional timing holds test_mode constant, so port buffering and repair pass over its net
+# (t6: 2.6 ns of slew at the reset synchronizers). It gets repeaters of its own instead. A root
+# buffer at the spine's west end starts a chain along the partitions' north edges, with a buffer
+# above each partition pin and one halfway to the next, and a second chain through the reset
+# synchronizers, which the placer places. That one runs in name order, which is west to east in
+# the placements so far.
+proc test_buffer {name master_name input_net loads} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $output
+}
+
+set test_net [[$block findBTerm test_mode] getNet]
+set groups {}
+foreach iterm [$test_net getITerms] {
+  dict lappend groups [lindex [split [[$iterm getInst] getName] /] 0] $iterm
+}
+set chain_y [expr {$margin + round(($spine_y + 1.08 - $margin) / $row + 1) * $row}]
+set test_root [test_buffer u_test_mode_root BUFx12f_ASAP7_75t_R $test_net {}]
+set chain [list [list u_test_mode_root [expr {$margin + 1.0}]]]
+
+set feed $test_root
+set previous_x ""
+for {set p 0} {$p < 4} {incr p} {
+  set loads [dict get $groups u_port$p]
+  dict unset groups u_port$p
+  set pin_x [pin_centre_x [lindex $loads 0]]
+  if {$previous_x ne ""} {
+    set feed [test_buffer u_test_mode_repeater$p BUFx4f_ASAP7_75t_R $feed {}]
+    lappend chain [list u_test_mode_repeater$p [expr {($previous_x + $pin_x) / 2}]]
+  }
+  set feed [test_buffer u_test_mode_port$p BUFx4f_ASAP7_75t_R $feed $loads]
+  lappend chain [list u_test_mode_port$p $pin_x]
+  set previous_x $pin_x
+}
+foreach entry $chain {
+  lassign $entry name x
+  if {[place_in_row [instance $name] $x $chain_y 200] < 0} { error "floorplan: no room for $name" }
+}
+
+set feed $test_root
+foreach group [lsort [dict keys $groups]] {
+  set feed [test_buffer u_test_mode_[regsub {^u_} $group {}] BUFx4f_ASAP7_75t_R $feed [dict get $groups $group]]
+}
+puts "floorplan: test_mode buffered for [dict size $groups] synchronizers and 4 partitions"
+
 write_db $::env(STAGE_OUT)

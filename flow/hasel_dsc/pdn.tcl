@@ -35,17 +35,19 @@ add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
-# PHY port buffers keep their cells and both nets through every repair
+# PHY port buffers and the test-mode buffers keep their cells and both nets through every repair
 # Their supplies are joined above, which global_connect would refuse once they are held.
-set held 0
+set held {outbuf_ 0 test_mode_ 0}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match u_outbuf_* [$inst getName]]} continue
+  if {![regexp {^u_(outbuf_|test_mode_)} [$inst getName] -> kind]} continue
   $inst setDoNotTouch 1
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] eq "SIGNAL"} { [$iterm getNet] setDoNotTouch 1 }
   }
-  incr held
+  dict incr held $kind
 }
-if {$held != 76} { error "pdn: $held PHY port buffers held, 76 expected" }
+if {[dict get $held outbuf_] != 76 || [dict get $held test_mode_] == 0} {
+  error "pdn: [dict get $held outbuf_] PHY buffers (76 expected) and [dict get $held test_mode_] test-mode buffers held"
+}
 
 write_db $::env(STAGE_OUT)
