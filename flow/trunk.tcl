@@ -319,12 +319,13 @@ proc balance_branches {branches target} {
 
 proc balance_taps {taps} {
   global delay_step
+  set block [ord::get_db_block]
+  place_leaf_buffers [concat $taps [lmap clock {clk_pix pclk} { [$block findBTerm $clock] getNet }]]
   lassign [partition_internal_latency] internal_min internal_max
   set pin_arrival [clock_arrival u_port0/clk_core]
   set target [expr {$pin_arrival + ($internal_min + $internal_max) / 2}]
   puts [format "trunk: partition pins at %.1f ps, internal %.1f to %.1f ps, top target %.1f ps" \
     $pin_arrival $internal_min $internal_max $target]
-  set block [ord::get_db_block]
 
   # gate taps by their latest gate
   estimate_parasitics -placement
@@ -356,6 +357,54 @@ proc balance_taps {taps} {
   foreach clock {clk_pix pclk} {
     pad_leaves [list [[$block findBTerm $clock] getNet]] ""
   }
+}
+
+# A leaf buffer more than 30 um from the middle of its registers is moved there. The builder put
+# six clk_pix leaves 80 to 110 um below the FIFOs of ports 0 and 1, beside the notch, and their
+# nets reached 236 ps of slew at TT (t6). The stage's legalization takes them to the nearest row.
+# Registers that the builder hung on a net of the tree's upper levels get a leaf buffer of their
+# own, since such a net spans the whole branch (one reached 190 ps at TT).
+proc place_leaf_buffers {nets} {
+  set moved 0
+  set split 0
+  foreach net $nets {
+    foreach entry [clock_leaf_drivers $net] {
+      lassign $entry kind driver
+      if {$kind eq "split"} {
+        # the entry holds the net itself
+        split_registers $driver
+        incr split
+        continue
+      }
+      if {![string match BUF* [[$driver getMaster] getName]]} continue
+      if {[$driver isDoNotTouch] || [$driver getPlacementStatus] in {FIRM FIXED LOCKED}} continue
+      set output [[$driver findITerm Y] getNet]
+      set x 0.0
+      set y 0.0
+      set count 0
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $driver} continue
+        lassign [inst_centre [$iterm getInst]] sink_x sink_y
+        set x [expr {$x + $sink_x}]
+        set y [expr {$y + $sink_y}]
+        incr count
+      }
+      if {!$count} continue
+      set x [expr {$x / $count}]
+      set y [expr {$y / $count}]
+      lassign [inst_centre $driver] driver_x driver_y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= 30.0} continue
+      set master [$driver getMaster]
+      set left [expr {$x - [ord::dbu_to_microns [$master getWidth]] / 2}]
+      set bottom [expr {$y - [ord::dbu_to_microns [$master getHeight]] / 2}]
+      $driver setLocation [ord::microns_to_dbu [expr {round($left / 0.054) * 0.054}]] \
+        [ord::microns_to_dbu [expr {round($bottom / 0.270) * 0.270}]]
+      puts [format "trunk: leaf %s moved %.1f um to its %d registers" [$driver getName] \
+        [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $count]
+      incr moved
+    }
+  }
+  puts "trunk: $moved leaf buffers moved, $split upper nets' registers split off"
 }
 
 # Drivers of the nets below a clock net that clock registers only, through buffers and gates
