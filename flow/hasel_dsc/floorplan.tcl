@@ -321,9 +321,10 @@ foreach entry $chain {
   if {[place_in_row [instance $name] $x $chain_y 200] < 0} { error "floorplan: no room for $name" }
 }
 
+# The placer puts each of these next to one of its neighbours, so a link can run 150 um.
 set feed $test_root
 foreach group [lsort [dict keys $groups]] {
-  set feed [test_buffer u_test_mode_[regsub {^u_} $group {}] BUFx4f_ASAP7_75t_R $feed [dict get $groups $group]]
+  set feed [test_buffer u_test_mode_[regsub {^u_} $group {}] BUFx12f_ASAP7_75t_R $feed [dict get $groups $group]]
 }
 puts "floorplan: test_mode buffered for [dict size $groups] synchronizers and 4 partitions"
 
