@@ -363,7 +363,8 @@ proc balance_taps {taps} {
 # six clk_pix leaves 80 to 110 um below the FIFOs of ports 0 and 1, beside the notch, and their
 # nets reached 236 ps of slew at TT (t6). The stage's legalization takes them to the nearest row.
 # Registers that the builder hung on a net of the tree's upper levels get a leaf buffer of their
-# own, since such a net spans the whole branch (one reached 190 ps at TT).
+# own, since such a net spans the whole branch (one reached 190 ps at TT), and wide leaves are
+# split.
 proc place_leaf_buffers {nets} {
   set moved 0
   set split 0
@@ -390,6 +391,10 @@ proc place_leaf_buffers {nets} {
         incr count
       }
       if {!$count} continue
+      if {[split_wide_leaf $output]} {
+        incr split
+        continue
+      }
       set x [expr {$x / $count}]
       set y [expr {$y / $count}]
       lassign [inst_centre $driver] driver_x driver_y
@@ -404,7 +409,50 @@ proc place_leaf_buffers {nets} {
       incr moved
     }
   }
-  puts "trunk: $moved leaf buffers moved, $split upper nets' registers split off"
+  puts "trunk: $moved leaf buffers moved, $split nets split"
+}
+
+# A leaf net whose registers spread over more than 80 um (half perimeter) is split in two along
+# its longer side, each half on a buffer of its own among its registers. One leaf of 100 um
+# reached 70 ps at TT.
+proc split_wide_leaf {net} {
+  global delay_buffer split_count
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers [list $iterm {*}[inst_centre $inst]]
+    }
+  }
+  if {[llength $registers] < 2} { return 0 }
+  set xs [lmap entry $registers { lindex $entry 1 }]
+  set ys [lmap entry $registers { lindex $entry 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= 80.0} { return 0 }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $registers]
+  set half [expr {[llength $sorted] / 2}]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    set x 0.0
+    set y 0.0
+    foreach entry $part {
+      set x [expr {$x + [lindex $entry 1]}]
+      set y [expr {$y + [lindex $entry 2]}]
+    }
+    incr split_count
+    set leaf [clock_buffer clk_balance_split$split_count $delay_buffer $net \
+      [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]]
+    foreach entry $part {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+  }
+  $net setDoNotTouch $held
+  puts [format "trunk: leaf net %s of %.0f x %.0f um split in two" [$net getName] $width $height]
+  return 1
 }
 
 # Drivers of the nets below a clock net that clock registers only, through buffers and gates
