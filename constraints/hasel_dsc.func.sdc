@@ -47,6 +47,10 @@ if {![info exists ::flow_abstract]} {
 }
 set_load 10 [all_outputs]
 
+# The partitions' and memories' input pins carry no slew limit of their own, so repair would leave
+# a long net into them at any slew. They are held to the cells' 320 ps.
+set_max_transition 320 [current_design]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -29,6 +29,10 @@ set_case_analysis 1 [get_ports {rst_core_n rst_pix_n rst_apb_n rst_tx0_n rst_tx1
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The partitions' and memories' input pins carry no slew limit of their own, so repair would leave
+# a long net into them at any slew. They are held to the cells' 320 ps.
+set_max_transition 320 [current_design]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
