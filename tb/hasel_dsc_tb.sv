@@ -77,6 +77,7 @@ module hasel_dsc_tb;
   real tx_phase [PORTS];
   logic tx_run [PORTS];
   logic clocks_on = 1'b0;
+  logic monitor_on = 1'b0;
 
   logic clk_core = 1'b0;
   logic clk_pix = 1'b0;
@@ -226,7 +227,10 @@ module hasel_dsc_tb;
     end
   end
 
-  // a stopped transmit clock halts low
+  // A stopped transmit clock halts low. Just before each edge, fwd_clk must
+  // still be tx_clk inverted. The check sits here, in the edge's own time step,
+  // because a check a little after every edge doubled the time steps that the
+  // simulator has to evaluate.
   for (genvar p = 0; p < PORTS; p++) begin : g_tx_clock
     initial begin
       real start;
@@ -239,6 +243,8 @@ module hasel_dsc_tb;
         while (tx_run[p] || tx_clk[p]) begin
           edges++;
           #(start + edges * tx_period[p] / 2.0 - $realtime);
+          if (monitor_on && fwd_clk[p] == tx_clk[p])
+            fail($sformatf("port %0d: fwd_clk%0d is not tx_clk%0d inverted", p, p, p));
           tx_clk[p] = ~tx_clk[p];
         end
         wait (tx_run[p]);
@@ -801,7 +807,9 @@ module hasel_dsc_tb;
       source_head[p] = head;
     end
 
-    #(DRIVE_DELAY);
+    // Driven at the falling edge, which is a time step the simulator evaluates
+    // anyway, rather than a fixed delay after the rising edge.
+    @(negedge clk_pix);
     for (int p = 0; p < PORTS; p++) begin
       pix_valid[p] = next_valid[p];
       pix_data[p] = next_word[p][59:0];
@@ -829,7 +837,6 @@ module hasel_dsc_tb;
   // ---------------------------------------------------------------------------
   // PHY monitors: every non-idle word, sampled at the rising edge of fwd_clk
 
-  logic monitor_on = 1'b0;
   logic monitor_repeat = 1'b0;
   logic [SETS-1:0] plan_mask [PORTS][PLAN_DEPTH];
   int plan_frame [PORTS][PLAN_DEPTH];
@@ -1052,12 +1059,6 @@ module hasel_dsc_tb;
     always @(phy_data[p] or phy_ctrl[p])
       if (monitor_on && !tx_clk[p])
         fail($sformatf("port %0d: PHY pins changed while tx_clk%0d is low", p, p));
-
-    always @(tx_clk[p]) begin
-      #0.05;
-      if (monitor_on && fwd_clk[p] == tx_clk[p])
-        fail($sformatf("port %0d: fwd_clk%0d is not tx_clk%0d inverted", p, p, p));
-    end
   end
 
   // Four copies of one partition with equal inputs and clocks must agree in
@@ -1693,6 +1694,7 @@ module hasel_dsc_tb;
     note($sformatf("tx_clk2 stopped at word %0d of the %s frame", mon_pos[2], case_name[1]));
     tx_run[2] = 1'b0;
     #8000.0;
+    @(posedge clk_pix);
     held = 1'b0;
     for (int p = 0; p < PORTS; p++)
       if (p != 2 && pix_valid[p] && !pix_ready[p])
@@ -1720,6 +1722,7 @@ module hasel_dsc_tb;
     note($sformatf("tx_clk2 stopped at word %0d of the frame", mon_pos[2]));
     tx_run[2] = 1'b0;
     #10000.0;
+    @(posedge clk_pix);
     held = 1'b0;
     for (int p = 0; p < PORTS; p++)
       if (pix_valid[p] && !pix_ready[p])
