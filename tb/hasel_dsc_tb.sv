@@ -457,38 +457,63 @@ module hasel_dsc_tb;
   logic apb_check_on = 1'b0;
   real apb_done_ns;
 
+  // One process drives every transfer, and apb_transfer only hands it the
+  // request and waits. Inlined at every call, the whole transfer made the
+  // bench's main process too large to compile in reasonable time.
+  logic apb_request = 1'b0;
+  logic apb_request_write;
+  logic [11:0] apb_request_addr;
+  logic [31:0] apb_request_wdata;
+  logic [31:0] apb_response_data;
+  logic apb_response_slverr;
+
+  initial begin : apb_master
+    int waits;
+    forever begin
+      wait (apb_request);
+      @(posedge pclk);
+      #(DRIVE_DELAY);
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = apb_request_write;
+      apb_paddr = apb_request_addr;
+      apb_pwdata = apb_request_write ? apb_request_wdata : random_word();
+      @(posedge pclk);
+      #(DRIVE_DELAY);
+      apb_penable = 1'b1;
+      waits = 0;
+      do begin
+        @(posedge pclk);
+        waits++;
+      end while (!apb_pready && waits < 200);
+      if (!apb_pready)
+        fail($sformatf("APB %s of 0x%03h: no pready in 200 cycles", apb_request_write ? "write" : "read",
+                       apb_request_addr));
+      apb_response_data = apb_prdata;
+      apb_response_slverr = apb_pslverr;
+      apb_done_ns = $realtime;
+      #(DRIVE_DELAY);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_pwdata = random_word();
+      apb_paddr = 12'(random_word());
+      apb_request = 1'b0;
+    end
+  end
+
   task automatic apb_transfer(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
                               output logic [31:0] rdata, output logic slverr);
-    int waits;
     while (apb_busy)
       @(posedge pclk);
     apb_busy = 1'b1;
-    @(posedge pclk);
-    #(DRIVE_DELAY);
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = addr;
-    apb_pwdata = write ? wdata : random_word();
-    @(posedge pclk);
-    #(DRIVE_DELAY);
-    apb_penable = 1'b1;
-    waits = 0;
-    do begin
-      @(posedge pclk);
-      waits++;
-    end while (!apb_pready && waits < 200);
-    if (!apb_pready)
-      fail($sformatf("APB %s of 0x%03h: no pready in 200 cycles", write ? "write" : "read", addr));
-    rdata = apb_prdata;
-    slverr = apb_pslverr;
-    apb_done_ns = $realtime;
-    #(DRIVE_DELAY);
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    apb_pwdata = random_word();
-    apb_paddr = 12'(random_word());
+    apb_request_write = write;
+    apb_request_addr = addr;
+    apb_request_wdata = wdata;
+    apb_request = 1'b1;
+    wait (!apb_request);
+    rdata = apb_response_data;
+    slverr = apb_response_slverr;
     apb_busy = 1'b0;
   endtask
 
