@@ -725,9 +725,11 @@ carry no header, because ``$readmemh`` reads one value a line.
        seven lines a frame: APB writes, pixel words a port, PHY words a port,
        ``W``, ``H``, ``CS``, ``bpp16``
 
-The writes of frame ``f+1`` are applied once frame ``f`` has started, and the
-first pixel word of frame ``f+1`` is held back until that commit is no longer
-busy.
+In runs of several frames, the set of frame ``f+1`` is written while frame
+``f`` is under way and committed once frame ``f`` has started, that is once its
+first PHY word is out. The first pixel word of frame ``f+1`` is held back until
+that commit is no longer busy. The cases of a run follow each other in the same
+way, as one stream of frames.
 
 .. list-table:: Test cases
    :header-rows: 1

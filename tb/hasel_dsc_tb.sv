@@ -1613,33 +1613,61 @@ module hasel_dsc_tb;
     endcase
   endfunction
 
-  // cases one after the other, each with its own commit
+  // Cases one after the other as one stream of frames, each frame with its own
+  // commit. Cases take the two vector slots in turn.
   task automatic run_cases(string names [$], int gap_percent);
+    int s;
+    int frames;
+    int case_end [$];
+    logic late;
     source_gap_percent = gap_percent;
     release_check_on = 1'b1;
     power_up();
+    frames = 0;
     foreach (names[i]) begin
-      load_case(0, names[i]);
-      if (case_frames[0] == 0)
-        return;
-      write_frame_set(0, 0);
-      ready_low = 1'b0;
-      commit_frame_set(0, 0, 1'b0);
+      s = i % SETS;
 
-      // The last port offers its first frame 100 words late, so the other FIFOs are full at the
-      // start and their ports pop at the full rate of a word every three cycles.
-      if (!mirror) begin
-        push_barrier(PORTS - 1);
-        fork
-          begin
-            #(100 * pix_period);
-            pass_barrier(PORTS - 1);
-          end
-        join_none
+      // a slot is loaded again only once its last case is checked
+      if (i >= SETS) begin
+        wait_frames_done(case_end[i - SETS], 100000.0, case_name[s]);
+        expect_errors('0, case_name[s]);
       end
-      play_case(0);
-      expect_errors('0, case_name[0]);
+      load_case(s, names[i]);
+      if (case_frames[s] == 0)
+        return;
+
+      // The set is written while the frame before runs, and committed once that frame has started.
+      // The last port offers the first frame of each case 100 words late, so the other FIFOs are
+      // full at the start and their ports pop at the full rate of a word every three cycles.
+      for (int f = 0; f < case_frames[s]; f++) begin
+        write_frame_set(s, f);
+        for (int p = 0; p < PORTS; p++) begin
+          plan_frames(p, SETS'(1) << s, f, 1);
+          push_barrier(p);
+          push_frame(p, s, f, FAULT_NONE, 0);
+        end
+        while (frames > 0 && !mon_stopped[0]
+               && (mon_done[0] < frames - 1 || (mon_done[0] == frames - 1 && mon_pos[0] == 0)))
+          @(posedge clk_core);
+        ready_low = 1'b0;
+        commit_frame_set(s, f, 1'b0);
+        late = f == 0 && !mirror;
+        for (int p = 0; p < PORTS; p++)
+          if (!late || p != PORTS - 1)
+            pass_barrier(p);
+        if (late)
+          fork
+            begin
+              #(100 * pix_period);
+              pass_barrier(PORTS - 1);
+            end
+          join_none
+        frames++;
+      end
+      case_end.push_back(frames);
     end
+    wait_frames_done(frames, 100000.0, case_name[s]);
+    expect_errors('0, case_name[s]);
   endtask
 
   // All four ports at 12 bpp with the display engine offering a word every
