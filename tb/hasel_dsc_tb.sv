@@ -717,6 +717,8 @@ module hasel_dsc_tb;
     source_tail[p]++;
   endfunction
 
+  // Two barriers must never follow each other. The source passes one barrier
+  // a cycle and would offer the second as a pixel word.
   function automatic void push_barrier(int p);
     push_word(p, BARRIER);
     barriers_open[p]++;
