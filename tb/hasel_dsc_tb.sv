@@ -77,6 +77,7 @@ module hasel_dsc_tb;
   real tx_phase [PORTS];
   logic tx_run [PORTS];
   logic clocks_on = 1'b0;
+  logic monitor_on = 1'b0;
 
   logic clk_core = 1'b0;
   logic clk_pix = 1'b0;
@@ -226,7 +227,10 @@ module hasel_dsc_tb;
     end
   end
 
-  // a stopped transmit clock halts low
+  // A stopped transmit clock halts low. Just before each edge, fwd_clk must
+  // still be tx_clk inverted. The check sits here, in the edge's own time step,
+  // because a check a little after every edge doubled the time steps that the
+  // simulator has to evaluate.
   for (genvar p = 0; p < PORTS; p++) begin : g_tx_clock
     initial begin
       real start;
@@ -239,6 +243,8 @@ module hasel_dsc_tb;
         while (tx_run[p] || tx_clk[p]) begin
           edges++;
           #(start + edges * tx_period[p] / 2.0 - $realtime);
+          if (monitor_on && fwd_clk[p] == tx_clk[p])
+            fail($sformatf("port %0d: fwd_clk%0d is not tx_clk%0d inverted", p, p, p));
           tx_clk[p] = ~tx_clk[p];
         end
         wait (tx_run[p]);
@@ -451,38 +457,63 @@ module hasel_dsc_tb;
   logic apb_check_on = 1'b0;
   real apb_done_ns;
 
+  // One process drives every transfer, and apb_transfer only hands it the
+  // request and waits. Inlined at every call, the whole transfer made the
+  // bench's main process too large to compile in reasonable time.
+  logic apb_request = 1'b0;
+  logic apb_request_write;
+  logic [11:0] apb_request_addr;
+  logic [31:0] apb_request_wdata;
+  logic [31:0] apb_response_data;
+  logic apb_response_slverr;
+
+  initial begin : apb_master
+    int waits;
+    forever begin
+      wait (apb_request);
+      @(posedge pclk);
+      #(DRIVE_DELAY);
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = apb_request_write;
+      apb_paddr = apb_request_addr;
+      apb_pwdata = apb_request_write ? apb_request_wdata : random_word();
+      @(posedge pclk);
+      #(DRIVE_DELAY);
+      apb_penable = 1'b1;
+      waits = 0;
+      do begin
+        @(posedge pclk);
+        waits++;
+      end while (!apb_pready && waits < 200);
+      if (!apb_pready)
+        fail($sformatf("APB %s of 0x%03h: no pready in 200 cycles", apb_request_write ? "write" : "read",
+                       apb_request_addr));
+      apb_response_data = apb_prdata;
+      apb_response_slverr = apb_pslverr;
+      apb_done_ns = $realtime;
+      #(DRIVE_DELAY);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_pwdata = random_word();
+      apb_paddr = 12'(random_word());
+      apb_request = 1'b0;
+    end
+  end
+
   task automatic apb_transfer(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
                               output logic [31:0] rdata, output logic slverr);
-    int waits;
     while (apb_busy)
       @(posedge pclk);
     apb_busy = 1'b1;
-    @(posedge pclk);
-    #(DRIVE_DELAY);
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = addr;
-    apb_pwdata = write ? wdata : random_word();
-    @(posedge pclk);
-    #(DRIVE_DELAY);
-    apb_penable = 1'b1;
-    waits = 0;
-    do begin
-      @(posedge pclk);
-      waits++;
-    end while (!apb_pready && waits < 200);
-    if (!apb_pready)
-      fail($sformatf("APB %s of 0x%03h: no pready in 200 cycles", write ? "write" : "read", addr));
-    rdata = apb_prdata;
-    slverr = apb_pslverr;
-    apb_done_ns = $realtime;
-    #(DRIVE_DELAY);
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    apb_pwdata = random_word();
-    apb_paddr = 12'(random_word());
+    apb_request_write = write;
+    apb_request_addr = addr;
+    apb_request_wdata = wdata;
+    apb_request = 1'b1;
+    wait (!apb_request);
+    rdata = apb_response_data;
+    slverr = apb_response_slverr;
     apb_busy = 1'b0;
   endtask
 
@@ -686,6 +717,8 @@ module hasel_dsc_tb;
     source_tail[p]++;
   endfunction
 
+  // Two barriers must never follow each other. The source passes one barrier
+  // a cycle and would offer the second as a pixel word.
   function automatic void push_barrier(int p);
     push_word(p, BARRIER);
     barriers_open[p]++;
@@ -801,7 +834,9 @@ module hasel_dsc_tb;
       source_head[p] = head;
     end
 
-    #(DRIVE_DELAY);
+    // Driven at the falling edge, which is a time step the simulator evaluates
+    // anyway, rather than a fixed delay after the rising edge.
+    @(negedge clk_pix);
     for (int p = 0; p < PORTS; p++) begin
       pix_valid[p] = next_valid[p];
       pix_data[p] = next_word[p][59:0];
@@ -829,7 +864,6 @@ module hasel_dsc_tb;
   // ---------------------------------------------------------------------------
   // PHY monitors: every non-idle word, sampled at the rising edge of fwd_clk
 
-  logic monitor_on = 1'b0;
   logic monitor_repeat = 1'b0;
   logic [SETS-1:0] plan_mask [PORTS][PLAN_DEPTH];
   int plan_frame [PORTS][PLAN_DEPTH];
@@ -1052,12 +1086,6 @@ module hasel_dsc_tb;
     always @(phy_data[p] or phy_ctrl[p])
       if (monitor_on && !tx_clk[p])
         fail($sformatf("port %0d: PHY pins changed while tx_clk%0d is low", p, p));
-
-    always @(tx_clk[p]) begin
-      #0.05;
-      if (monitor_on && fwd_clk[p] == tx_clk[p])
-        fail($sformatf("port %0d: fwd_clk%0d is not tx_clk%0d inverted", p, p, p));
-    end
   end
 
   // Four copies of one partition with equal inputs and clocks must agree in
@@ -1587,33 +1615,61 @@ module hasel_dsc_tb;
     endcase
   endfunction
 
-  // cases one after the other, each with its own commit
+  // Cases one after the other as one stream of frames, each frame with its own
+  // commit. Cases take the two vector slots in turn.
   task automatic run_cases(string names [$], int gap_percent);
+    int s;
+    int frames;
+    int case_end [$];
+    logic late;
     source_gap_percent = gap_percent;
     release_check_on = 1'b1;
     power_up();
+    frames = 0;
     foreach (names[i]) begin
-      load_case(0, names[i]);
-      if (case_frames[0] == 0)
-        return;
-      write_frame_set(0, 0);
-      ready_low = 1'b0;
-      commit_frame_set(0, 0, 1'b0);
+      s = i % SETS;
 
-      // The last port offers its first frame 100 words late, so the other FIFOs are full at the
-      // start and their ports pop at the full rate of a word every three cycles.
-      if (!mirror) begin
-        push_barrier(PORTS - 1);
-        fork
-          begin
-            #(100 * pix_period);
-            pass_barrier(PORTS - 1);
-          end
-        join_none
+      // a slot is loaded again only once its last case is checked
+      if (i >= SETS) begin
+        wait_frames_done(case_end[i - SETS], 100000.0, case_name[s]);
+        expect_errors('0, case_name[s]);
       end
-      play_case(0);
-      expect_errors('0, case_name[0]);
+      load_case(s, names[i]);
+      if (case_frames[s] == 0)
+        return;
+
+      // The set is written while the frame before runs, and committed once that frame has started.
+      // The last port offers the first frame of each case 100 words late, so the other FIFOs are
+      // full at the start and their ports pop at the full rate of a word every three cycles.
+      for (int f = 0; f < case_frames[s]; f++) begin
+        write_frame_set(s, f);
+        for (int p = 0; p < PORTS; p++) begin
+          plan_frames(p, SETS'(1) << s, f, 1);
+          push_barrier(p);
+          push_frame(p, s, f, FAULT_NONE, 0);
+        end
+        while (frames > 0 && !mon_stopped[0]
+               && (mon_done[0] < frames - 1 || (mon_done[0] == frames - 1 && mon_pos[0] == 0)))
+          @(posedge clk_core);
+        ready_low = 1'b0;
+        commit_frame_set(s, f, 1'b0);
+        late = f == 0 && !mirror;
+        for (int p = 0; p < PORTS; p++)
+          if (!late || p != PORTS - 1)
+            pass_barrier(p);
+        if (late)
+          fork
+            begin
+              #(100 * pix_period);
+              pass_barrier(PORTS - 1);
+            end
+          join_none
+        frames++;
+      end
+      case_end.push_back(frames);
     end
+    wait_frames_done(frames, 100000.0, case_name[s]);
+    expect_errors('0, case_name[s]);
   endtask
 
   // All four ports at 12 bpp with the display engine offering a word every
@@ -1693,6 +1749,7 @@ module hasel_dsc_tb;
     note($sformatf("tx_clk2 stopped at word %0d of the %s frame", mon_pos[2], case_name[1]));
     tx_run[2] = 1'b0;
     #8000.0;
+    @(posedge clk_pix);
     held = 1'b0;
     for (int p = 0; p < PORTS; p++)
       if (p != 2 && pix_valid[p] && !pix_ready[p])
@@ -1720,6 +1777,7 @@ module hasel_dsc_tb;
     note($sformatf("tx_clk2 stopped at word %0d of the frame", mon_pos[2]));
     tx_run[2] = 1'b0;
     #10000.0;
+    @(posedge clk_pix);
     held = 1'b0;
     for (int p = 0; p < PORTS; p++)
       if (pix_valid[p] && !pix_ready[p])
