@@ -21,7 +21,7 @@ export FLOW_HOME THREADS FLOW_CI
 LEVEL_STAGES := synth floorplan pdn place cts groute droute final reports gds views
 .PHONY: all synth floorplan place cts route final views \
         $(foreach stage,$(LEVEL_STAGES),port_engine-$(stage) hasel_dsc-$(stage)) \
-        signoff signoff-design signoff-early check-floorplan check-floorplan-top ci clean FORCE
+        hasel_dsc-eco signoff signoff-design signoff-early check-floorplan check-floorplan-top ci clean FORCE
 
 all: views
 
@@ -159,7 +159,8 @@ $(TOP)/place.md5: $(TOP)/3_pdn.odb
 $(TOP)/4_place.odb: $(TOP)/place.md5
 	$(call stage,hasel_dsc,$(TOP)/3_pdn.odb,$@,flow/place.tcl)
 
-# clock trees, routing, the routed database, its reports and its GDS: LEVEL, folder, extra inputs
+# clock trees, routing, the routed database, its reports and its GDS: LEVEL, folder, extra inputs,
+# the routed database that the final stage reads
 POST_PLACE := flow/settings.tcl flow/clocks.tcl flow/outstage.tcl
 define routed_stages
 $(2)/cts.md5: STAMP_INPUTS = $(2)/4_place.odb $(OPEN) $(POST_PLACE) flow/cts.tcl constraints/$(1).func.sdc $(3)
@@ -177,10 +178,10 @@ $(2)/droute.md5: $(2)/6_groute.odb
 $(2)/7_droute.odb: $(2)/droute.md5
 	$$(call stage,$(1),$(2)/6_groute.odb,$$@,flow/droute.tcl)
 
-$(2)/final.md5: STAMP_INPUTS = $(2)/7_droute.odb $(OPEN) flow/final.tcl
-$(2)/final.md5: $(2)/7_droute.odb
+$(2)/final.md5: STAMP_INPUTS = $(4) $(OPEN) flow/final.tcl
+$(2)/final.md5: $(4)
 $(2)/6_final.odb: $(2)/final.md5
-	$$(call stage,$(1),$(2)/7_droute.odb,$$@,flow/final.tcl)
+	$$(call stage,$(1),$(4),$$@,flow/final.tcl)
 
 # reports of both modes at both corners, and the SDC of each mode
 $(2)/reports/8_final_%_summary.txt: $(2)/6_final.odb flow/final_report.tcl flow/report.tcl \
@@ -196,8 +197,19 @@ $(1)-reports: $(foreach run,func_slow func_fast shift_slow shift_fast,$(2)/repor
 $(1)-gds: $(2)/6_final.gds
 endef
 
-$(eval $(call routed_stages,port_engine,$(PE),))
-$(eval $(call routed_stages,hasel_dsc,$(TOP),$(PE_VIEWS) flow/trunk.tcl))
+$(eval $(call routed_stages,port_engine,$(PE),,$(PE)/7_droute.odb))
+$(eval $(call routed_stages,hasel_dsc,$(TOP),$(PE_VIEWS) flow/trunk.tcl,$(TOP)/7_eco.odb))
+
+# top: ECO on the routed database, ahead of the final stage
+# The first session only extracts the routed layout's parasitics, which the second repairs on.
+$(TOP)/eco.md5: STAMP_INPUTS = $(TOP)/7_droute.odb $(OPEN) flow/settings.tcl flow/hasel_dsc/eco.tcl \
+                               constraints/hasel_dsc.func.sdc $(PE_VIEWS)
+$(TOP)/eco.md5: $(TOP)/7_droute.odb
+$(TOP)/7_eco.odb: $(TOP)/eco.md5
+	$(call stage,hasel_dsc,$(TOP)/7_droute.odb,$(TOP)/7_eco_parasitics.spef,flow/hasel_dsc/eco.tcl)
+	$(call stage,hasel_dsc,$(TOP)/7_droute.odb,$@,flow/hasel_dsc/eco.tcl)
+
+hasel_dsc-eco: $(TOP)/7_eco.odb
 
 # GDS: the routed DEF with the kit's cells, and at the top the partition's own GDS
 $(PE)/6_final.gds: $(PE)/6_final.odb flow/gds.py

@@ -1,0 +1,153 @@
+# ECO on the routed top: hold, slew and capacitance on the routed layout's parasitics
+
+set output $::env(STAGE_OUT)
+set output_dir [file dirname $output]
+set parasitics $output_dir/7_eco_parasitics.spef
+
+# parasitics of the routed layout
+# Extraction rewrites the wires and drops the router's patches, so it runs in a session of its
+# own that writes no database.
+if {[file extension $output] eq ".spef"} {
+  set corners {slow}
+  source flow/open.tcl
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $output
+  exit
+}
+
+# FF and TT both show hold misses at the scan inputs, since the input delays count from each
+# corner's own mean clock arrival.
+set corners {slow fast typical}
+source flow/open.tcl
+source flow/checks.tcl
+set ::flow_test_inputs_free 1
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC)
+set_propagated_clock [all_clocks]
+source flow/settings.tcl
+set_false_path -to [get_ports {phy*_data[*] phy*_ctrl[*]}]
+
+# Every net keeps the routed layout's parasitics, and a net that the repair changes is estimated
+# from placement again. With the SPEF alone, new nets got no wire at all (EST-0027).
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $parasitics
+}
+
+set block [ord::get_db_block]
+set report_dir $run_dir/$level/reports
+file mkdir $report_dir
+set report_prefix $report_dir/7_eco
+
+# cell and place of every instance, and the pins of every net
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set pins_before([$net getName]) [net_pins $net]
+}
+
+report_check_types -max_slew -max_capacitance -violators > ${report_prefix}_electrical_before.txt
+report_checks -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0 -format end \
+  > ${report_prefix}_hold_before.txt
+
+# Detailed placement that moves only the cells added or resized since the snapshot
+proc place_new_cells {} {
+  global before
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# test_mode
+# Case analysis holds test_mode, so the port buffering and every repair passed over its net, and
+# the port drove all 16 loads across the die (2.6 ns of slew at SS). It gets a buffer at the
+# port, and the case analysis is lifted while the repair builds the rest of the net.
+set test_mode_pin [lindex [[$block findBTerm test_mode] getBPins] 0]
+set box [$test_mode_pin getBBox]
+insert_buffer -net test_mode -buffer_cell BUFx4_ASAP7_75t_R -buffer_name eco_test_mode_buffer \
+  -net_name eco_test_mode -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
+place_new_cells
+
+# slew and capacitance
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
+
+# hold
+# The flow's margin is kept, because a port's input delay counts from a mean clock arrival that
+# moved by 7 ps between this session and sign-off's on the same layout.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+
+place_new_cells
+check_placement -verbose
+
+# wires of the nets whose pins changed or whose cells moved
+set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set changed [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set old $before([$inst getName])
+      if {[lindex $old 0] ne [[$inst getMaster] getName] || [lindex $old 1] ne [$inst getLocation]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {!$changed} continue
+  lappend touched $name
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [llength $touched] nets to route again"
+
+global_route -end_incremental -congestion_report_file ${report_prefix}_congestion.rpt
+detailed_route -output_drc ${report_prefix}_drc.rpt -drc_report_iter_step 10 -verbose 1
+check_antennas -report_file ${report_prefix}_antennas.txt
+
+set markers [detailed_route_num_drvs]
+puts "eco: $markers markers left"
+if {$markers > 0} {
+  write_db $output.unchecked
+  error "eco: $markers routing markers left, see ${report_prefix}_drc.rpt"
+}
+
+# fill, supplies and checks
+set fillers {}
+foreach flavour $flavours { lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_supplies 1
+if {![design_is_routed]} { error "eco: the design has unrouted nets" }
+
+write_db $output
