@@ -198,7 +198,9 @@ $(1)-gds: $(2)/6_final.gds
 endef
 
 $(eval $(call routed_stages,port_engine,$(PE),,$(PE)/7_droute.odb))
-$(eval $(call routed_stages,hasel_dsc,$(TOP),$(PE_VIEWS) flow/trunk.tcl,$(TOP)/7_eco.odb))
+# The top's ECO stage runs with ECO=1; it was written on t6 and is not yet part of the default run.
+TOP_ROUTED := $(if $(filter 1,$(ECO)),$(TOP)/7_eco.odb,$(TOP)/7_droute.odb)
+$(eval $(call routed_stages,hasel_dsc,$(TOP),$(PE_VIEWS) flow/trunk.tcl,$(TOP_ROUTED)))
 
 # top: ECO on the routed database, ahead of the final stage
 # The first session only extracts the routed layout's parasitics, which the second repairs on.
