@@ -20,7 +20,7 @@ module cfg_bcast
   input  logic        rst_core_n,
   output logic        cfg_wr_valid,
   output logic [5:0]  cfg_wr_addr,
-  output logic [31:0] cfg_wr_data,
+  output logic [18:0] cfg_wr_bits,
   output logic        set_valid,
   output logic        broadcast_busy
 );
@@ -68,6 +68,7 @@ module cfg_bcast
 
   // Bits 13 to 15 and 22 to 31 are zero in every parameter word, so they do not cross. Held
   // registers for them would be constants of synthesis but hold their power-up value in the RTL.
+  // Only the 19 live bits leave the module; the top puts the zeros back at each partition.
   sync_handshake #(.WIDTH(25)) u_word_sync (
     .src_clk   (pclk),
     .src_rst_n (rst_pclk_n),
@@ -83,7 +84,7 @@ module cfg_bcast
   // core side
   assign cfg_wr_valid = core_word_valid;
   assign cfg_wr_addr = core_word[24:19];
-  assign cfg_wr_data = {10'd0, core_word[18:13], 3'd0, core_word[12:0]};
+  assign cfg_wr_bits = core_word[18:0];
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin

@@ -133,6 +133,7 @@ module hasel_dsc (
   logic        commit_flag;
   logic        cfg_wr_valid;
   logic [5:0]  cfg_wr_addr;
+  logic [18:0] cfg_wr_bits;
   logic [31:0] cfg_wr_data;
   logic        set_valid;
   logic        broadcast_busy;
@@ -710,9 +711,12 @@ module hasel_dsc (
     .rst_core_n     (rst_cfg_core_n),
     .cfg_wr_valid   (cfg_wr_valid),
     .cfg_wr_addr    (cfg_wr_addr),
-    .cfg_wr_data    (cfg_wr_data),
+    .cfg_wr_bits    (cfg_wr_bits),
     .set_valid      (set_valid),
     .broadcast_busy (broadcast_busy)
   );
+
+  // Constant word bits are tied at the top, where each partition pin gets a tie cell of its own.
+  assign cfg_wr_data = {10'd0, cfg_wr_bits[18:13], 3'd0, cfg_wr_bits[12:0]};
 
 endmodule
