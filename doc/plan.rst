@@ -668,12 +668,24 @@ while ``fwd_clk`` keeps running.
 One buffer in the middle of the stage drives all 38 select gates from
 ``tx_clk``, so data and forwarded clock share the path up to its output. The
 tree builder leaves it out, and the flow puts it back on the clock's root net
-after the tree. The multiplexers and gates are placed by script in the two
-rows above their pins and fixed. The port buffers that the flow adds to every
-output are taken off the PHY pins, so each multiplexer drives its pin over a
-wire of about 1 um. On run r3 a buffer sat at each pin, with up to 7 fF of wire
-between it and the multiplexer, and the data pins reached their pins up to
-84 ps after ``fwd_clk`` at SS.
+after the tree. A second buffer beside it drives the 36 enable pins, because
+the test-mode inverter alone left the farthest of them at 321.9 ps of slew on
+r5. Every PHY pin has its own port buffer (BUFx4f), as sign-off requires of
+every switching port. The port buffers, multiplexers and select gates are
+placed by script in the four rows above their pins and fixed, so every pin has
+the same cells and the same short wiring. On run r3 the flow's own port
+buffers sat wherever the placer put them, with up to 7 fF of wire between
+multiplexer and buffer, and the data pins reached their pins up to 84 ps after
+``fwd_clk`` at SS. On r5 the multiplexers drove their pins directly.
+
+At the top, every PHY pin gets one more BUFx4f in a band of eight rows between
+the die edge and the partitions, centred under its partition pin, so all 76
+pins have the same cell and the same wiring. At SS on placement (run t8, with
+r5's partition) it adds 44.8 to 46.6 ps from partition pin to block pin, the
+same on every pin within 0.2 ps. Because the partition's output no longer
+drives the 10 fF pin load itself, the block pins move only 10.2 to 13.8 ps
+later than on t6, and a rising data pin leads the forwarded clock's falling
+edge by 3.5 ps more than before.
 
 At the falling edge of ``tx_clk`` the select moves back to the rising-edge
 flop while both inputs hold the same value. A plain AND-OR multiplexer can
@@ -1016,6 +1028,10 @@ partitions on M7 only. Its size follows the partition's outline (width
      - 2.16
      - 2.16
      - 2.16
+   * - Band of PHY port buffers under the partitions
+     - 8 rows
+     - 2.16
+     - 2.16
    * - Row of partitions
      - 4 ``Wp`` + 3 channels of 10.8
      - 432.4
@@ -1037,9 +1053,9 @@ partitions on M7 only. Its size follows the partition's outline (width
      - 100
      - 100
    * - Die height
-     - ``Hp`` + spine + leg + 2 margins
-     - 224.8
-     - 288.7
+     - band + ``Hp`` + spine + leg + 2 margins
+     - 227.0
+     - 290.9
    * - Notch
      - die width - leg - margin, by leg + margin
      - 205.4 x 102.2
@@ -1076,6 +1092,32 @@ synthesis the die is about 757 x 289 um and the notch is wider than needed.
 
 Each line-buffer channel holds ``lb_ctrl`` and the hold buffers of both
 macros. Every macro at the top keeps a halo of 1.08 um.
+
+Frozen outlines
+~~~~~~~~~~~~~~~
+
+The RTL is frozen with the outlines below. The partition's RTL has not
+changed since 507ed89, and the top's since 1a9a6f3, where the parameter
+words stopped carrying their always-zero bits across the clock crossing. A
+later RTL change needs a reason from a report, a review finding or a failing
+test, and is listed in the README with that reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Level
+     - Outline (um)
+     - Derived from
+   * - ``port_engine``
+     - die 164.92 x 132.30, core 162.76 x 130.14 with 1.08 at each edge
+     - 54% starting utilization of the synthesized cells of r4 (21,181
+       um\ :sup:`2` of core), width 1.25 times height
+   * - ``hasel_dsc``
+     - L-shaped die 696.33 x 279.18 with a notch of 465.05 x 102.06 at the
+       north-east corner, core inset 2.16
+     - four partitions and three channels of 10.8 in one row, the band of
+       PHY port buffers, spine and line-buffer leg as in the table above
 
 Pins
 ~~~~
