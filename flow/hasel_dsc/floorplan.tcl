@@ -148,8 +148,14 @@ place_pin -pin_name clk_core -layer M4 -location [list 0 [expr {round($clock_y /
 # edge still breaks the spacing to that obstruction with its access vias (t5b: 954 markers), so
 # each pin is moved inward until its outer side lies a clearance inside the edge.
 set notch_clearance 0.2
+# A south-edge pin's outer side is then lowered onto the 0.192 um grid that the M4 and M6 tracks
+# share, at the phase on which t6 routed. On t7 the band under the partitions moved the notch up by
+# 2.16 um, off that phase, and the router left every pin on the notch's south edge unconnected
+# (DRT-0206).
+set south_pin_grid 192
+set south_pin_phase 40
 proc place_notch_row {ports layer edge position from to} {
-  global notch_clearance
+  global notch_clearance south_pin_grid south_pin_phase
   set pitch [[[ord::get_db_tech] findLayer $layer] getPitch]
   set step [expr {($to - $from) / double([llength $ports])}]
   set along [expr {$from + $step / 2}]
@@ -165,7 +171,10 @@ proc place_notch_row {ports layer edge position from to} {
       set location [list [expr {$position - $inward}] $track]
     } else {
       set inward [expr {[ord::dbu_to_microns [expr {[$box yMax] - $edge_dbu}]] + $notch_clearance}]
-      set location [list $track [expr {$position - $inward}]]
+      set y [ord::microns_to_dbu [expr {$position - $inward}]]
+      set outer [expr {$y + ([$box yMax] - [$box yMin]) / 2}]
+      set lower [expr {($outer - $south_pin_phase) % $south_pin_grid}]
+      set location [list $track [ord::dbu_to_microns [expr {$y - $lower}]]]
     }
     place_pin -pin_name $name -layer $layer -location $location
     set along [expr {$along + $step}]
