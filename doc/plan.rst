@@ -1097,8 +1097,9 @@ Frozen outlines
 ~~~~~~~~~~~~~~~
 
 The RTL is frozen with the outlines below. The partition's RTL has not
-changed since 507ed89, and the top's since 1a9a6f3, where the parameter
-words stopped carrying their always-zero bits across the clock crossing. A
+changed since 507ed89, and the top's since 12c0179, where the parameter
+words stopped carrying their always-zero bits across the clock crossing and
+those bits were tied at the top. A
 later RTL change needs a reason from a report, a review finding or a failing
 test, and is listed in the README with that reason.
 

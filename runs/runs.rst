@@ -37,6 +37,14 @@ t6   hasel_dsc    14700a2  placement       +155.9    0.0       -39.1   ..       
 t6   hasel_dsc    14700a2  clock trees     +68.6     0.0       +6.7    ..        ..     696.3 x 277.0  t6_hasel_dsc_route
 t6   hasel_dsc    14700a2  global route    +7.0      0.0       +9.7    0         ..     24,412 cells   t6_hasel_dsc_route
 t6   hasel_dsc    14700a2  routed          +23.9     0.0       -4.6    0         0      24,412 cells   t6_hasel_dsc_route
+r6   port_engine  507ed89  placement       -2.2      -21.7     -9.8    ..        ..     71,004 cells   r6_port_engine_route
+r6   port_engine  507ed89  clock trees     -0.0      -0.0      +7.2    ..        ..     76,274 cells   r6_port_engine_route
+r6   port_engine  507ed89  global route    +1.1      0.0       +9.1    0         ..     76,611 cells   r6_port_engine_route
+r6   port_engine  507ed89  routed          +12.6     0.0       +0.7    0         0      76,611 cells   r6_port_engine_route
+r6   port_engine  507ed89  sign-off        -46.9     -801.4    -43.6   ..        1      21,181 core    r6_port_engine_route
+t7   hasel_dsc    12c0179  placement       +180.1    0.0       -39.1   ..        ..     20,477 cells   t7_hasel_dsc_route
+t7   hasel_dsc    12c0179  clock trees     +127.5    0.0       +7.9    ..        ..     24,980 cells   t7_hasel_dsc_route
+t7   hasel_dsc    12c0179  global route    +108.9    0.0       +9.2    0         ..     25,349 cells   t7_hasel_dsc_route
 ===  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
 
 In r2 the partition's WNS is that of clk_core, and its TNS includes one scan input of the transmit chain
@@ -62,3 +70,12 @@ PHY window, the only setup and hold miss in either mode.
 t6 is the top built by make from committed files (flow of 14700a2, RTL unchanged since 598b688 at
 the top) on the views of the routed r5 partition; its routed row times clk_core at SS for setup
 and at FF for hold, where two scan inputs miss by 4.6 and 4.3 ps.
+
+r6 is the partition's RTL of 507ed89 with a port buffer at each PHY pin and an enable driver for
+the select gates, built by ``make`` from a clean clone (flow of 162c49b, views of cf15091); its
+routed row gives clk_core in the final reports, and its sign-off row the PHY window and the one
+routing marker of the whole sign-off run, which was recorded. t7 is the top at 12c0179 on r6's
+views, with a band of port buffers under the partitions, test_mode buffered by script, a
+320 ps slew limit on the whole design and the tree's leaves moved to their registers; its detailed
+route stopped with the notch's south-edge pins unconnected (see its record).
+
