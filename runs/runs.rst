@@ -45,6 +45,10 @@ r6   port_engine  507ed89  sign-off        -46.9     -801.4    -43.6   ..       
 t7   hasel_dsc    12c0179  placement       +180.1    0.0       -39.1   ..        ..     20,477 cells   t7_hasel_dsc_route
 t7   hasel_dsc    12c0179  clock trees     +127.5    0.0       +7.9    ..        ..     24,980 cells   t7_hasel_dsc_route
 t7   hasel_dsc    12c0179  global route    +108.9    0.0       +9.2    0         ..     25,349 cells   t7_hasel_dsc_route
+t7b  hasel_dsc    54ab8d3  placement       +177.9    0.0       -39.0   ..        ..     20,484 cells   t7_hasel_dsc_route
+t7b  hasel_dsc    54ab8d3  clock trees     +127.3    0.0       +7.1    ..        ..     24,948 cells   t7_hasel_dsc_route
+t7b  hasel_dsc    54ab8d3  global route    +113.6    0.0       +9.7    0         ..     25,181 cells   t7_hasel_dsc_route
+t7b  hasel_dsc    54ab8d3  routed          +127.3    0.0       -7.8    0         0      25,181 cells   t7_hasel_dsc_route
 ===  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
 
 In r2 the partition's WNS is that of clk_core, and its TNS includes one scan input of the transmit chain
@@ -77,5 +81,7 @@ routed row gives clk_core in the final reports, and its sign-off row the PHY win
 routing marker of the whole sign-off run, which was recorded. t7 is the top at 12c0179 on r6's
 views, with a band of port buffers under the partitions, test_mode buffered by script, a
 320 ps slew limit on the whole design and the tree's leaves moved to their registers; its detailed
-route stopped with the notch's south-edge pins unconnected (see its record).
+route stopped with the notch's south-edge pins unconnected (see its record). t7b is the same top
+with those pins back on t6's track phase, routed to 0 markers; its routed row times clk_core at
+SS for setup and at FF for hold, where line-buffer scan inputs miss.
 

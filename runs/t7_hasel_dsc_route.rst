@@ -22,5 +22,10 @@ Detailed route stopped after its first pass (5,222 markers) with ``DRT-0206 chec
 error``: every pin on the notch's south edge (the pixel ports 2 and 3, clk_pix and rst_pix_n)
 was left unconnected. The band moved the notch up by 2.16 um, which is not a multiple of the
 0.192 um grid that the M4 and M6 tracks share, so those pins no longer sat on the track phase
-that t6 routed with. The floorplan now lowers each south-edge pin onto t6's phase, and the top
-is being rebuilt from its floorplan as t7b. Nothing after global route was measured on t7.
+that t6 routed with. The floorplan now lowers each south-edge pin onto t6's phase.
+
+t7b, the rebuild from the floorplan at 54ab8d3, routed to 0 markers (988 after the first pass,
+then 579, 19 and 0). Its final reports at SS give clk_core setup +127.3 ps and the PHY pins
+-12.9 ps through r6's views; at FF line-buffer scan inputs miss hold by up to 7.8 ps
+(u_lb3 pixel scan input), and 20 pins are over 320 ps of slew at SS on routed wires (worst
+u_apb_regs/_6491_/A, 391.2 ps). Its GDS, views and sign-off had not run when this was written.

@@ -14,8 +14,8 @@ The design is **not signed off**. The RTL is **frozen** (partition since 507ed89
 clean clone, with a port buffer on every PHY pin, and its whole sign-off run was recorded: 23
 checks pass, and the PHY window, the register proof, slews on the test_mode net and one routing
 marker stay open. The top's sign-off ran every check on t6 (the top routed on r5's views) in
-groups: layout, DRC, LVS, power and IR drop pass; the fixes its findings asked for are in t7,
-whose detailed route stopped on the notch's south-edge pins and is being rebuilt as t7b. Figures
+groups: layout, DRC, LVS, power and IR drop pass. The fixes its findings asked for are in t7b,
+the top on r6's views, routed to 0 markers from a clean clone; its sign-off has not run yet. Figures
 below name their run; this README describes commit state after 54ab8d3.
 
 ## Targets and measured results
@@ -40,7 +40,7 @@ Runs are recorded in runs/runs.rst. r6 is the partition's RTL of 507ed89 with th
 | Partition clk_core setup / hold, routed | 0 | +12.6 ps at SS / +0.7 ps at FF | r6 final reports |
 | Partition setup and hold, sign-off | 0, both modes | every path but the PHY window; shift +4.46 ns / +0.7 ps | r6 sign-off |
 | Top setup / hold, routed | 0 | clk_core +23.9 ps at SS / two scan inputs -4.6 ps at FF | t6 |
-| Top setup / hold, global route | 0 | +108.9 ps / +9.2 ps | t7 |
+| Top setup / hold, routed on r6 | 0 | clk_core +127.3 ps at SS / line-buffer scan inputs -7.8 ps at FF | t7b final reports |
 | Partition PHY window | ±20 ps (partition's share of ±25 ps) | setup -46.9 / hold -43.6 ps at SS, -28.2 / -24.9 at TT, -17.9 / -15.1 at FF | r6 sign-off |
 | PHY window, per-port table (flat) | ±25 ps at SS and FF | 0 of 4 ports: offsets -53.1 to +84.8 ps at SS, -24.8 to +46.0 at FF | t6 with r5, `check-phy-table` |
 | Output multiplexer select before data | > 0 at SS and FF | 119.2 ps at SS, 64.8 ps at FF | r5, `check_outmux.tcl` |
@@ -88,9 +88,10 @@ whole run with `--record` (runs/signoff.csv); the top's ran in groups and is not
 
 Each open item stands in signoff/pending with its figure.
 
-- **Top routed on r6.** t7 stopped in detailed route with the notch's south-edge pins
-  unconnected; the pins now keep t6's track phase and t7b is rebuilding. Until it lands, the top's
-  routed figures are t6's, on r5's views, without the fixes listed in runs/t6_hasel_dsc_signoff.rst.
+- **Top on r6.** t7 stopped in detailed route with the notch's south-edge pins unconnected;
+  with the pins back on t6's track phase, t7b routed to 0 markers. Its final reports show hold
+  misses of up to 7.8 ps at FF on line-buffer scan inputs and 20 pins over 320 ps of slew at SS;
+  its GDS, views, flat checks and sign-off have not run. The top's sign-off figures are t6's.
 - **PHY window.** No pin holds its window (r6: -46.9 ps setup, -43.6 ps hold at SS). Data and
   forwarded clock share the tx_clk pin and the select driver, but one is data and the other a
   generated clock's source path, so sign-off credits nothing they share, and their late paths run
