@@ -12,6 +12,9 @@ module pe_entropy
 (
   input  logic        clk,
   input  logic        rst_n,
+  // the partition's core reset, read only by the assertions: rst_n is the stream reset, made
+  // synchronously from flops that still hold their power-up state at the first clock edge
+  input  logic        core_rst_n,
   input  logic        test_en,
   input  logic        frame_start,
   input  logic        grp_valid,
@@ -200,7 +203,7 @@ module pe_entropy
     end
 
     // a slice's next group comes nine cycles after its last one, when its items are out
-    group_spacing: assert property (@(posedge clk) disable iff (!rst_n) !(grp_valid && grp_slice == s) || !sequence_active[s]);
+    group_spacing: assert property (@(posedge clk) disable iff (!core_rst_n || !rst_n) !(grp_valid && grp_slice == s) || !sequence_active[s]);
   end
 
   // the decoder models read the records too
@@ -363,7 +366,7 @@ module pe_entropy
   end
 
   // the element fits and has no bits above its length, which the single shift of stage 5 relies on
-  element_clean: assert property (@(posedge clk) disable iff (!rst_n)
+  element_clean: assert property (@(posedge clk) disable iff (!core_rst_n || !rst_n)
     !s3_valid || (s3_len <= 6'(SE_BITS) && (s3_element >> s3_len) == '0));
 
   assign s3_word_index = s3_slice ? 3'(s3_substream) + 3'd3 : 3'(s3_substream);
@@ -445,7 +448,7 @@ module pe_entropy
   end
 
   // the decoder model has always reserved a slot before the word it belongs to is complete
-  slot_reserved: assert property (@(posedge clk) disable iff (!rst_n) !emit || slot_valid[s4_word_index]);
+  slot_reserved: assert property (@(posedge clk) disable iff (!core_rst_n || !rst_n) !emit || slot_valid[s4_word_index]);
 
   // rate-buffer writes and slice end
   always_ff @(posedge clk) begin

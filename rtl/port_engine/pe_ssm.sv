@@ -10,6 +10,9 @@ module pe_ssm
 (
   input  logic        clk,
   input  logic        rst_n,
+  // the partition's core reset, read only by the assertions: rst_n is the stream reset, made
+  // synchronously from flops that still hold their power-up state at the first clock edge
+  input  logic        core_rst_n,
   input  logic        frame_start,
   input  logic [22:0] slice_bytes,
   input  logic        slice_bytes_ready,
@@ -255,19 +258,19 @@ module pe_ssm
     assign slot_cut[s] = entry[rd_ptr[1:0]][7];
 
     // at most two words of a substream are requested ahead of their completion, and one in flight
-    queue_depth: assert property (@(posedge clk) disable iff (!rst_n) !request[s] || ((wr_ptr - rd_ptr) < 3'd4));
+    queue_depth: assert property (@(posedge clk) disable iff (!core_rst_n || !rst_n) !request[s] || ((wr_ptr - rd_ptr) < 3'd4));
   end
 
   // a PAD word waits at most for the entropy coder's words of its own group
-  pad_kept: assert property (@(posedge clk) disable iff (!rst_n) !(s2_valid && s2_pad && !pad_cut) || !pad_valid || pad_ready);
+  pad_kept: assert property (@(posedge clk) disable iff (!core_rst_n || !rst_n) !(s2_valid && s2_pad && !pad_cut) || !pad_valid || pad_ready);
 
   // the budget is known before the first group of the slice arrives
-  budget_known: assert property (@(posedge clk) disable iff (!rst_n) !s2_valid || remaining_loaded);
-  budget_first: assert property (@(posedge clk) disable iff (!rst_n)
+  budget_known: assert property (@(posedge clk) disable iff (!core_rst_n || !rst_n) !s2_valid || remaining_loaded);
+  budget_first: assert property (@(posedge clk) disable iff (!core_rst_n || !rst_n)
     !(slice_bytes_ready && !remaining_loaded && !frame_start) || stream_bytes == '0);
 
   // the ingress room check keeps every reservation inside the buffer
-  room_kept: assert property (@(posedge clk) disable iff (!rst_n) !overflow);
+  room_kept: assert property (@(posedge clk) disable iff (!core_rst_n || !rst_n) !overflow);
 
   // PAD and fill words go straight to the rate buffer as zeros
   always_ff @(posedge clk) begin

@@ -151,6 +151,7 @@ module pe_stream_path
     pe_ssm u_ssm (
       .clk               (clk_core),
       .rst_n             (stream_rst_n),
+      .core_rst_n        (core_rst_n),
       .frame_start       (frame_start),
       .slice_bytes       (cfg_slice_bytes),
       .slice_bytes_ready (cfg_slice_bytes_ready),
@@ -191,6 +192,7 @@ module pe_stream_path
   pe_entropy u_entropy (
     .clk            (clk_core),
     .rst_n          (stream_rst_n),
+    .core_rst_n     (core_rst_n),
     .test_en        (test_en),
     .frame_start    (frame_start),
     .grp_valid      (grp_valid),
