@@ -85,14 +85,18 @@ remove_fillers
 global_route -start_incremental
 
 # test_mode
-# Case analysis holds test_mode, so the port buffering and every repair passed over its net, and
-# the port drove all 16 loads across the die (2.6 ns of slew at SS). It gets a buffer at the
-# port, and the case analysis is lifted while the repair builds the rest of the net.
-set test_mode_pin [lindex [[$block findBTerm test_mode] getBPins] 0]
-set box [$test_mode_pin getBBox]
-insert_buffer -net test_mode -buffer_cell BUFx4_ASAP7_75t_R -buffer_name eco_test_mode_buffer \
-  -net_name eco_test_mode -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
-place_new_cells
+# Case analysis holds test_mode, so the port buffering and every repair passed over its net. On
+# t6 the port drove all 16 loads across the die (2.6 ns of slew at SS), and it got a buffer here;
+# since t7 the floorplan buffers it, and the port drives one buffer, which is left as it is.
+set test_mode_loads [llength [[$block findNet test_mode] getITerms]]
+if {$test_mode_loads > 1} {
+  set test_mode_pin [lindex [[$block findBTerm test_mode] getBPins] 0]
+  set box [$test_mode_pin getBBox]
+  insert_buffer -net test_mode -buffer_cell BUFx4_ASAP7_75t_R -buffer_name eco_test_mode_buffer \
+    -net_name eco_test_mode -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
+  place_new_cells
+}
+puts "eco: test_mode port drives $test_mode_loads pins"
 
 # slew and capacitance
 unset_case_analysis [get_ports test_mode]
