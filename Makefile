@@ -198,20 +198,28 @@ $(1)-gds: $(2)/6_final.gds
 endef
 
 $(eval $(call routed_stages,port_engine,$(PE),,$(PE)/7_droute.odb))
-# The top's ECO stage runs with ECO=1; it was written on t6 and is not yet part of the default run.
-TOP_ROUTED := $(if $(filter 1,$(ECO)),$(TOP)/7_eco.odb,$(TOP)/7_droute.odb)
+# The top's ECO stage runs with ECO=1, and a second round on the first one's result with ECO=2;
+# it is not yet part of the default run.
+TOP_ROUTED := $(if $(filter 2,$(ECO)),$(TOP)/7_eco2.odb,$(if $(filter 1,$(ECO)),$(TOP)/7_eco.odb,$(TOP)/7_droute.odb))
 $(eval $(call routed_stages,hasel_dsc,$(TOP),$(PE_VIEWS) flow/trunk.tcl,$(TOP_ROUTED)))
 
-# top: ECO on the routed database, ahead of the final stage
-# The first session only extracts the routed layout's parasitics, which the second repairs on.
-$(TOP)/eco.md5: STAMP_INPUTS = $(TOP)/7_droute.odb $(OPEN) flow/settings.tcl flow/hasel_dsc/eco.tcl \
-                               constraints/hasel_dsc.func.sdc $(PE_VIEWS)
+# top: ECO rounds on the routed database, ahead of the final stage
+# The first session of a round only extracts its input's parasitics, which the second repairs on.
+ECO_INPUTS := $(OPEN) flow/settings.tcl flow/hasel_dsc/eco.tcl constraints/hasel_dsc.func.sdc $(PE_VIEWS)
+$(TOP)/eco.md5: STAMP_INPUTS = $(TOP)/7_droute.odb $(ECO_INPUTS)
 $(TOP)/eco.md5: $(TOP)/7_droute.odb
 $(TOP)/7_eco.odb: $(TOP)/eco.md5
 	$(call stage,hasel_dsc,$(TOP)/7_droute.odb,$(TOP)/7_eco_parasitics.spef,flow/hasel_dsc/eco.tcl)
 	$(call stage,hasel_dsc,$(TOP)/7_droute.odb,$@,flow/hasel_dsc/eco.tcl)
 
+$(TOP)/eco2.md5: STAMP_INPUTS = $(TOP)/7_eco.odb $(ECO_INPUTS)
+$(TOP)/eco2.md5: $(TOP)/7_eco.odb
+$(TOP)/7_eco2.odb: $(TOP)/eco2.md5
+	$(call stage,hasel_dsc,$(TOP)/7_eco.odb,$(TOP)/7_eco2_parasitics.spef,flow/hasel_dsc/eco.tcl)
+	$(call stage,hasel_dsc,$(TOP)/7_eco.odb,$@,flow/hasel_dsc/eco.tcl)
+
 hasel_dsc-eco: $(TOP)/7_eco.odb
+hasel_dsc-eco2: $(TOP)/7_eco2.odb
 
 # GDS: the routed DEF with the kit's cells, and at the top the partition's own GDS
 $(PE)/6_final.gds: $(PE)/6_final.odb flow/gds.py

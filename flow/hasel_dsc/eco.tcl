@@ -1,8 +1,11 @@
 # ECO on the routed top: hold, slew and capacitance on the routed layout's parasitics
 
+# A round writes 7_eco.odb from the routed database, and a second one 7_eco2.odb from the first
+# round's; each extracts its own input first, into <round>_parasitics.spef.
 set output $::env(STAGE_OUT)
 set output_dir [file dirname $output]
-set parasitics $output_dir/7_eco_parasitics.spef
+set round [join [lrange [split [file rootname [file tail $output]] _] 0 1] _]
+set parasitics $output_dir/${round}_parasitics.spef
 
 # parasitics of the routed layout
 # Extraction rewrites the wires and drops the router's patches, so it runs in a session of its
@@ -37,7 +40,7 @@ foreach corner $corners {
 set block [ord::get_db_block]
 set report_dir $run_dir/$level/reports
 file mkdir $report_dir
-set report_prefix $report_dir/7_eco
+set report_prefix $report_dir/$round
 
 # cell and place of every instance, and the pins of every net
 proc net_pins {net} {
