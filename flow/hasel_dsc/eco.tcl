@@ -30,6 +30,10 @@ set_propagated_clock [all_clocks]
 source flow/settings.tcl
 set_false_path -to [get_ports {phy*_data[*] phy*_ctrl[*]}]
 
+# A second round's input has fill, which goes before any parasitics are loaded: removed later,
+# it stopped repair_design with EST-0104 (inconsistent parasitics state).
+remove_fillers
+
 # Every net keeps the routed layout's parasitics, and a net that the repair changes is estimated
 # from placement again. With the SPEF alone, new nets got no wire at all (EST-0027).
 estimate_parasitics -placement
@@ -84,7 +88,6 @@ proc place_new_cells {} {
   }
 }
 
-remove_fillers
 global_route -start_incremental
 
 # test_mode
