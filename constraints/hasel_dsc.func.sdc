@@ -134,6 +134,7 @@ foreach p $ports_of_engine {
   set phy_outputs [get_ports "phy${p}_data\[*\] phy${p}_ctrl\[*\]"]
   set_output_delay -clock fwd_clk$p -clock_fall -max -25 $phy_outputs
   set_output_delay -clock fwd_clk$p -clock_fall -min 25 $phy_outputs
+  # The testbench fails any pin move outside the time step of a falling edge of fwd_clk.
   set_multicycle_path 0 -setup -to $phy_outputs
   set_multicycle_path -1 -hold -to $phy_outputs
 }
@@ -161,10 +162,14 @@ set_false_path -hold -to $reset_clears
 # a pointer's bits arrive within one destination cycle of each other.
 set synchronizers [get_pins */sync_stage1*/D]
 set_max_delay 1111 -ignore_clock_latency -to $synchronizers
+# Two of these paths come from reset synchronizers of the capturing clock, whose release leaves on
+# a clock edge. They are true, so scripts/exceptions_hold.tcl times them with the cut lifted.
 set_false_path -hold -to $synchronizers
 
 # Parameter and error words are held in the source domain from the request until the
 # destination has registered them and acknowledged, so their datapath gets the same bound.
 set held_words [get_cells */held_data*]
 set_max_delay 1111 -ignore_clock_latency -from $held_words
+# In their own clock the words reach the next scan input, unused while scan_en is 0, and their own
+# load multiplexers, which scripts/exceptions_hold.tcl times with the cut lifted.
 set_false_path -hold -from $held_words

@@ -86,4 +86,6 @@ set_false_path -hold -to $synchronizers
 # Handshake words are held until acknowledged, as in functional mode.
 set held_words [get_cells */held_data*]
 set_max_delay 10000 -ignore_clock_latency -from $held_words
+# This also cuts the words' true shift paths to the next flop of each chain, which only
+# scripts/exceptions_hold.tcl times, with the cut lifted.
 set_false_path -hold -from $held_words

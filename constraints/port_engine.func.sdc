@@ -96,6 +96,7 @@ set_output_delay {*}$transmit -min 0 [get_ports {scan_out[22]}]
 set phy_outputs [get_ports {phy_data[*] phy_ctrl[*]}]
 set_output_delay -clock fwd_clk -clock_fall -max -20 $phy_outputs
 set_output_delay -clock fwd_clk -clock_fall -min 20 $phy_outputs
+# The testbench fails any pin move outside the time step of a falling edge of fwd_clk.
 set_multicycle_path 0 -setup -to $phy_outputs
 set_multicycle_path -1 -hold -to $phy_outputs
 
@@ -126,4 +127,6 @@ set_false_path -hold -to $synchronizers
 # read only behind the synchronized pointer, so their datapath gets the same bound.
 set descriptors [get_cells */u_desc/entries*]
 set_max_delay 1111 -ignore_clock_latency -from $descriptors
+# In clk_core the descriptors reach only the next scan input, unused while scan_en is 0
+# (scripts/exceptions_hold.tcl).
 set_false_path -hold -from $descriptors

@@ -752,6 +752,151 @@ are four kinds, and no path is cut wholesale.
 * the PHY outputs checked against the forwarded clock's edge of the same
   launch (a multicycle of 0 for setup and -1 for hold)
 
+Sign-off does not judge whether a path that an exception moves or cuts inside
+one clock (or between a clock and its generated clock, such as ``tx_clk<p>``
+and ``fwd_clk<p>``) is really false, so each such path needs a proof or a
+testbench assertion of ours. Besides the PHY multicycles, the hold cuts on the
+crossings reach paths of this kind, because each cut names the cells or pins
+of a crossing and not its far clock. We listed them with OpenSTA on the routed
+netlists of r6 (partition) and t7b (top, on r6's Liberty views), by lifting
+one cut at a time and listing every startpoint and endpoint that it covers.
+The table gives what stands behind each of them, and where nothing does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 28 18
+
+   * - Exception (mode)
+     - Paths inside one clock
+     - Why they are safe
+     - Backed by
+   * - PHY outputs, multicycle 0 and -1, partition (``func``)
+     - 18, one a pin, from the rising edge of ``tx_clk`` through the
+       select gates to the falling edge of ``fwd_clk``
+     - A pin and ``fwd_clk`` move on the same ``tx_clk`` edge
+     - testbench assertion
+   * - The same at the top (``func``)
+     - 72, 18 a port, ``tx_clk<p>`` through the partition's output arc to
+       ``fwd_clk<p>``
+     - as above
+     - testbench assertion
+   * - Hold cut from the frame descriptors, partition (``func``)
+     - 92 on ``clk_core``, each from a descriptor flop to the scan input of
+       the next flop of its chain
+     - ``scan_en`` is 0, so no scan input is captured
+     - ``scripts/exceptions_hold.tcl``
+   * - Hold cut from the held parameter and error words, top (``func``)
+     - 86: 43 to the scan input of the next flop of a chain (18 on
+       ``clk_core``, 25 on ``pclk``) and 43 from each flop to its own data
+       input
+     - scan inputs as above; the loops carry only the value just loaded
+     - the script (scan inputs false, loops timed)
+   * - Hold cut into the synchronizers, top (``func``)
+     - 2, from a reset synchronizer into a synchronizer of its own clock
+       (``u_chunk_sched`` on ``clk_core``, ``u_apb_regs`` on ``pclk``)
+     - true paths, not proved
+     - the script (timed)
+   * - Hold cut from the held words, top (``shift``)
+     - 86: 43 loops into data inputs and 43 shift paths to scan inputs
+     - data inputs unused while ``scan_en`` is 1; shift paths true, not
+       proved
+     - the script (data inputs false, shift paths timed)
+   * - Hold cut from the frame descriptors, partition (``shift``)
+     - the same 92 connections, here true shift paths, of which the
+       script's timer sees none
+     - not proved
+     - none (the script fails)
+
+PHY outputs
+^^^^^^^^^^^
+
+The window check compares each pin with the falling edge of ``fwd_clk`` that
+the same rising edge of ``tx_clk`` makes, which is right only if no pin is
+launched by any other edge. By construction a pin moves only at the rising
+edge of ``tx_clk``, when the select moves to the falling-edge flop, and the
+falling select edge finds both inputs equal. The testbench asserts it at the ports in every run: every change of a
+``phy<p>_data`` or ``phy<p>_ctrl`` pin must fall in the same time step as a
+falling edge of ``fwd_clk<p>``, and no pin may move while ``tx_clk<p>`` is
+low. With one pin (``phy_data[0]`` of the partition) delayed by 1 ps in a
+copy of the RTL, the first assertion fails 9 of the 12 runs of the bench. The
+other three pass.
+
+Hold cuts
+^^^^^^^^^
+
+``scripts/exceptions_hold.tcl`` lifts each cut in turn, lists the paths it
+covers inside one clock and sorts them into three kinds.
+
+* A path into a scan input whose scan enable the mode holds at 0 is false,
+  since that input is never captured.
+* A path into a data input whose scan enable the mode holds at 1 is false for
+  the same reason.
+* Every other path is true and is timed with the cut lifted. It must meet
+  hold, or the script fails.
+
+The timed paths are the weak part. Their cuts are wider than their reasons,
+so sign-off leaves them out, and only this script times them. Two of them are
+logic we can argue about.
+
+* Each held word's flop feeds its own data input through its load
+  multiplexer (``held_data`` in ``sync_handshake``). When the load is off the
+  flop keeps its value, and when it is on the multiplexer passes the new word,
+  not the flop. A new value arriving early therefore only repeats the value
+  just taken, so these loops cannot fail on hold. The script times them all the
+  same.
+* The two paths into synchronizers carry the release of a reset synchronizer
+  whose assertion is asynchronous, which is why they are synchronized. The
+  release leaves on a clock edge. Missing hold there would let the first stage
+  take it one cycle early, or go metastable, which the second stage resolves.
+  We have not shown that the logic behind them accepts that shift, so these
+  are timed and not proved.
+
+The shift paths from the held words are ordinary scan paths and cannot be
+proved false. They meet hold only as far as the script measures them. The
+figures below are the script's on the routed netlists and parasitics of r6
+and t7b.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Cut (mode)
+     - Timed paths
+     - Worst hold slack at SS
+     - Worst hold slack at FF
+   * - Into the synchronizers, top (``func``)
+     - 2
+     - +93.5 ps
+     - +45.4 ps
+   * - From the held words, top (``func``, load loops)
+     - 43
+     - +106.9 ps
+     - +46.5 ps
+   * - From the held words, top (``shift``, shift paths)
+     - 43
+     - +65.3 ps
+     - +24.2 ps
+   * - From the descriptors, partition (``shift``)
+     - 0
+     - no path timed
+     - no path timed
+
+The descriptors' shift paths are not proved and not timed. Each descriptor
+flop sits behind a clock gate (ICGx1), and with the test enable held at 1
+OpenSTA takes the gate's conditional arcs, which the kit's Liberty gives for
+the falling edge only, and disables its plain arc. No rising clock edge then
+reaches the flops behind a gate, so in ``shift`` the script starts and ends no
+path at any of them, cut or not. In the same setting 5,538 of the partition's
+12,852 register clock pins (r6) and 3,473 of the top's 5,178 (t7b) have no
+rising clock arrival. Sign-off times the flops behind the gates in ``shift``
+(r6's shift hold report ends at such a flop), but it leaves out what the cut
+removes. The script fails on the descriptors' cut for this reason, and will
+stay failed until it times the gated flops in ``shift`` itself.
+
+The case in ``tests/cases/exceptions_hold_shift`` holds one shift path under
+such a cut, with the capturing flop clocked 12 buffers late. The script fails
+on it (hold slack -109.7 ps at FF).
+
 
 Resets
 ------

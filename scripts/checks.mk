@@ -19,11 +19,11 @@ CASE_OUT := build/checks/cases
 stage_of = $(if $(filter port_engine,$(1)),$(PE_STAGE),$(TOP_STAGE))
 
 .PHONY: check-always checks check-flat check-flat-timing check-phy-table check-clock-tree check-area check-cell-mix \
-        check-reset-x check-scan-flush check-outmux check-cases
+        check-reset-x check-scan-flush check-outmux check-exceptions check-cases
 
 check-always:
 
-checks: check-area check-cell-mix check-flat check-reset-x check-scan-flush check-outmux
+checks: check-area check-cell-mix check-flat check-reset-x check-scan-flush check-outmux check-exceptions
 
 # netlists from each level's database, and parasitics
 # Routed stages use the flow's extracted SPEF (one set of rules serves both corners). Earlier
@@ -113,6 +113,25 @@ check-outmux:
 	  tail -1 $(CHECK_OUT)/outmux_$$corner.log; \
 	done; exit $$status
 
+# hold cuts inside one clock, each level and mode at both corners
+# exceptions_run: level, mode, constraint files, cuts
+define exceptions_run
+	LEVEL=$(1) NETLIST=$(CHECK_OUT)/$(1).v SPEF=$(call spef,$(1),$$corner) CORNER=$$corner \
+	  $(if $(filter hasel_dsc,$(1)),LIBS=$(CHECK_FLOW)/port_engine/port_engine_$$corner.lib) \
+	  SDC="$(3)" CUTS="$(4)" REPORT=$(CHECK_OUT)/exceptions_$(1)_$(2)_$$corner.txt \
+	  $(STA) -no_init -no_splash -threads 1 -exit scripts/exceptions_hold.tcl \
+	  > $(CHECK_OUT)/exceptions_$(1)_$(2)_$$corner.log 2>&1 || status=1; \
+	tail -1 $(CHECK_OUT)/exceptions_$(1)_$(2)_$$corner.log;
+endef
+
+check-exceptions: $(CHECK_OUT)/hasel_dsc.v $(CHECK_OUT)/port_engine.v $(call estimates,slow) $(call estimates,fast)
+	status=0; for corner in slow fast; do \
+	  $(call exceptions_run,port_engine,func,constraints/port_engine.func.sdc constraints/port_engine.func.phy.sdc,from descriptors) \
+	  $(call exceptions_run,port_engine,shift,constraints/port_engine.shift.sdc,from descriptors) \
+	  $(call exceptions_run,hasel_dsc,func,constraints/hasel_dsc.func.sdc,to synchronizers from held_words) \
+	  $(call exceptions_run,hasel_dsc,shift,constraints/hasel_dsc.shift.sdc,from held_words) \
+	done; exit $$status
+
 # Every check must fail on its case, with the miss it was built for, and pass on the stand-in.
 # expect_miss: log name, pattern of the miss, command
 define expect_miss
@@ -151,4 +170,5 @@ check-cases:
 	$(call expect_miss,cell_mix_slvt_flops,SLVT over the limit,$(PYTHON) scripts/cell_mix.py tests/cases/cell_mix_slvt_flops/netlist.v --slvt-limit 32)
 	$(call expect_miss,reset_x_held_flag,X or Z on apb_pslverr,$(PYTHON) scripts/reset_x.py $(CASE_OUT)/reset_x_held_flag tests/cases/reset_x_held_flag/hasel_dsc.v)
 	$(call expect_miss,scan_flush_enable_tied,1 of 2 chains shift clean,$(PYTHON) scripts/scan_flush.py $(CASE_OUT)/scan_flush_enable_tied scan_demo tests/cases/scan_flush_enable_tied/scan_demo.v)
+	$(call expect_miss,exceptions_hold_shift,hold slack -,LEVEL=exceptions_hold_shift NETLIST=tests/cases/exceptions_hold_shift/shift.v SDC=tests/cases/exceptions_hold_shift/shift.sdc CORNER=fast CUTS="from held_words" REPORT=$(CASE_OUT)/exceptions_hold_shift.txt $(STA) -no_init -no_splash -threads 1 -exit scripts/exceptions_hold.tcl)
 	$(call expect_miss,outmux_late_select,outmux: FAIL,LEVEL=port_engine STAGE_IN=$(CHECK_FLOW)/port_engine/$(PE_STAGE).odb RUN_DIR=$(CHECK_FLOW) THREADS=1 CORNER=slow SPEF=$(call spef,port_engine,slow) REPORT=$(CASE_OUT)/outmux_late_select.txt EXTRA=tests/cases/outmux_late_select/late_select.tcl $(OPENROAD) -no_init -threads 1 -exit scripts/check_outmux.tcl)
