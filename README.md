@@ -9,59 +9,68 @@ two rate-buffer macros.
 
 ![port engine after routing, run r6](runs/r6_port_engine_route.png)
 
-The design is **not signed off**. The RTL is **frozen** (partition since 507ed89, top since
-12c0179; outlines in doc/plan.rst, *Frozen outlines*). Run r6 built the partition by `make` from a
-clean clone, with a port buffer on every PHY pin, and its whole sign-off run was recorded: 23
-checks pass, and the PHY window, the register proof, slews on the test_mode net and one routing
-marker stay open. The top's sign-off ran every check on t6 (the top routed on r5's views) in
-groups: layout, DRC, LVS, power and IR drop pass. The fixes its findings asked for are in t7b,
-the top on r6's views, routed to 0 markers from a clean clone; its sign-off has not run yet. Figures
-below name their run; this README describes commit state after 54ab8d3.
+The design is **not signed off**. The RTL is **frozen** (partition logic since 507ed89, top since
+12c0179; outlines in doc/plan.rst, *Frozen outlines*); since then only the partition's assertions
+have changed, with a reason from the top's gate-level runs. Both levels were built by `make` from
+a clean clone and have had a whole sign-off run in both modes, recorded in runs/signoff.csv:
+
+- the partition, r6: 23 checks pass; the PHY window, the register proof, slews on the test_mode
+  net and one routing marker stay open;
+- the top, t7b (on r6's views): 25 checks pass, among them DRC, LVS, IR drop, clocks, the
+  gate-level runs and both mutant bars; the PHY window through the partition's views, 20 routed
+  slews, hold at FF on scan inputs and the levels check stay open;
+- the top, t7d (t7b after two ECO rounds on the routed database): hold met everywhere and 2 slews
+  left; see its row below and runs/t7b_hasel_dsc_signoff.rst.
+
+Flat timing across both levels passes clk_core at SS, and the PHY window (about +-60 ps against
++-25 ps) and the clk_core insertion across the die (886 ps against 600 ps) are the main open
+targets. Figures below name their run; this README describes the state at the commit that adds
+it, after f1134f5.
 
 ## Targets and measured results
 
 Runs are recorded in runs/runs.rst. r6 is the partition's RTL of 507ed89 with the flow of
-162c49b and views of cf15091; r5 the same RTL with the flow of e857030; t6 the top (RTL of
-598b688) on r5's views with the flow of 14700a2; t7 the top at 12c0179 on r6's views.
+162c49b and views of cf15091. t7b is the top at 12c0179 with the flow of 54ab8d3 on r6's views;
+t7c and t7d are t7b after one and two rounds of the ECO stage (flow of f1134f5). Older runs (r5,
+t6) are kept in runs/ for comparison.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained pixel rate, slowest port | 510 Mpx/s | 510.000 Mpx/s (12 bpp, full-range noise); the bench fails below 510 | r6 sign-off bench |
-| Bench on the RTL | every run, under 40 s | 12 of 12 runs pass; 43 to 50 s on a loaded machine (52 s before the bench's time steps and parameter sends were cut) | sign-off bench, bcb5b05 |
+| Sustained pixel rate, slowest port | 510 Mpx/s | 510.000 Mpx/s (12 bpp, full-range noise); the bench fails below 510 | t7b sign-off bench |
+| Bench on the RTL | every run, under 40 s | BENCH_ROW | BENCH_RUN |
 | Gate-level bench, partition | every run, 4 starts, synthesized and final netlists | 24 of 24 pass | r6 sign-off |
-| Gate-level bench, top | the same | 0 of 24: an RTL assertion in the partition fires at the first edge from a random start | t6 sign-off |
-| Coverage, lines / branches | 90% / 90% | 99.4% / 99.1% (partition run); passes at the top | r6, t6 |
-| Mutants, top-level draw | 85% of 30, 70% of 20 control | 26 of 30, 20 of 20 | t6 sign-off, bcb5b05 |
+| Gate-level bench, top | the same | 24 of 24 pass (0 of 24 on t6, before the partition's assertions waited for the core reset) | t7b, t7d sign-off |
+| Coverage, lines / branches | 90% / 90% | 99.5% / 99.2% | t7b sign-off |
+| Mutants, top-level draw | 85% of 30, 70% of 20 control | 26 of 30, 20 of 20 | t7b, t7d sign-off |
 | Mutants, partition-level draw | 85% of 30, 70% of 20 control | 26 of 30, 15 of 20 | r6 sign-off |
 | Partition cells (synthesis, without buffers and ties) | 84,000 at most (1.5 x 56,000), 28,000 planned | 67,576 (72,331 with buffers) | r6 |
-| Top cells (synthesis, own logic) | 45,000 at most, 15,000 planned | 17,298 (25,349 at global route) | t6, t7 |
+| Top cells (synthesis, own logic) | 45,000 at most, 15,000 planned | 17,186 (25,181 routed, 25,565 after the ECO rounds) | t7b, t7d |
 | Partition outline at 54% | rectangle | die 164.92 x 132.30 um, core 162.76 x 130.14 | r6 |
-| Top outline | L-shape | die 696.33 x 279.18 um, notch 465.05 x 102.06 um | t7 |
+| Top outline | L-shape | die 696.33 x 279.18 um, notch 465.05 x 102.06 um | t7b |
 | Partition clk_core setup / hold, routed | 0 | +12.6 ps at SS / +0.7 ps at FF | r6 final reports |
 | Partition setup and hold, sign-off | 0, both modes | every path but the PHY window; shift +4.46 ns / +0.7 ps | r6 sign-off |
-| Top setup / hold, routed | 0 | clk_core +23.9 ps at SS / two scan inputs -4.6 ps at FF | t6 |
-| Top setup / hold, routed on r6 | 0 | clk_core +127.3 ps at SS / line-buffer scan inputs -7.8 ps at FF | t7b final reports |
+| Top setup and hold, sign-off | 0, both modes | clk_core +127.3 ps at SS; hold -7.8 ps at FF on 12 scan inputs; PHY pins through r6's views -12.9 / -14.0 ps at SS | t7b sign-off |
+| Top setup and hold after the ECO rounds | 0, both modes | T7D_SLACK | t7d sign-off |
 | Partition PHY window | ±20 ps (partition's share of ±25 ps) | setup -46.9 / hold -43.6 ps at SS, -28.2 / -24.9 at TT, -17.9 / -15.1 at FF | r6 sign-off |
-| PHY window, per-port table (flat) | ±25 ps at SS and FF | 0 of 4 ports: offsets -53.1 to +84.8 ps at SS, -24.8 to +46.0 at FF | t6 with r5, `check-phy-table` |
-| Output multiplexer select before data | > 0 at SS and FF | 119.2 ps at SS, 64.8 ps at FF | r5, `check_outmux.tcl` |
-| clk_core skew / insertion | 100 / 600 ps | partition 131 / 268-399 ps (SS, routed, every sink), sign-off 83.3 / 328.5 ps; across the top and all partitions 120.0 / 877.1 ps (SS, flat) | r6; t6, `check-clock-tree` |
-| tx_clk skew / insertion | 80 / 350 ps | 48 / 136-184 ps (SS, routed) | r6 |
-| Clock-pin slew at TT | 60 ps | partition 50.3 ps; top 235.9 ps on 62 pins (t6), 0 pins over after the tree on t7 | r6, t6, t7 |
-| Data slew at SS | 320 ps | partition: 7 pins on test_mode, up to 365.7 ps; top: 28 pins (t6), 0 at global route (t7) | r6, t6, t7 |
-| Port buffers | every switching port | partition passes; top: band of 76 buffers since t7, not yet signed off | r6, t7 |
-| Flat timing across both levels | 0 | clk_core setup -303.9 ps at SS (9 endpoints into port 3); PHY window -67.8 / -36.1 ps at SS, -29.0 / -7.8 ps at FF | t6 with r5, `check-flat-timing` |
-| Static IR drop | 1.0% partition, 2.0% top | 0.64% partition, 1.03% top (VDD) | r6, t6 sign-off |
-| Power, workload run | (none) | 32.7 mW a partition, 201.5 mW the top (TT) | r6, t6 sign-off |
-| DRC / LVS | clean | pass at both levels (markers in rules that stock blocks break too are not judged) | r6, t6 sign-off |
-| SLVT share | 32% at most | 17.1% partition, flops RVT, tree buffers LVT | r6, `cell_mix.py` |
-| Scan chains | 700 flops at most | 23 partition chains, 104 top chains flushed | r3, `make check-scan-flush` |
-| Four-state reset simulation | no control output unknown | 42 of 42 outputs known | r3 |
-| Utilization, channels | 54% start, 12 um | partition 53.6% at the start, 56.9% routed; channels 10.96 / 10.53 / 10.96 um | r6; r3 |
-| Hold buffers at the top | (none) | 3,052 (13,614 on r3) | t6 |
+| PHY window, per-port table (flat) | ±25 ps at SS and FF | 0 of 4 ports: offsets -59.2 to +62.2 ps at SS, -28.8 to +31.3 at FF; PHY setup / hold at the rising edge at least 599.0 / 693.3 ps | t7d with r6, `check-phy-table` (t7b the same) |
+| Output multiplexer select before data | > 0 at SS and FF | 118.2 ps at SS, 68.0 ps at FF | r6, `check-outmux` |
+| clk_core skew / insertion | 100 / 600 ps | partition 131 / 268-399 ps (SS, routed, every sink), sign-off 83.3 / 328.5 ps; across the top and all partitions 139.0 / 885.6 ps (SS, flat) | r6; t7d, `check-clock-tree` |
+| tx_clk skew / insertion | 80 / 350 ps | 30.0 / 193.8 ps (SS, flat, every port) | t7d, `check-clock-tree` |
+| Clock-pin slew at TT | 60 ps | passes at both levels (partition 50.3 ps) | r6, t7b sign-off |
+| Data slew at SS | 320 ps | partition: 7 pins on test_mode, up to 365.7 ps; top: 20 pins, up to 391.2 ps (t7b), 2 pins at 359.9 and 339.6 ps after the ECO rounds (t7d) | r6, t7b, t7d sign-off |
+| Port buffers | every switching port | pass at both levels | r6, t7b sign-off |
+| Flat timing across both levels | 0 | clk_core +17.5 ps setup and +10.7 ps hold at SS; PHY window -45.2 / -42.2 ps at SS, -14.3 / -11.8 ps at FF | t7d with r6, `check-flat-timing` |
+| Static IR drop | 1.0% partition, 2.0% top | 0.64% partition, 1.03% top (VDD) | r6, t7b sign-off |
+| Power, workload run | (none) | 32.7 mW a partition, 201.7 mW the top (TT) | r6, t7b sign-off |
+| DRC / LVS | clean | pass at both levels (markers in rules that stock blocks break too are not judged) | r6, t7b sign-off |
+| SLVT share | 32% at most | 17.1% partition, 15.0% top; flops RVT, tree buffers LVT | r6, t7d, `check-cell-mix` |
+| Scan chains | 700 flops at most | 23 partition chains, 104 top chains flushed, at most 562 flops a chain | t7b with r6, `check-scan-flush` |
+| Four-state reset simulation | no control output unknown | 42 of 42 outputs known | t7b with r6, `check-reset-x` |
+| Utilization, channels | 54% start, 12 um | partition 53.6% at the start, 55.8% routed (cells); top channels 10.90 / 10.90 / 10.47 um | r6; t7d, `check-area` |
+| Hold cuts inside one clock | proof, assertion or timed | every cut judged and timed, except the partition's shift cut from the frame descriptors | t7d with r6, `check-exceptions` |
 
 Figures that rest on the rate buffers', FIFOs' or line buffers' timing views are estimates, since
-those macros have typical views only and are our own behavioural models. r6's sign-off was one
-whole run with `--record` (runs/signoff.csv); the top's ran in groups and is not recorded.
+those macros have typical views only and are our own behavioural models.
 
 ## Closed
 
@@ -75,12 +84,10 @@ whole run with `--record` (runs/signoff.csv); the top's ran in groups and is not
   mutant draws meet their bars.
 - Constraints for both modes and levels; ORFS synthesis and own Tcl stages for floorplan, power
   grid, placement, scan, clock trees (the top with its own clk_core trunk), routing, fill, GDS and
-  views. The partition (r6) builds from a clean clone with `make`.
-- The partition on its current RTL: routed, whole sign-off run recorded, with clk_core and tx_clk
-  met at every corner, port buffers, DRC, LVS, IR drop, power, gate-level runs, equivalence,
-  crossings, clocks and both mutant bars passing.
-- The top's sign-off has run every check once (t6): layout, DRC, LVS, power and IR drop pass, and
-  its structure and crossings configuration passes on a rerun.
+  views, and an ECO stage for the routed top. Both levels build from a clean clone with `make`.
+- Whole sign-off runs of both levels in both modes, recorded: r6 (partition) and t7b (top). At the
+  top DRC, LVS, IR drop, power, clocks, crossings, structure, the RTL and netlist proofs, the
+  gate-level runs and both mutant bars pass.
 - The project's own checks beside sign-off (`make checks`), each seen to fail on its case
   (`make check-cases`).
 
@@ -88,24 +95,21 @@ whole run with `--record` (runs/signoff.csv); the top's ran in groups and is not
 
 Each open item stands in signoff/pending with its figure.
 
-- **Top on r6.** t7 stopped in detailed route with the notch's south-edge pins unconnected;
-  with the pins back on t6's track phase, t7b routed to 0 markers. Its final reports show hold
-  misses of up to 7.8 ps at FF on line-buffer scan inputs and 20 pins over 320 ps of slew at SS;
-  its GDS, views, flat checks and sign-off have not run. The top's sign-off figures are t6's.
-- **PHY window.** No pin holds its window (r6: -46.9 ps setup, -43.6 ps hold at SS). Data and
-  forwarded clock share the tx_clk pin and the select driver, but one is data and the other a
-  generated clock's source path, so sign-off credits nothing they share, and their late paths run
-  about 25% longer than the early ones. The stage needs a far shorter path from the `tx_clk` pin
-  or gates with a narrow capacitance range (doc/plan.rst, *Output stage and forwarded clock*).
-  Through the partition's Liberty view the top reads a kinder window (-12.7 ps), since an arc
-  holds one delay a corner; the flat per-port table is the figure to use.
-- **Top clock tree.** clk_core insertion is 877.1 ps at SS across the top and all partitions
-  (600), with 120.0 ps of skew (100), flat on t6. The farthest partition pin is 594 um from the
-  west pin, which costs about 500 ps of trunk. Flat, nine clk_core paths from the line buffers
-  into port 3 miss setup by up to 303.9 ps where the two trees meet.
-- **Top gate-level runs.** At the top the partitions are simulated as RTL, and an assertion in
-  `pe_ssm.sv`, disabled by a reset made from flip-flops, fires at the first edge from a random
-  start. The partition's RTL is frozen, so this waits for a reason-listed change.
+- **PHY window.** No pin holds its window (r6: -46.9 ps setup, -43.6 ps hold at SS; flat on t7d
+  offsets of -59.2 to +62.2 ps against +-25 ps). Data and forwarded clock share the tx_clk pin
+  and the select driver, but one is data and the other a generated clock's source path, so
+  sign-off credits nothing they share, and their late paths run about 25% longer than the early
+  ones. The stage needs a far shorter path from the `tx_clk` pin or gates with a narrow
+  capacitance range (doc/plan.rst, *Output stage and forwarded clock*). Through the partition's
+  Liberty view the top reads a kinder window (-12.9 ps), since an arc holds one delay a corner;
+  the flat per-port table is the figure to use.
+- **Top clock tree.** clk_core insertion is 885.6 ps at SS across the top and all partitions
+  (600), with 139.0 ps of skew (100), flat on t7d. The farthest partition pin is 594 um from the
+  west pin, which costs about 500 ps of trunk, and the partition adds 268 to 399 ps.
+- **Top slews.** After two ECO rounds two pins stay over 320 ps (359.9 and 339.6 ps at SS, about
+  the same at FF, so the wire dominates). Their net, part of the broadcast to the partitions,
+  runs from the band under the partitions up the 2.16 um gap between the die's west edge and port
+  0 on M3. The ECO rounds are not yet in the default run.
 - **Register proof.** 384 of 12,859 partition registers differ in sign-off's proof against the
   RTL. All were read: 382 read registers that synthesis merged with an equal twin or whose
   sign-extension bits it folded, which the proof cannot pair (each merge shown equal by
@@ -114,25 +118,23 @@ Each open item stands in signoff/pending with its figure.
 - **Partition slews and routing.** 7 pins on the test_mode net exceed 320 ps (up to 365.7 ps),
   since port buffering and repair skip a net that functional timing holds constant; one M3
   corner-spacing marker that the router does not report. Neither is mended yet.
-- **Top ECO stage.** `make ECO=1` runs a hold, slew and capacitance ECO on the routed top; on a
-  copy of t6 it left one hold miss of 1.25 ps and one slew of 362 ps. It has not run on a
-  floorplan with the test_mode buffers, so it is outside the default run.
-- **Top spine drivers** over their capacitance limit (109.3 fF on t6) are not mended.
-- **Record.** The top's sign-off has not run whole, so it has no record, and its levels check
-  fails while the partition's run is not PASS.
-- **Flow stamps.** Each stage's stamp includes the shared stage scripts, so an edit in a
-  top-level branch of one marks the partition stale, although nothing at its level changes.
+- **Partition layout behind its RTL.** The partition's assertions now wait for the core reset
+  (they fired at the top's first clock edge from a random start), which adds an input to two
+  modules that only the assertions read. r6 was built before that change, so `make` resynthesizes
+  the partition, and the top's levels check reads r6's run as changed since.
+- **Levels.** The top's levels check stays open while the partition's run is not PASS.
+- **Exceptions inside one clock.** Every hold cut is judged by `check-exceptions` except the
+  partition's shift cut from the frame descriptors: with the test enable held at 1, OpenSTA passes
+  no rising edge through a clock gate, so the script times none of those flops in shift (sign-off
+  times them, but not under the cut). Two cut paths into synchronizers and the held words' shift
+  paths are timed by the script only, not proved.
+- **Flow stamps.** Each stage's stamp includes the shared stage scripts and the constraints, so a
+  comment in one marks every later stage of both levels stale.
 - **Own checks.** The flat checks read the partition's internal exceptions from
   `scripts/flat_partition.sdc`, a copy that must be kept in step by hand. Icarus cannot run the
-  RTL, so the four-state reset simulation runs on gate-level netlists. The flat checks have not
-  run on r6.
+  RTL, so the four-state reset simulation runs on gate-level netlists.
 - **Not done.** The coding is not checked against the VESA C model, which is not on this machine.
-  CI takes longer than its 20-minute aim, and the bench has not been shown under 40 s on an idle
-  machine. Three partition mutants (pe_stream_link.sv:55, pe_code.sv:324 and pe_ingress.sv:108)
-  survive with neither a test nor a shown equivalence, two more (pe_ratebuf.sv:181 and :189) show
-  no effect at the ports by reading, the top draw's survivors at pe_ingress.sv:136,
-  pe_stream_ptr_sync.sv:47, pe_tx_outmux.sv:25 and cfg_bcast.sv:47 were not investigated, and the
-  other survivors were judged equivalent by reading the RTL, not by proof.
+  CI takes longer than its 20-minute aim. MUTANT_TEXT
 
 ## Using it
 
