@@ -729,7 +729,10 @@ In runs of several frames, the set of frame ``f+1`` is written while frame
 ``f`` is under way and committed once frame ``f`` has started, that is once its
 first PHY word is out. The first pixel word of frame ``f+1`` is held back until
 that commit is no longer busy. The cases of a run follow each other in the same
-way, as one stream of frames.
+way, as one stream of frames. A frame whose set is the same as the one before
+it (``noise`` and ``flat``, ``dither`` and ``blockpred``, the two frames of
+``gating``) is not committed again and follows the frame before it at once.
+The testbench writes only the registers whose value the set changes.
 
 .. list-table:: Test cases
    :header-rows: 1
@@ -766,7 +769,7 @@ way, as one stream of frames.
      - a parameter change between two frames
    * - ``tiny``
      - 24 x 2, 128
-     - a short frame for reset, marker and stall runs
+     - a short frame for the reset, core reset and marker runs
    * - ``workload``
      - 960 x 4, 192
      - full-range noise, the sustained 12 bpp run

@@ -467,19 +467,28 @@ module hasel_dsc_tb;
   logic [31:0] apb_response_data;
   logic apb_response_slverr;
 
+  // The bus is driven at the falling edge of pclk, a time step that the
+  // simulator evaluates anyway. A request posted by the falling edge after a
+  // transfer starts its setup phase there, so transfers run back to back.
   initial begin : apb_master
     int waits;
+    @(negedge pclk);
     forever begin
-      wait (apb_request);
-      @(posedge pclk);
-      #(DRIVE_DELAY);
+      if (!apb_request) begin
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+        apb_pwdata = random_word();
+        apb_paddr = 12'(random_word());
+        wait (apb_request);
+        @(negedge pclk);
+      end
       apb_psel = 1'b1;
       apb_penable = 1'b0;
       apb_pwrite = apb_request_write;
       apb_paddr = apb_request_addr;
       apb_pwdata = apb_request_write ? apb_request_wdata : random_word();
-      @(posedge pclk);
-      #(DRIVE_DELAY);
+      @(negedge pclk);
       apb_penable = 1'b1;
       waits = 0;
       do begin
@@ -492,13 +501,8 @@ module hasel_dsc_tb;
       apb_response_data = apb_prdata;
       apb_response_slverr = apb_pslverr;
       apb_done_ns = $realtime;
-      #(DRIVE_DELAY);
-      apb_psel = 1'b0;
-      apb_penable = 1'b0;
-      apb_pwrite = 1'b0;
-      apb_pwdata = random_word();
-      apb_paddr = 12'(random_word());
       apb_request = 1'b0;
+      @(negedge pclk);
     end
   end
 
@@ -517,9 +521,18 @@ module hasel_dsc_tb;
     apb_busy = 1'b0;
   endtask
 
+  // what each parameter register holds, cleared with rst_apb_n
+  logic [31:0] register_image [64];
+
+  always @(negedge rst_apb_n)
+    foreach (register_image[k])
+      register_image[k] = '0;
+
   task automatic apb_write(input logic [11:0] addr, input logic [31:0] data, output logic slverr);
     logic [31:0] unused;
     apb_transfer(1'b1, addr, data, unused, slverr);
+    if (!slverr && addr[11:8] == 4'h1)
+      register_image[addr[7:2]] = data & field_mask(addr);
   endtask
 
   task automatic apb_write_ok(input logic [11:0] addr, input logic [31:0] data);
@@ -572,10 +585,30 @@ module hasel_dsc_tb;
   int commits = 0;
   real valid_low_ns = 0.0;
 
+  // A register that already holds its value in the set is not written again.
   task automatic write_frame_set(int s, int f);
-    for (int i = reg_base[s][f]; i < reg_base[s][f] + reg_count[s][f] - 1; i++)
-      apb_write_ok(reg_addr[s][i], reg_data[s][i]);
+    logic [11:0] addr;
+    for (int i = reg_base[s][f]; i < reg_base[s][f] + reg_count[s][f] - 1; i++) begin
+      addr = reg_addr[s][i];
+      if (addr[11:8] != 4'h1 || field_mask(addr) == '0
+          || register_image[addr[7:2]] != (reg_data[s][i] & field_mask(addr)))
+        apb_write_ok(addr, reg_data[s][i]);
+    end
   endtask
+
+  function automatic logic same_set(int s, int f, int s_before, int f_before);
+    int i;
+    int j;
+    if (reg_count[s][f] != reg_count[s_before][f_before])
+      return 1'b0;
+    for (int k = 0; k < reg_count[s][f]; k++) begin
+      i = reg_base[s][f] + k;
+      j = reg_base[s_before][f_before] + k;
+      if (reg_addr[s][i] != reg_addr[s_before][j] || reg_data[s][i] != reg_data[s_before][j])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
 
   // STATUS until the send has ended, noting the last read that saw no valid set
   task automatic wait_send_done(output logic [31:0] status);
@@ -1222,12 +1255,14 @@ module hasel_dsc_tb;
   // ---------------------------------------------------------------------------
   // Waiting
 
+  // Polls wait for the rising edge of pclk, a time step that the simulator
+  // evaluates anyway, so they add none of their own.
   task automatic wait_frames_done(int target, real timeout_ns, string what);
     real give_up;
     logic done;
     give_up = $realtime + timeout_ns;
     do begin
-      #50.0;
+      @(posedge pclk);
       done = 1'b1;
       for (int p = 0; p < PORTS; p++)
         if (mon_done[p] < target && !mon_stopped[p])
@@ -1245,7 +1280,7 @@ module hasel_dsc_tb;
     logic done;
     give_up = $realtime + timeout_ns;
     do begin
-      #50.0;
+      @(posedge pclk);
       done = 1'b1;
       for (int p = 0; p < PORTS; p++)
         if (mon_since_resync[p] < target && !mon_stopped[p])
@@ -1263,7 +1298,7 @@ module hasel_dsc_tb;
     logic quiet;
     give_up = $realtime + timeout_ns;
     do begin
-      #20.0;
+      @(posedge pclk);
       quiet = 1'b1;
       for (int p = 0; p < PORTS; p++)
         if ($realtime - mon_last_ns[p] < quiet_ns || !source_idle(p))
@@ -1558,7 +1593,7 @@ module hasel_dsc_tb;
     end
     give_up = $realtime + 20000.0;
     do begin
-      #50.0;
+      @(posedge pclk);
       cut = 1'b1;
       for (int p = 0; p < PORTS; p++)
         if (!mon_loose[p] && !mon_stopped[p])
@@ -1622,6 +1657,9 @@ module hasel_dsc_tb;
     int frames;
     int case_end [$];
     logic late;
+    logic again;
+    int s_before;
+    int f_before;
     source_gap_percent = gap_percent;
     release_check_on = 1'b1;
     power_up();
@@ -1639,20 +1677,26 @@ module hasel_dsc_tb;
         return;
 
       // The set is written while the frame before runs, and committed once that frame has started.
+      // A frame with the same set as the frame before needs no commit and follows it at once.
       // The last port offers the first frame of each case 100 words late, so the other FIFOs are
       // full at the start and their ports pop at the full rate of a word every three cycles.
       for (int f = 0; f < case_frames[s]; f++) begin
+        again = frames > 0 && same_set(s, f, s_before, f_before);
         write_frame_set(s, f);
         for (int p = 0; p < PORTS; p++) begin
           plan_frames(p, SETS'(1) << s, f, 1);
           push_barrier(p);
           push_frame(p, s, f, FAULT_NONE, 0);
         end
-        while (frames > 0 && !mon_stopped[0]
-               && (mon_done[0] < frames - 1 || (mon_done[0] == frames - 1 && mon_pos[0] == 0)))
-          @(posedge clk_core);
-        ready_low = 1'b0;
-        commit_frame_set(s, f, 1'b0);
+        if (!again) begin
+          while (frames > 0 && !mon_stopped[0]
+                 && (mon_done[0] < frames - 1 || (mon_done[0] == frames - 1 && mon_pos[0] == 0)))
+            @(posedge clk_core);
+          ready_low = 1'b0;
+          commit_frame_set(s, f, 1'b0);
+        end
+        s_before = s;
+        f_before = f;
         late = f == 0 && !mirror;
         for (int p = 0; p < PORTS; p++)
           if (!late || p != PORTS - 1)
@@ -2260,6 +2304,7 @@ module hasel_dsc_tb;
     int end_word;
     int next;
     real last_ns;
+    real offset;
     logic [31:0] value;
 
     load_case(0, "smoke");
@@ -2275,7 +2320,7 @@ module hasel_dsc_tb;
     start_case(0);
 
     // skewed ports, frames back to back
-    frames = 20;
+    frames = 14;
     reference = 0;
     for (int p = 0; p < PORTS; p++) begin
       skew[p] = p == 0 ? 0 : random_range(0, 64);
@@ -2297,11 +2342,13 @@ module hasel_dsc_tb;
       join_none
     end
 
-    // commits from 200 core cycles before to 200 after the last pixel word of
-    // frames 1, 4, 7, 10, 13 and 16 of the most delayed port
+    // Commits from 200 core cycles before to 200 after the last pixel word of
+    // frames 1, 3, 5, 7, 9 and 11 of the most delayed port. Only the registers
+    // in which the two sets differ are written, so a commit with its writes
+    // takes less than two frames and lands where it is aimed.
     next = 1;
     for (int c = 0; c < 6; c++) begin
-      target_frame = 1 + 3 * c;
+      target_frame = 1 + 2 * c;
       end_word = (target_frame + 1) * pix_count[0][0];
       lead = c == 0 ? 50 : c == 1 ? -56 : c == 2 ? 6 : random_range(-50, 56);
       write_frame_set(next, 0);
@@ -2309,8 +2356,12 @@ module hasel_dsc_tb;
       commit_frame_set(next, 0, 1'b1);
       wait_source_words(reference, end_word);
       last_ns = source_accept_ns[reference][(end_word - 1) % ACCEPT_LOG];
+      offset = (commit_start_ns[commits - 1] - last_ns) / core_period;
       $display("commit %0d of %s: %0.0f core cycles from the last pixel word of frame %0d", commits - 1,
-               case_name[next], (commit_start_ns[commits - 1] - last_ns) / core_period, target_frame);
+               case_name[next], offset, target_frame);
+      if (offset < -250.0 || offset > 250.0)
+        fail($sformatf("commit %0d started %0.0f core cycles from the last pixel word of frame %0d, outside the sweep",
+                       commits - 1, offset, target_frame));
       next = 1 - next;
     end
     wait_frames_done(frames, 60000.0, "commit sweep");
