@@ -776,6 +776,10 @@ The testbench writes only the registers whose value the set changes.
    * - ``workload8``
      - 960 x 4, 128
      - smooth shading at 8 bpp
+   * - ``longchunk``
+     - 960 x 2, 192
+     - full-range noise, whose chunks are longer than a rate buffer, for
+       the transmit clock stopped in line 0
    * - ``blockpred``
      - 96 x 4, 128
      - a random colour pattern repeating every 3 to 10 pixels (the period
@@ -928,6 +932,12 @@ allowed in the first three groups of a line.
      - 0
      - 24
      - 24
+   * - ``longchunk``
+     - 5120
+     - 114
+     - 1279
+     - 3727
+     - 10263
 
 In ``blockpred`` every vector from 3 to 10 is chosen at least 32 times.
 

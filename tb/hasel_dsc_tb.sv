@@ -1774,15 +1774,18 @@ module hasel_dsc_tb;
     int target;
     int overflow_port;
     logic held;
+    real give_up;
     load_case(0, "highwater");
-    load_case(1, "workload");
+    load_case(1, "longchunk");
     if (case_frames[0] == 0 || case_frames[1] == 0)
       return;
     start_case(1);
 
     // tx_clk2 stopped in the first line of a 12 bpp frame, whose chunks are
     // far longer than a rate buffer: the other ports send that line and then
-    // must stop taking pixels before their rate buffers overflow
+    // must stop taking pixels before their rate buffers overflow. Port 2
+    // never marks line 1, so two lines of 960 pixels fill every rate buffer,
+    // and tx_clk2 runs again once every port is held back.
     for (int p = 0; p < PORTS; p++) begin
       plan_frames(p, 2'b10, 0, 1);
       push_frame(p, 1, 0, FAULT_NONE, 0);
@@ -1792,14 +1795,18 @@ module hasel_dsc_tb;
       @(posedge clk_core);
     note($sformatf("tx_clk2 stopped at word %0d of the %s frame", mon_pos[2], case_name[1]));
     tx_run[2] = 1'b0;
-    #8000.0;
-    @(posedge clk_pix);
-    held = 1'b0;
-    for (int p = 0; p < PORTS; p++)
-      if (p != 2 && pix_valid[p] && !pix_ready[p])
-        held = 1'b1;
+    give_up = $realtime + 8000.0;
+    do begin
+      @(posedge clk_pix);
+      held = 1'b1;
+      for (int p = 0; p < PORTS; p++)
+        if (!pix_valid[p] || pix_ready[p])
+          held = 1'b0;
+    end while (!held && $realtime < give_up);
     if (!held)
-      fail("no pixel port but port 2 was held back after 8 us with tx_clk2 stopped");
+      fail($sformatf("pixel ports not all held back 8 us after tx_clk2 stopped (valid %b, ready %b)", pix_valid,
+                     pix_ready));
+    note("every pixel port held back");
     tx_run[2] = 1'b1;
     wait_frames_done(1, 40000.0, "tx_clk2 stop at 12 bpp");
     if (fail_count > 0)
