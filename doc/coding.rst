@@ -776,6 +776,9 @@ The testbench writes only the registers whose value the set changes.
    * - ``workload8``
      - 960 x 4, 128
      - smooth shading at 8 bpp
+   * - ``sweep8``, ``sweep12``
+     - 96 x 2, 128 and 192
+     - the same pixels, smooth shading with edges, for the commit sweep
    * - ``longchunk``
      - 960 x 2, 192
      - full-range noise, whose chunks are longer than a rate buffer, for
@@ -932,6 +935,18 @@ allowed in the first three groups of a line.
      - 0
      - 24
      - 24
+   * - ``sweep8``
+     - 512
+     - 61
+     - off
+     - 451
+     - 1
+   * - ``sweep12``
+     - 512
+     - 119
+     - 2
+     - 391
+     - 0
    * - ``longchunk``
      - 5120
      - 114

@@ -2314,14 +2314,16 @@ module hasel_dsc_tb;
     real offset;
     logic [31:0] value;
 
-    load_case(0, "smoke");
-    load_case(1, "bpp12");
+    // Two lines a frame hold more than the ports' skew and the sweep's 56
+    // words on either side of a frame's end.
+    load_case(0, "sweep8");
+    load_case(1, "sweep12");
     if (case_frames[0] == 0 || case_frames[1] == 0)
       return;
     for (int p = 0; p < PORTS; p++)
       for (int i = 0; i < pix_count[0][0]; i++)
         if (pix_mem[0][p][i] != pix_mem[1][p][i]) begin
-          fail("smoke and bpp12 differ in their pixels");
+          fail("sweep8 and sweep12 differ in their pixels");
           return;
         end
     start_case(0);
@@ -2350,9 +2352,9 @@ module hasel_dsc_tb;
     end
 
     // Commits from 200 core cycles before to 200 after the last pixel word of
-    // frames 1, 3, 5, 7, 9 and 11 of the most delayed port. Only the registers
-    // in which the two sets differ are written, so a commit with its writes
-    // takes less than two frames and lands where it is aimed.
+    // frames 1, 3, 5, 7, 9 and 11 of the most delayed port. No frame starts
+    // while a send is in flight, and only the registers in which the two sets
+    // differ are written, so the next set is written well before its aim.
     next = 1;
     for (int c = 0; c < 6; c++) begin
       target_frame = 1 + 2 * c;
