@@ -1815,11 +1815,12 @@ module hasel_dsc_tb;
     write_frame_set(0, 0);
     commit_frame_set(0, 0, 1'b0);
 
-    // tx_clk2 stopped in line 0 of the first of three frames, which fill the
-    // rate buffers and then the FIFOs while it stands
+    // tx_clk2 stopped in line 0 of the first of two frames. Port 2 fills its
+    // rate buffers within the first frame, and the other ports hold the
+    // second frame's first words in full FIFOs, since it cannot start.
     for (int p = 0; p < PORTS; p++) begin
-      plan_frames(p, 2'b01, 0, 3);
-      for (int n = 0; n < 3; n++)
+      plan_frames(p, 2'b01, 0, 2);
+      for (int n = 0; n < 2; n++)
         push_frame(p, 0, 0, FAULT_NONE, 0);
     end
     target = line_words[0][0] / 2 + 1;
@@ -1829,14 +1830,15 @@ module hasel_dsc_tb;
     tx_run[2] = 1'b0;
     #10000.0;
     @(posedge clk_pix);
-    held = 1'b0;
+    held = 1'b1;
     for (int p = 0; p < PORTS; p++)
-      if (pix_valid[p] && !pix_ready[p])
-        held = 1'b1;
+      if (!pix_valid[p] || pix_ready[p])
+        held = 1'b0;
     if (!held)
-      fail("no pixel port was held back after 10 us with tx_clk2 stopped");
+      fail($sformatf("pixel ports not all held back after 10 us with tx_clk2 stopped (valid %b, ready %b)", pix_valid,
+                     pix_ready));
     tx_run[2] = 1'b1;
-    wait_frames_done(4, 40000.0, "tx_clk2 stop");
+    wait_frames_done(3, 40000.0, "tx_clk2 stop");
     if (fail_count > 0)
       return;
     expect_errors('0, "tx_clk2 stop");
@@ -1858,7 +1860,7 @@ module hasel_dsc_tb;
     note("pix1_valid held low");
     #10000.0;
     pass_barrier(1);
-    wait_frames_done(5, 40000.0, "pix1 gap");
+    wait_frames_done(4, 40000.0, "pix1 gap");
     if (fail_count > 0)
       return;
     expect_errors('0, "pix1 gap");
@@ -1868,16 +1870,17 @@ module hasel_dsc_tb;
       plan_frames(p, 2'b01, 0, 1);
       push_frame(p, 0, 0, FAULT_NONE, 0);
     end
-    wait_frames_done(6, 20000.0, "after the stalls");
+    wait_frames_done(5, 20000.0, "after the stalls");
     if (fail_count > 0)
       return;
     expect_errors('0, "after the stalls");
 
     // A source that withdraws a word refused for a full FIFO loses it: the
-    // FIFO overflow flag and an abort on every port, then an exact frame.
+    // FIFO overflow flag and an abort on every port, then an exact frame. The
+    // other ports hold the second frame's sof at the abort and start it again.
     monitor_repeat = 1'b1;
     for (int p = 0; p < PORTS; p++)
-      for (int n = 0; n < 3; n++)
+      for (int n = 0; n < 2; n++)
         push_frame(p, 0, 0, FAULT_NONE, 0);
     while (mon_pos[2] < target && !mon_stopped[2])
       @(posedge clk_core);
@@ -1904,7 +1907,8 @@ module hasel_dsc_tb;
     #500.0;
     tx_run[2] = 1'b1;
     // the port may pop past the gap before the abort arrives, and flag that too
-    expect_abort(32'h1 << (ERR_FIFO_OVERFLOW + overflow_port), "withdrawn word", 32'h1 << (ERR_MARKER + overflow_port));
+    expect_abort(32'h1 << (ERR_FIFO_OVERFLOW + overflow_port), "withdrawn word", 32'h1 << (ERR_MARKER + overflow_port),
+                 1'b1);
 
     // A pixel reset between frames flags nothing, also on the port whose FIFO
     // has lost a word, and the next frame is exact.
@@ -1940,28 +1944,35 @@ module hasel_dsc_tb;
       feed_frame(p, FAULT_NONE, 0);
   endfunction
 
-  // one clean frame on every port after an abort, and equal frame counts
+  // One clean frame on every port after an abort, and equal frame counts. A
+  // word of an extra frame could only come some 300 ns after its first pixel,
+  // and every later run step watches for it until it sets the monitors loose.
   task automatic recover(string what);
     for (int p = 0; p < PORTS; p++)
       resync(p);
     feed_good_frame();
     wait_resync_frames(1, 30000.0, what);
-    wait_quiet(300.0, 30000.0, what);
+    wait_quiet(100.0, 30000.0, what);
     for (int p = 1; p < PORTS; p++)
       if (mon_since_resync[p] != mon_since_resync[0])
         fail($sformatf("%s: ports finished %0d %0d %0d %0d frames after recovery", what, mon_since_resync[0],
                        mon_since_resync[1], mon_since_resync[2], mon_since_resync[3]));
   endtask
 
-  // abort flagged, outputs quiet, a clean frame, and nothing else flagged
-  task automatic expect_abort(logic [31:0] flag, string what, logic [31:0] may_also = '0);
+  // Abort flagged, outputs quiet, a clean frame, and nothing else flagged. An
+  // abort holds every transmitter in reset, so once the sources are drained a
+  // short quiet time suffices. A frame queued behind the aborted one starts
+  // again, and its first PHY word can follow the last pixel word taken by
+  // some 300 ns, so the outputs must then stay quiet for longer.
+  task automatic expect_abort(logic [31:0] flag, string what, logic [31:0] may_also = '0,
+                              logic frame_behind = 1'b0);
     logic [31:0] value;
     if (flag != 0) begin
       wait_error_bits(flag, 5000.0, value);
       if ((value & flag) == 0)
         fail($sformatf("%s: ERROR bit 0x%08h never set (ERROR 0x%08h)", what, flag, value));
     end
-    wait_quiet(300.0, 30000.0, what);
+    wait_quiet(frame_behind ? 300.0 : 100.0, 30000.0, what);
     recover(what);
     read_error(value);
     if ((value & ~may_also) != flag)
@@ -2055,7 +2066,7 @@ module hasel_dsc_tb;
         note(what);
         for (int q = 0; q < PORTS; q++)
           feed_frame(q, q == p ? fault : FAULT_NONE, fault_line);
-        expect_abort(32'h1 << (ERR_MARKER + p), what);
+        expect_abort(32'h1 << (ERR_MARKER + p), what, '0, fault == FAULT_EARLY_SOF);
       end
 
     // A stray word after a frame on port 0 while every port already holds the next frame: the
@@ -2193,7 +2204,7 @@ module hasel_dsc_tb;
       write_frame_set(0, 0);
       ready_low = 1'b0;
       commit_frame_set(0, 0, 1'b0);
-      wait_quiet(300.0, 30000.0, what);
+      wait_quiet(100.0, 30000.0, what);
       recover(what);
       read_error(status);
       if ((status & ~32'h3_F000) != 0)
