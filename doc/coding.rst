@@ -768,6 +768,12 @@ The testbench writes only the registers whose value the set changes.
    * - ``twoframes``
      - 48 x 3, 128, then 192
      - a parameter change between two frames
+   * - ``tall``
+     - 12 x 20, 128, then 24 x 9, 192
+     - shading in 20 lines, then noise blocks in 9 lines
+   * - ``edges``
+     - 96 x 4, 128
+     - a step in red at both ends of every line, with noise
    * - ``tiny``
      - 24 x 2, 128
      - a short frame for the reset, core reset and marker runs
@@ -808,8 +814,10 @@ The testbench writes only the registers whose value the set changes.
      - 96 x 2, 192
      - two colours with QP held at 1
 
-Block prediction is enabled in every case except ``smoke`` and ``tiny``. The
-table below, printed by ``python3 model/hasel.py modes``, counts the groups of all slices and frames by mode, and the
+Block prediction is enabled in every case except ``smoke``, ``tiny``,
+``edges`` and ``sweep8``. The table below, printed by
+``python3 model/hasel.py modes`` (model as of f026ee5), counts the groups
+of all slices and frames by mode, and the
 midpoint components among the prediction groups. Block prediction is never
 allowed in the first three groups of a line.
 
@@ -824,9 +832,69 @@ allowed in the first three groups of a line.
      - Midpoint components
    * - ``smoke``
      - 1024
-     - 455
+     - 364
      - off
-     - 569
+     - 660
+     - 0
+   * - ``bpp12``
+     - 1024
+     - 217
+     - 9
+     - 798
+     - 0
+   * - ``fractional``
+     - 1152
+     - 402
+     - 0
+     - 750
+     - 0
+   * - ``noise``
+     - 1024
+     - 224
+     - 128
+     - 672
+     - 542
+   * - ``dither``
+     - 1024
+     - 992
+     - 0
+     - 32
+     - 0
+   * - ``highwater``
+     - 1536
+     - 9
+     - 88
+     - 1439
+     - 1338
+   * - ``flat``
+     - 1024
+     - 118
+     - 105
+     - 801
+     - 310
+   * - ``blackside``
+     - 7680
+     - 2030
+     - 842
+     - 4808
+     - 5624
+   * - ``twoframes``
+     - 768
+     - 96
+     - 39
+     - 633
+     - 212
+   * - ``tall``
+     - 1216
+     - 274
+     - 58
+     - 884
+     - 397
+   * - ``edges``
+     - 1024
+     - 912
+     - off
+     - 112
      - 0
    * - ``tiny``
      - 128
@@ -834,72 +902,42 @@ allowed in the first three groups of a line.
      - off
      - 128
      - 32
-   * - ``bpp12``
-     - 1024
-     - 225
-     - 11
-     - 788
-     - 0
-   * - ``fractional``
-     - 1152
-     - 502
-     - 0
-     - 650
-     - 0
-   * - ``noise``
-     - 1024
-     - 232
-     - 137
-     - 655
-     - 589
-   * - ``dither``
-     - 1024
-     - 760
-     - 112
-     - 152
-     - 0
-   * - ``highwater``
-     - 1536
-     - 34
-     - 87
-     - 1415
-     - 1315
-   * - ``flat``
-     - 1024
-     - 65
-     - 96
-     - 863
-     - 359
-   * - ``blackside``
-     - 7680
-     - 2292
-     - 771
-     - 4617
-     - 5086
-   * - ``twoframes``
-     - 768
-     - 91
-     - 51
-     - 626
-     - 236
    * - ``workload``
      - 10240
-     - 72
-     - 2643
-     - 7525
-     - 20813
+     - 77
+     - 2626
+     - 7537
+     - 20845
    * - ``workload8``
      - 10240
-     - 4452
+     - 3758
      - 6
-     - 5782
+     - 6476
      - 0
+   * - ``sweep8``
+     - 512
+     - 61
+     - off
+     - 451
+     - 1
+   * - ``sweep12``
+     - 512
+     - 119
+     - 2
+     - 391
+     - 0
+   * - ``longchunk``
+     - 5120
+     - 114
+     - 1279
+     - 3727
+     - 10263
    * - ``blockpred``
      - 1024
-     - 333
-     - 410
-     - 281
-     - 304
+     - 350
+     - 418
+     - 256
+     - 242
    * - ``gating``
      - 1536
      - 588
@@ -936,24 +974,6 @@ allowed in the first three groups of a line.
      - 0
      - 24
      - 24
-   * - ``sweep8``
-     - 512
-     - 61
-     - off
-     - 451
-     - 1
-   * - ``sweep12``
-     - 512
-     - 119
-     - 2
-     - 391
-     - 0
-   * - ``longchunk``
-     - 5120
-     - 114
-     - 1279
-     - 3727
-     - 10263
 
 In ``blockpred`` every vector from 3 to 10 is chosen at least 32 times.
 
