@@ -1955,9 +1955,10 @@ module hasel_dsc_tb;
       feed_frame(p, FAULT_NONE, 0);
   endfunction
 
-  // One clean frame on every port after an abort, and equal frame counts. A
-  // word of an extra frame could only come some 300 ns after its first pixel,
-  // and every later run step watches for it until it sets the monitors loose.
+  // One clean frame on every port after an abort, and equal frame counts. No
+  // pixel follows the frame, so a stray word could only come from a
+  // transmitter running on, at once, and the monitors go on comparing every
+  // word until the next step sets them loose.
   task automatic recover(string what);
     for (int p = 0; p < PORTS; p++)
       resync(p);
