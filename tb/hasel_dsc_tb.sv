@@ -957,25 +957,36 @@ module hasel_dsc_tb;
   // and that group waits for its whole supergroup. So the line's chunk pair may start only after
   // every port has taken the FIFO word of the latest such supergroup of its two slices. The
   // frame is counted by its sof, which holds in runs without aborts.
+  // A port can have taken no more words than it was offered, and no more than one every three
+  // core cycles since the last port's sof was offered, because the frame starts only once every
+  // port has its sof. The second bound counts while a full FIFO holds the words offered early.
   function automatic void check_release(int p, int s);
     int frame;
     int line;
-    int need;
+    int taken;
+    int pop_limit;
+    real start_ns;
     frame = mon_done[p];
     line = line_base[s][mon_frame[p]] + chunk_lines[p];
     if (frame >= LOG_DEPTH)
       return;
+    start_ns = 0.0;
+    for (int q = 0; q < PORTS; q++)
+      if (source_sof_count[q] > frame && source_sof_ns[q][frame] > start_ns)
+        start_ns = source_sof_ns[q][frame];
+    pop_limit = $rtoi(($realtime - start_ns) / (3.0 * core_period)) + 1;
     for (int q = 0; q < PORTS; q++) begin
       if (source_sof_count[q] <= frame) begin
         fail($sformatf("port %0d frame %0d: line %0d sent before port %0d took the frame's sof", p, frame,
                        chunk_lines[p], q));
         continue;
       end
-      need = source_sof_word[q][frame] + release_word[s][q][line];
-      if (source_accepted[q] <= need)
-        fail($sformatf("port %0d frame %0d: line %0d released with %0d words of port %0d taken, its slices mark it only after word %0d",
-                       p, frame, chunk_lines[p], source_accepted[q] - source_sof_word[q][frame], q,
-                       need - source_sof_word[q][frame]));
+      taken = source_accepted[q] - source_sof_word[q][frame];
+      if (taken > pop_limit)
+        taken = pop_limit;
+      if (taken <= release_word[s][q][line])
+        fail($sformatf("port %0d frame %0d: line %0d released with at most %0d words of port %0d taken, its slices mark it only after word %0d",
+                       p, frame, chunk_lines[p], taken, q, release_word[s][q][line]));
     end
   endfunction
 
