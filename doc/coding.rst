@@ -727,9 +727,8 @@ carry no header, because ``$readmemh`` reads one value a line.
 
 In runs of several frames, the set of frame ``f+1`` is written while frame
 ``f`` is under way and committed once frame ``f`` has started, that is once its
-first PHY word is out or every port has taken 80 words of it, more than its
-FIFO and output flops hold. The first pixel word of frame ``f+1`` is held back
-until that commit is no longer busy. The cases of a run follow each other in
+first PHY word is out. The first pixel word of frame ``f+1`` is held back until
+that commit is no longer busy. The cases of a run follow each other in
 the same way, as one stream of frames. A frame whose set is the same as the one before
 it (``noise`` and ``flat``, ``dither`` and ``blockpred``, the two frames of
 ``gating``) is not committed again and follows the frame before it at once.

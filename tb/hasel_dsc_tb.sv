@@ -1661,18 +1661,6 @@ module hasel_dsc_tb;
     endcase
   endfunction
 
-  // Frame n of a run without aborts has started once port 0 sends it, or once
-  // every port has taken more words after its sof than its FIFO and output
-  // flops hold (64 and 3), so that the ports have popped their sof together.
-  function automatic logic frame_started(int n);
-    if (mon_done[0] > n || (mon_done[0] == n && mon_pos[0] > 0))
-      return 1'b1;
-    for (int p = 0; p < PORTS; p++)
-      if (source_sof_count[p] <= n || source_accepted[p] < source_sof_word[p][n] + 80)
-        return 1'b0;
-    return 1'b1;
-  endfunction
-
   // Cases one after the other as one stream of frames, each frame with its own
   // commit. Cases take the two vector slots in turn.
   task automatic run_cases(string names [$], int gap_percent);
@@ -1712,7 +1700,8 @@ module hasel_dsc_tb;
           push_frame(p, s, f, FAULT_NONE, 0);
         end
         if (!again) begin
-          while (frames > 0 && !mon_stopped[0] && !frame_started(frames - 1))
+          while (frames > 0 && !mon_stopped[0]
+                 && (mon_done[0] < frames - 1 || (mon_done[0] == frames - 1 && mon_pos[0] == 0)))
             @(posedge clk_core);
           ready_low = 1'b0;
           commit_frame_set(s, f, 1'b0);
