@@ -467,19 +467,28 @@ module hasel_dsc_tb;
   logic [31:0] apb_response_data;
   logic apb_response_slverr;
 
+  // The bus is driven at the falling edge of pclk, a time step that the
+  // simulator evaluates anyway. A request posted by the falling edge after a
+  // transfer starts its setup phase there, so transfers run back to back.
   initial begin : apb_master
     int waits;
+    @(negedge pclk);
     forever begin
-      wait (apb_request);
-      @(posedge pclk);
-      #(DRIVE_DELAY);
+      if (!apb_request) begin
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+        apb_pwdata = random_word();
+        apb_paddr = 12'(random_word());
+        wait (apb_request);
+        @(negedge pclk);
+      end
       apb_psel = 1'b1;
       apb_penable = 1'b0;
       apb_pwrite = apb_request_write;
       apb_paddr = apb_request_addr;
       apb_pwdata = apb_request_write ? apb_request_wdata : random_word();
-      @(posedge pclk);
-      #(DRIVE_DELAY);
+      @(negedge pclk);
       apb_penable = 1'b1;
       waits = 0;
       do begin
@@ -492,13 +501,8 @@ module hasel_dsc_tb;
       apb_response_data = apb_prdata;
       apb_response_slverr = apb_pslverr;
       apb_done_ns = $realtime;
-      #(DRIVE_DELAY);
-      apb_psel = 1'b0;
-      apb_penable = 1'b0;
-      apb_pwrite = 1'b0;
-      apb_pwdata = random_word();
-      apb_paddr = 12'(random_word());
       apb_request = 1'b0;
+      @(negedge pclk);
     end
   end
 
@@ -517,9 +521,18 @@ module hasel_dsc_tb;
     apb_busy = 1'b0;
   endtask
 
+  // what each parameter register holds, cleared with rst_apb_n
+  logic [31:0] register_image [64];
+
+  always @(negedge rst_apb_n)
+    foreach (register_image[k])
+      register_image[k] = '0;
+
   task automatic apb_write(input logic [11:0] addr, input logic [31:0] data, output logic slverr);
     logic [31:0] unused;
     apb_transfer(1'b1, addr, data, unused, slverr);
+    if (!slverr && addr[11:8] == 4'h1)
+      register_image[addr[7:2]] = data & field_mask(addr);
   endtask
 
   task automatic apb_write_ok(input logic [11:0] addr, input logic [31:0] data);
@@ -572,10 +585,30 @@ module hasel_dsc_tb;
   int commits = 0;
   real valid_low_ns = 0.0;
 
+  // A register that already holds its value in the set is not written again.
   task automatic write_frame_set(int s, int f);
-    for (int i = reg_base[s][f]; i < reg_base[s][f] + reg_count[s][f] - 1; i++)
-      apb_write_ok(reg_addr[s][i], reg_data[s][i]);
+    logic [11:0] addr;
+    for (int i = reg_base[s][f]; i < reg_base[s][f] + reg_count[s][f] - 1; i++) begin
+      addr = reg_addr[s][i];
+      if (addr[11:8] != 4'h1 || field_mask(addr) == '0
+          || register_image[addr[7:2]] != (reg_data[s][i] & field_mask(addr)))
+        apb_write_ok(addr, reg_data[s][i]);
+    end
   endtask
+
+  function automatic logic same_set(int s, int f, int s_before, int f_before);
+    int i;
+    int j;
+    if (reg_count[s][f] != reg_count[s_before][f_before])
+      return 1'b0;
+    for (int k = 0; k < reg_count[s][f]; k++) begin
+      i = reg_base[s][f] + k;
+      j = reg_base[s_before][f_before] + k;
+      if (reg_addr[s][i] != reg_addr[s_before][j] || reg_data[s][i] != reg_data[s_before][j])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
 
   // STATUS until the send has ended, noting the last read that saw no valid set
   task automatic wait_send_done(output logic [31:0] status);
@@ -924,25 +957,36 @@ module hasel_dsc_tb;
   // and that group waits for its whole supergroup. So the line's chunk pair may start only after
   // every port has taken the FIFO word of the latest such supergroup of its two slices. The
   // frame is counted by its sof, which holds in runs without aborts.
+  // A port can have taken no more words than it was offered, and no more than one every three
+  // core cycles since the last port's sof was offered, because the frame starts only once every
+  // port has its sof. The second bound counts while a full FIFO holds the words offered early.
   function automatic void check_release(int p, int s);
     int frame;
     int line;
-    int need;
+    int taken;
+    int pop_limit;
+    real start_ns;
     frame = mon_done[p];
     line = line_base[s][mon_frame[p]] + chunk_lines[p];
     if (frame >= LOG_DEPTH)
       return;
+    start_ns = 0.0;
+    for (int q = 0; q < PORTS; q++)
+      if (source_sof_count[q] > frame && source_sof_ns[q][frame] > start_ns)
+        start_ns = source_sof_ns[q][frame];
+    pop_limit = $rtoi(($realtime - start_ns) / (3.0 * core_period)) + 1;
     for (int q = 0; q < PORTS; q++) begin
       if (source_sof_count[q] <= frame) begin
         fail($sformatf("port %0d frame %0d: line %0d sent before port %0d took the frame's sof", p, frame,
                        chunk_lines[p], q));
         continue;
       end
-      need = source_sof_word[q][frame] + release_word[s][q][line];
-      if (source_accepted[q] <= need)
-        fail($sformatf("port %0d frame %0d: line %0d released with %0d words of port %0d taken, its slices mark it only after word %0d",
-                       p, frame, chunk_lines[p], source_accepted[q] - source_sof_word[q][frame], q,
-                       need - source_sof_word[q][frame]));
+      taken = source_accepted[q] - source_sof_word[q][frame];
+      if (taken > pop_limit)
+        taken = pop_limit;
+      if (taken <= release_word[s][q][line])
+        fail($sformatf("port %0d frame %0d: line %0d released with at most %0d words of port %0d taken, its slices mark it only after word %0d",
+                       p, frame, chunk_lines[p], taken, q, release_word[s][q][line]));
     end
   endfunction
 
@@ -1222,12 +1266,14 @@ module hasel_dsc_tb;
   // ---------------------------------------------------------------------------
   // Waiting
 
+  // Polls wait for the rising edge of pclk, a time step that the simulator
+  // evaluates anyway, so they add none of their own.
   task automatic wait_frames_done(int target, real timeout_ns, string what);
     real give_up;
     logic done;
     give_up = $realtime + timeout_ns;
     do begin
-      #50.0;
+      @(posedge pclk);
       done = 1'b1;
       for (int p = 0; p < PORTS; p++)
         if (mon_done[p] < target && !mon_stopped[p])
@@ -1245,7 +1291,7 @@ module hasel_dsc_tb;
     logic done;
     give_up = $realtime + timeout_ns;
     do begin
-      #50.0;
+      @(posedge pclk);
       done = 1'b1;
       for (int p = 0; p < PORTS; p++)
         if (mon_since_resync[p] < target && !mon_stopped[p])
@@ -1263,7 +1309,7 @@ module hasel_dsc_tb;
     logic quiet;
     give_up = $realtime + timeout_ns;
     do begin
-      #20.0;
+      @(posedge pclk);
       quiet = 1'b1;
       for (int p = 0; p < PORTS; p++)
         if ($realtime - mon_last_ns[p] < quiet_ns || !source_idle(p))
@@ -1558,7 +1604,7 @@ module hasel_dsc_tb;
     end
     give_up = $realtime + 20000.0;
     do begin
-      #50.0;
+      @(posedge pclk);
       cut = 1'b1;
       for (int p = 0; p < PORTS; p++)
         if (!mon_loose[p] && !mon_stopped[p])
@@ -1622,6 +1668,9 @@ module hasel_dsc_tb;
     int frames;
     int case_end [$];
     logic late;
+    logic again;
+    int s_before;
+    int f_before;
     source_gap_percent = gap_percent;
     release_check_on = 1'b1;
     power_up();
@@ -1639,20 +1688,26 @@ module hasel_dsc_tb;
         return;
 
       // The set is written while the frame before runs, and committed once that frame has started.
+      // A frame with the same set as the frame before needs no commit and follows it at once.
       // The last port offers the first frame of each case 100 words late, so the other FIFOs are
       // full at the start and their ports pop at the full rate of a word every three cycles.
       for (int f = 0; f < case_frames[s]; f++) begin
+        again = frames > 0 && same_set(s, f, s_before, f_before);
         write_frame_set(s, f);
         for (int p = 0; p < PORTS; p++) begin
           plan_frames(p, SETS'(1) << s, f, 1);
           push_barrier(p);
           push_frame(p, s, f, FAULT_NONE, 0);
         end
-        while (frames > 0 && !mon_stopped[0]
-               && (mon_done[0] < frames - 1 || (mon_done[0] == frames - 1 && mon_pos[0] == 0)))
-          @(posedge clk_core);
-        ready_low = 1'b0;
-        commit_frame_set(s, f, 1'b0);
+        if (!again) begin
+          while (frames > 0 && !mon_stopped[0]
+                 && (mon_done[0] < frames - 1 || (mon_done[0] == frames - 1 && mon_pos[0] == 0)))
+            @(posedge clk_core);
+          ready_low = 1'b0;
+          commit_frame_set(s, f, 1'b0);
+        end
+        s_before = s;
+        f_before = f;
         late = f == 0 && !mirror;
         for (int p = 0; p < PORTS; p++)
           if (!late || p != PORTS - 1)
@@ -1730,15 +1785,18 @@ module hasel_dsc_tb;
     int target;
     int overflow_port;
     logic held;
+    real give_up;
     load_case(0, "highwater");
-    load_case(1, "workload");
+    load_case(1, "longchunk");
     if (case_frames[0] == 0 || case_frames[1] == 0)
       return;
     start_case(1);
 
     // tx_clk2 stopped in the first line of a 12 bpp frame, whose chunks are
     // far longer than a rate buffer: the other ports send that line and then
-    // must stop taking pixels before their rate buffers overflow
+    // must stop taking pixels before their rate buffers overflow. Port 2
+    // never marks line 1, so two lines of 960 pixels fill every rate buffer,
+    // and tx_clk2 runs again once every port is held back.
     for (int p = 0; p < PORTS; p++) begin
       plan_frames(p, 2'b10, 0, 1);
       push_frame(p, 1, 0, FAULT_NONE, 0);
@@ -1748,14 +1806,18 @@ module hasel_dsc_tb;
       @(posedge clk_core);
     note($sformatf("tx_clk2 stopped at word %0d of the %s frame", mon_pos[2], case_name[1]));
     tx_run[2] = 1'b0;
-    #8000.0;
-    @(posedge clk_pix);
-    held = 1'b0;
-    for (int p = 0; p < PORTS; p++)
-      if (p != 2 && pix_valid[p] && !pix_ready[p])
-        held = 1'b1;
+    give_up = $realtime + 8000.0;
+    do begin
+      @(posedge clk_pix);
+      held = 1'b1;
+      for (int p = 0; p < PORTS; p++)
+        if (!pix_valid[p] || pix_ready[p])
+          held = 1'b0;
+    end while (!held && $realtime < give_up);
     if (!held)
-      fail("no pixel port but port 2 was held back after 8 us with tx_clk2 stopped");
+      fail($sformatf("pixel ports not all held back 8 us after tx_clk2 stopped (valid %b, ready %b)", pix_valid,
+                     pix_ready));
+    note("every pixel port held back");
     tx_run[2] = 1'b1;
     wait_frames_done(1, 40000.0, "tx_clk2 stop at 12 bpp");
     if (fail_count > 0)
@@ -1764,11 +1826,12 @@ module hasel_dsc_tb;
     write_frame_set(0, 0);
     commit_frame_set(0, 0, 1'b0);
 
-    // tx_clk2 stopped in line 0 of the first of three frames, which fill the
-    // rate buffers and then the FIFOs while it stands
+    // tx_clk2 stopped in line 0 of the first of two frames. Port 2 fills its
+    // rate buffers within the first frame, and the other ports hold the
+    // second frame's first words in full FIFOs, since it cannot start.
     for (int p = 0; p < PORTS; p++) begin
-      plan_frames(p, 2'b01, 0, 3);
-      for (int n = 0; n < 3; n++)
+      plan_frames(p, 2'b01, 0, 2);
+      for (int n = 0; n < 2; n++)
         push_frame(p, 0, 0, FAULT_NONE, 0);
     end
     target = line_words[0][0] / 2 + 1;
@@ -1778,14 +1841,15 @@ module hasel_dsc_tb;
     tx_run[2] = 1'b0;
     #10000.0;
     @(posedge clk_pix);
-    held = 1'b0;
+    held = 1'b1;
     for (int p = 0; p < PORTS; p++)
-      if (pix_valid[p] && !pix_ready[p])
-        held = 1'b1;
+      if (!pix_valid[p] || pix_ready[p])
+        held = 1'b0;
     if (!held)
-      fail("no pixel port was held back after 10 us with tx_clk2 stopped");
+      fail($sformatf("pixel ports not all held back after 10 us with tx_clk2 stopped (valid %b, ready %b)", pix_valid,
+                     pix_ready));
     tx_run[2] = 1'b1;
-    wait_frames_done(4, 40000.0, "tx_clk2 stop");
+    wait_frames_done(3, 40000.0, "tx_clk2 stop");
     if (fail_count > 0)
       return;
     expect_errors('0, "tx_clk2 stop");
@@ -1807,7 +1871,7 @@ module hasel_dsc_tb;
     note("pix1_valid held low");
     #10000.0;
     pass_barrier(1);
-    wait_frames_done(5, 40000.0, "pix1 gap");
+    wait_frames_done(4, 40000.0, "pix1 gap");
     if (fail_count > 0)
       return;
     expect_errors('0, "pix1 gap");
@@ -1817,16 +1881,17 @@ module hasel_dsc_tb;
       plan_frames(p, 2'b01, 0, 1);
       push_frame(p, 0, 0, FAULT_NONE, 0);
     end
-    wait_frames_done(6, 20000.0, "after the stalls");
+    wait_frames_done(5, 20000.0, "after the stalls");
     if (fail_count > 0)
       return;
     expect_errors('0, "after the stalls");
 
     // A source that withdraws a word refused for a full FIFO loses it: the
-    // FIFO overflow flag and an abort on every port, then an exact frame.
+    // FIFO overflow flag and an abort on every port, then an exact frame. The
+    // other ports hold the second frame's sof at the abort and start it again.
     monitor_repeat = 1'b1;
     for (int p = 0; p < PORTS; p++)
-      for (int n = 0; n < 3; n++)
+      for (int n = 0; n < 2; n++)
         push_frame(p, 0, 0, FAULT_NONE, 0);
     while (mon_pos[2] < target && !mon_stopped[2])
       @(posedge clk_core);
@@ -1853,7 +1918,8 @@ module hasel_dsc_tb;
     #500.0;
     tx_run[2] = 1'b1;
     // the port may pop past the gap before the abort arrives, and flag that too
-    expect_abort(32'h1 << (ERR_FIFO_OVERFLOW + overflow_port), "withdrawn word", 32'h1 << (ERR_MARKER + overflow_port));
+    expect_abort(32'h1 << (ERR_FIFO_OVERFLOW + overflow_port), "withdrawn word", 32'h1 << (ERR_MARKER + overflow_port),
+                 1'b1);
 
     // A pixel reset between frames flags nothing, also on the port whose FIFO
     // has lost a word, and the next frame is exact.
@@ -1889,28 +1955,36 @@ module hasel_dsc_tb;
       feed_frame(p, FAULT_NONE, 0);
   endfunction
 
-  // one clean frame on every port after an abort, and equal frame counts
+  // One clean frame on every port after an abort, and equal frame counts. No
+  // pixel follows the frame, so a stray word could only come from a
+  // transmitter running on, at once, and the monitors go on comparing every
+  // word until the next step sets them loose.
   task automatic recover(string what);
     for (int p = 0; p < PORTS; p++)
       resync(p);
     feed_good_frame();
     wait_resync_frames(1, 30000.0, what);
-    wait_quiet(300.0, 30000.0, what);
+    wait_quiet(100.0, 30000.0, what);
     for (int p = 1; p < PORTS; p++)
       if (mon_since_resync[p] != mon_since_resync[0])
         fail($sformatf("%s: ports finished %0d %0d %0d %0d frames after recovery", what, mon_since_resync[0],
                        mon_since_resync[1], mon_since_resync[2], mon_since_resync[3]));
   endtask
 
-  // abort flagged, outputs quiet, a clean frame, and nothing else flagged
-  task automatic expect_abort(logic [31:0] flag, string what, logic [31:0] may_also = '0);
+  // Abort flagged, outputs quiet, a clean frame, and nothing else flagged. An
+  // abort holds every transmitter in reset, so once the sources are drained a
+  // short quiet time suffices. A frame queued behind the aborted one starts
+  // again, and its first PHY word can follow the last pixel word taken by
+  // some 300 ns, so the outputs must then stay quiet for longer.
+  task automatic expect_abort(logic [31:0] flag, string what, logic [31:0] may_also = '0,
+                              logic frame_behind = 1'b0);
     logic [31:0] value;
     if (flag != 0) begin
       wait_error_bits(flag, 5000.0, value);
       if ((value & flag) == 0)
         fail($sformatf("%s: ERROR bit 0x%08h never set (ERROR 0x%08h)", what, flag, value));
     end
-    wait_quiet(300.0, 30000.0, what);
+    wait_quiet(frame_behind ? 300.0 : 100.0, 30000.0, what);
     recover(what);
     read_error(value);
     if ((value & ~may_also) != flag)
@@ -2004,7 +2078,7 @@ module hasel_dsc_tb;
         note(what);
         for (int q = 0; q < PORTS; q++)
           feed_frame(q, q == p ? fault : FAULT_NONE, fault_line);
-        expect_abort(32'h1 << (ERR_MARKER + p), what);
+        expect_abort(32'h1 << (ERR_MARKER + p), what, '0, fault == FAULT_EARLY_SOF);
       end
 
     // A stray word after a frame on port 0 while every port already holds the next frame: the
@@ -2142,7 +2216,7 @@ module hasel_dsc_tb;
       write_frame_set(0, 0);
       ready_low = 1'b0;
       commit_frame_set(0, 0, 1'b0);
-      wait_quiet(300.0, 30000.0, what);
+      wait_quiet(100.0, 30000.0, what);
       recover(what);
       read_error(status);
       if ((status & ~32'h3_F000) != 0)
@@ -2260,22 +2334,25 @@ module hasel_dsc_tb;
     int end_word;
     int next;
     real last_ns;
+    real offset;
     logic [31:0] value;
 
-    load_case(0, "smoke");
-    load_case(1, "bpp12");
+    // Two lines a frame hold more than the ports' skew and the sweep's 56
+    // words on either side of a frame's end.
+    load_case(0, "sweep8");
+    load_case(1, "sweep12");
     if (case_frames[0] == 0 || case_frames[1] == 0)
       return;
     for (int p = 0; p < PORTS; p++)
       for (int i = 0; i < pix_count[0][0]; i++)
         if (pix_mem[0][p][i] != pix_mem[1][p][i]) begin
-          fail("smoke and bpp12 differ in their pixels");
+          fail("sweep8 and sweep12 differ in their pixels");
           return;
         end
     start_case(0);
 
     // skewed ports, frames back to back
-    frames = 20;
+    frames = 14;
     reference = 0;
     for (int p = 0; p < PORTS; p++) begin
       skew[p] = p == 0 ? 0 : random_range(0, 64);
@@ -2297,11 +2374,13 @@ module hasel_dsc_tb;
       join_none
     end
 
-    // commits from 200 core cycles before to 200 after the last pixel word of
-    // frames 1, 4, 7, 10, 13 and 16 of the most delayed port
+    // Commits from 200 core cycles before to 200 after the last pixel word of
+    // frames 1, 3, 5, 7, 9 and 11 of the most delayed port. No frame starts
+    // while a send is in flight, and only the registers in which the two sets
+    // differ are written, so the next set is written well before its aim.
     next = 1;
     for (int c = 0; c < 6; c++) begin
-      target_frame = 1 + 3 * c;
+      target_frame = 1 + 2 * c;
       end_word = (target_frame + 1) * pix_count[0][0];
       lead = c == 0 ? 50 : c == 1 ? -56 : c == 2 ? 6 : random_range(-50, 56);
       write_frame_set(next, 0);
@@ -2309,8 +2388,12 @@ module hasel_dsc_tb;
       commit_frame_set(next, 0, 1'b1);
       wait_source_words(reference, end_word);
       last_ns = source_accept_ns[reference][(end_word - 1) % ACCEPT_LOG];
+      offset = (commit_start_ns[commits - 1] - last_ns) / core_period;
       $display("commit %0d of %s: %0.0f core cycles from the last pixel word of frame %0d", commits - 1,
-               case_name[next], (commit_start_ns[commits - 1] - last_ns) / core_period, target_frame);
+               case_name[next], offset, target_frame);
+      if (offset < -250.0 || offset > 250.0)
+        fail($sformatf("commit %0d started %0.0f core cycles from the last pixel word of frame %0d, outside the sweep",
+                       commits - 1, offset, target_frame));
       next = 1 - next;
     end
     wait_frames_done(frames, 60000.0, "commit sweep");
