@@ -1130,6 +1130,33 @@ module hasel_dsc_tb;
     always @(phy_data[p] or phy_ctrl[p])
       if (monitor_on && !tx_clk[p])
         fail($sformatf("port %0d: PHY pins changed while tx_clk%0d is low", p, p));
+
+    // The PHY window is timed as a same-edge check (a multicycle of 0 for setup
+    // and -1 for hold), which holds only if every pin leaves on the tx_clk edge
+    // that makes the falling edge of fwd_clk. A move is checked at the next
+    // rising edge of fwd_clk, because within one time step the two events come
+    // in either order.
+    realtime fwd_fall_ns = -1.0;
+    realtime pin_move_ns = -1.0;
+    realtime move_check_ns = 0.0;
+
+    always @(negedge fwd_clk[p])
+      fwd_fall_ns = $realtime;
+
+    // A plain level-sensitive block that calls no task is run by Verilator
+    // only when the signals it reads change, so the move is noted in a
+    // process of its own.
+    initial forever begin
+      @(phy_data[p] or phy_ctrl[p]);
+      pin_move_ns = $realtime;
+    end
+
+    always @(posedge fwd_clk[p]) begin
+      if (monitor_on && pin_move_ns >= move_check_ns && pin_move_ns != fwd_fall_ns)
+        fail($sformatf("port %0d: PHY pins moved at %0.3f ns, apart from the falling edge of fwd_clk%0d at %0.3f ns",
+                       p, pin_move_ns, p, fwd_fall_ns));
+      move_check_ns = $realtime;
+    end
   end
 
   // Four copies of one partition with equal inputs and clocks must agree in
