@@ -52,7 +52,7 @@ t7b  hasel_dsc    54ab8d3  routed          +127.3    0.0       -7.8    0        
 t7b  hasel_dsc    54ab8d3  sign-off        -12.9     -782.5    -14.0   ..        0      25,181 cells   t7b_hasel_dsc_signoff
 t7c  hasel_dsc    54ab8d3  ECO round 1     +128.1    0.0       +1.6    0         0      25,532 cells   t7b_hasel_dsc_signoff
 t7d  hasel_dsc    54ab8d3  ECO round 2     +128.1    0.0       +3.6    0         0      25,565 cells   t7b_hasel_dsc_signoff
-t7d  hasel_dsc    54ab8d3  sign-off        T7D_ROW
+t7d  hasel_dsc    54ab8d3  sign-off        -12.9     -782.5    -14.0   ..        0      25,565 cells   t7b_hasel_dsc_signoff
 ===  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
 
 In r2 the partition's WNS is that of clk_core, and its TNS includes one scan input of the transmit chain
@@ -93,3 +93,4 @@ t7b's sign-off row is its whole run (both modes, recorded): the worst setup and 
 pins through r6's views. t7c and t7d are t7b after one and two rounds of the ECO stage (``make
 ECO=1`` and ``ECO=2`` with the stage script of f1134f5), whose rows give clk_core at SS for
 setup and at FF for hold in the final reports; their RTL column is the flow's commit, as for t7b.
+t7d's sign-off row is its whole run; every hold check but the PHY pins' passes there.

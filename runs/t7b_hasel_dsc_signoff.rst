@@ -95,7 +95,39 @@ repair_design (62 slew misses with a 20% margin: 67 buffers, 15 resized) and hol
 (25 buffers), 722 nets routed again to 0 markers. Its final reports meet hold at FF (+1.6 ps)
 and leave three slews: 438.6 and 425.2 ps on a net that the round split with a repeater 14 um
 from its driver, after which the router took the long part up the 2.16 um gap between the die's
-west edge and port 0 on M3; and 345.9 ps in the register file. A second round (``make ECO=2``,
-t7d) repairs on the first round's extracted layout; its first try stopped in repair_design
-with EST-0104, because fill was removed after the parasitics were loaded, and fill now goes
-first.
+west edge and port 0 on M3; and 345.9 ps in the register file. A second round (``make ECO=2``, t7d) repaired on the first round's extracted layout (14 slew
+misses with the margin: 12 buffers; 4 hold buffers; 61 nets routed again to 0 markers). Its first
+try stopped in repair_design with EST-0104, because fill was removed after the parasitics were
+loaded; fill now goes first. The repeater's net improved from 438.6 to 359.9 ps but stays over
+the limit, since its long part still runs on M3 up the west gap. The net carries ``rst_core_n``
+from the west pin to the partitions.
+
+t7d's whole sign-off
+--------------------
+
+t7d ran the whole sign-off with ``--record`` from a checkout of 84e07ed (the bench there is the
+one before its run time was cut). Verdict: SIGNOFF OPEN, 26 checks pass, open: slack,
+electrical, levels; nothing fails.
+
+==============================  ===========================  ===========================
+Figure                          t7b                          t7d
+==============================  ===========================  ===========================
+Hold, func, SS / TT / FF        -1.1 / -0.4 / -7.8 ps        PHY pins only / PHY pins
+                                                             only / +3.6 ps
+Hold, shift, SS / TT / FF       -1.1 / -0.4 / -7.8 ps        +11.0 / +15.4 / +3.6 ps
+PHY pins through r6's views     -12.9 / -14.0 ps at SS       -12.9 / -14.0 ps at SS
+Slew over 320 ps at SS          20 pins (391.2 ps)           2 pins (359.9 ps)
+Placed cells                    25,181                       25,565
+DRC, LVS, routing, clocks       pass                         pass
+IR drop                         1.03%                        0.91%
+Power at TT                     201.7 mW                     71.0 mW (see below)
+==============================  ===========================  ===========================
+
+t7d's power and IR drop count each partition by its Liberty view only. The run found no sign-off
+of the partition for its GDS, which it reached through another folder than t7b's run did (the
+same file), so its levels check reads "no run of its own has judged this GDS" and the four
+partitions' own 32.67 mW each are left out. t7b's 201.7 mW is the figure to use.
+
+The flat checks on t7d with r6 match t7b's but for hold: clk_core +17.5 ps setup and +10.7 ps
+hold at SS, the PHY window -45.2 / -42.2 ps at SS and -14.3 / -11.8 ps at FF, clk_core skew
+139.0 ps and insertion 885.6 ps at SS; SLVT 15.0% of the top's 25,565 cells.

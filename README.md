@@ -19,8 +19,9 @@ a clean clone and have had a whole sign-off run in both modes, recorded in runs/
 - the top, t7b (on r6's views): 25 checks pass, among them DRC, LVS, IR drop, clocks, the
   gate-level runs and both mutant bars; the PHY window through the partition's views, 20 routed
   slews, hold at FF on scan inputs and the levels check stay open;
-- the top, t7d (t7b after two ECO rounds on the routed database): hold met everywhere and 2 slews
-  left; see its row below and runs/t7b_hasel_dsc_signoff.rst.
+- the top, t7d (t7b after two ECO rounds on the routed database), also recorded: 26 checks pass
+  and nothing fails; the PHY window through the views, 2 slews and the levels check stay open
+  (runs/t7b_hasel_dsc_signoff.rst).
 
 Flat timing across both levels passes clk_core at SS, and the PHY window (about +-60 ps against
 +-25 ps) and the clk_core insertion across the die (886 ps against 600 ps) are the main open
@@ -37,7 +38,7 @@ t6) are kept in runs/ for comparison.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Sustained pixel rate, slowest port | 510 Mpx/s | 510.000 Mpx/s (12 bpp, full-range noise); the bench fails below 510 | t7b sign-off bench |
-| Bench on the RTL | every run, under 40 s | BENCH_ROW | BENCH_RUN |
+| Bench on the RTL | every run, under 40 s | 12 of 12 runs pass; the runs take 36.0 s together on an almost idle machine (37.8 s at a load of 10 on 15 cores; 50.7 s before the cuts in run time) | sign-off bench, 7a7598f |
 | Gate-level bench, partition | every run, 4 starts, synthesized and final netlists | 24 of 24 pass | r6 sign-off |
 | Gate-level bench, top | the same | 24 of 24 pass (0 of 24 on t6, before the partition's assertions waited for the core reset) | t7b, t7d sign-off |
 | Coverage, lines / branches | 90% / 90% | 99.5% / 99.2% | t7b sign-off |
@@ -50,7 +51,7 @@ t6) are kept in runs/ for comparison.
 | Partition clk_core setup / hold, routed | 0 | +12.6 ps at SS / +0.7 ps at FF | r6 final reports |
 | Partition setup and hold, sign-off | 0, both modes | every path but the PHY window; shift +4.46 ns / +0.7 ps | r6 sign-off |
 | Top setup and hold, sign-off | 0, both modes | clk_core +127.3 ps at SS; hold -7.8 ps at FF on 12 scan inputs; PHY pins through r6's views -12.9 / -14.0 ps at SS | t7b sign-off |
-| Top setup and hold after the ECO rounds | 0, both modes | T7D_SLACK | t7d sign-off |
+| Top setup and hold after the ECO rounds | 0, both modes | hold met at every corner in both modes (+3.6 ps at FF); clk_core +128.1 ps at SS; PHY pins through r6's views -12.9 / -14.0 ps at SS | t7d sign-off |
 | Partition PHY window | ±20 ps (partition's share of ±25 ps) | setup -46.9 / hold -43.6 ps at SS, -28.2 / -24.9 at TT, -17.9 / -15.1 at FF | r6 sign-off |
 | PHY window, per-port table (flat) | ±25 ps at SS and FF | 0 of 4 ports: offsets -59.2 to +62.2 ps at SS, -28.8 to +31.3 at FF; PHY setup / hold at the rising edge at least 599.0 / 693.3 ps | t7d with r6, `check-phy-table` (t7b the same) |
 | Output multiplexer select before data | > 0 at SS and FF | 118.2 ps at SS, 68.0 ps at FF | r6, `check-outmux` |
@@ -60,9 +61,9 @@ t6) are kept in runs/ for comparison.
 | Data slew at SS | 320 ps | partition: 7 pins on test_mode, up to 365.7 ps; top: 20 pins, up to 391.2 ps (t7b), 2 pins at 359.9 and 339.6 ps after the ECO rounds (t7d) | r6, t7b, t7d sign-off |
 | Port buffers | every switching port | pass at both levels | r6, t7b sign-off |
 | Flat timing across both levels | 0 | clk_core +17.5 ps setup and +10.7 ps hold at SS; PHY window -45.2 / -42.2 ps at SS, -14.3 / -11.8 ps at FF | t7d with r6, `check-flat-timing` |
-| Static IR drop | 1.0% partition, 2.0% top | 0.64% partition, 1.03% top (VDD) | r6, t7b sign-off |
-| Power, workload run | (none) | 32.7 mW a partition, 201.7 mW the top (TT) | r6, t7b sign-off |
-| DRC / LVS | clean | pass at both levels (markers in rules that stock blocks break too are not judged) | r6, t7b sign-off |
+| Static IR drop | 1.0% partition, 2.0% top | 0.64% partition, 1.03% top (VDD) | r6, t7b sign-off (t7d 0.91%, with the partitions by their views only) |
+| Power, workload run | (none) | 32.7 mW a partition, 201.7 mW the top (TT) | r6, t7b sign-off (t7d's 71.0 mW leaves the partitions' own runs out) |
+| DRC / LVS | clean | pass at both levels (markers in rules that stock blocks break too are not judged) | r6, t7b, t7d sign-off |
 | SLVT share | 32% at most | 17.1% partition, 15.0% top; flops RVT, tree buffers LVT | r6, t7d, `check-cell-mix` |
 | Scan chains | 700 flops at most | 23 partition chains, 104 top chains flushed, at most 562 flops a chain | t7b with r6, `check-scan-flush` |
 | Four-state reset simulation | no control output unknown | 42 of 42 outputs known | t7b with r6, `check-reset-x` |
@@ -107,9 +108,10 @@ Each open item stands in signoff/pending with its figure.
   (600), with 139.0 ps of skew (100), flat on t7d. The farthest partition pin is 594 um from the
   west pin, which costs about 500 ps of trunk, and the partition adds 268 to 399 ps.
 - **Top slews.** After two ECO rounds two pins stay over 320 ps (359.9 and 339.6 ps at SS, about
-  the same at FF, so the wire dominates). Their net, part of the broadcast to the partitions,
-  runs from the band under the partitions up the 2.16 um gap between the die's west edge and port
-  0 on M3. The ECO rounds are not yet in the default run.
+  the same at FF, so the wire dominates). Their net carries `rst_core_n` from the west pin to the
+  partitions and runs from the band under the partitions up the 2.16 um gap between the die's
+  west edge and port 0 on M3. A wider rule on that net, or its buffers placed on the way above the
+  partitions, should mend it; the ECO rounds are not yet in the default run.
 - **Register proof.** 384 of 12,859 partition registers differ in sign-off's proof against the
   RTL. All were read: 382 read registers that synthesis merged with an equal twin or whose
   sign-extension bits it folded, which the proof cannot pair (each merge shown equal by
@@ -134,7 +136,12 @@ Each open item stands in signoff/pending with its figure.
   `scripts/flat_partition.sdc`, a copy that must be kept in step by hand. Icarus cannot run the
   RTL, so the four-state reset simulation runs on gate-level netlists.
 - **Not done.** The coding is not checked against the VESA C model, which is not on this machine.
-  CI takes longer than its 20-minute aim. MUTANT_TEXT
+  CI takes longer than its 20-minute aim. Mutants that survive the draws without a test
+  or a shown equivalence: in the partition's draw pe_stream_link.sv:55, pe_code.sv:324 and
+  pe_ingress.sv:108, with pe_ratebuf.sv:181 and :189 shown to have no effect at the ports by
+  reading only; in the top's draw pe_ingress.sv:136, pe_stream_ptr_sync.sv:47,
+  pe_tx_outmux.sv:25 and cfg_bcast.sv:47. The other survivors were judged equivalent by reading
+  the RTL, not by proof.
 
 ## Using it
 
