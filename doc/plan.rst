@@ -1241,12 +1241,21 @@ macros. Every macro at the top keeps a halo of 1.08 um.
 Frozen outlines
 ~~~~~~~~~~~~~~~
 
-The RTL is frozen with the outlines below. The partition's RTL has not
-changed since 507ed89, and the top's since 12c0179, where the parameter
+The RTL is frozen with the outlines below. The partition's logic has not
+changed since 507ed89, and the top's RTL since 12c0179, where the parameter
 words stopped carrying their always-zero bits across the clock crossing and
-those bits were tied at the top. A
-later RTL change needs a reason from a report, a review finding or a failing
-test, and is listed in the README with that reason.
+those bits were tied at the top. A later RTL change needs a reason from a
+report, a review finding or a failing test, and is listed in the README with
+that reason.
+
+Since the freeze one change was made, for a failing check. At the top the
+partitions are simulated as RTL from a random start, and the assertions of
+``pe_ssm`` and ``pe_entropy`` fired at the first clock edge, because their
+disable was the stream reset alone, which is made synchronously from flops
+that still hold their power-up state at that edge. The assertions now also
+stay off while the partition's core reset is asserted, which reaches them
+through a new input that only the assertions read (4e0eb48). Synthesis leaves
+the logic as it was, and the top's gate-level runs pass 24 of 24 (t7b).
 
 .. list-table::
    :header-rows: 1
