@@ -7,7 +7,7 @@ four PHY lane groups of 16 data and 2 control bits with a forwarded clock. It is
 and twelve SRAM macros of its own (four input FIFOs and eight line buffers); each partition holds
 two rate-buffer macros.
 
-![port engine after routing, run r6](runs/r6_port_engine_route.png)
+![the top with its four partitions after routing, run t7b](runs/t7b_hasel_dsc_route.png)
 
 The design is **not signed off**. The RTL is **frozen** (partition logic since 507ed89, top since
 12c0179; outlines in doc/plan.rst, *Frozen outlines*); since then only the partition's assertions
@@ -152,10 +152,10 @@ Tools the project needs: the `signoff` command (the project's sign-off), OpenROA
 | Command | What it does |
 |---|---|
 | `make ci` | the CI run (also `.ci/run`): sign-off of sources, bench, coverage and mutants at both levels, the partition's flow through placement with its stage checks, early sign-off at both levels, the floorplan and scan check with its failing case |
-| `make place`, `make route`, `make final` | the flow of both levels under build/flow/$(RUN) up to that stage; `ECO=1` adds the top's ECO stage |
+| `make place`, `make route`, `make final` | the flow of both levels under build/flow/$(RUN) up to that stage; `ECO=1` or `ECO=2` add one or two rounds of the top's ECO stage ahead of its final stage (t7d was made with two) |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and the SDC of both modes |
 | `make signoff` | the flow to GDS and the sign-off command on both levels |
-| `make checks`, `make check-cases` | the project's own checks on a run, and each check on its failing case |
+| `make checks`, `make check-cases` | the project's own checks on a run (`RUN=...`), among them flat timing, the per-port PHY table, the clock trees and the hold cuts inside one clock, and each check on its failing case |
 | `python3 model/hasel.py check` | model self-check on every case |
 
 `build/` may be a link to a cache folder; every stage reruns when the content of its inputs
