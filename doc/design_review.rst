@@ -84,7 +84,8 @@ only once its run passes.
        in flight, back-pressure reaches ``pix_ready``, releases cross as a
        count, and a pixel word that the source withdraws is flagged.
      - bench ``stall`` on the ``highwater`` case (``tx_clk2`` stopped for
-       10 us in line 0, ``pix1_valid`` low for 10 us in line 2): nothing
+       10 us in line 0 and then run in eight short bursts, ``pix1_valid``
+       low for 10 us in line 2): nothing
        lost, no flag, frames bit-exact, and a refused word that the source
        withdraws sets the overflow flag and aborts with exact recovery
      - ``stall`` passes

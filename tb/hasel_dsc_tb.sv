@@ -1875,6 +1875,16 @@ module hasel_dsc_tb;
     if (!held)
       fail($sformatf("pixel ports not all held back after 10 us with tx_clk2 stopped (valid %b, ready %b)", pix_valid,
                      pix_ready));
+
+    // Short bursts of tx_clk2 free a few slots at a time, so port 2 keeps popping
+    // groups with its rate buffers nearly full. Each burst must not let in more
+    // groups than the free slots can take.
+    for (int k = 0; k < 8; k++) begin
+      tx_run[2] = 1'b1;
+      #150.0;
+      tx_run[2] = 1'b0;
+      #250.0;
+    end
     tx_run[2] = 1'b1;
     wait_frames_done(3, 40000.0, "tx_clk2 stop");
     if (fail_count > 0)
