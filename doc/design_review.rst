@@ -241,3 +241,50 @@ given a review of their own, so the table above does not cover them.
   the rising-edge flops, so they no longer move at the falling edge of ``tx_clk`` while the chains
   shift. One select driver beside the pins feeds all 38 gates, and the PHY pins carry no port
   buffers (RTL of 507ed89).
+
+Surviving mutants
+-----------------
+
+The sign-off draws leave the survivors below (top draw on t7d, partition draw on r6). A survivor
+that changes what the ports do gets a better test. For the others the table gives the reason it
+cannot change port behaviour that the specification defines. Two of these reasons were shown by a
+property-directed proof of a miter of the module and its mutant (abc ``pdr``), run outside the
+repository; the rest are arguments from the RTL and are not proved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Mutant
+     - Outcome
+   * - pe_ingress.sv:108, ``groups_in_flight`` held at 0 (partition)
+     - caught since 1381345: after the 10 us stop, ``tx_clk2`` runs in short bursts in the
+       ``stall`` run, and the room check that ignores groups in flight overflows (shown on a
+       hand-built mutant; no partition mutant run since)
+   * - pe_ingress.sv:136, ``sof_go`` held at 1 (top)
+     - equivalent: the stray flag is read only in the discard state, which every path into it
+       clears first in both versions (proved by the miter)
+   * - pe_ingress.sv:206, ``pop_pixel`` inverted (partition)
+     - equivalent while the FIFO keeps an untaken head unchanged, which ``pix_fifo`` does and
+       ``head_ok`` already relies on (proved by the miter under that rule)
+   * - pe_stream_ptr_sync.sv:47, reset value bit 1 (top)
+     - equivalent by argument: the descriptor pointer can only read valid too early, and the line
+       release that the transmitter also waits for always follows its own descriptor
+   * - cfg_bcast.sv:47, ``snapshot_index[4]`` inverted (top)
+     - equivalent by argument: the words go out in another order that still ends at word 63, each
+       with its own address, and the copy is taken only at a frame start
+   * - pe_quant.sv:382 (two mutants, partition)
+     - equivalent by argument: the values written at a line's end are overwritten by the next
+       line's first group before they are read
+   * - pe_code.sv:324 (partition)
+     - equivalent by argument: a supergroup's flatness never completes before the previous
+       supergroup's last group starts
+   * - pe_ratebuf.sv:181 and :189 (partition)
+     - only idle words move (a line mark one cycle late, one read in flight instead of two),
+       which the interface allows anywhere between words
+   * - pe_stream_link.sv:55 (partition)
+     - not settled: ``link_up`` can rise for one cycle after a flush, which shows only if a frame
+       starts within about two cycles of an abort; no test reaches that case
+   * - pe_tx_outmux.sv:19 and :25 (both draws)
+     - not visible without delays: the output stage's values match in every time step; only
+       timing analysis or a gate-level scan-shift simulation could show them

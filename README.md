@@ -136,12 +136,10 @@ Each open item stands in signoff/pending with its figure.
   `scripts/flat_partition.sdc`, a copy that must be kept in step by hand. Icarus cannot run the
   RTL, so the four-state reset simulation runs on gate-level netlists.
 - **Not done.** The coding is not checked against the VESA C model, which is not on this machine.
-  CI takes longer than its 20-minute aim. Mutants that survive the draws without a test
-  or a shown equivalence: in the partition's draw pe_stream_link.sv:55, pe_code.sv:324 and
-  pe_ingress.sv:108, with pe_ratebuf.sv:181 and :189 shown to have no effect at the ports by
-  reading only; in the top's draw pe_ingress.sv:136, pe_stream_ptr_sync.sv:47,
-  pe_tx_outmux.sv:25 and cfg_bcast.sv:47. The other survivors were judged equivalent by reading
-  the RTL, not by proof.
+  CI takes longer than its 20-minute aim. Of the survivors of both mutant draws one now has a test
+  (pe_ingress.sv:108); two are shown equivalent by a proof run outside the repository, the others
+  by argument only, and pe_stream_link.sv:55 is not settled (doc/design_review.rst, *Surviving
+  mutants*). The partition's draw has not been rerun since its new test.
 
 ## Using it
 
