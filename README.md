@@ -38,11 +38,11 @@ t6) are kept in runs/ for comparison.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Sustained pixel rate, slowest port | 510 Mpx/s | 510.000 Mpx/s (12 bpp, full-range noise); the bench fails below 510 | t7b sign-off bench |
-| Bench on the RTL | every run, under 40 s | 12 of 12 runs pass; the runs take 36.0 s together on an almost idle machine (37.8 s at a load of 10 on 15 cores; 50.7 s before the cuts in run time) | sign-off bench, 7a7598f |
+| Bench on the RTL | every run, under 40 s | 12 of 12 runs pass; the runs take 36.5 s together on an idle machine (36.0 s at 7a7598f, before the stall run's bursts; 50.7 s before the cuts in run time) | sign-off bench, 395dcee |
 | Gate-level bench, partition | every run, 4 starts, synthesized and final netlists | 24 of 24 pass | r6 sign-off |
 | Gate-level bench, top | the same | 24 of 24 pass (0 of 24 on t6, before the partition's assertions waited for the core reset) | t7b, t7d sign-off |
 | Coverage, lines / branches | 90% / 90% | 99.5% / 99.2% | t7b sign-off |
-| Mutants, top-level draw | 85% of 30, 70% of 20 control | 26 of 30, 20 of 20 | t7b, t7d sign-off |
+| Mutants, top-level draw | 85% of 30, 70% of 20 control | 26 of 30, 20 of 20 | t7b, t7d sign-off; 395dcee |
 | Mutants, partition-level draw | 85% of 30, 70% of 20 control | 26 of 30, 15 of 20 | r6 sign-off |
 | Partition cells (synthesis, without buffers and ties) | 84,000 at most (1.5 x 56,000), 28,000 planned | 67,576 (72,331 with buffers) | r6 |
 | Top cells (synthesis, own logic) | 45,000 at most, 15,000 planned | 17,186 (25,181 routed, 25,565 after the ECO rounds) | t7b, t7d |
