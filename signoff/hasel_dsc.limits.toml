@@ -107,3 +107,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_port_mpx_per_s"
 min = 510.0
+
+# L-shaped outline frozen with the RTL: die 696.33 x 279.18 um with a 465.05 x 102.06 um notch;
+# the figure counts the bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 194402.0

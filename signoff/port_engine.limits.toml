@@ -43,3 +43,8 @@ uncertainty_ns = [0.008, 0.060]
 [[timing.clock]]
 name = ["fwd_clk*"]
 uncertainty_ns = [0.008, 0.008]
+
+# outline frozen with the RTL at 54% starting utilization: die 164.92 x 132.30 um
+[[goal]]
+figure = "die_area_um2"
+max = 21820.0
