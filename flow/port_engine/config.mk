@@ -17,5 +17,5 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-# register arrays keep their words' names
-export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_memories.tcl
+# register arrays keep their words' names, and registers with an equal twin stay apart
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_registers.tcl

@@ -231,18 +231,33 @@ module pe_ratectl
   logic [3:0] pc0_pick;
   logic [1:0] pc0_load [4];
   logic [1:0] start_load [4];
-  logic [1:0] x2_load [4];
+  logic [1:0] x2_load_buffer;
+  logic [1:0] x2_load_remaining;
 
   for (genvar i = 0; i < 4; i++) begin : g_state_select
-    pe_code_select #(.WIDTH(7)) u_select (
+    pe_code_select #(.WIDTH(5)) u_select (
       .clk   (clk),
       .rst_n (rst_n),
       .next  ({sched[K_PC0], sched[K_PC0], sched[K_PC0 - 1],
-               sched[K_START] && frame_first_t, sched[K_START - 1] && frame_first_t,
-               sched[K_X2], sched[K_X2 - 1]}),
-      .q     ({pc0_pick[i], pc0_load[i], start_load[i], x2_load[i]})
+               sched[K_START] && frame_first_t, sched[K_START - 1] && frame_first_t}),
+      .q     ({pc0_pick[i], pc0_load[i], start_load[i]})
     );
   end
+
+  // X2 writes only the buffer and the remaining budget
+  pe_code_select #(.WIDTH(2)) u_select_x2_buffer (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .next  ({sched[K_X2], sched[K_X2 - 1]}),
+    .q     (x2_load_buffer)
+  );
+
+  pe_code_select #(.WIDTH(2)) u_select_x2_remaining (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .next  ({sched[K_X2], sched[K_X2 - 1]}),
+    .q     (x2_load_remaining)
+  );
 
   always_comb begin
     pc0_buffer = pc0_pick[0] ? buffer16[1] : buffer16[0];
@@ -627,7 +642,7 @@ module pe_ratectl
 
     clock_gate u_buffer_gate (
       .clk     (clk),
-      .en      (start_load[0][s] || pc0_load[0][s] || x2_load[0][s]),
+      .en      (start_load[0][s] || pc0_load[0][s] || x2_load_buffer[s]),
       .test_en (test_en),
       .gclk    (buffer_clk)
     );
@@ -641,7 +656,7 @@ module pe_ratectl
 
     clock_gate u_remaining_gate (
       .clk     (clk),
-      .en      (start_load[2][s] || pc0_load[2][s] || x2_load[2][s]),
+      .en      (start_load[2][s] || pc0_load[2][s] || x2_load_remaining[s]),
       .test_en (test_en),
       .gclk    (remaining_clk)
     );
