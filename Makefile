@@ -87,7 +87,8 @@ port_engine-pdn: $(PE)/3_pdn.odb
 port_engine-place: $(PE)/4_place.odb
 port_engine-views: $(PE)/port_engine.lef
 
-$(PE)/synth.md5: STAMP_INPUTS = $(PE_RTL) flow/asap7.mk flow/port_engine/config.mk flow/cells/clock_gate.v flow/synth_memories.tcl
+$(PE)/synth.md5: STAMP_INPUTS = $(PE_RTL) flow/asap7.mk flow/port_engine/config.mk flow/cells/clock_gate.v flow/synth_memories.tcl \
+                               flow/synth_registers.tcl
 $(PE)/1_synth.v: $(PE)/synth.md5
 	rm -rf $(PE)/orfs
 	$(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/port_engine/config.mk WORK_HOME=$(abspath $(PE)/orfs) \
@@ -113,8 +114,7 @@ $(PE)/4_place.odb: $(PE)/place.md5
 	$(call stage,port_engine,$(PE)/3_pdn.odb,$@,flow/place.tcl)
 
 # abstract views for the top, written from the routed partition, one corner a session
-$(PE)/views.md5: STAMP_INPUTS = $(PE)/6_final.odb $(PE)/6_final.spef $(OPEN) flow/abstract.tcl constraints/port_engine.func.sdc \
-                                constraints/port_engine.views.sdc
+$(PE)/views.md5: STAMP_INPUTS = $(PE)/6_final.odb $(PE)/6_final.spef $(OPEN) flow/abstract.tcl constraints/port_engine.func.sdc
 $(PE)/views.md5: $(PE)/6_final.odb
 $(PE)/port_engine.lef: $(PE)/views.md5
 	$(call stage,port_engine,$(PE)/6_final.odb,$(PE)/port_engine_slow.lib,flow/abstract.tcl)
@@ -186,7 +186,7 @@ $(2)/6_final.odb: $(2)/final.md5
 # reports of both modes at both corners, and the SDC of each mode
 $(2)/reports/8_final_%_summary.txt: $(2)/6_final.odb flow/final_report.tcl flow/report.tcl \
                                     constraints/$(1).func.sdc constraints/$(1).shift.sdc \
-                                    $(wildcard constraints/$(1).func.phy.sdc) $(3)
+                                    $(3)
 	$$(call report,$(1),$$(word 1,$$(subst _, ,$$*)),$$(word 2,$$(subst _, ,$$*)))
 
 $(1)-cts: $(2)/5_cts.odb

@@ -18,7 +18,7 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 250 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
-# transmit clocks and the forwarded clocks, each tx_clk inverted by its output multiplexer
+# transmit clocks and the forwarded clocks, each tx_clk inverted by its partition's inverter chain
 # The window check launches data and forwarded clock on one tx_clk edge, so their jitter is common.
 foreach p $ports_of_engine {
   create_clock -name tx_clk$p -period 2469 [get_ports tx_clk$p]
@@ -90,16 +90,15 @@ if {[info exists ::flow_test_inputs_free]} {
 # scan ports, half the period of each chain's clock
 # Chains 23p to 23p+21 run on the core clock through port p and 23p+22 on its transmit clock.
 # The top's own chains are 92 to 100 on the core clock, 101 on the pixel clock and 102 and 103
-# on pclk. A transmit chain starts with falling-edge flops, so its scan input is launched on
-# the falling edge of its clock.
+# on pclk.
 set core [at_mean_arrival clk_core]
 set core_chains {}
 foreach p $ports_of_engine {
   for {set chain [expr {23 * $p}]} {$chain < 23 * $p + 22} {incr chain} { lappend core_chains $chain }
   set transmit [at_mean_arrival tx_clk$p]
   set chain [expr {23 * $p + 22}]
-  set_input_delay {*}$transmit -clock_fall -max 1235 [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$transmit -clock_fall -min 0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$transmit -max 1235 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$transmit -min 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$transmit -max 1235 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$transmit -min 0 [get_ports "scan_out\[$chain\]"]
 }
@@ -128,8 +127,9 @@ set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # PHY outputs against their forwarded clocks
-# Data and forwarded clock change on the same rising tx_clk edge through the same multiplexer
-# select arc, so the check compares them on that edge (the falling edge of fwd_clk at the pin).
+# Data and forwarded clock change on the same rising tx_clk edge, the data from the partition's
+# pin flops and the clock through its inverter chain on the flops' leaf, so the check compares
+# them on that edge (the falling edge of fwd_clk at the pin).
 foreach p $ports_of_engine {
   set phy_outputs [get_ports "phy${p}_data\[*\] phy${p}_ctrl\[*\]"]
   set_output_delay -clock fwd_clk$p -clock_fall -max -25 $phy_outputs

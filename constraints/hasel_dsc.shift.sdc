@@ -64,13 +64,12 @@ foreach {arrival group} [list $core [get_ports $core_chains] $pixel $pixel_ports
   set_output_delay {*}$arrival -min 0 $outputs
 }
 
-# A transmit chain starts with falling-edge flops, so its scan input is launched on the falling
-# edge.
+# transmit chains and PHY pins
 foreach p $ports_of_engine {
   set transmit [at_mean_arrival tx_clk$p]
   set chain [expr {23 * $p + 22}]
-  set_input_delay {*}$transmit -clock_fall -max 5000 [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$transmit -clock_fall -min 0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$transmit -max 5000 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$transmit -min 0 [get_ports "scan_in\[$chain\]"]
   set outputs [get_ports "scan_out\[$chain\] phy${p}_data\[*\] phy${p}_ctrl\[*\]"]
   set_output_delay {*}$transmit -max 5000 $outputs
   set_output_delay {*}$transmit -min 0 $outputs

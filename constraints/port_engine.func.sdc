@@ -10,7 +10,7 @@ create_clock -name tx_clk -period 2469 [get_ports tx_clk]
 set_clock_uncertainty -setup 60 [get_clocks tx_clk]
 set_clock_uncertainty -hold 8 [get_clocks tx_clk]
 
-# forwarded clock, tx_clk inverted by its output multiplexer
+# forwarded clock, tx_clk inverted by its chain of five inverters
 # The window check launches data and forwarded clock on one tx_clk edge, so their jitter is common.
 create_generated_clock -name fwd_clk -source [get_ports tx_clk] -divide_by 1 -invert [get_ports fwd_clk]
 set_clock_uncertainty 8 [get_clocks fwd_clk]
@@ -81,29 +81,24 @@ set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max 667 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 
-# The transmit chain starts with the output stage's falling-edge flops, so its scan input is
-# launched on the falling edge of tx_clk and keeps a whole period to its first flop.
+# transmit chain
 set transmit [at_mean_arrival tx_clk]
-set_input_delay {*}$transmit -clock_fall -max 1482 [get_ports {scan_in[22]}]
-set_input_delay {*}$transmit -clock_fall -min 0 [get_ports {scan_in[22]}]
+set_input_delay {*}$transmit -max 1482 [get_ports {scan_in[22]}]
+set_input_delay {*}$transmit -min 0 [get_ports {scan_in[22]}]
 set_output_delay {*}$transmit -max 1482 [get_ports {scan_out[22]}]
 set_output_delay {*}$transmit -min 0 [get_ports {scan_out[22]}]
 
 # PHY outputs against the forwarded clock
-# Data and forwarded clock change on the same rising tx_clk edge through the same multiplexer
-# select arc, so the check compares them on that edge (the falling edge of fwd_clk at the pin).
-# The partition's window is 20 ps, inside the top's 25 ps, to leave room for the top's wires.
+# Data and forwarded clock change on the same rising tx_clk edge, the data from flops and the
+# clock through its inverter chain on the same leaf of the tree, so the check compares them on
+# that edge (the falling edge of fwd_clk at the pin). The partition's window is 22 ps, inside the
+# top's 25 ps, to leave room for the top's band buffers and wires.
 set phy_outputs [get_ports {phy_data[*] phy_ctrl[*]}]
-set_output_delay -clock fwd_clk -clock_fall -max -20 $phy_outputs
-set_output_delay -clock fwd_clk -clock_fall -min 20 $phy_outputs
+set_output_delay -clock fwd_clk -clock_fall -max -22 $phy_outputs
+set_output_delay -clock fwd_clk -clock_fall -min 22 $phy_outputs
 # The testbench fails any pin move outside the time step of a falling edge of fwd_clk.
 set_multicycle_path 0 -setup -to $phy_outputs
 set_multicycle_path -1 -hold -to $phy_outputs
-
-# A data input of a pin's multiplexer changes only while the other input is selected, so its
-# arc never moves the pin. The testbench asserts this on every pin.
-set_false_path -through [get_pins {*g_pin*/u_mux/A2 *g_pin*/u_mux/B2 *g_pin*/u_mux/C1 *g_pin*/u_mux/C2}] \
-  -to $phy_outputs
 
 # resets
 # Each reset is asserted asynchronously and released through a reset synchronizer in its domain.

@@ -54,11 +54,10 @@ set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 5000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
-# The transmit chain starts with falling-edge flops, so its scan input is launched on the
-# falling edge.
+# transmit chain and PHY pins
 set transmit [at_mean_arrival tx_clk]
-set_input_delay {*}$transmit -clock_fall -max 5000 [get_ports {scan_in[22]}]
-set_input_delay {*}$transmit -clock_fall -min 0 [get_ports {scan_in[22]}]
+set_input_delay {*}$transmit -max 5000 [get_ports {scan_in[22]}]
+set_input_delay {*}$transmit -min 0 [get_ports {scan_in[22]}]
 set_output_delay {*}$transmit -max 5000 [get_ports {scan_out[22] phy_data[*] phy_ctrl[*]}]
 set_output_delay {*}$transmit -min 0 [get_ports {scan_out[22] phy_data[*] phy_ctrl[*]}]
 
@@ -76,9 +75,3 @@ set_max_delay 10000 -ignore_clock_latency -from $descriptors
 # scripts/exceptions_hold.tcl cannot time: OpenSTA passes no rising edge through their clock gates
 # while the test enable is held at 1.
 set_false_path -hold -from $descriptors
-
-# PHY output stage in test mode
-# Test mode holds every data pin's select-1 term off, so its multiplexer computes
-# in_low | (in_high & in_low), which is in_low. The falling-edge flop's arcs through A2 and the
-# consensus term C1 can never move a pin.
-set_false_path -through [get_pins {*g_pin*/u_mux/A2 *g_pin*/u_mux/C1}] -to [get_ports {phy_data[*] phy_ctrl[*]}]

@@ -184,8 +184,8 @@ last column while the logic that drives it is in reset.
      - chain outputs, same order as ``scan_in``
      -
 
-``fwd_clk<p>`` runs whenever ``tx_clk<p>`` runs, in reset too, because its
-multiplexer has constant inputs. ``scan_in`` bits 100:92 are ``clk_core``
+``fwd_clk<p>`` runs whenever ``tx_clk<p>`` runs, in reset too, because it is
+``tx_clk<p>`` through a chain of inverters. ``scan_in`` bits 100:92 are ``clk_core``
 chains, bit 101 the ``clk_pix`` chain and bits 103:102 the ``pclk`` chains.
 Within a partition's 23 bits, bits 21:0 are ``clk_core`` chains and bit 22 is
 the ``tx_clk`` chain.
@@ -732,13 +732,13 @@ All ports named with a clock are sampled or driven at its rising edge.
      - out
      - 1
      -
-     - ``tx_clk`` inverted through the output multiplexer
+     - ``tx_clk`` inverted through a chain of five inverters
    * - ``scan_en``, ``test_mode``
      - in
      - 1
      -
-     - scan shift enable, test mode; in test mode the PHY data and control pins follow the
-       rising-edge flops of the output stage
+     - scan shift enable, test mode; the PHY data and control pins follow the output stage's
+       rising-edge flops in test mode as in functional mode
    * - ``scan_in``
      - in
      - 23

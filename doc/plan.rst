@@ -601,7 +601,7 @@ bits.
      - no target
      - top tree
 
-Flops are RVT. Clock buffers are LVT, whose delay at SS is about a fifth
+Flops are RVT, except the PHY output stage's, which are SLVT (see below). Clock buffers are LVT, whose delay at SS is about a fifth
 below RVT's, because the partition's tree and the top's trunk together must
 stay within the 600 ps insertion target. The partition's clock tree is built once, so
 every copy has the same insertion, and the top trunk balances its four
@@ -629,86 +629,94 @@ Output stage and forwarded clock
 
 The PHY samples on the rising edge of ``fwd_clk<p>``, half a period after
 launch, and every data and control pin must arrive within 25 ps of that
-port's ``fwd_clk`` falling edge at the pins, at SS and FF. To hold that
-window, all 19 pins of a port leave through one 2:1 multiplexer each, placed
-at the pin, with ``tx_clk`` on the select.
+port's ``fwd_clk`` falling edge at the block's pins, at SS and FF. Each of the
+18 data and control pins comes straight from a rising-edge flop at the pin,
+through one port buffer. The forwarded clock is ``tx_clk`` through a chain of
+five inverters (two INVx1 and three INVxp67) and a port buffer of its own. The
+flops and the chain hang on one leaf of the partition's ``tx_clk`` tree, so the
+flops launch and the chain inverts the same clock edge, taken from the same
+net. At the top every pin, the forwarded clock too, gets one more buffer in the
+band between the partitions and the die edge. Flops, chain and buffers are
+SLVT, because a shorter stage varies less.
 
-* For ``fwd_clk<p>`` the inputs are the constants 0 (select 1) and 1
-  (select 0), so the pin is ``tx_clk`` inverted.
-* For each data or control pin the select-1 input is a falling-edge flop that
-  takes the next word half a cycle early, and the select-0 input is a
-  rising-edge flop that takes the same word at the rising edge.
+The window check compares a pin's late arrival with the forwarded clock's
+early arrival, and the other way round, with 5% derates on every cell and
+wire. On the clock tree up to the leaf both arrivals follow the same clock
+path, and the timer gives the common part back (clock reconvergence
+pessimism removal), so only the flop's clock-to-output and the chain are
+compared, with the buffers after them. The chain's length sets where the
+forwarded clock's falling edge lies between the pins' rising and falling
+edges. The flop's clock-to-output differs between a rising and a falling pin
+by 2.5 ps at SS, and the chain is sized to sit between them at SS and at FF.
 
-Every pin therefore changes on the rising edge of ``tx_clk`` through the same
-select arc. Only the select gates, the multiplexers and the output wires are
-not shared.
+Why not a multiplexer
+^^^^^^^^^^^^^^^^^^^^^
 
-Each multiplexer takes the select through two gates of its own, an AND gate
-into the select-1 term and a NAND gate into the select-0 term. A pin that
-rises is switched through the first and a pin that falls, like ``fwd_clk``,
-through the second, so the two gates are sized to match. With the 10 fF pin
-load of the constraints, the gate choices compare as follows (typical wires
-left out, from ``scripts/select_gates.py``).
+Runs r3 to r6 had a 2:1 multiplexer at each pin, with ``tx_clk`` on its select,
+a falling-edge flop on one input and a rising-edge flop on the other. Every
+pin then changed through the select arc. That path starts at the ``tx_clk``
+pin as data, not as a clock, so no common-path credit applies, even to the
+buffer that drives all 38 select gates. Its late and early arrivals differ by
+the derates over the whole 150 to 215 ps from the pin, by the spread of each
+gate's input capacitance, which the kit gives as a range, and by the worst and
+best states of the AO222 multiplexer's arcs, which the timer takes for a data
+pin but not for the forwarded clock's constant inputs. On r6 the partition
+missed its window by 46.9 ps at SS, and flat at the top the pins lay 59 ps
+before to 62 ps after the forwarded clock.
 
-======================  ============  ============  ============
-Select gates            Skew SS (ps)  Skew TT (ps)  Skew FF (ps)
-======================  ============  ============  ============
-wire and INVx2          -29.9         -17.9         -11.1
-AND2x2 and NAND2x1      -8.0          -3.7          -1.5
-AND2x2 and NAND2x2      -6.1          -2.3          -0.3
-======================  ============  ============  ============
+``scripts/output_stage.py`` times each candidate stage, one port of 18 pins and
+the forwarded clock, from the kit's Liberty at SS and FF, with the
+constraints' window, uncertainty and derates and the wire loads of r6. The
+multiplexers' data inputs are driven like flop outputs, so the timer takes the
+states and merges the slews as sign-off does. The table gives the window's
+worst setup and hold slack against the top's 25 ps, the length of the
+forwarded clock's path and how far its late arrival lies after its early one.
 
-The first row is the stage of run r3, which had only an inverter on the
-select-0 side. The stage now uses AND2x2 and NAND2x2. The gates' second input
-is an enable, ``~test_mode`` for data and control and a constant 1 for
-``fwd_clk``. In test mode the data pins therefore stay on the rising-edge
-flops, which shift in the transmit chain, and move only at the rising edge,
-while ``fwd_clk`` keeps running.
+==============================================  ======  ======  ======  =====  ======
+Candidate                                       Corner  Setup   Hold    Path   Spread
+==============================================  ======  ======  ======  =====  ======
+r6 stage: AND and NAND select gates, AO222, RVT  SS     -37.3   -37.8   215.5  49.2
+r6 stage                                        FF      -8.2    -8.5   101.9  23.2
+r6 stage in SLVT                                SS     -15.6   -14.7   130.6  28.9
+NAND multiplexer, inverter at each pin, SLVT    SS      -6.9   -14.3   122.4  23.5
+NAND multiplexer, two select drivers, SLVT      SS     -10.0    -5.8   113.7  23.9
+the same in the top's band, SLVT                SS      -8.3    -3.4    93.9  21.5
+flops on the clock's leaf, RVT                  SS     -16.8    -3.0   197.1  34.0
+flops on the clock's leaf, SLVT                 SS       2.4     2.0   125.5  21.1
+flops on the clock's leaf, SLVT                 FF       8.5     8.9    70.3  11.0
+the same, partition alone (22 ps)               SS       1.0     1.3   105.7  18.7
+==============================================  ======  ======  ======  =====  ======
 
-One buffer in the middle of the stage drives all 38 select gates from
-``tx_clk``, so data and forwarded clock share the path up to its output. The
-tree builder leaves it out, and the flow puts it back on the clock's root net
-after the tree. A second buffer beside it drives the 36 enable pins, because
-the test-mode inverter alone left the farthest of them at 321.9 ps of slew on
-r5. Every PHY pin has its own port buffer (BUFx4f), as sign-off requires of
-every switching port. The port buffers, multiplexers and select gates are
-placed by script in the four rows above their pins and fixed, so every pin has
-the same cells and the same short wiring. On run r3 the flow's own port
-buffers sat wherever the placer put them, with up to 7 fF of wire between
-multiplexer and buffer, and the data pins reached their pins up to 84 ps after
-``fwd_clk`` at SS. On r5 the multiplexers drove their pins directly.
+Without credit a path's late arrival lies 18 to 23% of its length after its
+early one at SS, so a clock-as-data path can hold 17 ps (the window less the
+forwarded clock's 8 ps) only if it is shorter than about 75 to 90 ps. The
+shortest multiplexer stage that we found, NAND gates only with no complex gate
+and both select polarities driven from the pin, is 94 ps long in the top's
+band and 114 ps in the partition, and both miss by 3 to 10 ps before any
+routing. The flops on the forwarded clock's leaf leave about 100 ps after the
+leaf without credit, and meet the window at both corners, with 2.0 ps to spare
+at SS in this estimate. The spare is small, so the chain's sizes are checked
+again on the routed partition.
 
-At the top, every PHY pin gets one more BUFx4f in a band of eight rows between
-the die edge and the partitions, centred under its partition pin, so all 76
-pins have the same cell and the same wiring. At SS on placement (run t8, with
-r5's partition) it adds 44.8 to 46.6 ps from partition pin to block pin, the
-same on every pin within 0.2 ps. Because the partition's output no longer
-drives the 10 fF pin load itself, the block pins move only 10.2 to 13.8 ps
-later than on t6, and a rising data pin leads the forwarded clock's falling
-edge by 3.5 ps more than before.
+=======================================  =========  =========  =========  =========
+Stage (ps)                               SS early   SS late    FF early   FF late
+=======================================  =========  =========  =========  =========
+``tx_clk`` pin to the leaf (common)      22.6       27.3       13.5       16.0
+flop, clock to a rising pin              46.5       53.4       26.9       30.4
+flop, clock to a falling pin             44.0       50.8       24.7       28.1
+chain of five inverters                  44.5       54.9       24.7       30.3
+port buffer of a pin                     19.4       22.1       11.0       12.4
+port buffer of the forwarded clock       19.4       22.5       11.0       12.6
+band buffer at the top                   24.5       27.2       13.5       15.0
+=======================================  =========  =========  =========  =========
 
-At the falling edge of ``tx_clk`` the select moves back to the rising-edge
-flop while both inputs hold the same value. A plain AND-OR multiplexer can
-glitch there, so the multiplexer is hazard-free. It carries the consensus
-term, ``out = (s & f) | (!s & r) | (f & r)``, which holds the output while
-``s`` switches between equal inputs. The consensus term only covers the
-switch if neither input moves while the select switches. Sign-off timing
-therefore checks at both corners that the select switches at each multiplexer
-before the output of either flop changes (the falling-edge flop after the
-falling edge, the rising-edge flop after the rising edge). The check is
-``scripts/check_outmux.tcl`` on the routed partition (``make check-outmux``).
-On run r3 the select leads by at least 224.2 ps at SS and 112.2 ps at FF.
+The partition holds its pins to 22 ps, which leaves 3 ps for the top's band
+buffers and wires, where data and forwarded clock pass equal cells.
 
-The arc from the unselected input never changes a data pin, so it is cut by
-an exception, with its testbench assertion. The falling select edge, at which
-both inputs are equal, needs none: sign-off's timing finds no path from it to
-a pin. The window check
-compares data and forwarded clock launched by the same edge, whose jitter is
-common to both, so ``fwd_clk<p>`` carries 8 ps of uncertainty for setup and
-hold. That leaves 17 ps on each side for the differences between the pins'
-select gates, multiplexers and output wires. The partition holds its own
-pins to 20 ps, which leaves 5 ps for the top's wires from the partition's
-pins to the block's.
+The 18 flops are scan flops in the transmit chain. A flop's output feeds its
+port buffer and, in the chain's order, the next flop's scan input. Test mode
+changes nothing in the stage, so the pins follow the flops while the chains
+shift, and ``fwd_clk`` keeps running.
 
 The PHY's own setup and hold at the rising edge of ``fwd_clk`` are reported
 in the per-port table with the transmit uncertainty. With a 50% duty cycle on
@@ -725,30 +733,15 @@ Hold: 1,234.5 - 25 (earliest next data) - 500 - 8              701.5
 These margins are what the routes to the PHY may use, and the duty-cycle
 error of ``tx_clk`` comes out of them.
 
-The window itself is not met yet. Static timing compares the latest arrival of
-a data pin with the earliest of ``fwd_clk`` for setup, and the reverse for
-hold, over the whole path from the ``tx_clk`` pin. That path is data on one
-side and the generated clock's source path on the other, so no common-path
-credit applies, even though both run through the same select driver. On run
-r5 after the tree (estimated wires, SS) the late path of a pin is about 25%
-longer than the early one at every stage. The 5% derate is part of that; the
-rest comes from the select gates' input capacitance, which the kit gives as a
-range (the select net carries 34.6 fF early and 46.2 fF late), and from the
-slower slews that follow. Over the 150 to 200 ps from the pin this is 45 to
-60 ps, and the window leaves 24 ps. A stage that holds the window needs a path
-of roughly 60 ps from the ``tx_clk`` pin, or the select gates in a flavour and
-size whose capacitance range is narrow, which has not been designed yet.
-
 Exceptions
 ~~~~~~~~~~
 
 Every exception has its written reason beside it in the constraints. There
-are four kinds, and no path is cut wholesale.
+are three kinds, and no path is cut wholesale.
 
 * the datapath-only bounds on the crossings
 * the same bound on the reset inputs and on the clears of the reset
   synchronizers, whose assertion is asynchronous, with their hold checks cut
-* the cut arcs of the output multiplexers
 * the PHY outputs checked against the forwarded clock's edge of the same
   launch (a multicycle of 0 for setup and -1 for hold)
 
@@ -771,8 +764,8 @@ The table gives what stands behind each of them, and where nothing does.
      - Why they are safe
      - Backed by
    * - PHY outputs, multicycle 0 and -1, partition (``func``)
-     - 18, one a pin, from the rising edge of ``tx_clk`` through the
-       select gates to the falling edge of ``fwd_clk``
+     - 18, one a pin, from the rising edge of ``tx_clk`` through a pin flop
+       to the falling edge of ``fwd_clk``
      - A pin and ``fwd_clk`` move on the same ``tx_clk`` edge
      - testbench assertion
    * - The same at the top (``func``)
@@ -812,9 +805,9 @@ PHY outputs
 
 The window check compares each pin with the falling edge of ``fwd_clk`` that
 the same rising edge of ``tx_clk`` makes, which is right only if no pin is
-launched by any other edge. By construction a pin moves only at the rising
-edge of ``tx_clk``, when the select moves to the falling-edge flop, and the
-falling select edge finds both inputs equal. The testbench asserts it at the ports in every run: every change of a
+launched by any other edge. By construction a pin moves only after a rising
+edge of ``tx_clk``, because every pin comes from a rising-edge flop. The
+testbench asserts it at the ports in every run: every change of a
 ``phy<p>_data`` or ``phy<p>_ctrl`` pin must fall in the same time step as a
 falling edge of ``fwd_clk<p>``, and no pin may move while ``tx_clk<p>`` is
 low. With one pin (``phy_data[0]`` of the partition) delayed by 1 ps in a
@@ -1149,7 +1142,7 @@ and ``rst_tx_n``, and its north edge everything to and from the top. Both
 rate buffers stand against the south edge on either side of a 24 um wide
 transmitter strip, the west one mirrored (MY) and the east one in R0, so that
 their pins face the transmitter between them. The macros keep a halo of
-1.08 um. The transmit flops and output multiplexers sit at the PHY pins,
+1.08 um. The transmit flops and the forwarded clock's chain sit at the PHY pins,
 which keeps the ``tx_clk`` tree short enough for its 350 ps. The coding
 pipeline runs from the north edge down to the rate buffers.
 

@@ -15,17 +15,13 @@ source flow/open.tcl
 set ::flow_abstract 1
 set stage [file rootname [file tail $::env(STAGE_IN)]]
 
-# the mode's constraints, then the output stage's exceptions in a form the views keep
+# the mode's constraints
 # The path search below times the block before the model is written, and the model then takes
 # those arrivals, with the constraints' 10 fF on every output, and adds the next level's load to
 # the driver once more. Output arcs came out up to 37 ps late at SS that way, so the outputs are
 # left unloaded, before the parasitics are read.
 proc read_mode_sdc {} {
-  global level
   read_sdc $::env(SDC)
-  if {[file exists constraints/$level.views.sdc]} {
-    read_sdc constraints/$level.views.sdc
-  }
   set_load 0 [all_outputs]
 }
 

@@ -96,28 +96,43 @@ proc attach_memory_clocks {detached} {
   }
 }
 
-# The PHY output stage's select driver is a clock sink that must see one arrival, and one
-# that comes before any flop behind the tree changes. The tree builder would give it a tree of
-# its own, so it is detached before it runs and put back on the clock's root net afterwards.
+# The PHY output stage's flops and the forwarded clock's inverter chain hang on one leaf of the
+# tx_clk tree, so the window check credits the tree to both. The tree builder knows only the
+# flops, so the chain is detached before it runs and joined to the flops' leaf afterwards, with
+# any flop that the builder put on another leaf.
 proc detach_output_stage {} {
-  set driver [[ord::get_db_block] findInst u_phy_select]
-  if {$driver eq "NULL"} { error "clocks: no output stage select driver" }
-  $driver setDoNotTouch 0
-  [$driver findITerm A] disconnect
-  $driver setDoNotTouch 1
-  puts "clocks: output stage select driver detached"
+  set first [lindex [outstage_chain] 0]
+  $first setDoNotTouch 0
+  [$first findITerm A] disconnect
+  $first setDoNotTouch 1
+  puts "clocks: forwarded clock chain detached"
 }
 
 proc attach_output_stage {clock} {
-  set root [[[ord::get_db_block] findBTerm $clock] getNet]
-  set driver [[ord::get_db_block] findInst u_phy_select]
-  $driver setDoNotTouch 0
-  [$driver findITerm A] connect $root
-  $driver setDoNotTouch 1
-  puts "clocks: output stage select driver on [$root getName]"
+  set counts {}
+  foreach flop [outstage_flops] {
+    dict incr counts [[$flop findITerm CLK] getNet]
+  }
+  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  set moved 0
+  foreach flop [outstage_flops] {
+    set pin [$flop findITerm CLK]
+    if {[$pin getNet] ne $leaf} {
+      $flop setDoNotTouch 0
+      $pin disconnect
+      $pin connect $leaf
+      $flop setDoNotTouch 1
+      incr moved
+    }
+  }
+  set first [lindex [outstage_chain] 0]
+  $first setDoNotTouch 0
+  [$first findITerm A] connect $leaf
+  $first setDoNotTouch 1
+  puts "clocks: forwarded clock chain on the output flops' leaf [$leaf getName], $moved of 18 flops moved to it"
 }
 
-# Skew, latency and the spread of the output stage's select arrivals, at each corner
+# Skew, latency and the output stage's clock arrivals, at each corner
 proc report_clock_trees {file} {
   global corners
   set out [open $file w]
@@ -134,15 +149,14 @@ proc report_clock_trees {file} {
       report_clock_latency -scenes $corner -include_internal_latency -digits 1 >> $file
     }
   }
-  if {[[ord::get_db_block] findInst u_phy_select] eq "NULL"} return
-  set pins [outstage_select_pins]
+  if {[[ord::get_db_block] findInst u_stream/u_tx/u_outstage/u_fwd_inv0] eq "NULL"} return
   set times {}
-  foreach iterm $pins {
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    lappend times [get_property $pin arrival_max_rise]
+  foreach flop [outstage_flops] {
+    lappend times [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
   }
+  set chain [get_property [get_pins [[lindex [outstage_chain] 0] getName]/A] arrival_max_rise]
   set out [open $file a]
-  puts $out [format "output stage select arrivals, latest rising tx_clk: %.4f to %.4f" \
-    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  puts $out [format "output stage clock arrivals, latest rising tx_clk: flops %.4f to %.4f, chain %.4f" \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $chain]
   close $out
 }

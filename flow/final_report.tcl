@@ -13,9 +13,6 @@ file mkdir $report_dir
 
 set ::clock_tree_built 1
 read_sdc_strict constraints/$level.$mode.sdc
-if {[file exists constraints/$level.$mode.phy.sdc]} {
-  read_sdc_strict constraints/$level.$mode.phy.sdc
-}
 set_propagated_clock [all_clocks]
 read_spef -corner $::env(CORNER) $output_dir/6_final.spef
 

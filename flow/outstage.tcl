@@ -1,17 +1,15 @@
-# PHY output stage: port buffers and multiplexers at their pins, select and enable drivers
+# PHY output stage: flops, forwarded-clock chain and port buffers at their pins
 
-# {port multiplexer-prefix} of every PHY pin (the database keeps the brackets of generate
-# blocks escaped)
-proc outstage_pins {} {
-  set pins {}
+set ::outstage_prefix u_stream/u_tx/u_outstage
+
+# PHY data and control ports in bit order of the stage's word
+proc outstage_ports {} {
+  set ports {}
   for {set bit 0} {$bit < 16} {incr bit} {
-    lappend pins [list "phy_data\[$bit\]" "u_stream/u_tx/u_outstage/g_pin\\\[$bit\\\].u_outmux"]
+    lappend ports "phy_data\[$bit\]"
   }
-  for {set bit 0} {$bit < 2} {incr bit} {
-    lappend pins [list "phy_ctrl\[$bit\]" "u_stream/u_tx/u_outstage/g_pin\\\[[expr {16 + $bit}]\\\].u_outmux"]
-  }
-  lappend pins [list fwd_clk u_stream/u_tx/u_outstage/u_fwd_outmux]
-  return $pins
+  lappend ports {phy_ctrl[0]} {phy_ctrl[1]}
+  return $ports
 }
 
 proc outstage_inst {name} {
@@ -20,15 +18,30 @@ proc outstage_inst {name} {
   return $inst
 }
 
-# The select gates' tx_clk pins, 38 of them
-proc outstage_select_pins {} {
-  set pins {}
-  foreach entry [outstage_pins] {
-    set prefix [lindex $entry 1]
-    lappend pins [[outstage_inst $prefix/u_select_high] findITerm A]
-    lappend pins [[outstage_inst $prefix/u_select_low] findITerm A]
+# the stage's flops in bit order, data then control
+proc outstage_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string first $::outstage_prefix/g_pin $name] != 0} continue
+    if {![regexp {g_pin\\?\[(\d+)\\?\]\.u_flop$} $name -> bit]} continue
+    lappend flops [list $bit $inst]
   }
-  return $pins
+  if {[llength $flops] != 18} { error "outstage: [llength $flops] pin flops found, not 18" }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 $flops] {
+    lappend ordered [lindex $entry 1]
+  }
+  return $ordered
+}
+
+# the forwarded clock's inverter chain, from tx_clk to the pin
+proc outstage_chain {} {
+  set chain {}
+  for {set step 0} {$step < 5} {incr step} {
+    lappend chain [outstage_inst $::outstage_prefix/u_fwd_inv$step]
+  }
+  return $chain
 }
 
 # Puts an instance at x (um, left edge) in the row at y, or on the nearest free sites of that
@@ -77,77 +90,64 @@ proc outstage_place {inst x y} {
   error "outstage: no room for [$inst getName] near x $x"
 }
 
-# Each pin's port buffer sits in the first row above its pin, its multiplexer in the second and
-# its two select gates in the third and fourth, so every pin has the same short wiring and the
-# placer's one-site padding holds between them. One buffer in the fifth row, in the middle of the
-# stage, drives all 38 select gates from tx_clk, so the paths of data and forwarded clock share
-# everything up to its output. A second one beside it drives the gates' enable pins.
+# An SLVT twin for a cell of the stage, whose delay is then shorter and so varies less
+proc outstage_fast {inst} {
+  set master [[$inst getMaster] getName]
+  set fast [[ord::get_db] findMaster [regsub {_R$} $master _SL]]
+  if {$fast eq "NULL" || ![$inst swapMaster $fast]} { error "outstage: no SLVT twin of $master" }
+}
+
+# Each pin's port buffer sits in the first row above its pin and its flop in the second or third
+# row, alternating, since a flop is wider than the pin pitch. The forwarded clock's chain runs in
+# the fourth and fifth rows above its pin. Flops, chain and buffers are SLVT.
 proc place_output_stage {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set row0 [ord::dbu_to_microns [$core yMin]]
   set row_height 0.270
-  set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
-  set xs {}
-  foreach entry [outstage_pins] {
-    lassign $entry port prefix
+  set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+
+  set ports [concat [outstage_ports] fwd_clk]
+  set drivers [concat [outstage_flops] [lindex [outstage_chain] end]]
+  set index 0
+  foreach port $ports driver $drivers {
     set bterm [$block findBTerm $port]
     set box [$bterm getBBox]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    lappend xs $x
 
-    # port buffer between the multiplexer and its pin
+    # port buffer between the driver and its pin
     set port_net [$bterm getNet]
     set buffer [odb::dbInst_create $block $buffer_master "u_outbuf_[outstage_port_name $port]"]
-    set mux_net [odb::dbNet_create $block "[$port_net getName]_mux"]
-    set mux [outstage_inst $prefix/u_mux]
-    [$mux findITerm Y] disconnect
-    [$mux findITerm Y] connect $mux_net
-    [$buffer findITerm A] connect $mux_net
+    set driver_net [odb::dbNet_create $block "[$port_net getName]_stage"]
+    set output [expr {[[$driver getMaster] isSequential] ? "QN" : "Y"}]
+    [$driver findITerm $output] disconnect
+    [$driver findITerm $output] connect $driver_net
+    [$buffer findITerm A] connect $driver_net
     [$buffer findITerm Y] connect $port_net
+    set width [ord::dbu_to_microns [$buffer_master getWidth]]
+    outstage_place $buffer [expr {$x - $width / 2}] $row0
 
-    set high [outstage_inst $prefix/u_select_high]
-    set low [outstage_inst $prefix/u_select_low]
-    set row 0
-    foreach inst [list $buffer $mux $high $low] {
-      set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
-      outstage_place $inst [expr {$x - $width / 2}] [expr {$row0 + $row * $row_height}]
-      incr row
+    if {[[$driver getMaster] isSequential]} {
+      outstage_fast $driver
+      set width [ord::dbu_to_microns [[$driver getMaster] getWidth]]
+      outstage_place $driver [expr {$x - $width / 2}] [expr {$row0 + (1 + $index % 2) * $row_height}]
+    } else {
+      set left $x
+      set row 3
+      foreach inverter [lreverse [outstage_chain]] {
+        outstage_fast $inverter
+        set width [ord::dbu_to_microns [[$inverter getMaster] getWidth]]
+        if {$left - $width < $x - 1.5} {
+          set left $x
+          incr row
+        }
+        set left [expr {$left - $width - 0.054}]
+        outstage_place $inverter $left [expr {$row0 + $row * $row_height}]
+      }
     }
+    incr index
   }
-  set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-
-  # select driver
-  set clock_net [[$block findBTerm tx_clk] getNet]
-  set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] u_phy_select]
-  set select [odb::dbNet_create $block phy_select]
-  [$driver findITerm A] connect $clock_net
-  [$driver findITerm Y] connect $select
-  foreach iterm [outstage_select_pins] {
-    $iterm disconnect
-    $iterm connect $select
-  }
-  set driver_width [ord::dbu_to_microns [[$driver getMaster] getWidth]]
-  outstage_place $driver [expr {$middle - $driver_width / 2}] [expr {$row0 + 4 * $row_height}]
-
-  # enable driver, since the test-mode inverter alone left the far gates' slews at the limit
-  set enable_pins [outstage_enable_pins]
-  set enable_source [[lindex $enable_pins 0] getNet]
-  foreach iterm $enable_pins {
-    if {[$iterm getNet] ne $enable_source} {
-      error "outstage: the select gates' enable pins are not on one net"
-    }
-  }
-  set enable_driver [odb::dbInst_create $block $buffer_master u_phy_enable]
-  set enable [odb::dbNet_create $block phy_enable]
-  [$enable_driver findITerm A] connect $enable_source
-  [$enable_driver findITerm Y] connect $enable
-  foreach iterm $enable_pins {
-    $iterm disconnect
-    $iterm connect $enable
-  }
-  outstage_place $enable_driver [expr {$middle + $driver_width + 0.216}] [expr {$row0 + 4 * $row_height}]
-  puts "outstage: 19 port buffers and multiplexers at their pins, select driver [$driver getName] at [format %.2f $middle] um, enable driver on [llength $enable_pins] pins"
+  puts "outstage: 18 flops, the forwarded clock's chain and 19 port buffers at their pins"
 }
 
 # port name as an instance suffix: phy_data[3] gives phy_data_3
@@ -155,53 +155,43 @@ proc outstage_port_name {port} {
   return [string map {[ _ ] {}} $port]
 }
 
-# The enable pins of the data pins' select gates; the forwarded clock's gates are held enabled
-# by a tie cell and stay on it.
-proc outstage_enable_pins {} {
-  set pins {}
-  foreach entry [lrange [outstage_pins] 0 end-1] {
-    set prefix [lindex $entry 1]
-    lappend pins [[outstage_inst $prefix/u_select_high] findITerm B]
-    lappend pins [[outstage_inst $prefix/u_select_low] findITerm B]
-  }
-  return $pins
-}
-
 # Repair must leave the stage as placed. Its cells are marked once the grid has connected their
-# supplies, which a dont_touch instance would refuse.
+# supplies, which a dont_touch instance would refuse. The flops' inputs stay free for hold repair.
 proc protect_output_stage {} {
   set block [ord::get_db_block]
-  foreach name {u_phy_select u_phy_enable} {
-    set driver [outstage_inst $name]
-    $driver setDoNotTouch 1
-    [[$driver findITerm Y] getNet] setDoNotTouch 1
+  foreach inst [concat [outstage_flops] [outstage_chain]] {
+    $inst setDoNotTouch 1
   }
-  foreach entry [outstage_pins] {
-    lassign $entry port prefix
-    set names [list $prefix/u_mux $prefix/u_select_high $prefix/u_select_low "u_outbuf_[outstage_port_name $port]"]
-    foreach name $names {
-      set inst [outstage_inst $name]
-      $inst setDoNotTouch 1
-      [[$inst findITerm Y] getNet] setDoNotTouch 1
-    }
+  foreach port [concat [outstage_ports] fwd_clk] {
+    set buffer [outstage_inst "u_outbuf_[outstage_port_name $port]"]
+    $buffer setDoNotTouch 1
+    [[$buffer findITerm A] getNet] setDoNotTouch 1
+    [[$buffer findITerm Y] getNet] setDoNotTouch 1
+  }
+  foreach inverter [lrange [outstage_chain] 0 end-1] {
+    [[$inverter findITerm Y] getNet] setDoNotTouch 1
   }
 }
 
-# Every PHY pin is driven by its own port buffer, placed at the pin, and that buffer by its
-# multiplexer alone.
+# Every PHY pin is driven by its own port buffer, placed at the pin, and that buffer by its flop or
+# by the end of the forwarded clock's chain. A flop's output may also feed the next scan input.
 proc check_output_stage {} {
   set block [ord::get_db_block]
-  foreach entry [outstage_pins] {
-    lassign $entry port prefix
+  set drivers [concat [outstage_flops] [lindex [outstage_chain] end]]
+  foreach port [concat [outstage_ports] fwd_clk] driver $drivers {
     set buffer [outstage_inst "u_outbuf_[outstage_port_name $port]"]
-    set mux [outstage_inst $prefix/u_mux]
     set port_net [[$block findBTerm $port] getNet]
-    set mux_net [[$mux findITerm Y] getNet]
+    set output [expr {[[$driver getMaster] isSequential] ? "QN" : "Y"}]
+    set driver_net [[$driver findITerm $output] getNet]
     if {$port_net ne [[$buffer findITerm Y] getNet] || [llength [$port_net getITerms]] != 1} {
       error "outstage: $port is not driven by its port buffer alone"
     }
-    if {$mux_net ne [[$buffer findITerm A] getNet] || [llength [$mux_net getITerms]] != 2} {
-      error "outstage: the output of $prefix drives more than its port buffer"
+    set loads [expr {[llength [$driver_net getITerms]] - 1}]
+    foreach iterm [$driver_net getITerms] {
+      if {[$iterm getInst] ne $buffer && [[$iterm getMTerm] getName] eq "SI"} { incr loads -1 }
+    }
+    if {$driver_net ne [[$buffer findITerm A] getNet] || $loads != 1} {
+      error "outstage: the driver of $port drives more than its port buffer and a scan input"
     }
   }
 }

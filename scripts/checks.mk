@@ -19,11 +19,11 @@ CASE_OUT := build/checks/cases
 stage_of = $(if $(filter port_engine,$(1)),$(PE_STAGE),$(TOP_STAGE))
 
 .PHONY: check-always checks check-flat check-flat-timing check-phy-table check-clock-tree check-area check-cell-mix \
-        check-reset-x check-scan-flush check-outmux check-exceptions check-cases
+        check-reset-x check-scan-flush check-exceptions check-cases
 
 check-always:
 
-checks: check-area check-cell-mix check-flat check-reset-x check-scan-flush check-outmux check-exceptions
+checks: check-area check-cell-mix check-flat check-reset-x check-scan-flush check-exceptions
 
 # netlists from each level's database, and parasitics
 # Routed stages use the flow's extracted SPEF (one set of rules serves both corners). Earlier
@@ -102,17 +102,6 @@ check-scan-flush: $(CHECK_OUT)/hasel_dsc.v $(CHECK_OUT)/port_engine.v
 	$(PYTHON) scripts/scan_flush.py $(CHECK_OUT)/scan_hasel_dsc hasel_dsc $(CHECK_OUT)/hasel_dsc.v \
 	  $(CHECK_OUT)/port_engine.v || status=1; exit $$status
 
-# PHY output multiplexers of the routed partition: the select settles before a flop output moves
-check-outmux:
-	@mkdir -p $(CHECK_OUT)
-	status=0; for corner in slow fast; do \
-	  LEVEL=port_engine STAGE_IN=$(CHECK_FLOW)/port_engine/$(PE_STAGE).odb RUN_DIR=$(CHECK_FLOW) THREADS=$(CHECK_THREADS) \
-	    CORNER=$$corner SPEF=$(call spef,port_engine,$$corner) REPORT=$(CHECK_OUT)/outmux_$$corner.txt \
-	    $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit scripts/check_outmux.tcl \
-	    > $(CHECK_OUT)/outmux_$$corner.log 2>&1 || status=1; \
-	  tail -1 $(CHECK_OUT)/outmux_$$corner.log; \
-	done; exit $$status
-
 # hold cuts inside one clock, each level and mode at both corners
 # exceptions_run: level, mode, constraint files, cuts
 define exceptions_run
@@ -126,7 +115,7 @@ endef
 
 check-exceptions: $(CHECK_OUT)/hasel_dsc.v $(CHECK_OUT)/port_engine.v $(call estimates,slow) $(call estimates,fast)
 	status=0; for corner in slow fast; do \
-	  $(call exceptions_run,port_engine,func,constraints/port_engine.func.sdc constraints/port_engine.func.phy.sdc,from descriptors) \
+	  $(call exceptions_run,port_engine,func,constraints/port_engine.func.sdc,from descriptors) \
 	  $(call exceptions_run,port_engine,shift,constraints/port_engine.shift.sdc,from descriptors) \
 	  $(call exceptions_run,hasel_dsc,func,constraints/hasel_dsc.func.sdc,to synchronizers from held_words) \
 	  $(call exceptions_run,hasel_dsc,shift,constraints/hasel_dsc.shift.sdc,from held_words) \
@@ -171,4 +160,3 @@ check-cases:
 	$(call expect_miss,reset_x_held_flag,X or Z on apb_pslverr,$(PYTHON) scripts/reset_x.py $(CASE_OUT)/reset_x_held_flag tests/cases/reset_x_held_flag/hasel_dsc.v)
 	$(call expect_miss,scan_flush_enable_tied,1 of 2 chains shift clean,$(PYTHON) scripts/scan_flush.py $(CASE_OUT)/scan_flush_enable_tied scan_demo tests/cases/scan_flush_enable_tied/scan_demo.v)
 	$(call expect_miss,exceptions_hold_shift,worst hold -,LEVEL=exceptions_hold_shift NETLIST=tests/cases/exceptions_hold_shift/shift.v SDC=tests/cases/exceptions_hold_shift/shift.sdc CORNER=fast CUTS="from held_words" REPORT=$(CASE_OUT)/exceptions_hold_shift.txt $(STA) -no_init -no_splash -threads 1 -exit scripts/exceptions_hold.tcl)
-	$(call expect_miss,outmux_late_select,outmux: FAIL,LEVEL=port_engine STAGE_IN=$(CHECK_FLOW)/port_engine/$(PE_STAGE).odb RUN_DIR=$(CHECK_FLOW) THREADS=1 CORNER=slow SPEF=$(call spef,port_engine,slow) REPORT=$(CASE_OUT)/outmux_late_select.txt EXTRA=tests/cases/outmux_late_select/late_select.tcl $(OPENROAD) -no_init -threads 1 -exit scripts/check_outmux.tcl)

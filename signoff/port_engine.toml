@@ -28,7 +28,7 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/port_engine.func.sdc", "constraints/port_engine.func.phy.sdc"]
+sdc = ["constraints/port_engine.func.sdc"]
 
 [[mode]]
 name = "shift"

@@ -258,7 +258,8 @@ proc pin_centre_x {iterm} {
 # PHY port buffers
 # Every PHY output gets the same buffer in the band's lowest row, centred under its partition pin,
 # so that each pin of a port has the same wiring. Taps in that row move a buffer by a few sites.
-set phy_buffer [$db findMaster BUFx4f_ASAP7_75t_R]
+# They are SLVT, as the partition's output stage is.
+set phy_buffer [$db findMaster BUFx4f_ASAP7_75t_SL]
 set largest_shift 0
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]

@@ -71,13 +71,14 @@ foreach entry [list $west $east] {
     [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]]
 }
 
-# PHY pins on the south edge between the buffers, forwarded clock in the middle of its data
+# PHY pins on the south edge between the buffers, tx_clk and the forwarded clock in the middle
+# of the data, so the output stage's select drivers sit halfway along it
 set south_from [expr {$west_x + $buffer_width + 1.0}]
 set south_to [expr {$east_x - 1.0}]
-set phy [ports_in_order {rst_tx_n tx_clk phy_ctrl[*]}]
+set phy [ports_in_order {rst_tx_n phy_ctrl[*]}]
 set low_data [lrange [ports_in_order {phy_data[*]}] 0 7]
 set high_data [lrange [ports_in_order {phy_data[*]}] 8 15]
-place_pin_row [concat $phy $low_data [get_ports fwd_clk] $high_data] M5 south $south_from $south_to
+place_pin_row [concat $phy $low_data [get_ports tx_clk] [get_ports fwd_clk] $high_data] M5 south $south_from $south_to
 
 # everything else on the north edge, ordered as the top's partners sit from west to east:
 # parameter broadcast and chunk scheduler by the west edge, clock and scan, the line buffers
@@ -112,5 +113,35 @@ repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_R/H] 0
 
 # output stage at the PHY pins
 place_output_stage
+
+# test-mode distribution
+# Functional timing holds test_mode constant, so port buffering and repair pass over its net
+# (r6: 365.7 ps of slew at the output stage, 130 um from the pin). A root buffer drives one
+# buffer for each group of loads, which the placer puts beside them.
+set test_net [[$block findBTerm test_mode] getNet]
+set groups {}
+foreach iterm [$test_net getITerms] {
+  set path [split [[$iterm getInst] getName] /]
+  dict lappend groups [join [lrange $path 0 end-1] /] $iterm
+}
+set db [ord::get_db]
+set buffer_master [$db findMaster BUFx4f_ASAP7_75t_R]
+set root [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] u_test_mode_root]
+set root_net [odb::dbNet_create $block u_test_mode_root_net]
+[$root findITerm A] connect $test_net
+[$root findITerm Y] connect $root_net
+set index 0
+foreach group [lsort [dict keys $groups]] {
+  set buffer [odb::dbInst_create $block $buffer_master u_test_mode_$index]
+  set net [odb::dbNet_create $block u_test_mode_${index}_net]
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm Y] connect $net
+  foreach iterm [dict get $groups $group] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr index
+}
+puts "floorplan: test_mode buffered for $index groups of loads"
 
 write_db $::env(STAGE_OUT)

@@ -363,7 +363,6 @@ module pe_stream_path
   pe_tx u_tx (
     .tx_clk            (tx_clk),
     .rst_n             (tx_rst_n),
-    .test_mode         (test_mode),
     .release_count     (release_count_tx),
     .desc_valid        (desc_valid),
     .desc_chunk_size   (desc_data[10:0]),

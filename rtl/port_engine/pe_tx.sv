@@ -7,7 +7,6 @@
 module pe_tx (
   input  logic        tx_clk,
   input  logic        rst_n,
-  input  logic        test_mode,
   input  logic [7:0]  release_count,
   input  logic        desc_valid,
   input  logic [10:0] desc_chunk_size,
@@ -115,7 +114,6 @@ module pe_tx (
 
   pe_tx_outstage u_outstage (
     .tx_clk    (tx_clk),
-    .test_mode (test_mode),
     .next_word (next_word),
     .phy_data  (phy_data),
     .phy_ctrl  (phy_ctrl),

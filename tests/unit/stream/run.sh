@@ -23,10 +23,10 @@ verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 --top-
   rtl/macros/fakeregfile_128x64.sv rtl/mem/rb_mem.sv \
   rtl/port_engine/pe_cfg.sv rtl/port_engine/pe_ingress.sv rtl/port_engine/pe_ssm.sv \
   rtl/port_engine/pe_entropy.sv rtl/port_engine/pe_ratebuf.sv rtl/port_engine/pe_tx.sv \
-  rtl/port_engine/pe_tx_outstage.sv rtl/port_engine/pe_tx_outmux.sv \
+  rtl/port_engine/pe_tx_outstage.sv \
   rtl/port_engine/pe_stream_path.sv rtl/port_engine/pe_stream_link.sv \
   rtl/port_engine/pe_stream_ptr_sync.sv rtl/port_engine/pe_stream_afifo.sv \
-  $kit/asap7sc7p5t_AO_RVT_TT_201020.v $kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  $kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v $kit/dff.v \
   tests/unit/stream/stream_tb.sv > $out/build.log 2>&1 || { tail -30 $out/build.log; exit 1; }
 status=0
 for item in $cases; do
