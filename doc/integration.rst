@@ -1,177 +1,499 @@
 Integration notes
 =================
 
-``hasel_dsc`` is delivered as one hard macro, an L-shaped block with a notch
-at its north-east corner for the display engine's output formatter. It was
-planned at about 440 x 220 um with a notch of about 225 x 100 um. Its size
-follows the partition's synthesized area, and at the first synthesis it comes
-out at about 757 x 289 um with a notch of about 526 x 102 um (see
-*Hasel-DSC specification*, Floorplan). It holds four placed copies of the
-partition ``port_engine`` and 20 SRAM macros, and it is routed on M1 to M7.
-These notes give what the chip must provide and what it gets. The ports and
-registers are specified in *Ports and registers*, the design in *Hasel-DSC
-specification*.
+``hasel_dsc`` is delivered as one hard macro in ASAP7, an L-shaped block of
+696.33 x 279.18 um with a notch of 465.05 x 102.06 um at its north-east
+corner for the display engine's output formatter. It holds four placed copies
+of the partition ``port_engine``, each with its two rate-buffer macros, and
+twelve SRAM macros of its own (four input FIFOs and eight line buffers). It
+is routed on M1 to M7, and its supply pins are M7 straps.
+
+The figures below come from the latest routed pair: the top of run t7d (t7b
+after two ECO rounds, built with ``make ECO=2``) on the partition of run r6.
+Each figure names its run. The block is **not signed off**. Its last whole
+sign-off run (t7d) ended OPEN, and the items still open are listed at the end
+of these notes. The ports and registers are specified in *Ports and
+registers*, and the design in *Hasel-DSC specification*.
+
+
+Pins
+----
+
+Every signal pin is a 0.024 x 0.084 um shape at the block edge, the notch's
+edges included. Positions are the pin centres in um from the die's south-west
+corner, on run t7d's LEF abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 8 24 8
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position
+     - Count
+   * - ``tx_clk<p>``, ``rst_tx<p>_n``, ``phy<p>_ctrl[1:0]``,
+       ``phy<p>_data[15:0]``, ``fwd_clk<p>``
+     - south, under partition ``p``
+     - M5
+     - x = 74.2 to 95.1 (port 0), 250.0 to 270.9, 425.8 to 446.8,
+       601.2 to 622.1 (port 3)
+     - 4 x 21
+   * - ``pix0_*``, ``pix1_*``
+     - notch, west edge (x = 231.04)
+     - M4
+     - y = 177.5 to 226.8 (port 0), 229.5 to 276.6 (port 1)
+     - 2 x 64
+   * - ``clk_pix``, ``rst_pix_n``
+     - notch corner (y = 176.83)
+     - M5
+     - x = 232.3 and 234.3
+     - 2
+   * - ``pix2_*``, ``pix3_*``
+     - notch, south edge (y = 176.83)
+     - M5
+     - x = 357.1 to 515.5 (port 2), 532.5 to 690.9 (port 3)
+     - 2 x 64
+   * - ``rst_core_n``, ``pclk``, ``rst_apb_n``, ``apb_*``
+     - west
+     - M4
+     - y = 2.7 to 80.2
+     - 84
+   * - ``test_mode``, ``scan_en``, ``scan_in[103:0]``
+     - west
+     - M4
+     - y = 81.2 to 179.3
+     - 106
+   * - ``clk_core``
+     - west
+     - M4
+     - y = 140.56, among the scan inputs
+     - 1
+   * - ``scan_out[103:0]``
+     - west
+     - M4
+     - y = 180.3 to 276.6
+     - 104
+
+In each port's south group the pins run from west to east as ``rst_tx<p>_n``,
+``tx_clk<p>``, ``phy<p>_ctrl``, ``phy<p>_data[0]`` to ``[15]``, with
+``fwd_clk<p>`` between data bits 7 and 8 (x = 86.70 on port 0). Each port's
+pins span 20.9 um, so the routes to the PHY can be matched within the port.
 
 
 Clocks
 ------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 14 26 38
-
-   * - Clock
-     - Period
-     - Source
-     - Requirement at the block pin
-   * - ``clk_core``
-     - 1.111 ns
-     - SoC PLL
-     - 30 ps of setup uncertainty, 8 ps of hold, taken by the block
-   * - ``clk_pix``
-     - 3.922 ns
-     - display engine
-     - asynchronous to every other clock
-   * - ``tx_clk0`` to ``tx_clk3``
-     - 2.469 ns
-     - PHY ``p``
-     - 50% duty cycle, and the block's insertion delay is at most 350 ps, the
-       PHY's round-trip allowance
-   * - ``pclk``
-     - 10 ns
-     - APB fabric
-     - asynchronous to every other clock
-
 All clock groups are asynchronous to each other, and so are the four
 transmit clocks. ``fwd_clk<p>`` is an output, ``tx_clk<p>`` inverted inside
-the block. The tree inside the block holds ``clk_core`` to 100 ps of skew and
-600 ps of insertion delay.
+the block.
 
+======================  ==================  ==========  ================================
+Clock                   Pin                 Period      Source
+======================  ==================  ==========  ================================
+``clk_core``            west, M4            1.111 ns    SoC PLL
+``clk_pix``             notch corner, M5    3.922 ns    display engine
+``pclk``                west, M4            10 ns       APB fabric
+``tx_clk0`` to ``3``    south, M5           2.469 ns    PHY ``p``, 50% duty cycle
+``fwd_clk0`` to ``3``   south, M5 (output)  2.469 ns    ``tx_clk<p>`` inverted
+======================  ==================  ==========  ================================
 
-Resets
-------
-
-Every reset is active low, may be asserted at any time without a clock, and
-is released through synchronizers inside the block. Resets may be asserted
-and released in any order. Each must be held for at least its minimum length
-while the clocks of its crossings run, because the synchronizer chains are
-flushed by those clocks.
+The insertion delays below were measured on the routed t7d top with the r6
+partition linked flat, each level with its own extracted parasitics, in the
+functional constraints (``scripts/insertion.tcl``, one session a corner).
+Every flop at both levels is a sink, and the delay runs from the clock pin
+to the flop's active edge. The figures are nominal, without the 5% derate
+of the constraints. The flow's extraction has one set of rules, so the same
+parasitics serve every corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 50
+   :widths: 16 9 25 25 25
 
-   * - Reset
-     - Minimum length
-     - Note
-   * - ``rst_core_n``
-     - 20 ns (2 ``pclk`` cycles)
-     - APB stays usable, and the block fetches the last committed parameters
-       again after it
-   * - ``rst_pix_n``
-     - 7.84 ns (2 ``clk_pix`` cycles)
-     - empties the input FIFOs
-   * - ``rst_tx<p>_n``
-     - 4.94 ns (2 ``tx_clk`` cycles)
-     - PHY ``p`` sends idle words while it is held
-   * - ``rst_apb_n``
-     - 20 ns (2 ``pclk`` cycles)
-     - clears the registers, so software must commit a parameter set before
-       any pixel is taken
+   * - Clock
+     - Flops
+     - SS: min / mean / max (ps)
+     - TT: min / mean / max (ps)
+     - FF: min / mean / max (ps)
+   * - ``clk_core``
+     - 53,399
+     - 711.1 / 780.1 / 843.5
+     - 538.8 / 593.8 / 644.9
+     - 431.2 / 483.4 / 527.0
+   * - ``clk_pix``
+     - 146
+     - 388.1 / 420.3 / 435.9
+     - 284.4 / 312.4 / 326.0
+     - 227.8 / 252.7 / 266.1
+   * - ``pclk``
+     - 1,125
+     - 363.0 / 385.0 / 395.6
+     - 269.1 / 285.6 / 291.8
+     - 218.1 / 231.5 / 239.3
+   * - ``tx_clk<p>``
+     - 472 each
+     - 155.4 / 163.2 / 184.0
+     - 111.0 / 118.9 / 134.9
+     - 87.0 / 94.9 / 107.4
 
-After the resets, software writes the parameter set, then ``CTRL`` with
-``commit`` and ``enable`` set. Until the commit has reached the core every
-``pix<p>_ready`` is low.
+The ``tx_clk<p>`` row is ports 0, 2 and 3, and ``tx_clk1`` is up to 0.6 ps
+later at every corner. For SoC balancing, ``clk_core`` should be taken at its
+mean. The ``clk_core`` tree misses its targets of 600 ps insertion and 100 ps
+skew (885.6 ps and 139.0 ps at SS with the late derate, t7d with r6), while
+every ``tx_clk`` tree holds its 350 ps and 80 ps (193.8 ps and 30.0 ps).
+
+For the PHY round trip, the block presents the following delay from an edge
+at ``tx_clk<p>`` to the opposite edge at ``fwd_clk<p>`` (port 0, the others
+within 0.7 ps, t7d with r6, nominal).
+
+==========================================  ========  ========  ========
+Edge at the pins                            SS (ps)   TT (ps)   FF (ps)
+==========================================  ========  ========  ========
+``tx_clk`` rising to ``fwd_clk`` falling    224.5     148.8     107.9
+``tx_clk`` falling to ``fwd_clk`` rising    199.6     138.1     102.8
+==========================================  ========  ========  ========
 
 
 PHY interface
 -------------
 
 Each port drives ``phy<p>_data[15:0]``, ``phy<p>_ctrl[1:0]`` and
-``fwd_clk<p>``. The 18 data and control outputs change at the falling edge of
-``fwd_clk<p>`` and arrive within 25 ps of it at the block pins, at SS and FF.
-The PHY samples at the rising edge of ``fwd_clk<p>``, half a period later.
-With the PHY's 500 ps setup and 500 ps hold, the routes from the block pins
-to the PHY may use 649.5 ps of the setup side and 701.5 ps of the hold side,
-less the duty-cycle error of ``tx_clk<p>``. Those routes must match within
-each port, because the block keeps the port's pins aligned only at its own
-boundary. The measured offsets and slacks of every port are in the per-port
-table of the sign-off run.
+``fwd_clk<p>``. Every data and control pin changes once per cycle, on the
+rising edge of ``tx_clk<p>``, which leaves the block as the falling edge of
+``fwd_clk<p>`` about 225 ps later at SS. The PHY samples at the rising edge of
+``fwd_clk<p>``, half a period after that. Data and forwarded clock leave
+through the same output stage from the same ``tx_clk<p>`` edge, so the PHY
+sees a source-synchronous interface whose clock edge sits in the middle of
+the data eye. While ``test_mode`` is 1 the data pins change only at the
+rising edge of ``tx_clk<p>`` and ``fwd_clk<p>`` keeps running.
+
+The output stage is being redesigned, because the present one does not hold
+the window below. The interface and its timing relationship stay as
+described here, and only the cells between ``tx_clk<p>`` and the pins change.
+
+The specification holds every data and control pin within 25 ps of its
+port's ``fwd_clk`` falling edge at the block pins, at SS and FF. With the
+PHY's 500 ps of setup and 500 ps of hold, the routes from the block pins to
+the PHY may then use the following margins, less the duty-cycle error of
+``tx_clk<p>``. Those routes must be matched within each port, because the
+block aligns a port's pins only at its own boundary.
+
+=================================================  ==========
+Margin for the routes to the PHY                   ps
+=================================================  ==========
+Setup: 1,234.5 - 25 - 500 - 60 (uncertainty)       649.5
+Hold: 1,234.5 - 25 - 500 - 8 (uncertainty)         701.5
+=================================================  ==========
+
+Measured flat on t7d with r6 (``make check-phy-table``), no port holds the
+window yet.
+
+===================================================  ==================  ==================
+Figure                                               SS                  FF
+===================================================  ==================  ==================
+Pin offsets from the ``fwd_clk`` falling edge        -59.2 to +62.2 ps   -28.8 to +31.3 ps
+PHY setup / hold slack at the rising edge            599.0 / 693.3 ps    642.4 / 703.0 ps
+===================================================  ==================  ==================
+
+Until the stage is redesigned, the chip must treat each pin as arriving up
+to 62 ps either side of the forwarded clock at SS. The PHY's own setup and
+hold still leave about 600 ps and 690 ps for the routes at the block pins.
 
 
 Port budgets
 ------------
 
-==========================================  ====================================
-Ports                                       Input and output delay
-==========================================  ====================================
-``pix<p>_*``                                1.76 ns of ``clk_pix``
-``apb_*``                                   5.0 ns of ``pclk``
-``phy<p>_*``                                within 25 ps of ``fwd_clk<p>`` falling
-every other port                            half the period of its clock
-every port in ``shift``                     5 ns
-==========================================  ====================================
+Every input and output delay counts from the clock's arrival at one
+reference flop of the top, the one nearest the mean arrival of the top's own
+flops on that clock (the partitions' flops are not counted). The budgets
+therefore assume a chip clock tree balanced to these means, which sign-off
+measured on t7d.
 
-Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output
-with a 10 fF load.
+==============  ========  ========  ========
+Clock           SS (ps)   TT (ps)   FF (ps)
+==============  ========  ========  ========
+``clk_core``    739.0     561.0     455.1
+``clk_pix``     415.9     309.0     249.9
+``pclk``        378.2     281.0     228.1
+==============  ========  ========  ========
 
+The top has no ``tx_clk`` flops of its own, so the ``tx_clk<p>`` chain ports
+count from the clock's edge at its pin, and the PHY outputs from the edge of
+``fwd_clk<p>`` at its pin.
 
-Pins
-----
+Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with
+a 10 fF load.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 34 33 33
 
-   * - Pins
-     - Edge
-   * - ``phy<p>_*``, ``fwd_clk<p>``, ``tx_clk<p>``, ``rst_tx<p>_n``
-     - south, below partition ``p``, ports 0 to 3 from west to east
-   * - ``pix0_*``, ``pix1_*``
-     - west edge of the notch
-   * - ``pix2_*``, ``pix3_*``
-     - south edge of the notch
-   * - ``clk_pix``, ``rst_pix_n``
-     - corner of the notch
-   * - ``apb_*``, ``pclk``, ``rst_apb_n``, ``clk_core``, ``rst_core_n``
-     - west
-   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-     - west
+   * - Ports
+     - ``func``
+     - ``shift``
+   * - ``pix<p>_*``
+     - 1.76 ns of ``clk_pix``, input and output
+     - 5 ns of ``clk_pix``
+   * - ``apb_*``
+     - 5.0 ns of ``pclk``
+     - 5 ns of ``pclk``
+   * - ``phy<p>_data``, ``phy<p>_ctrl``
+     - within 25 ps of ``fwd_clk<p>`` falling
+     - 5 ns of ``tx_clk<p>``
+   * - ``scan_in``, ``scan_out`` of ``clk_core`` chains
+     - hold only, from the edge of ``clk_core``
+     - 5 ns of ``clk_core``
+   * - ``scan_in``, ``scan_out`` of ``tx_clk`` chains
+     - hold only, from the edge of ``tx_clk<p>`` (falling for the input)
+     - 5 ns of ``tx_clk<p>`` (falling edge for the input)
+   * - ``scan_in[101]``, ``scan_out[101]``
+     - hold only, from the edge of ``clk_pix``
+     - 5 ns of ``clk_pix``
+   * - ``scan_in``, ``scan_out`` bits 103 and 102
+     - hold only, from the edge of ``pclk``
+     - 5 ns of ``pclk``
+   * - ``rst_*_n``
+     - asynchronous, 1.111 ns from pin to synchronizer
+     - held at 1
+   * - ``scan_en``, ``test_mode``
+     - held at 0
+     - held at 1
+
+In ``shift`` every clock pin is driven at 10 ns (100 MHz). In ``func`` the
+scan ports carry no data, so only their hold is timed, with no input or output
+delay, and their setup is judged in ``shift``.
+
+
+Resets
+------
+
+Every reset is active low, may be asserted at any time without a clock, and
+is released through synchronizers inside the block. The resets may be
+asserted and released in any order and at any distance, because each side of
+a crossing waits for its partner. Each must be held for at least its minimum
+length while the clocks of its crossings run, because the synchronizer chains
+are flushed by those clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - Reset
+     - Minimum length
+     - While it is held
+   * - ``rst_core_n``
+     - 20 ns (2 ``pclk`` cycles)
+     - APB stays usable, every ``pix<p>_ready`` is low and the PHYs send
+       idle words. After it the core fetches the last committed parameter
+       set again.
+   * - ``rst_pix_n``
+     - 7.84 ns (2 ``clk_pix`` cycles)
+     - the input FIFOs are emptied
+   * - ``rst_tx<p>_n``
+     - 4.94 ns (2 ``tx_clk`` cycles)
+     - PHY ``p`` sends idle words
+   * - ``rst_apb_n``
+     - 20 ns (2 ``pclk`` cycles)
+     - the registers are cleared, so a parameter set must be committed
+       before any pixel is taken
+
+In ``shift`` the synchronizers follow their pins and the tester holds every
+reset released.
+
+
+Parameter set
+-------------
+
+After the resets, software writes the parameter set (``0x100`` onwards),
+then writes ``CTRL`` with ``commit`` and ``enable`` set. The commit is
+checked in the ``pclk`` domain and sent to the core in about 256 ``pclk``
+cycles (2.6 us). ``STATUS[0]`` is 1 until the send ends, and writes to the
+parameter set are refused with ``apb_pslverr`` meanwhile. A set that fails
+its check sets ``ERROR[18]`` and is not taken. Every ``pix<p>_ready`` stays
+low until a committed set has reached the core and ``enable`` is 1.
+
+The design is built with 8 history entries a slice (``ICH_ENTRIES``, accepted
+range 8 to 24) and slices of up to 960 pixels. Run r6 is the partition's RTL
+of 507ed89, and run t7d the top's RTL of 12c0179 with the flow of 54ab8d3 and
+the ECO stage of f1134f5.
 
 
 Power
 -----
 
-The block has one supply, ``VDD``, and one ground, ``VSS``, with straps on M7
-over the whole block that the chip's grid connects to. The block's static IR
-drop is within 3% of the supply from its pins, 1.0% inside each partition and
-2.0% in the top, so the chip's grid must deliver the supply at the block's M7
-pins. The SRAM macros draw 4 mW in each partition and 30 mW in the top, taken
-as 2 mW per 128 x 64, 1.5 mW per 64 x 64 and 3 mW per 256 x 128 macro. The
-logic's power at the workload's activity is open until the testbench's
-workload run and the power check report it.
+The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are
+vertical M7 straps, 0.544 um wide at a pitch of 10.8 um for each net, over
+the whole block (66 shapes a net on t7d), for the chip's grid to join from M8
+(but see the LEF abstract under Open items).
+Inside, the top has rails on M1 and M2 and straps on M5, M6 and M7, and the
+partitions' grids end in M6 straps that the top's M7 straps cross. The
+memories' supply stripes are on M4.
+
+The specification's 3% of static IR drop per rail is the block's, counted
+from its M7 pins, and is shared out as 1.0% inside each partition and 2.0% in
+the top. The chip's own drop up to the block's pins is outside it. The drops
+of the two levels add, so the block's figure is their sum (the two worst
+points need not coincide).
+
+===========  ======================  ======================  ==================
+Rail         Partition, 1.0% (r6)    Top, 2.0% (t7b)         Block, 3%
+===========  ======================  ======================  ==================
+``VDD``      0.64% (4.5 mV)          1.03% (7.2 mV)          1.67%
+``VSS``      0.39% (2.7 mV)          0.98% (6.9 mV)          1.37%
+===========  ======================  ======================  ==================
+
+The analysis runs at 0.70 V with each cell's power from the workload run. t7d reads 0.89%
+on ``VDD`` and 0.91% on ``VSS``, but counts each partition by its Liberty
+view only, so t7b is the figure to use.
+
+Power on the testbench's workload run (12 bpp, full-range noise, every port
+at 510 Mpx/s, 15.1 us), at TT:
+
+===============================================  ==========  ==========
+Part                                             mW          Run
+===============================================  ==========  ==========
+Each partition (logic 21.4, rate buffers 11.3)   32.7        r6
+Top logic (clock 2.4, flops 2.6, gates 2.5)      7.4         t7b
+Top memories (12 macros)                         63.6        t7b
+Block                                            201.7       t7b
+===============================================  ==========  ==========
 
 
 Test
 ----
 
-Scan uses ``scan_en``, ``test_mode``, ``scan_in[47:0]`` and
-``scan_out[47:0]``. In ``shift`` every clock pin is driven at 10 ns,
-``scan_en`` and ``test_mode`` are 1, the clock gates are open, and every
-reset synchronizer follows its reset pin. Each chain holds one clock domain
-and at most 700 flops. Bits ``9p+7`` to ``9p`` are partition ``p``'s
-``clk_core`` chains and bit ``9p+8`` its ``tx_clk`` chain, bits 44 to 36 the
-top's ``clk_core`` chains, bit 45 its ``clk_pix`` chain and bits 47 and 46
-its ``pclk`` chains. In ``func`` both ``scan_en`` and ``test_mode`` must be
-0.
+Scan uses ``test_mode``, ``scan_en``, ``scan_in[103:0]`` and
+``scan_out[103:0]`` on the west edge. In ``shift`` every clock pin is driven
+at 10 ns, ``scan_en`` and ``test_mode`` are 1, the clock gates are open and
+every reset synchronizer follows its pin. In ``func`` both must be 0. Each
+chain holds one clock domain and at most 700 flops. The chain lengths below
+are from the shift simulation on t7b with r6 (``make check-scan-flush``), in
+which all 104 chains flush.
+
+==================================  ==============  ======================  ===========
+Chains                              Bits            Domain                  Flops
+==================================  ==============  ======================  ===========
+22 of partition ``p``               ``23p+21:23p``  ``clk_core``            546 to 562
+1 of partition ``p``                ``23p+22``      ``tx_clk<p>``           443
+9 of the top                        100:92          ``clk_core``            424 to 427
+1 of the top                        101             ``clk_pix``             108
+2 of the top                        103:102         ``pclk``                556 and 557
+==================================  ==============  ======================  ===========
+
+Each ``tx_clk`` chain starts with 18 falling-edge flops, so its scan input is
+taken at the falling edge. A full load takes 562 shift cycles, 5.62 us.
 
 
 Views
 -----
 
-The block is handed over with, for each level, its GDS, LEF abstract,
-Liberty timing model for the slow and the fast corner, gate-level netlist,
-SPEF from the routed layout, and SDC for ``func`` and ``shift``. ``make
-views`` builds them. The flow runs through placement at present, so it writes
-only the partition's LEF and Liberty, from the placed database. SRAM figures
-rest on the kit's abstract, typical-only macro views and are estimates.
+``make views`` builds the views of both levels under
+``build/flow/$(RUN)/``, and t7d's need ``make ECO=2 views``. The top's are
+listed here, and the partition's are the same files under ``port_engine/``,
+with a TT Liberty view as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 30 28
+
+   * - View
+     - Corners
+     - File under ``hasel_dsc/``
+     - Target
+   * - GDS
+     -
+     - ``6_final.gds`` (with the partition's)
+     - ``hasel_dsc-gds``
+   * - LEF abstract
+     -
+     - ``hasel_dsc.lef``
+     - ``hasel_dsc-views``
+   * - Liberty
+     - SS, FF (no TT view is written for the top yet)
+     - ``hasel_dsc_slow.lib``, ``hasel_dsc_fast.lib``
+     - ``hasel_dsc-views``
+   * - Netlist
+     -
+     - ``6_final.v``
+     - ``hasel_dsc-final``
+   * - SPEF
+     - one extraction corner, which serves SS, TT and FF (the kit's rules
+       have one)
+     - ``6_final.spef``
+     - ``hasel_dsc-final``
+   * - SDC
+     - ``func`` and ``shift``
+     - ``6_final_func.sdc``, ``6_final_shift.sdc``
+     - ``hasel_dsc-reports``
+
+The 20 SRAM macros are the kit's abstract memories, with a LEF, one typical
+Liberty view used at every corner, and no layout, so the GDS holds them as
+empty cells. The RTL models them behaviourally. The chip must supply the
+memories themselves, and every figure that rests on their views is an
+estimate: timing of paths that start or end at a memory (the constraints give
+those cells twice the derate), the arcs of the Liberty views that pass
+through them, the memories' power above (63.6 mW at the top and 11.3 mW in
+each partition), and the IR drop, which takes each 256 x 128 macro at 3 mW,
+each 128 x 64 at 2 mW and each 64 x 64 at 1.5 mW.
+
+
+Open items
+----------
+
+The items below keep the block from sign-off, and each stands in the
+project's pending list with its figure. The last three concern the hand-off
+views and are not in that list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Item
+     - Figure
+     - Run
+   * - PHY window
+     - No port holds 25 ps. The offsets are -59.2 to +62.2 ps at SS and
+       -28.8 to +31.3 ps at FF, and the partition's own pins miss its 20 ps
+       by 46.9 ps (setup) and 43.6 ps (hold) at SS. Through r6's views the
+       top reads -12.9 and -14.0 ps.
+     - t7d with r6 (flat), r6, t7d
+   * - ``clk_core`` tree
+     - insertion 885.6 ps and skew 139.0 ps at SS (600 and 100)
+     - t7d with r6 (flat)
+   * - Top slews
+     - 2 pins over 320 ps (359.9 and 339.6 ps at SS) on the ``rst_core_n``
+       net
+     - t7d
+   * - ECO rounds
+     - not in the default ``make``, so ``make views`` without ``ECO=2``
+       gives t7b's layout (hold -7.8 ps at FF, 20 slews)
+     - t7d
+   * - Partition slews
+     - 7 pins on the ``test_mode`` net, up to 365.7 ps at SS
+     - r6
+   * - Partition routing
+     - one M3 corner-spacing marker that the router does not report
+     - r6
+   * - Register proof
+     - 384 of 12,859 partition registers unpaired by the proof, all read
+       (twins merged or folded by synthesis, and 2 unused bits)
+     - r6
+   * - Levels
+     - the partition's run is not PASS, and its RTL has changed since in
+       its assertions only
+     - t7d
+   * - Hold cut in ``shift``
+     - 92 partition shift paths from the frame descriptors neither proved
+       nor timed
+     - t7d with r6
+   * - LEF abstract
+     - the obstructions cover the whole 696.33 x 279.18 um box on every
+       layer up to M9, the notch included, so neither the notch nor M8 over
+       the block is free to the chip
+     - t7d
+   * - Top TT Liberty
+     - not written by ``make views``
+     - t7d
+   * - SRAM views
+     - typical-only timing and no layout, see Views
+     - all
