@@ -12,3 +12,4 @@ display controller, built in ASAP7 at 900 MHz.
    interface
    design_review
    integration
+   release
