@@ -100,11 +100,16 @@ proc attach_memory_clocks {detached} {
 # tx_clk tree, so the window check credits the tree to both. The tree builder knows only the
 # flops, so the chain is detached before it runs and joined to the flops' leaf afterwards, with
 # any flop that the builder put on another leaf.
+# The flops are dont_touch for repair, which would stop the tree builder (ODB-0370), so they
+# are freed for it and marked again afterwards.
 proc detach_output_stage {} {
   set first [lindex [outstage_chain] 0]
   $first setDoNotTouch 0
   [$first findITerm A] disconnect
   $first setDoNotTouch 1
+  foreach flop [outstage_flops] {
+    $flop setDoNotTouch 0
+  }
   puts "clocks: forwarded clock chain detached"
 }
 
@@ -118,12 +123,11 @@ proc attach_output_stage {clock} {
   foreach flop [outstage_flops] {
     set pin [$flop findITerm CLK]
     if {[$pin getNet] ne $leaf} {
-      $flop setDoNotTouch 0
       $pin disconnect
       $pin connect $leaf
-      $flop setDoNotTouch 1
       incr moved
     }
+    $flop setDoNotTouch 1
   }
   set first [lindex [outstage_chain] 0]
   $first setDoNotTouch 0

@@ -156,10 +156,11 @@ proc outstage_port_name {port} {
 }
 
 # Repair must leave the stage as placed. Its cells are marked once the grid has connected their
-# supplies, which a dont_touch instance would refuse. The flops' inputs stay free for hold repair.
+# supplies, which a dont_touch instance would refuse. The flops are marked once the scan chains
+# are stitched, and their inputs stay free for hold repair.
 proc protect_output_stage {} {
   set block [ord::get_db_block]
-  foreach inst [concat [outstage_flops] [outstage_chain]] {
+  foreach inst [outstage_chain] {
     $inst setDoNotTouch 1
   }
   foreach port [concat [outstage_ports] fwd_clk] {
@@ -173,8 +174,14 @@ proc protect_output_stage {} {
   }
 }
 
+proc protect_output_flops {} {
+  foreach flop [outstage_flops] {
+    $flop setDoNotTouch 1
+  }
+}
+
 # Every PHY pin is driven by its own port buffer, placed at the pin, and that buffer by its flop or
-# by the end of the forwarded clock's chain. A flop's output may also feed the next scan input.
+# by the end of the forwarded clock's chain. A flop's output also feeds its scan tap buffer.
 proc check_output_stage {} {
   set block [ord::get_db_block]
   set drivers [concat [outstage_flops] [lindex [outstage_chain] end]]
@@ -186,12 +193,14 @@ proc check_output_stage {} {
     if {$port_net ne [[$buffer findITerm Y] getNet] || [llength [$port_net getITerms]] != 1} {
       error "outstage: $port is not driven by its port buffer alone"
     }
-    set loads [expr {[llength [$driver_net getITerms]] - 1}]
+    set loads {}
     foreach iterm [$driver_net getITerms] {
-      if {[$iterm getInst] ne $buffer && [[$iterm getMTerm] getName] eq "SI"} { incr loads -1 }
+      if {[$iterm getInst] ne $driver} { lappend loads [[$iterm getInst] getName] }
     }
-    if {$driver_net ne [[$buffer findITerm A] getNet] || $loads != 1} {
-      error "outstage: the driver of $port drives more than its port buffer and a scan input"
+    set expected [list [$buffer getName]]
+    if {[[$driver getMaster] isSequential]} { lappend expected "[$driver getName]_scan_tap" }
+    if {$driver_net ne [[$buffer findITerm A] getNet] || [lsort $loads] ne [lsort $expected]} {
+      error "outstage: the driver of $port drives $loads"
     }
   }
 }

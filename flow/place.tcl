@@ -10,8 +10,8 @@ read_sdc_strict $::env(SDC)
 set block [ord::get_db_block]
 suppress_message PPL 70
 
-# Until the clock tree is built the PHY window compares data through the propagated select arc
-# with an ideal forwarded clock, so placement repair leaves those outputs to the tree's stage.
+# Until the clock tree is built the PHY window compares propagated data with an ideal forwarded
+# clock, so placement repair leaves those outputs to the tree's stage.
 set_false_path -to [get_ports {phy*_data[*] phy*_ctrl[*]}]
 
 # stage checks before placement
@@ -55,6 +55,7 @@ switch $level {
     scan_stitch [list \
       [list clk_core {*}[scan_ports 0 21]] \
       [list tx_clk {*}[scan_ports 22 22]]] 700
+    protect_output_flops
   }
   hasel_dsc {
     # the partitions' chains pass through; the top's own are 92 to 103
@@ -75,9 +76,9 @@ switch $level {
 check_constrained
 write_db $run_dir/$level/4_1_global.odb
 
-# The top's PHY pins are driven straight from the partitions' output multiplexers, because a
-# buffer there would add its own delay to one pin of the port's window. Their nets are kept
-# from every later repair.
+# The top's PHY pins are driven by the band buffers placed at the floorplan, one for each pin,
+# because another buffer would add its own delay to one pin of the port's window. Their nets are
+# kept from every later repair.
 if {$level eq "hasel_dsc"} {
   set_dont_touch [get_nets {phy*_data[*] phy*_ctrl[*] fwd_clk*}]
 }

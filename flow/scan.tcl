@@ -89,6 +89,8 @@ proc scan_stitch {chains limit} {
         if {$previous eq "NULL"} {
           set previous [odb::dbNet_create $block "[$inst getName]_scan"]
           [$inst findITerm QN] connect $previous
+        } elseif {[string match *u_outstage/g_pin*u_flop [$inst getName]]} {
+          set previous [scan_tap $inst $previous]
         }
       }
 
@@ -106,6 +108,20 @@ proc scan_stitch {chains limit} {
   }
   foreach line $report { puts "scan: chain $line" }
   return $report
+}
+
+# A PHY pin flop passes the chain on through a small buffer of its own, so every pin's flop sees
+# the same load whatever the next flop of the chain and its distance.
+proc scan_tap {inst net} {
+  set block [ord::get_db_block]
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "[$inst getName]_scan_tap"]
+  set output [odb::dbNet_create $block "[$inst getName]_scan"]
+  [$tap findITerm A] connect $net
+  [$tap findITerm Y] connect $output
+  lassign [$inst getLocation] x y
+  $tap setLocation $x [expr {$y + [[$inst getMaster] getHeight]}]
+  $tap setPlacementStatus PLACED
+  return $output
 }
 
 # A hardened block's chains end on its own scan outputs, which the top's scan outputs join.
