@@ -185,7 +185,7 @@ only once its run passes.
      - A hazard-free multiplexer with the consensus term, and a timing check
        that the select switches before either flop output changes.
      - ``scripts/check_outmux.tcl`` on the routed database at SS and FF
-     - planned
+     - retired with the multiplexer (see *Review of the output stage*)
    * - S4
      - Ports loading their shadows at their own ``sof`` could code one frame
        with different sets on different ports.
@@ -235,12 +235,104 @@ given a review of their own, so the table above does not cover them.
   changing their output (RTL of 4954df6, 73,038 cells against 106,392). Wide enabled registers now
   sit behind clock gates, 144 in the partition against 45 before, so both clock trees have many
   more gated branches.
-* Each PHY output multiplexer takes its select through an AND gate and a NAND gate of its own, with
+* (Superseded by the redesign reviewed below.) Each PHY output multiplexer took its select through an AND gate and a NAND gate of its own, with
   an enable that is low in test mode, in place of a single inverter. Rising and falling pins then
   leave within 6.1 ps of each other at SS (29.9 ps before), and in test mode the data pins stay on
   the rising-edge flops, so they no longer move at the falling edge of ``tx_clk`` while the chains
   shift. One select driver beside the pins feeds all 38 gates, and the PHY pins carry no port
   buffers (RTL of 507ed89).
+
+Review of the output stage
+--------------------------
+
+The output stage was redesigned after the multiplexer stage missed the PHY
+window at both levels (r6, t7d): each pin now comes from an SLVT flop at the
+pin, and the forwarded clock from a chain of five inverters on the flops'
+leaf. The revised plan was given with the requirements to one reviewer who had
+no part in it. The findings and what followed are below. A row is covered only
+once its run passes, and the partition run r8 is the first with the new stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 15 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - O1
+     - From the stage table, the earliest falling pin and the latest
+       forwarded clock leave 0.0 ps of hold at the partition's 22 ps at SS,
+       and the band buffers use 2.7 of the top's 3 ps.
+     - serious
+     - The table now gives the port buffer for rising and falling pins
+       apart (the timer's figure is 1.3 ps), and the chain is set again from
+       the routed partition. The top's routes to the block pins are equal.
+     - per-port table and sign-off ``slack`` on the routed partition and top
+     - planned
+   * - O2
+     - The tree builder sees only the flops, so the chain may stay on the
+       root net (-24.9 ps at SS) or the flops may be split over two leaves
+       and lose the credit.
+     - serious
+     - After the tree, the flow joins the chain to the leaf of most flops
+       and moves every other flop onto it.
+     - the CTS stage's log and the routed window check
+     - planned
+   * - O3
+     - The estimate lumps the wires, and routing adds delay on the chain's
+       six nets but only two on the data side, against hold.
+     - serious
+     - The window is timed again at placement, after the tree and routed,
+       and the chain's sizes (one footprint) are set from the routed
+       figures.
+     - r8 placement and routed reports
+     - planned
+   * - O4
+     - Each flop output also drives the next scan input, and the flop that
+       leaves the group drives a long wire, so the 18 pins see unequal
+       loads.
+     - serious
+     - Each pin flop passes the chain on through a small tap buffer of its
+       own, so every flop output sees its port buffer and one tap.
+     - the place stage's output-stage check
+     - planned
+   * - O5
+     - The plan's budget table kept 20 ps at the partition pins while the
+       stage section gave 22 ps, and at 20 ps the hold misses by 2.0 ps.
+     - serious
+     - The split is the project's own (the specification's window is at
+       the block pins): 22 ps at the partition and 3 ps for the top, now
+       in the budget table, the constraints and the sign-off configuration.
+     - sign-off ``sdc`` and ``slack`` at both levels
+     - planned
+   * - O6
+     - The requirement that the transmit flops sit at the pins within the
+       350 ps insertion has no estimate for the whole ``tx_clk`` tree.
+     - minor
+     - Delay before the pin flops' leaf is common to data and clock, so the
+       tree may balance that leaf freely; the flat clock-tree check
+       measures insertion and skew (193.8 ps and 30.0 ps on r6).
+     - ``check-clock-tree``
+     - planned
+   * - O7
+     - If ``tx_clk`` stops high, the first edge after a restart is falling,
+       and the PHY samples the old word again; ``phy_ctrl`` is unknown until
+       the first rising edge after power-up.
+     - minor
+     - The interface now says that ``tx_clk`` should run during the
+       transmit reset and stop low.
+     - the four-state simulation, which runs ``tx_clk`` in reset
+     - planned
+   * - O8
+     - The budget table still said flops RVT, and the frozen-outline list
+       did not name the stage's RTL change.
+     - minor
+     - Both updated.
+     - none needed
+     - done
 
 Surviving mutants
 -----------------

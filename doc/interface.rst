@@ -185,7 +185,12 @@ last column while the logic that drives it is in reset.
      -
 
 ``fwd_clk<p>`` runs whenever ``tx_clk<p>`` runs, in reset too, because it is
-``tx_clk<p>`` through a chain of inverters. ``scan_in`` bits 100:92 are ``clk_core``
+``tx_clk<p>`` through a chain of inverters. The pins hold the word of the last rising
+edge of ``tx_clk<p>`` while it is stopped, and ``phy<p>_ctrl`` is unknown until
+the first rising edge after power-up, so ``tx_clk<p>`` should run during the
+transmit reset and stop low. If it stops high, the first edge after it
+restarts is a falling one, at which ``fwd_clk<p>`` rises and the PHY samples
+the word of the last rising edge a second time. ``scan_in`` bits 100:92 are ``clk_core``
 chains, bit 101 the ``clk_pix`` chain and bits 103:102 the ``pclk`` chains.
 Within a partition's 23 bits, bits 21:0 are ``clk_core`` chains and bit 22 is
 the ``tx_clk`` chain.

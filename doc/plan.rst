@@ -705,13 +705,24 @@ Stage (ps)                               SS early   SS late    FF early   FF lat
 flop, clock to a rising pin              46.5       53.4       26.9       30.4
 flop, clock to a falling pin             44.0       50.8       24.7       28.1
 chain of five inverters                  44.5       54.9       24.7       30.3
-port buffer of a pin                     19.4       22.1       11.0       12.4
+port buffer of a rising pin              19.4       22.1       11.0       12.4
+port buffer of a falling pin             21.2       24.1       11.6       13.1
 port buffer of the forwarded clock       19.4       22.5       11.0       12.6
 band buffer at the top                   24.5       27.2       13.5       15.0
 =======================================  =========  =========  =========  =========
 
 The partition holds its pins to 22 ps, which leaves 3 ps for the top's band
-buffers and wires, where data and forwarded clock pass equal cells.
+buffers and wires, where data and forwarded clock pass equal cells. The band
+buffer's derates alone take 2.7 ps of it at SS, so the top's routes from the
+partition pins to the block pins must be equal in length and layer.
+
+The tree builder knows only the flops as sinks, and clusters them by place.
+Once the tree is built the flow joins the chain to the leaf that drives most
+of the 18 flops and moves any other flop onto it, so flops and chain always
+share one leaf net. The estimate above has lumped wires, and every wire that
+routing adds on the chain's six nets after the leaf delays the forwarded
+clock. Its spare at SS is 1 to 2 ps, so the chain's sizes are set again from
+the routed partition, where INVx1 and INVxp67 share one footprint.
 
 The 18 flops are scan flops in the transmit chain. A flop's output feeds its
 port buffer and, in the chain's order, the next flop's scan input. Test mode
@@ -1250,6 +1261,17 @@ stay off while the partition's core reset is asserted, which reaches them
 through a new input that only the assertions read (4e0eb48). Synthesis leaves
 the logic as it was, and the top's gate-level runs pass 24 of 24 (t7b).
 
+The PHY output stage was then redesigned, because the multiplexer stage missed
+the PHY window at both levels (r6 and t7d, see *Output stage and forwarded
+clock*). Each pin now comes from a rising-edge flop at the pin, and the
+forwarded clock from an inverter chain on the flops' leaf. The falling-edge
+flops, the multiplexers and their test-mode enable are gone, ``pe_tx`` no
+longer takes ``test_mode``, and what the ports show in each cycle is
+unchanged. The stage was reviewed as an architecture change (see the design
+review). In the same step rate control lost four flops that nothing read
+(``x2_load`` bits), and synthesis keeps registers with an equal twin apart,
+so that the register proof can pair every register.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 40 30
@@ -1350,7 +1372,8 @@ Budgets
      - about 0.89 ns of logic at SS
      - RTL pipelining
    * - SLVT
-     - at most 32% of cells at each level, flops RVT, clock buffers LVT
+     - at most 32% of cells at each level, flops RVT except the PHY output
+       stage's SLVT flops and chain, clock buffers LVT
      - flow settings
    * - Static IR drop
      - 1.0% in the partition plus 2.0% at the top
@@ -1363,7 +1386,7 @@ Budgets
      - constraints
    * - PHY outputs
      - within 25 ps of ``fwd_clk<p>`` falling at the block pins, and within
-       20 ps at the partition pins, SS and FF
+       22 ps at the partition pins, SS and FF
      - output stage, constraints
    * - Other ports
      - half the period of their clock
