@@ -116,7 +116,10 @@ proc scan_tap {inst net} {
   set block [ord::get_db_block]
   set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "[$inst getName]_scan_tap"]
   set output [odb::dbNet_create $block "[$inst getName]_scan"]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$tap findITerm A] connect $net
+  $net setDoNotTouch $held
   [$tap findITerm Y] connect $output
   lassign [$inst getLocation] x y
   $tap setLocation $x [expr {$y + [[$inst getMaster] getHeight]}]
