@@ -167,9 +167,11 @@ sees a source-synchronous interface whose clock edge sits in the middle of
 the data eye. While ``test_mode`` is 1 the data pins change only at the
 rising edge of ``tx_clk<p>`` and ``fwd_clk<p>`` keeps running.
 
-The output stage is being redesigned, because the present one does not hold
-the window below. The interface and its timing relationship stay as
-described here, and only the cells between ``tx_clk<p>`` and the pins change.
+Inside each partition every pin comes from a rising-edge flop at the pin, and
+``fwd_clk<p>`` from ``tx_clk<p>`` through a chain of inverters on the flops'
+clock leaf. ``tx_clk<p>`` should run during the transmit reset and stop low.
+The pins hold the word of the last rising edge while it is stopped, and
+``phy<p>_ctrl`` is unknown until the first rising edge after power-up.
 
 The specification holds every data and control pin within 25 ps of its
 port's ``fwd_clk`` falling edge at the block pins, at SS and FF. With the
@@ -185,8 +187,8 @@ Setup: 1,234.5 - 25 - 500 - 60 (uncertainty)       649.5
 Hold: 1,234.5 - 25 - 500 - 8 (uncertainty)         701.5
 =================================================  ==========
 
-Measured flat on t7d with r6 (``make check-phy-table``), no port holds the
-window yet.
+Measured flat on t7d with r6, which still had the earlier multiplexer stage
+(``make check-phy-table``), no port held the window.
 
 ===================================================  ==================  ==================
 Figure                                               SS                  FF
@@ -195,8 +197,8 @@ Pin offsets from the ``fwd_clk`` falling edge        -59.2 to +62.2 ps   -28.8 t
 PHY setup / hold slack at the rising edge            599.0 / 693.3 ps    642.4 / 703.0 ps
 ===================================================  ==================  ==================
 
-Until the stage is redesigned, the chip must treat each pin as arriving up
-to 62 ps either side of the forwarded clock at SS. The PHY's own setup and
+Until a run with the new stage is measured, the chip must treat each pin as
+arriving up to 62 ps either side of the forwarded clock at SS. The PHY's own setup and
 hold still leave about 600 ps and 690 ps for the routes at the block pins.
 
 
