@@ -122,6 +122,6 @@ set_false_path -hold -to $synchronizers
 # read only behind the synchronized pointer, so their datapath gets the same bound.
 set descriptors [get_cells */u_desc/entries*]
 set_max_delay 1111 -ignore_clock_latency -from $descriptors
-# In clk_core the descriptors reach only the next scan input, unused while scan_en is 0
-# (scripts/exceptions_hold.tcl).
-set_false_path -hold -from $descriptors
+# Their hold is cut only towards tx_clk. In clk_core they reach only the next scan input, whose
+# hold is timed, so that the shift paths get their repair here.
+set_false_path -hold -from $descriptors -to [get_clocks tx_clk]

@@ -784,11 +784,6 @@ The table gives what stands behind each of them, and where nothing does.
        ``fwd_clk<p>``
      - as above
      - testbench assertion
-   * - Hold cut from the frame descriptors, partition (``func``)
-     - 92 on ``clk_core``, each from a descriptor flop to the scan input of
-       the next flop of its chain
-     - ``scan_en`` is 0, so no scan input is captured
-     - ``scripts/exceptions_hold.tcl``
    * - Hold cut from the held parameter and error words, top (``func``)
      - 86: 43 to the scan input of the next flop of a chain (18 on
        ``clk_core``, 25 on ``pclk``) and 43 from each flop to its own data
@@ -805,11 +800,10 @@ The table gives what stands behind each of them, and where nothing does.
      - data inputs unused while ``scan_en`` is 1; shift paths true, not
        proved
      - the script (data inputs false, shift paths timed)
-   * - Hold cut from the frame descriptors, partition (``shift``)
-     - the same 92 connections, here true shift paths, of which the
-       script's timer sees none
-     - not proved
-     - none (the script fails)
+   * - Frame descriptors, partition (``shift``)
+     - the 92 shift paths to the next scan inputs, no longer cut
+     - timed by sign-off
+     - sign-off ``slack``
 
 PHY outputs
 ^^^^^^^^^^^

@@ -103,6 +103,8 @@ check-scan-flush: $(CHECK_OUT)/hasel_dsc.v $(CHECK_OUT)/port_engine.v
 	  $(CHECK_OUT)/port_engine.v || status=1; exit $$status
 
 # hold cuts inside one clock, each level and mode at both corners
+# The partition's descriptor cut runs to tx_clk only, so no partition cut is left that reaches a
+# path inside one clock.
 # exceptions_run: level, mode, constraint files, cuts
 define exceptions_run
 	LEVEL=$(1) NETLIST=$(CHECK_OUT)/$(1).v SPEF=$(call spef,$(1),$$corner) CORNER=$$corner \
@@ -115,8 +117,6 @@ endef
 
 check-exceptions: $(CHECK_OUT)/hasel_dsc.v $(CHECK_OUT)/port_engine.v $(call estimates,slow) $(call estimates,fast)
 	status=0; for corner in slow fast; do \
-	  $(call exceptions_run,port_engine,func,constraints/port_engine.func.sdc,from descriptors) \
-	  $(call exceptions_run,port_engine,shift,constraints/port_engine.shift.sdc,from descriptors) \
 	  $(call exceptions_run,hasel_dsc,func,constraints/hasel_dsc.func.sdc,to synchronizers from held_words) \
 	  $(call exceptions_run,hasel_dsc,shift,constraints/hasel_dsc.shift.sdc,from held_words) \
 	done; exit $$status
