@@ -197,7 +197,14 @@ $(1)-reports: $(foreach run,func_slow func_fast shift_slow shift_fast,$(2)/repor
 $(1)-gds: $(2)/6_final.gds
 endef
 
-$(eval $(call routed_stages,port_engine,$(PE),,$(PE)/7_droute.odb))
+# partition: wire edits on the routed database, ahead of the final stage
+$(PE)/repair.md5: STAMP_INPUTS = $(PE)/7_droute.odb $(OPEN) flow/port_engine/route_repair.tcl
+$(PE)/repair.md5: $(PE)/7_droute.odb
+$(PE)/7_repair.odb: $(PE)/repair.md5
+	$(call stage,port_engine,$(PE)/7_droute.odb,$@,flow/port_engine/route_repair.tcl)
+port_engine-repair: $(PE)/7_repair.odb
+
+$(eval $(call routed_stages,port_engine,$(PE),,$(PE)/7_repair.odb))
 # The top's ECO stage runs with ECO=1, and a second round on the first one's result with ECO=2;
 # it is not yet part of the default run.
 TOP_ROUTED := $(if $(filter 2,$(ECO)),$(TOP)/7_eco2.odb,$(if $(filter 1,$(ECO)),$(TOP)/7_eco.odb,$(TOP)/7_droute.odb))
