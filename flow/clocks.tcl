@@ -100,8 +100,9 @@ proc attach_memory_clocks {detached} {
 # tx_clk tree, so the window check credits the tree to both. The tree builder knows only the
 # flops, so the chain is detached before it runs and joined to the flops' leaf afterwards, with
 # any flop that the builder put on another leaf.
-# The flops are dont_touch for repair, which would stop the tree builder (ODB-0370), so they
-# are freed for it and marked again afterwards.
+# The flops are dont_touch through placement. That would stop the tree builder (ODB-0370) and
+# the hold repair of their scan inputs (RSZ-3009, r8), so they are freed here. Their outputs stay
+# dont_touch, and the don't-use list keeps every SLVT flop out of resizing.
 proc detach_output_stage {} {
   set first [lindex [outstage_chain] 0]
   $first setDoNotTouch 0
@@ -127,7 +128,6 @@ proc attach_output_stage {clock} {
       $pin connect $leaf
       incr moved
     }
-    $flop setDoNotTouch 1
   }
   set first [lindex [outstage_chain] 0]
   $first setDoNotTouch 0
