@@ -10,7 +10,7 @@ create_clock -name tx_clk -period 2469 [get_ports tx_clk]
 set_clock_uncertainty -setup 60 [get_clocks tx_clk]
 set_clock_uncertainty -hold 8 [get_clocks tx_clk]
 
-# forwarded clock, tx_clk inverted by its chain of five inverters
+# forwarded clock, tx_clk inverted by an inverter and a delay cell
 # The window check launches data and forwarded clock on one tx_clk edge, so their jitter is common.
 create_generated_clock -name fwd_clk -source [get_ports tx_clk] -divide_by 1 -invert [get_ports fwd_clk]
 set_clock_uncertainty 8 [get_clocks fwd_clk]

@@ -98,8 +98,8 @@ proc attach_memory_clocks {detached} {
 
 # The PHY output stage's flops and the forwarded clock's inverter chain hang on one leaf of the
 # tx_clk tree, so the window check credits the tree to both. The tree builder knows only the
-# flops, so the chain is detached before it runs and joined to the flops' leaf afterwards, with
-# any flop that the builder put on another leaf.
+# flops, so the chain is detached before it runs. Afterwards a leaf buffer of the stage's own,
+# fed where the builder's leaf of most flops is fed, takes the flops and the chain.
 # The flops are dont_touch through placement. That would stop the tree builder (ODB-0370) and
 # the hold repair of their scan inputs (RSZ-3009, r8), so they are freed here. Their outputs stay
 # dont_touch, and the don't-use list keeps every SLVT flop out of resizing.
@@ -115,25 +115,58 @@ proc detach_output_stage {} {
 }
 
 proc attach_output_stage {clock} {
+  set block [ord::get_db_block]
   set counts {}
   foreach flop [outstage_flops] {
     dict incr counts [[$flop findITerm CLK] getNet]
   }
   set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
-  set moved 0
+  set leaf_driver NULL
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] }
+  }
+  # without a tree the flops sit on the root net, which then feeds the stage's leaf itself
+  if {$leaf_driver eq "NULL"} {
+    set parent $leaf
+  } else {
+    set parent [[$leaf_driver findITerm A] getNet]
+  }
+
+  # The stage's own leaf buffer beside the leaf that the builder gave most flops, so that the
+  # flops and the chain see short equal wires and a sharp edge.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] u_phy_leaf]
+  set net [odb::dbNet_create $block u_phy_leaf_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  set xs {}
+  set ys {}
   foreach flop [outstage_flops] {
     set pin [$flop findITerm CLK]
-    if {[$pin getNet] ne $leaf} {
-      $pin disconnect
-      $pin connect $leaf
-      incr moved
-    }
+    $pin disconnect
+    $pin connect $net
+    lassign [$flop getLocation] x y
+    lappend xs $x
+    lappend ys $y
   }
   set first [lindex [outstage_chain] 0]
   $first setDoNotTouch 0
-  [$first findITerm A] connect $leaf
+  [$first findITerm A] disconnect
+  [$first findITerm A] connect $net
   $first setDoNotTouch 1
-  puts "clocks: forwarded clock chain on the output flops' leaf [$leaf getName], $moved of 18 flops moved to it"
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {[tcl::mathfunc::max {*}$ys] + 2 * [[$buffer getMaster] getHeight]}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
+  # a builder's leaf left without sinks goes
+  set removed ""
+  if {$leaf_driver ne "NULL" && [llength [$leaf getITerms]] == 1} {
+    set removed ", [$leaf_driver getName] removed"
+    odb::dbInst_destroy $leaf_driver
+    odb::dbNet_destroy $leaf
+  }
+  puts "clocks: output flops and forwarded clock chain on u_phy_leaf, fed from [$parent getName]$removed"
 }
 
 # Skew, latency and the output stage's clock arrivals, at each corner
@@ -153,12 +186,12 @@ proc report_clock_trees {file} {
       report_clock_latency -scenes $corner -include_internal_latency -digits 1 >> $file
     }
   }
-  if {[[ord::get_db_block] findInst u_stream/u_tx/u_outstage/u_fwd_inv0] eq "NULL"} return
+  if {[catch {outstage_chain} chain]} return
   set times {}
   foreach flop [outstage_flops] {
     lappend times [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
   }
-  set chain [get_property [get_pins [[lindex [outstage_chain] 0] getName]/A] arrival_max_rise]
+  set chain [get_property [get_pins [[lindex $chain 0] getName]/A] arrival_max_rise]
   set out [open $file a]
   puts $out [format "output stage clock arrivals, latest rising tx_clk: flops %.4f to %.4f, chain %.4f" \
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $chain]

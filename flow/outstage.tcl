@@ -35,11 +35,33 @@ proc outstage_flops {} {
   return $ordered
 }
 
-# the forwarded clock's inverter chain, from tx_clk to the pin
+# the forwarded clock's chain (instances named u_fwd_*), in order from tx_clk to the pin
 proc outstage_chain {} {
-  set chain {}
-  for {set step 0} {$step < 5} {incr step} {
-    lappend chain [outstage_inst $::outstage_prefix/u_fwd_inv$step]
+  set members {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $::outstage_prefix/u_fwd_* [$inst getName]]} { lappend members $inst }
+  }
+  if {![llength $members]} { error "outstage: no forwarded clock chain" }
+  set drivers {}
+  foreach inst $members {
+    dict set drivers [[$inst findITerm Y] getNet] $inst
+  }
+  set first ""
+  foreach inst $members {
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || ![dict exists $drivers $input]} { set first $inst }
+  }
+  set chain [list $first]
+  while {[llength $chain] < [llength $members]} {
+    set net [[[lindex $chain end] findITerm Y] getNet]
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[lsearch -exact $members [$iterm getInst]] >= 0 && [$iterm getInst] ne [lindex $chain end]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} { error "outstage: the forwarded clock chain is broken after [[lindex $chain end] getName]" }
+    lappend chain $next
   }
   return $chain
 }

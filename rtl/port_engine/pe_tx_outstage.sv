@@ -1,8 +1,8 @@
 // PHY output stage of the port: data, control and forwarded clock.
 // Every data and control pin comes straight from a rising-edge flop, and the forwarded clock is
-// tx_clk through a chain of five inverters. The flow hangs the flops and the chain on one leaf
+// tx_clk through an inverter and a delay cell. The flow hangs the flops and the chain on one leaf
 // of the tx_clk tree, so the window check gets the common tree back as credit and compares only
-// the flop's clock-to-output with the chain. The chain's length sets where the pins change
+// the flop's clock-to-output with the chain. The chain's delay sets where the pins change
 // within the window.
 module pe_tx_outstage (
   input  logic        tx_clk,
@@ -14,7 +14,7 @@ module pe_tx_outstage (
 
   logic [17:0] next_word_n;
   logic [17:0] pin_word;
-  logic [3:0]  fwd_chain;
+  logic        fwd_clk_n;
 
   // pin flops
   // Kit flops drive the pins from QN with nothing between, which synthesis would not promise.
@@ -30,31 +30,16 @@ module pe_tx_outstage (
   end
 
   // forwarded clock chain
-  // Kit cells keep the chain as drawn. Its last three inverters are the weaker ones, which put
-  // the forwarded clock's falling edge in the middle of the pins' rising and falling edges at SS
-  // and FF. The flow moves the chain and the pin flops to SLVT.
-  INVx1_ASAP7_75t_R u_fwd_inv0 (
+  // An inverter and a delay cell, sized on the placed partition so that the forwarded clock's
+  // falling edge sits between the pins' rising and falling edges at SS and FF. Two cells leave
+  // few wires on the clock's side. The flow moves the chain and the pin flops to SLVT.
+  INVx2_ASAP7_75t_R u_fwd_inv (
     .A (tx_clk),
-    .Y (fwd_chain[0])
+    .Y (fwd_clk_n)
   );
 
-  INVx1_ASAP7_75t_R u_fwd_inv1 (
-    .A (fwd_chain[0]),
-    .Y (fwd_chain[1])
-  );
-
-  INVxp67_ASAP7_75t_R u_fwd_inv2 (
-    .A (fwd_chain[1]),
-    .Y (fwd_chain[2])
-  );
-
-  INVxp67_ASAP7_75t_R u_fwd_inv3 (
-    .A (fwd_chain[2]),
-    .Y (fwd_chain[3])
-  );
-
-  INVxp67_ASAP7_75t_R u_fwd_inv4 (
-    .A (fwd_chain[3]),
+  HB3xp67_ASAP7_75t_R u_fwd_delay (
+    .A (fwd_clk_n),
     .Y (fwd_clk)
   );
 
