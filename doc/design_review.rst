@@ -247,7 +247,7 @@ Review of the output stage
 
 The output stage was redesigned after the multiplexer stage missed the PHY
 window at both levels (r6, t7d): each pin now comes from an SLVT flop at the
-pin, and the forwarded clock from a chain of five inverters on the flops'
+pin, and the forwarded clock from an inverter and a delay cell on the flops'
 leaf. The revised plan was given with the requirements to one reviewer who had
 no part in it. The findings and what followed are below. A row is covered only
 once its run passes, and the partition run r8 is the first with the new stage.

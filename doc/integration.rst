@@ -168,7 +168,7 @@ the data eye. While ``test_mode`` is 1 the data pins change only at the
 rising edge of ``tx_clk<p>`` and ``fwd_clk<p>`` keeps running.
 
 Inside each partition every pin comes from a rising-edge flop at the pin, and
-``fwd_clk<p>`` from ``tx_clk<p>`` through a chain of inverters on the flops'
+``fwd_clk<p>`` from ``tx_clk<p>`` through an inverter and a delay cell on the flops'
 clock leaf. ``tx_clk<p>`` should run during the transmit reset and stop low.
 The pins hold the word of the last rising edge while it is stopped, and
 ``phy<p>_ctrl`` is unknown until the first rising edge after power-up.

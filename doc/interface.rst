@@ -185,7 +185,7 @@ last column while the logic that drives it is in reset.
      -
 
 ``fwd_clk<p>`` runs whenever ``tx_clk<p>`` runs, in reset too, because it is
-``tx_clk<p>`` through a chain of inverters. The pins hold the word of the last rising
+``tx_clk<p>`` through an inverter and a delay cell. The pins hold the word of the last rising
 edge of ``tx_clk<p>`` while it is stopped, and ``phy<p>_ctrl`` is unknown until
 the first rising edge after power-up, so ``tx_clk<p>`` should run during the
 transmit reset and stop low. If it stops high, the first edge after it
@@ -737,7 +737,7 @@ All ports named with a clock are sampled or driven at its rising edge.
      - out
      - 1
      -
-     - ``tx_clk`` inverted through a chain of five inverters
+     - ``tx_clk`` inverted through an inverter and a delay cell
    * - ``scan_en``, ``test_mode``
      - in
      - 1

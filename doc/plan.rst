@@ -631,8 +631,8 @@ The PHY samples on the rising edge of ``fwd_clk<p>``, half a period after
 launch, and every data and control pin must arrive within 25 ps of that
 port's ``fwd_clk`` falling edge at the block's pins, at SS and FF. Each of the
 18 data and control pins comes straight from a rising-edge flop at the pin,
-through one port buffer. The forwarded clock is ``tx_clk`` through a chain of
-five inverters (two INVx1 and three INVxp67) and a port buffer of its own. The
+through one port buffer. The forwarded clock is ``tx_clk`` through an inverter
+(INVx2), a delay cell (HB3xp67) and a port buffer of its own. The
 flops and the chain hang on one leaf of the partition's ``tx_clk`` tree, so the
 flops launch and the chain inverts the same clock edge, taken from the same
 net. At the top every pin, the forwarded clock too, gets one more buffer in the
@@ -704,7 +704,7 @@ Stage (ps)                               SS early   SS late    FF early   FF lat
 ``tx_clk`` pin to the leaf (common)      22.6       27.3       13.5       16.0
 flop, clock to a rising pin              46.5       53.4       26.9       30.4
 flop, clock to a falling pin             44.0       50.8       24.7       28.1
-chain of five inverters                  44.5       54.9       24.7       30.3
+five inverters in the estimate           44.5       54.9       24.7       30.3
 port buffer of a rising pin              19.4       22.1       11.0       12.4
 port buffer of a falling pin             21.2       24.1       11.6       13.1
 port buffer of the forwarded clock       19.4       22.5       11.0       12.6
@@ -719,10 +719,32 @@ partition pins to the block pins must be equal in length and layer.
 The tree builder knows only the flops as sinks, and clusters them by place.
 Once the tree is built the flow joins the chain to the leaf that drives most
 of the 18 flops and moves any other flop onto it, so flops and chain always
-share one leaf net. The estimate above has lumped wires, and every wire that
-routing adds on the chain's six nets after the leaf delays the forwarded
-clock. Its spare at SS is 1 to 2 ps, so the chain's sizes are set again from
-the routed partition, where INVx1 and INVxp67 share one footprint.
+share one leaf net, driven by a leaf buffer of the stage's own beside the
+flops, because on r8's first tree the builder's leaf reached the flops over
+up to 12.5 ps of wire with a 63 ps edge, and the pins missed by 23.1 ps.
+
+The estimate above has lumped wires and chose the structure. The chain itself
+was chosen on the placed partition (r8, after the tree with the stage's own
+leaf, estimated wires, against the partition's 22 ps):
+
+========================================  ===============  ===============
+Chain after the leaf                      SS setup / hold  FF setup / hold
+========================================  ===============  ===============
+five inverters (two INVx1, three INVxp67)  -16.8 / +16.9    -3.0 / +15.0
+INVx1 and HB2xp67                          -12.8 / +15.5    -1.8 / +15.2
+INVx2 and HB3xp67                           -0.9 / +2.4     +4.5 / +8.4
+INVx1 and HB3xp67                           +1.1 / -0.4     +5.7 / +6.6
+INVx1 and HB4xp67                          +16.4 / -17.9   +14.0 / -2.8
+========================================  ===============  ===============
+
+The placed flop's clock-to-output is longer than the estimate's (57.5 ps late
+for a rising pin against 53.4), and the chain's small loads make it shorter, so
+the five inverters came out 17 ps early. Setup and hold together leave 0 to 3
+ps at SS for every chain, about 1 ps a side, so the partition's own check has
+almost nothing to spare at SS, and routing adds delay on the chain's two nets
+against the data's one. An inverter in front of the port buffer, to even out
+the flop's slower rising output, did not widen it. The top's 25 ps leaves
+about 3 ps more on each side.
 
 The 18 flops are scan flops in the transmit chain. A flop's output feeds its
 port buffer and, in the chain's order, the next flop's scan input. Test mode
