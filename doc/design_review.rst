@@ -277,17 +277,18 @@ once its run passes, and the partition run r8 is the first with the new stage.
        root net (-24.9 ps at SS) or the flops may be split over two leaves
        and lose the credit.
      - serious
-     - After the tree, the flow joins the chain to the leaf of most flops
-       and moves every other flop onto it.
+     - After the tree, a leaf buffer of the stage's own, fed where the
+       builder's leaf of most flops is fed, takes all 18 flops and the
+       chain.
      - the CTS stage's log and the routed window check
      - planned
    * - O3
      - The estimate lumps the wires, and routing adds delay on the chain's
        six nets but only two on the data side, against hold.
      - serious
-     - The window is timed again at placement, after the tree and routed,
-       and the chain's sizes (one footprint) are set from the routed
-       figures.
+     - The window was timed again on the placed partition after the tree
+       (r8), which set the chain (INVx2 and HB3xp67), and is timed again
+       routed.
      - r8 placement and routed reports
      - planned
    * - O4
