@@ -19,12 +19,20 @@ set_false_path -to [get_ports {phy*_data[*] phy*_ctrl[*]}]
 # It would give the memories a tree of their own, clocked far earlier than the flops. They
 # are hung on the register tree afterwards.
 set memory_clocks [detach_memory_clocks]
+set tree_options {}
+
+# partition: own clk_core tree, the builder only builds the transmit clock's
 if {$level eq "port_engine"} {
   detach_output_stage
+  build_core_tree
+  detailed_placement
+  trim_core_tree 6 3.0
+  detailed_placement
+  hold_core_tree
+  set tree_options [list -clk_nets [transmit_tree_nets]]
 }
 
 # top: own clk_core trunk to the partitions, the top's registers on taps at its ends
-set tree_options {}
 if {$level eq "hasel_dsc"} {
   source flow/trunk.tcl
   set taps [build_trunk]

@@ -9,41 +9,6 @@ set delay_buffer BUFx4_ASAP7_75t_R
 set memory_buffer BUFx8_ASAP7_75t_R
 set repeater_spacing 120.0
 
-# A new buffer driven from a net, at a location in microns, with its own output net of the
-# same name. Returns the output net.
-proc clock_buffer {name master_name input_net x y} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} { error "trunk: no cell $master_name" }
-  set inst [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
-  $output setSigType CLOCK
-  [$inst findITerm A] connect $input_net
-  [$inst findITerm Y] connect $output
-  # global_connect skips cells that are held against repair, so the supplies are joined here
-  foreach supply {VDD VSS} {
-    [$inst findITerm $supply] connect [$block findNet $supply]
-  }
-  set site 0.054
-  set row 0.270
-  $inst setLocation [ord::microns_to_dbu [expr {round($x / $site) * $site}]] \
-    [ord::microns_to_dbu [expr {round($y / $row) * $row}]]
-  $inst setPlacementStatus PLACED
-  return $output
-}
-
-proc iterm_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-proc inst_centre {inst} {
-  set box [$inst getBBox]
-  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
 # Buffers from a net's driver point to a target, no further apart than the repeater spacing.
 # Returns the last net.
 proc clock_route {prefix master net from_x from_y to_x to_y} {
@@ -165,11 +130,6 @@ proc tree_nets {taps} {
   }
   # a plain string, since the tree builder splits it at spaces and keeps any braces of a list
   return [join [lmap net $nets { $net getName }] " "]
-}
-
-# clock arrival of a pin at the slow corner, latest rising edge, in ps
-proc clock_arrival {pin_name} {
-  return [get_property [get_pins $pin_name] arrival_max_rise]
 }
 
 # mean latest arrival at the register clock pins below a net, through buffers and gates
@@ -514,20 +474,6 @@ proc split_registers {net} {
   return [[ord::get_db_block] findInst clk_balance_split$split_count]
 }
 set split_count 0
-
-# mean arrival of the registers that a net clocks directly
-proc leaf_mean {net} {
-  set total 0.0
-  set count 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-      set total [expr {$total + [clock_arrival "[$inst getName]/CLK"]}]
-      incr count
-    }
-  }
-  return [expr {$count ? $total / $count : ""}]
-}
 
 # Leaves that come in early get a chain of their own up to the target, so that the registers
 # gather near it rather than spread over the trees' own skew, which sets most of the hold
