@@ -547,15 +547,21 @@ proc transmit_tree_nets {} {
   return [join [lmap net $nets { $net getName }] " "]
 }
 
-# The clk_core tree keeps its place, cells and wires through every later repair.
+# The clk_core tree keeps its place, cells and wires through every later repair. The gate
+# copies themselves stay free, because repair buffers their enable nets (the scan enable
+# reaches every copy), and no repair can resize them, since every clock gate is kept out.
 proc hold_core_tree {} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![regexp {^clk_core_(root$|node_|region_|leaf_)} $name] && ![regexp {_copy[0-9]+$} $name]} continue
+    set gate [regexp {_copy[0-9]+$} $name]
+    if {![regexp {^clk_core_(root$|node_|region_|leaf_)} $name] && !$gate} continue
     $inst setPlacementStatus FIRM
-    set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
-    $inst setDoNotTouch 1
-    [[$inst findITerm $output] getNet] setDoNotTouch 1
+    if {$gate} {
+      [[$inst findITerm GCLK] getNet] setDoNotTouch 1
+    } else {
+      $inst setDoNotTouch 1
+      [[$inst findITerm Y] getNet] setDoNotTouch 1
+    }
   }
 }
