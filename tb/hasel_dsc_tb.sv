@@ -2121,25 +2121,41 @@ module hasel_dsc_tb;
     // A stray word after a frame on port 0 while every port already holds the next frame: the
     // abort drops the first frame everywhere, no port discards its waiting sof, and the next
     // frame starts on all ports together once the abort has cleared both domains.
-    what = "stray word with the next frame queued on every port";
-    wait_quiet(100.0, 20000.0, what);
-    loose_all();
-    note(what);
-    for (int q = 0; q < PORTS; q++) begin
-      if (barriers_open[q] > 0)
-        pass_barrier(q);
-      push_frame(q, 0, 0, q == 0 ? FAULT_STRAY_WORD : FAULT_NONE, 0);
-      push_frame(q, 0, 0, FAULT_NONE, 0);
-      push_barrier(q);
+    // The second time tx_clk2 is stopped across the abort, so port 2's transmit side stays in
+    // reset until its clock runs again and no frame may start before then. A link that reads
+    // up for one cycle during its flush lets the scheduler start the frame a few cycles after
+    // the abort, and port 2 then loses it.
+    for (int stopped = 0; stopped < 2; stopped++) begin
+      what = stopped ? "stray word with the next frame queued on every port and tx_clk2 stopped"
+                     : "stray word with the next frame queued on every port";
+      wait_quiet(100.0, 20000.0, what);
+      loose_all();
+      note(what);
+      if (stopped)
+        tx_run[2] = 1'b0;
+      for (int q = 0; q < PORTS; q++) begin
+        if (barriers_open[q] > 0)
+          pass_barrier(q);
+        push_frame(q, 0, 0, q == 0 ? FAULT_STRAY_WORD : FAULT_NONE, 0);
+        push_frame(q, 0, 0, FAULT_NONE, 0);
+        push_barrier(q);
+      end
+      wait_error_bits(32'h1 << ERR_MARKER, 5000.0, value);
+      if (value != 32'h1 << ERR_MARKER)
+        fail($sformatf("%s: ERROR is 0x%08h, expected 0x%08h", what, value, 32'h1 << ERR_MARKER));
+
+      // the stopped port's pins still show an aborted word until its first edges
+      if (stopped) begin
+        #200.0;
+        tx_run[2] = 1'b1;
+        #20.0;
+      end
+      for (int q = 0; q < PORTS; q++)
+        resync(q);
+      wait_resync_frames(1, 20000.0, what);
+      wait_quiet(300.0, 20000.0, what);
+      expect_errors(32'h1 << ERR_MARKER, what);
     end
-    wait_error_bits(32'h1 << ERR_MARKER, 5000.0, value);
-    if (value != 32'h1 << ERR_MARKER)
-      fail($sformatf("%s: ERROR is 0x%08h, expected 0x%08h", what, value, 32'h1 << ERR_MARKER));
-    for (int q = 0; q < PORTS; q++)
-      resync(q);
-    wait_resync_frames(1, 20000.0, what);
-    wait_quiet(300.0, 20000.0, what);
-    expect_errors(32'h1 << ERR_MARKER, what);
   endtask
 
   // A single 12-pixel line of full-range noise cannot fit its chunk at 8 bpp,
