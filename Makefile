@@ -282,3 +282,4 @@ clean:
 
 # the project's own checks beside sign-off
 include scripts/checks.mk
+include scripts/proofs.mk
