@@ -1823,7 +1823,8 @@ module hasel_dsc_tb;
     // far longer than a rate buffer: the other ports send that line and then
     // must stop taking pixels before their rate buffers overflow. Port 2
     // never marks line 1, so two lines of 960 pixels fill every rate buffer,
-    // and tx_clk2 runs again once every port is held back.
+    // and tx_clk2 runs again 2 us after every port is held back. A port that
+    // still lets a group in now and then would overflow in that time.
     for (int p = 0; p < PORTS; p++) begin
       plan_frames(p, 2'b10, 0, 1);
       push_frame(p, 1, 0, FAULT_NONE, 0);
@@ -1845,6 +1846,7 @@ module hasel_dsc_tb;
       fail($sformatf("pixel ports not all held back 8 us after tx_clk2 stopped (valid %b, ready %b)", pix_valid,
                      pix_ready));
     note("every pixel port held back");
+    #2000.0;
     tx_run[2] = 1'b1;
     wait_frames_done(1, 40000.0, "tx_clk2 stop at 12 bpp");
     if (fail_count > 0)
