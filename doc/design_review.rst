@@ -245,11 +245,15 @@ given a review of their own, so the table above does not cover them.
 Surviving mutants
 -----------------
 
-The sign-off draws leave the survivors below (top draw on t7d, partition draw on r6). A survivor
-that changes what the ports do gets a better test. For the others the table gives the reason it
-cannot change port behaviour that the specification defines. Two of these reasons were shown by a
-property-directed proof of a miter of the module and its mutant (abc ``pdr``), run outside the
-repository; the rest are arguments from the RTL and are not proved.
+The sign-off draws leave the survivors below (top draw on t7d, partition draw rerun on the
+testbench of 414745c, see the end of this section). A survivor that changes what the ports do gets
+a better test, and each such test was first seen to fail on the mutant built by hand
+(``tests/mutants/bench.sh`` with the patch under ``tests/mutants``). For the others the table gives
+the reason it cannot change port behaviour that the specification defines. Two of these reasons
+are proved by ``make proofs``: a miter of the module and its mutant, driven by free inputs from a
+start of zeros, is proved never to differ at any output by abc ``pdr``, and a nearby mutant that
+does change the outputs must be refuted by the same miter. The rest are arguments from the RTL and
+are not proved.
 
 .. list-table::
    :header-rows: 1
@@ -258,15 +262,27 @@ repository; the rest are arguments from the RTL and are not proved.
    * - Mutant
      - Outcome
    * - pe_ingress.sv:108, ``groups_in_flight`` held at 0 (partition)
-     - caught since 1381345: after the 10 us stop, ``tx_clk2`` runs in short bursts in the
-       ``stall`` run, and the room check that ignores groups in flight overflows (shown on a
-       hand-built mutant; no partition mutant run since)
+     - caught since 1381345 by the ``stall`` run: after the 10 us stop, ``tx_clk2`` runs in short
+       bursts, and the room check that ignores groups in flight overflows
+   * - pe_ingress.sv:107, ``groups_in_flight`` counting every cycle (partition)
+     - caught since 414745c by the ``stall`` run: ``tx_clk2`` stays stopped 2 us after every
+       pixel port is held back, and a free-running count lets a group in whenever it wraps, so
+       port 2's rate buffer overflows and the frame never completes (hand-built mutant). The
+       draw of the r6 sign-off caught it in the ``stall`` run as it was then, and the draws on
+       the benches of a2c93ab and db3ec7b, with the bursts, let it survive
+   * - pe_stream_link.sv:55, the flush state left at once (partition)
+     - caught since db3ec7b by the ``markers`` run: the stray-word abort with the next frame
+       queued is repeated with ``tx_clk2`` stopped across it. The mutant's ``link_up`` reads 1 for
+       one cycle three cycles after the abort, the scheduler starts the queued frame, and port 2,
+       whose stream is still in reset, loses it and hangs the run
    * - pe_ingress.sv:136, ``sof_go`` held at 1 (top)
      - equivalent: the stray flag is read only in the discard state, which every path into it
-       clears first in both versions (proved by the miter)
+       clears first in both versions (proved by ``make proofs`` for any input sequence; an abort
+       that keeps the flag is refuted)
    * - pe_ingress.sv:206, ``pop_pixel`` inverted (partition)
      - equivalent while the FIFO keeps an untaken head unchanged, which ``pix_fifo`` does and
-       ``head_ok`` already relies on (proved by the miter under that rule)
+       ``head_ok`` already relies on (proved by ``make proofs`` under that rule; without the rule,
+       and for slice B held one cycle late, the miter finds a counterexample)
    * - pe_stream_ptr_sync.sv:47, reset value bit 1 (top)
      - equivalent by argument: the descriptor pointer can only read valid too early, and the line
        release that the transmitter also waits for always follows its own descriptor
@@ -282,9 +298,36 @@ repository; the rest are arguments from the RTL and are not proved.
    * - pe_ratebuf.sv:181 and :189 (partition)
      - only idle words move (a line mark one cycle late, one read in flight instead of two),
        which the interface allows anywhere between words
-   * - pe_stream_link.sv:55 (partition)
-     - not settled: ``link_up`` can rise for one cycle after a flush, which shows only if a frame
-       starts within about two cycles of an abort; no test reaches that case
    * - pe_tx_outmux.sv:19 and :25 (both draws)
      - not visible without delays: the output stage's values match in every time step; only
        timing analysis or a gate-level scan-shift simulation could show them
+
+The partition's draw (``signoff run signoff/port_engine.toml --only mutants``, the same 50
+mutants each time) was rerun as the tests above were added:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 42
+
+   * - Testbench
+     - All (bar 85%)
+     - Control (bar 70%)
+     - Survivors
+   * - r6 sign-off
+     - 26 of 30
+     - 15 of 20
+     - pe_stream_link.sv:55, pe_ratebuf.sv:189, pe_tx_outmux.sv:19, pe_quant.sv:382; control:
+       pe_code.sv:324, pe_ingress.sv:206, pe_ratebuf.sv:181, pe_ingress.sv:108, pe_quant.sv:382
+   * - a2c93ab
+     - 26 of 30
+     - 15 of 20
+     - as r6, with pe_ingress.sv:107 in place of :108
+   * - db3ec7b
+     - 27 of 30
+     - 15 of 20
+     - as a2c93ab without pe_stream_link.sv:55
+   * - 414745c
+     - 27 of 30
+     - 16 of 20
+     - pe_ratebuf.sv:189, pe_tx_outmux.sv:19, pe_quant.sv:382; control: pe_code.sv:324,
+       pe_ingress.sv:206, pe_ratebuf.sv:181, pe_quant.sv:382
