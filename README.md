@@ -136,9 +136,10 @@ Each open item stands in signoff/pending with its figure.
   `scripts/flat_partition.sdc`, a copy that must be kept in step by hand. Icarus cannot run the
   RTL, so the four-state reset simulation runs on gate-level netlists.
 - **Not done.** The coding is not checked against the VESA C model, which is not on this machine.
-  CI runs its steps in five lanes side by side, with thread counts set for the whole machine; from
-  a clean clone held to 4 cores it took 1995 s (the mutant draw's lane, 9413266), and on the whole
-  machine its time against the 20-minute aim is not yet measured. Of the survivors of both mutant draws one now has a test
+  CI runs its steps in five lanes side by side, with thread counts set for the whole machine. From
+  a clean clone held to 4 cores it took 1995 s (9413266), the top's mutant draw being the longest
+  lane. Its time on the whole machine, against the 20-minute aim, is not yet measured.
+  Of the survivors of both mutant draws one now has a test
   (pe_ingress.sv:108); two are shown equivalent by a proof run outside the repository, the others
   by argument only, and pe_stream_link.sv:55 is not settled (doc/design_review.rst, *Surviving
   mutants*). The partition's draw has not been rerun since its new test.
