@@ -23,8 +23,10 @@ if [ "$patch_file" != none ]; then
 fi
 
 cd "$out"
+# the kit's cell models that the RTL may name; dff.v stands in for the flops' tables
 files=(rtl/dsc_pkg.sv rtl/common/*.sv rtl/macros/*.sv rtl/mem/*.sv rtl/port_engine/*.sv rtl/top/*.sv
-       "$kit/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" "$kit/asap7sc7p5t_AO_RVT_TT_201020.v" tb/hasel_dsc_tb.sv)
+       "$kit/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" "$kit/asap7sc7p5t_AO_RVT_TT_201020.v"
+       "$kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v" "$kit/dff.v" tb/hasel_dsc_tb.sv)
 verilator --binary --no-assert --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -DFUNCTIONAL \
   --x-initial unique --x-assign unique -j "${MUTANT_JOBS:-2}" --top-module hasel_dsc_tb -Mdir obj -o bench \
   "${files[@]}" > build.log 2>&1 || { tail -20 build.log; echo "$name: the bench did not build"; exit 1; }
