@@ -338,7 +338,7 @@ Surviving mutants
 -----------------
 
 The sign-off draws leave the survivors below (top draw on t7d, partition draw rerun on the
-testbench of 414745c, see the end of this section). A survivor that changes what the ports do gets
+testbench of 414745c and on the pin-flop output stage, see the end of this section). A survivor that changes what the ports do gets
 a better test, and each such test was first seen to fail on the mutant built by hand
 (``tests/mutants/bench.sh`` with the patch under ``tests/mutants``). For the others the table gives
 the reason it cannot change port behaviour that the specification defines. Two of these reasons
@@ -392,10 +392,13 @@ are not proved.
        which the interface allows anywhere between words
    * - pe_tx_outmux.sv:19 and :25 (both draws)
      - not visible without delays: the output stage's values match in every time step; only
-       timing analysis or a gate-level scan-shift simulation could show them
+       timing analysis or a gate-level scan-shift simulation could show them. The module left
+       the design with the pin-flop output stage, and the partition draw on that stage has no
+       survivor in its place
 
-The partition's draw (``signoff run signoff/port_engine.toml --only mutants``, the same 50
-mutants each time) was rerun as the tests above were added:
+The partition's draw (``signoff run signoff/port_engine.toml --only mutants``) was rerun as the
+tests above were added. It held the same 50 mutants up to 414745c; with the new output stage and
+rate-control select (f4b41a4) three of them were drawn afresh.
 
 .. list-table::
    :header-rows: 1
@@ -423,3 +426,8 @@ mutants each time) was rerun as the tests above were added:
      - 16 of 20
      - pe_ratebuf.sv:189, pe_tx_outmux.sv:19, pe_quant.sv:382; control: pe_code.sv:324,
        pe_ingress.sv:206, pe_ratebuf.sv:181, pe_quant.sv:382
+   * - f4b41a4, the pin-flop output stage
+     - 28 of 30
+     - 16 of 20
+     - pe_ratebuf.sv:189, pe_quant.sv:382; control: pe_code.sv:324, pe_ingress.sv:206,
+       pe_ratebuf.sv:181, pe_quant.sv:382
