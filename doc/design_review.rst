@@ -337,8 +337,9 @@ once its run passes, and the partition run r8 is the first with the new stage.
 Surviving mutants
 -----------------
 
-The sign-off draws leave the survivors below (top draw on t7d, partition draw rerun on the
-testbench of 414745c and on the pin-flop output stage, see the end of this section). A survivor that changes what the ports do gets
+The sign-off draws leave the survivors below (top draw on t7d, rerun by CI on c478800 with 27
+of 30 and 20 of 20 caught, partition draw rerun on the testbench of 414745c and on the pin-flop
+output stage, see the end of this section). A survivor that changes what the ports do gets
 a better test, and each such test was first seen to fail on the mutant built by hand
 (``tests/mutants/bench.sh`` with the patch under ``tests/mutants``). For the others the table gives
 the reason it cannot change port behaviour that the specification defines. Two of these reasons
@@ -393,8 +394,8 @@ are not proved.
    * - pe_tx_outmux.sv:19 and :25 (both draws)
      - not visible without delays: the output stage's values match in every time step; only
        timing analysis or a gate-level scan-shift simulation could show them. The module left
-       the design with the pin-flop output stage, and the partition draw on that stage has no
-       survivor in its place
+       the design with the pin-flop output stage, and neither draw on that stage has a survivor
+       in its place
 
 The partition's draw (``signoff run signoff/port_engine.toml --only mutants``) was rerun as the
 tests above were added. It held the same 50 mutants up to 414745c; with the new output stage and

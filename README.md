@@ -137,8 +137,9 @@ Each open item stands in signoff/pending with its figure.
   RTL, so the four-state reset simulation runs on gate-level netlists.
 - **Not done.** The coding is not checked against the VESA C model, which is not on this machine.
   CI runs its steps in five lanes side by side, with thread counts set for the whole machine. From
-  a clean clone held to 4 cores it took 1995 s (9413266), the top's mutant draw being the longest
-  lane. Its time on the whole machine, against the 20-minute aim, is not yet measured.
+  a clean clone held to 4 cores it took 1831 s (c478800, 1995 s on 9413266), the top's mutant draw
+  being the longest lane. Its time on the whole machine, against the 20-minute aim, is not yet
+  measured.
   Of the survivors of both mutant draws one now has a test
   (pe_ingress.sv:108); two are shown equivalent by a proof run outside the repository, the others
   by argument only, and pe_stream_link.sv:55 is not settled (doc/design_review.rst, *Surviving
