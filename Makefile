@@ -289,3 +289,4 @@ clean:
 
 # the project's own checks beside sign-off
 include scripts/checks.mk
+include scripts/proofs.mk
