@@ -198,28 +198,31 @@ $(1)-gds: $(2)/6_final.gds
 endef
 
 $(eval $(call routed_stages,port_engine,$(PE),,$(PE)/7_droute.odb))
-# The top's ECO stage runs with ECO=1, and a second round on the first one's result with ECO=2;
-# it is not yet part of the default run.
-TOP_ROUTED := $(if $(filter 2,$(ECO)),$(TOP)/7_eco2.odb,$(if $(filter 1,$(ECO)),$(TOP)/7_eco.odb,$(TOP)/7_droute.odb))
+
+# top: hold and slew ECO rounds on the routed database, ahead of the final stage
+# Round 1 reads the routed database and round n the one before. A round whose input has no hold,
+# slew or capacitance miss passes it on unchanged, so ECO bounds the rounds and the final stage
+# reads the last one. ECO=0 leaves the stage out. At most six rounds can be asked for.
+ECO ?= 3
+ECO_ROUNDS := $(wordlist 1,$(ECO),1 2 3 4 5 6)
+eco_name = 7_eco$(filter-out 1,$(1))
+eco_input = $(if $(filter 1,$(1)),$(TOP)/7_droute.odb,$(TOP)/$(call eco_name,$(word $(1),0 1 2 3 4 5)).odb)
+TOP_ROUTED := $(if $(ECO_ROUNDS),$(TOP)/$(call eco_name,$(lastword $(ECO_ROUNDS))).odb,$(TOP)/7_droute.odb)
 $(eval $(call routed_stages,hasel_dsc,$(TOP),$(PE_VIEWS) flow/trunk.tcl,$(TOP_ROUTED)))
 
-# top: ECO rounds on the routed database, ahead of the final stage
-# The first session of a round only extracts its input's parasitics, which the second repairs on.
+# one round: its number
+# The first session extracts the input's parasitics, on which the second one repairs.
 ECO_INPUTS := $(OPEN) flow/settings.tcl flow/hasel_dsc/eco.tcl constraints/hasel_dsc.func.sdc $(PE_VIEWS)
-$(TOP)/eco.md5: STAMP_INPUTS = $(TOP)/7_droute.odb $(ECO_INPUTS)
-$(TOP)/eco.md5: $(TOP)/7_droute.odb
-$(TOP)/7_eco.odb: $(TOP)/eco.md5
-	$(call stage,hasel_dsc,$(TOP)/7_droute.odb,$(TOP)/7_eco_parasitics.spef,flow/hasel_dsc/eco.tcl)
-	$(call stage,hasel_dsc,$(TOP)/7_droute.odb,$@,flow/hasel_dsc/eco.tcl)
+define eco_round
+$(TOP)/$(subst 7_,,$(call eco_name,$(1))).md5: STAMP_INPUTS = $(call eco_input,$(1)) $(ECO_INPUTS)
+$(TOP)/$(subst 7_,,$(call eco_name,$(1))).md5: $(call eco_input,$(1))
+$(TOP)/$(call eco_name,$(1)).odb: $(TOP)/$(subst 7_,,$(call eco_name,$(1))).md5
+	$$(call stage,hasel_dsc,$(call eco_input,$(1)),$(TOP)/$(call eco_name,$(1))_parasitics.spef,flow/hasel_dsc/eco.tcl)
+	$$(call stage,hasel_dsc,$(call eco_input,$(1)),$$@,flow/hasel_dsc/eco.tcl)
+endef
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round))))
 
-$(TOP)/eco2.md5: STAMP_INPUTS = $(TOP)/7_eco.odb $(ECO_INPUTS)
-$(TOP)/eco2.md5: $(TOP)/7_eco.odb
-$(TOP)/7_eco2.odb: $(TOP)/eco2.md5
-	$(call stage,hasel_dsc,$(TOP)/7_eco.odb,$(TOP)/7_eco2_parasitics.spef,flow/hasel_dsc/eco.tcl)
-	$(call stage,hasel_dsc,$(TOP)/7_eco.odb,$@,flow/hasel_dsc/eco.tcl)
-
-hasel_dsc-eco: $(TOP)/7_eco.odb
-hasel_dsc-eco2: $(TOP)/7_eco2.odb
+hasel_dsc-eco: $(TOP_ROUTED)
 
 # GDS: the routed DEF with the kit's cells, and at the top the partition's own GDS
 $(PE)/6_final.gds: $(PE)/6_final.odb flow/gds.py

@@ -1,7 +1,7 @@
 # ECO on the routed top: hold, slew and capacitance on the routed layout's parasitics
 
-# A round writes 7_eco.odb from the routed database, and a second one 7_eco2.odb from the first
-# round's; each extracts its own input first, into <round>_parasitics.spef.
+# Round 1 writes 7_eco.odb from the routed database, and round n 7_eco<n>.odb from the round
+# before; each extracts its own input first, into <round>_parasitics.spef.
 set output $::env(STAGE_OUT)
 set output_dir [file dirname $output]
 set round [join [lrange [split [file rootname [file tail $output]] _] 0 1] _]
@@ -69,6 +69,19 @@ foreach net [$block getNets] {
 report_check_types -max_slew -max_capacitance -violators > ${report_prefix}_electrical_before.txt
 report_checks -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0 -format end \
   > ${report_prefix}_hold_before.txt
+
+# A round whose input has no hold, slew or capacitance miss passes that database on unchanged, so
+# the make's fixed number of rounds ends early once the layout is clean.
+set worst_hold [worst_slack -min]
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+puts [format "eco: input has worst hold %.1f ps, %d slew and %d capacitance misses" \
+  $worst_hold $slew_misses $capacitance_misses]
+if {$worst_hold >= 0 && $slew_misses == 0 && $capacitance_misses == 0} {
+  file copy -force $::env(STAGE_IN) $output
+  puts "eco: nothing to repair, input passed on as $output"
+  exit
+}
 
 # Detailed placement that moves only the cells added or resized since the snapshot
 proc place_new_cells {} {
