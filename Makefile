@@ -32,7 +32,9 @@ cts: port_engine-cts hasel_dsc-cts
 route: port_engine-droute hasel_dsc-droute
 final: port_engine-final hasel_dsc-final
 
-# hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and the SDC of both modes
+# hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, the netlist and SPEF of the
+# final stage, and the SDC of both modes from the reports
+# The kit's extraction rules have one corner, so one SPEF serves every corner.
 views: port_engine-views port_engine-gds port_engine-reports hasel_dsc-views hasel_dsc-gds hasel_dsc-reports
 
 # content stamps
@@ -224,17 +226,18 @@ $(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round))))
 
 hasel_dsc-eco: $(TOP_ROUTED)
 
-# GDS: the routed DEF with the kit's cells, and at the top the partition's own GDS
+# GDS: the routed DEF with the kit's cells, and at the top the GDS of the partition whose views it
+# was built on
 $(PE)/6_final.gds: $(PE)/6_final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(PE)/6_final.def $@ port_engine \
 	  --lefs $(KIT_LEFS) $(PLATFORM)/lef/fakeregfile_128x64.lef --gds $(KIT_GDS) \
 	  > $(PE)/logs/8_gds.log 2>&1 || { tail -30 $(PE)/logs/8_gds.log; exit 1; }
 
-$(TOP)/6_final.gds: $(TOP)/6_final.odb $(PE)/6_final.gds flow/gds.py
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(PARTITION_VIEWS)/6_final.gds flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(TOP)/6_final.def $@ hasel_dsc \
 	  --lefs $(KIT_LEFS) $(PLATFORM)/lef/fakeregfile_64x64.lef $(PLATFORM)/lef/fakeram_256x128.lef \
 	         $(PARTITION_VIEWS)/port_engine.lef \
-	  --gds $(KIT_GDS) $(PE)/6_final.gds \
+	  --gds $(KIT_GDS) $(PARTITION_VIEWS)/6_final.gds \
 	  > $(TOP)/logs/8_gds.log 2>&1 || { tail -30 $(TOP)/logs/8_gds.log; exit 1; }
 
 # abstract views of the top for integration, as for the partition
@@ -243,6 +246,7 @@ $(TOP)/views.md5: $(TOP)/6_final.odb
 $(TOP)/hasel_dsc.lef: $(TOP)/views.md5
 	$(call stage,hasel_dsc,$(TOP)/6_final.odb,$(TOP)/hasel_dsc_slow.lib,flow/abstract.tcl)
 	$(call stage,hasel_dsc,$(TOP)/6_final.odb,$(TOP)/hasel_dsc_fast.lib,flow/abstract.tcl)
+	$(call stage,hasel_dsc,$(TOP)/6_final.odb,$(TOP)/hasel_dsc_typical.lib,flow/abstract.tcl)
 	$(call stage,hasel_dsc,$(TOP)/6_final.odb,$@,flow/abstract.tcl)
 
 hasel_dsc-views: $(TOP)/hasel_dsc.lef
@@ -260,9 +264,17 @@ signoff-early: $(PE)/4_place.odb $(TOP)/1_synth.v
 	signoff run signoff/port_engine.toml --early $(PE)/4_place.odb -D run=$(RUN)
 	signoff run signoff/hasel_dsc.toml --early $(TOP)/1_synth.v -D run=$(RUN)
 
-# sign-off of both levels on the routed databases, each with its own output folder
-# The run records its figures in runs/signoff.csv, which is committed after it. The project's own
-# checks follow on the same run.
+# sign-off of both levels of one build folder, the partition first, each with its own output folder
+# The top's levels check takes the partition's run from the folder beside its own, matched by the
+# digest of the partition's GDS, and its power counts every partition copy with that run's figure.
+# So the top must be built on this folder's partition, and the partition's GDS, which carries the
+# time it was streamed, must not be streamed again between the two runs. Each run records its
+# figures in runs/signoff.csv, which is committed after it. The project's own checks follow.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifneq ($(abspath $(PARTITION_VIEWS)),$(abspath $(PE)))
+$(error signoff: the top would be built on $(PARTITION_VIEWS), not on this run's partition)
+endif
+endif
 signoff: $(PE)/6_final.gds $(PE)/port_engine.lef $(TOP)/6_final.gds
 	status=0; for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml -D run=$(RUN) --record --out build/flow/signoff/$(RUN)/$$level || status=1; \
