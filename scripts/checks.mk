@@ -147,6 +147,7 @@ endef
 
 MINI := tests/cases/flat_mini
 mini_env = CORNER=slow SDC=$(MINI)/mini.sdc FLAT_CROSSINGS=0 OUT=$(CASE_OUT)/mini_$(1)/out \
+           PARTITION_SDC="constraints/port_engine.func.sdc constraints/port_engine.func.phy.sdc" \
            TOP_NETLIST=$(CASE_OUT)/mini_$(1)/top.v PARTITION_NETLIST=$(CASE_OUT)/mini_$(1)/partition.v \
            TOP_SPEF=$(CASE_OUT)/mini_$(1)/top.spef PARTITION_SPEF=$(CASE_OUT)/mini_$(1)/partition.spef
 
@@ -163,6 +164,7 @@ check-cases:
 	done
 	$(call expect_miss,flat_timing_slow_path,setup WNS -,$(call mini_env,slow) $(STA) -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl)
 	$(call expect_miss,flat_timing_no_spef,no file,$(call mini_env,good) PARTITION_SPEF=$(CASE_OUT)/none.spef $(STA) -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl)
+	$(call expect_miss,flat_timing_unmatched_exception,matches nothing in u_port0,$(call mini_env,good) FLAT_CROSSINGS=1 $(STA) -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl)
 	$(call expect_miss,flat_timing_dropped_net,4 unannotated drivers,$(call mini_env,dropped) $(STA) -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl)
 	$(call expect_miss,phy_table_late_pin,slow 0 of 4 ports pass,$(call mini_env,late) $(STA) -no_init -no_splash -threads 1 -exit scripts/phy_table.tcl)
 	$(call expect_miss,clock_tree_skewed,FAIL. slow clk_core skew,$(call mini_env,skewed) $(STA) -no_init -no_splash -threads 1 -exit scripts/clock_tree.tcl)
