@@ -1300,7 +1300,7 @@ Pins
      - west
      - 83
    * - ``clk_core``, ``rst_core_n``
-     - west
+     - west, between the partitions' north edge and the clock trunk
      - 2
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - west

@@ -128,8 +128,8 @@ for {set p 0} {$p < 4} {incr p} {
   }
 }
 
-# west edge: resets and the APB clock, APB, then scan, from south to north
-set west [ports_in_order {rst_core_n pclk rst_apb_n apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]
+# west edge: the APB clock and reset, APB, then scan, from south to north
+set west [ports_in_order {pclk rst_apb_n apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]
   apb_prdata[*] apb_pready apb_pslverr test_mode scan_en scan_in[*] scan_out[*]}]
 place_pin_row $west M4 west $margin $core_top
 
@@ -140,6 +140,14 @@ set trunk_y [expr {$spine_y + 4.32}]
 set clock_y [expr {$margin + round(($trunk_y - $margin) / $west_step) * $west_step}]
 set m4_pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / 1000.0}]
 place_pin -pin_name clk_core -layer M4 -location [list 0 [expr {round($clock_y / $m4_pitch) * $m4_pitch}]] -force_to_die_boundary
+
+# The core reset enters between the partitions' north edge and the trunk, at a midway place of
+# its own, because its loads are the partitions' north-edge pins and the synchronizers in the leg.
+# At the row's south end it ran up the 2.16 um gap between the die's edge and port 0 on M3, and
+# two of its pins stayed at 360 and 340 ps of slew at SS through two ECO rounds (t7d).
+set reset_y [expr {$margin + round(($spine_y + 2.16 - $margin) / $west_step) * $west_step}]
+if {abs($reset_y - $clock_y) < $west_step / 2} { set reset_y [expr {$clock_y - $west_step}] }
+place_pin -pin_name rst_core_n -layer M4 -location [list 0 [expr {round($reset_y / $m4_pitch) * $m4_pitch}]] -force_to_die_boundary
 
 # pixel streams on the notch's inner edges: ports 0 and 1 on its west edge, 2 and 3 on its
 # south edge, and the pixel clock at its corner
