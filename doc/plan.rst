@@ -1302,10 +1302,15 @@ Pins
    * - ``clk_core``, ``rst_core_n``
      - west, between the partitions' north edge and the clock trunk
      - 2
-   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+   * - ``scan_in[103:0]``, ``scan_out[103:0]``, ``scan_en``, ``test_mode``
      - west
-     - 98
+     - 210
 
+The top has 637 pins. The scan ports carry the 92 chains of the partitions and
+the top's own 12 (see Scan). Every west-edge pin but ``clk_core`` and
+``rst_core_n`` sits in one row at a pitch of about 0.94 um, from south to
+north ``pclk``, ``rst_apb_n``, APB, ``test_mode``, ``scan_en``, ``scan_in``
+and ``scan_out``.
 
 Power
 -----
