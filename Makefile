@@ -32,7 +32,9 @@ cts: port_engine-cts hasel_dsc-cts
 route: port_engine-droute hasel_dsc-droute
 final: port_engine-final hasel_dsc-final
 
-# hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and the SDC of both modes
+# hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, the netlist and SPEF of the
+# final stage, and the SDC of both modes from the reports
+# The kit's extraction rules have one corner, so one SPEF serves every corner.
 views: port_engine-views port_engine-gds port_engine-reports hasel_dsc-views hasel_dsc-gds hasel_dsc-reports
 
 # content stamps
@@ -205,40 +207,44 @@ $(PE)/7_repair.odb: $(PE)/repair.md5
 port_engine-repair: $(PE)/7_repair.odb
 
 $(eval $(call routed_stages,port_engine,$(PE),,$(PE)/7_repair.odb))
-# The top's ECO stage runs with ECO=1, and a second round on the first one's result with ECO=2;
-# it is not yet part of the default run.
-TOP_ROUTED := $(if $(filter 2,$(ECO)),$(TOP)/7_eco2.odb,$(if $(filter 1,$(ECO)),$(TOP)/7_eco.odb,$(TOP)/7_droute.odb))
+
+# top: hold and slew ECO rounds on the routed database, ahead of the final stage
+# Round 1 reads the routed database and round n the one before. A round whose input has no hold,
+# slew or capacitance miss passes it on unchanged, so ECO bounds the rounds and the final stage
+# reads the last one. ECO=0 leaves the stage out. At most six rounds can be asked for.
+ECO ?= 3
+ECO_ROUNDS := $(wordlist 1,$(ECO),1 2 3 4 5 6)
+eco_name = 7_eco$(filter-out 1,$(1))
+eco_input = $(if $(filter 1,$(1)),$(TOP)/7_droute.odb,$(TOP)/$(call eco_name,$(word $(1),0 1 2 3 4 5)).odb)
+TOP_ROUTED := $(if $(ECO_ROUNDS),$(TOP)/$(call eco_name,$(lastword $(ECO_ROUNDS))).odb,$(TOP)/7_droute.odb)
 $(eval $(call routed_stages,hasel_dsc,$(TOP),$(PE_VIEWS) flow/trunk.tcl,$(TOP_ROUTED)))
 
-# top: ECO rounds on the routed database, ahead of the final stage
-# The first session of a round only extracts its input's parasitics, which the second repairs on.
+# one round: its number
+# The first session extracts the input's parasitics, on which the second one repairs.
 ECO_INPUTS := $(OPEN) flow/settings.tcl flow/hasel_dsc/eco.tcl constraints/hasel_dsc.func.sdc $(PE_VIEWS)
-$(TOP)/eco.md5: STAMP_INPUTS = $(TOP)/7_droute.odb $(ECO_INPUTS)
-$(TOP)/eco.md5: $(TOP)/7_droute.odb
-$(TOP)/7_eco.odb: $(TOP)/eco.md5
-	$(call stage,hasel_dsc,$(TOP)/7_droute.odb,$(TOP)/7_eco_parasitics.spef,flow/hasel_dsc/eco.tcl)
-	$(call stage,hasel_dsc,$(TOP)/7_droute.odb,$@,flow/hasel_dsc/eco.tcl)
+define eco_round
+$(TOP)/$(subst 7_,,$(call eco_name,$(1))).md5: STAMP_INPUTS = $(call eco_input,$(1)) $(ECO_INPUTS)
+$(TOP)/$(subst 7_,,$(call eco_name,$(1))).md5: $(call eco_input,$(1))
+$(TOP)/$(call eco_name,$(1)).odb: $(TOP)/$(subst 7_,,$(call eco_name,$(1))).md5
+	$$(call stage,hasel_dsc,$(call eco_input,$(1)),$(TOP)/$(call eco_name,$(1))_parasitics.spef,flow/hasel_dsc/eco.tcl)
+	$$(call stage,hasel_dsc,$(call eco_input,$(1)),$$@,flow/hasel_dsc/eco.tcl)
+endef
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round))))
 
-$(TOP)/eco2.md5: STAMP_INPUTS = $(TOP)/7_eco.odb $(ECO_INPUTS)
-$(TOP)/eco2.md5: $(TOP)/7_eco.odb
-$(TOP)/7_eco2.odb: $(TOP)/eco2.md5
-	$(call stage,hasel_dsc,$(TOP)/7_eco.odb,$(TOP)/7_eco2_parasitics.spef,flow/hasel_dsc/eco.tcl)
-	$(call stage,hasel_dsc,$(TOP)/7_eco.odb,$@,flow/hasel_dsc/eco.tcl)
+hasel_dsc-eco: $(TOP_ROUTED)
 
-hasel_dsc-eco: $(TOP)/7_eco.odb
-hasel_dsc-eco2: $(TOP)/7_eco2.odb
-
-# GDS: the routed DEF with the kit's cells, and at the top the partition's own GDS
+# GDS: the routed DEF with the kit's cells, and at the top the GDS of the partition whose views it
+# was built on
 $(PE)/6_final.gds: $(PE)/6_final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(PE)/6_final.def $@ port_engine \
 	  --lefs $(KIT_LEFS) $(PLATFORM)/lef/fakeregfile_128x64.lef --gds $(KIT_GDS) \
 	  > $(PE)/logs/8_gds.log 2>&1 || { tail -30 $(PE)/logs/8_gds.log; exit 1; }
 
-$(TOP)/6_final.gds: $(TOP)/6_final.odb $(PE)/6_final.gds flow/gds.py
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(PARTITION_VIEWS)/6_final.gds flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(TOP)/6_final.def $@ hasel_dsc \
 	  --lefs $(KIT_LEFS) $(PLATFORM)/lef/fakeregfile_64x64.lef $(PLATFORM)/lef/fakeram_256x128.lef \
 	         $(PARTITION_VIEWS)/port_engine.lef \
-	  --gds $(KIT_GDS) $(PE)/6_final.gds \
+	  --gds $(KIT_GDS) $(PARTITION_VIEWS)/6_final.gds \
 	  > $(TOP)/logs/8_gds.log 2>&1 || { tail -30 $(TOP)/logs/8_gds.log; exit 1; }
 
 # abstract views of the top for integration, as for the partition
@@ -247,6 +253,7 @@ $(TOP)/views.md5: $(TOP)/6_final.odb
 $(TOP)/hasel_dsc.lef: $(TOP)/views.md5
 	$(call stage,hasel_dsc,$(TOP)/6_final.odb,$(TOP)/hasel_dsc_slow.lib,flow/abstract.tcl)
 	$(call stage,hasel_dsc,$(TOP)/6_final.odb,$(TOP)/hasel_dsc_fast.lib,flow/abstract.tcl)
+	$(call stage,hasel_dsc,$(TOP)/6_final.odb,$(TOP)/hasel_dsc_typical.lib,flow/abstract.tcl)
 	$(call stage,hasel_dsc,$(TOP)/6_final.odb,$@,flow/abstract.tcl)
 
 hasel_dsc-views: $(TOP)/hasel_dsc.lef
@@ -264,9 +271,17 @@ signoff-early: $(PE)/4_place.odb $(TOP)/1_synth.v
 	signoff run signoff/port_engine.toml --early $(PE)/4_place.odb -D run=$(RUN)
 	signoff run signoff/hasel_dsc.toml --early $(TOP)/1_synth.v -D run=$(RUN)
 
-# sign-off of both levels on the routed databases, each with its own output folder
-# The run records its figures in runs/signoff.csv, which is committed after it. The project's own
-# checks follow on the same run.
+# sign-off of both levels of one build folder, the partition first, each with its own output folder
+# The top's levels check takes the partition's run from the folder beside its own, matched by the
+# digest of the partition's GDS, and its power counts every partition copy with that run's figure.
+# So the top must be built on this folder's partition, and the partition's GDS, which carries the
+# time it was streamed, must not be streamed again between the two runs. Each run records its
+# figures in runs/signoff.csv, which is committed after it. The project's own checks follow.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifneq ($(abspath $(PARTITION_VIEWS)),$(abspath $(PE)))
+$(error signoff: the top would be built on $(PARTITION_VIEWS), not on this run's partition)
+endif
+endif
 signoff: $(PE)/6_final.gds $(PE)/port_engine.lef $(TOP)/6_final.gds
 	status=0; for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml -D run=$(RUN) --record --out build/flow/signoff/$(RUN)/$$level || status=1; \
