@@ -1,24 +1,38 @@
 # clk_core trunk of the top, its taps and the memories' own clock buffers
 
 # trunk cells
-# Every buffer of the trunk, the balance chains and the memory feeds is RVT and placed here,
-# and the tree builder only builds below the taps.
-set trunk_buffer BUFx12f_ASAP7_75t_R
+# The trunk's repeaters are SLVT, the fastest flavour, because the trunk and the partition's
+# tree share the 600 ps insertion target and the trunk is the longer part (about a dozen cells).
+# A branch buffer drives two legs, so it is the larger cell. The taps, balance chains and memory
+# feeds are RVT, and the tree builder only builds below the taps.
+set trunk_buffer BUFx12f_ASAP7_75t_SL
+set branch_buffer BUFx24_ASAP7_75t_SL
 set tap_buffer BUFx12_ASAP7_75t_R
 set delay_buffer BUFx4_ASAP7_75t_R
 set memory_buffer BUFx8_ASAP7_75t_R
 set repeater_spacing 120.0
 
-# Buffers from a net's driver point to a target, no further apart than the repeater spacing.
-# Returns the last net.
-proc clock_route {prefix master net from_x from_y to_x to_y} {
+# Buffers from a net's driver point to a target, no further apart than the repeater spacing,
+# on the straight line between them, or first along y and then along x if bent. The last one
+# is of the last master if one is given. Returns the last net.
+proc clock_route {prefix master net from_x from_y to_x to_y {last_master ""} {bent 0}} {
   global repeater_spacing
-  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set rise [expr {abs($to_y - $from_y)}]
+  set length [expr {abs($to_x - $from_x) + $rise}]
   set count [expr {max(1, int(ceil($length / $repeater_spacing)))}]
   for {set k 1} {$k <= $count} {incr k} {
     set fraction [expr {double($k) / $count}]
     set x [expr {$from_x + $fraction * ($to_x - $from_x)}]
     set y [expr {$from_y + $fraction * ($to_y - $from_y)}]
+    set distance [expr {$length * $fraction}]
+    if {$bent && $distance <= $rise} {
+      set x $from_x
+      set y [expr {$from_y + ($to_y > $from_y ? $distance : -$distance)}]
+    } elseif {$bent} {
+      set x [expr {$from_x + ($to_x > $from_x ? 1 : -1) * ($distance - $rise)}]
+      set y $to_y
+    }
+    if {$k == $count && $last_master ne ""} { set master $last_master }
     set net [clock_buffer ${prefix}_$k $master $net $x $y]
   }
   return $net
@@ -30,7 +44,7 @@ proc clock_route {prefix master net from_x from_y to_x to_y} {
 # those buffers drives the buffers above the two partition pins of its pair over equal legs.
 # Every partition pin therefore sees the same buffers and the same wire length.
 proc build_trunk {} {
-  global trunk_buffer tap_buffer
+  global trunk_buffer branch_buffer tap_buffer
   set block [ord::get_db_block]
   set source [[$block findBTerm clk_core] getNet]
   set box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
@@ -46,16 +60,21 @@ proc build_trunk {} {
     lappend partition_x [lindex [iterm_centre $iterm] 0]
     $iterm disconnect
   }
-  set trunk_y [expr {$pin_y}]
+  # The trunk runs 4.32 um above the partitions' pins. A pin on the west edge sits at that
+  # height already; a pin elsewhere is joined by a leg along y first.
+  set trunk_y [expr {[lindex [iterm_centre [lindex $partition_pins 0]] 1] + 4.32}]
+  if {abs($pin_y - $trunk_y) < 10.0} { set trunk_y $pin_y }
   set centre_x [expr {([lindex $partition_x 1] + [lindex $partition_x 2]) / 2}]
   set west_x [expr {([lindex $partition_x 0] + [lindex $partition_x 1]) / 2}]
   set east_x [expr {([lindex $partition_x 2] + [lindex $partition_x 3]) / 2}]
 
-  set root [clock_buffer clk_trunk_root $trunk_buffer $source [expr {$pin_x + 3.0}] $trunk_y]
-  set centre [clock_route clk_trunk_spine $trunk_buffer $root [expr {$pin_x + 3.0}] $trunk_y $centre_x $trunk_y]
+  set root_x [expr {$pin_x + ($pin_x < $centre_x - 10.0 ? 3.0 : 0.0)}]
+  set root_y [expr {$pin_y < $trunk_y - 10.0 ? $pin_y + 3.0 : $trunk_y}]
+  set root [clock_buffer clk_trunk_root $trunk_buffer $source $root_x $root_y]
+  set centre [clock_route clk_trunk_spine $trunk_buffer $root $root_x $root_y $centre_x $trunk_y $branch_buffer 1]
   set legs {}
   foreach {side node_x} [list west $west_x east $east_x] {
-    lappend legs [clock_route clk_trunk_$side $trunk_buffer $centre $centre_x $trunk_y $node_x $trunk_y]
+    lappend legs [clock_route clk_trunk_$side $trunk_buffer $centre $centre_x $trunk_y $node_x $trunk_y $branch_buffer]
   }
 
   # A buffer right above each partition pin drives only that pin and the top tap beside it, so
