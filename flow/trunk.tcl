@@ -392,18 +392,22 @@ proc place_leaf_buffers {nets} {
 }
 
 # A leaf net whose registers spread over more than 80 um (half perimeter) is split in two along
-# its longer side, each half on a buffer of its own among its registers. One leaf of 100 um
-# reached 70 ps at TT.
+# its longer side. The leaf buffer moves among the first half and a copy of it, fed from the
+# same net, takes the second, so the registers keep their depth. One leaf of 100 um reached
+# 70 ps at TT, and a BUFx4 below the leaf for each half left those registers about 80 ps after
+# the rest of the top (t7b, SS).
 proc split_wide_leaf {net} {
-  global delay_buffer split_count
+  global split_count
   set registers {}
+  set driver ""
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} { set driver $inst }
     if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
       lappend registers [list $iterm {*}[inst_centre $inst]]
     }
   }
-  if {[llength $registers] < 2} { return 0 }
+  if {[llength $registers] < 2 || $driver eq ""} { return 0 }
   set xs [lmap entry $registers { lindex $entry 1 }]
   set ys [lmap entry $registers { lindex $entry 2 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -411,25 +415,22 @@ proc split_wide_leaf {net} {
   if {$width + $height <= 80.0} { return 0 }
   set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $registers]
   set half [expr {[llength $sorted] / 2}]
-  set held [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
-    set x 0.0
-    set y 0.0
-    foreach entry $part {
-      set x [expr {$x + [lindex $entry 1]}]
-      set y [expr {$y + [lindex $entry 2]}]
-    }
-    incr split_count
-    set leaf [clock_buffer clk_balance_split$split_count $delay_buffer $net \
-      [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]]
-    foreach entry $part {
-      set iterm [lindex $entry 0]
-      $iterm disconnect
-      $iterm connect $leaf
-    }
+  lassign [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] first second
+  set feed [[$driver findITerm A] getNet]
+  set held [$feed isDoNotTouch]
+  $feed setDoNotTouch 0
+  incr split_count
+  lassign [group_centre $second] x y
+  set copy [clock_buffer clk_balance_split$split_count [[$driver getMaster] getName] $feed $x $y]
+  $feed setDoNotTouch $held
+  foreach entry $second {
+    set iterm [lindex $entry 0]
+    $iterm disconnect
+    $iterm connect $copy
   }
-  $net setDoNotTouch $held
+  lassign [group_centre $first] x y
+  $driver setLocation [ord::microns_to_dbu [expr {round($x / 0.054) * 0.054}]] \
+    [ord::microns_to_dbu [expr {round($y / 0.270) * 0.270}]]
   puts [format "trunk: leaf net %s of %.0f x %.0f um split in two" [$net getName] $width $height]
   return 1
 }
