@@ -53,6 +53,12 @@ t7b  hasel_dsc    54ab8d3  sign-off        -12.9     -782.5    -14.0   ..       
 t7c  hasel_dsc    54ab8d3  ECO round 1     +128.1    0.0       +1.6    0         0      25,532 cells   t7b_hasel_dsc_signoff
 t7d  hasel_dsc    54ab8d3  ECO round 2     +128.1    0.0       +3.6    0         0      25,565 cells   t7b_hasel_dsc_signoff
 t7d  hasel_dsc    54ab8d3  sign-off        -12.9     -782.5    -14.0   ..        0      25,565 cells   t7b_hasel_dsc_signoff
+r8   port_engine  f0241dc  placement       +5.6      0.0       -9.8    ..        ..     72,045 cells   r8_port_engine_stage
+r8c  port_engine  f0241dc  clock trees     +0.3      0.0       +10.0   ..        ..     74,588 cells   r8_port_engine_stage
+r9   port_engine  637de8c  placement       +4.8      0.0       -9.8    ..        ..     72,036 cells   r9_port_engine_route
+r9   port_engine  637de8c  clock trees     +0.1      0.0       +8.8    ..        ..     74,664 cells   r9_port_engine_route
+r9   port_engine  637de8c  global route    +1.7      0.0       +10.0   0         ..     74,973 cells   r9_port_engine_route
+r9   port_engine  637de8c  routed          -2.9      -18.9     +3.0    0         0      74,973 cells   r9_port_engine_route
 ===  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
 
 In r2 the partition's WNS is that of clk_core, and its TNS includes one scan input of the transmit chain
@@ -94,3 +100,11 @@ pins through r6's views. t7c and t7d are t7b after one and two rounds of the ECO
 ECO=1`` and ``ECO=2`` with the stage script of f1134f5), whose rows give clk_core at SS for
 setup and at FF for hold in the final reports; their RTL column is the flow's commit, as for t7b.
 t7d's sign-off row is its whole run; every hold check but the PHY pins' passes there.
+
+r8 and r9 carry the new output stage (pin flops on the forwarded clock's leaf). r8 was placed and
+used to choose the stage's leaf and its chain, and r8c ran its tree stage with the partition's own
+clk_core tree; neither was routed. r9 is the partition on the RTL of 637de8c, placed with the flow
+of 637de8c and taken from the tree stage on with that of c5c1b2c, which merged the partition's own
+clk_core tree. Its routed row gives the PHY window against the partition's 22 ps at SS, the only
+miss; clk_core meets by +16.6 ps at SS.
+
