@@ -746,6 +746,19 @@ against the data's one. An inverter in front of the port buffer, to even out
 the flop's slower rising output, did not widen it. The top's 25 ps leaves
 about 3 ps more on each side.
 
+Routed (r9), the partition misses its 22 ps by 2.8 ps of setup at SS with
+3.0 ps of hold to spare, and meets both at FF. Setup and hold together leave
+0.1 ps at SS. What remains is the flop's slower rising output (11.5 ps between
+a late rising pin and an early falling one at SS) and the derates on two
+port buffers in series, the partition's and the top's band buffer, which
+together take about 5 ps of the sum at the top. The next step therefore moves
+the 18 flops, the chain and the leaf into the top's band under each
+partition, clocked from the top's ``tx_clk<p>`` tree: one port buffer then
+stands between flop and pin, the top times the whole window on its own cells
+with the common-path credit, and the partition hands out the next word as
+ordinary ``tx_clk`` outputs. That changes the partition's ports and needs its
+own review.
+
 The 18 flops are scan flops in the transmit chain. A flop's output feeds its
 port buffer and, in the chain's order, the next flop's scan input. Test mode
 changes nothing in the stage, so the pins follow the flops while the chains
