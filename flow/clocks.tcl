@@ -215,8 +215,8 @@ proc report_clock_trees {file} {
 # or a copy of a clock gate among at most 10 of that gate's registers, sized by their number,
 # so gated and free registers see the same levels. The trim then evens out what is left.
 set core_tree_cells {
-  root BUFx24_ASAP7_75t_L
-  node BUFx24_ASAP7_75t_L
+  root BUFx24_ASAP7_75t_SL
+  node BUFx24_ASAP7_75t_SL
   region BUFx16f_ASAP7_75t_L
 }
 
