@@ -601,11 +601,103 @@ bits.
      - no target
      - top tree
 
-Flops are RVT. Clock buffers are LVT, whose delay at SS is about a fifth
-below RVT's, because the partition's tree and the top's trunk together must
-stay within the 600 ps insertion target. The partition's clock tree is built once, so
-every copy has the same insertion, and the top trunk balances its four
-partition pins against the top's own ``clk_core`` flops.
+Flops are RVT. The partition's clock tree is built once, so every copy has
+the same insertion, and the top trunk balances its four partition pins
+against the top's own ``clk_core`` flops.
+
+Core clock budget
+~~~~~~~~~~~~~~~~~
+
+``clk_core`` is judged flat at SS. Every flop of the top and of the four
+partitions is a sink, insertion is the latest arrival from the top's pin and
+skew is the spread of the latest arrivals, both with the 5% late derate. The
+two levels share the targets as follows. The measured figures are at SS on
+estimated wires, from the clock stage of this flow on r6's placed partition
+and on t7b's placed top with r6's views.
+
+==========================================  ===========  =============
+Insertion                                   Budget (ps)  Measured (ps)
+==========================================  ===========  =============
+Top trunk, top pin to the partition pins    320          317.9
+Partition tree, partition pin to flop       265          262.1
+Margin for routing and extraction           15           ..
+Target                                      600          ..
+==========================================  ===========  =============
+
+==========================================  ===========  =============
+Skew                                        Budget (ps)  Measured (ps)
+==========================================  ===========  =============
+Four partition pins against each other      5            2.2
+Top flops, around the partitions' middle    60           54.3
+Partition flops (inside the top's spread)   (25)         22.5
+Margin                                      35           ..
+Target                                      100          ..
+==========================================  ===========  =============
+
+The top's flops are balanced to the middle of the partition's own insertion,
+so the partition's spread lies inside the top's and does not add to it.
+
+Both trees are built from placed cells and estimated wires. Clock nets are
+estimated on M5, at 19.3 ohm/um and 0.172 fF/um. A 110 um segment then has
+2.1 kohm and 19 fF, and its Elmore delay is about 21 ps. An SLVT BUFx12f
+drives such a segment in about 26 ps at SS, so a repeated trunk costs about
+48 ps per 110 um, where the RVT BUFx12f of t7b cost about 70 ps. The longest
+path of the trunk from the west pin is 594 um (east to the middle of the
+row, back west to the middle of the first pair and on to partition 0's pin),
+because the four pins must see equal wire. Seven buffers then take 317.9 ps.
+
+============================  ===========  ===============  ===============
+Trunk stage (t7b, SS)         Cell         Input (ps)       Output (ps)
+============================  ===========  ===============  ===============
+Root, at the west pin         BUFx12f SL   6.7              27.8
+Spine, 110 um apart           BUFx12f SL   48.9, 96.6       75.3, 123.1
+Centre branch                 BUFx24 SL    144.0            181.2
+Legs                          BUFx12f SL   197.4 to 198.0   222.2 to 222.9
+Pair branches                 BUFx24 SL    237.1 to 238.1   271.6 to 272.7
+Pin buffers                   BUFx12f SL   288.1 to 289.9   314.4 to 316.4
+Partition pins                ..           315.7 to 317.9   ..
+============================  ===========  ===============  ===============
+
+The partition's tree has the same number of levels to every flop. A root at
+the north pin drives a quadrant tree of buffers at the middles of 4 and then
+16 equal regions of the registers' outline. Below each of the 16, the leaf
+drivers are split by place into groups of about equal load, each on a region
+buffer among them. A leaf driver is either a buffer among at most 16 free
+registers or a copy of a clock gate among at most 10 of that gate's
+registers. A gate with 416 registers therefore becomes 64 copies of 6 or 7
+registers, each at the same depth as a leaf buffer, where the tree builder
+had given each gate a tree of its own and padded every other branch to the
+deepest one. Leaf
+drivers are sized by their number of registers, and the leaf and region cells
+are then resized towards the median arrival. The root and the nodes are SLVT
+BUFx24, the region buffers and leaf drivers LVT, and the resizing takes SLVT
+only where LVT runs out (356 SLVT cells in all, 0.5% of the partition).
+
+============================  ============  ===============  ===============
+Partition level (r6, SS)      Count         Input (ps)       Output (ps)
+============================  ============  ===============  ===============
+Root                          1             6.3              32.1
+Centre node                   1             44.7             78.2
+Quadrant nodes                4             96.1 to 96.9     132.3 to 133.4
+Region nodes                  16            139.6 to 141.2   169.6 to 176.3
+Region buffers                142           171.5 to 188.3   200.9 to 222.5
+Leaf buffers and gate copies  516 and 702   202.4 to 227.9   239.6 to 260.4
+Register clock pins           12,378        239.6 to 262.1   ..
+============================  ============  ===============  ===============
+
+On r6 the tree builder's own tree reached 340.6 to 427.1 ps at the same
+sinks (86.5 ps of spread), and the trunk of t7b 453.4 ps. The flat insertion
+expected from the measured parts is about 580 ps at SS (317.9 + 262.1), and
+the flat skew about 60 ps.
+
+Routing moved the two levels apart on earlier runs. The routed partition r6
+came out about 7% below its estimate (399 against 427 ps) and the top's
+trunk about 9% above (about 495 against 453 ps, t7b flat), so the 15 ps of
+insertion margin is thin with the pin on the west edge. A pin on the south
+edge, in the channel between partitions 1 and 2, shortens the longest trunk
+path to 423 um and takes one repeater out. On t7b's placement the partition
+pins then see 242.9 to 245.2 ps, which leaves about 90 ps of insertion
+margin, and nothing else on that edge is in the way.
 
 Crossings
 ~~~~~~~~~
