@@ -212,8 +212,9 @@ proc report_clock_trees {file} {
 # middle of its region, so every path to the 16 nodes has the same cells and wire lengths.
 # Below each of the 16, the leaf drivers are split by place into groups of about the same load,
 # each on a region buffer among them. A leaf driver is a buffer among at most 16 free registers
-# or a copy of a clock gate among at most 10 of that gate's registers, sized by their number,
-# so gated and free registers see the same levels. The trim then evens out what is left.
+# within 40 um (half perimeter) or a copy of a clock gate among at most 10 of that gate's
+# registers, sized by their number, so gated and free registers see the same levels. The trim
+# then evens out what is left.
 set core_tree_cells {
   root BUFx24_ASAP7_75t_SL
   node BUFx24_ASAP7_75t_SL
@@ -222,7 +223,7 @@ set core_tree_cells {
 
 # leaf drivers by the number of registers they drive: up to 4, 8, 12 and more
 set core_leaf_buffers {4 BUFx4_ASAP7_75t_L 8 BUFx5_ASAP7_75t_L 12 BUFx8_ASAP7_75t_L 99 BUFx12_ASAP7_75t_L}
-set core_leaf_gates {4 ICGx2_ASAP7_75t_L 8 ICGx3_ASAP7_75t_L 99 ICGx5_ASAP7_75t_L}
+set core_leaf_gates {4 ICGx3_ASAP7_75t_R 8 ICGx4_ASAP7_75t_R 99 ICGx5_ASAP7_75t_R}
 set core_leaf_size 16
 set core_gate_size 10
 set core_leaf_span 40.0
@@ -434,11 +435,11 @@ proc build_core_tree {} {
     $regions $buffers $copies [llength $gates]]
 }
 
-# Tree cells in order of falling delay, for the trim. The SLVT cells at the fast end serve only
-# where the LVT ones run out.
+# Tree cells in order of falling delay, for the trim. The SLVT buffers at the fast end serve only
+# where the LVT ones run out. Clock gates stay RVT, like the flops.
 set core_trim_regions {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx24_ASAP7_75t_SL}
 set core_trim_buffers {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL}
-set core_trim_gates {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_SL}
+set core_trim_gates {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 
 # mean arrival of the registers below a tree cell, through leaf drivers
 proc core_cell_mean {inst} {
