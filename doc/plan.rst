@@ -618,9 +618,9 @@ and on t7b's placed top with r6's views.
 ==========================================  ===========  =============
 Insertion                                   Budget (ps)  Measured (ps)
 ==========================================  ===========  =============
-Top trunk, top pin to the partition pins    320          317.9
-Partition tree, partition pin to flop       265          262.1
-Margin for routing and extraction           15           ..
+Top trunk, top pin to the partition pins    250          317.9
+Partition tree, partition pin to flop       285          281.8
+Margin for routing and extraction           65           ..
 Target                                      600          ..
 ==========================================  ===========  =============
 
@@ -629,13 +629,16 @@ Skew                                        Budget (ps)  Measured (ps)
 ==========================================  ===========  =============
 Four partition pins against each other      5            2.2
 Top flops, around the partitions' middle    60           54.3
-Partition flops (inside the top's spread)   (25)         22.5
+Partition flops (inside the top's spread)   (40)         35.6
 Margin                                      35           ..
 Target                                      100          ..
 ==========================================  ===========  =============
 
 The top's flops are balanced to the middle of the partition's own insertion,
-so the partition's spread lies inside the top's and does not add to it.
+so the partition's spread lies inside the top's and does not add to it. The
+trunk's share holds only with the clock pin on the south edge (see below).
+From the west pin the trunk takes 317.9 ps, and the two parts add up to the
+whole 600 ps before routing.
 
 Both trees are built from placed cells and estimated wires. Clock nets are
 estimated on M5, at 19.3 ohm/um and 0.172 fF/um. A 110 um segment then has
@@ -667,11 +670,13 @@ registers or a copy of a clock gate among at most 10 of that gate's
 registers. A gate with 416 registers therefore becomes 64 copies of 6 or 7
 registers, each at the same depth as a leaf buffer, where the tree builder
 had given each gate a tree of its own and padded every other branch to the
-deepest one. Leaf
-drivers are sized by their number of registers, and the leaf and region cells
-are then resized towards the median arrival. The root and the nodes are SLVT
-BUFx24, the region buffers and leaf drivers LVT, and the resizing takes SLVT
-only where LVT runs out (356 SLVT cells in all, 0.5% of the partition).
+deepest one. Leaf drivers are sized by their number of registers, and the
+leaf and region cells are then resized towards the median arrival. The root
+and the nodes are SLVT BUFx24, the region and leaf buffers LVT, and the
+resizing takes SLVT only where LVT runs out (68 SLVT cells in all). The gate
+copies are RVT like every clock gate. The latest registers sit behind ICGx5
+copies, whose own delay reaches 57 ps against about 39 ps for a leaf buffer,
+and no larger RVT gate is allowed, so they set the partition's insertion.
 
 ============================  ============  ===============  ===============
 Partition level (r6, SS)      Count         Input (ps)       Output (ps)
@@ -679,25 +684,25 @@ Partition level (r6, SS)      Count         Input (ps)       Output (ps)
 Root                          1             6.3              32.1
 Centre node                   1             44.7             78.2
 Quadrant nodes                4             96.1 to 96.9     132.3 to 133.4
-Region nodes                  16            139.6 to 141.2   169.6 to 176.3
-Region buffers                142           171.5 to 188.3   200.9 to 222.5
-Leaf buffers and gate copies  516 and 702   202.4 to 227.9   239.6 to 260.4
-Register clock pins           12,378        239.6 to 262.1   ..
+Region nodes                  16            139.6 to 141.2   169.5 to 176.3
+Region buffers                142           171.4 to 188.2   203.9 to 220.8
+Leaf buffers and gate copies  516 and 702   205.4 to 224.7   246.1 to 280.1
+Register clock pins           12,378        246.1 to 281.8   ..
 ============================  ============  ===============  ===============
 
 On r6 the tree builder's own tree reached 340.6 to 427.1 ps at the same
 sinks (86.5 ps of spread), and the trunk of t7b 453.4 ps. The flat insertion
-expected from the measured parts is about 580 ps at SS (317.9 + 262.1), and
-the flat skew about 60 ps.
+expected from the measured parts is about 600 ps at SS from the west pin
+(317.9 + 281.8), and the flat skew about 60 ps.
 
 Routing moved the two levels apart on earlier runs. The routed partition r6
 came out about 7% below its estimate (399 against 427 ps) and the top's
-trunk about 9% above (about 495 against 453 ps, t7b flat), so the 15 ps of
-insertion margin is thin with the pin on the west edge. A pin on the south
-edge, in the channel between partitions 1 and 2, shortens the longest trunk
-path to 423 um and takes one repeater out. On t7b's placement the partition
-pins then see 242.9 to 245.2 ps, which leaves about 90 ps of insertion
-margin, and nothing else on that edge is in the way.
+trunk about 9% above (about 495 against 453 ps, t7b flat), so from the west
+pin the target is not held with any margin. A pin on the south edge, in the
+channel between partitions 1 and 2, shortens the longest trunk path from 594
+to 423 um and takes one repeater out. On t7b's placement the partition pins
+then see 242.9 to 245.2 ps, within the trunk's share, and nothing else on
+that edge is in the way.
 
 Crossings
 ~~~~~~~~~
