@@ -1,4 +1,5 @@
-# Clock tree procedures: memory clock pins, the output stage's select driver, tree reports
+# Clock tree procedures: the partition's clk_core tree, memory clock pins, the output stage's select
+# driver, tree reports
 
 source flow/outstage.tcl
 
@@ -137,6 +138,8 @@ proc attach_memory_clocks {detached} {
       puts [format "clocks: %s/%s on %s, %.1f um from its gate" $inst_name $pin [$best getName] [ord::dbu_to_microns $best_distance]]
       continue
     }
+    # A leaf that the trim took to SLVT gets an LVT copy, as the flavour check holds clkbuf cells to LVT.
+    if {[regsub {_SL$} [$master getName] _L name]} { set master [[ord::get_db] findMaster $name] }
     set buffer [odb::dbInst_create $block $master clkbuf_memory_$count]
     set net [odb::dbNet_create $block clknet_memory_$count]
     $net setSigType CLOCK
