@@ -1505,7 +1505,7 @@ Budgets
      - RTL pipelining
    * - SLVT
      - at most 32% of cells at each level, flops RVT except the PHY output
-       stage's SLVT flops and chain, clock buffers LVT
+       stage's SLVT flops and chain, clock buffers LVT or SLVT
      - flow settings
    * - Static IR drop
      - 1.0% in the partition plus 2.0% at the top

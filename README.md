@@ -118,7 +118,7 @@ Each open item stands in signoff/pending with its figure.
   the west pin; a clk_core pin on the south edge between ports 1 and 2 would shorten the trunk
   (doc/plan.rst, *Clocking*).
 - **Clock gate flavour.** r9's clock-gate copies are LVT and SLVT, where the cell-mix check
-  holds them to RVT; the next partition run's tree makes them RVT.
+  holds them to RVT; the tree now in the flow makes them RVT (the next partition run).
 - **Partition sign-off items not run on r9**: DRC, LVS, gate-level runs, power and IR drop.
 - **Top slews.** t7d keeps 2 pins over 320 ps on the rst_core_n net; the pin is now placed
   between the partitions and the clock trunk, which mended them on a trial copy but not yet in a
