@@ -59,6 +59,10 @@ r9   port_engine  637de8c  placement       +4.8      0.0       -9.8    ..       
 r9   port_engine  637de8c  clock trees     +0.1      0.0       +8.8    ..        ..     74,664 cells   r9_port_engine_route
 r9   port_engine  637de8c  global route    +1.7      0.0       +10.0   0         ..     74,973 cells   r9_port_engine_route
 r9   port_engine  637de8c  routed          -2.9      -18.9     +3.0    0         0      74,973 cells   r9_port_engine_route
+t9   hasel_dsc    637de8c  placement       +175.9    0.0       -39.1   ..        ..     20,386 cells   t9_hasel_dsc_route
+t9   hasel_dsc    637de8c  clock trees     +222.4    0.0       +3.2    ..        ..     24,048 cells   t9_hasel_dsc_route
+t9   hasel_dsc    637de8c  global route    +206.6    0.0       +8.9    0         ..     24,415 cells   t9_hasel_dsc_route
+t9   hasel_dsc    637de8c  routed, flat    -0.4      -1.5      +4.0    0         0      24,415 cells   t9_hasel_dsc_route
 ===  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
 
 In r2 the partition's WNS is that of clk_core, and its TNS includes one scan input of the transmit chain
@@ -107,4 +111,8 @@ clk_core tree; neither was routed. r9 is the partition on the RTL of 637de8c, pl
 of 637de8c and taken from the tree stage on with that of c5c1b2c, which merged the partition's own
 clk_core tree. Its routed row gives the PHY window against the partition's 22 ps at SS, the only
 miss; clk_core meets by +16.6 ps at SS.
+
+t9 is the top on r9's views, built in the same folder with the flow of 1ca590a's ancestors up to
+its tree stage (SLVT trunk of affad31) and no ECO round (ECO=0). Its routed row is flat timing
+of both levels at SS (``check-flat``): the PHY window on one pin a port, clk_core meets.
 
