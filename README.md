@@ -7,12 +7,16 @@ four PHY lane groups of 16 data and 2 control bits with a forwarded clock. It is
 and twelve SRAM macros of its own (four input FIFOs and eight line buffers); each partition holds
 two rate-buffer macros.
 
-![the top with its four partitions after routing, run t7b](runs/t7b_hasel_dsc_route.png)
+![the top with its four partitions after routing, run t9](runs/t9_hasel_dsc_route.png)
 
 The design is **not signed off**. The latest partition, r9 (RTL of 637de8c), is routed with a
-redesigned PHY output stage and a clock tree of its own; the top has not yet been rebuilt on it,
-so the top's figures below are still those of t7b and t7d on the earlier partition r6. Every
-figure names its run; this README describes the state at the commit that adds it.
+redesigned PHY output stage and a clock tree of its own, and the top t9 is routed on it in the
+same build folder, without ECO rounds and without a sign-off run yet. Flat across both levels at
+SS, 68 of the 72 PHY pins hold the 25 ps window (one pin a port misses by 0.4 ps, against 45 ps
+with the earlier stage), and clk_core reaches 631.8 ps of insertion and 118.1 ps of skew (600 /
+100; 885.6 / 139.0 before). Figures of whole sign-off runs at the top are still those of t7b and
+t7d on the earlier partition r6. Every figure names its run; this README describes the state at
+the commit that adds it.
 
 - **PHY output stage.** Each PHY pin now comes from an SLVT flop at the pin, and the forwarded
   clock from an inverter and a delay cell on the same leaf of the tx_clk tree, so sign-off
@@ -56,13 +60,13 @@ views; t7c and t7d are t7b after one and two rounds of the ECO stage (flow of f1
 | Top setup and hold, sign-off | 0, both modes | clk_core +127.3 ps at SS; hold -7.8 ps at FF on 12 scan inputs; PHY pins through r6's views -12.9 / -14.0 ps at SS | t7b sign-off |
 | Top setup and hold after the ECO rounds | 0, both modes | hold met at every corner in both modes (+3.6 ps at FF); clk_core +128.1 ps at SS; PHY pins through r6's views -12.9 / -14.0 ps at SS | t7d sign-off |
 | Partition PHY window | ±22 ps (partition's share of ±25 ps) | setup -2.8 / hold +3.0 ps at SS, +3.0 / +8.8 ps at FF (r6: -46.9 / -43.6 ps at SS) | r9 sign-off, final reports |
-| PHY window, per-port table (flat) | ±25 ps at SS and FF | not yet measured with the new stage; with r6's stage 0 of 4 ports (offsets -59.2 to +62.2 ps at SS) | t7d with r6, `check-phy-table` |
-| clk_core skew / insertion | 100 / 600 ps | partition tree: latest arrival 263.9 ps at SS (r9, stage report; r6 427.1 ps); across the top and all partitions 139.0 / 885.6 ps (SS, flat, t7d with r6) | r9; t7d, `check-clock-tree` |
-| tx_clk skew / insertion | 80 / 350 ps | 30.0 / 193.8 ps (SS, flat, every port) | t7d, `check-clock-tree` |
+| PHY window, per-port table (flat) | ±25 ps at SS and FF | 68 of 72 pins at SS: phy<p>_data[13] misses setup by 0.3 to 0.4 ps, hold at least +4.0 ps; PHY setup / hold at the rising edge at least 638.3 / 684.7 ps; FF not yet read (r6's stage: 0 pins, -45.2 / -42.2 ps) | t9 with r9, `check-flat` |
+| clk_core skew / insertion | 100 / 600 ps | 118.1 / 631.8 ps across the top and all partitions (SS, flat, 53,943 flops); t7d with r6 139.0 / 885.6 ps | t9 with r9, `check-flat` |
+| tx_clk skew / insertion | 80 / 350 ps | 36.8 / 195.3 ps (SS, flat, worst port) | t9 with r9, `check-flat` |
 | Clock-pin slew at TT | 60 ps | passes at both levels (partition 50.3 ps) | r6, t7b sign-off |
 | Data slew at SS | 320 ps | partition: passes (r9); top: 2 pins at 359.9 and 339.6 ps after the ECO rounds (t7d), mended on a trial copy by moving the rst_core_n pin | r9, t7d sign-off |
 | Port buffers | every switching port | pass at both levels | r6, t7b sign-off |
-| Flat timing across both levels | 0 | clk_core +17.5 ps setup and +10.7 ps hold at SS; PHY window -45.2 / -42.2 ps at SS, -14.3 / -11.8 ps at FF | t7d with r6, `check-flat-timing` |
+| Flat timing across both levels | 0 | clk_core +18.2 ps setup and +21.7 ps hold at SS; PHY window -0.4 ps setup, +4.0 ps hold at SS; FF not yet read | t9 with r9, `check-flat` |
 | Static IR drop | 1.0% partition, 2.0% top | 0.64% partition, 1.03% top (VDD) | r6, t7b sign-off (t7d 0.91%, with the partitions by their views only) |
 | Power, workload run | (none) | 32.7 mW a partition, 201.7 mW the top (TT) | r6, t7b sign-off (t7d's 71.0 mW leaves the partitions' own runs out) |
 | DRC / LVS | clean | pass at both levels (markers in rules that stock blocks break too are not judged) | r6, t7b, t7d sign-off |
@@ -102,21 +106,22 @@ those macros have typical views only and are our own behavioural models.
 
 Each open item stands in signoff/pending with its figure.
 
-- **PHY window.** The partition's own check misses by 2.8 ps of setup at SS on r9 (hold +3.0 ps),
-  and setup and hold together leave 0.1 ps there. The flop's slower rising output and the derates
+- **PHY window.** Flat at SS one pin a port misses by 0.4 ps (t9). The partition's own check
+  misses by 2.8 ps of setup at SS on r9 (hold +3.0 ps), and setup and hold together leave 0.1 ps
+  there. The flop's slower rising output and the derates
   on two port buffers in series (the partition's and the top's band buffer) take what is left. The
   plan's next step moves the pin flops and the chain into the top's band, which removes one
   buffer and lets the top time the window on its own cells. The flat per-port table has not been
   measured with the new stage. At the top, sign-off reads the partition through its Liberty view,
   whose arcs carry the whole transmit tree without common-path credit, so the top's own slack item
   is expected to miss there until the stage moves into the top.
-- **Top on r9.** The top is being rebuilt on r9 (t9); until then its figures are t7b's and t7d's
-  on r6, and the levels check cannot pass.
-- **clk_core across the die.** 885.6 ps insertion and 139.0 ps skew flat on t7d with r6 (600 /
-  100). The partition's tree now reaches its flops within 263.9 ps, and a faster trunk (SLVT
-  repeaters) reached the partition pins at about 317 ps on a trial, which leaves no margin from
-  the west pin; a clk_core pin on the south edge between ports 1 and 2 would shorten the trunk
-  (doc/plan.rst, *Clocking*).
+- **Top on r9.** t9 is routed on r9 but had no ECO round and no sign-off run; its own reports
+  show hold misses on scan inputs (up to 8.7 ps at SS through the views) that the ECO rounds
+  repair. The fast corner of its flat check was not read, and the levels check needs a PASS of the
+  partition on the same GDS.
+- **clk_core across the die.** 631.8 ps insertion and 118.1 ps skew flat on t9 with r9 (600 /
+  100). From the west pin the trunk alone takes about 320 ps; a clk_core pin on the south edge
+  between ports 1 and 2 would shorten it by about 70 ps (doc/plan.rst, *Clocking*).
 - **Clock gate flavour.** r9's clock-gate copies are LVT and SLVT, where the cell-mix check
   holds them to RVT; the tree now in the flow makes them RVT (the next partition run).
 - **Partition sign-off items not run on r9**: DRC, LVS, gate-level runs, power and IR drop.
