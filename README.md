@@ -108,11 +108,11 @@ Each open item stands in signoff/pending with its figure.
 
 - **PHY window.** Flat at SS one pin a port misses by 0.4 ps (t9). The partition's own check
   misses by 2.8 ps of setup at SS on r9 (hold +3.0 ps), and setup and hold together leave 0.1 ps
-  there. The flop's slower rising output and the derates
-  on two port buffers in series (the partition's and the top's band buffer) take what is left. The
-  plan's next step moves the pin flops and the chain into the top's band, which removes one
-  buffer and lets the top time the window on its own cells. The flat per-port table has not been
-  measured with the new stage. At the top, sign-off reads the partition through its Liberty view,
+  there. The flop's slower rising output and the derates on two port buffers in series (the
+  partition's and the top's band buffer) take what is left. A slightly longer chain would centre
+  the flat window (about 2 ps each side at SS); the plan's next step moves the pin flops and the
+  chain into the top's band, which removes one buffer and lets the top time the window on its own
+  cells. At the top, sign-off reads the partition through its Liberty view,
   whose arcs carry the whole transmit tree without common-path credit, so the top's own slack item
   is expected to miss there until the stage moves into the top.
 - **Top on r9.** t9 is routed on r9 but had no ECO round and no sign-off run; its own reports
