@@ -187,18 +187,21 @@ Setup: 1,234.5 - 25 - 500 - 60 (uncertainty)       649.5
 Hold: 1,234.5 - 25 - 500 - 8 (uncertainty)         701.5
 =================================================  ==========
 
-Measured flat on t7d with r6, which still had the earlier multiplexer stage
-(``make check-phy-table``), no port held the window.
+Measured flat on t9 with r9 (``make check-flat``), 68 of the 72 pins hold the
+window at SS; ``phy<p>_data[13]`` of each port misses setup by 0.3 to 0.4 ps,
+with at least 4.0 ps of hold. On t7d with r6, which still had the earlier
+multiplexer stage, no port held it.
 
 ===================================================  ==================  ==================
 Figure                                               SS                  FF
 ===================================================  ==================  ==================
-Pin offsets from the ``fwd_clk`` falling edge        -59.2 to +62.2 ps   -28.8 to +31.3 ps
-PHY setup / hold slack at the rising edge            599.0 / 693.3 ps    642.4 / 703.0 ps
+Pin offsets from the ``fwd_clk`` falling edge (t9)  -36.4 to +40.8 ps   not yet read
+Window slack, setup / hold, worst pin (t9)           -0.4 / +4.0 ps      not yet read
+PHY setup / hold slack at the rising edge (t9)       638.3 / 684.7 ps    not yet read
 ===================================================  ==================  ==================
 
-Until a run with the new stage is measured, the chip must treat each pin as
-arriving up to 62 ps either side of the forwarded clock at SS. The PHY's own setup and
+Until the window is met, the chip must treat each pin as arriving up to
+25.4 ps either side of the forwarded clock at SS (t9). The PHY's own setup and
 hold still leave about 600 ps and 690 ps for the routes at the block pins.
 
 
