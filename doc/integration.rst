@@ -195,9 +195,9 @@ multiplexer stage, no port held it.
 ===================================================  ==================  ==================
 Figure                                               SS                  FF
 ===================================================  ==================  ==================
-Pin offsets from the ``fwd_clk`` falling edge (t9)  -36.4 to +40.8 ps   not yet read
-Window slack, setup / hold, worst pin (t9)           -0.4 / +4.0 ps      not yet read
-PHY setup / hold slack at the rising edge (t9)       638.3 / 684.7 ps    not yet read
+Pin offsets from the ``fwd_clk`` falling edge (t9)  -36.4 to +40.8 ps   -19.9 to +25.9 ps
+Window slack, setup / hold, worst pin (t9)           -0.4 / +4.0 ps      +4.7 / +10.7 ps
+PHY setup / hold slack at the rising edge (t9)       638.3 / 684.7 ps    651.3 / 703.3 ps
 ===================================================  ==================  ==================
 
 Until the window is met, the chip must treat each pin as arriving up to

@@ -40,4 +40,6 @@ Not checked
 No ECO round ran, and the top's own final reports, which time the partitions by their views,
 show hold misses of up to 8.7 ps at SS and 5.5 ps at FF on scan inputs; the ECO rounds of the
 default chain repair those. The fast corner's flat check had not finished when this record was
-written, and no sign-off has run on t9.
+written; it then read all 4 ports in the window at FF (+4.7 / +10.7 ps) and hold misses of 5.6 ps
+on 4 clk_core scan inputs and 0.5 ps on one clk_pix input, which the ECO rounds are for. No
+sign-off has run on t9.

@@ -60,13 +60,13 @@ views; t7c and t7d are t7b after one and two rounds of the ECO stage (flow of f1
 | Top setup and hold, sign-off | 0, both modes | clk_core +127.3 ps at SS; hold -7.8 ps at FF on 12 scan inputs; PHY pins through r6's views -12.9 / -14.0 ps at SS | t7b sign-off |
 | Top setup and hold after the ECO rounds | 0, both modes | hold met at every corner in both modes (+3.6 ps at FF); clk_core +128.1 ps at SS; PHY pins through r6's views -12.9 / -14.0 ps at SS | t7d sign-off |
 | Partition PHY window | ±22 ps (partition's share of ±25 ps) | setup -2.8 / hold +3.0 ps at SS, +3.0 / +8.8 ps at FF (r6: -46.9 / -43.6 ps at SS) | r9 sign-off, final reports |
-| PHY window, per-port table (flat) | ±25 ps at SS and FF | 68 of 72 pins at SS: phy<p>_data[13] misses setup by 0.3 to 0.4 ps, hold at least +4.0 ps; PHY setup / hold at the rising edge at least 638.3 / 684.7 ps; FF not yet read (r6's stage: 0 pins, -45.2 / -42.2 ps) | t9 with r9, `check-flat` |
+| PHY window, per-port table (flat) | ±25 ps at SS and FF | SS: 68 of 72 pins, phy<p>_data[13] misses setup by 0.3 to 0.4 ps, hold at least +4.0 ps; FF: all 4 ports pass (+4.7 / +10.7 ps); PHY setup / hold at the rising edge at least 638.3 / 684.7 ps (r6's stage: 0 pins, -45.2 / -42.2 ps) | t9 with r9, `check-flat` |
 | clk_core skew / insertion | 100 / 600 ps | 118.1 / 631.8 ps across the top and all partitions (SS, flat, 53,943 flops); t7d with r6 139.0 / 885.6 ps | t9 with r9, `check-flat` |
 | tx_clk skew / insertion | 80 / 350 ps | 36.8 / 195.3 ps (SS, flat, worst port) | t9 with r9, `check-flat` |
 | Clock-pin slew at TT | 60 ps | passes at both levels (partition 50.3 ps) | r6, t7b sign-off |
 | Data slew at SS | 320 ps | partition: passes (r9); top: 2 pins at 359.9 and 339.6 ps after the ECO rounds (t7d), mended on a trial copy by moving the rst_core_n pin | r9, t7d sign-off |
 | Port buffers | every switching port | pass at both levels | r6, t7b sign-off |
-| Flat timing across both levels | 0 | clk_core +18.2 ps setup and +21.7 ps hold at SS; PHY window -0.4 ps setup, +4.0 ps hold at SS; FF not yet read | t9 with r9, `check-flat` |
+| Flat timing across both levels | 0 | clk_core +18.2 ps setup and +21.7 ps hold at SS; PHY window -0.4 ps setup, +4.0 ps hold at SS, +4.7 / +10.7 ps at FF; hold at FF -5.6 ps on 4 clk_core scan inputs and -0.5 ps on one clk_pix input, before any ECO round | t9 with r9, `check-flat` |
 | Static IR drop | 1.0% partition, 2.0% top | 0.64% partition, 1.03% top (VDD) | r6, t7b sign-off (t7d 0.91%, with the partitions by their views only) |
 | Power, workload run | (none) | 32.7 mW a partition, 201.7 mW the top (TT) | r6, t7b sign-off (t7d's 71.0 mW leaves the partitions' own runs out) |
 | DRC / LVS | clean | pass at both levels (markers in rules that stock blocks break too are not judged) | r6, t7b, t7d sign-off |
@@ -117,8 +117,8 @@ Each open item stands in signoff/pending with its figure.
   is expected to miss there until the stage moves into the top.
 - **Top on r9.** t9 is routed on r9 but had no ECO round and no sign-off run; its own reports
   show hold misses on scan inputs (up to 8.7 ps at SS through the views) that the ECO rounds
-  repair. The fast corner of its flat check was not read, and the levels check needs a PASS of the
-  partition on the same GDS.
+  repair (flat at FF: -5.6 ps on 4 clk_core scan inputs, -0.5 ps on one clk_pix input). The
+  levels check needs a PASS of the partition on the same GDS.
 - **clk_core across the die.** 631.8 ps insertion and 118.1 ps skew flat on t9 with r9 (600 /
   100). From the west pin the trunk alone takes about 320 ps; a clk_core pin on the south edge
   between ports 1 and 2 would shorten it by about 70 ps (doc/plan.rst, *Clocking*).
