@@ -66,6 +66,16 @@ dict for {clock limits} $targets {
     "[lindex $earliest 0] to [lindex $latest 0]" $ok]
 }
 
+# every sink's early and late latency, for the tree's histogram in a run record
+set dump [open $out_dir/clock_sinks_$corner.csv w]
+puts $dump "clock,sink,early_ps,late_ps"
+dict for {clock pins} $sinks {
+  foreach pin $pins {
+    puts $dump [format "%s,%s,%.1f,%.1f" $clock [lindex $pin 0] [lindex $pin 1] [lindex $pin 2]]
+  }
+}
+close $dump
+
 # report
 set report [open $out_dir/clock_tree_$corner.rst w]
 set title "Clock trees at the $corner corner"

@@ -30,10 +30,11 @@ module pe_tx_outstage (
   end
 
   // forwarded clock chain
-  // An inverter and a delay cell, sized on the placed partition so that the forwarded clock's
-  // falling edge sits between the pins' rising and falling edges at SS and FF. Two cells leave
-  // few wires on the clock's side. The flow moves the chain and the pin flops to SLVT.
-  INVx2_ASAP7_75t_R u_fwd_inv (
+  // An inverter and a delay cell, sized so that the forwarded clock's falling edge sits between
+  // the pins' rising and falling edges at SS and FF. Two cells leave few wires on the clock's
+  // side. The flow moves the chain and the pin flops to SLVT. With INVx2 the routed partition
+  // r9 had the edge 2.9 ps early at SS; INVx1 sets it about 2 ps later (placed partition r8).
+  INVx1_ASAP7_75t_R u_fwd_inv (
     .A (tx_clk),
     .Y (fwd_clk_n)
   );
