@@ -133,20 +133,21 @@ set west [ports_in_order {pclk rst_apb_n apb_paddr[*] apb_psel apb_penable apb_p
   apb_prdata[*] apb_pready apb_pslverr test_mode scan_en scan_in[*] scan_out[*]}]
 place_pin_row $west M4 west $margin $core_top
 
-# The core clock enters at the height of the clock trunk, which runs east along the spine just
-# above the partitions' clk_core pins. It sits midway between two pins of the row.
-set west_step [expr {($core_top - $margin) / double([llength $west])}]
-set trunk_y [expr {$spine_y + 4.32}]
-set clock_y [expr {$margin + round(($trunk_y - $margin) / $west_step) * $west_step}]
+# The core clock enters on the south edge, in the middle of the channel between partitions 1
+# and 2, below the trunk's centre. From the west edge the trunk's longest path was 594 um
+# (east to the centre, back to partition 0) and took 336 to 349 ps to the partitions' pins (t9
+# with r9, flat at SS), over the plan's 250 ps share; from here it is 423 um.
+set m5_pitch [expr {[[[ord::get_db_tech] findLayer M5] getPitch] / 1000.0}]
+set clock_x [expr {[lindex $partition_x 1] + $partition_width + $channel / 2}]
+place_pin -pin_name clk_core -layer M5 -location [list [expr {round($clock_x / $m5_pitch) * $m5_pitch}] 0] -force_to_die_boundary
 set m4_pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / 1000.0}]
-place_pin -pin_name clk_core -layer M4 -location [list 0 [expr {round($clock_y / $m4_pitch) * $m4_pitch}]] -force_to_die_boundary
+set west_step [expr {($core_top - $margin) / double([llength $west])}]
 
 # The core reset enters between the partitions' north edge and the trunk, at a midway place of
 # its own, because its loads are the partitions' north-edge pins and the synchronizers in the leg.
 # At the row's south end it ran up the 2.16 um gap between the die's edge and port 0 on M3, and
 # two of its pins stayed at 360 and 340 ps of slew at SS through two ECO rounds (t7d).
 set reset_y [expr {$margin + round(($spine_y + 2.16 - $margin) / $west_step) * $west_step}]
-if {abs($reset_y - $clock_y) < $west_step / 2} { set reset_y [expr {$clock_y - $west_step}] }
 place_pin -pin_name rst_core_n -layer M4 -location [list 0 [expr {round($reset_y / $m4_pitch) * $m4_pitch}]] -force_to_die_boundary
 
 # pixel streams on the notch's inner edges: ports 0 and 1 on its west edge, 2 and 3 on its
