@@ -4,7 +4,8 @@
 # The trunk's repeaters are SLVT, the fastest flavour, because the trunk and the partition's
 # tree share the 600 ps insertion target and the trunk is the longer part (about a dozen cells).
 # A branch buffer drives two legs, so it is the larger cell. The taps, balance chains and memory
-# feeds are RVT, and the tree builder only builds below the taps.
+# feeds are RVT. The top's clk_core registers get a tree of their own below the trunk
+# (hang_top_sinks), and the tree builder builds only clk_pix and pclk.
 set trunk_buffer BUFx12f_ASAP7_75t_SL
 set branch_buffer BUFx24_ASAP7_75t_SL
 set tap_buffer BUFx12_ASAP7_75t_R
@@ -77,10 +78,10 @@ proc build_trunk {} {
     lappend legs [clock_route clk_trunk_$side $trunk_buffer $centre $centre_x $trunk_y $node_x $trunk_y $branch_buffer]
   }
 
-  # A buffer right above each partition pin drives only that pin and the top tap beside it, so
-  # the long legs keep the partitions' pin load off and the pin sees a sharp edge.
-  # Each pin buffer feeds two taps of the top: one for the registers on the clock itself and one
-  # for the clock gates, whose registers sit a gate and a tree deeper and are balanced apart.
+  # A buffer right above each partition pin drives only that pin, the top tap beside it and the
+  # root of the top's own tree for the registers nearest that pin (hang_top_sinks), so the long
+  # legs keep the partitions' pin load off and the pin sees a sharp edge. The tap feeds the
+  # memories' clock pins.
   set taps {}
   for {set p 0} {$p < 4} {incr p} {
     set leg [lindex $legs [expr {$p / 2}]]
@@ -88,7 +89,6 @@ proc build_trunk {} {
     set pin_net [clock_buffer clk_trunk_pin$p $trunk_buffer $leg $x [expr {$trunk_y - 1.08}]]
     [lindex $partition_pins $p] connect $pin_net
     lappend taps [clock_buffer clk_top_tap$p $tap_buffer $pin_net [expr {$x - 3.0}] [expr {$trunk_y + 2.16}]]
-    lappend taps [clock_buffer clk_top_gates$p $tap_buffer $pin_net [expr {$x + 3.0}] [expr {$trunk_y + 2.16}]]
   }
 
   # The tree builder would move the taps towards their registers, which lengthens the legs, so
@@ -102,48 +102,171 @@ proc build_trunk {} {
   return $taps
 }
 
-# The top's own clk_core sinks go to the nearest tap of their kind.
+# The top's own clk_core registers get a tree built as the partition's (clocks.tcl): free
+# registers on leaf buffers of at most 16 registers and 40 um, each clock gate as copies among its
+# registers of at most 10, leaves on region buffers, regions on a quadrant tree of two levels, and
+# the leaf and region cells resized towards the median arrival. Each group of sinks, the ones
+# nearest a partition pin, has a tree of its own whose root sits at that pin's register tap and
+# is fed from the pin's net, so that its depth matches the partition's tree behind the pin.
+# Built by the tree builder from taps on the spine (t9), the top's registers spread from 513.7 to
+# 631.8 ps flat at SS, around the partitions' 554.9 to 613.5 ps, and set the skew across the die
+# (118.1 ps); the builder does not balance its sinks 100 to 200 um away in the west leg and the
+# notch's corner against the near ones, and three changes at its taps did not move that (plan,
+# Clocking). The register taps keep only the memories' feeds.
 proc hang_top_sinks {taps} {
+  global core_leaf_size core_gate_size core_leaf_span core_region_size core_tree_cells \
+    core_leaf_buffers core_leaf_gates top_roots
   set block [ord::get_db_block]
   set source [[$block findBTerm clk_core] getNet]
-  set tap_points {}
-  foreach tap $taps {
-    set kind [expr {[string match clk_top_gates* [$tap getName]] ? "gate" : "register"}]
-    lappend tap_points [list $tap $kind {*}[inst_centre [$block findInst [$tap getName]]]]
+
+  # sinks by the nearest partition pin
+  set pins {}
+  for {set p 0} {$p < 4} {incr p} {
+    set tap [$block findInst clk_top_tap$p]
+    set pin_net [[$tap findITerm A] getNet]
+    lappend pins [list $p $pin_net {*}[inst_centre $tap]]
   }
-  set counts {}
+  set groups {}
   foreach iterm [$source getITerms] {
     set inst [$iterm getInst]
     if {[string match clk_trunk_* [$inst getName]]} continue
-    set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gate" : "register"}]
     lassign [inst_centre $inst] x y
     set best ""
-    foreach point $tap_points {
-      lassign $point tap tap_kind tap_x tap_y
-      if {$tap_kind ne $kind} continue
-      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    foreach pin $pins {
+      lassign $pin p net pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
       if {$best eq "" || $distance < $best_distance} {
-        set best $tap
+        set best $p
         set best_distance $distance
       }
     }
-    $iterm disconnect
-    $iterm connect $best
-    dict incr counts [$best getName]
+    dict lappend groups $best $iterm
   }
-  dict for {name count} $counts { puts "trunk: $count sinks on $name" }
+
+  set top_roots {}
+  set regions 0
+  set buffers 0
+  set copies 0
+  dict for {p iterms} $groups {
+    lassign [lindex $pins $p] p pin_net tap_x tap_y
+    set free {}
+    set gates {}
+    foreach iterm $iterms {
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        set gated {}
+        foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+          if {[$load isOutputSignal]} continue
+          if {![regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
+            error "trunk: [[$load getInst] getName] behind [$inst getName] is not a register"
+          }
+          lappend gated [list $load {*}[iterm_centre $load]]
+        }
+        if {[llength $gated]} { lappend gates [list $inst $gated] }
+      } else {
+        lappend free [list $iterm {*}[iterm_centre $iterm]]
+      }
+    }
+    set leaves {}
+    foreach group [location_groups $free $core_leaf_size $core_leaf_span] {
+      lappend leaves [list [list buffer "" $group] {*}[group_centre $group] 1]
+    }
+    foreach gate $gates {
+      lassign $gate inst gated
+      foreach group [location_groups $gated $core_gate_size $core_leaf_span] {
+        lappend leaves [list [list gate $inst $group] {*}[group_centre $group] 2]
+      }
+    }
+
+    # root at the register tap, a centre node and four quadrant nodes over the leaves' outline
+    set xs [lmap leaf $leaves { lindex $leaf 1 }]
+    set ys [lmap leaf $leaves { lindex $leaf 2 }]
+    set left [tcl::mathfunc::min {*}$xs]
+    set right [tcl::mathfunc::max {*}$xs]
+    set bottom [tcl::mathfunc::min {*}$ys]
+    set top [tcl::mathfunc::max {*}$ys]
+    set root [core_tree_cell clk_core_root_g$p [dict get $core_tree_cells root] $pin_net $tap_x [expr {$tap_y + 1.08}]]
+    lappend top_roots clk_core_root_g$p
+    lassign [outside_macros [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]] x y
+    set centre [core_tree_cell clk_core_node_g${p}_centre [dict get $core_tree_cells node] $root $x $y]
+    set quadrants {}
+    foreach leaf $leaves {
+      lassign $leaf driver x y
+      set column [expr {$x >= ($left + $right) / 2}]
+      set row [expr {$y >= ($bottom + $top) / 2}]
+      dict lappend quadrants "$column $row" $leaf
+    }
+    dict for {quadrant quadrant_leaves} $quadrants {
+      lassign $quadrant column row
+      lassign [outside_macros {*}[group_centre $quadrant_leaves]] x y
+      set node [core_tree_cell clk_core_node_g${p}_${column}_$row [dict get $core_tree_cells node] $centre $x $y]
+      set weight 0
+      foreach leaf $quadrant_leaves { incr weight [lindex $leaf 3] }
+      set size [expr {max($core_region_size, int(ceil($weight / 8.0)))}]
+      foreach region_leaves [location_groups $quadrant_leaves $size] {
+        incr regions
+        lassign [outside_macros {*}[group_centre $region_leaves]] x y
+        set region_net [core_tree_cell clk_core_region_$regions [dict get $core_tree_cells region] $node $x $y]
+        foreach leaf $region_leaves {
+          lassign $leaf driver x y weight
+          lassign $driver kind inst group
+          lassign [outside_macros $x $y] x y
+          if {$kind eq "buffer"} {
+            incr buffers
+            set net [core_tree_cell clk_core_leaf_$buffers [sized_cell $core_leaf_buffers [llength $group]] \
+              $region_net $x $y]
+          } else {
+            set net [clock_gate_copy $inst [sized_cell $core_leaf_gates [llength $group]] $region_net $x $y]
+            incr copies
+          }
+          foreach entry $group {
+            set iterm [lindex $entry 0]
+            $iterm disconnect
+            $iterm connect $net
+          }
+        }
+      }
+    }
+    puts [format "trunk: group %d, %d registers and %d gates over %.1f x %.1f um" $p [llength $free] \
+      [llength $gates] [expr {$right - $left}] [expr {$top - $bottom}]]
+  }
+
+  # the original gates are left without registers and go
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock ne $source} continue
+    set output [[$inst findITerm GCLK] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} { odb::dbNet_destroy $output }
+  }
+  foreach iterm [$source getITerms] {
+    if {![string match clk_trunk_* [[$iterm getInst] getName]]} {
+      error "trunk: [[$iterm getInst] getName] left on clk_core"
+    }
+  }
+  puts "trunk: top clk_core tree of $regions regions, $buffers register leaves and $copies gate copies"
+  detailed_placement
+  trim_core_tree 6 3.0
+  detailed_placement
+  hold_core_tree
 }
 
 # Nets that the tree builder must build: the taps, the other clocks' roots, and every gated
 # clock net, which gets a tree only if it is listed.
 proc tree_nets {taps} {
   set block [ord::get_db_block]
-  set nets $taps
+  set nets {}
+  foreach tap $taps {
+    if {[llength [$tap getITerms]] > 1} { lappend nets $tap }
+  }
   foreach clock {clk_pix pclk} {
     lappend nets [[$block findBTerm $clock] getNet]
   }
+  # the copies of the top's clk_core gates drive their registers directly
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[regexp {_copy[0-9]+$} [$inst getName]]} continue
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated ne "NULL"} { lappend nets $gated }
   }
@@ -176,27 +299,6 @@ proc mean_register_arrival {net} {
   return [expr {$total / [llength $pins]}]
 }
 
-# clock gates below a net, through buffers
-proc gates_below {net} {
-  set gates {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match ICG* $master]} {
-        lappend gates $inst
-      } elseif {[string match BUF* $master]} {
-        lappend queue [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $gates
-}
-
 # internal clk_core insertion of the partition at the slow corner, rising edge, from its view
 proc partition_internal_latency {} {
   global partition_views
@@ -218,9 +320,8 @@ proc partition_internal_latency {} {
   return [list [dict get $found min] [dict get $found max]]
 }
 
-# Balance chains: a branch (a tap or a clock gate) gets a row of buffers in front of its clock
-# input, as many as bring the mean arrival at its registers nearest the target. A gate tap is
-# set by its latest gate, and every earlier gate then gets a chain of its own.
+# Balance chains: a branch (the root of a group's tree, or a leaf) gets a row of buffers in front
+# of its clock input, as many as bring the mean arrival at its registers nearest the target.
 set delay_step 38.0
 
 proc branch_ports {inst} {
@@ -236,6 +337,9 @@ proc add_delay {inst count} {
   lassign [inst_centre $inst] x y
   set key [$inst getName]
   if {![info exists delay_chains($key)]} { set delay_chains($key) {} }
+  # the top's tree cells are held against repair, which also bars their pins here
+  set inst_held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   for {set k 0} {$k < $count} {incr k} {
     set feed [$input getNet]
     set held [$feed isDoNotTouch]
@@ -248,6 +352,7 @@ proc add_delay {inst count} {
     $feed setDoNotTouch $held
     lappend delay_chains($key) $name
   }
+  $inst setDoNotTouch $inst_held
 }
 
 proc remove_delay {inst count} {
@@ -256,6 +361,8 @@ proc remove_delay {inst count} {
   lassign [branch_ports $inst] input_name output_name
   set input [$inst findITerm $input_name]
   set key [$inst getName]
+  set inst_held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   for {set k 0} {$k < $count} {incr k} {
     set last [$block findInst [lindex $delay_chains($key) end]]
     set feed [$input getNet]
@@ -269,6 +376,7 @@ proc remove_delay {inst count} {
     $upstream setDoNotTouch $held
     set delay_chains($key) [lrange $delay_chains($key) 0 end-1]
   }
+  $inst setDoNotTouch $inst_held
 }
 
 # Brings the mean register arrival of each branch to the target, a few passes over all.
@@ -297,42 +405,22 @@ proc balance_branches {branches target} {
 }
 
 proc balance_taps {taps} {
-  global delay_step
+  global top_roots
   set block [ord::get_db_block]
-  place_leaf_buffers [concat $taps [lmap clock {clk_pix pclk} { [$block findBTerm $clock] getNet }]]
+  place_leaf_buffers [lmap clock {clk_pix pclk} { [$block findBTerm $clock] getNet }]
   lassign [partition_internal_latency] internal_min internal_max
   set pin_arrival [clock_arrival u_port0/clk_core]
   set target [expr {$pin_arrival + ($internal_min + $internal_max) / 2}]
   puts [format "trunk: partition pins at %.1f ps, internal %.1f to %.1f ps, top target %.1f ps" \
     $pin_arrival $internal_min $internal_max $target]
 
-  # gate taps by their latest gate
-  estimate_parasitics -placement
-  set gates {}
-  foreach tap $taps {
-    if {![string match clk_top_gates* [$tap getName]]} continue
-    set latest ""
-    foreach gate [gates_below $tap] {
-      lappend gates $gate
-      set mean [mean_register_arrival [[$gate findITerm GCLK] getNet]]
-      if {$mean ne "" && ($latest eq "" || $mean > $latest)} { set latest $mean }
-    }
-    if {$latest eq ""} continue
-    set count [expr {int(round(($target - $latest) / $delay_step))}]
-    puts [format "trunk: %s latest gate at %.1f ps, %d chain buffers" [$tap getName] $latest [expr {max($count, 0)}]]
-    if {$count > 0} { add_delay [$block findInst [$tap getName]] $count }
-  }
-
-  # every gate, and the register taps
-  set branches $gates
-  foreach tap $taps {
-    if {[string match clk_top_tap* [$tap getName]]} { lappend branches [$block findInst [$tap getName]] }
-  }
-  balance_branches $branches $target
-  pad_leaves $taps $target
+  # each group's tree as a whole, then its early leaves
+  set roots [lmap name $top_roots { $block findInst $name }]
+  balance_branches $roots $target
+  pad_leaves [lmap root $roots { [$root findITerm Y] getNet }] $target
+  hold_trunk {^clk_core_root_g}
 
   # the other clocks have no insertion target, so their leaves gather near their latest
-  set block [ord::get_db_block]
   foreach clock {clk_pix pclk} {
     pad_leaves [list [[$block findBTerm $clock] getNet]] ""
   }
@@ -543,7 +631,6 @@ proc feed_memory_clocks {detached taps} {
   set block [ord::get_db_block]
   set tap_points {}
   foreach tap $taps {
-    if {[string match clk_top_gates* [$tap getName]]} continue
     lappend tap_points [list $tap {*}[inst_centre [$block findInst [$tap getName]]]]
   }
   foreach entry $detached {
