@@ -65,9 +65,10 @@ corner, on run t7d's LEF abstract.
      - y = 81.2 to 179.3
      - 106
    * - ``clk_core``
-     - west
-     - M4
-     - y = 140.56, among the scan inputs
+     - south, in the channel between partitions 1 and 2 (since run r10; west at
+       y = 140.56 before)
+     - M5
+     - x = 348.30
      - 1
    * - ``scan_out[103:0]``
      - west
@@ -91,7 +92,7 @@ the block.
 ======================  ==================  ==========  ================================
 Clock                   Pin                 Period      Source
 ======================  ==================  ==========  ================================
-``clk_core``            west, M4            1.111 ns    SoC PLL
+``clk_core``            south, M5           1.111 ns    SoC PLL
 ``clk_pix``             notch corner, M5    3.922 ns    display engine
 ``pclk``                west, M4            10 ns       APB fabric
 ``tx_clk0`` to ``3``    south, M5           2.469 ns    PHY ``p``, 50% duty cycle

@@ -703,7 +703,45 @@ pin the target is not held with any margin. A pin on the south edge, in the
 channel between partitions 1 and 2, shortens the longest trunk path from 594
 to 423 um and takes one repeater out. On t7b's placement the partition pins
 then see 242.9 to 245.2 ps, within the trunk's share, and nothing else on
-that edge is in the way.
+that edge is in the way. The pin has been there since the top on r10; at the
+tree stage on r9's views (t10a, estimated wires) the partition pins see 240.6
+ps, against 313.7 ps from the west pin on t9.
+
+Flat on t9 the skew of 118.1 ps is set by the top's own registers, not by the
+partitions: the four partitions' flops span 554.9 to 613.5 ps, the top's
+513.7 (``u_lb2`` registers on a register tap) to 631.8 ps (``u_fifo1``
+registers behind a clock gate). The balance step moves whole branches, a
+tap or a clock gate, in steps of one buffer (38 ps), and only later, while the
+tree builder's subtrees below the gated taps spread their registers by up to
+76 ps within one gate (``u_fifo1``'s head gate: 555 to 632 ps). Two changes at
+the tree stage were tried on t10a's placement with r9's views and left out,
+since neither moved the latest gates' mean arrival (534.3 ps on t10a against
+a top target of 469.7 ps): gates sized from ICGx1 to ICGx4 with their tap fed
+from the leg ahead of the pin buffer (t10b, 537.2 ps), and the gate taps moved
+to the middle of their gates over the trunk's repeaters (t10c, 541.4 ps, and
+the partition pins 20 ps later from the leg's added load). A third attempt
+built the top's gates as the partition does, 306 copies of 44 gates among
+their registers (at most 10 registers and 40 um a copy) as sinks of the gate
+taps (t10d): the copies' mean arrivals then spread from 439.7 to 544.9 ps and
+the top's registers from 553.0 to 749.7 ps (the same estimate without the
+flow's clock wire model), against 534.9 to 686.3 ps on t10a. The spread sits
+in the tree builder's trees from the taps on the spine to sinks 100 to 200 um
+away in the west leg and the notch's corner, which it does not balance among
+each other, and the balance step can only delay whole branches and early
+leaves.
+
+The top's registers therefore get a tree of our own as well, built as the
+partition's: the sinks nearest each partition pin form a group, and each
+group has a root at that pin's tap, fed from the pin's net, a centre node,
+quadrant nodes, region buffers, and leaf buffers of at most 16 registers or
+gate copies of at most 10 within 40 um, resized towards the median arrival;
+each group's root is then balanced to the partitions' middle, and early
+leaves are padded. The tree builder builds only ``clk_pix`` and ``pclk``. On
+t10a's placement with r9's views (t10e, the flow's clock wire model) the top's
+4 groups have means of 453.3 to 466.4 ps against a target of 470.1 ps, and
+its registers spread from 445.6 to 509.0 ps (5% to 95%: 453.1 to 493.0 ps),
+against 450.8 to 537.9 ps with the builder's trees (t10a), around the
+partitions' 443 to 497 ps (pin arrival and the view's internal latency).
 
 Crossings
 ~~~~~~~~~
@@ -1441,16 +1479,18 @@ Pins
    * - ``apb_*``, ``pclk``, ``rst_apb_n``
      - west
      - 83
-   * - ``clk_core``, ``rst_core_n``
+   * - ``clk_core``
+     - south, in the channel between partitions 1 and 2
+     - 1
+   * - ``rst_core_n``
      - west, between the partitions' north edge and the clock trunk
-     - 2
+     - 1
    * - ``scan_in[103:0]``, ``scan_out[103:0]``, ``scan_en``, ``test_mode``
      - west
      - 210
 
 The top has 637 pins. The scan ports carry the 92 chains of the partitions and
-the top's own 12 (see Scan). Every west-edge pin but ``clk_core`` and
-``rst_core_n`` sits in one row at a pitch of about 0.94 um, from south to
+the top's own 12 (see Scan). Every west-edge pin but ``rst_core_n`` sits in one row at a pitch of about 0.94 um, from south to
 north ``pclk``, ``rst_apb_n``, APB, ``test_mode``, ``scan_en``, ``scan_in``
 and ``scan_out``.
 
