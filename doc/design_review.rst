@@ -287,8 +287,9 @@ once its run passes, and the partition run r8 is the first with the new stage.
        six nets but only two on the data side, against hold.
      - serious
      - The window was timed again on the placed partition after the tree
-       (r8), which set the chain (INVx2 and HB3xp67), and is timed again
-       routed.
+       (r8), which set the chain (INVx2 and HB3xp67), and timed again
+       routed (r9: the edge 2.9 ps early at SS); from r10 the chain's
+       inverter is INVx1.
      - r8 placement and routed reports
      - planned
    * - O4
@@ -305,8 +306,11 @@ once its run passes, and the partition run r8 is the first with the new stage.
        stage section gave 22 ps, and at 20 ps the hold misses by 2.0 ps.
      - serious
      - The split is the project's own (the specification's window is at
-       the block pins): 22 ps at the partition and 3 ps for the top, now
-       in the budget table, the constraints and the sign-off configuration.
+       the block pins): 22 ps at the partition and 3 ps for the top, in
+       the budget table, the constraints and the sign-off configuration.
+       Since r10 the split is 23 and 2 ps: flat on t9 the top took 0.6 ps
+       of setup and 2.0 ps of hold of the window against the partition
+       alone.
      - sign-off ``sdc`` and ``slack`` at both levels
      - planned
    * - O6

@@ -768,7 +768,7 @@ launch, and every data and control pin must arrive within 25 ps of that
 port's ``fwd_clk`` falling edge at the block's pins, at SS and FF. Each of the
 18 data and control pins comes straight from a rising-edge flop at the pin,
 through one port buffer. The forwarded clock is ``tx_clk`` through an inverter
-(INVx2), a delay cell (HB3xp67) and a port buffer of its own. The
+(INVx1 since r10, INVx2 before), a delay cell (HB3xp67) and a port buffer of its own. The
 flops and the chain hang on one leaf of the partition's ``tx_clk`` tree, so the
 flops launch and the chain inverts the same clock edge, taken from the same
 net. At the top every pin, the forwarded clock too, gets one more buffer in the
@@ -847,10 +847,12 @@ port buffer of the forwarded clock       19.4       22.5       11.0       12.6
 band buffer at the top                   24.5       27.2       13.5       15.0
 =======================================  =========  =========  =========  =========
 
-The partition holds its pins to 22 ps, which leaves 3 ps for the top's band
+The partition holds its pins to 23 ps, which leaves 2 ps for the top's band
 buffers and wires, where data and forwarded clock pass equal cells. The band
-buffer's derates alone take 2.7 ps of it at SS, so the top's routes from the
-partition pins to the block pins must be equal in length and layer.
+buffer's derates take 2.7 ps of it at SS in this estimate; flat on t9 the top
+took 0.6 ps of setup and 2.0 ps of hold against the partition alone, and the
+split was 22 and 3 ps up to r9. The top's routes from the partition pins to
+the block pins must be equal in length and layer.
 
 The tree builder knows only the flops as sinks, and clusters them by place.
 Once the tree is built the flow joins the chain to the leaf that drives most
@@ -894,6 +896,12 @@ stands between flop and pin, the top times the whole window on its own cells
 with the common-path credit, and the partition hands out the next word as
 ordinary ``tx_clk`` outputs. That changes the partition's ports and needs its
 own review.
+
+r10 takes the smaller step first: the chain's inverter is INVx1, which moves
+the forwarded clock's edge about 2.8 ps later, and the partition's share of
+the window is 23 ps. Routed, every pin passes at SS (+0.9 ps setup, +1.0 ps
+hold) and at FF (+5.6 / +8.1 ps); setup and hold together still leave 2.0 ps
+at SS, so the window is centred and no wider than before.
 
 The 18 flops are scan flops in the transmit chain. A flop's output feeds its
 port buffer and, in the chain's order, the next flop's scan input. Test mode
@@ -1558,7 +1566,7 @@ Budgets
      - constraints
    * - PHY outputs
      - within 25 ps of ``fwd_clk<p>`` falling at the block pins, and within
-       22 ps at the partition pins, SS and FF
+       23 ps at the partition pins, SS and FF (22 ps up to r9)
      - output stage, constraints
    * - Other ports
      - half the period of their clock
