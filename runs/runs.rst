@@ -63,6 +63,13 @@ t9   hasel_dsc    637de8c  placement       +175.9    0.0       -39.1   ..       
 t9   hasel_dsc    637de8c  clock trees     +222.4    0.0       +3.2    ..        ..     24,048 cells   t9_hasel_dsc_route
 t9   hasel_dsc    637de8c  global route    +206.6    0.0       +8.9    0         ..     24,415 cells   t9_hasel_dsc_route
 t9   hasel_dsc    637de8c  routed, flat    -0.4      -1.5      +4.0    0         0      24,415 cells   t9_hasel_dsc_route
+r10  port_engine  478a6a7  placement       -2.8      -17.6     -9.7    ..        ..     73,507 cells   r10_port_engine_route
+r10  port_engine  478a6a7  clock trees     +0.9      0.0       +9.8    ..        ..     74,724 cells   r10_port_engine_route
+r10  port_engine  478a6a7  global route    -1.5      -2.5      +10.0   0         ..     ..             r10_port_engine_route
+r10  port_engine  478a6a7  routed          +0.9      0.0       +1.0    0         0      74,929 cells   r10_port_engine_route
+t10a hasel_dsc    217c9b9  placement       +180.7    0.0       -39.1   ..        ..     20,447 cells   t10_hasel_dsc_trees
+t10a hasel_dsc    217c9b9  clock trees     +204.0    0.0       +4.0    ..        ..     24,174 cells   t10_hasel_dsc_trees
+t10e hasel_dsc    d66df80  clock trees     +147.3    0.0       +8.9    ..        ..     23,611 cells   t10_hasel_dsc_trees
 ===  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
 
 In r2 the partition's WNS is that of clk_core, and its TNS includes one scan input of the transmit chain
@@ -116,3 +123,12 @@ t9 is the top on r9's views, built in the same folder with the flow of 1ca590a's
 its tree stage (SLVT trunk of affad31) and no ECO round (ECO=0). Its routed row is flat timing
 of both levels at SS (``check-flat``): the PHY window on one pin a port, clk_core meets.
 
+r10 is the partition on the RTL of 478a6a7 (the forwarded clock's inverter INVx1) with the flow of
+the same commit, RVT clock-gate copies in its own clk_core tree, built whole in a fresh folder. Its
+routed row is the PHY window against the partition's 23 ps at SS, met on every pin; clk_core meets
+by +13.4 ps at SS.
+
+t10a to t10e are tree-stage trials of the top on r9's views, all from t10a's placement (the clk_core
+pin on the south edge): t10a with the stage of 217c9b9, t10b to t10d with changes at the taps that
+were left out, and t10e with the top's own register tree of d66df80, which the flow keeps. Their
+rows are the flow's own reports at SS on estimated wires.
