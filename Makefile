@@ -282,11 +282,20 @@ ifneq ($(abspath $(PARTITION_VIEWS)),$(abspath $(PE)))
 $(error signoff: the top would be built on $(PARTITION_VIEWS), not on this run's partition)
 endif
 endif
-signoff: $(PE)/6_final.gds $(PE)/port_engine.lef $(TOP)/6_final.gds
-	status=0; for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -D run=$(RUN) --record --out build/flow/signoff/$(RUN)/$$level || status=1; \
-	done; \
-	$(MAKE) --no-print-directory RUN=$(RUN) checks || status=1; exit $$status
+# The partition's run needs only the partition, so with make -j it runs while the top is built.
+# Each runs on every call; a failed run leaves its exit status in its verdict file, and the
+# overall target fails at the end.
+SIGNOFF_OUT := build/flow/signoff/$(RUN)
+$(SIGNOFF_OUT)/port_engine.verdict: $(PE)/6_final.gds $(PE)/port_engine.lef FORCE
+	@mkdir -p $(@D)
+	signoff run signoff/port_engine.toml -D run=$(RUN) --record --out $(SIGNOFF_OUT)/port_engine; echo $$? > $@
+$(SIGNOFF_OUT)/hasel_dsc.verdict: $(TOP)/6_final.gds $(SIGNOFF_OUT)/port_engine.verdict FORCE
+	@mkdir -p $(@D)
+	signoff run signoff/hasel_dsc.toml -D run=$(RUN) --record --out $(SIGNOFF_OUT)/hasel_dsc; echo $$? > $@
+signoff: $(SIGNOFF_OUT)/port_engine.verdict $(SIGNOFF_OUT)/hasel_dsc.verdict
+	status=0; $(MAKE) --no-print-directory RUN=$(RUN) checks || status=1; \
+	for level in $(SIGNOFF_LEVELS); do test "$$(cat $(SIGNOFF_OUT)/$$level.verdict)" = 0 || status=1; done; \
+	exit $$status
 
 check-floorplan: $(PE)/4_place.odb
 	LEVEL=port_engine STAGE_IN=$(PE)/4_place.odb FLOORPLAN=$(PE)/2_floorplan.odb RUN_DIR=$(BUILD) \

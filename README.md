@@ -144,7 +144,7 @@ Tools the project needs: the `signoff` command (the project's sign-off), OpenROA
 | `make ci` | the CI run (also `.ci/run`): sign-off of sources, bench, coverage and mutants at both levels, the partition's flow through placement with its stage checks, early sign-off at both levels, the floorplan and scan check with its failing case |
 | `make place`, `make route`, `make final` | the flow of both levels under build/flow/$(RUN) up to that stage; the top's final stage follows up to three ECO rounds (`ECO=N` sets the bound, `ECO=0` leaves them out) |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and the SDC of both modes |
-| `make signoff` | the flow to GDS and the sign-off command on both levels, the partition first, in one build folder |
+| `make -j2 signoff` | the flow to GDS and the sign-off command on both levels in one build folder, then the project's checks; the partition's sign-off runs while the top is built |
 | `make proofs` | miter proofs of the mutants argued equivalent, each beside a mutant it must refute |
 | `make checks`, `make check-cases` | the project's own checks on a run (`RUN=...`), among them flat timing, the per-port PHY table, the clock trees and the hold cuts inside one clock, and each check on its failing case |
 | `python3 model/hasel.py check` | model self-check on every case |
