@@ -17,19 +17,19 @@ hasel_dsc,synth_cells,17186
 hasel_dsc,timed_endpoints,24814
 hasel_dsc,wire_length_um,476905
 port_engine,bench_port_mpx_per_s,510
-port_engine,bench_workload_end_ns,18587
-port_engine,bench_workload_start_ns,3532.1
-port_engine,cell_area_um2,11418.6
+port_engine,bench_workload_end_ns,18155.6
+port_engine,bench_workload_start_ns,3100.7
+port_engine,cell_area_um2,11412.5
 port_engine,core_area_um2,21181.1
 port_engine,die_area_um2,21818.9
-port_engine,excepted_endpoints,876
-port_engine,exceptions,22
-port_engine,hold_slack_ns,-0.043594
+port_engine,excepted_endpoints,593
+port_engine,exceptions,18
+port_engine,hold_slack_ns,0.001037
 port_engine,max_delays_ns,11.111
 port_engine,multicycles,-1
 port_engine,period_ns,1.111
-port_engine,power_mw,32.6715
-port_engine,setup_slack_ns,-0.046904
-port_engine,synth_cells,72331
-port_engine,timed_endpoints,52003
-port_engine,wire_length_um,414661
+port_engine,power_mw,35.1291
+port_engine,setup_slack_ns,0.000933
+port_engine,synth_cells,73276
+port_engine,timed_endpoints,53605
+port_engine,wire_length_um,415120
