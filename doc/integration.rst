@@ -8,12 +8,13 @@ of the partition ``port_engine``, each with its two rate-buffer macros, and
 twelve SRAM macros of its own (four input FIFOs and eight line buffers). It
 is routed on M1 to M7, and its supply pins are M7 straps.
 
-The figures below come from the latest routed pair: the top of run t7d (t7b
-after two ECO rounds, built with ``make ECO=2``) on the partition of run r6.
-Each figure names its run. The block is **not signed off**. Its last whole
-sign-off run (t7d) ended OPEN, and the items still open are listed at the end
-of these notes. The ports and registers are specified in *Ports and
-registers*, and the design in *Hasel-DSC specification*.
+The figures below come from the latest routed pair: the top of run t10, built
+with make's default chain (three ECO rounds at most), on the partition of run
+r10 in the same build folder. Each figure names its run. The partition is
+signed off (r10's whole sign-off run ended SIGNOFF PASS); the block is **not
+signed off**, and the items still open are listed at the end of these notes.
+The ports and registers are specified in *Ports and registers*, and the design
+in *Hasel-DSC specification*.
 
 
 Pins
@@ -188,22 +189,26 @@ Setup: 1,234.5 - 25 - 500 - 60 (uncertainty)       649.5
 Hold: 1,234.5 - 25 - 500 - 8 (uncertainty)         701.5
 =================================================  ==========
 
-Measured flat on t9 with r9 (``make check-flat``), 68 of the 72 pins hold the
-window at SS; ``phy<p>_data[13]`` of each port misses setup by 0.3 to 0.4 ps,
-with at least 4.0 ps of hold. On t7d with r6, which still had the earlier
-multiplexer stage, no port held it.
+Measured flat on t10 with r10 (``make check-flat``), all 72 data and control
+pins of the four ports hold the window at SS and FF. On t9 with r9, 68 of the
+72 pins held it at SS; on t7d with r6, which still had the earlier multiplexer
+stage, no port held it.
 
 ===================================================  ==================  ==================
-Figure                                               SS                  FF
+Figure (t10 with r10)                                SS                  FF
 ===================================================  ==================  ==================
-Pin offsets from the ``fwd_clk`` falling edge (t9)  -36.4 to +40.8 ps   -19.9 to +25.9 ps
-Window slack, setup / hold, worst pin (t9)           -0.4 / +4.0 ps      +4.7 / +10.7 ps
-PHY setup / hold slack at the rising edge (t9)       638.3 / 684.7 ps    651.3 / 703.3 ps
+Pin offsets from the ``fwd_clk`` falling edge        -38.2 to +37.2 ps   -20.7 to +23.3 ps
+Window slack, setup / hold, worst pin                +2.1 / +1.1 ps      +6.4 / +9.0 ps
+PHY setup / hold slack at the rising edge            642.4 / 682.5 ps    653.4 / 703.0 ps
 ===================================================  ==================  ==================
 
-Until the window is met, the chip must treat each pin as arriving up to
-25.4 ps either side of the forwarded clock at SS (t9). The PHY's own setup and
-hold still leave about 600 ps and 690 ps for the routes at the block pins.
+The offsets are the early pin against the late forwarded clock and the late
+pin against the early one, with the 5% derates on the whole path from the
+``tx_clk`` pin, so they are wider than the window; the window slack is the
+check that holds every pin within 25 ps with the forwarded clock's 8 ps of
+uncertainty, and it gives back the derates on the clock tree that data and
+forwarded clock share up to the stage's leaf (about 23 ps at SS). The PHY's own setup and
+hold leave at least 642.4 and 682.5 ps for the routes at the block pins.
 
 
 Port budgets
@@ -319,9 +324,8 @@ its check sets ``ERROR[18]`` and is not taken. Every ``pix<p>_ready`` stays
 low until a committed set has reached the core and ``enable`` is 1.
 
 The design is built with 8 history entries a slice (``ICH_ENTRIES``, accepted
-range 8 to 24) and slices of up to 960 pixels. Run r6 is the partition's RTL
-of 507ed89, and run t7d the top's RTL of 12c0179 with the flow of 54ab8d3 and
-the ECO stage of f1134f5.
+range 8 to 24) and slices of up to 960 pixels. Runs r10 (partition) and t10
+(top) are the RTL of 478a6a7; t10 was built with the flow of 6a25202.
 
 
 Power
@@ -373,30 +377,31 @@ Scan uses ``test_mode``, ``scan_en``, ``scan_in[103:0]`` and
 at 10 ns, ``scan_en`` and ``test_mode`` are 1, the clock gates are open and
 every reset synchronizer follows its pin. In ``func`` both must be 0. Each
 chain holds one clock domain and at most 700 flops. The chain lengths below
-are from the shift simulation on t7b with r6 (``make check-scan-flush``), in
+are from the shift simulation on t10 with r10 (``make check-scan-flush``), in
 which all 104 chains flush.
 
 ==================================  ==============  ======================  ===========
 Chains                              Bits            Domain                  Flops
 ==================================  ==============  ======================  ===========
-22 of partition ``p``               ``23p+21:23p``  ``clk_core``            546 to 562
-1 of partition ``p``                ``23p+22``      ``tx_clk<p>``           443
+22 of partition ``p``               ``23p+21:23p``  ``clk_core``            556 to 568
+1 of partition ``p``                ``23p+22``      ``tx_clk<p>``           425
 9 of the top                        100:92          ``clk_core``            424 to 427
 1 of the top                        101             ``clk_pix``             108
 2 of the top                        103:102         ``pclk``                556 and 557
 ==================================  ==============  ======================  ===========
 
-Each ``tx_clk`` chain starts with 18 falling-edge flops, so its scan input is
-taken at the falling edge. A full load takes 562 shift cycles, 5.62 us.
+Every scan flop takes the rising edge (the PHY pin flops too, since r9). A
+full load takes 568 shift cycles, 5.68 us.
 
 
 Views
 -----
 
 ``make views`` builds the views of both levels under
-``build/flow/$(RUN)/``, and t7d's need ``make ECO=2 views``. The top's are
-listed here, and the partition's are the same files under ``port_engine/``,
-with a TT Liberty view as well.
+``build/flow/$(RUN)/``; the top's ECO rounds are part of the default chain.
+The top's are listed here, and the partition's are the same files under
+``port_engine/``. Each Liberty view is written in a session of its own, one
+corner loaded.
 
 .. list-table::
    :header-rows: 1
@@ -415,8 +420,9 @@ with a TT Liberty view as well.
      - ``hasel_dsc.lef``
      - ``hasel_dsc-views``
    * - Liberty
-     - SS, FF (no TT view is written for the top yet)
-     - ``hasel_dsc_slow.lib``, ``hasel_dsc_fast.lib``
+     - SS, TT, FF
+     - ``hasel_dsc_slow.lib``, ``hasel_dsc_typical.lib``,
+       ``hasel_dsc_fast.lib``
      - ``hasel_dsc-views``
    * - Netlist
      -
@@ -446,9 +452,9 @@ each 128 x 64 at 2 mW and each 64 x 64 at 1.5 mW.
 Open items
 ----------
 
-The items below keep the block from sign-off, and each stands in the
-project's pending list with its figure. The last three concern the hand-off
-views and are not in that list.
+The first item keeps the block from sign-off and stands in the project's
+pending list with its figure. The others concern the hand-off views and the
+release and are not in that list.
 
 .. list-table::
    :header-rows: 1
@@ -457,49 +463,23 @@ views and are not in that list.
    * - Item
      - Figure
      - Run
-   * - PHY window
-     - No port holds 25 ps. The offsets are -59.2 to +62.2 ps at SS and
-       -28.8 to +31.3 ps at FF, and the partition's own pins miss its 20 ps
-       by 46.9 ps (setup) and 43.6 ps (hold) at SS. Through r6's views the
-       top reads -12.9 and -14.0 ps.
-     - t7d with r6 (flat), r6, t7d
-   * - ``clk_core`` tree
-     - insertion 885.6 ps and skew 139.0 ps at SS (600 and 100)
-     - t7d with r6 (flat)
-   * - Top slews
-     - 2 pins over 320 ps (359.9 and 339.6 ps at SS) on the ``rst_core_n``
-       net
-     - t7d
-   * - ECO rounds
-     - not in the default ``make``, so ``make views`` without ``ECO=2``
-       gives t7b's layout (hold -7.8 ps at FF, 20 slews)
-     - t7d
-   * - Partition slews
-     - 7 pins on the ``test_mode`` net, up to 365.7 ps at SS
-     - r6
-   * - Partition routing
-     - one M3 corner-spacing marker that the router does not report
-     - r6
-   * - Register proof
-     - 384 of 12,859 partition registers unpaired by the proof, all read
-       (twins merged or folded by synthesis, and 2 unused bits)
-     - r6
-   * - Levels
-     - the partition's run is not PASS, and its RTL has changed since in
-       its assertions only
-     - t7d
-   * - Hold cut in ``shift``
-     - 92 partition shift paths from the frame descriptors neither proved
-       nor timed
-     - t7d with r6
+   * - PHY window at the top through the partition's view
+     - Sign-off times the top through the partition's Liberty view, whose
+       data and forwarded-clock arcs each start at ``tx_clk``, so the common
+       tree that the partition's own check credits (about 23 ps at SS) is
+       lost: -9.8 ps of setup and -11.1 ps of hold at SS, -4.8 / -2.9 ps at
+       TT, -1.2 ps of setup at FF on the 72 pins. Flat across both levels
+       every pin passes (see PHY interface).
+     - t10 sign-off; t10 with r10 (flat)
    * - LEF abstract
-     - the obstructions cover the whole 696.33 x 279.18 um box on every
-       layer up to M9, the notch included, so neither the notch nor M8 over
-       the block is free to the chip
-     - t7d
-   * - Top TT Liberty
-     - not written by ``make views``
+     - on t7d the obstructions covered the whole 696.33 x 279.18 um box on
+       every layer up to M9, the notch included, so neither the notch nor M8
+       over the block was free to the chip; not looked at again on t10
      - t7d
    * - SRAM views
      - typical-only timing and no layout, see Views
      - all
+   * - Release
+     - no release run from a clean clone yet; the figures here are from
+       t10 and r10, built in one folder from committed files
+     - t10, r10

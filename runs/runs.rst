@@ -70,6 +70,10 @@ r10  port_engine  478a6a7  routed          +0.9      0.0       +1.0    0        
 t10a hasel_dsc    217c9b9  placement       +180.7    0.0       -39.1   ..        ..     20,447 cells   t10_hasel_dsc_trees
 t10a hasel_dsc    217c9b9  clock trees     +204.0    0.0       +4.0    ..        ..     24,174 cells   t10_hasel_dsc_trees
 t10e hasel_dsc    d66df80  clock trees     +147.3    0.0       +8.9    ..        ..     23,611 cells   t10_hasel_dsc_trees
+t10  hasel_dsc    6a25202  placement       +180.9    0.0       -39.1   ..        ..     20,447 cells   t10_hasel_dsc_route
+t10  hasel_dsc    6a25202  clock trees     +154.0    0.0       +8.9    ..        ..     23,573 cells   t10_hasel_dsc_route
+t10  hasel_dsc    6a25202  global route    +113.1    0.0       +6.9    0         ..     23,868 cells   t10_hasel_dsc_route
+t10  hasel_dsc    6a25202  routed, flat    +2.1      0.0       +1.1    0         0      24,387 cells   t10_hasel_dsc_route
 ===  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
 
 In r2 the partition's WNS is that of clk_core, and its TNS includes one scan input of the transmit chain
@@ -132,3 +136,8 @@ t10a to t10e are tree-stage trials of the top on r9's views, all from t10a's pla
 pin on the south edge): t10a with the stage of 217c9b9, t10b to t10d with changes at the taps that
 were left out, and t10e with the top's own register tree of d66df80, which the flow keeps. Their
 rows are the flow's own reports at SS on estimated wires.
+
+
+t10 is the top at 6a25202 on r10's views, built in r10's folder with make's default chain (the
+ECO rounds included). Its routed row is flat timing of both levels at SS after the rounds
+(``make checks RUN=r10``): the worst setup is a PHY pin's window, the worst hold another's.
