@@ -743,6 +743,12 @@ its registers spread from 445.6 to 509.0 ps (5% to 95%: 453.1 to 493.0 ps),
 against 450.8 to 537.9 ps with the builder's trees (t10a), around the
 partitions' 443 to 497 ps (pin arrival and the view's internal latency).
 
+Routed and flat at SS (t10 on r10, every flop of both levels, 5% late
+derate), clk_core reaches 513.1 ps of insertion and 85.7 ps of skew: the
+partitions' flops lie at 447.4 to 513.1 ps and the top's at 427.4 to 478.9
+ps. The top sits about 20 ps early against the partitions, which is the
+margin left in the skew; ``tx_clk`` reaches 205.0 ps and 51.1 ps.
+
 Crossings
 ~~~~~~~~~
 
