@@ -100,7 +100,7 @@ Clock                   Pin                 Period      Source
 ``fwd_clk0`` to ``3``   south, M5 (output)  2.469 ns    ``tx_clk<p>`` inverted
 ======================  ==================  ==========  ================================
 
-The insertion delays below were measured on the routed t7d top with the r6
+The insertion delays below were measured on the routed t10 top with the r10
 partition linked flat, each level with its own extracted parasitics, in the
 functional constraints (``scripts/insertion.tcl``, one session a corner).
 Every flop at both levels is a sink, and the delay runs from the clock pin
@@ -118,41 +118,42 @@ parasitics serve every corner.
      - TT: min / mean / max (ps)
      - FF: min / mean / max (ps)
    * - ``clk_core``
-     - 53,399
-     - 711.1 / 780.1 / 843.5
-     - 538.8 / 593.8 / 644.9
-     - 431.2 / 483.4 / 527.0
+     - 53,943
+     - 407.0 / 444.8 / 488.7
+     - 325.1 / 361.8 / 398.0
+     - 279.9 / 318.5 / 350.5
    * - ``clk_pix``
      - 146
-     - 388.1 / 420.3 / 435.9
-     - 284.4 / 312.4 / 326.0
-     - 227.8 / 252.7 / 266.1
+     - 380.2 / 406.4 / 434.6
+     - 278.9 / 303.5 / 334.6
+     - 223.7 / 246.7 / 278.9
    * - ``pclk``
      - 1,125
-     - 363.0 / 385.0 / 395.6
-     - 269.1 / 285.6 / 291.8
-     - 218.1 / 231.5 / 239.3
+     - 325.2 / 348.3 / 362.9
+     - 238.5 / 255.6 / 269.6
+     - 191.1 / 204.8 / 219.2
    * - ``tx_clk<p>``
-     - 472 each
-     - 155.4 / 163.2 / 184.0
-     - 111.0 / 118.9 / 134.9
-     - 87.0 / 94.9 / 107.4
+     - 454 each
+     - 146.2 / 159.3 / 194.8
+     - 108.0 / 116.7 / 147.4
+     - 84.6 / 93.2 / 121.2
 
-The ``tx_clk<p>`` row is ports 0, 2 and 3, and ``tx_clk1`` is up to 0.6 ps
-later at every corner. For SoC balancing, ``clk_core`` should be taken at its
-mean. The ``clk_core`` tree misses its targets of 600 ps insertion and 100 ps
-skew (885.6 ps and 139.0 ps at SS with the late derate, t7d with r6), while
-every ``tx_clk`` tree holds its 350 ps and 80 ps (193.8 ps and 30.0 ps).
+The ``tx_clk<p>`` row is port 0; ports 1 and 2 are within 0.1 ps of it and
+port 3 up to 0.4 ps later. For SoC balancing, ``clk_core`` should be taken at
+its mean. With the late derate, as the specification's targets count them,
+``clk_core`` reaches 513.1 ps of insertion and 85.7 ps of skew at SS (600 and
+100 ps), and every ``tx_clk`` tree 205.0 ps and 51.1 ps (350 and 80 ps), t10
+with r10.
 
 For the PHY round trip, the block presents the following delay from an edge
 at ``tx_clk<p>`` to the opposite edge at ``fwd_clk<p>`` (port 0, the others
-within 0.7 ps, t7d with r6, nominal).
+within 0.5 ps, t10 with r10, nominal).
 
 ==========================================  ========  ========  ========
 Edge at the pins                            SS (ps)   TT (ps)   FF (ps)
 ==========================================  ========  ========  ========
-``tx_clk`` rising to ``fwd_clk`` falling    224.5     148.8     107.9
-``tx_clk`` falling to ``fwd_clk`` rising    199.6     138.1     102.8
+``tx_clk`` rising to ``fwd_clk`` falling    267.4     195.2     155.5
+``tx_clk`` falling to ``fwd_clk`` rising    272.9     199.2     158.1
 ==========================================  ========  ========  ========
 
 
@@ -162,7 +163,7 @@ PHY interface
 Each port drives ``phy<p>_data[15:0]``, ``phy<p>_ctrl[1:0]`` and
 ``fwd_clk<p>``. Every data and control pin changes once per cycle, on the
 rising edge of ``tx_clk<p>``, which leaves the block as the falling edge of
-``fwd_clk<p>`` about 225 ps later at SS. The PHY samples at the rising edge of
+``fwd_clk<p>`` about 267 ps later at SS (t10). The PHY samples at the rising edge of
 ``fwd_clk<p>``, half a period after that. Data and forwarded clock leave
 through the same output stage from the same ``tx_clk<p>`` edge, so the PHY
 sees a source-synchronous interface whose clock edge sits in the middle of
