@@ -8,18 +8,20 @@ the design is not signed off.** Every figure in the tables below is still to
 come from the release run, and until that run ends with SIGNOFF PASS at both
 levels this note releases nothing.
 
-The latest routed pair is the top of run t7d on the partition of run r6. Its
-last whole sign-off run ended OPEN, and *Integration notes*, Open items,
-lists what is still open with its figures. The figures of t7d and r6 are
-given in *Integration notes* as the state before the release.
+The latest routed pair is the top of run t10 on the partition of run r10, in
+one build folder. The partition's whole sign-off run ended SIGNOFF PASS; the
+top's ended with the PHY outputs open through the partition's Liberty view,
+while flat timing across both levels meets the PHY window at SS and FF.
+*Integration notes*, Open items, lists what is still open with its figures,
+which are the state before the release.
 
 
 Release run
 -----------
 
 The release run rebuilds both levels from a clean checkout of the release
-commit with ``make signoff``, which must by then include the top's ECO rounds
-(at present they need ``ECO=2``). It then runs the sign-off command with
+commit with ``make -j2 signoff``, whose default chain includes the top's ECO
+rounds and runs the partition's sign-off while the top is built. It then runs the sign-off command with
 ``--release`` on each level, which allows no open item.
 The project's own checks (``make checks``) run on the same build.
 

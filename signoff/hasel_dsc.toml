@@ -31,6 +31,8 @@ name = "port_engine"
 lef = "build/flow/$run/port_engine/port_engine.lef"
 gds = "build/flow/$run/port_engine/6_final.gds"
 lib = { slow = "build/flow/$run/port_engine/port_engine_slow.lib", typical = "build/flow/$run/port_engine/port_engine_typical.lib", fast = "build/flow/$run/port_engine/port_engine_fast.lib" }
+# the partition's own whole run, which make signoff writes beside the top's
+report = "build/flow/signoff/$run/port_engine/report.json"
 
 [[mode]]
 name = "func"

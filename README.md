@@ -7,74 +7,66 @@ four PHY lane groups of 16 data and 2 control bits with a forwarded clock. It is
 and twelve SRAM macros of its own (four input FIFOs and eight line buffers); each partition holds
 two rate-buffer macros.
 
-![the top with its four partitions after routing, run t9](runs/t9_hasel_dsc_route.png)
+![the top with its four partitions after routing, run t10](runs/t10_hasel_dsc_route.png)
 
-The design is **not signed off**. The latest partition, r9 (RTL of 637de8c), is routed with a
-redesigned PHY output stage and a clock tree of its own, and the top t9 is routed on it in the
-same build folder, without ECO rounds and without a sign-off run yet. Flat across both levels at
-SS, 68 of the 72 PHY pins hold the 25 ps window (one pin a port misses by 0.4 ps, against 45 ps
-with the earlier stage), and clk_core reaches 631.8 ps of insertion and 118.1 ps of skew (600 /
-100; 885.6 / 139.0 before). Figures of whole sign-off runs at the top are still those of t7b and
-t7d on the earlier partition r6. Every figure names its run; this README describes the state at
-the commit that adds it.
+The partition `port_engine` is **signed off**: the whole sign-off run of r10 (RTL of 478a6a7)
+ended SIGNOFF PASS. The top `hasel_dsc` is **not signed off**. Its build t10, on r10 in the same
+folder with three ECO rounds in make's default chain, meets the per-port PHY table at SS and FF,
+the clk_core tree (513.1 ps insertion, 85.7 ps skew against 600 / 100) and flat timing at SS
+across both levels; its whole sign-off run passed 27 checks, among them DRC, LVS, IR drop, electrical and the gate-level runs, and ended FAIL on levels, because the partition's GDS was streamed again by the top's build after the partition's run had judged it, and OPEN on slack for the PHY pins through the partition's view. Every figure names its run; this README describes the
+state at the commit that adds it.
 
-- **PHY output stage.** Each PHY pin now comes from an SLVT flop at the pin, and the forwarded
-  clock from an inverter and a delay cell on the same leaf of the tx_clk tree, so sign-off
-  credits the shared tree to both (doc/plan.rst, *Output stage and forwarded clock*, with the
-  derivation of eight candidate stages and a review of the change). On r9 the partition's own
-  window (22 ps) misses by 2.8 ps of setup at SS with 3.0 ps of hold to spare, and passes at FF;
-  r6's multiplexer stage missed by 46.9 and 43.6 ps. What is left, and the next step that the
-  figures point to, are in the plan.
-- **Partition sign-off on r9**, every item but the long ones (DRC, LVS, gate-level runs, power,
-  IR): 17 items pass, among them the register proof (rtl), equivalence, clocks, crossings,
-  electrical (the test_mode slews are mended), routing (the M3 marker is gone) and the die-area
-  goal; slack is open on the PHY window alone. Sources: bench 16 of 16, coverage and both mutant
-  bars pass (28 of 30, 16 of 20).
-- **Partition clk_core tree** of our own: its latest arrival is 263.9 ps at SS on r9 (427.1 ps
-  on r6's tree stage), so that a faster top trunk can meet 600 ps across the die.
-- The top's ECO rounds are in make's default chain, `make signoff` builds and signs off both levels
-  in one build folder, the flat checks read the partition's own constraints, and CI runs in lanes.
+- **PHY window.** Each PHY pin comes from an SLVT flop on the forwarded clock's own leaf, and the
+  forwarded clock from an INVx1 and a delay cell on the same leaf (doc/plan.rst, *Output stage and
+  forwarded clock*). r10 meets its 23 ps share at SS (+0.9 / +1.0 ps) and FF (+5.6 / +8.1 ps);
+  flat on t10 all 72 pins of the four ports hold the 25 ps window at SS (+2.2 / +1.1 ps) and at
+  FF, with at least 642.4 / 682.5 ps of the PHY's own setup and hold.
+- **clk_core across the die.** The clock pin is on the south edge between partitions 1 and 2,
+  and the top's registers have a tree of their own built like the partition's (doc/plan.rst,
+  *Clocking*): flat at SS, 513.1 ps insertion and 85.7 ps skew over 53,943 flops (t9: 631.8 /
+  118.1 ps).
+- **Partition sign-off** on r10: all 28 checks pass, among them the gate-level runs, DRC, LVS,
+  IR drop (0.61% / 0.67%), power (35.1 mW) and both mutant bars.
+- `make -j2 signoff` builds and signs off both levels in one folder, the partition's run beside
+  the top's build.
 
 ## Targets and measured results
 
-Runs are recorded in runs/runs.rst. r9 is the partition's RTL of 637de8c (placed with the flow
-of 637de8c, from the tree stage on with that of c5c1b2c). r6 is the earlier partition (RTL of
-507ed89, multiplexer output stage). t7b is the top at 12c0179 with the flow of 54ab8d3 on r6's
-views; t7c and t7d are t7b after one and two rounds of the ECO stage (flow of f1134f5).
+Runs are recorded in runs/runs.rst. r10 is the partition's RTL of 478a6a7 built whole with the
+flow of the same commit; t10 is the top at 6a25202 on r10's views in the same folder, with make's
+default ECO rounds (two repaired, the third found nothing). Flat figures are the project's checks
+on t10 with r10 (`make checks RUN=r10`). t7b and t7d are the earlier top on the partition r6.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained pixel rate, slowest port | 510 Mpx/s | 510.000 Mpx/s (12 bpp, full-range noise); the bench fails below 510 | t7b sign-off bench |
+| Sustained pixel rate, slowest port | 510 Mpx/s | 510 Mpx/s (12 bpp, full-range noise); the bench fails below 510 | r10 sign-off bench |
 | Bench on the RTL | every run, under 40 s | 12 of 12 runs pass; the runs take 36.5 s together on an idle machine (36.0 s at 7a7598f, before the stall run's bursts; 50.7 s before the cuts in run time) | sign-off bench, 395dcee |
-| Gate-level bench, partition | every run, 4 starts, synthesized and final netlists | 24 of 24 pass | r6 sign-off |
-| Gate-level bench, top | the same | 24 of 24 pass (0 of 24 on t6, before the partition's assertions waited for the core reset) | t7b, t7d sign-off |
-| Coverage, lines / branches | 90% / 90% | 99.5% / 99.2% | t7b sign-off |
-| Mutants, top-level draw | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 | CI draw on c478800 (26 of 30 on t7b, t7d) |
-| Mutants, partition-level draw | 85% of 30, 70% of 20 control | 28 of 30, 16 of 20 | f4b41a4; r9 sign-off sources |
-| Partition cells (synthesis) | 84,000 at most (1.5 x 56,000), 28,000 planned | 73,276 with buffers and ties (74,973 routed) | r9 |
-| Top cells (synthesis, own logic) | 45,000 at most, 15,000 planned | 17,186 (25,181 routed, 25,565 after the ECO rounds) | t7b, t7d |
-| Partition outline at 54% | rectangle, 21,820 um2 at most | die 164.92 x 132.30 um (21,819 um2), core 162.76 x 130.14 | r9 sign-off goals |
-| Top outline | L-shape | die 696.33 x 279.18 um, notch 465.05 x 102.06 um | t7b |
-| Partition clk_core setup / hold, routed | 0 | +16.6 ps at SS / +4.4 ps at FF | r9 final reports |
-| Partition setup and hold, sign-off | 0, both modes | every path but the PHY window | r9 sign-off (layout items) |
-| Top setup and hold, sign-off | 0, both modes | clk_core +127.3 ps at SS; hold -7.8 ps at FF on 12 scan inputs; PHY pins through r6's views -12.9 / -14.0 ps at SS | t7b sign-off |
-| Top setup and hold after the ECO rounds | 0, both modes | hold met at every corner in both modes (+3.6 ps at FF); clk_core +128.1 ps at SS; PHY pins through r6's views -12.9 / -14.0 ps at SS | t7d sign-off |
-| Partition PHY window | ±22 ps (partition's share of ±25 ps) | setup -2.8 / hold +3.0 ps at SS, +3.0 / +8.8 ps at FF (r6: -46.9 / -43.6 ps at SS) | r9 sign-off, final reports |
-| PHY window, per-port table (flat) | ±25 ps at SS and FF | SS: 68 of 72 pins, phy<p>_data[13] misses setup by 0.3 to 0.4 ps, hold at least +4.0 ps; FF: all 4 ports pass (+4.7 / +10.7 ps); PHY setup / hold at the rising edge at least 638.3 / 684.7 ps (r6's stage: 0 pins, -45.2 / -42.2 ps) | t9 with r9, `check-flat` |
-| clk_core skew / insertion | 100 / 600 ps | 118.1 / 631.8 ps across the top and all partitions (SS, flat, 53,943 flops); t7d with r6 139.0 / 885.6 ps | t9 with r9, `check-flat` |
-| tx_clk skew / insertion | 80 / 350 ps | 36.8 / 195.3 ps (SS, flat, worst port) | t9 with r9, `check-flat` |
-| Clock-pin slew at TT | 60 ps | passes at both levels (partition 50.3 ps) | r6, t7b sign-off |
-| Data slew at SS | 320 ps | partition: passes (r9); top: 2 pins at 359.9 and 339.6 ps after the ECO rounds (t7d), mended on a trial copy by moving the rst_core_n pin | r9, t7d sign-off |
-| Port buffers | every switching port | pass at both levels | r6, t7b sign-off |
-| Flat timing across both levels | 0 | clk_core +18.2 ps setup and +21.7 ps hold at SS; PHY window -0.4 ps setup, +4.0 ps hold at SS, +4.7 / +10.7 ps at FF; hold at FF -5.6 ps on 4 clk_core scan inputs and -0.5 ps on one clk_pix input, before any ECO round | t9 with r9, `check-flat` |
-| Static IR drop | 1.0% partition, 2.0% top | 0.64% partition, 1.03% top (VDD) | r6, t7b sign-off (t7d 0.91%, with the partitions by their views only) |
-| Power, workload run | (none) | 32.7 mW a partition, 201.7 mW the top (TT) | r6, t7b sign-off (t7d's 71.0 mW leaves the partitions' own runs out) |
-| DRC / LVS | clean | pass at both levels (markers in rules that stock blocks break too are not judged) | r6, t7b, t7d sign-off |
-| SLVT share | 32% at most | 17.9% partition, 15.0% top; flops RVT except the PHY pin flops, tree buffers LVT | r9, t7d |
-| Scan chains | 700 flops at most | 23 partition chains, 104 top chains flushed, at most 562 flops a chain | t7b with r6, `check-scan-flush` |
-| Four-state reset simulation | no control output unknown | 42 of 42 outputs known | t7b with r6, `check-reset-x` |
-| Utilization, channels | 54% start, 12 um | partition 53.6% at the start, 55.8% routed (cells); top channels 10.90 / 10.90 / 10.47 um | r6; t7d, `check-area` |
-| Hold cuts inside one clock | proof, assertion or timed | every cut judged and timed; the partition's descriptors carry no cut inside one clock any more | t7d with r6, `check-exceptions` |
+| Gate-level bench, partition | every run, 4 starts, synthesized and final netlists | 24 of 24 pass | r10 sign-off |
+| Gate-level bench, top | the same | 24 of 24 pass | t10 sign-off |
+| Coverage, lines / branches | 90% / 90% | partition 99.4% / 99.1% | r10 sign-off |
+| Mutants, top-level draw | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 | sign-off sources at 6a25202 |
+| Mutants, partition-level draw | 85% of 30, 70% of 20 control | 28 of 30, 16 of 20 | r10 sign-off |
+| Partition cells (synthesis) | 84,000 at most (1.5 x 56,000), 28,000 planned | 73,276 with buffers and ties (68,491 without; 74,929 routed) | r10 sign-off |
+| Top cells (synthesis, own logic) | 45,000 at most, 15,000 planned | 17,186 (24,387 routed with the ECO rounds) | t7b; t10 |
+| Partition outline at 54% | rectangle, 21,820 um2 at most | die 164.92 x 132.30 um (21,819 um2), core 162.76 x 130.14 | r10 sign-off goals |
+| Top outline | L-shape | die 696.33 x 279.18 um, notch 465.05 x 102.06 um | t10 |
+| Partition setup and hold, sign-off | 0, both modes | every check passes; clk_core +13.4 ps setup at SS, hold at least +28.7 ps at SS | r10 sign-off |
+| Partition PHY window | ±23 ps (partition's share of ±25 ps) | setup +0.9 / hold +1.0 ps at SS, +5.6 / +8.1 ps at FF (r9 with INVx2: -2.8 / +3.0 ps against 22 ps) | r10 sign-off, final reports |
+| PHY window, per-port table (flat) | ±25 ps at SS and FF | all 4 ports, 72 of 72 pins: window slack at least +2.1 / +1.1 ps at SS and +6.4 / +9.0 ps at FF; offsets -38.2 to +37.2 ps at SS; PHY setup / hold at the rising edge at least 642.4 / 682.5 ps | t10 with r10, `check-flat` |
+| Flat timing across both levels | 0 | every group passes at SS and FF; clk_core +13.4 ps setup at SS, +2.3 ps hold at FF | t10 with r10, `check-flat` |
+| clk_core skew / insertion | 100 / 600 ps | 85.7 / 513.1 ps across the top and all partitions (SS, flat, 53,943 flops); t9 118.1 / 631.8 ps | t10 with r10, `check-flat` |
+| tx_clk skew / insertion | 80 / 350 ps | 51.1 / 205.0 ps (SS, flat, worst port) | t10 with r10, `check-flat` |
+| Top setup and hold, sign-off | 0, both modes | every check passes but the 72 PHY pins through the partition's Liberty view: -9.8 / -11.1 ps at SS, -4.8 / -2.9 ps at TT, -1.2 ps setup at FF (flat, every pin passes); t7d -12.9 / -14.0 ps at SS | t10 sign-off |
+| Clock-pin slew at TT | 60 ps | partition 56.6 ps, top 58.2 ps | r10, t10 sign-off |
+| Data slew at SS | 320 ps | partition 309.3 ps, top 282.6 ps (t7d: 2 pins at 359.9 and 339.6 ps) | r10, t10 sign-off |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.61% VDD / 0.67% VSS; top 0.89% / 0.91% | r10, t10 sign-off |
+| Power, workload run | (none) | 35.1 mW a partition; top 72.3 mW with the partitions by their views only, since the levels check found no run for their GDS | r10, t10 sign-off |
+| DRC / LVS | clean | pass at both levels (markers in rules that stock blocks break too are not judged; the deck ran on a fifth of each die's windows) | r10, t10 sign-off |
+| SLVT share | 32% at most | 17.5% partition, 16.3% top; flops RVT except the PHY pin flops | t10 with r10, `check-cell-mix` |
+| Scan chains | 700 flops at most | 23 partition chains, 104 top chains flushed, at most 568 flops a chain | t10 with r10, `check-scan-flush` |
+| Four-state reset simulation | no control output unknown | 42 of 42 outputs known | t10 with r10, `check-reset-x` |
+| Utilization, channels | 54% start, 12 um | partition 55.8% routed (cells); top channels 10.90 / 10.90 / 10.47 um | t10 with r10, `check-area` |
+| Hold cuts inside one clock | proof, assertion or timed | every cut judged and timed at SS and FF; the partition's descriptors carry no cut inside one clock | t10 with r10, `check-exceptions` |
 
 Figures that rest on the rate buffers', FIFOs' or line buffers' timing views are estimates, since
 those macros have typical views only and are our own behavioural models.
@@ -92,42 +84,41 @@ those macros have typical views only and are our own behavioural models.
   mutant draws meet their bars, and every survivor is killed by a test, proved equivalent by
   `make proofs`, or argued in doc/design_review.rst (*Surviving mutants*).
 - Constraints for both modes and levels; ORFS synthesis and own Tcl stages for floorplan, power
-  grid, placement, scan, clock trees (the partition's clk_core tree and the top's trunk of our own),
-  routing, route repair, fill, GDS and views, and the top's ECO rounds in the default chain.
-- The partition's register proof, equivalence, electrical, routing, clocks and die-area goal pass
-  in sign-off on r9.
-- Whole sign-off runs of both levels in both modes, recorded for r6 (partition) and t7b and t7d
-  (top); at the top DRC, LVS, IR drop, power, clocks, crossings, structure, the RTL and netlist
-  proofs, the gate-level runs and both mutant bars pass.
+  grid, placement, scan, clock trees (the partition's clk_core tree, the top's trunk and the top's
+  register tree of our own), routing, route repair, fill, GDS and views, and the top's ECO rounds
+  in the default chain.
+- **port_engine is signed off**: the whole sign-off run of r10 ended SIGNOFF PASS
+  (runs/r10_port_engine_signoff.rst).
+- The PHY window: flat on t10 with r10 every pin of the four ports holds ±25 ps at SS and FF.
+- The clk_core tree: 513.1 ps insertion and 85.7 ps skew flat at SS over every flop of both
+  levels, with the clock pin on the south edge (doc/integration.rst gives the pin).
+- Flat timing across both levels passes at SS and FF after the ECO rounds of make's default
+  chain; the top's slews (the rst_core_n net) pass in sign-off.
 - The project's own checks beside sign-off (`make checks`), each seen to fail on its case
-  (`make check-cases`).
+  (`make check-cases`); on t10 with r10 every one passes: flat timing, the per-port PHY table and the clock trees at SS and FF,
+  utilization and channels, the SLVT share, the four-state reset simulation, the scan flush of
+  23 partition and 104 top chains, and the hold cuts inside one clock.
 
 ## Open
 
 Each open item stands in signoff/pending with its figure.
 
-- **PHY window.** Flat at SS one pin a port misses by 0.4 ps (t9). The partition's own check
-  misses by 2.8 ps of setup at SS on r9 (hold +3.0 ps), and setup and hold together leave 0.1 ps
-  there. The flop's slower rising output and the derates on two port buffers in series (the
-  partition's and the top's band buffer) take what is left. A slightly longer chain would centre
-  the flat window (about 2 ps each side at SS); the plan's next step moves the pin flops and the
-  chain into the top's band, which removes one buffer and lets the top time the window on its own
-  cells. At the top, sign-off reads the partition through its Liberty view,
-  whose arcs carry the whole transmit tree without common-path credit, so the top's own slack item
-  is expected to miss there until the stage moves into the top.
-- **Top on r9.** t9 is routed on r9 but had no ECO round and no sign-off run; its own reports
-  show hold misses on scan inputs (up to 8.7 ps at SS through the views) that the ECO rounds
-  repair (flat at FF: -5.6 ps on 4 clk_core scan inputs, -0.5 ps on one clk_pix input). The
-  levels check needs a PASS of the partition on the same GDS.
-- **clk_core across the die.** 631.8 ps insertion and 118.1 ps skew flat on t9 with r9 (600 /
-  100). From the west pin the trunk alone takes about 320 ps; a clk_core pin on the south edge
-  between ports 1 and 2 would shorten it by about 70 ps (doc/plan.rst, *Clocking*).
-- **Clock gate flavour.** r9's clock-gate copies are LVT and SLVT, where the cell-mix check
-  holds them to RVT; the tree now in the flow makes them RVT (the next partition run).
-- **Partition sign-off items not run on r9**: DRC, LVS, gate-level runs, power and IR drop.
-- **Top slews.** t7d keeps 2 pins over 320 ps on the rst_core_n net; the pin is now placed
-  between the partitions and the clock trunk, which mended them on a trial copy but not yet in a
-  build.
+- **The top's levels check.** t10's sign-off found no run of the partition on the GDS it read:
+  the top's build ran from a second checkout whose newer `flow/gds.py` made make stream the
+  partition's GDS again (13:28) after the partition's run had judged it (12:12), and the stream
+  carries its time, so the digests differ (07bfa32b... judged, bc38bdfa... read). A build from one
+  checkout, as `make -j2 signoff` runs, streams it once; a stream without time stamps, or a
+  content stamp on the GDS rule, would make the check independent of file dates. The top's power
+  figure counts the partitions by their views only until then.
+- **PHY window at the top through the partition's view.** Sign-off times the top through the
+  partition's Liberty view, whose data and forwarded-clock arcs each start at the `tx_clk` pin,
+  so the 23.4 ps of common tree that the partition's own check credits is lost: the 72 PHY pins
+  miss by 9.8 ps of setup and 11.1 ps of hold at SS there, while flat timing across both levels
+  passes every pin. The plan's next step (the pin flops and the chain in the top's band) would
+  let the top time the window on its own cells; it changes the partition's ports and needs a
+  review.
+- **Release 1.0.** No release run from a clean clone has been made; `make -j2 signoff` from an
+  empty build folder takes about six hours of flow and sign-off on this machine.
 - **Not done.** The coding is not checked against the VESA C model, which is not on this machine.
   CI runs its steps in five lanes; from a clean clone held to 4 cores it took 1831 s (c478800),
   and its time on the whole machine, against the 20-minute aim, is not measured. The bench's
