@@ -347,15 +347,16 @@ of the two levels add, so the block's figure is their sum (the two worst
 points need not coincide).
 
 ===========  ======================  ======================  ==================
-Rail         Partition, 1.0% (r6)    Top, 2.0% (t7b)         Block, 3%
+Rail         Partition, 1.0% (r10)   Top, 2.0% (t10)         Block, 3%
 ===========  ======================  ======================  ==================
-``VDD``      0.64% (4.5 mV)          1.03% (7.2 mV)          1.67%
-``VSS``      0.39% (2.7 mV)          0.98% (6.9 mV)          1.37%
+``VDD``      0.61% (4.3 mV)          0.89% (6.2 mV)          1.50%
+``VSS``      0.67% (4.7 mV)          0.91% (6.4 mV)          1.58%
 ===========  ======================  ======================  ==================
 
-The analysis runs at 0.70 V with each cell's power from the workload run. t7d reads 0.89%
-on ``VDD`` and 0.91% on ``VSS``, but counts each partition by its Liberty
-view only, so t7b is the figure to use.
+The analysis runs at 0.70 V with each cell's power from the workload run. The
+top's figure of t10 counts each partition by its Liberty view only, because
+its levels check found no partition run for the GDS it read (see Open items);
+t7b, which counted the partitions' own runs, read 1.03% and 0.98%.
 
 Power on the testbench's workload run (12 bpp, full-range noise, every port
 at 510 Mpx/s, 15.1 us), at TT:
@@ -363,10 +364,11 @@ at 510 Mpx/s, 15.1 us), at TT:
 ===============================================  ==========  ==========
 Part                                             mW          Run
 ===============================================  ==========  ==========
-Each partition (logic 21.4, rate buffers 11.3)   32.7        r6
+Each partition                                   35.1        r10
+Top, with the partitions by their views only     72.3        t10
 Top logic (clock 2.4, flops 2.6, gates 2.5)      7.4         t7b
 Top memories (12 macros)                         63.6        t7b
-Block                                            201.7       t7b
+Block, with the partitions' own runs             201.7       t7b
 ===============================================  ==========  ==========
 
 
