@@ -10,16 +10,19 @@ two rate-buffer macros.
 ![the top with its four partitions after routing, run t10](runs/t10_hasel_dsc_route.png)
 
 The partition `port_engine` is **signed off**: the whole sign-off run of r10 (RTL of 478a6a7)
-ended SIGNOFF PASS. The top `hasel_dsc` is **not signed off**. Its build t10, on r10 in the same
-folder with three ECO rounds in make's default chain, meets the per-port PHY table at SS and FF,
-the clk_core tree (513.1 ps insertion, 85.7 ps skew against 600 / 100) and flat timing at SS
-across both levels; its whole sign-off run passed 27 checks, among them DRC, LVS, IR drop, electrical and the gate-level runs, and ended FAIL on levels, because the partition's GDS was streamed again by the top's build after the partition's run had judged it, and OPEN on slack for the PHY pins through the partition's view. Every figure names its run; this README describes the
-state at the commit that adds it.
+ended SIGNOFF PASS. The top `hasel_dsc` is **not signed off**. Its build t10 (6a25202), on r10
+in the same folder with the ECO rounds of make's default chain, meets the per-port PHY table,
+the clk_core tree (513.1 ps insertion, 85.7 ps skew against 600 / 100) and flat timing across
+both levels at SS and FF. Its whole sign-off run passed 27 checks, among them DRC, LVS, IR drop,
+electrical and the gate-level runs; it failed levels, because the top's build streamed the
+partition's GDS again after the partition's run had judged it, and slack is open on the PHY pins
+through the partition's Liberty view. Every figure names its run; this README describes the state
+at the commit that adds it.
 
 - **PHY window.** Each PHY pin comes from an SLVT flop on the forwarded clock's own leaf, and the
   forwarded clock from an INVx1 and a delay cell on the same leaf (doc/plan.rst, *Output stage and
   forwarded clock*). r10 meets its 23 ps share at SS (+0.9 / +1.0 ps) and FF (+5.6 / +8.1 ps);
-  flat on t10 all 72 pins of the four ports hold the 25 ps window at SS (+2.2 / +1.1 ps) and at
+  flat on t10 all 72 pins of the four ports hold the 25 ps window at SS (+2.1 / +1.1 ps) and at
   FF, with at least 642.4 / 682.5 ps of the PHY's own setup and hold.
 - **clk_core across the die.** The clock pin is on the south edge between partitions 1 and 2,
   and the top's registers have a tree of their own built like the partition's (doc/plan.rst,
@@ -117,8 +120,10 @@ Each open item stands in signoff/pending with its figure.
   passes every pin. The plan's next step (the pin flops and the chain in the top's band) would
   let the top time the window on its own cells; it changes the partition's ports and needs a
   review.
-- **Release 1.0.** No release run from a clean clone has been made; `make -j2 signoff` from an
-  empty build folder takes about six hours of flow and sign-off on this machine.
+- **Release 1.0.** No release run from a clean clone has been made. On this machine r10's build
+  took 1 h 29 min, t10's 2 h 0 min with the ECO rounds, the partition's sign-off 65 min (beside
+  the top's build under `make -j2 signoff`), the top's 89 min and the checks about 45 min, so a
+  release run takes close to six hours.
 - **Not done.** The coding is not checked against the VESA C model, which is not on this machine.
   CI runs its steps in five lanes; from a clean clone held to 4 cores it took 1831 s (c478800),
   and its time on the whole machine, against the 20-minute aim, is not measured. The bench's
