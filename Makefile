@@ -274,28 +274,34 @@ signoff-early: $(PE)/4_place.odb $(TOP)/1_synth.v
 # sign-off of both levels of one build folder, the partition first, each with its own output folder
 # The top's levels check takes the partition's run from the folder beside its own, matched by the
 # digest of the partition's GDS, and its power counts every partition copy with that run's figure.
-# So the top must be built on this folder's partition, and the partition's GDS, which carries the
-# time it was streamed, must not be streamed again between the two runs. Each run records its
-# figures in runs/signoff.csv, which is committed after it. The project's own checks follow.
+# So the top must be built on this folder's partition. The GDS carries one fixed date (flow/gds.py),
+# so a stream made again from the same layout keeps its digest. Each run records its figures in
+# runs/signoff.csv, which is committed after it. The project's own checks and the hand-off views
+# follow the top's build, beside its sign-off.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 ifneq ($(abspath $(PARTITION_VIEWS)),$(abspath $(PE)))
 $(error signoff: the top would be built on $(PARTITION_VIEWS), not on this run's partition)
 endif
 endif
+# cores for each sign-off run (signoff run -j)
+SIGNOFF_JOBS ?= 6
 # The partition's run needs only the partition, so with make -j it runs while the top is built.
 # Each runs on every call; a failed run leaves its exit status in its verdict file, and the
 # overall target fails at the end.
 SIGNOFF_OUT := build/flow/signoff/$(RUN)
 $(SIGNOFF_OUT)/port_engine.verdict: $(PE)/6_final.gds $(PE)/port_engine.lef FORCE
 	@mkdir -p $(@D)
-	signoff run signoff/port_engine.toml -D run=$(RUN) --record --out $(SIGNOFF_OUT)/port_engine; echo $$? > $@
+	signoff run signoff/port_engine.toml -j $(SIGNOFF_JOBS) -D run=$(RUN) --record --out $(SIGNOFF_OUT)/port_engine; echo $$? > $@
 $(SIGNOFF_OUT)/hasel_dsc.verdict: $(TOP)/6_final.gds $(SIGNOFF_OUT)/port_engine.verdict FORCE
 	@mkdir -p $(@D)
-	signoff run signoff/hasel_dsc.toml -D run=$(RUN) --record --out $(SIGNOFF_OUT)/hasel_dsc; echo $$? > $@
-signoff: $(SIGNOFF_OUT)/port_engine.verdict $(SIGNOFF_OUT)/hasel_dsc.verdict
-	status=0; $(MAKE) --no-print-directory RUN=$(RUN) checks || status=1; \
-	for level in $(SIGNOFF_LEVELS); do test "$$(cat $(SIGNOFF_OUT)/$$level.verdict)" = 0 || status=1; done; \
-	exit $$status
+	signoff run signoff/hasel_dsc.toml -j $(SIGNOFF_JOBS) -D run=$(RUN) --record --out $(SIGNOFF_OUT)/hasel_dsc; echo $$? > $@
+$(SIGNOFF_OUT)/checks.verdict: $(TOP)/6_final.gds FORCE
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory RUN=$(RUN) checks; echo $$? > $@
+signoff: $(SIGNOFF_OUT)/port_engine.verdict $(SIGNOFF_OUT)/hasel_dsc.verdict $(SIGNOFF_OUT)/checks.verdict views
+	status=0; for verdict in $(SIGNOFF_LEVELS) checks; do \
+	  test "$$(cat $(SIGNOFF_OUT)/$$verdict.verdict)" = 0 || { echo "signoff: $$verdict failed"; status=1; }; \
+	done; exit $$status
 
 check-floorplan: $(PE)/4_place.odb
 	LEVEL=port_engine STAGE_IN=$(PE)/4_place.odb FLOORPLAN=$(PE)/2_floorplan.odb RUN_DIR=$(BUILD) \

@@ -14,6 +14,44 @@ flow_home = os.environ["FLOW_HOME"]
 sys.path.insert(0, os.path.join(flow_home, "util"))
 from def2stream import merge_gds  # noqa: E402
 
+# The stream carries the time it was written, in the library's and every structure's header
+# (BGNLIB, BGNSTR). Those are set to one fixed date, so that the same layout always gives the
+# same file and digest: the top's sign-off ties the partition's run to the GDS by its digest.
+FIXED_DATE = (2000, 1, 1, 0, 0, 0) * 2
+
+
+def set_fixed_dates(path):
+    with open(path, "r+b") as stream:
+        data = bytearray(stream.read())
+        position = 0
+        dated = 0
+        while position + 4 <= len(data):
+            length = int.from_bytes(data[position:position + 2], "big")
+            record = data[position + 2]
+            if length < 4:
+                sys.exit(f"gds: record of length {length} at byte {position}")
+            if record in (0x01, 0x05):  # BGNLIB, BGNSTR: twelve 2-byte integers
+                if length != 28:
+                    sys.exit(f"gds: date record of length {length} at byte {position}")
+                data[position + 4:position + 28] = b"".join(v.to_bytes(2, "big") for v in FIXED_DATE)
+                dated += 1
+            if record == 0x04:  # ENDLIB
+                break
+            position += length
+        else:
+            sys.exit("gds: no ENDLIB record")
+        if dated < 2:
+            sys.exit(f"gds: {dated} date records found")
+        stream.seek(0)
+        stream.write(data)
+    print(f"gds: {dated} date records set to one fixed date")
+
+
+# only the dates of a stream that exists: $PYTHON_EXE flow/gds.py --dates GDS
+if len(sys.argv) == 3 and sys.argv[1] == "--dates":
+    set_fixed_dates(sys.argv[2])
+    sys.exit(0)
+
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("out_file")
@@ -53,3 +91,4 @@ errors = merge_gds(
 )
 if errors:
     sys.exit(f"gds: {errors} errors in the merge")
+set_fixed_dates(args.out_file)
