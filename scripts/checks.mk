@@ -19,7 +19,7 @@ CASE_OUT := build/checks/cases
 stage_of = $(if $(filter port_engine,$(1)),$(PE_STAGE),$(TOP_STAGE))
 
 .PHONY: check-always checks check-flat check-flat-timing check-phy-table check-clock-tree check-area check-cell-mix \
-        check-reset-x check-scan-flush check-exceptions check-cases
+        check-reset-x check-scan-flush check-exceptions check-cases check-insertion
 
 check-always:
 
@@ -74,6 +74,14 @@ check-phy-table: $(call flat_inputs,slow) $(call flat_inputs,fast)
 check-clock-tree: $(call flat_inputs,slow)
 	$(call flat_env,slow) $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_tree.tcl \
 	  > $(CHECK_OUT)/clock_tree_slow.log 2>&1; status=$$?; tail -1 $(CHECK_OUT)/clock_tree_slow.log; exit $$status
+
+# clock insertion that the block presents at its pins, at SS, TT and FF, for the integration notes
+# (nominal, one session a corner; the kit's one extraction serves every corner). Not a pass or fail.
+check-insertion: $(CHECK_OUT)/hasel_dsc.v $(CHECK_OUT)/port_engine.v
+	status=0; for corner in slow typical fast; do \
+	  $(call flat_env,$$corner) $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/insertion.tcl \
+	    > $(CHECK_OUT)/insertion_$$corner.log 2>&1 || status=1; tail -1 $(CHECK_OUT)/insertion_$$corner.log; \
+	done; exit $$status
 
 # utilization, channels and flavours of each level
 check-area:
