@@ -102,8 +102,99 @@ proc drop_liberty_tables {file unused} {
   return $dropped
 }
 
+# The die's outline as rectangles in um: slabs between the outline's distinct y values, each cut by
+# the outline's upright edges, and slabs with the same x intervals merged.
+proc die_rects {block} {
+  set points {}
+  set corners [[$block getDieAreaPolygon] getPoints]
+  for {set i 0} {$i < [$corners size]} {incr i} {
+    set point [$corners get $i]
+    lappend points [list [$point getX] [$point getY]]
+  }
+  set ys [lsort -integer -unique [lmap point $points {lindex $point 1}]]
+  set slabs {}
+  for {set i 0} {$i + 1 < [llength $ys]} {incr i} {
+    set y0 [lindex $ys $i]
+    set y1 [lindex $ys [expr {$i + 1}]]
+    set middle [expr {($y0 + $y1) / 2.0}]
+    set xs {}
+    for {set j 0} {$j < [llength $points]} {incr j} {
+      lassign [lindex $points $j] xa ya
+      lassign [lindex $points [expr {($j + 1) % [llength $points]}]] xb yb
+      if {$xa == $xb && $middle > min($ya, $yb) && $middle < max($ya, $yb)} { lappend xs $xa }
+    }
+    set xs [lsort -integer $xs]
+    if {[llength $xs] % 2} { error "abstract: the die outline crosses y = $middle an odd number of times" }
+    if {[llength $slabs] && [lindex $slabs end 2] eq $xs && [lindex $slabs end 1] == $y0} {
+      lset slabs end 1 $y1
+    } else {
+      lappend slabs [list $y0 $y1 $xs]
+    }
+  }
+  set rects {}
+  foreach slab $slabs {
+    lassign $slab y0 y1 xs
+    foreach {x0 x1} $xs {
+      lappend rects [lmap value [list $x0 $y0 $x1 $y1] {format %.3f [ord::dbu_to_microns $value]}]
+    }
+  }
+  return $rects
+}
+
+# The stock abstract covers the bounding box on every layer of the kit. At the top, whose die is an
+# L, that would close the notch (the chip's place for the display engine's output formatter) and
+# M8 and M9 over the block, which it does not use. So the obstructions of layers above the top's
+# routing layer (M7, flow/settings.tcl) are left out, and each obstruction that fills the bounding
+# box becomes the die's outline.
+proc fit_obstructions {file block top_layer} {
+  set tech [ord::get_db_tech]
+  set top_number [[$tech findLayer $top_layer] getNumber]
+  set box [$block getDieArea]
+  set full [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+  set rects [die_rects $block]
+  set in [open $file]
+  set lines [split [read $in] \n]
+  close $in
+  set kept {}
+  set in_obs 0
+  set drop 0
+  set reshaped 0
+  set dropped {}
+  foreach line $lines {
+    set text [string trim $line]
+    if {$text eq "OBS"} { set in_obs 1 }
+    if {$in_obs && $text eq "END"} { set in_obs 0; set drop 0 }
+    if {$in_obs && [regexp {^LAYER (\S+) ;} $text -> name]} {
+      set layer [$tech findLayer $name]
+      if {$layer eq "NULL" || $layer eq ""} { error "abstract: obstruction on unknown layer $name" }
+      set drop [expr {[$layer getNumber] > $top_number}]
+      if {$drop} { lappend dropped $name; continue }
+    }
+    if {$in_obs && $drop} { continue }
+    if {$in_obs && [regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $text -> x0 y0 x1 y1]} {
+      set same 1
+      foreach a [list $x0 $y0 $x1 $y1] b $full { if {abs($a - $b) > 0.0005} { set same 0 } }
+      if {$same} {
+        set indent [string range $line 0 [expr {[string first RECT $line] - 1}]]
+        foreach rect $rects { lappend kept "${indent}RECT  [join $rect { }] ;" }
+        incr reshaped
+        continue
+      }
+    }
+    lappend kept $line
+  }
+  set out [open $file w]
+  puts -nonewline $out [join $kept \n]
+  close $out
+  puts "abstract: obstructions left out on [join $dropped {, }]; $reshaped fitted to the outline ([llength $rects] rectangles)"
+  if {$reshaped == 0} { error "abstract: no obstruction filled the bounding box" }
+}
+
 if {[file extension $output] ne ".lib"} {
   write_abstract_lef -bloat_occupied_layers $output
+  if {$level eq "hasel_dsc"} {
+    fit_obstructions $output [ord::get_db_block] M7
+  }
 } else {
   # write_timing_model writes a rise and a fall table for every clock edge that reaches an
   # output, and fills one that no path produces with a value of its own. A forwarded clock
