@@ -8,10 +8,11 @@ of the partition ``port_engine``, each with its two rate-buffer macros, and
 twelve SRAM macros of its own (four input FIFOs and eight line buffers). It
 is routed on M1 to M7, and its supply pins are M7 straps.
 
-The figures below come from the latest routed pair: the top of run t10, built
-with make's default chain (three ECO rounds at most), on the partition of run
-r10 in the same build folder. Each figure names its run. The partition is
-signed off (r10's whole sign-off run ended SIGNOFF PASS); the block is **not
+The figures below come from the release run rel1 of release 1.0 (commit
+fb54e33): both levels built from a clean clone in one build folder with
+make's default chain (three ECO rounds at most at the top), signed off, and
+measured by the project's checks. Each figure names its run. The partition is
+signed off (its sign-off run in rel1 ended SIGNOFF PASS); the block is **not
 signed off**, and the items still open are listed at the end of these notes.
 The ports and registers are specified in *Ports and registers*, and the design
 in *Hasel-DSC specification*.
@@ -22,7 +23,10 @@ Pins
 
 Every signal pin is a 0.024 x 0.084 um shape at the block edge, the notch's
 edges included. Positions are the pin centres in um from the die's south-west
-corner, on run t7d's LEF abstract.
+corner, read from the LEF abstract that ``flow/abstract.tcl`` of the release
+commit writes from rel1's routed top (``scripts/pins_table.py``, which prints
+each bus with its edge, layer and span). The notch's edges are at x = 231.28
+and y = 177.12; the pins on them sit just inside the die.
 
 .. list-table::
    :header-rows: 1
@@ -33,54 +37,68 @@ corner, on run t7d's LEF abstract.
      - Layer
      - Position
      - Count
-   * - ``tx_clk<p>``, ``rst_tx<p>_n``, ``phy<p>_ctrl[1:0]``,
-       ``phy<p>_data[15:0]``, ``fwd_clk<p>``
+   * - ``rst_tx<p>_n``, ``phy<p>_ctrl[1:0]``, ``phy<p>_data[15:0]``,
+       ``tx_clk<p>``, ``fwd_clk<p>``
      - south, under partition ``p``
      - M5
-     - x = 74.2 to 95.1 (port 0), 250.0 to 270.9, 425.8 to 446.8,
-       601.2 to 622.1 (port 3)
+     - x = 74.17 to 95.10 (port 0), 250.00 to 270.92, 425.82 to 446.75,
+       601.21 to 622.14 (port 3)
      - 4 x 21
+   * - ``clk_core``
+     - south, in the channel between partitions 1 and 2
+     - M5
+     - x = 348.30
+     - 1
    * - ``pix0_*``, ``pix1_*``
-     - notch, west edge (x = 231.04)
+     - notch, west edge
      - M4
-     - y = 177.5 to 226.8 (port 0), 229.5 to 276.6 (port 1)
+     - y = 177.50 to 226.75 (port 0), 229.54 to 276.62 (port 1)
      - 2 x 64
    * - ``clk_pix``, ``rst_pix_n``
-     - notch corner (y = 176.83)
+     - notch, south edge, at the corner
      - M5
-     - x = 232.3 and 234.3
+     - x = 232.27 and 234.29
      - 2
    * - ``pix2_*``, ``pix3_*``
-     - notch, south edge (y = 176.83)
+     - notch, south edge
      - M5
-     - x = 357.1 to 515.5 (port 2), 532.5 to 690.9 (port 3)
+     - x = 357.07 to 515.47 (port 2), 532.46 to 690.86 (port 3)
      - 2 x 64
-   * - ``rst_core_n``, ``pclk``, ``rst_apb_n``, ``apb_*``
+   * - ``pclk``, ``rst_apb_n``, ``apb_*``
      - west
      - M4
-     - y = 2.7 to 80.2
-     - 84
+     - y = 2.65 to 79.55
+     - 83
    * - ``test_mode``, ``scan_en``, ``scan_in[103:0]``
      - west
      - M4
-     - y = 81.2 to 179.3
+     - y = 80.51 to 179.00
      - 106
-   * - ``clk_core``
-     - south, in the channel between partitions 1 and 2 (since run r10; west at
-       y = 140.56 before)
-     - M5
-     - x = 348.30
+   * - ``rst_core_n``
+     - west, among the ``scan_in`` pins
+     - M4
+     - y = 139.12
      - 1
    * - ``scan_out[103:0]``
      - west
      - M4
-     - y = 180.3 to 276.6
+     - y = 179.92 to 276.54
      - 104
 
 In each port's south group the pins run from west to east as ``rst_tx<p>_n``,
-``tx_clk<p>``, ``phy<p>_ctrl``, ``phy<p>_data[0]`` to ``[15]``, with
-``fwd_clk<p>`` between data bits 7 and 8 (x = 86.70 on port 0). Each port's
+``phy<p>_ctrl[0]`` and ``[1]``, ``phy<p>_data[0]`` to ``[7]``, ``tx_clk<p>``,
+``fwd_clk<p>``, and ``phy<p>_data[8]`` to ``[15]``, at a pitch of about
+1.06 um (port 0: ``tx_clk0`` at x = 85.69, ``fwd_clk0`` at 86.70). Each port's
 pins span 20.9 um, so the routes to the PHY can be matched within the port.
+In every pixel port the 60 data pins come first, then ``sof``, ``sol``,
+``valid`` and ``ready``.
+
+The LEF abstract's obstructions cover the die's outline on every layer up to
+M7 and leave the notch free; M8 and M9, which the block does not use, carry
+no obstruction. Its ``SIZE`` is the bounding box, 696.33 x 279.18 um, so a
+chip floorplan that puts its own cells in the notch must take the block's
+area from the obstructions, not from the size. The supply pins
+are the M7 straps described under Power.
 
 
 Clocks
@@ -100,8 +118,8 @@ Clock                   Pin                 Period      Source
 ``fwd_clk0`` to ``3``   south, M5 (output)  2.469 ns    ``tx_clk<p>`` inverted
 ======================  ==================  ==========  ================================
 
-The insertion delays below were measured on the routed t10 top with the r10
-partition linked flat, each level with its own extracted parasitics, in the
+The insertion delays below were measured on the routed top of rel1 with its
+partition linked flat (``make check-insertion``), each level with its own extracted parasitics, in the
 functional constraints (``scripts/insertion.tcl``, one session a corner).
 Every flop at both levels is a sink, and the delay runs from the clock pin
 to the flop's active edge. The figures are nominal, without the 5% derate
@@ -142,12 +160,11 @@ The ``tx_clk<p>`` row is port 0; ports 1 and 2 are within 0.1 ps of it and
 port 3 up to 0.4 ps later. For SoC balancing, ``clk_core`` should be taken at
 its mean. With the late derate, as the specification's targets count them,
 ``clk_core`` reaches 513.1 ps of insertion and 85.7 ps of skew at SS (600 and
-100 ps), and every ``tx_clk`` tree 205.0 ps and 51.1 ps (350 and 80 ps), t10
-with r10.
+100 ps), and every ``tx_clk`` tree 205.0 ps and 51.1 ps (350 and 80 ps), rel1.
 
 For the PHY round trip, the block presents the following delay from an edge
 at ``tx_clk<p>`` to the opposite edge at ``fwd_clk<p>`` (port 0, the others
-within 0.5 ps, t10 with r10, nominal).
+within 0.5 ps, rel1, nominal).
 
 ==========================================  ========  ========  ========
 Edge at the pins                            SS (ps)   TT (ps)   FF (ps)
@@ -163,7 +180,7 @@ PHY interface
 Each port drives ``phy<p>_data[15:0]``, ``phy<p>_ctrl[1:0]`` and
 ``fwd_clk<p>``. Every data and control pin changes once per cycle, on the
 rising edge of ``tx_clk<p>``, which leaves the block as the falling edge of
-``fwd_clk<p>`` about 267 ps later at SS (t10). The PHY samples at the rising edge of
+``fwd_clk<p>`` about 267 ps later at SS (rel1). The PHY samples at the rising edge of
 ``fwd_clk<p>``, half a period after that. Data and forwarded clock leave
 through the same output stage from the same ``tx_clk<p>`` edge, so the PHY
 sees a source-synchronous interface whose clock edge sits in the middle of
@@ -190,13 +207,13 @@ Setup: 1,234.5 - 25 - 500 - 60 (uncertainty)       649.5
 Hold: 1,234.5 - 25 - 500 - 8 (uncertainty)         701.5
 =================================================  ==========
 
-Measured flat on t10 with r10 (``make check-flat``), all 72 data and control
-pins of the four ports hold the window at SS and FF. On t9 with r9, 68 of the
-72 pins held it at SS; on t7d with r6, which still had the earlier multiplexer
-stage, no port held it.
+Measured flat on rel1 (``make check-flat``), all 72 data and control pins of
+the four ports hold the window at SS and FF. On t9 with r9, 68 of the 72 pins
+held it at SS; on t7d with r6, which still had the earlier multiplexer stage,
+no port held it.
 
 ===================================================  ==================  ==================
-Figure (t10 with r10)                                SS                  FF
+Figure (rel1)                                        SS                  FF
 ===================================================  ==================  ==================
 Pin offsets from the ``fwd_clk`` falling edge        -38.2 to +37.2 ps   -20.7 to +23.3 ps
 Window slack, setup / hold, worst pin                +2.1 / +1.1 ps      +6.4 / +9.0 ps
@@ -325,8 +342,8 @@ its check sets ``ERROR[18]`` and is not taken. Every ``pix<p>_ready`` stays
 low until a committed set has reached the core and ``enable`` is 1.
 
 The design is built with 8 history entries a slice (``ICH_ENTRIES``, accepted
-range 8 to 24) and slices of up to 960 pixels. Runs r10 (partition) and t10
-(top) are the RTL of 478a6a7; t10 was built with the flow of 6a25202.
+range 8 to 24) and slices of up to 960 pixels. The release run rel1 is commit
+fb54e33, whose RTL is that of 478a6a7.
 
 
 Power
@@ -334,8 +351,8 @@ Power
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are
 vertical M7 straps, 0.544 um wide at a pitch of 10.8 um for each net, over
-the whole block (66 shapes a net on t7d), for the chip's grid to join from M8
-(but see the LEF abstract under Open items).
+the whole block but the notch (66 shapes a net in the abstract of rel1), for
+the chip's grid to join from M8.
 Inside, the top has rails on M1 and M2 and straps on M5, M6 and M7, and the
 partitions' grids end in M6 straps that the top's M7 straps cross. The
 memories' supply stripes are on M4.
@@ -347,16 +364,17 @@ of the two levels add, so the block's figure is their sum (the two worst
 points need not coincide).
 
 ===========  ======================  ======================  ==================
-Rail         Partition, 1.0% (r10)   Top, 2.0% (t10)         Block, 3%
+Rail         Partition, 1.0% (rel1)  Top, 2.0% (rel1)        Block, 3%
 ===========  ======================  ======================  ==================
-``VDD``      0.61% (4.3 mV)          0.89% (6.2 mV)          1.50%
-``VSS``      0.67% (4.7 mV)          0.91% (6.4 mV)          1.58%
+``VDD``      0.61% (4.3 mV)          1.11% (7.7 mV)          1.72%
+``VSS``      0.67% (4.7 mV)          1.06% (7.4 mV)          1.73%
 ===========  ======================  ======================  ==================
 
-The analysis runs at 0.70 V with each cell's power from the workload run. The
-top's figure of t10 counts each partition by its Liberty view only, because
-its levels check found no partition run for the GDS it read (see Open items);
-t7b, which counted the partitions' own runs, read 1.03% and 0.98%.
+The analysis runs at 0.70 V with each cell's power from the workload run, and
+the top's counts each partition with the power of the partition's own
+sign-off run (35.13 mW), which the levels check ties to the partition's GDS.
+t10, whose levels check found no partition run and counted the partitions by
+their views only, read 0.89% and 0.91%.
 
 Power on the testbench's workload run (12 bpp, full-range noise, every port
 at 510 Mpx/s, 15.1 us), at TT:
@@ -364,7 +382,7 @@ at 510 Mpx/s, 15.1 us), at TT:
 ===============================================  ==========  ==========
 Part                                             mW          Run
 ===============================================  ==========  ==========
-Each partition                                   35.1        r10
+Each partition                                   35.13       rel1
 Top, with the partitions by their views only     72.3        t10
 Top logic (clock 2.4, flops 2.6, gates 2.5)      7.4         t7b
 Top memories (12 macros)                         63.6        t7b
@@ -380,7 +398,7 @@ Scan uses ``test_mode``, ``scan_en``, ``scan_in[103:0]`` and
 at 10 ns, ``scan_en`` and ``test_mode`` are 1, the clock gates are open and
 every reset synchronizer follows its pin. In ``func`` both must be 0. Each
 chain holds one clock domain and at most 700 flops. The chain lengths below
-are from the shift simulation on t10 with r10 (``make check-scan-flush``), in
+are from the shift simulation on rel1 (``make check-scan-flush``), in
 which all 104 chains flush.
 
 ==================================  ==============  ======================  ===========
@@ -456,8 +474,8 @@ Open items
 ----------
 
 The first item keeps the block from sign-off and stands in the project's
-pending list with its figure. The others concern the hand-off views and the
-release and are not in that list.
+pending list with its figure. The others concern the hand-off views and are
+not in that list.
 
 .. list-table::
    :header-rows: 1
@@ -470,19 +488,18 @@ release and are not in that list.
      - Sign-off times the top through the partition's Liberty view, whose
        data and forwarded-clock arcs each start at ``tx_clk``, so the common
        tree that the partition's own check credits (about 23 ps at SS) is
-       lost: -9.8 ps of setup and -11.1 ps of hold at SS, -4.8 / -2.9 ps at
-       TT, -1.2 ps of setup at FF on the 72 pins. Flat across both levels
-       every pin passes (see PHY interface).
-     - t10 sign-off; t10 with r10 (flat)
-   * - LEF abstract
-     - on t7d the obstructions covered the whole 696.33 x 279.18 um box on
-       every layer up to M9, the notch included, so neither the notch nor M8
-       over the block was free to the chip; not looked at again on t10
-     - t7d
+       lost: -9.8 ps of setup and -11.1 ps of hold at SS, -4.8 / -2.9 ps at TT, -1.2 ps of setup at FF on the 72 pins. Flat across both levels every pin
+       passes (see PHY interface).
+     - rel1 sign-off; rel1 (flat)
+   * - LEF abstract of the release run
+     - rel1's views were written by the abstract script of fb54e33, whose
+       obstructions cover the whole 696.33 x 279.18 um box on every layer up
+       to M9, the notch included. The release commit's script leaves the
+       notch and M8 and M9 free; run on rel1's routed top it gives the
+       abstract described under Pins, and ``make views`` at the release
+       commit writes it in place of rel1's (the stage reruns on the changed
+       script).
+     - rel1
    * - SRAM views
      - typical-only timing and no layout, see Views
      - all
-   * - Release
-     - no release run from a clean clone yet; the figures here are from
-       t10 and r10, built in one folder from committed files
-     - t10, r10

@@ -74,6 +74,10 @@ t10  hasel_dsc    6a25202  placement       +180.9    0.0       -39.1   ..       
 t10  hasel_dsc    6a25202  clock trees     +154.0    0.0       +8.9    ..        ..     23,573 cells   t10_hasel_dsc_route
 t10  hasel_dsc    6a25202  global route    +113.1    0.0       +6.9    0         ..     23,868 cells   t10_hasel_dsc_route
 t10  hasel_dsc    6a25202  routed, flat    +2.1      0.0       +1.1    0         0      24,387 cells   t10_hasel_dsc_route
+rel1 port_engine  fb54e33  routed          +0.9      0.0       +1.0    0         0      74,929 cells   rel1_port_engine_signoff
+rel1 port_engine  fb54e33  sign-off        +0.9      0.0       +1.0    ..        0      21,181 core    rel1_port_engine_signoff
+rel1 hasel_dsc    fb54e33  routed, flat    +2.1      0.0       +1.1    0         0      24,387 cells   rel1_hasel_dsc_signoff
+rel1 hasel_dsc    fb54e33  sign-off        -9.8        ..        -11.1   ..        0      ..           rel1_hasel_dsc_signoff
 ===  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
 
 In r2 the partition's WNS is that of clk_core, and its TNS includes one scan input of the transmit chain
@@ -141,3 +145,10 @@ rows are the flow's own reports at SS on estimated wires.
 t10 is the top at 6a25202 on r10's views, built in r10's folder with make's default chain (the
 ECO rounds included). Its routed row is flat timing of both levels at SS after the rounds
 (``make checks RUN=r10``): the worst setup is a PHY pin's window, the worst hold another's.
+
+rel1 is the release run of release 1.0: ``make -j2 signoff RUN=rel1`` from a clean clone of fb54e33
+with an empty build folder, both levels in one folder with make's default chain. The partition's
+stage inputs are those of r10 and the top's those of t10, and with the thread count pinned the run
+repeated both to the same netlists. Its partition rows are the partition's sign-off (the PHY
+window against 23 ps at SS); its top rows are flat timing of both levels at SS (the PHY window)
+and the top's sign-off, whose worst setup and hold are the PHY pins through the partition's view.
