@@ -1,5 +1,5 @@
 r4: port engine of the reduced RTL, through the clock trees
-==========================================================
+===========================================================
 
 .. image:: r4_port_engine_cts.png
    :width: 600

@@ -56,11 +56,11 @@ The tool's verdict lines::
 Figures
 -------
 
-==========================================  ==========================================
+==========================================  =============================================================================
 Item                                        rel1
-==========================================  ==========================================
-Worst setup / hold at SS, func             +0.9 / +1.0 ps, the PHY window against 23 ps
-Worst setup / hold at FF, func             +5.6 / +4.6 ps
+==========================================  =============================================================================
+Worst setup / hold at SS, func              +0.9 / +1.0 ps, the PHY window against 23 ps
+Worst setup / hold at FF, func              +5.6 / +4.6 ps
 Shift mode, hold at SS / FF                 +28.7 / +4.6 ps
 Clock-pin slew at TT                        56.6 ps (60)
 clk_core skew, latency (own registers)      47.5 ps, 219.4 ps (SS)
@@ -72,7 +72,7 @@ Bench, gate-level runs                      16 of 16, 24 of 24
 Coverage, lines / branches                  99.4% / 99.1%
 Mutants, all / control                      93.3% / 80.0%
 DRC                                         0 markers judged (16,643 in 14 rules that stock blocks break too, not judged)
-==========================================  ==========================================
+==========================================  =============================================================================
 
 Left to the project
 -------------------
