@@ -814,20 +814,20 @@ states and merges the slews as sign-off does. The table gives the window's
 worst setup and hold slack against the top's 25 ps, the length of the
 forwarded clock's path and how far its late arrival lies after its early one.
 
-===============================================  ==============================================  ==============================================  ==============================================  ==============================================  ==============================================
-Candidate                                        Corner                                          Setup                                           Hold                                            Path                                            Spread
-===============================================  ==============================================  ==============================================  ==============================================  ==============================================  ==============================================
-r6 stage: AND and NAND select gates, AO222, RVT  SS                                              -37.3                                           -37.8                                           215.5                                           49.2
-r6 stage                                         FF                                              -8.2                                            -8.5                                            101.9                                           23.2
-r6 stage in SLVT                                 SS                                              -15.6                                           -14.7                                           130.6                                           28.9
-NAND multiplexer, inverter at each pin, SLVT     SS                                              -6.9                                            -14.3                                           122.4                                           23.5
-NAND multiplexer, two select drivers, SLVT       SS                                              -10.0                                           -5.8                                            113.7                                           23.9
-the same in the top's band, SLVT                 SS                                              -8.3                                            -3.4                                            93.9                                            21.5
-flops on the clock's leaf, RVT                   SS                                              -16.8                                           -3.0                                            197.1                                           34.0
-flops on the clock's leaf, SLVT                  SS                                              2.4                                             2.0                                             125.5                                           21.1
-flops on the clock's leaf, SLVT                  FF                                              8.5                                             8.9                                             70.3                                            11.0
-the same, partition alone (22 ps)                SS                                              1.0                                             1.3                                             105.7                                           18.7
-===============================================  ==============================================  ==============================================  ==============================================  ==============================================  ==============================================
+===============================================  ======  ======  ======  =====  ======
+Candidate                                        Corner  Setup   Hold    Path   Spread
+===============================================  ======  ======  ======  =====  ======
+r6 stage: AND and NAND select gates, AO222, RVT  SS      -37.3   -37.8   215.5  49.2
+r6 stage                                         FF      -8.2    -8.5    101.9  23.2
+r6 stage in SLVT                                 SS      -15.6   -14.7   130.6  28.9
+NAND multiplexer, inverter at each pin, SLVT     SS      -6.9    -14.3   122.4  23.5
+NAND multiplexer, two select drivers, SLVT       SS      -10.0   -5.8    113.7  23.9
+the same in the top's band, SLVT                 SS      -8.3    -3.4    93.9   21.5
+flops on the clock's leaf, RVT                   SS      -16.8   -3.0    197.1  34.0
+flops on the clock's leaf, SLVT                  SS      2.4     2.0     125.5  21.1
+flops on the clock's leaf, SLVT                  FF      8.5     8.9     70.3   11.0
+the same, partition alone (22 ps)                SS      1.0     1.3     105.7  18.7
+===============================================  ======  ======  ======  =====  ======
 
 Without credit a path's late arrival lies 18 to 23% of its length after its
 early one at SS, so a clock-as-data path can hold 17 ps (the window less the
@@ -871,15 +871,15 @@ The estimate above has lumped wires and chose the structure. The chain itself
 was chosen on the placed partition (r8, after the tree with the stage's own
 leaf, estimated wires, against the partition's 22 ps):
 
-=========================================  ========================================  ========================================
-Chain after the leaf                       SS setup / hold                           FF setup / hold
-=========================================  ========================================  ========================================
-five inverters (two INVx1, three INVxp67)  -16.8 / +16.9                             -3.0 / +15.0
-INVx1 and HB2xp67                          -12.8 / +15.5                             -1.8 / +15.2
-INVx2 and HB3xp67                          -0.9 / +2.4                               +4.5 / +8.4
-INVx1 and HB3xp67                          +1.1 / -0.4                               +5.7 / +6.6
-INVx1 and HB4xp67                          +16.4 / -17.9                             +14.0 / -2.8
-=========================================  ========================================  ========================================
+=========================================  ===============  ===============
+Chain after the leaf                       SS setup / hold  FF setup / hold
+=========================================  ===============  ===============
+five inverters (two INVx1, three INVxp67)  -16.8 / +16.9    -3.0 / +15.0
+INVx1 and HB2xp67                          -12.8 / +15.5    -1.8 / +15.2
+INVx2 and HB3xp67                          -0.9 / +2.4      +4.5 / +8.4
+INVx1 and HB3xp67                          +1.1 / -0.4      +5.7 / +6.6
+INVx1 and HB4xp67                          +16.4 / -17.9    +14.0 / -2.8
+=========================================  ===============  ===============
 
 The placed flop's clock-to-output is longer than the estimate's (57.5 ps late
 for a rising pin against 53.4), and the chain's small loads make it shorter, so
@@ -922,14 +922,14 @@ buffers of its ``tx_clk`` tree: the tree's two root buffers, one branch
 buffer and ``u_phy_leaf``. The partition's own check gives those 22.2 ps back
 as common path; through the view they are lost.
 
-=====================================================  ====================================================  ====================================================
-rel1, SS, ``phy0_data[13]`` against ``fwd_clk0`` (ps)  Data, late                                            Clock, early
-=====================================================  ====================================================  ====================================================
-``tx_clk0`` pin to the partition's pin                 11.0                                                  9.9
-partition's arc (view)                                 235.0                                                 212.1
-band buffer and wire to the block pin                  26.8                                                  24.0
-at the block pin                                       272.8                                                 246.0
-=====================================================  ====================================================  ====================================================
+=====================================================  ==========  ============
+rel1, SS, ``phy0_data[13]`` against ``fwd_clk0`` (ps)  Data, late  Clock, early
+=====================================================  ==========  ============
+``tx_clk0`` pin to the partition's pin                 11.0        9.9
+partition's arc (view)                                 235.0       212.1
+band buffer and wire to the block pin                  26.8        24.0
+at the block pin                                       272.8       246.0
+=====================================================  ==========  ============
 
 The pin lies 26.8 ps after the forwarded clock against the 17 ps that the
 window leaves after the 8 ps uncertainty, so setup misses by 9.8 ps; hold

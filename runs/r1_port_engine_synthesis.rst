@@ -7,16 +7,16 @@ and SLVT cells with the flow's dont-use list (no DFFHQx4, DFFLQx4 or non-RVT flo
 count comes from ``scripts/cell_mix.py`` on the netlist, and the per-module figures from the
 netlist's uniquified modules.
 
-======================  ======================  =============================================
-Figure                  r1                      Target
-======================  ======================  =============================================
-cells                   102,435                 28,000 planned, 84,000 at most (1.5 x 56,000)
+======================  ==========  =============================================
+Figure                  r1          Target
+======================  ==========  =============================================
+cells                   102,435     28,000 planned, 84,000 at most (1.5 x 56,000)
 logic cells             94,245
 buffers                 8,176
-flops                   12,602                  5,600 on the core clock (8 chains of 700)
-SLVT share              23.3%                   32% at most
+flops                   12,602      5,600 on the core clock (8 chains of 700)
+SLVT share              23.3%       32% at most
 standard-cell area      12,533 um2
-======================  ======================  =============================================
+======================  ==========  =============================================
 
 The history search dominated: ``pe_history`` had 29,719 cells and 1,502 flops, against 6,000
 cells in the plan. Rate control (10,428), the coding pipeline's own registers (10,285), quantization

@@ -12,22 +12,22 @@ tree and the PHY window, which only a built tree can judge. The rate buffers sit
 either side of the transmitter with their pins facing it, and the picture shows the 13,886 scan
 flops (dark) spread over the coding pipeline.
 
-==========================  ==========================  =====================================
-Figure                      r2 placed                   Target
-==========================  ==========================  =====================================
-synthesized cells           103,679                     84,000 at most
+==========================  ==================  =====================================
+Figure                      r2 placed           Target
+==========================  ==================  =====================================
+synthesized cells           103,679             84,000 at most
 placed standard cells       107,787
-flops                       13,937                      5,600 on the core clock
-core                        183.6 x 147.2               100 x 80 planned
-starting utilization        54.0%                       54%
+flops                       13,937              5,600 on the core clock
+core                        183.6 x 147.2       100 x 80 planned
+starting utilization        54.0%               54%
 placed utilization          55.3%
-clk_core WNS                -17.2 ps                    about -55 ps at worst
+clk_core WNS                -17.2 ps            about -55 ps at worst
 tx_clk WNS (functional D)   +751.8 ps
-TNS                         -559.2 ps                   (-491.6 on one scan input, see below)
+TNS                         -559.2 ps           (-491.6 on one scan input, see below)
 max slew, cap, fanout       no violation
-RVT / LVT / SLVT            74.0 / 9.7 / 16.3%          SLVT 32% at most
-floorplan check             15 passed, 0 fai            led, 1 open (chain length)
-==========================  ==========================  =====================================
+RVT / LVT / SLVT            74.0 / 9.7 / 16.3%  SLVT 32% at most
+floorplan check             15 passed, 0 fai    led, 1 open (chain length)
+==========================  ==================  =====================================
 
 Thirty clk_core endpoints miss by at most 17.2 ps. The worst path starts at the input port
 ``in_valid`` and ends at ``u_ingress/room``, so it spends the partition's 40% input budget

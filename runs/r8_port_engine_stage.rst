@@ -49,17 +49,17 @@ The chain
 With the own leaf the five inverters came out 17 ps early. Each chain below replaced them in the
 same database, legalized, and was timed at SS and FF on estimated wires (ps, against 22 ps):
 
-=========================================  ========================================  ========================================
-Chain                                      SS setup / hold                           FF setup / hold
-=========================================  ========================================  ========================================
-five inverters (two INVx1, three INVxp67)  -16.8 / +16.9                             -3.0 / +15.0
-INVx1 and HB2xp67                          -12.8 / +15.5                             -1.8 / +15.2
-INVx2 and HB3xp67                          -0.9 / +2.4                               +4.5 / +8.4
-INVx1 and HB3xp67                          +1.1 / -0.4                               +5.7 / +6.6
-INVx3 and HB3xp67                          -1.6 / +3.4                               +4.1 / +8.8
-INVx1, three inverters and HB2xp67         -0.8 / +0.3                               +4.9 / +6.7
-INVx1 and HB4xp67                          +16.4 / -17.9                             +14.0 / -2.8
-=========================================  ========================================  ========================================
+=========================================  ===============  ===============
+Chain                                      SS setup / hold  FF setup / hold
+=========================================  ===============  ===============
+five inverters (two INVx1, three INVxp67)  -16.8 / +16.9    -3.0 / +15.0
+INVx1 and HB2xp67                          -12.8 / +15.5    -1.8 / +15.2
+INVx2 and HB3xp67                          -0.9 / +2.4      +4.5 / +8.4
+INVx1 and HB3xp67                          +1.1 / -0.4      +5.7 / +6.6
+INVx3 and HB3xp67                          -1.6 / +3.4      +4.1 / +8.8
+INVx1, three inverters and HB2xp67         -0.8 / +0.3      +4.9 / +6.7
+INVx1 and HB4xp67                          +16.4 / -17.9    +14.0 / -2.8
+=========================================  ===============  ===============
 
 An inverter between each flop and its port buffer, to even out the flop's slower rising output,
 was tried with three chains and left setup and hold together at -3.9 to +0.3 ps, no wider. The

@@ -5,80 +5,80 @@ Each run is one snapshot of committed RTL taken through the flow under ``build/f
 is at the slow corner on placement-estimated wires with ideal clocks until a tree is built.
 Hold, overflow and DRC columns stay empty until those stages run.
 
-========================  ========================  ========================  ========================  ========================  ========================  ========================  ========================  ========================  ========================  ========================
-Run                       Level                     RTL                       Stage                     WNS (ps)                  TNS (ps)                  Hold                      Overflow                  DRC                       Area (um2)                Record
-========================  ========================  ========================  ========================  ========================  ========================  ========================  ========================  ========================  ========================  ========================
-r1                        port_engine               8fb761a                   synthesis                 ..                        ..                        ..                        ..                        ..                        12,533 cells              r1_port_engine_synthesis
-r2                        port_engine               91b75df                   placement                 -17.2                     -559.2                    ..                        ..                        ..                        14,944 design             r2_port_engine_place
-r2                        hasel_dsc                 91b75df                   placement                 -1,262.7                  -9,912.2                  ..                        ..                        ..                        779.8 x 294.0             r2_hasel_dsc_place
-r3                        port_engine               b16f19a                   placement                 -22.7                     -288.2                    ..                        ..                        ..                        107,360 cells             r3_port_engine_route
-r3                        port_engine               b16f19a                   clock trees               -78.8                     -4,097.2                  +7.7                      ..                        ..                        110,471 cells             r3_port_engine_route
-r3                        port_engine               b16f19a                   global route              -83.9                     -3,019.9                  +10.0                     0                         ..                        110,754 cells             r3_port_engine_route
-r3                        port_engine               b16f19a                   routed                    -71.7                     -807.2                    -55.6                     0                         0                         15,314 design             r3_port_engine_route
-r3                        hasel_dsc                 e013ab9                   placement                 +37.9                     0.0                       -78.7                     ..                        ..                        786.1 x 295.1             r3_hasel_dsc_route
-r3                        hasel_dsc                 e013ab9                   clock trees               -72.9                     -286.0                    -141.0                    ..                        ..                        786.1 x 295.1             r3_hasel_dsc_route
-r3                        hasel_dsc                 e013ab9                   global route              -133.2                    -293.5                    -129.8                    0                         ..                        786.1 x 295.1             r3_hasel_dsc_route
-r3                        hasel_dsc                 e013ab9                   detailed route            ..                        ..                        ..                        0                         1,032                     786.1 x 295.1             r3_hasel_dsc_route
-r3                        port_engine               b16f19a                   sign-off                  -373.7                    ..                        -90.7                     ..                        0                         27,447 core               r3_port_engine_signoff
-r4                        port_engine               4954df6                   placement                 -2.5                      -18.7                     ..                        ..                        ..                        74,833 cells              r4_port_engine_cts
-r4                        port_engine               4954df6                   clock trees               +2.0                      0.0                       +6.3                      ..                        ..                        81,556 cells              r4_port_engine_cts
-r5                        port_engine               507ed89                   placement                 -7.7                      -331.0                    ..                        ..                        ..                        70,972 cells              r5_port_engine_route
-r5                        port_engine               507ed89                   clock trees               +2.6                      0.0                       +7.0                      ..                        ..                        75,687 cells              r5_port_engine_route
-r5                        port_engine               507ed89                   global route              -3.1                      -19.2                     +9.7                      0                         ..                        76,036 cells              r5_port_engine_route
-r5                        port_engine               507ed89                   routed                    +2.9                      0.0                       +0.5                      0                         0                         76,036 cells              r5_port_engine_route
-r5                        port_engine               507ed89                   sign-off                  -48.1                     -836.2                    -41.0                     ..                        0                         21,181 core               r5_port_engine_signoff
-t5                        hasel_dsc                 598b688                   placement                 +123.8                    0.0                       -72.4                     ..                        ..                        696.3 x 277.0             t5_hasel_dsc_route
-t5                        hasel_dsc                 598b688                   clock trees               +22.4                     0.0                       +5.8                      ..                        ..                        696.3 x 277.0             t5_hasel_dsc_route
-t5                        hasel_dsc                 598b688                   global route              -0.4                      -0.4                      -31.8                     0                         ..                        696.3 x 277.0             t5_hasel_dsc_route
-t5b                       hasel_dsc                 598b688                   clock trees               +22.4                     0.0                       +3.7                      ..                        ..                        696.3 x 277.0             t5_hasel_dsc_route
-t5b                       hasel_dsc                 598b688                   global route              +14.3                     0.0                       +9.8                      0                         ..                        696.3 x 277.0             t5_hasel_dsc_route
-t5b                       hasel_dsc                 598b688                   routed                    +51.9                     0.0                       -10.6                     0                         0                         696.3 x 277.0             t5_hasel_dsc_route
-t6                        hasel_dsc                 14700a2                   placement                 +155.9                    0.0                       -39.1                     ..                        ..                        19,979 cells              t6_hasel_dsc_route
-t6                        hasel_dsc                 14700a2                   clock trees               +68.6                     0.0                       +6.7                      ..                        ..                        696.3 x 277.0             t6_hasel_dsc_route
-t6                        hasel_dsc                 14700a2                   global route              +7.0                      0.0                       +9.7                      0                         ..                        24,412 cells              t6_hasel_dsc_route
-t6                        hasel_dsc                 14700a2                   routed                    +23.9                     0.0                       -4.6                      0                         0                         24,412 cells              t6_hasel_dsc_route
-r6                        port_engine               507ed89                   placement                 -2.2                      -21.7                     -9.8                      ..                        ..                        71,004 cells              r6_port_engine_route
-r6                        port_engine               507ed89                   clock trees               -0.0                      -0.0                      +7.2                      ..                        ..                        76,274 cells              r6_port_engine_route
-r6                        port_engine               507ed89                   global route              +1.1                      0.0                       +9.1                      0                         ..                        76,611 cells              r6_port_engine_route
-r6                        port_engine               507ed89                   routed                    +12.6                     0.0                       +0.7                      0                         0                         76,611 cells              r6_port_engine_route
-r6                        port_engine               507ed89                   sign-off                  -46.9                     -801.4                    -43.6                     ..                        1                         21,181 core               r6_port_engine_route
-t7                        hasel_dsc                 12c0179                   placement                 +180.1                    0.0                       -39.1                     ..                        ..                        20,477 cells              t7_hasel_dsc_route
-t7                        hasel_dsc                 12c0179                   clock trees               +127.5                    0.0                       +7.9                      ..                        ..                        24,980 cells              t7_hasel_dsc_route
-t7                        hasel_dsc                 12c0179                   global route              +108.9                    0.0                       +9.2                      0                         ..                        25,349 cells              t7_hasel_dsc_route
-t7b                       hasel_dsc                 54ab8d3                   placement                 +177.9                    0.0                       -39.0                     ..                        ..                        20,484 cells              t7_hasel_dsc_route
-t7b                       hasel_dsc                 54ab8d3                   clock trees               +127.3                    0.0                       +7.1                      ..                        ..                        24,948 cells              t7_hasel_dsc_route
-t7b                       hasel_dsc                 54ab8d3                   global route              +113.6                    0.0                       +9.7                      0                         ..                        25,181 cells              t7_hasel_dsc_route
-t7b                       hasel_dsc                 54ab8d3                   routed                    +127.3                    0.0                       -7.8                      0                         0                         25,181 cells              t7_hasel_dsc_route
-t7b                       hasel_dsc                 54ab8d3                   sign-off                  -12.9                     -782.5                    -14.0                     ..                        0                         25,181 cells              t7b_hasel_dsc_signoff
-t7c                       hasel_dsc                 54ab8d3                   ECO round 1               +128.1                    0.0                       +1.6                      0                         0                         25,532 cells              t7b_hasel_dsc_signoff
-t7d                       hasel_dsc                 54ab8d3                   ECO round 2               +128.1                    0.0                       +3.6                      0                         0                         25,565 cells              t7b_hasel_dsc_signoff
-t7d                       hasel_dsc                 54ab8d3                   sign-off                  -12.9                     -782.5                    -14.0                     ..                        0                         25,565 cells              t7b_hasel_dsc_signoff
-r8                        port_engine               f0241dc                   placement                 +5.6                      0.0                       -9.8                      ..                        ..                        72,045 cells              r8_port_engine_stage
-r8c                       port_engine               f0241dc                   clock trees               +0.3                      0.0                       +10.0                     ..                        ..                        74,588 cells              r8_port_engine_stage
-r9                        port_engine               637de8c                   placement                 +4.8                      0.0                       -9.8                      ..                        ..                        72,036 cells              r9_port_engine_route
-r9                        port_engine               637de8c                   clock trees               +0.1                      0.0                       +8.8                      ..                        ..                        74,664 cells              r9_port_engine_route
-r9                        port_engine               637de8c                   global route              +1.7                      0.0                       +10.0                     0                         ..                        74,973 cells              r9_port_engine_route
-r9                        port_engine               637de8c                   routed                    -2.9                      -18.9                     +3.0                      0                         0                         74,973 cells              r9_port_engine_route
-t9                        hasel_dsc                 637de8c                   placement                 +175.9                    0.0                       -39.1                     ..                        ..                        20,386 cells              t9_hasel_dsc_route
-t9                        hasel_dsc                 637de8c                   clock trees               +222.4                    0.0                       +3.2                      ..                        ..                        24,048 cells              t9_hasel_dsc_route
-t9                        hasel_dsc                 637de8c                   global route              +206.6                    0.0                       +8.9                      0                         ..                        24,415 cells              t9_hasel_dsc_route
-t9                        hasel_dsc                 637de8c                   routed, flat              -0.4                      -1.5                      +4.0                      0                         0                         24,415 cells              t9_hasel_dsc_route
-r10                       port_engine               478a6a7                   placement                 -2.8                      -17.6                     -9.7                      ..                        ..                        73,507 cells              r10_port_engine_route
-r10                       port_engine               478a6a7                   clock trees               +0.9                      0.0                       +9.8                      ..                        ..                        74,724 cells              r10_port_engine_route
-r10                       port_engine               478a6a7                   global route              -1.5                      -2.5                      +10.0                     0                         ..                        ..                        r10_port_engine_route
-r10                       port_engine               478a6a7                   routed                    +0.9                      0.0                       +1.0                      0                         0                         74,929 cells              r10_port_engine_route
-t10a                      hasel_dsc                 217c9b9                   placement                 +180.7                    0.0                       -39.1                     ..                        ..                        20,447 cells              t10_hasel_dsc_trees
-t10a                      hasel_dsc                 217c9b9                   clock trees               +204.0                    0.0                       +4.0                      ..                        ..                        24,174 cells              t10_hasel_dsc_trees
-t10e                      hasel_dsc                 d66df80                   clock trees               +147.3                    0.0                       +8.9                      ..                        ..                        23,611 cells              t10_hasel_dsc_trees
-t10                       hasel_dsc                 6a25202                   placement                 +180.9                    0.0                       -39.1                     ..                        ..                        20,447 cells              t10_hasel_dsc_route
-t10                       hasel_dsc                 6a25202                   clock trees               +154.0                    0.0                       +8.9                      ..                        ..                        23,573 cells              t10_hasel_dsc_route
-t10                       hasel_dsc                 6a25202                   global route              +113.1                    0.0                       +6.9                      0                         ..                        23,868 cells              t10_hasel_dsc_route
-t10                       hasel_dsc                 6a25202                   routed, flat              +2.1                      0.0                       +1.1                      0                         0                         24,387 cells              t10_hasel_dsc_route
-rel1                      port_engine               fb54e33                   routed                    +0.9                      0.0                       +1.0                      0                         0                         74,929 cells              rel1_port_engine_signoff
-rel1                      port_engine               fb54e33                   sign-off                  +0.9                      0.0                       +1.0                      ..                        0                         21,181 core               rel1_port_engine_signoff
-rel1                      hasel_dsc                 fb54e33                   routed, flat              +2.1                      0.0                       +1.1                      0                         0                         24,387 cells              rel1_hasel_dsc_signoff
-rel1                      hasel_dsc                 fb54e33                   sign-off                  -9.8                      ..                        -11.1                     ..                        0                         ..                        rel1_hasel_dsc_signoff
-========================  ========================  ========================  ========================  ========================  ========================  ========================  ========================  ========================  ========================  ========================
+====  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
+Run   Level        RTL      Stage           WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)     Record
+====  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
+r1    port_engine  8fb761a  synthesis       ..        ..        ..      ..        ..     12,533 cells   r1_port_engine_synthesis
+r2    port_engine  91b75df  placement       -17.2     -559.2    ..      ..        ..     14,944 design  r2_port_engine_place
+r2    hasel_dsc    91b75df  placement       -1,262.7  -9,912.2  ..      ..        ..     779.8 x 294.0  r2_hasel_dsc_place
+r3    port_engine  b16f19a  placement       -22.7     -288.2    ..      ..        ..     107,360 cells  r3_port_engine_route
+r3    port_engine  b16f19a  clock trees     -78.8     -4,097.2  +7.7    ..        ..     110,471 cells  r3_port_engine_route
+r3    port_engine  b16f19a  global route    -83.9     -3,019.9  +10.0   0         ..     110,754 cells  r3_port_engine_route
+r3    port_engine  b16f19a  routed          -71.7     -807.2    -55.6   0         0      15,314 design  r3_port_engine_route
+r3    hasel_dsc    e013ab9  placement       +37.9     0.0       -78.7   ..        ..     786.1 x 295.1  r3_hasel_dsc_route
+r3    hasel_dsc    e013ab9  clock trees     -72.9     -286.0    -141.0  ..        ..     786.1 x 295.1  r3_hasel_dsc_route
+r3    hasel_dsc    e013ab9  global route    -133.2    -293.5    -129.8  0         ..     786.1 x 295.1  r3_hasel_dsc_route
+r3    hasel_dsc    e013ab9  detailed route  ..        ..        ..      0         1,032  786.1 x 295.1  r3_hasel_dsc_route
+r3    port_engine  b16f19a  sign-off        -373.7    ..        -90.7   ..        0      27,447 core    r3_port_engine_signoff
+r4    port_engine  4954df6  placement       -2.5      -18.7     ..      ..        ..     74,833 cells   r4_port_engine_cts
+r4    port_engine  4954df6  clock trees     +2.0      0.0       +6.3    ..        ..     81,556 cells   r4_port_engine_cts
+r5    port_engine  507ed89  placement       -7.7      -331.0    ..      ..        ..     70,972 cells   r5_port_engine_route
+r5    port_engine  507ed89  clock trees     +2.6      0.0       +7.0    ..        ..     75,687 cells   r5_port_engine_route
+r5    port_engine  507ed89  global route    -3.1      -19.2     +9.7    0         ..     76,036 cells   r5_port_engine_route
+r5    port_engine  507ed89  routed          +2.9      0.0       +0.5    0         0      76,036 cells   r5_port_engine_route
+r5    port_engine  507ed89  sign-off        -48.1     -836.2    -41.0   ..        0      21,181 core    r5_port_engine_signoff
+t5    hasel_dsc    598b688  placement       +123.8    0.0       -72.4   ..        ..     696.3 x 277.0  t5_hasel_dsc_route
+t5    hasel_dsc    598b688  clock trees     +22.4     0.0       +5.8    ..        ..     696.3 x 277.0  t5_hasel_dsc_route
+t5    hasel_dsc    598b688  global route    -0.4      -0.4      -31.8   0         ..     696.3 x 277.0  t5_hasel_dsc_route
+t5b   hasel_dsc    598b688  clock trees     +22.4     0.0       +3.7    ..        ..     696.3 x 277.0  t5_hasel_dsc_route
+t5b   hasel_dsc    598b688  global route    +14.3     0.0       +9.8    0         ..     696.3 x 277.0  t5_hasel_dsc_route
+t5b   hasel_dsc    598b688  routed          +51.9     0.0       -10.6   0         0      696.3 x 277.0  t5_hasel_dsc_route
+t6    hasel_dsc    14700a2  placement       +155.9    0.0       -39.1   ..        ..     19,979 cells   t6_hasel_dsc_route
+t6    hasel_dsc    14700a2  clock trees     +68.6     0.0       +6.7    ..        ..     696.3 x 277.0  t6_hasel_dsc_route
+t6    hasel_dsc    14700a2  global route    +7.0      0.0       +9.7    0         ..     24,412 cells   t6_hasel_dsc_route
+t6    hasel_dsc    14700a2  routed          +23.9     0.0       -4.6    0         0      24,412 cells   t6_hasel_dsc_route
+r6    port_engine  507ed89  placement       -2.2      -21.7     -9.8    ..        ..     71,004 cells   r6_port_engine_route
+r6    port_engine  507ed89  clock trees     -0.0      -0.0      +7.2    ..        ..     76,274 cells   r6_port_engine_route
+r6    port_engine  507ed89  global route    +1.1      0.0       +9.1    0         ..     76,611 cells   r6_port_engine_route
+r6    port_engine  507ed89  routed          +12.6     0.0       +0.7    0         0      76,611 cells   r6_port_engine_route
+r6    port_engine  507ed89  sign-off        -46.9     -801.4    -43.6   ..        1      21,181 core    r6_port_engine_route
+t7    hasel_dsc    12c0179  placement       +180.1    0.0       -39.1   ..        ..     20,477 cells   t7_hasel_dsc_route
+t7    hasel_dsc    12c0179  clock trees     +127.5    0.0       +7.9    ..        ..     24,980 cells   t7_hasel_dsc_route
+t7    hasel_dsc    12c0179  global route    +108.9    0.0       +9.2    0         ..     25,349 cells   t7_hasel_dsc_route
+t7b   hasel_dsc    54ab8d3  placement       +177.9    0.0       -39.0   ..        ..     20,484 cells   t7_hasel_dsc_route
+t7b   hasel_dsc    54ab8d3  clock trees     +127.3    0.0       +7.1    ..        ..     24,948 cells   t7_hasel_dsc_route
+t7b   hasel_dsc    54ab8d3  global route    +113.6    0.0       +9.7    0         ..     25,181 cells   t7_hasel_dsc_route
+t7b   hasel_dsc    54ab8d3  routed          +127.3    0.0       -7.8    0         0      25,181 cells   t7_hasel_dsc_route
+t7b   hasel_dsc    54ab8d3  sign-off        -12.9     -782.5    -14.0   ..        0      25,181 cells   t7b_hasel_dsc_signoff
+t7c   hasel_dsc    54ab8d3  ECO round 1     +128.1    0.0       +1.6    0         0      25,532 cells   t7b_hasel_dsc_signoff
+t7d   hasel_dsc    54ab8d3  ECO round 2     +128.1    0.0       +3.6    0         0      25,565 cells   t7b_hasel_dsc_signoff
+t7d   hasel_dsc    54ab8d3  sign-off        -12.9     -782.5    -14.0   ..        0      25,565 cells   t7b_hasel_dsc_signoff
+r8    port_engine  f0241dc  placement       +5.6      0.0       -9.8    ..        ..     72,045 cells   r8_port_engine_stage
+r8c   port_engine  f0241dc  clock trees     +0.3      0.0       +10.0   ..        ..     74,588 cells   r8_port_engine_stage
+r9    port_engine  637de8c  placement       +4.8      0.0       -9.8    ..        ..     72,036 cells   r9_port_engine_route
+r9    port_engine  637de8c  clock trees     +0.1      0.0       +8.8    ..        ..     74,664 cells   r9_port_engine_route
+r9    port_engine  637de8c  global route    +1.7      0.0       +10.0   0         ..     74,973 cells   r9_port_engine_route
+r9    port_engine  637de8c  routed          -2.9      -18.9     +3.0    0         0      74,973 cells   r9_port_engine_route
+t9    hasel_dsc    637de8c  placement       +175.9    0.0       -39.1   ..        ..     20,386 cells   t9_hasel_dsc_route
+t9    hasel_dsc    637de8c  clock trees     +222.4    0.0       +3.2    ..        ..     24,048 cells   t9_hasel_dsc_route
+t9    hasel_dsc    637de8c  global route    +206.6    0.0       +8.9    0         ..     24,415 cells   t9_hasel_dsc_route
+t9    hasel_dsc    637de8c  routed, flat    -0.4      -1.5      +4.0    0         0      24,415 cells   t9_hasel_dsc_route
+r10   port_engine  478a6a7  placement       -2.8      -17.6     -9.7    ..        ..     73,507 cells   r10_port_engine_route
+r10   port_engine  478a6a7  clock trees     +0.9      0.0       +9.8    ..        ..     74,724 cells   r10_port_engine_route
+r10   port_engine  478a6a7  global route    -1.5      -2.5      +10.0   0         ..     ..             r10_port_engine_route
+r10   port_engine  478a6a7  routed          +0.9      0.0       +1.0    0         0      74,929 cells   r10_port_engine_route
+t10a  hasel_dsc    217c9b9  placement       +180.7    0.0       -39.1   ..        ..     20,447 cells   t10_hasel_dsc_trees
+t10a  hasel_dsc    217c9b9  clock trees     +204.0    0.0       +4.0    ..        ..     24,174 cells   t10_hasel_dsc_trees
+t10e  hasel_dsc    d66df80  clock trees     +147.3    0.0       +8.9    ..        ..     23,611 cells   t10_hasel_dsc_trees
+t10   hasel_dsc    6a25202  placement       +180.9    0.0       -39.1   ..        ..     20,447 cells   t10_hasel_dsc_route
+t10   hasel_dsc    6a25202  clock trees     +154.0    0.0       +8.9    ..        ..     23,573 cells   t10_hasel_dsc_route
+t10   hasel_dsc    6a25202  global route    +113.1    0.0       +6.9    0         ..     23,868 cells   t10_hasel_dsc_route
+t10   hasel_dsc    6a25202  routed, flat    +2.1      0.0       +1.1    0         0      24,387 cells   t10_hasel_dsc_route
+rel1  port_engine  fb54e33  routed          +0.9      0.0       +1.0    0         0      74,929 cells   rel1_port_engine_signoff
+rel1  port_engine  fb54e33  sign-off        +0.9      0.0       +1.0    ..        0      21,181 core    rel1_port_engine_signoff
+rel1  hasel_dsc    fb54e33  routed, flat    +2.1      0.0       +1.1    0         0      24,387 cells   rel1_hasel_dsc_signoff
+rel1  hasel_dsc    fb54e33  sign-off        -9.8      ..        -11.1   ..        0      ..             rel1_hasel_dsc_signoff
+====  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
 
 In r2 the partition's WNS is that of clk_core, and its TNS includes one scan input of the transmit chain
 (-491.6 ps) that only the flow's own sessions time. The top's WNS comes from scan inputs that cross

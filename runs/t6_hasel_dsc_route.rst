@@ -11,18 +11,18 @@ stale after later edits to shared stage scripts.
 
 .. image:: t6_hasel_dsc_route.png
 
-=========================================  =========================================  =========================================
-Figure                                     t5b (r4 early views)                       t6 (r5 views)
-=========================================  =========================================  =========================================
-Top cells, routed                          25,225                                     24,412
-clk_core setup, routed, SS                 +51.9 ps                                   +23.9 ps
-Hold, routed, FF                           -10.6 ps                                   -4.6 ps (scan inputs)
-Hold buffers                               3,607                                      3,052
-Trunk at the partition pins, SS            486-494 ps                                 481-505 ps
-clk_core skew / insertion, SS (all flops)  101.6 / 958.2 ps                           120.2 / 854.1 ps
-clk_core skew / insertion, FF (all flops)  80.4 / 595.4 ps                            77.7 / 538.1 ps
-Overflow / markers                         0 / 0                                      0 / 0
-=========================================  =========================================  =========================================
+=========================================  ====================  =====================
+Figure                                     t5b (r4 early views)  t6 (r5 views)
+=========================================  ====================  =====================
+Top cells, routed                          25,225                24,412
+clk_core setup, routed, SS                 +51.9 ps              +23.9 ps
+Hold, routed, FF                           -10.6 ps              -4.6 ps (scan inputs)
+Hold buffers                               3,607                 3,052
+Trunk at the partition pins, SS            486-494 ps            481-505 ps
+clk_core skew / insertion, SS (all flops)  101.6 / 958.2 ps      120.2 / 854.1 ps
+clk_core skew / insertion, FF (all flops)  80.4 / 595.4 ps       77.7 / 538.1 ps
+Overflow / markers                         0 / 0                 0 / 0
+=========================================  ====================  =====================
 
 Sign-off's layout group on t6 (``--only placement,macros,grid,routing``) passed. Its timing group
 first stopped because the partition had no view at TT, which has since been added.
