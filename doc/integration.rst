@@ -379,15 +379,14 @@ their views only, read 0.89% and 0.91%.
 Power on the testbench's workload run (12 bpp, full-range noise, every port
 at 510 Mpx/s, 15.1 us), at TT:
 
-===============================================  ==========  ==========
-Part                                             mW          Run
-===============================================  ==========  ==========
-Each partition                                   35.13       rel1
-Top, with the partitions by their views only     72.3        t10
-Top logic (clock 2.4, flops 2.6, gates 2.5)      7.4         t7b
-Top memories (12 macros)                         63.6        t7b
-Block, with the partitions' own runs             201.7       t7b
-===============================================  ==========  ==========
+=================================================  ==========  ==========
+Part                                               mW          Run
+=================================================  ==========  ==========
+Each partition                                     35.13       rel1
+Top's own cells (clock 3.5, flops 2.6, gates 2.6)  8.73        rel1
+Top memories (12 macros)                           63.57       rel1
+Block, with the partitions' own runs               212.82      rel1
+=================================================  ==========  ==========
 
 
 Test
@@ -485,20 +484,23 @@ not in that list.
      - Figure
      - Run
    * - PHY window at the top through the partition's view
-     - Sign-off times the top through the partition's Liberty view, whose
-       data and forwarded-clock arcs each start at ``tx_clk``, so the common
-       tree that the partition's own check credits (about 23 ps at SS) is
-       lost: -9.8 ps of setup and -11.1 ps of hold at SS, -4.8 / -2.9 ps at TT, -1.2 ps of setup at FF on the 72 pins. Flat across both levels every pin
-       passes (see PHY interface).
+     - Sign-off times the top with each partition as a macro of its Liberty
+       view. The view's arcs from ``tx_clk`` to each PHY pin and to
+       ``fwd_clk`` both carry the partition's ``tx_clk`` tree up to the
+       stage's leaf, so the common path that the partition's own check
+       credits (22.2 ps at SS) is lost: -9.8 ps of setup and -11.1 ps of hold
+       at SS, -4.8 / -2.9 ps at TT, -1.2 ps of setup at FF on the 72 pins.
+       Flat across both levels every pin passes (see PHY interface).
      - rel1 sign-off; rel1 (flat)
-   * - LEF abstract of the release run
-     - rel1's views were written by the abstract script of fb54e33, whose
-       obstructions cover the whole 696.33 x 279.18 um box on every layer up
-       to M9, the notch included. The release commit's script leaves the
-       notch and M8 and M9 free; run on rel1's routed top it gives the
-       abstract described under Pins, and ``make views`` at the release
-       commit writes it in place of rel1's (the stage reruns on the changed
-       script).
+   * - Views rewritten after the release run
+     - ``make signoff`` at fb54e33 wrote rel1's top abstract with
+       obstructions over the whole 696.33 x 279.18 um box on every layer up
+       to M9. ``make views RUN=rel1`` with the release commit's abstract
+       script wrote the views again from the same routed databases: the
+       top's obstructions fitted to the L outline and M8 and M9 left free,
+       as described under Pins; the partition's LEF and Liberty views came
+       out the same as before, byte for byte. The sign-off runs read the
+       views of fb54e33.
      - rel1
    * - SRAM views
      - typical-only timing and no layout, see Views

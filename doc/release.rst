@@ -1,19 +1,21 @@
-Release 1.0 (candidate)
-=======================
+Release 1.0
+===========
 
 Release 1.0 hands over ``hasel_dsc``, the four-port, eight-slice DSC encoder,
 as one hard macro with four copies of the hardened partition ``port_engine``
-inside, built in ASAP7 at 900 MHz. This note is a candidate: release 1.0 is
-committed and tagged once the release run's top sign-off has reported. Every figure in this note comes from the
-release run rel1, made from commit fb54e33.
+inside, built in ASAP7 at 900 MHz. Every figure in this note comes from the
+release run rel1, made from commit fb54e33. The release commit, tagged
+``v1.0``, adds the documents of this note, the abstract script that writes
+the top's LEF with its obstructions fitted to the outline, and a fix to the
+top's ECO stage: a round with nothing to repair now dates its output, so a
+later make does not run that round again. Neither changes a database.
 
 **The partition is signed off; the block is not.** The partition's sign-off
-run ended SIGNOFF PASS. The top's ended SIGNOFF nothing yet: when this note was written it had passed 27 checks, with
-slack open on the one item that stands on the project's pending list, the
+run ended SIGNOFF PASS. The top's ended SIGNOFF OPEN: 28 checks passed, and
+slack is open on the one item that stands on the project's pending list, the
 PHY pins' window timed through the partition's Liberty view (Known
-limitations), and its DRC and levels items had not reported.
-Flat timing across both levels, the project's own check, holds every PHY pin
-within the window at SS and FF.
+limitations). Flat timing across both levels, the project's own check,
+holds every PHY pin within the window at SS and FF.
 
 
 Release run
@@ -25,15 +27,19 @@ CHECK_THREADS=4``: synthesis to GDS of the partition, its views and its
 sign-off beside the top's build, the top with the ECO rounds of make's default
 chain, the top's sign-off, the project's checks and the hand-off views. The
 sign-off runs are the ordinary ones; with ``--release`` the sign-off command
-would fail the top on its open item. The run started at 15:32 and ended at
-had not ended when this note was written (the top's DRC, 21:15) (records under runs/, rel1_*).
+would fail the top on its open item. The run started at 15:32. The top's
+sign-off, started at 19:30, was stopped in its DRC item when every job on
+the machine was stopped, and was run again alone on the same build folder
+and commit, with 10 sign-off cores, from 21:39 to 22:54. The partition's
+sign-off took 59 minutes beside the top's build, and the top's 75 minutes
+(records under runs/, rel1_*).
 
 =======================================  =====================================
 Item                                     Release run rel1
 =======================================  =====================================
 Commit of the figures                    fb54e33
 Partition sign-off                       SIGNOFF PASS, 28 checks
-Top sign-off                             27 passed, slack open; DRC, levels running
+Top sign-off                             SIGNOFF OPEN, 28 checks passed, slack open
 Project checks (``make checks``)         every check passes
 =======================================  =====================================
 
@@ -58,8 +64,8 @@ PHY setup / hold at the rising edge, flat      500 ps each          at least 642
 ``tx_clk`` skew and insertion, SS, flat        80 ps, 350 ps        51.1 ps, 205.0 ps
 ``clk_core`` insertion, nominal mean           (reported)           444.8 / 361.8 / 318.5 ps at SS / TT / FF
 Static IR drop, worst rail                     1.0% + 2.0%          partition 0.67%, top 1.11% (VDD); block 1.73% at most
-Power on the workload run, TT                  (reported)           35.13 mW a partition, top not yet recorded
-DRC and LVS                                    clean                partition pass; top LVS pass, DRC running
+Power on the workload run, TT                  (reported)           212.82 mW the block, 35.13 mW a partition
+DRC and LVS                                    clean                pass at both levels
 SLVT share                                     32% at most          17.5% partition, 16.3% top
 Scan                                           700 flops a chain    23 + 104 chains flush, at most 568 flops
 =============================================  ===================  ==========================================
@@ -83,18 +89,24 @@ Known limitations
 -----------------
 
 * **PHY window at the top through the partition's view** (the project's
-  pending list). Sign-off times the top through the partition's Liberty
-  view, whose data and forwarded-clock arcs each start at ``tx_clk``; the
-  common clock tree that the partition's own check credits (about 23 ps at
-  SS) is lost there, and the 72 PHY pins miss: -9.8 ps of setup and -11.1 ps of hold at SS, -4.8 / -2.9 ps at TT, -1.2 ps of setup at FF. Flat timing
-  across both levels, which keeps that credit, holds every pin. The plan's
-  next step, the pin flops and their chain in the top's band, would let the
-  top time the window on its own cells; it changes the partition's ports and
-  needs its own review. Until then the block is not signed off.
-* **LEF abstract of the release run.** rel1's views were written by the
-  abstract script of fb54e33, which covers the whole bounding box up to M9.
-  The release commit's script leaves the notch and M8 and M9 free; ``make
-  views`` at the release commit rewrites rel1's abstract with it.
+  pending list). Sign-off times the top with each partition as a macro of
+  its Liberty view. The view's arcs from ``tx_clk`` to each pin and to
+  ``fwd_clk`` are about 223 ps long at SS and both carry the partition's
+  ``tx_clk`` tree up to the stage's leaf, so the top's derates on them take
+  22.4 ps of the window that the partition's own check gives back as common
+  path. The 72 PHY pins miss by 9.8 ps of setup and 11.1 ps of hold at SS,
+  4.8 / 2.9 ps at TT and 1.2 ps of setup at FF. Flat timing across both
+  levels, which keeps that credit, holds every pin. Three output stages were
+  built and routed (r6, r9 and r10), and none held the window through the
+  view. The next stage, with the pin flops, their chain and their leaf in
+  the top's band on the top's own ``tx_clk`` tree, would let the top time
+  the window on its own cells; it changes the partition's ports and needs
+  its own review. Until then the block is not signed off.
+* **LEF abstract of the release run.** ``make signoff`` at fb54e33 wrote
+  rel1's views with an abstract whose obstructions cover the whole bounding
+  box up to M9. ``make views RUN=rel1`` at the release commit wrote them
+  again from the same databases, with the top's obstructions fitted to its
+  L-shaped outline and M8 and M9 left free.
 * **SRAM views.** The 20 memories are the kit's abstract memories with one
   typical view and no layout; timing, power and IR figures that rest on them
   are estimates.

@@ -70,6 +70,6 @@ Left to the project
 
 Sign-off names the PHY outputs' multicycle paths (constraints/port_engine.func.sdc, the two
 ``set_multicycle_path`` lines of the window) as in need of the project's proof or assertion;
-the testbench's window assertion covers them (doc/design_review.rst). The DRC deck ran on 48 of
+the testbench's window assertion covers them (*Design review*). The DRC deck ran on 48 of
 the die's 238 windows, and 16,643 markers in 14 rules that stock blocks break too are not judged.
 The rate buffers' power and timing rest on their typical-only views.

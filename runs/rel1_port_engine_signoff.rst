@@ -78,5 +78,5 @@ Left to the project
 -------------------
 
 As on r10: the PHY outputs' multicycle paths are covered by the testbench's window assertion
-(doc/design_review.rst); the rate buffers' power and timing rest on their typical-only views; the
+(*Design review*); the rate buffers' power and timing rest on their typical-only views; the
 DRC markers in the rules that stock blocks break are not judged.

@@ -77,7 +77,7 @@ t10   hasel_dsc    6a25202  routed, flat    +2.1      0.0       +1.1    0       
 rel1  port_engine  fb54e33  routed          +0.9      0.0       +1.0    0         0      74,929 cells   rel1_port_engine_signoff
 rel1  port_engine  fb54e33  sign-off        +0.9      0.0       +1.0    ..        0      21,181 core    rel1_port_engine_signoff
 rel1  hasel_dsc    fb54e33  routed, flat    +2.1      0.0       +1.1    0         0      24,387 cells   rel1_hasel_dsc_signoff
-rel1  hasel_dsc    fb54e33  sign-off        -9.8      ..        -11.1   ..        0      ..             rel1_hasel_dsc_signoff
+rel1  hasel_dsc    fb54e33  sign-off        -9.8      ..        -11.1   ..        0      190,206 core   rel1_hasel_dsc_signoff
 ====  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
 
 In r2 the partition's WNS is that of clk_core, and its TNS includes one scan input of the transmit chain
@@ -149,6 +149,8 @@ ECO rounds included). Its routed row is flat timing of both levels at SS after t
 rel1 is the release run of release 1.0: ``make -j2 signoff RUN=rel1`` from a clean clone of fb54e33
 with an empty build folder, both levels in one folder with make's default chain. The partition's
 stage inputs are those of r10 and the top's those of t10, and with the thread count pinned the run
-repeated both to the same netlists. Its partition rows are the partition's sign-off (the PHY
-window against 23 ps at SS); its top rows are flat timing of both levels at SS (the PHY window)
-and the top's sign-off, whose worst setup and hold are the PHY pins through the partition's view.
+repeated both to the same netlists. Its partition rows are the partition's sign-off (the PHY window
+against 23 ps at SS); its top rows are flat timing of both levels at SS (the PHY window) and the
+top's sign-off, whose worst setup and hold are the PHY pins through the partition's view. The top's
+sign-off was stopped in its DRC item with every other job on the machine and run again alone on the
+same build and commit; it ended SIGNOFF OPEN with slack the one open item.

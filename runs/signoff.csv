@@ -11,7 +11,7 @@ hasel_dsc,hold_slack_ns,-0.01111
 hasel_dsc,max_delays_ns,11.111
 hasel_dsc,multicycles,-1
 hasel_dsc,period_ns,1.111
-hasel_dsc,power_mw,72.3019
+hasel_dsc,power_mw,212.818
 hasel_dsc,setup_slack_ns,-0.009763
 hasel_dsc,synth_cells,17186
 hasel_dsc,timed_endpoints,25338

@@ -78,7 +78,9 @@ set capacitance_misses [sta::max_capacitance_violation_count]
 puts [format "eco: input has worst hold %.1f ps, %d slew and %d capacitance misses" \
   $worst_hold $slew_misses $capacitance_misses]
 if {$worst_hold >= 0 && $slew_misses == 0 && $capacitance_misses == 0} {
+  # file copy keeps the input's time, which would leave the output older than its stamp
   file copy -force $::env(STAGE_IN) $output
+  file mtime $output [clock seconds]
   puts "eco: nothing to repair, input passed on as $output"
   exit
 }

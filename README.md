@@ -7,48 +7,47 @@ four PHY lane groups of 16 data and 2 control bits with a forwarded clock. It is
 and twelve SRAM macros of its own (four input FIFOs and eight line buffers); each partition holds
 two rate-buffer macros.
 
-![the top with its four partitions after routing, release run rel1](runs/rel1_hasel_dsc_route.png)
+<img src="runs/rel1_hasel_dsc_route.png" width="640" alt="the top with its four partitions after routing, release run rel1">
 
-**Release 1.0** (doc/release.rst, a candidate until the release run's top sign-off has
-reported) comes from the release run rel1: `make -j2 signoff` from a clean
-clone of fb54e33 with an empty build folder. Every figure below names its run; the table's come
-from rel1.
+**Release 1.0** (the release note in doc/, *Release 1.0*) comes from the release run rel1:
+`make -j2 signoff` from a clean clone of fb54e33 with an empty build folder. Every figure below
+names its run; the table's come from rel1. The release commit is tagged `v1.0`.
 
-The partition `port_engine` is **signed off**: its whole sign-off run in rel1 ended SIGNOFF PASS.
-The top `hasel_dsc` is **not signed off**: its sign-off run in rel1 had passed 27 checks, with slack
-open on the 72 PHY pins as timed through the partition's Liberty view (the project's pending
-list), when this README was written; its DRC (306 of 392 windows done) and levels items had not
-reported yet, so the top's verdict and power are not recorded here. Flat timing across both
-levels, the project's own check on the same build, holds every PHY pin in the 25 ps window at SS
-and FF, and meets every other target of the specification.
+**The design is not signed off.** The partition `port_engine` is signed off: its whole sign-off
+run in rel1 ended SIGNOFF PASS. The top `hasel_dsc` ended SIGNOFF OPEN: 28 checks passed, levels
+and DRC among them, and slack is open on the 72 PHY pins as timed through the partition's Liberty
+view, the one item on the project's pending list. Flat timing across both levels, the project's
+own check on the same build, holds every PHY pin in the 25 ps window at SS and FF, and meets
+every other target of the specification.
 
 - **PHY window.** Each PHY pin comes from an SLVT flop on the forwarded clock's own leaf, and the
-  forwarded clock from an INVx1 and a delay cell on the same leaf (doc/plan.rst, *Output stage and
-  forwarded clock*). The partition meets its 23 ps share at SS (+0.9 / +1.0 ps); flat on rel1 all
-  72 pins of the four ports hold the 25 ps window at SS (+2.1 / +1.1 ps) and at FF, with at
-  least 642.4 / 682.5 ps of the PHY's own setup and hold.
+  forwarded clock from an INVx1 and a delay cell on the same leaf (the specification,
+  *Output stage and forwarded clock*). The partition meets its 23 ps share at SS (+0.9 / +1.0 ps);
+  flat on rel1 all 72 pins of the four ports hold the 25 ps window at SS (+2.1 / +1.1 ps) and at
+  FF, with at least 642.4 / 682.5 ps of the PHY's own setup and hold.
 - **clk_core across the die.** The clock pin is on the south edge between partitions 1 and 2,
-  and the top's registers have a tree of their own built like the partition's (doc/plan.rst,
-  *Clocking*): flat at SS, 513.1 ps insertion and 85.7 ps skew over 53,943 flops.
+  and the top's registers have a tree of their own built like the partition's (the
+  specification, *Clocking*): flat at SS, 513.1 ps insertion and 85.7 ps skew over 53,943 flops.
 - **One build, both levels.** `make -j2 signoff` builds both levels in one folder, signs off the
   partition beside the top's build, then the top, the project's checks and the hand-off views.
   The GDS carries one fixed date, so the top's levels check finds the partition's run by digest.
 
 ## Targets and measured results
 
-Runs are recorded in runs/runs.rst. rel1 is the release run from fb54e33: the partition built
+Runs are recorded under runs/ (*Runs*). rel1 is the release run from fb54e33: the partition built
 from the RTL and flow of 478a6a7 (as r10), the top from the flow of 6a25202 (as t10), with make's
 default ECO rounds (two repaired, the third found nothing); with the thread count pinned it
-repeated r10 and t10 to the same netlists. Flat figures are the project's checks on rel1
-(`make checks`, part of `make signoff`).
+repeated r10 and t10 to the same netlists. The top's sign-off, stopped in its DRC item when
+every job on the machine was stopped, was run again alone on the same build and commit. Flat
+figures are the project's checks on rel1 (`make checks`, part of `make signoff`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained pixel rate, slowest port | 510 Mpx/s | 510 Mpx/s (12 bpp, full-range noise); the bench fails below 510 | rel1 sign-off, both levels |
-| Bench on the RTL | every run, under 40 s | 12 of 12 runs pass in 33.4 s (partition's run) | rel1 sign-off |
+| Bench on the RTL | every run, under 40 s | 12 of 12 runs pass, in 33.4 s in the partition's run and 24.2 s in the top's | rel1 sign-off |
 | Gate-level bench | every run, 4 starts, synthesized and final netlists | partition 24 of 24, top 24 of 24 | rel1 sign-off |
-| Coverage, lines / branches | 90% / 90% | partition 99.4% / 99.1% | rel1 sign-off |
-| Mutants, top-level draw | 85% of 30, 70% of 20 control | both bars pass (t10, the same RTL: 27 of 30, 20 of 20) | rel1 sign-off |
+| Coverage, lines / branches | 90% / 90% | partition 99.4% / 99.1%, top 99.5% / 99.2% | rel1 sign-off |
+| Mutants, top-level draw | 85% of 30, 70% of 20 control | 27 of 30 (90.0%), 20 of 20 | rel1 sign-off |
 | Mutants, partition-level draw | 85% of 30, 70% of 20 control | 28 of 30, 16 of 20 | rel1 sign-off |
 | Partition cells (synthesis) | 84,000 at most (1.5 x 56,000), 28,000 planned | 73,276 with buffers and ties (68,491 without; 74,929 routed) | rel1 sign-off |
 | Top cells (synthesis, own logic) | 45,000 at most, 15,000 planned | 17,186 (24,387 routed with the ECO rounds); the same synthesized netlist as t10 | rel1 sign-off |
@@ -59,12 +58,12 @@ repeated r10 and t10 to the same netlists. Flat figures are the project's checks
 | Flat timing across both levels | 0 | every group passes at SS and FF; clk_core +13.4 ps setup at SS, +2.3 ps hold at FF | rel1, `check-flat` |
 | clk_core skew / insertion | 100 / 600 ps | 85.7 / 513.1 ps across the top and all partitions (SS, flat, 53,943 flops) | rel1, `check-flat` |
 | tx_clk skew / insertion | 80 / 350 ps | 51.1 / 205.0 ps (SS, flat, worst port) | rel1, `check-flat` |
-| Top setup and hold, sign-off | 0, both modes | every check passes but the 72 PHY pins through the partition's Liberty view: -9.8 / -11.1 ps at SS, -4.8 / -2.9 ps at TT, -1.2 ps setup at FF (flat, every pin passes) | rel1 sign-off |
-| Clock-pin slew at TT | 60 ps | partition 56.6 ps, top passes (clocks, 19 of 19 items) | rel1 sign-off |
+| Top setup and hold, sign-off | 0, both modes | **open**: every check passes but the 72 PHY pins through the partition's Liberty view, -9.8 / -11.1 ps at SS, -4.8 / -2.9 ps at TT, -1.2 ps setup at FF (flat, every pin passes) | rel1 sign-off |
+| Clock-pin slew at TT | 60 ps | partition 56.6 ps, top 58.2 ps | rel1 sign-off |
 | Data slew at SS | 320 ps | passes at both levels (electrical) | rel1 sign-off |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.67% (worst rail); top 1.11% VDD / 1.06% VSS with the partitions' own runs (block 1.72% / 1.73% of 3%) | rel1 sign-off |
-| Power, workload run at TT | (none) | 35.1 mW a partition; the top's figure, with each partition counted at its own run's 35.13 mW, is written when its run ends, which had not happened when this was written | rel1 sign-off |
-| DRC / LVS | clean | partition: DRC and LVS pass; top: LVS passes, DRC had not reported when this was written (t10, the same top: pass) | rel1 sign-off |
+| Power, workload run at TT | (none) | block 212.8 mW: 35.13 mW a partition, 63.6 mW in the top's 12 memories (typical views, an estimate), 8.7 mW in the top's own cells | rel1 sign-off |
+| DRC / LVS | clean | DRC and LVS pass at both levels (the deck on a fifth of each die's windows) | rel1 sign-off |
 | SLVT share | 32% at most | 17.5% partition, 16.3% top | rel1, `check-cell-mix` |
 | Scan chains | 700 flops at most | 23 partition chains, 104 top chains flushed, at most 568 flops a chain | rel1, `check-scan-flush` |
 | Four-state reset simulation | no control output unknown | 42 of 42 outputs known | rel1, `check-reset-x` |
@@ -85,19 +84,19 @@ those macros have typical views only and are our own behavioural models.
   for 23 chains a partition and 104 at the top.
 - Self-checking top-level testbench: twelve runs covering every serious review finding; both
   mutant draws meet their bars, and every survivor is killed by a test, proved equivalent by
-  `make proofs`, or argued in doc/design_review.rst (*Surviving mutants*).
+  `make proofs`, or argued in the design review (*Surviving mutants*).
 - Constraints for both modes and levels; ORFS synthesis and own Tcl stages for floorplan, power
   grid, placement, scan, clock trees (the partition's clk_core tree, the top's trunk and the top's
   register tree of our own), routing, route repair, fill, GDS and views, and the top's ECO rounds
   in the default chain.
 - **port_engine is signed off**: its whole sign-off run in the release run rel1 ended SIGNOFF
-  PASS (runs/rel1_port_engine_signoff.rst), as r10's had.
+  PASS (its run record, *rel1 sign-off: port_engine signed off in the release run*), as r10's had.
 - The top's levels check: the GDS carries one fixed date, so a stream made again keeps its
   digest, and one `make signoff` builds and judges both levels in one folder; in rel1 the top's
   levels item passed on the partition's run.
 - The PHY window: flat on rel1 every pin of the four ports holds ±25 ps at SS and FF.
 - The clk_core tree: 513.1 ps insertion and 85.7 ps skew flat at SS over every flop of both
-  levels, with the clock pin on the south edge (doc/integration.rst gives the pin).
+  levels, with the clock pin on the south edge (the integration notes give the pin).
 - Flat timing across both levels passes at SS and FF after the ECO rounds of make's default
   chain; the top's slews (the rst_core_n net) pass in sign-off.
 - The project's own checks beside sign-off (`make checks`), each seen to fail on its case
@@ -110,19 +109,23 @@ those macros have typical views only and are our own behavioural models.
 
 Each open item that the sign-off command judges stands in signoff/pending with its figure.
 
-- **PHY window at the top through the partition's view.** Sign-off times the top through the
-  partition's Liberty view, whose data and forwarded-clock arcs each start at the `tx_clk` pin,
-  so the 23.4 ps of common tree that the partition's own check credits is lost: the 72 PHY pins miss by 9.8 ps of setup and 11.1 ps of hold at SS there (4.8 / 2.9 ps at TT, 1.2 ps of setup at FF),
-  while flat timing across both levels passes every pin. Earlier output stages (r6 to r9) and
-  the share of the window between the levels were tried first (doc/plan.rst, *Output stage and
-  forwarded clock*). The plan's next step (the pin flops and the chain in the top's band) would
-  let the top time the window on its own cells; it changes the partition's ports and needs a
-  review. Until then the top is not signed off.
+- **PHY window at the top through the partition's view.** Sign-off times the top with each
+  partition as a macro of its Liberty view. The view's arcs from `tx_clk` to each PHY pin and to
+  `fwd_clk` are about 223 ps long at SS and both carry the partition's `tx_clk` tree up to the
+  stage's leaf, so the top's 5% derates on them take 22.4 ps of the window that the partition's
+  own check gives back as common path. The 72 PHY pins miss by 9.8 ps of setup and 11.1 ps of
+  hold at SS (4.8 / 2.9 ps at TT, 1.2 ps of setup at FF), while flat timing across both levels
+  passes every pin. Three output stages were built and routed (r6 multiplexers, r9 flops on the
+  forwarded clock's leaf, r10 the same recentred); none held the window through the view. The
+  next stage, with the pin flops, the chain and their leaf in the top's band on the top's own
+  `tx_clk` tree, was not built (the specification, *Output stage and forwarded clock*). Until
+  then the top is not signed off.
 - **Not done.** The coding is not checked against the VESA C model, which is not on this machine.
-  CI runs its steps in five lanes; on the whole machine it passed in 845 s at the landing of
-  d0b7968 (from a clean clone held to 4 cores: 1831 s, c478800). The bench's twelve runs take
+  CI runs its steps in five lanes; on the whole machine it passed in 916 s at the landing of
+  2b394a2 (from a clean clone held to 4 cores: 1831 s, c478800). The bench's twelve runs take
   33.4 to 36.8 s, close to the 40 s limit on a loaded machine. The DRC deck runs on a fifth of
-  each die's windows, and markers in 14 rules that stock blocks break too are not judged.
+  each die's windows, and markers in the rules that stock blocks break too (14 at the partition,
+  18 at the top) are not judged.
 
 ## Using it
 
