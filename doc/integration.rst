@@ -236,14 +236,14 @@ Every input and output delay counts from the clock's arrival at one
 reference flop of the top, the one nearest the mean arrival of the top's own
 flops on that clock (the partitions' flops are not counted). The budgets
 therefore assume a chip clock tree balanced to these means, which sign-off
-measured on t7d.
+measured on rel1.
 
 ==============  ========  ========  ========
 Clock           SS (ps)   TT (ps)   FF (ps)
 ==============  ========  ========  ========
-``clk_core``    739.0     561.0     455.1
-``clk_pix``     415.9     309.0     249.9
-``pclk``        378.2     281.0     228.1
+``clk_core``    419.5     341.7     301.0
+``clk_pix``     402.0     300.2     244.1
+``pclk``        341.8     251.2     201.6
 ==============  ========  ========  ========
 
 The top has no ``tx_clk`` flops of its own, so the ``tx_clk<p>`` chain ports
