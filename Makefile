@@ -19,7 +19,7 @@ PROJECT_ROOT := $(CURDIR)
 export FLOW_HOME THREADS FLOW_CI
 
 LEVEL_STAGES := synth floorplan pdn place cts groute droute final reports gds views
-.PHONY: all synth floorplan place cts route final views \
+.PHONY: all trial-band synth floorplan place cts route final views \
         $(foreach stage,$(LEVEL_STAGES),port_engine-$(stage) hasel_dsc-$(stage)) \
         hasel_dsc-eco signoff signoff-design signoff-early check-floorplan check-floorplan-top ci clean FORCE
 
@@ -310,6 +310,18 @@ check-floorplan: $(PE)/4_place.odb
 check-floorplan-top: $(TOP)/4_place.odb
 	LEVEL=hasel_dsc STAGE_IN=$(TOP)/4_place.odb FLOORPLAN=$(TOP)/2_floorplan.odb RUN_DIR=$(BUILD) \
 	  PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl
+
+# What-if of the PHY output stage in the top's band, on the routed top of RUN (read only), for the
+# chain of the partition and one a delay cell shorter, at SS and FF
+TRIAL_CHAINS := INVx1+HB3xp67 INVx1+HB2xp67
+trial-band:
+	@mkdir -p $(BUILD)/trials
+	status=0; pids=; for corner in slow fast; do for chain in $(TRIAL_CHAINS); do \
+	  THREADS=2 LEVEL=hasel_dsc CORNER=$$corner CHAIN="$$(echo $$chain | tr + ' ')" STAGE_IN=$(TOP)/6_final.odb \
+	    RUN_DIR=$(BUILD) PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) -no_init -threads 2 -exit \
+	    scripts/band_trial.tcl > $(BUILD)/trials/band_$${corner}_$$chain.log 2>&1 & pids="$$pids $$!"; \
+	done; done; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^band trial: .*port 0" $(BUILD)/trials/band_*.log || status=1; exit $$status
 
 ci:
 	bash .ci/run

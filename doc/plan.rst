@@ -953,6 +953,19 @@ Two ways out were weighed on these figures.
   late as the skew wants it without costing window. The partition hands out
   the next word on ordinary ``tx_clk`` outputs, timed with a whole period.
 
+The band stage was tried as a what-if on rel1's routed top (run b1, ``make
+trial-band``): port 0's flops, chain and leaf added beside its port buffers,
+fed from the partition's pins one cycle ahead, with lumped loads on the new
+nets and the top's constraints unchanged. With the partition's chain
+(INVx1, HB3xp67) the forwarded clock comes too late once the partition's
+port buffer has left the data side, +15.7 / -6.4 ps at SS; with HB2xp67 in
+place of HB3xp67 every pin passes, +1.5 / +9.8 ps at SS and +7.9 / +13.4 ps
+at FF, against -9.8 / -11.1 ps for port 1 through the view. Setup and hold
+together leave about 10 ps at SS in the band, against 2.0 ps in the
+partition's own check. A built stage still needs its leaf delayed to the
+partition's ``tx_clk`` insertion, scan for its flops, and the chain chosen
+on the placed top.
+
 The 18 flops are scan flops in the transmit chain. A flop's output feeds its
 port buffer and, in the chain's order, the next flop's scan input. Test mode
 changes nothing in the stage, so the pins follow the flops while the chains

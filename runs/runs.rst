@@ -78,6 +78,7 @@ rel1  port_engine  fb54e33  routed          +0.9      0.0       +1.0    0       
 rel1  port_engine  fb54e33  sign-off        +0.9      0.0       +1.0    ..        0      21,181 core    rel1_port_engine_signoff
 rel1  hasel_dsc    fb54e33  routed, flat    +2.1      0.0       +1.1    0         0      24,387 cells   rel1_hasel_dsc_signoff
 rel1  hasel_dsc    fb54e33  sign-off        -9.8      ..        -11.1   ..        0      190,206 core   rel1_hasel_dsc_signoff
+b1    hasel_dsc    fb54e33  band what-if    +1.5      ..        +9.8    ..        ..     ..             b1_hasel_dsc_band
 ====  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
 
 In r2 the partition's WNS is that of clk_core, and its TNS includes one scan input of the transmit chain
@@ -154,3 +155,8 @@ against 23 ps at SS); its top rows are flat timing of both levels at SS (the PHY
 top's sign-off, whose worst setup and hold are the PHY pins through the partition's view. The top's
 sign-off was stopped in its DRC item with every other job on the machine and run again alone on the
 same build and commit; it ended SIGNOFF OPEN with slack the one open item.
+
+b1 is a what-if on rel1's routed top (``make trial-band RUN=rel1``): port 0's output stage added in
+the top's band beside its port buffers, timed at SS with the top's constraints and the
+partition's view. Its row is port 0's window with the chain INVx1 and HB2xp67, on unrouted new
+nets.

@@ -118,8 +118,10 @@ Each open item that the sign-off command judges stands in signoff/pending with i
   passes every pin. Three output stages were built and routed (r6 multiplexers, r9 flops on the
   forwarded clock's leaf, r10 the same recentred); none held the window through the view. The
   next stage, with the pin flops, the chain and their leaf in the top's band on the top's own
-  `tx_clk` tree, was not built (the specification, *Output stage and forwarded clock*). Until
-  then the top is not signed off.
+  `tx_clk` tree, was not built (the specification, *Output stage and forwarded clock*). A
+  what-if of it on rel1's routed top (b1, `make trial-band`, one port, unrouted new nets)
+  passes through the view with a shorter chain (INVx1 and HB2xp67): +1.5 / +9.8 ps at SS and
+  +7.9 / +13.4 ps at FF. Until it is built the top is not signed off.
 - **Not done.** The coding is not checked against the VESA C model, which is not on this machine.
   CI runs its steps in five lanes; on the whole machine it passed in 916 s at the landing of
   2b394a2 (from a clean clone held to 4 cores: 1831 s, c478800). The bench's twelve runs take
@@ -141,6 +143,7 @@ Tools the project needs: the `signoff` command (the project's sign-off), OpenROA
 | `make -j2 signoff` | the flow to GDS and the sign-off command on both levels in one build folder, the partition's run beside the top's build; then the top's run, the project's checks and the hand-off views (`SIGNOFF_JOBS` sets the sign-off command's cores, 6 by default) |
 | `make proofs` | miter proofs of the mutants argued equivalent, each beside a mutant it must refute |
 | `make checks`, `make check-cases` | the project's own checks on a run (`RUN=...`), among them flat timing, the per-port PHY table, the clock trees and the hold cuts inside one clock, and each check on its failing case |
+| `make trial-band` | the what-if of the output stage in the top's band on a routed top (`RUN=...`), at SS and FF |
 | `make check-insertion` | the clock insertion delays that the block presents at SS, TT and FF, for the integration notes |
 | `python3 model/hasel.py check` | model self-check on every case |
 
