@@ -966,6 +966,49 @@ partition's own check. A built stage still needs its leaf delayed to the
 partition's ``tx_clk`` insertion, scan for its flops, and the chain chosen
 on the placed top.
 
+The stage in the top's band (planned)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The next build moves the window to the top and leaves the signed-off
+partition as it is. Each port gets a second output stage in the top's band,
+between the partition's south edge and the die edge, and the block's PHY pins
+come from it.
+
+* **Pin flops.** 18 rising-edge flops on ``tx_clk<p>``, SLVT, take the
+  partition's ``phy_data`` and ``phy_ctrl`` pins. Each sits in the second or
+  third row above its port buffer, as inside the partition. The pins
+  therefore follow the partition's pins one ``tx_clk`` cycle later. The
+  requirements set no latency from pixel to PHY pin, and the PHY sees the
+  same words in the same order.
+* **Forwarded clock.** ``fwd_clk<p>`` is the leaf's clock through an INVx1
+  and an HB2xp67, SLVT, above its port buffer. The partition's own
+  ``fwd_clk`` pin is left unconnected at the top.
+* **Leaf.** One leaf buffer drives the 18 flops and the chain. Between the
+  ``tx_clk<p>`` pin and the leaf the flow puts a chain of clock buffers that
+  brings the leaf to the middle of the partition's ``tx_clk`` insertion
+  (about 160 ps at SS), so ``tx_clk``'s skew over every sink stays within
+  80 ps. The whole path up to the leaf is common to data and forwarded
+  clock, and the timer gives its derates back.
+* **Port buffers** stay as they are, one BUFx4f a pin in the band's lowest
+  row, with equal routes to the pins.
+* **Scan.** The 18 flops of a port extend the partition's transmit chain at
+  the top: the partition's ``scan_out[22]`` feeds the first of them, and the
+  last drives the block's ``scan_out[23p+22]``. The chain grows by 18 flops
+  and no scan port is added.
+* **Constraints.** The top's constraints stay as they are. The forwarded
+  clock is still generated at its block pin from ``tx_clk<p>``, now traced
+  through the band's chain, and the paths from the partition's pins into the
+  new flops are ordinary ``tx_clk<p>`` paths of one period.
+
+The what-if b1 gives the window for this stage with HB2xp67 as +1.5 ps of
+setup and +9.8 ps of hold at SS and +7.9 / +13.4 ps at FF, through the
+partition's view, on unrouted new nets. The chain is chosen again on the
+placed top, where its nets are routed, before routing the whole top. The
+partition's pins reach the new flops with a whole period of setup; their
+hold (+147.4 ps at SS and +88.5 ps at FF in b1, with the leaf at the pin)
+loses the leaf's added delay with its derate, about 115 ps at SS and 75 ps
+at FF, and keeps about 30 and 15 ps, which the top's hold repair watches.
+
 The 18 flops are scan flops in the transmit chain. A flop's output feeds its
 port buffer and, in the chain's order, the next flop's scan input. Test mode
 changes nothing in the stage, so the pins follow the flops while the chains
