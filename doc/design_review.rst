@@ -339,6 +339,105 @@ once its run passes, and the partition run r8 is the first with the new stage.
      - none needed
      - done
 
+Review of the band stage
+------------------------
+
+The stage in the top's band (the specification, *Output stage and forwarded
+clock*) was given with the requirements to one reviewer who had no part in
+it, before any of it was built. The findings are below. Where the fix is
+already in the specification, the row says so. None is covered yet, since
+the stage has only been tried as the what-if b1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 15 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - B1
+     - The partition's PHY multicycle rests on the bench's assertion at the
+       block pins. Behind the band's flops a late change at a partition pin
+       is retimed to the next edge, so the assertion no longer sees it, and
+       the check with one partition pin delayed by 1 ps would pass.
+     - serious
+     - The assertion is bound to every partition instance's ``phy_data``,
+       ``phy_ctrl`` and ``fwd_clk`` pins as well as to the block pins. The
+       delayed-pin check is made once at a partition pin and once at a band
+       flop, each on a pin that moves in every run, and both must fail.
+     - bench, both delayed-pin checks
+     - planned
+   * - B2
+     - The band's flops had no stated reset, so under ``rst_tx<p>_n`` the PHY
+       sees one more word, and the interface's cycle counts are off by one.
+     - minor
+     - The flops stay without reset, as the partition's pin flops are, and
+       are idle from the second edge of a reset, before the synchronizer
+       releases. The specification says so and counts one cycle more.
+     - a bench run with ``rst_tx<p>_n`` alone at its 4.94 ns minimum in
+       mid-chunk, and the four-state simulation
+     - planned
+   * - B3
+     - With a port's pins spread under the partition the leaf net would be
+       about 140 um long, some 33 ps of wire against about 11 ps of margin.
+     - minor
+     - A port's 21 pins span 20.9 um at about 1.06 um pitch, so the leaf
+       spans about 21 um, as inside the partition. The flow checks the
+       stage's span after placement.
+     - the floorplan check, b1 again with the leaf routed
+     - planned
+   * - B4
+     - Scan wiring loads one flop more than the others (the last drives the
+       chain's output far away), and a hold buffer on a window net costs
+       more than the window's margin.
+     - minor
+     - Each flop passes the chain on through a tap buffer of its own. The
+       stage's cells and nets are fixed and kept from repair, and hold
+       repair on the paths from the partition works at the flops' data
+       inputs only.
+     - the place stage's output-stage check and the routed window
+     - planned
+   * - B5
+     - The top's exception listing names 72 paths through the partition's
+       output arc, which no longer reach the pins. A multicycle written from
+       ``tx_clk<p>`` alone would also catch the paths from the partition's
+       pins into the band and fail them by about 150 ps.
+     - minor
+     - The multicycle stays written to the PHY ports only, and the listing
+       is made again on the built top, where 72 paths must start at the
+       band's flops.
+     - ``check-exceptions`` and the listing on the built top
+     - planned
+   * - B6
+     - The leaf's target (about 160 ps) did not match the middle of the
+       partition's insertion (170.5 ps), and the hold left on the paths
+       from the partition's pins was overstated.
+     - remark
+     - The specification now gives the range (146 to 195 ps at SS), aims at
+       about 150 ps for hold, and gives the hold left at that point.
+     - flat ``check-clock-tree`` and sign-off hold at SS and FF
+     - planned
+   * - B7
+     - With HB2xp67 the forwarded clock's edge sits about 4 ps early in b1,
+       and routing took 1.9 ps of setup from the partition's stage.
+     - remark
+     - The chain is set on the routed top for equal setup and hold at SS,
+       with at least 2 ps a side at SS and FF.
+     - per-port table and sign-off ``slack`` at the top
+     - planned
+   * - B8
+     - The scan tables, the shift simulation and the CI chain check treat
+       chain ``23p+22`` as the partition's alone, while it grows to 472
+       flops (within 700).
+     - remark
+     - The scan table lists the four extended chains with their lengths,
+       and the shift checks run through the band.
+     - ``check-scan-flush``
+     - planned
+
 Surviving mutants
 -----------------
 

@@ -1000,14 +1000,34 @@ come from it.
   through the band's chain, and the paths from the partition's pins into the
   new flops are ordinary ``tx_clk<p>`` paths of one period.
 
+* **Reset.** The band's flops have no reset, as the partition's pin flops
+  have none. Under ``rst_tx<p>_n`` the partition's pins are idle from the
+  first ``tx_clk`` edge and the band's from the second, well before the
+  transmit reset synchronizer releases, so the PHY sees at most one more
+  word than it does today. Every statement of the PHY interface that counts
+  cycles from a pin move counts one cycle more.
+* **Protection.** The stage's cells and nets are fixed and kept from repair,
+  as inside the partition. Each flop passes the scan chain on through a tap
+  buffer of its own, so every flop output sees its port buffer and one tap.
+
+A port's 21 south pins lie at about 1.06 um pitch over 20.9 um (the
+integration notes, *Pins*), so the leaf net spans about 21 um, as inside the
+partition. The leaf may sit anywhere in the partition's ``tx_clk`` insertion
+(146 to 195 ps at SS) without breaking the skew. The lower end keeps more
+hold on the paths from the partition's pins, so the flow aims at about
+150 ps at SS.
+
 The what-if b1 gives the window for this stage with HB2xp67 as +1.5 ps of
 setup and +9.8 ps of hold at SS and +7.9 / +13.4 ps at FF, through the
-partition's view, on unrouted new nets. The chain is chosen again on the
-placed top, where its nets are routed, before routing the whole top. The
-partition's pins reach the new flops with a whole period of setup; their
-hold (+147.4 ps at SS and +88.5 ps at FF in b1, with the leaf at the pin)
-loses the leaf's added delay with its derate, about 115 ps at SS and 75 ps
-at FF, and keeps about 30 and 15 ps, which the top's hold repair watches.
+partition's view, on unrouted new nets. The partition's pins reach the new
+flops with a whole period of setup; their hold (+147.4 ps at SS and +88.5 ps
+at FF in b1, with the leaf about 45 ps and 25 ps from the pin) loses the
+leaf's added delay with its derate. With the leaf at 150 ps at SS it keeps
+about 40 ps at SS and, at FF's shorter delays, about 20 ps. Hold repair works
+on those paths at the flops' data inputs only, never on the window's nets. The
+chain is set on the routed top for equal setup and hold at SS, with at least 2
+ps a side at SS and FF, since routing took 1.9 ps of setup from the
+partition's stage (r8 to r9).
 
 The 18 flops are scan flops in the transmit chain. A flop's output feeds its
 port buffer and, in the chain's order, the next flop's scan input. Test mode

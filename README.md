@@ -121,7 +121,9 @@ Each open item that the sign-off command judges stands in signoff/pending with i
   `tx_clk` tree, was not built (the specification, *Output stage and forwarded clock*). A
   what-if of it on rel1's routed top (b1, `make trial-band`, one port, unrouted new nets)
   passes through the view with a shorter chain (INVx1 and HB2xp67): +1.5 / +9.8 ps at SS and
-  +7.9 / +13.4 ps at FF. Until it is built the top is not signed off.
+  +7.9 / +13.4 ps at FF. The stage is specified, with the partition left as it is, and its
+  review's findings stand in the design review (*Review of the band stage*) with their tests
+  planned. Until it is built the top is not signed off.
 - **Not done.** The coding is not checked against the VESA C model, which is not on this machine.
   CI runs its steps in five lanes; on the whole machine it passed in 916 s at the landing of
   2b394a2 (from a clean clone held to 4 cores: 1831 s, c478800). The bench's twelve runs take
