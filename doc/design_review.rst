@@ -375,8 +375,9 @@ the stage has only been tried as the what-if b1.
        sees one more word, and the interface's cycle counts are off by one.
      - minor
      - The flops stay without reset, as the partition's pin flops are, and
-       are idle from the second edge of a reset, before the synchronizer
-       releases. The specification says so and counts one cycle more.
+       are idle from the third rising edge of a reset (the partition's pins
+       from the second), before the synchronizer releases after the fourth.
+       The specification says so and counts one cycle more.
      - a bench run with ``rst_tx<p>_n`` alone at its 4.94 ns minimum in
        mid-chunk, and the four-state simulation
      - planned

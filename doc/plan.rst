@@ -1002,9 +1002,9 @@ come from it.
 
 * **Reset.** The band's flops have no reset, as the partition's pin flops
   have none. Under ``rst_tx<p>_n`` the partition's pins are idle from the
-  first ``tx_clk`` edge and the band's from the second, well before the
-  transmit reset synchronizer releases, so the PHY sees at most one more
-  word than it does today. Every statement of the PHY interface that counts
+  second rising edge of ``tx_clk`` and the band's from the third, before the
+  transmit reset synchronizer releases after the fourth, so the PHY sees at
+  most one more word than it does today. Every statement of the PHY interface that counts
   cycles from a pin move counts one cycle more.
 * **Protection.** The stage's cells and nets are fixed and kept from repair,
   as inside the partition. Each flop passes the scan chain on through a tap
