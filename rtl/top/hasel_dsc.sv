@@ -147,6 +147,9 @@ module hasel_dsc (
 
   logic [22:0] port_scan_out [4];
 
+  // partition pins into the band's output stages
+  logic [17:0] port_pins [4];
+
   // Scan chains are stitched in the netlist.
   assign scan_out = 104'h0;
 
@@ -240,9 +243,9 @@ module hasel_dsc (
     .cfg_wr_valid (cfg_wr_valid),
     .cfg_wr_addr  (cfg_wr_addr),
     .cfg_wr_data  (cfg_wr_data),
-    .phy_data     (phy0_data),
-    .phy_ctrl     (phy0_ctrl),
-    .fwd_clk      (fwd_clk0),
+    .phy_data     (port_pins[0][15:0]),
+    .phy_ctrl     (port_pins[0][17:16]),
+    .fwd_clk      (),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (scan_in[22:0]),
@@ -350,9 +353,9 @@ module hasel_dsc (
     .cfg_wr_valid (cfg_wr_valid),
     .cfg_wr_addr  (cfg_wr_addr),
     .cfg_wr_data  (cfg_wr_data),
-    .phy_data     (phy1_data),
-    .phy_ctrl     (phy1_ctrl),
-    .fwd_clk      (fwd_clk1),
+    .phy_data     (port_pins[1][15:0]),
+    .phy_ctrl     (port_pins[1][17:16]),
+    .fwd_clk      (),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (scan_in[45:23]),
@@ -460,9 +463,9 @@ module hasel_dsc (
     .cfg_wr_valid (cfg_wr_valid),
     .cfg_wr_addr  (cfg_wr_addr),
     .cfg_wr_data  (cfg_wr_data),
-    .phy_data     (phy2_data),
-    .phy_ctrl     (phy2_ctrl),
-    .fwd_clk      (fwd_clk2),
+    .phy_data     (port_pins[2][15:0]),
+    .phy_ctrl     (port_pins[2][17:16]),
+    .fwd_clk      (),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (scan_in[68:46]),
@@ -570,9 +573,9 @@ module hasel_dsc (
     .cfg_wr_valid (cfg_wr_valid),
     .cfg_wr_addr  (cfg_wr_addr),
     .cfg_wr_data  (cfg_wr_data),
-    .phy_data     (phy3_data),
-    .phy_ctrl     (phy3_ctrl),
-    .fwd_clk      (fwd_clk3),
+    .phy_data     (port_pins[3][15:0]),
+    .phy_ctrl     (port_pins[3][17:16]),
+    .fwd_clk      (),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (scan_in[91:69]),
@@ -718,5 +721,11 @@ module hasel_dsc (
 
   // Constant word bits are tied at the top, where each partition pin gets a tie cell of its own.
   assign cfg_wr_data = {10'd0, cfg_wr_bits[18:13], 3'd0, cfg_wr_bits[12:0]};
+
+  // PHY output stages in the band
+  band_stage u_band0 (.tx_clk(tx_clk0), .word(port_pins[0]), .phy_data(phy0_data), .phy_ctrl(phy0_ctrl), .fwd_clk(fwd_clk0));
+  band_stage u_band1 (.tx_clk(tx_clk1), .word(port_pins[1]), .phy_data(phy1_data), .phy_ctrl(phy1_ctrl), .fwd_clk(fwd_clk1));
+  band_stage u_band2 (.tx_clk(tx_clk2), .word(port_pins[2]), .phy_data(phy2_data), .phy_ctrl(phy2_ctrl), .fwd_clk(fwd_clk2));
+  band_stage u_band3 (.tx_clk(tx_clk3), .word(port_pins[3]), .phy_data(phy3_data), .phy_ctrl(phy3_ctrl), .fwd_clk(fwd_clk3));
 
 endmodule
