@@ -1103,18 +1103,44 @@ module hasel_dsc_tb;
       mon_loose[p] = 1'b1;
   endfunction
 
-  for (genvar p = 0; p < PORTS; p++) begin : g_phy
-    logic [1:0] reset_seen = '0;
+  // A transmit reset alone in mid-frame: from its assertion until the next frame is fed, the
+  // block's pins must be idle once TX_RESET_IDLE_EDGES rising edges of tx_clk have passed. The
+  // partition's pins go idle at the second edge, and the band's flops follow one edge later.
+  localparam int TX_RESET_IDLE_EDGES = 3;
 
+  logic [PORTS-1:0] reset_watch = '0;
+  int reset_watch_edges [PORTS];
+  int reset_last_word_edge [PORTS];
+
+  function automatic void start_reset_watch(int p);
+    reset_watch[p] = 1'b1;
+    reset_watch_edges[p] = 0;
+    reset_last_word_edge[p] = -1;
+  endfunction
+
+  function automatic void end_reset_watch();
+    for (int p = 0; p < PORTS; p++)
+      if (reset_watch[p]) begin
+        reset_watch[p] = 1'b0;
+        note($sformatf("port %0d: last word at the pins after %0d rising edges of tx_clk%0d in reset, idle from then on",
+                       p, reset_last_word_edge[p], p));
+      end
+  endfunction
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_phy
     always @(posedge tx_clk[p])
-      reset_seen <= {reset_seen[0], !rst_tx_n[p] || !rst_core_n};
+      if (reset_watch[p])
+        reset_watch_edges[p]++;
 
     always @(posedge fwd_clk[p]) begin
+      if (reset_watch[p] && {phy_ctrl[p], phy_data[p]} != '0) begin
+        reset_last_word_edge[p] = reset_watch_edges[p];
+        if (reset_watch_edges[p] >= TX_RESET_IDLE_EDGES)
+          fail($sformatf("port %0d: PHY word %b_%04h %0d rising edges of tx_clk%0d after rst_tx%0d_n fell", p,
+                         phy_ctrl[p], phy_data[p], reset_watch_edges[p], p, p));
+      end
       if (monitor_on) begin
         if (phy_ctrl[p] != 2'b00) begin
-          if (reset_seen == 2'b11)
-            fail($sformatf("port %0d: PHY word %b_%04h while its transmit side is in reset", p, phy_ctrl[p],
-                           phy_data[p]));
           handle_word(p, {phy_ctrl[p], phy_data[p]});
         end else if (phy_data[p] != '0) begin
           fail($sformatf("port %0d: idle word with data 0x%04h", p, phy_data[p]));
@@ -1125,38 +1151,14 @@ module hasel_dsc_tb;
       end
     end
 
-    // The output stage moves a pin only at the rising edge of tx_clk. Timing
-    // cuts its falling-edge arcs, and this check stands behind that.
-    always @(phy_data[p] or phy_ctrl[p])
-      if (monitor_on && !tx_clk[p])
-        fail($sformatf("port %0d: PHY pins changed while tx_clk%0d is low", p, p));
-
-    // The PHY window is timed as a same-edge check (a multicycle of 0 for setup
-    // and -1 for hold), which holds only if every pin leaves on the tx_clk edge
-    // that makes the falling edge of fwd_clk. A move is checked at the next
-    // rising edge of fwd_clk, because within one time step the two events come
-    // in either order.
-    realtime fwd_fall_ns = -1.0;
-    realtime pin_move_ns = -1.0;
-    realtime move_check_ns = 0.0;
-
-    always @(negedge fwd_clk[p])
-      fwd_fall_ns = $realtime;
-
-    // A plain level-sensitive block that calls no task is run by Verilator
-    // only when the signals it reads change, so the move is noted in a
-    // process of its own.
-    initial forever begin
-      @(phy_data[p] or phy_ctrl[p]);
-      pin_move_ns = $realtime;
-    end
-
-    always @(posedge fwd_clk[p]) begin
-      if (monitor_on && pin_move_ns >= move_check_ns && pin_move_ns != fwd_fall_ns)
-        fail($sformatf("port %0d: PHY pins moved at %0.3f ns, apart from the falling edge of fwd_clk%0d at %0.3f ns",
-                       p, pin_move_ns, p, fwd_fall_ns));
-      move_check_ns = $realtime;
-    end
+    phy_pin_check #(.RESET_EDGES(TX_RESET_IDLE_EDGES)) u_pins (
+      .tx_clk     (tx_clk[p]),
+      .rst_tx_n   (rst_tx_n[p]),
+      .rst_core_n (rst_core_n),
+      .phy_data   (phy_data[p]),
+      .phy_ctrl   (phy_ctrl[p]),
+      .fwd_clk    (fwd_clk[p])
+    );
   end
 
   // Four copies of one partition with equal inputs and clocks must agree in
@@ -1999,6 +2001,7 @@ module hasel_dsc_tb;
   // transmitter running on, at once, and the monitors go on comparing every
   // word until the next step sets them loose.
   task automatic recover(string what);
+    end_reset_watch();
     for (int p = 0; p < PORTS; p++)
       resync(p);
     feed_good_frame();
@@ -2217,6 +2220,10 @@ module hasel_dsc_tb;
     for (which = 0; which < RESETS; which++)
       reset_in_frame(which, -1, $sformatf("%s alone in a frame", reset_name(which)));
 
+    // each transmit reset alone inside a chunk pair, tx_clk running
+    for (which = RST_TX; which < RESETS; which++)
+      reset_in_frame(which, -2, $sformatf("%s alone inside a chunk pair", reset_name(which)));
+
     // every transmit reset between frames, with nothing left to send: no flag
     what = "every transmit reset between frames";
     wait_quiet(300.0, 20000.0, what);
@@ -2297,8 +2304,10 @@ module hasel_dsc_tb;
                        mon_words[p] - start_words[p]));
   endtask
 
-  // offset < 0: at a random point of the frame; else that many cycles of the
-  // reset's own clock after a pixel word (core, pixel) or a chunk start (tx)
+  // offset -1: at a random point of the frame; offset -2 (tx): inside a chunk pair, with two of
+  // its words or more unsent; else that many cycles of the reset's own clock after a pixel word
+  // (core, pixel) or a chunk start (tx). The partition's pins run one word ahead of the block's,
+  // so a transmit reset still finds an unsent word only up to the third last word at the pins.
   task automatic reset_in_frame(int which, int offset, string what);
     int port;
     int target;
@@ -2307,8 +2316,10 @@ module hasel_dsc_tb;
     feed_good_frame();
     if (which >= RST_TX) begin
       port = which - RST_TX;
-      if (offset < 0)
-        target = random_range(1, phy_count[0][0] - 2);
+      if (offset == -1)
+        target = random_range(1, phy_count[0][0] - 3);
+      else if (offset == -2)
+        target = line_words[0][0] * random_range(0, frame_height[0][0] - 1) + random_range(1, line_words[0][0] - 4);
       else
         target = line_words[0][0] * random_range(0, frame_height[0][0] - 1);
       while (mon_pos[port] < target + 1 && !mon_stopped[port])
@@ -2339,6 +2350,8 @@ module hasel_dsc_tb;
       commit_frame_set(0, 0, 1'b0);
       check_no_early_acceptance(what);
     end else begin
+      if (which >= RST_TX)
+        start_reset_watch(port);
       pulse_reset(which);
       apb_expect(REG_ID, ID_VALUE, $sformatf("ID read in the first cycle after %s", reset_name(which)));
       if (which == RST_CORE) begin
@@ -2597,6 +2610,64 @@ module hasel_dsc_tb;
     else
       $display("BENCH FAIL");
     $finish;
+  end
+
+endmodule
+
+
+// PHY pins of one port, at the block or at a partition
+module phy_pin_check #(
+  parameter int RESET_EDGES = 2
+) (
+  input logic        tx_clk,
+  input logic        rst_tx_n,
+  input logic        rst_core_n,
+  input logic [15:0] phy_data,
+  input logic [1:0]  phy_ctrl,
+  input logic        fwd_clk
+);
+
+  // idle under reset
+  logic [RESET_EDGES-1:0] reset_seen = '0;
+
+  always @(posedge tx_clk)
+    reset_seen <= {reset_seen[RESET_EDGES-2:0], !rst_tx_n || !rst_core_n};
+
+  always @(posedge fwd_clk)
+    if (hasel_dsc_tb.monitor_on && reset_seen == '1 && {phy_ctrl, phy_data} != '0)
+      hasel_dsc_tb.fail($sformatf("%m: PHY word %b_%04h while its transmit side is in reset", phy_ctrl, phy_data));
+
+  // The output stage moves a pin only at the rising edge of tx_clk. Timing
+  // cuts its falling-edge arcs, and this check stands behind that.
+  always @(phy_data or phy_ctrl)
+    if (hasel_dsc_tb.monitor_on && !tx_clk)
+      hasel_dsc_tb.fail($sformatf("%m: PHY pins changed while tx_clk is low"));
+
+  // The PHY window is timed as a same-edge check (a multicycle of 0 for setup
+  // and -1 for hold), which holds only if every pin leaves on the tx_clk edge
+  // that makes the falling edge of fwd_clk. A move is checked at the next
+  // rising edge of fwd_clk, because within one time step the two events come
+  // in either order.
+  realtime fwd_fall_ns = -1.0;
+  realtime pin_move_ns = -1.0;
+  realtime move_check_ns = 0.0;
+
+  always @(negedge fwd_clk)
+    fwd_fall_ns = $realtime;
+
+  // A plain level-sensitive block that calls no task is run by Verilator
+  // only when the signals it reads change, so the move is noted in a
+  // process of its own.
+  initial forever begin
+    @(phy_data or phy_ctrl);
+    pin_move_ns = $realtime;
+  end
+
+  always @(posedge fwd_clk) begin
+    if (hasel_dsc_tb.monitor_on && pin_move_ns >= move_check_ns && pin_move_ns != fwd_fall_ns)
+      hasel_dsc_tb.fail($sformatf("%m: PHY pins moved at %0.3f ns, apart from the falling edge of fwd_clk at %0.3f ns",
+                                  pin_move_ns, fwd_fall_ns));
+    move_check_ns = $realtime;
   end
 
 endmodule
