@@ -145,7 +145,7 @@ PE_VIEWS := $(PARTITION_VIEWS)/port_engine.lef $(foreach corner,slow fast typica
 $(filter %.lib,$(PE_VIEWS)): $(PARTITION_VIEWS)/port_engine.lef
 	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
 $(TOP)/floorplan.md5: STAMP_INPUTS = $(TOP)/1_synth.v $(PE_VIEWS) $(OPEN) flow/scan.tcl flow/pins.tcl \
-                                    flow/hasel_dsc/floorplan.tcl constraints/hasel_dsc.func.sdc
+                                    flow/hasel_dsc/floorplan.tcl flow/hasel_dsc/band.tcl constraints/hasel_dsc.func.sdc
 $(TOP)/floorplan.md5: $(TOP)/1_synth.v $(PARTITION_VIEWS)/port_engine.lef
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.md5
 	$(call stage,hasel_dsc,$(TOP)/1_synth.v,$@,flow/hasel_dsc/floorplan.tcl)
@@ -217,7 +217,7 @@ ECO_ROUNDS := $(wordlist 1,$(ECO),1 2 3 4 5 6)
 eco_name = 7_eco$(filter-out 1,$(1))
 eco_input = $(if $(filter 1,$(1)),$(TOP)/7_droute.odb,$(TOP)/$(call eco_name,$(word $(1),0 1 2 3 4 5)).odb)
 TOP_ROUTED := $(if $(ECO_ROUNDS),$(TOP)/$(call eco_name,$(lastword $(ECO_ROUNDS))).odb,$(TOP)/7_droute.odb)
-$(eval $(call routed_stages,hasel_dsc,$(TOP),$(PE_VIEWS) flow/trunk.tcl,$(TOP_ROUTED)))
+$(eval $(call routed_stages,hasel_dsc,$(TOP),$(PE_VIEWS) flow/trunk.tcl flow/hasel_dsc/band.tcl,$(TOP_ROUTED)))
 
 # one round: its number
 # The first session extracts the input's parasitics, on which the second one repairs.

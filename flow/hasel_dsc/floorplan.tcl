@@ -265,32 +265,40 @@ proc pin_centre_x {iterm} {
 }
 
 # PHY port buffers
-# Every PHY output gets the same buffer in the band's lowest row, centred under its partition pin,
-# so that each pin of a port has the same wiring. Taps in that row move a buffer by a few sites.
-# They are SLVT, as the partition's output stage is.
+# Every PHY output gets the same buffer in the band's lowest row, centred under its pin, so that
+# each pin of a port has the same wiring. Taps in that row move a buffer by a few sites. They are
+# SLVT, as the band's output stage is. Each is driven by its pin flop or the forwarded clock's
+# chain in the band.
 set phy_buffer [$db findMaster BUFx4f_ASAP7_75t_SL]
 set largest_shift 0
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
-  if {![regexp {^(phy\d_data|phy\d_ctrl|fwd_clk\d)} $port]} continue
+  if {![regexp {^(phy(\d)_data|phy(\d)_ctrl|fwd_clk(\d))} $port -> kind data_port ctrl_port fwd_port]} continue
+  set p "$data_port$ctrl_port$fwd_port"
   set port_net [$bterm getNet]
   set iterms [$port_net getITerms]
-  if {[llength $iterms] != 1 || ![string match u_port* [[[lindex $iterms 0] getInst] getName]]} {
-    error "floorplan: $port is not driven by a partition pin alone"
+  set driver_pattern [expr {$fwd_port ne "" ? {u_fwd_delay} : {g_pin\\?\[\d+\\?\]\.u_flop}}]
+  if {[llength $iterms] != 1 || ![regexp "^u_band$p/$driver_pattern\$" [[[lindex $iterms 0] getInst] getName]]} {
+    error "floorplan: $port is not driven by its band stage alone"
   }
-  set partition_pin [lindex $iterms 0]
+  set driver [lindex $iterms 0]
   set name [string map {[ _ ] {}} $port]
   set buffer [odb::dbInst_create $block $phy_buffer u_outbuf_$name]
-  set partition_net [odb::dbNet_create $block ${name}_partition]
-  $partition_pin disconnect
-  $partition_pin connect $partition_net
-  [$buffer findITerm A] connect $partition_net
+  set stage_net [odb::dbNet_create $block ${name}_stage]
+  $driver disconnect
+  $driver connect $stage_net
+  [$buffer findITerm A] connect $stage_net
   [$buffer findITerm Y] connect $port_net
-  set shift [place_in_row $buffer [pin_centre_x $partition_pin] $margin 10]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set shift [place_in_row $buffer [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] $margin 10]
   if {$shift < 0} { error "floorplan: no room for the buffer of $port" }
   set largest_shift [expr {max($largest_shift, $shift)}]
 }
 puts "floorplan: PHY port buffers placed, at most $largest_shift sites off their pins"
+
+# output stages in the band
+source flow/hasel_dsc/band.tcl
+place_band_stages
 
 # test-mode distribution
 # Functional timing holds test_mode constant, so port buffering and repair pass over its net

@@ -35,19 +35,30 @@ add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
-# PHY port buffers and the test-mode buffers keep their cells and both nets through every repair
-# Their supplies are joined above, which global_connect would refuse once they are held.
-set held {outbuf_ 0 test_mode_ 0}
+# PHY port buffers, the band's output stages and the test-mode buffers keep their cells and
+# nets through every repair. Their supplies are joined above, which global_connect would refuse
+# once they are held. A band scan tap keeps its cell, and its output stays free for the scan route.
+set held {outbuf_ 0 band 0 test_mode_ 0}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![regexp {^u_(outbuf_|test_mode_)} [$inst getName] -> kind]} continue
-  $inst setDoNotTouch 1
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] eq "SIGNAL"} { [$iterm getNet] setDoNotTouch 1 }
+  set name [$inst getName]
+  if {[regexp {^u_(outbuf_|test_mode_)} $name -> kind]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL"} { [$iterm getNet] setDoNotTouch 1 }
+    }
+    dict incr held $kind
+  } elseif {[regexp {^u_band\d/(g_pin|u_fwd_|u_leaf)} $name]} {
+    $inst setDoNotTouch 1
+    if {![string match *_scan_tap $name]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { [$iterm getNet] setDoNotTouch 1 }
+      }
+    }
+    dict incr held band
   }
-  dict incr held $kind
 }
-if {[dict get $held outbuf_] != 76 || [dict get $held test_mode_] == 0} {
-  error "pdn: [dict get $held outbuf_] PHY buffers (76 expected) and [dict get $held test_mode_] test-mode buffers held"
+if {[dict get $held outbuf_] != 76 || [dict get $held band] != 156 || [dict get $held test_mode_] == 0} {
+  error "pdn: [dict get $held outbuf_] PHY buffers (76 expected), [dict get $held band] band cells (156 expected) and [dict get $held test_mode_] test-mode buffers held"
 }
 
 write_db $::env(STAGE_OUT)
