@@ -221,11 +221,5 @@ proc delay_band_leaves {} {
     }
     puts [format "band: port %d leaf at %.1f ps (late, SS) with %d delay buffers, %.1f ps without" \
       $p $arrival [llength $chain] $before]
-
-    # The flops were held from the grid on. Repair may work on their inputs, and their outputs
-    # stay held with the port buffers.
-    foreach entry [band_flops $p] {
-      [lindex $entry 0] setDoNotTouch 0
-    }
   }
 }

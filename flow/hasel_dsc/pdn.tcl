@@ -38,7 +38,9 @@ pdngen
 # PHY port buffers, the band's output stages and the test-mode buffers keep their cells and
 # nets through every repair. Their supplies are joined above, which global_connect would refuse
 # once they are held. A band scan tap keeps its cell, and its output stays free for the scan route.
-set held {outbuf_ 0 band 0 test_mode_ 0}
+# The band's flops keep their output nets only, because repair must buffer their scan enable,
+# scan and data inputs and refuses to at a held pin (RSZ-3006 on scan_en).
+set held {outbuf_ 0 band 0 flop 0 test_mode_ 0}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   if {[regexp {^u_(outbuf_|test_mode_)} $name -> kind]} {
@@ -47,6 +49,9 @@ foreach inst [[ord::get_db_block] getInsts] {
       if {[$iterm getSigType] eq "SIGNAL"} { [$iterm getNet] setDoNotTouch 1 }
     }
     dict incr held $kind
+  } elseif {[regexp {^u_band\d/g_pin.*u_flop$} $name]} {
+    [[$inst findITerm QN] getNet] setDoNotTouch 1
+    dict incr held flop
   } elseif {[regexp {^u_band\d/(g_pin|u_fwd_|u_leaf)} $name]} {
     $inst setDoNotTouch 1
     if {![string match *_scan_tap $name]} {
@@ -57,8 +62,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict incr held band
   }
 }
-if {[dict get $held outbuf_] != 76 || [dict get $held band] != 156 || [dict get $held test_mode_] == 0} {
-  error "pdn: [dict get $held outbuf_] PHY buffers (76 expected), [dict get $held band] band cells (156 expected) and [dict get $held test_mode_] test-mode buffers held"
+if {[dict get $held outbuf_] != 76 || [dict get $held band] != 84 || [dict get $held flop] != 72 || [dict get $held test_mode_] == 0} {
+  error "pdn: [dict get $held outbuf_] PHY buffers (76 expected), [dict get $held band] band cells (84), [dict get $held flop] band flop outputs (72) and [dict get $held test_mode_] test-mode buffers held"
 }
 
 write_db $::env(STAGE_OUT)
