@@ -1,5 +1,7 @@
 # clk_core trunk of the top, its taps and the memories' own clock buffers
 
+source flow/hasel_dsc/band.tcl
+
 # trunk cells
 # The trunk's repeaters are SLVT, the fastest flavour, because the trunk and the partition's
 # tree share the 600 ps insertion target and the trunk is the longer part (about a dozen cells).
@@ -424,6 +426,10 @@ proc balance_taps {taps} {
   foreach clock {clk_pix pclk} {
     pad_leaves [list [[$block findBTerm $clock] getNet]] ""
   }
+
+  # the output stages' leaves in the band, and their scan chains' ends
+  delay_band_leaves
+  join_band_scan
 }
 
 # A leaf buffer more than 30 um from the middle of its registers is moved there. The builder put
