@@ -19,7 +19,7 @@ PROJECT_ROOT := $(CURDIR)
 export FLOW_HOME THREADS FLOW_CI
 
 LEVEL_STAGES := synth floorplan pdn place cts groute droute final reports gds views
-.PHONY: all trial-band synth floorplan place cts route final views \
+.PHONY: all trial-band band-timing synth floorplan place cts route final views \
         $(foreach stage,$(LEVEL_STAGES),port_engine-$(stage) hasel_dsc-$(stage)) \
         hasel_dsc-eco signoff signoff-design signoff-early check-floorplan check-floorplan-top ci clean FORCE
 
@@ -322,6 +322,18 @@ trial-band:
 	    scripts/band_trial.tcl > $(BUILD)/trials/band_$${corner}_$$chain.log 2>&1 & pids="$$pids $$!"; \
 	done; done; for pid in $$pids; do wait $$pid || status=1; done; \
 	grep -h "^band trial: .*port 0" $(BUILD)/trials/band_*.log || status=1; exit $$status
+
+# Timing of the band's output stages on the clock tree stage's database of RUN, at SS and FF, each in
+# a session of its own
+band-timing:
+	@test -f $(TOP)/5_cts.odb || { echo "band-timing: no $(TOP)/5_cts.odb"; exit 1; }
+	@mkdir -p $(BUILD)/trials
+	status=0; pids=; for corner in slow fast; do \
+	  THREADS=2 LEVEL=hasel_dsc CORNER=$$corner STAGE_IN=$(TOP)/5_cts.odb RUN_DIR=$(BUILD) \
+	    PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) -no_init -threads 2 -exit \
+	    scripts/band_timing.tcl > $(BUILD)/trials/band_timing_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^band timing: " $(BUILD)/trials/band_timing_*.log || status=1; exit $$status
 
 ci:
 	bash .ci/run
