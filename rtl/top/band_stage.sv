@@ -30,14 +30,15 @@ module band_stage (
   end
 
   // forwarded clock chain
-  // Without the partition's port buffer on the data side the partition's chain (INVx1, HB3xp67)
-  // set the edge 11 ps late at SS (what-if b1); HB2xp67 brings it inside the window.
-  INVx1_ASAP7_75t_R u_fwd_inv (
+  // Sized on the top's tree stage (b2): INVx1 with HB2xp67 put the edge 8.9 ps early at SS
+  // against the scan flops' slower clock-to-output, INVx1 with HB3xp67 1.6 ps late; INVx2 with
+  // HB3xp67 sits between them.
+  INVx2_ASAP7_75t_R u_fwd_inv (
     .A (tx_clk),
     .Y (fwd_clk_n)
   );
 
-  HB2xp67_ASAP7_75t_R u_fwd_delay (
+  HB3xp67_ASAP7_75t_R u_fwd_delay (
     .A (fwd_clk_n),
     .Y (fwd_clk)
   );
