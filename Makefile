@@ -19,7 +19,7 @@ PROJECT_ROOT := $(CURDIR)
 export FLOW_HOME THREADS FLOW_CI
 
 LEVEL_STAGES := synth floorplan pdn place cts groute droute final reports gds views
-.PHONY: all trial-band band-timing synth floorplan place cts route final views \
+.PHONY: all trial-band band-timing check-window synth floorplan place cts route final views \
         $(foreach stage,$(LEVEL_STAGES),port_engine-$(stage) hasel_dsc-$(stage)) \
         hasel_dsc-eco signoff signoff-design signoff-early check-floorplan check-floorplan-top ci clean FORCE
 
@@ -334,6 +334,11 @@ band-timing:
 	    scripts/band_timing.tcl > $(BUILD)/trials/band_timing_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; for pid in $$pids; do wait $$pid || status=1; done; \
 	grep -h "^band timing: " $(BUILD)/trials/band_timing_*.log || status=1; exit $$status
+
+# the bench with the PHY pin checks bound to every partition, and its two delayed-pin cases, each
+# of which must fail every run
+check-window:
+	tests/window/run.sh
 
 ci:
 	bash .ci/run

@@ -344,9 +344,9 @@ Review of the band stage
 
 The stage in the top's band (the specification, *Output stage and forwarded
 clock*) was given with the requirements to one reviewer who had no part in
-it, before any of it was built. The findings are below. Where the fix is
-already in the specification, the row says so. None is covered yet, since
-the stage has only been tried as the what-if b1.
+it, before any of it was built. The findings are below, with what the stage
+built through the top's tree stage (b2, b3) and its bench show so far. A row
+is covered only once its run passes.
 
 .. list-table::
    :header-rows: 1
@@ -364,12 +364,15 @@ the stage has only been tried as the what-if b1.
        is retimed to the next edge, so the assertion no longer sees it, and
        the check with one partition pin delayed by 1 ps would pass.
      - serious
-     - The assertion is bound to every partition instance's ``phy_data``,
-       ``phy_ctrl`` and ``fwd_clk`` pins as well as to the block pins. The
-       delayed-pin check is made once at a partition pin and once at a band
-       flop, each on a pin that moves in every run, and both must fail.
-     - bench, both delayed-pin checks
-     - planned
+     - The pin checks are bound to every partition instance's ``phy_data``,
+       ``phy_ctrl`` and ``fwd_clk`` pins as well as kept at the block pins.
+       The sign-off bench may not reach inside the design, so the bound
+       checks run beside it (``make check-window``). ``phy_ctrl[0]``, which
+       moves in every run, is delayed by 1 ps once at a partition pin and
+       once at a band flop.
+     - ``make check-window``: the design passes 12 of 12 runs, each delayed
+       case fails 12 of 12
+     - covered
    * - B2
      - The band's flops had no stated reset, so under ``rst_tx<p>_n`` the PHY
        sees one more word, and the interface's cycle counts are off by one.
@@ -378,9 +381,10 @@ the stage has only been tried as the what-if b1.
        are idle from the third rising edge of a reset (the partition's pins
        from the second), before the synchronizer releases after the fourth.
        The specification says so and counts one cycle more.
-     - a bench run with ``rst_tx<p>_n`` alone at its 4.94 ns minimum in
-       mid-chunk, and the four-state simulation
-     - planned
+     - bench ``resets``, which now pulses each ``rst_tx<p>_n`` alone for
+       4.94 ns inside a chunk pair, and the four-state simulation
+     - ``resets`` passes (11 lone resets, block pins idle from the third
+       edge); four-state planned
    * - B3
      - With a port's pins spread under the partition the leaf net would be
        about 140 um long, some 33 ps of wire against about 11 ps of margin.
@@ -399,8 +403,9 @@ the stage has only been tried as the what-if b1.
        stage's cells and nets are fixed and kept from repair, and hold
        repair on the paths from the partition works at the flops' data
        inputs only.
-     - the place stage's output-stage check and the routed window
-     - planned
+     - the stage checks on b2's tree stage (every flop output drives its
+       port buffer and one tap), the routed window
+     - tree stage passes, routed planned
    * - B5
      - The top's exception listing names 72 paths through the partition's
        output arc, which no longer reach the pins. A multicycle written from
@@ -417,16 +422,19 @@ the stage has only been tried as the what-if b1.
        partition's insertion (170.5 ps), and the hold left on the paths
        from the partition's pins was overstated.
      - remark
-     - The specification now gives the range (146 to 195 ps at SS), aims at
-       about 150 ps for hold, and gives the hold left at that point.
-     - flat ``check-clock-tree`` and sign-off hold at SS and FF
-     - planned
+     - The specification now gives the range (146 to 195 ps at SS) and aims
+       low for hold. On b2 the leaf lies at 148.8 ps nominal at SS, the
+       spread over every ``tx_clk`` sink is 54.1 ps, and the paths from the
+       partition keep +54.6 / +42.6 ps of hold at SS / FF.
+     - b2 tree stage, then flat ``check-clock-tree`` and sign-off hold
+     - tree stage passes, routed planned
    * - B7
      - With HB2xp67 the forwarded clock's edge sits about 4 ps early in b1,
        and routing took 1.9 ps of setup from the partition's stage.
      - remark
-     - The chain is set on the routed top for equal setup and hold at SS,
-       with at least 2 ps a side at SS and FF.
+     - The chain was set again on b2's tree stage: INVx2 and HB3xp67, +3.3 /
+       +4.9 ps at SS and +7.7 / +11.1 ps at FF there. It is checked again
+       routed, with at least 2 ps a side at SS and FF.
      - per-port table and sign-off ``slack`` at the top
      - planned
    * - B8
@@ -434,8 +442,8 @@ the stage has only been tried as the what-if b1.
        chain ``23p+22`` as the partition's alone, while it grows to 472
        flops (within 700).
      - remark
-     - The scan table lists the four extended chains with their lengths,
-       and the shift checks run through the band.
+     - The scan table lists the four extended chains with their lengths
+       (443 flops on b2), and the shift checks run through the band.
      - ``check-scan-flush``
      - planned
 

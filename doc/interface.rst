@@ -294,8 +294,10 @@ Idle words may stand anywhere between them.
 
 The PHY sends idle words while port ``p``'s transmit side or the core is in
 reset. The pins change only at rising edges of ``tx_clk<p>``, at a reset too,
-so the first idle word appears at the first rising edge at which the reset is
-seen and never while ``tx_clk<p>`` is low, where the PHY samples. After an abort the transmitter finishes the word it is sending, drops
+and never while ``tx_clk<p>`` is low, where the PHY samples. After
+``rst_tx<p>_n`` falls the pins are idle from the third rising edge of
+``tx_clk<p>``, one edge after the partition's own pins, since the band's
+output stage adds one cycle. After an abort the transmitter finishes the word it is sending, drops
 every unsent word and released line of the aborted frame, and sends idle
 words until the next frame's line 0 is released. A testbench therefore
 compares the PHY words of every frame that started after the last abort.

@@ -966,68 +966,72 @@ partition's own check. A built stage still needs its leaf delayed to the
 partition's ``tx_clk`` insertion, scan for its flops, and the chain chosen
 on the placed top.
 
-The stage in the top's band (planned)
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+The stage in the top's band
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The next build moves the window to the top and leaves the signed-off
-partition as it is. Each port gets a second output stage in the top's band,
-between the partition's south edge and the die edge, and the block's PHY pins
-come from it.
+From commit 3165926 the window moves to the top and the signed-off partition
+stays as it is. Each port has a second output stage in the top's band,
+between the partition's south edge and the die edge (``band_stage``), and
+the block's PHY pins come from it. It has been built through the top's tree
+stage (runs b2 and b3), not yet routed or signed off.
 
-* **Pin flops.** 18 rising-edge flops on ``tx_clk<p>``, SLVT, take the
-  partition's ``phy_data`` and ``phy_ctrl`` pins. Each sits in the second or
-  third row above its port buffer, as inside the partition. The pins
-  therefore follow the partition's pins one ``tx_clk`` cycle later. The
-  requirements set no latency from pixel to PHY pin, and the PHY sees the
-  same words in the same order.
-* **Forwarded clock.** ``fwd_clk<p>`` is the leaf's clock through an INVx1
-  and an HB2xp67, SLVT, above its port buffer. The partition's own
-  ``fwd_clk`` pin is left unconnected at the top.
-* **Leaf.** One leaf buffer drives the 18 flops and the chain. Between the
-  ``tx_clk<p>`` pin and the leaf the flow puts a chain of clock buffers that
-  brings the leaf to the middle of the partition's ``tx_clk`` insertion
-  (about 160 ps at SS), so ``tx_clk``'s skew over every sink stays within
-  80 ps. The whole path up to the leaf is common to data and forwarded
-  clock, and the timer gives its derates back.
+* **Pin flops.** 18 rising-edge scan flops on ``tx_clk<p>`` (SDFHx1, SLVT)
+  take the partition's ``phy_data`` and ``phy_ctrl`` pins, each in the
+  second or third band row above its port buffer. The pins therefore follow
+  the partition's pins one ``tx_clk`` cycle later. The requirements set no
+  latency from pixel to PHY pin, and the PHY sees the same words in the same
+  order.
+* **Forwarded clock.** ``fwd_clk<p>`` is the leaf's clock through an INVx2
+  and an HB3xp67, SLVT, in the fourth band row, the last one that the
+  tapcells leave free. The partition's own ``fwd_clk`` pin is left open.
+* **Leaf.** One leaf buffer (BUFx12, LVT), placed with the stage, drives the
+  18 flops and the chain. After the top's trees the flow puts RVT clock
+  buffers between the ``tx_clk<p>`` pin and the leaf until the leaf lies
+  within the partition's ``tx_clk`` insertion (146 to 195 ps at SS), aiming
+  low to keep hold on the paths from the partition's pins. The whole path
+  up to the leaf is common to data and forwarded clock, and the timer gives
+  its derates back.
 * **Port buffers** stay as they are, one BUFx4f a pin in the band's lowest
   row, with equal routes to the pins.
 * **Scan.** The 18 flops of a port extend the partition's transmit chain at
   the top: the partition's ``scan_out[22]`` feeds the first of them, and the
-  last drives the block's ``scan_out[23p+22]``. The chain grows by 18 flops
-  and no scan port is added.
+  last drives the block's ``scan_out[23p+22]``. Each flop passes the chain on
+  through a tap buffer of its own, so every flop output sees its port buffer
+  and one tap. No scan port is added.
+* **Reset.** The band's flops have no reset, as the partition's pin flops
+  have none. Under ``rst_tx<p>_n`` the partition's pins are idle from the
+  second rising edge of ``tx_clk`` and the block's from the third, before
+  the transmit reset synchronizer releases after the fourth, so the PHY sees
+  at most one more word than with the release's stage.
+* **Protection.** The chain, the leaf, the taps and the flops' output nets
+  are held, so repair never touches the window's nets. The flops themselves
+  are fixed in place but not held, because placement repair must buffer
+  ``scan_en`` and the partition's scan output at their inputs.
 * **Constraints.** The top's constraints stay as they are. The forwarded
   clock is still generated at its block pin from ``tx_clk<p>``, now traced
   through the band's chain, and the paths from the partition's pins into the
   new flops are ordinary ``tx_clk<p>`` paths of one period.
 
-* **Reset.** The band's flops have no reset, as the partition's pin flops
-  have none. Under ``rst_tx<p>_n`` the partition's pins are idle from the
-  second rising edge of ``tx_clk`` and the band's from the third, before the
-  transmit reset synchronizer releases after the fourth, so the PHY sees at
-  most one more word than it does today. Every statement of the PHY interface that counts
-  cycles from a pin move counts one cycle more.
-* **Protection.** The stage's cells and nets are fixed and kept from repair,
-  as inside the partition. Each flop passes the scan chain on through a tap
-  buffer of its own, so every flop output sees its port buffer and one tap.
+The what-if b1 first gave the window for such a stage on rel1's routed top,
+with lumped loads on the new nets. On the tree stage of the built top (b2,
+estimated wires, partitions by their views) the scan flops' slower
+clock-to-output and the chain's lighter loads moved the edge: with INVx1 and
+HB2xp67 the window missed by 8.9 ps of setup at SS, and the chain was chosen
+again there.
 
-A port's 21 south pins lie at about 1.06 um pitch over 20.9 um (the
-integration notes, *Pins*), so the leaf net spans about 21 um, as inside the
-partition. The leaf may sit anywhere in the partition's ``tx_clk`` insertion
-(146 to 195 ps at SS) without breaking the skew. The lower end keeps more
-hold on the paths from the partition's pins, so the flow aims at about
-150 ps at SS.
+======================  ==================  ==================
+Chain (b2, tree stage)  SS setup / hold     FF setup / hold
+======================  ==================  ==================
+INVx1, HB2xp67          -8.9 / +18.2        +1.4 / +18.0
+INVx1, HB3xp67          +5.2 / +2.1         +8.9 / +9.4
+INVx2, HB3xp67          +3.3 / +4.9         +7.7 / +11.1
+======================  ==================  ==================
 
-The what-if b1 gives the window for this stage with HB2xp67 as +1.5 ps of
-setup and +9.8 ps of hold at SS and +7.9 / +13.4 ps at FF, through the
-partition's view, on unrouted new nets. The partition's pins reach the new
-flops with a whole period of setup; their hold (+147.4 ps at SS and +88.5 ps
-at FF in b1, with the leaf about 45 ps and 25 ps from the pin) loses the
-leaf's added delay with its derate. With the leaf at 150 ps at SS it keeps
-about 40 ps at SS and, at FF's shorter delays, about 20 ps. Hold repair works
-on those paths at the flops' data inputs only, never on the window's nets. The
-chain is set on the routed top for equal setup and hold at SS, with at least 2
-ps a side at SS and FF, since routing took 1.9 ps of setup from the
-partition's stage (r8 to r9).
+The RTL carries INVx2 and HB3xp67. On b2 the leaf lay at 148.8 ps nominal at
+SS behind three buffers, ``tx_clk``'s spread over every sink was 54.1 ps, and
+the paths from the partition's pins into the band's flops kept +54.6 ps of
+hold at SS and +42.6 ps at FF. Routing still has to show the window, since
+routing took 1.9 ps of setup from the partition's own stage (r8 to r9).
 
 The 18 flops are scan flops in the transmit chain. A flop's output feeds its
 port buffer and, in the chain's order, the next flop's scan input. Test mode

@@ -79,6 +79,7 @@ rel1  port_engine  fb54e33  sign-off        +0.9      0.0       +1.0    ..      
 rel1  hasel_dsc    fb54e33  routed, flat    +2.1      0.0       +1.1    0         0      24,387 cells   rel1_hasel_dsc_signoff
 rel1  hasel_dsc    fb54e33  sign-off        -9.8      ..        -11.1   ..        0      190,206 core   rel1_hasel_dsc_signoff
 b1    hasel_dsc    fb54e33  band what-if    +1.5      ..        +9.8    ..        ..     ..             b1_hasel_dsc_band
+b2    hasel_dsc    3165926  clock trees     -8.9      ..        +18.2   ..        ..     ..             b2_hasel_dsc_band
 ====  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
 
 In r2 the partition's WNS is that of clk_core, and its TNS includes one scan input of the transmit chain
@@ -160,3 +161,7 @@ b1 is a what-if on rel1's routed top (``make trial-band RUN=rel1``): port 0's ou
 the top's band beside its port buffers, timed at SS with the top's constraints and the
 partition's view. Its row is port 0's window with the chain INVx1 and HB2xp67, on unrouted new
 nets.
+
+b2 is the top with the band's output stages (the flow of 3165926, its RTL with the chain INVx1 and
+HB2xp67), built through the tree stage on rel1's partition views. Its row is port 0's window at
+SS from ``make band-timing``, through the partitions' views on estimated wires.

@@ -13,6 +13,12 @@ two rate-buffer macros.
 `make -j2 signoff` from a clean clone of fb54e33 with an empty build folder. Every figure below
 names its run; the table's come from rel1. The release commit is tagged `v1.0`.
 
+**After the release** the top gains a second PHY output stage in the band under each partition
+(the specification, *Output stage and forwarded clock*, *The stage in the top's band*), so that
+sign-off can time the window on the top's own cells. From 3165926 the repository's top carries it;
+it has been built through the top's tree stage only (runs b2 and b3), not routed or signed off, and
+no figure below comes from it. The partition is unchanged.
+
 **The design is not signed off.** The partition `port_engine` is signed off: its whole sign-off
 run in rel1 ended SIGNOFF PASS. The top `hasel_dsc` ended SIGNOFF OPEN: 28 checks passed, levels
 and DRC among them, and slack is open on the 72 PHY pins as timed through the partition's Liberty
@@ -113,17 +119,18 @@ Each open item that the sign-off command judges stands in signoff/pending with i
   partition as a macro of its Liberty view. The view's arcs from `tx_clk` to each PHY pin and to
   `fwd_clk` are about 223 ps long at SS and both carry the partition's `tx_clk` tree up to the
   stage's leaf, so the top's 5% derates on them take 22.4 ps of the window that the partition's
-  own check gives back as common path. The 72 PHY pins miss by 9.8 ps of setup and 11.1 ps of
-  hold at SS (4.8 / 2.9 ps at TT, 1.2 ps of setup at FF), while flat timing across both levels
-  passes every pin. Three output stages were built and routed (r6 multiplexers, r9 flops on the
-  forwarded clock's leaf, r10 the same recentred); none held the window through the view. The
-  next stage, with the pin flops, the chain and their leaf in the top's band on the top's own
-  `tx_clk` tree, was not built (the specification, *Output stage and forwarded clock*). A
-  what-if of it on rel1's routed top (b1, `make trial-band`, one port, unrouted new nets)
-  passes through the view with a shorter chain (INVx1 and HB2xp67): +1.5 / +9.8 ps at SS and
-  +7.9 / +13.4 ps at FF. The stage is specified, with the partition left as it is, and its
-  review's findings stand in the design review (*Review of the band stage*) with their tests
-  planned. Until it is built the top is not signed off.
+  own check gives back as common path. On rel1 the 72 PHY pins miss by 9.8 ps of setup and
+  11.1 ps of hold at SS (4.8 / 2.9 ps at TT, 1.2 ps of setup at FF), while flat timing across
+  both levels passes every pin. Three output stages were built and routed (r6 multiplexers, r9
+  flops on the forwarded clock's leaf, r10 the same recentred); none held the window through the
+  view. The fourth, the stage in the top's band, is in the repository and built through the
+  tree stage: on b2, through the partitions' views and on estimated wires, the chain now in the
+  RTL (INVx2 and HB3xp67) gives +3.3 / +4.9 ps at SS and +7.7 / +11.1 ps at FF. Its routed
+  window, its sign-off and the project's checks on it are still to run, and until then the top
+  is not signed off. Open on it: the placed database's four transmit chains end at the
+  partitions until the tree stage joins them to the band (`check-floorplan-top` fails `chains`
+  on b2's placement), and after b2's tree stage the hold at FF misses by 68.6 ps on `pclk` scan
+  inputs behind one tree buffer, which the routed flow's ECO rounds have not yet been run on.
 - **Not done.** The coding is not checked against the VESA C model, which is not on this machine.
   CI runs its steps in five lanes; on the whole machine it passed in 916 s at the landing of
   2b394a2 (from a clean clone held to 4 cores: 1831 s, c478800). The bench's twelve runs take
@@ -145,6 +152,8 @@ Tools the project needs: the `signoff` command (the project's sign-off), OpenROA
 | `make -j2 signoff` | the flow to GDS and the sign-off command on both levels in one build folder, the partition's run beside the top's build; then the top's run, the project's checks and the hand-off views (`SIGNOFF_JOBS` sets the sign-off command's cores, 6 by default) |
 | `make proofs` | miter proofs of the mutants argued equivalent, each beside a mutant it must refute |
 | `make checks`, `make check-cases` | the project's own checks on a run (`RUN=...`), among them flat timing, the per-port PHY table, the clock trees and the hold cuts inside one clock, and each check on its failing case |
+| `make check-window` | the bench with the PHY pin checks bound to every partition, and its two delayed-pin cases, each of which must fail every run |
+| `make band-timing` | the band stages' window, leaf and scan chains on the tree stage of a run (`RUN=...`), at SS and FF |
 | `make trial-band` | the what-if of the output stage in the top's band on a routed top (`RUN=...`), at SS and FF |
 | `make check-insertion` | the clock insertion delays that the block presents at SS, TT and FF, for the integration notes |
 | `python3 model/hasel.py check` | model self-check on every case |
