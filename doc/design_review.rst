@@ -432,8 +432,8 @@ is covered only once its run passes.
      - With HB2xp67 the forwarded clock's edge sits about 4 ps early in b1,
        and routing took 1.9 ps of setup from the partition's stage.
      - remark
-     - The chain was set again on b2's tree stage: INVx2 and HB3xp67, +3.3 /
-       +4.9 ps at SS and +7.7 / +11.1 ps at FF there. It is checked again
+     - The chain was set again on b2's tree stage: INVx2 and HB3xp67, built
+       in b3 with +3.2 / +5.0 ps at SS and +7.7 / +11.2 ps at FF. It is checked again
        routed, with at least 2 ps a side at SS and FF.
      - per-port table and sign-off ``slack`` at the top
      - planned

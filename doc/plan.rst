@@ -1027,7 +1027,9 @@ INVx1, HB3xp67          +5.2 / +2.1         +8.9 / +9.4
 INVx2, HB3xp67          +3.3 / +4.9         +7.7 / +11.1
 ======================  ==================  ==================
 
-The RTL carries INVx2 and HB3xp67. On b2 the leaf lay at 148.8 ps nominal at
+The RTL carries INVx2 and HB3xp67, and b3, built with it through the tree
+stage, gives +3.2 / +5.0 ps at SS and +7.7 / +11.2 ps at FF on every port. On
+b2 the leaf lay at 148.8 ps nominal at
 SS behind three buffers, ``tx_clk``'s spread over every sink was 54.1 ps, and
 the paths from the partition's pins into the band's flops kept +54.6 ps of
 hold at SS and +42.6 ps at FF. Routing still has to show the window, since

@@ -1,5 +1,5 @@
-b2: the top with the band's output stages, through the tree stage
-=================================================================
+b2 and b3: the top with the band's output stages, through the tree stage
+=========================================================================
 
 b2 is the first build of the top with an output stage in the band under each partition (the
 specification, *Output stage and forwarded clock*, *The stage in the top's band*), from synthesis
@@ -37,8 +37,14 @@ INVx1, HB3xp67         +5.2 / +2.1         +8.9 / +9.4
 INVx2, HB3xp67         +3.3 / +4.9         +7.7 / +11.1
 =====================  ==================  ==================
 
-INVx2 and HB3xp67 is the more centred of the two that pass, and the RTL now carries it (b3).
-The timer gives back the whole 18.0 ps of the clock path up to the leaf as common path.
+INVx2 and HB3xp67 is the more centred of the two that pass, and the RTL now carries it. The
+timer gives back the whole 18.0 ps of the clock path up to the leaf as common path.
+
+b3 is the same build from the RTL of 644474a (the chain INVx2 and HB3xp67), with 8 threads, again
+through the tree stage. Its ``make band-timing RUN=b3`` gives every port the same figures::
+
+  band timing: slow, chain as built, port 0: window setup 3.2 ps, hold 5.0 ps; leaf 137.2 to 156.5 ps, partition sinks 135.8 to 190.0 ps, tx_clk spread 54.1 ps; partition pins to flops setup 2272.3 ps, hold 54.3 ps
+  band timing: fast, chain as built, port 0: window setup 7.7 ps, hold 11.2 ps; leaf 71.8 to 82.2 ps, partition sinks 79.1 to 120.1 ps, tx_clk spread 48.3 ps; partition pins to flops setup 2319.5 ps, hold 42.2 ps
 
 Each transmit chain (22, 45, 68, 91) now runs through the partition's 425 flops and the band's
 18, 443 in all, to its block ``scan_out``.

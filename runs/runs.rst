@@ -80,6 +80,7 @@ rel1  hasel_dsc    fb54e33  routed, flat    +2.1      0.0       +1.1    0       
 rel1  hasel_dsc    fb54e33  sign-off        -9.8      ..        -11.1   ..        0      190,206 core   rel1_hasel_dsc_signoff
 b1    hasel_dsc    fb54e33  band what-if    +1.5      ..        +9.8    ..        ..     ..             b1_hasel_dsc_band
 b2    hasel_dsc    3165926  clock trees     -8.9      ..        +18.2   ..        ..     ..             b2_hasel_dsc_band
+b3    hasel_dsc    644474a  clock trees     +3.2      ..        +5.0    ..        ..     ..             b2_hasel_dsc_band
 ====  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
 
 In r2 the partition's WNS is that of clk_core, and its TNS includes one scan input of the transmit chain
@@ -164,4 +165,5 @@ nets.
 
 b2 is the top with the band's output stages (the flow of 3165926, its RTL with the chain INVx1 and
 HB2xp67), built through the tree stage on rel1's partition views. Its row is port 0's window at
-SS from ``make band-timing``, through the partitions' views on estimated wires.
+SS from ``make band-timing``, through the partitions' views on estimated wires. b3 is the same
+build with the chain INVx2 and HB3xp67 that the RTL carries from 644474a.

@@ -124,8 +124,9 @@ Each open item that the sign-off command judges stands in signoff/pending with i
   both levels passes every pin. Three output stages were built and routed (r6 multiplexers, r9
   flops on the forwarded clock's leaf, r10 the same recentred); none held the window through the
   view. The fourth, the stage in the top's band, is in the repository and built through the
-  tree stage: on b2, through the partitions' views and on estimated wires, the chain now in the
-  RTL (INVx2 and HB3xp67) gives +3.3 / +4.9 ps at SS and +7.7 / +11.1 ps at FF. Its routed
+  tree stage: on b3, through the partitions' views and on estimated wires, the chain now in the
+  RTL (INVx2 and HB3xp67) gives +3.2 / +5.0 ps at SS and +7.7 / +11.2 ps at FF on every port,
+  with the band's leaf inside the partition's `tx_clk` insertion (spread 54.1 ps at SS). Its routed
   window, its sign-off and the project's checks on it are still to run, and until then the top
   is not signed off. Open on it: the placed database's four transmit chains end at the
   partitions until the tree stage joins them to the band (`check-floorplan-top` fails `chains`
