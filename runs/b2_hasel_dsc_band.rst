@@ -66,4 +66,8 @@ What failed or was not checked
 * After the tree stage the worst hold at FF is -68.6 ps on ``pclk`` scan inputs (``u_cfg_bcast``,
   ``u_error_sync``), behind one ``pclk`` tree delay buffer of 95 ps, against +8.9 ps on rel1.
   Hold repair had ended at +10.0 ps. Not looked into; the routed flow's ECO rounds have not run.
-* Not run: routing, shift mode, the routed window, the exception listing, sign-off.
+* b3's global-route stage was started and had not finished when this was recorded. Its hold
+  repair found 1,323 endpoints with hold misses, the worst -656.1 ps at the scan enable of
+  ``u_cfg_bcast/u_word_sync/held_data[20]``, where rel1's found 164 and none below +0.9 ps. The
+  cause is not known yet; the tree stage's -68.6 ps on ``pclk`` scan inputs points the same way.
+* Not run: detailed routing, shift mode, the routed window, the exception listing, sign-off.

@@ -130,8 +130,10 @@ Each open item that the sign-off command judges stands in signoff/pending with i
   window, its sign-off and the project's checks on it are still to run, and until then the top
   is not signed off. Open on it: the placed database's four transmit chains end at the
   partitions until the tree stage joins them to the band (`check-floorplan-top` fails `chains`
-  on b2's placement), and after b2's tree stage the hold at FF misses by 68.6 ps on `pclk` scan
-  inputs behind one tree buffer, which the routed flow's ECO rounds have not yet been run on.
+  on b2's placement), and after the tree stage the hold at FF misses by 68.6 ps on `pclk` scan
+  inputs behind one tree buffer; b3's global-route stage, not finished when this was written,
+  found 1,323 hold misses down to -656.1 ps at a `u_cfg_bcast` scan enable (rel1: 164, none
+  below +0.9 ps), whose cause is not known yet.
 - **Not done.** The coding is not checked against the VESA C model, which is not on this machine.
   CI runs its steps in five lanes; on the whole machine it passed in 916 s at the landing of
   2b394a2 (from a clean clone held to 4 cores: 1831 s, c478800). The bench's twelve runs take
