@@ -26,7 +26,7 @@ view, the one item on the project's pending list. Flat timing across both levels
 own check on the same build, holds every PHY pin in the 25 ps window at SS and FF, and meets
 every other target of the specification.
 
-- **PHY window.** Each PHY pin comes from an SLVT flop on the forwarded clock's own leaf, and the
+- **PHY window (release 1.0).** Each PHY pin comes from an SLVT flop on the forwarded clock's own leaf, and the
   forwarded clock from an INVx1 and a delay cell on the same leaf (the specification,
   *Output stage and forwarded clock*). The partition meets its 23 ps share at SS (+0.9 / +1.0 ps);
   flat on rel1 all 72 pins of the four ports hold the 25 ps window at SS (+2.1 / +1.1 ps) and at
@@ -133,7 +133,8 @@ Each open item that the sign-off command judges stands in signoff/pending with i
   on b2's placement), and after the tree stage the hold at FF misses by 68.6 ps on `pclk` scan
   inputs behind one tree buffer; b3's global-route stage, not finished when this was written,
   found 1,323 hold misses down to -656.1 ps at a `u_cfg_bcast` scan enable (rel1: 164, none
-  below +0.9 ps), whose cause is not known yet.
+  below +0.9 ps), whose cause is not known yet. The PHY pin checks bound to every partition
+  run beside the sign-off bench (`make check-window`), not in CI.
 - **Not done.** The coding is not checked against the VESA C model, which is not on this machine.
   CI runs its steps in five lanes; on the whole machine it passed in 916 s at the landing of
   2b394a2 (from a clean clone held to 4 cores: 1831 s, c478800). The bench's twelve runs take
