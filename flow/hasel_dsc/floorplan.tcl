@@ -128,9 +128,14 @@ for {set p 0} {$p < 4} {incr p} {
   }
 }
 
-# west edge: the APB clock and reset, APB, then scan, from south to north
-set west [ports_in_order {pclk rst_apb_n apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]
-  apb_prdata[*] apb_pready apb_pslverr test_mode scan_en scan_in[*] scan_out[*]}]
+# west edge: scan, then the APB clock and reset and APB, from south to north
+# The APB pins stand beside the control strip that holds apb_regs. Beside partition 0, where they
+# stood up to run b3, they pulled APB read-data flops over the partition in global placement, and
+# legalizing dropped them into the band under it: pclk's tree then ran 135 um down and back, and
+# b3's global route met hold misses down to -656 ps. The scan pins there are joined to their
+# flops after placement, and their paths are timed at the shift clock.
+set west [ports_in_order {scan_in[*] scan_out[*] test_mode scan_en pclk rst_apb_n apb_paddr[*]
+  apb_psel apb_penable apb_pwrite apb_pwdata[*] apb_prdata[*] apb_pready apb_pslverr}]
 place_pin_row $west M4 west $margin $core_top
 
 # The core clock enters on the south edge, in the middle of the channel between partitions 1
