@@ -307,8 +307,10 @@ check-floorplan: $(PE)/4_place.odb
 	LEVEL=port_engine STAGE_IN=$(PE)/4_place.odb FLOORPLAN=$(PE)/2_floorplan.odb RUN_DIR=$(BUILD) \
 	  $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
-check-floorplan-top: $(TOP)/4_place.odb
-	LEVEL=hasel_dsc STAGE_IN=$(TOP)/4_place.odb FLOORPLAN=$(TOP)/2_floorplan.odb RUN_DIR=$(BUILD) \
+# The top is checked on its tree stage, which joins each transmit chain's scan output to the end
+# of its band; until then the output hangs on the partition's pin, as the shared place stage left it.
+check-floorplan-top: $(TOP)/5_cts.odb
+	LEVEL=hasel_dsc STAGE_IN=$(TOP)/5_cts.odb FLOORPLAN=$(TOP)/2_floorplan.odb RUN_DIR=$(BUILD) \
 	  PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
 # What-if of the PHY output stage in the top's band, on the routed top of RUN (read only), for the

@@ -1545,7 +1545,9 @@ synthesis the die is about 757 x 289 um and the notch is wider than needed.
        by the west edge
 
 Each line-buffer channel holds ``lb_ctrl`` and the hold buffers of both
-macros. Every macro at the top keeps a halo of 1.08 um.
+macros. Every memory macro at the top keeps a halo of 1.08 um. The partitions
+keep none: each stands on the band that holds its PHY port buffers and output
+stage under its pins, with its channels beside it.
 
 Frozen outlines
 ~~~~~~~~~~~~~~~

@@ -32,8 +32,8 @@ switch $level {
     set top_layer M7
     set chain_limit 700
     set chain_count 104
-    set south_pins {phy* fwd_clk* tx_clk* rst_tx*}
-    set west_pins {clk_core rst_core_n pclk rst_apb_n apb_* test_mode scan_*}
+    set south_pins {phy* fwd_clk* tx_clk* rst_tx* clk_core}
+    set west_pins {rst_core_n pclk rst_apb_n apb_* test_mode scan_*}
   }
 }
 
@@ -88,6 +88,21 @@ foreach inst [$block getInsts] {
     # place_macro snaps to the M4 tracks, so a row's height counts as against the edge
     set offset [expr {[$box yMin] - [$core yMin]}]
     result south_edge/$name [expr {$offset >= 0 && $offset < [ord::microns_to_dbu 0.27]}] [format "%.3f um above the core's edge" [um $offset]]
+  }
+
+  # At the top a partition keeps no halo: it stands on the band whose rows hold the PHY port
+  # buffers and output stages under its pins, beside its channels. No cell may lie inside it.
+  if {$level eq "hasel_dsc" && [$master getName] eq "port_engine"} {
+    set inside 0
+    foreach other [$block getInsts] {
+      if {[[$other getMaster] isBlock]} continue
+      set cell [$other getBBox]
+      if {[$cell xMin] < [$box xMax] && [$cell xMax] > [$box xMin] && [$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]} {
+        incr inside
+      }
+    }
+    result outline/$name [expr {$inside == 0}] "$inside cells inside the outline"
+    continue
   }
 
   # a placement blockage covers the keep-out on every side
