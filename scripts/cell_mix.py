@@ -39,8 +39,8 @@ def main():
         kind = re.sub(r"x\w*_ASAP7_75t_\w+$", "", name)
         kinds[kind] += 1
         flavours[flavour or "macro"] += 1
-        # the PHY output stage's pin flops are SLVT by design
-        stage_flop = re.search(r"u_outstage/g_pin\\?\[\d+\\?\]\.u_flop$", instance)
+        # the PHY output stages' pin flops, the partition's and the top's band's, are SLVT by design
+        stage_flop = re.search(r"(u_outstage|u_band\d)/g_pin\\?\[\d+\\?\]\.u_flop$", instance)
         if flavour in ("L", "SL") and kind.startswith(("DFF", "SDF", "ICG", "DHL", "DLL")) and not stage_flop:
             fast_flops.append(instance)
         if flavour != "L" and instance.lstrip("\\").startswith(("clkbuf_", "clkload")):
@@ -77,7 +77,7 @@ def main():
             title = f"Cell flavours of {args.netlist}"
             report.write(f"{title}\n{'=' * len(title)}\n\n")
             report.write("Standard cells of this level only, fill, tap and decap cells left out. Flops, clock gates "
-                         "and latches must be RVT, except the PHY output stage's pin flops, and the clock tree's buffers (clkbuf and clkload cells) LVT.\n\n")
+                         "and latches must be RVT, except the PHY output stages' pin flops, and the clock tree's buffers (clkbuf and clkload cells) LVT.\n\n")
             report.write("=======  =======  =======\nFlavour  Cells    Share\n=======  =======  =======\n")
             for flavour in ("R", "L", "SL"):
                 report.write(f"{flavour:<7}  {flavours[flavour]:>7}  {100.0 * flavours[flavour] / max(cells, 1):6.1f}%\n")
