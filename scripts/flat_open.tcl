@@ -161,7 +161,11 @@ proc instance_clock {inst name} {
 
 # One exception of the partition under an instance's name. A partition pin or cell takes the
 # instance's prefix, and a partition port becomes a -through at the instance's pin, ahead of
-# the other throughs for a -from and after them for a -to. Returns the command, or the option
+# the other throughs for a -from and after them for a -to. An exception to a partition port
+# is the partition's budget at its boundary, which the top gives to its own outputs: it keeps
+# to paths that end at the top's outputs. A path that the top's own registers capture behind the
+# pin is the top's, timed by its constraints (from b4 the PHY pins' multicycle of 0 would
+# otherwise move the band's flops' capture a cycle early). Returns the command, or the option
 # that matched nothing.
 proc instance_exception {inst command arguments} {
   global flat_check
@@ -199,10 +203,14 @@ proc instance_exception {inst command arguments} {
       switch $point {
         from { lappend first {*}$through }
         through { lappend throughs {*}$through }
-        to { lappend last {*}$through }
+        to {
+          lappend last {*}$through
+          set port_end $edge
+        }
       }
     }
   }
+  if {[info exists port_end]} { lappend last -${port_end}to [all_outputs] }
   return [list [concat [list $command] $options $first $throughs $last] {}]
 }
 
