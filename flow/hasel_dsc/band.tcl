@@ -173,7 +173,57 @@ proc join_band_scan {} {
       set net $upstream
     }
     puts "band: scan_out\[[expr {23 * $p + 22}]\] moved to the end of port $p's band, $removed buffers removed"
+    repeat_band_scan $p $port
   }
+}
+
+# The chain's end lies in the band, up to 600 um from its pin on the west edge, and the only rows
+# on the way are the band's, the channels' and the spine's. Left to repair, the buffers on these
+# nets were legalized up to 52 um off their places over the partitions, and on b4 scan_out[68]
+# and [91] kept 1.37 ns of slew at SS through two ECO rounds. Each end gets repeaters on a planned
+# path: in the band at the channel west of its partition, up that channel to the spine, west along
+# the spine 100 um apart, and beside the pin. Port 0, which has no channel to its west,
+# climbs at the core's west edge. The stage's legalization takes each to the nearest free site.
+set band_repeater BUFx12f_ASAP7_75t_R
+proc repeat_band_scan {p port} {
+  global band_repeater band_row
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $band_repeater]
+  set core [$block getCoreArea]
+  set core_left [ord::dbu_to_microns [$core xMin]]
+  set box [[band_inst u_port$p] getBBox]
+  set band_y [expr {[ord::dbu_to_microns [$core yMin]] + 6 * $band_row}]
+  set spine_y [expr {[ord::dbu_to_microns [$box yMax]] + (2 + 2 * $p) * $band_row}]
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  set edge_x [expr {$core_left + 3.0}]
+  if {$p == 0} {
+    set points [list [list $edge_x $band_y]]
+  } else {
+    set west_box [[band_inst u_port[expr {$p - 1}]] getBBox]
+    set channel_x [ord::dbu_to_microns [expr {([$west_box xMax] + [$box xMin]) / 2}]]
+    set points [list [list $channel_x $band_y] [list $channel_x $spine_y]]
+    for {set x [expr {$channel_x - 100.0}]} {$x > $edge_x + 10.0} {set x [expr {$x - 100.0}]} {
+      lappend points [list $x $spine_y]
+    }
+  }
+  lappend points [list $edge_x $pin_y]
+  set net [$port getNet]
+  $port disconnect
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    incr index
+    set inst [odb::dbInst_create $block $master u_band$p/u_scan_repeater$index]
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $block u_band$p/scan_repeated$index]
+    [$inst findITerm Y] connect $net
+    $inst setLocation [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+  }
+  $port connect $net
+  puts "band: [$port getName] through $index repeaters, [join [lmap point $points {format (%.0f,%.0f) {*}$point}] { }]"
 }
 
 # Each leaf gets a chain of clock buffers from its tx_clk pin that brings it to about 150 ps at SS,

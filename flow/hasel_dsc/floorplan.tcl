@@ -128,15 +128,17 @@ for {set p 0} {$p < 4} {incr p} {
   }
 }
 
-# west edge: scan, then the APB clock and reset and APB, from south to north
-# The APB pins stand beside the control strip that holds apb_regs. Beside partition 0, where they
-# stood up to run b3, they pulled APB read-data flops over the partition in global placement, and
-# legalizing dropped them into the band under it: pclk's tree then ran 135 um down and back, and
-# b3's global route met hold misses down to -656 ps. The scan pins there are joined to their
-# flops after placement, and their paths are timed at the shift clock.
+# west edge: scan, then the APB clock and reset and APB, from south to north, beside the spine
+# and the west leg only
+# Beside partition 0 a pin's net can only run up the 2.16 um gap or over the partition, and its
+# buffers land in the band under it. APB pins there pulled read-data flops over the partition in
+# global placement, and legalizing dropped them into the band: pclk's tree then ran 135 um down
+# and back, and b3's global route met hold misses down to -656 ps. Scan pins there (b4) left
+# scan inputs with up to 657 ps of slew at SS through two ECO rounds.
 set west [ports_in_order {scan_in[*] scan_out[*] test_mode scan_en pclk rst_apb_n apb_paddr[*]
   apb_psel apb_penable apb_pwrite apb_pwdata[*] apb_prdata[*] apb_pready apb_pslverr}]
-place_pin_row $west M4 west $margin $core_top
+set west_from [expr {$spine_y + 2.16}]
+place_pin_row $west M4 west $west_from $core_top
 
 # The core clock enters on the south edge, in the middle of the channel between partitions 1
 # and 2, below the trunk's centre. From the west edge the trunk's longest path was 594 um
@@ -146,13 +148,13 @@ set m5_pitch [expr {[[[ord::get_db_tech] findLayer M5] getPitch] / 1000.0}]
 set clock_x [expr {[lindex $partition_x 1] + $partition_width + $channel / 2}]
 place_pin -pin_name clk_core -layer M5 -location [list [expr {round($clock_x / $m5_pitch) * $m5_pitch}] 0] -force_to_die_boundary
 set m4_pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / 1000.0}]
-set west_step [expr {($core_top - $margin) / double([llength $west])}]
+set west_step [expr {($core_top - $west_from) / double([llength $west])}]
 
 # The core reset enters between the partitions' north edge and the trunk, at a midway place of
 # its own, because its loads are the partitions' north-edge pins and the synchronizers in the leg.
 # At the row's south end it ran up the 2.16 um gap between the die's edge and port 0 on M3, and
 # two of its pins stayed at 360 and 340 ps of slew at SS through two ECO rounds (t7d).
-set reset_y [expr {$margin + round(($spine_y + 2.16 - $margin) / $west_step) * $west_step}]
+set reset_y [expr {$west_from + round(($spine_y + 4.0 - $west_from) / $west_step) * $west_step}]
 place_pin -pin_name rst_core_n -layer M4 -location [list 0 [expr {round($reset_y / $m4_pitch) * $m4_pitch}]] -force_to_die_boundary
 
 # pixel streams on the notch's inner edges: ports 0 and 1 on its west edge, 2 and 3 on its
