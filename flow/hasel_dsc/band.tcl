@@ -184,6 +184,7 @@ proc join_band_scan {} {
 # path: in the band at the channel west of its partition, up that channel to the spine, west along
 # the spine 100 um apart, and beside the pin. Port 0, which has no channel to its west,
 # climbs at the core's west edge. The stage's legalization takes each to the nearest free site.
+# They are not held: repair must be free to buffer ahead of them (RSZ-3006 on b5 when held).
 set band_repeater BUFx12f_ASAP7_75t_R
 proc repeat_band_scan {p port} {
   global band_repeater band_row
@@ -220,7 +221,6 @@ proc repeat_band_scan {p port} {
     [$inst findITerm Y] connect $net
     $inst setLocation [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}] [ord::microns_to_dbu $y]
     $inst setPlacementStatus PLACED
-    $inst setDoNotTouch 1
   }
   $port connect $net
   puts "band: [$port getName] through $index repeaters, [join [lmap point $points {format (%.0f,%.0f) {*}$point}] { }]"
