@@ -345,8 +345,8 @@ Review of the band stage
 The stage in the top's band (the specification, *Output stage and forwarded
 clock*) was given with the requirements to one reviewer who had no part in
 it, before any of it was built. The findings are below, with what the stage
-built through the top's tree stage (b2, b3) and its bench show so far. A row
-is covered only once its run passes.
+built through the top's tree stage (b2, b3), routed and run through the top's sign-off in b4, and
+its bench show so far. A row is covered only once its run passes.
 
 .. list-table::
    :header-rows: 1
@@ -383,8 +383,8 @@ is covered only once its run passes.
        The specification says so and counts one cycle more.
      - bench ``resets``, which now pulses each ``rst_tx<p>_n`` alone for
        4.94 ns inside a chunk pair, and the four-state simulation
-     - ``resets`` passes (11 lone resets, block pins idle from the third
-       edge); four-state planned
+     - covered: ``resets`` passes (11 lone resets, block pins idle from the
+       third edge); ``check-reset-x`` on b4, 42 of 42 outputs known
    * - B3
      - With a port's pins spread under the partition the leaf net would be
        about 140 um long, some 33 ps of wire against about 11 ps of margin.
@@ -405,7 +405,8 @@ is covered only once its run passes.
        inputs only.
      - the stage checks on b2's tree stage (every flop output drives its
        port buffer and one tap), the routed window
-     - tree stage passes, routed planned
+     - covered: on b4 sign-off's slack and the per-port table pass, +0.9 /
+       +5.9 ps at SS
    * - B5
      - The top's exception listing names 72 paths through the partition's
        output arc, which no longer reach the pins. A multicycle written from
@@ -416,7 +417,9 @@ is covered only once its run passes.
        is made again on the built top, where 72 paths must start at the
        band's flops.
      - ``check-exceptions`` and the listing on the built top
-     - planned
+     - covered: on b4 ``check-exceptions`` passes at SS and FF in both
+       modes, and sign-off's timing of the 72 PHY data and control pins
+       (setup and hold at SS) starts every path at a band flop, 18 a port
    * - B6
      - The leaf's target (about 160 ps) did not match the middle of the
        partition's insertion (170.5 ps), and the hold left on the paths
@@ -427,7 +430,8 @@ is covered only once its run passes.
        spread over every ``tx_clk`` sink is 54.1 ps, and the paths from the
        partition keep +54.6 / +42.6 ps of hold at SS / FF.
      - b2 tree stage, then flat ``check-clock-tree`` and sign-off hold
-     - tree stage passes, routed planned
+     - covered: on b4 flat ``tx_clk`` spread 53.6 ps at SS, the partition's
+       pins into the band +46.8 ps of hold at SS flat, sign-off hold passes
    * - B7
      - With HB2xp67 the forwarded clock's edge sits about 4 ps early in b1,
        and routing took 1.9 ps of setup from the partition's stage.
@@ -436,7 +440,8 @@ is covered only once its run passes.
        in b3 with +3.2 / +5.0 ps at SS and +7.7 / +11.2 ps at FF. It is checked again
        routed, with at least 2 ps a side at SS and FF.
      - per-port table and sign-off ``slack`` at the top
-     - planned
+     - open: on b4 both pass, but with +0.9 ps of setup at SS, under the 2 ps
+       asked (+5.9 ps of hold; +5.8 / +11.9 ps at FF)
    * - B8
      - The scan tables, the shift simulation and the CI chain check treat
        chain ``23p+22`` as the partition's alone, while it grows to 472
@@ -445,7 +450,8 @@ is covered only once its run passes.
      - The scan table lists the four extended chains with their lengths
        (443 flops on b2), and the shift checks run through the band.
      - ``check-scan-flush``
-     - planned
+     - covered: on b4 104 of 104 top chains shift clean, the four extended
+       ones 443 flops
 
 Surviving mutants
 -----------------

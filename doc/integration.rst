@@ -93,6 +93,14 @@ pins span 20.9 um, so the routes to the PHY can be matched within the port.
 In every pixel port the 60 data pins come first, then ``sof``, ``sol``,
 ``valid`` and ``ready``.
 
+The table is release 1.0's. The repository's top after the release (not
+signed off) moves the west edge's pins: since 851d151 all of them stand
+between the partitions' north edge and the die's top corner, scan first,
+then ``test_mode``, ``scan_en``, ``pclk``, ``rst_apb_n`` and the APB bus from
+south to north, at a pitch of about 0.47 um, with ``rst_core_n`` near the
+row's south end. Edges and layers are unchanged; the positions will be
+given here from the first signed-off build of that flow.
+
 The LEF abstract's obstructions cover the die's outline on every layer up to
 M7 and leave the notch free; M8 and M9, which the block does not use, carry
 no obstruction. Its ``SIZE`` is the bounding box, 696.33 x 279.18 um, so a

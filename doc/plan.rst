@@ -972,8 +972,10 @@ The stage in the top's band
 From commit 3165926 the window moves to the top and the signed-off partition
 stays as it is. Each port has a second output stage in the top's band,
 between the partition's south edge and the die edge (``band_stage``), and
-the block's PHY pins come from it. It has been built through the top's tree
-stage (runs b2 and b3), not yet routed or signed off.
+the block's PHY pins come from it. Run b4 routed it and ran the top's
+sign-off: the window passes there through the partitions' views, +0.9 / +5.9 ps
+at SS, +3.4 / +10.1 ps at TT and +5.8 / +11.9 ps at FF, and flat across both
+levels on all 72 pins.
 
 * **Pin flops.** 18 rising-edge scan flops on ``tx_clk<p>`` (SDFHx1, SLVT)
   take the partition's ``phy_data`` and ``phy_ctrl`` pins, each in the
@@ -1032,8 +1034,9 @@ stage, gives +3.2 / +5.0 ps at SS and +7.7 / +11.2 ps at FF on every port. On
 b2 the leaf lay at 148.8 ps nominal at
 SS behind three buffers, ``tx_clk``'s spread over every sink was 54.1 ps, and
 the paths from the partition's pins into the band's flops kept +54.6 ps of
-hold at SS and +42.6 ps at FF. Routing still has to show the window, since
-routing took 1.9 ps of setup from the partition's own stage (r8 to r9).
+hold at SS and +42.6 ps at FF. Routed (b4), setup at SS fell from +3.2 to
++0.9 ps and hold rose from +5.0 to +5.9 ps, within the window but under the
+2 ps a side that the design review asks for.
 
 The 18 flops are scan flops in the transmit chain. A flop's output feeds its
 port buffer and, in the chain's order, the next flop's scan input. Test mode

@@ -81,6 +81,11 @@ rel1  hasel_dsc    fb54e33  sign-off        -9.8      ..        -11.1   ..      
 b1    hasel_dsc    fb54e33  band what-if    +1.5      ..        +9.8    ..        ..     ..             b1_hasel_dsc_band
 b2    hasel_dsc    3165926  clock trees     -8.9      ..        +18.2   ..        ..     ..             b2_hasel_dsc_band
 b3    hasel_dsc    644474a  clock trees     +3.2      ..        +5.0    ..        ..     ..             b2_hasel_dsc_band
+b4    hasel_dsc    555b581  clock trees     +3.2      ..        +5.0    ..        ..     ..             b4_hasel_dsc_route
+b4    hasel_dsc    555b581  global route    +99.1     0.0       +10.0   0         ..     24,979 cells   b4_hasel_dsc_route
+b4    hasel_dsc    555b581  routed, flat    +0.9      0.0       +5.9    0         0      25,247 cells   b4_hasel_dsc_route
+b4    hasel_dsc    555b581  sign-off        +0.9      ..        +5.9    ..        0      190,206 core   b4_hasel_dsc_route
+b5    hasel_dsc    c1277db  global route    +99.1     0.0       +9.6    0         ..     24,887 cells   b4_hasel_dsc_route
 ====  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
 
 In r2 the partition's WNS is that of clk_core, and its TNS includes one scan input of the transmit chain
@@ -167,3 +172,11 @@ b2 is the top with the band's output stages (the flow of 3165926, its RTL with t
 HB2xp67), built through the tree stage on rel1's partition views. Its row is port 0's window at
 SS from ``make band-timing``, through the partitions' views on estimated wires. b3 is the same
 build with the chain INVx2 and HB3xp67 that the RTL carries from 644474a.
+
+b4 is the top with the band's stages built from synthesis to its views, then through the top's sign-off (the flow
+of 555b581, the partition of rel1). Its tree-stage row is port 0's window from ``make
+band-timing``; its global-route row is the flow's own report (``clk_core`` setup, hold after
+repair, both corners); its routed row is flat timing of both levels at SS, whose worst setup and
+hold are the PHY window; its sign-off row is the top's sign-off, whose worst setup and hold are the
+PHY pins. b5 is the flow of c1277db (the west pins beside the spine and the west leg, planned
+repeaters on the band's scan chain ends), built through global route with 4 threads.

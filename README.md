@@ -15,16 +15,24 @@ names its run; the table's come from rel1. The release commit is tagged `v1.0`.
 
 **After the release** the top gains a second PHY output stage in the band under each partition
 (the specification, *Output stage and forwarded clock*, *The stage in the top's band*), so that
-sign-off can time the window on the top's own cells. From 3165926 the repository's top carries it;
-it has been built through the top's tree stage only (runs b2 and b3), not routed or signed off, and
-no figure below comes from it. The partition is unchanged.
+sign-off times the window on the top's own cells. From 3165926 the repository's top carries it.
+Run b4 (the flow of 555b581, the partition of rel1) routed it and ran the top's whole sign-off:
+the PHY window now passes there through the partitions' views, +0.9 / +5.9 ps at SS, and flat
+across both levels. b4 is not signed off: data slew fails on 19 pins, and its levels item
+waits for the partition's own run on the band's tree (below). The table's figures
+are rel1's; b4's stand in its run record (*b4: the top with the band's output stages, routed, and
+its sign-off*) and in the lists below. The partition is unchanged.
 
 **The design is not signed off.** The partition `port_engine` is signed off: its whole sign-off
-run in rel1 ended SIGNOFF PASS. The top `hasel_dsc` ended SIGNOFF OPEN: 28 checks passed, levels
-and DRC among them, and slack is open on the 72 PHY pins as timed through the partition's Liberty
-view, the one item on the project's pending list. Flat timing across both levels, the project's
-own check on the same build, holds every PHY pin in the 25 ps window at SS and FF, and meets
-every other target of the specification.
+run in rel1 ended SIGNOFF PASS. The top `hasel_dsc` of release 1.0 ended SIGNOFF OPEN in rel1,
+slack open on the 72 PHY pins through the partition's Liberty view. The top with the band's
+stage (b4) ended SIGNOFF FAIL, 26 checks passed, DRC and LVS among them. Three items failed:
+`electrical`, on the slew of 19 pins, which now stands on the project's pending list; `slack`
+only on that list's row for it, under which nothing failed any more (every setup, hold and
+window item passes; the row is removed); and `levels`, since the partition's sign-off that b4
+used is rel1's, whose inputs include the top's RTL file that the band stage changed. The
+partition's own run has to be repeated on the band's tree before the top's levels item can pass.
+runs/signoff.csv holds b4's top figures and rel1's partition figures.
 
 - **PHY window (release 1.0).** Each PHY pin comes from an SLVT flop on the forwarded clock's own leaf, and the
   forwarded clock from an INVx1 and a delay cell on the same leaf (the specification,
@@ -100,7 +108,12 @@ those macros have typical views only and are our own behavioural models.
 - The top's levels check: the GDS carries one fixed date, so a stream made again keeps its
   digest, and one `make signoff` builds and judges both levels in one folder; in rel1 the top's
   levels item passed on the partition's run.
-- The PHY window: flat on rel1 every pin of the four ports holds ±25 ps at SS and FF.
+- The PHY window: flat on rel1 every pin of the four ports holds ±25 ps at SS and FF. With the
+  band's output stage (b4) the top's sign-off passes it too, through the partitions' views:
+  +0.9 / +5.9 ps at SS, +3.4 / +10.1 ps at TT, +5.8 / +11.9 ps at FF; flat on b4, 72 of 72 pins
+  with +0.9 / +5.9 ps at SS and +5.8 / +11.9 ps at FF, offsets -30.6 to +35.6 ps at SS.
+- The top's floorplan check (`make check-floorplan-top`, on the tree stage) holds the plan: on
+  b4, 39 of 39 items pass.
 - The clk_core tree: 513.1 ps insertion and 85.7 ps skew flat at SS over every flop of both
   levels, with the clock pin on the south edge (the integration notes give the pin).
 - Flat timing across both levels passes at SS and FF after the ECO rounds of make's default
@@ -115,29 +128,36 @@ those macros have typical views only and are our own behavioural models.
 
 Each open item that the sign-off command judges stands in signoff/pending with its figure.
 
-- **PHY window at the top through the partition's view.** Sign-off times the top with each
-  partition as a macro of its Liberty view. The view's arcs from `tx_clk` to each PHY pin and to
-  `fwd_clk` are about 223 ps long at SS and both carry the partition's `tx_clk` tree up to the
-  stage's leaf, so the top's 5% derates on them take 22.4 ps of the window that the partition's
-  own check gives back as common path. On rel1 the 72 PHY pins miss by 9.8 ps of setup and
-  11.1 ps of hold at SS (4.8 / 2.9 ps at TT, 1.2 ps of setup at FF), while flat timing across
-  both levels passes every pin. Three output stages were built and routed (r6 multiplexers, r9
-  flops on the forwarded clock's leaf, r10 the same recentred); none held the window through the
-  view. The fourth, the stage in the top's band, is in the repository and built through the
-  tree stage: on b3, through the partitions' views and on estimated wires, the chain now in the
-  RTL (INVx2 and HB3xp67) gives +3.2 / +5.0 ps at SS and +7.7 / +11.2 ps at FF on every port,
-  with the band's leaf inside the partition's `tx_clk` insertion (spread 54.1 ps at SS). Its routed
-  window, its sign-off and the project's checks on it are still to run, and until then the top
-  is not signed off. Open on it: the placed database's four transmit chains end at the
-  partitions until the tree stage joins them to the band (`check-floorplan-top` fails `chains`
-  on b2's placement), and after the tree stage the hold at FF misses by 68.6 ps on `pclk` scan
-  inputs behind one tree buffer; b3's global-route stage, not finished when this was written,
-  found 1,323 hold misses down to -656.1 ps at a `u_cfg_bcast` scan enable (rel1: 164, none
-  below +0.9 ps), whose cause is not known yet. The PHY pin checks bound to every partition
-  run beside the sign-off bench (`make check-window`), not in CI.
+- **Slew at the top (b4).** Sign-off's `electrical` fails on 19 pins at SS (18 at FF), in both
+  modes: `scan_out[68]` and `scan_out[91]` at 1.37 and 1.33 ns, the ends of the transmit scan
+  chains of ports 2 and 3, which now leave the band under their partitions for the west edge;
+  15 repair buffers on scan inputs at 330 to 754 ps, whose pins 555b581 moved beside partition 0;
+  and one link of the synchronizers' test-mode chain at 328.7 ps. The ECO rounds did not mend
+  them, since repair's buffers on these nets were legalized up to 52 um off their places over the
+  partitions. The repository's flow since 851d151 puts every west pin beside the spine and the west leg and
+  takes each chain's end to its pin through planned repeaters (band, channel, spine every
+  100 um). Its run b5 was judged at global route only: six slew misses of 345 to 404 ps, against
+  b4's six up to 2.2 ns at the same stage, the test-mode chain's 196 um link (399 ps) among them,
+  which still needs a repeater of its own; b5 was not routed in this session.
+- **Levels on the band's tree.** The partition's design is unchanged since rel1, but its
+  sign-off run lists the top's RTL file among its inputs, which the band stage changed, so the
+  top's `levels` item fails until `make signoff` runs the partition's sign-off again on this
+  tree (about an hour; not run in this session).
+- **PHY window, the design review's rows still open.** The window passes at sign-off and flat
+  on b4, and the review's rows B2, B4, B5, B6 and B8 are covered there. Still open for the band
+  stage (the design review, *Review of the band stage*): the 2 ps margin a side that B7 asks
+  for, where b4 gives +0.9 ps of setup at SS; the leaf's span checked on the routed top (B3);
+  and B1's bound pin checks, which run beside the sign-off bench (`make check-window`, 1094 s
+  on 3 jobs at 555b581: the design passes 12 of 12 runs, each delayed case fails 12 of 12) and
+  not in CI.
+- **Checks on their cases.** `make check-cases` stops at its good stand-in: the small flat design
+  models the r6 multiplexer stage, which the partition's present constraints time a cycle early
+  (-1392.9 ps at SS); the cases after it did not run in this session. The flat check's exception
+  change of 861d4da has no failing case of its own yet.
 - **Not done.** The coding is not checked against the VESA C model, which is not on this machine.
   CI runs its steps in five lanes; on the whole machine it passed in 916 s at the landing of
-  2b394a2 (from a clean clone held to 4 cores: 1831 s, c478800). The bench's twelve runs take
+  2b394a2 (from a clean clone held to 4 cores: 1831 s, c478800; held to 6 cores beside a build:
+  1720 s, 10 of 10 steps, ac3d73d). The bench's twelve runs take
   33.4 to 36.8 s, close to the 40 s limit on a loaded machine. The DRC deck runs on a fifth of
   each die's windows, and markers in the rules that stock blocks break too (14 at the partition,
   18 at the top) are not judged.
