@@ -430,6 +430,52 @@ proc balance_taps {taps} {
   # the output stages' leaves in the band, and their scan chains' ends
   delay_band_leaves
   join_band_scan
+  repeat_test_links
+}
+
+# The synchronizers' test-mode buffers form one chain in name order, which the placer places near
+# their loads, so a link can cross the die. Repair passes over the held chain, and on b4 and b5
+# the link from u_test_mode_rst_core to u_test_mode_rst_fifo_core (196 um on b5) reached 329 and
+# 399 ps of slew at SS. A link longer than 100 um gets a held repeater of the chain's cell in its
+# middle; the stage's legalization takes it to the nearest free site.
+proc repeat_test_links {} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu 100.0]
+  set links {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_test_mode_} [$inst getName]]} continue
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    if {$net eq "NULL"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^u_test_mode_} [$driver getName]]} continue
+    lassign [$driver getLocation] x0 y0
+    lassign [$inst getLocation] x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) > $limit} { lappend links [list $inst $net $x0 $y0 $x1 $y1] }
+  }
+  foreach link $links {
+    lassign $link inst net x0 y0 x1 y1
+    set master [$inst getMaster]
+    set repeater [odb::dbInst_create $block $master "[$inst getName]_link"]
+    set output [odb::dbNet_create $block "[$inst getName]_link_net"]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    [$inst findITerm A] disconnect
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    [$inst findITerm A] connect $output
+    $repeater setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $repeater setPlacementStatus PLACED
+    foreach held [list $inst $repeater] { $held setDoNotTouch 1 }
+    foreach held [list $net $output] { $held setDoNotTouch 1 }
+    puts [format "trunk: test-mode link to %s, %.0f um, repeated at (%.1f, %.1f)" [$inst getName] \
+      [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]] \
+      [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]]
+  }
+  puts "trunk: [llength $links] test-mode links over 100 um repeated"
 }
 
 # A leaf buffer more than 30 um from the middle of its registers is moved there. The builder put
