@@ -213,7 +213,18 @@ x = 28.5 um to ``u_test_mode_rst_fifo_core`` at x = 224.9 um (196 um), two repai
 band fed from the spine (at x = 74.9 and 692.9 um), two gates of the core reset's synchronizer,
 and the scan input of port 0's first band flop. The test-mode chain runs in name order and needs
 a repeater on links as long as this one; the others are left to the ECO rounds, which cleared
-rel1's two. b5 was still routing when this was written.
+rel1's two. b5's detailed routing was stopped to free its cores.
+
+b6 takes b5's placement (its files copied with their dates) through the tree stage and global
+route with the flow of 174d052, whose tree stage gives a test-mode link over 100 um a held
+repeater in its middle::
+
+  trunk: test-mode link to u_test_mode_rst_fifo_core, 197 um, repeated at (126.7, 170.4)
+  trunk: 1 test-mode links over 100 um repeated
+
+At global route three slew misses are left: the two repair buffers in the band (404 and 373 ps)
+and the scan input of port 0's first band flop (345 ps). Overflow 0, 24,907 cells, hold after
+repair +9.6 ps. b6 was not routed.
 
 What failed or was not checked
 ------------------------------

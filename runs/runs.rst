@@ -86,6 +86,7 @@ b4    hasel_dsc    555b581  global route    +99.1     0.0       +10.0   0       
 b4    hasel_dsc    555b581  routed, flat    +0.9      0.0       +5.9    0         0      25,247 cells   b4_hasel_dsc_route
 b4    hasel_dsc    555b581  sign-off        +0.9      ..        +5.9    ..        0      190,206 core   b4_hasel_dsc_route
 b5    hasel_dsc    c1277db  global route    +99.1     0.0       +9.6    0         ..     24,887 cells   b4_hasel_dsc_route
+b6    hasel_dsc    174d052  global route    +99.2     0.0       +9.6    0         ..     24,907 cells   b4_hasel_dsc_route
 ====  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
 
 In r2 the partition's WNS is that of clk_core, and its TNS includes one scan input of the transmit chain
@@ -179,4 +180,6 @@ band-timing``; its global-route row is the flow's own report (``clk_core`` setup
 repair, both corners); its routed row is flat timing of both levels at SS, whose worst setup and
 hold are the PHY window; its sign-off row is the top's sign-off, whose worst setup and hold are the
 PHY pins. b5 is the flow of c1277db (the west pins beside the spine and the west leg, planned
-repeaters on the band's scan chain ends), built through global route with 4 threads.
+repeaters on the band's scan chain ends), built through global route with 4 threads. b6 is b5's
+placement taken through the tree stage and global route with the flow of 174d052, which repeats
+the test-mode chain's long link.

@@ -137,8 +137,9 @@ Each open item that the sign-off command judges stands in signoff/pending with i
   partitions. The repository's flow since 851d151 puts every west pin beside the spine and the west leg and
   takes each chain's end to its pin through planned repeaters (band, channel, spine every
   100 um). Its run b5 was judged at global route only: six slew misses of 345 to 404 ps, against
-  b4's six up to 2.2 ns at the same stage, the test-mode chain's 196 um link (399 ps) among them,
-  which still needs a repeater of its own; b5 was not routed in this session.
+  b4's six up to 2.2 ns at the same stage, the test-mode chain's 196 um link (399 ps) among them.
+  Since 174d052 the tree stage repeats such a link; on b5's placement (run b6) global route then
+  leaves three misses, 345 to 404 ps, for the ECO rounds. Neither run was routed.
 - **Levels on the band's tree.** The partition's design is unchanged since rel1, but its
   sign-off run lists the top's RTL file among its inputs, which the band stage changed, so the
   top's `levels` item fails until `make signoff` runs the partition's sign-off again on this
