@@ -430,7 +430,98 @@ proc balance_taps {taps} {
   # the output stages' leaves in the band, and their scan chains' ends
   delay_band_leaves
   join_band_scan
+  feed_band_inputs
   repeat_test_links
+}
+
+# The band's flops take scan_en and, at the first flop, the partition's transmit chain from above
+# the partitions. Repair buffered those nets where it found rows, and on b6 (global route) three
+# nets still ran 207 to 215 um from the spine down the core's west or east edge, where no row
+# lies, and along the band: 345 to 404 ps of slew at SS. Each gets repeaters on a planned path:
+# at the spine above the vertical passage nearest its loads (the strip west of partition 0 or a
+# channel between partitions), at the passage's foot in the band, and among its loads when they
+# lie further than 30 um along the band. The buffers that fed only these loads go, and the path
+# starts on the net above them, which repair buffers along the spine. The stage's legalization
+# takes each repeater to the nearest free site; they are not held.
+proc band_passages {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set passages [list [expr {[ord::dbu_to_microns [$core xMin]] + 3.0}]]
+  for {set p 1} {$p < 4} {incr p} {
+    set west [[band_inst u_port[expr {$p - 1}]] getBBox]
+    set east [[band_inst u_port$p] getBBox]
+    lappend passages [ord::dbu_to_microns [expr {([$west xMax] + [$east xMin]) / 2}]]
+  }
+  return $passages
+}
+
+proc feed_band_net {p tag loads row_offset} {
+  global band_repeater band_row
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $band_repeater]
+  set core [$block getCoreArea]
+  set box [[band_inst u_port$p] getBBox]
+  set band_y [expr {[ord::dbu_to_microns [$core yMin]] + 6 * $band_row}]
+  set spine_y [expr {[ord::dbu_to_microns [$box yMax]] + ($row_offset + 2 * $p) * $band_row}]
+  set sum 0.0
+  foreach iterm $loads {
+    set sum [expr {$sum + [ord::dbu_to_microns [lindex [[$iterm getInst] getLocation] 0]]}]
+  }
+  set centre [expr {$sum / [llength $loads]}]
+  set pass_x ""
+  foreach x [band_passages] {
+    if {$pass_x eq "" || abs($x - $centre) < abs($pass_x - $centre)} { set pass_x $x }
+  }
+  set points [list [list $pass_x $spine_y] [list $pass_x $band_y]]
+  if {abs($centre - $pass_x) > 30.0} { lappend points [list $centre $band_y] }
+
+  # the loads leave their nets, and buffers that then drive nothing go
+  set old_nets {}
+  foreach iterm $loads {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { error "trunk: [[$iterm getInst] getName] has no net" }
+    if {[lsearch -exact $old_nets $net] < 0} { lappend old_nets $net }
+    $iterm disconnect
+  }
+  set removed 0
+  set source ""
+  foreach net $old_nets {
+    while {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+      set driver [[lindex [$net getITerms] 0] getInst]
+      if {![regexp {^BUF} [[$driver getMaster] getName]]} break
+      set upstream [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+      set net $upstream
+    }
+    if {$source eq ""} { set source $net }
+  }
+
+  set net $source
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    incr index
+    set inst [odb::dbInst_create $block $master u_band$p/u_${tag}_repeater$index]
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $block u_band$p/${tag}_repeated$index]
+    [$inst findITerm Y] connect $net
+    $inst setLocation [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+  }
+  foreach iterm $loads { $iterm connect $net }
+  puts "trunk: port $p's $tag ([llength $loads] pins, [llength $old_nets] nets, $removed buffers removed)\
+    from [$source getName] through $index repeaters,\
+    [join [lmap point $points {format (%.0f,%.0f) {*}$point}] { }]"
+}
+
+proc feed_band_inputs {} {
+  for {set p 0} {$p < 4} {incr p} {
+    set flops [lmap entry [band_flops $p] { lindex $entry 0 }]
+    feed_band_net $p scan_en [lmap flop $flops { $flop findITerm SE }] 3
+    feed_band_net $p scan_in [list [[lindex $flops 0] findITerm SI]] 4
+  }
 }
 
 # The synchronizers' test-mode buffers form one chain in name order, which the placer places near
