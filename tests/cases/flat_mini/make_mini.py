@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Small two-level stand-in of the design for the flat timing scripts, with lumped SPEF.
 
-The top holds four copies of a partition with one core register path, the PHY output stage of
-the real partition (18 pins and the forwarded clock through AO222 multiplexers on tx_clk) and a
-clock buffer per clock. Each fault makes one script miss:
+The top holds four copies of a partition with one core register path and the real partition's
+PHY output stage (pin flops and forwarded clock chain on one tx_clk leaf, port buffers). The top's
+band gives each port its PHY output stage: 18 pin flops on a delayed leaf of tx_clk behind the
+partition's pins, the forwarded clock's chain on the same leaf, and port buffers. Each fault
+makes one script miss:
   --slow-core-path   a core path of 90 buffers, far over the core period at SS
-  --late-pin         phy_data[5] through three buffers after its multiplexer
+  --late-pin         phy<p>_data[5] through three buffers between its band flop and port buffer
   --skewed-clock     one core flop's clock through 14 buffers more than the others
   --drop-net         the partition's SPEF without the net core_path_0
 Usage: make_mini.py OUT_DIR [--slow-core-path] [--late-pin] [--skewed-clock] [--drop-net]
@@ -122,8 +124,9 @@ def partition(args):
     level.port("output", "phy_ctrl", 2)
     level.port("output", "fwd_clk")
     level.cell("BUFx4_ASAP7_75t_R", "clkbuf_core", A="clk_core", Y="clknet_core")
-    level.cell("BUFx4_ASAP7_75t_R", "clkbuf_tx", A="tx_clk", Y="clknet_tx")
-    level.cell("BUFx12_ASAP7_75t_R", "clkbuf_select", A="tx_clk", Y="tx_select")
+    level.cell("BUFx12_ASAP7_75t_L", "clkbuf_0_tx_clk", A="tx_clk", Y="clknet_0_tx_clk")
+    level.cell("BUFx12_ASAP7_75t_L", "clkbuf_1_0__f_tx_clk", A="clknet_0_tx_clk", Y="clknet_tx")
+    level.cell("BUFx12_ASAP7_75t_L", "u_phy_leaf", A="clknet_0_tx_clk", Y="u_phy_leaf_net")
 
     # core register path
     level.cell("DFFHQNx1_ASAP7_75t_R", "u_core/launch_reg", CLK="clknet_core", D="core_in", QN="core_launch")
@@ -139,33 +142,23 @@ def partition(args):
             capture_clock = f"core_late_clock_{i}"
     level.cell("DFFHQNx1_ASAP7_75t_R", "u_core/capture_reg", CLK=capture_clock, D=previous, QN="core_out")
 
-    # PHY output stage
+    # PHY output stage: pin flops and the forwarded clock's chain on one leaf, port buffers
     outstage = "u_stream/u_tx/u_outstage"
     for i in range(18):
+        pin = f"phy_data[{i}]" if i < 16 else f"phy_ctrl[{i - 16}]"
+        stage = f"phy_data_{i}_stage" if i < 16 else f"phy_ctrl_{i - 16}_stage"
         level.cell("DFFHQNx1_ASAP7_75t_R", f"u_stream/u_tx/next_word_reg[{i}]", CLK="clknet_tx",
                    D=f"next_{i}", QN=f"next_{i}")
-        level.cell("DFFLQNx1_ASAP7_75t_R", f"{outstage}/early_word_reg[{i}]", CLK="clknet_tx", D=f"next_{i}",
-                   QN=f"early_{i}")
-        level.cell("DFFHQNx1_ASAP7_75t_R", f"{outstage}/edge_word_reg[{i}]", CLK="clknet_tx", D=f"next_{i}",
-                   QN=f"edge_{i}")
-        pin = f"phy_data[{i}]" if i < 16 else f"phy_ctrl[{i - 16}]"
-        mux_out = f"pin_{i}" if (args.late_pin and i == 5) else pin
-        level.cell("INVx2_ASAP7_75t_R", f"{outstage}/g_pin[{i}].u_outmux/u_sel_inv", A="tx_select", Y=f"select_n_{i}")
-        level.cell("AO222x2_ASAP7_75t_R", f"{outstage}/g_pin[{i}].u_outmux/u_mux", A1="tx_select", A2=f"early_{i}",
-                   B1=f"select_n_{i}", B2=f"edge_{i}", C1=f"early_{i}", C2=f"edge_{i}", Y=mux_out)
-        if mux_out != pin:
-            level.cell("BUFx2_ASAP7_75t_R", f"{outstage}/late_0", A=mux_out, Y="late_a")
-            level.cell("BUFx2_ASAP7_75t_R", f"{outstage}/late_1", A="late_a", Y="late_b")
-            level.cell("BUFx2_ASAP7_75t_R", f"{outstage}/late_2", A="late_b", Y=pin)
-    level.cell("TIELOx1_ASAP7_75t_R", f"{outstage}/fwd_low", L="fwd_low")
-    level.cell("TIEHIx1_ASAP7_75t_R", f"{outstage}/fwd_high", H="fwd_high")
-    level.cell("INVx2_ASAP7_75t_R", f"{outstage}/u_fwd_outmux/u_sel_inv", A="tx_select", Y="fwd_select_n")
-    level.cell("AO222x2_ASAP7_75t_R", f"{outstage}/u_fwd_outmux/u_mux", A1="tx_select", A2="fwd_low",
-               B1="fwd_select_n", B2="fwd_high", C1="fwd_low", C2="fwd_high", Y="fwd_clk")
+        level.cell("SDFHx1_ASAP7_75t_SL", f"{outstage}/g_pin[{i}].u_flop", CLK="u_phy_leaf_net", D=f"next_{i}",
+                   SE="1'b0", SI="1'b0", QN=stage)
+        level.cell("BUFx4f_ASAP7_75t_SL", f"u_outbuf_{pin.replace('[', '_').rstrip(']')}", A=stage, Y=pin)
+    level.cell("INVx1_ASAP7_75t_SL", f"{outstage}/u_fwd_inv", A="u_phy_leaf_net", Y="fwd_clk_n")
+    level.cell("HB3xp67_ASAP7_75t_SL", f"{outstage}/u_fwd_delay", A="fwd_clk_n", Y="fwd_clk_stage")
+    level.cell("BUFx4f_ASAP7_75t_SL", "u_outbuf_fwd_clk", A="fwd_clk_stage", Y="fwd_clk")
     return level
 
 
-def top():
+def top(args):
     level = Level("hasel_dsc")
     level.port("input", "clk_core")
     for p in range(4):
@@ -180,15 +173,38 @@ def top():
     level.cell("HB1xp67_ASAP7_75t_R", "u_top/hold_0", A="core_in", Y="core_in_held_0")
     level.cell("HB1xp67_ASAP7_75t_R", "u_top/hold_1", A="core_in_held_0", Y="core_in_held_1")
     level.cell("DFFHQNx1_ASAP7_75t_R", "u_top/stage_reg", CLK="clknet_top", D="core_in_held_1", QN="chain_0")
+
+    # partitions, their forwarded clock pins open
     for p in range(4):
         pins = {"clk_core": "clknet_top", "tx_clk": f"tx_clk{p}", "core_in": f"chain_{p}",
-                "core_out": "core_out" if p == 3 else f"chain_{p + 1}", "fwd_clk": f"fwd_clk{p}"}
-        for i in range(16):
-            pins[f"phy_data[{i}]"] = f"phy{p}_data[{i}]"
-        for i in range(2):
-            pins[f"phy_ctrl[{i}]"] = f"phy{p}_ctrl[{i}]"
+                "core_out": "core_out" if p == 3 else f"chain_{p + 1}"}
+        for i in range(18):
+            pins[f"phy_data[{i}]" if i < 16 else f"phy_ctrl[{i - 16}]"] = f"port{p}_pin_{i}"
         level.instances.append(("port_engine", f"u_port{p}", pins))
         level.wires.update(pins.values())
+
+    # band output stages: leaf delayed to the partition's insertion, pin flops, forwarded clock chain
+    for p in range(4):
+        band = f"u_band{p}"
+        level.cell("BUFx4_ASAP7_75t_R", f"{band}/u_leaf_delay1", A=f"tx_clk{p}", Y=f"band{p}_leaf_delay1")
+        level.cell("BUFx12_ASAP7_75t_L", f"{band}/u_leaf", A=f"band{p}_leaf_delay1", Y=f"band{p}_leaf_clock")
+        for i in range(18):
+            port = f"phy{p}_data[{i}]" if i < 16 else f"phy{p}_ctrl[{i - 16}]"
+            stage = f"phy{p}_data_{i}_stage" if i < 16 else f"phy{p}_ctrl_{i - 16}_stage"
+            level.cell("INVx2_ASAP7_75t_SL", f"{band}/word_inv_{i}", A=f"port{p}_pin_{i}", Y=f"band{p}_word_n_{i}")
+            level.cell("SDFHx1_ASAP7_75t_SL", f"{band}/g_pin[{i}].u_flop", CLK=f"band{p}_leaf_clock",
+                       D=f"band{p}_word_n_{i}", SE="1'b0", SI="1'b0", QN=stage)
+            if args.late_pin and i == 5:
+                for k in range(3):
+                    level.cell("BUFx2_ASAP7_75t_R", f"{band}/late_{k}", A=stage, Y=f"band{p}_late_{k}")
+                    stage = f"band{p}_late_{k}"
+            level.cell("BUFx4f_ASAP7_75t_SL", f"u_outbuf_{port.replace('[', '_').rstrip(']')}", A=stage, Y=port)
+
+        # The design's chain (INVx2, HB3xp67) lands 9 ps late on the lumped wires, so the stand-in
+        # takes INVx1 and HB2xp67, which centre its window.
+        level.cell("INVx1_ASAP7_75t_SL", f"{band}/u_fwd_inv", A=f"band{p}_leaf_clock", Y=f"band{p}_fwd_clk_n")
+        level.cell("HB2xp67_ASAP7_75t_SL", f"{band}/u_fwd_delay", A=f"band{p}_fwd_clk_n", Y=f"fwd_clk{p}_stage")
+        level.cell("BUFx4f_ASAP7_75t_SL", f"u_outbuf_fwd_clk{p}", A=f"fwd_clk{p}_stage", Y=f"fwd_clk{p}")
     return level
 
 
@@ -219,7 +235,7 @@ def main():
     parser.add_argument("--drop-net", action="store_true")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
-    for level, stem in ((partition(args), "partition"), (top(), "top")):
+    for level, stem in ((partition(args), "partition"), (top(args), "top")):
         with open(os.path.join(args.out, f"{stem}.v"), "w") as handle:
             handle.write("// generated by tests/cases/flat_mini/make_mini.py\n" + bus_verilog(level))
         spef = level.spef()

@@ -34,12 +34,10 @@ set_output_delay {*}$core -max 556 [get_ports core_out]
 set_output_delay {*}$core -min 0 [get_ports core_out]
 
 # PHY outputs against their forwarded clocks
-# The stand-in drives its multiplexer selects from one buffer with no balancing, and its lumped
-# wires keep the rise and fall of the AO222 apart, so its window is 80 ps, not 25.
 foreach p {0 1 2 3} {
   set phy_outputs [get_ports "phy${p}_data\[*\] phy${p}_ctrl\[*\]"]
-  set_output_delay -clock fwd_clk$p -clock_fall -max -80 $phy_outputs
-  set_output_delay -clock fwd_clk$p -clock_fall -min 80 $phy_outputs
+  set_output_delay -clock fwd_clk$p -clock_fall -max -25 $phy_outputs
+  set_output_delay -clock fwd_clk$p -clock_fall -min 25 $phy_outputs
   set_multicycle_path 0 -setup -to $phy_outputs
   set_multicycle_path -1 -hold -to $phy_outputs
 }
