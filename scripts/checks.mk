@@ -154,6 +154,7 @@ check-cases:
 	$(PYTHON) $(MINI)/make_mini.py $(CASE_OUT)/mini_late --late-pin
 	$(PYTHON) $(MINI)/make_mini.py $(CASE_OUT)/mini_skewed --skewed-clock
 	$(PYTHON) $(MINI)/make_mini.py $(CASE_OUT)/mini_dropped --drop-net
+	$(PYTHON) $(MINI)/make_mini.py $(CASE_OUT)/mini_slow_pin --slow-pin-path
 	for script in flat_timing phy_table clock_tree; do \
 	  $(call mini_env,good) $(STA) -no_init -no_splash -threads 1 -exit scripts/$$script.tcl \
 	    > $(CASE_OUT)/mini_good_$$script.log 2>&1 || { tail -1 $(CASE_OUT)/mini_good_$$script.log; exit 1; }; \
@@ -163,6 +164,7 @@ check-cases:
 	$(call expect_miss,flat_timing_no_spef,no file,$(call mini_env,good) PARTITION_SPEF=$(CASE_OUT)/none.spef $(STA) -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl)
 	$(call expect_miss,flat_timing_unmatched_exception,matches nothing in u_port0,$(call mini_env,good) FLAT_CROSSINGS=1 $(STA) -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl)
 	$(call expect_miss,flat_timing_dropped_net,4 unannotated drivers,$(call mini_env,dropped) $(STA) -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl)
+	$(call expect_miss,flat_timing_pin_to_band,slow setup WNS -[1-9][0-9]\.[0-9] ps,$(call mini_env,slow_pin) $(STA) -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl)
 	$(call expect_miss,phy_table_late_pin,slow 0 of 4 ports pass,$(call mini_env,late) $(STA) -no_init -no_splash -threads 1 -exit scripts/phy_table.tcl)
 	$(call expect_miss,clock_tree_skewed,FAIL. slow clk_core skew,$(call mini_env,skewed) $(STA) -no_init -no_splash -threads 1 -exit scripts/clock_tree.tcl)
 	$(call expect_miss,area_wide_channel,channels 10.80. 18.80,DB=tests/cases/area_wide_channel/hasel_dsc.def LEFS=tests/cases/area_wide_channel/port_engine.lef OUT=$(CASE_OUT)/area_wide_channel $(OPENROAD) -no_init -threads 1 -exit scripts/check_area.tcl)

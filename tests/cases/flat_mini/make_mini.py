@@ -10,12 +10,14 @@ makes one script miss:
   --late-pin         phy<p>_data[5] through three buffers between its band flop and port buffer
   --skewed-clock     one core flop's clock through 14 buffers more than the others
   --drop-net         the partition's SPEF without the net core_path_0
-Usage: make_mini.py OUT_DIR [--slow-core-path] [--late-pin] [--skewed-clock] [--drop-net]
+  --slow-pin-path    phy_data[0] of port 0 through 69 buffers to its band flop, about 50 ps over tx_clk at SS
+Usage: make_mini.py OUT_DIR [--slow-core-path] [--late-pin] [--skewed-clock] [--drop-net] [--slow-pin-path]
 """
 import argparse
 import os
 
 OUTPUTS = {"Y", "QN", "L", "H"}
+SLOW_PIN_BUFFERS = 69
 
 
 def output(pin):
@@ -191,7 +193,14 @@ def top(args):
         for i in range(18):
             port = f"phy{p}_data[{i}]" if i < 16 else f"phy{p}_ctrl[{i - 16}]"
             stage = f"phy{p}_data_{i}_stage" if i < 16 else f"phy{p}_ctrl_{i - 16}_stage"
-            level.cell("INVx2_ASAP7_75t_SL", f"{band}/word_inv_{i}", A=f"port{p}_pin_{i}", Y=f"band{p}_word_n_{i}")
+            # The slow pin path misses the next tx_clk edge by about 50 ps at SS. The partition's
+            # multicycle of 0 to this pin must leave it alone, or the miss grows by a whole period.
+            word = f"port{p}_pin_{i}"
+            if args.slow_pin_path and p == 0 and i == 0:
+                for k in range(SLOW_PIN_BUFFERS):
+                    level.cell("BUFx2_ASAP7_75t_R", f"{band}/slow_{k}", A=word, Y=f"band{p}_slow_{k}")
+                    word = f"band{p}_slow_{k}"
+            level.cell("INVx2_ASAP7_75t_SL", f"{band}/word_inv_{i}", A=word, Y=f"band{p}_word_n_{i}")
             level.cell("SDFHx1_ASAP7_75t_SL", f"{band}/g_pin[{i}].u_flop", CLK=f"band{p}_leaf_clock",
                        D=f"band{p}_word_n_{i}", SE="1'b0", SI="1'b0", QN=stage)
             if args.late_pin and i == 5:
@@ -233,6 +242,7 @@ def main():
     parser.add_argument("--late-pin", action="store_true")
     parser.add_argument("--skewed-clock", action="store_true")
     parser.add_argument("--drop-net", action="store_true")
+    parser.add_argument("--slow-pin-path", action="store_true")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     for level, stem in ((partition(args), "partition"), (top(args), "top")):
