@@ -117,6 +117,33 @@ foreach inst [$block getInsts] {
   result keepout/$name $covered "1 um on each side"
 }
 
+# band leaves: a port's 18 pin flops on one leaf net, as wide as its pins
+# The port's 21 pins span about 21 um, and a leaf spread under the partition would cost the
+# window some 33 ps of wire.
+if {$level eq "hasel_dsc"} {
+  for {set p 0} {$p < 4} {incr p} {
+    set nets {}
+    set flops 0
+    foreach inst [$block getInsts] {
+      if {![regexp "^u_band$p/g_pin\\\\?\\\[\\d+\\\\?\\\]\\.u_flop\$" [$inst getName]]} continue
+      incr flops
+      set net [[$inst findITerm CLK] getNet]
+      if {$net ne "NULL" && [lsearch -exact $nets $net] < 0} { lappend nets $net }
+    }
+    set span ""
+    if {[llength $nets] == 1} {
+      set xs {}
+      foreach iterm [[lindex $nets 0] getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+      }
+      set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+    }
+    result band_leaf/$p [expr {$flops == 18 && [llength $nets] == 1 && $span <= 25.0}] \
+      [format "%d flops on %d nets, span %s um (at most 25)" $flops [llength $nets] $span]
+  }
+}
+
 # no standard cell inside a keep-out
 set intruders 0
 foreach blockage [$block getBlockages] {
