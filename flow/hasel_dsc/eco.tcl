@@ -124,6 +124,94 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 
+place_new_cells
+
+# long nets over a partition
+# Repair buffers a long net on its straight path, and a buffer that lands on a partition is
+# legalized to its edge (51 um on c1), so a net that climbs the strip west of partition 0 keeps its
+# length (b4, c1: 414 ps at SS from the band to a west pin). A net of one load over 150 um whose
+# paths both cross a partition gets a buffer at the point of its path nearest the middle that lies
+# on no partition, if that splits it into parts of at most three quarters of its length.
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend blocks [$inst getBBox] }
+}
+proc on_block {x y} {
+  global blocks
+  foreach box $blocks {
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { return 1 }
+  }
+  return 0
+}
+
+# points of an L path 1 um apart, the vertical leg first or last, each as {x y distance}
+proc path_points {x0 y0 x1 y1 vertical_first} {
+  set step [ord::microns_to_dbu 1.0]
+  set dx [expr {abs($x1 - $x0)}]
+  set dy [expr {abs($y1 - $y0)}]
+  set points {}
+  for {set along 0} {$along <= $dx + $dy} {incr along $step} {
+    set first [expr {$vertical_first ? $dy : $dx}]
+    if {$along <= $first} {
+      set leg $along
+      set rest 0
+    } else {
+      set leg $first
+      set rest [expr {$along - $first}]
+    }
+    if {$vertical_first} {
+      set x [expr {$x0 + ($x1 > $x0 ? $rest : -$rest)}]
+      set y [expr {$y0 + ($y1 > $y0 ? $leg : -$leg)}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? $leg : -$leg)}]
+      set y [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]
+    }
+    lappend points [list $x $y $along]
+  }
+  return $points
+}
+
+set split 0
+set limit [ord::microns_to_dbu 150.0]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 2} continue
+  lassign $iterms driver load
+  if {[$load isOutputSignal]} { lassign $iterms load driver }
+  if {![$driver isOutputSignal] || ![$load isInputSignal]} continue
+  lassign [$driver getAvgXY] found x0 y0
+  lassign [$load getAvgXY] found x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  if {$length <= $limit} continue
+  set crossings 0
+  set best ""
+  foreach vertical_first {1 0} {
+    set crosses 0
+    foreach point [path_points $x0 $y0 $x1 $y1 $vertical_first] {
+      lassign $point x y along
+      if {[on_block $x $y]} {
+        set crosses 1
+        continue
+      }
+      set longer [expr {max($along, $length - $along)}]
+      if {$best eq "" || $longer < [lindex $best 0]} { set best [list $longer $x $y] }
+    }
+    incr crossings $crosses
+  }
+  if {$crossings < 2 || [lindex $best 0] > 0.75 * $length} continue
+  lassign $best longer x y
+  incr split
+  set pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+  if {$pin eq "" || $pin eq "NULL"} { error "eco: no timing pin for [[$load getInst] getName]" }
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [list $pin] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name ${round}_split$split -net_name ${round}_split${split}_net
+  puts [format "eco: %s split at (%.1f, %.1f) um, %.0f um from its driver" [$net getName] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns $length]]
+}
+puts "eco: $split nets split"
+
 # hold
 # The flow's margin is kept, because a port's input delay counts from a mean clock arrival that
 # moved by 7 ps between this session and sign-off's on the same layout.
@@ -155,8 +243,55 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $touched] nets to route again"
 
+# The router can stop on a pin without access point of an untouched cell beside a new one
+# (DRT-1231 on c1, at a flop's SI next to the round's buffers). The nets of every cell within
+# 1 um of a new, resized or moved one lose their wires as well, and after such a stop the
+# route runs again with that reach widened.
+proc clear_neighbours {reach} {
+  global before
+  set block [ord::get_db_block]
+  set margin [ord::microns_to_dbu $reach]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)] || $before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend changed [$inst getBBox]
+    }
+  }
+  set cleared 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set near 0
+    foreach other $changed {
+      if {[$box xMin] < [$other xMax] + $margin && [$box xMax] > [$other xMin] - $margin &&
+          [$box yMin] < [$other yMax] + $margin && [$box yMax] > [$other yMin] - $margin} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+  }
+  puts "eco: [llength $changed] cells changed, $cleared nets within $reach um of them cleared"
+}
+clear_neighbours 1.0
 global_route -end_incremental -congestion_report_file ${report_prefix}_congestion.rpt
-detailed_route -output_drc ${report_prefix}_drc.rpt -drc_report_iter_step 10 -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc ${report_prefix}_drc.rpt -drc_report_iter_step 10 -verbose 1} message]} break
+  if {$attempt >= 3 || ![string match *DRT-1231* $message]} { error $message }
+  global_route -start_incremental
+  clear_neighbours [expr {2.0 * $attempt}]
+  global_route -end_incremental
+}
 check_antennas -report_file ${report_prefix}_antennas.txt
 
 set markers [detailed_route_num_drvs]
