@@ -306,6 +306,20 @@ set fillers {}
 foreach flavour $flavours { lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }
 filler_placement $fillers
 global_connect
+
+# global_connect skips held cells, and the tree stage's test-mode link repeaters are held
+# without supplies (c1), so they are joined here
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} continue
+  foreach supply {VDD VSS} {
+    set iterm [$inst findITerm $supply]
+    if {$iterm eq "NULL" || [$iterm getNet] ne "NULL"} continue
+    $inst setDoNotTouch 0
+    $iterm connect [$block findNet $supply]
+    $inst setDoNotTouch 1
+    puts "eco: [$inst getName]/$supply joined"
+  }
+}
 check_placement -verbose
 check_supplies 1
 if {![design_is_routed]} { error "eco: the design has unrouted nets" }
