@@ -171,6 +171,8 @@ proc path_points {x0 y0 x1 y1 vertical_first} {
   return $points
 }
 
+# names of new cells and nets start with a letter (eco, eco2, ...), as Verilog wants
+set prefix [string map {7_ {}} $round]
 set split 0
 set limit [ord::microns_to_dbu 150.0]
 foreach net [$block getNets] {
@@ -206,7 +208,7 @@ foreach net [$block getNets] {
   if {$pin eq "" || $pin eq "NULL"} { error "eco: no timing pin for [[$load getInst] getName]" }
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [list $pin] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name ${round}_split$split -net_name ${round}_split${split}_net
+    -buffer_name ${prefix}_split$split -net_name ${prefix}_split${split}_net
   puts [format "eco: %s split at (%.1f, %.1f) um, %.0f um from its driver" [$net getName] \
     [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns $length]]
 }
