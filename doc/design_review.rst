@@ -345,8 +345,8 @@ Review of the band stage
 The stage in the top's band (the specification, *Output stage and forwarded
 clock*) was given with the requirements to one reviewer who had no part in
 it, before any of it was built. The findings are below, with what the stage
-built through the top's tree stage (b2, b3), routed and run through the top's sign-off in b4, and
-its bench show so far. A row is covered only once its run passes.
+built through the top's tree stage (b2, b3), routed and run through the top's sign-off in b4 and
+c1, and its bench show so far. A row is covered only once its run passes.
 
 .. list-table::
    :header-rows: 1
@@ -392,8 +392,11 @@ its bench show so far. A row is covered only once its run passes.
      - A port's 21 pins span 20.9 um at about 1.06 um pitch, so the leaf
        spans about 21 um, as inside the partition. The flow checks the
        stage's span after placement.
-     - the floorplan check, b1 again with the leaf routed
-     - planned
+     - the top's floorplan check (``band_leaf``: each port's 18 flops on
+       one leaf net of at most 25 um), and the window on the routed top
+     - covered at the tree stage: on c1 every port's flops share one leaf
+       net of 20.0 to 20.1 um (a flop moved 60 um fails the item at
+       67.4 um); the routed window is c1's sign-off ``slack``
    * - B4
      - Scan wiring loads one flop more than the others (the last drives the
        chain's output far away), and a hold buffer on a window net costs
@@ -440,8 +443,8 @@ its bench show so far. A row is covered only once its run passes.
        in b3 with +3.2 / +5.0 ps at SS and +7.7 / +11.2 ps at FF. It is checked again
        routed, with at least 2 ps a side at SS and FF.
      - per-port table and sign-off ``slack`` at the top
-     - open: on b4 both pass, but with +0.9 ps of setup at SS, under the 2 ps
-       asked (+5.9 ps of hold; +5.8 / +11.9 ps at FF)
+     - open: on c1 both pass, but with +1.5 ps of setup at SS, under the 2 ps
+       asked (+5.6 ps of hold; +6.1 / +11.7 ps at FF; b4 gave +0.9 ps)
    * - B8
      - The scan tables, the shift simulation and the CI chain check treat
        chain ``23p+22`` as the partition's alone, while it grows to 472

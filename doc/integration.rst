@@ -14,6 +14,13 @@ make's default chain (three ECO rounds at most at the top), signed off, and
 measured by the project's checks. Each figure names its run. The partition is
 signed off (its sign-off run in rel1 ended SIGNOFF PASS); the block is **not
 signed off**, and the items still open are listed at the end of these notes.
+
+The repository's top after release 1.0 carries a second PHY output stage in
+the band under each partition. Run c1 (commit eeb8824) built it on rel1's
+partition and ended SIGNOFF PASS at both levels; one of the project's own
+checks still fails there (the ``clk_core`` skew, 100.5 ps flat at SS against
+100). The Pins table below is c1's; the other figures remain rel1's unless a
+row names c1.
 The ports and registers are specified in *Ports and registers*, and the design
 in *Hasel-DSC specification*.
 
@@ -23,10 +30,10 @@ Pins
 
 Every signal pin is a 0.024 x 0.084 um shape at the block edge, the notch's
 edges included. Positions are the pin centres in um from the die's south-west
-corner, read from the LEF abstract that ``flow/abstract.tcl`` of the release
-commit writes from rel1's routed top (``scripts/pins_table.py``, which prints
-each bus with its edge, layer and span). The notch's edges are at x = 231.28
-and y = 177.12; the pins on them sit just inside the die.
+corner, read from the LEF abstract that ``flow/abstract.tcl`` writes from run
+c1's routed top (``scripts/pins_table.py``, which prints each bus with its
+edge, layer and span). The notch's edges are at x = 231.28 and y = 177.12; the
+pins on them sit just inside the die.
 
 .. list-table::
    :header-rows: 1
@@ -64,26 +71,31 @@ and y = 177.12; the pins on them sit just inside the die.
      - M5
      - x = 357.07 to 515.47 (port 2), 532.46 to 690.86 (port 3)
      - 2 x 64
-   * - ``pclk``, ``rst_apb_n``, ``apb_*``
+   * - ``scan_in[103:0]``
      - west
      - M4
-     - y = 2.65 to 79.55
-     - 83
-   * - ``test_mode``, ``scan_en``, ``scan_in[103:0]``
-     - west
-     - M4
-     - y = 80.51 to 179.00
-     - 106
+     - y = 139.02 to 187.64
+     - 104
    * - ``rst_core_n``
      - west, among the ``scan_in`` pins
      - M4
-     - y = 139.12
+     - y = 140.70
      - 1
    * - ``scan_out[103:0]``
      - west
      - M4
-     - y = 179.92 to 276.54
+     - y = 188.08 to 236.70
      - 104
+   * - ``test_mode``, ``scan_en``
+     - west
+     - M4
+     - y = 237.18 and 237.61
+     - 2
+   * - ``pclk``, ``rst_apb_n``, ``apb_*``
+     - west
+     - M4
+     - y = 238.09 to 276.78
+     - 83
 
 In each port's south group the pins run from west to east as ``rst_tx<p>_n``,
 ``phy<p>_ctrl[0]`` and ``[1]``, ``phy<p>_data[0]`` to ``[7]``, ``tx_clk<p>``,
@@ -91,15 +103,11 @@ In each port's south group the pins run from west to east as ``rst_tx<p>_n``,
 1.06 um (port 0: ``tx_clk0`` at x = 85.69, ``fwd_clk0`` at 86.70). Each port's
 pins span 20.9 um, so the routes to the PHY can be matched within the port.
 In every pixel port the 60 data pins come first, then ``sof``, ``sol``,
-``valid`` and ``ready``.
+``valid`` and ``ready``. Every west pin stands between the partitions' north
+edge (y = 136.62) and the die's top corner, at a pitch of about 0.47 um.
 
-The table is release 1.0's. The repository's top after the release (not
-signed off) moves the west edge's pins: since 851d151 all of them stand
-between the partitions' north edge and the die's top corner, scan first,
-then ``test_mode``, ``scan_en``, ``pclk``, ``rst_apb_n`` and the APB bus from
-south to north, at a pitch of about 0.47 um, with ``rst_core_n`` near the
-row's south end. Edges and layers are unchanged; the positions will be
-given here from the first signed-off build of that flow.
+Release 1.0 had the west pins lower, beside partition 0 (APB from y = 2.65,
+scan from y = 80.51). The south and notch pins are the same in both.
 
 The LEF abstract's obstructions cover the die's outline on every layer up to
 M7 and leave the notch free; M8 and M9, which the block does not use, carry
@@ -480,9 +488,9 @@ each 128 x 64 at 2 mW and each 64 x 64 at 1.5 mW.
 Open items
 ----------
 
-The first item keeps the block from sign-off and stands in the project's
-pending list with its figure. The others concern the hand-off views and are
-not in that list.
+The first item kept release 1.0 from sign-off; the band's stage passes it in
+c1. The others concern the hand-off views and are not in the project's
+pending list.
 
 .. list-table::
    :header-rows: 1
@@ -498,8 +506,10 @@ not in that list.
        stage's leaf, so the common path that the partition's own check
        credits (22.2 ps at SS) is lost: -9.8 ps of setup and -11.1 ps of hold
        at SS, -4.8 / -2.9 ps at TT, -1.2 ps of setup at FF on the 72 pins.
-       Flat across both levels every pin passes (see PHY interface).
-     - rel1 sign-off; rel1 (flat)
+       Flat across both levels every pin passes (see PHY interface). With
+       the band's stage (c1) the top's sign-off passes the window through
+       the partitions' views, +1.5 / +5.6 ps at SS.
+     - rel1 sign-off; rel1 (flat); c1 sign-off
    * - Views rewritten after the release run
      - ``make signoff`` at fb54e33 wrote rel1's top abstract with
        obstructions over the whole 696.33 x 279.18 um box on every layer up

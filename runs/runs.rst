@@ -87,6 +87,11 @@ b4    hasel_dsc    555b581  routed, flat    +0.9      0.0       +5.9    0       
 b4    hasel_dsc    555b581  sign-off        +0.9      ..        +5.9    ..        0      190,206 core   b4_hasel_dsc_route
 b5    hasel_dsc    c1277db  global route    +99.1     0.0       +9.6    0         ..     24,887 cells   b4_hasel_dsc_route
 b6    hasel_dsc    174d052  global route    +99.2     0.0       +9.6    0         ..     24,907 cells   b4_hasel_dsc_route
+c1    port_engine  37bc900  sign-off        +0.9      0.0       +1.0    ..        0      21,181 core    c1_hasel_dsc_signoff
+c1    hasel_dsc    37bc900  clock trees     +112.7    0.0       +8.7    ..        ..     24,567 cells   c1_hasel_dsc_signoff
+c1    hasel_dsc    37bc900  global route    +98.8     0.0       +9.8    0         ..     24,905 cells   c1_hasel_dsc_signoff
+c1    hasel_dsc    eeb8824  routed, flat    +1.5      0.0       +5.6    0         0      25,062 cells   c1_hasel_dsc_signoff
+c1    hasel_dsc    eeb8824  sign-off        +1.5      ..        +5.6    ..        0      190,206 core   c1_hasel_dsc_signoff
 ====  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
 
 In r2 the partition's WNS is that of clk_core, and its TNS includes one scan input of the transmit chain
@@ -183,3 +188,11 @@ PHY pins. b5 is the flow of c1277db (the west pins beside the spine and the west
 repeaters on the band's scan chain ends), built through global route with 4 threads. b6 is b5's
 placement taken through the tree stage and global route with the flow of 174d052, which repeats
 the test-mode chain's long link.
+
+c1 is both levels through their sign-off in one folder: the partition's folder copied from rel1
+(no stage ran; its row is its sign-off on the tree of 37bc900, the PHY window against 23 ps at
+SS), the top from b6's placement with the tree stage of 37bc900, which puts each band's
+``scan_en`` and first scan input on planned repeaters, and the ECO rounds of eeb8824. Its tree and
+global-route rows are the flow's own reports (``clk_core`` setup, hold after repair); its routed
+row is flat timing of both levels at SS, and its sign-off row the top's sign-off, whose worst
+setup and hold are the PHY pins.

@@ -11,28 +11,25 @@ two rate-buffer macros.
 
 **Release 1.0** (the release note in doc/, *Release 1.0*) comes from the release run rel1:
 `make -j2 signoff` from a clean clone of fb54e33 with an empty build folder. Every figure below
-names its run; the table's come from rel1. The release commit is tagged `v1.0`.
+names its run; the table's come from rel1 and c1. The release commit is tagged `v1.0`.
 
 **After the release** the top gains a second PHY output stage in the band under each partition
 (the specification, *Output stage and forwarded clock*, *The stage in the top's band*), so that
 sign-off times the window on the top's own cells. From 3165926 the repository's top carries it.
-Run b4 (the flow of 555b581, the partition of rel1) routed it and ran the top's whole sign-off:
-the PHY window now passes there through the partitions' views, +0.9 / +5.9 ps at SS, and flat
-across both levels. b4 is not signed off: data slew fails on 19 pins, and its levels item
-waits for the partition's own run on the band's tree (below). The table's figures
-are rel1's; b4's stand in its run record (*b4: the top with the band's output stages, routed, and
-its sign-off*) and in the lists below. The partition is unchanged.
+Run c1 built it with the flow of eeb8824 (the partition of rel1, unchanged) and ran both levels'
+whole sign-off in one folder: **SIGNOFF PASS at `port_engine` and at `hasel_dsc`** (its run
+record, *c1: the top's slews closed, both levels through sign-off*). The PHY window passes at the
+top through the partitions' views, +1.5 / +5.6 ps at SS, and flat across both levels. The
+table's figures are rel1's where the row names rel1, c1's where it names c1.
 
-**The design is not signed off.** The partition `port_engine` is signed off: its whole sign-off
-run in rel1 ended SIGNOFF PASS. The top `hasel_dsc` of release 1.0 ended SIGNOFF OPEN in rel1,
-slack open on the 72 PHY pins through the partition's Liberty view. The top with the band's
-stage (b4) ended SIGNOFF FAIL, 26 checks passed, DRC and LVS among them. Three items failed:
-`electrical`, on the slew of 19 pins, which now stands on the project's pending list; `slack`
-only on that list's row for it, under which nothing failed any more (every setup, hold and
-window item passes; the row is removed); and `levels`, since the partition's sign-off that b4
-used is rel1's, whose inputs include the top's RTL file that the band stage changed. The
-partition's own run has to be repeated on the band's tree before the top's levels item can pass.
-runs/signoff.csv holds b4's top figures and rel1's partition figures.
+**The design is not yet closed.** Both levels end SIGNOFF PASS in c1, but one of the project's
+own checks fails there: flat at SS, the `clk_core` tree's skew over every flop of both levels is
+100.5 ps against the specification's 100 ps (insertion 515.2 ps, within 600). The earliest
+sink is a flop of the top's line-buffer spine, the latest one inside partition 2. The design
+review's remark B7 (2 ps a side of the window) is also still open: c1 gives +1.5 ps of setup at
+SS. c1 was built from copied stages (rel1's partition, b6's placement) and not from a clean
+clone, and its three ECO databases had two names changed by a short script after the rounds ran
+(the run record says how); a clean `make -j2 signoff` of this commit has not been run.
 
 - **PHY window (release 1.0).** Each PHY pin comes from an SLVT flop on the forwarded clock's own leaf, and the
   forwarded clock from an INVx1 and a delay cell on the same leaf (the specification,
@@ -53,7 +50,10 @@ from the RTL and flow of 478a6a7 (as r10), the top from the flow of 6a25202 (as 
 default ECO rounds (two repaired, the third found nothing); with the thread count pinned it
 repeated r10 and t10 to the same netlists. The top's sign-off, stopped in its DRC item when
 every job on the machine was stopped, was run again alone on the same build and commit. Flat
-figures are the project's checks on rel1 (`make checks`, part of `make signoff`).
+figures are the project's checks (`make checks`, part of `make signoff`). c1 is the top with the
+band's output stages, built with the flow of eeb8824 on rel1's partition, and both levels' sign-off
+on that tree (*c1: the top's slews closed, both levels through sign-off*). Rows that name c1 come
+from it; the partition's figures are the same in rel1 and c1.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -68,20 +68,20 @@ figures are the project's checks on rel1 (`make checks`, part of `make signoff`)
 | Partition outline at 54% | rectangle, 21,820 um2 at most | die 164.92 x 132.30 um (21,819 um2), core 162.76 x 130.14 | rel1 sign-off goals |
 | Top outline | L-shape, 194,402 um2 at most (bounding box) | die 696.33 x 279.18 um, notch 465.05 x 102.06 um | rel1 sign-off goals |
 | Partition setup and hold, sign-off | 0, both modes | every check passes; worst +0.9 ps setup and +1.0 ps hold at SS (the PHY window), +4.6 ps hold at FF | rel1 sign-off |
-| PHY window, per-port table (flat) | ±25 ps at SS and FF | all 4 ports, 72 of 72 pins: window slack at least +2.1 / +1.1 ps at SS and +6.4 / +9.0 ps at FF; offsets -38.2 to +37.2 ps at SS; PHY setup / hold at the rising edge at least 642.4 / 682.5 ps | rel1, `check-flat` |
-| Flat timing across both levels | 0 | every group passes at SS and FF; clk_core +13.4 ps setup at SS, +2.3 ps hold at FF | rel1, `check-flat` |
-| clk_core skew / insertion | 100 / 600 ps | 85.7 / 513.1 ps across the top and all partitions (SS, flat, 53,943 flops) | rel1, `check-flat` |
-| tx_clk skew / insertion | 80 / 350 ps | 51.1 / 205.0 ps (SS, flat, worst port) | rel1, `check-flat` |
-| Top setup and hold, sign-off | 0, both modes | **open**: every check passes but the 72 PHY pins through the partition's Liberty view, -9.8 / -11.1 ps at SS, -4.8 / -2.9 ps at TT, -1.2 ps setup at FF (flat, every pin passes) | rel1 sign-off |
+| PHY window, per-port table (flat) | ±25 ps at SS and FF | all 4 ports, 72 of 72 pins: offsets -30.9 to +35.0 ps at SS, -14.8 to +20.4 ps at FF; PHY setup / hold at the rising edge at least 654.9 / 679.0 ps | c1, `check-flat` |
+| Flat timing across both levels | 0 | every group passes at SS and FF: worst +1.5 / +5.6 ps at SS, +6.1 / +4.6 ps at FF | c1, `check-flat` |
+| clk_core skew / insertion | 100 / 600 ps | **open**: 100.5 / 515.2 ps across the top and all partitions (SS, flat, 53,943 flops); rel1 85.7 / 513.1 ps | c1, `check-flat` |
+| tx_clk skew / insertion | 80 / 350 ps | 53.9 / 206.8 ps (SS, flat, worst port, the band's flops included) | c1, `check-flat` |
+| Top setup and hold, sign-off | 0, both modes | every check passes; the PHY window through the partitions' views +1.5 / +5.6 ps at SS, +3.8 / +9.8 ps at TT, +6.1 / +11.7 ps at FF; elsewhere at least +13.4 ps of hold at SS and +5.6 ps at FF | c1 sign-off |
 | Clock-pin slew at TT | 60 ps | partition 56.6 ps, top 58.2 ps | rel1 sign-off |
-| Data slew at SS | 320 ps | passes at both levels (electrical) | rel1 sign-off |
+| Data slew at SS | 320 ps | passes at both levels (electrical) | c1 sign-off |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.67% (worst rail); top 1.11% VDD / 1.06% VSS with the partitions' own runs (block 1.72% / 1.73% of 3%) | rel1 sign-off |
-| Power, workload run at TT | (none) | block 212.8 mW: 35.13 mW a partition, 63.6 mW in the top's 12 memories (typical views, an estimate), 8.7 mW in the top's own cells | rel1 sign-off |
-| DRC / LVS | clean | DRC and LVS pass at both levels (the deck on a fifth of each die's windows) | rel1 sign-off |
-| SLVT share | 32% at most | 17.5% partition, 16.3% top | rel1, `check-cell-mix` |
+| Power, workload run at TT | (none) | block 212.9 mW with the partitions' own runs (35.13 mW a partition); rel1 212.8 mW: 63.6 mW in the top's 12 memories (typical views, an estimate), 8.7 mW in the top's own cells | c1 sign-off, rel1 |
+| DRC / LVS | clean | DRC and LVS pass at both levels (the deck on a fifth of each die's windows) | c1 sign-off |
+| SLVT share | 32% at most | 17.5% partition, 16.5% top | c1, `check-cell-mix` |
 | Scan chains | 700 flops at most | 23 partition chains, 104 top chains flushed, at most 568 flops a chain | rel1, `check-scan-flush` |
-| Four-state reset simulation | no control output unknown | 42 of 42 outputs known | rel1, `check-reset-x` |
-| Utilization, channels | 54% start, 12 um | partition 55.8% routed (cells); top channels 10.90 / 10.90 / 10.47 um | rel1, `check-area` |
+| Four-state reset simulation | no control output unknown | 42 of 42 outputs known | c1, `check-reset-x` |
+| Utilization, channels | 54% start, 12 um | partition 55.8% routed (cells); top channels 10.90 / 10.90 / 10.47 um | c1, `check-area` |
 | Hold cuts inside one clock | proof, assertion or timed | every cut judged and timed at SS and FF; the partition's descriptors carry no cut inside one clock | rel1, `check-exceptions` |
 
 Figures that rest on the rate buffers', FIFOs' or line buffers' timing views are estimates, since
@@ -103,62 +103,55 @@ those macros have typical views only and are our own behavioural models.
   grid, placement, scan, clock trees (the partition's clk_core tree, the top's trunk and the top's
   register tree of our own), routing, route repair, fill, GDS and views, and the top's ECO rounds
   in the default chain.
-- **port_engine is signed off**: its whole sign-off run in the release run rel1 ended SIGNOFF
-  PASS (its run record, *rel1 sign-off: port_engine signed off in the release run*), as r10's had.
+- **Both levels pass sign-off (c1).** `port_engine`'s whole sign-off run on this tree (c1, 28
+  checks, as in rel1 and r10) and `hasel_dsc`'s (c1, 29 checks, DRC and LVS among them) end
+  SIGNOFF PASS; the top's levels item passes on the partition's c1 run, and its electrical item
+  on every pin (b4 had 19 slew misses).
 - The top's levels check: the GDS carries one fixed date, so a stream made again keeps its
-  digest, and one `make signoff` builds and judges both levels in one folder; in rel1 the top's
-  levels item passed on the partition's run.
-- The PHY window: flat on rel1 every pin of the four ports holds ±25 ps at SS and FF. With the
-  band's output stage (b4) the top's sign-off passes it too, through the partitions' views:
-  +0.9 / +5.9 ps at SS, +3.4 / +10.1 ps at TT, +5.8 / +11.9 ps at FF; flat on b4, 72 of 72 pins
-  with +0.9 / +5.9 ps at SS and +5.8 / +11.9 ps at FF, offsets -30.6 to +35.6 ps at SS.
-- The top's floorplan check (`make check-floorplan-top`, on the tree stage) holds the plan: on
-  b4, 39 of 39 items pass.
-- The clk_core tree: 513.1 ps insertion and 85.7 ps skew flat at SS over every flop of both
-  levels, with the clock pin on the south edge (the integration notes give the pin).
+  digest, and one `make signoff` builds and judges both levels in one folder.
+- The PHY window: with the band's output stage the top's sign-off passes it through the
+  partitions' views, +1.5 / +5.6 ps at SS, +3.8 / +9.8 ps at TT, +6.1 / +11.7 ps at FF (c1);
+  flat on c1, 72 of 72 pins, offsets -30.9 to +35.0 ps at SS and -14.8 to +20.4 ps at FF.
+- The top's floorplan check (`make check-floorplan-top`, on the tree stage) holds the plan,
+  each band's leaf span among its items: on c1, 43 of 43 items pass.
 - Flat timing across both levels passes at SS and FF after the ECO rounds of make's default
-  chain; the top's slews (the rst_core_n net) pass in sign-off.
+  chain (c1: +1.5 / +5.6 ps at SS, +6.1 / +4.6 ps at FF).
 - The project's own checks beside sign-off (`make checks`), each seen to fail on its case
-  (`make check-cases`); on rel1 every one passes: flat timing, the per-port PHY table and the
-  clock trees at SS and FF, utilization and channels, the SLVT share, the four-state reset
+  (`make check-cases`, which runs every case again since the flat stand-in models the band's
+  stage; one case holds a slow path from a partition's PHY pin into its band flop). On c1 all
+  pass but the `clk_core` skew (below): flat timing and the per-port PHY table at SS and FF,
+  the `tx_clk` trees, utilization and channels, the SLVT share, the four-state reset
   simulation, the scan flush of 23 partition and 104 top chains, and the hold cuts inside one
   clock.
 
 ## Open
 
-Each open item that the sign-off command judges stands in signoff/pending with its figure.
+signoff/pending is empty: every item that the sign-off command judges passes in c1.
 
-- **Slew at the top (b4).** Sign-off's `electrical` fails on 19 pins at SS (18 at FF), in both
-  modes: `scan_out[68]` and `scan_out[91]` at 1.37 and 1.33 ns, the ends of the transmit scan
-  chains of ports 2 and 3, which now leave the band under their partitions for the west edge;
-  15 repair buffers on scan inputs at 330 to 754 ps, whose pins 555b581 moved beside partition 0;
-  and one link of the synchronizers' test-mode chain at 328.7 ps. The ECO rounds did not mend
-  them, since repair's buffers on these nets were legalized up to 52 um off their places over the
-  partitions. The repository's flow since 851d151 puts every west pin beside the spine and the west leg and
-  takes each chain's end to its pin through planned repeaters (band, channel, spine every
-  100 um). Its run b5 was judged at global route only: six slew misses of 345 to 404 ps, against
-  b4's six up to 2.2 ns at the same stage, the test-mode chain's 196 um link (399 ps) among them.
-  Since 174d052 the tree stage repeats such a link; on b5's placement (run b6) global route then
-  leaves three misses, 345 to 404 ps, for the ECO rounds. Neither run was routed.
-- **Levels on the band's tree.** The partition's design is unchanged since rel1, but its
-  sign-off run lists the top's RTL file among its inputs, which the band stage changed, so the
-  top's `levels` item fails until `make signoff` runs the partition's sign-off again on this
-  tree (about an hour; not run in this session).
-- **PHY window, the design review's rows still open.** The window passes at sign-off and flat
-  on b4, and the review's rows B2, B4, B5, B6 and B8 are covered there. Still open for the band
-  stage (the design review, *Review of the band stage*): the 2 ps margin a side that B7 asks
-  for, where b4 gives +0.9 ps of setup at SS; the leaf's span checked on the routed top (B3);
-  and B1's bound pin checks, which run beside the sign-off bench (`make check-window`, 1094 s
-  on 3 jobs at 555b581: the design passes 12 of 12 runs, each delayed case fails 12 of 12) and
-  not in CI.
-- **Checks on their cases.** `make check-cases` stops at its good stand-in: the small flat design
-  models the r6 multiplexer stage, which the partition's present constraints time a cycle early
-  (-1392.9 ps at SS); the cases after it did not run in this session. The flat check's exception
-  change of 861d4da has no failing case of its own yet.
+- **clk_core skew (c1).** Flat at SS over all 53,943 flops of both levels the skew is 100.5 ps
+  against 100 (insertion 515.2 ps; b4 had 91.8 / 522.9 ps, rel1 85.7 / 513.1 ps). The latest
+  sink lies inside partition 2 (515.2 ps late latency). Only two sinks are earlier than the
+  415.2 ps that 100 ps of skew allows: `u_lb_spine_port1/port_rd_data[28]` and `[29]` at
+  414.6 ps, both on the top's leaf `clk_core_leaf_66`; the next, on `clk_core_leaf_65`, is at
+  415.8 ps. The top's earliest register sits 16.5 ps earlier than b4's, whose placement
+  differed (the west pins moved in 851d151). Not mended yet: it needs that leaf
+  padded at the tree stage or in an ECO round, and a new build.
+- **B7's margin.** The design review asks 2 ps a side of the window; c1 gives +1.5 ps of setup
+  at SS (+5.6 ps of hold; +6.1 / +11.7 ps at FF). B1's bound pin checks run beside the sign-off
+  bench (`make check-window`, 1094 s on 3 jobs at 555b581: the design passes 12 of 12 runs, each
+  delayed case fails 12 of 12) and not in CI.
+- **c1 is not a clean build.** Its partition is rel1's and its top started from b6's placement,
+  both copied with their stage stamps; its ECO databases had the two names of the first
+  round's split buffer and net changed after the rounds ran (the stage then named them
+  `7_eco_split...`, which sign-off's Verilog reader refuses; eeb8824 names them `eco_split...`),
+  and the final stage ran again on them. A clean `make -j2 signoff` of this commit has not run.
+- **Held repeaters without supplies.** The tree stage's test-mode link repeater (174d052) is
+  created held, and global_connect skips held cells; the ECO rounds join its supplies. With
+  `ECO=0` the final stage's supply check would stop on it.
 - **Not done.** The coding is not checked against the VESA C model, which is not on this machine.
   CI runs its steps in five lanes; on the whole machine it passed in 916 s at the landing of
-  2b394a2 (from a clean clone held to 4 cores: 1831 s, c478800; held to 6 cores beside a build:
-  1720 s, 10 of 10 steps, ac3d73d). The bench's twelve runs take
+  2b394a2, and from a clean clone of eeb8824 held to 4 cores beside a sign-off run in 1769 s,
+  10 of 10 steps. The bench's twelve runs take
   33.4 to 36.8 s, close to the 40 s limit on a loaded machine. The DRC deck runs on a fifth of
   each die's windows, and markers in the rules that stock blocks break too (14 at the partition,
   18 at the top) are not judged.
