@@ -558,6 +558,11 @@ proc repeat_test_links {} {
     [$repeater findITerm A] connect $net
     [$repeater findITerm Y] connect $output
     [$inst findITerm A] connect $output
+    # global_connect skips held cells, so the repeater's supplies are joined here, as for the
+    # tree's buffers (on c1 they were joined only in the ECO rounds)
+    foreach supply {VDD VSS} {
+      [$repeater findITerm $supply] connect [$block findNet $supply]
+    }
     $repeater setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
     $repeater setPlacementStatus PLACED
     foreach held [list $inst $repeater] { $held setDoNotTouch 1 }
