@@ -221,7 +221,7 @@ $(eval $(call routed_stages,hasel_dsc,$(TOP),$(PE_VIEWS) flow/trunk.tcl flow/has
 
 # one round: its number
 # The first session extracts the input's parasitics, on which the second one repairs.
-ECO_INPUTS := $(OPEN) flow/settings.tcl flow/hasel_dsc/eco.tcl constraints/hasel_dsc.func.sdc $(PE_VIEWS)
+ECO_INPUTS := $(OPEN) flow/settings.tcl flow/clocks.tcl flow/outstage.tcl flow/trunk.tcl flow/hasel_dsc/band.tcl flow/hasel_dsc/eco.tcl constraints/hasel_dsc.func.sdc $(PE_VIEWS)
 define eco_round
 $(TOP)/$(subst 7_,,$(call eco_name,$(1))).md5: STAMP_INPUTS = $(call eco_input,$(1)) $(ECO_INPUTS)
 $(TOP)/$(subst 7_,,$(call eco_name,$(1))).md5: $(call eco_input,$(1))

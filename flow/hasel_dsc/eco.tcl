@@ -66,6 +66,36 @@ foreach net [$block getNets] {
   set pins_before([$net getName]) [net_pins $net]
 }
 
+# clk_core groups of the top's registers
+# The tree stage brings the mean register arrival of each group (the trees below
+# clk_core_root_g0 to g3) to the partitions' mean register arrival, on placement estimates. On
+# c1's routed layout groups g0 and g1 came 21 ps earlier than estimated and g2 and g3 12 ps later,
+# and the flat tree's earliest sinks, on g1, stood 100.5 ps before the latest partition register
+# (limit 100). Here the same balance is made on the routed parasitics: a group whose mean lies
+# more than half a chain buffer before the target gets buffers in front of its root. Chains are
+# only lengthened, so the rounds cannot swing.
+source flow/clocks.tcl
+source flow/trunk.tcl
+lassign [partition_internal_latency] internal_min internal_max
+set pin_total 0.0
+foreach p {0 1 2 3} { set pin_total [expr {$pin_total + [clock_arrival u_port$p/clk_core]}] }
+set group_target [expr {$pin_total / 4 + ($internal_min + $internal_max) / 2}]
+set group_changes {}
+foreach root_name {clk_core_root_g0 clk_core_root_g1 clk_core_root_g2 clk_core_root_g3} {
+  set root [$block findInst $root_name]
+  if {$root eq "NULL"} { error "eco: no clock group root $root_name" }
+  set delay_chains($root_name) {}
+  for {set n 1} {[$block findInst clk_balance_${root_name}_$n] ne "NULL"} {incr n} {
+    lappend delay_chains($root_name) clk_balance_${root_name}_$n
+  }
+  set mean [mean_register_arrival [[$root findITerm Y] getNet]]
+  if {$mean eq ""} { error "eco: no registers below $root_name" }
+  set change [expr {max(0, int(round(($group_target - $mean) / $delay_step)))}]
+  puts [format "eco: %s with %d chain buffers, mean %.1f ps, target %.1f ps, %d to add" $root_name \
+    [llength $delay_chains($root_name)] $mean $group_target $change]
+  if {$change > 0} { lappend group_changes $root $change }
+}
+
 report_check_types -max_slew -max_capacitance -violators > ${report_prefix}_electrical_before.txt
 report_checks -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0 -format end \
   > ${report_prefix}_hold_before.txt
@@ -75,9 +105,9 @@ report_checks -path_delay min -group_path_count 100 -endpoint_path_count 1 -slac
 set worst_hold [worst_slack -min]
 set slew_misses [sta::max_slew_violation_count]
 set capacitance_misses [sta::max_capacitance_violation_count]
-puts [format "eco: input has worst hold %.1f ps, %d slew and %d capacitance misses" \
-  $worst_hold $slew_misses $capacitance_misses]
-if {$worst_hold >= 0 && $slew_misses == 0 && $capacitance_misses == 0} {
+puts [format "eco: input has worst hold %.1f ps, %d slew and %d capacitance misses, %d clock groups to pad" \
+  $worst_hold $slew_misses $capacitance_misses [expr {[llength $group_changes] / 2}]]
+if {$worst_hold >= 0 && $slew_misses == 0 && $capacitance_misses == 0 && ![llength $group_changes]} {
   # file copy keeps the input's time, which would leave the output older than its stamp
   file copy -force $::env(STAGE_IN) $output
   file mtime $output [clock seconds]
@@ -104,6 +134,11 @@ proc place_new_cells {} {
 }
 
 global_route -start_incremental
+
+foreach {root change} $group_changes {
+  add_delay $root $change
+}
+if {[llength $group_changes]} { place_new_cells }
 
 # test_mode
 # Case analysis holds test_mode, so the port buffering and every repair passed over its net. On
