@@ -135,8 +135,31 @@ proc place_new_cells {} {
 
 global_route -start_incremental
 
+# The chain buffers go in by the resizer's insert_buffer, which keeps the parasitics of the
+# routed layout consistent; cells and nets made on the database directly stopped the repair below
+# with EST-0104 (inconsistent parasitics state).
 foreach {root change} $group_changes {
-  add_delay $root $change
+  set name [$root getName]
+  set input [$root findITerm A]
+  set root_held [$root isDoNotTouch]
+  $root setDoNotTouch 0
+  for {set k 0} {$k < $change} {incr k} {
+    set feed [$input getNet]
+    set feed_held [$feed isDoNotTouch]
+    $feed setDoNotTouch 0
+    set number [expr {[llength $delay_chains($name)] + 1}]
+    lassign [inst_centre $root] x y
+    set pin [sta::find_pin $name/A]
+    if {$pin eq "" || $pin eq "NULL"} { error "eco: no timing pin $name/A" }
+    insert_buffer -buffer_cell $delay_buffer -load_pins [list $pin] \
+      -location [list [expr {$x - 1.0 * $number}] [expr {$y + 1.08}]] \
+      -buffer_name clk_balance_${name}_$number -net_name clk_balance_${name}_$number
+    $feed setDoNotTouch $feed_held
+    [$input getNet] setSigType CLOCK
+    lappend delay_chains($name) clk_balance_${name}_$number
+    puts "eco: [[$input getNet] getName] buffered in front of $name"
+  }
+  $root setDoNotTouch $root_held
 }
 if {[llength $group_changes]} { place_new_cells }
 
