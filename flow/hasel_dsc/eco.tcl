@@ -84,9 +84,18 @@ set group_changes {}
 foreach root_name {clk_core_root_g0 clk_core_root_g1 clk_core_root_g2 clk_core_root_g3} {
   set root [$block findInst $root_name]
   if {$root eq "NULL"} { error "eco: no clock group root $root_name" }
+  # the chain so far: the buffers ahead of the root that the tree stage or a round put there
+  # (insert_buffer appends a number to the names it is given)
   set delay_chains($root_name) {}
-  for {set n 1} {[$block findInst clk_balance_${root_name}_$n] ne "NULL"} {incr n} {
-    lappend delay_chains($root_name) clk_balance_${root_name}_$n
+  set net [[$root findITerm A] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match clk_balance_${root_name}_* [$driver getName]]} break
+    lappend delay_chains($root_name) [$driver getName]
+    set net [[$driver findITerm A] getNet]
   }
   set mean [mean_register_arrival [[$root findITerm Y] getNet]]
   if {$mean eq ""} { error "eco: no registers below $root_name" }
@@ -148,6 +157,7 @@ foreach {root change} $group_changes {
     set feed_held [$feed isDoNotTouch]
     $feed setDoNotTouch 0
     set number [expr {[llength $delay_chains($name)] + 1}]
+    while {[$block findInst clk_balance_${name}_$number] ne "NULL"} { incr number }
     lassign [inst_centre $root] x y
     set pin [sta::find_pin $name/A]
     if {$pin eq "" || $pin eq "NULL"} { error "eco: no timing pin $name/A" }
