@@ -749,6 +749,21 @@ partitions' flops lie at 447.4 to 513.1 ps and the top's at 427.4 to 478.9
 ps. The top sits about 20 ps early against the partitions, which is the
 margin left in the skew; ``tx_clk`` reaches 205.0 ps and 51.1 ps.
 
+The balance at the tree stage rests on placement estimates, and routing moves
+the groups by different amounts. On c1 (the band's stage, b6's placement) the
+groups' means at the tree stage were 448.8 to 475.7 ps against a target of
+462.8 ps; routed and extracted, groups 0 and 1 (3,503 of the top's 3,887
+``clk_core`` registers) came out at 435.7 and 428.4 ps and groups 2 and 3 at
+469.6 and 482.7 ps, against the partitions' 453.3 to 515.2 ps flat. The flat
+skew was then 100.5 ps, set by two registers of group 1. The top's first ECO
+round therefore makes the same balance again on the routed layout's
+parasitics: the target is the mean of the four partition pins' arrival plus
+the middle of the partition view's internal insertion, and a group whose mean
+lies more than half a chain buffer (19 ps) before it gets buffers in front of
+its root. Chains only lengthen, so later rounds cannot swing back. The
+registers moved later by one buffer lose hold margin towards the registers
+that feed them, which the same round's hold repair sees.
+
 Crossings
 ~~~~~~~~~
 

@@ -92,6 +92,7 @@ c1    hasel_dsc    37bc900  clock trees     +112.7    0.0       +8.7    ..      
 c1    hasel_dsc    37bc900  global route    +98.8     0.0       +9.8    0         ..     24,905 cells   c1_hasel_dsc_signoff
 c1    hasel_dsc    eeb8824  routed, flat    +1.5      0.0       +5.6    0         0      25,062 cells   c1_hasel_dsc_signoff
 c1    hasel_dsc    eeb8824  sign-off        +1.5      ..        +5.6    ..        0      190,206 core   c1_hasel_dsc_signoff
+c2    hasel_dsc    60e96c9  routed, flat    +1.5      0.0       +5.6    0         0      25,012 cells   c2_hasel_dsc_eco
 ====  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
 
 In r2 the partition's WNS is that of clk_core, and its TNS includes one scan input of the transmit chain
@@ -196,3 +197,8 @@ SS), the top from b6's placement with the tree stage of 37bc900, which puts each
 global-route rows are the flow's own reports (``clk_core`` setup, hold after repair); its routed
 row is flat timing of both levels at SS, and its sign-off row the top's sign-off, whose worst
 setup and hold are the PHY pins.
+
+c2 is c1's routed top taken through the ECO rounds of 60e96c9, which balance the top's register
+groups again on the routed parasitics, and the final stage, by the flow's stage commands; its row
+is flat timing of both levels at SS (the PHY window). Flat at SS its ``clk_core`` skew is 63.2 ps
+(c1: 100.5 ps).
