@@ -443,8 +443,11 @@ c1, and its bench show so far. A row is covered only once its run passes.
        in b3 with +3.2 / +5.0 ps at SS and +7.7 / +11.2 ps at FF. It is checked again
        routed, with at least 2 ps a side at SS and FF.
      - per-port table and sign-off ``slack`` at the top
-     - open: on c1 both pass, but with +1.5 ps of setup at SS, under the 2 ps
-       asked (+5.6 ps of hold; +6.1 / +11.7 ps at FF; b4 gave +0.9 ps)
+     - open: on c1 and d1 both pass, but with +1.5 ps of setup at SS, under
+       the 2 ps asked (+5.6 ps of hold; +6.1 / +11.7 ps at FF; b4 gave +0.9
+       ps). A session trial on c1's routed top (run record c2) with INVx1 in
+       place of each forwarded-clock INVx2 moved the edge by 0.4 ps (port 3:
+       +1.86 ps of setup at SS); not applied
    * - B8
      - The scan tables, the shift simulation and the CI chain check treat
        chain ``23p+22`` as the partition's alone, while it grows to 472

@@ -161,7 +161,7 @@ The project's checks
   scan_flush: PASS, hasel_dsc 104 of 104 chains shift clean, longest 568 flops (at most 700), 0 scan flops on no chain
   exceptions_hold: PASS (hasel_dsc, slow)     (function and shift modes)
   exceptions_hold: PASS (hasel_dsc, fast)     (function and shift modes)
-  check-cases: the good stand-in passes; 14 cases fail as they should
+  check-cases: the good stand-in passes; 12 cases fail as they should
 
 The partition's area and cell-mix lines are rel1's (55.8%, SLVT 17.5%).
 
