@@ -12,15 +12,17 @@ The figures below come from the release run rel1 of release 1.0 (commit
 fb54e33): both levels built from a clean clone in one build folder with
 make's default chain (three ECO rounds at most at the top), signed off, and
 measured by the project's checks. Each figure names its run. The partition is
-signed off (its sign-off run in rel1 ended SIGNOFF PASS); the block is **not
-signed off**, and the items still open are listed at the end of these notes.
+signed off (its sign-off run in rel1 ended SIGNOFF PASS); the block of
+release 1.0 is **not signed off**, and the items still open are listed at the
+end of these notes.
 
 The repository's top after release 1.0 carries a second PHY output stage in
-the band under each partition. Run c1 (commit eeb8824) built it on rel1's
-partition and ended SIGNOFF PASS at both levels; one of the project's own
-checks still fails there (the ``clk_core`` skew, 100.5 ps flat at SS against
-100). The Pins table below is c1's; the other figures remain rel1's unless a
-row names c1.
+the band under each partition. Run d1 (commit 60e96c9) built both levels from
+a clean clone in one build folder with ``make -j2 signoff``: both levels end
+SIGNOFF PASS and every project check passes (run record *d1: both levels from
+a clean clone, signed off*). The Pins table below is c1's, whose pins d1's LEF
+repeats exactly; the clock insertion and forwarded-clock figures are d1's; the
+other figures remain rel1's unless a row names c1 or d1.
 The ports and registers are specified in *Ports and registers*, and the design
 in *Hasel-DSC specification*.
 
@@ -134,8 +136,8 @@ Clock                   Pin                 Period      Source
 ``fwd_clk0`` to ``3``   south, M5 (output)  2.469 ns    ``tx_clk<p>`` inverted
 ======================  ==================  ==========  ================================
 
-The insertion delays below were measured on the routed top of rel1 with its
-partition linked flat (``make check-insertion``), each level with its own extracted parasitics, in the
+The insertion delays below were measured on the routed top of d1 (commit
+60e96c9, the band's output stage) with its partition linked flat (``make check-insertion``), each level with its own extracted parasitics, in the
 functional constraints (``scripts/insertion.tcl``, one session a corner).
 Every flop at both levels is a sink, and the delay runs from the clock pin
 to the flop's active edge. The figures are nominal, without the 5% derate
@@ -153,40 +155,42 @@ parasitics serve every corner.
      - FF: min / mean / max (ps)
    * - ``clk_core``
      - 53,943
-     - 407.0 / 444.8 / 488.7
-     - 325.1 / 361.8 / 398.0
-     - 279.9 / 318.5 / 350.5
+     - 430.5 / 449.5 / 490.6
+     - 344.8 / 365.9 / 400.2
+     - 296.5 / 322.2 / 352.9
    * - ``clk_pix``
      - 146
-     - 380.2 / 406.4 / 434.6
-     - 278.9 / 303.5 / 334.6
-     - 223.7 / 246.7 / 278.9
+     - 380.8 / 395.0 / 417.0
+     - 282.6 / 292.4 / 312.0
+     - 224.1 / 235.9 / 252.7
    * - ``pclk``
      - 1,125
-     - 325.2 / 348.3 / 362.9
-     - 238.5 / 255.6 / 269.6
-     - 191.1 / 204.8 / 219.2
+     - 252.1 / 274.3 / 290.5
+     - 183.2 / 197.2 / 211.6
+     - 144.9 / 153.9 / 167.3
    * - ``tx_clk<p>``
-     - 454 each
-     - 146.2 / 159.3 / 194.8
-     - 108.0 / 116.7 / 147.4
-     - 84.6 / 93.2 / 121.2
+     - 472 each
+     - 145.6 / 160.6 / 196.6
+     - 100.9 / 117.2 / 148.5
+     - 75.8 / 93.4 / 122.1
 
-The ``tx_clk<p>`` row is port 0; ports 1 and 2 are within 0.1 ps of it and
-port 3 up to 0.4 ps later. For SoC balancing, ``clk_core`` should be taken at
-its mean. With the late derate, as the specification's targets count them,
-``clk_core`` reaches 513.1 ps of insertion and 85.7 ps of skew at SS (600 and
-100 ps), and every ``tx_clk`` tree 205.0 ps and 51.1 ps (350 and 80 ps), rel1.
+The ``tx_clk<p>`` row is port 0, whose count includes the 18 flops of its band;
+ports 1 to 3 are within 0.4 ps of it. For SoC balancing, ``clk_core`` should
+be taken at its mean. With the late derate, as the specification's targets
+count them, ``clk_core`` reaches 515.2 ps of insertion and 63.2 ps of skew at
+SS (600 and 100 ps), and every ``tx_clk`` tree at most 206.8 ps and 53.9 ps
+(350 and 80 ps), d1. Release 1.0 (rel1, without the band's stage) gave 513.1
+and 85.7 ps, and 205.0 and 51.1 ps.
 
 For the PHY round trip, the block presents the following delay from an edge
 at ``tx_clk<p>`` to the opposite edge at ``fwd_clk<p>`` (port 0, the others
-within 0.5 ps, rel1, nominal).
+within 0.3 ps, d1, nominal; rel1 gave 267.4 and 272.9 ps at SS).
 
 ==========================================  ========  ========  ========
 Edge at the pins                            SS (ps)   TT (ps)   FF (ps)
 ==========================================  ========  ========  ========
-``tx_clk`` rising to ``fwd_clk`` falling    267.4     195.2     155.5
-``tx_clk`` falling to ``fwd_clk`` rising    272.9     199.2     158.1
+``tx_clk`` rising to ``fwd_clk`` falling    226.2     157.8     119.8
+``tx_clk`` falling to ``fwd_clk`` rising    242.0     163.9     121.3
 ==========================================  ========  ========  ========
 
 
@@ -196,7 +200,7 @@ PHY interface
 Each port drives ``phy<p>_data[15:0]``, ``phy<p>_ctrl[1:0]`` and
 ``fwd_clk<p>``. Every data and control pin changes once per cycle, on the
 rising edge of ``tx_clk<p>``, which leaves the block as the falling edge of
-``fwd_clk<p>`` about 267 ps later at SS (rel1). The PHY samples at the rising edge of
+``fwd_clk<p>`` about 226 ps later at SS (d1). The PHY samples at the rising edge of
 ``fwd_clk<p>``, half a period after that. Data and forwarded clock leave
 through the same output stage from the same ``tx_clk<p>`` edge, so the PHY
 sees a source-synchronous interface whose clock edge sits in the middle of
@@ -489,7 +493,7 @@ Open items
 ----------
 
 The first item kept release 1.0 from sign-off; the band's stage passes it in
-c1. The others concern the hand-off views and are not in the project's
+c1 and d1. The others concern the hand-off views and are not in the project's
 pending list.
 
 .. list-table::

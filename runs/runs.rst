@@ -93,6 +93,11 @@ c1    hasel_dsc    37bc900  global route    +98.8     0.0       +9.8    0       
 c1    hasel_dsc    eeb8824  routed, flat    +1.5      0.0       +5.6    0         0      25,062 cells   c1_hasel_dsc_signoff
 c1    hasel_dsc    eeb8824  sign-off        +1.5      ..        +5.6    ..        0      190,206 core   c1_hasel_dsc_signoff
 c2    hasel_dsc    60e96c9  routed, flat    +1.5      0.0       +5.6    0         0      25,012 cells   c2_hasel_dsc_eco
+d1    port_engine  60e96c9  sign-off        +0.9      0.0       +1.0    ..        0      21,181 core    d1_hasel_dsc_signoff
+d1    hasel_dsc    60e96c9  clock trees     +112.7    0.0       +8.7    ..        ..     24,567 cells   d1_hasel_dsc_signoff
+d1    hasel_dsc    60e96c9  global route    +98.8     0.0       +9.8    0         ..     24,905 cells   d1_hasel_dsc_signoff
+d1    hasel_dsc    60e96c9  routed, flat    +1.5      0.0       +5.6    0         0      25,012 cells   d1_hasel_dsc_signoff
+d1    hasel_dsc    60e96c9  sign-off        +1.5      ..        +5.6    ..        0      190,206 core   d1_hasel_dsc_signoff
 ====  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
 
 In r2 the partition's WNS is that of clk_core, and its TNS includes one scan input of the transmit chain
@@ -202,3 +207,9 @@ c2 is c1's routed top taken through the ECO rounds of 60e96c9, which balance the
 groups again on the routed parasitics, and the final stage, by the flow's stage commands; its row
 is flat timing of both levels at SS (the PHY window). Flat at SS its ``clk_core`` skew is 63.2 ps
 (c1: 100.5 ps).
+
+d1 is ``make -j2 signoff`` from a clean clone with an empty build folder on the files of 60e96c9:
+both levels from synthesis, the partition's sign-off beside the top's build, then the top's
+sign-off and the project's checks. Its rows are as c1's: the partition's sign-off (the PHY window
+against 23 ps at SS), the top's flow reports at the tree stage and global route, flat timing of
+both levels at SS and the top's sign-off, whose worst setup and hold are the PHY pins.

@@ -2,20 +2,20 @@ name,figure,value
 hasel_dsc,bench_port_mpx_per_s,510
 hasel_dsc,bench_workload_end_ns,18155.6
 hasel_dsc,bench_workload_start_ns,3100.7
-hasel_dsc,cell_area_um2,4149.29
+hasel_dsc,cell_area_um2,4145.76
 hasel_dsc,core_area_um2,190206
 hasel_dsc,die_area_um2,194401
 hasel_dsc,excepted_endpoints,1296
 hasel_dsc,exceptions,23
-hasel_dsc,hold_slack_ns,0.005597
+hasel_dsc,hold_slack_ns,0.005473
 hasel_dsc,max_delays_ns,11.111
 hasel_dsc,multicycles,-1
 hasel_dsc,period_ns,1.111
-hasel_dsc,power_mw,212.946
+hasel_dsc,power_mw,212.951
 hasel_dsc,setup_slack_ns,0.001464
 hasel_dsc,synth_cells,17338
 hasel_dsc,timed_endpoints,25626
-hasel_dsc,wire_length_um,443368
+hasel_dsc,wire_length_um,443378
 port_engine,bench_port_mpx_per_s,510
 port_engine,bench_workload_end_ns,18155.6
 port_engine,bench_workload_start_ns,3100.7

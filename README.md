@@ -7,29 +7,25 @@ four PHY lane groups of 16 data and 2 control bits with a forwarded clock. It is
 and twelve SRAM macros of its own (four input FIFOs and eight line buffers); each partition holds
 two rate-buffer macros.
 
-<img src="runs/rel1_hasel_dsc_route.png" width="640" alt="the top with its four partitions after routing, release run rel1">
+<img src="runs/d1_hasel_dsc_route.png" width="640" alt="the top with its four partitions after routing, run d1">
 
 **Release 1.0** (the release note in doc/, *Release 1.0*) comes from the release run rel1:
 `make -j2 signoff` from a clean clone of fb54e33 with an empty build folder. Every figure below
-names its run; the table's come from rel1 and c1. The release commit is tagged `v1.0`.
+names its run; the table's come from rel1 and d1. The release commit is tagged `v1.0`.
 
 **After the release** the top gains a second PHY output stage in the band under each partition
 (the specification, *Output stage and forwarded clock*, *The stage in the top's band*), so that
 sign-off times the window on the top's own cells. From 3165926 the repository's top carries it.
-Run c1 built it with the flow of eeb8824 (the partition of rel1, unchanged) and ran both levels'
-whole sign-off in one folder: **SIGNOFF PASS at `port_engine` and at `hasel_dsc`** (its run
-record, *c1: the top's slews closed, both levels through sign-off*). The PHY window passes at the
-top through the partitions' views, +1.5 / +5.6 ps at SS, and flat across both levels. The
-table's figures are rel1's where the row names rel1, c1's where it names c1.
 
-**The design is not yet closed.** Both levels end SIGNOFF PASS in c1, but one of the project's
-own checks fails there: flat at SS, the `clk_core` tree's skew over every flop of both levels is
-100.5 ps against the specification's 100 ps (insertion 515.2 ps, within 600). The earliest
-sink is a flop of the top's line-buffer spine, the latest one inside partition 2. The design
-review's remark B7 (2 ps a side of the window) is also still open: c1 gives +1.5 ps of setup at
-SS. c1 was built from copied stages (rel1's partition, b6's placement) and not from a clean
-clone, and its three ECO databases had two names changed by a short script after the rounds ran
-(the run record says how); a clean `make -j2 signoff` of this commit has not been run.
+**Both levels are signed off (run d1).** `make -j2 signoff RUN=d1 THREADS=8` from a clean clone
+with an empty build folder, on the files of 60e96c9, built both levels, ran both sign-offs in one
+folder and the project's checks: **SIGNOFF PASS at `port_engine` (28 passed) and at `hasel_dsc`
+(29 passed)**, and every project check passes, among them the flat `clk_core` tree at 63.2 ps of
+skew and 515.2 ps of insertion (limits 100 and 600). Its run record, *d1: both levels from a
+clean clone, signed off*, says how four commits were pulled into the clone before the stages
+they change. The table's figures are rel1's where the row names rel1, d1's where it names d1;
+the figures of this README come from d1 at 60e96c9 unless a row says otherwise. One remark of the
+design review stays open (B7: 2 ps a side of the window, d1 gives +1.5 ps of setup at SS).
 
 - **PHY window (release 1.0).** Each PHY pin comes from an SLVT flop on the forwarded clock's own leaf, and the
   forwarded clock from an INVx1 and a delay cell on the same leaf (the specification,
@@ -38,7 +34,8 @@ clone, and its three ECO databases had two names changed by a short script after
   FF, with at least 642.4 / 682.5 ps of the PHY's own setup and hold.
 - **clk_core across the die.** The clock pin is on the south edge between partitions 1 and 2,
   and the top's registers have a tree of their own built like the partition's (the
-  specification, *Clocking*): flat at SS, 513.1 ps insertion and 85.7 ps skew over 53,943 flops.
+  specification, *Clocking*), balanced again on the routed layout by the first ECO round: flat
+  at SS, 515.2 ps insertion and 63.2 ps skew over 53,943 flops (d1).
 - **One build, both levels.** `make -j2 signoff` builds both levels in one folder, signs off the
   partition beside the top's build, then the top, the project's checks and the hand-off views.
   The GDS carries one fixed date, so the top's levels check finds the partition's run by digest.
@@ -52,8 +49,11 @@ repeated r10 and t10 to the same netlists. The top's sign-off, stopped in its DR
 every job on the machine was stopped, was run again alone on the same build and commit. Flat
 figures are the project's checks (`make checks`, part of `make signoff`). c1 is the top with the
 band's output stages, built with the flow of eeb8824 on rel1's partition, and both levels' sign-off
-on that tree (*c1: the top's slews closed, both levels through sign-off*). Rows that name c1 come
-from it; the partition's figures are the same in rel1 and c1.
+on that tree (*c1: the top's slews closed, both levels through sign-off*). d1 is both levels from a
+clean clone with the flow of 60e96c9 (*d1: both levels from a clean clone, signed off*); its
+partition repeated rel1's to the same netlists, and its top repeats c1's but for the ECO rounds'
+clock balance. Rows that name d1 come from it; the partition's figures are the same in rel1, c1
+and d1.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -68,20 +68,20 @@ from it; the partition's figures are the same in rel1 and c1.
 | Partition outline at 54% | rectangle, 21,820 um2 at most | die 164.92 x 132.30 um (21,819 um2), core 162.76 x 130.14 | rel1 sign-off goals |
 | Top outline | L-shape, 194,402 um2 at most (bounding box) | die 696.33 x 279.18 um, notch 465.05 x 102.06 um | rel1 sign-off goals |
 | Partition setup and hold, sign-off | 0, both modes | every check passes; worst +0.9 ps setup and +1.0 ps hold at SS (the PHY window), +4.6 ps hold at FF | rel1 sign-off |
-| PHY window, per-port table (flat) | ±25 ps at SS and FF | all 4 ports, 72 of 72 pins: offsets -30.9 to +35.0 ps at SS, -14.8 to +20.4 ps at FF; PHY setup / hold at the rising edge at least 654.9 / 679.0 ps | c1, `check-flat` |
-| Flat timing across both levels | 0 | every group passes at SS and FF: worst +1.5 / +5.6 ps at SS, +6.1 / +4.6 ps at FF | c1, `check-flat` |
-| clk_core skew / insertion | 100 / 600 ps | **open**: 100.5 / 515.2 ps across the top and all partitions (SS, flat, 53,943 flops); rel1 85.7 / 513.1 ps | c1, `check-flat` |
-| tx_clk skew / insertion | 80 / 350 ps | 53.9 / 206.8 ps (SS, flat, worst port, the band's flops included) | c1, `check-flat` |
-| Top setup and hold, sign-off | 0, both modes | every check passes; the PHY window through the partitions' views +1.5 / +5.6 ps at SS, +3.8 / +9.8 ps at TT, +6.1 / +11.7 ps at FF; elsewhere at least +13.4 ps of hold at SS and +5.6 ps at FF | c1 sign-off |
+| PHY window, per-port table (flat) | ±25 ps at SS and FF | all 4 ports, 72 of 72 pins: offsets -30.9 to +35.0 ps at SS, -14.8 to +20.4 ps at FF; PHY setup / hold at the rising edge at least 654.9 / 679.0 ps | d1, `check-flat` |
+| Flat timing across both levels | 0 | every group passes at SS and FF: worst +1.5 / +5.6 ps at SS, +6.1 / +4.6 ps at FF | d1, `check-flat` |
+| clk_core skew / insertion | 100 / 600 ps | 63.2 / 515.2 ps across the top and all partitions (SS, flat, 53,943 flops); c1 100.5 / 515.2 ps, rel1 85.7 / 513.1 ps | d1, `check-flat` |
+| tx_clk skew / insertion | 80 / 350 ps | 53.9 / 206.8 ps (SS, flat, worst port, the band's flops included) | d1, `check-flat` |
+| Top setup and hold, sign-off | 0, both modes | every check passes; the PHY window through the partitions' views +1.5 / +5.6 ps at SS, +3.8 / +9.8 ps at TT, +6.1 / +11.7 ps at FF; elsewhere at least +13.4 ps of hold at SS and +5.5 ps at FF | d1 sign-off |
 | Clock-pin slew at TT | 60 ps | partition 56.6 ps, top 58.2 ps | rel1 sign-off |
-| Data slew at SS | 320 ps | passes at both levels (electrical) | c1 sign-off |
+| Data slew at SS | 320 ps | passes at both levels (electrical) | d1 sign-off |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.67% (worst rail); top 1.11% VDD / 1.06% VSS with the partitions' own runs (block 1.72% / 1.73% of 3%) | rel1 sign-off |
-| Power, workload run at TT | (none) | block 212.9 mW with the partitions' own runs (35.13 mW a partition); rel1 212.8 mW: 63.6 mW in the top's 12 memories (typical views, an estimate), 8.7 mW in the top's own cells | c1 sign-off, rel1 |
-| DRC / LVS | clean | DRC and LVS pass at both levels (the deck on a fifth of each die's windows) | c1 sign-off |
-| SLVT share | 32% at most | 17.5% partition, 16.5% top | c1, `check-cell-mix` |
+| Power, workload run at TT | (none) | block 212.95 mW with the partitions' own runs (35.13 mW a partition); rel1 212.8 mW: 63.6 mW in the top's 12 memories (typical views, an estimate), 8.7 mW in the top's own cells | d1 sign-off, rel1 |
+| DRC / LVS | clean | DRC and LVS pass at both levels (the deck on a fifth of each die's windows) | d1 sign-off |
+| SLVT share | 32% at most | 17.5% partition, 16.5% top | d1, `check-cell-mix` |
 | Scan chains | 700 flops at most | 23 partition chains, 104 top chains flushed, at most 568 flops a chain | rel1, `check-scan-flush` |
-| Four-state reset simulation | no control output unknown | 42 of 42 outputs known | c1, `check-reset-x` |
-| Utilization, channels | 54% start, 12 um | partition 55.8% routed (cells); top channels 10.90 / 10.90 / 10.47 um | c1, `check-area` |
+| Four-state reset simulation | no control output unknown | 42 of 42 outputs known | d1, `check-reset-x` |
+| Utilization, channels | 54% start, 12 um | partition 55.8% routed (cells); top channels 10.90 / 10.90 / 10.47 um | d1, `check-area` |
 | Hold cuts inside one clock | proof, assertion or timed | every cut judged and timed at SS and FF; the partition's descriptors carry no cut inside one clock | rel1, `check-exceptions` |
 
 Figures that rest on the rate buffers', FIFOs' or line buffers' timing views are estimates, since
@@ -103,55 +103,50 @@ those macros have typical views only and are our own behavioural models.
   grid, placement, scan, clock trees (the partition's clk_core tree, the top's trunk and the top's
   register tree of our own), routing, route repair, fill, GDS and views, and the top's ECO rounds
   in the default chain.
-- **Both levels pass sign-off (c1).** `port_engine`'s whole sign-off run on this tree (c1, 28
-  checks, as in rel1 and r10) and `hasel_dsc`'s (c1, 29 checks, DRC and LVS among them) end
-  SIGNOFF PASS; the top's levels item passes on the partition's c1 run, and its electrical item
-  on every pin (b4 had 19 slew misses).
+- **Both levels pass sign-off from a clean clone (d1).** One `make -j2 signoff` from an empty
+  build folder: `port_engine`'s whole sign-off run (28 checks, as in rel1, r10 and c1) and
+  `hasel_dsc`'s (29 checks, DRC and LVS among them) end SIGNOFF PASS; the top's levels item
+  passes on the partition's d1 run, and its electrical item on every pin.
 - The top's levels check: the GDS carries one fixed date, so a stream made again keeps its
   digest, and one `make signoff` builds and judges both levels in one folder.
 - The PHY window: with the band's output stage the top's sign-off passes it through the
-  partitions' views, +1.5 / +5.6 ps at SS, +3.8 / +9.8 ps at TT, +6.1 / +11.7 ps at FF (c1);
-  flat on c1, 72 of 72 pins, offsets -30.9 to +35.0 ps at SS and -14.8 to +20.4 ps at FF.
+  partitions' views, +1.5 / +5.6 ps at SS, +3.8 / +9.8 ps at TT, +6.1 / +11.7 ps at FF (c1 and
+  d1); flat on d1, 72 of 72 pins, offsets -30.9 to +35.0 ps at SS and -14.8 to +20.4 ps at FF.
 - The top's floorplan check (`make check-floorplan-top`, on the tree stage) holds the plan,
   each band's leaf span among its items: on c1, 43 of 43 items pass.
 - Flat timing across both levels passes at SS and FF after the ECO rounds of make's default
-  chain (c1: +1.5 / +5.6 ps at SS, +6.1 / +4.6 ps at FF).
+  chain (d1: +1.5 / +5.6 ps at SS, +6.1 / +4.6 ps at FF).
+- The `clk_core` tree across both levels: the first ECO round balances the top's register
+  groups again on the routed parasitics (b83d27c), which took the flat skew at SS from 100.5 ps
+  (c1) to 63.2 ps (c2 and d1), insertion 515.2 ps.
+- Held cells get their supplies where they are made: the tree stage joins its test-mode link
+  repeater's (8887998); d1's ECO rounds found no held cell to join. A build with `ECO=0` was
+  not run.
 - The project's own checks beside sign-off (`make checks`), each seen to fail on its case
   (`make check-cases`, which runs every case again since the flat stand-in models the band's
-  stage; one case holds a slow path from a partition's PHY pin into its band flop). On c1 all
-  pass but the `clk_core` skew (below): flat timing and the per-port PHY table at SS and FF,
-  the `tx_clk` trees, utilization and channels, the SLVT share, the four-state reset
-  simulation, the scan flush of 23 partition and 104 top chains, and the hold cuts inside one
-  clock.
+  stage; one case holds a slow path from a partition's PHY pin into its band flop; on d1 the
+  good stand-in passes and all 12 cases fail as they should). On d1 all pass: flat timing and
+  the per-port PHY table at SS and FF, the `clk_core` and `tx_clk` trees, utilization and
+  channels, the SLVT share, the four-state reset simulation, the scan flush of 23 partition
+  and 104 top chains, and the hold cuts inside one clock.
 
 ## Open
 
-signoff/pending is empty: every item that the sign-off command judges passes in c1.
+signoff/pending is empty: every item that the sign-off command judges passes in d1.
 
-- **clk_core skew (c1).** Flat at SS over all 53,943 flops of both levels the skew is 100.5 ps
-  against 100 (insertion 515.2 ps; b4 had 91.8 / 522.9 ps, rel1 85.7 / 513.1 ps). The latest
-  sink lies inside partition 2 (515.2 ps late latency). Only two sinks are earlier than the
-  415.2 ps that 100 ps of skew allows: `u_lb_spine_port1/port_rd_data[28]` and `[29]` at
-  414.6 ps, both on the top's leaf `clk_core_leaf_66`; the next, on `clk_core_leaf_65`, is at
-  415.8 ps. The top's earliest register sits 16.5 ps earlier than b4's, whose placement
-  differed (the west pins moved in 851d151). Not mended yet: it needs that leaf
-  padded at the tree stage or in an ECO round, and a new build.
-- **B7's margin.** The design review asks 2 ps a side of the window; c1 gives +1.5 ps of setup
-  at SS (+5.6 ps of hold; +6.1 / +11.7 ps at FF). B1's bound pin checks run beside the sign-off
+- **B7's margin.** The design review asks 2 ps a side of the window; c1 and d1 give +1.5 ps of
+  setup at SS (+5.6 ps of hold; +6.1 / +11.7 ps at FF). A session trial with INVx1 as each
+  forwarded-clock inverter moved the edge by 0.4 ps (port 3: +1.86 ps at SS, run record c2); it
+  was not applied. B1's bound pin checks run beside the sign-off
   bench (`make check-window`, 1094 s on 3 jobs at 555b581: the design passes 12 of 12 runs, each
   delayed case fails 12 of 12) and not in CI.
-- **c1 is not a clean build.** Its partition is rel1's and its top started from b6's placement,
-  both copied with their stage stamps; its ECO databases had the two names of the first
-  round's split buffer and net changed after the rounds ran (the stage then named them
-  `7_eco_split...`, which sign-off's Verilog reader refuses; eeb8824 names them `eco_split...`),
-  and the final stage ran again on them. A clean `make -j2 signoff` of this commit has not run.
-- **Held repeaters without supplies.** The tree stage's test-mode link repeater (174d052) is
-  created held, and global_connect skips held cells; the ECO rounds join its supplies. With
-  `ECO=0` the final stage's supply check would stop on it.
+- **Not run on d1.** `make check-floorplan-top` (43 of 43 on c1's tree stage, whose figures d1's
+  tree stage repeats) and `make check-window`.
 - **Not done.** The coding is not checked against the VESA C model, which is not on this machine.
   CI runs its steps in five lanes; on the whole machine it passed in 916 s at the landing of
-  2b394a2, and from a clean clone of eeb8824 held to 4 cores beside a sign-off run in 1769 s,
-  10 of 10 steps. The bench's twelve runs take
+  2b394a2, from a clean clone of eeb8824 held to 4 cores beside a sign-off run in 1769 s,
+  10 of 10 steps, and at the landing of 392a3e4 in 1142 s; it was not run locally on this
+  commit. The bench's twelve runs take
   33.4 to 36.8 s, close to the 40 s limit on a loaded machine. The DRC deck runs on a fifth of
   each die's windows, and markers in the rules that stock blocks break too (14 at the partition,
   18 at the top) are not judged.
