@@ -18,7 +18,9 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 250 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
-# transmit clocks and the forwarded clocks, each tx_clk inverted by its partition's inverter chain
+# transmit clocks and the forwarded clocks, each tx_clk inverted by the chain on the leaf of the
+# output stage in the top's band under its partition (an inverter and a delay cell; the
+# partition's own fwd_clk pin is left open)
 # The window check launches data and forwarded clock on one tx_clk edge, so their jitter is common.
 foreach p $ports_of_engine {
   create_clock -name tx_clk$p -period 2469 [get_ports tx_clk$p]
@@ -127,9 +129,13 @@ set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # PHY outputs against their forwarded clocks
-# Data and forwarded clock change on the same rising tx_clk edge, the data from the partition's
-# pin flops and the clock through its inverter chain on the flops' leaf, so the check compares
-# them on that edge (the falling edge of fwd_clk at the pin).
+# The block's PHY pins come from the output stage in the top's band under each partition: 18
+# rising-edge scan flops on tx_clk<p> that sample the partition's phy_data and phy_ctrl pins one
+# tx_clk cycle later, each through a port buffer to its pin. Data and forwarded clock change on
+# the same rising tx_clk edge, the data from those flops and the clock through the inverter and
+# delay cell on the flops' own leaf, so the path up to the leaf is common to both and the check
+# compares them on that edge (the falling edge of fwd_clk at the pin). The paths from the
+# partition's pins into the band's flops are ordinary tx_clk<p> paths of one period.
 foreach p $ports_of_engine {
   set phy_outputs [get_ports "phy${p}_data\[*\] phy${p}_ctrl\[*\]"]
   set_output_delay -clock fwd_clk$p -clock_fall -max -25 $phy_outputs
