@@ -12,6 +12,8 @@ set phy_setup 500.0
 set phy_hold 500.0
 set transmit_setup_uncertainty 60.0
 set transmit_hold_uncertainty 8.0
+set window 25.0
+set forwarded_uncertainty 8.0
 
 # latency of an edge of a clock at a pin, early (min) or late (max), in ps
 proc clock_latency {pin_name clock_name transition side} {
@@ -61,51 +63,78 @@ foreach p {0 1 2 3} {
     set offset_late [expr {$arrival_late - $clock_early}]
     set offset_early [expr {$arrival_early - $clock_late}]
 
+    # offsets as the window check times them
+    # The check gives back the clock path that data and forwarded clock share up to the band's
+    # leaf and adds the forwarded clock's uncertainty, so the window applies to these figures.
+    set timed_late [expr {$window - $window_setup}]
+    set timed_early [expr {$window_hold - $window}]
+    set credit_late [expr {$offset_late + $forwarded_uncertainty - $timed_late}]
+    set credit_early [expr {$timed_early + $forwarded_uncertainty - $offset_early}]
+    if {$credit_late < -0.05 || $credit_early < -0.05} {
+      flat_fail phy_table "$pin: negative common-path credit ($credit_early / $credit_late ps)"
+    }
+
     # PHY sampling edge half a period later, next data one period later
     set sample_setup [expr {$period / 2 + $rise_early - $phy_setup - $transmit_setup_uncertainty - $arrival_late}]
     set sample_hold [expr {$period + $arrival_early - ($period / 2 + $rise_late) - $phy_hold - $transmit_hold_uncertainty}]
     set ok [expr {$window_setup >= 0 && $window_hold >= 0 && $sample_setup >= 0 && $sample_hold >= 0}]
     if {!$ok} { set port_ok 0 }
-    lappend rows [list $pin $offset_early $offset_late $window_setup $window_hold $sample_setup $sample_hold $ok]
+    lappend rows [list $pin $timed_early $timed_late $credit_early $credit_late $window_setup $window_hold \
+      $offset_early $offset_late $sample_setup $sample_hold $ok]
   }
   lappend port_results [list $p $port_ok $rise_early $rise_late]
 }
 
 # report
+proc column {rows index} { lmap row $rows { lindex $row $index } }
 set report [open $out_dir/phy_table_$corner.rst w]
 set title "PHY outputs at the $corner corner"
 puts $report "$title\n[string repeat = [string length $title]]\n"
-puts $report "Flat timing as in the flat timing report of this corner. The offsets are each pin's data arrival"
-puts $report "less the arrival of its forwarded clock's falling edge at the pins (early data against the late"
-puts $report "clock, late data against the early clock). The window slacks are the constraints' check, which"
-puts $report "holds every pin within the window with the forwarded clock's uncertainty. The PHY slacks are"
-puts $report "taken at the rising edge of fwd_clk half a period later, with ${phy_setup} ps setup, ${phy_hold} ps hold"
-puts $report "and the transmit clock's uncertainty (${transmit_setup_uncertainty} ps setup, ${transmit_hold_uncertainty} ps hold). Times in ps.\n"
-set rule "===============  =======  =======  =======  =======  =======  =======  ======"
-set heading [format "%-15s  %7s  %7s  %7s  %7s  %7s  %7s  %s" Pin "Offset-" "Offset+" "Win set" "Win hld" "PHY set" "PHY hld" Result]
+puts $report "Flat timing as in the flat timing report of this corner, times in ps. Early and Late are each"
+puts $report "pin's earliest and latest data change from the falling edge of its fwd_clk as the window check"
+puts $report "times them: the clock path that data and forwarded clock share up to the band's leaf is"
+puts $report "credited (Cr. ear and Cr. lat) and the forwarded clock's ${forwarded_uncertainty} ps uncertainty is"
+puts $report "added, so a pin holds the window when both lie within -${window} and +${window}. Win set and Win hld"
+puts $report "are the check's slacks. No-credit early and late are the same offsets without the credit and"
+puts $report "without the uncertainty (early data against the late clock, late data against the early"
+puts $report "clock), for reference only. The PHY slacks are taken at the rising edge of fwd_clk half a"
+puts $report "period later, with ${phy_setup} ps setup, ${phy_hold} ps hold and the transmit clock's uncertainty"
+puts $report "(${transmit_setup_uncertainty} ps setup, ${transmit_hold_uncertainty} ps hold).\n"
+set rule "===============  =======  =======  =======  =======  =======  =======  ========  ========  =======  =======  ======"
+set heading [format "%-15s  %7s  %7s  %7s  %7s  %7s  %7s  %8s  %8s  %7s  %7s  %s" Pin Early Late \
+  "Cr. ear" "Cr. lat" "Win set" "Win hld" "No-cr. e" "No-cr. l" "PHY set" "PHY hld" Result]
 puts $report "$rule\n$heading\n$rule"
 foreach row $rows {
-  lassign $row pin offset_early offset_late window_setup window_hold sample_setup sample_hold ok
-  puts $report [format "%-15s  %7.1f  %7.1f  %7.1f  %7.1f  %7.1f  %7.1f  %s" $pin $offset_early $offset_late \
-    $window_setup $window_hold $sample_setup $sample_hold [expr {$ok ? "PASS" : "FAIL"}]]
+  lassign $row pin timed_early timed_late credit_early credit_late window_setup window_hold offset_early offset_late \
+    sample_setup sample_hold ok
+  puts $report [format "%-15s  %7.1f  %7.1f  %7.1f  %7.1f  %7.1f  %7.1f  %8.1f  %8.1f  %7.1f  %7.1f  %s" $pin \
+    $timed_early $timed_late $credit_early $credit_late $window_setup $window_hold $offset_early $offset_late \
+    $sample_setup $sample_hold [expr {$ok ? "PASS" : "FAIL"}]]
 }
 puts $report "$rule\n"
-puts $report "=====  ================  ================  ======"
-puts $report "Port   fwd_clk rise min  fwd_clk rise max  Result"
-puts $report "=====  ================  ================  ======"
+
+# per port
+puts $report "=====  =======  =======  ========  ========  =======  =======  ================  ================  ======"
+puts $report [format "%-5s  %7s  %7s  %8s  %8s  %7s  %7s  %16s  %16s  %s" Port Early Late "No-cr. e" "No-cr. l" \
+  "PHY set" "PHY hld" "fwd_clk rise min" "fwd_clk rise max" Result]
+puts $report "=====  =======  =======  ========  ========  =======  =======  ================  ================  ======"
 foreach result $port_results {
   lassign $result p ok rise_early rise_late
-  puts $report [format "%-5s  %16.1f  %16.1f  %s" $p $rise_early $rise_late [expr {$ok ? "PASS" : "FAIL"}]]
+  set port_rows [lsearch -all -inline -index 0 -glob $rows "phy${p}_*"]
+  puts $report [format "%-5s  %7.1f  %7.1f  %8.1f  %8.1f  %7.1f  %7.1f  %16.1f  %16.1f  %s" $p \
+    [tcl::mathfunc::min {*}[column $port_rows 1]] [tcl::mathfunc::max {*}[column $port_rows 2]] \
+    [tcl::mathfunc::min {*}[column $port_rows 7]] [tcl::mathfunc::max {*}[column $port_rows 8]] \
+    [tcl::mathfunc::min {*}[column $port_rows 9]] [tcl::mathfunc::min {*}[column $port_rows 10]] \
+    $rise_early $rise_late [expr {$ok ? "PASS" : "FAIL"}]]
 }
-puts $report "=====  ================  ================  ======"
+puts $report "=====  =======  =======  ========  ========  =======  =======  ================  ================  ======"
 close $report
 
 set passing [llength [lsearch -all -index 1 $port_results 1]]
-set offsets_early [lmap row $rows { lindex $row 1 }]
-set offsets_late [lmap row $rows { lindex $row 2 }]
 set failed [expr {$passing != 4}]
-puts [format "phy_table: %s, %s %d of 4 ports pass, offsets %.1f to %.1f ps, worst PHY setup %.1f ps, hold %.1f ps (%s)" \
-  [expr {$failed ? "FAIL" : "PASS"}] $corner $passing [tcl::mathfunc::min {*}$offsets_early] [tcl::mathfunc::max {*}$offsets_late] \
-  [tcl::mathfunc::min {*}[lmap row $rows { lindex $row 5 }]] [tcl::mathfunc::min {*}[lmap row $rows { lindex $row 6 }]] \
-  $out_dir/phy_table_$corner.rst]
+puts [format "phy_table: %s, %s %d of 4 ports pass, offsets as timed %.1f to %.1f ps (window %.0f), without credit %.1f to %.1f ps, worst PHY setup %.1f ps, hold %.1f ps (%s)" \
+  [expr {$failed ? "FAIL" : "PASS"}] $corner $passing [tcl::mathfunc::min {*}[column $rows 1]] \
+  [tcl::mathfunc::max {*}[column $rows 2]] $window [tcl::mathfunc::min {*}[column $rows 7]] \
+  [tcl::mathfunc::max {*}[column $rows 8]] [tcl::mathfunc::min {*}[column $rows 9]] \
+  [tcl::mathfunc::min {*}[column $rows 10]] $out_dir/phy_table_$corner.rst]
 flat_done phy_table $failed
