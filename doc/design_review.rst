@@ -443,11 +443,17 @@ c1, and its bench show so far. A row is covered only once its run passes.
        in b3 with +3.2 / +5.0 ps at SS and +7.7 / +11.2 ps at FF. It is checked again
        routed, with at least 2 ps a side at SS and FF.
      - per-port table and sign-off ``slack`` at the top
-     - open: on c1 and d1 both pass, but with +1.5 ps of setup at SS, under
-       the 2 ps asked (+5.6 ps of hold; +6.1 / +11.7 ps at FF; b4 gave +0.9
-       ps). A session trial on c1's routed top (run record c2) with INVx1 in
-       place of each forwarded-clock INVx2 moved the edge by 0.4 ps (port 3:
-       +1.86 ps of setup at SS); not applied
+     - open, kept for release 1.1: rel2 (as c1 and d1) passes with +1.5 ps
+       of setup at SS, under the 2 ps asked (+5.6 ps of hold; +6.1 / +11.7 ps
+       at FF). Derived from d1's routed top, flat at SS, the forwarded edge
+       must move about 2 ps later (total window slack 7.3 to 8.1 ps a port).
+       In a flat session trial with the generated clocks traced again after
+       each swap, INVx1 as each band's chain inverter gives at least +3.4 /
+       +2.9 ps at SS and +7.3 / +10.0 ps at FF, a BUFx2 forwarded-clock port
+       buffer overshoots (+7.1 / +0.3 ps at SS) and a BUFx3 moves it 0.2 ps.
+       c2's session trial had read only 0.4 ps for INVx1. Not applied: the
+       release run had started on 65018fd, and the swap needs its own routed
+       run and sign-off (*Release notes*, Release 1.1)
    * - B8
      - The scan tables, the shift simulation and the CI chain check treat
        chain ``23p+22`` as the partition's alone, while it grows to 472

@@ -18,7 +18,7 @@ CHECK_OUT := build/checks/$(CHECK_RUN)_$(TOP_STAGE)$(if $(filter-out $(TOP_STAGE
 CASE_OUT := build/checks/cases
 stage_of = $(if $(filter port_engine,$(1)),$(PE_STAGE),$(TOP_STAGE))
 
-.PHONY: check-always checks check-flat check-flat-timing check-phy-table check-clock-tree check-area check-cell-mix \
+.PHONY: check-always trial-forwarded checks check-flat check-flat-timing check-phy-table check-clock-tree check-area check-cell-mix \
         check-reset-x check-scan-flush check-exceptions check-cases check-insertion
 
 check-always:
@@ -70,6 +70,15 @@ check-phy-table: $(call flat_inputs,slow) $(call flat_inputs,fast)
 	  > $(CHECK_OUT)/phy_table_slow.log 2>&1; status=$$?; tail -1 $(CHECK_OUT)/phy_table_slow.log; \
 	$(call flat_env,fast) $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/phy_table.tcl \
 	  > $(CHECK_OUT)/phy_table_fast.log 2>&1 || status=1; tail -1 $(CHECK_OUT)/phy_table_fast.log; exit $$status
+
+# what-if of cell swaps on the forwarded clocks' path (read only), at SS and FF
+FORWARDED_TRIALS ?= u_band@/u_fwd_inv INVx1_ASAP7_75t_SL u_outbuf_fwd_clk@ BUFx3_ASAP7_75t_SL u_outbuf_fwd_clk@ BUFx2_ASAP7_75t_SL
+trial-forwarded: $(call flat_inputs,slow) $(call flat_inputs,fast)
+	for corner in slow fast; do \
+	  $(call flat_env,$$corner) TRIALS="$(FORWARDED_TRIALS)" $(STA) -no_init -no_splash -threads $(CHECK_THREADS) \
+	    -exit scripts/forwarded_trial.tcl > $(CHECK_OUT)/forwarded_trial_$$corner.log 2>&1 || exit 1; \
+	  grep '^trial' $(CHECK_OUT)/forwarded_trial_$$corner.log; \
+	done
 
 check-clock-tree: $(call flat_inputs,slow)
 	$(call flat_env,slow) $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_tree.tcl \
