@@ -445,7 +445,7 @@ c1, and its bench show so far. A row is covered only once its run passes.
      - per-port table and sign-off ``slack`` at the top
      - open, kept for release 1.1: rel2 (as c1 and d1) passes with +1.5 ps
        of setup at SS, under the 2 ps asked (+5.6 ps of hold; +6.1 / +11.7 ps
-       at FF). Derived from d1's routed top, flat at SS, the forwarded edge
+       at FF). Derived from rel2's routed top, flat at SS, the forwarded edge
        must move about 2 ps later (total window slack 7.3 to 8.1 ps a port).
        In a flat session trial with the generated clocks traced again after
        each swap, INVx1 as each band's chain inverter gives at least +3.4 /

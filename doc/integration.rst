@@ -8,21 +8,11 @@ of the partition ``port_engine``, each with its two rate-buffer macros, and
 twelve SRAM macros of its own (four input FIFOs and eight line buffers). It
 is routed on M1 to M7, and its supply pins are M7 straps.
 
-The figures below come from the release run rel1 of release 1.0 (commit
-fb54e33): both levels built from a clean clone in one build folder with
-make's default chain (three ECO rounds at most at the top), signed off, and
-measured by the project's checks. Each figure names its run. The partition is
-signed off (its sign-off run in rel1 ended SIGNOFF PASS); the block of
-release 1.0 is **not signed off**, and the items still open are listed at the
-end of these notes.
-
-The repository's top after release 1.0 carries a second PHY output stage in
-the band under each partition. Run d1 (commit 60e96c9) built both levels from
-a clean clone in one build folder with ``make -j2 signoff``: both levels end
-SIGNOFF PASS and every project check passes (run record *d1: both levels from
-a clean clone, signed off*). The Pins table below is c1's, whose pins d1's LEF
-repeats exactly; the clock insertion and forwarded-clock figures are d1's; the
-other figures remain rel1's unless a row names c1 or d1.
+The figures below come from the release run rel2 of release 1.1 (commit
+65018fd): both levels built from a clean clone in one build folder by one
+``make -j2 signoff``, signed off, and measured by the project's checks. Both
+levels end SIGNOFF PASS (run record *rel2: release 1.1*). A figure from
+another run names that run and says why.
 The ports and registers are specified in *Ports and registers*, and the design
 in *Hasel-DSC specification*.
 
@@ -32,8 +22,8 @@ Pins
 
 Every signal pin is a 0.024 x 0.084 um shape at the block edge, the notch's
 edges included. Positions are the pin centres in um from the die's south-west
-corner, read from the LEF abstract that ``flow/abstract.tcl`` writes from run
-c1's routed top (``scripts/pins_table.py``, which prints each bus with its
+corner, read from the LEF abstract that ``flow/abstract.tcl`` writes from
+rel2's routed top (``scripts/pins_table.py``, which prints each bus with its
 edge, layer and span). The notch's edges are at x = 231.28 and y = 177.12; the
 pins on them sit just inside the die.
 
@@ -123,8 +113,8 @@ Clocks
 ------
 
 All clock groups are asynchronous to each other, and so are the four
-transmit clocks. ``fwd_clk<p>`` is an output, ``tx_clk<p>`` inverted inside
-the block.
+transmit clocks. ``fwd_clk<p>`` is an output, ``tx_clk<p>`` inverted by the
+output stage in the band under partition ``p``.
 
 ======================  ==================  ==========  ================================
 Clock                   Pin                 Period      Source
@@ -136,9 +126,10 @@ Clock                   Pin                 Period      Source
 ``fwd_clk0`` to ``3``   south, M5 (output)  2.469 ns    ``tx_clk<p>`` inverted
 ======================  ==================  ==========  ================================
 
-The insertion delays below were measured on the routed top of d1 (commit
-60e96c9, the band's output stage) with its partition linked flat (``make check-insertion``), each level with its own extracted parasitics, in the
-functional constraints (``scripts/insertion.tcl``, one session a corner).
+The insertion delays below were measured on rel2's routed top with its
+partition linked flat (``make check-insertion``), each level with its own
+extracted parasitics, in the functional constraints (``scripts/insertion.tcl``,
+one session a corner).
 Every flop at both levels is a sink, and the delay runs from the clock pin
 to the flop's active edge. The figures are nominal, without the 5% derate
 of the constraints. The flow's extraction has one set of rules, so the same
@@ -179,12 +170,13 @@ ports 1 to 3 are within 0.4 ps of it. For SoC balancing, ``clk_core`` should
 be taken at its mean. With the late derate, as the specification's targets
 count them, ``clk_core`` reaches 515.2 ps of insertion and 63.2 ps of skew at
 SS (600 and 100 ps), and every ``tx_clk`` tree at most 206.8 ps and 53.9 ps
-(350 and 80 ps), d1. Release 1.0 (rel1, without the band's stage) gave 513.1
+(350 and 80 ps). Release 1.0 (rel1, without the band's stage) gave 513.1
 and 85.7 ps, and 205.0 and 51.1 ps.
 
 For the PHY round trip, the block presents the following delay from an edge
 at ``tx_clk<p>`` to the opposite edge at ``fwd_clk<p>`` (port 0, the others
-within 0.3 ps, d1, nominal; rel1 gave 267.4 and 272.9 ps at SS).
+within 0.3 ps, nominal). Release 1.0's stage inside the partition gave 267.4
+and 272.9 ps at SS (rel1).
 
 ==========================================  ========  ========  ========
 Edge at the pins                            SS (ps)   TT (ps)   FF (ps)
@@ -200,18 +192,41 @@ PHY interface
 Each port drives ``phy<p>_data[15:0]``, ``phy<p>_ctrl[1:0]`` and
 ``fwd_clk<p>``. Every data and control pin changes once per cycle, on the
 rising edge of ``tx_clk<p>``, which leaves the block as the falling edge of
-``fwd_clk<p>`` about 226 ps later at SS (d1). The PHY samples at the rising edge of
+``fwd_clk<p>`` about 226 ps later at SS. The PHY samples at the rising edge of
 ``fwd_clk<p>``, half a period after that. Data and forwarded clock leave
 through the same output stage from the same ``tx_clk<p>`` edge, so the PHY
 sees a source-synchronous interface whose clock edge sits in the middle of
-the data eye. While ``test_mode`` is 1 the data pins change only at the
-rising edge of ``tx_clk<p>`` and ``fwd_clk<p>`` keeps running.
+the data eye.
 
-Inside each partition every pin comes from a rising-edge flop at the pin, and
-``fwd_clk<p>`` from ``tx_clk<p>`` through an inverter and a delay cell on the flops'
-clock leaf. ``tx_clk<p>`` should run during the transmit reset and stop low.
-The pins hold the word of the last rising edge while it is stopped, and
-``phy<p>_ctrl`` is unknown until the first rising edge after power-up.
+The output stage sits in the top's band, between partition ``p`` and the
+die's south edge. It has 18 rising-edge scan flops (SDFHx1, SLVT) on
+``tx_clk<p>``, one for each data and control pin, and each drives its pin
+through a BUFx4f port buffer with a matched route. The flops sample the
+partition's own ``phy_data`` and ``phy_ctrl`` pins, so the block's pins carry
+the partition's words one ``tx_clk`` cycle later than in release 1.0. The
+PHY sees the same words in the same order. ``fwd_clk<p>`` comes from the
+flops' own clock leaf through an INVx2 and an HB3xp67 delay cell (SLVT) and a
+port buffer of the same kind. The leaf is one BUFx12 behind RVT clock
+buffers on the top's ``tx_clk<p>`` tree, delayed to lie within the
+partition's own ``tx_clk`` insertion. Flat at SS with the 5% derate it
+reaches each port's 18 flops at 152.8 to 154.9 ps (late) and 133.1 to 134.8 ps
+(early), so the band's flops are the earliest sinks of each ``tx_clk`` tree.
+Everything up to the leaf is common to data and forwarded clock.
+
+``tx_clk<p>`` should run during the transmit reset and stop low. The band's
+flops have no reset, as the partition's pin flops have none. With
+``rst_tx<p>_n`` low the partition's pins carry idle words from the second
+rising edge of ``tx_clk<p>`` and the block's pins from the third, and the
+transmit reset synchronizer releases only after the fourth, so the PHY sees
+at most one word more of an interrupted frame than with release 1.0. The
+pins hold the word of the last rising edge while ``tx_clk<p>`` is stopped,
+and after power-up they are unknown until that third edge.
+
+In scan, the 18 flops of port ``p`` extend the partition's transmit chain:
+the partition's ``scan_out[22]`` feeds the first of them and the last drives
+the block's ``scan_out[23p+22]``, so the chain grows by 18 flops (see Test).
+No scan port is added. Test mode changes nothing in the stage, so the pins
+follow the flops while the chains shift and ``fwd_clk<p>`` keeps running.
 
 The specification holds every data and control pin within 25 ps of its
 port's ``fwd_clk`` falling edge at the block pins, at SS and FF. With the
@@ -227,27 +242,79 @@ Setup: 1,234.5 - 25 - 500 - 60 (uncertainty)       649.5
 Hold: 1,234.5 - 25 - 500 - 8 (uncertainty)         701.5
 =================================================  ==========
 
-Measured flat on rel1 (``make check-flat``), all 72 data and control pins of
-the four ports hold the window at SS and FF. On t9 with r9, 68 of the 72 pins
-held it at SS; on t7d with r6, which still had the earlier multiplexer stage,
-no port held it.
+The table below gives each port's pins measured flat on rel2 (``make
+check-flat``, both levels linked, each with its own extracted parasitics).
+Early and late are the earliest and latest change of any of the port's 18
+pins from the falling edge of its ``fwd_clk`` at the pins, as the window
+check times them: the clock path that data and forwarded clock share up to
+the band's leaf is credited, and the forwarded clock's 8 ps of uncertainty
+is added. The 25 ps window applies to these figures. The last columns are the
+PHY's own setup and hold at the rising edge of ``fwd_clk``, with the
+transmit clock's 60 and 8 ps of uncertainty.
 
-===================================================  ==================  ==================
-Figure (rel1)                                        SS                  FF
-===================================================  ==================  ==================
-Pin offsets from the ``fwd_clk`` falling edge        -38.2 to +37.2 ps   -20.7 to +23.3 ps
-Window slack, setup / hold, worst pin                +2.1 / +1.1 ps      +6.4 / +9.0 ps
-PHY setup / hold slack at the rising edge            642.4 / 682.5 ps    653.4 / 703.0 ps
-===================================================  ==================  ==================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 20 25 25
 
-The offsets are the early pin against the late forwarded clock and the late
-pin against the early one, with the 5% derates on the whole path from the
-``tx_clk`` pin, so they are wider than the window; the window slack is the
-check that holds every pin within 25 ps with the forwarded clock's 8 ps of
-uncertainty, and it gives back the derates on the clock tree that data and
-forwarded clock share up to the stage's leaf (about 23 ps at SS). The PHY's own setup and
-hold leave at least 642.4 and 682.5 ps for the routes at the block pins.
+   * - Port
+     - SS, early / late (ps)
+     - FF, early / late (ps)
+     - PHY setup / hold, SS (ps)
+     - PHY setup / hold, FF (ps)
+   * - 0
+     - -19.4 / +23.2
+     - -13.3 / +18.6
+     - 655.2 / 679.0
+     - 655.9 / 710.2
+   * - 1
+     - -19.3 / +22.8
+     - -13.3 / +18.4
+     - 655.5 / 679.1
+     - 656.0 / 710.2
+   * - 2
+     - -19.0 / +22.9
+     - -13.2 / +18.3
+     - 655.5 / 679.4
+     - 656.1 / 710.3
+   * - 3
+     - -19.2 / +23.5
+     - -13.2 / +18.9
+     - 654.9 / 679.2
+     - 655.6 / 710.3
 
+The same offsets without the common-path credit and without the uncertainty
+(the early pin against the late forwarded clock and the late pin against the
+early one, with the 5% derates on the whole path from the ``tx_clk`` pin)
+are wider than the window, and are given only for comparison with release
+1.0's notes. The credit is 19.5 ps at SS and 9.5 ps at FF on every pin.
+
+======  ==========================  ==========================
+Port    SS early / late, no credit  FF early / late, no credit
+======  ==========================  ==========================
+0       -30.9 / +34.6               -14.7 / +20.1
+1       -30.8 / +34.3               -14.8 / +19.9
+2       -30.5 / +34.4               -14.6 / +19.8
+3       -30.7 / +35.0               -14.6 / +20.4
+======  ==========================  ==========================
+
+The sign-off command times the same window with each partition as a macro of
+its Liberty view and passes it at SS, TT and FF (rel2: +1.5 / +5.6 ps at SS,
++3.8 / +9.8 ps at TT, +6.1 / +11.7 ps at FF, worst setup and hold over the 72
+pins).
+
+Partition leftovers
+~~~~~~~~~~~~~~~~~~~
+
+The partition is kept exactly as it was signed off, so it still holds release
+1.0's stage. Its own forwarded-clock chain (an INVx1 and an HB3xp67, SLVT)
+and port buffer (a BUFx4f) now drive the partition's ``fwd_clk`` pin, which
+the top leaves open. In the partition's sign-off run these three cells take
+3.7 uW a partition on the workload run (0.01% of its 35.13 mW), counted in
+the block's power. The partition's own window check (23 ps, its share in
+release 1.0) still times its pin flops against that chain, although the
+band now samples those pins again a cycle later, so it only constrains the
+partition more than the block needs. Both go at the partition's next
+revision.
 
 Port budgets
 ------------
@@ -256,19 +323,22 @@ Every input and output delay counts from the clock's arrival at one
 reference flop of the top, the one nearest the mean arrival of the top's own
 flops on that clock (the partitions' flops are not counted). The budgets
 therefore assume a chip clock tree balanced to these means, which sign-off
-measured on rel1.
+measured on rel2.
 
-==============  ========  ========  ========
-Clock           SS (ps)   TT (ps)   FF (ps)
-==============  ========  ========  ========
-``clk_core``    419.5     341.7     301.0
-``clk_pix``     402.0     300.2     244.1
-``pclk``        341.8     251.2     201.6
-==============  ========  ========  ========
+==================  ========  ========  ========
+Clock               SS (ps)   TT (ps)   FF (ps)
+==================  ========  ========  ========
+``clk_core``        439.6     354.1     309.1
+``clk_pix``         390.4     288.9     233.1
+``pclk``            268.0     193.0     151.0
+``tx_clk<p>``       145.0     101.0     76.4
+==================  ========  ========  ========
 
-The top has no ``tx_clk`` flops of its own, so the ``tx_clk<p>`` chain ports
-count from the clock's edge at its pin, and the PHY outputs from the edge of
-``fwd_clk<p>`` at its pin.
+The ``tx_clk<p>`` row is port 0, and ports 1 to 3 lie within 0.5 ps of it.
+The top's own ``tx_clk<p>`` flops are the 18 flops of the band's output
+stage, so since release 1.1 the ``tx_clk<p>`` chain ports count from the
+band flop nearest their mean, no longer from the clock's edge at its pin. The
+PHY outputs count from the edge of ``fwd_clk<p>`` at its pin.
 
 Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with
 a 10 fF load.
@@ -362,8 +432,9 @@ its check sets ``ERROR[18]`` and is not taken. Every ``pix<p>_ready`` stays
 low until a committed set has reached the core and ``enable`` is 1.
 
 The design is built with 8 history entries a slice (``ICH_ENTRIES``, accepted
-range 8 to 24) and slices of up to 960 pixels. The release run rel1 is commit
-fb54e33, whose RTL is that of 478a6a7.
+range 8 to 24) and slices of up to 960 pixels. The release run rel2 is commit
+65018fd. Its partition RTL is that of release 1.0 (478a6a7), and its top adds
+the band's output stage.
 
 
 Power
@@ -371,7 +442,7 @@ Power
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are
 vertical M7 straps, 0.544 um wide at a pitch of 10.8 um for each net, over
-the whole block but the notch (66 shapes a net in the abstract of rel1), for
+the whole block but the notch (66 shapes a net in the abstract of rel2), for
 the chip's grid to join from M8.
 Inside, the top has rails on M1 and M2 and straps on M5, M6 and M7, and the
 partitions' grids end in M6 straps that the top's M7 straps cross. The
@@ -384,10 +455,10 @@ of the two levels add, so the block's figure is their sum (the two worst
 points need not coincide).
 
 ===========  ======================  ======================  ==================
-Rail         Partition, 1.0% (rel1)  Top, 2.0% (rel1)        Block, 3%
+Rail         Partition, 1.0% (rel2)  Top, 2.0% (rel2)        Block, 3%
 ===========  ======================  ======================  ==================
 ``VDD``      0.61% (4.3 mV)          1.11% (7.7 mV)          1.72%
-``VSS``      0.67% (4.7 mV)          1.06% (7.4 mV)          1.73%
+``VSS``      0.67% (4.7 mV)          1.06% (7.4 mV)          1.72%
 ===========  ======================  ======================  ==================
 
 The analysis runs at 0.70 V with each cell's power from the workload run, and
@@ -399,14 +470,17 @@ their views only, read 0.89% and 0.91%.
 Power on the testbench's workload run (12 bpp, full-range noise, every port
 at 510 Mpx/s, 15.1 us), at TT:
 
-=================================================  ==========  ==========
-Part                                               mW          Run
-=================================================  ==========  ==========
-Each partition                                     35.13       rel1
-Top's own cells (clock 3.5, flops 2.6, gates 2.6)  8.73        rel1
-Top memories (12 macros)                           63.57       rel1
-Block, with the partitions' own runs               212.82      rel1
-=================================================  ==========  ==========
+=================================================  ==========
+Part (rel2)                                        mW
+=================================================  ==========
+Each partition                                     35.13
+Top's own cells (clock 3.7, flops 2.6, gates 2.6)  8.87
+Top memories (12 macros)                           63.56
+Block, with the partitions' own runs               212.95
+=================================================  ==========
+
+Release 1.0 (rel1, without the band's stage) gave 212.82 mW for the block
+and 8.73 mW for the top's own cells.
 
 
 Test
@@ -417,21 +491,22 @@ Scan uses ``test_mode``, ``scan_en``, ``scan_in[103:0]`` and
 at 10 ns, ``scan_en`` and ``test_mode`` are 1, the clock gates are open and
 every reset synchronizer follows its pin. In ``func`` both must be 0. Each
 chain holds one clock domain and at most 700 flops. The chain lengths below
-are from the shift simulation on rel1 (``make check-scan-flush``), in
+are from the shift simulation on rel2 (``make check-scan-flush``), in
 which all 104 chains flush.
 
 ==================================  ==============  ======================  ===========
 Chains                              Bits            Domain                  Flops
 ==================================  ==============  ======================  ===========
 22 of partition ``p``               ``23p+21:23p``  ``clk_core``            556 to 568
-1 of partition ``p``                ``23p+22``      ``tx_clk<p>``           425
+1 of partition ``p`` and its band   ``23p+22``      ``tx_clk<p>``           443
 9 of the top                        100:92          ``clk_core``            424 to 427
 1 of the top                        101             ``clk_pix``             108
 2 of the top                        103:102         ``pclk``                556 and 557
 ==================================  ==============  ======================  ===========
 
-Every scan flop takes the rising edge (the PHY pin flops too, since r9). A
-full load takes 568 shift cycles, 5.68 us.
+The transmit chain ``23p+22`` runs through the partition's 425 flops and
+then the band's 18 pin flops, which extend it at the top. Every scan flop
+takes the rising edge. A full load takes 568 shift cycles, 5.68 us.
 
 
 Views
@@ -492,9 +567,8 @@ each 128 x 64 at 2 mW and each 64 x 64 at 1.5 mW.
 Open items
 ----------
 
-The first item kept release 1.0 from sign-off; the band's stage passes it in
-c1 and d1. The others concern the hand-off views and are not in the project's
-pending list.
+Release 1.1 is signed off at both levels, and the project's pending list is
+empty. The items below remain for integration.
 
 .. list-table::
    :header-rows: 1
@@ -503,27 +577,16 @@ pending list.
    * - Item
      - Figure
      - Run
-   * - PHY window at the top through the partition's view
-     - Sign-off times the top with each partition as a macro of its Liberty
-       view. The view's arcs from ``tx_clk`` to each PHY pin and to
-       ``fwd_clk`` both carry the partition's ``tx_clk`` tree up to the
-       stage's leaf, so the common path that the partition's own check
-       credits (22.2 ps at SS) is lost: -9.8 ps of setup and -11.1 ps of hold
-       at SS, -4.8 / -2.9 ps at TT, -1.2 ps of setup at FF on the 72 pins.
-       Flat across both levels every pin passes (see PHY interface). With
-       the band's stage (c1) the top's sign-off passes the window through
-       the partitions' views, +1.5 / +5.6 ps at SS.
-     - rel1 sign-off; rel1 (flat); c1 sign-off
-   * - Views rewritten after the release run
-     - ``make signoff`` at fb54e33 wrote rel1's top abstract with
-       obstructions over the whole 696.33 x 279.18 um box on every layer up
-       to M9. ``make views RUN=rel1`` with the release commit's abstract
-       script wrote the views again from the same routed databases: the
-       top's obstructions fitted to the L outline and M8 and M9 left free,
-       as described under Pins; the partition's LEF and Liberty views came
-       out the same as before, byte for byte. The sign-off runs read the
-       views of fb54e33.
-     - rel1
+   * - Margin of the PHY window
+     - The window passes at SS, TT and FF, but its tightest pin keeps
+       +1.5 ps of setup at SS (port 3), under the 2 ps a side that the
+       design review asks for. The release keeps it, for the reasons given
+       in the release note.
+     - rel2 sign-off and ``check-flat``
+   * - Partition leftovers
+     - The partition's own forwarded-clock chain and port buffer drive an
+       open pin (see PHY interface), until the partition's next revision.
+     - rel2
    * - SRAM views
      - typical-only timing and no layout, see Views
      - all

@@ -1,5 +1,135 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 hands over ``hasel_dsc``, the four-port, eight-slice DSC encoder,
+as one hard macro with four copies of the hardened partition ``port_engine``
+inside, built in ASAP7 at 900 MHz. **Both levels are signed off.** Every
+figure in this note comes from the release run rel2, one ``make -j2
+signoff`` from a clean clone of commit 65018fd with an empty build folder.
+The release commit, tagged ``v1.1``, adds this note, the integration notes
+and README for rel2, and the per-port PHY table with the window's
+common-path credit shown (``scripts/phy_table.tcl``). None of these changes
+a database.
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* **PHY output stage in the top's band.** Each port's pins now come from 18
+  scan flops in the band between partition ``p`` and the die's south edge,
+  on a leaf of the top's own ``tx_clk<p>`` tree, and ``fwd_clk<p>`` from an
+  inverter and a delay cell on the same leaf. The pins follow the
+  partition's pins one ``tx_clk`` cycle later. The window is now timed on
+  the top's own cells, and sign-off passes it through the partitions'
+  views, which release 1.0 could not (*Integration notes*, PHY interface).
+* **The partition is unchanged.** Its netlist and databases are release
+  1.0's, byte for byte (the MD5 sums of rel1 and rel2 agree).
+* **``clk_core`` across both levels.** The top's first ECO round balances
+  the top's register groups again on the routed parasitics, which took the
+  flat skew at SS from 85.7 ps (rel1) to 63.2 ps.
+* **Pins.** The west edge's APB, test and scan pins moved up beside the
+  notch (*Integration notes*, Pins). The south and notch pins are unchanged.
+* **Port budgets.** The ``tx_clk<p>`` chain ports count from the band's
+  flops, since the top now has ``tx_clk`` flops of its own.
+
+Release run
+~~~~~~~~~~~
+
+The release run rel2 rebuilt both levels from a clean clone of 65018fd with an
+empty build folder, by ``make -j2 signoff RUN=rel2 THREADS=8 SIGNOFF_JOBS=6
+CHECK_THREADS=4``, from 00:44 to 06:57 with no pull or restart: synthesis to
+GDS of the partition, its views and its sign-off beside the top's build, the
+top with the ECO rounds of make's default chain, the top's sign-off, the
+project's checks and the hand-off views (run record *rel2: release 1.1*).
+With the thread count pinned it repeated the earlier run d1 stage by stage:
+the partition's and the top's netlists, databases and GDS have d1's MD5 sums,
+and the partition's are rel1's.
+
+=======================================  =====================================
+Item                                     Release run rel2
+=======================================  =====================================
+Commit of the figures                    65018fd
+Partition sign-off                       SIGNOFF PASS, 28 checks
+Top sign-off                             SIGNOFF PASS, 29 checks
+Project checks (``make checks``)         every check passes
+``make check-cases``                     12 of 12 cases fail as they should
+``make check-window``                    design 12 of 12 runs, each case fails
+Top floorplan check                      43 of 43 items
+``.ci/run``                              10 of 10 steps, 1698 s (on debb3af)
+=======================================  =====================================
+
+``.ci/run`` ran on debb3af, whose files the release commit changes only in
+doc/, runs/ and the README, and not again on the release commit.
+
+Figures
+~~~~~~~
+
+=============================================  ===================  ==========================================
+Figure                                         Target               rel2
+=============================================  ===================  ==========================================
+Sustained pixel rate, slowest port             510 Mpx/s            510 Mpx/s (bench, both levels' runs)
+Partition setup and hold, sign-off             0, both modes        pass; worst +0.9 / +1.0 ps at SS (its own 23 ps window)
+Top setup and hold, sign-off                   0, both modes        pass; PHY window +1.5 / +5.6 ps at SS, +6.1 / +11.7 ps at FF
+Flat timing across both levels                 0, SS and FF         pass; +1.5 / +5.6 ps at SS, +6.1 / +4.6 ps at FF
+PHY window, every port, flat                   within 25 ps         72 of 72 pins; -19.4 to +23.5 ps at SS, -13.3 to +18.9 ps at FF
+PHY setup / hold at the rising edge, flat      500 ps each          at least 654.9 / 679.0 ps left at SS
+``clk_core`` skew and insertion, SS, flat      100 ps, 600 ps       63.2 ps, 515.2 ps
+``tx_clk`` skew and insertion, SS, flat        80 ps, 350 ps        53.9 ps, 206.8 ps
+Static IR drop, worst rail                     1.0% + 2.0%          partition 0.67%, top 1.11% (VDD); block 1.72%
+Power on the workload run, TT                  (reported)           212.95 mW the block, 35.13 mW a partition
+DRC and LVS                                    clean                pass at both levels
+SLVT share                                     32% at most          17.5% partition, 16.5% top
+Scan                                           700 flops a chain    23 + 104 chains flush, at most 568 flops
+=============================================  ===================  ==========================================
+
+The PHY window's offsets are as the window check times them, with the clock
+path that data and forwarded clock share up to the band's leaf credited and
+the forwarded clock's 8 ps of uncertainty added (*Integration notes*, PHY
+interface).
+
+Partition leftovers
+~~~~~~~~~~~~~~~~~~~
+
+The partition keeps release 1.0's output stage, since the signed-off
+partition is kept unchanged. Its forwarded-clock chain (an INVx1 and an
+HB3xp67) and its port buffer (a BUFx4f) drive the partition's ``fwd_clk``
+pin, which the top leaves open, and take 3.7 uW a partition on the
+workload run. Its own window check still times its pin flops against that
+chain, although the band samples those pins again. Both go at the
+partition's next revision.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* **Margin of the PHY window (design review B7).** The window passes at SS,
+  TT and FF, but its tightest pin keeps +1.5 ps of setup at SS (port 3)
+  against the 2 ps a side that the design review asks. The ±25 ps window is
+  the specification's limit, and it already holds the forwarded clock's
+  8 ps of uncertainty inside it. Sign-off through the partitions' views and
+  flat timing agree on the figure. The stage's delays give the change: each
+  port's window slack adds up to 7.3 to 8.1 ps at SS, so the forwarded edge
+  must move about 2 ps later. Timed flat on the routed databases, INVx1 in
+  place of the band's INVx2 chain inverter moves it by 1.9 ps and leaves at
+  least +3.4 / +2.9 ps at SS and +7.3 / +10.0 ps at FF (run record *rel2:
+  release 1.1*). Release 1.1 keeps +1.5 ps because it hands over the
+  database that rel2 signed off, and rel2 had started before that
+  derivation. The cell change needs its own routed run and sign-off, and is
+  planned for the next revision of the top.
+
+* **SRAM views.** The 20 memories are the kit's abstract memories with one
+  typical view and no layout. Timing, power and IR figures that rest on them
+  are estimates.
+* **DRC coverage.** The deck runs on a fifth of each die's windows, and
+  markers in rules that stock blocks break too (14 at the partition, 18 at
+  the top) are not judged.
+* **Coding reference.** The coding is checked against the project's own
+  Python model and decoder, not the VESA C model, which is not on this
+  machine.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 hands over ``hasel_dsc``, the four-port, eight-slice DSC encoder,
 as one hard macro with four copies of the hardened partition ``port_engine``
@@ -19,7 +149,7 @@ holds every PHY pin within the window at SS and FF.
 
 
 Release run
------------
+~~~~~~~~~~~
 
 The release run rebuilt both levels from a clean clone of fb54e33 with an
 empty build folder, by ``make -j2 signoff RUN=rel1 THREADS=8 SIGNOFF_JOBS=6
@@ -49,7 +179,7 @@ netlists have the same digests.
 
 
 Figures
--------
+~~~~~~~
 
 =============================================  ===================  ==========================================
 Figure                                         Target               rel1
@@ -72,7 +202,7 @@ Scan                                           700 flops a chain    23 + 104 cha
 
 
 Deliverables
-------------
+~~~~~~~~~~~~
 
 ``make views`` (and ``make signoff``) builds the views of both levels under
 ``build/flow/$(RUN)/``: GDS, LEF abstract, Liberty at SS, TT and FF, the
@@ -86,7 +216,7 @@ views is an estimate.
 
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 * **PHY window at the top through the partition's view** (the project's
   pending list). Sign-off times the top with each partition as a macro of

@@ -101,7 +101,7 @@ INVx3                  1.50, 1.84, 1.79, 1.13      5.82                        3
 INVx1 moves the forwarded edge by 0.4 ps, which leaves port 3 at +1.86 ps; it was not applied,
 and B7 stays open.
 
-This reading does not hold. The same swap on d1's routed top (the same layout as c2's), timed
+This reading does not hold. The same swap on rel2's routed top (release 1.1), timed
 flat with the generated clocks traced again after the swap (``make trial-forwarded``), moves
 the edge by about 1.9 ps at SS: port 3 goes to +3.4 ps of setup and +3.0 ps of hold (run record
 *rel2: release 1.1*). Without that step a swap on the forwarded clock's path does not reach the

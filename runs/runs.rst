@@ -98,6 +98,12 @@ d1    hasel_dsc    60e96c9  clock trees     +112.7    0.0       +8.7    ..      
 d1    hasel_dsc    60e96c9  global route    +98.8     0.0       +9.8    0         ..     24,905 cells   d1_hasel_dsc_signoff
 d1    hasel_dsc    60e96c9  routed, flat    +1.5      0.0       +5.6    0         0      25,012 cells   d1_hasel_dsc_signoff
 d1    hasel_dsc    60e96c9  sign-off        +1.5      ..        +5.6    ..        0      190,206 core   d1_hasel_dsc_signoff
+rel2  port_engine  65018fd  routed          +0.9      0.0       +1.0    0         0      74,929 cells   rel2_hasel_dsc_signoff
+rel2  port_engine  65018fd  sign-off        +0.9      0.0       +1.0    ..        0      21,181 core    rel2_hasel_dsc_signoff
+rel2  hasel_dsc    65018fd  clock trees     +112.7    0.0       +8.7    ..        ..     24,567 cells   rel2_hasel_dsc_signoff
+rel2  hasel_dsc    65018fd  global route    +98.8     0.0       +9.8    0         ..     24,905 cells   rel2_hasel_dsc_signoff
+rel2  hasel_dsc    65018fd  routed, flat    +1.5      0.0       +5.6    0         0      25,012 cells   rel2_hasel_dsc_signoff
+rel2  hasel_dsc    65018fd  sign-off        +1.5      ..        +5.6    ..        0      190,206 core   rel2_hasel_dsc_signoff
 ====  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
 
 In r2 the partition's WNS is that of clk_core, and its TNS includes one scan input of the transmit chain
@@ -213,3 +219,7 @@ both levels from synthesis, the partition's sign-off beside the top's build, the
 sign-off and the project's checks. Its rows are as c1's: the partition's sign-off (the PHY window
 against 23 ps at SS), the top's flow reports at the tree stage and global route, flat timing of
 both levels at SS and the top's sign-off, whose worst setup and hold are the PHY pins.
+
+rel2 is the release run of release 1.1: one ``make -j2 signoff`` from a clean clone of 65018fd
+with an empty build folder, with no pull or restart while it ran. Its rows are as d1's; its
+partition repeated rel1's and d1's to the same netlists, databases and GDS, and its top d1's.
