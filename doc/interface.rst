@@ -368,6 +368,11 @@ Control and status
      - a set has been committed since ``rst_apb_n``
    * -
      -
+     - 3
+     - RO, 0
+     - error summary: an ``ERROR`` bit is 1 whose ``ERROR_MASK`` bit is 0
+   * -
+     -
      - 7:4
      - RO, 0
      - bit ``4+p``: port ``p`` is in a frame
@@ -407,10 +412,44 @@ Control and status
      - 18
      - W1C, 0
      - commit refused, the set failed its check
+   * - 0x010
+     - ``ERROR_MASK``
+     - 18:0
+     - RW, 0
+     - bit ``k`` keeps ``ERROR`` bit ``k`` out of ``STATUS[3]``
 
 ``STATUS`` bits 1 and 7:4 are synchronized from the core and may lag it by up
 to three ``pclk`` cycles. ``STATUS[2]`` is cleared only by ``rst_apb_n``. Every
 ``ERROR`` bit is sticky and is cleared by writing 1 to it.
+
+``ERROR_MASK`` and ``STATUS[3]`` were added in release 1.2, so that software
+can poll one bit instead of reading all 19 flags, and can leave out an error
+that it causes on purpose, such as the transmit reset of a port that it takes
+down during a frame. A mask bit only keeps its flag out of ``STATUS[3]``. The
+flag sets and clears exactly as before and is read in ``ERROR``, and the error
+is handled as before. ``rst_apb_n`` clears the mask with the flags.
+
+``STATUS[3]`` is not a stored bit. It is formed from ``ERROR`` and
+``ERROR_MASK`` as they stand, so it follows them with no delay of its own.
+The timing follows from the two-cycle access:
+
+* A write to ``ERROR`` or ``ERROR_MASK`` takes effect at the end of its setup
+  phase, and a read returns ``STATUS`` as it stands at the end of its own
+  setup phase. A read of ``STATUS`` in the next access, back to back or after
+  idle cycles, is therefore the first to return ``STATUS[3]`` with the write
+  applied. A read in the access before the write returns the old value.
+* A flag that sets at the end of a cycle shows in ``STATUS[3]`` from the
+  first read whose setup phase follows that cycle, which is also the first
+  read of ``ERROR`` that shows it. A refused commit, for example, sets
+  ``ERROR[18]`` at the end of the commit write's access phase, so a read of
+  ``STATUS`` in the next access returns bit 3 = 1 unless ``ERROR_MASK[18]`` is
+  1.
+
+For example, with ``ERROR[18]`` set and unmasked, software reads ``STATUS``,
+writes 0x40000 to ``ERROR`` and reads ``STATUS`` again, in three back-to-back
+accesses. The first read returns bit 3 = 1 and the second returns 0. With
+``ERROR_MASK`` = 0x40000 instead, a write of 0 to ``ERROR_MASK`` between the
+two reads takes bit 3 from 0 to 1.
 
 While ``CTRL.enable`` is 0 no frame starts and every ``pix<p>_ready`` is 0. A
 frame in progress is not aborted. It waits for its pixels until ``enable``
@@ -899,7 +938,12 @@ Where requests meet
        registers and runs, and ``enable`` takes the written value, with no
        error
    * - APB write to ``ERROR`` in the cycle a flag is set
-     - the flag is 1 afterwards (set wins over clear)
+     - the flag is 1 afterwards (set wins over clear), and ``STATUS[3]`` is 1
+       from the next access unless the flag's mask bit is 1
+   * - APB write to ``ERROR_MASK`` in the cycle a flag is set
+     - the flag is 1 afterwards, and ``STATUS[3]`` follows the mask just
+       written, so it stays 0 when that write masks the flag and no other
+       unmasked flag is set
    * - APB read in the cycle a register changes
      - returns the value at the end of the setup phase
    * - several errors in one cycle, on one port or several
