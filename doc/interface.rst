@@ -307,20 +307,30 @@ Registers
 ---------
 
 The registers are on APB3 with a 12-bit byte address and word access only
-(``apb_paddr[1:0]`` are ignored). ``apb_pready`` is always 1 outside reset,
-so every access takes exactly two ``pclk`` cycles. While the APB domain is in
-reset (``rst_apb_n`` low, or its synchronizer not yet released)
-``apb_pready`` is 0, so no transfer completes.
+(``apb_paddr[1:0]`` are ignored). ``apb_pready`` is 1 outside reset, so
+every access takes exactly two ``pclk`` cycles. While the APB domain is in
+reset (``rst_apb_n`` low, or its synchronizer not yet released), and in the
+first ``pclk`` cycle after it, ``apb_pready`` is 0, so no transfer completes.
 
 * The read data and ``apb_pslverr`` are decided in the setup phase (``psel``
-  = 1, ``penable`` = 0). A read returns the register's value at the end of
-  that cycle. Bits outside the fields read 0.
+  = 1, ``penable`` = 0). A read returns the value that the register holds
+  during that cycle, so a change at the edge that ends the cycle is not
+  seen. Bits outside the fields read 0.
 * Addresses that hold nothing read 0. Writes to them and to read-only
   registers or fields are ignored, with no error.
 * ``apb_pslverr`` is 1 only for a write to 0x100 to 0x1FF while
   ``STATUS[0]`` is 1. Such a write changes nothing.
 * Every read-write field resets to 0 on ``rst_apb_n``, so the reset set is
   not a valid set and a commit of it is refused.
+
+An access that meets an APB reset, because its setup phase came before the
+reset or inside it, waits in its access phase. It is decided in the first
+``pclk`` cycle after the APB domain leaves reset, as if that cycle were its
+setup phase, and completes in the next. A write is therefore carried out
+after the reset, on the registers that the reset has cleared, even if it had
+already taken effect before the reset. For example, a write of 0x7FFFF to
+``ERROR_MASK`` that meets ``rst_apb_n`` leaves ``ERROR_MASK`` at 0x7FFFF,
+and a read of ``ID`` that meets it returns 0x48445343.
 
 Control and status
 ~~~~~~~~~~~~~~~~~~
@@ -433,17 +443,20 @@ is handled as before. ``rst_apb_n`` clears the mask with the flags.
 ``ERROR_MASK`` as they stand, so it follows them with no delay of its own.
 The timing follows from the two-cycle access:
 
-* A write to ``ERROR`` or ``ERROR_MASK`` takes effect at the end of its setup
-  phase, and a read returns ``STATUS`` as it stands at the end of its own
-  setup phase. A read of ``STATUS`` in the next access, back to back or after
-  idle cycles, is therefore the first to return ``STATUS[3]`` with the write
-  applied. A read in the access before the write returns the old value.
-* A flag that sets at the end of a cycle shows in ``STATUS[3]`` from the
-  first read whose setup phase follows that cycle, which is also the first
-  read of ``ERROR`` that shows it. A refused commit, for example, sets
-  ``ERROR[18]`` at the end of the commit write's access phase, so a read of
-  ``STATUS`` in the next access returns bit 3 = 1 unless ``ERROR_MASK[18]`` is
-  1.
+* A write to ``ERROR`` or ``ERROR_MASK`` takes effect at the edge that ends
+  its setup phase, and a read returns ``STATUS`` as it is during its own
+  setup phase, before the edge that ends it. A read of ``STATUS`` in the next
+  access, back to back or after idle cycles, is therefore the first to return
+  ``STATUS[3]`` with the write applied. A read in the access before the write
+  returns the old value.
+* A flag that sets at the edge that ends a cycle shows in ``STATUS[3]`` from
+  the first read whose setup phase follows that cycle, which is also the
+  first read of ``ERROR`` that shows it. A read whose setup phase is that
+  cycle sees the flag in neither register. A commit refused while no send is
+  in progress, for example, sets ``ERROR[18]`` at the end of the commit
+  write's access phase, so a read of ``STATUS`` in the next access returns
+  bit 3 = 1 unless ``ERROR_MASK[18]`` is 1. While a send is in progress the
+  check waits for it to end (see Commit), and the flag sets later.
 
 For example, with ``ERROR[18]`` set and unmasked, software reads ``STATUS``,
 writes 0x40000 to ``ERROR`` and reads ``STATUS`` again, in three back-to-back
@@ -945,7 +958,12 @@ Where requests meet
        written, so it stays 0 when that write masks the flag and no other
        unmasked flag is set
    * - APB read in the cycle a register changes
-     - returns the value at the end of the setup phase
+     - returns the value held during the setup phase, so a change at the
+       edge that ends the setup phase is not seen
+   * - APB access on the bus when ``rst_apb_n`` is asserted
+     - it completes in the second ``pclk`` cycle after the APB domain leaves
+       reset, and a write is carried out after the reset, so its register
+       holds the written value
    * - several errors in one cycle, on one port or several
      - every matching flag is set, and one ``cs_abort`` pulse follows
    * - commit while frames are running
