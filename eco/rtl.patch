@@ -13,7 +13,7 @@
    logic [18:0] error_set;
    logic [18:0] error_clear;
 +  logic [18:0] error_mask;
-+  logic        error_pending;
++  logic        error_summary;
    logic [31:0] read_value;
  
    logic        core_set_valid_sync;
@@ -21,7 +21,7 @@
      end
    end
  
-+  // error mask, and the summary of unmasked flags in STATUS
++  // error mask and summary
 +  always_ff @(posedge pclk) begin
 +    if (!rst_n) begin
 +      error_mask <= '0;
@@ -30,7 +30,7 @@
 +    end
 +  end
 +
-+  assign error_pending = |(error_flags & ~error_mask);
++  assign error_summary = (error_flags & ~error_mask) != 19'h0;
 +
    // read data
    always_comb begin
@@ -40,7 +40,7 @@
          ADDR_ID[11:2]:     read_value = ID_VALUE;
          ADDR_CTRL[11:2]:   read_value = {30'h0, commit_busy, enable};
 -        ADDR_STATUS[11:2]: read_value = {24'h0, port_busy_sync, 1'b0, committed, core_set_valid_sync, commit_busy};
-+        ADDR_STATUS[11:2]: read_value = {24'h0, port_busy_sync, error_pending, committed, core_set_valid_sync, commit_busy};
++        ADDR_STATUS[11:2]: read_value = {24'h0, port_busy_sync, error_summary, committed, core_set_valid_sync, commit_busy};
          ADDR_ERROR[11:2]:  read_value = {13'h0, error_flags};
 +        ADDR_ERROR_MASK[11:2]: read_value = {13'h0, error_mask};
          default:     read_value = 32'h0;
