@@ -255,7 +255,7 @@ $(ECO1)/1_synth.v: $(ECO1)/synth.md5
 	rm -rf $(ECO1_SOURCE) $(ECO1)/orfs
 	mkdir -p $(ECO1_SOURCE)
 	git archive HEAD rtl | tar -x -C $(ECO1_SOURCE)
-	patch -p1 -d $(ECO1_SOURCE) < $(ECO1_PATCH)
+	patch -s --fuzz=0 -p1 -d $(ECO1_SOURCE) < $(ECO1_PATCH)
 	ln -s $(PROJECT_ROOT)/flow $(PROJECT_ROOT)/constraints $(ECO1_SOURCE)/
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile PROJECT_ROOT=$(abspath $(ECO1_SOURCE)) NUM_CORES=1 \
 	  DONT_USE_CELLS="$(DONT_USE_SYNTH)" DESIGN_CONFIG=$(abspath $(ECO1_SOURCE))/flow/hasel_dsc/config.mk \

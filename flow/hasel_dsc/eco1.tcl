@@ -30,7 +30,9 @@ set report_dir $run_dir/$level/reports
 file mkdir $report_dir
 set report_prefix $report_dir/7_eco1
 
-# The signed-off top carries fill, which goes before any edit or parasitics.
+# The stage starts from the signed-off top. The ECO rounds fill their own output, and the final
+# stage only adds the views, so no routed database without fill exists (on d1 the rounds' last
+# output and the final database are the same file). The fill goes before any edit or parasitics.
 remove_fillers
 
 # snapshot of every cell and net
@@ -578,14 +580,72 @@ foreach flop [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - 
 }
 puts "eco: [llength $new_flops] flops stitched into the chain from $scan_in, now [llength $flops] flops"
 
-# hold and setup at the new and changed inputs
-# The routed layout's parasitics serve every net that kept its pins, and placement estimates the
-# rest (as in the ECO rounds). A new input under the flow's hold margin gets buffers, one at a
-# time.
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner [file dirname $::env(STAGE_IN)]/6_final.spef
+# nets whose pins changed or whose cells are new or moved
+proc changed_nets {} {
+  global before pins_before
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set changed [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![info exists before([$inst getName])] || [lindex $before([$inst getName]) 1] ne [$inst getLocation]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed} { lappend names $name }
+  }
+  return $names
 }
+
+# parasitics
+# Every net that kept its pins keeps the routed layout's parasitics, and placement estimates the
+# rest. The routed SPEF would give a net with new loads its old wire alone, so such nets are
+# left out of the copy that is read. Read whole, it left all but 3 of the 92 slew misses that the
+# first full run routed unseen.
+estimate_parasitics -placement
+set dropped {}
+foreach name [changed_nets] { dict set dropped [plain $name] 1 }
+set source [open [file dirname $::env(STAGE_IN)]/6_final.spef]
+set spef $run_dir/$level/7_eco1_kept.spef
+set copy [open $spef w]
+set map_ids {}
+set keep 1
+while {[gets $source line] >= 0} {
+  if {[regexp {^(\*\d+) (\S+)$} $line -> id name] && [dict exists $dropped [plain $name]]} {
+    dict set map_ids $id 1
+  } elseif {[regexp {^\*D_NET (\S+)} $line -> id]} {
+    set keep [expr {![dict exists $map_ids $id] && ![dict exists $dropped [plain $id]]}]
+  }
+  if {$keep} { puts $copy $line }
+  if {!$keep && [string match {\*END*} $line]} { set keep 1 }
+}
+close $source
+close $copy
+puts "eco: [dict size $map_ids] nets left out of the routed parasitics"
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+
+# slew and capacitance
+# The copied cones put new loads on nets that the top had (decodes, an APB input's buffer), and
+# their own nets are unbuffered, so they are repaired as in the ECO rounds. The first full run,
+# without this, routed 92 pins over the slew limit at SS (up to 488 ps against 320).
+repair_design -slew_margin 20 -cap_margin 10
+set known {}
+foreach name $added { dict set known $name 1 }
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)] && ![dict exists $known $name]} { lappend added $name }
+}
+place_new_cells
+
+# hold and setup at the new and changed inputs
+# An input under the flow's hold margin gets buffers, one at a time.
 set checked_pins {}
 foreach register $new_registers {
   foreach pin {D SI} { lappend checked_pins "[$register getName]/$pin" }
@@ -617,23 +677,9 @@ foreach pin_name $checked_pins {
 check_placement -verbose
 
 # wires of the nets whose pins changed or whose cells moved
-set rerouted {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set changed [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![info exists before([$inst getName])] || [lindex $before([$inst getName]) 1] ne [$inst getLocation]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {!$changed} continue
-  lappend rerouted $name
-  set wire [$net getWire]
+set rerouted [changed_nets]
+foreach name $rerouted {
+  set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco: [llength $rerouted] nets to route"
