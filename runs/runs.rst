@@ -98,6 +98,8 @@ d1    hasel_dsc    60e96c9  clock trees     +112.7    0.0       +8.7    ..      
 d1    hasel_dsc    60e96c9  global route    +98.8     0.0       +9.8    0         ..     24,905 cells   d1_hasel_dsc_signoff
 d1    hasel_dsc    60e96c9  routed, flat    +1.5      0.0       +5.6    0         0      25,012 cells   d1_hasel_dsc_signoff
 d1    hasel_dsc    60e96c9  sign-off        +1.5      ..        +5.6    ..        0      190,206 core   d1_hasel_dsc_signoff
+e1a   hasel_dsc    ae3e2a5  ECO 1, routed   +1.5      0.0       +5.6    ..        0      25,296 cells   e1_hasel_dsc_eco1
+e1b   hasel_dsc    5a3fb66  ECO 1, routed   +1.5      0.0       +5.6    ..        0      25,296 cells   e1_hasel_dsc_eco1
 ====  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
 
 In r2 the partition's WNS is that of clk_core, and its TNS includes one scan input of the transmit chain
@@ -213,3 +215,8 @@ both levels from synthesis, the partition's sign-off beside the top's build, the
 sign-off and the project's checks. Its rows are as c1's: the partition's sign-off (the PHY window
 against 23 ps at SS), the top's flow reports at the tree stage and global route, flat timing of
 both levels at SS and the top's sign-off, whose worst setup and hold are the PHY pins.
+
+e1a and e1b take the ERROR_MASK change of ``eco/rtl.patch`` into copies of d1's routed top and
+synthesized netlist with the ECO stage (``make hasel_dsc_eco1``), the second with slew repair. Their
+rows are the top's own final reports at SS, not flat timing. The worst setup and hold are the PHY
+pins, as in d1. e1a left 92 pins over the slew limit at SS, e1b none.
