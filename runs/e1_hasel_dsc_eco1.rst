@@ -93,7 +93,9 @@ sinks, and its latest register is still ``snapshot_set[130]``.
 
 ``signoff run signoff/hasel_dsc_eco1.toml --only frozen`` passed on e1b (7 of 7 items). With an
 empty ``except`` list it had failed on e1a as it should, on 199 removed cells under placement and
-19 added flops under clock_tree.
+19 added flops under clock_tree. On e1b the items lock, placement, grid and routing passed as well
+(routing took 23 minutes), and antenna had nothing to judge. So did clocks and electrical, with
+the figures of d1's sign-off: port skew 21.9 ps, clock slew 54.7 ps, skew 48.2 ps.
 
 Not run
 -------
