@@ -465,6 +465,186 @@ c1, and its bench show so far. A row is covered only once its run passes.
      - covered: on b4 104 of 104 top chains shift clean, the four extended
        ones 443 flops
 
+Review of ECO 1
+---------------
+
+The error mask and error summary of release 1.2 (*Ports and registers*,
+Registers) were read by one reviewer who had only the specification and the
+change, the RTL and bench patches in eco/, and who looked for faults at
+resets, in scan and in the same-cycle cases. The reviewer found no
+functional fault in the RTL change. Rows E1 to E15 give the findings. The
+checks are bench runs of the patched copy that ``eco/apply.sh`` makes, where
+all twelve runs pass and ``workload`` measures 510 Mpx/s. A mutant here is a
+fault put by hand into a scratch copy of the patched ``apb_regs.sv``, with all
+twelve runs made for each; all 60 were killed, and the same copy without a
+mutant passed every run. The sign-off draw of the changed top's mutants has
+not been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - ID
+     - Finding
+     - Severity
+     - Action
+     - Check
+     - Status
+   * - E1
+     - The summary and the mask were checked on bits 16 and 18 only, so a
+       summary over the wrong range, a missing AND term or two crossed mask
+       bits among bits 0 to 17 passed the bench.
+     - serious
+     - The shared error reader follows every ERROR read with a STATUS read
+       and checks bit 3 against ERROR and the bench's copy of ERROR_MASK.
+       Before flags are cleared it masks them all, then unmasks and clears
+       them one at a time from the lowest. Flags now set under a mask of
+       none, of the flag alone or of every other bit (markers, slice over
+       budget, FIFO overflow on all four ports at once, each reset alone in
+       a frame).
+     - runs smoke, stall, core_reset, markers, resets. Mutants: summary
+       without bit k for every k from 0 to 18, mask bits crossed (12
+       pairs), flag bits crossed (5 pairs), mask ignored for one bit (7),
+       summary over 17:0 and over 18:16, 45 in all, every one killed.
+     - covered
+   * - E2
+     - No read of STATUS fell in the cycle in which a flag sets, so a
+       summary formed from the flags' next state passed.
+     - minor
+     - Two core-reset runs put a STATUS read where the ERROR read was, at
+       lead 0 (bit 3 must be 0, then ERROR and STATUS show the flag) and at
+       lead 1 (bit 3 must be 1).
+     - run core_reset. Mutants: summary one cycle early (killed only by
+       the lead-0 STATUS run), one cycle late (killed).
+     - covered
+   * - E3
+     - The two same-cycle write runs relied on the latency found in the
+       read runs before them, and the mask-write run could not tell the
+       same cycle from any other order.
+     - remark
+     - The lead-1 ERROR read is repeated after the write runs, so the flag
+       is seen to set in the same cycle before and after them. For the mask
+       write nothing more can be seen at the pins, because mask and flag
+       are separate flops. The run checks its outcome (flag set, summary
+       follows the new mask).
+     - run core_reset. Mutants: clear wins over set (killed by the write
+       run on ERROR), core-reset flag one cycle late (killed by both lead-1
+       ERROR reads, before and after the writes).
+     - covered
+   * - E4
+     - No write to 0x010 was made while STATUS[0] is 1, so a decode that
+       refuses it during a send passed.
+     - minor
+     - Smoke writes ERROR_MASK during the send of the commit at the
+       rc_model_size bound, checks that pslverr is 0 and STATUS[0] still 1
+       after it, and reads the value back.
+     - run smoke. Mutants: pslverr for 0x010 while busy, mask write
+       dropped while busy (both killed).
+     - covered
+   * - E5
+     - Aliases of 0x010 at 0x110, 0x410, 0x810 and 0xC10 were not tested.
+     - minor
+     - Smoke writes 0x410, 0x810 and 0xC10 (each reads 0), writes and
+       restores INITIAL_XMIT_DELAY at 0x110, and checks that ERROR_MASK
+       and 0x110 keep their values.
+     - run smoke. Mutants: mask written on paddr[7:2] alone, mask read at
+       0x410, 0x810 and 0xC10, mask write also writing 0x110 (all killed).
+     - covered
+   * - E6
+     - Mask bits 8 and 15 were never 1 before an rst_apb_n.
+     - minor
+     - The mask is 0x7FFFF before rst_apb_n in a frame and reads 0 after
+       it.
+     - run resets. Mutants: mask bit 0, 8 or 15 kept through rst_apb_n
+       (all killed).
+     - covered
+   * - E7
+     - "As it stands at the end of its setup phase" could be read as
+       including a change at the edge that ends the setup phase.
+     - minor
+     - Specification: a read returns the value held during its setup
+       phase, so a change at the edge that ends it is not seen. Same
+       wording in Registers, in the STATUS[3] timing and in the table of
+       requests that meet. A read in the flag's own cycle sees the flag in
+       neither ERROR nor STATUS.
+     - run core_reset, lead-0 ERROR and STATUS reads.
+     - covered
+   * - E8
+     - The refused-commit example held only while no send is in progress.
+     - remark
+     - Specification and bench comment say "while no send is in progress",
+       and the specification adds that during a send the check waits and
+       the flag sets later.
+     - run smoke (refused commits with no send).
+     - covered
+   * - E9
+     - A write that meets rst_apb_n is carried out after the reset, and
+       neither the specification nor the bench said so.
+     - remark
+     - Specification: pready stays 0 for one cycle after the domain leaves
+       reset, an access on the bus is decided then and completes in the
+       next cycle, and a write is carried out after the reset even if it
+       had taken effect before it. New row in the table of requests that
+       meet. The bench makes two APB resets, one meeting a mask write whose
+       setup phase falls inside the reset and one meeting a mask write in
+       its access phase, and reads the written value back.
+     - run resets. Mutants: mask write not repeated after the reset,
+       read not repeated after the reset (both killed).
+     - covered
+   * - E10
+     - The read across rst_apb_n in a frame expected 0 only, so a read that
+       returns 0 after the reset passed.
+     - remark
+     - That read is an ID read again. STATUS and ERROR_MASK are read in
+       the accesses after it.
+     - run resets. Mutant: read not repeated after the reset (killed).
+     - covered
+   * - E11
+     - The STATUS[1] check just after rst_apb_n rested on timing that the
+       specification does not give.
+     - remark
+     - The STATUS read after rst_apb_n in a frame checks bits 3, 2 and 0
+       only. The full STATUS check after the two resets in transmission
+       comes two accesses after the last one, more than the three-cycle lag
+       that the specification gives after STATUS[1] ends at an APB reset.
+     - run resets. Mutant: STATUS[2] kept through rst_apb_n (killed by the
+       read of bits 3, 2 and 0).
+     - covered
+   * - E12
+     - Two writes in the mask test ignored pslverr.
+     - remark
+     - Both now fail on pslverr.
+     - run smoke.
+     - covered
+   * - E13
+     - Scan shift is safe for the new flops and summary. The reset terms may
+       become untestable faults if the top holds the reset in test mode.
+     - remark
+     - None in the bench.
+     - none
+     - not applicable: this is a fault-coverage question of the ECO
+       netlist, which belongs with E14.
+   * - E14
+     - The ECO sign-off must cover the longer pclk scan chain, shift hold
+       of the new scan links at FF, the extra loads on the APB inputs,
+       reset and read path, the reset-X check of the 19 flops, equivalence
+       of the netlist with the patched RTL, and the bench on the netlist.
+     - minor
+     - None here.
+     - none yet
+     - open: these are checks of the netlist ECO and its sign-off
+       configuration, which come after the RTL and test patches.
+   * - E15
+     - apb_reset_in_transmission mostly tests behaviour from before the
+       change, and apb_prdata and apb_pslverr can keep their value for up
+       to one pclk cycle after an asynchronous rst_apb_n.
+     - remark
+     - The run stays in, now with two resets that each meet a mask write.
+       The output behaviour in reset is not changed by this ECO.
+     - run resets
+     - open: the one-cycle output gap needs the top read or the ports
+       table corrected, outside this change.
+
 Surviving mutants
 -----------------
 
