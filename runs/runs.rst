@@ -104,6 +104,8 @@ rel2  hasel_dsc    65018fd  clock trees     +112.7    0.0       +8.7    ..      
 rel2  hasel_dsc    65018fd  global route    +98.8     0.0       +9.8    0         ..     24,905 cells   rel2_hasel_dsc_signoff
 rel2  hasel_dsc    65018fd  routed, flat    +1.5      0.0       +5.6    0         0      25,012 cells   rel2_hasel_dsc_signoff
 rel2  hasel_dsc    65018fd  sign-off        +1.5      ..        +5.6    ..        0      190,206 core   rel2_hasel_dsc_signoff
+e1a   hasel_dsc    ae3e2a5  ECO 1, routed   +1.5      0.0       +5.6    ..        0      25,296 cells   e1_hasel_dsc_eco1
+e1b   hasel_dsc    5a3fb66  ECO 1, routed   +1.5      0.0       +5.6    ..        0      25,296 cells   e1_hasel_dsc_eco1
 ====  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
 
 In r2 the partition's WNS is that of clk_core, and its TNS includes one scan input of the transmit chain
@@ -223,3 +225,8 @@ both levels at SS and the top's sign-off, whose worst setup and hold are the PHY
 rel2 is the release run of release 1.1: one ``make -j2 signoff`` from a clean clone of 65018fd
 with an empty build folder, with no pull or restart while it ran. Its rows are as d1's; its
 partition repeated rel1's and d1's to the same netlists, databases and GDS, and its top d1's.
+
+e1a and e1b take the ERROR_MASK change of ``eco/rtl.patch`` into copies of d1's routed top and
+synthesized netlist with the ECO stage (``make hasel_dsc_eco1``), the second with slew repair. Their
+rows are the top's own final reports at SS, not flat timing. The worst setup and hold are the PHY
+pins, as in d1. e1a left 92 pins over the slew limit at SS, e1b none.

@@ -129,6 +129,29 @@ signoff/pending is empty: every item that the sign-off command judges passes in 
   The DRC deck runs on a fifth of each die's windows, and markers in the rules that stock
   blocks break too (14 at the partition, 18 at the top) are not judged.
 
+## After release 1.1: ECO 1 (in development)
+
+Release 1.2 is to add an error mask and an error summary (`ERROR_MASK` at 0x010, `STATUS[3]`;
+*Ports and registers*, Registers) as a functional ECO on release 1.1's routed top, with the frozen
+RTL and flow left as they are. What stands on this commit, none of it part of release 1.1:
+
+- The RTL and testbench changes as patches in eco/, and `eco/apply.sh`, which makes the patched
+  copy and stops if a patch does not apply (seen to fail on a changed context line). On the
+  patched copy the bench's twelve runs pass and `workload` measures 510 Mpx/s; the new checks
+  fail on the unpatched RTL; 60 hand mutants of the change are all killed. This is not the
+  sign-off's mutant draw, which has not been run on the changed top.
+- One review of the change from the specification and the change alone, findings E1 to E15 in
+  the design review with the test that covers each (the two about the later sign-off stay open).
+- The ECO stage (`flow/hasel_dsc/eco1.tcl`, `flow/hasel_dsc/eco1_compare.tcl`, make targets
+  `hasel_dsc_eco1-synth`, `hasel_dsc_eco1`, `hasel_dsc_eco1-reports`, `hasel_dsc_eco1-gds`) and a
+  draft `signoff/hasel_dsc_eco1.toml`. Development run e1 (run record *e1*) took the change into
+  copies of d1's routed top: 483 cells added, 199 removed, 1 moved, 922 nets rerouted, 0 router
+  markers, every clock but `pclk` within 1.5 ps of d1; its `frozen` item passed. The changed
+  top's whole sign-off, its project checks and the CI lanes were not run, `make signoff` does not
+  build the ECO yet, and there is no release 1.2 and no tag `v1.2`.
+- The patched bench adds about 18 us of simulated time to the twelve runs (326 to 344 us), so
+  the bench's 40 s limit is closer on a loaded machine.
+
 ## Using it
 
 Tools the project needs: the `signoff` command (the project's sign-off), OpenROAD and ORFS
