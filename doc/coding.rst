@@ -109,7 +109,8 @@ change of QP::
     ps = clamp(prevSize + prevQl - ql, 0, n - 1)    otherwise
 
 ``prevSize`` and ``prevQl`` belong to the last group of the line that was not
-coded from the history. The first group of a line can never use the history,
+coded from the history. ``prevSize`` is that group's coded size ``cs``. The
+first group of a line can never use the history,
 so they always exist. The coded size is ``cs = max(s, ps)`` with MMAP and ``n``
 with midpoint prediction.
 
@@ -159,7 +160,7 @@ With ``B_m`` and ``B_b`` the sums of the three delta-size units of the MMAP
 path and of the block prediction path, each with midpoint components where
 they fall back, a group is coded
 
-1. from the history, when it may be (next section) and its 12 index bits
+1. from the history, when it may be (next section) and its ``3*ICH_IDX_BITS`` index bits
    exceed neither ``B_m`` nor, where block prediction is allowed, ``B_b``;
 2. by block prediction, when it is allowed and ``B_b < B_m``;
 3. by MMAP otherwise.
@@ -179,13 +180,13 @@ group costs 39 bits plus the history and block prediction flags, 41 bits.
 Indexed colour history
 ----------------------
 
-Each slice keeps ``ICH_ENTRIES`` (16) recent reconstructed colours. The history
+Each slice keeps ``ICH_ENTRIES`` (8 as built, 8 to 24) recent reconstructed colours. The history
 is emptied at the start of every line, and valid entries always sit at indices
 0 and up. For every pixel of a group we pick the valid entry with the smallest
 sum of absolute differences to the original pixel, the lowest index on a tie.
 The group may be coded from the history when every pixel has an entry and
 every component of every pixel lies within ``2^ql - 1`` of its entry. Whether
-it is then coded so, with its 12 index bits (three times ``ICH_IDX_BITS``),
+it is then coded so, with its ``3*ICH_IDX_BITS`` index bits,
 is decided as in *Mode decision* above. The reconstruction is then the three
 entries.
 
@@ -230,7 +231,7 @@ Syntax of a group
 The flat flag is present only in the first group of a supergroup. The block
 prediction flag (1 for block prediction, 0 for MMAP) is present only where
 block prediction is allowed, so the decoder knows from ``bp_enable`` and
-``x0`` whether to read it. Indices have ``ICH_IDX_BITS`` (4) bits. The group's size ``S_g`` is the sum of the
+``x0`` whether to read it. Indices have ``ICH_IDX_BITS = ceil(log2(ICH_ENTRIES))`` bits (3 as built). The group's size ``S_g`` is the sum of the
 three syntax elements. No element exceeds 44 bits (``MAX_SE_BITS``).
 
 
@@ -247,7 +248,8 @@ its lines. It keeps a buffer fullness ``BF`` and an offset ``OFFS``, both in
 Before group ``g`` (``g > 0``) the model fullness ``MF = (BF + OFFS) >> 4``
 selects a range ``r``, the number of the 14 thresholds ``64*rc_buf_thresh[k]``
 that ``MF`` reaches. The previous group's size is compared with the range's
-target ``(bpg16 >> 4) + bpg_offset[r]``. QP goes up by one when ``S_{g-1}`` is
+target ``(bpg16 >> 4) + bpg_offset[r]``. The step starts from the previous
+group's final QP, after the overrides below. QP goes up by one when ``S_{g-1}`` is
 larger than the target plus ``rc_tgt_offset_hi``, down by one when it is
 smaller than the target less ``rc_tgt_offset_lo``, and is then clamped to
 ``min_qp[r] .. max_qp[r]``. Group 0 takes ``initial_qp`` unclamped. Three
@@ -1000,7 +1002,8 @@ differs in these points, as far as we know:
   The overflow and final overrides force QP 19, and ``final_offset`` is a
   margin in bits rather than the offset's end value.
 * Buffer underflow inserts PAD mux words of 48 zero bits, at most one a group.
-* The history has 16 entries, holds no entries from the line above, is
+* The history has ``ICH_ENTRIES`` entries (8 as built, 8 to 24), holds no
+  entries from the line above, is
   searched by the sum of absolute differences against the original pixels,
   and is chosen by a bit comparison and an error limit of ``2^ql - 1``. It is
   signalled by a flag bit in substream 0, not inside the luma prefix.

@@ -404,12 +404,13 @@ are flushed by those clocks.
      - 20 ns (2 ``pclk`` cycles)
      - APB stays usable, every ``pix<p>_ready`` is low and the PHYs send
        idle words. After it the core fetches the last committed parameter
-       set again.
+       set again. The source must then start a new frame on every port.
    * - ``rst_pix_n``
      - 7.84 ns (2 ``clk_pix`` cycles)
-     - the input FIFOs are emptied
+     - The input FIFOs are emptied. The source must then start a new frame
+       on every port.
    * - ``rst_tx<p>_n``
-     - 4.94 ns (2 ``tx_clk`` cycles)
+     - 7.41 ns (3 ``tx_clk`` cycles)
      - PHY ``p`` sends idle words
    * - ``rst_apb_n``
      - 20 ns (2 ``pclk`` cycles)
@@ -425,8 +426,8 @@ Parameter set
 
 After the resets, software writes the parameter set (``0x100`` onwards),
 then writes ``CTRL`` with ``commit`` and ``enable`` set. The commit is
-checked in the ``pclk`` domain and sent to the core in about 256 ``pclk``
-cycles (2.6 us). ``STATUS[0]`` is 1 until the send ends, and writes to the
+checked in the ``pclk`` domain and sent to the core in about 195 ``pclk``
+cycles (2.0 us). ``STATUS[0]`` is 1 until the send ends, and writes to the
 parameter set are refused with ``apb_pslverr`` meanwhile. A set that fails
 its check sets ``ERROR[18]`` and is not taken. Every ``pix<p>_ready`` stays
 low until a committed set has reached the core and ``enable`` is 1.

@@ -212,8 +212,11 @@ the same cycle.
 * no committed parameter set has reached the core since the last core or
   APB reset
 * ``CTRL.enable`` is 0
-* port ``p``'s FIFO holds 64 words
+* port ``p``'s FIFO holds 66 words, 64 in its macro and 2 in the registers
+  at its head
 
+After ``CTRL.enable`` is written 0, or ``rst_apb_n`` falls, words may still be
+taken for four ``clk_pix`` cycles.
 The FIFO's write side sees the read pointer through a synchronizer, so
 ``pix<p>_ready`` can stay 0 for up to three ``clk_pix`` cycles after a pop
 has made room.
@@ -240,7 +243,7 @@ long as the source holds it. A source that withdraws a word refused for a
 full FIFO (``pix<p>_valid`` falls before the word is taken) loses that word.
 This is a FIFO overflow, which sets ``ERROR[4+p]`` and aborts the frame on
 every port. A word withdrawn while ``pix<p>_ready`` is low for any other
-reason is not flagged.
+reason is not flagged, even if the FIFO is also full.
 
 Input FIFO word
 ~~~~~~~~~~~~~~~
@@ -295,7 +298,7 @@ Idle words may stand anywhere between them.
 The PHY sends idle words while port ``p``'s transmit side or the core is in
 reset. The pins change only at rising edges of ``tx_clk<p>``, at a reset too,
 and never while ``tx_clk<p>`` is low, where the PHY samples. After
-``rst_tx<p>_n`` falls the pins are idle from the third rising edge of
+``rst_tx<p>_n`` or ``rst_core_n`` falls the pins are idle from the third rising edge of
 ``tx_clk<p>``, one edge after the partition's own pins, since the band's
 output stage adds one cycle. After an abort the transmitter finishes the word it is sending, drops
 every unsent word and released line of the aborted frame, and sends idle
@@ -623,14 +626,16 @@ A set that passes is copied into the committed snapshot in the ``pclk``
 domain, with its chunk size in word 3, and ``STATUS[2]`` is set. The
 snapshot is then sent to the core one word at a time, and the core writes
 each word into every port's shadow copy as it arrives. Each word takes about
-four ``pclk`` cycles to cross, so a send lasts about 256 ``pclk`` cycles
-(2.6 us). The set is used from the first frame that starts after the send.
+three ``pclk`` cycles to cross, so a send lasts about 195 ``pclk`` cycles
+(2.0 us). The set is used from the first frame that starts after the send.
 
 ``STATUS[0]`` is 1 from the commit write until the send has ended. It is also
 1 while the snapshot is sent again after a core reset. While it is 1, writes
 to 0x100 to 0x1FF are refused with ``apb_pslverr``. A commit written while
 the core is in reset is checked and copied into the snapshot at once, and the
-core fetches it when it leaves reset.
+core fetches it when it leaves reset. ``STATUS[0]`` is 0 while the core is in
+reset, also after such a commit, and 1 while the core fetches the snapshot
+after the reset.
 
 
 Port engine ports
@@ -948,8 +953,8 @@ Where requests meet
      - ``apb_pslverr`` = 1, nothing changes
    * - APB write of 1 to ``CTRL.commit`` while ``STATUS[0]`` is 1
      - the commit waits until the send in progress ends, then checks the
-       registers and runs, and ``enable`` takes the written value, with no
-       error
+       registers and runs, and ``enable`` takes the written value at the
+       write, with no error
    * - APB write to ``ERROR`` in the cycle a flag is set
      - the flag is 1 afterwards (set wins over clear), and ``STATUS[3]`` is 1
        from the next access unless the flag's mask bit is 1

@@ -1253,13 +1253,15 @@ port accepts a transfer while the logic behind it is in reset.
        low. The PHYs send idle words. Registers, snapshot and flags are kept
        and APB stays usable. ``ERROR[16]`` is set if a port was in a frame.
        After the release the core fetches the last committed set, and the
-       ports accept pixels once it is broadcast.
+       ports accept pixels once it is broadcast. The source must then start
+       a new frame on every port.
    * - ``rst_pix_n``
      - ``clk_pix``
      - ``clk_core`` (FIFO read sides)
      - Empties every FIFO on both sides. ``pix<p>_ready`` stays low until
        both sides are out of reset. If a port was in a frame, the frame is
-       aborted on every port and ``ERROR[17]`` is set.
+       aborted on every port and ``ERROR[17]`` is set. The source must then
+       start a new frame on every port.
    * - ``rst_tx<p>_n``
      - ``tx_clk<p>``
      - ``clk_core`` (port ``p``'s rate buffers and release count)
@@ -1291,6 +1293,10 @@ is at least one partner period after the pin rises. The pin must therefore be
 low for one source period plus two partner periods less one partner period,
 which is one period of each clock of the crossing, rounded up to whole cycles
 of the slower one.
+Under ``rst_tx<p>_n`` the core-side sources of the crossings into ``tx_clk``
+(the release count, the rate-buffer write pointers and the descriptor pointer)
+take their reset through the link's acknowledge instead, up to four
+``clk_core`` cycles after the pin falls.
 
 .. list-table::
    :header-rows: 1
@@ -1309,9 +1315,9 @@ of the slower one.
      - 3.922 + 1.111 = 5.0 ns
      - 2 ``clk_pix`` cycles, 7.84 ns
    * - ``rst_tx<p>_n``
-     - rate-buffer pointers to ``clk_core``
-     - 2.469 + 1.111 = 3.6 ns
-     - 2 ``tx_clk`` cycles, 4.94 ns
+     - release count and pointers to ``tx_clk``
+     - 4 x 1.111 + 2.469 = 6.9 ns
+     - 3 ``tx_clk`` cycles, 7.41 ns
    * - ``rst_apb_n``
      - ``clk_core`` handshake
      - 1.111 + 10 = 11.1 ns
