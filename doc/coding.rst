@@ -687,7 +687,7 @@ and ``rec`` as three values per component separated by ``/``, ``flat``,
 the words the decoder model emits at this group (``s.k`` for word ``k`` of
 substream ``s``, ``P`` for a PAD word, ``-`` for none)::
 
-    f=0 s=0 g=3 y=0 x0=9 qp=11 ich=0 bpa=1 bp=1 v=3 idx=8,7,4 ps=4,4,4 cs=4,4,4 n=5,5,5
+    f=0 s=0 g=3 y=0 x0=9 qp=11 ich=0 bpa=1 bp=1 v=3 idx=2,7,4 ps=4,4,4 cs=4,4,4 n=5,5,5
     q=0,1,-2/0,-1,-1/-1,1,0 rec=656,848,784/1776,720,816/1328,1328,1264 flat=0 sg=0 bits=41
     pad=0 ord=0.2,1.2,2.2
 

@@ -381,8 +381,8 @@ c1, and its bench show so far. A row is covered only once its run passes.
        are idle from the third rising edge of a reset (the partition's pins
        from the second), before the synchronizer releases after the fourth.
        The specification says so and counts one cycle more.
-     - bench ``resets``, which now pulses each ``rst_tx<p>_n`` alone for
-       4.94 ns inside a chunk pair, and the four-state simulation
+     - bench ``resets``, which pulses each ``rst_tx<p>_n`` alone at its
+       minimum length inside a chunk pair, and the four-state simulation
      - covered: ``resets`` passes (11 lone resets, block pins idle from the
        third edge); ``check-reset-x`` on b4, 42 of 42 outputs known
    * - B3

@@ -629,8 +629,7 @@ each word into every port's shadow copy as it arrives. Each word takes about
 three ``pclk`` cycles to cross, so a send lasts about 195 ``pclk`` cycles
 (2.0 us). The set is used from the first frame that starts after the send.
 
-``STATUS[0]`` is 1 from the commit write until the send has ended. It is also
-1 while the snapshot is sent again after a core reset. While it is 1, writes
+``STATUS[0]`` is 1 from the commit write until the send has ended. While it is 1, writes
 to 0x100 to 0x1FF are refused with ``apb_pslverr``. A commit written while
 the core is in reset is checked and copied into the snapshot at once, and the
 core fetches it when it leaves reset. ``STATUS[0]`` is 0 while the core is in

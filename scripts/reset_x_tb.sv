@@ -6,7 +6,7 @@ module reset_x_tb;
   // minimum reset lengths (ns) and the time the outputs are watched after the last release
   parameter real CORE_RESET = 20.0;
   parameter real PIX_RESET = 7.84;
-  parameter real TX_RESET = 4.94;
+  parameter real TX_RESET = 7.41;
   parameter real APB_RESET = 20.0;
   parameter real WATCH = 2000.0;
 

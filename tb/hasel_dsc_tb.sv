@@ -1187,14 +1187,13 @@ module hasel_dsc_tb;
 
   real reset_min_ns [RESETS];
 
-  // the specification's minimum lengths: two cycles of the slower clock of
-  // each reset's worst crossing
+  // the specification's minimum lengths
   function automatic void setup_reset_lengths();
     reset_min_ns[RST_CORE] = 2 * apb_period;
     reset_min_ns[RST_PIX] = 2 * pix_period;
     reset_min_ns[RST_APB] = 2 * apb_period;
     for (int p = 0; p < PORTS; p++)
-      reset_min_ns[RST_TX + p] = 2 * tx_period[p];
+      reset_min_ns[RST_TX + p] = 3 * tx_period[p];
   endfunction
 
   function automatic void set_reset(int which, logic level);
