@@ -432,11 +432,21 @@ Buffer fullness
 
 The overflow override sets QP 19 once ``MF + 15`` exceeds ``rc_model_size``,
 so ``BF`` can pass ``rc_model_size - OFFS`` by one group of 131 bits less the
-15 that the check already counts. During the initial transmission delay
-nothing drains, so every QP-19 group there still adds up to 15 bits.
-``OFFS`` is lowest at the end of line 0. This gives::
+15 that the check already counts. ``BF`` never goes below zero, because a PAD
+lifts it. When ``OFFS`` alone exceeds ``rc_model_size``, every group is coded
+at QP 19 and the model part of the bound is zero, not negative. During the
+initial transmission delay nothing drains, so every QP-19 group there still
+adds up to 15 bits. ``OFFS`` is lowest at the end of line 0. This gives::
 
-    BFmax = rc_model_size - (initial_offset - first_line_bpg_offset*G) + 116 + 15*floor(initial_xmit_delay/3)
+    BFmodel = max(0, rc_model_size - (initial_offset - first_line_bpg_offset*G))
+    BFmax   = BFmodel + 116 + 15*floor(initial_xmit_delay/3)
+
+Without the floor a large ``initial_offset`` would pay for a release threshold
+or a delay term that the rate buffer cannot hold. Take the 8 bpp set of the
+test cases with ``release_threshold`` 6000 and ``initial_offset`` 4800.
+``BFmodel`` would be -1920 and occupancy A 5147 bits, inside the limit, but the
+busy slices stop the coder at 110 slots before the black slices hold 6000 bits
+of line 0, so the line is never released.
 
 Note that ``initial_xmit_delay * bpp`` does not enter here directly. With the
 common choice ``initial_offset = rc_model_size - initial_xmit_delay*bpp`` the
@@ -545,10 +555,16 @@ The register file refuses a set unless both inequalities hold. They take
 width, and they need no division. All values are the registers' unsigned
 fields (``bpp16`` is ``BITS_PER_PIXEL``)::
 
-    (A)  rc_model_size + 320*first_line_bpg_offset + 5*initial_xmit_delay + release_threshold
-             <= initial_offset + 4747
-    (B)  16*(rc_model_size + 320*first_line_bpg_offset + 5*initial_xmit_delay) + 276*bpp16
-             <= 16*initial_offset + 75952
+    E    = max(0, rc_model_size + 320*first_line_bpg_offset - initial_offset)
+    (A)  E + 5*initial_xmit_delay + release_threshold <= 4747
+    (B)  16*(E + 5*initial_xmit_delay) + 276*bpp16 <= 75952
+
+``E`` is ``BFmodel`` at ``G = 320``, with the same floor. A large
+``initial_offset`` buys room only until ``E`` reaches zero. From there on (A)
+holds ``release_threshold + 5*initial_xmit_delay`` to 4747 bits, so every slice
+can reach the release threshold before the coder stops, and (B) holds
+``initial_xmit_delay`` to ``(75952 - 276*bpp16)/80``, which is 507 at 8 bpp
+and 287 at 12 bpp.
 
 The constant 4747 is 5184 less 273, 48 and 116, and 276 is ``92*3``, since
 ``92*bpg = 276*bpp16/16``. The block prediction flag counts in both the
@@ -618,12 +634,19 @@ largest occupancy seen while a transmitter waited.
      - 5328
      - 10059
      - deadlock in line 0
+   * - noisy slice beside black slice
+     - 8 bpp, ``release_threshold`` 6000, ``initial_offset`` 4800
+     - 382
+     - 5280
+     - 7067
+     - deadlock in line 0
 
 Full-range noise, noise blocks and smooth shading stay lower at both rates.
-All runs have block prediction on. The last row is the unsafe set. Its busy slices fill 111 slots while the black
+All runs have block prediction on. The last two rows are unsafe sets. In the first of them the busy slices fill 111 slots while the black
 slices have not reached the release threshold of line 0, so every port stops
 and the line is never released. It fails both (A) and (B), and it deadlocks in
-the same way with ``initial_offset`` 0 and 2048. At the display's
+the same way with ``initial_offset`` 0 and 2048. The second is the example of
+*Buffer fullness* and fails (A). At the display's
 pixel rate of 3.922 ns the sustained 12 bpp case on full-range noise keeps at
 most 2 words in the pixel FIFO and sends no idle word inside a chunk.
 

@@ -604,7 +604,10 @@ set passes when all of the following hold.
 * ``bpp16`` is from 96 to 192.
 * The two rate-buffer inequalities of *Coding algorithm*, Commit check, hold.
   They bound ``rc_model_size`` against the initial offset and delay, the
-  first-line offset, the release threshold and ``bpp16``.
+  first-line offset, the release threshold and ``bpp16``. An
+  ``initial_offset`` above ``rc_model_size + 320*first_line_bpg_offset``
+  adds no room, so the release threshold and the delay must then fit on
+  their own.
 * ``rc_buf_thresh[k]`` does not decrease from k = 0 to 13.
 * ``min_qp[k] <= max_qp[k] <= 19`` for k = 0 to 14.
 * ``initial_qp <= 19`` and ``flatness_qp <= 19``.

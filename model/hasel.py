@@ -201,9 +201,11 @@ SIZING_CONTENT = [
     ("shading", [{"kind": "image", "noise": 4}]),
 ]
 
-# initial_xmit_delay 512, first_line_bpg_offset 12, rc_model_size 4096 at 8 bpp
-UNSAFE_SET = {"rc_model_size": 4096, "initial_offset": 3072, "first_line_bpg_offset": 12,
-              "initial_xmit_delay": 512}
+# 8 bpp sets that deadlock in line 0: a large model with a long delay, and a release threshold
+# beyond the buffer that a large initial offset cannot pay for
+UNSAFE_SETS = [{"rc_model_size": 4096, "initial_offset": 3072, "first_line_bpg_offset": 12,
+                "initial_xmit_delay": 512},
+               {"release_threshold": 6000, "initial_offset": 4800}]
 
 
 def sizing_run(preset, overrides, slices, width, height, pixel_rate=False):
@@ -239,15 +241,16 @@ def command_sizing(args):
                   % (name, label, result["buffer_measured"], bound["buffer_max"], wait,
                      bound["release"], bound["holes"], "yes" if result["commit_ok"] else "no",
                      "deadlock" if result["deadlock"] else "ok"))
-    result = sizing_run("bpp8", UNSAFE_SET, SIZING_CONTENT[0][1], width, height)
-    bound = result["bound"]
-    print("%-22s %-6s %8d %8d %10d %10d %10d %6s %s"
-          % (SIZING_CONTENT[0][0], "unsafe", result["buffer_measured"], bound["buffer_max"],
-             max(result["waiting_high_water"]) * MUX_WORD_BITS, bound["release"], bound["holes"],
-             "yes" if result["commit_ok"] else "no", "deadlock" if result["deadlock"] else "ok"))
-    if not result["deadlock"] or result["commit_ok"]:
-        failed += 1
-    rows = 2 * len(SIZING_CONTENT) + 1
+    for overrides in UNSAFE_SETS:
+        result = sizing_run("bpp8", overrides, SIZING_CONTENT[0][1], width, height)
+        bound = result["bound"]
+        print("%-22s %-6s %8d %8d %10d %10d %10d %6s %s"
+              % (SIZING_CONTENT[0][0], "unsafe", result["buffer_measured"], bound["buffer_max"],
+                 max(result["waiting_high_water"]) * MUX_WORD_BITS, bound["release"], bound["holes"],
+                 "yes" if result["commit_ok"] else "no", "deadlock" if result["deadlock"] else "ok"))
+        if not result["deadlock"] or result["commit_ok"]:
+            failed += 1
+    rows = 2 * len(SIZING_CONTENT) + len(UNSAFE_SETS)
 
     print()
     print("%-22s %-6s %10s %10s %12s" % ("content", "set", "FIFO max", "idle words", "stall ns"))

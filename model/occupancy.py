@@ -29,7 +29,9 @@ def buffer_bound(params):
     groups = params["slice_width"] // 3
     offset_low = min(params["initial_offset"],
                      params["initial_offset"] - params["first_line_bpg_offset"] * groups)
-    return (params["rc_model_size"] - offset_low + LARGEST_GROUP_BITS - MAXQP_GROUP_BITS
+    # the fullness never drops below zero, so a large offset buys no room beyond that
+    model_part = max(0, params["rc_model_size"] - offset_low)
+    return (model_part + LARGEST_GROUP_BITS - MAXQP_GROUP_BITS
             + MAXQP_GROUP_BITS * (params["initial_xmit_delay"] // 3))
 
 
@@ -46,11 +48,11 @@ COMMIT_LIMIT = USABLE_BITS - AHEAD_BITS - MUX_WORD_BITS - LARGEST_GROUP_BITS + M
 
 def commit_check(params):
     """The register file's check, without division and safe for every slice width up to 960."""
-    base = (params["rc_model_size"] + 320 * params["first_line_bpg_offset"]
-            + 5 * params["initial_xmit_delay"])
-    release_ok = base + params["release_threshold"] <= params["initial_offset"] + COMMIT_LIMIT
-    holes_ok = (16 * base + 3 * HOLE_GROUPS * params["bpp16"]
-                <= 16 * params["initial_offset"] + 16 * COMMIT_LIMIT)
+    model_part = max(0, params["rc_model_size"] + 320 * params["first_line_bpg_offset"]
+                     - params["initial_offset"])
+    base = model_part + 5 * params["initial_xmit_delay"]
+    release_ok = base + params["release_threshold"] <= COMMIT_LIMIT
+    holes_ok = 16 * base + 3 * HOLE_GROUPS * params["bpp16"] <= 16 * COMMIT_LIMIT
     return release_ok and holes_ok
 
 

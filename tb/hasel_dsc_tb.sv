@@ -1574,6 +1574,7 @@ module hasel_dsc_tb;
     for (int p = 0; p < PORTS; p++)
       if (source_accepted[p] != 0)
         fail($sformatf("port %0d took %0d pixel words before a set with enable", p, source_accepted[p]));
+    commit_check_offset();
 
     // The case's own set, with a write refused during its send. Enable waits
     // for the send, or a frame could start on the set at the bound.
@@ -1689,6 +1690,51 @@ module hasel_dsc_tb;
       default: return '0;
     endcase
   endfunction
+
+  // A commit with enable 0 after a set has been taken: a refused one starts
+  // no send and flags ERROR[18], a taken one sends and flags nothing.
+  task automatic judge_commit(string what, logic taken);
+    logic [31:0] status;
+    apb_write_ok(REG_CTRL, CTRL_COMMIT);
+    apb_read(REG_STATUS, status);
+    if (status[0] != taken || status[2] != 1'b1)
+      fail($sformatf("STATUS 0x%08h after the commit of a set with %s, expected it %s", status, what,
+                     taken ? "taken" : "refused"));
+    if (status[0])
+      wait_send_done(status);
+    apb_expect(REG_ERROR, taken ? '0 : 32'h1 << ERR_COMMIT_REFUSED, {"ERROR after the commit of a set with ", what});
+    if (!taken)
+      apb_write_ok(REG_ERROR, 32'h1 << ERR_COMMIT_REFUSED);
+  endtask
+
+  // With initial_offset 4800 the offset term of the commit check stops at
+  // zero, so the release threshold and the delay term must fit on their own.
+  // The first set would hold line 0 forever. The others lie one step inside
+  // and outside each inequality.
+  task automatic commit_check_offset();
+    int delay;
+    int release_edge;
+    int delay_edge;
+    delay = int'(frame_register(0, 0, REG_INITIAL_XMIT_DELAY));
+    release_edge = 4747 - 5 * delay;
+    delay_edge = (75952 - 276 * frame_bpp16[0][0]) / 80;
+    apb_write_ok(REG_SLICE_WIDTH, 32'd960);
+    apb_write_ok(REG_SLICE_HEIGHT, 32'd2);
+    apb_write_ok(REG_RC_MODEL_SIZE, frame_register(0, 0, REG_RC_MODEL_SIZE));
+    apb_write_ok(REG_INITIAL_OFFSET, 32'd4800);
+    apb_write_ok(REG_RELEASE_THRESHOLD, 32'd6000);
+    judge_commit("release_threshold 6000 and initial_offset 4800", 1'b0);
+    apb_write_ok(REG_RELEASE_THRESHOLD, 32'(release_edge + 1));
+    judge_commit($sformatf("release_threshold %0d and initial_offset 4800", release_edge + 1), 1'b0);
+    apb_write_ok(REG_RELEASE_THRESHOLD, 32'(release_edge));
+    judge_commit($sformatf("release_threshold %0d and initial_offset 4800", release_edge), 1'b1);
+    apb_write_ok(REG_RELEASE_THRESHOLD, frame_register(0, 0, REG_RELEASE_THRESHOLD));
+    apb_write_ok(REG_INITIAL_XMIT_DELAY, 32'(delay_edge + 1));
+    judge_commit($sformatf("initial_xmit_delay %0d and initial_offset 4800", delay_edge + 1), 1'b0);
+    apb_write_ok(REG_INITIAL_XMIT_DELAY, 32'(delay_edge));
+    judge_commit($sformatf("initial_xmit_delay %0d and initial_offset 4800", delay_edge), 1'b1);
+    write_frame_set(0, 0);
+  endtask
 
   // Cases one after the other as one stream of frames, each frame with its own
   // commit. Cases take the two vector slots in turn.

@@ -158,6 +158,8 @@ module apb_regs
   logic        commit_busy;
   logic        commit_write;
   logic        set_good;
+  logic [19:0] offset_bits;
+  logic [19:0] model_excess;
   logic [19:0] model_bits;
   logic        commit_refused;
   logic        snapshot_clk;
@@ -267,9 +269,16 @@ module apb_regs
   assign edit_chunk_size = chunk_product[17:7] + 11'(chunk_product[6:0] != 7'd0);
 
   // set check
-  assign model_bits = 20'(edit_word[CFG_RC_MODEL_SIZE][12:0])
-                      + 20'(edit_word[CFG_FIRST_LINE_BPG_OFFSET][4:0]) * 20'd320
-                      + 20'(edit_word[CFG_INITIAL_XMIT_DELAY][9:0]) * 20'd5;
+  assign offset_bits = 20'(edit_word[CFG_RC_MODEL_SIZE][12:0])
+                       + 20'(edit_word[CFG_FIRST_LINE_BPG_OFFSET][4:0]) * 20'd320;
+
+  // The buffer fullness never goes below zero, so an initial offset above
+  // the model size and the first-line offsets leaves no credit for the
+  // release threshold or the transmit delay.
+  assign model_excess = (offset_bits > 20'(edit_word[CFG_INITIAL_OFFSET][12:0]))
+                        ? offset_bits - 20'(edit_word[CFG_INITIAL_OFFSET][12:0])
+                        : 20'd0;
+  assign model_bits = model_excess + 20'(edit_word[CFG_INITIAL_XMIT_DELAY][9:0]) * 20'd5;
 
   always_comb begin
     set_good = 1'b1;
@@ -285,10 +294,10 @@ module apb_regs
     if (edit_word[CFG_BITS_PER_PIXEL][7:0] < 8'd96 || edit_word[CFG_BITS_PER_PIXEL][7:0] > 8'd192) begin
       set_good = 1'b0;
     end
-    if (model_bits + 20'(edit_word[CFG_RELEASE_THRESHOLD][12:0]) > 20'(edit_word[CFG_INITIAL_OFFSET][12:0]) + 20'(ROOM_BITS)) begin
+    if (model_bits + 20'(edit_word[CFG_RELEASE_THRESHOLD][12:0]) > 20'(ROOM_BITS)) begin
       set_good = 1'b0;
     end
-    if ((model_bits << 4) + 20'(edit_word[CFG_BITS_PER_PIXEL][7:0]) * 20'd276 > (20'(edit_word[CFG_INITIAL_OFFSET][12:0]) << 4) + 20'(ROOM_BITS16)) begin
+    if ((model_bits << 4) + 20'(edit_word[CFG_BITS_PER_PIXEL][7:0]) * 20'd276 > 20'(ROOM_BITS16)) begin
       set_good = 1'b0;
     end
     if (edit_word[CFG_QP_CTRL][4:0] > 5'(MAX_QP) || edit_word[CFG_QP_CTRL][12:8] > 5'(MAX_QP)) begin
