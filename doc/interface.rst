@@ -902,7 +902,7 @@ Port ``p`` finds these errors:
      - popped and discarded
    * - 1
      - a write to a full rate buffer, or a slice stream longer than
-       ``slice_height * CS`` bytes
+       ``slice_height * CS`` bytes, with every mux word and PAD counted whole
      - a stream that is too long is cut at its budget
    * - 2
      - ``rst_tx_n`` asserted while ``cs_busy`` is 1 or a rate buffer holds

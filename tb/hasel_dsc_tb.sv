@@ -2151,6 +2151,7 @@ module hasel_dsc_tb;
     feed_good_frame();
     wait_resync_frames(1, 20000.0, "first frame");
     slice_over_budget();
+    slice_word_past_budget();
 
     // After an early sof that port holds the next frame ahead of the others,
     // so the stray word, which needs the frame before it to end, comes first.
@@ -2248,6 +2249,55 @@ module hasel_dsc_tb;
       fail($sformatf("%s: ERROR is 0x%08h, expected slice bits only", what, value));
     if (value != 0)
       clear_errors(value);
+  endtask
+
+  // White slices of 48 pixels at bpp16 100 make seven mux words, 42 bytes,
+  // against a budget of 38, so the last word starts inside the budget and
+  // ends past it. The sources run in step, so every port reaches that word
+  // in the same cycle, flags it and sees the frame aborted before its chunk
+  // pair is out.
+  task automatic slice_word_past_budget();
+    localparam logic [11:0] REG_FINAL_OFFSET = 12'h124;
+    string what;
+    logic [31:0] value;
+    int words_before [PORTS];
+    what = "white line of 48 pixels whose last word ends past its budget";
+    load_case(1, "bpp12");
+    if (case_frames[1] == 0)
+      return;
+    wait_quiet(100.0, 20000.0, what);
+    write_frame_set(1, 0);
+    apb_write_ok(REG_SLICE_WIDTH, 32'd48);
+    apb_write_ok(REG_SLICE_HEIGHT, 32'd1);
+    apb_write_ok(REG_BITS_PER_PIXEL, 32'd100);
+    apb_write_ok(REG_INITIAL_XMIT_DELAY, 32'd43);
+    apb_write_ok(REG_FINAL_OFFSET, 32'd166);
+    commit_frame_set(1, 0, 1'b0);
+    loose_all();
+    note(what);
+    for (int p = 0; p < PORTS; p++) begin
+      words_before[p] = mon_loose_words[p];
+      if (barriers_open[p] > 0)
+        pass_barrier(p);
+      for (int i = 0; i < 48; i++)
+        push_word(p, {2'b00, i == 0, i == 0, {60{1'b1}}});
+      push_barrier(p);
+    end
+    wait_error_bits(32'hF << ERR_TOO_LONG, 5000.0, value);
+    wait_quiet(300.0, 30000.0, what);
+    read_error(value);
+    if (value != 32'hF << ERR_TOO_LONG)
+      fail($sformatf("%s: ERROR is 0x%08h, expected 0x%08h", what, value, 32'hF << ERR_TOO_LONG));
+    for (int p = 0; p < PORTS; p++)
+      if (mon_loose_words[p] - words_before[p] >= 38)
+        fail($sformatf("%s: port %0d sent %0d PHY words, its whole chunk pair", what, p,
+                       mon_loose_words[p] - words_before[p]));
+    if (value != 0)
+      clear_errors(value);
+    write_frame_set(0, 0);
+    commit_frame_set(0, 0, 1'b0);
+    recover(what);
+    expect_errors('0, what);
   endtask
 
   // R5: each reset alone in mid-frame, at each cycle of a crossing, and all

@@ -3,8 +3,9 @@
 // MAX_SE_BITS, then takes the group's syntax element sizes off the balances, and appends a
 // PAD word when the rate control asks for one. Each emitted word reserves the next rate
 // buffer slot in stream order, and the slots of substream words are queued per substream
-// for the entropy coder, which completes the words later. Words beyond the slice budget get
-// no slot, and after the last group the stream is filled with zero words up to the budget.
+// for the entropy coder, which completes the words later. Words that start beyond the slice
+// budget get no slot, and a word or PAD that ends past it flags the stream as too long. After
+// the last group the stream is filled with zero words up to the budget.
 module pe_ssm
   import dsc_pkg::*;
 (
@@ -60,8 +61,10 @@ module pe_ssm
   logic [2:0]  entry_count;
   logic [2:0]  group_count;
   logic [2:0]  entry_cut;
+  logic [2:0]  entry_long;
   logic [2:0]  entry_offset [3];
   logic        pad_cut;
+  logic        pad_long;
   logic [2:0]  pad_offset;
   logic signed [23:0] remaining;
   logic        remaining_loaded;
@@ -70,6 +73,7 @@ module pe_ssm
   logic        cut_seen;
   logic        fill_wait;
   logic [4:0]  inside_budget;
+  logic [3:0]  fits_budget;
   logic [2:0]  stream_words;
   logic [22:0] stream_bytes_n;
   logic [6:0]  pad_slot_n;
@@ -129,8 +133,10 @@ module pe_ssm
     pad_offset = entry_offset[2] + {2'b00, request[2]};
     for (int s = 0; s < 3; s++) begin
       entry_cut[s] = !inside_budget[entry_offset[s]];
+      entry_long[s] = !fits_budget[entry_offset[s][1:0]];
     end
     pad_cut = !inside_budget[pad_offset];
+    pad_long = !fits_budget[pad_offset[1:0]];
   end
 
   // zero words after the last group, every other cycle so that the budget flags keep up
@@ -187,10 +193,13 @@ module pe_ssm
 
   assign stream_bytes = ~stream_bytes_n;
 
-  // a slot at offset k of this cycle lies inside the budget
+  // a slot at offset k of this cycle starts inside the budget, or ends inside it
   always_ff @(posedge clk) begin
     for (int k = 0; k < 5; k++) begin
       inside_budget[k] <= remaining > $signed(24'(6 * k));
+    end
+    for (int k = 0; k < 4; k++) begin
+      fits_budget[k] <= remaining > $signed(24'(6 * k + 5));
     end
   end
 
@@ -212,13 +221,15 @@ module pe_ssm
     end
   end
 
+  // A word that starts inside the budget is written whole and the transmitter sends only the
+  // part inside, so too_long is judged by the word's end, not by its slot.
   always_ff @(posedge clk) begin
     if (!rst_n || frame_start) begin
       cut_seen <= 1'b0;
       too_long <= 1'b0;
     end else begin
       too_long <= 1'b0;
-      if (s2_valid && ((request & entry_cut) != 3'b000 || (s2_pad && pad_cut)) && !cut_seen) begin
+      if (s2_valid && ((request & entry_long) != 3'b000 || (s2_pad && pad_long)) && !cut_seen) begin
         cut_seen <= 1'b1;
         too_long <= 1'b1;
       end
