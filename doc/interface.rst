@@ -607,7 +607,10 @@ set passes when all of the following hold.
 * ``bpp16`` is from 96 to 192.
 * The two rate-buffer inequalities of *Coding algorithm*, Commit check, hold.
   They bound ``rc_model_size`` against the initial offset and delay, the
-  first-line offset, the release threshold and ``bpp16``.
+  first-line offset, the release threshold and ``bpp16``. An
+  ``initial_offset`` above ``rc_model_size + 320*first_line_bpg_offset``
+  adds no room, so the release threshold and the delay must then fit on
+  their own.
 * ``rc_buf_thresh[k]`` does not decrease from k = 0 to 13.
 * ``min_qp[k] <= max_qp[k] <= 19`` for k = 0 to 14.
 * ``initial_qp <= 19`` and ``flatness_qp <= 19``.
@@ -903,7 +906,7 @@ Port ``p`` finds these errors:
      - popped and discarded
    * - 1
      - a write to a full rate buffer, or a slice stream longer than
-       ``slice_height * CS`` bytes
+       ``slice_height * CS`` bytes, with every mux word and PAD counted whole
      - a stream that is too long is cut at its budget
    * - 2
      - ``rst_tx_n`` asserted while ``cs_busy`` is 1 or a rate buffer holds

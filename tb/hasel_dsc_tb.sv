@@ -1573,6 +1573,7 @@ module hasel_dsc_tb;
     for (int p = 0; p < PORTS; p++)
       if (source_accepted[p] != 0)
         fail($sformatf("port %0d took %0d pixel words before a set with enable", p, source_accepted[p]));
+    commit_check_offset();
 
     // The case's own set, with a write refused during its send. Enable waits
     // for the send, or a frame could start on the set at the bound.
@@ -1688,6 +1689,51 @@ module hasel_dsc_tb;
       default: return '0;
     endcase
   endfunction
+
+  // A commit with enable 0 after a set has been taken: a refused one starts
+  // no send and flags ERROR[18], a taken one sends and flags nothing.
+  task automatic judge_commit(string what, logic taken);
+    logic [31:0] status;
+    apb_write_ok(REG_CTRL, CTRL_COMMIT);
+    apb_read(REG_STATUS, status);
+    if (status[0] != taken || status[2] != 1'b1)
+      fail($sformatf("STATUS 0x%08h after the commit of a set with %s, expected it %s", status, what,
+                     taken ? "taken" : "refused"));
+    if (status[0])
+      wait_send_done(status);
+    apb_expect(REG_ERROR, taken ? '0 : 32'h1 << ERR_COMMIT_REFUSED, {"ERROR after the commit of a set with ", what});
+    if (!taken)
+      apb_write_ok(REG_ERROR, 32'h1 << ERR_COMMIT_REFUSED);
+  endtask
+
+  // With initial_offset 4800 the offset term of the commit check stops at
+  // zero, so the release threshold and the delay term must fit on their own.
+  // The first set would hold line 0 forever. The others lie one step inside
+  // and outside each inequality.
+  task automatic commit_check_offset();
+    int delay;
+    int release_edge;
+    int delay_edge;
+    delay = int'(frame_register(0, 0, REG_INITIAL_XMIT_DELAY));
+    release_edge = 4747 - 5 * delay;
+    delay_edge = (75952 - 276 * frame_bpp16[0][0]) / 80;
+    apb_write_ok(REG_SLICE_WIDTH, 32'd960);
+    apb_write_ok(REG_SLICE_HEIGHT, 32'd2);
+    apb_write_ok(REG_RC_MODEL_SIZE, frame_register(0, 0, REG_RC_MODEL_SIZE));
+    apb_write_ok(REG_INITIAL_OFFSET, 32'd4800);
+    apb_write_ok(REG_RELEASE_THRESHOLD, 32'd6000);
+    judge_commit("release_threshold 6000 and initial_offset 4800", 1'b0);
+    apb_write_ok(REG_RELEASE_THRESHOLD, 32'(release_edge + 1));
+    judge_commit($sformatf("release_threshold %0d and initial_offset 4800", release_edge + 1), 1'b0);
+    apb_write_ok(REG_RELEASE_THRESHOLD, 32'(release_edge));
+    judge_commit($sformatf("release_threshold %0d and initial_offset 4800", release_edge), 1'b1);
+    apb_write_ok(REG_RELEASE_THRESHOLD, frame_register(0, 0, REG_RELEASE_THRESHOLD));
+    apb_write_ok(REG_INITIAL_XMIT_DELAY, 32'(delay_edge + 1));
+    judge_commit($sformatf("initial_xmit_delay %0d and initial_offset 4800", delay_edge + 1), 1'b0);
+    apb_write_ok(REG_INITIAL_XMIT_DELAY, 32'(delay_edge));
+    judge_commit($sformatf("initial_xmit_delay %0d and initial_offset 4800", delay_edge), 1'b1);
+    write_frame_set(0, 0);
+  endtask
 
   // Cases one after the other as one stream of frames, each frame with its own
   // commit. Cases take the two vector slots in turn.
@@ -2104,6 +2150,7 @@ module hasel_dsc_tb;
     feed_good_frame();
     wait_resync_frames(1, 20000.0, "first frame");
     slice_over_budget();
+    slice_word_past_budget();
 
     // After an early sof that port holds the next frame ahead of the others,
     // so the stray word, which needs the frame before it to end, comes first.
@@ -2201,6 +2248,55 @@ module hasel_dsc_tb;
       fail($sformatf("%s: ERROR is 0x%08h, expected slice bits only", what, value));
     if (value != 0)
       clear_errors(value);
+  endtask
+
+  // White slices of 48 pixels at bpp16 100 make seven mux words, 42 bytes,
+  // against a budget of 38, so the last word starts inside the budget and
+  // ends past it. The sources run in step, so every port reaches that word
+  // in the same cycle, flags it and sees the frame aborted before its chunk
+  // pair is out.
+  task automatic slice_word_past_budget();
+    localparam logic [11:0] REG_FINAL_OFFSET = 12'h124;
+    string what;
+    logic [31:0] value;
+    int words_before [PORTS];
+    what = "white line of 48 pixels whose last word ends past its budget";
+    load_case(1, "bpp12");
+    if (case_frames[1] == 0)
+      return;
+    wait_quiet(100.0, 20000.0, what);
+    write_frame_set(1, 0);
+    apb_write_ok(REG_SLICE_WIDTH, 32'd48);
+    apb_write_ok(REG_SLICE_HEIGHT, 32'd1);
+    apb_write_ok(REG_BITS_PER_PIXEL, 32'd100);
+    apb_write_ok(REG_INITIAL_XMIT_DELAY, 32'd43);
+    apb_write_ok(REG_FINAL_OFFSET, 32'd166);
+    commit_frame_set(1, 0, 1'b0);
+    loose_all();
+    note(what);
+    for (int p = 0; p < PORTS; p++) begin
+      words_before[p] = mon_loose_words[p];
+      if (barriers_open[p] > 0)
+        pass_barrier(p);
+      for (int i = 0; i < 48; i++)
+        push_word(p, {2'b00, i == 0, i == 0, {60{1'b1}}});
+      push_barrier(p);
+    end
+    wait_error_bits(32'hF << ERR_TOO_LONG, 5000.0, value);
+    wait_quiet(300.0, 30000.0, what);
+    read_error(value);
+    if (value != 32'hF << ERR_TOO_LONG)
+      fail($sformatf("%s: ERROR is 0x%08h, expected 0x%08h", what, value, 32'hF << ERR_TOO_LONG));
+    for (int p = 0; p < PORTS; p++)
+      if (mon_loose_words[p] - words_before[p] >= 38)
+        fail($sformatf("%s: port %0d sent %0d PHY words, its whole chunk pair", what, p,
+                       mon_loose_words[p] - words_before[p]));
+    if (value != 0)
+      clear_errors(value);
+    write_frame_set(0, 0);
+    commit_frame_set(0, 0, 1'b0);
+    recover(what);
+    expect_errors('0, what);
   endtask
 
   // R5: each reset alone in mid-frame, at each cycle of a crossing, and all
