@@ -596,20 +596,20 @@ largest occupancy seen while a transmitter waited.
      - Result
    * - noisy slice beside black slice
      - 8 bpp
-     - 1740
+     - 1737
      - 3792
      - 5131
      - runs through
    * - constant Co (one substream at one bit a group)
      - 8 bpp
-     - 1661
-     - 1776
+     - 1672
+     - 1488
      - 5131
      - runs through
    * - grey noise (substream 0 largest, 1 and 2 smallest)
      - 8 bpp
-     - 792
-     - 1824
+     - 832
+     - 2208
      - 5131
      - runs through
    * - noisy slice beside black slice
@@ -620,20 +620,20 @@ largest occupancy seen while a transmitter waited.
      - runs through
    * - constant Co
      - 12 bpp
-     - 677
-     - 3024
+     - 680
+     - 3072
      - 5152
      - runs through
    * - grey noise
      - 12 bpp
      - 548
-     - 3216
+     - 3264
      - 5152
      - runs through
    * - noisy slice beside black slice
      - 8 bpp, ``initial_xmit_delay`` 512, ``first_line_bpg_offset`` 12, ``rc_model_size`` 4096, ``initial_offset`` 3072
-     - 4626
-     - 5328
+     - 4636
+     - 5232
      - 10059
      - deadlock in line 0
    * - noisy slice beside black slice
@@ -643,8 +643,8 @@ largest occupancy seen while a transmitter waited.
      - 7067
      - deadlock in line 0
 
-Full-range noise, noise blocks and smooth shading stay lower at both rates.
-All runs have block prediction on. The last two rows are unsafe sets. In the first of them the busy slices fill 111 slots while the black
+Full-range noise, noise blocks and smooth shading wait with fewer words held at both rates.
+All runs have block prediction on. The last two rows are unsafe sets. In the first of them the busy slices fill 109 slots while the black
 slices have not reached the release threshold of line 0, so every port stops
 and the line is never released. It fails both (A) and (B), and it deadlocks in
 the same way with ``initial_offset`` 0 and 2048. The second is the example of
