@@ -849,9 +849,10 @@ and not finishing an abort in either domain), its shadow holds a complete
 broadcast, and a ``sof`` word is at its FIFO head. The scheduler pulses
 ``cs_sof_go`` to all four ports in one cycle when all four are ready, the
 core's committed set is valid, ``CTRL.enable`` is 1, no commit is busy and no
-broadcast is in flight, and no abort is issued in that cycle. Every port then
-copies its shadow into its active set and pops the ``sof`` word, and
-``cs_busy`` is 1 from the second cycle after ``cs_sof_go``.
+broadcast is in flight, and no abort is issued in that cycle or in the seven
+cycles before it. Every port then copies its shadow into its active set and
+pops the ``sof`` word, and ``cs_busy`` is 1 from the second cycle after
+``cs_sof_go``.
 
 *Marks and releases.* Each slice pulses its ``cs_mark`` bit once for every
 line of the frame, in line order and at most once per cycle. It marks line
@@ -903,7 +904,8 @@ Port ``p`` finds these errors:
      - a stream that is too long is cut at its budget
    * - 2
      - ``rst_tx_n`` asserted while ``cs_busy`` is 1 or a rate buffer holds
-       unsent words
+       unsent words, or a ``cs_sof_go`` that arrives after ``rst_tx_n`` has
+       taken the stream path into reset
      - the frame is aborted on every port, as for every error
 
 Words discarded after a reset or after an abort, up to the next ``sof`` word,
@@ -1006,6 +1008,11 @@ Where requests meet
    * - resets of two or more domains at once, released in any order
      - each reset has its own effect, every crossing waits for both sides,
        and no order of release is required
+   * - ``rst_tx<p>_n`` while the scheduler starts a frame
+     - if the reset reaches the core before the start is decided, the start
+       waits for port ``p`` and the frame runs on every port. Otherwise the
+       frame is aborted on every port and ``ERROR[12+p]`` is set. The next
+       frame runs in both cases.
    * - first access after a reset ends
      - an APB access is served from the first cycle with ``apb_pready`` = 1,
        pixels are taken once ``pix<p>_ready`` rises, and the PHY sends idle

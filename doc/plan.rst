@@ -1265,7 +1265,9 @@ port accepts a transfer while the logic behind it is in reset.
      - ``clk_core`` (port ``p``'s rate buffers and release count)
      - Resets port ``p``'s transmitter, and PHY ``p`` sends idle words. If
        port ``p`` was in a frame or held unsent words, the frame is aborted
-       on every port and ``ERROR[12+p]`` is set.
+       on every port and ``ERROR[12+p]`` is set. A frame start that reaches
+       port ``p`` after the reset has reached its core side counts as in a
+       frame.
    * - ``rst_apb_n``
      - ``pclk``
      - ``clk_core`` (handshake and committed set)

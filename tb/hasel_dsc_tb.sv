@@ -2255,6 +2255,11 @@ module hasel_dsc_tb;
       reset_in_commit(RST_CORE, 4 * offset);
     end
 
+    // transmit resets against a frame start, at 12 bpp
+    use_case("sweep12");
+    tx_reset_meets_start_sweep();
+    use_case("tiny");
+
     // All together from a random state. The last start is a few transmit cycles of test mode
     // inside a chunk pair: every reset synchronizer then follows its pin, which is high, so the
     // transmitters keep sending. The clock gates are open as well, so those words are not
@@ -2388,6 +2393,85 @@ module hasel_dsc_tb;
     feed_good_frame();
     wait_resync_frames(1, 30000.0, what);
     expect_errors('0, what);
+  endtask
+
+  // the repeated case of an error run, with its set committed
+  task automatic use_case(string name);
+    wait_quiet(100.0, 20000.0, name);
+    load_case(0, name);
+    write_frame_set(0, 0);
+    commit_frame_set(0, 0, 1'b0);
+  endtask
+
+  // A transmit reset that meets a frame start. Ports 0 to 2 wait at the sof word of frame f, port
+  // 3 is offered its own 300 ns later, and the transmit reset of one port is pulsed for three
+  // tx_clk cycles delay_ns after that, around the cycle in which the start is decided. Either the
+  // start waits for that port and f runs on all four with no flag, or f is aborted on all four with
+  // ERROR[12+p]. Frame g follows on every port in both cases.
+  task automatic tx_reset_meets_start(int port, real delay_ns);
+    string what;
+    int frames;
+    logic [31:0] flag;
+    logic [31:0] value;
+    logic [31:0] status;
+    what = $sformatf("rst_tx%0d_n %0.0f ns after the last sof word", port, delay_ns);
+    flag = 32'h1 << (ERR_TX_RESET + port);
+    wait_quiet(100.0, 20000.0, what);
+    for (int p = 0; p < PORTS; p++) begin
+      resync(p);
+      if (p < PORTS - 1 && barriers_open[p] > 0)
+        pass_barrier(p);
+      if (p == PORTS - 1 && barriers_open[p] == 0)
+        push_barrier(p);
+      push_frame(p, 0, 0, FAULT_NONE, 0);
+      push_frame(p, 0, 0, FAULT_NONE, 0);
+      push_barrier(p);
+    end
+    #300.0;
+    pass_barrier(PORTS - 1);
+    wait (pix_valid[PORTS - 1] && pix_sof[PORTS - 1]);
+    #(delay_ns);
+    note(what);
+    set_reset(RST_TX + port, 1'b0);
+    #(3.0 * tx_period[port]);
+    set_reset(RST_TX + port, 1'b1);
+
+    wait_resync_frames(1, 8000.0, what);
+    wait_quiet(300.0, 8000.0, what);
+    frames = mon_since_resync[0];
+    for (int p = 1; p < PORTS; p++)
+      if (mon_since_resync[p] != frames)
+        fail($sformatf("%s: ports sent %0d %0d %0d %0d frames", what, mon_since_resync[0], mon_since_resync[1],
+                       mon_since_resync[2], mon_since_resync[3]));
+    read_error(value);
+    if (frames == 2 && value == 0)
+      note($sformatf("%s: f waited for port %0d and ran on every port", what, port));
+    else if (frames == 1 && value == flag)
+      note($sformatf("%s: f aborted on every port", what));
+    else
+      fail($sformatf("%s: %0d frames with ERROR 0x%08h, expected f and g with no flag, or g alone with 0x%08h", what,
+                     frames, value, flag));
+    if (value != 0)
+      clear_errors(value);
+    apb_read(REG_STATUS, status);
+    if (status[7:4] != 4'h0 || status[2:0] != 3'b110)
+      fail($sformatf("%s: STATUS 0x%08h after frame g, expected idle ports and a valid set", what, status));
+  endtask
+
+  // For a waiting port and for the late one. At 4 ns the reset reaches the core before the start
+  // is decided, so the start waits for the port. From 8 to 14 ns it reaches the core about when
+  // the start is decided, so the start either waits or arrives after the port's link has gone
+  // down. The sweep ends at the first failure, because a hung frame leaves nothing to test.
+  task automatic tx_reset_meets_start_sweep();
+    int delays [5];
+    int ports [5];
+    delays = '{4, 8, 11, 14, 12};
+    ports = '{2, 2, 2, 2, 3};
+    foreach (delays[i]) begin
+      tx_reset_meets_start(ports[i], delays[i]);
+      if (fail_count > 0)
+        return;
+    end
   endtask
 
   // R8: commits near the end of a frame with the ports skewed. Every frame is

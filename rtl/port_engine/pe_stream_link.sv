@@ -2,7 +2,8 @@
 // An abort or a core reset holds the transmit side in reset through a reset synchronizer on
 // tx_clk, and the core side stays in reset until it has seen the transmit side go into reset
 // and come out again. A transmit reset alone is seen through the same acknowledge and holds
-// the core side in reset until the transmit side is back; during a frame it is reported.
+// the core side in reset until the transmit side is back. It is reported during a frame, and
+// so is a frame start that reaches the port while the stream path is held in reset.
 module pe_stream_link (
   input  logic clk_core,
   input  logic rst_core_n,
@@ -27,6 +28,10 @@ module pe_stream_link (
   logic link_request;
   logic tx_up;
   logic tx_reset_input_n;
+
+  // transmit reset reports
+  link_state_t state_last;
+  logic       start_lost;
 
   // transmit side; in scan shift the reset follows its pin alone, so that shifting through
   // the core flops never resets the transmit chain
@@ -80,8 +85,21 @@ module pe_stream_link (
       state <= state_next;
       link_request <= (state_next == LINK_FLUSH);
       link_up <= (state_next == LINK_UP);
-      tx_reset_error <= (state == LINK_UP) && !flush && !tx_up && busy;
+      tx_reset_error <= ((state == LINK_UP) && !flush && !tx_up && busy) || start_lost;
     end
   end
+
+  always_ff @(posedge clk_core) begin
+    state_last <= state;
+  end
+
+  // A start decided on a ready flag that left before the transmit reset was seen can reach
+  // the stream path after it has been taken into reset, or just before. The ingress runs the
+  // frame while the stream path has dropped it, so it is reported and the frame aborted on
+  // every port. From the second cycle of LINK_RELEASE to the first back in LINK_UP the stream
+  // path is held in reset and busy is only the start, or what a start just before the reset
+  // left. The first cycle is left out, because the pointers of the reset transmit side can
+  // reach the core then and show unsent words.
+  assign start_lost = busy && (state_last == LINK_RELEASE);
 
 endmodule

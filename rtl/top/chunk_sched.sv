@@ -59,6 +59,7 @@ module chunk_sched (
   // frame control
   logic       start_frame;
   logic [2:0] start_hold;
+  logic [2:0] abort_hold;
   logic       frame_active;
   logic       fifo_reset_in_frame;
   logic       set_lost_in_frame;
@@ -131,10 +132,12 @@ module chunk_sched (
   // waits for the later copy of enable to see the commit first.
   assign start_frame = (sof_ready == 4'hF) && set_valid && !broadcast_busy && !commit_busy_sync
                        && enable_sync && enable_last && fifo_rst_sync_n && fifo_rst_last_n
-                       && (start_hold == 3'd0) && !abort_frame;
+                       && (start_hold == 3'd0) && (abort_hold == 3'd0) && !abort_frame;
 
   // The ports' ready and busy flags reach this point a few cycles after a
-  // start, so a second start is held off until they have been seen.
+  // start or an abort, so the next start is held off until they have been
+  // seen. A start on ready flags from before an abort would reach ports whose
+  // stream paths are still flushing, and would be lost there.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_hold <= 3'd0;
@@ -142,6 +145,16 @@ module chunk_sched (
       start_hold <= 3'(START_HOLD);
     end else if (start_hold != 3'd0) begin
       start_hold <= start_hold - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abort_hold <= 3'd0;
+    end else if (abort_frame) begin
+      abort_hold <= 3'(START_HOLD);
+    end else if (abort_hold != 3'd0) begin
+      abort_hold <= abort_hold - 3'd1;
     end
   end
 
