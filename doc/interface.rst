@@ -810,8 +810,10 @@ All ports named with a clock are sampled or driven at its rising edge.
      - chain outputs, set by scan insertion (0 in the RTL)
 
 While its core side is in reset the port engine drives ``in_ready``,
-``lb_rd_valid``, ``lb_wr_valid``, ``cs_mark``, ``cs_sof_ready``, ``cs_err``
-and ``cs_busy`` at 0.
+``lb_rd_valid``, ``lb_wr_valid``, ``cs_mark``, ``cs_sof_ready`` and
+``cs_busy`` at 0. ``cs_err`` still carries the pulses of errors found before
+the reset for up to five cycles into it, and is 0 after that, so that no flag
+is lost.
 
 Input interface
 ~~~~~~~~~~~~~~~
@@ -1013,6 +1015,11 @@ Where requests meet
        waits for port ``p`` and the frame runs on every port. Otherwise the
        frame is aborted on every port and ``ERROR[12+p]`` is set. The next
        frame runs in both cases.
+   * - ``rst_tx<p>_n`` or ``rst_pix_n`` during a frame, then ``rst_core_n``
+     - ``ERROR[12+p]`` or ``ERROR[17]`` is set however soon the core reset
+       follows. ``ERROR[16]`` is set as well if the core reset still finds a
+       port in a frame as ``STATUS[7:4]`` shows it, which it always does
+       when the core reset follows within 5 ns
    * - first access after a reset ends
      - an APB access is served from the first cycle with ``apb_pready`` = 1,
        pixels are taken once ``pix<p>_ready`` rises, and the PHY sends idle

@@ -1247,11 +1247,12 @@ port accepts a transfer while the logic behind it is in reset.
      - What it does alone
    * - ``rst_core_n``
      - ``clk_core``
-     - ``clk_pix``, every ``tx_clk``, ``pclk`` (handshake flops only)
+     - ``clk_pix``, every ``tx_clk``, ``pclk`` (parameter handshake only)
      - Resets the port engines' core side, line-buffer control, scheduler
        and broadcast. The FIFOs are emptied and every ``pix<p>_ready`` stays
-       low. The PHYs send idle words. Registers, snapshot and flags are kept
-       and APB stays usable. ``ERROR[16]`` is set if a port was in a frame.
+       low. The PHYs send idle words. Registers, snapshot and flags are kept,
+       and so are flags still on their way from the core. APB stays usable.
+       ``ERROR[16]`` is set if a port was in a frame.
        After the release the core fetches the last committed set, and the
        ports accept pixels once it is broadcast.
    * - ``rst_pix_n``
@@ -1270,14 +1271,18 @@ port accepts a transfer while the logic behind it is in reset.
        frame.
    * - ``rst_apb_n``
      - ``pclk``
-     - ``clk_core`` (handshake and committed set)
+     - ``clk_core`` (both handshakes, error collection, committed set)
      - Clears the registers, the snapshot and the flags. The core's committed
        set becomes invalid, so a frame in progress is aborted and no frame
        starts and no pixel is accepted until the next commit.
 
 Resets of several domains may be asserted and released in any order and at
 any distance. Each side waits for its partners, and flags are recorded only
-while the ``pclk`` domain is out of reset.
+while the ``pclk`` domain is out of reset. The error flags are gathered in the
+core and carried into ``pclk`` on logic that only ``rst_apb_n`` resets. A
+transmit or pixel reset is judged by the frame state of the core cycle in
+which its pin falls, seen through a synchronizer of its own, so a core reset
+that follows within the synchronizer's latency does not hide it either.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~

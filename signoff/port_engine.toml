@@ -73,7 +73,7 @@ load_ff = 10.0
 scheme = "reset"
 from = ["rst_core_n", "rst_tx_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through a reset synchronizer in its own domain"
+reason = "each reset is asserted asynchronously and released through a reset synchronizer in its own domain; the transmit reset also through one on clk_core, whose output the link takes through a synchronizer to judge a transmit reset against the frame"
 
 [[crossing]]
 scheme = "reset"

@@ -2255,9 +2255,10 @@ module hasel_dsc_tb;
       reset_in_commit(RST_CORE, 4 * offset);
     end
 
-    // transmit resets against a frame start, at 12 bpp
+    // transmit resets against a frame start, and core resets behind other resets, at 12 bpp
     use_case("sweep12");
     tx_reset_meets_start_sweep();
+    core_reset_after_sweep();
     use_case("tiny");
 
     // All together from a random state. The last start is a few transmit cycles of test mode
@@ -2472,6 +2473,65 @@ module hasel_dsc_tb;
       if (fail_count > 0)
         return;
     end
+  endtask
+
+  // A transmit or pixel reset in a frame, then a core reset delay_ns after it, both released
+  // 25 ns after the core reset falls. The first reset's flag must be set in every case. ERROR[16]
+  // must be set too while the first reset's abort cannot have reached the ports yet (below 5 ns).
+  // Later it may or may not be, because the register file judges the ports' frame through
+  // synchronizers that lag the core by up to three pclk cycles.
+  task automatic core_reset_after(int which, real delay_ns);
+    string what;
+    string core_flag;
+    logic [31:0] flag;
+    logic [31:0] value;
+    logic [31:0] status;
+    what = $sformatf("rst_core_n %0.0f ns after %s in a frame", delay_ns, reset_name(which));
+    flag = reset_error(which);
+    wait_quiet(100.0, 20000.0, what);
+    feed_good_frame();
+    wait_source_words(0, source_accepted[0] + 60);
+
+    // half a pclk period after an edge, so that each delay meets the flag's crossing into pclk
+    // at the same point in every run
+    @(posedge pclk);
+    #(apb_period / 2.0 + DRIVE_DELAY);
+    loose_all();
+    note(what);
+    set_reset(which, 1'b0);
+    #(delay_ns);
+    rst_core_n <= 1'b0;
+    #25.0;
+    set_reset(which, 1'b1);
+    rst_core_n <= 1'b1;
+    watch_acceptance($realtime);
+    wait_send_done(status);
+    check_no_early_acceptance(what);
+    read_error(value);
+    core_flag = "allowed";
+    if (delay_ns < 5.0)
+      core_flag = "too";
+    if ((value & flag) == 0 || (value & ~(flag | 32'h1 << ERR_CORE_RESET)) != 0
+        || (delay_ns < 5.0 && value[ERR_CORE_RESET] != 1'b1))
+      fail($sformatf("%s: ERROR 0x%08h, expected 0x%08h, and bit %0d %s", what, value, flag, ERR_CORE_RESET,
+                     core_flag));
+    else
+      note($sformatf("%s: ERROR 0x%08h", what, value));
+    if (value != 0)
+      clear_errors(value);
+  endtask
+
+  // The core reset comes within the transmit reset's synchronizer latency (1 ns), while the ports
+  // are still in the frame as STATUS shows them (18 ns), while the flag crosses into pclk (26 and
+  // 30 ns), and after it has arrived (36 ns).
+  task automatic core_reset_after_sweep();
+    real delays [5];
+    delays = '{1.0, 18.0, 26.0, 30.0, 36.0};
+    foreach (delays[i])
+      core_reset_after(RST_TX, delays[i]);
+    core_reset_after(RST_PIX, 1.0);
+    recover("a frame after the core resets");
+    expect_errors('0, "a frame after the core resets");
   endtask
 
   // R8: commits near the end of a frame with the ports skewed. Every frame is

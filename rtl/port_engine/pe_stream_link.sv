@@ -2,8 +2,8 @@
 // An abort or a core reset holds the transmit side in reset through a reset synchronizer on
 // tx_clk, and the core side stays in reset until it has seen the transmit side go into reset
 // and come out again. A transmit reset alone is seen through the same acknowledge and holds
-// the core side in reset until the transmit side is back. It is reported during a frame, and
-// so is a frame start that reaches the port while the stream path is held in reset.
+// the core side in reset until the transmit side is back. It is reported when it meets a frame,
+// and so is a frame start that reaches the port while the stream path is held in reset.
 module pe_stream_link (
   input  logic clk_core,
   input  logic rst_core_n,
@@ -30,7 +30,13 @@ module pe_stream_link (
   logic tx_reset_input_n;
 
   // transmit reset reports
+  logic       tx_pin_core_n;
+  logic       tx_pin_up;
+  logic       tx_pin_up_last;
+  logic [1:0] frame_seen;
   link_state_t state_last;
+  logic       frame_met;
+  logic       link_left_frame;
   logic       start_lost;
 
   // transmit side; in scan shift the reset follows its pin alone, so that shifting through
@@ -80,18 +86,38 @@ module pe_stream_link (
       state <= LINK_FLUSH;
       link_request <= 1'b1;
       link_up <= 1'b0;
-      tx_reset_error <= 1'b0;
     end else begin
       state <= state_next;
       link_request <= (state_next == LINK_FLUSH);
       link_up <= (state_next == LINK_UP);
-      tx_reset_error <= ((state == LINK_UP) && !flush && !tx_up && busy) || start_lost;
     end
   end
 
+  // The pin alone, through its own synchronizers, with the frame state of the cycle in which
+  // it fell. A core reset that follows within the synchronizer's latency clears that state but
+  // not this record of it, so the transmit reset is still reported.
+  reset_sync u_tx_pin_reset (
+    .clk        (clk_core),
+    .rst_n      (rst_tx_pin_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (tx_pin_core_n)
+  );
+
+  sync_bit u_tx_pin_sync (
+    .clk (clk_core),
+    .d   (tx_pin_core_n),
+    .q   (tx_pin_up)
+  );
+
+  // no reset here or on the report, so that a core reset leaves a report in flight alone
   always_ff @(posedge clk_core) begin
+    tx_pin_up_last <= tx_pin_up;
+    frame_seen <= {frame_seen[0], (state == LINK_UP) && busy};
     state_last <= state;
   end
+
+  assign frame_met = tx_pin_up_last && !tx_pin_up && frame_seen[1];
+  assign link_left_frame = (state == LINK_UP) && !flush && !tx_up && busy;
 
   // A start decided on a ready flag that left before the transmit reset was seen can reach
   // the stream path after it has been taken into reset, or just before. The ingress runs the
@@ -101,5 +127,9 @@ module pe_stream_link (
   // left. The first cycle is left out, because the pointers of the reset transmit side can
   // reach the core then and show unsent words.
   assign start_lost = busy && (state_last == LINK_RELEASE);
+
+  always_ff @(posedge clk_core) begin
+    tx_reset_error <= frame_met || link_left_frame || start_lost;
+  end
 
 endmodule

@@ -159,14 +159,18 @@ module port_engine
     if (!core_rst_n) begin
       cs_mark <= '0;
       cs_sof_ready <= 1'b0;
-      cs_err <= '0;
       cs_busy <= 1'b0;
     end else begin
       cs_mark <= mark;
       cs_sof_ready <= sof_ready && !cs_sof_go && !sof_go_q;
-      cs_err <= {1'b0, tx_reset_error, stream_error, marker_error};
       cs_busy <= sof_go_q || stream_busy;
     end
+  end
+
+  // An error found before a core reset still leaves in its first cycles, so the core reset
+  // loses no flag. The sources settle to 0 in reset, and the field follows.
+  always_ff @(posedge clk_core) begin
+    cs_err <= {1'b0, tx_reset_error, stream_error, marker_error};
   end
 
   // line buffer pins

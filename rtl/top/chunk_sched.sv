@@ -4,6 +4,8 @@
 // A frame starts on all ports in the same cycle once every port has a start of
 // frame at its FIFO head. Any error, or a reset of one domain during a frame,
 // aborts the frame everywhere; the ports then wait for the next common start.
+// The error flags are gathered on logic that only the APB reset clears, so a
+// core reset never drops a flag on its way to the register file.
 module chunk_sched (
   input  logic        clk,
   input  logic        rst_n,
@@ -25,11 +27,12 @@ module chunk_sched (
   output logic        pix_accept,
   output logic [3:0]  port_busy,
 
-  // input FIFOs
+  // input FIFOs, and the pixel reset alone
   input  logic [3:0]  fifo_overflow,
   input  logic        fifo_rst_n,
+  input  logic        pix_rst_n,
 
-  // error flags toward pclk, reset with either domain
+  // error flags toward pclk, reset with the APB domain alone
   input  logic        error_rst_n,
   output logic        error_valid,
   output logic [17:0] error_bits,
@@ -50,6 +53,8 @@ module chunk_sched (
   logic        commit_busy_sync;
   logic        fifo_rst_sync_n;
   logic        fifo_rst_last_n;
+  logic        pix_rst_sync_n;
+  logic        pix_rst_last_n;
   logic        set_valid_last;
 
   // line release
@@ -61,7 +66,9 @@ module chunk_sched (
   logic [2:0] start_hold;
   logic [2:0] abort_hold;
   logic       frame_active;
+  logic [1:0] frame_seen;
   logic       fifo_reset_in_frame;
+  logic       pix_reset_met;
   logic       set_lost_in_frame;
   logic       abort_frame;
 
@@ -69,32 +76,35 @@ module chunk_sched (
   logic [17:0] error_event;
   logic [17:0] error_pending;
 
-  sync_bit #(.WIDTH(3)) u_sync_control (
+  sync_bit #(.WIDTH(4)) u_sync_control (
     .clk (clk),
-    .d   ({enable, commit_busy, fifo_rst_n}),
-    .q   ({enable_sync, commit_busy_sync, fifo_rst_sync_n})
+    .d   ({enable, commit_busy, fifo_rst_n, pix_rst_n}),
+    .q   ({enable_sync, commit_busy_sync, fifo_rst_sync_n, pix_rst_sync_n})
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mark <= '0;
       sof_ready <= '0;
-      port_error <= '0;
       port_busy <= '0;
-      overflow <= '0;
       enable_last <= 1'b0;
       fifo_rst_last_n <= 1'b1;
       set_valid_last <= 1'b0;
     end else begin
       mark <= cs_mark;
       sof_ready <= cs_sof_ready;
-      port_error <= cs_err;
       port_busy <= cs_busy;
-      overflow <= fifo_overflow;
       enable_last <= enable_sync;
       fifo_rst_last_n <= fifo_rst_sync_n;
       set_valid_last <= set_valid;
     end
+  end
+
+  // Error inputs keep no reset, so that an error that a port or FIFO reported just
+  // before a core reset still reaches the collection below.
+  always_ff @(posedge clk) begin
+    port_error <= cs_err;
+    overflow <= fifo_overflow;
   end
 
   // line release, one count of marked lines per slice
@@ -182,8 +192,18 @@ module chunk_sched (
     assign error_event[12+p] = port_error[4*p+2];
   end
 
+  // The pixel reset is also judged by the frame state of the cycle in which its
+  // pin fell, seen on its own synchronizer, because a core reset that follows
+  // within the synchronizer's latency clears the frame state.
+  always_ff @(posedge clk) begin
+    pix_rst_last_n <= pix_rst_sync_n;
+    frame_seen <= {frame_seen[0], frame_active};
+  end
+
+  assign pix_reset_met = pix_rst_last_n && !pix_rst_sync_n && frame_seen[1];
+
   assign error_event[16] = 1'b0;
-  assign error_event[17] = fifo_reset_in_frame;
+  assign error_event[17] = fifo_reset_in_frame || pix_reset_met;
 
   assign error_valid = error_pending != 18'h0;
   assign error_bits = error_pending;

@@ -79,6 +79,8 @@ module hasel_dsc (
   logic rst_fifo_core_n;
   logic rst_cfg_pclk_n;
   logic rst_cfg_core_n;
+  logic rst_error_core_n;
+  logic rst_pix_core_n;
 
   // input FIFOs to ports
   logic        in_valid [4];
@@ -183,7 +185,7 @@ module hasel_dsc (
     .rst_sync_n (rst_fifo_core_n)
   );
 
-  // The parameter and error crossings reset on both sides when either the APB or the core reset is asserted.
+  // The parameter crossing resets on both sides when either the APB or the core reset is asserted.
   reset_sync u_rst_cfg_pclk (
     .clk        (pclk),
     .rst_n      (rst_apb_n & rst_core_n),
@@ -196,6 +198,23 @@ module hasel_dsc (
     .rst_n      (rst_apb_n & rst_core_n),
     .test_mode  (test_mode),
     .rst_sync_n (rst_cfg_core_n)
+  );
+
+  // The error collection and its crossing into pclk reset with the APB reset alone, so that
+  // a core reset loses no flag on its way to the register file.
+  reset_sync u_rst_error_core (
+    .clk        (clk_core),
+    .rst_n      (rst_apb_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (rst_error_core_n)
+  );
+
+  // the pixel reset alone in the core, for the scheduler's error flag
+  reset_sync u_rst_pix_core (
+    .clk        (clk_core),
+    .rst_n      (rst_pix_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (rst_pix_core_n)
   );
 
   // port 0
@@ -657,7 +676,8 @@ module hasel_dsc (
     .port_busy      (port_busy),
     .fifo_overflow  (fifo_overflow),
     .fifo_rst_n     (rst_fifo_core_n),
-    .error_rst_n    (rst_cfg_core_n),
+    .pix_rst_n      (rst_pix_core_n),
+    .error_rst_n    (rst_error_core_n),
     .error_valid    (core_error_valid),
     .error_bits     (core_error_bits),
     .error_ready    (core_error_ready)
@@ -665,12 +685,12 @@ module hasel_dsc (
 
   sync_handshake #(.WIDTH(18)) u_error_sync (
     .src_clk   (clk_core),
-    .src_rst_n (rst_cfg_core_n),
+    .src_rst_n (rst_error_core_n),
     .src_valid (core_error_valid),
     .src_ready (core_error_ready),
     .src_data  (core_error_bits),
     .dst_clk   (pclk),
-    .dst_rst_n (rst_cfg_pclk_n),
+    .dst_rst_n (rst_apb_sync_n),
     .dst_valid (apb_error_valid),
     .dst_data  (apb_error_bits)
   );
