@@ -1247,11 +1247,12 @@ port accepts a transfer while the logic behind it is in reset.
      - What it does alone
    * - ``rst_core_n``
      - ``clk_core``
-     - ``clk_pix``, every ``tx_clk``, ``pclk`` (handshake flops only)
+     - ``clk_pix``, every ``tx_clk``, ``pclk`` (parameter handshake only)
      - Resets the port engines' core side, line-buffer control, scheduler
        and broadcast. The FIFOs are emptied and every ``pix<p>_ready`` stays
-       low. The PHYs send idle words. Registers, snapshot and flags are kept
-       and APB stays usable. ``ERROR[16]`` is set if a port was in a frame.
+       low. The PHYs send idle words. Registers, snapshot and flags are kept,
+       and so are flags still on their way from the core. APB stays usable.
+       ``ERROR[16]`` is set if a port was in a frame.
        After the release the core fetches the last committed set, and the
        ports accept pixels once it is broadcast. The source must then start
        a new frame on every port.
@@ -1267,17 +1268,23 @@ port accepts a transfer while the logic behind it is in reset.
      - ``clk_core`` (port ``p``'s rate buffers and release count)
      - Resets port ``p``'s transmitter, and PHY ``p`` sends idle words. If
        port ``p`` was in a frame or held unsent words, the frame is aborted
-       on every port and ``ERROR[12+p]`` is set.
+       on every port and ``ERROR[12+p]`` is set. A frame start that reaches
+       port ``p`` after the reset has reached its core side counts as in a
+       frame.
    * - ``rst_apb_n``
      - ``pclk``
-     - ``clk_core`` (handshake and committed set)
+     - ``clk_core`` (both handshakes, error collection, committed set)
      - Clears the registers, the snapshot and the flags. The core's committed
        set becomes invalid, so a frame in progress is aborted and no frame
        starts and no pixel is accepted until the next commit.
 
 Resets of several domains may be asserted and released in any order and at
 any distance. Each side waits for its partners, and flags are recorded only
-while the ``pclk`` domain is out of reset.
+while the ``pclk`` domain is out of reset. The error flags are gathered in the
+core and carried into ``pclk`` on logic that only ``rst_apb_n`` resets. A
+transmit or pixel reset is judged by the frame state of the core cycle in
+which its pin falls, seen through a synchronizer of its own, so a core reset
+that follows within the synchronizer's latency does not hide it either.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
