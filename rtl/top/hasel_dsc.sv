@@ -80,6 +80,7 @@ module hasel_dsc (
   logic rst_cfg_pclk_n;
   logic rst_cfg_core_n;
   logic rst_error_core_n;
+  logic rst_error_pix_n;
   logic rst_pix_core_n;
 
   // input FIFOs to ports
@@ -209,6 +210,13 @@ module hasel_dsc (
     .rst_sync_n (rst_error_core_n)
   );
 
+  reset_sync u_rst_error_pix (
+    .clk        (clk_pix),
+    .rst_n      (rst_apb_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (rst_error_pix_n)
+  );
+
   // the pixel reset alone in the core, for the scheduler's error flag
   reset_sync u_rst_pix_core (
     .clk        (clk_core),
@@ -233,6 +241,8 @@ module hasel_dsc (
     .in_valid     (in_valid[0]),
     .in_data      (in_data[0]),
     .in_ready     (in_ready[0]),
+    .error_rst_pix_n  (rst_error_pix_n),
+    .error_rst_core_n (rst_error_core_n),
     .overflow     (fifo_overflow[0])
   );
 
@@ -343,6 +353,8 @@ module hasel_dsc (
     .in_valid     (in_valid[1]),
     .in_data      (in_data[1]),
     .in_ready     (in_ready[1]),
+    .error_rst_pix_n  (rst_error_pix_n),
+    .error_rst_core_n (rst_error_core_n),
     .overflow     (fifo_overflow[1])
   );
 
@@ -453,6 +465,8 @@ module hasel_dsc (
     .in_valid     (in_valid[2]),
     .in_data      (in_data[2]),
     .in_ready     (in_ready[2]),
+    .error_rst_pix_n  (rst_error_pix_n),
+    .error_rst_core_n (rst_error_core_n),
     .overflow     (fifo_overflow[2])
   );
 
@@ -563,6 +577,8 @@ module hasel_dsc (
     .in_valid     (in_valid[3]),
     .in_data      (in_data[3]),
     .in_ready     (in_ready[3]),
+    .error_rst_pix_n  (rst_error_pix_n),
+    .error_rst_core_n (rst_error_core_n),
     .overflow     (fifo_overflow[3])
   );
 

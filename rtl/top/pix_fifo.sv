@@ -23,6 +23,10 @@ module pix_fifo (
   output logic        in_valid,
   output logic [61:0] in_data,
   input  logic        in_ready,
+
+  // overflow flag, reset with the APB domain alone
+  input  logic        error_rst_pix_n,
+  input  logic        error_rst_core_n,
   output logic        overflow
 );
 
@@ -174,13 +178,14 @@ module pix_fifo (
   assign pix_overflow = refused_full_last && !pix_valid;
 
   // A loss needs a refusal first, so losses are at least two pixel clocks
-  // apart, far enough for the toggle.
+  // apart, far enough for the toggle. The crossing resets with the error
+  // collection, so a pixel or core reset that follows a loss keeps its flag.
   sync_pulse u_sync_overflow (
     .src_clk   (clk_pix),
-    .src_rst_n (rst_pix_n),
+    .src_rst_n (error_rst_pix_n),
     .src_pulse (pix_overflow),
     .dst_clk   (clk_core),
-    .dst_rst_n (rst_core_n),
+    .dst_rst_n (error_rst_core_n),
     .dst_pulse (overflow)
   );
 

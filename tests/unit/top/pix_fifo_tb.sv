@@ -73,6 +73,8 @@ module pix_fifo_tb;
     .in_valid   (in_valid),
     .in_data    (in_data),
     .in_ready   (in_ready),
+    .error_rst_pix_n  (rst_fifo_pix_n),
+    .error_rst_core_n (rst_fifo_core_n),
     .overflow   (overflow)
   );
 
