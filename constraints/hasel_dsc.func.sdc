@@ -168,7 +168,7 @@ set_false_path -hold -to $reset_clears
 # a pointer's bits arrive within one destination cycle of each other.
 set synchronizers [get_pins */sync_stage1*/D]
 set_max_delay 1111 -ignore_clock_latency -to $synchronizers
-# Two of these paths come from reset synchronizers of the capturing clock, whose release leaves on
+# Some of these paths come from reset synchronizers of the capturing clock, whose release leaves on
 # a clock edge. They are true, so scripts/exceptions_hold.tcl times them with the cut lifted.
 set_false_path -hold -to $synchronizers
 
