@@ -2161,6 +2161,48 @@ module hasel_dsc_tb;
       wait_quiet(300.0, 20000.0, what);
       expect_errors(32'h1 << ERR_MARKER, what);
     end
+
+    first_word_without_sol();
+  endtask
+
+  // A frame whose first word on one port has sof but no sol, between two clean frames at 96 x 2
+  // and 8 bpp. That word is popped and dropped, the frame is aborted before any line is
+  // released, every port discards up to the next sof, and the next frame is exact everywhere.
+  // It follows the faulty frame in the sources at once, so no PHY word may come between.
+  task automatic first_word_without_sol();
+    string what;
+    logic [31:0] value;
+    int port;
+    load_case(0, "sweep8");
+    if (case_frames[0] == 0)
+      return;
+    port = random_range(0, PORTS - 1);
+    what = $sformatf("first word with sof and without sol on port %0d", port);
+    wait_quiet(100.0, 20000.0, what);
+    write_frame_set(0, 0);
+    commit_frame_set(0, 0, 1'b0);
+    for (int p = 0; p < PORTS; p++)
+      resync(p);
+    feed_good_frame();
+    wait_resync_frames(1, 20000.0, {what, ", frame before"});
+    note(what);
+    for (int p = 0; p < PORTS; p++) begin
+      if (barriers_open[p] > 0)
+        pass_barrier(p);
+      push_frame(p, 0, 0, p == port ? FAULT_MISSING_SOL : FAULT_NONE, 0);
+      push_frame(p, 0, 0, FAULT_NONE, 0);
+      push_barrier(p);
+    end
+    wait_error_bits(32'h1 << (ERR_MARKER + port), 5000.0, value);
+    if (value != 32'h1 << (ERR_MARKER + port))
+      fail($sformatf("%s: ERROR is 0x%08h, expected 0x%08h", what, value, 32'h1 << (ERR_MARKER + port)));
+    wait_resync_frames(2, 20000.0, what);
+    wait_quiet(100.0, 20000.0, what);
+    for (int p = 0; p < PORTS; p++)
+      if (mon_since_resync[p] != 2)
+        fail($sformatf("%s: port %0d sent %0d frames, expected the frames before and after", what, p,
+                       mon_since_resync[p]));
+    expect_errors(32'h1 << (ERR_MARKER + port), what);
   endtask
 
   // A single 12-pixel line of full-range noise cannot fit its chunk at 8 bpp,

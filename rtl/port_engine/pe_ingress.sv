@@ -52,6 +52,7 @@ module pe_ingress
   logic        head_valid;
   logic        head_sof;
   logic        head_ok;
+  logic        head_keep;
   logic        line_end;
   logic        frame_end;
   logic        pop_pixel;
@@ -76,17 +77,20 @@ module pe_ingress
       head_valid <= 1'b0;
       head_sof <= 1'b0;
       head_ok <= 1'b0;
+      head_keep <= 1'b0;
     end else begin
       head_valid <= in_valid;
       head_sof <= in_data[60];
       head_ok <= (in_data[61] == (x == 10'd0)) && (in_data[60] == ((x == 10'd0) && (y == 12'd0)));
+      head_keep <= in_data[60] && !((x == 10'd0) && (y == 12'd0));
     end
   end
 
-  // pops in slot 0
+  // Pops in slot 0. A word with a marker error is popped and dropped, except a sof word out
+  // of place, which stays at the head to start the next frame after the abort.
   assign pop_pixel = (state == IN_RUN) && in_valid && head_valid && head_ok && word_allowed;
   assign pop_discard = (state == IN_DISCARD) && in_valid && head_valid && !head_sof;
-  assign in_ready = ((state == IN_RUN) && head_valid && head_ok && word_allowed)
+  assign in_ready = ((state == IN_RUN) && head_valid && (head_ok ? word_allowed : !head_keep))
                  || ((state == IN_DISCARD) && head_valid && !head_sof);
 
   // room for the groups in flight plus the one about to start, four entries a group
