@@ -297,10 +297,13 @@ reset. The pins change only at rising edges of ``tx_clk<p>``, at a reset too,
 and never while ``tx_clk<p>`` is low, where the PHY samples. After
 ``rst_tx<p>_n`` falls the pins are idle from the third rising edge of
 ``tx_clk<p>``, one edge after the partition's own pins, since the band's
-output stage adds one cycle. After an abort the transmitter finishes the word it is sending, drops
-every unsent word and released line of the aborted frame, and sends idle
-words until the next frame's line 0 is released. A testbench therefore
-compares the PHY words of every frame that started after the last abort.
+output stage adds one cycle. After an abort the transmitter still sends
+every line of the frames that its port had finished before the abort, and
+no word of the frame that the port was in from the twelfth ``tx_clk<p>``
+cycle after the abort on. It drops every unsent word and released line of
+the aborted frame and sends idle words until the next frame's line 0 is
+released. A testbench therefore compares the PHY words of every frame but
+the one that each port was in at an abort.
 
 
 Registers
@@ -873,11 +876,14 @@ The scheduler answers every ``cs_err`` pulse, every FIFO overflow, and a pixel
 or APB reset during a frame, with one ``cs_abort`` pulse to all ports, and it
 sets the matching ``ERROR`` bit. In a cycle with ``cs_abort`` it
 issues no ``cs_release`` and no ``cs_sof_go``, and it clears its mark and
-line counts. An aborted port empties its pipeline, rate buffers, release count
-and transmitter in both domains, pops and discards FIFO words until a
-``sof`` word is at its head, and keeps that word for the next ``cs_sof_go``.
-A port that already holds a ``sof`` word at its head discards nothing. A
-second abort while a port is still discarding changes nothing.
+line counts. An aborted port drops the frame that it is in from its pipeline
+at once, pops and discards FIFO words until a ``sof`` word is at its head,
+and keeps that word for the next ``cs_sof_go``. Its transmitter first sends
+the lines of the frames that the port had finished (``cs_busy`` fallen)
+before the abort, and the port then empties its rate buffers, release count
+and transmitter in both domains. A port that already holds a ``sof`` word at
+its head discards nothing. A second abort while a port is still discarding
+or sending changes nothing.
 
 Port ``p`` finds these errors:
 

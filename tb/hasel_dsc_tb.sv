@@ -2163,6 +2163,21 @@ module hasel_dsc_tb;
     end
 
     first_word_without_sol();
+    abort_behind_frame_tail();
+    abort_behind_stopped_tail(1'b0);
+    abort_behind_stopped_tail(1'b1);
+  endtask
+
+  // the repeated frame of the later marker checks, committed once the outputs are quiet
+  task automatic switch_repeat_case(string name, string what);
+    if (case_name[0] == name)
+      return;
+    load_case(0, name);
+    if (case_frames[0] == 0)
+      return;
+    wait_quiet(100.0, 20000.0, what);
+    write_frame_set(0, 0);
+    commit_frame_set(0, 0, 1'b0);
   endtask
 
   // A frame whose first word on one port has sof but no sol, between two clean frames at 96 x 2
@@ -2173,14 +2188,11 @@ module hasel_dsc_tb;
     string what;
     logic [31:0] value;
     int port;
-    load_case(0, "sweep8");
-    if (case_frames[0] == 0)
-      return;
     port = random_range(0, PORTS - 1);
     what = $sformatf("first word with sof and without sol on port %0d", port);
-    wait_quiet(100.0, 20000.0, what);
-    write_frame_set(0, 0);
-    commit_frame_set(0, 0, 1'b0);
+    switch_repeat_case("sweep8", what);
+    if (case_frames[0] == 0)
+      return;
     for (int p = 0; p < PORTS; p++)
       resync(p);
     feed_good_frame();
@@ -2203,6 +2215,140 @@ module hasel_dsc_tb;
         fail($sformatf("%s: port %0d sent %0d frames, expected the frames before and after", what, p,
                        mon_since_resync[p]));
     expect_errors(32'h1 << (ERR_MARKER + port), what);
+  endtask
+
+  // At 96 x 2 and 12 bpp the transmitter trails the coding, so the next frame starts while the
+  // last chunk pairs of a frame are still being sent. A marker error in word 4 of that next
+  // frame on one port aborts it there: the frame before must still go out whole on every
+  // port, nothing of the aborted frame may follow it, and the frame after is exact.
+  task automatic abort_behind_frame_tail();
+    string what;
+    logic [31:0] value;
+    logic [63:0] word;
+    int port;
+    int words_before [PORTS];
+    int behind;
+    port = random_range(0, PORTS - 1);
+    what = $sformatf("marker error on port %0d while the frame before is sent", port);
+    switch_repeat_case("sweep12", what);
+    if (case_frames[0] == 0)
+      return;
+    wait_quiet(100.0, 20000.0, what);
+    note(what);
+    for (int p = 0; p < PORTS; p++) begin
+      resync(p);
+      words_before[p] = mon_words[p];
+      if (barriers_open[p] > 0)
+        pass_barrier(p);
+      push_frame(p, 0, 0, FAULT_NONE, 0);
+      for (int i = 0; i < pix_count[0][0]; i++) begin
+        word = pix_mem[0][p][pix_base[0][0] + i];
+        if (p == port && i == 4)
+          word[61] = 1'b1;
+        push_word(p, word);
+      end
+      push_frame(p, 0, 0, FAULT_NONE, 0);
+      push_barrier(p);
+    end
+    wait_error_bits(32'h1 << (ERR_MARKER + port), 5000.0, value);
+    behind = 0;
+    for (int p = 0; p < PORTS; p++)
+      if (mon_since_resync[p] == 0 && mon_pos[p] > 0)
+        behind++;
+    note($sformatf("%0d ports still sending the frame before when ERROR showed the flag, at PHY word %0d %0d %0d %0d",
+                   behind, mon_pos[0], mon_pos[1], mon_pos[2], mon_pos[3]));
+    if (behind == 0)
+      fail($sformatf("%s: every port had sent the frame before when ERROR showed the flag", what));
+    if (value != 32'h1 << (ERR_MARKER + port))
+      fail($sformatf("%s: ERROR is 0x%08h, expected 0x%08h", what, value, 32'h1 << (ERR_MARKER + port)));
+    wait_resync_frames(2, 20000.0, what);
+    wait_quiet(100.0, 20000.0, what);
+    for (int p = 0; p < PORTS; p++)
+      if (mon_since_resync[p] != 2 || mon_words[p] - words_before[p] != 2 * phy_count[0][0])
+        fail($sformatf("%s: port %0d sent %0d PHY words in %0d whole frames, expected %0d in 2", what, p,
+                       mon_words[p] - words_before[p], mon_since_resync[p], 2 * phy_count[0][0]));
+    expect_errors(32'h1 << (ERR_MARKER + port), what);
+  endtask
+
+  // As above, with tx_clk of one port stopped in the last line of the frame before, and the
+  // error some words after the aborted frame's line 0 has been released. The other ports begin
+  // that line before the abort reaches them. The stopped port must send the rest of the frame
+  // before once its clock runs again, and then nothing of the aborted frame. The second time its
+  // transmit reset is pulsed while it sends that rest, which is then lost and flagged.
+  task automatic abort_behind_stopped_tail(logic reset_in_drain);
+    string what;
+    logic [31:0] value;
+    logic [31:0] flags;
+    logic [63:0] word;
+    int port;
+    int stopped;
+    int error_word;
+    switch_repeat_case("sweep12", "marker error while a transmit clock is stopped");
+    if (case_frames[0] == 0)
+      return;
+    port = random_range(0, PORTS - 1);
+    stopped = (port + random_range(1, PORTS - 1)) % PORTS;
+    error_word = 0;
+    for (int p = 0; p < PORTS; p++)
+      if (release_word[0][p][line_base[0][0]] > error_word)
+        error_word = release_word[0][p][line_base[0][0]];
+    error_word += 24;
+    if (error_word % frame_width[0][0] == 0)
+      error_word++;
+    what = $sformatf("marker error on port %0d at word %0d while tx_clk%0d is stopped in the frame before", port,
+                     error_word, stopped);
+    flags = 32'h1 << (ERR_MARKER + port);
+    if (reset_in_drain) begin
+      what = {what, $sformatf(", then rst_tx%0d_n pulsed", stopped)};
+      flags |= 32'h1 << (ERR_TX_RESET + stopped);
+    end
+    wait_quiet(100.0, 20000.0, what);
+    note(what);
+    for (int p = 0; p < PORTS; p++) begin
+      resync(p);
+      mon_cut[p] = phy_count[0][0];
+      if (barriers_open[p] > 0)
+        pass_barrier(p);
+      push_frame(p, 0, 0, FAULT_NONE, 0);
+      for (int i = 0; i < pix_count[0][0]; i++) begin
+        word = pix_mem[0][p][pix_base[0][0] + i];
+        if (p == port && i == error_word)
+          word[61] = 1'b1;
+        push_word(p, word);
+      end
+      push_barrier(p);
+    end
+    while (mon_pos[stopped] < phy_count[0][0] - line_words[0][0] * 3 / 4 && !mon_stopped[stopped])
+      @(posedge clk_core);
+    tx_run[stopped] = 1'b0;
+    wait_error_bits(32'h1 << (ERR_MARKER + port), 5000.0, value);
+    if (value != 32'h1 << (ERR_MARKER + port))
+      fail($sformatf("%s: ERROR is 0x%08h, expected 0x%08h", what, value, 32'h1 << (ERR_MARKER + port)));
+    #200.0;
+    tx_run[stopped] = 1'b1;
+    if (reset_in_drain) begin
+      #100.0;
+      mon_loose[stopped] = 1'b1;
+      start_reset_watch(stopped);
+      pulse_reset(RST_TX + stopped);
+    end
+    wait_quiet(300.0, 20000.0, what);
+    for (int p = 0; p < PORTS; p++) begin
+      if (reset_in_drain && p == stopped) begin
+        if (mon_pos[p] == phy_count[0][0])
+          fail($sformatf("%s: port %0d sent the whole frame before", what, p));
+      end else if (!mon_loose[p] || mon_stopped[p])
+        fail($sformatf("%s: port %0d sent %0d of the %0d PHY words of the frame before", what, p, mon_pos[p],
+                       phy_count[0][0]));
+      mon_cut[p] = 0;
+    end
+    note($sformatf("PHY words of the aborted frame %0d %0d %0d %0d", mon_loose_words[0], mon_loose_words[1],
+                   mon_loose_words[2], mon_loose_words[3]));
+    if (!reset_in_drain && mon_loose_words[stopped] != 0)
+      fail($sformatf("%s: port %0d sent %0d PHY words of the aborted frame after its clock ran again", what, stopped,
+                     mon_loose_words[stopped]));
+    recover(what);
+    expect_errors(flags, what);
   endtask
 
   // A single 12-pixel line of full-range noise cannot fit its chunk at 8 bpp,

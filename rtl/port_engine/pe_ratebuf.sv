@@ -11,6 +11,7 @@ module pe_ratebuf
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        test_en,
+  input  logic        abort,
   input  logic        frame_start,
   input  logic [10:0] chunk_size,
   input  logic [11:0] slice_height,
@@ -167,7 +168,7 @@ module pe_ratebuf
                  && (stream_complete || (stream_bytes >= mark_target));
 
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n || frame_start) begin
+    if (!rst_core_n || abort || frame_start) begin
       mark <= 1'b0;
     end else begin
       mark <= mark_due;

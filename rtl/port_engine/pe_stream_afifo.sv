@@ -12,7 +12,9 @@ module pe_stream_afifo #(
   input  logic             rd_rst_n,
   input  logic             rd_en,
   output logic             rd_valid,
-  output logic [WIDTH-1:0] rd_data
+  output logic [WIDTH-1:0] rd_data,
+  output logic [2:0]       rd_count,
+  output logic [2:0]       rd_written
 );
 
   logic [WIDTH-1:0] entry_words [4];
@@ -81,6 +83,8 @@ module pe_stream_afifo #(
   // read side
   assign rd_valid = wr_ptr_at_rd != rd_ptr;
   assign rd_data = entry_words[rd_ptr[1:0]];
+  assign rd_count = rd_ptr;
+  assign rd_written = wr_ptr_at_rd;
 
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_n) begin

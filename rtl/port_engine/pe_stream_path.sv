@@ -2,7 +2,9 @@
 // Each slice has its decoder model, entropy coder and rate buffer on clk_core, and the
 // transmitter reads both rate buffers on tx_clk. Line releases and frame descriptors cross
 // to tx_clk beside the rate-buffer pointers, and the link controller resets both sides of
-// every crossing together on an abort, a core reset or a transmit reset.
+// every crossing together on a core reset, a transmit reset or an abort. An abort resets the
+// coding side at once, but the flush waits until the transmitter has sent the frames that
+// the port had finished before the abort.
 module pe_stream_path
   import dsc_pkg::*;
 (
@@ -51,6 +53,18 @@ module pe_stream_path
   logic        link_up;
   logic        stream_rst_n;
   logic        link_busy;
+  logic        flush;
+
+  // abort drain
+  logic        drain;
+  logic        drain_all;
+  logic        drain_drop_last;
+  logic        drain_all_tx;
+  logic        drain_drop_last_tx;
+  logic        drain_done;
+  logic        drain_done_core;
+  logic [2:0]  frames_written;
+  logic [2:0]  frames_begun;
 
   // per slice, [0] slice A and [1] slice B
   logic [1:0]  slice_grp_valid;
@@ -108,7 +122,7 @@ module pe_stream_path
   pe_stream_link u_link (
     .clk_core       (clk_core),
     .rst_core_n     (core_rst_n),
-    .flush          (abort),
+    .flush          (flush),
     .busy           (link_busy),
     .tx_clk         (tx_clk),
     .rst_tx_pin_n   (rst_tx_pin_n),
@@ -118,10 +132,61 @@ module pe_stream_path
     .tx_rst_n       (tx_rst_n)
   );
 
-  assign stream_rst_n = link_up && !abort;
+  assign stream_rst_n = link_up && !abort && !drain;
+
+  // An abort keeps the rate buffers, the release count and the transmitter until the frames
+  // that the port had finished before it are sent. The transmitter is asked to send every
+  // frame whose descriptor it has, or all but the last one if the port was still busy, which
+  // is the aborted frame. Only one of the two requests rises before the flush, so each crosses
+  // as a one-bit count, after the descriptor pointer that it qualifies.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n || !link_up) begin
+      drain_all <= 1'b0;
+      drain_drop_last <= 1'b0;
+    end else if (abort && !drain) begin
+      drain_all <= !busy;
+      drain_drop_last <= busy;
+    end
+  end
+
+  assign drain = drain_all || drain_drop_last;
+  assign flush = drain && drain_done_core && link_up;
+
+  pe_stream_ptr_sync #(
+    .WIDTH (1)
+  ) u_drain_all_sync (
+    .src_clk   (clk_core),
+    .src_rst_n (link_up),
+    .src_count (drain_all),
+    .dst_clk   (tx_clk),
+    .dst_rst_n (tx_rst_n),
+    .dst_count (drain_all_tx)
+  );
+
+  pe_stream_ptr_sync #(
+    .WIDTH (1)
+  ) u_drain_drop_last_sync (
+    .src_clk   (clk_core),
+    .src_rst_n (link_up),
+    .src_count (drain_drop_last),
+    .dst_clk   (tx_clk),
+    .dst_rst_n (tx_rst_n),
+    .dst_count (drain_drop_last_tx)
+  );
+
+  pe_stream_ptr_sync #(
+    .WIDTH (1)
+  ) u_drain_done_sync (
+    .src_clk   (tx_clk),
+    .src_rst_n (tx_rst_n),
+    .src_count (drain_done),
+    .dst_clk   (clk_core),
+    .dst_rst_n (link_up),
+    .dst_count (drain_done_core)
+  );
 
   // frame state towards the chunk scheduler
-  assign stream_idle = link_up && !desc_full && (stream_done == 2'b11) && !frame_open;
+  assign stream_idle = link_up && !drain && !desc_full && (stream_done == 2'b11) && !frame_open;
   assign free_slots_a = free_slots[0];
   assign free_slots_b = free_slots[1];
   assign group_retired = retired[1];
@@ -228,8 +293,9 @@ module pe_stream_path
 
   pe_ratebuf u_rb_a (
     .clk_core          (clk_core),
-    .rst_core_n        (stream_rst_n),
+    .rst_core_n        (link_up),
     .test_en           (test_en),
+    .abort             (abort),
     .frame_start       (frame_start),
     .chunk_size        (cfg_chunk_size),
     .slice_height      (cfg_slice_height),
@@ -261,8 +327,9 @@ module pe_stream_path
 
   pe_ratebuf u_rb_b (
     .clk_core          (clk_core),
-    .rst_core_n        (stream_rst_n),
+    .rst_core_n        (link_up),
     .test_en           (test_en),
+    .abort             (abort),
     .frame_start       (frame_start),
     .chunk_size        (cfg_chunk_size),
     .slice_height      (cfg_slice_height),
@@ -313,7 +380,7 @@ module pe_stream_path
 
   // line releases cross as a count, so none is lost while the PHY is stopped
   always_ff @(posedge clk_core) begin
-    if (!stream_rst_n) begin
+    if (!link_up) begin
       release_count <= '0;
     end else if (release_line) begin
       release_count <= release_count + 8'd1;
@@ -324,7 +391,7 @@ module pe_stream_path
     .WIDTH (8)
   ) u_release_sync (
     .src_clk   (clk_core),
-    .src_rst_n (stream_rst_n),
+    .src_rst_n (link_up),
     .src_count (release_count),
     .dst_clk   (tx_clk),
     .dst_rst_n (tx_rst_n),
@@ -339,7 +406,7 @@ module pe_stream_path
     .src_rst_n (tx_rst_n),
     .src_count (lines_sent),
     .dst_clk   (clk_core),
-    .dst_rst_n (stream_rst_n),
+    .dst_rst_n (link_up),
     .dst_count (lines_sent_core)
   );
 
@@ -347,17 +414,19 @@ module pe_stream_path
   pe_stream_afifo #(
     .WIDTH (23)
   ) u_desc (
-    .wr_clk   (clk_core),
-    .wr_rst_n (stream_rst_n),
-    .test_en  (test_en),
-    .wr_en    (frame_start),
-    .wr_data  ({cfg_slice_height, cfg_chunk_size}),
-    .wr_full  (desc_full),
-    .rd_clk   (tx_clk),
-    .rd_rst_n (tx_rst_n),
-    .rd_en    (desc_pop),
-    .rd_valid (desc_valid),
-    .rd_data  (desc_data)
+    .wr_clk     (clk_core),
+    .wr_rst_n   (link_up),
+    .test_en    (test_en),
+    .wr_en      (frame_start && !abort),
+    .wr_data    ({cfg_slice_height, cfg_chunk_size}),
+    .wr_full    (desc_full),
+    .rd_clk     (tx_clk),
+    .rd_rst_n   (tx_rst_n),
+    .rd_en      (desc_pop),
+    .rd_valid   (desc_valid),
+    .rd_data    (desc_data),
+    .rd_count   (frames_begun),
+    .rd_written (frames_written)
   );
 
   pe_tx u_tx (
@@ -368,6 +437,11 @@ module pe_stream_path
     .desc_chunk_size   (desc_data[10:0]),
     .desc_slice_height (desc_data[22:11]),
     .desc_pop          (desc_pop),
+    .frames_written    (frames_written),
+    .frames_begun      (frames_begun),
+    .drain_all         (drain_all_tx),
+    .drain_drop_last   (drain_drop_last_tx),
+    .drain_done        (drain_done),
     .have_one          (have_one),
     .have_two          (have_two),
     .byte_first        (byte_first),

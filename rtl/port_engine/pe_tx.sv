@@ -4,6 +4,8 @@
 // a lone last byte of an odd chunk marked as well. When the slice whose turn it is has too
 // few bytes, an idle word goes out and the turn stays. A frame's chunk size and line count
 // come with its descriptor, and after its last line both slices drop the rest of their word.
+// After an abort it sends the rest of the frames that the port had finished coding, never
+// begins the aborted frame or stops it at once, and then asks for the flush.
 module pe_tx (
   input  logic        tx_clk,
   input  logic        rst_n,
@@ -12,6 +14,11 @@ module pe_tx (
   input  logic [10:0] desc_chunk_size,
   input  logic [11:0] desc_slice_height,
   output logic        desc_pop,
+  input  logic [2:0]  frames_written,
+  input  logic [2:0]  frames_begun,
+  input  logic        drain_all,
+  input  logic        drain_drop_last,
+  output logic        drain_done,
   input  logic [1:0]  have_one,
   input  logic [1:0]  have_two,
   input  logic [15:0] byte_first,
@@ -38,8 +45,14 @@ module pe_tx (
   logic        chunk_end;
   logic [1:0]  word_bytes;
   logic [17:0] next_word;
+  logic        drain;
+  logic        drain_armed;
+  logic [2:0]  finish_frames;
+  logic        hold_frame;
+  logic        drop_frame;
 
-  assign chunk_start = !in_chunk && (release_count != lines_sent) && (frame_active || desc_valid);
+  assign chunk_start = !in_chunk && (release_count != lines_sent)
+                    && (frame_active ? !drop_frame : desc_valid && !hold_frame);
   assign desc_pop = chunk_start && !frame_active;
   assign one_left = (remain[turn] == 11'd1);
   assign word_ready = in_chunk && (one_left ? have_one[turn] : have_two[turn]);
@@ -63,6 +76,8 @@ module pe_tx (
       line <= '0;
       turn <= 1'b0;
       first <= 1'b0;
+    end else if (drop_frame) begin
+      in_chunk <= 1'b0;
     end else if (chunk_start) begin
       in_chunk <= 1'b1;
       frame_active <= 1'b1;
@@ -82,6 +97,32 @@ module pe_tx (
           frame_active <= 1'b0;
         end
       end
+    end
+  end
+
+  // Abort drain. No descriptor is written once the abort has come, and the descriptor
+  // pointer has passed its synchronizer before the request arrives, so the frames to finish
+  // are counted once, when the request is first seen. hold_frame keeps the aborted frame
+  // from beginning, and drop_frame stops it if it has.
+  assign drain = drain_all || drain_drop_last;
+
+  always_ff @(posedge tx_clk) begin
+    if (!rst_n) begin
+      drain_armed <= 1'b0;
+      hold_frame <= 1'b0;
+      drop_frame <= 1'b0;
+      drain_done <= 1'b0;
+    end else begin
+      drain_armed <= drain;
+      hold_frame <= drain_armed && (frames_begun == finish_frames);
+      drop_frame <= drain_armed && (frames_begun == finish_frames + 3'd1);
+      drain_done <= (hold_frame && !frame_active) || drop_frame;
+    end
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (drain && !drain_armed) begin
+      finish_frames <= frames_written - {2'b00, drain_drop_last};
     end
   end
 
