@@ -2164,8 +2164,9 @@ module hasel_dsc_tb;
 
     first_word_without_sol();
     abort_behind_frame_tail();
-    abort_behind_stopped_tail(1'b0);
-    abort_behind_stopped_tail(1'b1);
+    abort_behind_stopped_tail(3 * line_words[0][0] / 4, 1'b0);
+    abort_behind_stopped_tail(6, 1'b0);
+    abort_behind_stopped_tail(3 * line_words[0][0] / 4, 1'b1);
   endtask
 
   // the repeated frame of the later marker checks, committed once the outputs are quiet
@@ -2270,12 +2271,14 @@ module hasel_dsc_tb;
     expect_errors(32'h1 << (ERR_MARKER + port), what);
   endtask
 
-  // As above, with tx_clk of one port stopped in the last line of the frame before, and the
-  // error some words after the aborted frame's line 0 has been released. The other ports begin
-  // that line before the abort reaches them. The stopped port must send the rest of the frame
-  // before once its clock runs again, and then nothing of the aborted frame. The second time its
-  // transmit reset is pulsed while it sends that rest, which is then lost and flagged.
-  task automatic abort_behind_stopped_tail(logic reset_in_drain);
+  // As above, with tx_clk of one port stopped tail_words before the end of the frame before, and
+  // the error some words after the aborted frame's line 0 has been released. The other ports
+  // begin that line before the abort reaches them. The stopped port must send the rest of the
+  // frame before once its clock runs again, and then nothing of the aborted frame. With a tail
+  // of six words it begins that line before it sees the abort, and must stop it by the twelfth
+  // cycle after its clock runs again. With reset_in_drain its transmit reset is pulsed while it
+  // sends the tail, which is then lost and flagged.
+  task automatic abort_behind_stopped_tail(int tail_words, logic reset_in_drain);
     string what;
     logic [31:0] value;
     logic [31:0] flags;
@@ -2295,8 +2298,8 @@ module hasel_dsc_tb;
     error_word += 24;
     if (error_word % frame_width[0][0] == 0)
       error_word++;
-    what = $sformatf("marker error on port %0d at word %0d while tx_clk%0d is stopped in the frame before", port,
-                     error_word, stopped);
+    what = $sformatf("marker error on port %0d at word %0d while tx_clk%0d is stopped %0d words before the end of the frame before",
+                     port, error_word, stopped, tail_words);
     flags = 32'h1 << (ERR_MARKER + port);
     if (reset_in_drain) begin
       what = {what, $sformatf(", then rst_tx%0d_n pulsed", stopped)};
@@ -2318,7 +2321,7 @@ module hasel_dsc_tb;
       end
       push_barrier(p);
     end
-    while (mon_pos[stopped] < phy_count[0][0] - line_words[0][0] * 3 / 4 && !mon_stopped[stopped])
+    while (mon_pos[stopped] < phy_count[0][0] - tail_words && !mon_stopped[stopped])
       @(posedge clk_core);
     tx_run[stopped] = 1'b0;
     wait_error_bits(32'h1 << (ERR_MARKER + port), 5000.0, value);
@@ -2344,7 +2347,7 @@ module hasel_dsc_tb;
     end
     note($sformatf("PHY words of the aborted frame %0d %0d %0d %0d", mon_loose_words[0], mon_loose_words[1],
                    mon_loose_words[2], mon_loose_words[3]));
-    if (!reset_in_drain && mon_loose_words[stopped] != 0)
+    if (!reset_in_drain && mon_loose_words[stopped] > (tail_words < 12 ? 11 - tail_words : 0))
       fail($sformatf("%s: port %0d sent %0d PHY words of the aborted frame after its clock ran again", what, stopped,
                      mon_loose_words[stopped]));
     recover(what);

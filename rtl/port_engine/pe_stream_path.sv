@@ -63,6 +63,8 @@ module pe_stream_path
   logic        drain_drop_last_tx;
   logic        drain_done;
   logic        drain_done_core;
+  logic [7:0]  lines_unsent;
+  logic        tail_pending;
   logic [2:0]  frames_written;
   logic [2:0]  frames_begun;
 
@@ -150,7 +152,18 @@ module pe_stream_path
   end
 
   assign drain = drain_all || drain_drop_last;
-  assign flush = drain && drain_done_core && link_up;
+
+  // Released lines still to be sent, less those of the frame that the abort drops. Once none
+  // are left the flush starts, in the cycle after the abort at the earliest. The transmitter's
+  // own answer ends the drain as well, which also covers a release that came with no frame.
+  assign lines_unsent = release_count - lines_sent_core
+                      - ((busy || drain_drop_last) ? released_line[7:0] : 8'd0);
+
+  always_ff @(posedge clk_core) begin
+    tail_pending <= (lines_unsent != 8'd0) && !lines_unsent[7];
+  end
+
+  assign flush = drain && (drain_done_core || !tail_pending) && link_up;
 
   pe_stream_ptr_sync #(
     .WIDTH (1)

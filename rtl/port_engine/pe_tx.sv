@@ -103,7 +103,7 @@ module pe_tx (
   // Abort drain. No descriptor is written once the abort has come, and the descriptor
   // pointer has passed its synchronizer before the request arrives, so the frames to finish
   // are counted once, when the request is first seen. hold_frame keeps the aborted frame
-  // from beginning, and drop_frame stops it if it has.
+  // from beginning, and drop_frame stops it if it had begun before.
   assign drain = drain_all || drain_drop_last;
 
   always_ff @(posedge tx_clk) begin
