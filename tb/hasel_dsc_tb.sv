@@ -2541,10 +2541,12 @@ module hasel_dsc_tb;
       reset_in_commit(RST_CORE, 4 * offset);
     end
 
-    // transmit resets against a frame start, and core resets behind other resets, at 12 bpp
+    // transmit resets against a frame start, and core or pixel resets behind other resets and
+    // behind a FIFO overflow, at 12 bpp
     use_case("sweep12");
     tx_reset_meets_start_sweep();
     core_reset_after_sweep();
+    reset_after_overflow_sweep();
     use_case("tiny");
 
     // All together from a random state. The last start is a few transmit cycles of test mode
@@ -2818,6 +2820,71 @@ module hasel_dsc_tb;
     core_reset_after(RST_PIX, 1.0);
     recover("a frame after the core resets");
     expect_errors('0, "a frame after the core resets");
+  endtask
+
+  // A word withdrawn from a full FIFO, then a core or pixel reset delay_ns after the withdrawal,
+  // at its minimum length. Only the overflow port is offered the start of a frame, a few words more
+  // than its FIFO holds, so it keeps the sof at its head, the FIFO fills, and no frame runs.
+  // ERROR[4+p] must be set however soon the reset follows, and no other flag, because the reset
+  // finds no port in a frame. The port discards the words left after the reset.
+  task automatic reset_after_overflow(int which, int port, real delay_ns);
+    string what;
+    int taken;
+    logic held;
+    logic [31:0] flag;
+    logic [31:0] value;
+    logic [31:0] status;
+    what = $sformatf("%s %0.0f ns after a word withdrawn from the full FIFO of port %0d", reset_name(which), delay_ns,
+                     port);
+    flag = 32'h1 << (ERR_FIFO_OVERFLOW + port);
+    wait_quiet(100.0, 20000.0, what);
+    taken = source_accepted[port];
+    if (barriers_open[port] > 0)
+      pass_barrier(port);
+    for (int i = 0; i < 72; i++)
+      push_word(port, pix_mem[0][port][pix_base[0][0] + i]);
+    push_barrier(port);
+    held = 1'b0;
+    for (int t = 0; t < 1000 && !held; t++) begin
+      @(posedge clk_pix);
+      held = pix_valid[port] && !pix_ready[port] && source_accepted[port] - taken >= 64;
+    end
+    if (!held) begin
+      fail($sformatf("%s: FIFO never full, %0d words taken", what, source_accepted[port] - taken));
+      return;
+    end
+
+    // The source drops pix_valid at the falling edge after it sees the refusal.
+    withdraw_port = port;
+    wait (withdraw_port < 0);
+    @(negedge clk_pix);
+    #(delay_ns);
+    note(what);
+    pulse_reset(which);
+    if (which == RST_CORE)
+      wait_send_done(status);
+    wait_error_bits(flag, 1000.0, value);
+    wait_quiet(100.0, 20000.0, what);
+    read_error(value);
+    if (value != flag)
+      fail($sformatf("%s: ERROR 0x%08h, expected 0x%08h", what, value, flag));
+    else
+      note($sformatf("%s: ERROR 0x%08h", what, value));
+    if (value != 0)
+      clear_errors(value);
+  endtask
+
+  // The loss reaches the toggle at the next rising edge of clk_pix, half a pixel cycle after the
+  // withdrawal, and the scheduler two or three core cycles later, about 5 ns in all. The core
+  // resets span that and a little more, and the pixel reset comes before the toggle moves.
+  task automatic reset_after_overflow_sweep();
+    real delays [5];
+    delays = '{0.0, 2.0, 4.0, 6.0, 8.0};
+    foreach (delays[i])
+      reset_after_overflow(RST_CORE, i % PORTS, delays[i]);
+    reset_after_overflow(RST_PIX, 1, 1.0);
+    recover("a frame after the resets behind an overflow");
+    expect_errors('0, "a frame after the resets behind an overflow");
   endtask
 
   // R8: commits near the end of a frame with the ports skewed. Every frame is
