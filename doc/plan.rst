@@ -1392,9 +1392,11 @@ pauses the frame on every port.
 A ``sof`` word that comes early is not popped. The port sees the mismatch at
 its FIFO head, and after the abort the same word starts the next frame.
 
-An aborted port drops its frame in both domains (pipeline, rate buffers,
-release count, transmitter), discards FIFO words until a ``sof`` word is at the
-head, and waits for the next start strobe. No port pops a ``sof`` word until
+An aborted port drops its frame from its pipeline at once, lets its transmitter
+send the lines of the frames that it had finished before the abort, and then
+empties its rate buffers, release count and transmitter in both domains. It
+discards FIFO words until a ``sof`` word is at the head, and waits for the next
+start strobe. No port pops a ``sof`` word until
 all four have one at their FIFO outputs, so an abort near a frame boundary
 never joins two frames and never hangs. A port that had already reached the
 next ``sof`` keeps it, and the ports restart together on it. The chunk
