@@ -645,6 +645,104 @@ not been run.
      - open: the one-cycle output gap needs the top read or the ports
        table corrected, outside this change.
 
+Faults found at the pins after release 1.1
+------------------------------------------
+
+Release 1.1 with the ECO 1 patch was simulated at the block's pins against the
+specification, and six faults were found, three of them hangs. Rows F1 to F6
+give them, F7 and F8 were found while they were mended. Each test below runs
+in one of the bench's twelve runs and was seen to fail on the RTL before its
+mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - ID
+     - Finding
+     - Severity
+     - Action
+     - Check
+     - Status
+   * - F1
+     - A set with a large ``initial_offset`` (8 bpp case, ``release_threshold``
+       6000, ``initial_offset`` 4800) passed the commit check and deadlocked
+       in line 0, since the buffer-fullness term went negative and paid for
+       a release threshold that the rate buffer cannot hold.
+     - serious
+     - The term is floored at zero in ``apb_regs`` and in the model
+       (*Coding algorithm*, Commit check).
+     - ``smoke`` (the set, and one step either side of (A) and (B)); the
+       model's ``sizing``
+     - covered
+   * - F2
+     - A first frame word with ``sof`` and no ``sol`` was never popped, so
+       it started every later frame, which aborted again.
+     - serious
+     - A word that fails the marker check in a frame is popped and dropped,
+       except a ``sof`` word out of place.
+     - ``markers``
+     - covered
+   * - F3
+     - A transmit reset that met the frame start left its port out of the
+       frame, because ``cs_sof_go`` was decided on a ready flag three
+       registers old; no line was released again.
+     - serious
+     - The link reports a start that reaches a stream path held in reset,
+       and the frame is aborted with ``ERROR[12+p]``. Starts wait seven
+       cycles after an abort.
+     - ``resets`` (the reset swept across the start, on the late port too)
+     - covered
+   * - F4
+     - ``ERROR[12+p]`` of a transmit reset in a frame was lost when
+       ``rst_core_n`` followed within the crossing's latency.
+     - serious
+     - The error collection and its crossing reset with ``rst_apb_n``
+       alone, and transmit and pixel resets are judged by the frame state of
+       the cycle in which their pins fell.
+     - ``resets`` (``rst_core_n`` 1 to 36 ns after ``rst_tx0_n``, and after
+       ``rst_pix_n``)
+     - covered
+   * - F5
+     - A slice stream whose last mux word started inside the budget and
+       ended past it was cut by the transmitter without ``ERROR[8+p]``.
+     - serious
+     - ``pe_ssm`` flags a requested word or PAD whose end lies past the
+       budget.
+     - ``markers`` (white 48 x 1 slices at ``bpp16`` 100)
+     - covered
+   * - F6
+     - An abort also dropped the released, unsent lines of the error-free
+       frame before it.
+     - serious
+     - An abort resets the coding side at once; the transmitter sends the
+       lines of the frames finished before it and skips the aborted frame,
+       and only then are the stream crossings flushed.
+     - ``markers`` (abort behind a frame's tail, with ``tx_clk`` stopped in
+       the tail and with a transmit reset in it)
+     - covered
+   * - F7
+     - An input FIFO overflow was lost when a pixel or core reset followed
+       within the crossing's latency, since the overflow toggle reset with
+       the FIFO.
+     - serious
+     - The toggle crossing resets with the error collection.
+     - ``resets`` (``rst_core_n`` 0 to 8 ns after the loss, ``rst_pix_n``
+       1 ns after)
+     - covered
+   * - F8
+     - After ``rst_pix_n`` a port whose FIFO head held a ``sof`` word waits
+       in its start state. If the source then carries on with its frame
+       instead of starting a new one, the port keeps the first such word
+       until every port has a ``sof`` word, and flags a marker error instead
+       of discarding it quietly.
+     - minor
+     - None in the RTL. The specification requires a new frame on every
+       port after a pixel or core reset (*Resets*), and with that the port
+       sees a ``sof`` word again.
+     - none: seen once in a scratch copy of the bench, not a committed test
+     - open
+
 Surviving mutants
 -----------------
 
