@@ -302,7 +302,7 @@ and never while ``tx_clk<p>`` is low, where the PHY samples. After
 ``tx_clk<p>``, one edge after the partition's own pins, since the band's
 output stage adds one cycle. After an abort the transmitter still sends
 every line of the frames that its port had finished before the abort, and
-no word of the frame that the port was in from the twelfth ``tx_clk<p>``
+no word of the frame that the port was in from the sixteenth ``tx_clk<p>``
 cycle after the abort on. It drops every unsent word and released line of
 the aborted frame and sends idle words until the next frame's line 0 is
 released. A testbench therefore compares the PHY words of every frame but

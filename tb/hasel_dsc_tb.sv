@@ -2321,7 +2321,7 @@ module hasel_dsc_tb;
   // the error some words after the aborted frame's line 0 has been released. The other ports
   // begin that line before the abort reaches them. The stopped port must send the rest of the
   // frame before once its clock runs again, and then nothing of the aborted frame. With a tail
-  // of six words it begins that line before it sees the abort, and must stop it by the twelfth
+  // of six words it begins that line before it sees the abort, and must stop it by the sixteenth
   // cycle after its clock runs again. With reset_in_drain its transmit reset is pulsed while it
   // sends the tail, which is then lost and flagged.
   task automatic abort_behind_stopped_tail(int tail_words, logic reset_in_drain);
@@ -2393,7 +2393,7 @@ module hasel_dsc_tb;
     end
     note($sformatf("PHY words of the aborted frame %0d %0d %0d %0d", mon_loose_words[0], mon_loose_words[1],
                    mon_loose_words[2], mon_loose_words[3]));
-    if (!reset_in_drain && mon_loose_words[stopped] > (tail_words < 12 ? 11 - tail_words : 0))
+    if (!reset_in_drain && mon_loose_words[stopped] > (tail_words < 16 ? 15 - tail_words : 0))
       fail($sformatf("%s: port %0d sent %0d PHY words of the aborted frame after its clock ran again", what, stopped,
                      mon_loose_words[stopped]));
     recover(what);

@@ -4,8 +4,8 @@
 // a lone last byte of an odd chunk marked as well. When the slice whose turn it is has too
 // few bytes, an idle word goes out and the turn stays. A frame's chunk size and line count
 // come with its descriptor, and after its last line both slices drop the rest of their word.
-// After an abort it sends the rest of the frames that the port had finished coding, never
-// begins the aborted frame or stops it at once, and then asks for the flush.
+// After an abort it sends the rest of the frames that the port had finished coding, begins
+// no line of the aborted frame, and then asks for the flush.
 module pe_tx (
   input  logic        tx_clk,
   input  logic        rst_n,
@@ -76,8 +76,6 @@ module pe_tx (
       line <= '0;
       turn <= 1'b0;
       first <= 1'b0;
-    end else if (drop_frame) begin
-      in_chunk <= 1'b0;
     end else if (chunk_start) begin
       in_chunk <= 1'b1;
       frame_active <= 1'b1;
@@ -103,7 +101,8 @@ module pe_tx (
   // Abort drain. No descriptor is written once the abort has come, and the descriptor
   // pointer has passed its synchronizer before the request arrives, so the frames to finish
   // are counted once, when the request is first seen. hold_frame keeps the aborted frame
-  // from beginning, and drop_frame stops it if it had begun before.
+  // from beginning, and drop_frame notes that it had begun before, so no further line of it
+  // begins and the flush may start.
   assign drain = drain_all || drain_drop_last;
 
   always_ff @(posedge tx_clk) begin
