@@ -841,3 +841,30 @@ rate-control select (f4b41a4) three of them were drawn afresh.
      - 16 of 20
      - pe_ratebuf.sv:189, pe_quant.sv:382; control: pe_code.sv:324, pe_ingress.sv:206,
        pe_ratebuf.sv:181, pe_quant.sv:382
+
+The mends of F1 to F8 added and changed expressions, so both draws were drawn again. CI drew the
+top's on 6ac2795 and caught 27 of 30 and 19 of 20. Its survivors are below. None of them has a
+new test yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Mutant
+     - Outcome
+   * - pe_stream_ptr_sync.sv:25, ``src_count[2]`` stuck at 0 in the Gray code of rate buffer
+       B's read pointer (top)
+     - not caught, no test yet. The writer decodes a read pointer that is up to three slots
+       off, so a port stops for a full rate buffer a few slots early or late. No run fills a
+       rate buffer to within three slots of full, and the bench does not time ``pix<p>_ready``
+       to the cycle
+   * - reset_sync.sv:22, ``rst_n`` inverted on the ``test_mode`` path of the link's synchronizer
+       of the transmit reset pin (top)
+     - equivalent by argument in functional mode, where ``test_mode`` is 0 and that path is never
+       selected. Only a scan-mode run could show it, and the bench has none
+   * - cfg_bcast.sv:47, ``snapshot_index[4]`` inverted (top)
+     - equivalent by argument, as above
+   * - pe_tx.sv:123, the drain's frame count loaded in every cycle of the drain instead of its
+       first (top, control)
+     - equivalent by argument: no descriptor is written once the abort has come, so
+       ``frames_written`` and the count loaded from it do not change during the drain
