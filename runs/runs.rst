@@ -106,6 +106,10 @@ rel2  hasel_dsc    65018fd  routed, flat    +1.5      0.0       +5.6    0       
 rel2  hasel_dsc    65018fd  sign-off        +1.5      ..        +5.6    ..        0      190,206 core   rel2_hasel_dsc_signoff
 e1a   hasel_dsc    ae3e2a5  ECO 1, routed   +1.5      0.0       +5.6    ..        0      25,296 cells   e1_hasel_dsc_eco1
 e1b   hasel_dsc    5a3fb66  ECO 1, routed   +1.5      0.0       +5.6    ..        0      25,296 cells   e1_hasel_dsc_eco1
+f1    port_engine  6ac2795  placement       -1.7      -6.5      -9.8    ..        ..     72,336 cells   f1_hasel_dsc_signoff
+f1    port_engine  6ac2795  clock trees     +1.1      0.0       +10.0   ..        ..     74,953 cells   f1_hasel_dsc_signoff
+f1    port_engine  6ac2795  global route    -5.8      -44.5     +8.4    0         ..     75,190 cells   f1_hasel_dsc_signoff
+f1    port_engine  6ac2795  routed          -0.5      -0.5      +0.1    0         0      75,190 cells   f1_hasel_dsc_signoff
 ====  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
 
 In r2 the partition's WNS is that of clk_core, and its TNS includes one scan input of the transmit chain
@@ -230,3 +234,8 @@ e1a and e1b take the ERROR_MASK change of ``eco/rtl.patch`` into copies of d1's 
 synthesized netlist with the ECO stage (``make hasel_dsc_eco1``), the second with slew repair. Their
 rows are the top's own final reports at SS, not flat timing. The worst setup and hold are the PHY
 pins, as in d1. e1a left 92 pins over the slew limit at SS, e1b none.
+
+f1 takes the RTL with the mends of design review rows F1 to F7 through ``make -j2 signoff`` from a
+clean clone of 6ac2795. Its partition rows are the flow's own reports. The routed partition meets
+``clk_core`` at SS (+0.2 ps); its WNS, TNS and hold are those of the partition's own 23 ps PHY
+window, which phy_data[15] misses by 0.5 ps of setup (see its record).
