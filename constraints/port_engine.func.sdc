@@ -88,18 +88,12 @@ set_input_delay {*}$transmit -min 0 [get_ports {scan_in[22]}]
 set_output_delay {*}$transmit -max 1482 [get_ports {scan_out[22]}]
 set_output_delay {*}$transmit -min 0 [get_ports {scan_out[22]}]
 
-# PHY outputs against the forwarded clock
-# Data and forwarded clock change on the same rising tx_clk edge, the data from flops and the
-# clock through its inverter chain on the same leaf of the tree, so the check compares them on
-# that edge (the falling edge of fwd_clk at the pin). The partition's window is 23 ps, inside the
-# top's 25 ps: the top adds only wires from the partition's port buffers to its pins, which took
-# 0.6 ps of setup and 2.0 ps of hold of the window on t9 (flat against the partition alone).
+# PHY outputs
+# The top's band samples these pins again on its own tx_clk<p> leaf one cycle later, and times
+# the window against fwd_clk<p> on its own cells, so here they are ordinary transmit outputs.
 set phy_outputs [get_ports {phy_data[*] phy_ctrl[*]}]
-set_output_delay -clock fwd_clk -clock_fall -max -23 $phy_outputs
-set_output_delay -clock fwd_clk -clock_fall -min 23 $phy_outputs
-# The testbench fails any pin move outside the time step of a falling edge of fwd_clk.
-set_multicycle_path 0 -setup -to $phy_outputs
-set_multicycle_path -1 -hold -to $phy_outputs
+set_output_delay {*}$transmit -max 1482 $phy_outputs
+set_output_delay {*}$transmit -min 0 $phy_outputs
 
 # resets
 # Each reset is asserted asynchronously and released through a reset synchronizer in its domain.

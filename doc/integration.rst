@@ -305,16 +305,13 @@ pins).
 Partition leftovers
 ~~~~~~~~~~~~~~~~~~~
 
-The partition is kept exactly as it was signed off, so it still holds release
-1.0's stage. Its own forwarded-clock chain (an INVx1 and an HB3xp67, SLVT)
+The partition still holds release 1.0's output stage. Its own forwarded-clock chain (an INVx1 and an HB3xp67, SLVT)
 and port buffer (a BUFx4f) now drive the partition's ``fwd_clk`` pin, which
 the top leaves open. In the partition's sign-off run these three cells take
 3.7 uW a partition on the workload run (0.01% of its 35.13 mW), counted in
-the block's power. The partition's own window check (23 ps, its share in
-release 1.0) still times its pin flops against that chain, although the
-band now samples those pins again a cycle later, so it only constrains the
-partition more than the block needs. Both go at the partition's next
-revision.
+the block's power. The partition's PHY pins are constrained as ordinary
+``tx_clk`` outputs, since the band samples them again a cycle later, and the
+chain and port buffer stay until the partition's ports change.
 
 Port budgets
 ------------

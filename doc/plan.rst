@@ -1732,8 +1732,9 @@ Budgets
      - input and output delay 5.0 ns
      - constraints
    * - PHY outputs
-     - within 25 ps of ``fwd_clk<p>`` falling at the block pins, and within
-       23 ps at the partition pins, SS and FF (22 ps up to r9)
+     - within 25 ps of ``fwd_clk<p>`` falling at the block pins, SS and FF;
+       at the partition pins ordinary ``tx_clk`` outputs, which the band
+       samples again
      - output stage, constraints
    * - Other ports
      - half the period of their clock

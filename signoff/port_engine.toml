@@ -34,15 +34,6 @@ sdc = ["constraints/port_engine.func.sdc"]
 name = "shift"
 sdc = ["constraints/port_engine.shift.sdc"]
 
-# The partition's own budgets are tighter than the top's, so that the top's wires fit.
-# PHY outputs: 23 ps of the 25 ps window, against the forwarded clock at the pin (the top took
-# 0.6 ps of setup and 2.0 ps of hold of it on t9)
-[[timing.port]]
-name = ["phy*"]
-modes = ["func"]
-output_ns = [0.023, -0.023]
-against = "pin"
-
 # The FIFO's valid is needed in the cycle it arrives and the top drives it from a register, so
 # the partition keeps half the period for it.
 [[timing.port]]
