@@ -12,7 +12,10 @@ The figures below come from the release run rel2 of release 1.1 (commit
 65018fd): both levels built from a clean clone in one build folder by one
 ``make -j2 signoff``, signed off, and measured by the project's checks. Both
 levels end SIGNOFF PASS (run record *rel2: release 1.1*). A figure from
-another run names that run and says why.
+another run names that run and says why. The RTL has since been mended
+(design review, *Faults found at the pins after release 1.1*), and the
+mended design has no signed-off layout yet, so its pins, clocks and budgets
+are given here as rel2 measured them.
 The ports and registers are specified in *Ports and registers*, and the design
 in *Hasel-DSC specification*.
 

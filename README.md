@@ -9,14 +9,19 @@ two rate-buffer macros.
 
 <img src="runs/rel2_hasel_dsc_route.png" width="640" alt="the top with its four partitions after routing, run rel2">
 
-**Release 1.1 is signed off at both levels.** Its figures come from the release run rel2: one
-`make -j2 signoff RUN=rel2 THREADS=8 SIGNOFF_JOBS=6 CHECK_THREADS=4` from a clean clone of
-65018fd with an empty build folder, with no pull or restart while it ran. It gives **SIGNOFF
-PASS at `port_engine` (28 passed) and at `hasel_dsc` (29 passed)**, and every project check
-passes. The release note is in doc/ (*Release notes*, *Release 1.1*), the run record is *rel2:
-release 1.1*, and the release commit is tagged `v1.1`. Every figure below is rel2's unless its
-row names another run and says why. Release 1.0 (tag `v1.0`, run rel1) is the stage before the
-band's output stage and is not signed off at the top.
+**This commit is not signed off.** Release 1.1 (tag `v1.1`, release run rel2) is the last design
+signed off at both levels, with SIGNOFF PASS at `port_engine` (28 passed) and at `hasel_dsc` (29
+passed). Since then the RTL carries the mends of seven faults found at the block's pins, three of
+them hangs, each with a bench test that fails before its mend (the design review, *Faults found
+at the pins after release 1.1*, rows F1 to F7), and the specification says what the mended design
+does. The mended RTL has not yet been signed off as a layout. Run f1 took it (commit 6ac2795)
+through the whole flow: the partition routed with 0 markers and meets `clk_core`, but misses its
+own 23 ps PHY window check, a leftover of release 1.0, by 0.47 ps of setup at SS, and the top
+was still being built when this commit was made. This commit therefore constrains the
+partition's PHY pins as ordinary `tx_clk` outputs, which the top's band samples again and times
+against `fwd_clk<p>` on its own cells; that change has been through placement and early sign-off
+only. The table below is release 1.1's (rel2, RTL of 65018fd) except for the rows under
+*Mended RTL*. Release 1.0 (tag `v1.0`, run rel1) is the stage before the band's output stage.
 
 - **PHY output stage in the top's band.** Each port's 18 pins come from SLVT scan flops in the
   band under its partition, on a leaf of the top's own `tx_clk<p>` tree, and `fwd_clk<p>` from
@@ -73,6 +78,19 @@ routed databases by the release commit's `check-phy-table`, since that table's l
 Figures that rest on the rate buffers', FIFOs' or line buffers' timing views are estimates, since
 those macros have typical views only and are our own behavioural models.
 
+### Mended RTL
+
+| Target | Specification | Measured on the mended RTL |
+|---|---|---|
+| Bench on the RTL | every run, under 40 s | 12 of 12 runs pass at both levels (CI on 6ac2795): 36.2 s at the top and 37.3 s at the partition on 5 cores beside run f1, 20 to 22 s on a lighter load |
+| Sustained pixel rate, slowest port | 510 Mpx/s | 510 Mpx/s (workload run) |
+| Coverage, lines / branches | 90% / 90% | partition 99.4% / 99.1%, top 99.5% / 99.3% (CI on 6ac2795) |
+| Mutants, top-level draw | 85% of 30, 70% of 20 control | 27 of 30 (90.0%), 19 of 20 (CI on 6ac2795) |
+| Partition cells (synthesis) | 84,000 at most | 73,585 with buffers and ties (f1) |
+| Partition, routed (f1) | setup and hold 0 | 75,190 cells, 57% utilization, SLVT 18.4%, 0 router markers; `clk_core` +0.24 ps of setup at SS; its own 23 ps PHY window -0.47 ps of setup on `phy_data[15]` and +0.06 ps of hold on `phy_data[8]` at SS (the flow's final reports) |
+| Partition sign-off (f1) | SIGNOFF PASS | PARTITION_SIGNOFF |
+| Top (f1) | SIGNOFF PASS | TOP_STATE |
+
 ## Closed
 
 - Specification in doc/: the plan, *Ports and registers*, *Coding algorithm* with the derivation
@@ -80,6 +98,12 @@ those macros have typical views only and are our own behavioural models.
   notes, the design review tables (the architecture, and the output stage's redesign), and the
   frozen outlines with every later RTL change and its reason.
 - Python reference model with an independent decoder; testbench vectors generated from it.
+- The mends of the faults F1 to F7 (*Faults found at the pins after release 1.1*): the commit
+  check with the buffer fullness floored at zero, marker errors popped, a transmit reset that
+  meets a frame start reported, flags from the core and the FIFOs kept through a core or pixel
+  reset, a slice stream's last word judged by its end, and an abort that sends the frames
+  finished before it. Each has a bench test, first seen to fail on the RTL before its mend, and
+  the specification and *Coding algorithm* say what the mended design does.
 - Full RTL of both levels behind wrappers for SRAMs, clock gates and synchronizers, with scan ports
   for 23 chains a partition and 104 at the top.
 - Self-checking top-level testbench: twelve runs covering every serious review finding; both
@@ -110,47 +134,55 @@ those macros have typical views only and are our own behavioural models.
 
 ## Open
 
-signoff/pending is empty: every item that the sign-off command judges passes in rel2.
+signoff/pending is empty: every item that the sign-off command judges passes in rel2 (release
+1.1). The mended RTL has no sign-off run that passes yet.
 
+- **The mended RTL as a layout.** f1 (6ac2795) misses the partition's own 23 ps PHY window
+  check (above; the run record is *f1*). Its worst setup and worst hold fall on different pins,
+  so no shift of the forwarded clock fixes both. This commit drops that check: the partition's
+  PHY pins are ordinary `tx_clk` outputs in its constraints and sign-off budgets, as the band
+  stage intended, and the window stays the top's, against `fwd_clk<p>` at the block pins. The
+  change was run through the partition's placement with the CI settings (early sign-off and the
+  floorplan check pass), not through routing. Next: one `make -j2 signoff` of both levels from
+  this commit, then the README's table from that run.
+- **F8.** After `rst_pix_n`, a port that held a `sof` word at its head and whose source carries
+  on with its frame instead of starting a new one keeps the first such word until every port has
+  a `sof` word, and flags a marker error. The specification requires a new frame on every port
+  after a pixel or core reset; no RTL change and no committed test.
+- **Mutant survivors of the mended RTL.** The top's draw on 6ac2795 passes its bars (27 of 30,
+  19 of 20), but its Gray-pointer survivor (`pe_stream_ptr_sync.sv:25`) has no test yet, and
+  PARTITION_MUTANTS (design review, *Surviving mutants*).
+- **Bench time.** On 5 cores beside a layout run the twelve runs took 36.2 s at the top and 37.3 s
+  at the partition, close to the 40 s limit.
+- **Unit bench.** `tests/unit/top/run.sh` fails: `top_ctrl_tb` no longer builds since the
+  parameter broadcast's ports changed (12c0179). The other two unit benches pass. It is not part
+  of CI or sign-off.
 - **B7's margin.** The design review asks 2 ps a side of the window; rel2 gives +1.5 ps of
   setup at SS (port 3) and +5.6 ps of hold. The release keeps it, for the reason that the
   release note gives. Derived from the stage's delays and timed flat on rel2's routed databases
   (`make trial-forwarded`), INVx1 as the band's chain inverter would leave at least +3.4 / +2.9
   ps at SS and +7.3 / +10.0 ps at FF; it needs its own routed run and sign-off.
 - **Partition leftovers.** The partition keeps release 1.0's own forwarded-clock chain and port
-  buffer, which now drive an open pin (3.7 uW a partition), and its own 23 ps window check,
-  which times pins that the band samples again. Both go at the partition's next revision.
+  buffer, which drive an open pin (3.7 uW a partition in rel2), until its ports change.
 - **Not run.** A build with `ECO=0`.
 - **Not done.** The coding is not checked against the VESA C model, which is not on this machine.
-  `.ci/run` passed 10 of 10 steps in 1698 s from a clean clone of debb3af (whose files the
-  release commit changes only in doc/, runs/ and this README), on 5 cores beside rel2; it was not
-  run again on the release commit. The bench's twelve runs took 37.4 s in rel2's top run on a loaded machine, close to the 40 s
-  limit.
+  `.ci/run` passed 10 of 10 steps in 1896 s from a clean clone of 6ac2795 on 5 cores beside f1.
+  This commit changes the partition's constraints and sign-off budgets after that; of the CI
+  steps that read them, the partition's flow through placement, its early sign-off and the
+  floorplan check with its failing case were run again and pass.
   The DRC deck runs on a fifth of each die's windows, and markers in the rules that stock
   blocks break too (14 at the partition, 18 at the top) are not judged.
 
-## After release 1.1: ECO 1 (in development)
+## ECO 1, outside the build
 
-Release 1.2 is to add an error mask and an error summary (`ERROR_MASK` at 0x010, `STATUS[3]`;
-*Ports and registers*, Registers) as a functional ECO on release 1.1's routed top, with the frozen
-RTL and flow left as they are. What stands on this commit, none of it part of release 1.1:
-
-- The RTL and testbench changes as patches in eco/, and `eco/apply.sh`, which makes the patched
-  copy and stops if a patch does not apply (seen to fail on a changed context line). On the
-  patched copy the bench's twelve runs pass and `workload` measures 510 Mpx/s; the new checks
-  fail on the unpatched RTL; 60 hand mutants of the change are all killed. This is not the
-  sign-off's mutant draw, which has not been run on the changed top.
-- One review of the change from the specification and the change alone, findings E1 to E15 in
-  the design review with the test that covers each (the two about the later sign-off stay open).
-- The ECO stage (`flow/hasel_dsc/eco1.tcl`, `flow/hasel_dsc/eco1_compare.tcl`, make targets
-  `hasel_dsc_eco1-synth`, `hasel_dsc_eco1`, `hasel_dsc_eco1-reports`, `hasel_dsc_eco1-gds`) and a
-  draft `signoff/hasel_dsc_eco1.toml`. Development run e1 (run record *e1*) took the change into
-  copies of d1's routed top: 483 cells added, 199 removed, 1 moved, 922 nets rerouted, 0 router
-  markers, every clock but `pclk` within 1.5 ps of d1; its `frozen` item passed. The changed
-  top's whole sign-off, its project checks and the CI lanes were not run, `make signoff` does not
-  build the ECO yet, and there is no release 1.2 and no tag `v1.2`.
-- The patched bench adds about 18 us of simulated time to the twelve runs (326 to 344 us), so
-  the bench's 40 s limit is closer on a loaded machine.
+The error mask and error summary (`ERROR_MASK` at 0x010, `STATUS[3]`; *Ports and registers*,
+Registers) stay a patch. `eco/rtl.patch` and `eco/tb.patch` with `eco/apply.sh` make the patched
+copy, and still apply to the mended RTL at this commit. The ECO stage on release 1.1's routed top
+(`eco/eco1.mk`, `flow/hasel_dsc/eco1.tcl`, `flow/hasel_dsc/eco1_compare.tcl`,
+`designs/hasel_dsc_eco1.json`, `signoff/hasel_dsc_eco1.toml`) runs at commit a238028, where
+`make hasel_dsc_eco1` built development run e1 on copies of d1's top (run record *e1*: 483 cells
+added, 199 removed, 0 router markers). It is part of neither `make signoff` nor CI, and the
+changed top was never signed off.
 
 ## Using it
 
