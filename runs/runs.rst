@@ -110,6 +110,9 @@ f1    port_engine  6ac2795  placement       -1.7      -6.5      -9.8    ..      
 f1    port_engine  6ac2795  clock trees     +1.1      0.0       +10.0   ..        ..     74,953 cells   f1_hasel_dsc_signoff
 f1    port_engine  6ac2795  global route    -5.8      -44.5     +8.4    0         ..     75,190 cells   f1_hasel_dsc_signoff
 f1    port_engine  6ac2795  routed          -0.5      -0.5      +0.1    0         0      75,190 cells   f1_hasel_dsc_signoff
+f1    port_engine  6ac2795  sign-off        -0.5      ..        -2.0    ..        0      21,181 core    f1_hasel_dsc_signoff
+f1    hasel_dsc    6ac2795  clock trees     +109.5    0.0       +8.6    ..        ..     ..             f1_hasel_dsc_signoff
+f1    hasel_dsc    6ac2795  global route    +134.2    0.0       +9.1    ..        ..     ..             f1_hasel_dsc_signoff
 ====  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
 
 In r2 the partition's WNS is that of clk_core, and its TNS includes one scan input of the transmit chain
@@ -238,4 +241,6 @@ pins, as in d1. e1a left 92 pins over the slew limit at SS, e1b none.
 f1 takes the RTL with the mends of design review rows F1 to F7 through ``make -j2 signoff`` from a
 clean clone of 6ac2795. Its partition rows are the flow's own reports. The routed partition meets
 ``clk_core`` at SS (+0.2 ps); its WNS, TNS and hold are those of the partition's own 23 ps PHY
-window, which phy_data[15] misses by 0.5 ps of setup (see its record).
+window, which phy_data[15] misses by 0.5 ps of setup (see its record). Its sign-off row gives the worst
+setup (that window) and hold (a scan hop at FF) of the items that had ended. The top's rows are the
+flow's own reports at SS.

@@ -88,8 +88,8 @@ those macros have typical views only and are our own behavioural models.
 | Mutants, top-level draw | 85% of 30, 70% of 20 control | 27 of 30 (90.0%), 19 of 20 (CI on 6ac2795) |
 | Partition cells (synthesis) | 84,000 at most | 73,585 with buffers and ties (f1) |
 | Partition, routed (f1) | setup and hold 0 | 75,190 cells, 57% utilization, SLVT 18.4%, 0 router markers; `clk_core` +0.24 ps of setup at SS; its own 23 ps PHY window -0.47 ps of setup on `phy_data[15]` and +0.06 ps of hold on `phy_data[8]` at SS (the flow's final reports) |
-| Partition sign-off (f1) | SIGNOFF PASS | PARTITION_SIGNOFF |
-| Top (f1) | SIGNOFF PASS | TOP_STATE |
+| Partition sign-off (f1) | SIGNOFF PASS | not finished when this commit was made; of the items done, `slack` fails (the partition's own PHY window -0.47 ps of setup at SS; two scan hops -2.0 and -0.8 ps of hold at FF) and `clocks` fails (clock-pin slew 63.6 ps at TT on 18 of 13,007 pins, the entropy coder's record flops); lock, size, structure, placement, grid, crossings, design, equiv, LVS, macros, bench, routing, coverage, electrical, parasitics, corners, power, exceptions, constrained, sdc, IR, DRC, rtl and gatesim pass |
+| Top (f1) | SIGNOFF PASS | routed with the f1 partition's views when this commit was made, its ECO rounds running: +134.2 ps of setup and +9.1 ps of hold at global route (the flow's reports at SS); not signed off |
 
 ## Closed
 
@@ -143,15 +143,20 @@ signoff/pending is empty: every item that the sign-off command judges passes in 
   PHY pins are ordinary `tx_clk` outputs in its constraints and sign-off budgets, as the band
   stage intended, and the window stays the top's, against `fwd_clk<p>` at the block pins. The
   change was run through the partition's placement with the CI settings (early sign-off and the
-  floorplan check pass), not through routing. Next: one `make -j2 signoff` of both levels from
-  this commit, then the README's table from that run.
+  floorplan check pass), not through routing. f1's partition sign-off also finds two scan hops
+  into clock-gated pixel buffers 2.0 and 0.8 ps short of hold at FF in shift mode: they lost
+  about 12 ps after global route, and the partition's flow has no hold repair after detailed
+  routing. Its clock pins also reach 63.6 ps of slew at TT on 18 leaf pins of the entropy
+  coder's record flops, over the 60 ps limit (rel2: 56.6 ps). Next: a hold repair on the routed
+  partition and the leaf slew, then one `make -j2 signoff` of both levels, then the README's
+  table from that run.
 - **F8.** After `rst_pix_n`, a port that held a `sof` word at its head and whose source carries
   on with its frame instead of starting a new one keeps the first such word until every port has
   a `sof` word, and flags a marker error. The specification requires a new frame on every port
   after a pixel or core reset; no RTL change and no committed test.
 - **Mutant survivors of the mended RTL.** The top's draw on 6ac2795 passes its bars (27 of 30,
-  19 of 20), but its Gray-pointer survivor (`pe_stream_ptr_sync.sv:25`) has no test yet, and
-  PARTITION_MUTANTS (design review, *Surviving mutants*).
+  19 of 20), but its Gray-pointer survivor (`pe_stream_ptr_sync.sv:25`) has no test yet (design
+  review, *Surviving mutants*). The partition's draw on the mended RTL had not finished.
 - **Bench time.** On 5 cores beside a layout run the twelve runs took 36.2 s at the top and 37.3 s
   at the partition, close to the 40 s limit.
 - **Unit bench.** `tests/unit/top/run.sh` fails: `top_ctrl_tb` no longer builds since the
