@@ -83,7 +83,7 @@ Hold after detailed routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Global route left every hold path at least +10.0 ps at FF (the flow's margin). The partition's
-sign-off finds two misses at FF in shift mode, on scan hops from ``u_code/u_predict/sad[0]`` into
+sign-off finds two misses at FF in both modes, on scan hops from ``u_code/u_predict/sad[0]`` into
 pixel buffers behind a clock gate (-2.0 ps at
 ``u_code/g_buffer_slice[1].g_buffer_slot[5].g_buffer_pixel[0].pixel_q[7]``, -0.8 ps at
 ``g_buffer_slice[0].g_buffer_slot[1].g_buffer_pixel[2].pixel_q[6]``)::

@@ -144,7 +144,7 @@ signoff/pending is empty: every item that the sign-off command judges passes in 
   stage intended, and the window stays the top's, against `fwd_clk<p>` at the block pins. The
   change was run through the partition's placement with the CI settings (early sign-off and the
   floorplan check pass), not through routing. f1's partition sign-off also finds two scan hops
-  into clock-gated pixel buffers 2.0 and 0.8 ps short of hold at FF in shift mode: they lost
+  into clock-gated pixel buffers 2.0 and 0.8 ps short of hold at FF in both modes: they lost
   about 12 ps after global route, and the partition's flow has no hold repair after detailed
   routing. Its clock pins also reach 63.6 ps of slew at TT on 18 leaf pins of the entropy
   coder's record flops, over the 60 ps limit (rel2: 56.6 ps). Next: a hold repair on the routed
