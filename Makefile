@@ -21,7 +21,7 @@ export FLOW_HOME THREADS FLOW_CI
 LEVEL_STAGES := synth floorplan pdn place cts groute droute final reports gds views
 .PHONY: all trial-band band-timing check-window synth floorplan place cts route final views \
         $(foreach stage,$(LEVEL_STAGES),port_engine-$(stage) hasel_dsc-$(stage)) \
-        hasel_dsc-eco signoff signoff-design signoff-early check-floorplan check-floorplan-top ci clean FORCE
+        port_engine-eco hasel_dsc-eco signoff signoff-design signoff-early check-floorplan check-floorplan-top ci clean FORCE
 
 all: views
 
@@ -204,32 +204,44 @@ $(PE)/repair.md5: STAMP_INPUTS = $(PE)/7_droute.odb $(OPEN) flow/port_engine/rou
 $(PE)/repair.md5: $(PE)/7_droute.odb
 $(PE)/7_repair.odb: $(PE)/repair.md5
 	$(call stage,port_engine,$(PE)/7_droute.odb,$@,flow/port_engine/route_repair.tcl)
+
 port_engine-repair: $(PE)/7_repair.odb
 
-$(eval $(call routed_stages,port_engine,$(PE),,$(PE)/7_repair.odb))
-
-# top: hold and slew ECO rounds on the routed database, ahead of the final stage
-# Round 1 reads the routed database and round n the one before. A round whose input has no hold,
-# slew or capacitance miss passes it on unchanged, so ECO bounds the rounds and the final stage
-# reads the last one. ECO=0 leaves the stage out. At most six rounds can be asked for.
-ECO ?= 3
-ECO_ROUNDS := $(wordlist 1,$(ECO),1 2 3 4 5 6)
+# ECO rounds on a routed database, ahead of the final stage: hold at both levels, and at the top
+# slew, capacitance and the clock groups' balance
+# Round 1 reads the routed database and round n the one before. A round whose input has nothing
+# to repair passes it on unchanged, so a fixed number of rounds bounds them and the final stage
+# reads the last one. PE_ECO and ECO give each level's number of rounds, at most six; 0 leaves
+# the stage out. Each round's first session extracts its input's parasitics, on which the second
+# one repairs.
 eco_name = 7_eco$(filter-out 1,$(1))
-eco_input = $(if $(filter 1,$(1)),$(TOP)/7_droute.odb,$(TOP)/$(call eco_name,$(word $(1),0 1 2 3 4 5)).odb)
-TOP_ROUTED := $(if $(ECO_ROUNDS),$(TOP)/$(call eco_name,$(lastword $(ECO_ROUNDS))).odb,$(TOP)/7_droute.odb)
-$(eval $(call routed_stages,hasel_dsc,$(TOP),$(PE_VIEWS) flow/trunk.tcl flow/hasel_dsc/band.tcl,$(TOP_ROUTED)))
-
-# one round: its number
-# The first session extracts the input's parasitics, on which the second one repairs.
-ECO_INPUTS := $(OPEN) flow/settings.tcl flow/clocks.tcl flow/outstage.tcl flow/trunk.tcl flow/hasel_dsc/band.tcl flow/hasel_dsc/eco.tcl constraints/hasel_dsc.func.sdc $(PE_VIEWS)
+# routed rounds' databases: LEVEL folder, first input, number of rounds
+eco_input = $(if $(filter 1,$(3)),$(2),$(1)/$(call eco_name,$(word $(3),0 1 2 3 4 5)).odb)
+eco_last = $(if $(3),$(1)/$(call eco_name,$(lastword $(wordlist 1,$(3),1 2 3 4 5 6))).odb,$(2))
+# one round: level, folder, first input, round number, script and other inputs
 define eco_round
-$(TOP)/$(subst 7_,,$(call eco_name,$(1))).md5: STAMP_INPUTS = $(call eco_input,$(1)) $(ECO_INPUTS)
-$(TOP)/$(subst 7_,,$(call eco_name,$(1))).md5: $(call eco_input,$(1))
-$(TOP)/$(call eco_name,$(1)).odb: $(TOP)/$(subst 7_,,$(call eco_name,$(1))).md5
-	$$(call stage,hasel_dsc,$(call eco_input,$(1)),$(TOP)/$(call eco_name,$(1))_parasitics.spef,flow/hasel_dsc/eco.tcl)
-	$$(call stage,hasel_dsc,$(call eco_input,$(1)),$$@,flow/hasel_dsc/eco.tcl)
+$(2)/$(subst 7_,,$(call eco_name,$(4))).md5: STAMP_INPUTS = $(call eco_input,$(2),$(3),$(4)) $(5)
+$(2)/$(subst 7_,,$(call eco_name,$(4))).md5: $(call eco_input,$(2),$(3),$(4))
+$(2)/$(call eco_name,$(4)).odb: $(2)/$(subst 7_,,$(call eco_name,$(4))).md5
+	$$(call stage,$(1),$(call eco_input,$(2),$(3),$(4)),$(2)/$(call eco_name,$(4))_parasitics.spef,flow/$(1)/eco.tcl)
+	$$(call stage,$(1),$(call eco_input,$(2),$(3),$(4)),$$@,flow/$(1)/eco.tcl)
 endef
-$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round))))
+
+PE_ECO ?= 1
+PE_ECO_INPUTS := $(OPEN) flow/settings.tcl flow/eco_route.tcl flow/port_engine/eco.tcl constraints/port_engine.func.sdc
+PE_ROUTED := $(call eco_last,$(PE),$(PE)/7_repair.odb,$(filter-out 0,$(PE_ECO)))
+$(foreach round,$(wordlist 1,$(PE_ECO),1 2 3 4 5 6),$(eval $(call eco_round,port_engine,$(PE),$(PE)/7_repair.odb,$(round),$(PE_ECO_INPUTS))))
+port_engine-eco: $(PE_ROUTED)
+
+$(eval $(call routed_stages,port_engine,$(PE),,$(PE_ROUTED)))
+
+# top
+ECO ?= 3
+ECO_INPUTS := $(OPEN) flow/settings.tcl flow/clocks.tcl flow/outstage.tcl flow/trunk.tcl flow/hasel_dsc/band.tcl \
+              flow/eco_route.tcl flow/hasel_dsc/eco.tcl constraints/hasel_dsc.func.sdc $(PE_VIEWS)
+TOP_ROUTED := $(call eco_last,$(TOP),$(TOP)/7_droute.odb,$(filter-out 0,$(ECO)))
+$(eval $(call routed_stages,hasel_dsc,$(TOP),$(PE_VIEWS) flow/trunk.tcl flow/hasel_dsc/band.tcl,$(TOP_ROUTED)))
+$(foreach round,$(wordlist 1,$(ECO),1 2 3 4 5 6),$(eval $(call eco_round,hasel_dsc,$(TOP),$(TOP)/7_droute.odb,$(round),$(ECO_INPUTS))))
 
 hasel_dsc-eco: $(TOP_ROUTED)
 

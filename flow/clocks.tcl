@@ -495,6 +495,25 @@ set core_trim_regions {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L 
 set core_trim_buffers {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL}
 set core_trim_gates {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 
+# The trim makes a cell weaker only while the clock slew at the pins that it drives stays within
+# this bound (ps, at SS on placement estimates). On f1 the trim took two entropy-coder gate copies
+# of 9 registers each to ICGx1: 93 ps at SS on placement estimates, 99 ps routed, and 63.6 ps at
+# TT against the clock slew limit of 60 ps. The other copies that it took to ICGx1 estimated 81 ps
+# and less, and routed at 50 ps and less at TT.
+set core_trim_slew 80.0
+
+# worst slew at the input pins on a tree cell's output net
+proc core_sink_slew {inst} {
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  set worst 0.0
+  foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
 # mean arrival of the registers below a tree cell, through leaf drivers
 proc core_cell_mean {inst} {
   set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
@@ -516,7 +535,7 @@ proc core_cell_mean {inst} {
 # This takes out what the sizing by count left: the spread of the regions' loads and of the
 # leaves' wires.
 proc trim_core_tree {passes tolerance} {
-  global core_trim_regions core_trim_buffers core_trim_gates
+  global core_trim_regions core_trim_buffers core_trim_gates core_trim_slew
   set block [ord::get_db_block]
   set_propagated_clock [get_clocks clk_core]
   foreach level {region leaf} {
@@ -533,6 +552,7 @@ proc trim_core_tree {passes tolerance} {
       set means [lsort -real [lmap cell $cells { lindex $cell 1 }]]
       set target [lindex $means [expr {[llength $means] / 2}]]
       set changed 0
+      set held 0
       foreach cell $cells {
         lassign $cell inst mean
         set master [[$inst getMaster] getName]
@@ -553,10 +573,17 @@ proc trim_core_tree {passes tolerance} {
           continue
         }
         $inst swapMaster [[ord::get_db] findMaster [lindex $ladder $step]]
+        # A cell made weaker keeps its step only while its registers' clock slew stays within
+        # the bound; else it goes back.
+        if {[lsearch $ladder $master] > $step && [core_sink_slew $inst] > $core_trim_slew} {
+          $inst swapMaster [[ord::get_db] findMaster $master]
+          incr held
+          continue
+        }
         incr changed
       }
-      puts [format "clocks: %s trim pass %d, %.1f to %.1f ps around %.1f, %d resized" $level $pass \
-        [lindex $means 0] [lindex $means end] $target $changed]
+      puts [format "clocks: %s trim pass %d, %.1f to %.1f ps around %.1f, %d resized, %d held by slew" \
+        $level $pass [lindex $means 0] [lindex $means end] $target $changed $held]
       if {!$changed} break
     }
   }

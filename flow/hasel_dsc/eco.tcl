@@ -46,25 +46,8 @@ set report_dir $run_dir/$level/reports
 file mkdir $report_dir
 set report_prefix $report_dir/$round
 
-# cell and place of every instance, and the pins of every net
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set pins_before([$net getName]) [net_pins $net]
-}
+source flow/eco_route.tcl
+eco_snapshot
 
 # clk_core groups of the top's registers
 # The tree stage brings the mean register arrival of each group (the trees below
@@ -122,24 +105,6 @@ if {$worst_hold >= 0 && $slew_misses == 0 && $capacitance_misses == 0 && ![lleng
   file mtime $output [clock seconds]
   puts "eco: nothing to repair, input passed on as $output"
   exit
-}
-
-# Detailed placement that moves only the cells added or resized since the snapshot
-proc place_new_cells {} {
-  global before
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
 }
 
 global_route -start_incremental
@@ -290,86 +255,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 place_new_cells
 check_placement -verbose
 
-# wires of the nets whose pins changed or whose cells moved
-set touched {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set changed [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set old $before([$inst getName])
-      if {[lindex $old 0] ne [[$inst getMaster] getName] || [lindex $old 1] ne [$inst getLocation]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {!$changed} continue
-  lappend touched $name
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [llength $touched] nets to route again"
-
-# The router can stop on a pin without access point of an untouched cell beside a new one
-# (DRT-1231 on c1, at a flop's SI next to the round's buffers). The nets of every cell within
-# 1 um of a new, resized or moved one lose their wires as well, and after such a stop the
-# route runs again with that reach widened.
-proc clear_neighbours {reach} {
-  global before
-  set block [ord::get_db_block]
-  set margin [ord::microns_to_dbu $reach]
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![info exists before($name)] || $before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      lappend changed [$inst getBBox]
-    }
-  }
-  set cleared 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set near 0
-    foreach other $changed {
-      if {[$box xMin] < [$other xMax] + $margin && [$box xMax] > [$other xMin] - $margin &&
-          [$box yMin] < [$other yMax] + $margin && [$box yMax] > [$other yMin] - $margin} {
-        set near 1
-        break
-      }
-    }
-    if {!$near} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-      }
-    }
-  }
-  puts "eco: [llength $changed] cells changed, $cleared nets within $reach um of them cleared"
-}
-clear_neighbours 1.0
-global_route -end_incremental -congestion_report_file ${report_prefix}_congestion.rpt
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc ${report_prefix}_drc.rpt -drc_report_iter_step 10 -verbose 1} message]} break
-  if {$attempt >= 3 || ![string match *DRT-1231* $message]} { error $message }
-  global_route -start_incremental
-  clear_neighbours [expr {2.0 * $attempt}]
-  global_route -end_incremental
-}
-check_antennas -report_file ${report_prefix}_antennas.txt
-
-set markers [detailed_route_num_drvs]
-puts "eco: $markers markers left"
-if {$markers > 0} {
-  write_db $output.unchecked
-  error "eco: $markers routing markers left, see ${report_prefix}_drc.rpt"
-}
+eco_route $report_prefix $output
 
 # fill, supplies and checks
 set fillers {}
