@@ -18,6 +18,8 @@ module top_ctrl_tb;
   logic rst_cfg_pclk_n;
   logic rst_cfg_core_n;
   logic rst_fifo_core_n;
+  logic rst_error_core_n;
+  logic rst_pix_core_n;
 
   logic [11:0] apb_paddr = '0;
   logic        apb_psel = 1'b0;
@@ -37,6 +39,7 @@ module top_ctrl_tb;
   logic        commit_flag;
   logic        cfg_wr_valid;
   logic [5:0]  cfg_wr_addr;
+  logic [18:0] cfg_wr_bits;
   logic [31:0] cfg_wr_data;
   logic        set_valid;
   logic        broadcast_busy;
@@ -66,6 +69,8 @@ module top_ctrl_tb;
   reset_sync u_rst_cfg_pclk (.clk(pclk), .rst_n(rst_apb_pin_n & rst_core_pin_n), .test_mode(1'b0), .rst_sync_n(rst_cfg_pclk_n));
   reset_sync u_rst_cfg_core (.clk(clk_core), .rst_n(rst_apb_pin_n & rst_core_pin_n), .test_mode(1'b0), .rst_sync_n(rst_cfg_core_n));
   reset_sync u_rst_fifo_core (.clk(clk_core), .rst_n(rst_pix_pin_n & rst_core_pin_n), .test_mode(1'b0), .rst_sync_n(rst_fifo_core_n));
+  reset_sync u_rst_error_core (.clk(clk_core), .rst_n(rst_apb_pin_n), .test_mode(1'b0), .rst_sync_n(rst_error_core_n));
+  reset_sync u_rst_pix_core (.clk(clk_core), .rst_n(rst_pix_pin_n), .test_mode(1'b0), .rst_sync_n(rst_pix_core_n));
 
   chunk_sched u_chunk_sched (
     .clk            (clk_core),
@@ -85,7 +90,8 @@ module top_ctrl_tb;
     .port_busy      (port_busy),
     .fifo_overflow  (fifo_overflow),
     .fifo_rst_n     (rst_fifo_core_n),
-    .error_rst_n    (rst_cfg_core_n),
+    .pix_rst_n      (rst_pix_core_n),
+    .error_rst_n    (rst_error_core_n),
     .error_valid    (core_error_valid),
     .error_bits     (core_error_bits),
     .error_ready    (core_error_ready)
@@ -93,12 +99,12 @@ module top_ctrl_tb;
 
   sync_handshake #(.WIDTH(18)) u_error_sync (
     .src_clk   (clk_core),
-    .src_rst_n (rst_cfg_core_n),
+    .src_rst_n (rst_error_core_n),
     .src_valid (core_error_valid),
     .src_ready (core_error_ready),
     .src_data  (core_error_bits),
     .dst_clk   (pclk),
-    .dst_rst_n (rst_cfg_pclk_n),
+    .dst_rst_n (rst_apb_sync_n),
     .dst_valid (apb_error_valid),
     .dst_data  (apb_error_bits)
   );
@@ -141,10 +147,12 @@ module top_ctrl_tb;
     .rst_core_n     (rst_cfg_core_n),
     .cfg_wr_valid   (cfg_wr_valid),
     .cfg_wr_addr    (cfg_wr_addr),
-    .cfg_wr_data    (cfg_wr_data),
+    .cfg_wr_bits    (cfg_wr_bits),
     .set_valid      (set_valid),
     .broadcast_busy (broadcast_busy)
   );
+
+  assign cfg_wr_data = {10'd0, cfg_wr_bits[18:13], 3'd0, cfg_wr_bits[12:0]};
 
   int errors = 0;
 
@@ -262,6 +270,7 @@ module top_ctrl_tb;
     set_words[CFG_INITIAL_XMIT_DELAY] = $urandom_range(0, 128);
     set_words[CFG_RELEASE_THRESHOLD] = $urandom_range(0, 1280);
     set_words[CFG_INITIAL_OFFSET] = $urandom_range(1024, 8191);
+    set_words[CFG_QP_CTRL] = ($urandom_range(0, 19) << 8) | $urandom_range(0, 19);
     threshold = 0;
     for (int k = 0; k < 14; k++) begin
       threshold = threshold + $urandom_range(0, 18);
