@@ -557,6 +557,16 @@ module top_ctrl_tb;
     wait_commit_idle();
     expect_read(12'h00C, 32'h0, 32'hFFFF_FFFF);
 
+    // a flag on its way from the core survives a core reset
+    pulse_error(4 * 1);
+    rst_core_pin_n = 1'b0;
+    #(2 * APB_PERIOD);
+    rst_core_pin_n = 1'b1;
+    #(10 * APB_PERIOD);
+    wait_commit_idle();
+    expect_read(12'h00C, 32'h2, 32'hFFFF_FFFF);
+    write_ok(12'h00C, 32'h2);
+
     // core and APB resets together: nothing valid until the next commit
     rst_core_pin_n = 1'b0;
     rst_apb_pin_n = 1'b0;
