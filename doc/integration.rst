@@ -514,7 +514,8 @@ Views
 -----
 
 ``make views`` builds the views of both levels under
-``build/flow/$(RUN)/``; the top's ECO rounds are part of the default chain.
+``build/flow/$(RUN)/``; the partition's hold ECO round and the top's ECO
+rounds are part of the default chain.
 The top's are listed here, and the partition's are the same files under
 ``port_engine/``. Each Liberty view is written in a session of its own, one
 corner loaded.

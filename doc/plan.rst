@@ -868,12 +868,13 @@ port buffer of the forwarded clock       19.4       22.5       11.0       12.6
 band buffer at the top                   24.5       27.2       13.5       15.0
 =======================================  =========  =========  =========  =========
 
-The partition holds its pins to 23 ps, which leaves 2 ps for the top's band
-buffers and wires, where data and forwarded clock pass equal cells. The band
-buffer's derates take 2.7 ps of it at SS in this estimate; flat on t9 the top
-took 0.6 ps of setup and 2.0 ps of hold against the partition alone, and the
-split was 22 and 3 ps up to r9. The top's routes from the partition pins to
-the block pins must be equal in length and layer.
+Up to r9 the partition held its pins to 22 ps, which left 3 ps for the top's
+band buffers and wires, where data and forwarded clock pass equal cells. The
+band buffer's derates take 2.7 ps of it at SS in this estimate; flat on t9 the
+top took 0.6 ps of setup and 2.0 ps of hold against the partition alone. The
+top's band now samples the partition's pins again and makes the window on its
+own cells, so the partition's PHY pins are ordinary ``tx_clk`` outputs (see
+*Budgets*).
 
 The tree builder knows only the flops as sinks, and clusters them by place.
 Once the tree is built the flow joins the chain to the leaf that drives most

@@ -111,8 +111,8 @@ those macros have typical views only and are our own behavioural models.
   `make proofs`, or argued in the design review (*Surviving mutants*).
 - Constraints for both modes and levels; ORFS synthesis and own Tcl stages for floorplan, power
   grid, placement, scan, clock trees (the partition's clk_core tree, the top's trunk and the top's
-  register tree of our own), routing, route repair, fill, GDS and views, and the top's ECO rounds
-  in the default chain.
+  register tree of our own), routing, route repair, a hold ECO round on the routed partition,
+  fill, GDS and views, and the top's ECO rounds in the default chain.
 - **Both levels signed off from one uninterrupted release run (rel2).** One `make -j2 signoff`
   from a clean clone of one commit and an empty build folder ends SIGNOFF PASS at `port_engine`
   (28 checks) and at `hasel_dsc` (29 checks, DRC and LVS among them), with d1's netlists,
@@ -159,9 +159,10 @@ signoff/pending is empty: every item that the sign-off command judges passes in 
   review, *Surviving mutants*). The partition's draw on the mended RTL had not finished.
 - **Bench time.** On 5 cores beside a layout run the twelve runs took 36.2 s at the top and 37.3 s
   at the partition, close to the 40 s limit.
-- **Unit bench.** `tests/unit/top/run.sh` fails: `top_ctrl_tb` no longer builds since the
-  parameter broadcast's ports changed (12c0179). The other two unit benches pass. It is not part
-  of CI or sign-off.
+- **Unit bench.** `tests/unit/top/run.sh` passes its three benches on three seeds again
+  (`top_ctrl_tb` is wired as the top wires its control blocks, and checks that a marker error
+  raised just before a core reset is still flagged). It is not part of CI or sign-off. Its
+  refused-set cases do not include an `initial_qp` or `flatness_qp` above 19.
 - **B7's margin.** The design review asks 2 ps a side of the window; rel2 gives +1.5 ps of
   setup at SS (port 3) and +5.6 ps of hold. The release keeps it, for the reason that the
   release note gives. Derived from the stage's delays and timed flat on rel2's routed databases
@@ -198,7 +199,7 @@ Tools the project needs: the `signoff` command (the project's sign-off), OpenROA
 | Command | What it does |
 |---|---|
 | `make ci` | the CI run (also `.ci/run`): sign-off of sources, bench, coverage and mutants at both levels, the partition's flow through placement with its stage checks, early sign-off at both levels, the floorplan and scan check with its failing case |
-| `make place`, `make route`, `make final` | the flow of both levels under build/flow/$(RUN) up to that stage; the top's final stage follows up to three ECO rounds (`ECO=N` sets the bound, `ECO=0` leaves them out) |
+| `make place`, `make route`, `make final` | the flow of both levels under build/flow/$(RUN) up to that stage; the partition's final stage follows one hold ECO round on its routed layout (`PE_ECO=N` sets the number, `PE_ECO=0` leaves it out), the top's up to three ECO rounds (`ECO=N`, `ECO=0`) |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and the SDC of both modes |
 | `make -j2 signoff` | the flow to GDS and the sign-off command on both levels in one build folder, the partition's run beside the top's build; then the top's run, the project's checks and the hand-off views (`SIGNOFF_JOBS` sets the sign-off command's cores, 6 by default) |
 | `make proofs` | miter proofs of the mutants argued equivalent, each beside a mutant it must refute |
