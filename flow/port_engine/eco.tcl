@@ -3,7 +3,8 @@
 # On f1 two scan hops into clock-gated pixel buffers (u_code/u_predict/sad to pixel_q SI) lost
 # about 12 ps of hold between global and detailed routing, and missed by 2.0 and 0.8 ps at FF,
 # since the flow's hold repair had run on global-route estimates only. This round repairs hold
-# once more on the extracted routed layout, with the flow's margin, and routes what it changed.
+# once more on the extracted routed layout, with the flow's margin, and routes the signal nets
+# again.
 
 # Round 1 writes 7_eco.odb from the routed database, and round n 7_eco<n>.odb from the round
 # before; each extracts its own input first, into <round>_parasitics.spef.
@@ -71,7 +72,11 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 place_new_cells
 check_placement -verbose
 
-eco_route $report_prefix $output
+# An incremental route of the changed nets and their neighbours stopped on f1 after 17 minutes
+# on the SI pin of an unchanged flop, whose net had been cleared as a neighbour's (DRT-1231, no
+# access point among the wires kept around it). Every signal net is therefore routed again
+# from its guides, which takes about as long as that one attempt did.
+eco_route $report_prefix $output signals
 
 check_placement -verbose
 if {![design_is_routed]} { error "eco: the design has unrouted nets" }
