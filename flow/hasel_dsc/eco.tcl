@@ -23,12 +23,7 @@ if {[file extension $output] eq ".spef"} {
 set corners {slow fast typical}
 source flow/open.tcl
 source flow/checks.tcl
-set ::flow_test_inputs_free 1
-set ::clock_tree_built 1
-read_sdc_strict $::env(SDC)
-set_propagated_clock [all_clocks]
 source flow/settings.tcl
-set_false_path -to [get_ports {phy*_data[*] phy*_ctrl[*]}]
 
 # A second round's input has fill, which goes before any parasitics are loaded: removed later,
 # it stopped repair_design with EST-0104 (inconsistent parasitics state).
@@ -40,6 +35,16 @@ estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $parasitics
 }
+
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks
+# as it is read, so it is read on the routed parasitics as sign-off reads it. Read before them,
+# it picked a clk_pix register 17 ps later on g1's routed top, and the round saw +16.6 ps of hold
+# from pix2_valid where sign-off's order gives -0.5 ps.
+set ::flow_test_inputs_free 1
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC)
+set_propagated_clock [all_clocks]
+set_false_path -to [get_ports {phy*_data[*] phy*_ctrl[*]}]
 
 set block [ord::get_db_block]
 set report_dir $run_dir/$level/reports
