@@ -121,6 +121,8 @@ def partition(args):
     level.port("input", "clk_core")
     level.port("input", "tx_clk")
     level.port("input", "core_in")
+    level.port("input", "rst_core_n")
+    level.port("input", "rst_tx_n")
     level.port("output", "core_out")
     level.port("output", "phy_data", 16)
     level.port("output", "phy_ctrl", 2)
@@ -144,6 +146,11 @@ def partition(args):
             capture_clock = f"core_late_clock_{i}"
     level.cell("DFFHQNx1_ASAP7_75t_R", "u_core/capture_reg", CLK=capture_clock, D=previous, QN="core_out")
 
+    # reset pins, whose exceptions are the partition's that the stand-in can match
+    level.cell("DFFHQNx1_ASAP7_75t_R", "u_core_reset/reset_reg", CLK="clknet_core", D="rst_core_n",
+               QN="core_reset_q")
+    level.cell("DFFHQNx1_ASAP7_75t_R", "u_tx_reset/reset_reg", CLK="clknet_tx", D="rst_tx_n", QN="tx_reset_q")
+
     # PHY output stage: pin flops and the forwarded clock's chain on one leaf, port buffers
     outstage = "u_stream/u_tx/u_outstage"
     for i in range(18):
@@ -166,6 +173,9 @@ def top(args):
     for p in range(4):
         level.port("input", f"tx_clk{p}")
     level.port("input", "core_in")
+    level.port("input", "rst_core_n")
+    for p in range(4):
+        level.port("input", f"rst_tx{p}_n")
     level.port("output", "core_out")
     for p in range(4):
         level.port("output", f"phy{p}_data", 16)
@@ -179,6 +189,7 @@ def top(args):
     # partitions, their forwarded clock pins open
     for p in range(4):
         pins = {"clk_core": "clknet_top", "tx_clk": f"tx_clk{p}", "core_in": f"chain_{p}",
+                "rst_core_n": "rst_core_n", "rst_tx_n": f"rst_tx{p}_n",
                 "core_out": "core_out" if p == 3 else f"chain_{p + 1}"}
         for i in range(18):
             pins[f"phy_data[{i}]" if i < 16 else f"phy_ctrl[{i - 16}]"] = f"port{p}_pin_{i}"
@@ -193,8 +204,7 @@ def top(args):
         for i in range(18):
             port = f"phy{p}_data[{i}]" if i < 16 else f"phy{p}_ctrl[{i - 16}]"
             stage = f"phy{p}_data_{i}_stage" if i < 16 else f"phy{p}_ctrl_{i - 16}_stage"
-            # The slow pin path misses the next tx_clk edge by about 50 ps at SS. The partition's
-            # multicycle of 0 to this pin must leave it alone, or the miss grows by a whole period.
+            # The slow pin path misses the next tx_clk edge by about 50 ps at SS.
             word = f"port{p}_pin_{i}"
             if args.slow_pin_path and p == 0 and i == 0:
                 for k in range(SLOW_PIN_BUFFERS):
