@@ -453,7 +453,9 @@ c1, and its bench show so far. A row is covered only once its run passes.
        buffer overshoots (+7.1 / +0.3 ps at SS) and a BUFx3 moves it 0.2 ps.
        c2's session trial had read only 0.4 ps for INVx1. Not applied: the
        release run had started on 65018fd, and the swap needs its own routed
-       run and sign-off (*Release notes*, Release 1.1)
+       run and sign-off (*Release notes*, Release 1.1). g1, the mended RTL,
+       keeps the same stage and passes with +1.8 ps of setup at SS (port 0)
+       and +5.6 ps of hold (+6.4 / +11.7 ps at FF)
    * - B8
      - The scan tables, the shift simulation and the CI chain check treat
        chain ``23p+22`` as the partition's alone, while it grows to 472
@@ -842,9 +844,10 @@ rate-control select (f4b41a4) three of them were drawn afresh.
      - pe_ratebuf.sv:189, pe_quant.sv:382; control: pe_code.sv:324, pe_ingress.sv:206,
        pe_ratebuf.sv:181, pe_quant.sv:382
 
-The mends of F1 to F8 added and changed expressions, so both draws were drawn again. CI drew the
-top's on 6ac2795 and caught 27 of 30 and 19 of 20. Its survivors are below. None of them has a
-new test yet.
+The mends of F1 to F8 added and changed expressions, so both draws were drawn again on the
+mended RTL (the RTL and bench of 6ac2795, unchanged since). The top's draw, by CI on 6ac2795 and
+133a8cf and in the top's sign-off of run g1, caught 27 of 30 and 19 of 20 each time. The partition's draw, in the sign-off of run g1,
+caught 27 of 30 and 16 of 20. Their survivors are below. None of them has a new test yet.
 
 .. list-table::
    :header-rows: 1
@@ -868,3 +871,19 @@ new test yet.
        first (top, control)
      - equivalent by argument: no descriptor is written once the abort has come, so
        ``frames_written`` and the count loaded from it do not change during the drain
+   * - reset_sync.sv:22, ``test_mode`` stuck at 0 as the select of the link's synchronizer of the
+       transmit reset pin (partition)
+     - equivalent by argument in functional mode, as the top's mutant of the same line
+   * - pe_ratebuf.sv:190 and :182, one read in flight instead of two, and bit 7 of the line-mark
+       count inverted on its next value (partition, the second control)
+     - only idle words move, as the earlier draws' pe_ratebuf.sv:189 and :181, whose lines moved
+       by one with the abort drain. The inverted bit makes the count alternate between its value
+       and that value plus or minus 128 from cycle to cycle. A mark needs the count equal to the
+       released line, and the true count is never more than one line from it (a line is
+       released only once it is marked), so a mark comes at most one cycle late and never twice
+   * - pe_ingress.sv:210, ``pop_pixel`` inverted for ``held_b`` (partition, control)
+     - equivalent under the FIFO rule above: this is the earlier pe_ingress.sv:206, four lines
+       further down since the marker-error mend, and ``make proofs`` applies its patch to the
+       mended file and proves it
+   * - pe_quant.sv:382 (two mutants) and pe_code.sv:324 (control), all partition
+     - equivalent by argument, as above

@@ -8,14 +8,12 @@ of the partition ``port_engine``, each with its two rate-buffer macros, and
 twelve SRAM macros of its own (four input FIFOs and eight line buffers). It
 is routed on M1 to M7, and its supply pins are M7 straps.
 
-The figures below come from the release run rel2 of release 1.1 (commit
-65018fd): both levels built from a clean clone in one build folder by one
-``make -j2 signoff``, signed off, and measured by the project's checks. Both
-levels end SIGNOFF PASS (run record *rel2: release 1.1*). A figure from
-another run names that run and says why. The RTL has since been mended
-(design review, *Faults found at the pins after release 1.1*), and the
-mended design has no signed-off layout yet, so its pins, clocks and budgets
-are given here as rel2 measured them.
+The figures below come from run g1 of the mended RTL (design review, *Faults
+found at the pins after release 1.1*): both levels built from a clean clone
+in one build folder, the top's ECO rounds run again after a mend of their
+own, signed off, and measured by the project's checks. Both levels end
+SIGNOFF PASS (run record *g1*). A figure from another run names that run and
+says why.
 The ports and registers are specified in *Ports and registers*, and the design
 in *Hasel-DSC specification*.
 
@@ -26,8 +24,8 @@ Pins
 Every signal pin is a 0.024 x 0.084 um shape at the block edge, the notch's
 edges included. Positions are the pin centres in um from the die's south-west
 corner, read from the LEF abstract that ``flow/abstract.tcl`` writes from
-rel2's routed top (``scripts/pins_table.py``, which prints each bus with its
-edge, layer and span). The notch's edges are at x = 231.28 and y = 177.12; the
+g1's routed top (``scripts/pins_table.py``, which prints each bus with its
+edge, layer and span); they are the same as release 1.1's. The notch's edges are at x = 231.28 and y = 177.12; the
 pins on them sit just inside the die.
 
 .. list-table::
@@ -129,7 +127,7 @@ Clock                   Pin                 Period      Source
 ``fwd_clk0`` to ``3``   south, M5 (output)  2.469 ns    ``tx_clk<p>`` inverted
 ======================  ==================  ==========  ================================
 
-The insertion delays below were measured on rel2's routed top with its
+The insertion delays below were measured on g1's routed top with its
 partition linked flat (``make check-insertion``), each level with its own
 extracted parasitics, in the functional constraints (``scripts/insertion.tcl``,
 one session a corner).
@@ -148,44 +146,44 @@ parasitics serve every corner.
      - TT: min / mean / max (ps)
      - FF: min / mean / max (ps)
    * - ``clk_core``
-     - 53,943
-     - 430.5 / 449.5 / 490.6
-     - 344.8 / 365.9 / 400.2
-     - 296.5 / 322.2 / 352.9
+     - 54,055
+     - 414.4 / 448.4 / 481.1
+     - 330.2 / 364.6 / 396.1
+     - 283.8 / 320.8 / 353.0
    * - ``clk_pix``
-     - 146
-     - 380.8 / 395.0 / 417.0
-     - 282.6 / 292.4 / 312.0
-     - 224.1 / 235.9 / 252.7
+     - 148
+     - 371.3 / 391.9 / 412.3
+     - 273.8 / 292.0 / 309.1
+     - 220.3 / 237.0 / 251.6
    * - ``pclk``
      - 1,125
-     - 252.1 / 274.3 / 290.5
-     - 183.2 / 197.2 / 211.6
-     - 144.9 / 153.9 / 167.3
+     - 256.1 / 282.7 / 293.5
+     - 185.2 / 202.5 / 210.3
+     - 145.4 / 157.5 / 165.2
    * - ``tx_clk<p>``
-     - 472 each
-     - 145.6 / 160.6 / 196.6
-     - 100.9 / 117.2 / 148.5
-     - 75.8 / 93.4 / 122.1
+     - 486 each
+     - 148.1 / 166.6 / 194.9
+     - 102.4 / 122.1 / 147.3
+     - 76.7 / 97.6 / 121.1
 
 The ``tx_clk<p>`` row is port 0, whose count includes the 18 flops of its band;
-ports 1 to 3 are within 0.4 ps of it. For SoC balancing, ``clk_core`` should
+ports 1 to 3 are within 0.5 ps of it. For SoC balancing, ``clk_core`` should
 be taken at its mean. With the late derate, as the specification's targets
-count them, ``clk_core`` reaches 515.2 ps of insertion and 63.2 ps of skew at
-SS (600 and 100 ps), and every ``tx_clk`` tree at most 206.8 ps and 53.9 ps
-(350 and 80 ps). Release 1.0 (rel1, without the band's stage) gave 513.1
-and 85.7 ps, and 205.0 and 51.1 ps.
+count them, ``clk_core`` reaches 505.2 ps of insertion and 70.0 ps of skew at
+SS (600 and 100 ps), and every ``tx_clk`` tree at most 205.0 ps and 49.6 ps
+(350 and 80 ps). Release 1.1 (rel2) gave 515.2 and 63.2 ps, and 206.8 and
+53.9 ps.
 
 For the PHY round trip, the block presents the following delay from an edge
 at ``tx_clk<p>`` to the opposite edge at ``fwd_clk<p>`` (port 0, the others
-within 0.3 ps, nominal). Release 1.0's stage inside the partition gave 267.4
+within 0.5 ps, nominal). Release 1.0's stage inside the partition gave 267.4
 and 272.9 ps at SS (rel1).
 
 ==========================================  ========  ========  ========
 Edge at the pins                            SS (ps)   TT (ps)   FF (ps)
 ==========================================  ========  ========  ========
-``tx_clk`` rising to ``fwd_clk`` falling    226.2     157.8     119.8
-``tx_clk`` falling to ``fwd_clk`` rising    242.0     163.9     121.3
+``tx_clk`` rising to ``fwd_clk`` falling    228.7     159.3     120.7
+``tx_clk`` falling to ``fwd_clk`` rising    244.1     165.3     122.2
 ==========================================  ========  ========  ========
 
 
@@ -195,7 +193,7 @@ PHY interface
 Each port drives ``phy<p>_data[15:0]``, ``phy<p>_ctrl[1:0]`` and
 ``fwd_clk<p>``. Every data and control pin changes once per cycle, on the
 rising edge of ``tx_clk<p>``, which leaves the block as the falling edge of
-``fwd_clk<p>`` about 226 ps later at SS. The PHY samples at the rising edge of
+``fwd_clk<p>`` about 229 ps later at SS. The PHY samples at the rising edge of
 ``fwd_clk<p>``, half a period after that. Data and forwarded clock leave
 through the same output stage from the same ``tx_clk<p>`` edge, so the PHY
 sees a source-synchronous interface whose clock edge sits in the middle of
@@ -245,7 +243,7 @@ Setup: 1,234.5 - 25 - 500 - 60 (uncertainty)       649.5
 Hold: 1,234.5 - 25 - 500 - 8 (uncertainty)         701.5
 =================================================  ==========
 
-The table below gives each port's pins measured flat on rel2 (``make
+The table below gives each port's pins measured flat on g1 (``make
 check-flat``, both levels linked, each with its own extracted parasitics).
 Early and late are the earliest and latest change of any of the port's 18
 pins from the falling edge of its ``fwd_clk`` at the pins, as the window
@@ -267,42 +265,42 @@ transmit clock's 60 and 8 ps of uncertainty.
    * - 0
      - -19.4 / +23.2
      - -13.3 / +18.6
-     - 655.2 / 679.0
-     - 655.9 / 710.2
+     - 654.5 / 679.1
+     - 655.7 / 710.1
    * - 1
-     - -19.3 / +22.8
-     - -13.3 / +18.4
-     - 655.5 / 679.1
-     - 656.0 / 710.2
+     - -19.3 / +22.9
+     - -13.3 / +18.6
+     - 654.6 / 679.1
+     - 655.7 / 710.1
    * - 2
      - -19.0 / +22.9
-     - -13.2 / +18.3
-     - 655.5 / 679.4
-     - 656.1 / 710.3
+     - -13.2 / +18.4
+     - 654.7 / 679.5
+     - 655.9 / 710.2
    * - 3
-     - -19.2 / +23.5
-     - -13.2 / +18.9
-     - 654.9 / 679.2
-     - 655.6 / 710.3
+     - -19.2 / +22.8
+     - -13.3 / +18.1
+     - 654.8 / 679.2
+     - 656.2 / 710.1
 
 The same offsets without the common-path credit and without the uncertainty
 (the early pin against the late forwarded clock and the late pin against the
 early one, with the 5% derates on the whole path from the ``tx_clk`` pin)
 are wider than the window, and are given only for comparison with release
-1.0's notes. The credit is 19.5 ps at SS and 9.5 ps at FF on every pin.
+1.0's notes. The credit is 19.8 to 19.9 ps at SS and 9.6 ps at FF on every pin.
 
 ======  ==========================  ==========================
 Port    SS early / late, no credit  FF early / late, no credit
 ======  ==========================  ==========================
-0       -30.9 / +34.6               -14.7 / +20.1
-1       -30.8 / +34.3               -14.8 / +19.9
-2       -30.5 / +34.4               -14.6 / +19.8
-3       -30.7 / +35.0               -14.6 / +20.4
+0       -31.2 / +35.0               -14.9 / +20.2
+1       -31.2 / +34.8               -14.9 / +20.2
+2       -30.8 / +34.7               -14.8 / +20.0
+3       -31.1 / +34.6               -14.9 / +19.7
 ======  ==========================  ==========================
 
 The sign-off command times the same window with each partition as a macro of
-its Liberty view and passes it at SS, TT and FF (rel2: +1.5 / +5.6 ps at SS,
-+3.8 / +9.8 ps at TT, +6.1 / +11.7 ps at FF, worst setup and hold over the 72
+its Liberty view and passes it at SS, TT and FF (g1: +1.8 / +5.6 ps at SS,
++4.1 / +9.8 ps at TT, +6.4 / +11.7 ps at FF, worst setup and hold over the 72
 pins).
 
 Partition leftovers
@@ -311,7 +309,7 @@ Partition leftovers
 The partition still holds release 1.0's output stage. Its own forwarded-clock chain (an INVx1 and an HB3xp67, SLVT)
 and port buffer (a BUFx4f) now drive the partition's ``fwd_clk`` pin, which
 the top leaves open. In the partition's sign-off run these three cells take
-3.7 uW a partition on the workload run (0.01% of its 35.13 mW), counted in
+3.7 uW a partition on rel2's workload run (0.01% of its 35.13 mW), counted in
 the block's power. The partition's PHY pins are constrained as ordinary
 ``tx_clk`` outputs, since the band samples them again a cycle later, and the
 chain and port buffer stay until the partition's ports change.
@@ -323,18 +321,18 @@ Every input and output delay counts from the clock's arrival at one
 reference flop of the top, the one nearest the mean arrival of the top's own
 flops on that clock (the partitions' flops are not counted). The budgets
 therefore assume a chip clock tree balanced to these means, which sign-off
-measured on rel2.
+measured on g1.
 
 ==================  ========  ========  ========
 Clock               SS (ps)   TT (ps)   FF (ps)
 ==================  ========  ========  ========
-``clk_core``        439.6     354.1     309.1
-``clk_pix``         390.4     288.9     233.1
-``pclk``            268.0     193.0     151.0
-``tx_clk<p>``       145.0     101.0     76.4
+``clk_core``        438.9     353.7     308.8
+``clk_pix``         387.3     288.5     234.1
+``pclk``            276.5     198.5     154.6
+``tx_clk<p>``       147.6     102.6     77.4
 ==================  ========  ========  ========
 
-The ``tx_clk<p>`` row is port 0, and ports 1 to 3 lie within 0.5 ps of it.
+The ``tx_clk<p>`` row is port 0, and ports 1 to 3 lie within 0.3 ps of it.
 The top's own ``tx_clk<p>`` flops are the 18 flops of the band's output
 stage, so since release 1.1 the ``tx_clk<p>`` chain ports count from the
 band flop nearest their mean, no longer from the clock's edge at its pin. The
@@ -433,9 +431,8 @@ its check sets ``ERROR[18]`` and is not taken. Every ``pix<p>_ready`` stays
 low until a committed set has reached the core and ``enable`` is 1.
 
 The design is built with 8 history entries a slice (``ICH_ENTRIES``, accepted
-range 8 to 24) and slices of up to 960 pixels. The release run rel2 is commit
-65018fd. Its partition RTL is that of release 1.0 (478a6a7), and its top adds
-the band's output stage.
+range 8 to 24) and slices of up to 960 pixels. Run g1 built the RTL of
+6ac2795, which carries the mends of F1 to F7.
 
 
 Power
@@ -443,7 +440,7 @@ Power
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are
 vertical M7 straps, 0.544 um wide at a pitch of 10.8 um for each net, over
-the whole block but the notch (66 shapes a net in the abstract of rel2), for
+the whole block but the notch (66 shapes a net in the abstract of g1), for
 the chip's grid to join from M8.
 Inside, the top has rails on M1 and M2 and straps on M5, M6 and M7, and the
 partitions' grids end in M6 straps that the top's M7 straps cross. The
@@ -456,15 +453,15 @@ of the two levels add, so the block's figure is their sum (the two worst
 points need not coincide).
 
 ===========  ======================  ======================  ==================
-Rail         Partition, 1.0% (rel2)  Top, 2.0% (rel2)        Block, 3%
+Rail         Partition, 1.0% (g1)    Top, 2.0% (g1)          Block, 3%
 ===========  ======================  ======================  ==================
-``VDD``      0.61% (4.3 mV)          1.11% (7.7 mV)          1.72%
-``VSS``      0.67% (4.7 mV)          1.06% (7.4 mV)          1.72%
+``VDD``      0.56% (3.9 mV)          1.12% (7.8 mV)          1.68%
+``VSS``      0.77% (5.4 mV)          1.07% (7.5 mV)          1.84%
 ===========  ======================  ======================  ==================
 
 The analysis runs at 0.70 V with each cell's power from the workload run, and
 the top's counts each partition with the power of the partition's own
-sign-off run (35.13 mW), which the levels check ties to the partition's GDS.
+sign-off run (35.44 mW), which the levels check ties to the partition's GDS.
 t10, whose levels check found no partition run and counted the partitions by
 their views only, read 0.89% and 0.91%.
 
@@ -472,16 +469,17 @@ Power on the testbench's workload run (12 bpp, full-range noise, every port
 at 510 Mpx/s, 15.1 us), at TT:
 
 =================================================  ==========
-Part (rel2)                                        mW
+Part (g1)                                          mW
 =================================================  ==========
-Each partition                                     35.13
-Top's own cells (clock 3.7, flops 2.6, gates 2.6)  8.87
+Each partition                                     35.44
+Top's own cells (clock 3.6, flops 2.6, gates 2.6)  8.85
 Top memories (12 macros)                           63.56
-Block, with the partitions' own runs               212.95
+Block, with the partitions' own runs               214.18
 =================================================  ==========
 
-Release 1.0 (rel1, without the band's stage) gave 212.82 mW for the block
-and 8.73 mW for the top's own cells.
+Release 1.1 (rel2) gave 212.95 mW for the block and 35.13 mW a partition;
+release 1.0 (rel1, without the band's stage) 212.82 mW for the block and
+8.73 mW for the top's own cells.
 
 
 Test
@@ -492,22 +490,22 @@ Scan uses ``test_mode``, ``scan_en``, ``scan_in[103:0]`` and
 at 10 ns, ``scan_en`` and ``test_mode`` are 1, the clock gates are open and
 every reset synchronizer follows its pin. In ``func`` both must be 0. Each
 chain holds one clock domain and at most 700 flops. The chain lengths below
-are from the shift simulation on rel2 (``make check-scan-flush``), in
+are from the shift simulation on g1 (``make check-scan-flush``), in
 which all 104 chains flush.
 
 ==================================  ==============  ======================  ===========
 Chains                              Bits            Domain                  Flops
 ==================================  ==============  ======================  ===========
-22 of partition ``p``               ``23p+21:23p``  ``clk_core``            556 to 568
-1 of partition ``p`` and its band   ``23p+22``      ``tx_clk<p>``           443
-9 of the top                        100:92          ``clk_core``            424 to 427
+22 of partition ``p``               ``23p+21:23p``  ``clk_core``            556 to 569
+1 of partition ``p`` and its band   ``23p+22``      ``tx_clk<p>``           455
+9 of the top                        100:92          ``clk_core``            423 to 428
 1 of the top                        101             ``clk_pix``             108
 2 of the top                        103:102         ``pclk``                556 and 557
 ==================================  ==============  ======================  ===========
 
-The transmit chain ``23p+22`` runs through the partition's 425 flops and
+The transmit chain ``23p+22`` runs through the partition's 437 flops and
 then the band's 18 pin flops, which extend it at the top. Every scan flop
-takes the rising edge. A full load takes 568 shift cycles, 5.68 us.
+takes the rising edge. A full load takes 569 shift cycles, 5.69 us.
 
 
 Views
@@ -581,14 +579,14 @@ empty. The items below remain for integration.
      - Run
    * - Margin of the PHY window
      - The window passes at SS, TT and FF, but its tightest pin keeps
-       +1.5 ps of setup at SS (port 3), under the 2 ps a side that the
+       +1.8 ps of setup at SS (port 0), under the 2 ps a side that the
        design review asks for. The release keeps it, for the reasons given
        in the release note.
-     - rel2 sign-off and ``check-flat``
+     - g1 sign-off and ``check-flat``
    * - Partition leftovers
      - The partition's own forwarded-clock chain and port buffer drive an
        open pin (see PHY interface), until the partition's next revision.
-     - rel2
+     - g1
    * - SRAM views
      - typical-only timing and no layout, see Views
      - all

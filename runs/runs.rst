@@ -113,6 +113,15 @@ f1    port_engine  6ac2795  routed          -0.5      -0.5      +0.1    0       
 f1    port_engine  6ac2795  sign-off        -0.5      ..        -2.0    ..        0      21,181 core    f1_hasel_dsc_signoff
 f1    hasel_dsc    6ac2795  clock trees     +109.5    0.0       +8.6    ..        ..     ..             f1_hasel_dsc_signoff
 f1    hasel_dsc    6ac2795  global route    +134.2    0.0       +9.1    ..        ..     ..             f1_hasel_dsc_signoff
+g1    port_engine  133a8cf  placement       -1.7      -6.5      -9.8    ..        ..     72,336 cells   g1_hasel_dsc_signoff
+g1    port_engine  133a8cf  clock trees     +0.0      0.0       +10.0   ..        ..     74,950 cells   g1_hasel_dsc_signoff
+g1    port_engine  133a8cf  global route    -5.8      -44.5     +8.4    0         ..     75,184 cells   g1_hasel_dsc_signoff
+g1    port_engine  133a8cf  routed, ECO     +21.9     0.0       +8.7    0         0      75,366 cells   g1_hasel_dsc_signoff
+g1    port_engine  133a8cf  sign-off        +21.9     ..        +8.7    ..        0      21,181 core    g1_hasel_dsc_signoff
+g1    hasel_dsc    133a8cf  clock trees     +112.3    0.0       +8.6    ..        ..     24,585 cells   g1_hasel_dsc_signoff
+g1    hasel_dsc    133a8cf  global route    +133.3    0.0       +9.5    0         ..     24,729 cells   g1_hasel_dsc_signoff
+g1    hasel_dsc    0974385  routed, flat    +1.8      0.0       +5.6    0         0      24,833 cells   g1_hasel_dsc_signoff
+g1    hasel_dsc    0974385  sign-off        +1.8      ..        +5.6    ..        0      190,206 core   g1_hasel_dsc_signoff
 ====  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
 
 In r2 the partition's WNS is that of clk_core, and its TNS includes one scan input of the transmit chain
