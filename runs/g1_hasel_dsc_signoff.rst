@@ -7,9 +7,9 @@ sign-off, with three changes to the flow since f1: the partition's PHY pins are 
 strong enough for the clock slew limit, and the partition gets a hold ECO round on its routed
 layout (d80d479, 133a8cf). The run was ``make -j2 signoff RUN=g1 THREADS=8 SIGNOFF_JOBS=6
 CHECK_THREADS=4`` from a clean clone of d80d479 with an empty build folder, started at 23:07.
-The clone was moved forward to 133a8cf at 00:05, while the partition was in global route: that
-commit changes only the ECO scripts, which no earlier stage reads, and documents and a unit
-bench, which no stage reads. Every stage's inputs are therefore those of 133a8cf.
+The clone was moved forward to 133a8cf at about 00:05, while the partition was in detailed
+route: that commit changes only the ECO scripts, which no earlier stage reads, and documents and
+a unit bench, which no stage reads. Every stage's inputs are therefore those of 133a8cf.
 
 Times (UTC): partition synthesis ended at 23:11, placement 23:26, tree stage 23:38, global route
 23:50, detailed route 00:14, ECO 00:40, final stage and GDS 00:42, views 00:47. The top's
