@@ -453,7 +453,7 @@ c1, and its bench show so far. A row is covered only once its run passes.
        buffer overshoots (+7.1 / +0.3 ps at SS) and a BUFx3 moves it 0.2 ps.
        c2's session trial had read only 0.4 ps for INVx1. Not applied: the
        release run had started on 65018fd, and the swap needs its own routed
-       run and sign-off (*Release notes*, Release 1.1). g1, the mended RTL,
+       run and sign-off (*Release notes*, Release 1.1). h1, the mended RTL,
        keeps the same stage and passes with +1.8 ps of setup at SS (port 0)
        and +5.6 ps of hold (+6.4 / +11.7 ps at FF)
    * - B8
@@ -845,9 +845,9 @@ rate-control select (f4b41a4) three of them were drawn afresh.
        pe_ratebuf.sv:181, pe_quant.sv:382
 
 The mends of F1 to F8 added and changed expressions, so both draws were drawn again on the
-mended RTL (the RTL and bench of 6ac2795, unchanged since). The top's draw, by CI on 6ac2795 and
-133a8cf and in the top's sign-off of run g1, caught 27 of 30 and 19 of 20 each time. The partition's draw, in the sign-off of run g1,
-caught 27 of 30 and 16 of 20. Their survivors are below. None of them has a new test yet.
+mended RTL (the RTL and bench of 6ac2795, unchanged since). The top's draw, by CI on 6ac2795,
+133a8cf and 1c32364 and in the top's sign-offs of runs g1 and h1, caught 27 of 30 and 19 of 20 each time. The partition's draw, in the
+sign-offs of runs g1 and h1, caught 27 of 30 and 16 of 20. Their survivors are below. None of them has a new test yet.
 
 .. list-table::
    :header-rows: 1

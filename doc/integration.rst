@@ -8,12 +8,11 @@ of the partition ``port_engine``, each with its two rate-buffer macros, and
 twelve SRAM macros of its own (four input FIFOs and eight line buffers). It
 is routed on M1 to M7, and its supply pins are M7 straps.
 
-The figures below come from run g1 of the mended RTL (design review, *Faults
-found at the pins after release 1.1*): both levels built from a clean clone
-in one build folder, the top's ECO rounds run again after a mend of their
-own, signed off, and measured by the project's checks. Both levels end
-SIGNOFF PASS (run record *g1*). A figure from another run names that run and
-says why.
+The figures below come from run h1 of the mended RTL (design review, *Faults
+found at the pins after release 1.1*): one ``make -j2 signoff`` from a clean
+clone and an empty build folder, which built both levels, signed them off and
+ran the project's checks. Both levels end SIGNOFF PASS (run record *h1*). A
+figure from another run names that run and says why.
 The ports and registers are specified in *Ports and registers*, and the design
 in *Hasel-DSC specification*.
 
@@ -24,7 +23,7 @@ Pins
 Every signal pin is a 0.024 x 0.084 um shape at the block edge, the notch's
 edges included. Positions are the pin centres in um from the die's south-west
 corner, read from the LEF abstract that ``flow/abstract.tcl`` writes from
-g1's routed top (``scripts/pins_table.py``, which prints each bus with its
+h1's routed top (``scripts/pins_table.py``, which prints each bus with its
 edge, layer and span); they are the same as release 1.1's. The notch's edges are at x = 231.28 and y = 177.12; the
 pins on them sit just inside the die.
 
@@ -127,7 +126,7 @@ Clock                   Pin                 Period      Source
 ``fwd_clk0`` to ``3``   south, M5 (output)  2.469 ns    ``tx_clk<p>`` inverted
 ======================  ==================  ==========  ================================
 
-The insertion delays below were measured on g1's routed top with its
+The insertion delays below were measured on h1's routed top with its
 partition linked flat (``make check-insertion``), each level with its own
 extracted parasitics, in the functional constraints (``scripts/insertion.tcl``,
 one session a corner).
@@ -243,7 +242,7 @@ Setup: 1,234.5 - 25 - 500 - 60 (uncertainty)       649.5
 Hold: 1,234.5 - 25 - 500 - 8 (uncertainty)         701.5
 =================================================  ==========
 
-The table below gives each port's pins measured flat on g1 (``make
+The table below gives each port's pins measured flat on h1 (``make
 check-flat``, both levels linked, each with its own extracted parasitics).
 Early and late are the earliest and latest change of any of the port's 18
 pins from the falling edge of its ``fwd_clk`` at the pins, as the window
@@ -299,7 +298,7 @@ Port    SS early / late, no credit  FF early / late, no credit
 ======  ==========================  ==========================
 
 The sign-off command times the same window with each partition as a macro of
-its Liberty view and passes it at SS, TT and FF (g1: +1.8 / +5.6 ps at SS,
+its Liberty view and passes it at SS, TT and FF (h1: +1.8 / +5.6 ps at SS,
 +4.1 / +9.8 ps at TT, +6.4 / +11.7 ps at FF, worst setup and hold over the 72
 pins).
 
@@ -321,7 +320,7 @@ Every input and output delay counts from the clock's arrival at one
 reference flop of the top, the one nearest the mean arrival of the top's own
 flops on that clock (the partitions' flops are not counted). The budgets
 therefore assume a chip clock tree balanced to these means, which sign-off
-measured on g1.
+measured on h1.
 
 ==================  ========  ========  ========
 Clock               SS (ps)   TT (ps)   FF (ps)
@@ -431,7 +430,7 @@ its check sets ``ERROR[18]`` and is not taken. Every ``pix<p>_ready`` stays
 low until a committed set has reached the core and ``enable`` is 1.
 
 The design is built with 8 history entries a slice (``ICH_ENTRIES``, accepted
-range 8 to 24) and slices of up to 960 pixels. Run g1 built the RTL of
+range 8 to 24) and slices of up to 960 pixels. Run h1 built the RTL of
 6ac2795, which carries the mends of F1 to F7.
 
 
@@ -440,7 +439,7 @@ Power
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are
 vertical M7 straps, 0.544 um wide at a pitch of 10.8 um for each net, over
-the whole block but the notch (66 shapes a net in the abstract of g1), for
+the whole block but the notch (66 shapes a net in the abstract of h1), for
 the chip's grid to join from M8.
 Inside, the top has rails on M1 and M2 and straps on M5, M6 and M7, and the
 partitions' grids end in M6 straps that the top's M7 straps cross. The
@@ -453,7 +452,7 @@ of the two levels add, so the block's figure is their sum (the two worst
 points need not coincide).
 
 ===========  ======================  ======================  ==================
-Rail         Partition, 1.0% (g1)    Top, 2.0% (g1)          Block, 3%
+Rail         Partition, 1.0% (h1)    Top, 2.0% (h1)          Block, 3%
 ===========  ======================  ======================  ==================
 ``VDD``      0.56% (3.9 mV)          1.12% (7.8 mV)          1.68%
 ``VSS``      0.77% (5.4 mV)          1.07% (7.5 mV)          1.84%
@@ -469,7 +468,7 @@ Power on the testbench's workload run (12 bpp, full-range noise, every port
 at 510 Mpx/s, 15.1 us), at TT:
 
 =================================================  ==========
-Part (g1)                                          mW
+Part (h1)                                          mW
 =================================================  ==========
 Each partition                                     35.44
 Top's own cells (clock 3.6, flops 2.6, gates 2.6)  8.85
@@ -490,7 +489,7 @@ Scan uses ``test_mode``, ``scan_en``, ``scan_in[103:0]`` and
 at 10 ns, ``scan_en`` and ``test_mode`` are 1, the clock gates are open and
 every reset synchronizer follows its pin. In ``func`` both must be 0. Each
 chain holds one clock domain and at most 700 flops. The chain lengths below
-are from the shift simulation on g1 (``make check-scan-flush``), in
+are from the shift simulation on h1 (``make check-scan-flush``), in
 which all 104 chains flush.
 
 ==================================  ==============  ======================  ===========
@@ -582,11 +581,11 @@ empty. The items below remain for integration.
        +1.8 ps of setup at SS (port 0), under the 2 ps a side that the
        design review asks for. The release keeps it, for the reasons given
        in the release note.
-     - g1 sign-off and ``check-flat``
+     - h1 sign-off and ``check-flat``
    * - Partition leftovers
      - The partition's own forwarded-clock chain and port buffer drive an
        open pin (see PHY interface), until the partition's next revision.
-     - g1
+     - h1
    * - SRAM views
      - typical-only timing and no layout, see Views
      - all

@@ -122,6 +122,15 @@ g1    hasel_dsc    133a8cf  clock trees     +112.3    0.0       +8.6    ..      
 g1    hasel_dsc    133a8cf  global route    +133.3    0.0       +9.5    0         ..     24,729 cells   g1_hasel_dsc_signoff
 g1    hasel_dsc    0974385  routed, flat    +1.8      0.0       +5.6    0         0      24,833 cells   g1_hasel_dsc_signoff
 g1    hasel_dsc    0974385  sign-off        +1.8      ..        +5.6    ..        0      190,206 core   g1_hasel_dsc_signoff
+h1    port_engine  1c32364  placement       -1.7      -6.5      -9.8    ..        ..     72,336 cells   h1_hasel_dsc_signoff
+h1    port_engine  1c32364  clock trees     +0.0      0.0       +10.0   ..        ..     74,950 cells   h1_hasel_dsc_signoff
+h1    port_engine  1c32364  global route    -5.8      -44.5     +8.4    0         ..     75,184 cells   h1_hasel_dsc_signoff
+h1    port_engine  1c32364  routed, ECO     +21.9     0.0       +8.7    0         0      75,366 cells   h1_hasel_dsc_signoff
+h1    port_engine  1c32364  sign-off        +21.9     ..        +8.7    ..        0      21,181 core    h1_hasel_dsc_signoff
+h1    hasel_dsc    1c32364  clock trees     +112.3    0.0       +8.6    ..        ..     24,585 cells   h1_hasel_dsc_signoff
+h1    hasel_dsc    1c32364  global route    +133.3    0.0       +9.5    0         ..     24,729 cells   h1_hasel_dsc_signoff
+h1    hasel_dsc    1c32364  routed, flat    +1.8      0.0       +5.6    0         0      24,833 cells   h1_hasel_dsc_signoff
+h1    hasel_dsc    1c32364  sign-off        +1.8      ..        +5.6    ..        0      190,206 core   h1_hasel_dsc_signoff
 ====  ===========  =======  ==============  ========  ========  ======  ========  =====  =============  ========================
 
 In r2 the partition's WNS is that of clk_core, and its TNS includes one scan input of the transmit chain
@@ -253,3 +262,9 @@ clean clone of 6ac2795. Its partition rows are the flow's own reports. The route
 window, which phy_data[15] misses by 0.5 ps of setup (see its record). Its sign-off row gives the worst
 setup (that window) and hold (a scan hop at FF) of the items that had ended. The top's rows are the
 flow's own reports at SS.
+
+h1 is one ``make -j2 signoff`` from a clean clone of 1c32364 with an empty build folder, with no
+change to the clone or the build while it ran. Its rows are as g1's: every flow report of both
+levels, and the project's check reports apart from the paths they name, compare equal with those
+of g1's build after g1's top was run again from its ECO rounds, and both levels' GDS are the same
+to the byte.

@@ -7,19 +7,18 @@ four PHY lane groups of 16 data and 2 control bits with a forwarded clock. It is
 and twelve SRAM macros of its own (four input FIFOs and eight line buffers); each partition holds
 two rate-buffer macros.
 
-<img src="runs/g1_hasel_dsc_route.png" width="640" alt="the top with its four partitions after routing, run g1">
+<img src="runs/h1_hasel_dsc_route.png" width="640" alt="the top with its four partitions after routing, run h1">
 
-**Both levels of the mended design are signed off (run g1).** The RTL carries the mends of seven
-faults found at the block's pins after release 1.1, three of them hangs, each with a bench test
-that fails before its mend (the design review, *Faults found at the pins after release 1.1*,
-rows F1 to F7), and the specification says what the mended design does. Run g1 laid that RTL
-out anew at both levels: SIGNOFF PASS at `port_engine` (28 passed) and at `hasel_dsc`
-(29 passed). The figures below are g1's. Every script, constraint and sign-off
-configuration that g1's stages read is as at this commit: the partition's from 133a8cf on, the
-top's ECO rounds from 0974385 on. How g1 was run, and the stages that were run again, is in its
-record (*g1*). Release 1.1
-(tag `v1.1`, run rel2) is the previous signed-off layout, of the RTL before the mends; release
-1.0 (tag `v1.0`, run rel1) the one before the band's output stage.
+**Both levels are signed off (run h1).** One `make -j2 signoff` of commit 1c32364, from a clean
+clone and an empty build folder, gave SIGNOFF PASS at `port_engine` (28 passed) and at
+`hasel_dsc` (29 passed), and the project's checks that it runs passed (run record *h1*). The
+commits after 1c32364 change only documents and run records, which no stage reads. The figures
+below are h1's. The RTL carries the mends of seven faults found at the block's pins after
+release 1.1, three of them hangs, each with a bench test that fails before its mend (the design
+review, *Faults found at the pins after release 1.1*, rows F1 to F7), and the specification says
+what the mended design does. Release 1.1 (tag `v1.1`, run rel2) is the previous signed-off
+layout, of the RTL before the mends; release 1.0 (tag `v1.0`, run rel1) the one before the
+band's output stage.
 
 - **PHY output stage in the top's band.** Each port's 18 pins come from SLVT scan flops in the
   band under its partition, on a leaf of the top's own `tx_clk<p>` tree, and `fwd_clk<p>` from
@@ -38,12 +37,12 @@ record (*g1*). Release 1.1
 ## Targets and measured results
 
 Runs are recorded under runs/ (*Runs*). Flat figures are the project's checks (`make checks`),
-run on g1's build.
+which h1's `make -j2 signoff` ran on its own build.
 
-| Target | Specification | Measured (g1) |
+| Target | Specification | Measured (h1) |
 |---|---|---|
 | Sustained pixel rate, slowest port | 510 Mpx/s | 510 Mpx/s (12 bpp, full-range noise); the bench fails below 510 |
-| Bench on the RTL | every run, under 40 s | 12 of 12 runs pass, in 28.3 s in the partition's run and 34.5 s in the top's (the machine was loaded) |
+| Bench on the RTL | every run, under 40 s | 12 of 12 runs pass, in 35.7 s in the partition's run and 35.2 s in the top's (the machine was loaded) |
 | Gate-level bench | every run, 4 starts, synthesized and final netlists | partition 24 of 24, top 24 of 24 |
 | Coverage, lines / branches | 90% / 90% | partition 99.4% / 99.1%, top 99.5% / 99.3% |
 | Mutants, top-level draw | 85% of 30, 70% of 20 control | 27 of 30 (90.0%), 19 of 20 (95.0%) |
@@ -94,62 +93,55 @@ those macros have typical views only and are our own behavioural models.
   grid, placement, scan, clock trees (the partition's clk_core tree, the top's trunk and the top's
   register tree of our own), routing, route repair, a hold ECO round on the routed partition,
   fill, GDS and views, and the top's ECO rounds in the default chain.
-- **Both levels of the mended RTL signed off (g1).** The partition came from one `make -j2
-  signoff` from a clean clone and an empty build folder: SIGNOFF PASS at `port_engine` with 28
-  checks. The same run's top failed one hold path at SS by 0.5 ps (its ECO rounds read their
-  constraints before the routed parasitics, and so counted a port's input delay from another
-  register than sign-off). With that mended, the top's ECO rounds and everything after them were
-  run again on a copy of the build: SIGNOFF PASS at `hasel_dsc` with 29 checks, DRC and
-  LVS among them. Run record *g1*.
+- **Both levels signed off (h1).** One `make -j2 signoff` of 1c32364 from a clean clone and an
+  empty build folder: SIGNOFF PASS at `port_engine` with 28 checks and at `hasel_dsc` with 29,
+  DRC and LVS among them, and the project's checks (`make checks`) pass on the same build. Run
+  record *h1*.
 - The PHY window: sign-off passes it through the partitions' views at SS, TT and FF, and flat
   timing holds all 72 pins at SS and FF. The per-port table gives each pin's offsets as the
   window check times them, so the ±25 ps applies to the figures shown.
 - The `clk_core` tree across both levels: the first ECO round balances the top's register
-  groups again on the routed parasitics (c1 100.5 ps of flat skew, rel2 63.2 ps, g1
+  groups again on the routed parasitics (c1 100.5 ps of flat skew, rel2 63.2 ps, h1
   70.0 ps).
 - The project's own checks beside sign-off (`make checks`), each seen to fail on its case
   (`make check-cases`): flat timing and the per-port PHY table at SS and FF, the `clk_core` and
   `tx_clk` trees, utilization and channels, the SLVT share, the four-state reset simulation,
   the scan flush of 23 partition and 104 top chains, and the hold cuts inside one clock.
-- On g1's build also: `make check-floorplan-top` (43 of 43 items on the top's tree stage),
-  `make check-window` on the mended RTL (1576 s on 3 jobs beside the layout runs: the design
-  passes 12 of 12 runs, and each of the two delayed-pin cases fails 12 of 12), and `make
-  check-cases` (the good stand-in passes, and all 12 cases fail as they should, 77 s).
-- CI (`.ci/run`, 5 cores, empty HOME) passed 10 of 10 steps in 1852 s from a clean clone of
-  133a8cf, whose RTL, bench and constraints are this commit's.
+- On h1's build, after its make had ended: `make check-floorplan-top` (43 of 43 items on the top's
+  tree stage) and `make check-insertion`. On a clone of the same commit, beside h1's partition
+  runs: `make check-window` (1440 s on 3 jobs: the design passes 12 of 12 runs, and each of the
+  two delayed-pin cases fails 12 of 12) and `make check-cases` (the good stand-in passes, and
+  all 12 cases fail as they should, 79 s).
+- CI (`.ci/run`, 5 cores, empty HOME) passed 10 of 10 steps in 2032 s from a clean clone of
+  1c32364, beside h1's partition flow.
 
 ## Open
 
-signoff/pending is empty: every item that the sign-off command judges passes in g1 at both
+signoff/pending is empty: every item that the sign-off command judges passes in h1 at both
 levels.
 
-- **g1 is not one uninterrupted run.** The partition and its sign-off come from one `make -j2
-  signoff`; the top's ECO rounds, final stage, views, sign-off and the project's checks were run
-  again by their own make targets and the sign-off command on a copy of that build, after the
-  ECO mend (record *g1*). A single `make -j2 signoff` of this commit from an empty folder has
-  not been run.
 - **Constraints read before the parasitics.** The partition's hold ECO round, the flow's final
   reports and the views read the SDC before the routed parasitics, so their port budgets count
   from the register nearest the mean clock arrival without wires, as the top's rounds did before
-  their mend. The partition's sign-off passes (its worst hold +8.7 ps at FF), and the partition's
-  round was left as g1 ran it, so that this commit rebuilds g1's partition. The written SDC of
-  each mode (`6_final_<mode>.sdc`) names the reference register that those sessions chose.
+  their mend. The partition's sign-off passes (its worst hold +8.7 ps at FF); changing the
+  order would change the partition's layout, which would need its own run and sign-off. The
+  written SDC of each mode (`6_final_<mode>.sdc`) names the reference register that those sessions chose.
 - **F8.** After `rst_pix_n`, a port that held a `sof` word at its head and whose source carries
   on with its frame instead of starting a new one keeps the first such word until every port has
   a `sof` word, and flags a marker error. The specification requires a new frame on every port
   after a pixel or core reset; no RTL change and no committed test.
 - **Mutant survivors of the mended RTL.** Both draws pass their bars (top 27 of 30 and 19 of 20
-  in CI and in g1's sign-off, partition 27 of 30 and 16 of 20 in g1's). The top's Gray-pointer survivor
-  (`pe_stream_ptr_sync.sv:25`) has no test yet; the other survivors are argued or proved in the
+  in CI and in h1's sign-off, partition 27 of 30 and 16 of 20 in h1's). The top's Gray-pointer
+  survivor (`pe_stream_ptr_sync.sv:25`) has no test yet; the other survivors are argued or proved in the
   design review (*Surviving mutants*).
-- **Bench time.** In g1 the twelve runs took 28.3 s of simulation at the partition and
-  34.5 s at the top beside the layout runs; on 5 cores beside f1 they took 36.2 s and 37.3
-  s, close to the 40 s limit.
+- **Bench time.** In h1 the twelve runs took 35.7 s of simulation at the partition and
+  35.2 s at the top, each beside the other level's flow or the project's checks, close to the
+  40 s limit.
 - **Unit bench.** `tests/unit/top/run.sh` passes its three benches on three seeds again
   (`top_ctrl_tb` is wired as the top wires its control blocks, and checks that a marker error
   raised just before a core reset is still flagged). It is not part of CI or sign-off. Its
   refused-set cases do not include an `initial_qp` or `flatness_qp` above 19.
-- **B7's margin.** The design review asks 2 ps a side of the window; g1 gives +1.8 ps of setup
+- **B7's margin.** The design review asks 2 ps a side of the window; h1 gives +1.8 ps of setup
   at SS (`phy0_data[1]`) and +5.6 ps of hold. The release keeps the stage, for the reason that
   the release note gives. Derived from the stage's delays and timed flat on rel2's routed
   databases (`make trial-forwarded`), INVx1 as the band's chain inverter would leave at least +3.4 / +2.9
@@ -158,9 +150,9 @@ levels.
   buffer, which drive an open pin (3.7 uW a partition in rel2), until its ports change.
 - **Not run.** A build with `ECO=0`.
 - **Not done.** The coding is not checked against the VESA C model, which is not on this machine.
-  CI ran on 133a8cf; the commits after it change the top's ECO rounds, the stand-in of `make
-  check-cases` and documents, none of which CI runs. The DRC deck runs on a fifth of each die's windows, and markers in the rules that stock
-  blocks break too (14 at the partition, 18 at the top) are not judged.
+  The DRC deck runs on a fifth of each die's windows, and markers in the rules that stock
+  blocks break too are not judged (in h1, 16,520 markers in 15 rules at the partition and
+  136,953 in 17 at the top).
 
 ## ECO 1, outside the build
 
